@@ -1,0 +1,480 @@
+// Collocated fetch: reads collocated rows over the AXI read port into two
+// macros (L0 entries in one, L1 entries in the other) and serves the
+// collocated read port from them. Row y lives in half y mod 2 of both macros,
+// block x at word {y[0], x}, and a row is read as four bursts of 15 beats.
+// Every R beat holds two blocks, so it takes two write cycles, and a client
+// read in the same cycle goes first. A frame start or the release of a half
+// marks every burst and beat still owed to that half as discarded.
+module mvm_col_fetch (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  // frame and row events
+  input  logic         frame_start,
+  input  logic         row_done,
+  input  logic [6:0]   row_done_y,
+  input  logic [21:0]  act_rbase,
+  output logic         fill0_done,
+  output logic         axr_error,
+
+  // collocated read port
+  input  logic         col_rd,
+  input  logic [6:0]   col_x,
+  input  logic [6:0]   col_y,
+  output logic         col_hit,
+  output logic         col_gone,
+  output logic [63:0]  col_data,
+
+  // AXI4 read master
+  output logic         axr_arvalid,
+  input  logic         axr_arready,
+  output logic [31:0]  axr_araddr,
+  output logic [7:0]   axr_arlen,
+  output logic [2:0]   axr_arsize,
+  output logic [1:0]   axr_arburst,
+  input  logic         axr_rvalid,
+  output logic         axr_rready,
+  input  logic [127:0] axr_rdata,
+  input  logic [1:0]   axr_rresp,
+  input  logic         axr_rlast,
+
+  // memory BIST
+  input  logic         bist_en,
+  input  logic         bist_access,
+  input  logic         bist_write,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_data,
+  input  logic         bist_check,
+  input  logic         bist_expect,
+  input  logic         bist_clear,
+  output logic [1:0]   bist_fail
+);
+
+  localparam logic [31:0] UNAVAILABLE = 32'hF000_0000;
+  localparam logic [7:0] LAST_ROW = 8'd67;
+
+  typedef enum logic [1:0] {
+    HALF_EMPTY,
+    HALF_QUEUED,
+    HALF_FILLING,
+    HALF_FULL
+  } half_state_t;
+
+  // fixed burst shape
+  assign axr_arlen = 8'd14;
+  assign axr_arsize = 3'd4;
+  assign axr_arburst = 2'b01;
+
+  // ports wake two cycles after reset
+  logic [1:0] awake;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awake <= 2'b00;
+    end else begin
+      awake <= {awake[0], 1'b1};
+    end
+  end
+
+  // half kill: frame start, or release of that half
+  logic [1:0] kill_half;
+
+  assign kill_half[0] = frame_start | (row_done & ~row_done_y[0]);
+  assign kill_half[1] = frame_start | (row_done & row_done_y[0]);
+
+  // half state and row tags
+  half_state_t half_state [2];
+  logic [6:0]  half_row [2];
+  logic [6:0]  current_row;
+  logic        queued0;
+  logic        queued1;
+  logic        pick_half;
+  logic        open_job;
+  logic [1:0]  finish_half;
+  logic        job_active;
+
+  assign queued0 = half_state[0] == HALF_QUEUED;
+  assign queued1 = half_state[1] == HALF_QUEUED;
+  assign pick_half = (queued0 & queued1) ? (half_row[1] < half_row[0]) : queued1;
+  assign open_job = ~job_active & (queued0 | queued1) & ~frame_start & ~row_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int h = 0; h < 2; h++) begin
+        half_state[h] <= HALF_EMPTY;
+        half_row[h] <= 7'd0;
+      end
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (frame_start) begin
+          half_state[h] <= HALF_QUEUED;
+          half_row[h] <= 7'(h);
+        end else if (kill_half[h]) begin
+          if (8'(row_done_y) + 8'd2 <= LAST_ROW) begin
+            half_state[h] <= HALF_QUEUED;
+            half_row[h] <= row_done_y + 7'd2;
+          end else begin
+            half_state[h] <= HALF_EMPTY;
+          end
+        end else if (finish_half[h]) begin
+          half_state[h] <= HALF_FULL;
+        end else if (open_job && pick_half == 1'(h)) begin
+          half_state[h] <= HALF_FILLING;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_row <= 7'd0;
+    end else if (frame_start) begin
+      current_row <= 7'd0;
+    end else if (row_done) begin
+      current_row <= row_done_y + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill0_done <= 1'b0;
+    end else if (frame_start) begin
+      fill0_done <= 1'b0;
+    end else if (finish_half[0] && half_row[0] == 7'd0) begin
+      fill0_done <= 1'b1;
+    end
+  end
+
+  assign col_hit = half_state[col_y[0]] == HALF_FULL && half_row[col_y[0]] == col_y;
+  assign col_gone = col_y < current_row;
+
+  // fill job: one row, four bursts
+  logic        job_half;
+  logic [21:0] job_base;
+  logic [1:0]  job_burst;
+  logic [9:0]  burst_offset;
+  logic        ar_offer;
+  logic [2:0]  desc_count;
+
+  always_comb begin
+    case (job_burst)
+      2'd0: burst_offset = 10'd0;
+      2'd1: burst_offset = 10'd240;
+      2'd2: burst_offset = 10'd480;
+      default: burst_offset = 10'd720;
+    endcase
+  end
+
+  assign ar_offer = job_active & ~axr_arvalid & (desc_count != 3'd4) & ~kill_half[job_half];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_active <= 1'b0;
+      job_half <= 1'b0;
+      job_base <= 22'd0;
+      job_burst <= 2'd0;
+    end else if (job_active && kill_half[job_half]) begin
+      job_active <= 1'b0;
+    end else if (open_job) begin
+      job_active <= 1'b1;
+      job_half <= pick_half;
+      job_base <= act_rbase + 22'(half_row[pick_half]);
+      job_burst <= 2'd0;
+    end else if (ar_offer) begin
+      job_burst <= job_burst + 2'd1;
+      if (job_burst == 2'd3) begin
+        job_active <= 1'b0;
+      end
+    end
+  end
+
+  // AR port registers; arready reaches only their enables
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axr_arvalid <= 1'b0;
+    end else if (!axr_arvalid || axr_arready) begin
+      axr_arvalid <= ar_offer;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axr_araddr <= 32'd0;
+    end else if (ar_offer) begin
+      axr_araddr <= {job_base, burst_offset};
+    end
+  end
+
+  // R port registers
+  logic         r_valid;
+  logic         r_ready_seen;
+  logic [127:0] r_data;
+  logic [1:0]   r_resp;
+  logic         r_last;
+  logic         beat_in;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
+      r_ready_seen <= 1'b0;
+      r_data <= 128'd0;
+      r_resp <= 2'd0;
+      r_last <= 1'b0;
+    end else begin
+      r_valid <= axr_rvalid;
+      r_ready_seen <= axr_rready;
+      r_data <= axr_rdata;
+      r_resp <= axr_rresp;
+      r_last <= axr_rlast;
+    end
+  end
+
+  assign beat_in = r_valid & r_ready_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axr_error <= 1'b0;
+    end else begin
+      axr_error <= beat_in && r_resp != 2'b00;
+    end
+  end
+
+  // outstanding bursts, oldest first
+  logic       desc_discard [4];
+  logic       desc_half [4];
+  logic [1:0] desc_burst [4];
+  logic [1:0] desc_write;
+  logic [1:0] desc_read;
+  logic       desc_pop;
+  logic [3:0] beat_index;
+
+  assign desc_pop = beat_in & r_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 0; d < 4; d++) begin
+        desc_discard[d] <= 1'b0;
+        desc_half[d] <= 1'b0;
+        desc_burst[d] <= 2'd0;
+      end
+    end else begin
+      for (int d = 0; d < 4; d++) begin
+        if (ar_offer && desc_write == 2'(d)) begin
+          desc_discard[d] <= 1'b0;
+          desc_half[d] <= job_half;
+          desc_burst[d] <= job_burst;
+        end else if (kill_half[desc_half[d]]) begin
+          desc_discard[d] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_write <= 2'd0;
+      desc_read <= 2'd0;
+      desc_count <= 3'd0;
+    end else begin
+      if (ar_offer) begin
+        desc_write <= desc_write + 2'd1;
+      end
+      if (desc_pop) begin
+        desc_read <= desc_read + 2'd1;
+      end
+      desc_count <= desc_count + 3'(ar_offer) - 3'(desc_pop);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_index <= 4'd0;
+    end else if (desc_pop) begin
+      beat_index <= 4'd0;
+    end else if (beat_in) begin
+      beat_index <= beat_index + 4'd1;
+    end
+  end
+
+  // beat placement
+  logic       head_half;
+  logic [1:0] head_burst;
+  logic       head_discard;
+  logic [5:0] burst_pair;
+  logic [5:0] beat_pair;
+  logic       push;
+
+  assign head_half = desc_half[desc_read];
+  assign head_burst = desc_burst[desc_read];
+  assign head_discard = desc_discard[desc_read] | kill_half[head_half];
+
+  always_comb begin
+    case (head_burst)
+      2'd0: burst_pair = 6'd0;
+      2'd1: burst_pair = 6'd15;
+      2'd2: burst_pair = 6'd30;
+      default: burst_pair = 6'd45;
+    endcase
+  end
+
+  assign beat_pair = burst_pair + 6'(beat_index);
+  assign push = beat_in & ~head_discard;
+
+  // beat buffer, two entries
+  logic [127:0] buffer_data [2];
+  logic         buffer_error [2];
+  logic         buffer_discard [2];
+  logic         buffer_half [2];
+  logic [5:0]   buffer_pair [2];
+  logic         buffer_last [2];
+  logic         buffer_write;
+  logic         buffer_read;
+  logic [1:0]   buffer_count;
+  logic         phase;
+  logic         drain_skip;
+  logic         drain_write;
+  logic         pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 2; b++) begin
+        buffer_data[b] <= 128'd0;
+        buffer_error[b] <= 1'b0;
+        buffer_discard[b] <= 1'b0;
+        buffer_half[b] <= 1'b0;
+        buffer_pair[b] <= 6'd0;
+        buffer_last[b] <= 1'b0;
+      end
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (push && buffer_write == 1'(b)) begin
+          buffer_data[b] <= r_data;
+          buffer_error[b] <= r_resp != 2'b00;
+          buffer_discard[b] <= 1'b0;
+          buffer_half[b] <= head_half;
+          buffer_pair[b] <= beat_pair;
+          buffer_last[b] <= head_burst == 2'd3 && r_last;
+        end else if (kill_half[buffer_half[b]]) begin
+          buffer_discard[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign drain_skip = buffer_count != 2'd0 && buffer_discard[buffer_read];
+  assign drain_write = buffer_count != 2'd0 && !buffer_discard[buffer_read] && !col_rd;
+  assign pop = drain_skip | (drain_write & phase);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_write <= 1'b0;
+      buffer_read <= 1'b0;
+      buffer_count <= 2'd0;
+      phase <= 1'b0;
+    end else begin
+      if (push) begin
+        buffer_write <= ~buffer_write;
+      end
+      if (pop) begin
+        buffer_read <= ~buffer_read;
+      end
+      buffer_count <= buffer_count + 2'(push) - 2'(pop);
+      if (pop) begin
+        phase <= 1'b0;
+      end else if (drain_write) begin
+        phase <= 1'b1;
+      end
+    end
+  end
+
+  // row complete once the last word is written
+  logic row_complete;
+
+  assign row_complete = drain_write & phase & buffer_last[buffer_read];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      finish_half[h] = row_complete && buffer_half[buffer_read] == 1'(h) && half_state[h] == HALF_FILLING;
+    end
+  end
+
+  // Hold rready low unless two more beats fit: a beat taken now lands in
+  // the buffer two edges later, and rready itself is a register.
+  logic [2:0] committed;
+
+  assign committed = 3'(buffer_count) - 3'(pop) + 3'(push) + 3'(axr_rready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axr_rready <= 1'b0;
+    end else begin
+      axr_rready <= awake[1] && committed <= 3'd1;
+    end
+  end
+
+  // macro access, reads first
+  logic         access;
+  logic [7:0]   address;
+  logic [127:0] head_data;
+  logic [31:0]  fill_l0;
+  logic [31:0]  fill_l1;
+  logic [31:0]  read_l0;
+  logic [31:0]  read_l1;
+
+  assign access = col_rd | drain_write;
+  assign address = col_rd ? {col_y[0], col_x} : {buffer_half[buffer_read], buffer_pair[buffer_read], phase};
+  assign head_data = buffer_data[buffer_read];
+  assign fill_l0 = buffer_error[buffer_read] ? UNAVAILABLE : (phase ? head_data[95:64] : head_data[31:0]);
+  assign fill_l1 = buffer_error[buffer_read] ? UNAVAILABLE : (phase ? head_data[127:96] : head_data[63:32]);
+
+  mvm_sram_col u_l0 (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .rst_n      (rst_n),
+    .access     (access),
+    .write      (~col_rd),
+    .addr       (address),
+    .wdata      (fill_l0),
+    .rdata      (read_l0),
+    .bist_en    (bist_en),
+    .bist_access(bist_access),
+    .bist_write (bist_write),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data),
+    .bist_check (bist_check),
+    .bist_expect(bist_expect),
+    .bist_clear (bist_clear),
+    .bist_fail  (bist_fail[0])
+  );
+
+  mvm_sram_col u_l1 (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .rst_n      (rst_n),
+    .access     (access),
+    .write      (~col_rd),
+    .addr       (address),
+    .wdata      (fill_l1),
+    .rdata      (read_l1),
+    .bist_en    (bist_en),
+    .bist_access(bist_access),
+    .bist_write (bist_write),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data),
+    .bist_check (bist_check),
+    .bist_expect(bist_expect),
+    .bist_clear (bist_clear),
+    .bist_fail  (bist_fail[1])
+  );
+
+  // capture registers beside the macros
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      col_data <= 64'd0;
+    end else begin
+      col_data <= {read_l1, read_l0};
+    end
+  end
+
+endmodule
