@@ -73,27 +73,28 @@ arrival at the block's port registers. Every input is timed as driven by an
 ``sg13g2_buf_4`` and every output into 20 fF, so the chip's first and last
 gates must stand close to the pins.
 
-================================= ======= =================== ===================
-Ports                             Edge    Input, outside      Output, outside
-================================= ======= =================== ===================
-``cs_*``, ``fs_*``                west    3.4 ns              3.4 ns
-``md_*``                          east    4.9 ns              4.9 ns
-``axr_*``, ``axw_*``              south   3.0 ns              3.0 ns
-``ring_in_*``, ``ring_out_*``,    north   half the ring       half the ring
-``tap_tms``, ``tap_tdi``                  period              period
-``tap_tdo``                       north                       a quarter of the
-                                                              ring period
-``scan_in``, ``scan_out``         north   half the period     half the period
-``core_rst_n``, ``ring_rst_n``    north   asynchronous
-================================= ======= =================== ===================
+========================================== ======= ============== ==============
+Ports                                      Edge    Input          Output
+========================================== ======= ============== ==============
+``cs_*``, ``fs_*``                         west    3.4 ns         3.4 ns
+``md_*``                                   east    4.9 ns         4.9 ns
+``axr_*``, ``axw_*``                       south   3.0 ns         3.0 ns
+``ring_in_*``, ``ring_out_*``              north   25 ns          25 ns
+``tap_tms``, ``tap_tdi``, ``tap_tdo``      north   25 ns          12.5 ns
+``scan_in``, ``scan_out``                  north   half a period  half a period
+``core_rst_n``, ``ring_rst_n``             north   asynchronous
+========================================== ======= ============== ==============
 
 ``test_mode`` and ``scan_en`` are constant within each mode.
 
-In shift mode every port but ``tap_tdo`` has half the 40 ns period. The
-mode decision budgets are the wide ones because the mode decision unit sits
-across the encoder and its final cost compare uses most of its cycle. The
-block keeps only about 2.6 ns from those pins to its registers, so the chip
-must meet the 4.9 ns at the block's east pins, long route included.
+The ring and TAP figures are half and a quarter of the 50 ns ring period.
+In shift mode every port has half the 40 ns period, and ``tap_tdo`` a
+quarter.
+
+The mode decision budgets are the wide ones, because the mode decision unit
+sits across the encoder and its final cost compare uses most of its cycle.
+The block keeps only about 2.6 ns from those pins to its registers, so the
+chip must meet the 4.9 ns at the block's east pins, long route included.
 
 AXI ports
 ---------

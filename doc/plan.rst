@@ -18,28 +18,32 @@ power grid from that.
 Units
 -----
 
-=============================== ========================== =====================================
-Unit (module)                   Contents                   Macros
-=============================== ========================== =====================================
-Client arbiter and bank         three client ports, the    8 x ``RM_IHPSG13_1P_64x64_c2_bm_bist``
-crossbar (``mvm_xbar``)         write-back port, request   (the line store)
-                                queues, frame state and
-                                ``P``, line store banks,
-                                left-column and corner
-                                flops, seed pruning
-Candidate builder               neighbour fetch, temporal  none
-(``mvm_builder``)               scaling, ``LANES`` list
-                                lanes, pruning, list
-                                buffer, completion stage
-Collocated fetch                AXI4 read master, row      2 x ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-(``mvm_col_fetch``)             fill, row tags
-Collocated compressor           16x16 reduction, row       2 x ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-(``mvm_compressor``)            staging, AXI4 write drain
-Control (``mvm_control``)       ring node and registers,   none
-                                commit handshake, active
-                                configuration, memory
-                                BIST, test access port
-=============================== ========================== =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Unit
+     - Contents
+     - Macros
+   * - Client arbiter and bank crossbar (``mvm_xbar``)
+     - three client ports, the write-back port, request queues, frame state
+       and ``P``, line store banks, left-column and corner flops, seed
+       pruning
+     - 8 x ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (the line store)
+   * - Candidate builder (``mvm_builder``)
+     - neighbour fetch, temporal scaling, ``LANES`` list lanes, pruning,
+       list buffer, completion stage
+     - none
+   * - Collocated fetch (``mvm_col_fetch``)
+     - AXI4 read master, row fill, row tags
+     - 2 x ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+   * - Collocated compressor (``mvm_compressor``)
+     - 16x16 reduction, row staging, AXI4 write drain
+     - 2 x ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+   * - Control (``mvm_control``)
+     - ring node and registers, commit handshake, active configuration,
+       memory BIST, test access port
+     - none
 
 The block works on one stream's frame at a time, in raster order of blocks.
 Mode decision writes back the final motion of block ``P + 1`` as four beats.
@@ -118,8 +122,8 @@ total                                     about 10
 ========================================= ==================
 
 A bank is busy for at most ten of the 128 cycles, so contention between
-ports shows only as latency, and even four times this client traffic
-leaves the banks two thirds free.
+ports shows only as latency. Even four times this client traffic would
+leave the banks three quarters free.
 
 Collocated and staging accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,7 +196,7 @@ Ports                         Outside        Inside         Inside less 0.23 ns
 ``cs_``, ``fs_`` (west)       3.4 ns         4.118 ns       3.888 ns
 ``md_`` (east)                4.9 ns         2.618 ns       2.388 ns
 ``axr_``, ``axw_`` (south)    3.0 ns         4.518 ns       4.288 ns
-ring and TAP inputs (north)   25 ns          25 ns          24.77 ns
+ring ports, TAP inputs        25 ns          25 ns          24.77 ns
 ``tap_tdo`` (north)           12.5 ns        12.5 ns        12.27 ns
 ============================= ============== ============== =====================
 
@@ -222,8 +226,7 @@ Clock          Drives                   func, mbist  shift
 
 The two clocks are asynchronous, and there is no third test clock. Every
 crossing is one of two kinds. A single-bit level goes through a two-flop
-synchronizer (``mvm_sync``).
-Configuration moves as a request and acknowledge handshake, whose data
+synchronizer (``mvm_sync``). Configuration moves as a request and acknowledge handshake, whose data
 registers hold still while the request is up, so they are never sampled in
 flight. Multi-bit buses never go through synchronizers. The ring-side
 registers of each handshake are reset synchronously to ``ring_clk``, so their
@@ -252,10 +255,12 @@ from the tree so that they lead the registers that launch into them by at
 least 1.1 ns at the slow corner and 0.48 ns at the fast corner. Both bounds
 are needed because a lead built from buffer delay shrinks to about half at
 the fast corner. The launching register's clock-to-output adds to the lead
-and covers the 50 ps hold uncertainty and the 5% derate. Padding the roughly 900 data,
-address and control pins instead would take one or two delay cells (16.3 um2
-and about 0.6 ns each at the slow corner) per pin, up to half of the 8% of
-cell area that hold buffers may take, before any other hold repair.
+and covers the 50 ps hold uncertainty and the 5% derate.
+
+Padding the roughly 900 data, address and control pins instead would take
+one or two delay cells (16.3 um2 and about 0.6 ns each at the slow corner)
+per pin. That is up to half of the 8% of cell area that hold buffers may
+take, before any other hold repair.
 
 The bit masks are tied high and the BIST data pins of a macro are driven
 from one pattern net, so their hold is fixed once per net.
@@ -360,8 +365,7 @@ Pins
 Interface                        Edge    Pins
 ================================ ======= =====
 ``cs_``, ``fs_``                 west    562
-``md_`` (requests, responses,    east    689
-write-back)
+``md_``                          east    689
 ``axr_``, ``axw_``               south   378
 clocks, resets, scan, ring, TAP  north   59
 ================================ ======= =====
@@ -410,11 +414,11 @@ Scan
 
 The design is full scan in at most eight chains. No chain mixes the two
 clock domains, so the ring domain has a chain of its own, and no chain ends
-on the first stage of a synchronizer. The falling-edge registers of the TAP
-stand at the head of the ring chain. Flops are swapped for scan flops after
+on the first stage of a synchronizer. The TAP's falling-edge output register
+stands at the head of the ring chain. Flops are swapped for scan flops after
 the floorplan and stitched by location after a first global placement, and
-``scan_en`` gets a buffer tree. In shift both clocks run at 40 ns. The flop
-count and so the chain length are not measured yet.
+``scan_en`` gets a buffer tree. The flop count and so the chain length are
+not measured yet.
 
 Memory BIST
 ~~~~~~~~~~~
