@@ -77,7 +77,7 @@ First reading
      - axi
    * - R7
      - Fine search holds its response ready low for 1,000 cycles. Its reads
-       in flight sit in capture registers shared by all ports, so the
+       in flight sit in capture registers common to all ports, so the
        builder and the other ports either overwrite them or wait, which
        breaks the block budget or deadlocks.
      - high
@@ -98,7 +98,7 @@ First reading
        east stacks carries about 1,616 signals over 1,461 to 1,588 vertical
        tracks.
      - high
-     - Bit masks tied high, one shared write bus, BIST data from pattern
+     - Bit masks tied high, one common write bus, BIST data from pattern
        nets, and two bank groups facing the middle band, so each central gap
        carries about 550 signals.
      - global route of the first placed floorplan, with its congestion map
@@ -188,10 +188,12 @@ The fix of S5 changes the architecture. The collocated macros were a
 ping-pong pair holding one row each and are now split by list, each with two
 row halves of 128 words. We worked these cases through the new scheme.
 
-* A fill of row ``y + 2`` now shares both macros with the reads of row
-  ``y + 1``. Client reads have priority over fills, and a row fill needs
-  120 write cycles per macro against the 15,360 cycles (120 blocks of 128)
-  before that row is used, so a fill is never late.
+* A fill of row ``y + 2`` now uses both macros together with the reads of
+  row ``y + 1``. Client reads have priority over fills. A row fill needs 120
+  write cycles per macro, and the builder needs that row only 120 block
+  periods later (15,360 cycles at 128 a block), while client reads take
+  about six cycles of every 128. A fill can only be late if the memory holds
+  back its R beats for most of a block row.
 * A read of a row that is still being filled waits for the fill of its row,
   as before, and is not counted as contention-free.
 * A read of a released row returns unavailable entries, because a half is

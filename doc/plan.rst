@@ -70,7 +70,7 @@ loop:
 The builder first reads the five above entries and the two collocated blocks
 it needs and scales the temporal vectors, which we allow nine cycles. Each
 lane then turns out one list every six cycles, and the 15 lists of a block
-are shared among the lanes. After the last list, the last response leaves
+are divided among the lanes. After the last list, the last response leaves
 within the five-edge bound, one more cycle for a two-beat merge list. The
 testbench's mode-decision model then spends 40 cycles before it sends the
 first write-back beat, which is the decision time we plan with.
@@ -308,7 +308,7 @@ The collocated macros were first planned as a ping-pong pair with one row
 each. A seed set then needed two reads of one single-port macro for its L0
 and L1 entries, one edge too many. Splitting them by list, with the two row
 halves alternating, gives both entries in one cycle. The price is that a
-fill of row ``y + 2`` now shares the macros with reads of row ``y + 1``,
+fill of row ``y + 2`` now uses the same macros as reads of row ``y + 1``,
 which the priority of client reads settles. The staging layout matches the
 memory layout of a collocated row, so a drain reads the words in order.
 
@@ -328,7 +328,7 @@ Region              Contents
 =================== ===========================================================
 North band          ring node, TAP, BIST controller, clock and reset entry,
                     north pins
-Upper bank group    banks 0 to 3 as two rows of two strips facing a shared
+Upper bank group    banks 0 to 3 as two rows of two strips facing a common
                     horizontal channel (R0 above, MX below), the channel holding
                     their capture and address registers and opening into a
                     central gap between the west and east strips
