@@ -92,8 +92,8 @@ synchronizers and forces every clock gate open.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Both resets must be held low for at least 3 ``ring_clk`` periods (150 ns),
-which is 20 ``core_clk`` cycles. That covers the two synchronizer stages of
+Both resets must be held low for at least 3 ``ring_clk`` periods and 20
+``core_clk`` cycles, so at least 150.4 ns. That covers the two synchronizer stages of
 either domain, the 3-cycle port pipelines, and one full ring-to-core
 handshake, whose slower side is the ring.
 
@@ -126,6 +126,12 @@ Client ports
 Three client ports take requests and return responses in request order:
 coarse search (``cs_``), fine search (``fs_``) and mode decision (``md_``).
 Every transfer is a valid/ready handshake on a rising edge of ``core_clk``.
+
+Every input and output of a client, AXI, ring or test port is registered at
+the port, with no logic between the pin and the register. The one exception
+is a ready input, which reaches its own channel's valid and data register
+load enables through one level of logic, because the sender must know in the
+same cycle whether its beat was taken. Nothing else uses the ready pin.
 
 Request channel
 ~~~~~~~~~~~~~~~

@@ -67,7 +67,7 @@ Signal                 Dir  Meaning
 ``nb_grant``           out  pulse: the read was issued this cycle
 ``nb_valid``           out  pulse, a fixed 2 cycles after ``nb_grant``: ``nb_above`` is valid
 ``nb_above[319:0]``    out  T[0..4], unavailable entries where the rule says so
-``list_ready[14:0]``   in   lists of block ``P + 1`` that are built: bit ``2p`` merge of PU p...
+``list_ready[14:0]``   in   lists of block ``P + 1`` that are built (layout below)
 ``list_issue``         out  pulse: read a list (fields below are valid with it)
 ``list_kind``          out  3 merge, 4 AMVP
 ``list_pu[2:0]``, ``list_list``, ``list_ref[2:0]``, ``list_beat``, ``list_motion[63:0]`` out request fields (``list_beat`` selects merge beat 0 or 1)
