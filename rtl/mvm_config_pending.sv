@@ -36,6 +36,7 @@ module mvm_config_pending (
   logic [21:0]       wbase;
   logic              acknowledge_ring;
   logic              bank_write;
+  logic              hold_clear_n;
 
   // Not reset, so that after a ring reset the ring never sees the
   // acknowledge low before the core has dropped it.
@@ -49,25 +50,38 @@ module mvm_config_pending (
   assign commit_busy = commit_request | acknowledge_ring;
   assign bank_write = write & ~commit_busy;
 
-  // The handshake registers take the ring reset synchronously, so the bank
-  // and stream seen by the core change only at a ring edge.
+  // The handshake registers take the ring reset synchronously, so what the
+  // core sees changes only at a ring edge. The request falls one edge before
+  // the bank and stream are cleared, because a core that has just left its
+  // own reset may take the bank up to three core cycles after the request
+  // falls.
+  always_ff @(posedge ring_clk) begin
+    hold_clear_n <= ring_clear_n;
+  end
+
   always_ff @(posedge ring_clk) begin
     if (!ring_clear_n) begin
       commit_request <= 1'b0;
-      commit_stream <= '0;
     end else if (commit_request) begin
       if (acknowledge_ring) begin
         commit_request <= 1'b0;
       end
     end else if (bank_write && address == COMMIT) begin
       commit_request <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!hold_clear_n) begin
+      commit_stream <= '0;
+    end else if (bank_write && address == COMMIT) begin
       commit_stream <= write_data[1:0];
     end
   end
 
   // pending registers
   always_ff @(posedge ring_clk) begin
-    if (!ring_clear_n) begin
+    if (!hold_clear_n) begin
       mode <= '0;
       dist0 <= '0;
       dist1 <= '0;
