@@ -150,6 +150,7 @@ module mvm_col_fetch (
   assign col_gone = col_y < current_row;
 
   // fill job: one row, four bursts
+  logic        job_ready;
   logic        job_half;
   logic [21:0] job_base;
   logic [1:0]  job_burst;
@@ -166,25 +167,33 @@ module mvm_col_fetch (
     endcase
   end
 
-  assign ar_offer = job_active & ~axr_arvalid & (desc_count != 3'd4) & ~kill_half[job_half];
+  assign ar_offer = job_ready & ~axr_arvalid & (desc_count != 3'd4) & ~kill_half[job_half];
 
+  // The row address is summed in the cycle after the job opens, to keep
+  // the row compare and the adder apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_active <= 1'b0;
+      job_ready <= 1'b0;
       job_half <= 1'b0;
       job_base <= 22'd0;
       job_burst <= 2'd0;
     end else if (job_active && kill_half[job_half]) begin
       job_active <= 1'b0;
+      job_ready <= 1'b0;
     end else if (open_job) begin
       job_active <= 1'b1;
+      job_ready <= 1'b0;
       job_half <= pick_half;
-      job_base <= act_rbase + 22'(half_row[pick_half]);
       job_burst <= 2'd0;
+    end else if (job_active && !job_ready) begin
+      job_ready <= 1'b1;
+      job_base <= act_rbase + 22'(half_row[job_half]);
     end else if (ar_offer) begin
       job_burst <= job_burst + 2'd1;
       if (job_burst == 2'd3) begin
         job_active <= 1'b0;
+        job_ready <= 1'b0;
       end
     end
   end
@@ -307,7 +316,7 @@ module mvm_col_fetch (
 
   assign head_half = desc_half[desc_read];
   assign head_burst = desc_burst[desc_read];
-  assign head_discard = desc_discard[desc_read] | kill_half[head_half];
+  assign head_discard = desc_discard[desc_read];
 
   always_comb begin
     case (head_burst)
@@ -321,7 +330,9 @@ module mvm_col_fetch (
   assign beat_pair = burst_pair + 6'(beat_index);
   assign push = beat_in & ~head_discard;
 
-  // beat buffer, two entries
+  // Beat buffer, two entries. A beat whose half is killed in the cycle it
+  // arrives is still pushed, marked discarded, to keep the kill off the
+  // 128-bit load enables.
   logic [127:0] buffer_data [2];
   logic         buffer_error [2];
   logic         buffer_discard [2];
@@ -351,7 +362,7 @@ module mvm_col_fetch (
         if (push && buffer_write == 1'(b)) begin
           buffer_data[b] <= r_data;
           buffer_error[b] <= r_resp != 2'b00;
-          buffer_discard[b] <= 1'b0;
+          buffer_discard[b] <= kill_half[head_half];
           buffer_half[b] <= head_half;
           buffer_pair[b] <= beat_pair;
           buffer_last[b] <= head_burst == 2'd3 && r_last;
