@@ -24,32 +24,39 @@
 //
 // Whole block (class mvm_model)
 //   Configuration: ring_write(address, data), ring_read(address) (STATUS reads
-//   clear the sticky bits, bit 3 is always 0 and BIST registers read 0),
+//   clear the sticky bits, bit 3 is commit_busy, BIST registers read 0),
 //   capture_commit() once the core has taken a COMMIT, set_bank(stream, cfg)
 //   to capture a bank directly, core_reset(), ring_reset().
 //   Collocated memory: write_memory(address, word), read_memory(address)
-//   (unwritten words read memory_default), note_read_error(beat address) for
-//   an R beat of the current frame's fill that was not OKAY,
-//   note_write_error().
+//   (unwritten words read memory_default, the unavailable collocated entry),
+//   set_col_entries(base, x, y, l0, l1), apply_write_burst(burst),
+//   note_read_error(beat address) for a non-OKAY R beat of the current
+//   frame's fill, note_write_error().
 //   Events: apply_frame_start(stream, parity, refs) when the frame start takes
-//   effect (returns 0 while the stream has no captured bank),
-//   apply_writeback(stream, parity, x, y, row, refs, data) for every accepted
-//   write-back beat (returns 0 when the beat is dropped).
+//   effect (returns 0 and changes nothing while the stream has no captured
+//   bank), apply_writeback(stream, parity, x, y, row, refs, data) for every
+//   accepted write-back beat (returns 0 when the block drops it).
 //   Prediction: predict(port, kind, stream, parity, x, y, pu, list, ref,
-//   motion, pointer) gives the response beats of any request. pointer is the
-//   P to assume, any value that P took between acceptance and response. The
-//   per-kind functions predict_read_above, predict_read_col, predict_seed,
-//   predict_merge, predict_amvp and frame_start_response do the same.
-//   MERGE and AMVP must be predicted once block (x, y) is P + 1 or earlier.
+//   motion, p) gives the response beats of any request, with P taken as p.
+//   matches_any(observed, port, ..., motion, first_p, last_p) accepts a
+//   response that some P in the window gives (SEED slot by slot). Per kind:
+//   predict_read_above, predict_read_col, predict_seed, predict_merge,
+//   predict_amvp, frame_start_response, and block_inputs(x, y) for the pure
+//   list functions. Predict MERGE and AMVP once block (x, y) is P + 1.
 //   AXI: expected_reads holds the AR address of every fill burst in order,
 //   expected_writes every compressor burst (address and 15 beats), each
-//   appended when the model sees the event. Pop them as the bursts appear.
-//   State: pointer, frame_active, frame_stream, frame_parity, line, line_row,
-//   left, left_block, corner, corner_block, pending, captured,
-//   captured_valid, active.
+//   appended at the event that causes it. Pop them as the bursts appear. A
+//   frame start empties expected_reads and adds rows 0 and 1.
+//   State: pointer (P), frame_active, frame_stream, frame_parity, line,
+//   line_row, left, left_block, corner, corner_block, written, refs_for,
+//   pending, captured, captured_valid, active, wb_dropped, axr_error,
+//   axw_error.
 //
 // The lists treat the vector of an unused list as zero, when comparing and
-// when packing, as H.265 does. SEED compares raw bits 53:0.
+// when packing, as H.265 does. SEED compares raw bits 53:0. A temporal
+// vector whose two distances are equal is taken unscaled. Registers 0x041
+// and 0x043 hold address bits 15:10 in their own bits 15:10. A compressor
+// row drains once the row-0 beat of its block 119 is accepted.
 package mvm_model_pkg;
 
   typedef bit [63:0] entry_t;
@@ -665,5 +672,471 @@ package mvm_model_pkg;
     beat[95:64] = l1;
     return beat;
   endfunction
+
+  function automatic bit responses_equal(response_t a, response_t b);
+    if (a.size() != b.size()) return 0;
+    foreach (a[i]) if (a[i] != b[i]) return 0;
+    return 1;
+  endfunction
+
+  // Configuration registers
+
+  function automatic config_t empty_config();
+    config_t cfg;
+    cfg.b_slice = 0;
+    cfg.num_ref_idx[0] = 0;
+    cfg.num_ref_idx[1] = 0;
+    foreach (cfg.distance[l, r]) cfg.distance[l][r] = 0;
+    foreach (cfg.col_distance[l, r]) cfg.col_distance[l][r] = 0;
+    cfg.collocated_from_l0 = 0;
+    cfg.no_backward_pred = 0;
+    cfg.tmvp_enable = 0;
+    cfg.read_base = '0;
+    cfg.write_base = '0;
+    return cfg;
+  endfunction
+
+  function automatic int signed_byte(bit [15:0] data);
+    return int'(signed'(data[7:0]));
+  endfunction
+
+  // Writes a pending-bank register. Other addresses leave cfg unchanged.
+  function automatic config_t write_register(config_t cfg, int address, bit [15:0] data);
+    config_t result = cfg;
+    if (address == 'h010) begin
+      result.b_slice = data[0];
+      result.num_ref_idx[0] = int'(data[3:1]);
+      result.num_ref_idx[1] = int'(data[6:4]);
+      result.collocated_from_l0 = data[7];
+      result.no_backward_pred = data[8];
+      result.tmvp_enable = data[9];
+    end
+    else if (address >= 'h011 && address <= 'h017) result.distance[0][address - 'h011] = signed_byte(data);
+    else if (address >= 'h018 && address <= 'h01E) result.distance[1][address - 'h018] = signed_byte(data);
+    else if (address >= 'h020 && address <= 'h02E) result.col_distance[0][address - 'h020] = signed_byte(data);
+    else if (address >= 'h030 && address <= 'h03E) result.col_distance[1][address - 'h030] = signed_byte(data);
+    else if (address == 'h040) result.read_base[31:16] = data;
+    else if (address == 'h041) result.read_base[15:10] = data[15:10];
+    else if (address == 'h042) result.write_base[31:16] = data;
+    else if (address == 'h043) result.write_base[15:10] = data[15:10];
+    return result;
+  endfunction
+
+  function automatic bit [15:0] read_register(config_t cfg, int address);
+    bit [15:0] data = '0;
+    if (address == 'h010) begin
+      data[0] = cfg.b_slice;
+      data[3:1] = cfg.num_ref_idx[0][2:0];
+      data[6:4] = cfg.num_ref_idx[1][2:0];
+      data[7] = cfg.collocated_from_l0;
+      data[8] = cfg.no_backward_pred;
+      data[9] = cfg.tmvp_enable;
+    end
+    else if (address >= 'h011 && address <= 'h017) data[7:0] = cfg.distance[0][address - 'h011][7:0];
+    else if (address >= 'h018 && address <= 'h01E) data[7:0] = cfg.distance[1][address - 'h018][7:0];
+    else if (address >= 'h020 && address <= 'h02E) data[7:0] = cfg.col_distance[0][address - 'h020][7:0];
+    else if (address >= 'h030 && address <= 'h03E) data[7:0] = cfg.col_distance[1][address - 'h030][7:0];
+    else if (address == 'h040) data = cfg.read_base[31:16];
+    else if (address == 'h041) data[15:10] = cfg.read_base[15:10];
+    else if (address == 'h042) data = cfg.write_base[31:16];
+    else if (address == 'h043) data[15:10] = cfg.write_base[15:10];
+    return data;
+  endfunction
+
+  // AXI addresses of a collocated row, one per burst
+  function automatic bit [31:0] burst_address(bit [31:0] base, int y, int burst);
+    return base + 32'(ROW_STRIDE * y + BURST_BYTES * burst);
+  endfunction
+
+  // Visible state of the whole block
+  class mvm_model;
+
+    // Configuration
+    config_t pending;
+    config_t captured [4];
+    bit captured_valid [4];
+    config_t active;
+    bit commit_busy;
+    int commit_stream;
+
+    // Sticky status
+    bit wb_dropped;
+    bit axr_error;
+    bit axw_error;
+
+    // Current frame
+    bit frame_active;
+    int frame_stream;
+    bit frame_parity;
+    int pointer;
+    bit [29:0] refs_for [BLOCKS];
+
+    // Every accepted write-back entry of the current frame, 4 * row + column
+    entry_t written [BLOCKS][16];
+
+    // Line store, left column and corner as the block holds them
+    entry_t line [LINE_ENTRIES];
+    int line_row [LINE_ENTRIES];
+    entry_t left [4];
+    int left_block [4];
+    entry_t corner;
+    int corner_block;
+
+    // Collocated memory, word per byte address
+    bit [31:0] memory [bit [31:0]];
+    bit [31:0] memory_default;
+    bit read_error [bit [31:0]];
+
+    // Compressor staging
+    bit stage_open;
+    int stage_row;
+    bit [31:0] stage_base;
+    entry_t stage [COLUMNS];
+
+    // AXI bursts still to come
+    bit [31:0] expected_reads [$];
+    write_burst_t expected_writes [$];
+
+    function new();
+      memory_default = UNAVAILABLE_COL_ENTRY;
+      foreach (line[i]) begin
+        line[i] = UNAVAILABLE_ENTRY;
+        line_row[i] = -1;
+      end
+      ring_reset();
+      core_reset();
+    endfunction
+
+    // Resets
+
+    function void core_reset();
+      foreach (captured_valid[s]) captured_valid[s] = 0;
+      active = empty_config();
+      wb_dropped = 0;
+      axr_error = 0;
+      axw_error = 0;
+      frame_active = 0;
+      frame_stream = 0;
+      frame_parity = 0;
+      pointer = -1;
+      clear_left();
+      stage_open = 0;
+      read_error.delete();
+      expected_reads.delete();
+      expected_writes.delete();
+    endfunction
+
+    function void ring_reset();
+      pending = empty_config();
+      commit_busy = 0;
+      commit_stream = 0;
+    endfunction
+
+    function void clear_left();
+      foreach (left[i]) begin
+        left[i] = UNAVAILABLE_ENTRY;
+        left_block[i] = -1;
+      end
+      corner = UNAVAILABLE_ENTRY;
+      corner_block = -1;
+    endfunction
+
+    // Ring registers
+
+    function void ring_write(int address, bit [15:0] data);
+      if (address == 'h002) begin
+        if (!commit_busy) begin
+          commit_busy = 1;
+          commit_stream = int'(data[1:0]);
+        end
+      end
+      else begin
+        pending = write_register(pending, address, data);
+      end
+    endfunction
+
+    // Call once the core has taken the COMMIT (STATUS bit 3 low again)
+    function void capture_commit();
+      if (!commit_busy) return;
+      captured[commit_stream] = pending;
+      captured_valid[commit_stream] = 1;
+      commit_busy = 0;
+    endfunction
+
+    function void set_bank(int stream, config_t cfg);
+      captured[stream] = cfg;
+      captured_valid[stream] = 1;
+    endfunction
+
+    function bit [15:0] ring_read(int address);
+      bit [15:0] data = '0;
+      if (address == 'h000) return 16'h4D56;
+      if (address == 'h001) begin
+        data[0] = wb_dropped;
+        data[1] = axr_error;
+        data[2] = axw_error;
+        data[3] = commit_busy;
+        foreach (captured_valid[s]) data[4 + s] = captured_valid[s];
+        wb_dropped = 0;
+        axr_error = 0;
+        axw_error = 0;
+        return data;
+      end
+      return read_register(pending, address);
+    endfunction
+
+    // Collocated memory
+
+    function void write_memory(bit [31:0] address, bit [31:0] word);
+      memory[address & ~32'd3] = word;
+    endfunction
+
+    function bit [31:0] read_memory(bit [31:0] address);
+      bit [31:0] word_address = address & ~32'd3;
+      return memory.exists(word_address) ? memory[word_address] : memory_default;
+    endfunction
+
+    function void set_col_entries(bit [31:0] base, int x, int y, col_entry_t l0, col_entry_t l1);
+      write_memory(base + 32'(ROW_STRIDE * y + 8 * x), l0);
+      write_memory(base + 32'(ROW_STRIDE * y + 8 * x + 4), l1);
+    endfunction
+
+    function void apply_write_burst(write_burst_t burst);
+      for (int beat = 0; beat < BURST_BEATS; beat++)
+        for (int word = 0; word < 4; word++)
+          write_memory(burst.address + 32'(16 * beat + 4 * word), burst.data[beat][32 * word +: 32]);
+    endfunction
+
+    function void note_read_error(bit [31:0] address);
+      read_error[address & ~32'd15] = 1;
+      axr_error = 1;
+    endfunction
+
+    function void note_write_error();
+      axw_error = 1;
+    endfunction
+
+    function col_entry_t col_word(int x, int y, int list);
+      bit [31:0] address = active.read_base + 32'(ROW_STRIDE * y + 8 * x + 4 * list);
+      if (read_error.exists(address & ~32'd15)) return UNAVAILABLE_COL_ENTRY;
+      return read_memory(address);
+    endfunction
+
+    function bit row_released(int y, int p);
+      return p + 1 >= COLUMNS * (y + 1);
+    endfunction
+
+    function void expect_fill(int y);
+      for (int burst = 0; burst < 4; burst++)
+        expected_reads.push_back(burst_address(active.read_base, y, burst));
+    endfunction
+
+    // Frame start, when it takes effect. Returns 0 while the stream has no
+    // captured bank, and changes nothing then. Fills of the previous frame
+    // still expected are dropped from expected_reads.
+    function bit apply_frame_start(int stream, bit parity, bit [29:0] refs);
+      if (!captured_valid[stream]) return 0;
+      active = captured[stream];
+      frame_active = 1;
+      frame_stream = stream;
+      frame_parity = parity;
+      pointer = -1;
+      refs_for[0] = refs;
+      clear_left();
+      read_error.delete();
+      stage_open = 0;
+      expected_reads.delete();
+      expect_fill(0);
+      expect_fill(1);
+      return 1;
+    endfunction
+
+    // Write-back beat. Returns 0 when the block drops it.
+    function bit apply_writeback(int stream, bit parity, int x, int y, int row, bit [29:0] refs, beat_t data);
+      int n = block_index(x, y);
+
+      if (!frame_active || stream != frame_stream || parity != frame_parity ||
+          x >= COLUMNS || y >= ROWS || n != pointer + 1) begin
+        wb_dropped = 1;
+        return 0;
+      end
+
+      for (int s = 0; s < 4; s++)
+        written[n][4 * row + s] = slot(data, s);
+      left[row] = slot(data, 3);
+      left_block[row] = n;
+
+      if (row == 0) stage_entry(x, y, slot(data, 0));
+
+      if (row == 3) begin
+        corner = line[4 * x + 3];
+        corner_block = n;
+        for (int s = 0; s < 4; s++) begin
+          line[4 * x + s] = slot(data, s);
+          line_row[4 * x + s] = y;
+        end
+        if (n + 1 < BLOCKS) refs_for[n + 1] = refs;
+        pointer = n;
+        if (x == COLUMNS - 1 && y + 2 < ROWS) expect_fill(y + 2);
+      end
+      return 1;
+    endfunction
+
+    // Compressor
+
+    function void stage_entry(int x, int y, entry_t e);
+      write_burst_t burst;
+
+      if (x == 0) begin
+        stage_open = 1;
+        stage_row = y;
+        stage_base = active.write_base;
+      end
+      if (!stage_open) return;
+      stage[x] = e;
+      if (x != COLUMNS - 1) return;
+
+      for (int b = 0; b < 4; b++) begin
+        burst.address = burst_address(stage_base, stage_row, b);
+        for (int k = 0; k < BURST_BEATS; k++) begin
+          int first = 30 * b + 2 * k;
+          burst.data[k] = {compress_entry(stage[first + 1], 1), compress_entry(stage[first + 1], 0),
+                           compress_entry(stage[first], 1), compress_entry(stage[first], 0)};
+        end
+        expected_writes.push_back(burst);
+      end
+      stage_open = 0;
+    endfunction
+
+    // Inputs of the lists of block (x, y), once it is P + 1
+    function block_inputs_t block_inputs(int x, int y);
+      block_inputs_t in;
+      int n = block_index(x, y);
+
+      in.x = x;
+      in.y = y;
+      for (int i = 0; i < 4; i++) begin
+        in.left_available[i] = x > 0;
+        in.left[i] = x > 0 ? written[n - 1][4 * i + 3] : UNAVAILABLE_ENTRY;
+      end
+      for (int k = -1; k <= 4; k++) begin
+        int column = 4 * x + k;
+        in.above_available[k + 1] = y > 0 && column >= 0 && column < LINE_ENTRIES;
+        in.above[k + 1] = in.above_available[k + 1] ?
+                          written[block_index(column / 4, y - 1)][12 + column % 4] : UNAVAILABLE_ENTRY;
+      end
+      in.centre[0] = col_word(x, y, 0);
+      in.centre[1] = col_word(x, y, 1);
+      in.bottom_right_available = x < COLUMNS - 1;
+      in.bottom_right[0] = in.bottom_right_available ? col_word(x + 1, y, 0) : UNAVAILABLE_COL_ENTRY;
+      in.bottom_right[1] = in.bottom_right_available ? col_word(x + 1, y, 1) : UNAVAILABLE_COL_ENTRY;
+      in.refs = refs_for[n];
+      return in;
+    endfunction
+
+    // Responses, with P taken as p
+
+    function bit above_available(int x, int y, int p);
+      return y > 0 && x >= 0 && x < COLUMNS && block_index(x, y - 1) <= p && block_index(x, y) > p;
+    endfunction
+
+    function beat_t predict_read_above(int x, int y, int p);
+      beat_t beat = UNAVAILABLE_BEAT;
+      if (above_available(x, y, p))
+        for (int s = 0; s < 4; s++)
+          beat = set_slot(beat, s, written[block_index(x, y - 1)][12 + s]);
+      return beat;
+    endfunction
+
+    function beat_t predict_read_col(int x, int y, int p);
+      if (row_released(y, p)) return col_beat(UNAVAILABLE_COL_ENTRY, UNAVAILABLE_COL_ENTRY);
+      return col_beat(col_word(x, y, 0), col_word(x, y, 1));
+    endfunction
+
+    function response_t predict_seed(int x, int y, int p);
+      response_t beats;
+      int n = block_index(x, y);
+      bit a1_available = x > 0 && p == n - 1;
+      bit b1_available = above_available(x, y, p);
+      bit b0_available = x < COLUMNS - 1 && above_available(x + 1, y, p);
+      bit b2_available = x > 0 && y > 0 && block_index(x - 1, y - 1) <= p && p < n;
+      entry_t a1 = a1_available ? written[n - 1][15] : UNAVAILABLE_ENTRY;
+      entry_t b1 = b1_available ? written[block_index(x, y - 1)][15] : UNAVAILABLE_ENTRY;
+      entry_t b0 = b0_available ? written[block_index(x + 1, y - 1)][12] : UNAVAILABLE_ENTRY;
+      entry_t b2 = b2_available ? written[block_index(x - 1, y - 1)][15] : UNAVAILABLE_ENTRY;
+
+      beats.push_back(seed_spatial_beat(a1, a1_available, b1, b1_available, b0, b0_available, b2, b2_available));
+      beats.push_back(predict_read_col(x, y, p));
+      return beats;
+    endfunction
+
+    function response_t predict_merge(int pu, int x, int y, int p);
+      response_t beats;
+      if (block_index(x, y) <= p) begin
+        beats.push_back(mismatch_beat());
+        return beats;
+      end
+      return merge_response(block_inputs(x, y), active, pu);
+    endfunction
+
+    function beat_t predict_amvp(int pu, int list, int target, entry_t motion, int x, int y, int p);
+      if (block_index(x, y) <= p) return mismatch_beat();
+      return amvp_response(block_inputs(x, y), active, pu, list, target, motion);
+    endfunction
+
+    function beat_t frame_start_response(int stream, bit parity);
+      beat_t beat = '0;
+      beat[1:0] = stream[1:0];
+      beat[2] = parity;
+      return beat;
+    endfunction
+
+    // Any request. stream and parity matter only for FRAME_START, the
+    // others are taken to name the current frame.
+    function response_t predict(int port, int kind, int stream, bit parity, int x, int y, int pu, int list,
+                                int target, entry_t motion, int p);
+      response_t beats;
+      if (kind > KIND_FRAME_START || (port != PORT_MD && kind >= KIND_MERGE)) begin
+        beats.push_back(UNAVAILABLE_BEAT);
+        return beats;
+      end
+      case (kind)
+        KIND_READ_ABOVE: beats.push_back(predict_read_above(x, y, p));
+        KIND_READ_COL: beats.push_back(predict_read_col(x, y, p));
+        KIND_SEED: beats = predict_seed(x, y, p);
+        KIND_MERGE: beats = predict_merge(pu, x, y, p);
+        KIND_AMVP: beats.push_back(predict_amvp(pu, list, target, motion, x, y, p));
+        default: beats.push_back(frame_start_response(stream, parity));
+      endcase
+      return beats;
+    endfunction
+
+    // True when some P from first_pointer to last_pointer gives observed.
+    // SEED slots are matched one by one, since each may see its own P.
+    function bit matches_any(response_t observed, int port, int kind, int stream, bit parity, int x, int y,
+                             int pu, int list, int target, entry_t motion, int first_pointer, int last_pointer);
+      response_t expected;
+      bit slot_found [8];
+
+      if (kind == KIND_SEED) begin
+        if (observed.size() != 2) return 0;
+        foreach (slot_found[i]) slot_found[i] = 0;
+        for (int p = first_pointer; p <= last_pointer; p++) begin
+          expected = predict(port, kind, stream, parity, x, y, pu, list, target, motion, p);
+          for (int i = 0; i < 8; i++)
+            if (slot(observed[i / 4], i % 4) == slot(expected[i / 4], i % 4)) slot_found[i] = 1;
+        end
+        foreach (slot_found[i]) if (!slot_found[i]) return 0;
+        return 1;
+      end
+
+      for (int p = first_pointer; p <= last_pointer; p++) begin
+        expected = predict(port, kind, stream, parity, x, y, pu, list, target, motion, p);
+        if (responses_equal(expected, observed)) return 1;
+      end
+      return 0;
+    endfunction
+
+  endclass
 
 endpackage

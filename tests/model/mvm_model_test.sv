@@ -226,6 +226,9 @@ module mvm_model_test;
     check("A match, B match", amvp_is(amvp_list_beat(in, cfg, 0, 0, 1), 7, 7, 100, -8));
     check("A scaled, B none", amvp_is(amvp_list_beat(in, cfg, 0, 0, 0), 3, 3, 0, 0));
 
+    // Whole block
+    run_block_cases();
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "model self-check failed");
     $finish;
@@ -234,5 +237,122 @@ module mvm_model_test;
   function automatic beat_t amvp_list_beat(block_inputs_t in, config_t cfg, int pu, int list, int target);
     return amvp_beat(amvp_list(in, cfg, pu, list, target, UNAVAILABLE_ENTRY));
   endfunction
+
+  function automatic beat_t row_beat(int n, int row);
+    beat_t beat;
+    for (int s = 0; s < 4; s++)
+      beat[64 * s +: 64] = motion_entry(n % 2000, 4 * row + s, 0, 0, 0, 7);
+    return beat;
+  endfunction
+
+  function automatic bit write_block(mvm_model model, int x, int y, bit [29:0] refs);
+    bit accepted = 1;
+    for (int row = 0; row < 4; row++)
+      accepted &= model.apply_writeback(1, 0, x, y, row, refs, row_beat(block_index(x, y), row));
+    return accepted;
+  endfunction
+
+  task automatic run_block_cases();
+    mvm_model model = new();
+    response_t beats;
+    response_t observed;
+    beat_t beat;
+    write_burst_t burst;
+    bit [15:0] status;
+    bit accepted;
+    int n;
+
+    // Configuration over the ring
+    model.ring_write('h010, 16'b10_0000_0101);
+    model.ring_write('h011, 16'hFFFE);
+    model.ring_write('h020, 16'd3);
+    model.ring_write('h040, 16'h0012);
+    model.ring_write('h041, 16'h3400);
+    model.ring_write('h042, 16'h0034);
+    model.ring_write('h043, 16'h0000);
+    check("register read back", model.ring_read('h011) == 16'h00FE && model.ring_read('h041) == 16'h3400);
+    check("frame start waits for a bank", !model.apply_frame_start(1, 0, '0));
+    model.ring_write('h002, 16'd1);
+    check("commit busy", model.ring_read('h001) == 16'h0008);
+    model.capture_commit();
+    check("committed stream", model.ring_read('h001) == 16'h0020);
+    check("captured fields", model.captured[1].num_ref_idx[0] == 2 && model.captured[1].distance[0][0] == -2 &&
+          model.captured[1].read_base == 32'h0012_3400 && model.captured[1].tmvp_enable);
+
+    // Collocated field of rows 0 and 1
+    for (int x = 0; x < COLUMNS; x++)
+      for (int y = 0; y < 2; y++)
+        model.set_col_entries(32'h0012_3400, x, y, col_entry(x, y, 0), UNAVAILABLE_COL_ENTRY);
+
+    check("frame start", model.apply_frame_start(1, 0, '0));
+    check("fill reads", model.expected_reads.size() == 8 && model.expected_reads[0] == 32'h0012_3400 &&
+          model.expected_reads[3] == 32'h0012_3400 + 720 && model.expected_reads[4] == 32'h0012_3800);
+    check("frame start beat", model.frame_start_response(1, 1) == 256'd5);
+
+    // Row 0 and the first blocks of row 1
+    accepted = 1;
+    for (int x = 0; x < COLUMNS; x++) accepted &= write_block(model, x, 0, '0);
+    for (int x = 0; x < 4; x++) accepted &= write_block(model, x, 1, '0);
+    check("write-backs accepted", accepted);
+    check("pointer", model.pointer == 123);
+    check("row 2 fill", model.expected_reads.size() == 12 && model.expected_reads[8] == 32'h0012_3400 + 2048);
+    check("compressor bursts", model.expected_writes.size() == 4);
+    burst = model.expected_writes[1];
+    check("compressor address", burst.address == 32'h0034_0000 + 240);
+    check("compressor data", burst.data[0][31:0] == compress_entry(motion_entry(30, 0, 0, 0, 0, 7), 0) &&
+          burst.data[0][63:32] == UNAVAILABLE_COL_ENTRY &&
+          burst.data[0][95:64] == compress_entry(motion_entry(31, 0, 0, 0, 0, 7), 0));
+    check("line row tags", model.line_row[15] == 1 && model.line_row[16] == 0);
+
+    // READ_ABOVE of block (4, 1) and (3, 1) across the window
+    n = block_index(4, 1);
+    check("above available", slot(model.predict_read_above(4, 1, n - 1), 2) ==
+          motion_entry(4, 14, 0, 0, 0, 7));
+    check("above after own write-back", model.predict_read_above(4, 1, n) == UNAVAILABLE_BEAT);
+    check("above row 0", model.predict_read_above(4, 0, n - 1) == UNAVAILABLE_BEAT);
+    observed.push_back(model.predict_read_above(4, 1, n - 1));
+    check("window accepts either", model.matches_any(observed, PORT_CS, KIND_READ_ABOVE, 1, 0, 4, 1, 0, 0, 0,
+                                                     UNAVAILABLE_ENTRY, n - 1, n));
+    check("window rejects outside", !model.matches_any(observed, PORT_CS, KIND_READ_ABOVE, 1, 0, 4, 1, 0, 0, 0,
+                                                       UNAVAILABLE_ENTRY, n, n + 1));
+
+    // SEED of block (4, 1) as P + 1
+    beats = model.predict_seed(4, 1, n - 1);
+    check("seed A1", slot(beats[0], 0) == motion_entry(123, 15, 0, 0, 0, 7));
+    check("seed B1", slot(beats[0], 1) == motion_entry(4, 15, 0, 0, 0, 7));
+    check("seed B0", slot(beats[0], 2) == motion_entry(5, 12, 0, 0, 0, 7));
+    check("seed B2", slot(beats[0], 3) == motion_entry(3, 15, 0, 0, 0, 7));
+    check("seed collocated", beats[1] == col_beat(col_entry(4, 1, 0), UNAVAILABLE_COL_ENTRY));
+    beats = model.predict_seed(4, 1, n - 2);
+    check("seed A1 only at P + 1", slot(beats[0], 0) == UNAVAILABLE_ENTRY && slot(beats[0], 3) != UNAVAILABLE_ENTRY);
+
+    // MERGE and AMVP of block P + 1 and of an older block
+    beats = model.predict_merge(0, 4, 1, n - 1);
+    check("merge of P + 1", beats.size() == 2 && slot(beats[0], 0) == motion_entry(123, 15, 0, 0, 0, 7));
+    beats = model.predict_merge(0, 3, 1, n - 1);
+    check("merge of old block", beats.size() == 1 && beats[0] == mismatch_beat());
+    check("amvp of old block", model.predict_amvp(0, 0, 0, UNAVAILABLE_ENTRY, 3, 1, n - 1) == mismatch_beat());
+    check("search port merge", model.predict(PORT_FS, KIND_MERGE, 1, 0, 4, 1, 0, 0, 0, UNAVAILABLE_ENTRY, n - 1)[0]
+          == UNAVAILABLE_BEAT);
+
+    // Collocated row release
+    check("row 0 released", model.predict_read_col(5, 0, 119) == col_beat(UNAVAILABLE_COL_ENTRY, UNAVAILABLE_COL_ENTRY));
+    check("row 0 held", model.predict_read_col(5, 0, 118) == col_beat(col_entry(5, 0, 0), UNAVAILABLE_COL_ENTRY));
+    model.note_read_error(32'h0012_3400 + 1024 + 16);
+    check("error beat", model.predict_read_col(2, 1, n - 1) == col_beat(UNAVAILABLE_COL_ENTRY, UNAVAILABLE_COL_ENTRY) &&
+          model.predict_read_col(4, 1, n - 1) == col_beat(col_entry(4, 1, 0), UNAVAILABLE_COL_ENTRY));
+
+    // Dropped beats and the sticky status
+    status = model.ring_read('h001);
+    check("fresh status", status == 16'h0022);
+    check("wrong block dropped", !model.apply_writeback(1, 0, 9, 1, 0, '0, '0));
+    check("wrong frame dropped", !model.apply_writeback(1, 1, 4, 1, 0, '0, '0));
+    check("drop status", model.ring_read('h001) == 16'h0021 && model.ring_read('h001) == 16'h0020);
+
+    // Core reset clears the captured banks
+    model.core_reset();
+    check("reset status", model.ring_read('h001) == 16'h0000 && model.pointer == -1);
+    check("reset pending kept", model.ring_read('h040) == 16'h0012);
+  endtask
 
 endmodule
