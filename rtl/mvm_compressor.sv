@@ -88,11 +88,17 @@ module mvm_compressor (
   logic         stage_sel_next;
   logic         drain_sel;
   logic         accept;
+  logic         starting;
+  logic         staged;
   logic         closing;
   logic         drain_done;
 
+  // A row opens with block 0 only, so an entry that finds no open row is
+  // dropped rather than starting a row at the wrong address.
   assign accept = comp_valid & comp_ready;
-  assign closing = accept && comp_x == LAST_BLOCK;
+  assign starting = comp_x == 7'd0;
+  assign staged = accept && (starting || stage_state[stage_sel] == STAGE_OPEN);
+  assign closing = staged && comp_x == LAST_BLOCK;
   assign stage_sel_next = stage_sel ^ closing;
 
   // An entry taken in the frame start cycle still belongs to the old frame,
@@ -100,7 +106,7 @@ module mvm_compressor (
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       state_next[m] = stage_state[m];
-      if (accept && stage_sel == 1'(m)) begin
+      if (staged && stage_sel == 1'(m)) begin
         if (closing) begin
           state_next[m] = STAGE_CLOSED;
         end else if (frame_start) begin
@@ -126,7 +132,7 @@ module mvm_compressor (
     end else begin
       for (int m = 0; m < 2; m++) begin
         stage_state[m] <= state_next[m];
-        if (accept && stage_sel == 1'(m) && stage_state[m] == STAGE_FREE) begin
+        if (staged && starting && stage_sel == 1'(m)) begin
           row_base[m] <= act_wbase + 22'(comp_y);
         end
       end
@@ -147,7 +153,7 @@ module mvm_compressor (
   logic         queue_pop;
 
   assign queue_pop = queue_count != 2'd0 && phase;
-  assign queue_next = queue_count + 2'(accept) - 2'(queue_pop);
+  assign queue_next = queue_count + 2'(staged) - 2'(queue_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,7 +165,7 @@ module mvm_compressor (
       end
     end else begin
       for (int q = 0; q < 2; q++) begin
-        if (accept && queue_write == 1'(q)) begin
+        if (staged && queue_write == 1'(q)) begin
           queue_macro[q] <= stage_sel;
           queue_x[q] <= comp_x;
           queue_motion[q] <= comp_entry[53:0];
@@ -176,7 +182,7 @@ module mvm_compressor (
       queue_count <= 2'd0;
       phase <= 1'b0;
     end else begin
-      if (accept) begin
+      if (staged) begin
         queue_write <= ~queue_write;
       end
       if (queue_pop) begin
