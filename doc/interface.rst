@@ -47,6 +47,9 @@ Bits    Field        Meaning
 An entry with ``ref0 = ref1 = 7`` is intra or unavailable. The block itself
 writes the *unavailable entry*, all zero except ``ref0 = ref1 = 7``, wherever
 a slot has no data. Two entries have *equal motion* when bits 53:0 are equal.
+Mode decision must write zero vectors in a list whose index is 7, and the
+block does the same in every candidate it returns, so this comparison is the
+one of ITU-T H.265 (same lists used, same vectors and indices in each).
 ``predFlagLX`` of an entry is ``refX != 7``.
 
 Collocated entry (32 bits)
@@ -241,7 +244,9 @@ SEED
 ~~~~
 
 Beat 0 holds the spatial neighbours of the 2Nx2N prediction unit of block
-``(x, y)``, each an entry or the unavailable entry:
+``(x, y)``, each an entry or the unavailable entry. A stored entry whose two
+reference indices are 7 is returned as the unavailable entry and takes no
+part in pruning:
 
 ==== ========= =====================================================
 Slot Neighbour Source
@@ -283,13 +288,16 @@ returned once the row-0 fill has completed.
 
 A frame start is expected after the last write-back of the previous frame.
 If it comes earlier, the previous frame ends there: a compressor row that
-was not complete is discarded, and complete rows still drain.
+was not complete is discarded, and complete rows still drain. Collocated
+fills of the previous frame that were not yet issued are dropped.
 
 MERGE and AMVP (mode decision only)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These name block ``P + 1`` of the current frame and are answered from the
 list buffer.
+
+A PU of 5 to 7 gets the mismatch beat described below.
 
 * Block ``(x, y)`` is ``P + 1``: the response returns once that list has
   been built. The latency bound applies from the cycle the list is built.
@@ -356,6 +364,7 @@ mismatch flag.
 Mode decision writes back every block of the frame in raster order, four
 beats each. A beat whose frame is not the current one, or whose block is not
 ``P + 1``, is accepted and dropped (the ``wb_dropped`` status bit is set).
+Rows are stored as they arrive, and ``P`` advances on the row-3 beat.
 When row 3 is accepted, ``P`` advances and the lists of the next block are
 built. What each beat updates:
 
@@ -429,7 +438,9 @@ of the target::
     factor = Clip3(-4096, 4095, (tb * tx + 32) >> 6)
     mv'    = Clip3(-32768, 32767, Sign(factor * mv) * ((|factor * mv| + 127) >> 8))
 
-applied to each component. Spatial vectors enter sign-extended from 12 bits,
+applied to each component. A vector whose distance equals the target's is
+taken unscaled, because for ``|td|`` of 72 or more the formula gives a factor
+of 255 or 257 instead of 256. Spatial vectors enter sign-extended from 12 bits,
 collocated ones from 14 bits.
 
 AMVP list for list X and target index r
@@ -470,12 +481,12 @@ Five candidates, ``MaxNumMergeCand`` = 5.
 1. Spatial, in the order A1, B1, B0, A0, B2, with the exclusions above:
    B1 is dropped if its motion equals A1's; B0 if it equals B1's; A0 if it
    equals A1's; B2 if it equals A1's or B1's, and B2 is not considered when
-   the four before it are all available. Comparisons use the neighbours as
-   read, and only when both are available.
+   A1, B1, B0 and A0 all remain candidates after pruning. Comparisons use
+   the neighbours as read, and only when both are available.
 2. Temporal, if ``tmvp_enable`` and fewer than five: the L0 part with target
    index 0 of L0 as in AMVP step 6 (X = 0), and for B frames the L1 part
    with target index 0 of L1 (X = 1). The candidate exists if either part
-   exists; an absent part has reference index 7.
+   exists; an absent part has reference index 7 and a zero vector.
 3. Combined bi-predictive, B frames only, when the count so far
    ``numOrig`` is 2 to 4: for ``combIdx`` = 0, 1, ... with
    ``l0Cand = {0,1,0,2,1,2,0,3,1,3,2,3}[combIdx]`` and
@@ -513,7 +524,8 @@ Collocated compressor
 
 The top-left 4x4 entry of each written-back block is turned into two
 collocated entries: ``mvx``/``mvy`` sign-extended from 12 to 14 bits, and
-``ref`` = the 3-bit index, or 15 for index 7. A complete row of 120 blocks
+``ref`` = the 3-bit index, or 15 for index 7. A row is complete once the
+row-0 beat of its block 119 has been accepted. A complete row of 120 blocks
 is written to ``base_w + 1024y`` in the layout above, as four bursts of 15
 beats (``awlen`` 14, ``awsize`` 4, INCR, ``wstrb`` all ones), using the
 stream and write base latched when the row's first entry was staged. Rows
@@ -562,8 +574,8 @@ Address       Name      Access Contents
 0x018-0x01E   DIST1     R/W    7:0 ``d[1][r]``
 0x020-0x02E   CDIST0    R/W    7:0 ``c[0][r]``, r = address - 0x020
 0x030-0x03E   CDIST1    R/W    7:0 ``c[1][r]``
-0x040, 0x041  RBASE     R/W    read base address bits 31:16, 15:10
-0x042, 0x043  WBASE     R/W    write base address bits 31:16, 15:10
+0x040, 0x041  RBASE     R/W    read base address bits 31:16 (0x040), bits 15:10 in register bits 15:10 (0x041)
+0x042, 0x043  WBASE     R/W    write base address, as RBASE
 ============= ========= ====== ============================================================
 
 Addresses 0x010 to 0x043 are the pending bank. Status bits are sticky and
