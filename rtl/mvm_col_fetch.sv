@@ -330,18 +330,16 @@ module mvm_col_fetch (
   assign beat_pair = burst_pair + 6'(beat_index);
   assign push = beat_in & ~head_discard;
 
-  // Beat buffer, two entries. A beat whose half is killed in the cycle it
-  // arrives is still pushed, marked discarded, to keep the kill off the
-  // 128-bit load enables.
-  logic [127:0] buffer_data [2];
-  logic         buffer_error [2];
-  logic         buffer_discard [2];
-  logic         buffer_half [2];
-  logic [5:0]   buffer_pair [2];
-  logic         buffer_last [2];
-  logic         buffer_write;
-  logic         buffer_read;
-  logic [1:0]   buffer_count;
+  // Beat held for the macro writes. A beat whose half is killed in the
+  // cycle it arrives is still taken, marked discarded, to keep the kill off
+  // the 128-bit load enable.
+  logic [127:0] held_data;
+  logic         held_valid;
+  logic         held_error;
+  logic         held_discard;
+  logic         held_half;
+  logic [5:0]   held_pair;
+  logic         held_last;
   logic         phase;
   logic         drain_skip;
   logic         drain_write;
@@ -349,48 +347,34 @@ module mvm_col_fetch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int b = 0; b < 2; b++) begin
-        buffer_data[b] <= 128'd0;
-        buffer_error[b] <= 1'b0;
-        buffer_discard[b] <= 1'b0;
-        buffer_half[b] <= 1'b0;
-        buffer_pair[b] <= 6'd0;
-        buffer_last[b] <= 1'b0;
-      end
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (push && buffer_write == 1'(b)) begin
-          buffer_data[b] <= r_data;
-          buffer_error[b] <= r_resp != 2'b00;
-          buffer_discard[b] <= kill_half[head_half];
-          buffer_half[b] <= head_half;
-          buffer_pair[b] <= beat_pair;
-          buffer_last[b] <= head_burst == 2'd3 && r_last;
-        end else if (kill_half[buffer_half[b]]) begin
-          buffer_discard[b] <= 1'b1;
-        end
-      end
+      held_data <= 128'd0;
+      held_error <= 1'b0;
+      held_discard <= 1'b0;
+      held_half <= 1'b0;
+      held_pair <= 6'd0;
+      held_last <= 1'b0;
+    end else if (push) begin
+      held_data <= r_data;
+      held_error <= r_resp != 2'b00;
+      held_discard <= kill_half[head_half];
+      held_half <= head_half;
+      held_pair <= beat_pair;
+      held_last <= head_burst == 2'd3 && r_last;
+    end else if (kill_half[held_half]) begin
+      held_discard <= 1'b1;
     end
   end
 
-  assign drain_skip = buffer_count != 2'd0 && buffer_discard[buffer_read];
-  assign drain_write = buffer_count != 2'd0 && !buffer_discard[buffer_read] && !col_rd;
+  assign drain_skip = held_valid & held_discard;
+  assign drain_write = held_valid & ~held_discard & ~col_rd;
   assign pop = drain_skip | (drain_write & phase);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_write <= 1'b0;
-      buffer_read <= 1'b0;
-      buffer_count <= 2'd0;
+      held_valid <= 1'b0;
       phase <= 1'b0;
     end else begin
-      if (push) begin
-        buffer_write <= ~buffer_write;
-      end
-      if (pop) begin
-        buffer_read <= ~buffer_read;
-      end
-      buffer_count <= buffer_count + 2'(push) - 2'(pop);
+      held_valid <= push | (held_valid & ~pop);
       if (pop) begin
         phase <= 1'b0;
       end else if (drain_write) begin
@@ -402,42 +386,36 @@ module mvm_col_fetch (
   // row complete once the last word is written
   logic row_complete;
 
-  assign row_complete = drain_write & phase & buffer_last[buffer_read];
+  assign row_complete = drain_write & phase & held_last;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      finish_half[h] = row_complete && buffer_half[buffer_read] == 1'(h) && half_state[h] == HALF_FILLING;
+      finish_half[h] = row_complete && held_half == 1'(h) && half_state[h] == HALF_FILLING;
     end
   end
 
-  // Hold rready low unless two more beats fit: a beat taken now lands in
-  // the buffer two edges later, and rready itself is a register.
-  logic [2:0] committed;
-
-  assign committed = 3'(buffer_count) - 3'(pop) + 3'(push) + 3'(axr_rready);
-
+  // Raise rready only when nothing is held or on its way: a beat taken now
+  // is held two edges later, and rready itself is a register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axr_rready <= 1'b0;
     end else begin
-      axr_rready <= awake[1] && committed <= 3'd1;
+      axr_rready <= awake[1] && !(held_valid && !pop) && !push && !axr_rready;
     end
   end
 
   // macro access, reads first
   logic         access;
   logic [7:0]   address;
-  logic [127:0] head_data;
   logic [31:0]  fill_l0;
   logic [31:0]  fill_l1;
   logic [31:0]  read_l0;
   logic [31:0]  read_l1;
 
   assign access = col_rd | drain_write;
-  assign address = col_rd ? {col_y[0], col_x} : {buffer_half[buffer_read], buffer_pair[buffer_read], phase};
-  assign head_data = buffer_data[buffer_read];
-  assign fill_l0 = buffer_error[buffer_read] ? UNAVAILABLE : (phase ? head_data[95:64] : head_data[31:0]);
-  assign fill_l1 = buffer_error[buffer_read] ? UNAVAILABLE : (phase ? head_data[127:96] : head_data[63:32]);
+  assign address = col_rd ? {col_y[0], col_x} : {held_half, held_pair, phase};
+  assign fill_l0 = held_error ? UNAVAILABLE : (phase ? held_data[95:64] : held_data[31:0]);
+  assign fill_l1 = held_error ? UNAVAILABLE : (phase ? held_data[127:96] : held_data[63:32]);
 
   mvm_sram_col u_l0 (
     .clk        (clk),
