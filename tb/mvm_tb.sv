@@ -1,0 +1,976 @@
+// Self-checking top-level testbench of mvm
+`timescale 1ns / 1ps
+
+module mvm_tb;
+  import mvm_tb_pkg::*;
+
+  // clocks
+  logic core_clk = 0;
+  logic ring_clk = 0;
+  real period_ns = 7.518;
+  real ring_period_ns = 50.0;
+  real ring_phase_ns = 13.141592;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(ring_phase_ns);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // resets start high so that their first fall is an edge
+  logic core_rst_n = 1;
+  logic ring_rst_n = 1;
+
+  // ports
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = 0;
+  logic [7:0] scan_out;
+
+  logic cs_req_valid, cs_req_ready, cs_req_parity, cs_resp_valid, cs_resp_ready, cs_resp_last;
+  logic [2:0] cs_req_kind;
+  logic [1:0] cs_req_stream;
+  logic [6:0] cs_req_x, cs_req_y;
+  logic [255:0] cs_resp_data;
+
+  logic fs_req_valid, fs_req_ready, fs_req_parity, fs_resp_valid, fs_resp_ready, fs_resp_last;
+  logic [2:0] fs_req_kind;
+  logic [1:0] fs_req_stream;
+  logic [6:0] fs_req_x, fs_req_y;
+  logic [255:0] fs_resp_data;
+
+  logic md_req_valid, md_req_ready, md_req_parity, md_resp_valid, md_resp_ready, md_resp_last;
+  logic [2:0] md_req_kind, md_req_pu, md_req_ref;
+  logic [1:0] md_req_stream;
+  logic [6:0] md_req_x, md_req_y;
+  logic md_req_list;
+  logic [63:0] md_req_motion;
+  logic [29:0] md_req_refs;
+  logic [255:0] md_resp_data;
+
+  logic md_wb_valid, md_wb_ready, md_wb_parity;
+  logic [1:0] md_wb_stream, md_wb_row;
+  logic [6:0] md_wb_x, md_wb_y;
+  logic [29:0] md_wb_refs;
+  logic [255:0] md_wb_data;
+
+  logic axr_arvalid, axr_arready, axr_rvalid, axr_rready, axr_rlast;
+  logic [31:0] axr_araddr;
+  logic [7:0] axr_arlen;
+  logic [2:0] axr_arsize;
+  logic [1:0] axr_arburst, axr_rresp;
+  logic [127:0] axr_rdata;
+
+  logic axw_awvalid, axw_awready, axw_wvalid, axw_wready, axw_wlast, axw_bvalid, axw_bready;
+  logic [31:0] axw_awaddr;
+  logic [7:0] axw_awlen;
+  logic [2:0] axw_awsize;
+  logic [1:0] axw_awburst, axw_bresp;
+  logic [127:0] axw_wdata;
+  logic [15:0] axw_wstrb;
+
+  logic [15:0] ring_in_data, ring_out_data;
+  logic ring_in_frame, ring_out_frame;
+  logic tap_tms, tap_tdi, tap_tdo;
+
+  // unused request fields of the search ports
+  logic [2:0] cs_unused_pu, fs_unused_pu, cs_unused_ref, fs_unused_ref;
+  logic cs_unused_list, fs_unused_list;
+  logic [63:0] cs_unused_motion, fs_unused_motion;
+  logic [29:0] cs_unused_refs, fs_unused_refs;
+
+  mvm dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .cs_req_valid   (cs_req_valid),
+    .cs_req_ready   (cs_req_ready),
+    .cs_req_kind    (cs_req_kind),
+    .cs_req_stream  (cs_req_stream),
+    .cs_req_parity  (cs_req_parity),
+    .cs_req_x       (cs_req_x),
+    .cs_req_y       (cs_req_y),
+    .cs_resp_valid  (cs_resp_valid),
+    .cs_resp_ready  (cs_resp_ready),
+    .cs_resp_last   (cs_resp_last),
+    .cs_resp_data   (cs_resp_data),
+    .fs_req_valid   (fs_req_valid),
+    .fs_req_ready   (fs_req_ready),
+    .fs_req_kind    (fs_req_kind),
+    .fs_req_stream  (fs_req_stream),
+    .fs_req_parity  (fs_req_parity),
+    .fs_req_x       (fs_req_x),
+    .fs_req_y       (fs_req_y),
+    .fs_resp_valid  (fs_resp_valid),
+    .fs_resp_ready  (fs_resp_ready),
+    .fs_resp_last   (fs_resp_last),
+    .fs_resp_data   (fs_resp_data),
+    .md_req_valid   (md_req_valid),
+    .md_req_ready   (md_req_ready),
+    .md_req_kind    (md_req_kind),
+    .md_req_stream  (md_req_stream),
+    .md_req_parity  (md_req_parity),
+    .md_req_x       (md_req_x),
+    .md_req_y       (md_req_y),
+    .md_req_pu      (md_req_pu),
+    .md_req_list    (md_req_list),
+    .md_req_ref     (md_req_ref),
+    .md_req_motion  (md_req_motion),
+    .md_req_refs    (md_req_refs),
+    .md_resp_valid  (md_resp_valid),
+    .md_resp_ready  (md_resp_ready),
+    .md_resp_last   (md_resp_last),
+    .md_resp_data   (md_resp_data),
+    .md_wb_valid    (md_wb_valid),
+    .md_wb_ready    (md_wb_ready),
+    .md_wb_stream   (md_wb_stream),
+    .md_wb_parity   (md_wb_parity),
+    .md_wb_x        (md_wb_x),
+    .md_wb_y        (md_wb_y),
+    .md_wb_row      (md_wb_row),
+    .md_wb_refs     (md_wb_refs),
+    .md_wb_data     (md_wb_data),
+    .axr_arvalid    (axr_arvalid),
+    .axr_arready    (axr_arready),
+    .axr_araddr     (axr_araddr),
+    .axr_arlen      (axr_arlen),
+    .axr_arsize     (axr_arsize),
+    .axr_arburst    (axr_arburst),
+    .axr_rvalid     (axr_rvalid),
+    .axr_rready     (axr_rready),
+    .axr_rdata      (axr_rdata),
+    .axr_rresp      (axr_rresp),
+    .axr_rlast      (axr_rlast),
+    .axw_awvalid    (axw_awvalid),
+    .axw_awready    (axw_awready),
+    .axw_awaddr     (axw_awaddr),
+    .axw_awlen      (axw_awlen),
+    .axw_awsize     (axw_awsize),
+    .axw_awburst    (axw_awburst),
+    .axw_wvalid     (axw_wvalid),
+    .axw_wready     (axw_wready),
+    .axw_wdata      (axw_wdata),
+    .axw_wstrb      (axw_wstrb),
+    .axw_wlast      (axw_wlast),
+    .axw_bvalid     (axw_bvalid),
+    .axw_bready     (axw_bready),
+    .axw_bresp      (axw_bresp),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .tap_tms        (tap_tms),
+    .tap_tdi        (tap_tdi),
+    .tap_tdo        (tap_tdo)
+  );
+
+  // agents
+  mvm_tb_client #(.PORT(PORT_CS)) u_cs (
+    .clk (core_clk), .rst_n (core_rst_n),
+    .req_valid (cs_req_valid), .req_ready (cs_req_ready), .req_kind (cs_req_kind),
+    .req_stream (cs_req_stream), .req_parity (cs_req_parity), .req_x (cs_req_x), .req_y (cs_req_y),
+    .req_pu (cs_unused_pu), .req_list (cs_unused_list), .req_ref (cs_unused_ref),
+    .req_motion (cs_unused_motion), .req_refs (cs_unused_refs),
+    .resp_valid (cs_resp_valid), .resp_ready (cs_resp_ready), .resp_last (cs_resp_last),
+    .resp_data (cs_resp_data)
+  );
+
+  mvm_tb_client #(.PORT(PORT_FS)) u_fs (
+    .clk (core_clk), .rst_n (core_rst_n),
+    .req_valid (fs_req_valid), .req_ready (fs_req_ready), .req_kind (fs_req_kind),
+    .req_stream (fs_req_stream), .req_parity (fs_req_parity), .req_x (fs_req_x), .req_y (fs_req_y),
+    .req_pu (fs_unused_pu), .req_list (fs_unused_list), .req_ref (fs_unused_ref),
+    .req_motion (fs_unused_motion), .req_refs (fs_unused_refs),
+    .resp_valid (fs_resp_valid), .resp_ready (fs_resp_ready), .resp_last (fs_resp_last),
+    .resp_data (fs_resp_data)
+  );
+
+  mvm_tb_client #(.PORT(PORT_MD)) u_md (
+    .clk (core_clk), .rst_n (core_rst_n),
+    .req_valid (md_req_valid), .req_ready (md_req_ready), .req_kind (md_req_kind),
+    .req_stream (md_req_stream), .req_parity (md_req_parity), .req_x (md_req_x), .req_y (md_req_y),
+    .req_pu (md_req_pu), .req_list (md_req_list), .req_ref (md_req_ref),
+    .req_motion (md_req_motion), .req_refs (md_req_refs),
+    .resp_valid (md_resp_valid), .resp_ready (md_resp_ready), .resp_last (md_resp_last),
+    .resp_data (md_resp_data)
+  );
+
+  mvm_tb_writeback u_wb (
+    .clk (core_clk), .rst_n (core_rst_n),
+    .wb_valid (md_wb_valid), .wb_ready (md_wb_ready), .wb_stream (md_wb_stream),
+    .wb_parity (md_wb_parity), .wb_x (md_wb_x), .wb_y (md_wb_y), .wb_row (md_wb_row),
+    .wb_refs (md_wb_refs), .wb_data (md_wb_data)
+  );
+
+  mvm_tb_axi_read u_axr (
+    .clk (core_clk), .rst_n (core_rst_n),
+    .arvalid (axr_arvalid), .arready (axr_arready), .araddr (axr_araddr), .arlen (axr_arlen),
+    .arsize (axr_arsize), .arburst (axr_arburst), .rvalid (axr_rvalid), .rready (axr_rready),
+    .rdata (axr_rdata), .rresp (axr_rresp), .rlast (axr_rlast)
+  );
+
+  mvm_tb_axi_write u_axw (
+    .clk (core_clk), .rst_n (core_rst_n),
+    .awvalid (axw_awvalid), .awready (axw_awready), .awaddr (axw_awaddr), .awlen (axw_awlen),
+    .awsize (axw_awsize), .awburst (axw_awburst), .wvalid (axw_wvalid), .wready (axw_wready),
+    .wdata (axw_wdata), .wstrb (axw_wstrb), .wlast (axw_wlast), .bvalid (axw_bvalid),
+    .bready (axw_bready), .bresp (axw_bresp)
+  );
+
+  mvm_tb_ring u_ring (
+    .clk (ring_clk), .rst_n (ring_rst_n),
+    .in_data (ring_in_data), .in_frame (ring_in_frame),
+    .out_data (ring_out_data), .out_frame (ring_out_frame)
+  );
+
+  mvm_tb_tap u_tap (
+    .tck (ring_clk), .tms (tap_tms), .tdi (tap_tdi), .tdo (tap_tdo)
+  );
+
+  // cycle count and the P seen by requests accepted at the next edge
+  always @(negedge core_clk) begin
+    cycle++;
+    p_snapshot = frame_p;
+    current_snapshot = current_slot;
+  end
+
+  // nothing is offered while the core is in reset
+  bit core_reset_held;
+  always @(posedge core_clk) begin
+    if (!core_rst_n && core_reset_held) begin
+      check(!cs_req_ready && !fs_req_ready && !md_req_ready && !md_wb_ready,
+            "a ready output is 1 during core reset");
+      check(!cs_resp_valid && !fs_resp_valid && !md_resp_valid,
+            "a response valid is 1 during core reset");
+      check(!axr_arvalid && !axr_rready && !axw_awvalid && !axw_wvalid && !axw_bready,
+            "an AXI valid or ready is 1 during core reset");
+      check(cs_resp_data == 0 && fs_resp_data == 0 && md_resp_data == 0 && axr_araddr == 0 &&
+            axw_awaddr == 0 && axw_wdata == 0, "a data output is not 0 during core reset");
+    end
+    core_reset_held = !core_rst_n;
+  end
+
+  always @(negedge core_rst_n)
+    core_reset();
+
+  always @(negedge ring_rst_n)
+    ring_reset();
+
+  // ------------------------------------------------------------------
+  // run control
+
+  longint watchdog_ns = 2_000_000;
+
+  task automatic finish_run();
+    $display("checks %0d, responses %0d, lists unchecked %0d, failures %0d",
+             checks, responses_checked, lists_unchecked, failures);
+    if (failures == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failures in %0d checks", test_name, failures, checks);
+    $finish;
+  endtask
+
+  initial begin
+    longint limit;
+    if (!$value$plusargs("watchdog_ns=%d", limit))
+      limit = 0;
+    #1;
+    if (limit == 0)
+      limit = watchdog_ns;
+    #(limit * 1.0);
+    fail($sformatf("watchdog: %s still running after %0d ns", test_name, limit));
+    finish_run();
+  end
+
+  task automatic core_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count)
+      @(posedge ring_clk);
+  endtask
+
+  // both resets from power-up, at least 3 ring periods
+  task automatic startup();
+    #1;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    #(4 * ring_period_ns + random_range(0, 30));
+    ring_rst_n = 1;
+    #(random_range(0, 20));
+    core_rst_n = 1;
+    ring_cycles(12);
+  endtask
+
+  // ------------------------------------------------------------------
+  // configuration over the ring
+
+  function automatic bank_t make_bank(int stream, bit bslice);
+    bank_t bank;
+    int count0 = random_range(1, 4);
+    int count1 = bslice ? random_range(1, 3) : 1;
+    for (int i = 0; i < 64; i++)
+      bank.regs[i] = 0;
+    bank.regs[0] = {6'd0, 1'b1, 1'b0, 1'(random32()), 3'(count1), 3'(count0), bslice};
+    for (int r = 0; r < 7; r++) begin
+      bank.regs[bank_index(REG_DIST0 + r)] = 16'(8'(r + 1 + stream));
+      bank.regs[bank_index(REG_DIST1 + r)] = bslice ? 16'(8'(-(r + 1))) : 16'(8'(r + 2));
+    end
+    for (int r = 0; r < 15; r++) begin
+      int value0 = random_range(1, 12);
+      int value1 = random_range(1, 12);
+      bank.regs[bank_index(REG_CDIST0 + r)] = 16'(8'(value0));
+      bank.regs[bank_index(REG_CDIST1 + r)] = 16'(8'(random32() % 2 == 0 ? -value1 : value1));
+    end
+    bank.regs[bank_index(REG_RBASE)] = 16'h1000 + 16'(stream * 16);
+    bank.regs[bank_index(REG_WBASE)] = 16'h2000 + 16'(stream * 16);
+    return bank;
+  endfunction
+
+  task automatic load_bank(bank_t bank);
+    for (int address = REG_MODE; address <= REG_WBASE + 1; address++)
+      if (pending_address(address))
+        u_ring.write(address, bank.regs[bank_index(address)]);
+  endtask
+
+  task automatic read_status(output logic [15:0] value);
+    u_ring.read(REG_STATUS, value);
+  endtask
+
+  function automatic logic [3:0] committed_mask();
+    logic [3:0] mask;
+    for (int s = 0; s < 4; s++)
+      mask[s] = commit_valid[s];
+    return mask;
+  endfunction
+
+  // compares STATUS with what the bench has caused, then forgets the sticky bits
+  task automatic check_status(string where);
+    logic [15:0] value;
+    read_status(value);
+    check(value[0] == wb_dropped_seen && value[1] == axr_error_seen && value[2] == axw_error_seen,
+          $sformatf("%s: STATUS %04h, expected sticky bits %0d%0d%0d", where, value,
+                    axw_error_seen, axr_error_seen, wb_dropped_seen));
+    check(value[3] == 0 && value[7:4] == committed_mask() && value[15:8] == 0,
+          $sformatf("%s: STATUS %04h, expected committed streams %04b and no commit busy", where, value,
+                    committed_mask()));
+    wb_dropped_seen = 0;
+    axr_error_seen = 0;
+    axw_error_seen = 0;
+  endtask
+
+  task automatic commit(int stream);
+    logic [15:0] value;
+    u_ring.write(REG_COMMIT, 16'(stream));
+    committed[stream] = pending;
+    commit_valid[stream] = 1;
+    bank_committed(stream);
+    for (int tries = 0; tries < 20; tries++) begin
+      ring_cycles(4);
+      u_ring.read(REG_STATUS, value);
+      wb_dropped_seen = 0;
+      axr_error_seen = 0;
+      axw_error_seen = 0;
+      if (!value[3] && value[4 + stream])
+        break;
+    end
+    check(!value[3] && value[4 + stream], $sformatf("commit of stream %0d not done, STATUS %04h", stream, value));
+  endtask
+
+  bank_t banks [4];
+
+  task automatic configure_all(bit bslice);
+    for (int s = 0; s < 4; s++) begin
+      banks[s] = make_bank(s, bslice);
+      load_bank(banks[s]);
+      commit(s);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // mode decision model
+
+  int decision_cycles = 40;
+  int parity_of [4];
+
+  function automatic logic [29:0] random_refs(bank_t bank);
+    logic [29:0] refs;
+    for (int p = 0; p < 5; p++)
+      for (int l = 0; l < 2; l++)
+        refs[3 * (2 * p + l) +: 3] = 3'(random_range(0, bank_count(bank, l) - 1));
+    if (!bank_bslice(bank))
+      for (int p = 0; p < 5; p++)
+        refs[3 * (2 * p + 1) +: 3] = 0;
+    return refs;
+  endfunction
+
+  function automatic int small_vector(int large_percent);
+    if (chance(large_percent))
+      return random_range(-2048, 2047);
+    return random_range(-40, 40);
+  endfunction
+
+  // a motion as mode decision might choose it, sometimes copying a neighbour's
+  function automatic logic [63:0] random_motion(int slot, int x, int y, bank_t bank, int large_percent);
+    int use0;
+    int use1;
+    int choice = random_range(0, 99);
+    if (choice < 8)
+      return NO_ENTRY;
+    if (choice < 22 && x > 0)
+      return right_column[slot][y][x - 1][random_range(0, 3)] & 64'h003F_FFFF_FFFF_FFFF;
+    if (choice < 34 && y > 0)
+      return bottom[slot][y - 1][4 * x + random_range(0, 3)] & 64'h003F_FFFF_FFFF_FFFF;
+    use0 = 1;
+    use1 = 0;
+    if (bank_bslice(bank)) begin
+      int kind = random_range(0, 2);
+      use0 = kind != 1;
+      use1 = kind != 0;
+    end
+    return make_entry(use0 ? small_vector(large_percent) : 0, use0 ? small_vector(large_percent) : 0,
+                      use1 ? small_vector(large_percent) : 0, use1 ? small_vector(large_percent) : 0,
+                      use0 ? random_range(0, bank_count(bank, 0) - 1) : 7,
+                      use1 ? random_range(0, bank_count(bank, 1) - 1) : 7, 0);
+  endfunction
+
+  function automatic logic [63:0] with_cost(logic [63:0] entry);
+    if (intra(entry))
+      return NO_ENTRY;
+    entry[63:54] = 10'(random32());
+    return entry;
+  endfunction
+
+  function automatic request_t make_request(int kind, int stream, int parity, int x, int y);
+    request_t request;
+    request.kind = kind;
+    request.stream = stream;
+    request.parity = parity;
+    request.x = x;
+    request.y = y;
+    request.pu = 0;
+    request.list = 0;
+    request.target = 0;
+    request.motion = 0;
+    request.refs = 0;
+    request.timed = 0;
+    return request;
+  endfunction
+
+  task automatic client_send(int port, request_t request);
+    case (port)
+      PORT_CS: u_cs.send(request);
+      PORT_FS: u_fs.send(request);
+      default: u_md.send(request);
+    endcase
+  endtask
+
+  function automatic int client_load(int port);
+    case (port)
+      PORT_CS: return u_cs.waiting.size() + u_cs.outstanding.size();
+      PORT_FS: return u_fs.waiting.size() + u_fs.outstanding.size();
+      default: return u_md.waiting.size() + u_md.outstanding.size();
+    endcase
+  endfunction
+
+  task automatic md_frame_start(int stream, int parity, logic [29:0] refs, bit wait_response);
+    request_t request = make_request(FRAME_START, stream, parity, 0, 0);
+    int target = u_md.completed_count + client_load(PORT_MD) + 1;
+    request.refs = refs;
+    u_md.send(request);
+    if (wait_response)
+      while (u_md.completed_count < target)
+        @(posedge core_clk);
+  endtask
+
+  logic [63:0] first_pu_motion [5];
+
+  // the fifteen list requests of block (x, y)
+  task automatic md_send_lists(int stream, int parity, int x, int y, logic [29:0] refs, bit bslice,
+                               bit timed, output int count);
+    int order [5] = '{0, 1, 3, 2, 4};
+    request_t request;
+    count = 0;
+    for (int pu = 0; pu < 5; pu++) begin
+      request = make_request(MERGE, stream, parity, x, y);
+      request.pu = pu;
+      request.timed = timed;
+      u_md.send(request);
+      count++;
+    end
+    foreach (order[i])
+      for (int l = 0; l < (bslice ? 2 : 1); l++) begin
+        int pu = order[i];
+        request = make_request(AMVP, stream, parity, x, y);
+        request.pu = pu;
+        request.list = l;
+        request.target = int'(refs[3 * (2 * pu + l) +: 3]);
+        request.motion = pu == 2 ? first_pu_motion[1] : pu == 4 ? first_pu_motion[3] : 64'd0;
+        request.timed = timed;
+        u_md.send(request);
+        count++;
+      end
+  endtask
+
+  // one block of mode decision: lists, decision time, write-back
+  task automatic md_block(int stream, int parity, int x, int y, int large_percent);
+    int slot = frame_slot(stream, parity);
+    bank_t bank = active[slot];
+    logic [63:0] entries [16];
+    logic [63:0] upper;
+    logic [63:0] lower;
+    logic [29:0] refs_next;
+    int target;
+    int count;
+    int partition;
+
+    first_pu_motion[1] = with_cost(random_motion(slot, x, y, bank, large_percent));
+    first_pu_motion[3] = with_cost(random_motion(slot, x, y, bank, large_percent));
+    target = u_md.completed_count + client_load(PORT_MD);
+    md_send_lists(stream, parity, x, y, announced[slot][block_index(x, y)], bank_bslice(bank), 0, count);
+    target += count;
+    while (u_md.completed_count < target)
+      @(posedge core_clk);
+    core_cycles(decision_cycles - 1);
+
+    partition = random_range(0, 2);
+    upper = partition == 1 ? first_pu_motion[1] : partition == 2 ? first_pu_motion[3] :
+            with_cost(random_motion(slot, x, y, bank, large_percent));
+    lower = with_cost(random_motion(slot, x, y, bank, large_percent));
+    for (int i = 0; i < 16; i++) begin
+      case (partition)
+        0: entries[i] = upper;
+        1: entries[i] = i < 8 ? upper : lower;
+        default: entries[i] = i % 4 < 2 ? upper : lower;
+      endcase
+    end
+    refs_next = random_refs(bank);
+    u_wb.send_block(stream, parity, x, y, entries, refs_next);
+    while (frame_p[slot] < block_index(x, y) && current_slot == slot)
+      @(posedge core_clk);
+  endtask
+
+  // write-back only, without list requests
+  task automatic md_fill_blocks(int stream, int parity, int count);
+    int slot = frame_slot(stream, parity);
+    for (int n = frame_p[slot] + 1; n < count; n++) begin
+      logic [63:0] entries [16];
+      int x = n % BLOCKS_X;
+      int y = n / BLOCKS_X;
+      for (int i = 0; i < 16; i++)
+        entries[i] = with_cost(random_motion(slot, x, y, active[slot], 5));
+      u_wb.send_block(stream, parity, x, y, entries, random_refs(active[slot]));
+    end
+    while (frame_p[slot] < count - 1)
+      @(posedge core_clk);
+  endtask
+
+  // search clients work on blocks up to `ahead` past P + 1, into the next frame too
+  task automatic search_client(int port, int stream_order [$], int rows, int ahead, int outstanding_limit);
+    int frame_slots [$];
+    foreach (stream_order[f])
+      frame_slots.push_back(frame_slot(stream_order[f], 0));
+    foreach (frame_slots[f]) begin
+      int slot = frame_slots[f];
+      int stream = slot / 2;
+      int parity = slot % 2;
+      for (int n = 0; n < rows * BLOCKS_X; n++) begin
+        int x = n % BLOCKS_X;
+        int y = n / BLOCKS_X;
+        while (!((current_slot == slot && n <= frame_p[slot] + 1 + ahead) ||
+                 (n < ahead && (f == 0 ? current_slot < 0 : current_slot == frame_slots[f - 1])) ||
+                 (current_slot == slot && n < ahead)) ||
+               client_load(port) >= outstanding_limit)
+          @(posedge core_clk);
+        if (port == PORT_CS) begin
+          client_send(port, make_request(SEED, stream, parity, x, y));
+          client_send(port, make_request(READ_COL, stream, parity, x, y));
+        end else begin
+          client_send(port, make_request(READ_ABOVE, stream, parity, x, y));
+          client_send(port, make_request(SEED, stream, parity, x, y));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_writes_drained(int limit);
+    for (int i = 0; i < limit && writes.size() > 0; i++)
+      @(posedge core_clk);
+    check(writes.size() == 0, $sformatf("%0d write bursts never arrived", writes.size()));
+  endtask
+
+  task automatic wait_clients_idle(int limit);
+    for (int i = 0; i < limit && !(u_cs.idle() && u_fs.idle() && u_md.idle()); i++)
+      @(posedge core_clk);
+    check(u_cs.idle() && u_fs.idle() && u_md.idle(),
+          $sformatf("requests left unanswered: cs %0d, fs %0d, md %0d", client_load(PORT_CS),
+                    client_load(PORT_FS), client_load(PORT_MD)));
+  endtask
+
+  // ------------------------------------------------------------------
+  // runs
+
+  task automatic run_workload();
+    int stream_order [$] = '{0, 1, 2, 3};
+    int rows = 2;
+    longint total;
+    int count;
+    void'($value$plusargs("rows=%d", rows));
+    watchdog_ns = 30_000_000;
+    startup();
+    configure_all(1);
+    u_axr.rvalid_percent = 90;
+    u_axr.latency = 12;
+    u_axw.wready_percent = 80;
+    fork
+      search_client(PORT_CS, stream_order, rows, 6, 6);
+      search_client(PORT_FS, stream_order, rows, 3, 4);
+      begin
+        foreach (stream_order[f]) begin
+          int stream = stream_order[f];
+          if (f > 0) begin
+            u_cs.wait_slot_done(frame_slot(stream_order[f - 1], 0));
+            u_fs.wait_slot_done(frame_slot(stream_order[f - 1], 0));
+          end
+          md_frame_start(stream, 0, random_refs(banks[stream]), 1);
+          for (int n = 0; n < rows * BLOCKS_X; n++)
+            md_block(stream, 0, n % BLOCKS_X, n / BLOCKS_X, 6);
+        end
+      end
+    join
+    wait_clients_idle(2000);
+    wait_writes_drained(3000);
+    check_status("after the workload");
+
+    // steady state: each frame from its ninth block on
+    total = 0;
+    count = 0;
+    for (int i = 1; i < advance_cycle.size(); i++)
+      if (advance_frame[i] == advance_frame[i - 1] && advance_block[i - 1] >= 8) begin
+        total += advance_cycle[i] - advance_cycle[i - 1];
+        count++;
+      end
+    check(count > 0, "no steady-state blocks");
+    if (count > 0) begin
+      $display("%0d blocks in %0d cycles of steady state, %0d blocks over the whole run",
+               count, total, advance_cycle.size());
+      $display("FIGURE block_cycles %0d", (total + count - 1) / count);
+      check((total + count - 1) / count <= 128,
+            $sformatf("%0d cycles per block, more than 128", (total + count - 1) / count));
+    end
+  endtask
+
+  // each kind alone, with an empty response buffer and its data ready
+  task automatic timed_request(int port, request_t request);
+    int target;
+    request.timed = 1;
+    core_cycles(12);
+    case (port)
+      PORT_CS: target = u_cs.completed_count + 1;
+      PORT_FS: target = u_fs.completed_count + 1;
+      default: target = u_md.completed_count + 1;
+    endcase
+    client_send(port, request);
+    for (int i = 0; i < 200; i++) begin
+      int done_count = port == PORT_CS ? u_cs.completed_count : port == PORT_FS ? u_fs.completed_count :
+                       u_md.completed_count;
+      if (done_count >= target)
+        break;
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic run_latency();
+    int slot = frame_slot(0, 0);
+    int count;
+    watchdog_ns = 1_500_000;
+    startup();
+    banks[0] = make_bank(0, 1);
+    load_bank(banks[0]);
+    commit(0);
+    md_frame_start(0, 0, random_refs(banks[0]), 1);
+    $display("frame start answered %0d cycles after the last row-0 beat",
+             cycle - u_axr.last_beat_cycle);
+    md_fill_blocks(0, 0, BLOCKS_X + 2);
+    core_cycles(300);
+
+    for (int port = 0; port < 3; port++)
+      for (int kind = 0; kind < 8; kind++) begin
+        if (port == PORT_MD && kind >= MERGE && kind <= FRAME_START)
+          continue;
+        timed_request(port, make_request(kind, 0, 0, 5, 1));
+        if (kind <= SEED)
+          timed_request(port, make_request(kind, 0, 0, 2, 1));
+      end
+
+    // lists of P + 1, long after they were built, completion requests included
+    first_pu_motion[1] = make_entry(17, -5, 0, 0, 0, 7, 0);
+    first_pu_motion[3] = make_entry(-3, 9, 4, 4, 0, 0, 0);
+    for (int pu = 0; pu < 5; pu++)
+      for (int l = 0; l < 3; l++) begin
+        request_t request = make_request(l == 2 ? MERGE : AMVP, 0, 0, 2, 1);
+        request.pu = pu;
+        request.list = l % 2;
+        request.target = int'(announced[slot][BLOCKS_X + 2][3 * (2 * pu + l % 2) +: 3]);
+        request.motion = pu == 2 ? first_pu_motion[1] : pu == 4 ? first_pu_motion[3] : 64'd0;
+        timed_request(PORT_MD, request);
+      end
+
+    // a list of a block already written back gives the mismatch flag
+    begin
+      request_t request = make_request(MERGE, 0, 0, 1, 1);
+      timed_request(PORT_MD, request);
+      request.kind = AMVP;
+      timed_request(PORT_MD, request);
+    end
+
+    wait_clients_idle(500);
+    for (int kind = 0; kind < 8; kind++)
+      $display("kind %0d: worst latency %0d", kind, latency_kind_worst[kind]);
+    $display("FIGURE response_latency %0d", latency_worst);
+    check(latency_worst > 0 && latency_worst <= 5,
+          $sformatf("worst uncontended latency %0d edges, more than 5", latency_worst));
+  endtask
+
+  task automatic run_config();
+    logic [15:0] value;
+    bank_t bank_a;
+    bank_t bank_b;
+    int slot;
+    watchdog_ns = 3_000_000;
+    startup();
+
+    // identity and reset values
+    u_ring.read(REG_ID, value);
+    check(value == 16'h4D56, $sformatf("ID reads %04h", value));
+    check_status("after reset");
+    u_ring.read(REG_BIST_CTRL, value);
+    check(value == 0, $sformatf("BIST_CTRL reads %04h after reset", value));
+    u_ring.read(REG_BIST_FAIL, value);
+    check(value == 0, $sformatf("BIST_FAIL reads %04h after reset", value));
+
+    // every pending register, written and read back
+    for (int address = REG_MODE; address <= REG_WBASE + 1; address++)
+      if (pending_address(address))
+        u_ring.write(address, 16'(random32()));
+    for (int address = 0; address < 'h48; address++) begin
+      u_ring.read(address, value);
+      if (pending_address(address))
+        check(value == pending.regs[bank_index(address)] ||
+              ((address == REG_RBASE + 1 || address == REG_WBASE + 1) &&
+               value == {10'd0, pending.regs[bank_index(address)][15:10]}),
+              $sformatf("register %03h reads %04h, written %04h", address, value,
+                        pending.regs[bank_index(address)]));
+      else if (address != REG_ID && address != REG_STATUS && address != REG_BIST_CTRL)
+        check(value == 0, $sformatf("unused register %03h reads %04h", address, value));
+    end
+    u_ring.read(10'h3FF, value);
+    check(value == 0, $sformatf("register 3FF reads %04h", value));
+
+    // packets for other nodes and empty operations pass without effect
+    begin
+      logic [15:0] returned;
+      u_ring.packet(1, 3, REG_MODE, 16'h0155, returned);
+      check(returned == 16'h0155, "write to another node changed its data word");
+      u_ring.packet(2, 4, REG_ID, 16'h1234, returned);
+      check(returned == 16'h1234, "read of another node changed its data word");
+      u_ring.packet(0, RING_NODE, REG_MODE, 16'h0077, returned);
+      check(returned == 16'h0077, "an empty operation changed its data word");
+      u_ring.packet(3, RING_NODE, REG_ID, 16'h0078, returned);
+      check(returned == 16'h0078, "operation 3 changed its data word");
+      u_ring.read(REG_MODE, value);
+      check(value == pending.regs[0], $sformatf("MODE reads %04h after packets for other nodes", value));
+    end
+
+    // stream 1 committed with bank A, a frame start uses it
+    bank_a = make_bank(1, 1);
+    load_bank(bank_a);
+    commit(1);
+    check_status("after a commit");
+    md_frame_start(1, 0, random_refs(bank_a), 1);
+    md_fill_blocks(1, 0, 3);
+
+    // a frame start during an update of the pending bank keeps bank A
+    bank_b = make_bank(1, 0);
+    bank_b.regs[bank_index(REG_RBASE)] = 16'h3A00;
+    bank_b.regs[bank_index(REG_WBASE)] = 16'h3B00;
+    for (int address = REG_MODE; address <= REG_WBASE + 1; address++)
+      if (pending_address(address)) begin
+        u_ring.write(address, bank_b.regs[bank_index(address)]);
+        if (address == REG_CDIST0 + 3)
+          md_frame_start(1, 1, random_refs(bank_a), 0);
+      end
+    while (!u_md.idle())
+      @(posedge core_clk);
+    slot = frame_slot(1, 1);
+    check(bank_rbase(active[slot]) == bank_rbase(bank_a), "bench: bank A expected active");
+    md_fill_blocks(1, 1, 2);
+    u_cs.send(make_request(READ_COL, 1, 1, 7, 0));
+    u_cs.send(make_request(SEED, 1, 1, 2, 0));
+    wait_clients_idle(500);
+
+    // after the commit the next frame start takes bank B
+    commit(1);
+    md_frame_start(1, 0, random_refs(bank_b), 1);
+    md_fill_blocks(1, 0, 2);
+    u_fs.send(make_request(READ_COL, 1, 0, 9, 1));
+    wait_clients_idle(500);
+
+    // a frame start of a stream without a bank waits for its commit
+    md_frame_start(2, 0, random_refs(bank_b), 0);
+    core_cycles(200);
+    check(u_md.outstanding.size() == 1, "frame start of an uncommitted stream was answered");
+    load_bank(make_bank(2, 1));
+    commit(2);
+    while (!u_md.idle())
+      @(posedge core_clk);
+    md_fill_blocks(2, 0, 2);
+
+    // a second COMMIT while the first is busy is ignored
+    begin
+      logic [15:0] returned;
+      u_ring.push(1'b1, {2'd1, 4'(RING_NODE), 10'(REG_COMMIT)}, 0, 0);
+      u_ring.push(1'b0, 16'd3, 0, 0);
+      u_ring.packet(1, RING_NODE, REG_COMMIT, 16'd0, returned);
+      committed[3] = pending;
+      commit_valid[3] = 1;
+      ring_cycles(30);
+      check_status("after a COMMIT while busy");
+    end
+
+    // status bits clear when read
+    u_wb.send_beat(2, 0, 50, 3, 0, 0, '0);
+    u_wb.wait_idle();
+    core_cycles(20);
+    ring_cycles(4);
+    check_status("after a dropped write-back beat");
+    check_status("on the second read");
+    wait_writes_drained(1000);
+  endtask
+
+  task automatic wait_bist(string how);
+    logic [15:0] value;
+    int polls = 0;
+    do begin
+      ring_cycles(40);
+      u_ring.read(REG_BIST_CTRL, value);
+      polls++;
+    end while (!value[1] && polls < 400);
+    check(value[1] && !value[0], $sformatf("%s BIST not done, BIST_CTRL %04h after %0d polls", how, value, polls));
+    u_ring.read(REG_BIST_FAIL, value);
+    check(value == 0, $sformatf("%s BIST_FAIL %04h", how, value));
+  endtask
+
+  task automatic run_mbist();
+    logic [15:0] value;
+    watchdog_ns = 2_000_000;
+    startup();
+    u_ring.write(REG_BIST_CTRL, 16'h0001);
+    ring_cycles(10);
+    u_ring.read(REG_BIST_CTRL, value);
+    check(value[0] == 1 && value[1] == 0, $sformatf("BIST_CTRL %04h just after the start", value));
+    wait_bist("ring");
+
+    // the block works again after a frame start
+    banks[0] = make_bank(0, 1);
+    load_bank(banks[0]);
+    commit(0);
+    md_frame_start(0, 0, random_refs(banks[0]), 1);
+    md_fill_blocks(0, 0, BLOCKS_X + 3);
+    for (int x = 0; x < 6; x++) begin
+      u_cs.send(make_request(READ_ABOVE, 0, 0, x, 1));
+      u_fs.send(make_request(SEED, 0, 0, x, 1));
+      u_cs.send(make_request(READ_COL, 0, 0, x, 1));
+    end
+    wait_clients_idle(1000);
+    check_status("after BIST");
+  endtask
+
+  task automatic run_tap();
+    logic [63:0] captured;
+    logic [3:0] instruction;
+    logic [15:0] value;
+    watchdog_ns = 2_000_000;
+    startup();
+
+    // IDCODE is selected by the reset
+    u_tap.reset_by_tms();
+    u_tap.shift_dr(32, 64'h0, captured);
+    check(captured[31:0] == 32'h1A5D_E04B, $sformatf("IDCODE after reset %08h", captured[31:0]));
+    u_tap.shift_ir(4'b0001, instruction);
+    check(instruction == 4'b0101, $sformatf("instruction register captured %04b", instruction));
+    u_tap.shift_dr(32, 64'hFFFF_FFFF, captured);
+    check(captured[31:0] == 32'h1A5D_E04B, $sformatf("IDCODE %08h", captured[31:0]));
+
+    // BYPASS, and codes without a register of their own
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] code = i == 0 ? 4'b1111 : i == 1 ? 4'b0000 : i == 2 ? 4'b0110 : 4'b1010;
+      logic [15:0] pattern = 16'(random32());
+      u_tap.shift_ir(code, instruction);
+      check(instruction == 4'b0101, $sformatf("instruction register captured %04b", instruction));
+      u_tap.shift_dr(16, 64'(pattern), captured);
+      check(captured[15:0] == {pattern[14:0], 1'b0},
+            $sformatf("bypass with code %04b shifted %04h into %04h", code, pattern, captured[15:0]));
+    end
+
+    // TMS reset selects IDCODE again
+    u_tap.reset_by_tms();
+    u_tap.shift_dr(32, 64'h0, captured);
+    check(captured[31:0] == 32'h1A5D_E04B, $sformatf("IDCODE after TMS reset %08h", captured[31:0]));
+
+    // BIST through the test access port
+    u_tap.shift_ir(4'b0010, instruction);
+    u_tap.shift_dr(3, 64'h0, captured);
+    check(captured[2:0] == 3'b000, $sformatf("BIST register before a start %03b", captured[2:0]));
+    u_tap.shift_dr(3, 64'h1, captured);
+    u_tap.shift_dr(3, 64'h0, captured);
+    check(captured[0] == 1'b1, $sformatf("BIST register after the start %03b", captured[2:0]));
+    for (int polls = 0; polls < 400 && !captured[1]; polls++) begin
+      ring_cycles(40);
+      u_tap.shift_dr(3, 64'h0, captured);
+    end
+    check(captured[2:0] == 3'b010, $sformatf("BIST register at the end %03b", captured[2:0]));
+    u_ring.read(REG_BIST_FAIL, value);
+    check(value == 0, $sformatf("BIST_FAIL after the test access port's BIST %04h", value));
+
+    // ring reset is TRST
+    u_tap.shift_ir(4'b1111, instruction);
+    ring_rst_n = 0;
+    ring_cycles(4);
+    ring_rst_n = 1;
+    ring_cycles(6);
+    u_tap.shift_dr(32, 64'h0, captured);
+    check(captured[31:0] == 32'h1A5D_E04B, $sformatf("IDCODE after ring reset %08h", captured[31:0]));
+  endtask
+
+  initial begin
+    automatic int unsigned seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed + 7919 * test_name.len() + int'(test_name[0]));
+    $display("run %s, core clock %.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "config": run_config();
+      "mbist": run_mbist();
+      "tap": run_tap();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

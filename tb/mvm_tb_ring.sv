@@ -1,0 +1,130 @@
+// Register ring driver and pass-through check
+`timescale 1ns / 1ps
+
+module mvm_tb_ring (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic [15:0] in_data,
+  output logic        in_frame,
+  input  logic [15:0] out_data,
+  input  logic        out_frame
+);
+  import mvm_tb_pkg::*;
+
+  typedef struct {
+    logic frame;
+    logic [15:0] data;
+    bit read_data;
+    bit skip;
+    int tag;
+  } word_t;
+
+  word_t waiting [$];
+  word_t sent [$];
+  logic [15:0] read_values [int];
+  int tag_count;
+  int words_checked;
+  int packets;
+  int reset_gap;
+
+  initial begin
+    in_data = 0;
+    in_frame = 0;
+  end
+
+  function automatic void push(logic frame, logic [15:0] data, bit read_data, int tag);
+    word_t word;
+    word.frame = frame;
+    word.data = data;
+    word.read_data = read_data;
+    word.skip = 0;
+    word.tag = tag;
+    waiting.push_back(word);
+  endfunction
+
+  // one packet, returning the data word as it left the node
+  task automatic packet(int operation, int node, int address, logic [15:0] data, output logic [15:0] returned);
+    int tag = ++tag_count;
+    push(1'b1, {2'(operation), 4'(node), 10'(address)}, 0, 0);
+    push(1'b0, data, 1, tag);
+    packets++;
+    while (!read_values.exists(tag))
+      @(posedge clk);
+    returned = read_values[tag];
+    read_values.delete(tag);
+  endtask
+
+  task automatic write(int address, logic [15:0] data);
+    logic [15:0] returned;
+    packet(1, RING_NODE, address, data, returned);
+    check(returned == data, $sformatf("ring write of %03h: data word came back as %04h, sent %04h",
+                                      address, returned, data));
+    if (pending_address(address))
+      pending.regs[bank_index(address)] = data & register_mask(address);
+  endtask
+
+  task automatic read(int address, output logic [15:0] value);
+    packet(2, RING_NODE, address, 16'hA5C3, value);
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles)
+      push(1'b0, 16'(random32()), 0, 0);
+    while (waiting.size() > 0)
+      @(posedge clk);
+  endtask
+
+  // every word leaves two cycles after it entered
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check(out_frame == 0, "ring_out_frame is 1 during ring reset");
+      in_frame <= 0;
+      in_data <= 0;
+      foreach (sent[i])
+        if (sent[i].read_data)
+          read_values[sent[i].tag] = 16'hDEAD;
+      sent.delete();
+      reset_gap = 8;
+      foreach (waiting[i])
+        if (waiting[i].read_data)
+          read_values[waiting[i].tag] = 16'hDEAD;
+      waiting.delete();
+    end else begin
+      if (sent.size() >= 3) begin
+        automatic word_t word = sent.pop_front();
+        if (word.skip) begin
+        end else if (word.read_data) begin
+          check(out_frame == 0, "ring data word left with its frame bit set");
+          read_values[word.tag] = out_data;
+        end else begin
+          words_checked++;
+          check(out_frame == word.frame && out_data == word.data,
+                $sformatf("ring word %0d/%04h left as %0d/%04h", word.frame, word.data, out_frame, out_data));
+        end
+      end
+      begin
+        word_t word;
+        if (reset_gap > 0) begin
+          reset_gap--;
+          word.frame = 0;
+          word.data = 0;
+          word.read_data = 0;
+          word.skip = 1;
+          word.tag = 0;
+        end else if (waiting.size() > 0) begin
+          word = waiting.pop_front();
+        end else begin
+          word.frame = 0;
+          word.data = 16'(random32());
+          word.read_data = 0;
+          word.skip = 0;
+          word.tag = 0;
+        end
+        in_frame <= word.frame;
+        in_data <= word.data;
+        sent.push_back(word);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,60 @@
+// Test access port driver
+`timescale 1ns / 1ps
+
+module mvm_tb_tap (
+  input  logic tck,
+  output logic tms,
+  output logic tdi,
+  input  logic tdo
+);
+  import mvm_tb_pkg::*;
+
+  initial begin
+    tms = 1;
+    tdi = 0;
+  end
+
+  // TMS and TDI change on the falling edge, TDO is sampled on the rising one
+  task automatic step(logic mode, logic data);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+  endtask
+
+  task automatic reset_by_tms();
+    repeat (5)
+      step(1, 0);
+    step(0, 0);
+  endtask
+
+  // from Run-Test/Idle through a shift of the selected register and back
+  task automatic scan(bit instruction, int length, logic [63:0] data, output logic [63:0] captured);
+    captured = 0;
+    step(1, 0);
+    if (instruction)
+      step(1, 0);
+    step(0, 0);
+    step(0, 0);
+    for (int i = 0; i < length; i++) begin
+      @(negedge tck);
+      tms = i == length - 1;
+      tdi = data[i];
+      @(posedge tck);
+      captured[i] = tdo;
+    end
+    step(1, 0);
+    step(0, 0);
+  endtask
+
+  task automatic shift_ir(logic [3:0] code, output logic [3:0] captured);
+    logic [63:0] bits;
+    scan(1, 4, 64'(code), bits);
+    captured = bits[3:0];
+  endtask
+
+  task automatic shift_dr(int length, logic [63:0] data, output logic [63:0] captured);
+    scan(0, length, data, captured);
+  endtask
+
+endmodule
