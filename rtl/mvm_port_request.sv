@@ -1,0 +1,94 @@
+// Client request port: pin registers and an in-order queue
+module mvm_port_request #(
+  parameter int WIDTH = 20,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             awake,
+  input  logic             pin_valid,
+  input  logic [WIDTH-1:0] pin_payload,
+  output logic             pin_ready,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_payload,
+  input  logic             pop
+);
+
+  localparam int PW = $clog2(DEPTH);
+
+  logic             valid_q;
+  logic             ready_prev;
+  logic [WIDTH-1:0] payload_q;
+  logic             accepted;
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [PW-1:0]    read_ptr;
+  logic [PW-1:0]    write_ptr;
+  logic [PW:0]      count;
+  logic             queued;
+  logic             push;
+  logic             dequeue;
+  logic [PW+1:0]    demand;
+
+  // port registers, loaded at every edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      payload_q <= '0;
+      ready_prev <= 1'b0;
+    end else begin
+      valid_q <= pin_valid;
+      payload_q <= pin_payload;
+      ready_prev <= pin_ready;
+    end
+  end
+
+  assign accepted = valid_q & ready_prev;
+
+  // the port register is the head while the queue is empty
+  assign queued = count != '0;
+  assign head_valid = queued | accepted;
+  assign head_payload = queued ? entry[read_ptr] : payload_q;
+
+  assign push = accepted & (queued | ~pop);
+  assign dequeue = pop & queued;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        entry[i] <= '0;
+      end
+    end else if (push) begin
+      entry[write_ptr] <= payload_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+      write_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (dequeue) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      count <= count + (PW+1)'(push) - (PW+1)'(dequeue);
+    end
+  end
+
+  // Ready is counted without this cycle's pop so that it stays off the
+  // arbitration path. It leaves room for a transfer at the next edge too.
+  assign demand = (PW+2)'(count) + (PW+2)'(accepted) + (PW+2)'(pin_ready) + 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_ready <= 1'b0;
+    end else begin
+      pin_ready <= awake & (demand <= (PW+2)'(DEPTH));
+    end
+  end
+
+endmodule
