@@ -120,8 +120,9 @@ What a reset does
 
 During either reset every ready and valid output of that domain is 0, and
 ``ring_out_frame`` is 0. A port accepts nothing while its logic is in reset,
-and for 2 cycles after its synchronized reset ends. Outputs return 0 until
-the first transfer.
+and for 2 cycles after its synchronized reset ends. Valid outputs stay 0
+until the first transfer. Fields that are constant by this specification
+(AXI lengths, sizes, burst types and strobes) are driven at all times.
 
 Client ports
 ------------
@@ -238,7 +239,9 @@ Slot 0 is the L0 entry and slot 1 the L1 entry of block ``(x, y)`` of the
 collocated row ``y``, zero-extended to 64 bits. Slots 2 and 3 are zero. If
 the row is not yet filled the request waits until it is (this is not
 contention-free). If the row has been released already (``P + 1`` lies in row
-``y + 1`` or later) both entries are the unavailable collocated entry.
+``y + 1`` or later) both entries are the unavailable collocated entry. The
+release takes effect up to 3 cycles after the write-back that moves ``P + 1``
+to the next row, and a read in that window may return either result.
 
 SEED
 ~~~~
@@ -516,8 +519,8 @@ the write-back of block (119, ``y``) completes, ``P + 1`` moves to row
 ``y + 1``, row ``y`` is released, and row ``y + 2`` is filled into its half.
 A fill burst still in flight at a frame start completes and is discarded.
 Client reads have priority over fills. An R beat with a non-OKAY response
-stores its four entries as unavailable collocated entries and sets the
-``axr_error`` status bit. ``rready`` may be low while the fill buffer is full.
+stores its four entries as unavailable collocated entries. Every R beat with
+a non-OKAY response sets the ``axr_error`` status bit, a discarded one too. ``rready`` may be low while the fill buffer is full.
 
 Collocated compressor
 ---------------------
@@ -525,7 +528,8 @@ Collocated compressor
 The top-left 4x4 entry of each written-back block is turned into two
 collocated entries: ``mvx``/``mvy`` sign-extended from 12 to 14 bits, and
 ``ref`` = the 3-bit index, or 15 for index 7. A row is complete once the
-row-0 beat of its block 119 has been accepted. A complete row of 120 blocks
+row-0 beat of its block 119 has been accepted. A row opens with the row-0
+beat of its block 0, and an entry that finds no open row is dropped. A complete row of 120 blocks
 is written to ``base_w + 1024y`` in the layout above, as four bursts of 15
 beats (``awlen`` 14, ``awsize`` 4, INCR, ``wstrb`` all ones), using the
 stream and write base latched when the row's first entry was staged. Rows
