@@ -1,0 +1,356 @@
+// Completion of the AMVP lists of PU 2 and PU 4 from the first PU's motion
+//
+// The lanes build these four lists with the first PU's motion Q taken as
+// unavailable and leave a record of the A, B and temporal candidates here. At
+// build time a small sequencer also fills, for each of the four lists, the scale
+// factor of every distance that Q's reference can have, and a flag for the
+// distances equal to the list's target. A request then needs only a table read,
+// one multiply per component and the final selection, in the two cycles that
+// every list response takes.
+module mvm_builder_complete (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           start,
+
+  // configuration and announced targets
+  input  logic [29:0]    refs,
+  input  logic [2:0]     nref0,
+  input  logic [2:0]     nref1,
+  input  logic [55:0]    dist0,
+  input  logic [55:0]    dist1,
+
+  // records from the lanes: bit k is PU 2 list 0, PU 2 list 1, PU 4 list 0, PU 4 list 1
+  input  logic [3:0]     record_write,
+  input  logic [495:0]   record_data,
+  output logic           table_done,
+
+  // request, and the two candidates in the cycle after it
+  input  logic           request,
+  input  logic [2:0]     request_pu,
+  input  logic           request_list,
+  input  logic [63:0]    request_motion,
+  output logic [63:0]    completed
+);
+
+  // targets of the four lists, as announced, with invalid indices built as index 0
+  logic [7:0]  target [4];
+  logic [63:0] distances0;
+  logic [63:0] distances1;
+
+  assign distances0 = {8'd0, dist0};
+  assign distances1 = {8'd0, dist1};
+
+  always_comb begin
+    logic [2:0] index;
+    logic [2:0] count;
+    logic [2:0] use_index;
+    for (int list = 0; list < 4; list++) begin
+      index = refs[3*(4 + (list / 2) * 4 + (list % 2)) +: 3];
+      count = (list % 2 == 1) ? nref1 : nref0;
+      use_index = (index < count) ? index : 3'd0;
+      target[list] = (list % 2 == 1) ? distances1[8*use_index +: 8] : distances0[8*use_index +: 8];
+    end
+  end
+
+  // factor table sequencer: distance i of 14 (list i / 7, index i % 7), lists 0 and 1, then 2 and 3
+  logic       filling;
+  logic [3:0] fill_index;
+  logic       fill_pass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filling <= 1'b0;
+      fill_index <= '0;
+      fill_pass <= 1'b0;
+    end else if (start) begin
+      filling <= 1'b1;
+      fill_index <= '0;
+      fill_pass <= 1'b0;
+    end else if (filling) begin
+      if (fill_index == 4'd13) begin
+        fill_index <= '0;
+        fill_pass <= 1'b1;
+        if (fill_pass) begin
+          filling <= 1'b0;
+        end
+      end else begin
+        fill_index <= fill_index + 4'd1;
+      end
+    end
+  end
+
+  logic [7:0]  fill_distance;
+  logic [14:0] reciprocal;
+  logic        negative;
+
+  assign fill_distance = (fill_index < 4'd7) ? distances0[8*fill_index[2:0] +: 8] : distances1[8*3'(fill_index - 4'd7) +: 8];
+
+  mvm_scale_rom rom (
+    .distance   (fill_distance),
+    .reciprocal (reciprocal),
+    .negative   (negative)
+  );
+
+  logic        write_valid;
+  logic [3:0]  write_index;
+  logic        write_pass;
+  logic [7:0]  write_distance;
+  logic [14:0] write_reciprocal;
+  logic        write_negative;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_index <= '0;
+      write_pass <= 1'b0;
+      write_distance <= '0;
+      write_reciprocal <= '0;
+      write_negative <= 1'b0;
+    end else begin
+      write_valid <= filling && !start;
+      write_index <= fill_index;
+      write_pass <= fill_pass;
+      write_distance <= fill_distance;
+      write_reciprocal <= reciprocal;
+      write_negative <= negative;
+    end
+  end
+
+  logic [12:0] write_factor [2];
+
+  for (genvar half = 0; half < 2; half++) begin : factor_units
+    mvm_scale_factor unit (
+      .reciprocal (write_reciprocal),
+      .negative   (write_negative),
+      .target     (target[2*int'(write_pass) + half]),
+      .factor     (write_factor[half])
+    );
+  end
+
+  logic [12:0] factor_table [4][14];
+  logic [13:0] match_table [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int list = 0; list < 4; list++) begin
+        for (int index = 0; index < 14; index++) begin
+          factor_table[list][index] <= '0;
+        end
+        match_table[list] <= '0;
+      end
+    end else if (write_valid) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int index = 0; index < 14; index++) begin
+          if (write_index == 4'(index)) begin
+            factor_table[2*int'(write_pass) + half][index] <= write_factor[half];
+            match_table[2*int'(write_pass) + half][index] <= (write_distance == target[2*int'(write_pass) + half]);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_done <= 1'b0;
+    end else if (start) begin
+      table_done <= 1'b0;
+    end else if (write_valid && write_pass && write_index == 4'd13) begin
+      table_done <= 1'b1;
+    end
+  end
+
+  // records: {A available, A, B match, B match vector, B any, B scaled, temporal available, temporal}
+  logic [123:0] record [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int list = 0; list < 4; list++) begin
+        record[list] <= '0;
+      end
+    end else begin
+      for (int list = 0; list < 4; list++) begin
+        if (record_write[list]) begin
+          record[list] <= record_data[124*list +: 124];
+        end
+      end
+    end
+  end
+
+  // request cycle: Q's match, and Q scaled by the factor of its own distance
+  logic [1:0]  list;
+  logic        x;
+  logic        use_x;
+  logic        use_y;
+  logic [2:0]  ref_x;
+  logic [2:0]  ref_y;
+  logic [23:0] vector_x;
+  logic [23:0] vector_y;
+  logic [3:0]  slot_x;
+  logic [3:0]  slot_y;
+  logic        match_x;
+  logic        match_y;
+  logic [12:0] factor;
+  logic [23:0] vector_any;
+
+  assign list = {request_pu[2], request_list};
+  assign x = request_list;
+  assign use_x = x ? (request_motion[53:51] != 3'd7) : (request_motion[50:48] != 3'd7);
+  assign use_y = x ? (request_motion[50:48] != 3'd7) : (request_motion[53:51] != 3'd7);
+  assign ref_x = x ? request_motion[53:51] : request_motion[50:48];
+  assign ref_y = x ? request_motion[50:48] : request_motion[53:51];
+  assign vector_x = x ? request_motion[47:24] : request_motion[23:0];
+  assign vector_y = x ? request_motion[23:0] : request_motion[47:24];
+  assign slot_x = x ? 4'd7 + 4'(ref_x) : 4'(ref_x);
+  assign slot_y = x ? 4'(ref_y) : 4'd7 + 4'(ref_y);
+  logic [12:0] factor_row [14];
+  logic [13:0] match_row;
+
+  assign factor_row = factor_table[list];
+  assign match_row = match_table[list];
+
+  // Q's reference indices are 0 to 6 wherever they are used
+  always_comb begin
+    match_x = 1'b0;
+    match_y = 1'b0;
+    factor = '0;
+    for (int index = 0; index < 14; index++) begin
+      if (slot_x == 4'(index)) begin
+        match_x = use_x && match_row[index];
+      end
+      if (slot_y == 4'(index)) begin
+        match_y = use_y && match_row[index];
+      end
+      if ((use_x ? slot_x : slot_y) == 4'(index)) begin
+        factor = factor_row[index];
+      end
+    end
+  end
+  assign vector_any = use_x ? vector_x : vector_y;
+
+  logic signed [24:0] product_x;
+  logic signed [24:0] product_y;
+
+  assign product_x = signed'(factor) * signed'(vector_any[11:0]);
+  assign product_y = signed'(factor) * signed'(vector_any[23:12]);
+
+  logic [1:0]  held_list;
+  logic        held_match;
+  logic [23:0] held_match_vector;
+  logic        held_any;
+  logic [24:0] held_product_x;
+  logic [24:0] held_product_y;
+  logic        held_negative_x;
+  logic        held_negative_y;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_list <= '0;
+      held_match <= 1'b0;
+      held_match_vector <= '0;
+      held_any <= 1'b0;
+      held_product_x <= '0;
+      held_product_y <= '0;
+      held_negative_x <= 1'b0;
+      held_negative_y <= 1'b0;
+    end else if (request) begin
+      held_list <= list;
+      held_match <= match_x || match_y;
+      held_match_vector <= match_x ? vector_x : vector_y;
+      held_any <= use_x || use_y;
+      held_product_x <= product_x;
+      held_product_y <= product_y;
+      held_negative_x <= factor[12] ^ vector_any[11];
+      held_negative_y <= factor[12] ^ vector_any[23];
+    end
+  end
+
+  // response cycle: the list as the lanes would build it with Q in place
+  logic [15:0] scaled_x;
+  logic [15:0] scaled_y;
+
+  mvm_scale_round round_x (
+    .product   ({{2{held_product_x[24]}}, held_product_x}),
+    .negative  (held_negative_x),
+    .component (scaled_x)
+  );
+
+  mvm_scale_round round_y (
+    .product   ({{2{held_product_y[24]}}, held_product_y}),
+    .negative  (held_negative_y),
+    .component (scaled_y)
+  );
+
+  function automatic logic [31:0] widen(input logic [23:0] vector);
+    return {{4{vector[23]}}, vector[23:12], {4{vector[11]}}, vector[11:0]};
+  endfunction
+
+  logic [123:0] kept;
+  logic [31:0]  q_match;
+  logic [31:0]  q_scaled;
+  logic         list_a_available;
+  logic [31:0]  list_a;
+  logic         list_b_available;
+  logic [31:0]  list_b;
+  logic         col_available;
+  logic [31:0]  list_col;
+  logic         keep_b;
+
+  assign kept = record[held_list];
+  assign q_match = widen(held_match_vector);
+  assign q_scaled = {scaled_y, scaled_x};
+  assign col_available = kept[32];
+  assign list_col = kept[31:0];
+
+  // PU 2: A1 = L[3] is in the record, Q is B1 ahead of B2 = L[1].
+  // PU 4: Q is A1, and B0, B1, B2 are in the record.
+  always_comb begin
+    if (!held_list[1]) begin
+      if (kept[123]) begin
+        list_a_available = 1'b1;
+        list_a = kept[122:91];
+        list_b_available = held_match || kept[90];
+        list_b = held_match ? q_match : widen(kept[89:66]);
+      end else begin
+        list_a_available = held_match || kept[90];
+        list_a = held_match ? q_match : widen(kept[89:66]);
+        list_b_available = held_any || kept[65];
+        list_b = held_any ? q_scaled : kept[64:33];
+      end
+    end else begin
+      if (held_any) begin
+        list_a_available = 1'b1;
+        list_a = held_match ? q_match : q_scaled;
+        list_b_available = kept[90];
+        list_b = widen(kept[89:66]);
+      end else begin
+        list_a_available = kept[90];
+        list_a = widen(kept[89:66]);
+        list_b_available = kept[65];
+        list_b = kept[64:33];
+      end
+    end
+  end
+
+  assign keep_b = list_b_available && !(list_a_available && (list_a == list_b));
+
+  always_comb begin
+    if (list_a_available) begin
+      completed[31:0] = list_a;
+    end else if (keep_b) begin
+      completed[31:0] = list_b;
+    end else if (col_available) begin
+      completed[31:0] = list_col;
+    end else begin
+      completed[31:0] = '0;
+    end
+    if (list_a_available && keep_b) begin
+      completed[63:32] = list_b;
+    end else if ((list_a_available || keep_b) && col_available) begin
+      completed[63:32] = list_col;
+    end else begin
+      completed[63:32] = '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,111 @@
+// Pipelined scaling of one motion vector from distance td to distance tb
+module mvm_scale (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [7:0]  distance,
+  input  logic [7:0]  target,
+  input  logic [13:0] vector_x,
+  input  logic [13:0] vector_y,
+  output logic [15:0] scaled_x,
+  output logic [15:0] scaled_y
+);
+
+  // distance and target are taken in cycle c, the vector in cycle c + 2, and the
+  // scaled vector is valid in cycle c + 4
+
+  // reciprocal
+  logic [14:0] reciprocal;
+  logic        negative;
+  logic [14:0] reciprocal_q;
+  logic        negative_q;
+  logic [7:0]  target_q;
+
+  mvm_scale_rom rom (
+    .distance   (distance),
+    .reciprocal (reciprocal),
+    .negative   (negative)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reciprocal_q <= '0;
+      negative_q <= 1'b0;
+      target_q <= '0;
+    end else begin
+      reciprocal_q <= reciprocal;
+      negative_q <= negative;
+      target_q <= target;
+    end
+  end
+
+  // factor
+  logic [12:0] factor;
+  logic [12:0] factor_q;
+
+  mvm_scale_factor scale_factor (
+    .reciprocal (reciprocal_q),
+    .negative   (negative_q),
+    .target     (target_q),
+    .factor     (factor)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_q <= '0;
+    end else begin
+      factor_q <= factor;
+    end
+  end
+
+  // products
+  logic signed [26:0] product_x;
+  logic signed [26:0] product_y;
+  logic [26:0]        product_x_q;
+  logic [26:0]        product_y_q;
+  logic               negative_x_q;
+  logic               negative_y_q;
+
+  assign product_x = signed'(factor_q) * signed'(vector_x);
+  assign product_y = signed'(factor_q) * signed'(vector_y);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_x_q <= '0;
+      product_y_q <= '0;
+      negative_x_q <= 1'b0;
+      negative_y_q <= 1'b0;
+    end else begin
+      product_x_q <= product_x;
+      product_y_q <= product_y;
+      negative_x_q <= factor_q[12] ^ vector_x[13];
+      negative_y_q <= factor_q[12] ^ vector_y[13];
+    end
+  end
+
+  // rounding
+  logic [15:0] rounded_x;
+  logic [15:0] rounded_y;
+
+  mvm_scale_round round_x (
+    .product   (product_x_q),
+    .negative  (negative_x_q),
+    .component (rounded_x)
+  );
+
+  mvm_scale_round round_y (
+    .product   (product_y_q),
+    .negative  (negative_y_q),
+    .component (rounded_y)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_x <= '0;
+      scaled_y <= '0;
+    end else begin
+      scaled_x <= rounded_x;
+      scaled_y <= rounded_y;
+    end
+  end
+
+endmodule
