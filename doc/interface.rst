@@ -135,7 +135,9 @@ Every input and output of a client, AXI, ring or test port is registered at
 the port, with no logic between the pin and the register. The one exception
 is a ready input, which reaches its own channel's valid and data register
 load enables through one level of logic, because the sender must know in the
-same cycle whether its beat was taken. Nothing else uses the ready pin.
+same cycle whether its beat was taken. Nothing else uses the ready pin. The
+test access port's ``tap_tms`` and ``tap_tdi`` feed its state and shift
+registers directly, as IEEE 1149.1 requires.
 
 Request channel
 ~~~~~~~~~~~~~~~
@@ -585,8 +587,8 @@ Address       Name      Access Contents
 Addresses 0x010 to 0x043 are the pending bank. Status bits are sticky and
 clear when read. Other addresses read 0. A COMMIT is handed to the core by
 a request and acknowledge handshake; while it is busy another COMMIT write
-is ignored and STATUS bit 3 is 1. Pending registers must not be written
-while a commit is busy. A frame start of stream ``s`` waits until stream
+is ignored and STATUS bit 3 is 1. Writes to the pending registers while a
+commit is busy are ignored. A frame start of stream ``s`` waits until stream
 ``s`` has a captured bank. A bank committed later is used from the next
 frame start of that stream on.
 
@@ -616,6 +618,9 @@ BIST        0010   3 bits: update with bit 0 set starts BIST; capture loads {fai
 BYPASS      1111   1 bit; also every other code
 =========== ====== ============================================================
 
+Outside the Shift-IR and Shift-DR states ``tap_tdo`` is 0, since the block
+has no three-state output.
+
 Order of meeting requests
 -------------------------
 
@@ -627,7 +632,7 @@ above-left overwrite                            the corner flops are written fir
 fill of a collocated half and a read of it      the read waits for the fill of its row
 drain of a staged row and staging of the next   staging waits for a free half (``md_wb_ready`` low)
 ring write and frame start                      only a committed bank is used; an earlier commit applies
-commit and frame start in the same cycle        the frame start waits for the capture and takes the new bank
+commit and frame start in the same cycle        a first commit of the stream: the frame start waits for it and takes it; a later one: either bank
 core reset during traffic                       all queues and bursts are dropped; see Clocks and resets
 ring reset during a commit                      the commit is lost if the core has not captured it
 two ports reading one bank                      served one after the other in round-robin order, which changes only latency
