@@ -1,3 +1,4 @@
+model/mvm_model_pkg.sv
 tb/mvm_tb_pkg.sv
 tb/mvm_tb_client.sv
 tb/mvm_tb_writeback.sv

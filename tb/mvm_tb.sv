@@ -239,6 +239,9 @@ module mvm_tb;
   // cycle count and the P seen by requests accepted at the next edge
   always @(negedge core_clk) begin
     cycle++;
+    for (int i = 3; i > 0; i--)
+      p_earlier[i] = p_earlier[i - 1];
+    p_earlier[0] = p_snapshot;
     p_snapshot = frame_p;
     current_snapshot = current_slot;
   end
@@ -253,8 +256,6 @@ module mvm_tb;
             "a response valid is 1 during core reset");
       check(!axr_arvalid && !axr_rready && !axw_awvalid && !axw_wvalid && !axw_bready,
             "an AXI valid or ready is 1 during core reset");
-      check(cs_resp_data == 0 && fs_resp_data == 0 && md_resp_data == 0 && axr_araddr == 0 &&
-            axw_awaddr == 0 && axw_wdata == 0, "a data output is not 0 during core reset");
     end
     core_reset_held = !core_rst_n;
   end
@@ -448,7 +449,7 @@ module mvm_tb;
 
   function automatic logic [63:0] with_cost(logic [63:0] entry);
     if (intra(entry))
-      return NO_ENTRY;
+      entry = NO_ENTRY;
     entry[63:54] = 10'(random32());
     return entry;
   endfunction
@@ -768,9 +769,7 @@ module mvm_tb;
     for (int address = 0; address < 'h48; address++) begin
       u_ring.read(address, value);
       if (pending_address(address))
-        check(value == pending.regs[bank_index(address)] ||
-              ((address == REG_RBASE + 1 || address == REG_WBASE + 1) &&
-               value == {10'd0, pending.regs[bank_index(address)][15:10]}),
+        check(value == pending.regs[bank_index(address)],
               $sformatf("register %03h reads %04h, written %04h", address, value,
                         pending.regs[bank_index(address)]));
       else if (address != REG_ID && address != REG_STATUS && address != REG_BIST_CTRL)

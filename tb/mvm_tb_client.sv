@@ -103,6 +103,9 @@ module mvm_tb_client #(
         response.request = request;
         response.accept_cycle = cycle;
         response.p_low = slot == current_snapshot ? p_snapshot[slot] : -1;
+        response.p_col_low = slot == current_snapshot ? p_earlier[3][slot] : -1;
+        if (response.p_col_low > response.p_low)
+          response.p_col_low = response.p_low;
         outstanding.push_back(response);
         accepted_count++;
         if (request.kind <= AMVP)
@@ -150,8 +153,10 @@ module mvm_tb_client #(
             automatic int slot = frame_slot(outstanding[0].request.stream, outstanding[0].request.parity);
             outstanding[0].first_cycle = cycle;
             outstanding[0].p_high = slot == current_snapshot ? p_snapshot[slot] : -1;
-            if (outstanding[0].p_high < outstanding[0].p_low)
+            if (outstanding[0].p_high < outstanding[0].p_low) begin
               outstanding[0].p_low = -1;
+              outstanding[0].p_col_low = -1;
+            end
           end
           outstanding[0].beats.push_back(resp_data);
           if (resp_last || outstanding[0].beats.size() >= 2) begin

@@ -59,6 +59,7 @@ package mvm_tb_pkg;
     longint accept_cycle;
     longint first_cycle;
     int p_low;
+    int p_col_low;
     int p_high;
     beat_t beats[$];
   } response_t;
@@ -265,6 +266,7 @@ package mvm_tb_pkg;
   int current_snapshot = -1;
   int frame_p [8];
   int p_snapshot [8];
+  int p_earlier [4][8];
   logic [29:0] next_refs;
   logic [29:0] announced [8][BLOCKS];
   logic [63:0] bottom [8][BLOCKS_Y][480];
@@ -459,21 +461,71 @@ package mvm_tb_pkg;
     has_b2 = x > 0 && y > 0 && block_index(x - 1, y - 1) <= p &&
              (block_index(x - 1, y) > p || p == block_index(x, y) - 1);
     b2 = has_b2 ? bottom[slot][y - 1][4 * x - 1] : NO_ENTRY;
+
+    // a stored intra entry reads as unavailable and prunes nothing
+    has_a1 &= !intra(a1);
+    has_b1 &= !intra(b1);
+    has_b0 &= !intra(b0);
+    has_b2 &= !intra(b2);
+    a1 = has_a1 ? a1 : NO_ENTRY;
     return {has_b2 && !(has_a1 && same_motion(b2, a1)) && !(has_b1 && same_motion(b2, b1)) ? b2 : NO_ENTRY,
             has_b0 && !(has_b1 && same_motion(b0, b1)) ? b0 : NO_ENTRY,
             has_b1 && !(has_a1 && same_motion(b1, a1)) ? b1 : NO_ENTRY,
             a1};
   endfunction
 
-  // lists come from the reference model once it is in place
+  // lists from the reference model
+  function automatic mvm_model_pkg::config_t model_config(bank_t bank);
+    mvm_model_pkg::config_t config_value = mvm_model_pkg::empty_config();
+    for (int address = REG_MODE; address <= REG_WBASE + 1; address++)
+      if (pending_address(address))
+        config_value = mvm_model_pkg::write_register(config_value, address, bank.regs[bank_index(address)]);
+    return config_value;
+  endfunction
+
+  function automatic mvm_model_pkg::block_inputs_t model_inputs(int slot, int x, int y);
+    mvm_model_pkg::block_inputs_t inputs;
+    int p = block_index(x, y) - 1;
+    inputs.x = x;
+    inputs.y = y;
+    for (int i = 0; i < 4; i++) begin
+      inputs.left_available[i] = x > 0;
+      inputs.left[i] = x > 0 ? right_column[slot][y][x - 1][i] : NO_ENTRY;
+    end
+    for (int k = -1; k <= 4; k++) begin
+      int column = 4 * x + k;
+      inputs.above_available[k + 1] = y > 0 && column >= 0 && column < 4 * BLOCKS_X;
+      inputs.above[k + 1] = inputs.above_available[k + 1] ? bottom[slot][y - 1][column] : NO_ENTRY;
+    end
+    inputs.centre[0] = collocated(slot, p, x, y, 0);
+    inputs.centre[1] = collocated(slot, p, x, y, 1);
+    inputs.bottom_right_available = x < BLOCKS_X - 1;
+    inputs.bottom_right[0] = collocated(slot, p, x + 1, y, 0);
+    inputs.bottom_right[1] = collocated(slot, p, x + 1, y, 1);
+    inputs.refs = announced[slot][block_index(x, y)];
+    return inputs;
+  endfunction
+
   function automatic bit expected_list(request_t request, int slot, int p, ref beat_t beats[$]);
+    mvm_model_pkg::response_t model_beats;
+    mvm_model_pkg::block_inputs_t inputs;
+    mvm_model_pkg::config_t config_value;
     int n = block_index(request.x, request.y);
     beats.delete();
-    if (n <= p) begin
+    if (n <= p || request.pu > 4) begin
       beats.push_back(mismatch_beat());
       return 1;
     end
-    return 0;
+    inputs = model_inputs(slot, request.x, request.y);
+    config_value = model_config(active[slot]);
+    if (request.kind == MERGE)
+      model_beats = mvm_model_pkg::merge_response(inputs, config_value, request.pu);
+    else
+      model_beats.push_back(mvm_model_pkg::amvp_response(inputs, config_value, request.pu, request.list,
+                                                         request.target, request.motion));
+    foreach (model_beats[i])
+      beats.push_back(model_beats[i]);
+    return 1;
   endfunction
 
   // ------------------------------------------------------------------
@@ -531,27 +583,48 @@ package mvm_tb_pkg;
       return;
     end
 
-    // spatial content may follow any P seen between acceptance and the first beat
+    // spatial content may follow any P seen between acceptance and the first beat,
+    // and each SEED slot may see its own
     matched = 0;
     known = 1;
-    for (int p = response.p_low; p <= response.p_high && !matched; p++) begin
-      expected.delete();
-      case (request.kind)
-        READ_ABOVE: expected.push_back(expected_above(slot, p, request.x, request.y));
-        READ_COL: expected.push_back(expected_col(slot, p, request.x, request.y));
-        SEED: begin
-          expected.push_back(expected_seed(slot, p, request.x, request.y));
-          expected.push_back(expected_col(slot, p, request.x, request.y));
+    if (request.kind == SEED) begin
+      bit slot_found [8];
+      foreach (slot_found[i])
+        slot_found[i] = 0;
+      for (int p = response.p_col_low; p <= response.p_high; p++) begin
+        beat_t seed [2];
+        seed[0] = expected_seed(slot, p, request.x, request.y);
+        seed[1] = expected_col(slot, p, request.x, request.y);
+        for (int i = p < response.p_low ? 4 : 0; i < 8; i++)
+          if (response.beats.size() == 2 && response.beats[i / 4][64 * (i % 4) +: 64] === seed[i / 4][64 * (i % 4) +: 64])
+            slot_found[i] = 1;
+        if (p == response.p_high) begin
+          expected.delete();
+          expected.push_back(seed[0]);
+          expected.push_back(seed[1]);
         end
-        default: known = expected_list(request, slot, p, expected);
-      endcase
-      if (!known)
-        break;
-      if (expected.size() == response.beats.size()) begin
-        matched = 1;
-        foreach (expected[i])
-          if (expected[i] !== response.beats[i])
-            matched = 0;
+      end
+      matched = 1;
+      foreach (slot_found[i])
+        if (!slot_found[i])
+          matched = 0;
+    end else begin
+      for (int p = request.kind == READ_COL ? response.p_col_low : response.p_low;
+           p <= response.p_high && !matched; p++) begin
+        expected.delete();
+        case (request.kind)
+          READ_ABOVE: expected.push_back(expected_above(slot, p, request.x, request.y));
+          READ_COL: expected.push_back(expected_col(slot, p, request.x, request.y));
+          default: known = expected_list(request, slot, p, expected);
+        endcase
+        if (!known)
+          break;
+        if (expected.size() == response.beats.size()) begin
+          matched = 1;
+          foreach (expected[i])
+            if (expected[i] !== response.beats[i])
+              matched = 0;
+        end
       end
     end
 
