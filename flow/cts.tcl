@@ -1,0 +1,218 @@
+# Clock tree, early macro clocks, timing and hold repair
+source flow/settings.tcl
+set_thread_count $thread_count
+
+# Both corners
+define_corners slow fast
+set cell_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+read_liberty -corner slow $cell_views/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $cell_views/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro [list $line_macro $col_macro] {
+    read_liberty -corner slow $sram_views/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_views/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+set sdc_file $::env(SDC)
+read_db $::env(PLACED_DB)
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set out $::env(BACKEND_OUT)
+
+# Tree settings
+set leaf_fanout 8
+set clock_max_skew 0.25
+set macro_max_skew 0.5
+set clock_root_cell sg13g2_buf_16
+set clock_gate_cell sg13g2_slgcp_1
+set lead_cell sg13g2_dlygate4sd3_1
+set lead_target 1.2
+set lead_cells_most 8
+set hold_margin 0.1
+
+# Macro clock gates leave the tree
+# Each SRAM is clocked through a clock gate of its own, whose clock pin is taken
+# off the tree here. The gates get a branch of their own from the clock port after
+# the tree, and the register tree is delayed behind them, so that each macro is
+# clocked ahead of the registers that launch into it (hold of A_DIN).
+set macro_gates {}
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set gate NULL
+    foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "NULL" || [[$gate getMaster] getName] ne $clock_gate_cell} {
+        error "macro [$inst getName] is not clocked through a clock gate"
+    }
+    set clock_net [[$gate findITerm CLK] getNet]
+    if {[$clock_net getName] ne "core_clk"} {
+        error "clock gate [$gate getName] is not on core_clk"
+    }
+    lappend macro_gates $gate
+    lappend macro_pins [$inst getName]
+    [$gate findITerm CLK] disconnect
+
+    # The gate alone drives the macro's clock pins, so it stands right at them
+    set pin_box [[$inst findITerm A_CLK] getBBox]
+    set macro_box [$inst getBBox]
+    set clearance [expr {round(($macro_halo + 2.0) * [$block getDbUnitsPerMicron])}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+        set gate_y [expr {[$macro_box yMin] - $clearance - [[$gate getMaster] getHeight]}]
+    } else {
+        set gate_y [expr {[$macro_box yMax] + $clearance}]
+    }
+    $gate setLocation [$pin_box xMin] $gate_y
+}
+detailed_placement
+puts "cts: [llength $macro_gates] macro clock gates held out of the tree"
+
+# Register tree, leaves of at most eight sinks (the kit's fanout limit)
+clock_tree_synthesis -sink_clustering_size $leaf_fanout -apply_ndr none -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# A clock of a few registers may be left without a tree
+foreach clock_port {core_clk ring_clk} {
+    set net [[$block findBTerm $clock_port] getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -net $clock_port -buffer_cell $clock_root_cell \
+            -buffer_name ${clock_port}_root -net_name ${clock_port}_root
+        puts "cts: $clock_port had no tree, so it got a root buffer"
+    }
+}
+
+# Macro branch from the clock port
+set port_net [[$block findBTerm core_clk] getNet]
+set register_roots [$port_net getITerms]
+set branch_net [odb::dbNet_create $block macro_clk]
+set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_cell] macro_clk_root]
+[$branch_root findITerm A] connect $port_net
+[$branch_root findITerm X] connect $branch_net
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+$branch_root setLocation [$port_box xMin] [expr {[$port_box yMin] - 20000}]
+$branch_root setPlacementStatus PLACED
+foreach gate $macro_gates {
+    [$gate findITerm CLK] connect $branch_net
+}
+detailed_placement
+clock_tree_synthesis -clk_nets macro_clk -sink_clustering_size $leaf_fanout -apply_ndr none \
+    -max_skew $macro_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Lead of every macro clock over its launching registers, slow corner
+proc worst_lead {macros} {
+    set worst 1e9
+    foreach macro $macros {
+        set inputs {}
+        foreach pin [get_pins -filter "direction == input" $macro/*] {
+            if {![string match *CLK [get_full_name $pin]]} {
+                lappend inputs $pin
+            }
+        }
+        set clock [get_property [get_pins $macro/A_CLK] arrival_max_rise]
+        foreach pin [get_fanin -to $inputs -startpoints_only] {
+            if {![get_property $pin is_register_clock]} {
+                continue
+            }
+            set lead [expr {[get_property $pin arrival_max_rise] - $clock}]
+            if {$lead < $worst} {
+                set worst $lead
+            }
+        }
+    }
+    return $worst
+}
+
+# Delay cells ahead of the register tree until the lead is reached
+set lead [worst_lead $macro_pins]
+foreach macro $macro_pins {
+    puts [format "cts: %s clocked at %.3f ns" $macro [get_property [get_pins $macro/A_CLK] arrival_max_rise]]
+}
+puts [format "cts: worst macro lead %.3f ns before delay cells" $lead]
+set lead_cells 0
+while {$lead < $lead_target && $lead_cells < $lead_cells_most} {
+    set loads {}
+    foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+        if {[$iterm getInst] ne $branch_root} {
+            lappend loads [$iterm getName]
+        }
+    }
+    incr lead_cells
+    insert_buffer -buffer_cell $lead_cell -load_pins [get_pins $loads] -load_pins_on_diff_nets \
+        -buffer_name clock_lead_$lead_cells -net_name clock_lead_$lead_cells
+    detailed_placement
+    estimate_parasitics -placement
+    set lead [worst_lead $macro_pins]
+    puts [format "cts: %d delay cells ahead of the register tree, worst macro lead %.3f ns" $lead_cells $lead]
+}
+if {$lead < $lead_target} {
+    puts [format "cts: worst macro lead %.3f ns stays under %.2f ns" $lead $lead_target]
+}
+
+# Trunk rule: double width and spacing on every clock net above the leaves
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets 0
+set frontier [list $port_net [[$block findBTerm ring_clk] getNet]]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        set feeds_only_tree 1
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_inv* [$master getName]] \
+                    || [$master getName] eq $lead_cell} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            } else {
+                set feeds_only_tree 0
+            }
+        }
+        if {$feeds_only_tree && [$net getSigType] ne "POWER"} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr trunk_nets
+        }
+    }
+    set frontier $next
+}
+puts "cts: $trunk_nets trunk nets at double width and spacing"
+
+report_cts -out_file $out/cts.rpt
+report_clock_latency > $out/cts_latency.rpt
+
+# Port budgets follow the tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# Timing and hold repair at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_clock_latency >> $out/cts_latency.rpt
+report_worst_slack -max > $out/cts_timing.rpt
+report_worst_slack -min >> $out/cts_timing.rpt
+report_tns >> $out/cts_timing.rpt
+report_checks -path_delay min_max -group_path_count 5 >> $out/cts_timing.rpt
+write_db $out/cts.odb
