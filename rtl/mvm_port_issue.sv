@@ -3,7 +3,9 @@
 // Works out from the head request and the frame state whether the request
 // can go now, which banks, collocated read or list read it needs, and the
 // pipeline records of its one or two beats. Availability is judged from the
-// write-back pointer in this cycle, the cycle before the bank read.
+// write-back pointer in this cycle, the cycle before the bank read. The banks
+// of a read are claimed whether or not its entries turn out available, so
+// that the pointer compare stays off the grant path.
 module mvm_port_issue #(
   parameter bit MODE_DECISION = 1'b0
 ) (
@@ -137,7 +139,7 @@ module mvm_port_issue #(
         want = frame_ok;
         record_first[3:1] = SRC_ABOVE;
         record_first[8:5] = {4{above_ok}};
-        bank_mask = above_ok ? (x[0] ? 8'hF0 : 8'h0F) : 8'h00;
+        bank_mask = x[0] ? 8'hF0 : 8'h0F;
       end
 
       KIND_COL: begin
@@ -156,9 +158,7 @@ module mvm_port_issue #(
         record_first[9] = b2_corner;
         record_second[3:1] = SRC_HOLD;
         col_need = ~gone;
-        bank_mask[{x[0], 2'd3}] = above_ok;
-        bank_mask[{~x[0], 2'd0}] = b0_ok;
-        bank_mask[{~x[0], 2'd3}] = b2_ok & ~b2_corner;
+        bank_mask = x[0] ? 8'h89 : 8'h98;
         bank_addr[0] = base + 6'd1;
         bank_addr[7] = x[0] ? base : base - 6'd1;
       end

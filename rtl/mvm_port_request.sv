@@ -45,7 +45,9 @@ module mvm_port_request #(
 
   assign accepted = valid_q & ready_prev;
 
-  // the port register is the head while the queue is empty
+  // The port register is the head while the queue is empty. Its request is
+  // always copied into the free entry, and only the pointer depends on the
+  // grant, which keeps the queue data off the arbitration path.
   assign queued = count != '0;
   assign head_valid = queued | accepted;
   assign head_payload = queued ? entry[read_ptr] : payload_q;
@@ -58,7 +60,7 @@ module mvm_port_request #(
       for (int i = 0; i < DEPTH; i++) begin
         entry[i] <= '0;
       end
-    end else if (push) begin
+    end else if (accepted) begin
       entry[write_ptr] <= payload_q;
     end
   end
