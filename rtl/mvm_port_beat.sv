@@ -39,6 +39,7 @@ module mvm_port_beat (
   logic [63:0] b1;
   logic [63:0] b0;
   logic [63:0] b2;
+  logic [3:0]  seed_ok;
   logic        b1_same;
   logic        b0_same;
   logic        b2_same;
@@ -59,10 +60,16 @@ module mvm_port_beat (
   assign b0 = half ? capture[0] : capture[4];
   assign b2 = use_corner ? corner : (half ? capture[3] : capture[7]);
 
+  // a stored intra entry counts as unavailable
+  assign seed_ok[0] = available[0] & ~&a1[53:48];
+  assign seed_ok[1] = available[1] & ~&b1[53:48];
+  assign seed_ok[2] = available[2] & ~&b0[53:48];
+  assign seed_ok[3] = available[3] & ~&b2[53:48];
+
   // pruning compares the entries as read
-  assign b1_same = available[0] & available[1] & (b1[53:0] == a1[53:0]);
-  assign b0_same = available[1] & available[2] & (b0[53:0] == b1[53:0]);
-  assign b2_same = available[3] & ((available[0] & (b2[53:0] == a1[53:0])) | (available[1] & (b2[53:0] == b1[53:0])));
+  assign b1_same = seed_ok[0] & seed_ok[1] & (b1[53:0] == a1[53:0]);
+  assign b0_same = seed_ok[1] & seed_ok[2] & (b0[53:0] == b1[53:0]);
+  assign b2_same = seed_ok[3] & ((seed_ok[0] & (b2[53:0] == a1[53:0])) | (seed_ok[1] & (b2[53:0] == b1[53:0])));
 
   assign col_entries = (source == SRC_HOLD) ? col_hold : col_data;
 
@@ -78,16 +85,16 @@ module mvm_port_beat (
       end
 
       SRC_SEED: begin
-        if (available[0]) begin
+        if (seed_ok[0]) begin
           data[63:0] = a1;
         end
-        if (available[1] & ~b1_same) begin
+        if (seed_ok[1] & ~b1_same) begin
           data[127:64] = b1;
         end
-        if (available[2] & ~b0_same) begin
+        if (seed_ok[2] & ~b0_same) begin
           data[191:128] = b0;
         end
-        if (available[3] & ~b2_same) begin
+        if (seed_ok[3] & ~b2_same) begin
           data[255:192] = b2;
         end
       end
