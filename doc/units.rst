@@ -94,11 +94,45 @@ To and from the collocated fetch:
 
 To the compressor: ``comp_valid``, ``comp_ready`` (in), ``comp_x``,
 ``comp_y``, ``comp_entry[63:0]`` (row 0, slot 0 of each write-back), and
-``frame_start`` / ``frame_stream``.
+``frame_start`` / ``frame_stream``. ``comp_valid`` holds its entry until
+``comp_ready``, and ``md_wb_ready`` is low while ``comp_ready`` is.
 
 To control: ``frame_start`` and ``frame_stream`` (control copies the
 stream's captured bank into the active configuration), ``cfg_committed[3:0]``
-(in), ``wb_dropped`` pulse.
+(in), ``wb_dropped`` pulse. The xbar also reads ``act_bslice``,
+``act_nref0`` and ``act_nref1`` for the AMVP mismatch rule, and takes the
+BIST pins of its eight bank wrappers (``bist_fail[7:0]``).
+
+Timing at the xbar boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter decides in the cycle after a request is taken, and every read
+it grants is issued at the next edge, together with the bank address
+registers. ``nb_grant``, ``bcol_grant``, ``col_rd`` and ``list_issue`` are
+high in that issue cycle, and each one's data comes 2 cycles later.
+
+* ``nb_req`` and ``bcol_req`` are levels, held until the grant is seen. The
+  xbar takes no request in a cycle where its grant is high, so a request
+  that drops at the edge after the grant is served once. ``bcol_req`` goes
+  ahead of the clients' collocated reads.
+* ``nb_above`` is driven from the bank capture registers through the bank
+  select, not from a register of its own. It is valid only while
+  ``nb_valid`` is high.
+* ``bcol_data`` is ``col_data`` passed through.
+* ``col_hit`` and ``col_gone`` are read in the issue cycle of a client's
+  read. A read that neither hits nor finds its row released is dropped
+  there, and the request stays at the head of its queue and is tried again
+  8 cycles later. A client read that finds its row released by ``P`` does not read
+  the macros at all.
+* In a cycle without a read, ``col_rd`` is 0 and ``col_y`` carries
+  ``build_y``, so that ``col_hit`` tells whether the row of the next build
+  is filled. ``build_start`` waits for that, for ``build_busy`` to fall,
+  and, after a frame start, for ``fill0_done`` to fall and rise again.
+* ``list_beat`` is 0 with the first ``list_issue`` of a merge and 1 with the
+  second, in the next cycle.
+* ``list_ready`` is not read for 2 cycles after ``build_start``, and
+  ``md_wb_ready`` stays low while a build is pending or running and for 4
+  cycles after ``P`` moves.
 
 Candidate builder (``mvm_builder``)
 -----------------------------------
