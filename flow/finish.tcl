@@ -1,0 +1,123 @@
+# Antennas, fill, final database and DEF, GDS and a picture
+source flow/settings.tcl
+if {[info exists ::env(BACKEND_THREADS)]} {
+    set thread_count $::env(BACKEND_THREADS)
+}
+set_thread_count $thread_count
+
+# Both corners
+define_corners slow fast
+set cell_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+read_liberty -corner slow $cell_views/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $cell_views/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro [list $line_macro $col_macro] {
+    read_liberty -corner slow $sram_views/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_views/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+set out $::env(BACKEND_OUT)
+set in_db $out/route.odb
+if {[info exists ::env(FINISH_FROM)]} {
+    set in_db $::env(FINISH_FROM)
+}
+read_db $in_db
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Antennas on the detailed routes, up to three rounds
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $out/antenna_$round.rpt]
+    if {$violations == 0} {
+        break
+    }
+    puts "finish: round $round, $violations antenna violations"
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_placement
+    global_connect
+    detailed_route -output_drc $out/finish_drc_$round.rpt -verbose 1
+}
+if {[check_antennas -report_file $out/antenna.rpt] != 0} {
+    puts "finish: antenna violations remain, see antenna.rpt"
+}
+
+# Plain fill cells only, because the decap cells break Metal1 spacing (M1.b)
+# beside some neighbours
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+write_verilog -include_pwr_gnd $out/final_pg.v
+write_sdc $out/final.sdc
+
+# GDS merge
+# The cells and SRAMs come from the kit's GDS. The LEF files are named here with
+# full paths, because the layer map's technology would look for them beside the
+# DEF. Pins go on the pin datatype and get labels, which LVS reads as ports.
+set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+set gds_files [list $platform/gds/sg13g2_stdcell.gds]
+foreach macro [list $line_macro $col_macro] {
+    if {[file exists $platform/lef/$macro.lef]} {
+        lappend lef_files $platform/lef/$macro.lef
+        lappend gds_files $platform/gds/$macro.gds
+    } else {
+        lappend lef_files $sram_views/lef/$macro.lef
+        lappend gds_files $sram_views/gds/$macro.gds
+    }
+}
+set merge_script $out/merge_gds.py
+set merge [open $merge_script w]
+puts $merge {import pya
+
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.lef_files = lef_files.split()
+lefdef.map_file = map_file
+lefdef.read_lef_with_def = False
+lefdef.produce_pins = True
+lefdef.produce_lef_pins = True
+lefdef.produce_labels = True
+lefdef.produce_lef_labels = True
+lefdef.produce_cell_outlines = False
+lefdef.produce_placement_blockages = False
+lefdef.produce_regions = False
+lefdef.produce_blockages = False
+lefdef.produce_obstructions = False
+options.lefdef_config = lefdef
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# Cell views from the kit replace the LEF abstracts
+for gds in gds_files.split():
+    library = pya.Layout()
+    library.read(gds)
+    for cell in library.each_cell():
+        target = layout.cell(cell.name)
+        if target is None or target.cell_index() == top.cell_index():
+            continue
+        target.clear()
+        target.copy_tree(cell)
+
+missing = [cell.name for cell in layout.each_cell()
+           if cell.cell_index() != top.cell_index() and cell.is_empty()]
+if missing:
+    raise SystemExit("no GDS for: " + " ".join(sorted(missing)[:20]))
+
+top.name = top_name
+layout.write(gds_file)
+}
+close $merge
+exec klayout -zz -r $merge_script \
+    -rd def_file=$out/final.def \
+    -rd lef_files=[join $lef_files " "] \
+    -rd gds_files=[join $gds_files " "] \
+    -rd map_file=$platform/sg13g2.map \
+    -rd top_name=mvm \
+    -rd gds_file=$out/mvm.gds >@ stdout 2>@ stderr
+puts "finish: wrote $out/mvm.gds"

@@ -1,0 +1,54 @@
+# Global and detailed routing
+source flow/settings.tcl
+if {[info exists ::env(BACKEND_THREADS)]} {
+    set thread_count $::env(BACKEND_THREADS)
+}
+set_thread_count $thread_count
+
+# Both corners
+define_corners slow fast
+set cell_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+read_liberty -corner slow $cell_views/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $cell_views/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro [list $line_macro $col_macro] {
+    read_liberty -corner slow $sram_views/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_views/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+set out $::env(BACKEND_OUT)
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Global route
+# Metal2 and Metal3 carry the cell pins and the bus channels beside the macros, so
+# they keep most of their tracks free for the detailed router.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+global_route -congestion_report_file $out/congestion.rpt -verbose
+
+# Timing at global route, hold first since the wires make it worse
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Antennas on the global routes
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_placement
+check_placement
+
+estimate_parasitics -global_routing
+report_worst_slack -max > $out/route_timing.rpt
+report_worst_slack -min >> $out/route_timing.rpt
+report_tns >> $out/route_timing.rpt
+
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+write_db $out/route.odb
