@@ -414,18 +414,22 @@ module mvm_xbar (
     col_winner = '0;
     round_robin_next = round_robin;
     for (int k = 0; k < PORTS; k++) begin
-      int p;
-      p = (int'(round_robin) + k) % PORTS;
+      logic [1:0] p;
+      case (round_robin)
+        2'd1: p = (k == 0) ? 2'd1 : ((k == 1) ? 2'd2 : 2'd0);
+        2'd2: p = (k == 0) ? 2'd2 : ((k == 1) ? 2'd0 : 2'd1);
+        default: p = 2'(k);
+      endcase
       if (want[p] & ~busy[p] & room[p] & ((need_banks[p] & banks_used) == 8'h00) & ~(need_col[p] & col_used)) begin
         if (grant == '0) begin
-          round_robin_next = 2'((p + 1) % PORTS);
+          round_robin_next = (p == 2'd2) ? 2'd0 : p + 2'd1;
         end
         grant[p] = 1'b1;
         banks_used = banks_used | need_banks[p];
         if (need_col[p]) begin
           col_used = 1'b1;
           col_granted = 1'b1;
-          col_winner = 2'(p);
+          col_winner = p;
         end
       end
     end
@@ -449,8 +453,11 @@ module mvm_xbar (
   logic [6:0] col_y_next;
 
   always_comb begin
-    col_x_next = head[col_winner][12:6];
-    col_y_next = head[col_winner][19:13];
+    case (col_winner)
+      2'd0: {col_y_next, col_x_next} = head[0][19:6];
+      2'd1: {col_y_next, col_x_next} = head[1][19:6];
+      default: {col_y_next, col_x_next} = head[MD][19:6];
+    endcase
     if (bcol_take) begin
       col_x_next = bcol_x;
       col_y_next = bcol_y;
