@@ -340,8 +340,10 @@ module mvm_tb;
     return bank;
   endfunction
 
+  // stops at a ring reset, which clears what it wrote
   task automatic load_bank(bank_t bank);
-    for (int address = REG_MODE; address <= REG_WBASE + 1; address++)
+    int resets = u_ring.reset_count;
+    for (int address = REG_MODE; address <= REG_WBASE + 1 && u_ring.reset_count == resets; address++)
       if (pending_address(address))
         u_ring.write(address, bank.regs[bank_index(address)]);
   endtask
@@ -497,6 +499,10 @@ module mvm_tb;
   endtask
 
   logic [63:0] first_pu_motion [5];
+  bit force_block;
+  logic [63:0] forced_entries [16];
+  logic [29:0] forced_refs;
+  bit force_motion;
 
   // the fifteen list requests of block (x, y)
   task automatic md_send_lists(int stream, int parity, int x, int y, logic [29:0] refs, bit bslice,
@@ -537,8 +543,10 @@ module mvm_tb;
     int count;
     int partition;
 
-    first_pu_motion[1] = with_cost(random_motion(slot, x, y, bank, large_percent));
-    first_pu_motion[3] = with_cost(random_motion(slot, x, y, bank, large_percent));
+    if (!force_motion) begin
+      first_pu_motion[1] = with_cost(random_motion(slot, x, y, bank, large_percent));
+      first_pu_motion[3] = with_cost(random_motion(slot, x, y, bank, large_percent));
+    end
     target = u_md.completed_count + client_load(PORT_MD);
     md_send_lists(stream, parity, x, y, announced[slot][block_index(x, y)], bank_bslice(bank), 0, count);
     target += count;
@@ -558,6 +566,11 @@ module mvm_tb;
       endcase
     end
     refs_next = random_refs(bank);
+    if (force_block) begin
+      entries = forced_entries;
+      refs_next = forced_refs;
+      force_block = 0;
+    end
     u_wb.send_block(stream, parity, x, y, entries, refs_next);
     while (frame_p[slot] < block_index(x, y) && current_slot == slot)
       @(posedge core_clk);
@@ -579,30 +592,49 @@ module mvm_tb;
   endtask
 
   // search clients work on blocks up to `ahead` past P + 1, into the next frame too
-  task automatic search_client(int port, int stream_order [$], int rows, int ahead, int outstanding_limit);
-    int frame_slots [$];
-    foreach (stream_order[f])
-      frame_slots.push_back(frame_slot(stream_order[f], 0));
+  task automatic search_client(int port, int frame_slots [$], int frame_blocks [$], int ahead,
+                               int outstanding_limit, int pattern);
     foreach (frame_slots[f]) begin
       int slot = frame_slots[f];
       int stream = slot / 2;
       int parity = slot % 2;
-      for (int n = 0; n < rows * BLOCKS_X; n++) begin
+      for (int n = 0; n < frame_blocks[f]; n++) begin
         int x = n % BLOCKS_X;
         int y = n / BLOCKS_X;
         while (!((current_slot == slot && n <= frame_p[slot] + 1 + ahead) ||
-                 (n < ahead && (f == 0 ? current_slot < 0 : current_slot == frame_slots[f - 1])) ||
-                 (current_slot == slot && n < ahead)) ||
+                 (n < ahead && (f == 0 ? current_slot < 0 : current_slot == frame_slots[f - 1]))) ||
                client_load(port) >= outstanding_limit)
           @(posedge core_clk);
-        if (port == PORT_CS) begin
-          client_send(port, make_request(SEED, stream, parity, x, y));
-          client_send(port, make_request(READ_COL, stream, parity, x, y));
-        end else begin
-          client_send(port, make_request(READ_ABOVE, stream, parity, x, y));
-          client_send(port, make_request(SEED, stream, parity, x, y));
-        end
+        case (pattern)
+          0: begin
+            client_send(port, make_request(SEED, stream, parity, x, y));
+            client_send(port, make_request(READ_COL, stream, parity, x, y));
+          end
+          1: begin
+            client_send(port, make_request(READ_ABOVE, stream, parity, x, y));
+            client_send(port, make_request(SEED, stream, parity, x, y));
+          end
+          default: begin
+            client_send(port, make_request(READ_COL, stream, parity, x, y > 0 ? y - 1 : 0));
+            client_send(port, make_request(SEED, stream, parity, x, y));
+            client_send(port, make_request(READ_ABOVE, stream, parity, x, y + 1 < BLOCKS_Y ? y + 1 : y));
+          end
+        endcase
       end
+    end
+  endtask
+
+  // mode decision over a list of frames, each ending early after its blocks
+  task automatic md_frames(int frame_slots [$], int frame_blocks [$], int large_percent);
+    foreach (frame_slots[f]) begin
+      int slot = frame_slots[f];
+      if (f > 0) begin
+        u_cs.wait_slot_done(frame_slots[f - 1]);
+        u_fs.wait_slot_done(frame_slots[f - 1]);
+      end
+      md_frame_start(slot / 2, slot % 2, random_refs(banks[slot / 2]), 1);
+      for (int n = 0; n < frame_blocks[f]; n++)
+        md_block(slot / 2, slot % 2, n % BLOCKS_X, n / BLOCKS_X, large_percent);
     end
   endtask
 
@@ -625,6 +657,8 @@ module mvm_tb;
 
   task automatic run_workload();
     int stream_order [$] = '{0, 1, 2, 3};
+    int frame_slots [$];
+    int frame_blocks [$];
     int rows = 2;
     longint total;
     int count;
@@ -635,21 +669,14 @@ module mvm_tb;
     u_axr.rvalid_percent = 90;
     u_axr.latency = 12;
     u_axw.wready_percent = 80;
+    foreach (stream_order[f]) begin
+      frame_slots.push_back(frame_slot(stream_order[f], 0));
+      frame_blocks.push_back(rows * BLOCKS_X);
+    end
     fork
-      search_client(PORT_CS, stream_order, rows, 6, 6);
-      search_client(PORT_FS, stream_order, rows, 3, 4);
-      begin
-        foreach (stream_order[f]) begin
-          int stream = stream_order[f];
-          if (f > 0) begin
-            u_cs.wait_slot_done(frame_slot(stream_order[f - 1], 0));
-            u_fs.wait_slot_done(frame_slot(stream_order[f - 1], 0));
-          end
-          md_frame_start(stream, 0, random_refs(banks[stream]), 1);
-          for (int n = 0; n < rows * BLOCKS_X; n++)
-            md_block(stream, 0, n % BLOCKS_X, n / BLOCKS_X, 6);
-        end
-      end
+      search_client(PORT_CS, frame_slots, frame_blocks, 6, 6, 0);
+      search_client(PORT_FS, frame_slots, frame_blocks, 3, 4, 1);
+      md_frames(frame_slots, frame_blocks, 6);
     join
     wait_clients_idle(2000);
     wait_writes_drained(3000);
@@ -954,6 +981,465 @@ module mvm_tb;
     check(captured[31:0] == 32'h1A5D_E04B, $sformatf("IDCODE after ring reset %08h", captured[31:0]));
   endtask
 
+  // ------------------------------------------------------------------
+  // lists against the reference model, with the review cases
+
+  task automatic lists_block(int stream, int parity, int x, int y, int large_percent);
+    int slot = frame_slot(stream, parity);
+    request_t request;
+
+    // requests the block must refuse: wrong index, list 1 of a P frame, PU 5 to 7
+    if (chance(20)) begin
+      request = make_request(AMVP, stream, parity, x, y);
+      request.pu = random_range(0, 4);
+      request.list = bank_bslice(active[slot]) ? random_range(0, 1) : 1;
+      request.target = int'(announced[slot][block_index(x, y)][3 * (2 * request.pu + request.list) +: 3]) ^
+                       (bank_bslice(active[slot]) ? random_range(1, 7) : 0);
+      u_md.send(request);
+      request = make_request(random_range(MERGE, AMVP), stream, parity, x, y);
+      request.pu = random_range(5, 7);
+      u_md.send(request);
+    end
+    if (chance(10) && block_index(x, y) > 0)
+      u_md.send(make_request(MERGE, stream, parity, (block_index(x, y) - 1) % BLOCKS_X,
+                             (block_index(x, y) - 1) / BLOCKS_X));
+    md_block(stream, parity, x, y, large_percent);
+  endtask
+
+  function automatic logic [31:0] col_entry(int mvx, int mvy, int index);
+    return {4'(index), 14'(mvy), 14'(mvx)};
+  endfunction
+
+  task automatic run_lists();
+    bank_t bank;
+    mvm_model_pkg::block_inputs_t inputs;
+    mvm_model_pkg::amvp_t amvp;
+    logic [63:0] q;
+    int slot = frame_slot(0, 0);
+    int case_x = 10;
+    watchdog_ns = 4_000_000;
+    decision_cycles = 4;
+    startup();
+
+    // stream 0: B frame, four L0 and three L1 references, large distances too
+    bank = make_bank(0, 1);
+    bank.regs[0] = {6'd0, 1'b1, 1'b0, 1'b0, 3'd3, 3'd4, 1'b1};
+    bank.regs[bank_index(REG_DIST0 + 0)] = 16'd2;
+    bank.regs[bank_index(REG_DIST0 + 1)] = 16'd4;
+    bank.regs[bank_index(REG_DIST0 + 2)] = 16'd100;
+    bank.regs[bank_index(REG_DIST0 + 3)] = 16'd1;
+    bank.regs[bank_index(REG_DIST1 + 0)] = 16'(8'(-2));
+    bank.regs[bank_index(REG_DIST1 + 1)] = 16'(8'(-100));
+    bank.regs[bank_index(REG_DIST1 + 2)] = 16'(8'(-6));
+    bank.regs[bank_index(REG_CDIST0 + 5)] = 16'd100;
+    bank.regs[bank_index(REG_CDIST1 + 6)] = 16'(8'(-100));
+    bank.regs[bank_index(REG_CDIST0 + 2)] = 16'd2;
+    bank.regs[bank_index(REG_CDIST0 + 1)] = 16'd1;
+    banks[0] = bank;
+    load_bank(bank);
+    commit(0);
+
+    // stream 1: P frame
+    banks[1] = make_bank(1, 0);
+    load_bank(banks[1]);
+    commit(1);
+
+    // collocated content of the review case at block (10, 1), and large vectors in row 0
+    set_collocated(bank_rbase(banks[0]), case_x, 1, 0, col_entry(6, 0, 2));
+    set_collocated(bank_rbase(banks[0]), case_x, 1, 1, NO_COL);
+    for (int x = 0; x < BLOCKS_X; x += 3) begin
+      set_collocated(bank_rbase(banks[0]), x, 0, 0, col_entry(8000 - 37 * x, -7000 + 11 * x, 1));
+      set_collocated(bank_rbase(banks[0]), x, 0, 1, col_entry(-8191, 8191, 6));
+      set_collocated(bank_rbase(banks[0]), x + 1, 0, 0, col_entry(1500, -2047, 5));
+    end
+
+    // block 0 announces indices above 0
+    md_frame_start(0, 0, 30'b001_010_000_011_001_001_010_011_001_010, 1);
+    for (int n = 0; n < BLOCKS_X + case_x - 1; n++)
+      lists_block(0, 0, n % BLOCKS_X, n / BLOCKS_X, 25);
+
+    // left neighbour of the case: A1 = L[3] = (4, 0), B2 = L[1] = (8, 0), all index 0
+    for (int i = 0; i < 16; i++)
+      forced_entries[i] = make_entry(i % 4 == 3 && i / 4 == 1 ? 8 : 4, 0, 0, 0, 0, 7, 0);
+    forced_refs = 0;
+    force_block = 1;
+    lists_block(0, 0, case_x - 1, 1, 0);
+
+    // 2NxN lower PU with Q = (4, 0): the list is {(4, 0), (6, 0)}
+    q = make_entry(4, 0, 0, 0, 0, 7, 0);
+    inputs = model_inputs(slot, case_x, 1);
+    amvp = mvm_model_pkg::amvp_list(inputs, model_config(active[slot]), 2, 0, 0, q);
+    check(amvp.candidate[0].x == 4 && amvp.candidate[0].y == 0 && amvp.candidate[1].x == 6 &&
+          amvp.candidate[1].y == 0,
+          $sformatf("reference model gives {(%0d,%0d),(%0d,%0d)} for the 2NxN lower PU case",
+                    amvp.candidate[0].x, amvp.candidate[0].y, amvp.candidate[1].x, amvp.candidate[1].y));
+    begin
+      request_t request = make_request(AMVP, 0, 0, case_x, 1);
+      beat_t expected = '0;
+      expected[15:0] = 16'd4;
+      expected[79:64] = 16'd6;
+      request.pu = 2;
+      request.motion = q;
+      u_md.keep_done = 1;
+      u_md.send(request);
+      u_md.wait_idle();
+      check(u_md.done.size() > 0 && u_md.done[$].beats[0] == expected,
+            $sformatf("2NxN lower PU case answered %s", u_md.done.size() > 0 ? hex_beat(u_md.done[$].beats[0]) : "nothing"));
+      u_md.keep_done = 0;
+      u_md.done.delete();
+
+      // other first-PU motion changes the lists of PU 2 and PU 4
+      for (int i = 0; i < 4; i++) begin
+        request.pu = i < 2 ? 2 : 4;
+        request.list = i % 2;
+        request.target = int'(announced[slot][block_index(case_x, 1)][3 * (2 * request.pu + request.list) +: 3]);
+        request.motion = make_entry(-300 + 97 * i, 41 - 13 * i, 5 * i, -9, i % 2, 1, 0);
+        u_md.send(request);
+      end
+    end
+    force_motion = 1;
+    first_pu_motion[1] = make_entry(2047, -2048, -2048, 2047, 3, 2, 0);
+    first_pu_motion[3] = make_entry(-1, 1, 0, 0, 2, 7, 0);
+    lists_block(0, 0, case_x, 1, 0);
+    force_motion = 0;
+
+    for (int n = BLOCKS_X + case_x + 1; n < 2 * BLOCKS_X + 8; n++)
+      lists_block(0, 0, n % BLOCKS_X, n / BLOCKS_X, 25);
+
+    // P frame
+    md_frame_start(1, 0, random_refs(banks[1]), 1);
+    for (int n = 0; n < BLOCKS_X + 20; n++)
+      lists_block(1, 0, n % BLOCKS_X, n / BLOCKS_X, 25);
+    wait_clients_idle(1000);
+    check_status("after the list cases");
+  endtask
+
+  // ------------------------------------------------------------------
+  // one response port held not ready while the rest runs
+
+  task automatic run_stall();
+    int frame_slots [$] = '{0};
+    int frame_blocks [$] = '{BLOCKS_X + 60};
+    int cs_before;
+    int blocks_before;
+    watchdog_ns = 6_000_000;
+    startup();
+    configure_all(1);
+    u_axr.arready_percent = 30;
+    u_axr.rvalid_percent = 40;
+    fork
+      search_client(PORT_CS, frame_slots, frame_blocks, 6, 6, 0);
+      search_client(PORT_FS, frame_slots, frame_blocks, 3, 6, 1);
+      md_frames(frame_slots, frame_blocks, 6);
+      begin
+        // fine search stops taking beats for 1,500 cycles
+        while (frame_p[0] < 20)
+          @(posedge core_clk);
+        cs_before = u_cs.completed_count;
+        blocks_before = frame_p[0];
+        u_fs.ready_low_until = cycle + 1500;
+        core_cycles(1500);
+        $display("during the fine search stall: %0d blocks, %0d coarse search responses",
+                 frame_p[0] - blocks_before, u_cs.completed_count - cs_before);
+        check((frame_p[0] - blocks_before) * 128 >= 1500 - 128,
+              $sformatf("only %0d blocks in 1,500 cycles with fine search stalled", frame_p[0] - blocks_before));
+        check(u_cs.completed_count - cs_before >= 2 * (frame_p[0] - blocks_before),
+              $sformatf("coarse search got %0d responses while fine search stalled",
+                        u_cs.completed_count - cs_before));
+
+        // the write port held for 2,000 cycles while row 0 drains
+        while (writes.size() == 0)
+          @(posedge core_clk);
+        u_axw.wready_low_until = cycle + 2000;
+        u_axw.awready_percent = 20;
+        u_md.ready_percent = 60;
+      end
+    join
+    wait_clients_idle(2000);
+    wait_writes_drained(3000);
+    check_status("after the stalls");
+  endtask
+
+  // ------------------------------------------------------------------
+  // AXI errors, and a frame switch while a row drains under back-pressure
+
+  task automatic run_axi();
+    int frame_slots [$] = '{0};
+    int frame_blocks [$] = '{12};
+    watchdog_ns = 3_000_000;
+    startup();
+    configure_all(1);
+
+    // R errors on beats 3, 17 and 44 of the first rows, B error on the second burst
+    u_axr.error_beats = '{3, 17, 44};
+    u_axw.error_bursts = '{1};
+    fork
+      search_client(PORT_CS, frame_slots, frame_blocks, 6, 6, 0);
+      search_client(PORT_FS, frame_slots, frame_blocks, 3, 6, 2);
+      md_frames(frame_slots, frame_blocks, 6);
+    join
+    for (int x = 0; x < 12; x++)
+      u_cs.send(make_request(READ_COL, 0, 0, x, 1));
+    wait_clients_idle(500);
+    check(u_axr.error_count == 3, $sformatf("%0d R error beats given", u_axr.error_count));
+    check_status("after R errors");
+
+    // row 0 completes under a held W channel, then stream 1 starts mid-drain
+    u_axw.wready_low_until = cycle + 100_000;
+    md_fill_blocks(0, 0, BLOCKS_X + 5);
+    core_cycles(50);
+    check(writes.size() == 4, $sformatf("%0d bursts staged before the frame switch", writes.size()));
+    md_frame_start(1, 0, random_refs(banks[1]), 1);
+    md_fill_blocks(1, 0, BLOCKS_X + 2);
+    u_axw.wready_low_until = cycle + 300;
+    u_axw.wready_percent = 30;
+    wait_writes_drained(6000);
+    check(u_axw.error_count == 1, $sformatf("%0d B errors given", u_axw.error_count));
+    core_cycles(20);
+    ring_cycles(4);
+    check_status("after a B error");
+    check_status("on the second read");
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+
+  // the agents hold their next request through the reset
+  task automatic pulse_reset(bit core, bit ring, real length_ns);
+    u_cs.hold_valid_in_reset = 1;
+    u_fs.hold_valid_in_reset = 1;
+    u_md.hold_valid_in_reset = 1;
+    if (core)
+      core_rst_n = 0;
+    if (ring)
+      ring_rst_n = 0;
+    #(length_ns);
+    core_rst_n = 1;
+    ring_rst_n = 1;
+  endtask
+
+  // nothing may be taken while in reset or in the first two edges after it
+  int edges_since_core_reset = 100;
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      edges_since_core_reset = 0;
+    else if (edges_since_core_reset < 100)
+      edges_since_core_reset++;
+    if (edges_since_core_reset <= 2)
+      check(!(cs_req_valid && cs_req_ready) && !(fs_req_valid && fs_req_ready) &&
+            !(md_req_valid && md_req_ready) && !(md_wb_valid && md_wb_ready),
+            "a request was accepted during core reset or within two edges of its end");
+  end
+
+  real minimum_reset_ns = 3 * 50.0 + 1.0;
+
+  task automatic recommit(int stream);
+    load_bank(banks[stream]);
+    commit(stream);
+  endtask
+
+  int drain_resets = 2;
+
+  task automatic run_core_reset();
+    int frame_slots [$] = '{0};
+    int frame_blocks [$] = '{30};
+    int answered;
+    watchdog_ns = 6_000_000;
+    startup();
+    configure_all(1);
+
+    // mid-traffic, with requests presented through the reset
+    fork
+      search_client(PORT_CS, frame_slots, frame_blocks, 6, 6, 0);
+      search_client(PORT_FS, frame_slots, frame_blocks, 3, 6, 1);
+      md_frames(frame_slots, frame_blocks, 6);
+      begin
+        while (frame_p[0] < 12)
+          @(posedge core_clk);
+        core_cycles(random_range(0, 30));
+        pulse_reset(1, 0, minimum_reset_ns);
+      end
+    join_any
+    disable fork;
+    u_md.drop_all();
+    u_cs.send(make_request(READ_ABOVE, 0, 0, 3, 0));
+    u_fs.send(make_request(SEED, 0, 0, 1, 0));
+    answered = u_cs.completed_count + u_fs.completed_count;
+    core_cycles(30);
+    check(u_cs.completed_count + u_fs.completed_count == answered, "requests answered before any frame start");
+
+    // banks were lost with the core reset; committing again lets a held frame start through
+    md_frame_start(0, 0, random_refs(banks[0]), 0);
+    core_cycles(50);
+    check(u_md.outstanding.size() == 1, "frame start answered without a committed bank after core reset");
+    recommit(0);
+    u_md.wait_idle();
+    md_fill_blocks(0, 0, 4);
+    wait_clients_idle(1000);
+
+    // at each beat of a fill burst
+    for (int beat = 0; beat < 15; beat++) begin
+      int start;
+      md_frame_start(0, beat % 2, random_refs(banks[0]), 0);
+      start = u_axr.beat_count;
+      while (u_axr.beat_count < start + beat + (beat % 3 == 0 ? 15 : 0))
+        @(posedge core_clk);
+      pulse_reset(1, 0, minimum_reset_ns + random_range(0, 20));
+      u_cs.send(make_request(READ_COL, 0, beat % 2, beat, 0));
+      commit(0);
+      md_frame_start(0, beat % 2, random_refs(banks[0]), 1);
+      md_fill_blocks(0, beat % 2, 2);
+      for (int x = 0; x < 3; x++)
+        u_cs.send(make_request(READ_COL, 0, beat % 2, 40 * x + beat, x % 2));
+      wait_clients_idle(500);
+    end
+
+    // at beats of a drain burst
+    for (int i = 0; i < drain_resets; i++) begin
+      int beat = i == 0 ? 0 : i == 1 ? 23 : i == 2 ? 14 : 6;
+      int start;
+      md_frame_start(0, i % 2, random_refs(banks[0]), 1);
+      md_fill_blocks(0, i % 2, BLOCKS_X);
+      start = u_axw.beat_count;
+      while (u_axw.beat_count < start + beat)
+        @(posedge core_clk);
+      pulse_reset(1, 0, minimum_reset_ns + random_range(0, 20));
+      commit(0);
+      md_frame_start(0, i % 2, random_refs(banks[0]), 1);
+      md_fill_blocks(0, i % 2, BLOCKS_X + 1);
+      wait_writes_drained(2000);
+    end
+    wait_clients_idle(500);
+    check_status("after core resets");
+  endtask
+
+  task automatic run_ring_reset();
+    logic [15:0] value;
+    watchdog_ns = 6_000_000;
+    startup();
+
+    // during a configuration transfer: the pending bank is cleared, the core keeps running
+    banks[0] = make_bank(0, 1);
+    load_bank(banks[0]);
+    commit(0);
+    md_frame_start(0, 0, random_refs(banks[0]), 1);
+    banks[1] = make_bank(1, 1);
+    fork
+      load_bank(banks[1]);
+      begin
+        ring_cycles(37);
+        pulse_reset(0, 1, minimum_reset_ns);
+      end
+      md_fill_blocks(0, 0, 40);
+    join
+    ring_cycles(12);
+    for (int address = REG_MODE; address <= REG_WBASE + 1; address++)
+      if (pending_address(address)) begin
+        u_ring.read(address, value);
+        check(value == 0, $sformatf("pending register %03h reads %04h after ring reset", address, value));
+      end
+    check_status("after ring reset");
+    for (int x = 0; x < 8; x++)
+      u_cs.send(make_request(READ_ABOVE, 0, 0, x, 0));
+    wait_clients_idle(500);
+
+    // at each ring cycle of a commit handshake; the bank is captured whole or not at all
+    for (int step = 0; step < 8; step++) begin
+      int stream = 1 + step % 3;
+      bit captured;
+      pulse_reset(1, 0, minimum_reset_ns);
+      u_ring.idle(4);
+      banks[stream] = make_bank(stream, step % 2);
+      banks[stream].regs[bank_index(REG_RBASE)] = 16'h5000 + 16'(step);
+      load_bank(banks[stream]);
+      u_ring.push(1'b1, {2'd1, 4'(RING_NODE), 10'(REG_COMMIT)}, 0, 0);
+      u_ring.push(1'b0, 16'(stream), 0, 0);
+      while (u_ring.waiting.size() > 0)
+        @(posedge ring_clk);
+      ring_cycles(step);
+      pulse_reset(0, 1, minimum_reset_ns);
+      ring_cycles(12);
+      u_ring.read(REG_STATUS, value);
+      captured = value[4 + stream];
+      $display("ring reset %0d ring cycles into the commit: bank %s", step, captured ? "captured" : "lost");
+      check(value[3:0] == 0 && value[7:4] == (captured ? 4'b1 << stream : 4'b0),
+            $sformatf("STATUS %04h after a ring reset in the commit", value));
+      if (captured) begin
+        committed[stream] = banks[stream];
+        commit_valid[stream] = 1;
+      end else begin
+        recommit(stream);
+      end
+      md_frame_start(stream, 0, random_refs(banks[stream]), 1);
+      md_block(stream, 0, 0, 0, 6);
+      md_block(stream, 0, 1, 0, 6);
+      wait_clients_idle(500);
+    end
+  endtask
+
+  task automatic run_resets();
+    int parity [4];
+    watchdog_ns = 8_000_000;
+    startup();
+    configure_all(1);
+    for (int round = 0; round < 9; round++) begin
+      int stream = random_range(0, 3);
+      int kind = round % 3;
+      int slot;
+      int frame_slots [$];
+      int frame_blocks [$];
+      parity[stream] ^= 1;
+      slot = frame_slot(stream, parity[stream]);
+      frame_slots.push_back(slot);
+      frame_blocks.push_back(random_range(4, 20));
+      fork
+        search_client(PORT_CS, frame_slots, frame_blocks, 4, 6, 0);
+        search_client(PORT_FS, frame_slots, frame_blocks, 2, 6, 2);
+        md_frames(frame_slots, frame_blocks, 6);
+        begin
+          #(random_range(200, 6000) * 1.0 + random_range(0, 999) * 0.001);
+          $display("round %0d: %s reset at %0t", round, kind == 0 ? "core" : kind == 1 ? "ring" : "both", $time);
+          pulse_reset(kind != 1, kind != 0, minimum_reset_ns + random_range(0, 200));
+        end
+      join_any
+      disable fork;
+      if (kind == 1) begin
+        u_ring.idle(4);
+      end else begin
+        // the search requests held through the reset are served by a new start of their frame
+        u_md.drop_all();
+        if (kind == 2)
+          recommit(stream);
+        else
+          commit(stream);
+        md_frame_start(stream, parity[stream], random_refs(banks[stream]), 1);
+        md_fill_blocks(stream, parity[stream], 3);
+      end
+      wait_clients_idle(3000);
+    end
+    check_status("after resets");
+  endtask
+
+  // ------------------------------------------------------------------
+  // stream switches with the search clients ahead, reads ahead and behind
+
+  task automatic run_frames();
+    int frame_slots [$] = '{0, 2, 1, 6};
+    int frame_blocks [$] = '{BLOCKS_X + 10, 20, BLOCKS_X + 4, 8};
+    watchdog_ns = 5_000_000;
+    decision_cycles = 10;
+    startup();
+    configure_all(1);
+    fork
+      search_client(PORT_CS, frame_slots, frame_blocks, 12, 8, 0);
+      search_client(PORT_FS, frame_slots, frame_blocks, 2, 6, 2);
+      md_frames(frame_slots, frame_blocks, 6);
+    join
+    wait_clients_idle(2000);
+    wait_writes_drained(3000);
+    check_status("after the frames");
+  endtask
+
   initial begin
     automatic int unsigned seed = 1;
     if (!$value$plusargs("test=%s", test_name))
@@ -964,6 +1450,13 @@ module mvm_tb;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
+      "lists": run_lists();
+      "stall": run_stall();
+      "axi": run_axi();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "resets": run_resets();
+      "frames": run_frames();
       "config": run_config();
       "mbist": run_mbist();
       "tap": run_tap();

@@ -26,6 +26,7 @@ module mvm_tb_ring (
   int words_checked;
   int packets;
   int reset_gap;
+  int reset_count;
 
   initial begin
     in_data = 0;
@@ -54,9 +55,13 @@ module mvm_tb_ring (
     read_values.delete(tag);
   endtask
 
+  // a packet cut by a ring reset is lost, and the reset has cleared the bank
   task automatic write(int address, logic [15:0] data);
     logic [15:0] returned;
+    int resets = reset_count;
     packet(1, RING_NODE, address, data, returned);
+    if (reset_count != resets)
+      return;
     check(returned == data, $sformatf("ring write of %03h: data word came back as %04h, sent %04h",
                                       address, returned, data));
     if (pending_address(address))
@@ -77,6 +82,7 @@ module mvm_tb_ring (
   // every word leaves two cycles after it entered
   always @(posedge clk) begin
     if (!rst_n) begin
+      reset_count++;
       check(out_frame == 0, "ring_out_frame is 1 during ring reset");
       in_frame <= 0;
       in_data <= 0;

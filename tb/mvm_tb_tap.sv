@@ -15,11 +15,13 @@ module mvm_tb_tap (
   end
 
   // TMS and TDI change on the falling edge, TDO is sampled on the rising one
+  // every step here is outside Shift-IR and Shift-DR, where TDO is 0
   task automatic step(logic mode, logic data);
     @(negedge tck);
     tms = mode;
     tdi = data;
     @(posedge tck);
+    check(tdo === 1'b0, "tap_tdo is not 0 outside a shift state");
   endtask
 
   task automatic reset_by_tms();
