@@ -1,0 +1,87 @@
+# Power grid: Metal1 rails, Metal5 straps across the rows and over the macros,
+# TopMetal1 straps from edge to edge, and supply taps on the north and south edges
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Rails and the top straps
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $top_layer -width $tm1_strap_width -pitch $tm1_strap_pitch \
+    -offset [expr {$tm1_strap_pitch / 4}] -extend_to_boundary
+
+# Narrow stacks from the rails keep most of Metal2 to Metal5 free under the straps
+add_pdn_connect -grid core -layers [list Metal1 $top_layer] -max_columns $rail_via_columns
+
+# Metal5 straps share the current between the top straps. Each lies over a rail of
+# its own net, so the stacks from the rails of the other net pass beside it.
+define_pdn_grid -name spread
+add_pdn_stripe -grid spread -layer $strap_layer -width $m5_strap_width -pitch $m5_strap_pitch \
+    -spacing [expr {$m5_strap_rows * 3.78 - $m5_strap_width}] -offset [expr {7.56 - $m5_strap_width / 2}]
+add_pdn_stripe -grid spread -layer $top_layer -width $tm1_strap_width -pitch $tm1_strap_pitch \
+    -offset [expr {$tm1_strap_pitch / 4}] -extend_to_boundary
+add_pdn_connect -grid spread -layers [list $strap_layer $top_layer]
+
+# Macro grids: the Metal5 straps cross the macros' upright Metal4 supply pins. A
+# 20 um pitch puts a VDD strap over the periphery and over the array supply in
+# either orientation.
+define_pdn_grid -name macros -macro -cells [list $line_macro $col_macro] -halo $macro_halo
+add_pdn_stripe -grid macros -layer $strap_layer -width $macro_strap_width -pitch $macro_strap_pitch \
+    -offset $macro_strap_offset
+add_pdn_connect -grid macros -layers [list Metal4 $strap_layer]
+add_pdn_connect -grid macros -layers [list $strap_layer $top_layer]
+
+pdngen -dont_add_pins
+
+# Taps: evenly spread TopMetal1 straps of each net become pins at both edges
+set dbu [$block getDbUnitsPerMicron]
+set tap_reach [expr {round($tap_length * $dbu)}]
+set top_edge [expr {round($die_height * $dbu)}]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                continue
+            }
+            if {[[$wire getTechLayer] getName] eq $top_layer && [$wire yMin] == 0 && [$wire yMax] == $top_edge} {
+                lappend straps [list [$wire xMin] [$wire xMax]]
+            }
+        }
+    }
+    set straps [lsort -integer -index 0 [lsort -unique $straps]]
+    set count [llength $straps]
+    if {$count < $taps_per_edge} {
+        error "$net_name has $count edge to edge straps on $top_layer, fewer than $taps_per_edge taps"
+    }
+    set port [odb::dbBTerm_create $net $net_name]
+    $port setIoType INOUT
+    $port setSigType [$net getSigType]
+    set layer [[ord::get_db_tech] findLayer $top_layer]
+    for {set tap 0} {$tap < $taps_per_edge} {incr tap} {
+        set index [expr {round(($tap + 0.5) * $count / double($taps_per_edge) - 0.5)}]
+        lassign [lindex $straps $index] x_low x_high
+        foreach {y_low y_high} [list 0 $tap_reach [expr {$top_edge - $tap_reach}] $top_edge] {
+            set pin [odb::dbBPin_create $port]
+            odb::dbBox_create $pin $layer $x_low $y_low $x_high $y_high
+            $pin setPlacementStatus FIRM
+        }
+    }
+}
+
+# Metal1 to Metal4 are closed over the macros, whose own views leave gaps on Metal4
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal4] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}

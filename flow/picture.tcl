@@ -1,0 +1,17 @@
+# Layout picture from a DEF, drawn by OpenROAD's viewer
+source flow/settings.tcl
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro [list $line_macro $col_macro] {
+    set views $sram_views
+    if {[file exists $platform/lef/$macro.lef]} {
+        set views $platform
+    }
+    read_lef $views/lef/$macro.lef
+}
+read_def $::env(DEF)
+
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Layers/*" visible true
+save_image -resolution $::env(RESOLUTION) $::env(PNG)

@@ -1,0 +1,36 @@
+# Pins by interface and edge
+
+set west_pins {}
+set east_pins {}
+set south_west_pins {}
+set south_east_pins {}
+set north_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    switch -glob -- $name {
+        cs_* - fs_* { lappend west_pins $name }
+        md_* { lappend east_pins $name }
+        axr_* { lappend south_west_pins $name }
+        axw_* { lappend south_east_pins $name }
+        core_clk { }
+        default { lappend north_pins $name }
+    }
+}
+
+# Client pins face the bank groups and the middle band between them
+set side_low [snap $row_d 0 3.78]
+set side_high [snap [expr {$row_a + $line_height}] 0 3.78]
+set middle [expr {$die_width / 2.0}]
+set_io_pin_constraint -pin_names $west_pins -region left:$side_low-$side_high
+set_io_pin_constraint -pin_names $east_pins -region right:$side_low-$side_high
+set_io_pin_constraint -pin_names $south_west_pins -region bottom:$core_margin-$middle
+set_io_pin_constraint -pin_names $south_east_pins -region bottom:$middle-[expr {$die_width - $core_margin}]
+set_io_pin_constraint -pin_names $north_pins -region top:*
+
+# The core clock enters at the middle of the north edge
+set clock_low [expr {$middle - $clock_pin_span / 2}]
+set clock_high [expr {$middle + $clock_pin_span / 2}]
+set_io_pin_constraint -pin_names core_clk -region top:$clock_low-$clock_high
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 \
+    -write_pin_placement $::env(FLOW_OUT)/mvm.pins

@@ -1,0 +1,32 @@
+# Placement: global placement, scan chains, repair and legal placement
+source flow/settings.tcl
+source flow/libraries.tcl
+set_thread_count $thread_count
+set out $::env(FLOW_OUT)
+
+read_db $out/floorplan.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $layout_dont_use
+
+# Scan enable is left free here, so that repair builds its buffer tree and hold
+# repair later sees the shift paths. The sign-off modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+
+global_placement -timing_driven -density $place_density
+source flow/scan_stitch.tcl
+global_placement -timing_driven -density $place_density -incremental
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+report_worst_slack -max > $out/place_timing.rpt
+report_tns >> $out/place_timing.rpt
+report_checks -group_path_count 20 >> $out/place_timing.rpt
+report_design_area > $out/place_area.rpt
+write_db $out/place.odb
+write_def $out/place.def
+write_verilog $out/place.v

@@ -1,0 +1,63 @@
+# Layout settings of mvm, by stage
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set line_macro RM_IHPSG13_1P_64x64_c2_bm_bist
+set col_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set thread_count 8
+
+# Outline, sized at 53% from the first full synthesis, and the utilization
+# allowed once scan and repair have added their cells
+set die_width 1950.0
+set die_height 1300.0
+set core_margin 10.0
+set site CoreSite
+set utilization_low 0.50
+set utilization_high 0.68
+
+# Bank groups, both with the row above in R0 and the row below in MX
+set bank_edge_margin 30.0
+set bank_channel 80.0
+set upper_group_top 1180.0
+set lower_group_bottom 288.78
+
+# Collocated macros along the south edge, pins down
+set col_row_bottom 100.0
+set col_edge_margin 30.0
+set col_pair_gap 40.0
+set macro_halo 5.0
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set clock_pin_span 30.0
+
+# Power grid
+set rail_width 0.44
+set strap_layer Metal5
+set top_layer TopMetal1
+set m5_strap_width 2.0
+set m5_strap_pitch 60.48
+set m5_strap_rows 7
+set tm1_strap_width 6.0
+set tm1_strap_pitch 80.0
+set rail_via_columns 4
+set macro_strap_width 3.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 2.0
+set taps_per_edge 5
+set tap_length 10.0
+
+# Scan
+set scan_band_height 35.0
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set grt_adjustment 0.3
+
+# Placement and repair. Latches, three-state drivers and the unscanned flops stay
+# out; delay cells are kept for hold repair after the clock tree.
+set place_density 0.62
+set layout_dont_use {sg13g2_dfrbp* sg13g2_sdfbbp* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+    sg13g2_sighold sg13g2_lgcp_1 sg13g2_antennanp sg13g2_dlygate*}
