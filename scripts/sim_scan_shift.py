@@ -3,9 +3,8 @@
 
 usage: sim_scan_shift.py NETLIST CHAIN_ORDER WORK_DIR
 
-CHAIN_ORDER has one line per scan flop, "CHAIN INSTANCE", in shift order from
-scan_in[CHAIN]. The chains are traced in the netlist and must match that file
-exactly. A pattern is then flushed through every chain at once, in shift mode at
+CHAIN_ORDER is the file that the scan stitching writes. The chains are traced in
+the netlist and must match it exactly. A pattern is then flushed through every chain at once, in shift mode at
 40 ns, and each scan_out must give it back after the chain's own latency.
 """
 
@@ -28,17 +27,33 @@ LOCKUP = re.compile(r"sg13g2_dll\w*")
 
 
 def read_order(path):
+    """Chains of the order file that the scan stitching writes.
+
+    Each chain starts with a line "chain N clock CLOCK in PORT out PORT length L",
+    followed by its flops, one a line, in shift order from scan_in[N].
+    """
     chains = {}
+    lengths = {}
+    chain = None
     for number, line in enumerate(require(path, "chain order file").read_text().splitlines(), 1):
-        line = line.split("#")[0].strip()
-        if not line:
+        if not line.strip() or line.lstrip().startswith("#"):
             continue
-        fields = line.split()
-        if len(fields) != 2 or not fields[0].isdigit():
-            raise CheckError(f"{path}:{number}: expected 'CHAIN INSTANCE'")
-        chains.setdefault(int(fields[0]), []).append(fields[1].replace("\\", ""))
+        header = re.match(r"chain\s+(\d+)\b.*\blength\s+(\d+)\s*$", line.strip())
+        if header:
+            chain = int(header.group(1))
+            if chain in chains:
+                raise CheckError(f"{path}:{number}: chain {chain} appears twice")
+            chains[chain] = []
+            lengths[chain] = int(header.group(2))
+            continue
+        if chain is None or len(line.split()) != 1:
+            raise CheckError(f"{path}:{number}: expected a chain header or one flop")
+        chains[chain].append(line.strip().replace("\\", ""))
     if not chains:
-        raise CheckError(f"{path} lists no scan flop")
+        raise CheckError(f"{path} lists no scan chain")
+    for chain, flops in chains.items():
+        if len(flops) != lengths[chain]:
+            raise CheckError(f"{path}: chain {chain} gives length {lengths[chain]} but lists {len(flops)} flops")
     return chains
 
 
