@@ -82,6 +82,40 @@ module mvm_builder #(
     return {table1[8*entries[63:60] +: 8], table0[8*entries[31:28] +: 8], entries};
   endfunction
 
+  // Neighbour codes: 0 to 2 are L[1] to L[3], 3 is T[-1], 4 to 7 are T[1] to T[4].
+  // L[0] and T[0] are no PU's neighbour. Code 15 is unavailable, and stands for
+  // the first PU's motion Q too. Roles per PU are A0, A1, B0, B1, B2.
+  localparam logic [99:0] ROLES = {4'd4, 4'd6, 4'd7, 4'd15, 4'd15,
+                                   4'd3, 4'd4, 4'd5, 4'd2, 4'd15,
+                                   4'd0, 4'd15, 4'd15, 4'd2, 4'd15,
+                                   4'd3, 4'd6, 4'd7, 4'd0, 4'd1,
+                                   4'd3, 4'd6, 4'd7, 4'd2, 4'd15};
+
+  // List order: 2Nx2N first, then the first PUs of the splits before the PUs that depend on them.
+  // Position p goes to lane p mod LANES, so each list has one lane.
+  localparam logic [59:0] ORDER = {4'd14, 4'd13, 4'd4, 4'd10, 4'd9, 4'd2, 4'd12, 4'd11, 4'd3,
+                                   4'd8, 4'd7, 4'd1, 4'd6, 4'd5, 4'd0};
+
+  function automatic int lane_of(input int list);
+    int lane;
+    lane = 0;
+    for (int position = 0; position < 15; position++) begin
+      if (ORDER[4*position +: 4] == 4'(list)) begin
+        lane = position % LANES;
+      end
+    end
+    return lane;
+  endfunction
+
+  function automatic logic [31:0] sequence_of(input int lane);
+    logic [31:0] lists;
+    lists = '0;
+    for (int slot = 0; lane + LANES * slot < 15; slot++) begin
+      lists[4*slot +: 4] = ORDER[4*(lane + LANES * slot) +: 4];
+    end
+    return lists;
+  endfunction
+
   // block and targets
   logic [6:0]  block_x;
   logic [29:0] refs;
@@ -96,33 +130,30 @@ module mvm_builder #(
     end
   end
 
-  // left column and corner, taken at build_start because write-back of the block overwrites them
-  logic [279:0] left;
-  logic [69:0]  corner;
+  // neighbour entries; the left column and corner are taken at build_start because write-back overwrites them
+  logic [559:0] neighbours;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      left <= '0;
-      corner <= '0;
+      neighbours[279:0] <= '0;
     end else if (build_start) begin
-      for (int row = 0; row < 4; row++) begin
-        left[70*row +: 70] <= annotate(build_left[64*row +: 64], distances0, distances1);
+      for (int row = 1; row < 4; row++) begin
+        neighbours[70*(row - 1) +: 70] <= annotate(build_left[64*row +: 64], distances0, distances1);
       end
-      corner <= annotate(build_corner, distances0, distances1);
+      neighbours[210 +: 70] <= annotate(build_corner, distances0, distances1);
     end
   end
 
   // above entries. A read granted before a new build_start is dropped when its data arrives.
-  logic         above_taken;
-  logic [1:0]   above_pending;
-  logic [349:0] above;
+  logic       above_taken;
+  logic [1:0] above_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nb_req <= 1'b0;
       above_pending <= '0;
       above_taken <= 1'b0;
-      above <= '0;
+      neighbours[559:280] <= '0;
     end else begin
       above_pending <= {above_pending[0] && !build_start, nb_req && nb_grant && !build_start};
       if (build_start) begin
@@ -134,8 +165,8 @@ module mvm_builder #(
         end
         if (nb_valid && above_pending[1]) begin
           above_taken <= 1'b1;
-          for (int column = 0; column < 5; column++) begin
-            above[70*column +: 70] <= annotate(nb_above[64*column +: 64], distances0, distances1);
+          for (int column = 1; column < 5; column++) begin
+            neighbours[70*(column + 3) +: 70] <= annotate(nb_above[64*column +: 64], distances0, distances1);
           end
         end
       end
@@ -202,58 +233,117 @@ module mvm_builder #(
     end
   end
 
+  // merge pruning of every PU, flags A1, B1, B0, A0, B2, kept from go to the next build
+  function automatic logic [69:0] entry_of(input logic [559:0] entries, input int pu, input int role);
+    logic [3:0] code;
+    code = ROLES[20*pu + 4*role +: 4];
+    return (code == 4'hF) ? {16'd0, 3'd7, 3'd7, 48'd0} : entries[70*code +: 70];
+  endfunction
+
+  function automatic logic available(input logic [69:0] entry);
+    return (entry[50:48] != 3'd7) || (entry[53:51] != 3'd7);
+  endfunction
+
+  function automatic logic same(input logic [69:0] first, input logic [69:0] second);
+    return available(first) && available(second) && (first[53:0] == second[53:0]);
+  endfunction
+
+  logic [24:0] pruned;
+  logic [24:0] merge_flags;
+
+  always_comb begin
+    logic [69:0] a0;
+    logic [69:0] a1;
+    logic [69:0] b0;
+    logic [69:0] b1;
+    logic [69:0] b2;
+    for (int pu = 0; pu < 5; pu++) begin
+      a0 = entry_of(neighbours, pu, 0);
+      a1 = entry_of(neighbours, pu, 1);
+      b0 = entry_of(neighbours, pu, 2);
+      b1 = entry_of(neighbours, pu, 3);
+      b2 = entry_of(neighbours, pu, 4);
+      pruned[5*pu] = available(a1);
+      pruned[5*pu + 1] = available(b1) && !same(a1, b1);
+      pruned[5*pu + 2] = available(b0) && !same(b1, b0);
+      pruned[5*pu + 3] = available(a0) && !same(a1, a0);
+      pruned[5*pu + 4] = available(b2) && !same(a1, b2) && !same(b1, b2) && !(&pruned[5*pu +: 4]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_flags <= '0;
+    end else if (go) begin
+      merge_flags <= pruned;
+    end
+  end
+
   // lanes
-  logic [LANES-1:0]   amvp_valid;
-  logic [3:0]         amvp_list [LANES];
-  logic [63:0]        amvp_data [LANES];
-  logic [123:0]       amvp_record [LANES];
-  logic [LANES-1:0]   merge_valid;
-  logic [2:0]         merge_pu [LANES];
-  logic [274:0]       merge_data [LANES];
+  logic [LANES-1:0] amvp_valid;
+  logic [3:0]       amvp_list [LANES];
+  logic [63:0]      amvp_data [LANES];
+  logic [123:0]     amvp_record [LANES];
+  logic [LANES-1:0] merge_valid;
+  logic [2:0]       merge_pu [LANES];
+  logic [39:0]      merge_codes [LANES];
+  logic             merge_bottom_right [LANES];
+  logic [49:0]      merge_temporal [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     mvm_builder_lane #(
-      .LANES (LANES),
-      .LANE  (lane)
+      .SLOTS    ((15 - lane + LANES - 1) / LANES),
+      .SEQUENCE (sequence_of(lane)),
+      .ROLES    (ROLES)
     ) unit (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .start       (build_start),
-      .go          (go),
-      .refs        (refs),
-      .bslice      (act_bslice),
-      .nref0       (act_nref0),
-      .nref1       (act_nref1),
-      .col_l0      (act_col_l0),
-      .nobwd       (act_nobwd),
-      .tmvp        (act_tmvp),
-      .dist0       (act_dist0),
-      .dist1       (act_dist1),
-      .left        (left),
-      .above       (above),
-      .corner      (corner),
-      .col         (col),
-      .amvp_valid  (amvp_valid[lane]),
-      .amvp_list   (amvp_list[lane]),
-      .amvp_data   (amvp_data[lane]),
-      .amvp_record (amvp_record[lane]),
-      .merge_valid (merge_valid[lane]),
-      .merge_pu    (merge_pu[lane]),
-      .merge_data  (merge_data[lane])
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .start              (build_start),
+      .go                 (go),
+      .refs               (refs),
+      .bslice             (act_bslice),
+      .nref0              (act_nref0),
+      .nref1              (act_nref1),
+      .col_l0             (act_col_l0),
+      .nobwd              (act_nobwd),
+      .tmvp               (act_tmvp),
+      .dist0              (act_dist0),
+      .dist1              (act_dist1),
+      .neighbours         (neighbours),
+      .merge_flags        (merge_flags),
+      .col                (col),
+      .amvp_valid         (amvp_valid[lane]),
+      .amvp_list          (amvp_list[lane]),
+      .amvp_data          (amvp_data[lane]),
+      .amvp_record        (amvp_record[lane]),
+      .merge_valid        (merge_valid[lane]),
+      .merge_pu           (merge_pu[lane]),
+      .merge_codes        (merge_codes[lane]),
+      .merge_bottom_right (merge_bottom_right[lane]),
+      .merge_temporal     (merge_temporal[lane])
     );
   end
 
-  // list buffer: merge lists by PU, and the AMVP lists of PUs 0, 1 and 3
-  function automatic logic [2:0] amvp_slot(input logic [3:0] list);
-    return (list > 4'd10) ? 3'(list - 4'd7) : 3'(list - 4'd5);
-  endfunction
+  // list buffer: merge lists as source codes with the two temporal candidates,
+  // and the AMVP lists of PUs 0, 1 and 3 as vectors
+  localparam int AMVP_BUFFERED [6] = '{5, 6, 7, 8, 11, 12};
+  localparam int COMPLETED [4] = '{9, 10, 13, 14};
 
-  function automatic logic completion(input logic [3:0] list);
-    return (list == 4'd9) || (list == 4'd10) || (list == 4'd13) || (list == 4'd14);
-  endfunction
+  logic [39:0] merge_buffer [5];
+  logic [49:0] temporal [2];
+  logic [63:0] amvp_buffer [6];
+  logic [4:0]  merge_written;
+  logic [5:0]  amvp_written;
 
-  logic [274:0] merge_buffer [5];
-  logic [63:0]  amvp_buffer [6];
+  always_comb begin
+    for (int pu = 0; pu < 5; pu++) begin
+      merge_written[pu] = merge_valid[lane_of(pu)] && merge_pu[lane_of(pu)] == 3'(pu);
+    end
+    for (int index = 0; index < 6; index++) begin
+      amvp_written[index] = amvp_valid[lane_of(AMVP_BUFFERED[index])]
+                         && amvp_list[lane_of(AMVP_BUFFERED[index])] == 4'(AMVP_BUFFERED[index]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,12 +354,27 @@ module mvm_builder #(
         amvp_buffer[index] <= '0;
       end
     end else begin
+      for (int pu = 0; pu < 5; pu++) begin
+        if (merge_written[pu]) begin
+          merge_buffer[pu] <= merge_codes[lane_of(pu)];
+        end
+      end
+      for (int index = 0; index < 6; index++) begin
+        if (amvp_written[index]) begin
+          amvp_buffer[index] <= amvp_data[lane_of(AMVP_BUFFERED[index])];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      temporal[0] <= '0;
+      temporal[1] <= '0;
+    end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (merge_valid[lane]) begin
-          merge_buffer[merge_pu[lane]] <= merge_data[lane];
-        end
-        if (amvp_valid[lane] && !completion(amvp_list[lane])) begin
-          amvp_buffer[amvp_slot(amvp_list[lane])] <= amvp_data[lane];
+          temporal[merge_bottom_right[lane]] <= merge_temporal[lane];
         end
       end
     end
@@ -283,15 +388,9 @@ module mvm_builder #(
   logic [63:0]  completed;
 
   always_comb begin
-    record_write = '0;
-    record_data = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int list = 0; list < 4; list++) begin
-        if (amvp_valid[lane] && amvp_list[lane] == 4'(9 + (list / 2) * 4 + (list % 2))) begin
-          record_write[list] = 1'b1;
-          record_data[124*list +: 124] = amvp_record[lane];
-        end
-      end
+    for (int list = 0; list < 4; list++) begin
+      record_write[list] = amvp_valid[lane_of(COMPLETED[list])] && amvp_list[lane_of(COMPLETED[list])] == 4'(COMPLETED[list]);
+      record_data[124*list +: 124] = amvp_record[lane_of(COMPLETED[list])];
     end
   end
 
@@ -322,18 +421,15 @@ module mvm_builder #(
 
   always_comb begin
     ready_next = list_ready;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (merge_valid[lane]) begin
-        ready_next[4'(merge_pu[lane])] = 1'b1;
-      end
-      if (amvp_valid[lane] && !completion(amvp_list[lane])) begin
-        ready_next[amvp_list[lane]] = 1'b1;
-      end
+    for (int pu = 0; pu < 5; pu++) begin
+      ready_next[pu] = list_ready[pu] || merge_written[pu];
     end
-    ready_next[9] = record_taken[0] && table_done;
-    ready_next[10] = record_taken[1] && table_done;
-    ready_next[13] = record_taken[2] && table_done;
-    ready_next[14] = record_taken[3] && table_done;
+    for (int index = 0; index < 6; index++) begin
+      ready_next[AMVP_BUFFERED[index]] = list_ready[AMVP_BUFFERED[index]] || amvp_written[index];
+    end
+    for (int list = 0; list < 4; list++) begin
+      ready_next[COMPLETED[list]] = record_taken[list] && table_done;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -391,15 +487,38 @@ module mvm_builder #(
     end
   end
 
-  function automatic logic [63:0] merge_slot(input logic [274:0] list, input int index);
-    return {9'd0, list[55*index +: 55]};
+  // one half of a merge candidate from its source code: {overflow, reference index, y, x}
+  function automatic logic [27:0] merge_half(input logic [3:0] code, input logic list, input logic [559:0] entries,
+                                             input logic [49:0] centre, input logic [49:0] bottom_right, input logic bslice);
+    logic [69:0] entry;
+    logic [24:0] vector;
+    logic [2:0]  index;
+    entry = entries[70*code[2:0] +: 70];
+    vector = code[0] ? bottom_right[25*list +: 25] : centre[25*list +: 25];
+    index = 3'(code - 4'd10);
+    if (code < 4'd8) begin
+      return list ? {1'b0, entry[53:51], entry[47:24]} : {1'b0, entry[50:48], entry[23:0]};
+    end else if (code < 4'd10) begin
+      return {vector[24], (list && !bslice) ? 3'd7 : 3'd0, vector[23:0]};
+    end else begin
+      return {1'b0, (list && !bslice) ? 3'd7 : index, 24'd0};
+    end
+  endfunction
+
+  function automatic logic [63:0] merge_slot(input logic [7:0] codes, input logic [559:0] entries,
+                                             input logic [49:0] centre, input logic [49:0] bottom_right, input logic bslice);
+    logic [27:0] half0;
+    logic [27:0] half1;
+    half0 = merge_half(codes[3:0], 1'b0, entries, centre, bottom_right, bslice);
+    half1 = merge_half(codes[7:4], 1'b1, entries, centre, bottom_right, bslice);
+    return {9'd0, half0[27] || half1[27], half1[26:24], half0[26:24], half1[23:0], half0[23:0]};
   endfunction
 
   logic [255:0] beat;
 
   always_comb begin
-    logic [274:0] merge_list;
-    logic [63:0]  amvp_list_data;
+    logic [39:0] merge_list;
+    logic [63:0] amvp_list_data;
     merge_list = '0;
     amvp_list_data = '0;
     for (int pu = 0; pu < 5; pu++) begin
@@ -422,9 +541,12 @@ module mvm_builder #(
         beat = {128'd0, 32'd0, amvp_list_data[63:32], 32'd0, amvp_list_data[31:0]};
       end
     end else if (read_beat) begin
-      beat = {192'd0, merge_slot(merge_list, 4)};
+      beat = {192'd0, merge_slot(merge_list[39:32], neighbours, temporal[0], temporal[1], act_bslice)};
     end else begin
-      beat = {merge_slot(merge_list, 3), merge_slot(merge_list, 2), merge_slot(merge_list, 1), merge_slot(merge_list, 0)};
+      beat = {merge_slot(merge_list[31:24], neighbours, temporal[0], temporal[1], act_bslice),
+              merge_slot(merge_list[23:16], neighbours, temporal[0], temporal[1], act_bslice),
+              merge_slot(merge_list[15:8], neighbours, temporal[0], temporal[1], act_bslice),
+              merge_slot(merge_list[7:0], neighbours, temporal[0], temporal[1], act_bslice)};
     end
   end
 

@@ -33,39 +33,52 @@ module mvm_builder_complete (
 );
 
   // targets of the four lists, as announced, with invalid indices built as index 0
-  logic [7:0]  target [4];
   logic [63:0] distances0;
   logic [63:0] distances1;
+  logic [7:0]  target [4];
 
   assign distances0 = {8'd0, dist0};
   assign distances1 = {8'd0, dist1};
 
-  always_comb begin
-    logic [2:0] index;
-    logic [2:0] count;
-    logic [2:0] use_index;
-    for (int list = 0; list < 4; list++) begin
-      index = refs[3*(4 + (list / 2) * 4 + (list % 2)) +: 3];
-      count = (list % 2 == 1) ? nref1 : nref0;
-      use_index = (index < count) ? index : 3'd0;
-      target[list] = (list % 2 == 1) ? distances1[8*use_index +: 8] : distances0[8*use_index +: 8];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int list = 0; list < 4; list++) begin
+        target[list] <= '0;
+      end
+    end else begin
+      for (int list = 0; list < 4; list++) begin
+        logic [2:0] index;
+        logic [2:0] count;
+        logic [2:0] use_index;
+        index = refs[3*(4 + (list / 2) * 4 + (list % 2)) +: 3];
+        count = (list % 2 == 1) ? nref1 : nref0;
+        use_index = (index < count) ? index : 3'd0;
+        target[list] <= (list % 2 == 1) ? distances1[8*use_index +: 8] : distances0[8*use_index +: 8];
+      end
     end
   end
 
-  // factor table sequencer: distance i of 14 (list i / 7, index i % 7), lists 0 and 1, then 2 and 3
+  // factor table sequencer: distance i of 14 (list i / 7, index i % 7), lists 0 and 1, then 2 and 3.
+  // It starts a cycle after build_start, once the targets of the new block are registered.
+  logic       waiting;
   logic       filling;
   logic [3:0] fill_index;
   logic       fill_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      waiting <= 1'b0;
       filling <= 1'b0;
       fill_index <= '0;
       fill_pass <= 1'b0;
     end else if (start) begin
-      filling <= 1'b1;
+      waiting <= 1'b1;
+      filling <= 1'b0;
       fill_index <= '0;
       fill_pass <= 1'b0;
+    end else if (waiting) begin
+      waiting <= 1'b0;
+      filling <= 1'b1;
     end else if (filling) begin
       if (fill_index == 4'd13) begin
         fill_index <= '0;
@@ -91,12 +104,43 @@ module mvm_builder_complete (
     .negative   (negative)
   );
 
+  // reciprocal and signed targets
+  logic              product_valid;
+  logic [3:0]        product_index;
+  logic              product_pass;
+  logic [7:0]        product_distance;
+  logic [14:0]       product_reciprocal;
+  logic [8:0]        product_multiplier [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_index <= '0;
+      product_pass <= 1'b0;
+      product_distance <= '0;
+      product_reciprocal <= '0;
+      product_multiplier[0] <= '0;
+      product_multiplier[1] <= '0;
+    end else begin
+      product_valid <= filling && !start;
+      product_index <= fill_index;
+      product_pass <= fill_pass;
+      product_distance <= fill_distance;
+      product_reciprocal <= reciprocal;
+      for (int half = 0; half < 2; half++) begin
+        logic signed [8:0] target_signed;
+        target_signed = 9'(signed'(target[2*int'(fill_pass) + half]));
+        product_multiplier[half] <= negative ? -target_signed : target_signed;
+      end
+    end
+  end
+
+  // products
   logic        write_valid;
   logic [3:0]  write_index;
   logic        write_pass;
   logic [7:0]  write_distance;
-  logic [14:0] write_reciprocal;
-  logic        write_negative;
+  logic [23:0] write_product [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,26 +148,26 @@ module mvm_builder_complete (
       write_index <= '0;
       write_pass <= 1'b0;
       write_distance <= '0;
-      write_reciprocal <= '0;
-      write_negative <= 1'b0;
+      write_product[0] <= '0;
+      write_product[1] <= '0;
     end else begin
-      write_valid <= filling && !start;
-      write_index <= fill_index;
-      write_pass <= fill_pass;
-      write_distance <= fill_distance;
-      write_reciprocal <= reciprocal;
-      write_negative <= negative;
+      write_valid <= product_valid && !start;
+      write_index <= product_index;
+      write_pass <= product_pass;
+      write_distance <= product_distance;
+      for (int half = 0; half < 2; half++) begin
+        write_product[half] <= 24'(signed'(product_multiplier[half]) * signed'({9'd0, product_reciprocal}));
+      end
     end
   end
 
+  // factors into the table
   logic [12:0] write_factor [2];
 
   for (genvar half = 0; half < 2; half++) begin : factor_units
     mvm_scale_factor unit (
-      .reciprocal (write_reciprocal),
-      .negative   (write_negative),
-      .target     (target[2*int'(write_pass) + half]),
-      .factor     (write_factor[half])
+      .product (write_product[half]),
+      .factor  (write_factor[half])
     );
   end
 
@@ -228,12 +272,6 @@ module mvm_builder_complete (
   end
   assign vector_any = use_x ? vector_x : vector_y;
 
-  logic signed [24:0] product_x;
-  logic signed [24:0] product_y;
-
-  assign product_x = signed'(factor) * signed'(vector_any[11:0]);
-  assign product_y = signed'(factor) * signed'(vector_any[23:12]);
-
   logic [1:0]  held_list;
   logic        held_match;
   logic [23:0] held_match_vector;
@@ -258,8 +296,8 @@ module mvm_builder_complete (
       held_match <= match_x || match_y;
       held_match_vector <= match_x ? vector_x : vector_y;
       held_any <= use_x || use_y;
-      held_product_x <= product_x;
-      held_product_y <= product_y;
+      held_product_x <= 25'(signed'(factor) * signed'(vector_any[11:0]));
+      held_product_y <= 25'(signed'(factor) * signed'(vector_any[23:12]));
       held_negative_x <= factor[12] ^ vector_any[11];
       held_negative_y <= factor[12] ^ vector_any[23];
     end

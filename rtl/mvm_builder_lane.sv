@@ -5,10 +5,11 @@
 // finds the AMVP match and any candidates, the merge pruning and the temporal
 // candidate. The next three cycles feed up to three scaling jobs into the lane's
 // scaler, and the list is assembled one slot later, when the scaled vectors are
-// back. AMVP lists are written in cycle 1 of the next slot, merge lists in cycle 2.
+// back. AMVP lists are written in cycle 2 of the next slot, merge lists in cycle 3.
 module mvm_builder_lane #(
-  parameter int LANES = 2,
-  parameter int LANE  = 0
+  parameter int           SLOTS    = 8,
+  parameter logic [31:0]  SEQUENCE = '0,
+  parameter logic [99:0]  ROLES    = '0
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -26,10 +27,9 @@ module mvm_builder_lane #(
   input  logic [55:0]    dist0,
   input  logic [55:0]    dist1,
 
-  // neighbours with their distances, and the collocated blocks
-  input  logic [279:0]   left,
-  input  logic [349:0]   above,
-  input  logic [69:0]    corner,
+  // neighbour entries with their distances, pruning flags and the collocated blocks
+  input  logic [559:0]   neighbours,
+  input  logic [24:0]    merge_flags,
   input  logic [159:0]   col,
 
   // finished lists
@@ -39,33 +39,12 @@ module mvm_builder_lane #(
   output logic [123:0]   amvp_record,
   output logic           merge_valid,
   output logic [2:0]     merge_pu,
-  output logic [274:0]   merge_data
+  output logic [39:0]    merge_codes,
+  output logic           merge_bottom_right,
+  output logic [49:0]    merge_temporal
 );
 
-  localparam int SLOTS = (15 - LANE + LANES - 1) / LANES;
   localparam logic [69:0] UNAVAILABLE = {16'd0, 3'd7, 3'd7, 48'd0};
-
-  // Lists by PU: 2Nx2N first, then the first PUs of the splits before the PUs that depend on them
-  function automatic logic [3:0] list_at(input int position);
-    case (position)
-      0: return 4'd0;
-      1: return 4'd5;
-      2: return 4'd6;
-      3: return 4'd1;
-      4: return 4'd7;
-      5: return 4'd8;
-      6: return 4'd3;
-      7: return 4'd11;
-      8: return 4'd12;
-      9: return 4'd2;
-      10: return 4'd9;
-      11: return 4'd10;
-      12: return 4'd4;
-      13: return 4'd13;
-      14: return 4'd14;
-      default: return 4'd0;
-    endcase
-  endfunction
 
   function automatic logic available(input logic [69:0] entry);
     return (entry[50:48] != 3'd7) || (entry[53:51] != 3'd7);
@@ -127,7 +106,7 @@ module mvm_builder_lane #(
       end else begin
         phase <= phase + 3'd1;
       end
-      if (slot == 4'(SLOTS) && phase == 3'd2) begin
+      if (slot == 4'(SLOTS) && phase == 3'd3) begin
         running <= 1'b0;
       end
     end
@@ -152,7 +131,7 @@ module mvm_builder_lane #(
   logic [2:0] decode_use;
 
   assign decode_slot = go ? 4'd0 : slot + 4'd1;
-  assign decode_list = list_at(LANE + LANES * int'(decode_slot));
+  assign decode_list = SEQUENCE[4*decode_slot[2:0] +: 4];
   assign decode_index = decode_list - 4'd5;
   assign decode_pu = (decode_list < 4'd5) ? decode_list[2:0] : decode_index[3:1];
   assign decode_x = decode_index[0];
@@ -187,20 +166,31 @@ module mvm_builder_lane #(
     end
   end
 
-  // neighbours of the current PU; the first PU's motion counts as unavailable here
-  function automatic logic [349:0] neighbours(input logic [4:0] pu, input logic [279:0] column, input logic [349:0] row,
-                                               input logic [69:0] diagonal);
-    logic [69:0] a0;
-    logic [69:0] a1;
-    logic [69:0] b0;
-    logic [69:0] b1;
-    logic [69:0] b2;
-    a0 = pu[1] ? column[140 +: 70] : UNAVAILABLE;
-    a1 = pu[1] ? column[70 +: 70] : pu[4] ? UNAVAILABLE : column[210 +: 70];
-    b0 = pu[3] ? row[140 +: 70] : pu[2] ? UNAVAILABLE : row[280 +: 70];
-    b1 = pu[3] ? row[70 +: 70] : pu[2] ? UNAVAILABLE : row[210 +: 70];
-    b2 = pu[2] ? column[70 +: 70] : pu[4] ? row[70 +: 70] : diagonal;
-    return {b2, b1, b0, a1, a0};
+  // neighbours of a PU by role (A0, A1, B0, B1, B2); code 15, and the first PU's motion, are unavailable here
+  function automatic logic [3:0] role_code(input int pu, input int role);
+    return ROLES[20*pu + 4*role +: 4];
+  endfunction
+
+  function automatic logic [69:0] role_entry(input logic [4:0] pu, input int role, input logic [559:0] entries);
+    logic [69:0] entry;
+    entry = '0;
+    for (int index = 0; index < 5; index++) begin
+      if (pu[index]) begin
+        entry = entry | ((role_code(index, role) == 4'hF) ? UNAVAILABLE : entries[70*role_code(index, role) +: 70]);
+      end
+    end
+    return entry;
+  endfunction
+
+  function automatic logic [3:0] role_source(input logic [4:0] pu, input int role);
+    logic [3:0] code;
+    code = '0;
+    for (int index = 0; index < 5; index++) begin
+      if (pu[index]) begin
+        code = code | role_code(index, role);
+      end
+    end
+    return code;
   endfunction
 
   logic [69:0] a0;
@@ -209,7 +199,11 @@ module mvm_builder_lane #(
   logic [69:0] b1;
   logic [69:0] b2;
 
-  assign {b2, b1, b0, a1, a0} = neighbours(current_pu, left, above, corner);
+  assign a0 = role_entry(current_pu, 0, neighbours);
+  assign a1 = role_entry(current_pu, 1, neighbours);
+  assign b0 = role_entry(current_pu, 2, neighbours);
+  assign b1 = role_entry(current_pu, 3, neighbours);
+  assign b2 = role_entry(current_pu, 4, neighbours);
 
   // AMVP spatial candidates
   logic [57:0] probe_a0;
@@ -253,27 +247,6 @@ module mvm_builder_lane #(
   assign list_for0 = !used0 || (used1 && (nobwd ? 1'b0 : col_l0));
   assign list_for1 = !used0 || (used1 && (nobwd ? 1'b1 : col_l0));
 
-  // merge pruning
-  logic [4:0] merge_flags;
-
-  always_comb begin
-    logic same_a1_b1;
-    logic same_b1_b0;
-    logic same_a1_a0;
-    logic same_a1_b2;
-    logic same_b1_b2;
-    same_a1_b1 = available(a1) && available(b1) && (a1[53:0] == b1[53:0]);
-    same_b1_b0 = available(b1) && available(b0) && (b1[53:0] == b0[53:0]);
-    same_a1_a0 = available(a1) && available(a0) && (a1[53:0] == a0[53:0]);
-    same_a1_b2 = available(a1) && available(b2) && (a1[53:0] == b2[53:0]);
-    same_b1_b2 = available(b1) && available(b2) && (b1[53:0] == b2[53:0]);
-    merge_flags[0] = available(a1);
-    merge_flags[1] = available(b1) && !same_a1_b1;
-    merge_flags[2] = available(b0) && !same_b1_b0;
-    merge_flags[3] = available(a0) && !same_a1_a0;
-    merge_flags[4] = available(b2) && !same_a1_b2 && !same_b1_b2 && !(&merge_flags[3:0]);
-  end
-
   // slot context
   logic        first_valid;
   logic [3:0]  first_list;
@@ -290,7 +263,7 @@ module mvm_builder_lane #(
   logic [27:0] first_col_vector1;
   logic [7:0]  first_col_distance0;
   logic [7:0]  first_col_distance1;
-  logic [4:0]  first_flags;
+  logic        first_bottom_right;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,7 +282,7 @@ module mvm_builder_lane #(
       first_col_vector1 <= '0;
       first_col_distance0 <= '0;
       first_col_distance1 <= '0;
-      first_flags <= '0;
+      first_bottom_right <= 1'b0;
     end else if (start) begin
       first_valid <= 1'b0;
     end else if (running && phase == 3'd0) begin
@@ -328,7 +301,7 @@ module mvm_builder_lane #(
       first_col_vector1 <= list_for1 ? collocated[59:32] : collocated[27:0];
       first_col_distance0 <= list_for0 ? collocated[79:72] : collocated[71:64];
       first_col_distance1 <= list_for1 ? collocated[79:72] : collocated[71:64];
-      first_flags <= merge_flags;
+      first_bottom_right <= current_pu[1] && bottom_right_used;
     end
   end
 
@@ -382,16 +355,16 @@ module mvm_builder_lane #(
       result_a <= '0;
       result_b <= '0;
     end else begin
-      if (phase == 3'd5) begin
+      if (phase == 3'd0) begin
         result_a <= {scaled_y, scaled_x};
       end
-      if (phase == 3'd0) begin
+      if (phase == 3'd1) begin
         result_b <= {scaled_y, scaled_x};
       end
     end
   end
 
-  // assembly context, held through cycle 2 of the next slot
+  // assembly context, held through cycle 3 of the next slot
   logic        second_valid;
   logic [3:0]  second_list;
   logic        second_merge;
@@ -403,7 +376,7 @@ module mvm_builder_lane #(
   logic [23:0] second_b_vector;
   logic        second_b_any;
   logic        second_col_available;
-  logic [4:0]  second_flags;
+  logic        second_bottom_right;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -418,7 +391,7 @@ module mvm_builder_lane #(
       second_b_vector <= '0;
       second_b_any <= 1'b0;
       second_col_available <= 1'b0;
-      second_flags <= '0;
+      second_bottom_right <= 1'b0;
     end else if (start) begin
       second_valid <= 1'b0;
     end else if (running && phase == 3'd0) begin
@@ -433,7 +406,7 @@ module mvm_builder_lane #(
       second_b_vector <= first_b_match[56:33];
       second_b_any <= first_b_any[32];
       second_col_available <= first_col_available;
-      second_flags <= first_flags;
+      second_bottom_right <= first_bottom_right;
     end
   end
 
@@ -485,7 +458,7 @@ module mvm_builder_lane #(
     end
   end
 
-  assign amvp_valid = running && phase == 3'd1 && second_valid && !second_merge;
+  assign amvp_valid = running && phase == 3'd2 && second_valid && !second_merge;
   assign amvp_list = second_list;
   assign amvp_record = {second_a_any, a_vector,
                         second_b_match, second_b_vector,
@@ -493,8 +466,17 @@ module mvm_builder_lane #(
                         second_col_available, list_col};
 
   // merge assembly
-  function automatic logic [85:0] merge_source(input logic [69:0] entry);
-    return {entry[69:54], entry[53:48], widen(entry[47:24]), widen(entry[23:0])};
+  function automatic logic [33:0] spatial_half(input logic [69:0] entry, input logic list);
+    return list ? {entry[53:51] != 3'd7, entry[69:62], 1'b0, entry[47:24]}
+                : {entry[50:48] != 3'd7, entry[61:54], 1'b0, entry[23:0]};
+  endfunction
+
+  function automatic logic outside(input logic [15:0] component);
+    return (component[15:11] != 5'b00000) && (component[15:11] != 5'b11111);
+  endfunction
+
+  function automatic logic [24:0] temporal_half(input logic [31:0] vector);
+    return {outside(vector[15:0]) || outside(vector[31:16]), vector[27:16], vector[11:0]};
   endfunction
 
   logic [69:0] merge_a0;
@@ -502,28 +484,54 @@ module mvm_builder_lane #(
   logic [69:0] merge_b0;
   logic [69:0] merge_b1;
   logic [69:0] merge_b2;
-  logic [85:0] merge_temporal;
+  logic [4:0]  merge_present;
+  logic [24:0] temporal0;
+  logic [24:0] temporal1;
   logic [2:0]  merge_count;
 
-  assign {merge_b2, merge_b1, merge_b0, merge_a1, merge_a0} = neighbours(second_pu, left, above, corner);
-  assign merge_temporal = {dist1[7:0], dist0[7:0],
-                           bslice ? 3'd0 : 3'd7, 3'd0,
-                           bslice ? result_b : 32'd0, result_a};
+  assign merge_a0 = role_entry(second_pu, 0, neighbours);
+  assign merge_a1 = role_entry(second_pu, 1, neighbours);
+  assign merge_b0 = role_entry(second_pu, 2, neighbours);
+  assign merge_b1 = role_entry(second_pu, 3, neighbours);
+  assign merge_b2 = role_entry(second_pu, 4, neighbours);
+
+  always_comb begin
+    merge_present = '0;
+    for (int pu = 0; pu < 5; pu++) begin
+      if (second_pu[pu]) begin
+        merge_present = merge_flags[5*pu +: 5];
+      end
+    end
+  end
+
+  // the L1 part of the temporal candidate exists in B frames only
+  assign temporal0 = temporal_half(result_a);
+  assign temporal1 = bslice ? temporal_half(result_b) : 25'd0;
   assign merge_count = (bslice && nref1 < nref0) ? nref1 : nref0;
 
   mvm_builder_merge merge (
     .clk             (clk),
     .rst_n           (rst_n),
-    .capture         (running && phase == 3'd1 && second_valid && second_merge),
-    .sources         ({merge_temporal, merge_source(merge_b2), merge_source(merge_a0),
-                       merge_source(merge_b0), merge_source(merge_b1), merge_source(merge_a1)}),
-    .present         ({second_col_available, second_flags}),
+    .capture         (running && phase == 3'd2 && second_valid && second_merge),
+    .present         ({second_col_available, merge_present}),
+    .codes           ({second_bottom_right ? 4'd9 : 4'd8,
+                       role_source(second_pu, 4), role_source(second_pu, 0), role_source(second_pu, 2),
+                       role_source(second_pu, 3), role_source(second_pu, 1)}),
+    .halves0         ({1'b1, dist0[7:0], temporal0,
+                       spatial_half(merge_b2, 1'b0), spatial_half(merge_a0, 1'b0), spatial_half(merge_b0, 1'b0),
+                       spatial_half(merge_b1, 1'b0), spatial_half(merge_a1, 1'b0)}),
+    .halves1         ({bslice, dist1[7:0], temporal1,
+                       spatial_half(merge_b2, 1'b1), spatial_half(merge_a0, 1'b1), spatial_half(merge_b0, 1'b1),
+                       spatial_half(merge_b1, 1'b1), spatial_half(merge_a1, 1'b1)}),
     .bslice          (bslice),
     .reference_count (merge_count),
-    .candidates      (merge_data)
+    .candidates      (merge_codes)
   );
 
-  assign merge_valid = running && phase == 3'd2 && second_valid && second_merge;
+  // PUs other than PU 1 share the centre block, so they all write the same temporal candidate
+  assign merge_valid = running && phase == 3'd3 && second_valid && second_merge;
   assign merge_pu = second_list[2:0];
+  assign merge_bottom_right = second_bottom_right;
+  assign merge_temporal = {temporal1, temporal0};
 
 endmodule

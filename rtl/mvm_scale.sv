@@ -11,14 +11,14 @@ module mvm_scale (
 );
 
   // distance and target are taken in cycle c, the vector in cycle c + 2, and the
-  // scaled vector is valid in cycle c + 4
+  // scaled vector is valid in cycle c + 5
 
-  // reciprocal
-  logic [14:0] reciprocal;
-  logic        negative;
-  logic [14:0] reciprocal_q;
-  logic        negative_q;
-  logic [7:0]  target_q;
+  // reciprocal; the ROM holds magnitudes, so the sign of td moves onto tb
+  logic [14:0]       reciprocal;
+  logic              negative;
+  logic signed [8:0] target_signed;
+  logic [14:0]       reciprocal_q;
+  logic [8:0]        multiplier_q;
 
   mvm_scale_rom rom (
     .distance   (distance),
@@ -26,47 +26,57 @@ module mvm_scale (
     .negative   (negative)
   );
 
+  assign target_signed = 9'(signed'(target));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reciprocal_q <= '0;
-      negative_q <= 1'b0;
-      target_q <= '0;
+      multiplier_q <= '0;
     end else begin
       reciprocal_q <= reciprocal;
-      negative_q <= negative;
-      target_q <= target;
+      multiplier_q <= negative ? -target_signed : target_signed;
     end
   end
 
-  // factor
+  // tb * tx
+  logic [23:0] product_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_q <= '0;
+    end else begin
+      product_q <= 24'(signed'(multiplier_q) * signed'({9'd0, reciprocal_q}));
+    end
+  end
+
+  // factor, and the vector beside it
   logic [12:0] factor;
   logic [12:0] factor_q;
+  logic [13:0] vector_x_q;
+  logic [13:0] vector_y_q;
 
   mvm_scale_factor scale_factor (
-    .reciprocal (reciprocal_q),
-    .negative   (negative_q),
-    .target     (target_q),
-    .factor     (factor)
+    .product (product_q),
+    .factor  (factor)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       factor_q <= '0;
+      vector_x_q <= '0;
+      vector_y_q <= '0;
     end else begin
       factor_q <= factor;
+      vector_x_q <= vector_x;
+      vector_y_q <= vector_y;
     end
   end
 
   // products
-  logic signed [26:0] product_x;
-  logic signed [26:0] product_y;
-  logic [26:0]        product_x_q;
-  logic [26:0]        product_y_q;
-  logic               negative_x_q;
-  logic               negative_y_q;
-
-  assign product_x = signed'(factor_q) * signed'(vector_x);
-  assign product_y = signed'(factor_q) * signed'(vector_y);
+  logic [26:0] product_x_q;
+  logic [26:0] product_y_q;
+  logic        negative_x_q;
+  logic        negative_y_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,10 +85,10 @@ module mvm_scale (
       negative_x_q <= 1'b0;
       negative_y_q <= 1'b0;
     end else begin
-      product_x_q <= product_x;
-      product_y_q <= product_y;
-      negative_x_q <= factor_q[12] ^ vector_x[13];
-      negative_y_q <= factor_q[12] ^ vector_y[13];
+      product_x_q <= 27'(signed'(factor_q) * signed'(vector_x_q));
+      product_y_q <= 27'(signed'(factor_q) * signed'(vector_y_q));
+      negative_x_q <= factor_q[12] ^ vector_x_q[13];
+      negative_y_q <= factor_q[12] ^ vector_y_q[13];
     end
   end
 
