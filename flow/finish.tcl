@@ -92,6 +92,7 @@ options.lefdef_config = lefdef
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
+masters = {layout.cell(index).name for index in top.each_child_cell()}
 
 # Cell views from the kit replace the LEF abstracts
 for gds in gds_files.split():
@@ -104,10 +105,9 @@ for gds in gds_files.split():
         target.clear()
         target.copy_tree(cell)
 
-missing = [cell.name for cell in layout.each_cell()
-           if cell.cell_index() != top.cell_index() and cell.is_empty()]
+missing = [name for name in masters if layout.cell(name).bbox().empty()]
 if missing:
-    raise SystemExit("no GDS for: " + " ".join(sorted(missing)[:20]))
+    raise RuntimeError("no GDS for: " + " ".join(sorted(missing)[:20]))
 
 top.name = top_name
 layout.write(gds_file)
