@@ -1,0 +1,298 @@
+# Clock and cell targets of the final layout
+#
+# openroad -no_init -exit scripts/check_clock.tcl, with CHECK_DEF (final DEF),
+# CHECK_SDC (functional SDC), CHECK_SPEF_DIR (mvm_slow.spef, mvm_fast.spef) and
+# CHECK_OUT (report folder). Each corner is timed in a session of its own, which
+# this script starts itself with CHECK_CORNER set, so that no corner's library
+# leaks into another's figures.
+
+set name "clock and cells"
+proc fail {message} {
+    puts "$::name FAIL: $message"
+    exit 1
+}
+
+foreach variable {CHECK_DEF CHECK_SDC CHECK_SPEF_DIR CHECK_OUT} {
+    if {![info exists ::env($variable)]} {
+        fail "$variable is not set"
+    }
+}
+foreach path [list $::env(CHECK_DEF) $::env(CHECK_SDC)] {
+    if {![file exists $path]} {
+        fail "$path is missing"
+    }
+}
+file mkdir $::env(CHECK_OUT)
+
+source flow/settings.tcl
+set insertion_limit 3.0
+set hold_share_limit 0.08
+set trunk_factor 2.0
+set libraries [dict create \
+    slow [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        $sram_views/lib/${line_macro}_slow_1p08V_125C.lib $sram_views/lib/${col_macro}_slow_1p08V_125C.lib] \
+    fast [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $sram_views/lib/${line_macro}_fast_1p32V_m55C.lib $sram_views/lib/${col_macro}_fast_1p32V_m55C.lib]]
+
+# Layout
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro [list $line_macro $col_macro] {
+    if {[file exists $platform/lef/$macro.lef]} {
+        read_lef $platform/lef/$macro.lef
+    } else {
+        read_lef $sram_views/lef/$macro.lef
+    }
+}
+
+# One corner: latencies at every register clock pin and at the port registers
+if {[info exists ::env(CHECK_CORNER)]} {
+    set corner $::env(CHECK_CORNER)
+    foreach library [dict get $libraries $corner] {
+        read_liberty $library
+    }
+    read_def $::env(CHECK_DEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(CHECK_SDC)
+    set spef $::env(CHECK_SPEF_DIR)/mvm_$corner.spef
+    if {![file exists $spef]} {
+        fail "$spef is missing"
+    }
+    read_spef $spef
+    set_propagated_clock [all_clocks]
+
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        set latest 0.0
+        set earliest 1e9
+        set count 0
+        foreach pin [get_pins -hierarchical */CLK] {
+            if {![get_property $pin is_register_clock]} {
+                continue
+            }
+            if {[lsearch -exact [get_name [get_property $pin clocks]] $clock_name] < 0} {
+                continue
+            }
+            set late [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            if {$late > $latest} {
+                set latest $late
+            }
+            if {$early < $earliest} {
+                set earliest $early
+            }
+            incr count
+        }
+        puts [format "INSERTION %s %s %d %.4f %.4f" $corner $clock_name $count $earliest $latest]
+    }
+
+    # Port registers: those that a port reaches, or that reach a port
+    set port_registers {}
+    set data_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(core_rst_n|ring_rst_n|test_mode|scan_en|scan_in.*)$} [get_name $port]]} {
+            lappend data_inputs $port
+        }
+    }
+    foreach pin [get_fanout -from $data_inputs -endpoints_only] {
+        lappend port_registers [get_name [get_cells -of_objects $pin]]
+    }
+    set data_outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_out* [get_name $port]]} {
+            lappend data_outputs $port
+        }
+    }
+    foreach pin [get_fanin -to $data_outputs -startpoints_only] {
+        if {[get_property $pin is_register_clock]} {
+            lappend port_registers [get_name [get_cells -of_objects $pin]]
+        }
+    }
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        set arrivals {}
+        foreach register [lsort -unique $port_registers] {
+            set pin [get_pins -quiet $register/CLK]
+            if {$pin eq "" || [lsearch -exact [get_name [get_property $pin clocks]] $clock_name] < 0} {
+                continue
+            }
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+        if {[llength $arrivals]} {
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            set spread [expr {max([tcl::mathfunc::max {*}$arrivals] - $mean, $mean - [tcl::mathfunc::min {*}$arrivals])}]
+            puts [format "PORTSKEW %s %s %d %.4f %.4f" $corner $clock_name [llength $arrivals] $mean $spread]
+        }
+    }
+    exit 0
+}
+
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set problems {}
+set report [open $::env(CHECK_OUT)/clock_cells.rpt w]
+proc note {line} {
+    puts $line
+    puts $::report $line
+}
+
+# Hold cells against cell area
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match sg13g2_fill* [$master getName]]} {
+        continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+    }
+}
+if {$cell_area == 0.0} {
+    fail "the DEF holds no standard cell"
+}
+set hold_share [expr {$hold_area / $cell_area}]
+note [format "hold cells: %d, %.1f um2 of %.1f um2 cell area, %.2f%% (limit %.0f%%)" \
+    $hold_count $hold_area $cell_area [expr {100 * $hold_share}] [expr {100 * $hold_share_limit}]]
+if {$hold_share >= $hold_share_limit} {
+    lappend problems [format "hold cells take %.2f%% of cell area" [expr {100 * $hold_share}]]
+}
+
+# Core utilization, macros included
+set core [$block getCoreArea]
+set core_area [expr {([$core xMax] - [$core xMin]) * double([$core yMax] - [$core yMin]) / $dbu / $dbu}]
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set macro_area [expr {$macro_area + ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) / $dbu / $dbu}]
+    }
+}
+note [format "core utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+
+# Trunks: every clock net that feeds only tree cells carries a rule of at least
+# double the width and spacing of each layer
+set tree_cells {sg13g2_buf* sg13g2_inv* sg13g2_dlygate*}
+proc tree_cell {master} {
+    foreach pattern $::tree_cells {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+set frontier {}
+foreach port {core_clk ring_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "no clock port $port"
+    }
+    lappend frontier [$bterm getNet]
+}
+set trunks 0
+set leaves 0
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        set only_tree 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[tree_cell [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            } else {
+                set only_tree 0
+            }
+        }
+        if {!$only_tree} {
+            incr leaves
+            continue
+        }
+        if {[llength [$net getITerms]] == 0} {
+            continue
+        }
+        incr trunks
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL"} {
+            lappend problems "trunk net [$net getName] has no non-default rule"
+            continue
+        }
+        foreach layer [[ord::get_db_tech] getLayers] {
+            if {[$layer getType] ne "ROUTING"} {
+                continue
+            }
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} {
+                continue
+            }
+            if {[$layer_rule getWidth] < $trunk_factor * [$layer getWidth] - 1 \
+                    || [$layer_rule getSpacing] < $trunk_factor * [$layer getSpacing] - 1} {
+                lappend problems "trunk net [$net getName] rule [$rule getName] is under double on [$layer getName]"
+                break
+            }
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend problems "trunk net [$net getName] is not routed"
+        }
+    }
+    set frontier $next
+}
+note "clock trunks: $trunks nets checked for double width and spacing, $leaves leaf nets"
+if {$trunks == 0} {
+    lappend problems "no clock trunk found"
+}
+
+# Latencies, one corner a session
+foreach corner {slow fast} {
+    set ::env(CHECK_CORNER) $corner
+    if {[catch {exec [info nameofexecutable] -no_init -exit [info script] 2>@1} output]} {
+        set errors [lsearch -all -inline -regexp [split $output \n] {ERROR|Error}]
+        lappend problems "the $corner corner could not be timed: [join [lrange $errors 0 1] {; }]"
+        continue
+    }
+    unset ::env(CHECK_CORNER)
+    set seen 0
+    foreach line [split $output \n] {
+        if {[regexp {^INSERTION (\S+) (\S+) (\d+) (\S+) (\S+)} $line -> _ clock count earliest latest]} {
+            incr seen
+            note [format "insertion delay %s %s: %.3f to %.3f ns over %d registers" $corner $clock $earliest $latest $count]
+            if {$corner eq "slow" && $latest > $insertion_limit} {
+                lappend problems [format "%s reaches %.3f ns at the slow corner" $clock $latest]
+            }
+            if {$count == 0} {
+                lappend problems "$clock clocks no register at the $corner corner"
+            }
+        }
+        if {[regexp {^PORTSKEW (\S+) (\S+) (\d+) (\S+) (\S+)} $line -> _ clock count mean spread]} {
+            note [format "port registers %s %s: %d, mean latency %.3f ns, farthest %.3f ns from it" \
+                $corner $clock $count $mean $spread]
+        }
+        if {[string match "*FAIL*" $line]} {
+            lappend problems "$corner corner: $line"
+        }
+    }
+    if {$seen == 0} {
+        lappend problems "the $corner corner gave no clock latency"
+    }
+}
+close $report
+
+if {[llength $problems]} {
+    foreach problem [lrange $problems 0 19] {
+        puts $problem
+    }
+    fail "[llength $problems] clock or cell targets missed"
+}
+puts "$name PASS: hold cells, insertion delay and trunk rules within their targets"
