@@ -91,10 +91,11 @@ module mvm_builder #(
                                    4'd3, 4'd6, 4'd7, 4'd0, 4'd1,
                                    4'd3, 4'd6, 4'd7, 4'd2, 4'd15};
 
-  // List order: 2Nx2N first, then the first PUs of the splits before the PUs that depend on them.
-  // Position p goes to lane p mod LANES, so each list has one lane.
-  localparam logic [59:0] ORDER = {4'd14, 4'd13, 4'd4, 4'd10, 4'd9, 4'd2, 4'd12, 4'd11, 4'd3,
-                                   4'd8, 4'd7, 4'd1, 4'd6, 4'd5, 4'd0};
+  // List order: PU 0 and PU 1 first, then PU 3 before PU 2 and PU 4, which wait for Q.
+  // Position p goes to lane p mod LANES, so each list has one lane. The first four
+  // are AMVP lists, because the merge temporal candidates are scaled in slot 0.
+  localparam logic [59:0] ORDER = {4'd4, 4'd14, 4'd13, 4'd2, 4'd10, 4'd9, 4'd3, 4'd12, 4'd11,
+                                   4'd1, 4'd0, 4'd8, 4'd7, 4'd6, 4'd5};
 
   function automatic int lane_of(input int list);
     int lane;
@@ -279,7 +280,17 @@ module mvm_builder #(
     end
   end
 
+  // merge temporal candidates: lane 0 scales the centre block's, lane 1 the bottom-right block's
+  logic [99:0] temporal;
+  logic [1:0]  temporal_found;
+
+  assign temporal_found[0] = (col[31:28] != 4'hF) || (col[63:60] != 4'hF);
+  assign temporal_found[1] = (col[111:108] != 4'hF) || (col[143:140] != 4'hF);
+
   // lanes
+  logic [LANES-1:0] temporal_valid;
+  logic             temporal_list [LANES];
+  logic [24:0]      temporal_half [LANES];
   logic [LANES-1:0] amvp_valid;
   logic [3:0]       amvp_list [LANES];
   logic [63:0]      amvp_data [LANES];
@@ -287,14 +298,13 @@ module mvm_builder #(
   logic [LANES-1:0] merge_valid;
   logic [2:0]       merge_pu [LANES];
   logic [39:0]      merge_codes [LANES];
-  logic             merge_bottom_right [LANES];
-  logic [49:0]      merge_temporal [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     mvm_builder_lane #(
       .SLOTS    ((15 - lane + LANES - 1) / LANES),
       .SEQUENCE (sequence_of(lane)),
-      .ROLES    (ROLES)
+      .ROLES    (ROLES),
+      .TEMPORAL ((lane < 2) ? lane + 1 : 0)
     ) unit (
       .clk                (clk),
       .rst_n              (rst_n),
@@ -312,15 +322,18 @@ module mvm_builder #(
       .neighbours         (neighbours),
       .merge_flags        (merge_flags),
       .col                (col),
+      .temporal           (temporal),
+      .temporal_found     (temporal_found),
+      .temporal_valid     (temporal_valid[lane]),
+      .temporal_list      (temporal_list[lane]),
+      .temporal_half      (temporal_half[lane]),
       .amvp_valid         (amvp_valid[lane]),
       .amvp_list          (amvp_list[lane]),
       .amvp_data          (amvp_data[lane]),
       .amvp_record        (amvp_record[lane]),
       .merge_valid        (merge_valid[lane]),
       .merge_pu           (merge_pu[lane]),
-      .merge_codes        (merge_codes[lane]),
-      .merge_bottom_right (merge_bottom_right[lane]),
-      .merge_temporal     (merge_temporal[lane])
+      .merge_codes        (merge_codes[lane])
     );
   end
 
@@ -330,7 +343,6 @@ module mvm_builder #(
   localparam int COMPLETED [4] = '{9, 10, 13, 14};
 
   logic [39:0] merge_buffer [5];
-  logic [49:0] temporal [2];
   logic [63:0] amvp_buffer [6];
   logic [4:0]  merge_written;
   logic [5:0]  amvp_written;
@@ -369,12 +381,11 @@ module mvm_builder #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      temporal[0] <= '0;
-      temporal[1] <= '0;
+      temporal <= '0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (merge_valid[lane]) begin
-          temporal[merge_bottom_right[lane]] <= merge_temporal[lane];
+      for (int block = 0; block < 2; block++) begin
+        if (temporal_valid[block]) begin
+          temporal[50*block + 25*int'(temporal_list[block]) +: 25] <= temporal_half[block];
         end
       end
     end
@@ -541,12 +552,12 @@ module mvm_builder #(
         beat = {128'd0, 32'd0, amvp_list_data[63:32], 32'd0, amvp_list_data[31:0]};
       end
     end else if (read_beat) begin
-      beat = {192'd0, merge_slot(merge_list[39:32], neighbours, temporal[0], temporal[1], act_bslice)};
+      beat = {192'd0, merge_slot(merge_list[39:32], neighbours, temporal[49:0], temporal[99:50], act_bslice)};
     end else begin
-      beat = {merge_slot(merge_list[31:24], neighbours, temporal[0], temporal[1], act_bslice),
-              merge_slot(merge_list[23:16], neighbours, temporal[0], temporal[1], act_bslice),
-              merge_slot(merge_list[15:8], neighbours, temporal[0], temporal[1], act_bslice),
-              merge_slot(merge_list[7:0], neighbours, temporal[0], temporal[1], act_bslice)};
+      beat = {merge_slot(merge_list[31:24], neighbours, temporal[49:0], temporal[99:50], act_bslice),
+              merge_slot(merge_list[23:16], neighbours, temporal[49:0], temporal[99:50], act_bslice),
+              merge_slot(merge_list[15:8], neighbours, temporal[49:0], temporal[99:50], act_bslice),
+              merge_slot(merge_list[7:0], neighbours, temporal[49:0], temporal[99:50], act_bslice)};
     end
   end
 

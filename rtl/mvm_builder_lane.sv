@@ -1,15 +1,18 @@
 // One list lane of the candidate builder
 //
 // A lane builds one list every six cycles, in a fixed order of list indices. In
-// the first cycle of a slot it picks the neighbours of the prediction unit and
-// finds the AMVP match and any candidates, the merge pruning and the temporal
-// candidate. The next three cycles feed up to three scaling jobs into the lane's
-// scaler, and the list is assembled one slot later, when the scaled vectors are
-// back. AMVP lists are written in cycle 2 of the next slot, merge lists in cycle 3.
+// cycle 0 of an AMVP slot it picks the neighbours of the prediction unit and
+// finds the match and any candidates of both sides and the temporal candidate.
+// Cycles 1 to 3 feed the three scaling jobs into the lane's scaler, and the list
+// is assembled in cycle 2 of the next slot. A merge list needs no scaling of its
+// own: it is placed in cycle 0 and written in cycle 1. Lanes 0 and 1 also scale
+// the merge temporal candidates of the block, from the centre and bottom-right
+// collocated blocks, in the two cycles after go, so no merge list may take slot 0.
 module mvm_builder_lane #(
   parameter int           SLOTS    = 8,
   parameter logic [31:0]  SEQUENCE = '0,
-  parameter logic [99:0]  ROLES    = '0
+  parameter logic [99:0]  ROLES    = '0,
+  parameter int           TEMPORAL = 0
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -32,6 +35,13 @@ module mvm_builder_lane #(
   input  logic [24:0]    merge_flags,
   input  logic [159:0]   col,
 
+  // merge temporal candidates, centre then bottom-right, {L1 half, L0 half} each
+  input  logic [99:0]    temporal,
+  input  logic [1:0]     temporal_found,
+  output logic           temporal_valid,
+  output logic           temporal_list,
+  output logic [24:0]    temporal_half,
+
   // finished lists
   output logic           amvp_valid,
   output logic [3:0]     amvp_list,
@@ -39,16 +49,10 @@ module mvm_builder_lane #(
   output logic [123:0]   amvp_record,
   output logic           merge_valid,
   output logic [2:0]     merge_pu,
-  output logic [39:0]    merge_codes,
-  output logic           merge_bottom_right,
-  output logic [49:0]    merge_temporal
+  output logic [39:0]    merge_codes
 );
 
   localparam logic [69:0] UNAVAILABLE = {16'd0, 3'd7, 3'd7, 48'd0};
-
-  function automatic logic available(input logic [69:0] entry);
-    return (entry[50:48] != 3'd7) || (entry[53:51] != 3'd7);
-  endfunction
 
   // {match, match vector, any, any vector, any distance} of one neighbour for list X
   function automatic logic [57:0] probe(input logic [69:0] entry, input logic list, input logic [7:0] target);
@@ -79,10 +83,6 @@ module mvm_builder_lane #(
     return {{4{vector[23]}}, vector[23:12], {4{vector[11]}}, vector[11:0]};
   endfunction
 
-  function automatic logic [27:0] widen_job(input logic [23:0] vector);
-    return {{2{vector[23]}}, vector[23:12], {2{vector[11]}}, vector[11:0]};
-  endfunction
-
   // slot sequencer
   logic       running;
   logic [2:0] phase;
@@ -106,7 +106,7 @@ module mvm_builder_lane #(
       end else begin
         phase <= phase + 3'd1;
       end
-      if (slot == 4'(SLOTS) && phase == 3'd3) begin
+      if (slot == 4'(SLOTS) && phase == 3'd2) begin
         running <= 1'b0;
       end
     end
@@ -228,108 +228,138 @@ module mvm_builder_lane #(
   assign side_b_match = probe_b0[57] ? probe_b0 : probe_b1[57] ? probe_b1 : probe_b2;
   assign side_b_any = probe_b0[32] ? probe_b0 : probe_b1[32] ? probe_b1 : probe_b2;
 
-  // temporal candidate: bottom-right block for PU 1, else the centre block
+  // temporal candidate of a collocated block for list X: {found, distance, vector}
+  function automatic logic [36:0] collocated(input logic [79:0] block, input logic list);
+    logic used0;
+    logic used1;
+    logic chosen;
+    used0 = block[31:28] != 4'hF;
+    used1 = block[63:60] != 4'hF;
+    chosen = !used0 || (used1 && (nobwd ? list : col_l0));
+    return {used0 || used1, chosen ? block[79:72] : block[71:64], chosen ? block[59:32] : block[27:0]};
+  endfunction
+
+  // AMVP temporal candidate: bottom-right block for PU 1, else the centre block
   logic [79:0] centre;
   logic [79:0] bottom_right;
-  logic        bottom_right_used;
-  logic [79:0] collocated;
-  logic        used0;
-  logic        used1;
-  logic        list_for0;
-  logic        list_for1;
+  logic [36:0] amvp_collocated;
 
   assign centre = col[79:0];
   assign bottom_right = col[159:80];
-  assign bottom_right_used = (bottom_right[31:28] != 4'hF) || (bottom_right[63:60] != 4'hF);
-  assign collocated = (current_pu[1] && bottom_right_used) ? bottom_right : centre;
-  assign used0 = collocated[31:28] != 4'hF;
-  assign used1 = collocated[63:60] != 4'hF;
-  assign list_for0 = !used0 || (used1 && (nobwd ? 1'b0 : col_l0));
-  assign list_for1 = !used0 || (used1 && (nobwd ? 1'b1 : col_l0));
+  assign amvp_collocated = collocated((current_pu[1] && temporal_found[1]) ? bottom_right : centre, current_x);
 
   // slot context
   logic        first_valid;
   logic [3:0]  first_list;
   logic        first_merge;
-  logic [4:0]  first_pu;
-  logic        first_x;
   logic [7:0]  first_target;
-  logic [57:0] first_a_match;
-  logic [57:0] first_a_any;
-  logic [57:0] first_b_match;
-  logic [57:0] first_b_any;
+  logic        first_a_match;
+  logic [23:0] first_a_match_vector;
+  logic        first_a_any;
+  logic [23:0] first_a_any_vector;
+  logic [7:0]  first_a_any_distance;
+  logic        first_b_match;
+  logic [23:0] first_b_match_vector;
+  logic        first_b_any;
+  logic [23:0] first_b_any_vector;
+  logic [7:0]  first_b_any_distance;
   logic        first_col_available;
-  logic [27:0] first_col_vector0;
-  logic [27:0] first_col_vector1;
-  logic [7:0]  first_col_distance0;
-  logic [7:0]  first_col_distance1;
-  logic        first_bottom_right;
+  logic [27:0] first_col_vector;
+  logic [7:0]  first_col_distance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
       first_list <= '0;
       first_merge <= 1'b0;
-      first_pu <= '0;
-      first_x <= 1'b0;
       first_target <= '0;
-      first_a_match <= '0;
-      first_a_any <= '0;
-      first_b_match <= '0;
-      first_b_any <= '0;
+      first_a_match <= 1'b0;
+      first_a_match_vector <= '0;
+      first_a_any <= 1'b0;
+      first_a_any_vector <= '0;
+      first_a_any_distance <= '0;
+      first_b_match <= 1'b0;
+      first_b_match_vector <= '0;
+      first_b_any <= 1'b0;
+      first_b_any_vector <= '0;
+      first_b_any_distance <= '0;
       first_col_available <= 1'b0;
-      first_col_vector0 <= '0;
-      first_col_vector1 <= '0;
-      first_col_distance0 <= '0;
-      first_col_distance1 <= '0;
-      first_bottom_right <= 1'b0;
+      first_col_vector <= '0;
+      first_col_distance <= '0;
     end else if (start) begin
       first_valid <= 1'b0;
     end else if (running && phase == 3'd0) begin
       first_valid <= current_valid;
       first_list <= current_list;
       first_merge <= current_merge;
-      first_pu <= current_pu;
-      first_x <= current_x;
       first_target <= current_target;
-      first_a_match <= side_a_match;
-      first_a_any <= side_a_any;
-      first_b_match <= side_b_match;
-      first_b_any <= side_b_any;
-      first_col_available <= tmvp && (used0 || used1);
-      first_col_vector0 <= list_for0 ? collocated[59:32] : collocated[27:0];
-      first_col_vector1 <= list_for1 ? collocated[59:32] : collocated[27:0];
-      first_col_distance0 <= list_for0 ? collocated[79:72] : collocated[71:64];
-      first_col_distance1 <= list_for1 ? collocated[79:72] : collocated[71:64];
-      first_bottom_right <= current_pu[1] && bottom_right_used;
+      first_a_match <= side_a_match[57];
+      first_a_match_vector <= side_a_match[56:33];
+      first_a_any <= side_a_any[32];
+      first_a_any_vector <= side_a_any[31:8];
+      first_a_any_distance <= side_a_any[7:0];
+      first_b_match <= side_b_match[57];
+      first_b_match_vector <= side_b_match[56:33];
+      first_b_any <= side_b_any[32];
+      first_b_any_vector <= side_b_any[31:8];
+      first_b_any_distance <= side_b_any[7:0];
+      first_col_available <= tmvp && amvp_collocated[36];
+      first_col_vector <= amvp_collocated[27:0];
+      first_col_distance <= amvp_collocated[35:28];
     end
   end
 
-  // scaling jobs: distances in cycles 1 to 3, vectors in cycles 3 to 5
+  // Scaling jobs. An AMVP slot gives distances in cycles 1 to 3 and vectors in
+  // cycles 3 to 5. The merge temporal candidates take the cycle of go and cycle 0
+  // of slot 0, with their vectors in cycles 1 and 2.
+  logic [79:0] own_block;
+  logic [36:0] own_collocated0;
+  logic [36:0] own_collocated1;
+  logic        prologue;
   logic [7:0]  job_distance;
   logic [7:0]  job_target;
   logic [27:0] job_vector;
   logic [15:0] scaled_x;
   logic [15:0] scaled_y;
 
+  assign own_block = (TEMPORAL == 2) ? bottom_right : centre;
+  assign own_collocated0 = collocated(own_block, 1'b0);
+  assign own_collocated1 = collocated(own_block, 1'b1);
+  assign prologue = (TEMPORAL != 0) && running && slot == 4'd0;
+
+  function automatic logic [27:0] widen_job(input logic [23:0] vector);
+    return {{2{vector[23]}}, vector[23:12], {2{vector[11]}}, vector[11:0]};
+  endfunction
+
   always_comb begin
-    job_distance = first_x ? first_col_distance1 : first_col_distance0;
+    job_distance = first_col_distance;
     job_target = first_target;
-    job_vector = first_x ? first_col_vector1 : first_col_vector0;
+    job_vector = first_col_vector;
+    if (TEMPORAL != 0 && go) begin
+      job_distance = own_collocated0[35:28];
+      job_target = dist0[7:0];
+    end else if (prologue && phase == 3'd0) begin
+      job_distance = own_collocated1[35:28];
+      job_target = dist1[7:0];
+    end
     case (phase)
       3'd1: begin
-        job_distance = first_merge ? first_col_distance0 : first_a_any[7:0];
-        job_target = first_merge ? dist0[7:0] : first_target;
+        job_distance = first_a_any_distance;
+        if (prologue) begin
+          job_vector = own_collocated0[27:0];
+        end
       end
       3'd2: begin
-        job_distance = first_merge ? first_col_distance1 : first_b_any[7:0];
-        job_target = first_merge ? dist1[7:0] : first_target;
+        job_distance = first_b_any_distance;
+        if (prologue) begin
+          job_vector = own_collocated1[27:0];
+        end
       end
       3'd3: begin
-        job_vector = first_merge ? first_col_vector0 : widen_job(first_a_any[31:8]);
+        job_vector = widen_job(first_a_any_vector);
       end
       3'd4: begin
-        job_vector = first_merge ? first_col_vector1 : widen_job(first_b_any[31:8]);
+        job_vector = widen_job(first_b_any_vector);
       end
       default: begin
       end
@@ -346,6 +376,16 @@ module mvm_builder_lane #(
     .scaled_x (scaled_x),
     .scaled_y (scaled_y)
   );
+
+  function automatic logic outside(input logic [15:0] component);
+    return (component[15:11] != 5'b00000) && (component[15:11] != 5'b11111);
+  endfunction
+
+  // the L1 part of a temporal candidate exists in B frames only
+  assign temporal_valid = prologue && (phase == 3'd4 || phase == 3'd5);
+  assign temporal_list = phase[0];
+  assign temporal_half = (phase[0] && !bslice) ? 25'd0
+                       : {outside(scaled_x) || outside(scaled_y), scaled_y[11:0], scaled_x[11:0]};
 
   logic [31:0] result_a;
   logic [31:0] result_b;
@@ -364,11 +404,10 @@ module mvm_builder_lane #(
     end
   end
 
-  // assembly context, held through cycle 3 of the next slot
+  // assembly context, held through cycle 2 of the next slot
   logic        second_valid;
   logic [3:0]  second_list;
   logic        second_merge;
-  logic [4:0]  second_pu;
   logic        second_a_match;
   logic [23:0] second_a_vector;
   logic        second_a_any;
@@ -376,14 +415,12 @@ module mvm_builder_lane #(
   logic [23:0] second_b_vector;
   logic        second_b_any;
   logic        second_col_available;
-  logic        second_bottom_right;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_valid <= 1'b0;
       second_list <= '0;
       second_merge <= 1'b0;
-      second_pu <= '0;
       second_a_match <= 1'b0;
       second_a_vector <= '0;
       second_a_any <= 1'b0;
@@ -391,22 +428,19 @@ module mvm_builder_lane #(
       second_b_vector <= '0;
       second_b_any <= 1'b0;
       second_col_available <= 1'b0;
-      second_bottom_right <= 1'b0;
     end else if (start) begin
       second_valid <= 1'b0;
     end else if (running && phase == 3'd0) begin
       second_valid <= first_valid;
       second_list <= first_list;
       second_merge <= first_merge;
-      second_pu <= first_pu;
-      second_a_match <= first_a_match[57];
-      second_a_vector <= first_a_match[56:33];
-      second_a_any <= first_a_any[32];
-      second_b_match <= first_b_match[57];
-      second_b_vector <= first_b_match[56:33];
-      second_b_any <= first_b_any[32];
+      second_a_match <= first_a_match;
+      second_a_vector <= first_a_match_vector;
+      second_a_any <= first_a_any;
+      second_b_match <= first_b_match;
+      second_b_vector <= first_b_match_vector;
+      second_b_any <= first_b_any;
       second_col_available <= first_col_available;
-      second_bottom_right <= first_bottom_right;
     end
   end
 
@@ -465,73 +499,52 @@ module mvm_builder_lane #(
                         second_b_any, result_b,
                         second_col_available, list_col};
 
-  // merge assembly
+  // merge list, from the neighbours of cycle 0 and the temporal candidates of the block
   function automatic logic [33:0] spatial_half(input logic [69:0] entry, input logic list);
     return list ? {entry[53:51] != 3'd7, entry[69:62], 1'b0, entry[47:24]}
                 : {entry[50:48] != 3'd7, entry[61:54], 1'b0, entry[23:0]};
   endfunction
 
-  function automatic logic outside(input logic [15:0] component);
-    return (component[15:11] != 5'b00000) && (component[15:11] != 5'b11111);
-  endfunction
-
-  function automatic logic [24:0] temporal_half(input logic [31:0] vector);
-    return {outside(vector[15:0]) || outside(vector[31:16]), vector[27:16], vector[11:0]};
-  endfunction
-
-  logic [69:0] merge_a0;
-  logic [69:0] merge_a1;
-  logic [69:0] merge_b0;
-  logic [69:0] merge_b1;
-  logic [69:0] merge_b2;
   logic [4:0]  merge_present;
-  logic [24:0] temporal0;
-  logic [24:0] temporal1;
+  logic        temporal_present;
+  logic        temporal_bottom_right;
+  logic [49:0] temporal_chosen;
   logic [2:0]  merge_count;
-
-  assign merge_a0 = role_entry(second_pu, 0, neighbours);
-  assign merge_a1 = role_entry(second_pu, 1, neighbours);
-  assign merge_b0 = role_entry(second_pu, 2, neighbours);
-  assign merge_b1 = role_entry(second_pu, 3, neighbours);
-  assign merge_b2 = role_entry(second_pu, 4, neighbours);
 
   always_comb begin
     merge_present = '0;
     for (int pu = 0; pu < 5; pu++) begin
-      if (second_pu[pu]) begin
+      if (current_pu[pu]) begin
         merge_present = merge_flags[5*pu +: 5];
       end
     end
   end
 
-  // the L1 part of the temporal candidate exists in B frames only
-  assign temporal0 = temporal_half(result_a);
-  assign temporal1 = bslice ? temporal_half(result_b) : 25'd0;
+  assign temporal_bottom_right = current_pu[1] && temporal_found[1];
+  assign temporal_present = tmvp && (temporal_bottom_right || temporal_found[0]);
+  assign temporal_chosen = temporal_bottom_right ? temporal[99:50] : temporal[49:0];
   assign merge_count = (bslice && nref1 < nref0) ? nref1 : nref0;
 
   mvm_builder_merge merge (
     .clk             (clk),
     .rst_n           (rst_n),
-    .capture         (running && phase == 3'd2 && second_valid && second_merge),
-    .present         ({second_col_available, merge_present}),
-    .codes           ({second_bottom_right ? 4'd9 : 4'd8,
-                       role_source(second_pu, 4), role_source(second_pu, 0), role_source(second_pu, 2),
-                       role_source(second_pu, 3), role_source(second_pu, 1)}),
-    .halves0         ({1'b1, dist0[7:0], temporal0,
-                       spatial_half(merge_b2, 1'b0), spatial_half(merge_a0, 1'b0), spatial_half(merge_b0, 1'b0),
-                       spatial_half(merge_b1, 1'b0), spatial_half(merge_a1, 1'b0)}),
-    .halves1         ({bslice, dist1[7:0], temporal1,
-                       spatial_half(merge_b2, 1'b1), spatial_half(merge_a0, 1'b1), spatial_half(merge_b0, 1'b1),
-                       spatial_half(merge_b1, 1'b1), spatial_half(merge_a1, 1'b1)}),
+    .capture         (running && phase == 3'd0 && current_valid && current_merge),
+    .present         ({temporal_present, merge_present}),
+    .codes           ({temporal_bottom_right ? 4'd9 : 4'd8,
+                       role_source(current_pu, 4), role_source(current_pu, 0), role_source(current_pu, 2),
+                       role_source(current_pu, 3), role_source(current_pu, 1)}),
+    .halves0         ({1'b1, dist0[7:0], temporal_chosen[24:0],
+                       spatial_half(b2, 1'b0), spatial_half(a0, 1'b0), spatial_half(b0, 1'b0),
+                       spatial_half(b1, 1'b0), spatial_half(a1, 1'b0)}),
+    .halves1         ({bslice, dist1[7:0], temporal_chosen[49:25],
+                       spatial_half(b2, 1'b1), spatial_half(a0, 1'b1), spatial_half(b0, 1'b1),
+                       spatial_half(b1, 1'b1), spatial_half(a1, 1'b1)}),
     .bslice          (bslice),
     .reference_count (merge_count),
     .candidates      (merge_codes)
   );
 
-  // PUs other than PU 1 share the centre block, so they all write the same temporal candidate
-  assign merge_valid = running && phase == 3'd3 && second_valid && second_merge;
-  assign merge_pu = second_list[2:0];
-  assign merge_bottom_right = second_bottom_right;
-  assign merge_temporal = {temporal1, temporal0};
+  assign merge_valid = running && phase == 3'd1 && current_valid && current_merge;
+  assign merge_pu = current_list[2:0];
 
 endmodule
