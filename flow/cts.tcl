@@ -1,5 +1,8 @@
 # Clock tree, early macro clocks, timing and hold repair
 source flow/settings.tcl
+if {[info exists ::env(BACKEND_THREADS)]} {
+    set thread_count $::env(BACKEND_THREADS)
+}
 set_thread_count $thread_count
 
 # Both corners
@@ -14,7 +17,9 @@ foreach macro [list $line_macro $col_macro] {
 
 set sdc_file $::env(SDC)
 read_db $::env(PLACED_DB)
+# Scan enable stays free so that hold repair also sees the shift paths
 read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set out $::env(BACKEND_OUT)
@@ -201,6 +206,7 @@ report_clock_latency > $out/cts_latency.rpt
 # Port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # Timing and hold repair at both corners

@@ -18,7 +18,9 @@ foreach macro [list $line_macro $col_macro] {
 set out $::env(BACKEND_OUT)
 read_db $out/final.odb
 set ::clock_tree_built 1
+# Scan enable stays free so that hold repair also sees the shift paths
 read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

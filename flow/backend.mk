@@ -1,0 +1,127 @@
+# Back-end stages after placement, hand-off views and the project's own checks.
+# PNR (place and route) and NETLIST_SIM (gate-level simulator, a template with
+# {files} and {top}) come from the tool settings in tools/.
+
+BACKEND_DIR ?= build/backend
+FLOW_DIR ?= build/flow
+PLACED_DB ?= $(FLOW_DIR)/place.odb
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+BACKEND_SDC ?= constraints/func.sdc
+SIGNOFF_DIR ?= build/signoff/mvm
+OPENROAD ?= openroad
+TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+PYTHON ?= python3
+
+BACKEND_ENV = BACKEND_OUT=$(BACKEND_DIR) SDC=$(BACKEND_SDC) PLACED_DB=$(PLACED_DB)
+VIEW_CORNERS = slow typ fast
+CHECKS_DIR = $(BACKEND_DIR)/checks
+BAD_DIR = $(BACKEND_DIR)/bad
+
+.PHONY: cts route finish eco views handoff picture own-checks own-checks-bad \
+	check-scan-shift check-mbist check-four-state check-supply check-clock check-topmetal2 require-tools
+
+require-tools:
+	@test -n "$(PNR)" || { echo "PNR names no place and route command (see tools/)"; exit 1; }
+	@test -n "$(NETLIST_SIM)" || { echo "NETLIST_SIM names no simulator command (see tools/)"; exit 1; }
+
+# Stages
+
+$(BACKEND_DIR)/cts.odb: $(PLACED_DB) flow/cts.tcl flow/settings.tcl | require-tools
+	mkdir -p $(BACKEND_DIR)
+	$(BACKEND_ENV) $(PNR) flow/cts.tcl > $(BACKEND_DIR)/cts.log 2>&1 || { tail -20 $(BACKEND_DIR)/cts.log; exit 1; }
+
+$(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/cts.odb flow/route.tcl
+	$(BACKEND_ENV) $(PNR) flow/route.tcl > $(BACKEND_DIR)/route.log 2>&1 || { tail -20 $(BACKEND_DIR)/route.log; exit 1; }
+
+$(BACKEND_DIR)/routed.done: $(BACKEND_DIR)/route.odb flow/finish.tcl
+	$(BACKEND_ENV) $(PNR) flow/finish.tcl > $(BACKEND_DIR)/finish.log 2>&1 || { tail -20 $(BACKEND_DIR)/finish.log; exit 1; }
+	touch $@
+
+# The ECO round starts from the finished database and finishes again from its own
+$(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/routed.done flow/eco.tcl
+	$(BACKEND_ENV) $(PNR) flow/eco.tcl > $(BACKEND_DIR)/eco.log 2>&1 || { tail -20 $(BACKEND_DIR)/eco.log; exit 1; }
+	$(BACKEND_ENV) FINISH_FROM=$(BACKEND_DIR)/eco.odb $(PNR) flow/finish.tcl > $(BACKEND_DIR)/finish_eco.log 2>&1 \
+		|| { tail -20 $(BACKEND_DIR)/finish_eco.log; exit 1; }
+	touch $@
+
+$(BACKEND_DIR)/views.done: $(BACKEND_DIR)/eco.done flow/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+		$(BACKEND_ENV) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(BACKEND_DIR)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(BACKEND_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+$(BACKEND_DIR)/layout.png: $(BACKEND_DIR)/eco.done flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BACKEND_DIR)/final.def PNG=$@ RESOLUTION=2 \
+		$(OPENROAD) -no_init -exit flow/picture.tcl > $(BACKEND_DIR)/picture.log 2>&1
+
+cts: $(BACKEND_DIR)/cts.odb
+route: $(BACKEND_DIR)/route.odb
+finish: $(BACKEND_DIR)/routed.done
+eco: $(BACKEND_DIR)/eco.done
+views: $(BACKEND_DIR)/views.done
+picture: $(BACKEND_DIR)/layout.png
+
+# Hand-off: GDS, abstract, timing models, final netlist, parasitics, SDC and pin order
+handoff: $(BACKEND_DIR)/views.done $(BACKEND_DIR)/layout.png
+	mkdir -p $(BACKEND_DIR)/handoff
+	cp $(BACKEND_DIR)/mvm.gds $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.sdc \
+		$(BACKEND_DIR)/views/mvm.lef $(BACKEND_DIR)/layout.png $(BACKEND_DIR)/handoff/
+	for corner in $(VIEW_CORNERS); do \
+		cp $(BACKEND_DIR)/views/mvm_$$corner.lib $(BACKEND_DIR)/views/mvm_$$corner.spef $(BACKEND_DIR)/handoff/; \
+	done
+	cp $(FLOW_DIR)/mvm.pins $(BACKEND_DIR)/handoff/
+
+# Own checks on the final layout and netlist. They run after the sign-off, whose
+# drop analysis check-supply reads.
+
+check-scan-shift: $(BACKEND_DIR)/eco.done | require-tools
+	NETLIST_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/sim_scan_shift.py $(BACKEND_DIR)/final.v $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift
+
+check-mbist: $(BACKEND_DIR)/eco.done | require-tools
+	NETLIST_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/sim_mbist.py $(BACKEND_DIR)/final.v $(CHECKS_DIR)/mbist
+
+check-four-state: $(BACKEND_DIR)/eco.done | require-tools
+	NETLIST_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/sim_four_state.py $(BACKEND_DIR)/final.v $(CHECKS_DIR)/four_state
+
+check-supply: $(BACKEND_DIR)/eco.done
+	$(PYTHON) scripts/check_supply.py $(BACKEND_DIR)/final.def $(TECH_LEF) $(SIGNOFF_DIR)/ir $(CHECKS_DIR)/supply
+
+check-clock: $(BACKEND_DIR)/views.done
+	@mkdir -p $(CHECKS_DIR); \
+	CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_SDC=$(BACKEND_DIR)/final.sdc CHECK_SPEF_DIR=$(BACKEND_DIR)/views \
+		CHECK_OUT=$(CHECKS_DIR)/clock $(OPENROAD) -no_init -exit scripts/check_clock.tcl > $(CHECKS_DIR)/clock.log 2>&1; \
+	status=$$?; grep -v -e '^\[INFO' -e '^OpenROAD' -e '^Features' -e 'license' $(CHECKS_DIR)/clock.log; exit $$status
+
+check-topmetal2: $(BACKEND_DIR)/eco.done
+	$(PYTHON) scripts/check_topmetal2.py $(BACKEND_DIR)/mvm.gds mvm
+
+OWN_CHECKS = check-scan-shift check-mbist check-four-state check-supply check-clock check-topmetal2
+
+# Every check runs even when an earlier one fails, and make fails if any did
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# Each check on its bad case from tests/cases must fail
+own-checks-bad: $(BACKEND_DIR)/eco.done | require-tools
+	@mkdir -p $(BAD_DIR); passed=""; \
+	NETLIST_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/sim_scan_shift.py tests/cases/scan_stuck/netlist.v \
+		tests/cases/scan_stuck/chains.txt $(BAD_DIR)/scan_stuck && passed="$$passed scan-shift"; \
+	NETLIST_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/sim_mbist.py $(BACKEND_DIR)/final.v $(BAD_DIR)/mbist \
+		tests/cases/mbist_stuck_bit/faults.txt && passed="$$passed mbist"; \
+	NETLIST_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/sim_four_state.py tests/cases/unknown_valid/netlist.v \
+		$(BAD_DIR)/unknown_valid && passed="$$passed four-state"; \
+	$(PYTHON) scripts/check_supply.py tests/cases/supply_overload/layout.def $(TECH_LEF) \
+		tests/cases/supply_overload $(BAD_DIR)/supply && passed="$$passed supply"; \
+	CHECK_DEF=tests/cases/clock_no_rule/layout.def CHECK_SDC=tests/cases/clock_no_rule/mvm.sdc \
+		CHECK_SPEF_DIR=tests/cases/clock_no_rule CHECK_OUT=$(BAD_DIR)/clock \
+		$(OPENROAD) -no_init -exit scripts/check_clock.tcl > $(BAD_DIR)/clock.log 2>&1 && passed="$$passed clock"; \
+	grep -e PASS -e FAIL -e '^hold cells' -e '^trunk' $(BAD_DIR)/clock.log; \
+	$(PYTHON) scripts/check_topmetal2.py tests/cases/topmetal2_close/lines.txt && passed="$$passed topmetal2"; \
+	if [ -n "$$passed" ]; then echo "checks passed on a bad case:$$passed"; exit 1; fi; \
+	echo "every own check failed on its bad case"
