@@ -11,6 +11,7 @@ the netlist and must match it exactly. A pattern is then flushed through every c
 import random
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -30,9 +31,11 @@ def read_order(path):
     """Chains of the order file that the scan stitching writes.
 
     Each chain starts with a line "chain N clock CLOCK in PORT out PORT length L",
-    followed by its flops, one a line, in shift order from scan_in[N].
+    followed by its flops, one a line with its clock edge, in shift order from
+    scan_in[N].
     """
     chains = {}
+    edges = defaultdict(list)
     lengths = {}
     chain = None
     for number, line in enumerate(require(path, "chain order file").read_text().splitlines(), 1):
@@ -46,15 +49,17 @@ def read_order(path):
             chains[chain] = []
             lengths[chain] = int(header.group(2))
             continue
-        if chain is None or len(line.split()) != 1:
-            raise CheckError(f"{path}:{number}: expected a chain header or one flop")
-        chains[chain].append(line.strip().replace("\\", ""))
+        fields = line.split()
+        if chain is None or len(fields) > 2 or (len(fields) == 2 and fields[1] not in ("rise", "fall")):
+            raise CheckError(f"{path}:{number}: expected a chain header or a flop and its edge")
+        chains[chain].append(fields[0].replace("\\", ""))
+        edges[chain].append(fields[1] if len(fields) == 2 else None)
     if not chains:
         raise CheckError(f"{path} lists no scan chain")
     for chain, flops in chains.items():
         if len(flops) != lengths[chain]:
             raise CheckError(f"{path}: chain {chain} gives length {lengths[chain]} but lists {len(flops)} flops")
-    return chains
+    return chains, edges
 
 
 def clock_edge(netlist, instance):
@@ -203,7 +208,7 @@ def main():
     netlist_path, order_path, work = sys.argv[1:]
     try:
         netlist = Netlist(netlist_path)
-        order = read_order(order_path)
+        order, order_edges = read_order(order_path)
         scan_outputs = [bit for bit in netlist.port_bits("output") if bit.startswith("scan_out[")]
         if not scan_outputs:
             raise CheckError("the netlist has no scan_out port")
@@ -224,7 +229,12 @@ def main():
             if not elements:
                 raise CheckError(f"chain {chain} holds no flop")
             stitched.update(elements)
-            plan[chain] = (len(elements), inverted, latency([clock_edge(netlist, name) for name in elements]))
+            edges = [clock_edge(netlist, name) for name in elements]
+            for name, edge, listed in zip(elements, edges, order_edges[chain]):
+                if listed is not None and listed != ("fall" if edge else "rise"):
+                    raise CheckError(f"chain {chain}: {name} is clocked on the {'falling' if edge else 'rising'} "
+                                     f"edge, the order file says {listed}")
+            plan[chain] = (len(elements), inverted, latency(edges))
         unstitched = all_flops - stitched
         if unstitched:
             raise CheckError(f"{len(unstitched)} scan flops lie on no chain, such as {sorted(unstitched)[0]}")
