@@ -11,7 +11,5 @@ foreach macro [list $line_macro $col_macro] {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/*" visible true
-save_image -resolution $::env(RESOLUTION) $::env(PNG)
+# Supply straps would hide the cells
+save_image -resolution $::env(RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PNG)

@@ -17,9 +17,10 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Client pins face the bank groups and the middle band between them
-set side_low [snap $row_d 0 3.78]
-set side_high [snap [expr {$row_a + $line_height}] 0 3.78]
+# Client pins face the middle band, where their port registers and the crossbar
+# lie, and keep clear of the bank strips' corners
+set side_low [snap [expr {$row_c + $line_height + $side_pin_clearance}] 0 3.78]
+set side_high [snap [expr {$row_b - $side_pin_clearance}] 0 3.78]
 set middle [expr {$die_width / 2.0}]
 set_io_pin_constraint -pin_names $west_pins -region left:$side_low-$side_high
 set_io_pin_constraint -pin_names $east_pins -region right:$side_low-$side_high
@@ -33,4 +34,5 @@ set clock_high [expr {$middle + $clock_pin_span / 2}]
 set_io_pin_constraint -pin_names core_clk -region top:$clock_low-$clock_high
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks \
     -write_pin_placement $::env(FLOW_OUT)/mvm.pins

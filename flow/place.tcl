@@ -14,18 +14,20 @@ set_dont_use $layout_dont_use
 # repair later sees the shift paths. The sign-off modes hold it by case analysis.
 unset_case_analysis [get_ports scan_en]
 
+source flow/capture.tcl
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 global_placement -timing_driven -density $place_density -incremental
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement
 
 report_worst_slack -max > $out/place_timing.rpt
 report_tns >> $out/place_timing.rpt
-report_checks -group_path_count 20 >> $out/place_timing.rpt
+report_checks -sort_by_slack -group_path_count 20 -endpoint_path_count 1 >> $out/place_timing.rpt
 report_design_area > $out/place_area.rpt
 write_db $out/place.odb
 write_def $out/place.def

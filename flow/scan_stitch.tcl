@@ -37,7 +37,7 @@ proc clock_source {iterm} {
     }
 }
 
-# Scan flops by clock domain; the falling-edge flops of the ring lead its chain
+# Scan flops by clock domain
 set core_flops {}
 set ring_rising {}
 set ring_falling {}
@@ -96,7 +96,11 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     set last [expr {($chain + 1) * $total / $core_chains - 1}]
     lappend chains [list core_clk [stripe_order [lrange $by_x $first $last] $scan_band_height]]
 }
-lappend chains [list ring_clk [concat $ring_falling [stripe_order $ring_rising $scan_band_height]]]
+# A falling-edge flop of the ring (tap_tdo) can neither take scan_in nor drive
+# scan_out within half a period, so it follows the first rising-edge flop. It then
+# shifts the same bit as that flop, and the chain is one bit shorter than its length.
+set ring_order [stripe_order $ring_rising $scan_band_height]
+lappend chains [list ring_clk [linsert $ring_order 1 {*}$ring_falling]]
 
 # A synchronizer's first stage must not drive a scan output, so it moves back one place
 proc first_stage {inst} {
@@ -142,7 +146,7 @@ foreach entry $chains chain [list 0 1 2 3 4 5 6 $ring_chain] {
 
     puts $record "chain $chain clock $clock in scan_in\[$chain\] out scan_out\[$chain\] length [llength $flops]"
     foreach inst $flops {
-        puts $record "  [$inst getName]"
+        puts $record "  [$inst getName] [expr {$inst in $ring_falling ? "fall" : "rise"}]"
     }
     puts "scan: chain $chain on $clock, [llength $flops] flops"
 }

@@ -8,18 +8,18 @@ set thread_count 8
 
 # Outline, sized at 53% from the first full synthesis, and the utilization
 # allowed once scan and repair have added their cells
-set die_width 1950.0
-set die_height 1300.0
+set die_width 2370.0
+set die_height 1580.0
 set core_margin 10.0
 set site CoreSite
 set utilization_low 0.50
 set utilization_high 0.68
 
 # Bank groups, both with the row above in R0 and the row below in MX
-set bank_edge_margin 30.0
-set bank_channel 80.0
-set upper_group_top 1180.0
-set lower_group_bottom 288.78
+set bank_edge_margin 120.0
+set bank_channel 120.0
+set upper_group_top 1420.0
+set lower_group_bottom 300.0
 
 # Collocated macros along the south edge, pins down
 set col_row_bottom 100.0
@@ -31,6 +31,8 @@ set macro_halo 5.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set clock_pin_span 30.0
+set side_pin_clearance 50.0
+set pin_spacing_tracks 1
 
 # Power grid
 set rail_width 0.44
@@ -59,5 +61,7 @@ set grt_adjustment 0.3
 # Placement and repair. Latches, three-state drivers and the unscanned flops stay
 # out; delay cells are kept for hold repair after the clock tree.
 set place_density 0.62
+set capture_depth 5
+set capture_density 0.5
 set layout_dont_use {sg13g2_dfrbp* sg13g2_sdfbbp* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
     sg13g2_sighold sg13g2_lgcp_1 sg13g2_antennanp sg13g2_dlygate*}

@@ -16,4 +16,4 @@ report_worst_slack -max > $report
 report_tns >> $report
 report_worst_slack -min >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -group_path_count 10 -format full_clock_expanded >> $report
+report_checks -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance slew} >> $report
