@@ -1,0 +1,98 @@
+# Sinter-MVM: synthesis, layout and checks of the block mvm
+include tools/tools.mk
+
+BUILD ?= build
+LANES ?= 2
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+NETLIST := $(SYNTH_DIR)/mvm.v
+FLOW_ENV := FLOW_OUT=$(FLOW_DIR) NETLIST=$(NETLIST) SDC=constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place grt timing pictures early check-floorplan check-floorplan-bad \
+	equiv ci-flow ci signoff signoff-early clean
+
+all: grt timing pictures
+
+# Synthesis
+synth: $(NETLIST)
+$(NETLIST): $(RTL) $(SDC_FILES) $(SYNTH_SCRIPT)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(LANES) constraints/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# Floorplan, scan flops and power grid
+floorplan: $(FLOW_DIR)/floorplan.odb
+$(FLOW_DIR)/floorplan.odb: $(NETLIST) $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl \
+		flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+	mkdir -p $(FLOW_DIR)
+	$(FLOW_ENV) $(PNR) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 \
+		|| { tail -30 $(FLOW_DIR)/floorplan.log; exit 1; }
+
+# Global placement, scan chains, repair and legal placement
+place: $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/capture.tcl flow/scan_stitch.tcl
+	$(FLOW_ENV) $(PNR) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 \
+		|| { tail -30 $(FLOW_DIR)/place.log; exit 1; }
+	cat $(FLOW_DIR)/place_timing.rpt | head -2
+
+# Global route
+grt: $(FLOW_DIR)/grt.odb
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/place.odb $(FLOW_COMMON) flow/grt.tcl
+	$(FLOW_ENV) $(PNR) flow/grt.tcl > $(FLOW_DIR)/grt.log 2>&1 \
+		|| { tail -30 $(FLOW_DIR)/grt.log; exit 1; }
+	grep -A12 "Final congestion report" $(FLOW_DIR)/grt.log
+
+# Placement timing in the functional and BIST modes
+timing: $(FLOW_DIR)/place_timing_func.rpt $(FLOW_DIR)/place_timing_mbist.rpt
+$(FLOW_DIR)/place_timing_%.rpt: $(FLOW_DIR)/place.odb constraints/%.sdc flow/timing.tcl
+	$(FLOW_ENV) STAGE=place MODE=$* $(PNR) flow/timing.tcl > $(FLOW_DIR)/place_timing_$*.log 2>&1 \
+		|| { tail -30 $(FLOW_DIR)/place_timing_$*.log; exit 1; }
+	head -3 $@
+
+# Pictures
+pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/$*.def PNG=$@ RESOLUTION=1.0 \
+		$(OPENROAD) flow/picture.tcl > $(FLOW_DIR)/$*_picture.log 2>&1 \
+		|| { tail -30 $(FLOW_DIR)/$*_picture.log; exit 1; }
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_DIR)/place.odb scripts/check_floorplan.tcl
+	DEF=$(FLOW_DIR)/place.def CHAINS=$(FLOW_DIR)/scan_chains.txt $(OPENROAD) scripts/check_floorplan.tcl
+
+# The same check must fail on a floorplan that breaks the targets
+check-floorplan-bad: scripts/check_floorplan.tcl tests/cases/bad_floorplan.def
+	@if DEF=tests/cases/bad_floorplan.def CHAINS=tests/cases/bad_chains.txt \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+		echo "check-floorplan passed a bad floorplan"; exit 1; \
+	else \
+		grep FAIL $(BUILD)/check_floorplan_bad.log; echo "check-floorplan failed the bad floorplan, as it must"; \
+	fi
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(FLOW_DIR)/place.odb
+	$(EQUIV_JOB) $(BUILD)/equiv $(FLOW_DIR)/place.v $(LANES) $(RTL)
+
+# Early sign-off on the placed layout
+early: $(FLOW_DIR)/place.odb
+	$(SIGNOFF) run signoff/mvm.toml --early $(FLOW_DIR)/place.def
+
+ci-flow: place timing check-floorplan check-floorplan-bad
+
+ci:
+	$(SIGNOFF) run signoff/mvm.toml --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	$(MAKE) early
+
+signoff: grt
+	$(SIGNOFF) run signoff/mvm.toml
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv
