@@ -295,12 +295,12 @@ module mvm_builder #(
   logic [3:0]       amvp_list [LANES];
   logic [63:0]      amvp_data [LANES];
   logic [123:0]     amvp_record [LANES];
-  logic [LANES-1:0] merge_valid;
+  logic [LANES-1:0] merge_request;
   logic [2:0]       merge_pu [LANES];
-  logic [39:0]      merge_codes [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     mvm_builder_lane #(
+      .LANE     (lane),
       .SLOTS    ((15 - lane + LANES - 1) / LANES),
       .SEQUENCE (sequence_of(lane)),
       .ROLES    (ROLES),
@@ -320,9 +320,7 @@ module mvm_builder #(
       .dist0              (act_dist0),
       .dist1              (act_dist1),
       .neighbours         (neighbours),
-      .merge_flags        (merge_flags),
       .col                (col),
-      .temporal           (temporal),
       .temporal_found     (temporal_found),
       .temporal_valid     (temporal_valid[lane]),
       .temporal_list      (temporal_list[lane]),
@@ -331,10 +329,112 @@ module mvm_builder #(
       .amvp_list          (amvp_list[lane]),
       .amvp_data          (amvp_data[lane]),
       .amvp_record        (amvp_record[lane]),
-      .merge_valid        (merge_valid[lane]),
-      .merge_pu           (merge_pu[lane]),
-      .merge_codes        (merge_codes[lane])
+      .merge_request      (merge_request[lane]),
+      .merge_pu           (merge_pu[lane])
     );
+  end
+
+  // Shared merge unit. Lane l hands over its merge list in cycle l of the slot,
+  // and the codes come out in the next cycle.
+  logic [2:0]  placing_pu;
+  logic [4:0]  placing;
+  logic [4:0]  placing_flags;
+  logic        temporal_bottom_right;
+  logic        temporal_present;
+  logic [49:0] temporal_chosen;
+  logic [2:0]  merge_count;
+  logic        placed;
+  logic [2:0]  placed_pu;
+  logic [39:0] placed_codes;
+
+  always_comb begin
+    placing_pu = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (merge_request[lane]) begin
+        placing_pu = merge_pu[lane];
+      end
+    end
+    placing = 5'b00001 << placing_pu;
+    placing_flags = '0;
+    for (int pu = 0; pu < 5; pu++) begin
+      if (placing[pu]) begin
+        placing_flags = merge_flags[5*pu +: 5];
+      end
+    end
+  end
+
+  function automatic logic [69:0] role_entry(input logic [4:0] pu, input int role, input logic [559:0] entries);
+    logic [69:0] entry;
+    entry = '0;
+    for (int index = 0; index < 5; index++) begin
+      if (pu[index]) begin
+        entry = entry | entry_of(entries, index, role);
+      end
+    end
+    return entry;
+  endfunction
+
+  function automatic logic [3:0] role_source(input logic [4:0] pu, input int role);
+    logic [3:0] code;
+    code = '0;
+    for (int index = 0; index < 5; index++) begin
+      if (pu[index]) begin
+        code = code | ROLES[20*index + 4*role +: 4];
+      end
+    end
+    return code;
+  endfunction
+
+  function automatic logic [33:0] spatial_half(input logic [69:0] entry, input logic list);
+    return list ? {entry[53:51] != 3'd7, entry[69:62], 1'b0, entry[47:24]}
+                : {entry[50:48] != 3'd7, entry[61:54], 1'b0, entry[23:0]};
+  endfunction
+
+  logic [69:0] placing_a0;
+  logic [69:0] placing_a1;
+  logic [69:0] placing_b0;
+  logic [69:0] placing_b1;
+  logic [69:0] placing_b2;
+
+  assign placing_a0 = role_entry(placing, 0, neighbours);
+  assign placing_a1 = role_entry(placing, 1, neighbours);
+  assign placing_b0 = role_entry(placing, 2, neighbours);
+  assign placing_b1 = role_entry(placing, 3, neighbours);
+  assign placing_b2 = role_entry(placing, 4, neighbours);
+
+  // PU 1 takes the bottom-right block when it has a used entry
+  assign temporal_bottom_right = placing[1] && temporal_found[1];
+  assign temporal_present = act_tmvp && (temporal_bottom_right || temporal_found[0]);
+  assign temporal_chosen = temporal_bottom_right ? temporal[99:50] : temporal[49:0];
+  assign merge_count = (act_bslice && act_nref1 < act_nref0) ? act_nref1 : act_nref0;
+
+  mvm_builder_merge merge (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .capture         (|merge_request),
+    .present         ({temporal_present, placing_flags}),
+    .codes           ({temporal_bottom_right ? 4'd9 : 4'd8,
+                       role_source(placing, 4), role_source(placing, 0), role_source(placing, 2),
+                       role_source(placing, 3), role_source(placing, 1)}),
+    .halves0         ({1'b1, act_dist0[7:0], temporal_chosen[24:0],
+                       spatial_half(placing_b2, 1'b0), spatial_half(placing_a0, 1'b0), spatial_half(placing_b0, 1'b0),
+                       spatial_half(placing_b1, 1'b0), spatial_half(placing_a1, 1'b0)}),
+    .halves1         ({act_bslice, act_dist1[7:0], temporal_chosen[49:25],
+                       spatial_half(placing_b2, 1'b1), spatial_half(placing_a0, 1'b1), spatial_half(placing_b0, 1'b1),
+                       spatial_half(placing_b1, 1'b1), spatial_half(placing_a1, 1'b1)}),
+    .bslice          (act_bslice),
+    .reference_count (merge_count),
+    .candidates      (placed_codes)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      placed <= 1'b0;
+      placed_pu <= '0;
+    end else begin
+      placed <= (|merge_request) && !build_start;
+      placed_pu <= placing_pu;
+    end
   end
 
   // list buffer: merge lists as source codes with the two temporal candidates,
@@ -349,7 +449,7 @@ module mvm_builder #(
 
   always_comb begin
     for (int pu = 0; pu < 5; pu++) begin
-      merge_written[pu] = merge_valid[lane_of(pu)] && merge_pu[lane_of(pu)] == 3'(pu);
+      merge_written[pu] = placed && placed_pu == 3'(pu);
     end
     for (int index = 0; index < 6; index++) begin
       amvp_written[index] = amvp_valid[lane_of(AMVP_BUFFERED[index])]
@@ -368,7 +468,7 @@ module mvm_builder #(
     end else begin
       for (int pu = 0; pu < 5; pu++) begin
         if (merge_written[pu]) begin
-          merge_buffer[pu] <= merge_codes[lane_of(pu)];
+          merge_buffer[pu] <= placed_codes;
         end
       end
       for (int index = 0; index < 6; index++) begin

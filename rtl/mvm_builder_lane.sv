@@ -5,10 +5,12 @@
 // finds the match and any candidates of both sides and the temporal candidate.
 // Cycles 1 to 3 feed the three scaling jobs into the lane's scaler, and the list
 // is assembled in cycle 2 of the next slot. A merge list needs no scaling of its
-// own: it is placed in cycle 0 and written in cycle 1. Lanes 0 and 1 also scale
-// the merge temporal candidates of the block, from the centre and bottom-right
-// collocated blocks, in the two cycles after go, so no merge list may take slot 0.
+// own: the lane hands it to the shared merge unit in cycle LANE of the slot.
+// Lanes 0 and 1 also scale the merge temporal candidates of the block, from the
+// centre and bottom-right collocated blocks, in the two cycles after go, so no
+// merge list may take slot 0.
 module mvm_builder_lane #(
+  parameter int           LANE     = 0,
   parameter int           SLOTS    = 8,
   parameter logic [31:0]  SEQUENCE = '0,
   parameter logic [99:0]  ROLES    = '0,
@@ -30,13 +32,11 @@ module mvm_builder_lane #(
   input  logic [55:0]    dist0,
   input  logic [55:0]    dist1,
 
-  // neighbour entries with their distances, pruning flags and the collocated blocks
+  // neighbour entries with their distances and the collocated blocks
   input  logic [559:0]   neighbours,
-  input  logic [24:0]    merge_flags,
   input  logic [159:0]   col,
 
-  // merge temporal candidates, centre then bottom-right, {L1 half, L0 half} each
-  input  logic [99:0]    temporal,
+  // merge temporal candidates of the centre and bottom-right blocks
   input  logic [1:0]     temporal_found,
   output logic           temporal_valid,
   output logic           temporal_list,
@@ -47,9 +47,8 @@ module mvm_builder_lane #(
   output logic [3:0]     amvp_list,
   output logic [63:0]    amvp_data,
   output logic [123:0]   amvp_record,
-  output logic           merge_valid,
-  output logic [2:0]     merge_pu,
-  output logic [39:0]    merge_codes
+  output logic           merge_request,
+  output logic [2:0]     merge_pu
 );
 
   localparam logic [69:0] UNAVAILABLE = {16'd0, 3'd7, 3'd7, 48'd0};
@@ -180,17 +179,6 @@ module mvm_builder_lane #(
       end
     end
     return entry;
-  endfunction
-
-  function automatic logic [3:0] role_source(input logic [4:0] pu, input int role);
-    logic [3:0] code;
-    code = '0;
-    for (int index = 0; index < 5; index++) begin
-      if (pu[index]) begin
-        code = code | role_code(index, role);
-      end
-    end
-    return code;
   endfunction
 
   logic [69:0] a0;
@@ -499,52 +487,8 @@ module mvm_builder_lane #(
                         second_b_any, result_b,
                         second_col_available, list_col};
 
-  // merge list, from the neighbours of cycle 0 and the temporal candidates of the block
-  function automatic logic [33:0] spatial_half(input logic [69:0] entry, input logic list);
-    return list ? {entry[53:51] != 3'd7, entry[69:62], 1'b0, entry[47:24]}
-                : {entry[50:48] != 3'd7, entry[61:54], 1'b0, entry[23:0]};
-  endfunction
-
-  logic [4:0]  merge_present;
-  logic        temporal_present;
-  logic        temporal_bottom_right;
-  logic [49:0] temporal_chosen;
-  logic [2:0]  merge_count;
-
-  always_comb begin
-    merge_present = '0;
-    for (int pu = 0; pu < 5; pu++) begin
-      if (current_pu[pu]) begin
-        merge_present = merge_flags[5*pu +: 5];
-      end
-    end
-  end
-
-  assign temporal_bottom_right = current_pu[1] && temporal_found[1];
-  assign temporal_present = tmvp && (temporal_bottom_right || temporal_found[0]);
-  assign temporal_chosen = temporal_bottom_right ? temporal[99:50] : temporal[49:0];
-  assign merge_count = (bslice && nref1 < nref0) ? nref1 : nref0;
-
-  mvm_builder_merge merge (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .capture         (running && phase == 3'd0 && current_valid && current_merge),
-    .present         ({temporal_present, merge_present}),
-    .codes           ({temporal_bottom_right ? 4'd9 : 4'd8,
-                       role_source(current_pu, 4), role_source(current_pu, 0), role_source(current_pu, 2),
-                       role_source(current_pu, 3), role_source(current_pu, 1)}),
-    .halves0         ({1'b1, dist0[7:0], temporal_chosen[24:0],
-                       spatial_half(b2, 1'b0), spatial_half(a0, 1'b0), spatial_half(b0, 1'b0),
-                       spatial_half(b1, 1'b0), spatial_half(a1, 1'b0)}),
-    .halves1         ({bslice, dist1[7:0], temporal_chosen[49:25],
-                       spatial_half(b2, 1'b1), spatial_half(a0, 1'b1), spatial_half(b0, 1'b1),
-                       spatial_half(b1, 1'b1), spatial_half(a1, 1'b1)}),
-    .bslice          (bslice),
-    .reference_count (merge_count),
-    .candidates      (merge_codes)
-  );
-
-  assign merge_valid = running && phase == 3'd1 && current_valid && current_merge;
+  // merge lists go to the shared merge unit
+  assign merge_request = running && phase == 3'(LANE) && current_valid && current_merge;
   assign merge_pu = current_list[2:0];
 
 endmodule
