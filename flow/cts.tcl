@@ -84,13 +84,14 @@ set_propagated_clock [all_clocks]
 # A clock of a few registers may be left without a tree
 foreach clock_port {core_clk ring_clk} {
     set net [[$block findBTerm $clock_port] getNet]
-    set buffered 0
+    set unbuffered 0
     foreach iterm [$net getITerms] {
-        if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-            set buffered 1
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] || [$master getName] eq $clock_gate_cell} {
+            set unbuffered 1
         }
     }
-    if {!$buffered} {
+    if {$unbuffered} {
         insert_buffer -net $clock_port -buffer_cell $clock_root_cell \
             -buffer_name ${clock_port}_root -net_name ${clock_port}_root
         puts "cts: $clock_port had no tree, so it got a root buffer"

@@ -1,10 +1,5 @@
 # Clock and cell targets of the final layout
-#
-# openroad -no_init -exit scripts/check_clock.tcl, with CHECK_DEF (final DEF),
-# CHECK_SDC (functional SDC), CHECK_SPEF_DIR (mvm_slow.spef, mvm_fast.spef) and
-# CHECK_OUT (report folder). Each corner is timed in a session of its own, which
-# this script starts itself with CHECK_CORNER set, so that no corner's library
-# leaks into another's figures.
+# usage: CHECK_DEF=.. CHECK_SDC=.. CHECK_SPEF_DIR=.. CHECK_OUT=.. openroad -no_init -exit scripts/check_clock.tcl
 
 set name "clock and cells"
 proc fail {message} {
@@ -254,7 +249,8 @@ if {$trunks == 0} {
     lappend problems "no clock trunk found"
 }
 
-# Latencies, one corner a session
+# Latencies, one corner a session, which this script starts itself so that no
+# corner's library leaks into another's figures
 foreach corner {slow fast} {
     set ::env(CHECK_CORNER) $corner
     if {[catch {exec [info nameofexecutable] -no_init -exit [info script] 2>@1} output]} {

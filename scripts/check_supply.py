@@ -2,13 +2,6 @@
 """Static drop and supply current density at 1.25 times the sustained run's power.
 
 usage: check_supply.py DEF TECH_LEF IR_DIR OUT_DIR [--supply VOLTS] [--nets VDD,VSS]
-
-IR_DIR holds NET.voltage.csv and NET.current.csv of the sign-off's drop analysis,
-taken at the sustained run's power. Static drop and current scale with power, so
-both are multiplied by 1.25. Each rail may drop 21.6 mV (2% of the slow corner's
-1.08 V). Each wire segment carries at most half the DC current density of its
-layer in the technology LEF (mA per um of width), and each via at most half the
-limit of its cut layer (mA per cut) times its cuts. Maps of both go to OUT_DIR.
 """
 
 import argparse
@@ -22,6 +15,12 @@ from collections import defaultdict
 from pathlib import Path
 
 NAME = "supply"
+
+# IR_DIR holds the sign-off's NET.voltage.csv and NET.current.csv at the sustained
+# run's power. Static drop and current scale with power, so both are multiplied
+# by 1.25. A rail may drop 2% of the slow corner's 1.08 V, and a wire or via may
+# carry half the DC limit of its layer in the technology LEF (mA per um of width,
+# or mA per cut), for the 15-year life at 125 C.
 SCALE = 1.25
 DROP_LIMIT_MV = 21.6
 DERATE = 0.5

@@ -3,11 +3,8 @@
 
 usage: check_topmetal2.py LAYOUT [TOP_CELL]
 
-Where a TopMetal2 line is wider than 5 um, every TopMetal2 line beside it over a
-run of more than 50 um must keep 5 um away (IHP SG13G2 layout rules, TM2.bR).
-LAYOUT is the GDS, or for tests a text file of TopMetal2 rectangles
-("x1 y1 x2 y2" in um, one a line). The block leaves TopMetal2 to the chip, so
-finding none is the normal case, and the count is printed.
+LAYOUT is the GDS, or for tests a text file of TopMetal2 rectangles, "x1 y1 x2 y2"
+in um a line.
 """
 
 import sys
@@ -16,6 +13,9 @@ from pathlib import Path
 import klayout.db as db
 
 NAME = "TopMetal2 spacing"
+
+# Beside a line wider than 5 um, lines that run along it for over 50 um keep 5 um
+# away. The block leaves TopMetal2 to the chip, so finding none is the normal case.
 TOPMETAL2 = [(134, 0), (134, 2)]
 WIDE_UM = 5.0
 SPACE_UM = 5.0

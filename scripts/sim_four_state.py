@@ -2,11 +2,6 @@
 """No control output of the final netlist is unknown after reset.
 
 usage: sim_four_state.py NETLIST WORK_DIR
-
-Both clocks run at their functional periods from an unknown start, both resets
-are held for the minimum reset length, and every other input is 0. Every control
-output (valid, ready, last, frame, tap_tdo and scan_out) must be 0 or 1 at every
-falling edge of core_clk from the end of the minimum reset length on.
 """
 
 import re
@@ -21,6 +16,8 @@ CORE_PERIOD = 7.518
 RING_PERIOD = 50.0
 RESET_NS = 160.0
 RUN_NS = 2000.0
+# Checked at every falling core edge from the end of the minimum reset length on,
+# with both clocks running and every other input at 0
 CONTROL = re.compile(r".*(valid|ready|last|frame)$|tap_tdo|scan_out")
 
 

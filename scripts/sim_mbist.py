@@ -3,9 +3,7 @@
 
 usage: sim_mbist.py NETLIST WORK_DIR [FAULTS]
 
-BIST_CTRL bit 0 is written over the ring, BIST_CTRL is polled until done, and
-BIST_FAIL must then read 0 for every macro. FAULTS, for the bad case, lists
-netlist nets as "INSTANCE/PIN VALUE", each forced for the whole run.
+FAULTS lists nets forced for the whole run, "INSTANCE/PIN VALUE" a line.
 """
 
 import re

@@ -2,10 +2,6 @@
 """Scan shift through every chain of the final netlist.
 
 usage: sim_scan_shift.py NETLIST CHAIN_ORDER WORK_DIR
-
-CHAIN_ORDER is the file that the scan stitching writes. The chains are traced in
-the netlist and must match it exactly. A pattern is then flushed through every chain at once, in shift mode at
-40 ns, and each scan_out must give it back after the chain's own latency.
 """
 
 import random
@@ -239,6 +235,7 @@ def main():
         if unstitched:
             raise CheckError(f"{len(unstitched)} scan flops lie on no chain, such as {sorted(unstitched)[0]}")
 
+        # Flush a pattern through every chain at once, in shift mode at 40 ns
         generator = random.Random(2024)
         patterns = {chain: [generator.randint(0, 1) for _ in range(PATTERN_BITS)] for chain in chains}
         cycles = max(plan[chain][2] for chain in chains) + PATTERN_BITS + 2
