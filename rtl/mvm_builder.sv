@@ -93,7 +93,7 @@ module mvm_builder #(
 
   // List order: PU 0 and PU 1 first, then PU 3 before PU 2 and PU 4, which wait for Q.
   // Position p goes to lane p mod LANES, so each list has one lane. The first four
-  // are AMVP lists, because the merge temporal candidates are scaled in slot 0.
+  // are AMVP lists, because the merge temporal candidates are not ready in slot 0.
   localparam logic [59:0] ORDER = {4'd4, 4'd14, 4'd13, 4'd2, 4'd10, 4'd9, 4'd3, 4'd12, 4'd11,
                                    4'd1, 4'd0, 4'd8, 4'd7, 4'd6, 4'd5};
 
@@ -280,17 +280,138 @@ module mvm_builder #(
     end
   end
 
-  // merge temporal candidates: lane 0 scales the centre block's, lane 1 the bottom-right block's
+  // Scalers and lane start. Lanes 2s and 2s + 1 share scaler s, the odd lane
+  // running three cycles behind, so their jobs take turns. Before the lanes start,
+  // scaler 0 takes the four merge temporal candidates in the cycles go to go + 3:
+  // L0 and L1 of the centre block, then of the bottom-right block.
+  localparam int SCALERS = (LANES + 1) / 2;
+
+  logic [4:0]  go_delayed;
+  logic [3:0]  prologue_issue;
+  logic [3:0]  prologue_feed;
+  logic [1:0]  issue_job;
+  logic [1:0]  feed_job;
+  logic [7:0]  prologue_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      go_delayed <= '0;
+      prologue_done <= '0;
+    end else if (build_start) begin
+      go_delayed <= '0;
+      prologue_done <= '0;
+    end else begin
+      go_delayed <= {go_delayed[3:0], go};
+      prologue_done <= {prologue_done[6:0], go};
+    end
+  end
+
+  // job k of the prologue is issued k cycles after go, fed two cycles later and back five cycles after issue
+  assign prologue_issue = {go_delayed[2:0], go};
+  assign prologue_feed = go_delayed[4:1];
+
+  always_comb begin
+    issue_job = '0;
+    feed_job = '0;
+    for (int job = 0; job < 4; job++) begin
+      if (prologue_issue[job]) begin
+        issue_job = 2'(job);
+      end
+      if (prologue_feed[job]) begin
+        feed_job = 2'(job);
+      end
+    end
+  end
+
+  // temporal candidate of a collocated block for list X: {found, distance, vector}
+  function automatic logic [36:0] collocated(input logic [79:0] block, input logic list, input logic nobwd,
+                                             input logic from_l0);
+    logic used0;
+    logic used1;
+    logic chosen;
+    used0 = block[31:28] != 4'hF;
+    used1 = block[63:60] != 4'hF;
+    chosen = !used0 || (used1 && (nobwd ? list : from_l0));
+    return {used0 || used1, chosen ? block[79:72] : block[71:64], chosen ? block[59:32] : block[27:0]};
+  endfunction
+
+  logic [36:0] issue_source;
+  logic [36:0] feed_source;
+
+  assign issue_source = collocated(issue_job[1] ? col[159:80] : col[79:0], issue_job[0], act_nobwd, act_col_l0);
+  assign feed_source = collocated(feed_job[1] ? col[159:80] : col[79:0], feed_job[0], act_nobwd, act_col_l0);
+
+  logic [LANES-1:0] job_issue;
+  logic [7:0]       job_distance [LANES];
+  logic [7:0]       job_target [LANES];
+  logic [LANES-1:0] job_feed;
+  logic [27:0]      job_vector [LANES];
+  logic [31:0]      scaled [SCALERS];
+
+  for (genvar unit = 0; unit < SCALERS; unit++) begin : scalers
+    logic [7:0]  distance;
+    logic [7:0]  target;
+    logic [27:0] vector;
+
+    always_comb begin
+      distance = job_distance[2*unit];
+      target = job_target[2*unit];
+      vector = job_vector[2*unit];
+      if (2*unit + 1 < LANES) begin
+        if (job_issue[2*unit + 1]) begin
+          distance = job_distance[2*unit + 1];
+          target = job_target[2*unit + 1];
+        end
+        if (job_feed[2*unit + 1]) begin
+          vector = job_vector[2*unit + 1];
+        end
+      end
+      if (unit == 0 && |prologue_issue) begin
+        distance = issue_source[35:28];
+        target = issue_job[0] ? act_dist1[7:0] : act_dist0[7:0];
+      end
+      if (unit == 0 && |prologue_feed) begin
+        vector = feed_source[27:0];
+      end
+    end
+
+    mvm_scale scale (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .distance (distance),
+      .target   (target),
+      .vector_x (vector[13:0]),
+      .vector_y (vector[27:14]),
+      .scaled_x (scaled[unit][15:0]),
+      .scaled_y (scaled[unit][31:16])
+    );
+  end
+
+  // merge temporal candidates, centre then bottom-right, {L1 half, L0 half}; the L1 half exists in B frames only
+  function automatic logic outside(input logic [15:0] component);
+    return (component[15:11] != 5'b00000) && (component[15:11] != 5'b11111);
+  endfunction
+
   logic [99:0] temporal;
   logic [1:0]  temporal_found;
 
   assign temporal_found[0] = (col[31:28] != 4'hF) || (col[63:60] != 4'hF);
   assign temporal_found[1] = (col[111:108] != 4'hF) || (col[143:140] != 4'hF);
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      temporal <= '0;
+    end else begin
+      for (int job = 0; job < 4; job++) begin
+        if (prologue_done[4 + job]) begin
+          temporal[25*job +: 25] <= ((job % 2 == 1) && !act_bslice) ? 25'd0
+                                  : {outside(scaled[0][15:0]) || outside(scaled[0][31:16]), scaled[0][27:16], scaled[0][11:0]};
+        end
+      end
+    end
+  end
+
   // lanes
-  logic [LANES-1:0] temporal_valid;
-  logic             temporal_list [LANES];
-  logic [24:0]      temporal_half [LANES];
   logic [LANES-1:0] amvp_valid;
   logic [3:0]       amvp_list [LANES];
   logic [63:0]      amvp_data [LANES];
@@ -300,16 +421,15 @@ module mvm_builder #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     mvm_builder_lane #(
-      .LANE     (lane),
-      .SLOTS    ((15 - lane + LANES - 1) / LANES),
-      .SEQUENCE (sequence_of(lane)),
-      .ROLES    (ROLES),
-      .TEMPORAL ((lane < 2) ? lane + 1 : 0)
+      .MERGE_PHASE (lane / 2),
+      .SLOTS       ((15 - lane + LANES - 1) / LANES),
+      .SEQUENCE    (sequence_of(lane)),
+      .ROLES       (ROLES)
     ) unit (
       .clk                (clk),
       .rst_n              (rst_n),
       .start              (build_start),
-      .go                 (go),
+      .go                 (go_delayed[(lane % 2 == 1) ? 4 : 1]),
       .refs               (refs),
       .bslice             (act_bslice),
       .nref0              (act_nref0),
@@ -322,9 +442,12 @@ module mvm_builder #(
       .neighbours         (neighbours),
       .col                (col),
       .temporal_found     (temporal_found),
-      .temporal_valid     (temporal_valid[lane]),
-      .temporal_list      (temporal_list[lane]),
-      .temporal_half      (temporal_half[lane]),
+      .job_issue          (job_issue[lane]),
+      .job_distance       (job_distance[lane]),
+      .job_target         (job_target[lane]),
+      .job_feed           (job_feed[lane]),
+      .job_vector         (job_vector[lane]),
+      .scaled             (scaled[lane / 2]),
       .amvp_valid         (amvp_valid[lane]),
       .amvp_list          (amvp_list[lane]),
       .amvp_data          (amvp_data[lane]),
@@ -479,17 +602,6 @@ module mvm_builder #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      temporal <= '0;
-    end else begin
-      for (int block = 0; block < 2; block++) begin
-        if (temporal_valid[block]) begin
-          temporal[50*block + 25*int'(temporal_list[block]) +: 25] <= temporal_half[block];
-        end
-      end
-    end
-  end
 
   // completion stage
   logic [3:0]   record_write;

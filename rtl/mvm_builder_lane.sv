@@ -3,18 +3,15 @@
 // A lane builds one list every six cycles, in a fixed order of list indices. In
 // cycle 0 of an AMVP slot it picks the neighbours of the prediction unit and
 // finds the match and any candidates of both sides and the temporal candidate.
-// Cycles 1 to 3 feed the three scaling jobs into the lane's scaler, and the list
-// is assembled in cycle 2 of the next slot. A merge list needs no scaling of its
-// own: the lane hands it to the shared merge unit in cycle LANE of the slot.
-// Lanes 0 and 1 also scale the merge temporal candidates of the block, from the
-// centre and bottom-right collocated blocks, in the two cycles after go, so no
-// merge list may take slot 0.
+// Cycles 1 to 3 hand three scaling jobs to the scaler, which two lanes share
+// three cycles apart, and the list is assembled in cycle 2 of the next slot. A
+// merge list needs no scaling: the lane hands it to the shared merge unit in
+// cycle MERGE_PHASE of the slot.
 module mvm_builder_lane #(
-  parameter int           LANE     = 0,
-  parameter int           SLOTS    = 8,
-  parameter logic [31:0]  SEQUENCE = '0,
-  parameter logic [99:0]  ROLES    = '0,
-  parameter int           TEMPORAL = 0
+  parameter int           MERGE_PHASE = 0,
+  parameter int           SLOTS       = 8,
+  parameter logic [31:0]  SEQUENCE    = '0,
+  parameter logic [99:0]  ROLES       = '0
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -36,11 +33,16 @@ module mvm_builder_lane #(
   input  logic [559:0]   neighbours,
   input  logic [159:0]   col,
 
-  // merge temporal candidates of the centre and bottom-right blocks
+  // the centre and bottom-right collocated blocks have a used entry
   input  logic [1:0]     temporal_found,
-  output logic           temporal_valid,
-  output logic           temporal_list,
-  output logic [24:0]    temporal_half,
+
+  // scaling jobs: distance and target while job_issue, vector two cycles later while job_feed
+  output logic           job_issue,
+  output logic [7:0]     job_distance,
+  output logic [7:0]     job_target,
+  output logic           job_feed,
+  output logic [27:0]    job_vector,
+  input  logic [31:0]    scaled,
 
   // finished lists
   output logic           amvp_valid,
@@ -297,83 +299,27 @@ module mvm_builder_lane #(
     end
   end
 
-  // Scaling jobs. An AMVP slot gives distances in cycles 1 to 3 and vectors in
-  // cycles 3 to 5. The merge temporal candidates take the cycle of go and cycle 0
-  // of slot 0, with their vectors in cycles 1 and 2.
-  logic [79:0] own_block;
-  logic [36:0] own_collocated0;
-  logic [36:0] own_collocated1;
-  logic        prologue;
-  logic [7:0]  job_distance;
-  logic [7:0]  job_target;
-  logic [27:0] job_vector;
-  logic [15:0] scaled_x;
-  logic [15:0] scaled_y;
-
-  assign own_block = (TEMPORAL == 2) ? bottom_right : centre;
-  assign own_collocated0 = collocated(own_block, 1'b0);
-  assign own_collocated1 = collocated(own_block, 1'b1);
-  assign prologue = (TEMPORAL != 0) && running && slot == 4'd0;
-
+  // scaling jobs: A, B and temporal distances in cycles 1 to 3, their vectors in cycles 3 to 5
   function automatic logic [27:0] widen_job(input logic [23:0] vector);
     return {{2{vector[23]}}, vector[23:12], {2{vector[11]}}, vector[11:0]};
   endfunction
 
+  assign job_issue = running && (phase == 3'd1 || phase == 3'd2 || phase == 3'd3);
+  assign job_feed = running && (phase == 3'd3 || phase == 3'd4 || phase == 3'd5);
+  assign job_target = first_target;
+
   always_comb begin
-    job_distance = first_col_distance;
-    job_target = first_target;
-    job_vector = first_col_vector;
-    if (TEMPORAL != 0 && go) begin
-      job_distance = own_collocated0[35:28];
-      job_target = dist0[7:0];
-    end else if (prologue && phase == 3'd0) begin
-      job_distance = own_collocated1[35:28];
-      job_target = dist1[7:0];
-    end
     case (phase)
-      3'd1: begin
-        job_distance = first_a_any_distance;
-        if (prologue) begin
-          job_vector = own_collocated0[27:0];
-        end
-      end
-      3'd2: begin
-        job_distance = first_b_any_distance;
-        if (prologue) begin
-          job_vector = own_collocated1[27:0];
-        end
-      end
-      3'd3: begin
-        job_vector = widen_job(first_a_any_vector);
-      end
-      3'd4: begin
-        job_vector = widen_job(first_b_any_vector);
-      end
-      default: begin
-      end
+      3'd1: job_distance = first_a_any_distance;
+      3'd2: job_distance = first_b_any_distance;
+      default: job_distance = first_col_distance;
+    endcase
+    case (phase)
+      3'd3: job_vector = widen_job(first_a_any_vector);
+      3'd4: job_vector = widen_job(first_b_any_vector);
+      default: job_vector = first_col_vector;
     endcase
   end
-
-  mvm_scale scale (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .distance (job_distance),
-    .target   (job_target),
-    .vector_x (job_vector[13:0]),
-    .vector_y (job_vector[27:14]),
-    .scaled_x (scaled_x),
-    .scaled_y (scaled_y)
-  );
-
-  function automatic logic outside(input logic [15:0] component);
-    return (component[15:11] != 5'b00000) && (component[15:11] != 5'b11111);
-  endfunction
-
-  // the L1 part of a temporal candidate exists in B frames only
-  assign temporal_valid = prologue && (phase == 3'd4 || phase == 3'd5);
-  assign temporal_list = phase[0];
-  assign temporal_half = (phase[0] && !bslice) ? 25'd0
-                       : {outside(scaled_x) || outside(scaled_y), scaled_y[11:0], scaled_x[11:0]};
 
   logic [31:0] result_a;
   logic [31:0] result_b;
@@ -384,10 +330,10 @@ module mvm_builder_lane #(
       result_b <= '0;
     end else begin
       if (phase == 3'd0) begin
-        result_a <= {scaled_y, scaled_x};
+        result_a <= scaled;
       end
       if (phase == 3'd1) begin
-        result_b <= {scaled_y, scaled_x};
+        result_b <= scaled;
       end
     end
   end
@@ -442,7 +388,7 @@ module mvm_builder_lane #(
   logic        keep_b;
 
   assign a_vector = second_a_match ? widen(second_a_vector) : result_a;
-  assign list_col = {scaled_y, scaled_x};
+  assign list_col = scaled;
 
   // without an A neighbour (isScaled 0) the B match moves to A and B is scaled
   always_comb begin
@@ -488,7 +434,7 @@ module mvm_builder_lane #(
                         second_col_available, list_col};
 
   // merge lists go to the shared merge unit
-  assign merge_request = running && phase == 3'(LANE) && current_valid && current_merge;
+  assign merge_request = running && phase == 3'(MERGE_PHASE) && current_valid && current_merge;
   assign merge_pu = current_list[2:0];
 
 endmodule
