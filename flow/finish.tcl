@@ -94,16 +94,17 @@ layout.read(def_file, options)
 top = layout.top_cell()
 masters = {layout.cell(index).name for index in top.each_child_cell()}
 
-# Cell views from the kit replace the LEF abstracts
+# Cell views from the kit replace the LEF abstracts of the same name, and
+# the kit's cells that the design does not use are dropped again
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+top_index = top.cell_index()
 for gds in gds_files.split():
-    library = pya.Layout()
-    library.read(gds)
-    for cell in library.each_cell():
-        target = layout.cell(cell.name)
-        if target is None or target.cell_index() == top.cell_index():
-            continue
-        target.clear()
-        target.copy_tree(cell)
+    layout.read(gds, gds_options)
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top_index:
+        layout.prune_cell(cell.cell_index(), -1)
+top = layout.cell(top_index)
 
 missing = [name for name in masters if layout.cell(name).bbox().empty()]
 if missing:
