@@ -284,41 +284,32 @@ module mvm_builder #(
   // running three cycles behind, so their jobs take turns. Before the lanes start,
   // scaler 0 takes the four merge temporal candidates in the cycles go to go + 3:
   // L0 and L1 of the centre block, then of the bottom-right block.
-  localparam int SCALERS = (LANES + 1) / 2;
+  localparam int PAIRS = (LANES + 1) / 2;
 
-  logic [4:0]  go_delayed;
-  logic [3:0]  prologue_issue;
-  logic [3:0]  prologue_feed;
-  logic [1:0]  issue_job;
-  logic [1:0]  feed_job;
-  logic [7:0]  prologue_done;
+  logic [1:0] go_delayed;
+  logic [7:0] prologue_done;
+  logic [3:0] prologue_issue;
+  logic [1:0] prologue_job;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      go_delayed <= '0;
       prologue_done <= '0;
     end else if (build_start) begin
-      go_delayed <= '0;
       prologue_done <= '0;
     end else begin
-      go_delayed <= {go_delayed[3:0], go};
       prologue_done <= {prologue_done[6:0], go};
     end
   end
 
-  // job k of the prologue is issued k cycles after go, fed two cycles later and back five cycles after issue
-  assign prologue_issue = {go_delayed[2:0], go};
-  assign prologue_feed = go_delayed[4:1];
+  // job k of the prologue is issued k cycles after go and is back five cycles later
+  assign go_delayed = prologue_done[1:0];
+  assign prologue_issue = {prologue_done[2:0], go};
 
   always_comb begin
-    issue_job = '0;
-    feed_job = '0;
+    prologue_job = '0;
     for (int job = 0; job < 4; job++) begin
       if (prologue_issue[job]) begin
-        issue_job = 2'(job);
-      end
-      if (prologue_feed[job]) begin
-        feed_job = 2'(job);
+        prologue_job = 2'(job);
       end
     end
   end
@@ -335,45 +326,25 @@ module mvm_builder #(
     return {used0 || used1, chosen ? block[79:72] : block[71:64], chosen ? block[59:32] : block[27:0]};
   endfunction
 
-  logic [36:0] issue_source;
-  logic [36:0] feed_source;
+  logic [36:0] prologue_source;
 
-  assign issue_source = collocated(issue_job[1] ? col[159:80] : col[79:0], issue_job[0], act_nobwd, act_col_l0);
-  assign feed_source = collocated(feed_job[1] ? col[159:80] : col[79:0], feed_job[0], act_nobwd, act_col_l0);
+  assign prologue_source = collocated(prologue_job[1] ? col[159:80] : col[79:0], prologue_job[0], act_nobwd, act_col_l0);
 
-  logic [LANES-1:0] job_issue;
-  logic [7:0]       job_distance [LANES];
-  logic [7:0]       job_target [LANES];
-  logic [LANES-1:0] job_feed;
-  logic [27:0]      job_vector [LANES];
-  logic [31:0]      scaled [SCALERS];
+  logic [7:0]  job_distance [PAIRS];
+  logic [7:0]  job_target [PAIRS];
+  logic [27:0] job_vector [PAIRS];
+  logic [31:0] scaled [PAIRS];
 
-  for (genvar unit = 0; unit < SCALERS; unit++) begin : scalers
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : scalers
+    logic        prologue;
     logic [7:0]  distance;
     logic [7:0]  target;
     logic [27:0] vector;
 
-    always_comb begin
-      distance = job_distance[2*unit];
-      target = job_target[2*unit];
-      vector = job_vector[2*unit];
-      if (2*unit + 1 < LANES) begin
-        if (job_issue[2*unit + 1]) begin
-          distance = job_distance[2*unit + 1];
-          target = job_target[2*unit + 1];
-        end
-        if (job_feed[2*unit + 1]) begin
-          vector = job_vector[2*unit + 1];
-        end
-      end
-      if (unit == 0 && |prologue_issue) begin
-        distance = issue_source[35:28];
-        target = issue_job[0] ? act_dist1[7:0] : act_dist0[7:0];
-      end
-      if (unit == 0 && |prologue_feed) begin
-        vector = feed_source[27:0];
-      end
-    end
+    assign prologue = (pair == 0) && (|prologue_issue);
+    assign distance = prologue ? prologue_source[35:28] : job_distance[pair];
+    assign target = prologue ? (prologue_job[0] ? act_dist1[7:0] : act_dist0[7:0]) : job_target[pair];
+    assign vector = prologue ? prologue_source[27:0] : job_vector[pair];
 
     mvm_scale scale (
       .clk      (clk),
@@ -382,8 +353,8 @@ module mvm_builder #(
       .target   (target),
       .vector_x (vector[13:0]),
       .vector_y (vector[27:14]),
-      .scaled_x (scaled[unit][15:0]),
-      .scaled_y (scaled[unit][31:16])
+      .scaled_x (scaled[pair][15:0]),
+      .scaled_y (scaled[pair][31:16])
     );
   end
 
@@ -411,54 +382,55 @@ module mvm_builder #(
     end
   end
 
-  // lanes
-  logic [LANES-1:0] amvp_valid;
-  logic [3:0]       amvp_list [LANES];
-  logic [63:0]      amvp_data [LANES];
-  logic [123:0]     amvp_record [LANES];
-  logic [LANES-1:0] merge_request;
-  logic [2:0]       merge_pu [LANES];
+  // lanes, in pairs
+  logic [PAIRS-1:0] amvp_valid;
+  logic [3:0]       amvp_list [PAIRS];
+  logic [63:0]      amvp_data [PAIRS];
+  logic [103:0]     amvp_record [PAIRS];
+  logic [PAIRS-1:0] merge_request;
+  logic [2:0]       merge_pu [PAIRS];
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : lanes
     mvm_builder_lane #(
-      .MERGE_PHASE (lane / 2),
-      .SLOTS       ((15 - lane + LANES - 1) / LANES),
-      .SEQUENCE    (sequence_of(lane)),
+      .COUNT       ((2*pair + 1 < LANES) ? 2 : 1),
+      .SLOTS0      ((15 - 2*pair + LANES - 1) / LANES),
+      .SLOTS1      ((15 - 2*pair - 1 + LANES - 1) / LANES),
+      .SEQUENCE0   (sequence_of(2*pair)),
+      .SEQUENCE1   (sequence_of(2*pair + 1)),
+      .MERGE_PHASE (pair),
       .ROLES       (ROLES)
     ) unit (
-      .clk                (clk),
-      .rst_n              (rst_n),
-      .start              (build_start),
-      .go                 (go_delayed[(lane % 2 == 1) ? 4 : 1]),
-      .refs               (refs),
-      .bslice             (act_bslice),
-      .nref0              (act_nref0),
-      .nref1              (act_nref1),
-      .col_l0             (act_col_l0),
-      .nobwd              (act_nobwd),
-      .tmvp               (act_tmvp),
-      .dist0              (act_dist0),
-      .dist1              (act_dist1),
-      .neighbours         (neighbours),
-      .col                (col),
-      .temporal_found     (temporal_found),
-      .job_issue          (job_issue[lane]),
-      .job_distance       (job_distance[lane]),
-      .job_target         (job_target[lane]),
-      .job_feed           (job_feed[lane]),
-      .job_vector         (job_vector[lane]),
-      .scaled             (scaled[lane / 2]),
-      .amvp_valid         (amvp_valid[lane]),
-      .amvp_list          (amvp_list[lane]),
-      .amvp_data          (amvp_data[lane]),
-      .amvp_record        (amvp_record[lane]),
-      .merge_request      (merge_request[lane]),
-      .merge_pu           (merge_pu[lane])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .start          (build_start),
+      .go             (go_delayed[1]),
+      .refs           (refs),
+      .bslice         (act_bslice),
+      .nref0          (act_nref0),
+      .nref1          (act_nref1),
+      .col_l0         (act_col_l0),
+      .nobwd          (act_nobwd),
+      .tmvp           (act_tmvp),
+      .dist0          (act_dist0),
+      .dist1          (act_dist1),
+      .neighbours     (neighbours),
+      .col            (col),
+      .temporal_found (temporal_found),
+      .job_distance   (job_distance[pair]),
+      .job_target     (job_target[pair]),
+      .job_vector     (job_vector[pair]),
+      .scaled         (scaled[pair]),
+      .amvp_valid     (amvp_valid[pair]),
+      .amvp_list      (amvp_list[pair]),
+      .amvp_data      (amvp_data[pair]),
+      .amvp_record    (amvp_record[pair]),
+      .merge_request  (merge_request[pair]),
+      .merge_pu       (merge_pu[pair])
     );
   end
 
-  // Shared merge unit. Lane l hands over its merge list in cycle l of the slot,
-  // and the codes come out in the next cycle.
+  // Shared merge unit. The lanes of pair s hand over their merge lists in cycle s
+  // of their slots, so no two meet, and the codes come out in the next cycle.
   logic [2:0]  placing_pu;
   logic [4:0]  placing;
   logic [4:0]  placing_flags;
@@ -472,9 +444,9 @@ module mvm_builder #(
 
   always_comb begin
     placing_pu = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (merge_request[lane]) begin
-        placing_pu = merge_pu[lane];
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (merge_request[pair]) begin
+        placing_pu = merge_pu[pair];
       end
     end
     placing = 5'b00001 << placing_pu;
@@ -575,8 +547,8 @@ module mvm_builder #(
       merge_written[pu] = placed && placed_pu == 3'(pu);
     end
     for (int index = 0; index < 6; index++) begin
-      amvp_written[index] = amvp_valid[lane_of(AMVP_BUFFERED[index])]
-                         && amvp_list[lane_of(AMVP_BUFFERED[index])] == 4'(AMVP_BUFFERED[index]);
+      amvp_written[index] = amvp_valid[lane_of(AMVP_BUFFERED[index]) / 2]
+                         && amvp_list[lane_of(AMVP_BUFFERED[index]) / 2] == 4'(AMVP_BUFFERED[index]);
     end
   end
 
@@ -596,7 +568,7 @@ module mvm_builder #(
       end
       for (int index = 0; index < 6; index++) begin
         if (amvp_written[index]) begin
-          amvp_buffer[index] <= amvp_data[lane_of(AMVP_BUFFERED[index])];
+          amvp_buffer[index] <= amvp_data[lane_of(AMVP_BUFFERED[index]) / 2];
         end
       end
     end
@@ -605,15 +577,15 @@ module mvm_builder #(
 
   // completion stage
   logic [3:0]   record_write;
-  logic [495:0] record_data;
+  logic [415:0] record_data;
   logic         table_done;
   logic         complete_request;
   logic [63:0]  completed;
 
   always_comb begin
     for (int list = 0; list < 4; list++) begin
-      record_write[list] = amvp_valid[lane_of(COMPLETED[list])] && amvp_list[lane_of(COMPLETED[list])] == 4'(COMPLETED[list]);
-      record_data[124*list +: 124] = amvp_record[lane_of(COMPLETED[list])];
+      record_write[list] = amvp_valid[lane_of(COMPLETED[list]) / 2] && amvp_list[lane_of(COMPLETED[list]) / 2] == 4'(COMPLETED[list]);
+      record_data[104*list +: 104] = amvp_record[lane_of(COMPLETED[list]) / 2];
     end
   end
 
@@ -628,6 +600,7 @@ module mvm_builder #(
     .nref1          (act_nref1),
     .dist0          (act_dist0),
     .dist1          (act_dist1),
+    .neighbours     (neighbours),
     .record_write   (record_write),
     .record_data    (record_data),
     .table_done     (table_done),

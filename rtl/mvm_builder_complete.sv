@@ -3,25 +3,25 @@
 // The lanes build these four lists with the first PU's motion Q taken as
 // unavailable and leave a record of the A, B and temporal candidates here. At
 // build time a small sequencer also fills, for each of the four lists, the scale
-// factor of every distance that Q's reference can have, and a flag for the
-// distances equal to the list's target. A request then needs only a table read,
-// one multiply per component and the final selection, in the two cycles that
-// every list response takes.
+// factor of every distance that Q's reference can have. A request then needs
+// only a table read, one multiply per component and the final selection, in the
+// two cycles that every list response takes.
 module mvm_builder_complete (
   input  logic           clk,
   input  logic           rst_n,
   input  logic           start,
 
-  // configuration and announced targets
+  // configuration, announced targets and the neighbour entries
   input  logic [29:0]    refs,
   input  logic [2:0]     nref0,
   input  logic [2:0]     nref1,
   input  logic [55:0]    dist0,
   input  logic [55:0]    dist1,
+  input  logic [559:0]   neighbours,
 
   // records from the lanes: bit k is PU 2 list 0, PU 2 list 1, PU 4 list 0, PU 4 list 1
   input  logic [3:0]     record_write,
-  input  logic [495:0]   record_data,
+  input  logic [415:0]   record_data,
   output logic           table_done,
 
   // request, and the two candidates in the cycle after it
@@ -108,7 +108,6 @@ module mvm_builder_complete (
   logic              product_valid;
   logic [3:0]        product_index;
   logic              product_pass;
-  logic [7:0]        product_distance;
   logic [14:0]       product_reciprocal;
   logic [8:0]        product_multiplier [2];
 
@@ -117,7 +116,6 @@ module mvm_builder_complete (
       product_valid <= 1'b0;
       product_index <= '0;
       product_pass <= 1'b0;
-      product_distance <= '0;
       product_reciprocal <= '0;
       product_multiplier[0] <= '0;
       product_multiplier[1] <= '0;
@@ -125,7 +123,6 @@ module mvm_builder_complete (
       product_valid <= filling && !start;
       product_index <= fill_index;
       product_pass <= fill_pass;
-      product_distance <= fill_distance;
       product_reciprocal <= reciprocal;
       for (int half = 0; half < 2; half++) begin
         logic signed [8:0] target_signed;
@@ -139,7 +136,6 @@ module mvm_builder_complete (
   logic        write_valid;
   logic [3:0]  write_index;
   logic        write_pass;
-  logic [7:0]  write_distance;
   logic [23:0] write_product [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,14 +143,12 @@ module mvm_builder_complete (
       write_valid <= 1'b0;
       write_index <= '0;
       write_pass <= 1'b0;
-      write_distance <= '0;
       write_product[0] <= '0;
       write_product[1] <= '0;
     end else begin
       write_valid <= product_valid && !start;
       write_index <= product_index;
       write_pass <= product_pass;
-      write_distance <= product_distance;
       for (int half = 0; half < 2; half++) begin
         write_product[half] <= 24'(signed'(product_multiplier[half]) * signed'({9'd0, product_reciprocal}));
       end
@@ -172,7 +166,6 @@ module mvm_builder_complete (
   end
 
   logic [12:0] factor_table [4][14];
-  logic [13:0] match_table [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -180,14 +173,12 @@ module mvm_builder_complete (
         for (int index = 0; index < 14; index++) begin
           factor_table[list][index] <= '0;
         end
-        match_table[list] <= '0;
       end
     end else if (write_valid) begin
       for (int half = 0; half < 2; half++) begin
         for (int index = 0; index < 14; index++) begin
           if (write_index == 4'(index)) begin
             factor_table[2*int'(write_pass) + half][index] <= write_factor[half];
-            match_table[2*int'(write_pass) + half][index] <= (write_distance == target[2*int'(write_pass) + half]);
           end
         end
       end
@@ -204,8 +195,9 @@ module mvm_builder_complete (
     end
   end
 
-  // records: {A available, A, B match, B match vector, B any, B scaled, temporal available, temporal}
-  logic [123:0] record [4];
+  // records: {A available, A, B match, B match as {neighbour code, half}, B any, B scaled,
+  // temporal available, temporal}. PU 4 has no A neighbour but Q, so its records start at the B match.
+  logic [103:0] record [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -215,7 +207,7 @@ module mvm_builder_complete (
     end else begin
       for (int list = 0; list < 4; list++) begin
         if (record_write[list]) begin
-          record[list] <= record_data[124*list +: 124];
+          record[list] <= (list < 2) ? record_data[104*list +: 104] : {33'd0, record_data[104*list +: 71]};
         end
       end
     end
@@ -248,23 +240,19 @@ module mvm_builder_complete (
   assign slot_x = x ? 4'd7 + 4'(ref_x) : 4'(ref_x);
   assign slot_y = x ? 4'(ref_y) : 4'd7 + 4'(ref_y);
   logic [12:0] factor_row [14];
-  logic [13:0] match_row;
+  logic [7:0]  distance_x;
+  logic [7:0]  distance_y;
 
   assign factor_row = factor_table[list];
-  assign match_row = match_table[list];
+  assign distance_x = x ? distances1[8*ref_x +: 8] : distances0[8*ref_x +: 8];
+  assign distance_y = x ? distances0[8*ref_y +: 8] : distances1[8*ref_y +: 8];
+  assign match_x = use_x && (distance_x == target[list]);
+  assign match_y = use_y && (distance_y == target[list]);
 
   // Q's reference indices are 0 to 6 wherever they are used
   always_comb begin
-    match_x = 1'b0;
-    match_y = 1'b0;
     factor = '0;
     for (int index = 0; index < 14; index++) begin
-      if (slot_x == 4'(index)) begin
-        match_x = use_x && match_row[index];
-      end
-      if (slot_y == 4'(index)) begin
-        match_y = use_y && match_row[index];
-      end
       if ((use_x ? slot_x : slot_y) == 4'(index)) begin
         factor = factor_row[index];
       end
@@ -323,7 +311,9 @@ module mvm_builder_complete (
     return {{4{vector[23]}}, vector[23:12], {4{vector[11]}}, vector[11:0]};
   endfunction
 
-  logic [123:0] kept;
+  logic [103:0] kept;
+  logic [69:0]  b_entry;
+  logic [31:0]  b_match;
   logic [31:0]  q_match;
   logic [31:0]  q_scaled;
   logic         list_a_available;
@@ -335,6 +325,8 @@ module mvm_builder_complete (
   logic         keep_b;
 
   assign kept = record[held_list];
+  assign b_entry = neighbours[70*kept[69:67] +: 70];
+  assign b_match = widen(kept[66] ? b_entry[47:24] : b_entry[23:0]);
   assign q_match = widen(held_match_vector);
   assign q_scaled = {scaled_y, scaled_x};
   assign col_available = kept[32];
@@ -344,14 +336,14 @@ module mvm_builder_complete (
   // PU 4: Q is A1, and B0, B1, B2 are in the record.
   always_comb begin
     if (!held_list[1]) begin
-      if (kept[123]) begin
+      if (kept[103]) begin
         list_a_available = 1'b1;
-        list_a = kept[122:91];
-        list_b_available = held_match || kept[90];
-        list_b = held_match ? q_match : widen(kept[89:66]);
+        list_a = kept[102:71];
+        list_b_available = held_match || kept[70];
+        list_b = held_match ? q_match : b_match;
       end else begin
-        list_a_available = held_match || kept[90];
-        list_a = held_match ? q_match : widen(kept[89:66]);
+        list_a_available = held_match || kept[70];
+        list_a = held_match ? q_match : b_match;
         list_b_available = held_any || kept[65];
         list_b = held_any ? q_scaled : kept[64:33];
       end
@@ -359,11 +351,11 @@ module mvm_builder_complete (
       if (held_any) begin
         list_a_available = 1'b1;
         list_a = held_match ? q_match : q_scaled;
-        list_b_available = kept[90];
-        list_b = widen(kept[89:66]);
+        list_b_available = kept[70];
+        list_b = b_match;
       end else begin
-        list_a_available = kept[90];
-        list_a = widen(kept[89:66]);
+        list_a_available = kept[70];
+        list_a = b_match;
         list_b_available = kept[65];
         list_b = kept[64:33];
       end

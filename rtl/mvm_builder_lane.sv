@@ -1,17 +1,22 @@
-// One list lane of the candidate builder
+// One or two list lanes of the candidate builder
 //
-// A lane builds one list every six cycles, in a fixed order of list indices. In
-// cycle 0 of an AMVP slot it picks the neighbours of the prediction unit and
+// A lane builds one list every six cycles, in a fixed order of list indices.
+// In cycle 0 of an AMVP slot it picks the neighbours of the prediction unit and
 // finds the match and any candidates of both sides and the temporal candidate.
-// Cycles 1 to 3 hand three scaling jobs to the scaler, which two lanes share
-// three cycles apart, and the list is assembled in cycle 2 of the next slot. A
-// merge list needs no scaling: the lane hands it to the shared merge unit in
-// cycle MERGE_PHASE of the slot.
+// Cycles 1 to 3 hand the three scaling jobs to the scaler, and the list is
+// assembled in cycle 2 of the next slot. A merge list needs no scaling: the
+// lane hands it to the shared merge unit in cycle MERGE_PHASE of its slot.
+// The second lane of a pair runs three cycles behind the first, so the two take
+// turns on the candidate logic, the scaler and the assembly, and only their
+// sequencers and assembly contexts are their own.
 module mvm_builder_lane #(
-  parameter int           MERGE_PHASE = 0,
-  parameter int           SLOTS       = 8,
-  parameter logic [31:0]  SEQUENCE    = '0,
-  parameter logic [99:0]  ROLES       = '0
+  parameter int          COUNT        = 2,
+  parameter int          SLOTS0       = 8,
+  parameter int          SLOTS1       = 7,
+  parameter logic [31:0] SEQUENCE0    = '0,
+  parameter logic [31:0] SEQUENCE1    = '0,
+  parameter int          MERGE_PHASE  = 0,
+  parameter logic [99:0] ROLES        = '0
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -32,15 +37,11 @@ module mvm_builder_lane #(
   // neighbour entries with their distances and the collocated blocks
   input  logic [559:0]   neighbours,
   input  logic [159:0]   col,
-
-  // the centre and bottom-right collocated blocks have a used entry
   input  logic [1:0]     temporal_found,
 
-  // scaling jobs: distance and target while job_issue, vector two cycles later while job_feed
-  output logic           job_issue,
+  // scaling jobs, and their results five cycles later
   output logic [7:0]     job_distance,
   output logic [7:0]     job_target,
-  output logic           job_feed,
   output logic [27:0]    job_vector,
   input  logic [31:0]    scaled,
 
@@ -48,15 +49,15 @@ module mvm_builder_lane #(
   output logic           amvp_valid,
   output logic [3:0]     amvp_list,
   output logic [63:0]    amvp_data,
-  output logic [123:0]   amvp_record,
+  output logic [103:0]   amvp_record,
   output logic           merge_request,
   output logic [2:0]     merge_pu
 );
 
   localparam logic [69:0] UNAVAILABLE = {16'd0, 3'd7, 3'd7, 48'd0};
 
-  // {match, match vector, any, any vector, any distance} of one neighbour for list X
-  function automatic logic [57:0] probe(input logic [69:0] entry, input logic list, input logic [7:0] target);
+  // {match in the other list, match, match vector, any, any vector, any distance} of one neighbour for list X
+  function automatic logic [58:0] probe(input logic [69:0] entry, input logic list, input logic [7:0] target);
     logic        use_x;
     logic        use_y;
     logic [23:0] vector_x;
@@ -73,7 +74,8 @@ module mvm_builder_lane #(
     distance_y = list ? entry[61:54] : entry[69:62];
     match_x = use_x && (distance_x == target);
     match_y = use_y && (distance_y == target);
-    return {match_x || match_y,
+    return {!match_x,
+            match_x || match_y,
             match_x ? vector_x : vector_y,
             use_x || use_y,
             use_x ? vector_x : vector_y,
@@ -84,88 +86,85 @@ module mvm_builder_lane #(
     return {{4{vector[23]}}, vector[23:12], {4{vector[11]}}, vector[11:0]};
   endfunction
 
-  // slot sequencer
-  logic       running;
-  logic [2:0] phase;
-  logic [3:0] slot;
+  // lane sequencers, the second starting three cycles after the first
+  logic [2:0] go_delayed;
+  logic       running [2];
+  logic [2:0] phase [2];
+  logic       lane_valid [2];
+  logic [3:0] lane_list [2];
+  logic       lane_merge [2];
+  logic [4:0] lane_pu [2];
+  logic       lane_x [2];
+  logic [7:0] lane_target [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running <= 1'b0;
-      phase <= '0;
-      slot <= '0;
+      go_delayed <= '0;
     end else if (start) begin
-      running <= 1'b0;
-    end else if (go) begin
-      running <= 1'b1;
-      phase <= '0;
-      slot <= '0;
-    end else if (running) begin
-      if (phase == 3'd5) begin
-        phase <= '0;
-        slot <= slot + 4'd1;
-      end else begin
-        phase <= phase + 3'd1;
-      end
-      if (slot == 4'(SLOTS) && phase == 3'd2) begin
-        running <= 1'b0;
-      end
+      go_delayed <= '0;
+    end else begin
+      go_delayed <= {go_delayed[1:0], go};
     end
   end
 
-  // list decode, one cycle ahead of the slot
-  logic [47:0] refs_padded;
-  logic [63:0] distances0;
-  logic [63:0] distances1;
+  for (genvar lane = 0; lane < 2; lane++) begin : lanes
+    if (lane < COUNT) begin : used
+      mvm_builder_sequencer #(
+        .SLOTS    ((lane == 0) ? SLOTS0 : SLOTS1),
+        .SEQUENCE ((lane == 0) ? SEQUENCE0 : SEQUENCE1)
+      ) sequencer (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .start          (start),
+        .go             ((lane == 0) ? go : go_delayed[2]),
+        .refs           (refs),
+        .nref0          (nref0),
+        .nref1          (nref1),
+        .dist0          (dist0),
+        .dist1          (dist1),
+        .running        (running[lane]),
+        .phase          (phase[lane]),
+        .current_valid  (lane_valid[lane]),
+        .current_list   (lane_list[lane]),
+        .current_merge  (lane_merge[lane]),
+        .current_pu     (lane_pu[lane]),
+        .current_x      (lane_x[lane]),
+        .current_target (lane_target[lane])
+      );
+    end else begin : unused
+      assign running[lane] = 1'b0;
+      assign phase[lane] = '0;
+      assign lane_valid[lane] = 1'b0;
+      assign lane_list[lane] = '0;
+      assign lane_merge[lane] = 1'b0;
+      assign lane_pu[lane] = '0;
+      assign lane_x[lane] = 1'b0;
+      assign lane_target[lane] = '0;
+    end
+  end
 
-  assign refs_padded = {18'd0, refs};
-  assign distances0 = {8'd0, dist0};
-  assign distances1 = {8'd0, dist1};
+  // which lane is in its cycle 0, in its job cycles 1 to 3, and in its cycle 2
+  function automatic logic in_phase(input logic lane_running, input logic [2:0] lane_phase, input int first, input int last);
+    return lane_running && lane_phase >= 3'(first) && lane_phase <= 3'(last);
+  endfunction
 
-  logic [3:0] decode_slot;
-  logic [3:0] decode_list;
-  logic [3:0] decode_index;
-  logic [2:0] decode_pu;
-  logic       decode_x;
-  logic [2:0] decode_ref;
-  logic [2:0] decode_count;
-  logic [2:0] decode_use;
+  logic deciding;
+  logic decide_lane;
+  logic job_lane;
+  logic assemble_lane;
 
-  assign decode_slot = go ? 4'd0 : slot + 4'd1;
-  assign decode_list = SEQUENCE[4*decode_slot[2:0] +: 4];
-  assign decode_index = decode_list - 4'd5;
-  assign decode_pu = (decode_list < 4'd5) ? decode_list[2:0] : decode_index[3:1];
-  assign decode_x = decode_index[0];
-  assign decode_ref = refs_padded[3*decode_index +: 3];
-  assign decode_count = decode_x ? nref1 : nref0;
-  assign decode_use = (decode_ref < decode_count) ? decode_ref : 3'd0;
+  assign deciding = in_phase(running[0], phase[0], 0, 0) || in_phase(running[1], phase[1], 0, 0);
+  assign decide_lane = in_phase(running[1], phase[1], 0, 0);
+  assign job_lane = in_phase(running[1], phase[1], 1, 3);
+  assign assemble_lane = in_phase(running[1], phase[1], 2, 2);
 
-  logic       current_valid;
-  logic [3:0] current_list;
-  logic       current_merge;
   logic [4:0] current_pu;
   logic       current_x;
   logic [7:0] current_target;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      current_valid <= 1'b0;
-      current_list <= '0;
-      current_merge <= 1'b0;
-      current_pu <= '0;
-      current_x <= 1'b0;
-      current_target <= '0;
-    end else if (start) begin
-      current_valid <= 1'b0;
-    end else if (go || (running && phase == 3'd5)) begin
-      current_valid <= (int'(decode_slot) < SLOTS);
-      current_list <= decode_list;
-      current_merge <= (decode_list < 4'd5);
-      current_pu <= 5'b00001 << decode_pu;
-      current_x <= decode_x;
-      current_target <= decode_x ? distances1[8*decode_use +: 8] : distances0[8*decode_use +: 8];
-    end
-  end
+  assign current_pu = lane_pu[decide_lane];
+  assign current_x = lane_x[decide_lane];
+  assign current_target = lane_target[decide_lane];
 
   // neighbours of a PU by role (A0, A1, B0, B1, B2); code 15, and the first PU's motion, are unavailable here
   function automatic logic [3:0] role_code(input int pu, input int role);
@@ -183,6 +182,17 @@ module mvm_builder_lane #(
     return entry;
   endfunction
 
+  function automatic logic [3:0] role_source(input logic [4:0] pu, input int role);
+    logic [3:0] code;
+    code = '0;
+    for (int index = 0; index < 5; index++) begin
+      if (pu[index]) begin
+        code = code | role_code(index, role);
+      end
+    end
+    return code;
+  endfunction
+
   logic [69:0] a0;
   logic [69:0] a1;
   logic [69:0] b0;
@@ -196,11 +206,11 @@ module mvm_builder_lane #(
   assign b2 = role_entry(current_pu, 4, neighbours);
 
   // AMVP spatial candidates
-  logic [57:0] probe_a0;
-  logic [57:0] probe_a1;
-  logic [57:0] probe_b0;
-  logic [57:0] probe_b1;
-  logic [57:0] probe_b2;
+  logic [58:0] probe_a0;
+  logic [58:0] probe_a1;
+  logic [58:0] probe_b0;
+  logic [58:0] probe_b1;
+  logic [58:0] probe_b2;
 
   assign probe_a0 = probe(a0, current_x, current_target);
   assign probe_a1 = probe(a1, current_x, current_target);
@@ -208,15 +218,21 @@ module mvm_builder_lane #(
   assign probe_b1 = probe(b1, current_x, current_target);
   assign probe_b2 = probe(b2, current_x, current_target);
 
-  logic [57:0] side_a_match;
-  logic [57:0] side_a_any;
-  logic [57:0] side_b_match;
-  logic [57:0] side_b_any;
+  logic [58:0] side_a_match;
+  logic [58:0] side_a_any;
+  logic [58:0] side_b_match;
+  logic [58:0] side_b_any;
+  logic [3:0]  side_b_code;
+  logic [3:0]  side_b_source;
 
   assign side_a_match = probe_a0[57] ? probe_a0 : probe_a1;
   assign side_a_any = probe_a0[32] ? probe_a0 : probe_a1;
   assign side_b_match = probe_b0[57] ? probe_b0 : probe_b1[57] ? probe_b1 : probe_b2;
   assign side_b_any = probe_b0[32] ? probe_b0 : probe_b1[32] ? probe_b1 : probe_b2;
+
+  // the B match as {neighbour code, half}, which the completion stage keeps
+  assign side_b_code = probe_b0[57] ? role_source(current_pu, 2) : probe_b1[57] ? role_source(current_pu, 3) : role_source(current_pu, 4);
+  assign side_b_source = {side_b_code[2:0], side_b_match[58] ^ current_x};
 
   // temporal candidate of a collocated block for list X: {found, distance, vector}
   function automatic logic [36:0] collocated(input logic [79:0] block, input logic list);
@@ -230,15 +246,11 @@ module mvm_builder_lane #(
   endfunction
 
   // AMVP temporal candidate: bottom-right block for PU 1, else the centre block
-  logic [79:0] centre;
-  logic [79:0] bottom_right;
   logic [36:0] amvp_collocated;
 
-  assign centre = col[79:0];
-  assign bottom_right = col[159:80];
-  assign amvp_collocated = collocated((current_pu[1] && temporal_found[1]) ? bottom_right : centre, current_x);
+  assign amvp_collocated = collocated((current_pu[1] && temporal_found[1]) ? col[159:80] : col[79:0], current_x);
 
-  // slot context
+  // job context, from cycle 0 to cycle 3 of the deciding lane
   logic        first_valid;
   logic [3:0]  first_list;
   logic        first_merge;
@@ -250,6 +262,7 @@ module mvm_builder_lane #(
   logic [7:0]  first_a_any_distance;
   logic        first_b_match;
   logic [23:0] first_b_match_vector;
+  logic [3:0]  first_b_source;
   logic        first_b_any;
   logic [23:0] first_b_any_vector;
   logic [7:0]  first_b_any_distance;
@@ -270,6 +283,7 @@ module mvm_builder_lane #(
       first_a_any_distance <= '0;
       first_b_match <= 1'b0;
       first_b_match_vector <= '0;
+      first_b_source <= '0;
       first_b_any <= 1'b0;
       first_b_any_vector <= '0;
       first_b_any_distance <= '0;
@@ -278,10 +292,10 @@ module mvm_builder_lane #(
       first_col_distance <= '0;
     end else if (start) begin
       first_valid <= 1'b0;
-    end else if (running && phase == 3'd0) begin
-      first_valid <= current_valid;
-      first_list <= current_list;
-      first_merge <= current_merge;
+    end else if (deciding) begin
+      first_valid <= lane_valid[decide_lane];
+      first_list <= lane_list[decide_lane];
+      first_merge <= lane_merge[decide_lane];
       first_target <= current_target;
       first_a_match <= side_a_match[57];
       first_a_match_vector <= side_a_match[56:33];
@@ -290,6 +304,7 @@ module mvm_builder_lane #(
       first_a_any_distance <= side_a_any[7:0];
       first_b_match <= side_b_match[57];
       first_b_match_vector <= side_b_match[56:33];
+      first_b_source <= side_b_source;
       first_b_any <= side_b_any[32];
       first_b_any_vector <= side_b_any[31:8];
       first_b_any_distance <= side_b_any[7:0];
@@ -299,28 +314,31 @@ module mvm_builder_lane #(
     end
   end
 
-  // scaling jobs: A, B and temporal distances in cycles 1 to 3, their vectors in cycles 3 to 5
+  // scaling jobs A, B and temporal in cycles 1 to 3
   function automatic logic [27:0] widen_job(input logic [23:0] vector);
     return {{2{vector[23]}}, vector[23:12], {2{vector[11]}}, vector[11:0]};
   endfunction
 
-  assign job_issue = running && (phase == 3'd1 || phase == 3'd2 || phase == 3'd3);
-  assign job_feed = running && (phase == 3'd3 || phase == 3'd4 || phase == 3'd5);
   assign job_target = first_target;
 
   always_comb begin
-    case (phase)
-      3'd1: job_distance = first_a_any_distance;
-      3'd2: job_distance = first_b_any_distance;
-      default: job_distance = first_col_distance;
-    endcase
-    case (phase)
-      3'd3: job_vector = widen_job(first_a_any_vector);
-      3'd4: job_vector = widen_job(first_b_any_vector);
-      default: job_vector = first_col_vector;
+    case (phase[job_lane])
+      3'd1: begin
+        job_distance = first_a_any_distance;
+        job_vector = widen_job(first_a_any_vector);
+      end
+      3'd2: begin
+        job_distance = first_b_any_distance;
+        job_vector = widen_job(first_b_any_vector);
+      end
+      default: begin
+        job_distance = first_col_distance;
+        job_vector = first_col_vector;
+      end
     endcase
   end
 
+  // results of the jobs, back in cycles 0 to 2 of the next slot
   logic [31:0] result_a;
   logic [31:0] result_b;
 
@@ -329,54 +347,86 @@ module mvm_builder_lane #(
       result_a <= '0;
       result_b <= '0;
     end else begin
-      if (phase == 3'd0) begin
+      if (in_phase(running[0], phase[0], 0, 0) || in_phase(running[1], phase[1], 0, 0)) begin
         result_a <= scaled;
       end
-      if (phase == 3'd1) begin
+      if (in_phase(running[0], phase[0], 1, 1) || in_phase(running[1], phase[1], 1, 1)) begin
         result_b <= scaled;
       end
     end
   end
 
-  // assembly context, held through cycle 2 of the next slot
-  logic        second_valid;
-  logic [3:0]  second_list;
-  logic        second_merge;
-  logic        second_a_match;
-  logic [23:0] second_a_vector;
-  logic        second_a_any;
-  logic        second_b_match;
-  logic [23:0] second_b_vector;
-  logic        second_b_any;
-  logic        second_col_available;
+  // assembly context of each lane, from its cycle 3 to cycle 2 of the next slot
+  logic        second_valid [2];
+  logic [3:0]  second_list [2];
+  logic        second_merge [2];
+  logic        second_a_match [2];
+  logic [23:0] second_a_vector [2];
+  logic        second_a_any [2];
+  logic        second_b_match [2];
+  logic [23:0] second_b_vector [2];
+  logic [3:0]  second_b_source [2];
+  logic        second_b_any [2];
+  logic        second_col_available [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      second_valid <= 1'b0;
-      second_list <= '0;
-      second_merge <= 1'b0;
-      second_a_match <= 1'b0;
-      second_a_vector <= '0;
-      second_a_any <= 1'b0;
-      second_b_match <= 1'b0;
-      second_b_vector <= '0;
-      second_b_any <= 1'b0;
-      second_col_available <= 1'b0;
-    end else if (start) begin
-      second_valid <= 1'b0;
-    end else if (running && phase == 3'd0) begin
-      second_valid <= first_valid;
-      second_list <= first_list;
-      second_merge <= first_merge;
-      second_a_match <= first_a_match;
-      second_a_vector <= first_a_match_vector;
-      second_a_any <= first_a_any;
-      second_b_match <= first_b_match;
-      second_b_vector <= first_b_match_vector;
-      second_b_any <= first_b_any;
-      second_col_available <= first_col_available;
+      for (int lane = 0; lane < 2; lane++) begin
+        second_valid[lane] <= 1'b0;
+        second_list[lane] <= '0;
+        second_merge[lane] <= 1'b0;
+        second_a_match[lane] <= 1'b0;
+        second_a_vector[lane] <= '0;
+        second_a_any[lane] <= 1'b0;
+        second_b_match[lane] <= 1'b0;
+        second_b_vector[lane] <= '0;
+        second_b_source[lane] <= '0;
+        second_b_any[lane] <= 1'b0;
+        second_col_available[lane] <= 1'b0;
+      end
+    end else begin
+      for (int lane = 0; lane < COUNT; lane++) begin
+        if (start) begin
+          second_valid[lane] <= 1'b0;
+        end else if (in_phase(running[lane], phase[lane], 3, 3)) begin
+          second_valid[lane] <= first_valid;
+          second_list[lane] <= first_list;
+          second_merge[lane] <= first_merge;
+          second_a_match[lane] <= first_a_match;
+          second_a_vector[lane] <= first_a_match_vector;
+          second_a_any[lane] <= first_a_any;
+          second_b_match[lane] <= first_b_match;
+          second_b_vector[lane] <= first_b_match_vector;
+          second_b_source[lane] <= first_b_source;
+          second_b_any[lane] <= first_b_any;
+          second_col_available[lane] <= first_col_available;
+        end
+      end
     end
   end
+
+  logic        assemble_valid;
+  logic [3:0]  assemble_list;
+  logic        assemble_a_match;
+  logic [23:0] assemble_a_vector;
+  logic        assemble_a_any;
+  logic        assemble_b_match;
+  logic [23:0] assemble_b_vector;
+  logic [3:0]  assemble_b_source;
+  logic        assemble_b_any;
+  logic        assemble_col_available;
+
+  assign assemble_valid = in_phase(running[assemble_lane], phase[assemble_lane], 2, 2)
+                       && second_valid[assemble_lane] && !second_merge[assemble_lane];
+  assign assemble_list = second_list[assemble_lane];
+  assign assemble_a_match = second_a_match[assemble_lane];
+  assign assemble_a_vector = second_a_vector[assemble_lane];
+  assign assemble_a_any = second_a_any[assemble_lane];
+  assign assemble_b_match = second_b_match[assemble_lane];
+  assign assemble_b_vector = second_b_vector[assemble_lane];
+  assign assemble_b_source = second_b_source[assemble_lane];
+  assign assemble_b_any = second_b_any[assemble_lane];
+  assign assemble_col_available = second_col_available[assemble_lane];
 
   // AMVP assembly
   logic [31:0] a_vector;
@@ -387,20 +437,20 @@ module mvm_builder_lane #(
   logic [31:0] list_col;
   logic        keep_b;
 
-  assign a_vector = second_a_match ? widen(second_a_vector) : result_a;
+  assign a_vector = assemble_a_match ? widen(assemble_a_vector) : result_a;
   assign list_col = scaled;
 
   // without an A neighbour (isScaled 0) the B match moves to A and B is scaled
   always_comb begin
-    if (second_a_any) begin
+    if (assemble_a_any) begin
       list_a_available = 1'b1;
       list_a = a_vector;
-      list_b_available = second_b_match;
-      list_b = widen(second_b_vector);
+      list_b_available = assemble_b_match;
+      list_b = widen(assemble_b_vector);
     end else begin
-      list_a_available = second_b_match;
-      list_a = widen(second_b_vector);
-      list_b_available = second_b_any;
+      list_a_available = assemble_b_match;
+      list_a = widen(assemble_b_vector);
+      list_b_available = assemble_b_any;
       list_b = result_b;
     end
   end
@@ -412,29 +462,33 @@ module mvm_builder_lane #(
       amvp_data[31:0] = list_a;
     end else if (keep_b) begin
       amvp_data[31:0] = list_b;
-    end else if (second_col_available) begin
+    end else if (assemble_col_available) begin
       amvp_data[31:0] = list_col;
     end else begin
       amvp_data[31:0] = '0;
     end
     if (list_a_available && keep_b) begin
       amvp_data[63:32] = list_b;
-    end else if ((list_a_available || keep_b) && second_col_available) begin
+    end else if ((list_a_available || keep_b) && assemble_col_available) begin
       amvp_data[63:32] = list_col;
     end else begin
       amvp_data[63:32] = '0;
     end
   end
 
-  assign amvp_valid = running && phase == 3'd2 && second_valid && !second_merge;
-  assign amvp_list = second_list;
-  assign amvp_record = {second_a_any, a_vector,
-                        second_b_match, second_b_vector,
-                        second_b_any, result_b,
-                        second_col_available, list_col};
+  assign amvp_valid = assemble_valid;
+  assign amvp_list = assemble_list;
+  assign amvp_record = {assemble_a_any, a_vector,
+                        assemble_b_match, assemble_b_source,
+                        assemble_b_any, result_b,
+                        assemble_col_available, list_col};
 
-  // merge lists go to the shared merge unit
-  assign merge_request = running && phase == 3'(MERGE_PHASE) && current_valid && current_merge;
-  assign merge_pu = current_list[2:0];
+  // merge lists go to the shared merge unit, each lane in its own cycle
+  logic merge_lane;
+
+  assign merge_lane = in_phase(running[1], phase[1], MERGE_PHASE, MERGE_PHASE);
+  assign merge_request = in_phase(running[merge_lane], phase[merge_lane], MERGE_PHASE, MERGE_PHASE)
+                      && lane_valid[merge_lane] && lane_merge[merge_lane];
+  assign merge_pu = lane_list[merge_lane][2:0];
 
 endmodule

@@ -10,8 +10,7 @@ module mvm_scale (
   output logic [15:0] scaled_y
 );
 
-  // distance and target are taken in cycle c, the vector in cycle c + 2, and the
-  // scaled vector is valid in cycle c + 5
+  // a job is taken in cycle c and its scaled vector is valid in cycle c + 5
 
   // reciprocal; the ROM holds magnitudes, so the sign of td moves onto tb
   logic [14:0]       reciprocal;
@@ -28,13 +27,19 @@ module mvm_scale (
 
   assign target_signed = 9'(signed'(target));
 
+  // the vector waits two cycles for its factor
+  logic [27:0] vector_early;
+  logic [27:0] vector_late;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reciprocal_q <= '0;
       multiplier_q <= '0;
+      vector_early <= '0;
     end else begin
       reciprocal_q <= reciprocal;
       multiplier_q <= negative ? -target_signed : target_signed;
+      vector_early <= {vector_y, vector_x};
     end
   end
 
@@ -44,8 +49,10 @@ module mvm_scale (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_q <= '0;
+      vector_late <= '0;
     end else begin
       product_q <= 24'(signed'(multiplier_q) * signed'({9'd0, reciprocal_q}));
+      vector_late <= vector_early;
     end
   end
 
@@ -67,8 +74,8 @@ module mvm_scale (
       vector_y_q <= '0;
     end else begin
       factor_q <= factor;
-      vector_x_q <= vector_x;
-      vector_y_q <= vector_y;
+      vector_x_q <= vector_late[13:0];
+      vector_y_q <= vector_late[27:14];
     end
   end
 
