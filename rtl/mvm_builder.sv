@@ -281,29 +281,29 @@ module mvm_builder #(
   end
 
   // Scalers and lane start. Lanes 2s and 2s + 1 share scaler s, the odd lane
-  // running three cycles behind, so their jobs take turns. Before the lanes start,
-  // scaler 0 takes the four merge temporal candidates in the cycles go to go + 3:
-  // L0 and L1 of the centre block, then of the bottom-right block.
+  // running three cycles behind, so their jobs take turns. Pair s starts s cycles
+  // after pair 0, so that the lanes reach the merge unit in different cycles.
+  // Before the lanes start, scaler 0 takes the four merge temporal candidates in
+  // the cycles go to go + 3: L0 and L1 of the centre block, then of the
+  // bottom-right block.
   localparam int PAIRS = (LANES + 1) / 2;
 
-  logic [1:0] go_delayed;
-  logic [7:0] prologue_done;
+  logic [7:0] go_delayed;
   logic [3:0] prologue_issue;
   logic [1:0] prologue_job;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prologue_done <= '0;
+      go_delayed <= '0;
     end else if (build_start) begin
-      prologue_done <= '0;
+      go_delayed <= '0;
     end else begin
-      prologue_done <= {prologue_done[6:0], go};
+      go_delayed <= {go_delayed[6:0], go};
     end
   end
 
   // job k of the prologue is issued k cycles after go and is back five cycles later
-  assign go_delayed = prologue_done[1:0];
-  assign prologue_issue = {prologue_done[2:0], go};
+  assign prologue_issue = {go_delayed[2:0], go};
 
   always_comb begin
     prologue_job = '0;
@@ -374,7 +374,7 @@ module mvm_builder #(
       temporal <= '0;
     end else begin
       for (int job = 0; job < 4; job++) begin
-        if (prologue_done[4 + job]) begin
+        if (go_delayed[4 + job]) begin
           temporal[25*job +: 25] <= ((job % 2 == 1) && !act_bslice) ? 25'd0
                                   : {outside(scaled[0][15:0]) || outside(scaled[0][31:16]), scaled[0][27:16], scaled[0][11:0]};
         end
@@ -389,6 +389,8 @@ module mvm_builder #(
   logic [103:0]     amvp_record [PAIRS];
   logic [PAIRS-1:0] merge_request;
   logic [2:0]       merge_pu [PAIRS];
+  logic [349:0]     merge_entries [PAIRS];
+  logic [19:0]      merge_sources [PAIRS];
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : lanes
     mvm_builder_lane #(
@@ -397,15 +399,13 @@ module mvm_builder #(
       .SLOTS1      ((15 - 2*pair - 1 + LANES - 1) / LANES),
       .SEQUENCE0   (sequence_of(2*pair)),
       .SEQUENCE1   (sequence_of(2*pair + 1)),
-      .MERGE_PHASE (pair),
       .ROLES       (ROLES)
     ) unit (
       .clk            (clk),
       .rst_n          (rst_n),
       .start          (build_start),
-      .go             (go_delayed[1]),
+      .go             (go_delayed[1 + pair]),
       .refs           (refs),
-      .bslice         (act_bslice),
       .nref0          (act_nref0),
       .nref1          (act_nref1),
       .col_l0         (act_col_l0),
@@ -415,7 +415,7 @@ module mvm_builder #(
       .dist1          (act_dist1),
       .neighbours     (neighbours),
       .col            (col),
-      .temporal_found (temporal_found),
+      .bottom_right   (temporal_found[1]),
       .job_distance   (job_distance[pair]),
       .job_target     (job_target[pair]),
       .job_vector     (job_vector[pair]),
@@ -425,28 +425,36 @@ module mvm_builder #(
       .amvp_data      (amvp_data[pair]),
       .amvp_record    (amvp_record[pair]),
       .merge_request  (merge_request[pair]),
-      .merge_pu       (merge_pu[pair])
+      .merge_pu       (merge_pu[pair]),
+      .merge_entries  (merge_entries[pair]),
+      .merge_sources  (merge_sources[pair])
     );
   end
 
-  // Shared merge unit. The lanes of pair s hand over their merge lists in cycle s
-  // of their slots, so no two meet, and the codes come out in the next cycle.
-  logic [2:0]  placing_pu;
-  logic [4:0]  placing;
-  logic [4:0]  placing_flags;
-  logic        temporal_bottom_right;
-  logic        temporal_present;
-  logic [49:0] temporal_chosen;
-  logic [2:0]  merge_count;
-  logic        placed;
-  logic [2:0]  placed_pu;
-  logic [39:0] placed_codes;
+  // Shared merge unit. A lane hands over its merge list in cycle 0 of its slot,
+  // and the codes come out in the next cycle.
+  logic [2:0]   placing_pu;
+  logic [4:0]   placing;
+  logic [4:0]   placing_flags;
+  logic [349:0] placing_entries;
+  logic [19:0]  placing_sources;
+  logic         temporal_bottom_right;
+  logic         temporal_present;
+  logic [49:0]  temporal_chosen;
+  logic [2:0]   merge_count;
+  logic         placed;
+  logic [2:0]   placed_pu;
+  logic [39:0]  placed_codes;
 
   always_comb begin
-    placing_pu = '0;
-    for (int pair = 0; pair < PAIRS; pair++) begin
+    placing_pu = merge_pu[0];
+    placing_entries = merge_entries[0];
+    placing_sources = merge_sources[0];
+    for (int pair = 1; pair < PAIRS; pair++) begin
       if (merge_request[pair]) begin
         placing_pu = merge_pu[pair];
+        placing_entries = merge_entries[pair];
+        placing_sources = merge_sources[pair];
       end
     end
     placing = 5'b00001 << placing_pu;
@@ -458,44 +466,14 @@ module mvm_builder #(
     end
   end
 
-  function automatic logic [69:0] role_entry(input logic [4:0] pu, input int role, input logic [559:0] entries);
-    logic [69:0] entry;
-    entry = '0;
-    for (int index = 0; index < 5; index++) begin
-      if (pu[index]) begin
-        entry = entry | entry_of(entries, index, role);
-      end
-    end
-    return entry;
-  endfunction
-
-  function automatic logic [3:0] role_source(input logic [4:0] pu, input int role);
-    logic [3:0] code;
-    code = '0;
-    for (int index = 0; index < 5; index++) begin
-      if (pu[index]) begin
-        code = code | ROLES[20*index + 4*role +: 4];
-      end
-    end
-    return code;
-  endfunction
-
   function automatic logic [33:0] spatial_half(input logic [69:0] entry, input logic list);
     return list ? {entry[53:51] != 3'd7, entry[69:62], 1'b0, entry[47:24]}
                 : {entry[50:48] != 3'd7, entry[61:54], 1'b0, entry[23:0]};
   endfunction
 
-  logic [69:0] placing_a0;
-  logic [69:0] placing_a1;
-  logic [69:0] placing_b0;
-  logic [69:0] placing_b1;
-  logic [69:0] placing_b2;
-
-  assign placing_a0 = role_entry(placing, 0, neighbours);
-  assign placing_a1 = role_entry(placing, 1, neighbours);
-  assign placing_b0 = role_entry(placing, 2, neighbours);
-  assign placing_b1 = role_entry(placing, 3, neighbours);
-  assign placing_b2 = role_entry(placing, 4, neighbours);
+  function automatic logic [69:0] role(input logic [349:0] entries, input int index);
+    return entries[70*index +: 70];
+  endfunction
 
   // PU 1 takes the bottom-right block when it has a used entry
   assign temporal_bottom_right = placing[1] && temporal_found[1];
@@ -509,14 +487,16 @@ module mvm_builder #(
     .capture         (|merge_request),
     .present         ({temporal_present, placing_flags}),
     .codes           ({temporal_bottom_right ? 4'd9 : 4'd8,
-                       role_source(placing, 4), role_source(placing, 0), role_source(placing, 2),
-                       role_source(placing, 3), role_source(placing, 1)}),
+                       placing_sources[16 +: 4], placing_sources[0 +: 4], placing_sources[8 +: 4],
+                       placing_sources[12 +: 4], placing_sources[4 +: 4]}),
     .halves0         ({1'b1, act_dist0[7:0], temporal_chosen[24:0],
-                       spatial_half(placing_b2, 1'b0), spatial_half(placing_a0, 1'b0), spatial_half(placing_b0, 1'b0),
-                       spatial_half(placing_b1, 1'b0), spatial_half(placing_a1, 1'b0)}),
+                       spatial_half(role(placing_entries, 4), 1'b0), spatial_half(role(placing_entries, 0), 1'b0),
+                       spatial_half(role(placing_entries, 2), 1'b0), spatial_half(role(placing_entries, 3), 1'b0),
+                       spatial_half(role(placing_entries, 1), 1'b0)}),
     .halves1         ({act_bslice, act_dist1[7:0], temporal_chosen[49:25],
-                       spatial_half(placing_b2, 1'b1), spatial_half(placing_a0, 1'b1), spatial_half(placing_b0, 1'b1),
-                       spatial_half(placing_b1, 1'b1), spatial_half(placing_a1, 1'b1)}),
+                       spatial_half(role(placing_entries, 4), 1'b1), spatial_half(role(placing_entries, 0), 1'b1),
+                       spatial_half(role(placing_entries, 2), 1'b1), spatial_half(role(placing_entries, 3), 1'b1),
+                       spatial_half(role(placing_entries, 1), 1'b1)}),
     .bslice          (act_bslice),
     .reference_count (merge_count),
     .candidates      (placed_codes)
@@ -645,7 +625,6 @@ module mvm_builder #(
   end
 
   // list reads: request in cycle t, data in cycle t + 2
-  logic       read_valid;
   logic       read_amvp;
   logic       read_complete;
   logic       read_mismatch;
@@ -662,7 +641,6 @@ module mvm_builder #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
       read_amvp <= 1'b0;
       read_complete <= 1'b0;
       read_mismatch <= 1'b0;
@@ -670,7 +648,6 @@ module mvm_builder #(
       read_list <= 1'b0;
       read_beat <= 1'b0;
     end else begin
-      read_valid <= list_issue;
       if (list_issue) begin
         read_amvp <= list_kind == 3'd4;
         read_complete <= complete_request;
@@ -746,10 +723,11 @@ module mvm_builder #(
     end
   end
 
+  // list_data is only read two cycles after list_issue, so it loads every cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_data <= '0;
-    end else if (read_valid) begin
+    end else begin
       list_data <= beat;
     end
   end

@@ -5,7 +5,7 @@
 // finds the match and any candidates of both sides and the temporal candidate.
 // Cycles 1 to 3 hand the three scaling jobs to the scaler, and the list is
 // assembled in cycle 2 of the next slot. A merge list needs no scaling: the
-// lane hands it to the shared merge unit in cycle MERGE_PHASE of its slot.
+// lane hands it to the shared merge unit in cycle 0, with the neighbours it picked.
 // The second lane of a pair runs three cycles behind the first, so the two take
 // turns on the candidate logic, the scaler and the assembly, and only their
 // sequencers and assembly contexts are their own.
@@ -15,7 +15,6 @@ module mvm_builder_lane #(
   parameter int          SLOTS1       = 7,
   parameter logic [31:0] SEQUENCE0    = '0,
   parameter logic [31:0] SEQUENCE1    = '0,
-  parameter int          MERGE_PHASE  = 0,
   parameter logic [99:0] ROLES        = '0
 ) (
   input  logic           clk,
@@ -25,7 +24,6 @@ module mvm_builder_lane #(
 
   // configuration
   input  logic [29:0]    refs,
-  input  logic           bslice,
   input  logic [2:0]     nref0,
   input  logic [2:0]     nref1,
   input  logic           col_l0,
@@ -34,10 +32,10 @@ module mvm_builder_lane #(
   input  logic [55:0]    dist0,
   input  logic [55:0]    dist1,
 
-  // neighbour entries with their distances and the collocated blocks
+  // neighbour entries with their distances, the collocated blocks, and whether the bottom-right one is used
   input  logic [559:0]   neighbours,
   input  logic [159:0]   col,
-  input  logic [1:0]     temporal_found,
+  input  logic           bottom_right,
 
   // scaling jobs, and their results five cycles later
   output logic [7:0]     job_distance,
@@ -51,7 +49,9 @@ module mvm_builder_lane #(
   output logic [63:0]    amvp_data,
   output logic [103:0]   amvp_record,
   output logic           merge_request,
-  output logic [2:0]     merge_pu
+  output logic [2:0]     merge_pu,
+  output logic [349:0]   merge_entries,
+  output logic [19:0]    merge_sources
 );
 
   localparam logic [69:0] UNAVAILABLE = {16'd0, 3'd7, 3'd7, 48'd0};
@@ -248,7 +248,7 @@ module mvm_builder_lane #(
   // AMVP temporal candidate: bottom-right block for PU 1, else the centre block
   logic [36:0] amvp_collocated;
 
-  assign amvp_collocated = collocated((current_pu[1] && temporal_found[1]) ? col[159:80] : col[79:0], current_x);
+  assign amvp_collocated = collocated((current_pu[1] && bottom_right) ? col[159:80] : col[79:0], current_x);
 
   // job context, from cycle 0 to cycle 3 of the deciding lane
   logic        first_valid;
@@ -483,12 +483,11 @@ module mvm_builder_lane #(
                         assemble_b_any, result_b,
                         assemble_col_available, list_col};
 
-  // merge lists go to the shared merge unit, each lane in its own cycle
-  logic merge_lane;
-
-  assign merge_lane = in_phase(running[1], phase[1], MERGE_PHASE, MERGE_PHASE);
-  assign merge_request = in_phase(running[merge_lane], phase[merge_lane], MERGE_PHASE, MERGE_PHASE)
-                      && lane_valid[merge_lane] && lane_merge[merge_lane];
-  assign merge_pu = lane_list[merge_lane][2:0];
+  // merge lists go to the shared merge unit in cycle 0, with the neighbours A0, A1, B0, B1, B2 and their codes
+  assign merge_request = deciding && lane_valid[decide_lane] && lane_merge[decide_lane];
+  assign merge_pu = lane_list[decide_lane][2:0];
+  assign merge_entries = {b2, b1, b0, a1, a0};
+  assign merge_sources = {role_source(current_pu, 4), role_source(current_pu, 3), role_source(current_pu, 2),
+                          role_source(current_pu, 1), role_source(current_pu, 0)};
 
 endmodule
