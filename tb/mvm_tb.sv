@@ -376,10 +376,11 @@ module mvm_tb;
 
   task automatic commit(int stream);
     logic [15:0] value;
-    u_ring.write(REG_COMMIT, 16'(stream));
+    // the core may take the commit before the packet has left the ring node
     committed[stream] = pending;
     commit_valid[stream] = 1;
     bank_committed(stream);
+    u_ring.write(REG_COMMIT, 16'(stream));
     for (int tries = 0; tries < 20; tries++) begin
       ring_cycles(4);
       u_ring.read(REG_STATUS, value);
@@ -644,12 +645,28 @@ module mvm_tb;
     check(writes.size() == 0, $sformatf("%0d write bursts never arrived", writes.size()));
   endtask
 
+  function automatic void show_waiting(string name, response_t outstanding [$], request_t waiting [$], logic valid);
+    if (outstanding.size() > 0)
+      $display("  %s first accepted: kind %0d frame %0d/%0d block (%0d,%0d) at %0d", name,
+               outstanding[0].request.kind, outstanding[0].request.stream, outstanding[0].request.parity,
+               outstanding[0].request.x, outstanding[0].request.y, outstanding[0].accept_cycle);
+    if (waiting.size() > 0)
+      $display("  %s first waiting: kind %0d frame %0d/%0d block (%0d,%0d), valid %0d", name, waiting[0].kind,
+               waiting[0].stream, waiting[0].parity, waiting[0].x, waiting[0].y, valid);
+  endfunction
+
   task automatic wait_clients_idle(int limit);
     for (int i = 0; i < limit && !(u_cs.idle() && u_fs.idle() && u_md.idle()); i++)
       @(posedge core_clk);
     check(u_cs.idle() && u_fs.idle() && u_md.idle(),
           $sformatf("requests left unanswered: cs %0d, fs %0d, md %0d", client_load(PORT_CS),
                     client_load(PORT_FS), client_load(PORT_MD)));
+    if (!(u_cs.idle() && u_fs.idle() && u_md.idle())) begin
+      $display("  current frame slot %0d, P %0d", current_slot, current_slot >= 0 ? frame_p[current_slot] : -1);
+      show_waiting("cs", u_cs.outstanding, u_cs.waiting, u_cs.req_valid);
+      show_waiting("fs", u_fs.outstanding, u_fs.waiting, u_fs.req_valid);
+      show_waiting("md", u_md.outstanding, u_md.waiting, u_md.req_valid);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1205,7 +1222,9 @@ module mvm_tb;
   // resets
 
   // the agents hold their next request through the reset
+  // the reset falls a quarter nanosecond after the caller's clock edge, so no check samples it in the same step
   task automatic pulse_reset(bit core, bit ring, real length_ns);
+    #0.25;
     u_cs.hold_valid_in_reset = 1;
     u_fs.hold_valid_in_reset = 1;
     u_md.hold_valid_in_reset = 1;
@@ -1388,6 +1407,8 @@ module mvm_tb;
       int slot;
       int frame_slots [$];
       int frame_blocks [$];
+      if (!commit_valid[stream])
+        recommit(stream);
       parity[stream] ^= 1;
       slot = frame_slot(stream, parity[stream]);
       frame_slots.push_back(slot);

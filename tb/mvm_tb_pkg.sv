@@ -506,6 +506,33 @@ package mvm_tb_pkg;
     return inputs;
   endfunction
 
+  function automatic string show_entry(logic [63:0] entry);
+    return $sformatf("L0 (%0d,%0d) r%0d L1 (%0d,%0d) r%0d", $signed(entry[11:0]), $signed(entry[23:12]),
+                     entry[50:48], $signed(entry[35:24]), $signed(entry[47:36]), entry[53:51]);
+  endfunction
+
+  function automatic string show_col(logic [31:0] entry);
+    return $sformatf("(%0d,%0d) r%0d", $signed(entry[13:0]), $signed(entry[27:14]), entry[31:28]);
+  endfunction
+
+  function automatic void show_inputs(request_t request, int slot);
+    mvm_model_pkg::block_inputs_t inputs = model_inputs(slot, request.x, request.y);
+    mvm_model_pkg::config_t config_value = model_config(active[slot]);
+    for (int i = 0; i < 4; i++)
+      $display("  L[%0d] %s", i, show_entry(inputs.left[i]));
+    for (int k = -1; k <= 4; k++)
+      $display("  T[%0d] %s%s", k, show_entry(inputs.above[k + 1]), inputs.above_available[k + 1] ? "" : " (none)");
+    $display("  Q %s", show_entry(request.motion));
+    $display("  centre %s %s, bottom right %s %s", show_col(inputs.centre[0]), show_col(inputs.centre[1]),
+             show_col(inputs.bottom_right[0]), show_col(inputs.bottom_right[1]));
+    $display("  refs %h, B %0d, counts %0d %0d, col_l0 %0d, nobwd %0d, tmvp %0d", inputs.refs,
+             config_value.b_slice, config_value.num_ref_idx[0], config_value.num_ref_idx[1],
+             config_value.collocated_from_l0, config_value.no_backward_pred, config_value.tmvp_enable);
+    $display("  d0 %p d1 %p", config_value.distance[0], config_value.distance[1]);
+    $display("  c0 %p", config_value.col_distance[0]);
+    $display("  c1 %p", config_value.col_distance[1]);
+  endfunction
+
   function automatic bit expected_list(request_t request, int slot, int p, ref beat_t beats[$]);
     mvm_model_pkg::response_t model_beats;
     mvm_model_pkg::block_inputs_t inputs;
@@ -643,6 +670,8 @@ package mvm_tb_pkg;
         $display("  beat %0d got      %s", i, hex_beat(response.beats[i]));
       foreach (expected[i])
         $display("  beat %0d expected %s (P %0d)", i, hex_beat(expected[i]), response.p_high);
+      if (request.kind == MERGE || request.kind == AMVP)
+        show_inputs(request, slot);
     end
   endfunction
 

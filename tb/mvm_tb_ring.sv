@@ -27,6 +27,7 @@ module mvm_tb_ring (
   int packets;
   int reset_gap;
   int reset_count;
+  int edges_in_reset;
 
   initial begin
     in_data = 0;
@@ -83,7 +84,8 @@ module mvm_tb_ring (
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_count++;
-      check(out_frame == 0, "ring_out_frame is 1 during ring reset");
+      edges_in_reset++;
+      check(out_frame == 0, $sformatf("ring_out_frame is 1 at ring edge %0d of a ring reset", edges_in_reset));
       in_frame <= 0;
       in_data <= 0;
       foreach (sent[i])
@@ -96,6 +98,7 @@ module mvm_tb_ring (
           read_values[waiting[i].tag] = 16'hDEAD;
       waiting.delete();
     end else begin
+      edges_in_reset = 0;
       if (sent.size() >= 3) begin
         automatic word_t word = sent.pop_front();
         if (word.skip) begin
