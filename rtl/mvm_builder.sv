@@ -1,12 +1,9 @@
 // Candidate builder: merge and AMVP lists of block P + 1
 //
-// A build starts with the fetch of the block's neighbours: the above entries
-// through the line store read port, the collocated blocks (x, y) and (x + 1, y)
-// through the collocated read port, and the left column and corner as the xbar
-// holds them at build_start. Each entry is stored with the POC distances of its
-// references. LANES lanes then build the 15 lists into the list buffer, and the
-// completion stage keeps what the four AMVP lists of PU 2 and PU 4 need to add
-// the first PU's motion when mode decision asks for them.
+// A build fetches the block's neighbours, keeps them with the POC distances of
+// their references, and lets LANES lanes build the 15 lists into the list buffer.
+// Merge lists are kept as source codes and rebuilt on read. The four AMVP lists
+// of PU 2 and PU 4 wait in the completion stage for the first PU's motion.
 module mvm_builder #(
   parameter int LANES = 2
 ) (
@@ -61,7 +58,7 @@ module mvm_builder #(
 
   localparam logic [79:0] UNAVAILABLE_COL = {16'd0, 32'hF000_0000, 32'hF000_0000};
 
-  // Distance tables padded to a power of two, so that the unused index (7 or 15) reads 0
+  // distance tables, padded so that index 7 (or 15) reads 0
   logic [63:0]  distances0;
   logic [63:0]  distances1;
   logic [127:0] col_distances0;
@@ -72,28 +69,27 @@ module mvm_builder #(
   assign col_distances0 = {8'd0, act_cdist0};
   assign col_distances1 = {8'd0, act_cdist1};
 
-  // motion entry with the distances of its two references appended
+  // entry with its reference distances
   function automatic logic [69:0] annotate(input logic [63:0] entry, input logic [63:0] table0, input logic [63:0] table1);
     return {table1[8*entry[53:51] +: 8], table0[8*entry[50:48] +: 8], entry[53:0]};
   endfunction
 
-  // collocated L0 and L1 entries with the collocated picture's distances
+  // collocated entries with their distances
   function automatic logic [79:0] annotate_col(input logic [63:0] entries, input logic [127:0] table0, input logic [127:0] table1);
     return {table1[8*entries[63:60] +: 8], table0[8*entries[31:28] +: 8], entries};
   endfunction
 
-  // Neighbour codes: 0 to 2 are L[1] to L[3], 3 is T[-1], 4 to 7 are T[1] to T[4].
-  // L[0] and T[0] are no PU's neighbour. Code 15 is unavailable, and stands for
-  // the first PU's motion Q too. Roles per PU are A0, A1, B0, B1, B2.
+  // Neighbour codes 0 to 2 are L[1] to L[3], 3 is T[-1] and 4 to 7 are T[1] to T[4].
+  // L[0] and T[0] are no PU's neighbour and are not kept. Code 15 is unavailable
+  // and stands for Q as well. Each PU lists its A0, A1, B0, B1 and B2.
   localparam logic [99:0] ROLES = {4'd4, 4'd6, 4'd7, 4'd15, 4'd15,
                                    4'd3, 4'd4, 4'd5, 4'd2, 4'd15,
                                    4'd0, 4'd15, 4'd15, 4'd2, 4'd15,
                                    4'd3, 4'd6, 4'd7, 4'd0, 4'd1,
                                    4'd3, 4'd6, 4'd7, 4'd2, 4'd15};
 
-  // List order: PU 0 and PU 1 first, then PU 3 before PU 2 and PU 4, which wait for Q.
-  // Position p goes to lane p mod LANES, so each list has one lane. The first four
-  // are AMVP lists, because the merge temporal candidates are not ready in slot 0.
+  // Lists by position, position p on lane p mod LANES. No merge list may take
+  // slot 0, where the merge temporal candidates are not ready yet.
   localparam logic [59:0] ORDER = {4'd4, 4'd14, 4'd13, 4'd2, 4'd10, 4'd9, 4'd3, 4'd12, 4'd11,
                                    4'd1, 4'd0, 4'd8, 4'd7, 4'd6, 4'd5};
 
@@ -131,7 +127,7 @@ module mvm_builder #(
     end
   end
 
-  // neighbour entries; the left column and corner are taken at build_start because write-back overwrites them
+  // Left column and corner are taken at build_start, because write-back overwrites them.
   logic [559:0] neighbours;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,7 +141,7 @@ module mvm_builder #(
     end
   end
 
-  // above entries. A read granted before a new build_start is dropped when its data arrives.
+  // Above entries. A read granted before a new build_start is dropped when its data arrives.
   logic       above_taken;
   logic [1:0] above_pending;
 
@@ -174,7 +170,7 @@ module mvm_builder #(
     end
   end
 
-  // collocated blocks (x, y) and (x + 1, y); the second is unavailable at x = 119
+  // collocated blocks (x, y) and (x + 1, y)
   logic         col_second;
   logic [1:0]   col_pending;
   logic [1:0]   col_pending_second;
@@ -218,7 +214,7 @@ module mvm_builder #(
     end
   end
 
-  // lanes start once every neighbour is in
+  // neighbours complete
   logic fetching;
   logic go;
 
@@ -234,7 +230,7 @@ module mvm_builder #(
     end
   end
 
-  // merge pruning of every PU, flags A1, B1, B0, A0, B2, kept from go to the next build
+  // merge pruning flags (A1, B1, B0, A0, B2) of every PU
   function automatic logic [69:0] entry_of(input logic [559:0] entries, input int pu, input int role);
     logic [3:0] code;
     code = ROLES[20*pu + 4*role +: 4];
@@ -280,12 +276,10 @@ module mvm_builder #(
     end
   end
 
-  // Scalers and lane start. Lanes 2s and 2s + 1 share scaler s, the odd lane
-  // running three cycles behind, so their jobs take turns. Pair s starts s cycles
-  // after pair 0, so that the lanes reach the merge unit in different cycles.
-  // Before the lanes start, scaler 0 takes the four merge temporal candidates in
-  // the cycles go to go + 3: L0 and L1 of the centre block, then of the
-  // bottom-right block.
+  // Lanes 2s and 2s + 1 share scaler s three cycles apart, and pair s starts s
+  // cycles after pair 0, so that lanes meet the merge unit in different cycles.
+  // Scaler 0 first takes the four merge temporal candidates, L0 and L1 of the
+  // centre block and then of the bottom-right block.
   localparam int PAIRS = (LANES + 1) / 2;
 
   logic [7:0] go_delayed;
@@ -302,7 +296,7 @@ module mvm_builder #(
     end
   end
 
-  // job k of the prologue is issued k cycles after go and is back five cycles later
+  // prologue job k goes in k cycles after go
   assign prologue_issue = {go_delayed[2:0], go};
 
   always_comb begin
@@ -314,7 +308,7 @@ module mvm_builder #(
     end
   end
 
-  // temporal candidate of a collocated block for list X: {found, distance, vector}
+  // collocated candidate {found, distance, vector} for list X
   function automatic logic [36:0] collocated(input logic [79:0] block, input logic list, input logic nobwd,
                                              input logic from_l0);
     logic used0;
@@ -358,7 +352,7 @@ module mvm_builder #(
     );
   end
 
-  // merge temporal candidates, centre then bottom-right, {L1 half, L0 half}; the L1 half exists in B frames only
+  // merge temporal candidates, L1 halves in B frames only
   function automatic logic outside(input logic [15:0] component);
     return (component[15:11] != 5'b00000) && (component[15:11] != 5'b11111);
   endfunction
@@ -431,8 +425,7 @@ module mvm_builder #(
     );
   end
 
-  // Shared merge unit. A lane hands over its merge list in cycle 0 of its slot,
-  // and the codes come out in the next cycle.
+  // shared merge unit
   logic [2:0]   placing_pu;
   logic [4:0]   placing;
   logic [4:0]   placing_flags;
@@ -475,7 +468,7 @@ module mvm_builder #(
     return entries[70*index +: 70];
   endfunction
 
-  // PU 1 takes the bottom-right block when it has a used entry
+  // bottom-right block for PU 1
   assign temporal_bottom_right = placing[1] && temporal_found[1];
   assign temporal_present = act_tmvp && (temporal_bottom_right || temporal_found[0]);
   assign temporal_chosen = temporal_bottom_right ? temporal[99:50] : temporal[49:0];
@@ -512,8 +505,7 @@ module mvm_builder #(
     end
   end
 
-  // list buffer: merge lists as source codes with the two temporal candidates,
-  // and the AMVP lists of PUs 0, 1 and 3 as vectors
+  // list buffer
   localparam int AMVP_BUFFERED [6] = '{5, 6, 7, 8, 11, 12};
   localparam int COMPLETED [4] = '{9, 10, 13, 14};
 
@@ -554,7 +546,6 @@ module mvm_builder #(
     end
   end
 
-
   // completion stage
   logic [3:0]   record_write;
   logic [415:0] record_data;
@@ -591,7 +582,7 @@ module mvm_builder #(
     .completed      (completed)
   );
 
-  // ready bits: merge of PU p is bit p, AMVP of PU p list l is bit 5 + 2p + l
+  // ready bits
   logic [3:0]  record_taken;
   logic [14:0] ready_next;
 
@@ -624,7 +615,7 @@ module mvm_builder #(
     end
   end
 
-  // list reads: request in cycle t, data in cycle t + 2
+  // list reads
   logic       read_amvp;
   logic       read_complete;
   logic       read_mismatch;
@@ -660,7 +651,7 @@ module mvm_builder #(
     end
   end
 
-  // one half of a merge candidate from its source code: {overflow, reference index, y, x}
+  // merge candidate half {overflow, index, y, x} from its code
   function automatic logic [27:0] merge_half(input logic [3:0] code, input logic list, input logic [559:0] entries,
                                              input logic [49:0] centre, input logic [49:0] bottom_right, input logic bslice);
     logic [69:0] entry;
@@ -723,7 +714,7 @@ module mvm_builder #(
     end
   end
 
-  // list_data is only read two cycles after list_issue, so it loads every cycle
+  // list_data is read only two cycles after list_issue, so it loads every cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_data <= '0;

@@ -1,17 +1,16 @@
-// Completion of the AMVP lists of PU 2 and PU 4 from the first PU's motion
+// Completion of the AMVP lists of PU 2 and PU 4 with the first PU's motion Q
 //
-// The lanes build these four lists with the first PU's motion Q taken as
-// unavailable and leave a record of the A, B and temporal candidates here. At
-// build time a small sequencer also fills, for each of the four lists, the scale
-// factor of every distance that Q's reference can have. A request then needs
-// only a table read, one multiply per component and the final selection, in the
-// two cycles that every list response takes.
+// The lanes build these lists with Q unavailable and leave their A, B and
+// temporal candidates here. At build time a sequencer also fills, for each list,
+// the scale factor of every distance that Q's reference can have. A request then
+// needs a table read, one multiply per component and the selection, in the two
+// cycles of every list response.
 module mvm_builder_complete (
   input  logic           clk,
   input  logic           rst_n,
   input  logic           start,
 
-  // configuration, announced targets and the neighbour entries
+  // configuration and neighbours
   input  logic [29:0]    refs,
   input  logic [2:0]     nref0,
   input  logic [2:0]     nref1,
@@ -19,12 +18,12 @@ module mvm_builder_complete (
   input  logic [55:0]    dist1,
   input  logic [559:0]   neighbours,
 
-  // records from the lanes: bit k is PU 2 list 0, PU 2 list 1, PU 4 list 0, PU 4 list 1
+  // records of PU 2 L0, PU 2 L1, PU 4 L0 and PU 4 L1
   input  logic [3:0]     record_write,
   input  logic [415:0]   record_data,
   output logic           table_done,
 
-  // request, and the two candidates in the cycle after it
+  // request and result
   input  logic           request,
   input  logic [2:0]     request_pu,
   input  logic           request_list,
@@ -32,7 +31,7 @@ module mvm_builder_complete (
   output logic [63:0]    completed
 );
 
-  // targets of the four lists, as announced, with invalid indices built as index 0
+  // targets of the four lists
   logic [63:0] distances0;
   logic [63:0] distances1;
   logic [7:0]  target [4];
@@ -58,8 +57,8 @@ module mvm_builder_complete (
     end
   end
 
-  // factor table sequencer: distance i of 14 (list i / 7, index i % 7), lists 0 and 1, then 2 and 3.
-  // It starts a cycle after build_start, once the targets of the new block are registered.
+  // Factor table fill over the 14 distances (L0, then L1), two lists per pass.
+  // It waits a cycle after build_start for the new block's targets.
   logic       waiting;
   logic       filling;
   logic [3:0] fill_index;
@@ -195,8 +194,8 @@ module mvm_builder_complete (
     end
   end
 
-  // records: {A available, A, B match, B match as {neighbour code, half}, B any, B scaled,
-  // temporal available, temporal}. PU 4 has no A neighbour but Q, so its records start at the B match.
+  // Records {A available, A, B match, B match code, B any, B scaled, temporal
+  // available, temporal}. PU 4 keeps no A, as its only A neighbour is Q.
   logic [103:0] record [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -213,7 +212,7 @@ module mvm_builder_complete (
     end
   end
 
-  // request cycle: Q's match, and Q scaled by the factor of its own distance
+  // request cycle
   logic [1:0]  list;
   logic        x;
   logic        use_x;
@@ -249,7 +248,7 @@ module mvm_builder_complete (
   assign match_x = use_x && (distance_x == target[list]);
   assign match_y = use_y && (distance_y == target[list]);
 
-  // Q's reference indices are 0 to 6 wherever they are used
+  // Q's indices are 0 to 6 wherever they are used
   always_comb begin
     factor = '0;
     for (int index = 0; index < 14; index++) begin
@@ -291,7 +290,7 @@ module mvm_builder_complete (
     end
   end
 
-  // response cycle: the list as the lanes would build it with Q in place
+  // response cycle
   logic [15:0] scaled_x;
   logic [15:0] scaled_y;
 
@@ -332,8 +331,8 @@ module mvm_builder_complete (
   assign col_available = kept[32];
   assign list_col = kept[31:0];
 
-  // PU 2: A1 = L[3] is in the record, Q is B1 ahead of B2 = L[1].
-  // PU 4: Q is A1, and B0, B1, B2 are in the record.
+  // In PU 2, A1 (L[3]) is in the record and Q is B1, ahead of B2 (L[1]).
+  // In PU 4, Q is A1 and B0, B1 and B2 are in the record.
   always_comb begin
     if (!held_list[1]) begin
       if (kept[103]) begin

@@ -1,14 +1,11 @@
 // One or two list lanes of the candidate builder
 //
-// A lane builds one list every six cycles, in a fixed order of list indices.
-// In cycle 0 of an AMVP slot it picks the neighbours of the prediction unit and
-// finds the match and any candidates of both sides and the temporal candidate.
-// Cycles 1 to 3 hand the three scaling jobs to the scaler, and the list is
-// assembled in cycle 2 of the next slot. A merge list needs no scaling: the
-// lane hands it to the shared merge unit in cycle 0, with the neighbours it picked.
-// The second lane of a pair runs three cycles behind the first, so the two take
-// turns on the candidate logic, the scaler and the assembly, and only their
-// sequencers and assembly contexts are their own.
+// A lane builds one list every six cycles. For an AMVP list it finds the
+// candidates in cycle 0, scales up to three of them in cycles 1 to 3 and
+// assembles the list in cycle 2 of the next slot, and it hands a merge list to
+// the shared merge unit in cycle 0. The second lane of a pair runs three cycles
+// behind the first, so the two share the candidate logic, the scaler and the
+// assembly and keep only their sequencers and assembly contexts apart.
 module mvm_builder_lane #(
   parameter int          COUNT        = 2,
   parameter int          SLOTS0       = 8,
@@ -32,12 +29,12 @@ module mvm_builder_lane #(
   input  logic [55:0]    dist0,
   input  logic [55:0]    dist1,
 
-  // neighbour entries with their distances, the collocated blocks, and whether the bottom-right one is used
+  // neighbours and collocated blocks
   input  logic [559:0]   neighbours,
   input  logic [159:0]   col,
   input  logic           bottom_right,
 
-  // scaling jobs, and their results five cycles later
+  // scaling jobs
   output logic [7:0]     job_distance,
   output logic [7:0]     job_target,
   output logic [27:0]    job_vector,
@@ -56,7 +53,7 @@ module mvm_builder_lane #(
 
   localparam logic [69:0] UNAVAILABLE = {16'd0, 3'd7, 3'd7, 48'd0};
 
-  // {match in the other list, match, match vector, any, any vector, any distance} of one neighbour for list X
+  // neighbour probe {match in LY, match, vector, any, vector, distance}
   function automatic logic [58:0] probe(input logic [69:0] entry, input logic list, input logic [7:0] target);
     logic        use_x;
     logic        use_y;
@@ -86,7 +83,7 @@ module mvm_builder_lane #(
     return {{4{vector[23]}}, vector[23:12], {4{vector[11]}}, vector[11:0]};
   endfunction
 
-  // lane sequencers, the second starting three cycles after the first
+  // lane sequencers
   logic [2:0] go_delayed;
   logic       running [2];
   logic [2:0] phase [2];
@@ -143,7 +140,7 @@ module mvm_builder_lane #(
     end
   end
 
-  // which lane is in its cycle 0, in its job cycles 1 to 3, and in its cycle 2
+  // lane in cycle 0, cycles 1 to 3 and cycle 2
   function automatic logic in_phase(input logic lane_running, input logic [2:0] lane_phase, input int first, input int last);
     return lane_running && lane_phase >= 3'(first) && lane_phase <= 3'(last);
   endfunction
@@ -166,7 +163,7 @@ module mvm_builder_lane #(
   assign current_x = lane_x[decide_lane];
   assign current_target = lane_target[decide_lane];
 
-  // neighbours of a PU by role (A0, A1, B0, B1, B2); code 15, and the first PU's motion, are unavailable here
+  // neighbours by role (A0, A1, B0, B1, B2), with Q unavailable
   function automatic logic [3:0] role_code(input int pu, input int role);
     return ROLES[20*pu + 4*role +: 4];
   endfunction
@@ -230,11 +227,11 @@ module mvm_builder_lane #(
   assign side_b_match = probe_b0[57] ? probe_b0 : probe_b1[57] ? probe_b1 : probe_b2;
   assign side_b_any = probe_b0[32] ? probe_b0 : probe_b1[32] ? probe_b1 : probe_b2;
 
-  // the B match as {neighbour code, half}, which the completion stage keeps
+  // B match as {neighbour code, half} for the completion stage
   assign side_b_code = probe_b0[57] ? role_source(current_pu, 2) : probe_b1[57] ? role_source(current_pu, 3) : role_source(current_pu, 4);
   assign side_b_source = {side_b_code[2:0], side_b_match[58] ^ current_x};
 
-  // temporal candidate of a collocated block for list X: {found, distance, vector}
+  // collocated candidate {found, distance, vector} for list X
   function automatic logic [36:0] collocated(input logic [79:0] block, input logic list);
     logic used0;
     logic used1;
@@ -245,12 +242,12 @@ module mvm_builder_lane #(
     return {used0 || used1, chosen ? block[79:72] : block[71:64], chosen ? block[59:32] : block[27:0]};
   endfunction
 
-  // AMVP temporal candidate: bottom-right block for PU 1, else the centre block
+  // AMVP temporal candidate
   logic [36:0] amvp_collocated;
 
   assign amvp_collocated = collocated((current_pu[1] && bottom_right) ? col[159:80] : col[79:0], current_x);
 
-  // job context, from cycle 0 to cycle 3 of the deciding lane
+  // job context
   logic        first_valid;
   logic [3:0]  first_list;
   logic        first_merge;
@@ -314,7 +311,7 @@ module mvm_builder_lane #(
     end
   end
 
-  // scaling jobs A, B and temporal in cycles 1 to 3
+  // scaling jobs A, B and temporal
   function automatic logic [27:0] widen_job(input logic [23:0] vector);
     return {{2{vector[23]}}, vector[23:12], {2{vector[11]}}, vector[11:0]};
   endfunction
@@ -338,7 +335,7 @@ module mvm_builder_lane #(
     endcase
   end
 
-  // results of the jobs, back in cycles 0 to 2 of the next slot
+  // job results
   logic [31:0] result_a;
   logic [31:0] result_b;
 
@@ -356,7 +353,7 @@ module mvm_builder_lane #(
     end
   end
 
-  // assembly context of each lane, from its cycle 3 to cycle 2 of the next slot
+  // assembly contexts
   logic        second_valid [2];
   logic [3:0]  second_list [2];
   logic        second_merge [2];
@@ -483,7 +480,7 @@ module mvm_builder_lane #(
                         assemble_b_any, result_b,
                         assemble_col_available, list_col};
 
-  // merge lists go to the shared merge unit in cycle 0, with the neighbours A0, A1, B0, B1, B2 and their codes
+  // merge hand-over
   assign merge_request = deciding && lane_valid[decide_lane] && lane_merge[decide_lane];
   assign merge_pu = lane_list[decide_lane][2:0];
   assign merge_entries = {b2, b1, b0, a1, a0};

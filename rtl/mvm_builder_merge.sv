@@ -1,10 +1,10 @@
-// Merge list assembly from pruned spatial candidates and the temporal candidate
+// Merge list placement with combined bi-predictive and zero candidates
 //
-// The list is kept as source codes, two per candidate: the code of the source
-// of its L0 half and of its L1 half. Codes 0 to 7 are neighbour entries, 8 and 9
-// the temporal candidates, and 10 to 14 the zero candidates with index 0 to 4.
-// The first cycle places the candidates and checks the combined bi-predictive
-// pairs, the second picks the pairs and fills up with zero candidates.
+// A list is kept as two 4-bit source codes per candidate, one for its L0 half
+// and one for its L1 half. Codes 0 to 7 are neighbour entries, 8 and 9 the
+// temporal candidates and 10 to 14 the zero candidates with index 0 to 4. The
+// first cycle places the candidates and checks the combined pairs, the second
+// picks the pairs and fills up with zero candidates.
 module mvm_builder_merge (
   input  logic           clk,
   input  logic           rst_n,
@@ -18,9 +18,9 @@ module mvm_builder_merge (
   output logic [39:0]    candidates
 );
 
-  // Sources are A1, B1, B0, A0, B2 and the temporal candidate. A half is
-  // {used, distance, overflow, y, x}; overflow marks a temporal vector whose low
-  // 12 bits are not its value, so halves compare exactly on these bits.
+  // Sources are A1, B1, B0, A0, B2 and the temporal candidate, each half as
+  // {used, distance, overflow, y, x}. A half with overflow set differs from every
+  // 12-bit vector, so halves compare exactly on these bits.
 
   localparam logic [23:0] FIRST_OF_PAIR  = {2'd3, 2'd2, 2'd3, 2'd1, 2'd3, 2'd0, 2'd2, 2'd1, 2'd2, 2'd0, 2'd1, 2'd0};
   localparam logic [23:0] SECOND_OF_PAIR = {2'd2, 2'd3, 2'd1, 2'd3, 2'd0, 2'd3, 2'd1, 2'd2, 2'd0, 2'd2, 2'd0, 2'd1};
@@ -69,7 +69,7 @@ module mvm_builder_merge (
     end
   end
 
-  // combined pairs in combIdx order: L0 of the first, L1 of the second, differing in picture or vector
+  // combined pairs in combIdx order
   logic [11:0] pair_valid;
 
   always_comb begin
@@ -111,7 +111,7 @@ module mvm_builder_merge (
     end
   end
 
-  // at most two of the allowed pairs are taken
+  // first two allowed pairs
   logic [3:0]  pair_first;
   logic [3:0]  pair_second;
   logic        found_first;
@@ -137,7 +137,7 @@ module mvm_builder_merge (
     combined_count = 2'(found_first) + 2'(found_second);
   end
 
-  // final codes, {L1 source, L0 source} per candidate
+  // final codes {L1, L0}
   always_comb begin
     logic [2:0] filled;
     logic [2:0] zero;
@@ -149,9 +149,9 @@ module mvm_builder_merge (
       if (3'(position) < count_q) begin
         candidates[8*position +: 8] = {code_q[position], code_q[position]};
       end else if (3'(position) == count_q && found_first) begin
-        candidates[8*position +: 8] = {code_q[SECOND_OF_PAIR[2*pair_first +: 2]], code_q[FIRST_OF_PAIR[2*pair_first +: 2]]};
+        candidates[8*position +: 8] = {code_q[{1'b0, SECOND_OF_PAIR[2*pair_first +: 2]}], code_q[{1'b0, FIRST_OF_PAIR[2*pair_first +: 2]}]};
       end else if (3'(position) < filled) begin
-        candidates[8*position +: 8] = {code_q[SECOND_OF_PAIR[2*pair_second +: 2]], code_q[FIRST_OF_PAIR[2*pair_second +: 2]]};
+        candidates[8*position +: 8] = {code_q[{1'b0, SECOND_OF_PAIR[2*pair_second +: 2]}], code_q[{1'b0, FIRST_OF_PAIR[2*pair_second +: 2]}]};
       end else begin
         candidates[8*position +: 8] = {zero_code, zero_code};
       end

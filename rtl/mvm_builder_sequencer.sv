@@ -24,7 +24,7 @@ module mvm_builder_sequencer #(
   output logic [7:0]  current_target
 );
 
-  // slots of six cycles, and a last slot that only finishes the previous list
+  // Slots of six cycles. The last slot only finishes the previous list.
   logic [3:0] slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -51,7 +51,7 @@ module mvm_builder_sequencer #(
     end
   end
 
-  // list decode, one cycle ahead of the slot; an invalid announced index builds the list for index 0
+  // List decode, a cycle ahead of the slot. An invalid announced index builds the list for index 0.
   logic [47:0] refs_padded;
   logic [63:0] distances0;
   logic [63:0] distances1;

@@ -10,9 +10,9 @@ module mvm_scale (
   output logic [15:0] scaled_y
 );
 
-  // a job is taken in cycle c and its scaled vector is valid in cycle c + 5
+  // A job taken in cycle c is scaled by cycle c + 5.
 
-  // reciprocal; the ROM holds magnitudes, so the sign of td moves onto tb
+  // Reciprocal. The ROM holds magnitudes, so the sign of td moves onto tb.
   logic [14:0]       reciprocal;
   logic              negative;
   logic signed [8:0] target_signed;
@@ -56,7 +56,7 @@ module mvm_scale (
     end
   end
 
-  // factor, and the vector beside it
+  // factor
   logic [12:0] factor;
   logic [12:0] factor_q;
   logic [13:0] vector_x_q;
