@@ -52,10 +52,13 @@ coarse_cells: true
 clock: ['core_clk', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0}
+reset: {core_rst_n: 0, ring_rst_n: 0}
+reset_cycles: 4
 hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'equiv.log'
 budget_wall_s: 3600
+threads: 8
 JOB
 
 cd "$work"
