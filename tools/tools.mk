@@ -9,8 +9,9 @@ SYNTH_REFERENCE = $(SYNTH) ref
 # place and route
 PNR = laypnr -no_splash -exit
 
-# simulation
+# simulation; a netlist runs with the cell models and no timing checks
 SIM = poppy
+NETLIST_SIM = $(SIM) sim -f {files} --top {top} -nospecify
 
 # equivalence
 EQUIV = eqcheck
