@@ -91,8 +91,11 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 
-signoff: grt
+signoff: handoff
 	$(SIGNOFF) run signoff/mvm.toml
+	$(MAKE) own-checks
+
+include flow/backend.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv

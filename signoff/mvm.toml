@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/mvm.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/backend/final.def"
+gds = "build/backend/mvm.gds"
 
 [[mode]]
 name = "func"
