@@ -53,30 +53,30 @@ module mvm_builder_lane #(
 
   localparam logic [69:0] UNAVAILABLE = {16'd0, 3'd7, 3'd7, 48'd0};
 
-  // neighbour probe {match in LY, match, vector, any, vector, distance}
-  function automatic logic [58:0] probe(input logic [69:0] entry, input logic list, input logic [7:0] target);
-    logic        use_x;
-    logic        use_y;
-    logic [23:0] vector_x;
-    logic [23:0] vector_y;
-    logic [7:0]  distance_x;
-    logic [7:0]  distance_y;
-    logic        match_x;
-    logic        match_y;
+  // neighbour probe {any in LY, any, match in LY, match} for list X
+  function automatic logic [3:0] probe(input logic [69:0] entry, input logic list, input logic [7:0] target);
+    logic use_x;
+    logic use_y;
+    logic match_x;
+    logic match_y;
     use_x = list ? (entry[53:51] != 3'd7) : (entry[50:48] != 3'd7);
     use_y = list ? (entry[50:48] != 3'd7) : (entry[53:51] != 3'd7);
-    vector_x = list ? entry[47:24] : entry[23:0];
-    vector_y = list ? entry[23:0] : entry[47:24];
-    distance_x = list ? entry[69:62] : entry[61:54];
-    distance_y = list ? entry[61:54] : entry[69:62];
-    match_x = use_x && (distance_x == target);
-    match_y = use_y && (distance_y == target);
-    return {!match_x,
-            match_x || match_y,
-            match_x ? vector_x : vector_y,
-            use_x || use_y,
-            use_x ? vector_x : vector_y,
-            use_x ? distance_x : distance_y};
+    match_x = use_x && ((list ? entry[69:62] : entry[61:54]) == target);
+    match_y = use_y && ((list ? entry[61:54] : entry[69:62]) == target);
+    return {!use_x, use_x || use_y, !match_x, match_x || match_y};
+  endfunction
+
+  // L0 or L1 half of a neighbour entry, by {neighbour code, half}
+  function automatic logic [23:0] half_vector(input logic [559:0] entries, input logic [3:0] source);
+    logic [69:0] entry;
+    entry = entries[70*source[3:1] +: 70];
+    return source[0] ? entry[47:24] : entry[23:0];
+  endfunction
+
+  function automatic logic [7:0] half_distance(input logic [559:0] entries, input logic [3:0] source);
+    logic [69:0] entry;
+    entry = entries[70*source[3:1] +: 70];
+    return source[0] ? entry[69:62] : entry[61:54];
   endfunction
 
   function automatic logic [31:0] widen(input logic [23:0] vector);
@@ -202,12 +202,12 @@ module mvm_builder_lane #(
   assign b1 = role_entry(current_pu, 3, neighbours);
   assign b2 = role_entry(current_pu, 4, neighbours);
 
-  // AMVP spatial candidates
-  logic [58:0] probe_a0;
-  logic [58:0] probe_a1;
-  logic [58:0] probe_b0;
-  logic [58:0] probe_b1;
-  logic [58:0] probe_b2;
+  // AMVP spatial candidates, kept as {neighbour code, half}
+  logic [3:0] probe_a0;
+  logic [3:0] probe_a1;
+  logic [3:0] probe_b0;
+  logic [3:0] probe_b1;
+  logic [3:0] probe_b2;
 
   assign probe_a0 = probe(a0, current_x, current_target);
   assign probe_a1 = probe(a1, current_x, current_target);
@@ -215,21 +215,31 @@ module mvm_builder_lane #(
   assign probe_b1 = probe(b1, current_x, current_target);
   assign probe_b2 = probe(b2, current_x, current_target);
 
-  logic [58:0] side_a_match;
-  logic [58:0] side_a_any;
-  logic [58:0] side_b_match;
-  logic [58:0] side_b_any;
-  logic [3:0]  side_b_code;
-  logic [3:0]  side_b_source;
+  function automatic logic [3:0] source_of(input logic [4:0] pu, input int role, input logic other, input logic list);
+    logic [3:0] code;
+    code = role_source(pu, role);
+    return {code[2:0], other ^ list};
+  endfunction
 
-  assign side_a_match = probe_a0[57] ? probe_a0 : probe_a1;
-  assign side_a_any = probe_a0[32] ? probe_a0 : probe_a1;
-  assign side_b_match = probe_b0[57] ? probe_b0 : probe_b1[57] ? probe_b1 : probe_b2;
-  assign side_b_any = probe_b0[32] ? probe_b0 : probe_b1[32] ? probe_b1 : probe_b2;
+  logic       a_match;
+  logic [3:0] a_match_source;
+  logic       a_any;
+  logic [3:0] a_any_source;
+  logic       b_match;
+  logic [3:0] b_match_source;
+  logic       b_any;
+  logic [3:0] b_any_source;
 
-  // B match as {neighbour code, half} for the completion stage
-  assign side_b_code = probe_b0[57] ? role_source(current_pu, 2) : probe_b1[57] ? role_source(current_pu, 3) : role_source(current_pu, 4);
-  assign side_b_source = {side_b_code[2:0], side_b_match[58] ^ current_x};
+  assign a_match = probe_a0[0] || probe_a1[0];
+  assign a_match_source = probe_a0[0] ? source_of(current_pu, 0, probe_a0[1], current_x) : source_of(current_pu, 1, probe_a1[1], current_x);
+  assign a_any = probe_a0[2] || probe_a1[2];
+  assign a_any_source = probe_a0[2] ? source_of(current_pu, 0, probe_a0[3], current_x) : source_of(current_pu, 1, probe_a1[3], current_x);
+  assign b_match = probe_b0[0] || probe_b1[0] || probe_b2[0];
+  assign b_match_source = probe_b0[0] ? source_of(current_pu, 2, probe_b0[1], current_x)
+                        : probe_b1[0] ? source_of(current_pu, 3, probe_b1[1], current_x) : source_of(current_pu, 4, probe_b2[1], current_x);
+  assign b_any = probe_b0[2] || probe_b1[2] || probe_b2[2];
+  assign b_any_source = probe_b0[2] ? source_of(current_pu, 2, probe_b0[3], current_x)
+                      : probe_b1[2] ? source_of(current_pu, 3, probe_b1[3], current_x) : source_of(current_pu, 4, probe_b2[3], current_x);
 
   // collocated candidate {found, distance, vector} for list X
   function automatic logic [36:0] collocated(input logic [79:0] block, input logic list);
@@ -253,16 +263,13 @@ module mvm_builder_lane #(
   logic        first_merge;
   logic [7:0]  first_target;
   logic        first_a_match;
-  logic [23:0] first_a_match_vector;
+  logic [3:0]  first_a_match_source;
   logic        first_a_any;
-  logic [23:0] first_a_any_vector;
-  logic [7:0]  first_a_any_distance;
+  logic [3:0]  first_a_any_source;
   logic        first_b_match;
-  logic [23:0] first_b_match_vector;
-  logic [3:0]  first_b_source;
+  logic [3:0]  first_b_match_source;
   logic        first_b_any;
-  logic [23:0] first_b_any_vector;
-  logic [7:0]  first_b_any_distance;
+  logic [3:0]  first_b_any_source;
   logic        first_col_available;
   logic [27:0] first_col_vector;
   logic [7:0]  first_col_distance;
@@ -274,16 +281,13 @@ module mvm_builder_lane #(
       first_merge <= 1'b0;
       first_target <= '0;
       first_a_match <= 1'b0;
-      first_a_match_vector <= '0;
+      first_a_match_source <= '0;
       first_a_any <= 1'b0;
-      first_a_any_vector <= '0;
-      first_a_any_distance <= '0;
+      first_a_any_source <= '0;
       first_b_match <= 1'b0;
-      first_b_match_vector <= '0;
-      first_b_source <= '0;
+      first_b_match_source <= '0;
       first_b_any <= 1'b0;
-      first_b_any_vector <= '0;
-      first_b_any_distance <= '0;
+      first_b_any_source <= '0;
       first_col_available <= 1'b0;
       first_col_vector <= '0;
       first_col_distance <= '0;
@@ -294,17 +298,14 @@ module mvm_builder_lane #(
       first_list <= lane_list[decide_lane];
       first_merge <= lane_merge[decide_lane];
       first_target <= current_target;
-      first_a_match <= side_a_match[57];
-      first_a_match_vector <= side_a_match[56:33];
-      first_a_any <= side_a_any[32];
-      first_a_any_vector <= side_a_any[31:8];
-      first_a_any_distance <= side_a_any[7:0];
-      first_b_match <= side_b_match[57];
-      first_b_match_vector <= side_b_match[56:33];
-      first_b_source <= side_b_source;
-      first_b_any <= side_b_any[32];
-      first_b_any_vector <= side_b_any[31:8];
-      first_b_any_distance <= side_b_any[7:0];
+      first_a_match <= a_match;
+      first_a_match_source <= a_match_source;
+      first_a_any <= a_any;
+      first_a_any_source <= a_any_source;
+      first_b_match <= b_match;
+      first_b_match_source <= b_match_source;
+      first_b_any <= b_any;
+      first_b_any_source <= b_any_source;
       first_col_available <= tmvp && amvp_collocated[36];
       first_col_vector <= amvp_collocated[27:0];
       first_col_distance <= amvp_collocated[35:28];
@@ -316,23 +317,19 @@ module mvm_builder_lane #(
     return {{2{vector[23]}}, vector[23:12], {2{vector[11]}}, vector[11:0]};
   endfunction
 
+  logic [3:0] job_source;
+
   assign job_target = first_target;
+  assign job_source = (phase[job_lane] == 3'd1) ? first_a_any_source : first_b_any_source;
 
   always_comb begin
-    case (phase[job_lane])
-      3'd1: begin
-        job_distance = first_a_any_distance;
-        job_vector = widen_job(first_a_any_vector);
-      end
-      3'd2: begin
-        job_distance = first_b_any_distance;
-        job_vector = widen_job(first_b_any_vector);
-      end
-      default: begin
-        job_distance = first_col_distance;
-        job_vector = first_col_vector;
-      end
-    endcase
+    if (phase[job_lane] == 3'd1 || phase[job_lane] == 3'd2) begin
+      job_distance = half_distance(neighbours, job_source);
+      job_vector = widen_job(half_vector(neighbours, job_source));
+    end else begin
+      job_distance = first_col_distance;
+      job_vector = first_col_vector;
+    end
   end
 
   // job results
@@ -358,10 +355,9 @@ module mvm_builder_lane #(
   logic [3:0]  second_list [2];
   logic        second_merge [2];
   logic        second_a_match [2];
-  logic [23:0] second_a_vector [2];
+  logic [3:0]  second_a_source [2];
   logic        second_a_any [2];
   logic        second_b_match [2];
-  logic [23:0] second_b_vector [2];
   logic [3:0]  second_b_source [2];
   logic        second_b_any [2];
   logic        second_col_available [2];
@@ -373,10 +369,9 @@ module mvm_builder_lane #(
         second_list[lane] <= '0;
         second_merge[lane] <= 1'b0;
         second_a_match[lane] <= 1'b0;
-        second_a_vector[lane] <= '0;
+        second_a_source[lane] <= '0;
         second_a_any[lane] <= 1'b0;
         second_b_match[lane] <= 1'b0;
-        second_b_vector[lane] <= '0;
         second_b_source[lane] <= '0;
         second_b_any[lane] <= 1'b0;
         second_col_available[lane] <= 1'b0;
@@ -390,11 +385,10 @@ module mvm_builder_lane #(
           second_list[lane] <= first_list;
           second_merge[lane] <= first_merge;
           second_a_match[lane] <= first_a_match;
-          second_a_vector[lane] <= first_a_match_vector;
+          second_a_source[lane] <= first_a_match_source;
           second_a_any[lane] <= first_a_any;
           second_b_match[lane] <= first_b_match;
-          second_b_vector[lane] <= first_b_match_vector;
-          second_b_source[lane] <= first_b_source;
+          second_b_source[lane] <= first_b_match_source;
           second_b_any[lane] <= first_b_any;
           second_col_available[lane] <= first_col_available;
         end
@@ -405,10 +399,9 @@ module mvm_builder_lane #(
   logic        assemble_valid;
   logic [3:0]  assemble_list;
   logic        assemble_a_match;
-  logic [23:0] assemble_a_vector;
+  logic [3:0]  assemble_a_source;
   logic        assemble_a_any;
   logic        assemble_b_match;
-  logic [23:0] assemble_b_vector;
   logic [3:0]  assemble_b_source;
   logic        assemble_b_any;
   logic        assemble_col_available;
@@ -417,10 +410,9 @@ module mvm_builder_lane #(
                        && second_valid[assemble_lane] && !second_merge[assemble_lane];
   assign assemble_list = second_list[assemble_lane];
   assign assemble_a_match = second_a_match[assemble_lane];
-  assign assemble_a_vector = second_a_vector[assemble_lane];
+  assign assemble_a_source = second_a_source[assemble_lane];
   assign assemble_a_any = second_a_any[assemble_lane];
   assign assemble_b_match = second_b_match[assemble_lane];
-  assign assemble_b_vector = second_b_vector[assemble_lane];
   assign assemble_b_source = second_b_source[assemble_lane];
   assign assemble_b_any = second_b_any[assemble_lane];
   assign assemble_col_available = second_col_available[assemble_lane];
@@ -434,7 +426,7 @@ module mvm_builder_lane #(
   logic [31:0] list_col;
   logic        keep_b;
 
-  assign a_vector = assemble_a_match ? widen(assemble_a_vector) : result_a;
+  assign a_vector = assemble_a_match ? widen(half_vector(neighbours, assemble_a_source)) : result_a;
   assign list_col = scaled;
 
   // without an A neighbour (isScaled 0) the B match moves to A and B is scaled
@@ -443,10 +435,10 @@ module mvm_builder_lane #(
       list_a_available = 1'b1;
       list_a = a_vector;
       list_b_available = assemble_b_match;
-      list_b = widen(assemble_b_vector);
+      list_b = widen(half_vector(neighbours, assemble_b_source));
     end else begin
       list_a_available = assemble_b_match;
-      list_a = widen(assemble_b_vector);
+      list_a = widen(half_vector(neighbours, assemble_b_source));
       list_b_available = assemble_b_any;
       list_b = result_b;
     end
