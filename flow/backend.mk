@@ -89,7 +89,7 @@ check-supply: $(BACKEND_DIR)/eco.done
 
 check-clock: $(BACKEND_DIR)/views.done
 	@mkdir -p $(CHECKS_DIR); \
-	CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_SDC=$(BACKEND_DIR)/final.sdc CHECK_SPEF_DIR=$(BACKEND_DIR)/views \
+	CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_SDC=$(BACKEND_SDC) CHECK_SPEF_DIR=$(BACKEND_DIR)/views \
 		CHECK_OUT=$(CHECKS_DIR)/clock $(OPENROAD) -no_init -exit scripts/check_clock.tcl > $(CHECKS_DIR)/clock.log 2>&1; \
 	status=$$?; grep -v -e '^\[INFO' -e '^OpenROAD' -e '^Features' -e 'license' $(CHECKS_DIR)/clock.log; exit $$status
 

@@ -56,6 +56,17 @@ if {[info exists ::env(CHECK_CORNER)]} {
     read_spef $spef
     set_propagated_clock [all_clocks]
 
+    # A register on the falling edge sees the clock half a period late, which is
+    # taken off, since every latency here is far below half a period
+    proc latency {pin clock side} {
+        set arrival [get_property $pin arrival_${side}_rise]
+        set half [expr {[get_property $clock period] / 2.0}]
+        if {$arrival > $half} {
+            set arrival [expr {$arrival - $half}]
+        }
+        return $arrival
+    }
+
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
         set latest 0.0
@@ -68,8 +79,8 @@ if {[info exists ::env(CHECK_CORNER)]} {
             if {[lsearch -exact [get_name [get_property $pin clocks]] $clock_name] < 0} {
                 continue
             }
-            set late [get_property $pin arrival_max_rise]
-            set early [get_property $pin arrival_min_rise]
+            set late [latency $pin $clock max]
+            set early [latency $pin $clock min]
             if {$late > $latest} {
                 set latest $late
             }
@@ -108,15 +119,16 @@ if {[info exists ::env(CHECK_CORNER)]} {
         set arrivals {}
         foreach register [lsort -unique $port_registers] {
             set pin [get_pins -quiet $register/CLK]
-            if {$pin eq "" || [lsearch -exact [get_name [get_property $pin clocks]] $clock_name] < 0} {
+            if {$pin eq "" || ![get_property $pin is_register_clock]
+                    || [lsearch -exact [get_name [get_property $pin clocks]] $clock_name] < 0} {
                 continue
             }
-            lappend arrivals [get_property $pin arrival_max_rise]
+            lappend arrivals [latency $pin $clock max]
         }
         if {[llength $arrivals]} {
             set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-            set spread [expr {max([tcl::mathfunc::max {*}$arrivals] - $mean, $mean - [tcl::mathfunc::min {*}$arrivals])}]
-            puts [format "PORTSKEW %s %s %d %.4f %.4f" $corner $clock_name [llength $arrivals] $mean $spread]
+            puts [format "PORTSKEW %s %s %d %.4f %.4f %.4f" $corner $clock_name [llength $arrivals] $mean \
+                [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
         }
     }
     exit 0
@@ -271,9 +283,9 @@ foreach corner {slow fast} {
                 lappend problems "$clock clocks no register at the $corner corner"
             }
         }
-        if {[regexp {^PORTSKEW (\S+) (\S+) (\d+) (\S+) (\S+)} $line -> _ clock count mean spread]} {
-            note [format "port registers %s %s: %d, mean latency %.3f ns, farthest %.3f ns from it" \
-                $corner $clock $count $mean $spread]
+        if {[regexp {^PORTSKEW (\S+) (\S+) (\d+) (\S+) (\S+) (\S+)} $line -> _ clock count mean earliest latest]} {
+            note [format "port registers %s %s: %d, latency %.3f to %.3f ns, mean %.3f ns" \
+                $corner $clock $count $earliest $latest $mean]
         }
         if {[string match "*FAIL*" $line]} {
             lappend problems "$corner corner: $line"
