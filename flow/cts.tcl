@@ -117,8 +117,9 @@ clock_tree_synthesis -clk_nets macro_clk -sink_clustering_size $leaf_fanout -app
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Lead of every macro clock over its launching registers, slow corner
-proc worst_lead {macros} {
+# Lead of every macro clock over its launching registers: late arrivals give the
+# slow corner, early ones the fast corner
+proc worst_lead {macros {side max}} {
     set worst 1e9
     foreach macro $macros {
         set inputs {}
@@ -127,12 +128,12 @@ proc worst_lead {macros} {
                 lappend inputs $pin
             }
         }
-        set clock [get_property [get_pins $macro/A_CLK] arrival_max_rise]
+        set clock [get_property [get_pins $macro/A_CLK] arrival_${side}_rise]
         foreach pin [get_fanin -to $inputs -startpoints_only] {
             if {![get_property $pin is_register_clock]} {
                 continue
             }
-            set lead [expr {[get_property $pin arrival_max_rise] - $clock}]
+            set lead [expr {[get_property $pin arrival_${side}_rise] - $clock}]
             if {$lead < $worst} {
                 set worst $lead
             }
@@ -166,6 +167,7 @@ while {$lead < $lead_target && $lead_cells < $lead_cells_most} {
 if {$lead < $lead_target} {
     puts [format "cts: worst macro lead %.3f ns stays under %.2f ns" $lead $lead_target]
 }
+puts [format "cts: worst macro lead at the fast corner %.3f ns" [worst_lead $macro_pins min]]
 
 # Trunk rule: double width and spacing on every clock net above the leaves
 create_ndr -name clock_trunk -width *2 -spacing *2
