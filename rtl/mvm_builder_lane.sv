@@ -242,20 +242,21 @@ module mvm_builder_lane #(
                       : probe_b1[2] ? source_of(current_pu, 3, probe_b1[3], current_x) : source_of(current_pu, 4, probe_b2[3], current_x);
 
   // collocated candidate {found, distance, vector} for list X
-  function automatic logic [36:0] collocated(input logic [79:0] block, input logic list);
+  function automatic logic [36:0] collocated(input logic [79:0] block, input logic list, input logic backward_none,
+                                             input logic from_l0);
     logic used0;
     logic used1;
     logic chosen;
     used0 = block[31:28] != 4'hF;
     used1 = block[63:60] != 4'hF;
-    chosen = !used0 || (used1 && (nobwd ? list : col_l0));
+    chosen = !used0 || (used1 && (backward_none ? list : from_l0));
     return {used0 || used1, chosen ? block[79:72] : block[71:64], chosen ? block[59:32] : block[27:0]};
   endfunction
 
   // AMVP temporal candidate
   logic [36:0] amvp_collocated;
 
-  assign amvp_collocated = collocated((current_pu[1] && bottom_right) ? col[159:80] : col[79:0], current_x);
+  assign amvp_collocated = collocated((current_pu[1] && bottom_right) ? col[159:80] : col[79:0], current_x, nobwd, col_l0);
 
   // job context
   logic        first_valid;
