@@ -1221,13 +1221,14 @@ module mvm_tb;
   // ------------------------------------------------------------------
   // resets
 
-  // the agents hold their next request through the reset
+  // the search agents hold their next request through the reset; mode decision drops
+  // its own, since a list request of the old frame would wait for ever
   // the reset falls a quarter nanosecond after the caller's clock edge, so no check samples it in the same step
   task automatic pulse_reset(bit core, bit ring, real length_ns);
     #0.25;
     u_cs.hold_valid_in_reset = 1;
     u_fs.hold_valid_in_reset = 1;
-    u_md.hold_valid_in_reset = 1;
+    u_md.hold_valid_in_reset = 0;
     if (core)
       core_rst_n = 0;
     if (ring)
@@ -1398,6 +1399,7 @@ module mvm_tb;
 
   task automatic run_resets();
     int parity [4];
+    bit reset_done;
     watchdog_ns = 8_000_000;
     startup();
     configure_all(1);
@@ -1413,27 +1415,38 @@ module mvm_tb;
       slot = frame_slot(stream, parity[stream]);
       frame_slots.push_back(slot);
       frame_blocks.push_back(random_range(4, 20));
+      reset_done = 0;
       fork
-        search_client(PORT_CS, frame_slots, frame_blocks, 4, 6, 0);
-        search_client(PORT_FS, frame_slots, frame_blocks, 2, 6, 2);
-        md_frames(frame_slots, frame_blocks, 6);
+        begin
+          fork
+            search_client(PORT_CS, frame_slots, frame_blocks, 4, 6, 0);
+            search_client(PORT_FS, frame_slots, frame_blocks, 2, 6, 2);
+            md_frames(frame_slots, frame_blocks, 6);
+          join
+        end
         begin
           #(random_range(200, 6000) * 1.0 + random_range(0, 999) * 0.001);
           $display("round %0d: %s reset at %0t", round, kind == 0 ? "core" : kind == 1 ? "ring" : "both", $time);
           pulse_reset(kind != 1, kind != 0, minimum_reset_ns + random_range(0, 200));
+          reset_done = 1;
         end
       join_any
+      if (!reset_done) begin
+        $display("round %0d: %s reset after the traffic at %0t", round,
+                 kind == 0 ? "core" : kind == 1 ? "ring" : "both", $time);
+        pulse_reset(kind != 1, kind != 0, minimum_reset_ns + random_range(0, 200));
+      end
       disable fork;
       if (kind == 1) begin
         u_ring.idle(4);
       end else begin
         // the search requests held through the reset are served by a new start of their frame
-        u_md.drop_all();
+        md_frame_start(stream, parity[stream], random_refs(banks[stream]), 0);
         if (kind == 2)
           recommit(stream);
         else
           commit(stream);
-        md_frame_start(stream, parity[stream], random_refs(banks[stream]), 1);
+        u_md.wait_idle();
         md_fill_blocks(stream, parity[stream], 3);
       end
       wait_clients_idle(3000);
@@ -1467,6 +1480,7 @@ module mvm_tb;
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed + 7919 * test_name.len() + int'(test_name[0]));
+    clear_motion();
     $display("run %s, core clock %.3f ns", test_name, period_ns);
     case (test_name)
       "workload": run_workload();

@@ -299,6 +299,16 @@ package mvm_tb_pkg;
     end
   endfunction
 
+  // written entries start unavailable, so that stimulus copied from them is never unknown
+  function automatic void clear_motion();
+    foreach (bottom[s, y, e])
+      bottom[s][y][e] = NO_ENTRY;
+    foreach (right_column[s, y, x, i])
+      right_column[s][y][x][i] = NO_ENTRY;
+    foreach (announced[s, n])
+      announced[s][n] = '0;
+  endfunction
+
   function automatic void core_reset();
     current_slot = -1;
     for (int s = 0; s < 8; s++) begin
