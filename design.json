@@ -11,6 +11,7 @@
     "rtl/mvm_scale_round.sv",
     "rtl/mvm_scale.sv",
     "rtl/mvm_builder_merge.sv",
+    "rtl/mvm_builder_sequencer.sv",
     "rtl/mvm_builder_lane.sv",
     "rtl/mvm_builder_complete.sv",
     "rtl/mvm_builder.sv",
