@@ -89,8 +89,9 @@ module mvm_builder #(
                                    4'd3, 4'd6, 4'd7, 4'd2, 4'd15};
 
   // Lists by position, position p on lane p mod LANES. No merge list may take
-  // slot 0, where the merge temporal candidates are not ready yet.
-  localparam logic [59:0] ORDER = {4'd4, 4'd14, 4'd13, 4'd2, 4'd10, 4'd9, 4'd3, 4'd12, 4'd11,
+  // slot 0, where the merge temporal candidates are not ready yet, and the last
+  // two are merge lists, which finish a slot earlier than AMVP lists.
+  localparam logic [59:0] ORDER = {4'd4, 4'd2, 4'd14, 4'd13, 4'd10, 4'd9, 4'd3, 4'd12, 4'd11,
                                    4'd1, 4'd0, 4'd8, 4'd7, 4'd6, 4'd5};
 
   function automatic int lane_of(input int list);
@@ -141,18 +142,23 @@ module mvm_builder #(
     end
   end
 
-  // Above entries. A read granted before a new build_start is dropped when its data arrives.
+  // Above entries. A read granted before a new build_start is dropped when its
+  // data arrives. nb_above comes straight from the bank select, so the entries
+  // get their distances a cycle after they are taken.
   logic       above_taken;
+  logic       above_raw;
   logic [1:0] above_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nb_req <= 1'b0;
       above_pending <= '0;
+      above_raw <= 1'b0;
       above_taken <= 1'b0;
       neighbours[559:280] <= '0;
     end else begin
       above_pending <= {above_pending[0] && !build_start, nb_req && nb_grant && !build_start};
+      above_raw <= nb_valid && above_pending[1] && !build_start;
       if (build_start) begin
         nb_req <= 1'b1;
         above_taken <= 1'b0;
@@ -161,9 +167,14 @@ module mvm_builder #(
           nb_req <= 1'b0;
         end
         if (nb_valid && above_pending[1]) begin
-          above_taken <= 1'b1;
           for (int column = 1; column < 5; column++) begin
-            neighbours[70*(column + 3) +: 70] <= annotate(nb_above[64*column +: 64], distances0, distances1);
+            neighbours[70*(column + 3) +: 54] <= nb_above[64*column +: 54];
+          end
+        end
+        if (above_raw) begin
+          above_taken <= 1'b1;
+          for (int column = 4; column < 8; column++) begin
+            neighbours[70*column +: 70] <= annotate({10'd0, neighbours[70*column +: 54]}, distances0, distances1);
           end
         end
       end
@@ -214,19 +225,46 @@ module mvm_builder #(
     end
   end
 
-  // neighbours complete
-  logic fetching;
-  logic go;
+  // Neighbours complete. The merge temporal jobs go to scaler 0 as their blocks
+  // arrive, one a cycle, and go waits until at most two are left, so that they
+  // are issued before the first lane job, two cycles after go.
+  logic       fetching;
+  logic       go;
+  logic [3:0] prologue_waiting;
+  logic [3:0] prologue_issue;
+  logic [1:0] prologue_job;
+  logic [2:0] prologue_left;
 
-  assign go = fetching && above_taken && (&col_taken);
+  always_comb begin
+    prologue_issue = '0;
+    prologue_job = '0;
+    for (int job = 3; job >= 0; job--) begin
+      if (prologue_waiting[job]) begin
+        prologue_issue = 4'b0001 << job;
+        prologue_job = 2'(job);
+      end
+    end
+  end
+
+  assign prologue_left = 3'(prologue_waiting[0]) + 3'(prologue_waiting[1]) + 3'(prologue_waiting[2]) + 3'(prologue_waiting[3]);
+  assign go = fetching && above_taken && (&col_taken) && prologue_left <= 3'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetching <= 1'b0;
+      prologue_waiting <= '0;
     end else if (build_start) begin
       fetching <= 1'b1;
-    end else if (go) begin
-      fetching <= 1'b0;
+      prologue_waiting <= '0;
+    end else begin
+      if (go) begin
+        fetching <= 1'b0;
+      end
+      if (col_pending[1]) begin
+        prologue_waiting <= (prologue_waiting & ~prologue_issue) | (col_pending_second[1] ? 4'b1100 : 4'b0011);
+      end else begin
+        prologue_waiting <= prologue_waiting & ~prologue_issue;
+      end
     end
   end
 
@@ -278,32 +316,30 @@ module mvm_builder #(
 
   // Lanes 2s and 2s + 1 share scaler s three cycles apart, and pair s starts s
   // cycles after pair 0, so that lanes meet the merge unit in different cycles.
-  // Scaler 0 first takes the four merge temporal candidates, L0 and L1 of the
-  // centre block and then of the bottom-right block.
+  // Scaler 0 also takes the four merge temporal jobs, L0 and L1 of the centre
+  // block and then of the bottom-right block.
   localparam int PAIRS = (LANES + 1) / 2;
 
-  logic [7:0] go_delayed;
-  logic [3:0] prologue_issue;
-  logic [1:0] prologue_job;
+  // a merge temporal job is back five cycles after its issue: {valid, job} per cycle
+  logic       go_delayed;
+  logic [2:0] prologue_back [5];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      go_delayed <= '0;
+      go_delayed <= 1'b0;
+      for (int stage = 0; stage < 5; stage++) begin
+        prologue_back[stage] <= '0;
+      end
     end else if (build_start) begin
-      go_delayed <= '0;
+      go_delayed <= 1'b0;
+      for (int stage = 0; stage < 5; stage++) begin
+        prologue_back[stage] <= '0;
+      end
     end else begin
-      go_delayed <= {go_delayed[6:0], go};
-    end
-  end
-
-  // prologue job k goes in k cycles after go
-  assign prologue_issue = {go_delayed[2:0], go};
-
-  always_comb begin
-    prologue_job = '0;
-    for (int job = 0; job < 4; job++) begin
-      if (prologue_issue[job]) begin
-        prologue_job = 2'(job);
+      go_delayed <= go;
+      prologue_back[0] <= {|prologue_issue, prologue_job};
+      for (int stage = 1; stage < 5; stage++) begin
+        prologue_back[stage] <= prologue_back[stage - 1];
       end
     end
   end
@@ -368,7 +404,7 @@ module mvm_builder #(
       temporal <= '0;
     end else begin
       for (int job = 0; job < 4; job++) begin
-        if (go_delayed[4 + job]) begin
+        if (prologue_back[4] == {1'b1, 2'(job)}) begin
           temporal[25*job +: 25] <= ((job % 2 == 1) && !act_bslice) ? 25'd0
                                   : {outside(scaled[0][15:0]) || outside(scaled[0][31:16]), scaled[0][27:16], scaled[0][11:0]};
         end
@@ -398,7 +434,7 @@ module mvm_builder #(
       .clk            (clk),
       .rst_n          (rst_n),
       .start          (build_start),
-      .go             (go_delayed[1 + pair]),
+      .go             ((pair == 0) ? go : go_delayed),
       .refs           (refs),
       .nref0          (act_nref0),
       .nref1          (act_nref1),
@@ -615,26 +651,17 @@ module mvm_builder #(
     end
   end
 
-  // list reads
+  // List reads. The xbar answers mismatches itself, so list_ref is not needed here.
   logic       read_amvp;
   logic       read_complete;
-  logic       read_mismatch;
   logic [2:0] read_pu;
   logic       read_list;
   logic       read_beat;
-  logic [47:0] refs_padded;
-  logic [2:0]  announced;
-  logic [2:0]  announced_count;
-
-  assign refs_padded = {18'd0, refs};
-  assign announced = refs_padded[3*(2*list_pu + {2'd0, list_list}) +: 3];
-  assign announced_count = list_list ? act_nref1 : act_nref0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_amvp <= 1'b0;
       read_complete <= 1'b0;
-      read_mismatch <= 1'b0;
       read_pu <= '0;
       read_list <= 1'b0;
       read_beat <= 1'b0;
@@ -642,8 +669,6 @@ module mvm_builder #(
       if (list_issue) begin
         read_amvp <= list_kind == 3'd4;
         read_complete <= complete_request;
-        read_mismatch <= (list_kind == 3'd4)
-                      && ((list_ref != announced) || (announced >= announced_count) || (list_list && !act_bslice));
         read_pu <= list_pu;
         read_list <= list_list;
         read_beat <= list_beat;
@@ -651,7 +676,7 @@ module mvm_builder #(
     end
   end
 
-  // merge candidate half {overflow, index, y, x} from its code
+  // merge candidate half {overflow, index, y, x} from its code, with a zero vector in an unused list
   function automatic logic [27:0] merge_half(input logic [3:0] code, input logic list, input logic [559:0] entries,
                                              input logic [49:0] centre, input logic [49:0] bottom_right, input logic bslice);
     logic [69:0] entry;
@@ -661,7 +686,8 @@ module mvm_builder #(
     vector = code[0] ? bottom_right[25*list +: 25] : centre[25*list +: 25];
     index = 3'(code - 4'd10);
     if (code < 4'd8) begin
-      return list ? {1'b0, entry[53:51], entry[47:24]} : {1'b0, entry[50:48], entry[23:0]};
+      return list ? {1'b0, entry[53:51], (entry[53:51] == 3'd7) ? 24'd0 : entry[47:24]}
+                  : {1'b0, entry[50:48], (entry[50:48] == 3'd7) ? 24'd0 : entry[23:0]};
     end else if (code < 4'd10) begin
       return {vector[24], (list && !bslice) ? 3'd7 : 3'd0, vector[23:0]};
     end else begin
@@ -696,14 +722,10 @@ module mvm_builder #(
       end
     end
     if (read_amvp) begin
-      if (read_mismatch) begin
-        beat = {63'd0, 1'b1, 192'd0};
-      end else begin
-        if (read_complete) begin
-          amvp_list_data = completed;
-        end
-        beat = {128'd0, 32'd0, amvp_list_data[63:32], 32'd0, amvp_list_data[31:0]};
+      if (read_complete) begin
+        amvp_list_data = completed;
       end
+      beat = {128'd0, 32'd0, amvp_list_data[63:32], 32'd0, amvp_list_data[31:0]};
     end else if (read_beat) begin
       beat = {192'd0, merge_slot(merge_list[39:32], neighbours, temporal[49:0], temporal[99:50], act_bslice)};
     end else begin

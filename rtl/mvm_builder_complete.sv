@@ -109,6 +109,7 @@ module mvm_builder_complete (
   logic              product_pass;
   logic [14:0]       product_reciprocal;
   logic [8:0]        product_multiplier [2];
+  logic [1:0]        product_equal;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,6 +119,7 @@ module mvm_builder_complete (
       product_reciprocal <= '0;
       product_multiplier[0] <= '0;
       product_multiplier[1] <= '0;
+      product_equal <= '0;
     end else begin
       product_valid <= filling && !start;
       product_index <= fill_index;
@@ -127,6 +129,7 @@ module mvm_builder_complete (
         logic signed [8:0] target_signed;
         target_signed = 9'(signed'(target[2*int'(fill_pass) + half]));
         product_multiplier[half] <= negative ? -target_signed : target_signed;
+        product_equal[half] <= fill_distance == target[2*int'(fill_pass) + half];
       end
     end
   end
@@ -136,6 +139,7 @@ module mvm_builder_complete (
   logic [3:0]  write_index;
   logic        write_pass;
   logic [23:0] write_product [2];
+  logic [1:0]  write_equal;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,17 +148,19 @@ module mvm_builder_complete (
       write_pass <= 1'b0;
       write_product[0] <= '0;
       write_product[1] <= '0;
+      write_equal <= '0;
     end else begin
       write_valid <= product_valid && !start;
       write_index <= product_index;
       write_pass <= product_pass;
+      write_equal <= product_equal;
       for (int half = 0; half < 2; half++) begin
         write_product[half] <= 24'(signed'(product_multiplier[half]) * signed'({9'd0, product_reciprocal}));
       end
     end
   end
 
-  // factors into the table
+  // factors into the table, 256 where the distance equals the target
   logic [12:0] write_factor [2];
 
   for (genvar half = 0; half < 2; half++) begin : factor_units
@@ -177,7 +183,7 @@ module mvm_builder_complete (
       for (int half = 0; half < 2; half++) begin
         for (int index = 0; index < 14; index++) begin
           if (write_index == 4'(index)) begin
-            factor_table[2*int'(write_pass) + half][index] <= write_factor[half];
+            factor_table[2*int'(write_pass) + half][index] <= write_equal[half] ? 13'd256 : write_factor[half];
           end
         end
       end

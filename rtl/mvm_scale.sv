@@ -18,6 +18,7 @@ module mvm_scale (
   logic signed [8:0] target_signed;
   logic [14:0]       reciprocal_q;
   logic [8:0]        multiplier_q;
+  logic              equal_q;
 
   mvm_scale_rom rom (
     .distance   (distance),
@@ -35,28 +36,34 @@ module mvm_scale (
     if (!rst_n) begin
       reciprocal_q <= '0;
       multiplier_q <= '0;
+      equal_q <= 1'b0;
       vector_early <= '0;
     end else begin
       reciprocal_q <= reciprocal;
       multiplier_q <= negative ? -target_signed : target_signed;
+      equal_q <= distance == target;
       vector_early <= {vector_y, vector_x};
     end
   end
 
   // tb * tx
   logic [23:0] product_q;
+  logic        equal_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_q <= '0;
+      equal_late <= 1'b0;
       vector_late <= '0;
     end else begin
       product_q <= 24'(signed'(multiplier_q) * signed'({9'd0, reciprocal_q}));
+      equal_late <= equal_q;
       vector_late <= vector_early;
     end
   end
 
-  // factor
+  // A vector whose distance equals the target's stays unscaled. The formula can
+  // give 255 or 257 there, so the factor is forced to 256, which rounds back to the vector.
   logic [12:0] factor;
   logic [12:0] factor_q;
   logic [13:0] vector_x_q;
@@ -73,7 +80,7 @@ module mvm_scale (
       vector_x_q <= '0;
       vector_y_q <= '0;
     end else begin
-      factor_q <= factor;
+      factor_q <= equal_late ? 13'd256 : factor;
       vector_x_q <= vector_late[13:0];
       vector_y_q <= vector_late[27:14];
     end
