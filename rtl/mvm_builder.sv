@@ -226,7 +226,7 @@ module mvm_builder #(
   end
 
   // Neighbours complete. The merge temporal jobs go to scaler 0 as their blocks
-  // arrive, one a cycle, and go waits until at most two are left, so that they
+  // arrive, one per cycle, and go waits until at most two are left, so that they
   // are issued before the first lane job, two cycles after go.
   logic       fetching;
   logic       go;
@@ -320,7 +320,7 @@ module mvm_builder #(
   // block and then of the bottom-right block.
   localparam int PAIRS = (LANES + 1) / 2;
 
-  // a merge temporal job is back five cycles after its issue: {valid, job} per cycle
+  // merge temporal jobs in flight as {valid, job}, back after five cycles
   logic       go_delayed;
   logic [2:0] prologue_back [5];
 
