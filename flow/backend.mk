@@ -10,6 +10,8 @@ BACKEND_SDC ?= constraints/func.sdc
 SIGNOFF_DIR ?= build/signoff/mvm
 OPENROAD ?= openroad
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+MACRO_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 PYTHON ?= python3
 
 BACKEND_ENV = BACKEND_OUT=$(BACKEND_DIR) SDC=$(BACKEND_SDC) PLACED_DB=$(PLACED_DB)
@@ -85,7 +87,8 @@ check-four-state: $(BACKEND_DIR)/eco.done | require-tools
 	NETLIST_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/sim_four_state.py $(BACKEND_DIR)/final.v $(CHECKS_DIR)/four_state
 
 check-supply: $(BACKEND_DIR)/eco.done
-	$(PYTHON) scripts/check_supply.py $(BACKEND_DIR)/final.def $(TECH_LEF) $(SIGNOFF_DIR)/ir $(CHECKS_DIR)/supply
+	$(PYTHON) scripts/check_supply.py $(BACKEND_DIR)/final.def $(TECH_LEF) $(SIGNOFF_DIR)/ir $(CHECKS_DIR)/supply \
+		$(addprefix --macro-lef ,$(MACRO_LEFS))
 
 check-clock: $(BACKEND_DIR)/views.done
 	@mkdir -p $(CHECKS_DIR); \

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Static drop and supply current density at 1.25 times the sustained run's power.
 
-usage: check_supply.py DEF TECH_LEF IR_DIR OUT_DIR [--supply VOLTS] [--nets VDD,VSS]
+usage: check_supply.py DEF TECH_LEF IR_DIR OUT_DIR [--macro-lef LEF].. [--supply VOLTS] [--nets VDD,VSS]
 """
 
 import argparse
@@ -86,7 +86,52 @@ def read_lef_limits(path):
     return limits, between, tech_cuts
 
 
-def read_def_supply(path, nets, tech_cuts):
+def read_macro_pins(paths):
+    """Supply pin rectangles of each macro in its own LEF, by layer."""
+    macros = {}
+    for path in paths:
+        macro = None
+        supply = False
+        layer = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = {"size": None, "pins": []}
+                macros[words[1]] = macro
+            elif macro is None:
+                continue
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                supply = False
+            elif words[0] == "USE":
+                supply = words[1] in ("POWER", "GROUND")
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and supply:
+                macro["pins"].append((layer, tuple(float(value) for value in words[1:5])))
+    return macros
+
+
+def place_box(box, origin, size, orientation):
+    x1, y1, x2, y2 = box
+    width, height = size
+    if orientation == "N":
+        corners = (x1, y1, x2, y2)
+    elif orientation == "FS":
+        corners = (x1, height - y2, x2, height - y1)
+    elif orientation == "S":
+        corners = (width - x2, height - y2, width - x1, height - y1)
+    elif orientation == "FN":
+        corners = (width - x2, y1, width - x1, y2)
+    else:
+        raise CheckError(f"macro orientation {orientation} is not handled")
+    return (origin[0] + corners[0], origin[1] + corners[1], origin[0] + corners[2], origin[1] + corners[3])
+
+
+def read_def_supply(path, nets, tech_cuts, macros):
     """Supply wires (layer, box, width) and vias (cut layer, cuts, box) of the DEF."""
     text = Path(path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -118,6 +163,14 @@ def read_def_supply(path, nets, tech_cuts):
                 for layer in re.findall(r"\+ RECT (\S+)", entry):
                     counts[layer] += 1
                 via_cuts[name.group(1)] = dict(counts)
+    # Macro supply pins, on every net, since shapes of two nets never overlap
+    macro_shapes = []
+    for name, master, x, y, orientation in re.findall(
+            r"\n\s*- (\S+) (\S+)(?: \+ \w+ \S+)* \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text):
+        if master in macros and macros[master]["size"]:
+            for layer, box in macros[master]["pins"]:
+                placed = place_box(box, (int(x) / units, int(y) / units), macros[master]["size"], orientation)
+                macro_shapes.append((layer, placed))
     special = re.search(r"\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS", text, re.S)
     if not special:
         raise CheckError(f"{path} has no SPECIALNETS")
@@ -170,6 +223,9 @@ def read_def_supply(path, nets, tech_cuts):
                     box = (min(x1, x2) / units - half, min(y1, y2) / units - half,
                            max(x1, x2) / units + half, max(y1, y2) / units + half)
                     wires[(net, layer)].append((box, width))
+    for net in nets:
+        for layer, box in macro_shapes:
+            wires[(net, layer)].append((box, min(box[2] - box[0], box[3] - box[1])))
     return wires, vias, die
 
 
@@ -229,17 +285,19 @@ def main():
     parser.add_argument("out_dir")
     parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--nets", default="VDD,VSS")
+    parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a macro, for its supply pins")
     arguments = parser.parse_args()
     try:
         nets = arguments.nets.split(",")
-        for path in [arguments.def_file, arguments.tech_lef] + [
+        for path in [arguments.def_file, arguments.tech_lef] + arguments.macro_lef + [
                 Path(arguments.ir_dir) / f"{net}.{kind}.csv" for net in nets for kind in ("voltage", "current")]:
             if not Path(path).is_file():
                 raise CheckError(f"{path} is missing")
         limits, between, tech_cuts = read_lef_limits(arguments.tech_lef)
         if not limits:
             raise CheckError(f"{arguments.tech_lef} gives no DCCURRENTDENSITY")
-        wires, vias, die = read_def_supply(arguments.def_file, nets, tech_cuts)
+        macros = read_macro_pins(arguments.macro_lef)
+        wires, vias, die = read_def_supply(arguments.def_file, nets, tech_cuts, macros)
         out = Path(arguments.out_dir)
         out.mkdir(parents=True, exist_ok=True)
 
