@@ -46,7 +46,7 @@ set col_width [expr {[[[ord::get_db] findMaster $col_macro] getWidth] / double($
 # Bank strips: bank n + 4 mirrors bank n across the middle band
 set west_x [expr {$core_margin + $bank_edge_margin}]
 set east_x [expr {$die_width - $core_margin - $bank_edge_margin - $line_width}]
-set row_a [expr {$upper_group_top - $line_height}]
+set row_a [expr {$die_height - $core_margin - $north_band - $line_height}]
 set row_b [expr {$row_a - $bank_channel - $line_height}]
 set row_d $lower_group_bottom
 set row_c [expr {$row_d + $line_height + $bank_channel}]

@@ -29,12 +29,12 @@ add_pdn_stripe -grid spread -layer $top_layer -width $tm1_strap_width -pitch $tm
     -offset [expr {$tm1_strap_pitch / 4}] -extend_to_boundary
 add_pdn_connect -grid spread -layers [list $strap_layer $top_layer]
 
-# Macro grids: the Metal5 straps cross the macros' upright Metal4 supply pins. A
-# 20 um pitch puts a VDD strap over the periphery and over the array supply in
-# either orientation.
+# Macro grids: the Metal5 straps cross the macros' upright Metal4 supply pins. VDD
+# straps 12 um and 50 um from the macro's lower edge land on both the periphery
+# supply (VDD!) and the array supply (VDDARRAY!) in either orientation.
 define_pdn_grid -name macros -macro -cells [list $line_macro $col_macro] -halo $macro_halo
 add_pdn_stripe -grid macros -layer $strap_layer -width $macro_strap_width -pitch $macro_strap_pitch \
-    -offset $macro_strap_offset
+    -offset $macro_strap_offset -starts_with POWER
 add_pdn_connect -grid macros -layers [list Metal4 $strap_layer]
 add_pdn_connect -grid macros -layers [list $strap_layer $top_layer]
 

@@ -8,8 +8,8 @@ set thread_count 8
 
 # Outline, sized at 53% from the first full synthesis, and the utilization
 # allowed once scan and repair have added their cells
-set die_width 2370.0
-set die_height 1580.0
+set die_width 2280.0
+set die_height 1520.0
 set core_margin 10.0
 set site CoreSite
 set utilization_low 0.50
@@ -18,7 +18,7 @@ set utilization_high 0.68
 # Bank groups, both with the row above in R0 and the row below in MX
 set bank_edge_margin 120.0
 set bank_channel 120.0
-set upper_group_top 1420.0
+set north_band 80.0
 set lower_group_bottom 300.0
 
 # Collocated macros along the south edge, pins down
@@ -39,14 +39,14 @@ set rail_width 0.44
 set strap_layer Metal5
 set top_layer TopMetal1
 set m5_strap_width 2.0
-set m5_strap_pitch 60.48
+set m5_strap_pitch 120.96
 set m5_strap_rows 7
 set tm1_strap_width 6.0
 set tm1_strap_pitch 80.0
 set rail_via_columns 4
 set macro_strap_width 3.0
-set macro_strap_pitch 20.0
-set macro_strap_offset 2.0
+set macro_strap_pitch 38.0
+set macro_strap_offset 12.0
 set taps_per_edge 5
 set tap_length 10.0
 
@@ -60,7 +60,7 @@ set grt_adjustment 0.3
 
 # Placement and repair. Latches, three-state drivers and the unscanned flops stay
 # out; delay cells are kept for hold repair after the clock tree.
-set place_density 0.62
+set place_density 0.58
 set capture_depth 5
 set capture_density 0.5
 set layout_dont_use {sg13g2_dfrbp* sg13g2_sdfbbp* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Congestion map: congestion.py REPORT DEF PNG, gcells over their capacity in red over the macros."""
+"""Congestion map: congestion_map.py REPORT DEF PNG, gcells over their capacity in red over the macros."""
 import re
 import struct
 import sys
