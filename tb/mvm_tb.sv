@@ -290,6 +290,9 @@ module mvm_tb;
       limit = watchdog_ns;
     #(limit * 1.0);
     fail($sformatf("watchdog: %s still running after %0d ns", test_name, limit));
+    $display("  frame slot %0d, P %0d, write-back beats waiting %0d, valid %0d ready %0d, AXI bursts %0d read %0d written",
+             current_slot, current_slot >= 0 ? frame_p[current_slot] : -1, u_wb.waiting.size(), md_wb_valid,
+             md_wb_ready, u_axr.burst_count, u_axw.burst_count);
     finish_run();
   end
 
@@ -504,6 +507,7 @@ module mvm_tb;
   logic [63:0] forced_entries [16];
   logic [29:0] forced_refs;
   bit force_motion;
+  int invalid_refs_percent;
 
   // the fifteen list requests of block (x, y)
   task automatic md_send_lists(int stream, int parity, int x, int y, logic [29:0] refs, bit bslice,
@@ -567,6 +571,8 @@ module mvm_tb;
       endcase
     end
     refs_next = random_refs(bank);
+    if (chance(invalid_refs_percent))
+      refs_next[3 * random_range(0, 9) +: 3] = chance(50) ? 3'd7 : 3'(bank_count(bank, random_range(0, 1)));
     if (force_block) begin
       entries = forced_entries;
       refs_next = forced_refs;
@@ -580,7 +586,14 @@ module mvm_tb;
   // write-back only, without list requests
   task automatic md_fill_blocks(int stream, int parity, int count);
     int slot = frame_slot(stream, parity);
-    for (int n = frame_p[slot] + 1; n < count; n++) begin
+    md_queue_blocks(stream, parity, frame_p[slot] + 1, count);
+    while (frame_p[slot] < count - 1)
+      @(posedge core_clk);
+  endtask
+
+  task automatic md_queue_blocks(int stream, int parity, int first, int count);
+    int slot = frame_slot(stream, parity);
+    for (int n = first; n < count; n++) begin
       logic [63:0] entries [16];
       int x = n % BLOCKS_X;
       int y = n / BLOCKS_X;
@@ -588,8 +601,6 @@ module mvm_tb;
         entries[i] = with_cost(random_motion(slot, x, y, active[slot], 5));
       u_wb.send_block(stream, parity, x, y, entries, random_refs(active[slot]));
     end
-    while (frame_p[slot] < count - 1)
-      @(posedge core_clk);
   endtask
 
   // search clients work on blocks up to `ahead` past P + 1, into the next frame too
@@ -1070,7 +1081,8 @@ module mvm_tb;
       set_collocated(bank_rbase(banks[0]), x + 1, 0, 0, col_entry(1500, -2047, 5));
     end
 
-    // block 0 announces indices above 0
+    // block 0 announces indices above 0, and some later blocks announce ones out of range
+    invalid_refs_percent = 15;
     md_frame_start(0, 0, 30'b001_010_000_011_001_001_010_011_001_010, 1);
     for (int n = 0; n < BLOCKS_X + case_x - 1; n++)
       lists_block(0, 0, n % BLOCKS_X, n / BLOCKS_X, 25);
@@ -1136,7 +1148,7 @@ module mvm_tb;
 
   task automatic run_stall();
     int frame_slots [$] = '{0};
-    int frame_blocks [$] = '{BLOCKS_X + 60};
+    int frame_blocks [$] = '{60};
     int cs_before;
     int blocks_before;
     watchdog_ns = 6_000_000;
@@ -1163,15 +1175,23 @@ module mvm_tb;
         check(u_cs.completed_count - cs_before >= 2 * (frame_p[0] - blocks_before),
               $sformatf("coarse search got %0d responses while fine search stalled",
                         u_cs.completed_count - cs_before));
-
-        // the write port held for 2,000 cycles while row 0 drains
-        while (writes.size() == 0)
-          @(posedge core_clk);
-        u_axw.wready_low_until = cycle + 2000;
-        u_axw.awready_percent = 20;
-        u_md.ready_percent = 60;
       end
     join
+
+    // W held from row 0 on: once both staging rows are full, write-back waits
+    u_md.ready_percent = 60;
+    u_axw.awready_percent = 20;
+    u_axw.wready_low_until = cycle + 1_000_000;
+    md_queue_blocks(0, 0, frame_p[0] + 1, 2 * BLOCKS_X + 1);
+    while (writes.size() < 8)
+      @(posedge core_clk);
+    core_cycles(600);
+    check(frame_p[0] >= 2 * BLOCKS_X - 2 && frame_p[0] <= 2 * BLOCKS_X - 1 && md_wb_valid && !md_wb_ready,
+          $sformatf("write-back at P %0d with both staging rows held, valid %0d ready %0d", frame_p[0],
+                    md_wb_valid, md_wb_ready));
+    u_axw.wready_low_until = cycle;
+    while (frame_p[0] < 2 * BLOCKS_X)
+      @(posedge core_clk);
     wait_clients_idle(2000);
     wait_writes_drained(3000);
     check_status("after the stalls");
@@ -1258,7 +1278,6 @@ module mvm_tb;
     commit(stream);
   endtask
 
-  int drain_resets = 2;
 
   task automatic run_core_reset();
     int frame_slots [$] = '{0};
@@ -1315,8 +1334,8 @@ module mvm_tb;
     end
 
     // at beats of a drain burst
-    for (int i = 0; i < drain_resets; i++) begin
-      int beat = i == 0 ? 0 : i == 1 ? 23 : i == 2 ? 14 : 6;
+    for (int i = 0; i < 9; i++) begin
+      int beat = i < 8 ? 2 * i : 29;
       int start;
       md_frame_start(0, i % 2, random_refs(banks[0]), 1);
       md_fill_blocks(0, i % 2, BLOCKS_X);
