@@ -85,3 +85,7 @@ foreach inst [$block getInsts] {
             [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
 }
+
+# Every supply shape, macro pins included, reaches the taps
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -6,8 +6,8 @@ set line_macro RM_IHPSG13_1P_64x64_c2_bm_bist
 set col_macro RM_IHPSG13_1P_256x32_c2_bm_bist
 set thread_count 8
 
-# Outline, sized at 53% from the first full synthesis, and the utilization
-# allowed once scan and repair have added their cells
+# Outline, a 1.5:1 rectangle at 53% of the synthesized area, macros included, and
+# the utilization allowed once scan and repair have added their cells
 set die_width 2280.0
 set die_height 1520.0
 set core_margin 10.0
@@ -58,8 +58,8 @@ set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set grt_adjustment 0.3
 
-# Placement and repair. Latches, three-state drivers and the unscanned flops stay
-# out; delay cells are kept for hold repair after the clock tree.
+# Placement and repair. Latches, three-state drivers and plain flops stay out, and
+# delay cells wait for hold repair after the clock tree.
 set place_density 0.58
 set capture_depth 5
 set capture_density 0.5

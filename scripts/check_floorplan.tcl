@@ -61,6 +61,27 @@ foreach inst $macros {
 verdict macro_count [expr {[llength $lines] != 8 || [llength $cols] != 4}] \
     "[llength $lines] line store and [llength $cols] collocated macros, 8 and 4 expected"
 
+# Macros inside the core, apart and on the manufacturing grid
+set wrong {}
+set grid [expr {round(0.005 * $dbu)}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend wrong "[$inst getName] outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        lappend wrong "[$inst getName] off the grid"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax]
+                && [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {
+            lappend wrong "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+verdict macro_places [expr {[llength $wrong] > 0}] "[llength $wrong] faults [join $wrong {, }]"
+
 # Of the four bank rows, the lower row of each group is mirrored so that its pins face the row above
 set rows [lsort -integer -unique [lmap inst $lines { [$inst getBBox] yMin }]]
 set wrong {}
