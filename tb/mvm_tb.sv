@@ -247,9 +247,8 @@ module mvm_tb;
   end
 
   // nothing is offered while the core is in reset
-  bit core_reset_held;
   always @(posedge core_clk) begin
-    if (!core_rst_n && core_reset_held) begin
+    if (!core_rst_n) begin
       check(!cs_req_ready && !fs_req_ready && !md_req_ready && !md_wb_ready,
             "a ready output is 1 during core reset");
       check(!cs_resp_valid && !fs_resp_valid && !md_resp_valid,
@@ -257,7 +256,6 @@ module mvm_tb;
       check(!axr_arvalid && !axr_rready && !axw_awvalid && !axw_wvalid && !axw_bready,
             "an AXI valid or ready is 1 during core reset");
     end
-    core_reset_held = !core_rst_n;
   end
 
   always @(negedge core_rst_n)
@@ -904,6 +902,21 @@ module mvm_tb;
       check_status("after a COMMIT while busy");
     end
 
+    // a pending write while the commit is busy is ignored
+    begin
+      logic [15:0] returned;
+      logic [15:0] mode = pending.regs[0];
+      u_ring.push(1'b1, {2'd1, 4'(RING_NODE), 10'(REG_COMMIT)}, 0, 0);
+      u_ring.push(1'b0, 16'd1, 0, 0);
+      u_ring.packet(1, RING_NODE, REG_MODE, mode ^ 16'h0155, returned);
+      committed[1] = pending;
+      commit_valid[1] = 1;
+      ring_cycles(30);
+      u_ring.read(REG_MODE, returned);
+      check(returned == mode, $sformatf("MODE written while a commit was busy reads %04h, was %04h", returned, mode));
+      check_status("after a write while a commit was busy");
+    end
+
     // status bits clear when read
     u_wb.send_beat(2, 0, 50, 3, 0, 0, '0);
     u_wb.wait_idle();
@@ -1258,17 +1271,17 @@ module mvm_tb;
     ring_rst_n = 1;
   endtask
 
-  // nothing may be taken while in reset or in the first two edges after it
+  // nothing may be taken in reset, nor before two cycles have passed after the second synchronizer stage
   int edges_since_core_reset = 100;
   always @(posedge core_clk) begin
     if (!core_rst_n)
       edges_since_core_reset = 0;
     else if (edges_since_core_reset < 100)
       edges_since_core_reset++;
-    if (edges_since_core_reset <= 2)
+    if (edges_since_core_reset <= 4)
       check(!(cs_req_valid && cs_req_ready) && !(fs_req_valid && fs_req_ready) &&
             !(md_req_valid && md_req_ready) && !(md_wb_valid && md_wb_ready),
-            "a request was accepted during core reset or within two edges of its end");
+            $sformatf("a request was accepted %0d edges after the core reset ended", edges_since_core_reset));
   end
 
   real minimum_reset_ns = 3 * 50.0 + 1.0;
