@@ -31,6 +31,9 @@ set macro_max_skew 0.5
 set clock_root_cell sg13g2_buf_16
 set clock_gate_cell sg13g2_slgcp_1
 set lead_cell sg13g2_dlygate4sd3_1
+
+# The macros need a lead of 1.1 ns at the slow corner for the hold of their data
+# pins, and 0.1 ns is kept for routing
 set lead_target 1.2
 set lead_cells_most 8
 set hold_margin 0.1
@@ -100,13 +103,12 @@ foreach clock_port {core_clk ring_clk} {
 
 # Macro branch from the clock port
 set port_net [[$block findBTerm core_clk] getNet]
-set register_roots [$port_net getITerms]
 set branch_net [odb::dbNet_create $block macro_clk]
 set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_cell] macro_clk_root]
 [$branch_root findITerm A] connect $port_net
 [$branch_root findITerm X] connect $branch_net
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-$branch_root setLocation [$port_box xMin] [expr {[$port_box yMin] - 20000}]
+$branch_root setLocation [$port_box xMin] [expr {[$port_box yMin] - round(20.0 * [$block getDbUnitsPerMicron])}]
 $branch_root setPlacementStatus PLACED
 foreach gate $macro_gates {
     [$gate findITerm CLK] connect $branch_net
