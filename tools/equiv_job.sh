@@ -10,11 +10,7 @@ platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram_views=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist; do
-  if [ -e "$platform/lib/${macro}_slow_1p08V_125C.lib" ]; then
-    libs+=("$platform/lib/${macro}_slow_1p08V_125C.lib")
-  else
-    libs+=("$sram_views/lib/${macro}_slow_1p08V_125C.lib")
-  fi
+  libs+=("$sram_views/lib/${macro}_slow_1p08V_125C.lib")
 done
 
 # eqcheck refuses paths through links and inputs in its own folder

@@ -6,18 +6,14 @@ file mkdir $out_dir
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# Slow corner, standard cells first so that their units hold. The platform's
-# macro views come before the kit's, as in the layout and in sign-off.
+# Slow corner, standard cells first so that their units hold; the macros' views
+# are the kit's own, as in the layout
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-    set views $sram_views
-    if {[file exists $platform/lef/$macro.lef]} {
-        set views $platform
-    }
-    read_liberty $views/lib/${macro}_slow_1p08V_125C.lib
-    read_lef $views/lef/$macro.lef
+    read_liberty $sram_views/lib/${macro}_slow_1p08V_125C.lib
+    read_lef $sram_views/lef/$macro.lef
 }
 
 # Scan flops come in after the floorplan. Latches, three-state drivers, delay cells
