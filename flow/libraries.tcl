@@ -4,12 +4,9 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# The platform's macro views come before the kit's, as in sign-off
+# The kit's own macro views. The platform's copy of the 64x64 Liberty gives A_DOUT
+# a limit of 6.4e-14 pF where the kit has 0.064 pF, which no driver could meet.
 foreach macro [list $line_macro $col_macro] {
-    set views $sram_views
-    if {[file exists $platform/lef/$macro.lef]} {
-        set views $platform
-    }
-    read_lef $views/lef/$macro.lef
-    read_liberty $views/lib/${macro}_slow_1p08V_125C.lib
+    read_lef $sram_views/lef/$macro.lef
+    read_liberty $sram_views/lib/${macro}_slow_1p08V_125C.lib
 }

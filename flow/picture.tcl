@@ -3,11 +3,7 @@ source flow/settings.tcl
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro [list $line_macro $col_macro] {
-    set views $sram_views
-    if {[file exists $platform/lef/$macro.lef]} {
-        set views $platform
-    }
-    read_lef $views/lef/$macro.lef
+    read_lef $sram_views/lef/$macro.lef
 }
 read_def $::env(DEF)
 
