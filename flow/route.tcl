@@ -33,13 +33,13 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 global_route -congestion_report_file $out/congestion.rpt -verbose
 
-# Timing at global route, hold first since the wires make it worse
+# Timing at global route, then the routes of what the repair changed
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
-global_route -start_incremental
 global_route -end_incremental
 
 # Antennas on the global routes
