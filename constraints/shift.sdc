@@ -12,4 +12,4 @@ set search_budget [expr {0.5 * $core_period}]
 set decision_budget [expr {0.5 * $core_period}]
 set axi_budget [expr {0.5 * $core_period}]
 source constraints/ports.sdc
-source constraints/resets_shift.sdc
+source constraints/resets.sdc
