@@ -47,6 +47,7 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/place.odb $(FLOW_COMMON) flow/grt.tcl
 	$(FLOW_ENV) $(PNR) flow/grt.tcl > $(FLOW_DIR)/grt.log 2>&1 \
 		|| { tail -30 $(FLOW_DIR)/grt.log; exit 1; }
 	grep -A12 "Final congestion report" $(FLOW_DIR)/grt.log
+	grep GRT-9038 $(FLOW_DIR)/grt.log | tail -1
 	python3 scripts/congestion_map.py $(FLOW_DIR)/congestion.rpt $(FLOW_DIR)/grt.def $(FLOW_DIR)/congestion.png
 
 # Placement timing in the functional and BIST modes
