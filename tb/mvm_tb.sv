@@ -246,9 +246,10 @@ module mvm_tb;
     current_snapshot = current_slot;
   end
 
-  // nothing is offered while the core is in reset
+  // nothing is offered while the core is in reset; the first edge is not judged, because a
+  // random start state can give the synchronized reset no falling edge before it
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n && cycle > 0) begin
       check(!cs_req_ready && !fs_req_ready && !md_req_ready && !md_wb_ready,
             "a ready output is 1 during core reset");
       check(!cs_resp_valid && !fs_resp_valid && !md_resp_valid,
@@ -408,7 +409,7 @@ module mvm_tb;
   // mode decision model
 
   int decision_cycles = 40;
-  int parity_of [4];
+  int parity_of [4] = '{default: 0};
 
   function automatic logic [29:0] random_refs(bank_t bank);
     logic [29:0] refs;
@@ -500,12 +501,12 @@ module mvm_tb;
         @(posedge core_clk);
   endtask
 
-  logic [63:0] first_pu_motion [5];
-  bit force_block;
-  logic [63:0] forced_entries [16];
-  logic [29:0] forced_refs;
-  bit force_motion;
-  int invalid_refs_percent;
+  logic [63:0] first_pu_motion [5] = '{default: 0};
+  bit force_block = 0;
+  logic [63:0] forced_entries [16] = '{default: 0};
+  logic [29:0] forced_refs = 0;
+  bit force_motion = 0;
+  int invalid_refs_percent = 0;
 
   // the fifteen list requests of block (x, y)
   task automatic md_send_lists(int stream, int parity, int x, int y, logic [29:0] refs, bit bslice,

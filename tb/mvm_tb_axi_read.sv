@@ -27,20 +27,20 @@ module mvm_tb_axi_read (
   int arready_percent = 100;
   int rvalid_percent = 100;
   int latency = 4;
-  int error_percent;
+  int error_percent = 0;
   int error_beats [$];
   bit check_addresses = 1;
 
   read_burst_t bursts [$];
-  int beat;
-  int beat_count;
-  int burst_count;
-  int error_count;
-  logic [31:0] last_address;
-  longint last_beat_cycle;
+  int beat = 0;
+  int beat_count = 0;
+  int burst_count = 0;
+  int error_count = 0;
+  logic [31:0] last_address = 0;
+  longint last_beat_cycle = 0;
 
-  logic held_valid;
-  logic [31:0] held_address;
+  logic held_valid = 0;
+  logic [31:0] held_address = 0;
 
   initial begin
     arready = 0;

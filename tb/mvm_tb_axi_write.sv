@@ -24,27 +24,27 @@ module mvm_tb_axi_write (
   // settings, set by the test
   int awready_percent = 100;
   int wready_percent = 100;
-  longint wready_low_until;
+  longint wready_low_until = 0;
   int latency = 3;
-  int error_percent;
+  int error_percent = 0;
   int error_bursts [$];
 
-  int burst_count;
-  int beat;
-  int beat_count;
-  int data_bursts;
-  int responses;
-  int b_issued;
-  int error_count;
-  int outstanding;
-  int outstanding_worst;
+  int burst_count = 0;
+  int beat = 0;
+  int beat_count = 0;
+  int data_bursts = 0;
+  int responses = 0;
+  int b_issued = 0;
+  int error_count = 0;
+  int outstanding = 0;
+  int outstanding_worst = 0;
   longint response_due [$];
 
-  logic held_aw;
-  logic [31:0] held_awaddr;
-  logic held_w;
-  logic [127:0] held_wdata;
-  logic held_wlast;
+  logic held_aw = 0;
+  logic [31:0] held_awaddr = 0;
+  logic held_w = 0;
+  logic [127:0] held_wdata = 0;
+  logic held_wlast = 0;
 
   initial begin
     awready = 0;

@@ -28,20 +28,20 @@ module mvm_tb_client #(
   // stimulus settings, set by the test
   int valid_percent = 100;
   int ready_percent = 100;
-  longint ready_low_until;
-  bit hold_valid_in_reset;
+  longint ready_low_until = 0;
+  bit hold_valid_in_reset = 0;
 
   request_t waiting [$];
   response_t outstanding [$];
   response_t done [$];
-  int accepted_count;
-  int completed_count;
-  int slot_outstanding [8];
-  bit keep_done;
+  int accepted_count = 0;
+  int completed_count = 0;
+  int slot_outstanding [8] = '{default: 0};
+  bit keep_done = 0;
 
   beat_t held_data;
-  bit held_last;
-  bit was_stalled;
+  bit held_last = 0;
+  bit was_stalled = 0;
 
   function automatic bit idle();
     return waiting.size() == 0 && outstanding.size() == 0 && !req_valid;

@@ -80,9 +80,9 @@ package mvm_tb_pkg;
   } fetch_t;
 
   // bookkeeping
-  longint cycle;
-  int checks;
-  int failures;
+  longint cycle = 0;
+  int checks = 0;
+  int failures = 0;
   string test_name;
 
   function automatic void fail(string what);
@@ -169,9 +169,9 @@ package mvm_tb_pkg;
 
   bank_t pending;
   bank_t committed [4];
-  bit commit_valid [4];
+  bit commit_valid [4] = '{default: 0};
   bank_t active [8];
-  bit active_valid [8];
+  bit active_valid [8] = '{default: 0};
 
   function automatic int bank_index(int address);
     return address - REG_MODE;
@@ -264,29 +264,29 @@ package mvm_tb_pkg;
 
   int current_slot = -1;
   int current_snapshot = -1;
-  int frame_p [8];
-  int p_snapshot [8];
-  int p_earlier [4][8];
-  logic [29:0] next_refs;
+  int frame_p [8] = '{default: 0};
+  int p_snapshot [8] = '{default: 0};
+  int p_earlier [4][8] = '{default: '{default: 0}};
+  logic [29:0] next_refs = 0;
   logic [29:0] announced [8][BLOCKS];
   logic [63:0] bottom [8][BLOCKS_Y][480];
   logic [63:0] right_column [8][BLOCKS_Y][BLOCKS_X][4];
   longint advance_cycle [$];
   int advance_block [$];
   int advance_frame [$];
-  int frame_count;
-  bit wb_dropped_seen;
-  bit axr_error_seen;
-  bit axw_error_seen;
+  int frame_count = 0;
+  bit wb_dropped_seen = 0;
+  bit axr_error_seen = 0;
+  bit axw_error_seen = 0;
 
   // expected AXI traffic
   fetch_t fetches [$];
   burst_t writes [$];
-  int writes_address_done;
-  int writes_data_done;
-  logic [31:0] stage_entries [240];
+  int writes_address_done = 0;
+  int writes_data_done = 0;
+  logic [31:0] stage_entries [240] = '{default: 0};
   int stage_row = -1;
-  logic [31:0] stage_wbase;
+  logic [31:0] stage_wbase = 0;
 
   function automatic void expect_fetch(logic [31:0] rbase, int y);
     fetch_t fetch;
@@ -568,10 +568,10 @@ package mvm_tb_pkg;
   // ------------------------------------------------------------------
   // response check
 
-  int latency_worst;
-  int latency_kind_worst [8];
-  int responses_checked;
-  int lists_unchecked;
+  int latency_worst = 0;
+  int latency_kind_worst [8] = '{default: 0};
+  int responses_checked = 0;
+  int lists_unchecked = 0;
 
   function automatic bit search_port(int port);
     return port == PORT_CS || port == PORT_FS;

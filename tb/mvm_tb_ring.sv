@@ -22,12 +22,12 @@ module mvm_tb_ring (
   word_t waiting [$];
   word_t sent [$];
   logic [15:0] read_values [int];
-  int tag_count;
-  int words_checked;
-  int packets;
-  int reset_gap;
-  int reset_count;
-  int edges_in_reset;
+  int tag_count = 0;
+  int words_checked = 0;
+  int packets = 0;
+  int reset_gap = 0;
+  int reset_count = 0;
+  int edges_in_reset = 0;
 
   initial begin
     in_data = 0;
@@ -85,7 +85,8 @@ module mvm_tb_ring (
     if (!rst_n) begin
       reset_count++;
       edges_in_reset++;
-      check(out_frame == 0, $sformatf("ring_out_frame is 1 at ring edge %0d of a ring reset", edges_in_reset));
+      if (reset_count > 1)
+        check(out_frame == 0, $sformatf("ring_out_frame is 1 at ring edge %0d of a ring reset", edges_in_reset));
       in_frame <= 0;
       in_data <= 0;
       foreach (sent[i])

@@ -28,7 +28,7 @@ module mvm_tb_writeback (
 
   int valid_percent = 100;
   wb_beat_t waiting [$];
-  int accepted_count;
+  int accepted_count = 0;
 
   task automatic send_block(int stream, int parity, int x, int y, logic [63:0] entries [16],
                             logic [29:0] refs);
