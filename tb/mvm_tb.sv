@@ -721,7 +721,13 @@ module mvm_tb;
     if (count > 0) begin
       $display("%0d blocks in %0d cycles of steady state, %0d blocks over the whole run",
                count, total, advance_cycle.size());
+      $display("%0d cycles per block over the whole run, frame switches included",
+               (advance_cycle[$] - advance_cycle[0]) / (advance_cycle.size() - 1));
       $display("FIGURE block_cycles %0d", (total + count - 1) / count);
+
+      // window of the activity for power: ninth block of the first frame to the last block
+      $display("FIGURE steady_start_ns %0d", longint'(advance_time[8]));
+      $display("FIGURE steady_end_ns %0d", longint'(advance_time[$]));
       check((total + count - 1) / count <= 128,
             $sformatf("%0d cycles per block, more than 128", (total + count - 1) / count));
     end

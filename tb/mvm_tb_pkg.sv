@@ -272,6 +272,7 @@ package mvm_tb_pkg;
   logic [63:0] bottom [8][BLOCKS_Y][480];
   logic [63:0] right_column [8][BLOCKS_Y][BLOCKS_X][4];
   longint advance_cycle [$];
+  realtime advance_time [$];
   int advance_block [$];
   int advance_frame [$];
   int frame_count = 0;
@@ -407,6 +408,7 @@ package mvm_tb_pkg;
       if (n + 1 < BLOCKS)
         announced[slot][n + 1] = refs;
       advance_cycle.push_back(cycle);
+      advance_time.push_back($realtime);
       advance_block.push_back(n);
       advance_frame.push_back(frame_count);
       if (x == BLOCKS_X - 1)
