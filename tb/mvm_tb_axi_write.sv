@@ -34,7 +34,7 @@ module mvm_tb_axi_write (
   int beat_count = 0;
   int data_bursts = 0;
   int responses = 0;
-  int b_issued = 0;
+  int b_sent = 0;
   int error_count = 0;
   int outstanding = 0;
   int outstanding_worst = 0;
@@ -56,7 +56,7 @@ module mvm_tb_axi_write (
   function automatic void clear();
     beat = 0;
     outstanding = 0;
-    b_issued = burst_count;
+    b_sent = burst_count;
     data_bursts = burst_count;
     responses = burst_count;
     response_due.delete();
@@ -133,14 +133,14 @@ module mvm_tb_axi_write (
         writes_data_done--;
       end
       if (!bvalid || bready) begin
-        if (response_due.size() > 0 && response_due[0] <= cycle && b_issued < burst_count) begin
+        if (response_due.size() > 0 && response_due[0] <= cycle && b_sent < burst_count) begin
           automatic bit error = chance(error_percent);
-          if (error_bursts.size() > 0 && error_bursts[0] == b_issued) begin
+          if (error_bursts.size() > 0 && error_bursts[0] == b_sent) begin
             error = 1;
             void'(error_bursts.pop_front());
           end
           void'(response_due.pop_front());
-          b_issued++;
+          b_sent++;
           bvalid <= 1;
           bresp <= error ? 2'b10 : 2'b00;
           if (error)
