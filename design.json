@@ -63,7 +63,6 @@
     "top": "mvm_tb",
     "files": [
       "model/mvm_model_pkg.sv",
-      "model/mvm_model_pkg.sv",
       "tb/mvm_tb_pkg.sv",
       "tb/mvm_tb_client.sv",
       "tb/mvm_tb_writeback.sv",
@@ -79,7 +78,14 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=lists",
+      "+test=stall",
+      "+test=axi",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets",
       "+test=config",
+      "+test=frames",
       "+test=mbist",
       "+test=tap"
     ],

@@ -55,7 +55,7 @@ $(BACKEND_DIR)/views.done: $(BACKEND_DIR)/eco.done flow/views.tcl
 
 $(BACKEND_DIR)/layout.png: $(BACKEND_DIR)/eco.done flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BACKEND_DIR)/final.def PNG=$@ RESOLUTION=2 \
-		$(OPENROAD) -no_init -exit flow/picture.tcl > $(BACKEND_DIR)/picture.log 2>&1
+		$(OPENROAD) flow/picture.tcl > $(BACKEND_DIR)/picture.log 2>&1
 
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
@@ -93,7 +93,7 @@ check-supply: $(BACKEND_DIR)/eco.done
 check-clock: $(BACKEND_DIR)/views.done
 	@mkdir -p $(CHECKS_DIR); \
 	CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_SDC=$(BACKEND_SDC) CHECK_SPEF_DIR=$(BACKEND_DIR)/views \
-		CHECK_OUT=$(CHECKS_DIR)/clock $(OPENROAD) -no_init -exit scripts/check_clock.tcl > $(CHECKS_DIR)/clock.log 2>&1; \
+		CHECK_OUT=$(CHECKS_DIR)/clock $(OPENROAD) scripts/check_clock.tcl > $(CHECKS_DIR)/clock.log 2>&1; \
 	status=$$?; grep -v -e '^\[INFO' -e '^OpenROAD' -e '^Features' -e 'license' $(CHECKS_DIR)/clock.log; exit $$status
 
 check-topmetal2: $(BACKEND_DIR)/eco.done
@@ -123,7 +123,7 @@ own-checks-bad: $(BACKEND_DIR)/eco.done | require-tools
 		tests/cases/supply_overload $(BAD_DIR)/supply && passed="$$passed supply"; \
 	CHECK_DEF=tests/cases/clock_no_rule/layout.def CHECK_SDC=tests/cases/clock_no_rule/mvm.sdc \
 		CHECK_SPEF_DIR=tests/cases/clock_no_rule CHECK_OUT=$(BAD_DIR)/clock \
-		$(OPENROAD) -no_init -exit scripts/check_clock.tcl > $(BAD_DIR)/clock.log 2>&1 && passed="$$passed clock"; \
+		$(OPENROAD) scripts/check_clock.tcl > $(BAD_DIR)/clock.log 2>&1 && passed="$$passed clock"; \
 	grep -e PASS -e FAIL -e '^hold cells' -e '^trunk' $(BAD_DIR)/clock.log; \
 	$(PYTHON) scripts/check_topmetal2.py tests/cases/topmetal2_close/lines.txt && passed="$$passed topmetal2"; \
 	if [ -n "$$passed" ]; then echo "checks passed on a bad case:$$passed"; exit 1; fi; \
