@@ -1,0 +1,30 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst at the slow
+corner in the functional mode unless the stage says otherwise, hold at the
+fast corner. Area is standard-cell area without the 12 macros (601,867 um2).
+
+===== ========================= ============== ======= ======== ======= ================ ========= ===========
+Run   Stage reached             RTL and flow   WNS ns  TNS ns   Hold ns Overflow         DRC       Area um2
+===== ========================= ============== ======= ======== ======= ================ ========= ===========
+r01   synthesis                 e90a115        +0.11   0        n/a     n/a              n/a       1,418,201
+r02   synthesis                 320a679        +0.11   0        n/a     n/a              n/a       1,187,124
+r03   global route              787af59        0.00    0.00     -0.39   270 derated      n/a       1,475,630
+r04   routed GDS and sign-off   e744df3        +0.056  0        +0.072  0                0         1,589,785
+===== ========================= ============== ======= ======== ======= ================ ========= ===========
+
+Synthesis slack is the synthesis tool's own estimate of the layout. The
+hold figure of r03 is with ideal clocks, before the clock tree. The overflow
+of r03 counts tracks over the 30% derated capacity with no edge short of real
+tracks. r04 figures are sign-off's (extracted parasitics, 5% OCV, propagated
+clocks, worst over the func, mbist and shift modes).
+
+Records
+-------
+
+.. toctree::
+
+   r01_first_synthesis
+   r03_floorplan_congestion
+   r04_first_signoff
