@@ -53,8 +53,9 @@
 //   axw_error.
 //
 // The lists treat the vector of an unused list as zero, when comparing and
-// when packing, as H.265 does. SEED compares raw bits 53:0. A temporal
-// vector whose two distances are equal is taken unscaled. Registers 0x041
+// when packing, as H.265 does. SEED compares raw bits 53:0, and a stored
+// entry with both indices 7 takes no part in it. Every vector whose distance
+// equals the target's is taken unscaled, spatial ones too. Registers 0x041
 // and 0x043 hold address bits 15:10 in their own bits 15:10. A compressor
 // row drains once the row-0 beat of its block 119 is accepted.
 package mvm_model_pkg;
@@ -323,9 +324,13 @@ package mvm_model_pkg;
     return clip3(-32768, 32767, sign(product) * ((magnitude(product) + 127) >>> 8));
   endfunction
 
+  // Equal distances take the vector as it is, as the HM decoder does for
+  // spatial and temporal candidates alike. The formula alone gives a factor
+  // of 255 or 257 for some |td| >= 72.
   function automatic vector_t scale_vector(vector_t mv, int td, int tb);
     vector_t result;
     int factor = distance_scale_factor(td, tb);
+    if (td == tb) return mv;
     result.x = scale_component(factor, mv.x);
     result.y = scale_component(factor, mv.y);
     return result;
@@ -409,10 +414,8 @@ package mvm_model_pkg;
     else if (cfg.no_backward_pred) col_list = list;
     else col_list = cfg.collocated_from_l0 ? 1 : 0;
 
-    // Equal distances take the vector as it is (H.265 8.5.3.2.8). The
-    // formula alone would give factor 255 or 257 for some |td| >= 72.
     td = cfg.col_distance[col_list][col[col_list].ref_index];
-    mv = td == tb ? col[col_list].mv : scale_vector(col[col_list].mv, td, tb);
+    mv = scale_vector(col[col_list].mv, td, tb);
     return 1;
   endfunction
 
@@ -650,16 +653,25 @@ package mvm_model_pkg;
     return merge_beats(merge_candidates(in, cfg, pu));
   endfunction
 
+  function automatic bit intra_entry(entry_t e);
+    return e[50:48] == UNUSED_REF && e[53:51] == UNUSED_REF;
+  endfunction
+
   // SEED beat 0 from the four neighbours as the position rules give them.
-  // Pruning compares the entries before pruning, bits 53:0.
+  // Pruning compares the entries before pruning, bits 53:0. A stored intra
+  // entry is returned as the unavailable entry, whatever its cost field.
   function automatic beat_t seed_spatial_beat(entry_t a1, bit a1_available, entry_t b1, bit b1_available,
                                               entry_t b0, bit b0_available, entry_t b2, bit b2_available);
-    bit keep_b1 = b1_available && !(a1_available && a1[53:0] == b1[53:0]);
-    bit keep_b0 = b0_available && !(b1_available && b1[53:0] == b0[53:0]);
-    bit keep_b2 = b2_available && !(a1_available && a1[53:0] == b2[53:0])
-                  && !(b1_available && b1[53:0] == b2[53:0]);
+    bit has_a1 = a1_available && !intra_entry(a1);
+    bit has_b1 = b1_available && !intra_entry(b1);
+    bit has_b0 = b0_available && !intra_entry(b0);
+    bit has_b2 = b2_available && !intra_entry(b2);
+    bit keep_b1 = has_b1 && !(has_a1 && a1[53:0] == b1[53:0]);
+    bit keep_b0 = has_b0 && !(has_b1 && b1[53:0] == b0[53:0]);
+    bit keep_b2 = has_b2 && !(has_a1 && a1[53:0] == b2[53:0])
+                  && !(has_b1 && b1[53:0] == b2[53:0]);
     beat_t beat;
-    beat[63:0] = a1_available ? a1 : UNAVAILABLE_ENTRY;
+    beat[63:0] = has_a1 ? a1 : UNAVAILABLE_ENTRY;
     beat[127:64] = keep_b1 ? b1 : UNAVAILABLE_ENTRY;
     beat[191:128] = keep_b0 ? b0 : UNAVAILABLE_ENTRY;
     beat[255:192] = keep_b2 ? b2 : UNAVAILABLE_ENTRY;

@@ -474,16 +474,8 @@ package mvm_tb_pkg;
              (block_index(x - 1, y) > p || p == block_index(x, y) - 1);
     b2 = has_b2 ? bottom[slot][y - 1][4 * x - 1] : NO_ENTRY;
 
-    // a stored intra entry reads as unavailable and prunes nothing
-    has_a1 &= !intra(a1);
-    has_b1 &= !intra(b1);
-    has_b0 &= !intra(b0);
-    has_b2 &= !intra(b2);
-    a1 = has_a1 ? a1 : NO_ENTRY;
-    return {has_b2 && !(has_a1 && same_motion(b2, a1)) && !(has_b1 && same_motion(b2, b1)) ? b2 : NO_ENTRY,
-            has_b0 && !(has_b1 && same_motion(b0, b1)) ? b0 : NO_ENTRY,
-            has_b1 && !(has_a1 && same_motion(b1, a1)) ? b1 : NO_ENTRY,
-            a1};
+    // intra entries and pruning as the reference model has them
+    return mvm_model_pkg::seed_spatial_beat(a1, has_a1, b1, has_b1, b0, has_b0, b2, has_b2);
   endfunction
 
   // lists from the reference model

@@ -226,6 +226,27 @@ module mvm_model_test;
     check("A match, B match", amvp_is(amvp_list_beat(in, cfg, 0, 0, 1), 7, 7, 100, -8));
     check("A scaled, B none", amvp_is(amvp_list_beat(in, cfg, 0, 0, 0), 3, 3, 0, 0));
 
+    // Step 5 scales B to its own distance of 72, where the formula gives 257
+    cfg = base_config(0);
+    cfg.distance[0][0] = 72;
+    cfg.tmvp_enable = 0;
+    in = empty_block();
+    in.above[5] = motion_entry(300, -200, 0, 0, 0, 7);
+    check("factor 72 to 72", distance_scale_factor(72, 72) == 257 && scale_component(257, 300) == 301);
+    check("spatial equal distance unscaled", amvp_is(amvp_list_beat(in, cfg, 0, 0, 0), 300, -200, 0, 0));
+    cfg = base_config(1);
+    cfg.num_ref_idx[1] = 2;
+    cfg.distance[1][1] = -72;
+    cfg.tmvp_enable = 0;
+    in.above[5] = motion_entry(0, 0, 7, -400, 150, 1);
+    check("spatial equal distance L1", amvp_is(amvp_list_beat(in, cfg, 0, 1, 1), -400, 150, 0, 0));
+
+    // SEED: stored intra entries read as unavailable, whatever their cost
+    beat = seed_spatial_beat({10'd5, UNAVAILABLE_ENTRY[53:0]}, 1, {10'd9, UNAVAILABLE_ENTRY[53:0]}, 1,
+                             motion_entry(1, 2, 0, 0, 0, 7), 1, {10'd3, UNAVAILABLE_ENTRY[53:0]}, 1);
+    check("seed intra A1 B1 B2", slot(beat, 0) == UNAVAILABLE_ENTRY && slot(beat, 1) == UNAVAILABLE_ENTRY &&
+          slot(beat, 3) == UNAVAILABLE_ENTRY && slot(beat, 2) == motion_entry(1, 2, 0, 0, 0, 7));
+
     // Whole block
     run_block_cases();
 
