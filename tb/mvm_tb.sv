@@ -505,6 +505,7 @@ module mvm_tb;
   bit force_block = 0;
   logic [63:0] forced_entries [16] = '{default: 0};
   logic [29:0] forced_refs = 0;
+  bit force_refs = 0;
   bit force_motion = 0;
   int invalid_refs_percent = 0;
 
@@ -574,8 +575,11 @@ module mvm_tb;
       refs_next[3 * random_range(0, 9) +: 3] = chance(50) ? 3'd7 : 3'(bank_count(bank, random_range(0, 1)));
     if (force_block) begin
       entries = forced_entries;
-      refs_next = forced_refs;
       force_block = 0;
+    end
+    if (force_refs) begin
+      refs_next = forced_refs;
+      force_refs = 0;
     end
     u_wb.send_block(stream, parity, x, y, entries, refs_next);
     while (frame_p[slot] < block_index(x, y) && current_slot == slot)
@@ -1058,6 +1062,54 @@ module mvm_tb;
     return {4'(index), 14'(mvy), 14'(mvx)};
   endfunction
 
+  // Block (1, 1) is B0 of block (0, 2), on L0 index 2 (distance 72) and L1 index 1
+  // (distance -72). Block (0, 2) has no left neighbour, so AMVP step 5 scales B0
+  // to its own distance, where the formula would give 257 and move (300, -200) to
+  // (301, -201). Its bottom-right entry is an intra entry with a cost, for the
+  // SEED of block (1, 2).
+  task automatic force_distance_case();
+    for (int i = 0; i < 16; i++)
+      forced_entries[i] = make_entry(300, -200, -400, 150, 2, 1, 0);
+    forced_entries[15] = {10'd613, NO_ENTRY[53:0]};
+    force_block = 1;
+  endtask
+
+  function automatic void check_distance_case();
+    int slot = frame_slot(0, 0);
+    mvm_model_pkg::block_inputs_t inputs = model_inputs(slot, 0, 2);
+    mvm_model_pkg::config_t config_value = model_config(active[slot]);
+    mvm_model_pkg::amvp_t list0 = mvm_model_pkg::amvp_list(inputs, config_value, 0, 0, 2, NO_ENTRY);
+    mvm_model_pkg::amvp_t list1 = mvm_model_pkg::amvp_list(inputs, config_value, 0, 1, 1, NO_ENTRY);
+    check(inputs.refs[5:0] == 6'b001_010, $sformatf("bench: block (0, 2) announces %h", inputs.refs));
+    check(list0.candidate[0].x == 300 && list0.candidate[0].y == -200 && list0.candidate[1].x == 0 &&
+          list0.candidate[1].y == 0 && list1.candidate[0].x == -400 && list1.candidate[0].y == 150 &&
+          list1.candidate[1].x == 0 && list1.candidate[1].y == 0,
+          $sformatf("reference model gives {(%0d,%0d),(%0d,%0d)} and {(%0d,%0d),(%0d,%0d)} at distance 72",
+                    list0.candidate[0].x, list0.candidate[0].y, list0.candidate[1].x, list0.candidate[1].y,
+                    list1.candidate[0].x, list1.candidate[0].y, list1.candidate[1].x, list1.candidate[1].y));
+  endfunction
+
+  // every entry of block (0, 2) intra, each with a cost
+  task automatic force_intra_block();
+    for (int i = 0; i < 16; i++)
+      forced_entries[i] = {10'(100 + i), NO_ENTRY[53:0]};
+    force_block = 1;
+  endtask
+
+  // SEED of block (1, 2) while P is (0, 2): A1 and B1 are stored intra entries
+  task automatic seed_intra_case();
+    beat_t beat;
+    u_cs.keep_done = 1;
+    u_cs.send(make_request(SEED, 0, 0, 1, 2));
+    u_cs.wait_idle();
+    beat = u_cs.done.size() > 0 ? u_cs.done[$].beats[0] : '0;
+    check(beat[63:0] == NO_ENTRY && beat[127:64] == NO_ENTRY,
+          $sformatf("SEED of block (1, 2) returned A1 %016h and B1 %016h for stored intra entries",
+                    beat[63:0], beat[127:64]));
+    u_cs.keep_done = 0;
+    u_cs.done.delete();
+  endtask
+
   task automatic run_lists();
     bank_t bank;
     mvm_model_pkg::block_inputs_t inputs;
@@ -1074,12 +1126,12 @@ module mvm_tb;
     bank.regs[0] = {6'd0, 1'b1, 1'b0, 1'b0, 3'd3, 3'd4, 1'b1};
     bank.regs[bank_index(REG_DIST0 + 0)] = 16'd2;
     bank.regs[bank_index(REG_DIST0 + 1)] = 16'd4;
-    bank.regs[bank_index(REG_DIST0 + 2)] = 16'd100;
+    bank.regs[bank_index(REG_DIST0 + 2)] = 16'd72;
     bank.regs[bank_index(REG_DIST0 + 3)] = 16'd1;
     bank.regs[bank_index(REG_DIST1 + 0)] = 16'(8'(-2));
-    bank.regs[bank_index(REG_DIST1 + 1)] = 16'(8'(-100));
+    bank.regs[bank_index(REG_DIST1 + 1)] = 16'(8'(-72));
     bank.regs[bank_index(REG_DIST1 + 2)] = 16'(8'(-6));
-    bank.regs[bank_index(REG_CDIST0 + 5)] = 16'd100;
+    bank.regs[bank_index(REG_CDIST0 + 5)] = 16'd72;
     bank.regs[bank_index(REG_CDIST1 + 6)] = 16'(8'(-100));
     bank.regs[bank_index(REG_CDIST0 + 2)] = 16'd2;
     bank.regs[bank_index(REG_CDIST0 + 1)] = 16'd1;
@@ -1101,17 +1153,25 @@ module mvm_tb;
       set_collocated(bank_rbase(banks[0]), x + 1, 0, 0, col_entry(1500, -2047, 5));
     end
 
+    // block (0, 2) has no collocated motion, so that its AMVP lists show the spatial scaling alone
+    set_collocated(bank_rbase(banks[0]), 0, 2, 0, NO_COL);
+    set_collocated(bank_rbase(banks[0]), 0, 2, 1, NO_COL);
+
     // block 0 announces indices above 0, and some later blocks announce ones out of range
     invalid_refs_percent = 15;
     md_frame_start(0, 0, 30'b001_010_000_011_001_001_010_011_001_010, 1);
-    for (int n = 0; n < BLOCKS_X + case_x - 1; n++)
+    for (int n = 0; n < BLOCKS_X + case_x - 1; n++) begin
+      if (n == block_index(1, 1))
+        force_distance_case();
       lists_block(0, 0, n % BLOCKS_X, n / BLOCKS_X, 25);
+    end
 
     // left neighbour of the case: A1 = L[3] = (4, 0), B2 = L[1] = (8, 0), all index 0
     for (int i = 0; i < 16; i++)
       forced_entries[i] = make_entry(i % 4 == 3 && i / 4 == 1 ? 8 : 4, 0, 0, 0, 0, 7, 0);
     forced_refs = 0;
     force_block = 1;
+    force_refs = 1;
     lists_block(0, 0, case_x - 1, 1, 0);
 
     // 2NxN lower PU with Q = (4, 0): the list is {(4, 0), (6, 0)}
@@ -1152,8 +1212,21 @@ module mvm_tb;
     lists_block(0, 0, case_x, 1, 0);
     force_motion = 0;
 
-    for (int n = BLOCKS_X + case_x + 1; n < 2 * BLOCKS_X + 8; n++)
+    for (int n = BLOCKS_X + case_x + 1; n < 2 * BLOCKS_X + 8; n++) begin
+      if (n == block_index(BLOCKS_X - 1, 1)) begin
+        // block (0, 2) targets distance 72 in L0 and -72 in L1 for PU 0
+        forced_refs = random_refs(banks[0]);
+        forced_refs[2:0] = 3'd2;
+        forced_refs[5:3] = 3'd1;
+        force_refs = 1;
+      end
+      if (n == block_index(0, 2))
+        force_intra_block();
+      if (n == block_index(1, 2))
+        seed_intra_case();
       lists_block(0, 0, n % BLOCKS_X, n / BLOCKS_X, 25);
+    end
+    check_distance_case();
 
     // P frame
     md_frame_start(1, 0, random_refs(banks[1]), 1);
