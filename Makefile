@@ -93,9 +93,14 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 
+# The sign-off command and the project's own checks both run, and the target
+# fails if either failed.
 signoff: handoff
-	$(SIGNOFF) run signoff/mvm.toml
-	$(MAKE) own-checks
+	@status=""; \
+	$(SIGNOFF) run signoff/mvm.toml || status="$$status sign-off"; \
+	$(MAKE) --no-print-directory own-checks || status="$$status own-checks"; \
+	if [ -n "$$status" ]; then echo "failed:$$status"; exit 1; fi; \
+	echo "sign-off and own checks passed"
 
 include flow/backend.mk
 
