@@ -265,6 +265,11 @@ module mvm_tb;
   always @(negedge ring_rst_n)
     ring_reset();
 
+  always @(core_rst_n, ring_rst_n) begin
+    status_in_reset = !core_rst_n || !ring_rst_n;
+    status_reset_time = $realtime;
+  end
+
   // ------------------------------------------------------------------
   // run control
 
@@ -361,23 +366,22 @@ module mvm_tb;
     return mask;
   endfunction
 
-  // compares STATUS with what the bench has caused, then forgets the sticky bits
+  // compares STATUS with what the bench has caused, once the block is quiet
   task automatic check_status(string where);
     logic [15:0] value;
     read_status(value);
-    check(value[0] == wb_dropped_seen && value[1] == axr_error_seen && value[2] == axw_error_seen,
-          $sformatf("%s: STATUS %04h, expected sticky bits %0d%0d%0d", where, value,
-                    axw_error_seen, axr_error_seen, wb_dropped_seen));
+    status_read(value, 1, where);
     check(value[3] == 0 && value[7:4] == committed_mask() && value[15:8] == 0,
           $sformatf("%s: STATUS %04h, expected committed streams %04b and no commit busy", where, value,
                     committed_mask()));
-    wb_dropped_seen = 0;
-    axr_error_seen = 0;
-    axw_error_seen = 0;
   endtask
 
   task automatic commit(int stream);
     logic [15:0] value;
+    previous_bank[stream] = committed[stream];
+    recommit_busy[stream] = commit_valid[stream];
+    commit_entered[stream] = 0;
+
     // the core may take the commit before the packet has left the ring node
     committed[stream] = pending;
     commit_valid[stream] = 1;
@@ -386,12 +390,11 @@ module mvm_tb;
     for (int tries = 0; tries < 20; tries++) begin
       ring_cycles(4);
       u_ring.read(REG_STATUS, value);
-      wb_dropped_seen = 0;
-      axr_error_seen = 0;
-      axw_error_seen = 0;
+      status_read(value, 0, $sformatf("commit of stream %0d", stream));
       if (!value[3] && value[4 + stream])
         break;
     end
+    recommit_busy[stream] = 0;
     check(!value[3] && value[4 + stream], $sformatf("commit of stream %0d not done, STATUS %04h", stream, value));
   endtask
 
@@ -836,7 +839,9 @@ module mvm_tb;
         check(value == pending.regs[bank_index(address)],
               $sformatf("register %03h reads %04h, written %04h", address, value,
                         pending.regs[bank_index(address)]));
-      else if (address != REG_ID && address != REG_STATUS && address != REG_BIST_CTRL)
+      else if (address == REG_STATUS)
+        status_read(value, 0, "register sweep");
+      else if (address != REG_ID && address != REG_BIST_CTRL)
         check(value == 0, $sformatf("unused register %03h reads %04h", address, value));
     end
     u_ring.read(10'h3FF, value);
@@ -936,6 +941,44 @@ module mvm_tb;
     check_status("after a dropped write-back beat");
     check_status("on the second read");
     wait_writes_drained(1000);
+
+    frame_start_in_commit();
+  endtask
+
+  // Stream 3 is committed again while its frame start comes 0 to 39 core cycles
+  // after the COMMIT write begins, one cycle apart, so that some frame start meets
+  // the capture in the same cycle, and then later than the commit's end. Each new
+  // bank has its own read base and L0 distance.
+  task automatic frame_start_in_commit();
+    int taken_old = 0;
+    int taken_new = 0;
+    for (int trial = 0; trial < 43; trial++) begin
+      int slot;
+      logic [31:0] new_base;
+      parity_of[3] ^= 1;
+      slot = frame_slot(3, parity_of[3]);
+      u_ring.write(REG_RBASE, 16'h6100 + 16'(trial));
+      u_ring.write(REG_DIST0, 16'(trial % 2 == 0 ? 3 : 5));
+      new_base = bank_rbase(pending);
+      fork
+        commit(3);
+        begin
+          core_cycles(trial < 40 ? trial : 80 * (trial - 38));
+          md_frame_start(3, parity_of[3], random_refs(pending), 1);
+        end
+      join
+      if (bank_rbase(active[slot]) == new_base)
+        taken_new++;
+      else
+        taken_old++;
+      md_block(3, parity_of[3], 0, 0, 6);
+      md_block(3, parity_of[3], 1, 0, 6);
+    end
+    $display("frame starts during a commit: %0d took the old bank, %0d the new one, %0d of them free to take either",
+             taken_old, taken_new, choice_count);
+    check(taken_old > 0 && taken_new > 0 && choice_count > 0, "bench: the frame starts did not span the commit");
+    wait_clients_idle(500);
+    check_status("after frame starts during commits");
   endtask
 
   task automatic wait_bist(string how);
@@ -1312,7 +1355,11 @@ module mvm_tb;
       u_cs.send(make_request(READ_COL, 0, 0, x, 1));
     wait_clients_idle(500);
     check(u_axr.error_count == 3, $sformatf("%0d R error beats given", u_axr.error_count));
-    check_status("after R errors");
+
+    // the commit's STATUS polls find axr_error set and clear it
+    core_cycles(20);
+    recommit(3);
+    check_status("after R errors and a commit");
 
     // row 0 completes under a held W channel, then stream 1 starts mid-drain
     u_axw.wready_low_until = cycle + 100_000;
@@ -1323,12 +1370,78 @@ module mvm_tb;
     md_fill_blocks(1, 0, BLOCKS_X + 2);
     u_axw.wready_low_until = cycle + 300;
     u_axw.wready_percent = 30;
-    wait_writes_drained(6000);
+    fork
+      recommit(3);
+      wait_writes_drained(6000);
+    join
     check(u_axw.error_count == 1, $sformatf("%0d B errors given", u_axw.error_count));
     core_cycles(20);
     ring_cycles(4);
     check_status("after a B error");
     check_status("on the second read");
+
+    build_waits_for_fill();
+    discarded_fill_error();
+  endtask
+
+  // The fill of row 2 is held at AR, so the lists of block (0, 2) cannot be built
+  // and its write-back must wait. A MERGE sent for it meanwhile gets its list.
+  task automatic build_waits_for_fill();
+    int slot = frame_slot(0, 1);
+    request_t request = make_request(MERGE, 0, 1, 0, 2);
+    int answered;
+    u_axw.wready_percent = 100;
+    md_frame_start(0, 1, random_refs(banks[0]), 1);
+    md_fill_blocks(0, 1, BLOCKS_X - 1);
+    u_axr.arready_percent = 0;
+    md_fill_blocks(0, 1, 2 * BLOCKS_X);
+    u_md.keep_done = 1;
+    answered = u_md.completed_count;
+    u_md.send(request);
+    md_queue_blocks(0, 1, 2 * BLOCKS_X, 2 * BLOCKS_X + 1);
+    for (int i = 0; i < 400; i++) begin
+      check(frame_p[slot] == 2 * BLOCKS_X - 1, $sformatf("block (0, 2) written back before its row was filled, P %0d",
+                                                         frame_p[slot]));
+      @(posedge core_clk);
+    end
+    check(md_wb_valid && !md_wb_ready && u_md.completed_count == answered,
+          $sformatf("with row 2 unfilled: write-back valid %0d ready %0d, MERGE answered %0d", md_wb_valid,
+                    md_wb_ready, u_md.completed_count - answered));
+    u_axr.arready_percent = 100;
+    u_md.wait_idle();
+    check(u_md.done.size() == 1 && u_md.done[0].beats.size() == 2,
+          $sformatf("MERGE of block (0, 2) gave %0d responses", u_md.done.size()));
+    u_md.keep_done = 0;
+    u_md.done.delete();
+    while (frame_p[slot] < 2 * BLOCKS_X)
+      @(posedge core_clk);
+    wait_writes_drained(3000);
+  endtask
+
+  // An R error on a fill burst that a frame start then discards sets axr_error too.
+  task automatic discarded_fill_error();
+    int errors = u_axr.error_count;
+    md_frame_start(2, 0, random_refs(banks[2]), 1);
+    u_axr.rvalid_percent = 0;
+    core_cycles(u_axr.latency + 2);
+    check(15 * u_axr.bursts.size() - u_axr.beat > 2, "bench: no fill burst in flight after the frame start acknowledge");
+    u_axr.error_beats = '{u_axr.beat_count + 2};
+    md_frame_start(3, 0, random_refs(banks[3]), 0);
+    while (!u_md.idle() && u_md.outstanding.size() == 0)
+      @(posedge core_clk);
+    core_cycles(20);
+    u_axr.rvalid_percent = 100;
+    u_md.wait_idle();
+    check(u_axr.error_count == errors + 1, "bench: the R error beat was not given");
+
+    // the new frame's fill is clean
+    md_fill_blocks(3, 0, 3);
+    for (int x = 0; x < 8; x++)
+      u_cs.send(make_request(READ_COL, 3, 0, 15 * x, x % 2));
+    wait_clients_idle(1000);
+    core_cycles(20);
+    ring_cycles(4);
+    check_status("after an R error on a discarded fill");
   endtask
 
   // ------------------------------------------------------------------
@@ -1492,6 +1605,7 @@ module mvm_tb;
       pulse_reset(0, 1, minimum_reset_ns);
       ring_cycles(12);
       u_ring.read(REG_STATUS, value);
+      status_read(value, 0, "ring reset in a commit");
       captured = value[4 + stream];
       $display("ring reset %0d ring cycles into the commit: bank %s", step, captured ? "captured" : "lost");
       check(value[3:0] == 0 && value[7:4] == (captured ? 4'b1 << stream : 4'b0),

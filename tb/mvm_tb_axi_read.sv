@@ -52,6 +52,7 @@ module mvm_tb_axi_read (
 
   function automatic void check_fetch(logic [31:0] address);
     bit found = 0;
+    resolve_choice(address);
     while (fetches.size() > 0 && !found) begin
       for (int i = 0; i < fetches.size() && i < 4 && !found; i++)
         if (fetches[i].address == address) begin
@@ -99,7 +100,7 @@ module mvm_tb_axi_read (
       // data channel
       if (rvalid && rready) begin
         if (rresp != 2'b00)
-          axr_error_seen = 1;
+          note_status(1);
         beat_count++;
         last_beat_cycle = cycle;
         beat++;

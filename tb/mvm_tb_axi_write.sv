@@ -125,7 +125,7 @@ module mvm_tb_axi_write (
         responses++;
         outstanding--;
         if (bresp != 0)
-          axw_error_seen = 1;
+          note_status(2);
       end
       while (writes_address_done > 0 && writes_data_done > 0 && writes.size() > 0) begin
         void'(writes.pop_front());

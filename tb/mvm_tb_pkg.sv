@@ -173,6 +173,17 @@ package mvm_tb_pkg;
   bank_t active [8];
   bit active_valid [8] = '{default: 0};
 
+  // A commit over a captured bank. A frame start accepted before its COMMIT packet
+  // enters the ring takes the old bank, one accepted after that and before STATUS
+  // shows the commit done may take either, and the first fill address tells which.
+  bank_t previous_bank [4];
+  bit recommit_busy [4] = '{default: 0};
+  bit commit_entered [4] = '{default: 0};
+  bit choice_pending = 0;
+  int choice_slot = 0;
+  bank_t choice_bank [2];
+  int choice_count = 0;
+
   function automatic int bank_index(int address);
     return address - REG_MODE;
   endfunction
@@ -276,9 +287,60 @@ package mvm_tb_pkg;
   int advance_block [$];
   int advance_frame [$];
   int frame_count = 0;
-  bit wb_dropped_seen = 0;
-  bit axr_error_seen = 0;
-  bit axw_error_seen = 0;
+
+  // Sticky STATUS bits 0 to 2. A bit is due once the bench has caused it, and
+  // optional where either value is right: its cause came just before a read
+  // that showed it, or a reset came after its cause.
+  bit status_due [3] = '{default: 0};
+  bit status_optional [3] = '{default: 0};
+  realtime status_time [3] = '{default: 0.0};
+  realtime status_margin_ns = 600.0;
+  bit status_in_reset = 0;
+  realtime status_reset_time = 0.0;
+
+  // a cause in a reset or just after one may be lost with it
+  function automatic void note_status(int index);
+    if (status_in_reset || $realtime - status_reset_time < status_margin_ns) begin
+      status_optional[index] = 1;
+      return;
+    end
+    status_due[index] = 1;
+    status_time[index] = $realtime;
+  endfunction
+
+  function automatic void status_reset();
+    for (int b = 0; b < 3; b++) begin
+      if (status_due[b])
+        status_optional[b] = 1;
+      status_due[b] = 0;
+    end
+  endfunction
+
+  // A read in traffic must show no bit without a cause, and every bit whose cause
+  // is older than the margin. A quiet read must show exactly the due bits.
+  function automatic void status_read(logic [15:0] value, bit quiet, string where);
+    for (int b = 0; b < 3; b++) begin
+      bit recent = status_due[b] && $realtime - status_time[b] < status_margin_ns;
+      if (quiet) begin
+        if (status_due[b] || !status_optional[b])
+          check(value[b] == status_due[b], $sformatf("%s: STATUS %04h, sticky bit %0d expected %0d", where,
+                                                     value, b, status_due[b]));
+        status_optional[b] = 0;
+        status_due[b] = 0;
+      end else if (value[b]) begin
+        check(status_due[b] || status_optional[b],
+              $sformatf("%s: STATUS %04h, sticky bit %0d set with no cause since the last read", where, value, b));
+        status_optional[b] = recent;
+        status_due[b] = 0;
+      end else begin
+        check(!status_due[b] || recent,
+              $sformatf("%s: STATUS %04h, sticky bit %0d still clear %0.0f ns after its cause", where, value, b,
+                        $realtime - status_time[b]));
+        status_optional[b] = 0;
+        status_due[b] = recent;
+      end
+    end
+  endfunction
 
   // expected AXI traffic
   fetch_t fetches [$];
@@ -311,6 +373,7 @@ package mvm_tb_pkg;
   endfunction
 
   function automatic void core_reset();
+    status_reset();
     current_slot = -1;
     for (int s = 0; s < 8; s++) begin
       frame_p[s] = -1;
@@ -326,6 +389,7 @@ package mvm_tb_pkg;
   endfunction
 
   function automatic void ring_reset();
+    status_reset();
     for (int i = 0; i < 64; i++)
       pending.regs[i] = '0;
   endfunction
@@ -343,10 +407,32 @@ package mvm_tb_pkg;
     announced[slot][0] = refs;
     stage_row = -1;
     frame_count++;
-    if (commit_valid[stream]) begin
+    choice_pending = 0;
+    if (recommit_busy[stream] && commit_entered[stream]) begin
+      choice_pending = 1;
+      choice_count++;
+      choice_slot = slot;
+      choice_bank[0] = previous_bank[stream];
+      choice_bank[1] = committed[stream];
+    end else if (commit_valid[stream]) begin
+      if (recommit_busy[stream])
+        active[slot] = previous_bank[stream];
       expect_fetch(bank_rbase(active[slot]), 0);
       expect_fetch(bank_rbase(active[slot]), 1);
     end
+  endfunction
+
+  // the first fill burst of a frame start that may take either bank
+  function automatic void resolve_choice(logic [31:0] address);
+    if (!choice_pending)
+      return;
+    for (int k = 0; k < 2; k++)
+      if (choice_pending && address == bank_rbase(choice_bank[k])) begin
+        active[choice_slot] = choice_bank[k];
+        expect_fetch(bank_rbase(choice_bank[k]), 0);
+        expect_fetch(bank_rbase(choice_bank[k]), 1);
+        choice_pending = 0;
+      end
   endfunction
 
   // a frame start that waited for its bank takes it at the commit
@@ -375,7 +461,7 @@ package mvm_tb_pkg;
     int slot = frame_slot(stream, parity);
     int n = block_index(x, y);
     if (slot != current_slot || n != frame_p[slot] + 1 || x >= BLOCKS_X || y >= BLOCKS_Y) begin
-      wb_dropped_seen = 1;
+      note_status(0);
       return;
     end
     right_column[slot][y][x][row] = data[255:192];

@@ -123,6 +123,8 @@ module mvm_tb_ring (
           word.tag = 0;
         end else if (waiting.size() > 0) begin
           word = waiting.pop_front();
+          if (word.frame && word.data == {2'd1, 4'(RING_NODE), 10'(REG_COMMIT)} && waiting.size() > 0)
+            commit_entered[waiting[0].data[1:0]] = 1;
         end else begin
           word.frame = 0;
           word.data = 16'(random32());
