@@ -14,7 +14,7 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place grt timing pictures early check-floorplan check-floorplan-bad \
-	equiv ci-flow ci signoff signoff-early clean
+	equiv ci-flow ci ci-signoff signoff signoff-early clean
 
 all: grt timing pictures
 
@@ -87,11 +87,21 @@ early: $(FLOW_DIR)/place.odb
 
 ci-flow: place timing check-floorplan check-floorplan-bad
 
+# Every step runs, and the last line counts them
+CI_STEPS = ci-signoff ci-flow equiv early
 ci:
-	$(SIGNOFF) run signoff/mvm.toml --only lock,design,bench
-	$(MAKE) ci-flow
-	$(MAKE) equiv
-	$(MAKE) early
+	@passed=0; failed=0; names=""; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); names="$$names $$step"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "failed:$$names"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	$(SIGNOFF) run signoff/mvm.toml --only lock,design,bench --out $(BUILD)/signoff/ci
 
 # The sign-off command and the project's own checks both run, and the target
 # fails if either failed.
