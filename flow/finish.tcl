@@ -49,6 +49,11 @@ global_connect
 check_placement
 
 write_db $out/final.odb
+# The ECO starts from its own copy of the finished route, because its own finish
+# writes final.odb again
+if {![info exists ::env(FINISH_FROM)]} {
+    write_db $out/routed.odb
+}
 write_def $out/final.def
 write_verilog $out/final.v
 write_verilog -include_pwr_gnd $out/final_pg.v
