@@ -34,9 +34,15 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 global_route -congestion_report_file $out/congestion.rpt -verbose
 
 # Timing at global route, then the routes of what the repair changed
+# Slew and load are repaired on the global routes, because only these show the
+# detours around the bank strips. A pin across a strip from its driver is about
+# 130 um away in a straight line but 900 um by wire. The margin covers the
+# extraction at the slow corner, which counts 12% more capacitance.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
