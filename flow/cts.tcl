@@ -37,6 +37,7 @@ set lead_cell sg13g2_dlygate4sd3_1
 set lead_target 1.2
 set lead_cells_most 8
 set hold_margin 0.1
+set limit_margin 10
 
 # Macro clock gates leave the tree
 # Each SRAM is clocked through a clock gate of its own, whose clock pin is taken
@@ -171,6 +172,109 @@ if {$lead < $lead_target} {
 }
 puts [format "cts: worst macro lead at the fast corner %.3f ns" [worst_lead $macro_pins min]]
 
+# Leaves across a bank strip
+# The tree groups sinks by distance alone, so a leaf can take registers on both
+# sides of a strip, and its wire then runs round the strip's end (172 ps of clock
+# slew at the typical corner for registers 200 um apart). Such a register moves
+# to the nearest leaf of the same clock branch on its own side that has room.
+set strips {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend strips [$inst getBBox]
+    }
+}
+proc across_strip {x1 y1 x2 y2 strips} {
+    foreach box $strips {
+        set inside_x [expr {$x1 > [$box xMin] && $x1 < [$box xMax] && $x2 > [$box xMin] && $x2 < [$box xMax]}]
+        set inside_y [expr {$y1 > [$box yMin] && $y1 < [$box yMax] && $y2 > [$box yMin] && $y2 < [$box yMax]}]
+        set apart_y [expr {min($y1, $y2) < [$box yMin] && max($y1, $y2) > [$box yMax]}]
+        set apart_x [expr {min($x1, $x2) < [$box xMin] && max($x1, $x2) > [$box xMax]}]
+        if {($inside_x && $apart_y) || ($inside_y && $apart_x)} {
+            return 1
+        }
+    }
+    return 0
+}
+# Leaves are the tree's buffers that drive no other buffer, grouped by the net at
+# the top of their branch (the clock port or a clock gate's output)
+proc drives_tree {inst} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc branch_top {inst} {
+    set net [[$inst findITerm A] getNet]
+    while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set branches [dict create]
+foreach leaf [$block getInsts] {
+    if {[string match clkbuf_* [$leaf getName]] && ![drives_tree $leaf]} {
+        dict lappend branches [branch_top $leaf] $leaf
+    }
+}
+# A register moves at most 100 um, so that its new leaf stays as early as the old
+set leaf_reach [expr {round(100.0 * [$block getDbUnitsPerMicron])}]
+set moved 0
+set stuck {}
+dict for {branch leaves} $branches {
+    foreach leaf $leaves {
+        set leaf_net [[$leaf findITerm X] getNet]
+        lassign [[$leaf findITerm X] getAvgXY] found leaf_x leaf_y
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found sink_x sink_y
+            if {![across_strip $leaf_x $leaf_y $sink_x $sink_y $strips]} {
+                continue
+            }
+            set best_net NULL
+            set best_distance 1e12
+            foreach other $leaves {
+                set other_net [[$other findITerm X] getNet]
+                lassign [[$other findITerm X] getAvgXY] found other_x other_y
+                if {$other eq $leaf || [llength [$other_net getITerms]] > $leaf_fanout
+                        || [across_strip $other_x $other_y $sink_x $sink_y $strips]} {
+                    continue
+                }
+                set distance [expr {abs($other_x - $sink_x) + abs($other_y - $sink_y)}]
+                if {$distance < $best_distance && $distance <= $leaf_reach} {
+                    set best_distance $distance
+                    set best_net $other_net
+                }
+            }
+            if {$best_net eq "NULL"} {
+                lappend stuck $leaf
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best_net
+            incr moved
+        }
+    }
+}
+# A leaf with no such neighbour keeps its registers and gets the strongest
+# buffer for the longer wire
+set strong_leaf [[ord::get_db] findMaster $clock_root_cell]
+foreach leaf [lsort -unique $stuck] {
+    $leaf swapMaster $strong_leaf
+}
+puts "cts: $moved registers moved to a leaf on their side of a strip, [llength [lsort -unique $stuck]] leaves made stronger"
+
 # Trunk rule: double width and spacing on every clock net above the leaves
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_nets 0
@@ -214,8 +318,11 @@ read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# Timing and hold repair at both corners
+# Timing, slew and load, and hold repair at both corners
+# Setup repair sizes cells down where paths have slack, and it left some of them
+# over the libraries' load limits, so the limits are repaired before hold.
 repair_timing -setup
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
