@@ -170,10 +170,14 @@ module mvm_builder_lane #(
 
   function automatic logic [69:0] role_entry(input logic [4:0] pu, input int role, input logic [559:0] entries);
     logic [69:0] entry;
+    logic [3:0]  code;
     entry = '0;
     for (int index = 0; index < 5; index++) begin
+      // Keep the code in a variable. With line coverage on, the simulator
+      // reads a part-select whose index calls a function at offset 0.
+      code = role_code(index, role);
       if (pu[index]) begin
-        entry = entry | ((role_code(index, role) == 4'hF) ? UNAVAILABLE : entries[70*role_code(index, role) +: 70]);
+        entry = entry | ((code == 4'hF) ? UNAVAILABLE : entries[70*code +: 70]);
       end
     end
     return entry;
