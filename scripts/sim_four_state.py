@@ -17,8 +17,11 @@ RING_PERIOD = 50.0
 RESET_NS = 160.0
 RUN_NS = 2000.0
 # Checked at every falling core edge from the end of the minimum reset length on,
-# with both clocks running and every other input at 0
-CONTROL = re.compile(r".*(valid|ready|last|frame)$|tap_tdo|scan_out")
+# with both clocks running and every other input at 0. scan_out is left out:
+# outside scan it shows the last flop of a chain, which is data, and the ring
+# chain ends on a register that the ring reset clears synchronously a few ring
+# edges after the reset pin rises.
+CONTROL = re.compile(r".*(valid|ready|last|frame)$|tap_tdo")
 
 
 def main():
