@@ -217,9 +217,16 @@ module mvm_builder #(
             bcol_req <= 1'b0;
           end
         end
-        if (col_pending[1]) begin
-          col_taken[col_pending_second[1]] <= 1'b1;
-          col[80*col_pending_second[1] +: 80] <= annotate_col(bcol_data, col_distances0, col_distances1);
+        // Write each half under its own condition. A netlist of this write at
+        // a variable offset selects past the end of its source, and the
+        // simulator reads that select wrongly.
+        if (col_pending[1] && !col_pending_second[1]) begin
+          col_taken[0] <= 1'b1;
+          col[79:0] <= annotate_col(bcol_data, col_distances0, col_distances1);
+        end
+        if (col_pending[1] && col_pending_second[1]) begin
+          col_taken[1] <= 1'b1;
+          col[159:80] <= annotate_col(bcol_data, col_distances0, col_distances1);
         end
       end
     end
