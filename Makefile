@@ -101,7 +101,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	$(SIGNOFF) run signoff/mvm.toml --only lock,design,bench --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run signoff/mvm.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 # The sign-off command and the project's own checks both run, and the target
 # fails if either failed.
