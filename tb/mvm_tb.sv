@@ -431,11 +431,31 @@ module mvm_tb;
     return random_range(-40, 40);
   endfunction
 
+  // Bi-predicted motion from three vectors, on an L0 and an L1 index of the same
+  // picture, so that one candidate's L0 often equals another's L1 and the
+  // combined merge candidate of the two must be skipped.
+  int same_picture_percent = 0;
+  int shared_x [3] = '{5, -9, 1400};
+  int shared_y [3] = '{5, 3, -20};
+
+  function automatic logic [63:0] same_picture_motion(bank_t bank);
+    for (int r0 = 0; r0 < bank_count(bank, 0); r0++)
+      for (int r1 = 0; r1 < bank_count(bank, 1); r1++)
+        if (bank_dist(bank, 0, r0) == bank_dist(bank, 1, r1)) begin
+          int a = random_range(0, 2);
+          int b = random_range(0, 2);
+          return make_entry(shared_x[a], shared_y[a], shared_x[b], shared_y[b], r0, r1, 0);
+        end
+    return NO_ENTRY;
+  endfunction
+
   // a motion as mode decision might choose it, sometimes copying a neighbour's
   function automatic logic [63:0] random_motion(int slot, int x, int y, bank_t bank, int large_percent);
     int use0;
     int use1;
     int choice = random_range(0, 99);
+    if (bank_bslice(bank) && chance(same_picture_percent))
+      return same_picture_motion(bank);
     if (choice < 8)
       return NO_ENTRY;
     if (choice < 22 && x > 0)
@@ -933,11 +953,12 @@ module mvm_tb;
       check_status("after a write while a commit was busy");
     end
 
-    // status bits clear when read
-    u_wb.send_beat(2, 0, 50, 3, 0, 0, '0);
+    // status bits clear when read; the second and third drop come while the first is still on its way
+    for (int i = 0; i < 3; i++)
+      u_wb.send_beat(2, 0, 50 + i, 3, 0, 0, '0);
     u_wb.wait_idle();
     core_cycles(20);
-    ring_cycles(4);
+    ring_cycles(20);
     check_status("after a dropped write-back beat");
     check_status("on the second read");
     wait_writes_drained(1000);
@@ -1046,6 +1067,25 @@ module mvm_tb;
             $sformatf("bypass with code %04b shifted %04h into %04h", code, pattern, captured[15:0]));
     end
 
+    // Pause-DR and Pause-IR in a shift, Exit2 to Update, Capture straight to Update
+    u_tap.shift_ir(4'b0001, instruction);
+    u_tap.scan_paused(0, 32, 13, 1, 64'h0, captured);
+    check(captured[31:0] == 32'h1A5D_E04B, $sformatf("IDCODE shifted across Pause-DR %08h", captured[31:0]));
+    u_tap.scan_paused(0, 32, 20, 0, 64'h0, captured);
+    check(captured[19:0] == 20'hDE04B, $sformatf("IDCODE cut at Pause-DR %05h", captured[19:0]));
+    u_tap.scan_paused(1, 4, 2, 1, 64'b1111, captured);
+    check(captured[3:0] == 4'b0101, $sformatf("instruction register across Pause-IR captured %04b", captured[3:0]));
+    u_tap.shift_dr(16, 64'h8001, captured);
+    check(captured[15:0] == 16'h0002, $sformatf("BYPASS after a paused instruction shift %04h", captured[15:0]));
+    u_tap.shift_ir(4'b0001, instruction);
+    u_tap.capture_only(0);
+    u_tap.shift_dr(32, 64'h0, captured);
+    check(captured[31:0] == 32'h1A5D_E04B, $sformatf("IDCODE after a capture without shift %08h", captured[31:0]));
+    u_tap.capture_only(1);
+    u_tap.shift_dr(16, 64'h4003, captured);
+    check(captured[15:0] == 16'h8006, $sformatf("BYPASS with code 0101 from a capture without shift %04h",
+                                                captured[15:0]));
+
     // TMS reset selects IDCODE again
     u_tap.reset_by_tms();
     u_tap.shift_dr(32, 64'h0, captured);
@@ -1098,6 +1138,10 @@ module mvm_tb;
     if (chance(10) && block_index(x, y) > 0)
       u_md.send(make_request(MERGE, stream, parity, (block_index(x, y) - 1) % BLOCKS_X,
                              (block_index(x, y) - 1) / BLOCKS_X));
+
+    // mode decision stops taking beats now and then, so that its response buffer fills
+    if (chance(15))
+      u_md.ready_low_until = cycle + random_range(20, 80);
     md_block(stream, parity, x, y, large_percent);
   endtask
 
@@ -1164,16 +1208,18 @@ module mvm_tb;
     decision_cycles = 4;
     startup();
 
-    // stream 0: B frame, four L0 and three L1 references, large distances too
+    // Stream 0: B frame, four L0 and three L1 references, large distances too. L1
+    // index 2 is the picture of L0 index 0. Scaling from distance 1 to 15 gives a
+    // factor of 3840, just under the clip.
     bank = make_bank(0, 1);
     bank.regs[0] = {6'd0, 1'b1, 1'b0, 1'b0, 3'd3, 3'd4, 1'b1};
     bank.regs[bank_index(REG_DIST0 + 0)] = 16'd2;
-    bank.regs[bank_index(REG_DIST0 + 1)] = 16'd4;
+    bank.regs[bank_index(REG_DIST0 + 1)] = 16'd15;
     bank.regs[bank_index(REG_DIST0 + 2)] = 16'd72;
     bank.regs[bank_index(REG_DIST0 + 3)] = 16'd1;
     bank.regs[bank_index(REG_DIST1 + 0)] = 16'(8'(-2));
     bank.regs[bank_index(REG_DIST1 + 1)] = 16'(8'(-72));
-    bank.regs[bank_index(REG_DIST1 + 2)] = 16'(8'(-6));
+    bank.regs[bank_index(REG_DIST1 + 2)] = 16'd2;
     bank.regs[bank_index(REG_CDIST0 + 5)] = 16'd72;
     bank.regs[bank_index(REG_CDIST1 + 6)] = 16'(8'(-100));
     bank.regs[bank_index(REG_CDIST0 + 2)] = 16'd2;
@@ -1202,6 +1248,7 @@ module mvm_tb;
 
     // block 0 announces indices above 0, and some later blocks announce ones out of range
     invalid_refs_percent = 15;
+    same_picture_percent = 30;
     md_frame_start(0, 0, 30'b001_010_000_011_001_001_010_011_001_010, 1);
     for (int n = 0; n < BLOCKS_X + case_x - 1; n++) begin
       if (n == block_index(1, 1))
@@ -1272,6 +1319,7 @@ module mvm_tb;
     check_distance_case();
 
     // P frame
+    same_picture_percent = 0;
     md_frame_start(1, 0, random_refs(banks[1]), 1);
     for (int n = 0; n < BLOCKS_X + 20; n++)
       lists_block(1, 0, n % BLOCKS_X, n / BLOCKS_X, 25);
@@ -1384,8 +1432,9 @@ module mvm_tb;
     discarded_fill_error();
   endtask
 
-  // The fill of row 2 is held at AR, so the lists of block (0, 2) cannot be built
-  // and its write-back must wait. A MERGE sent for it meanwhile gets its list.
+  // The fill of row 2 is held in R, so the lists of block (0, 2) cannot be built
+  // and its write-back must wait. Its bursts stay in flight while row 1 is
+  // released. A MERGE sent for block (0, 2) meanwhile gets its list.
   task automatic build_waits_for_fill();
     int slot = frame_slot(0, 1);
     request_t request = make_request(MERGE, 0, 1, 0, 2);
@@ -1393,7 +1442,7 @@ module mvm_tb;
     u_axw.wready_percent = 100;
     md_frame_start(0, 1, random_refs(banks[0]), 1);
     md_fill_blocks(0, 1, BLOCKS_X - 1);
-    u_axr.arready_percent = 0;
+    u_axr.rvalid_percent = 0;
     md_fill_blocks(0, 1, 2 * BLOCKS_X);
     u_md.keep_done = 1;
     answered = u_md.completed_count;
@@ -1407,7 +1456,9 @@ module mvm_tb;
     check(md_wb_valid && !md_wb_ready && u_md.completed_count == answered,
           $sformatf("with row 2 unfilled: write-back valid %0d ready %0d, MERGE answered %0d", md_wb_valid,
                     md_wb_ready, u_md.completed_count - answered));
-    u_axr.arready_percent = 100;
+    $display("%0d bursts of row 2 in flight while it is held", u_axr.bursts.size());
+    check(u_axr.bursts.size() > 0, "bench: no burst of row 2 in flight");
+    u_axr.rvalid_percent = 100;
     u_md.wait_idle();
     check(u_md.done.size() == 1 && u_md.done[0].beats.size() == 2,
           $sformatf("MERGE of block (0, 2) gave %0d responses", u_md.done.size()));
@@ -1415,6 +1466,11 @@ module mvm_tb;
     u_md.done.delete();
     while (frame_p[slot] < 2 * BLOCKS_X)
       @(posedge core_clk);
+
+    // every burst of row 2 landed, none was taken for row 1's release
+    for (int x = 0; x < 8; x++)
+      u_cs.send(make_request(READ_COL, 0, 1, 15 * x + 7, 2));
+    wait_clients_idle(1000);
     wait_writes_drained(3000);
   endtask
 

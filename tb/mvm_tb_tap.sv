@@ -49,6 +49,48 @@ module mvm_tb_tap (
     step(0, 0);
   endtask
 
+  // as scan, but Shift leaves through Exit1 to Pause after pause_at bits and stays
+  // there two cycles; with resume it shifts the rest after Exit2, else Exit2 goes to Update
+  task automatic scan_paused(bit instruction, int length, int pause_at, bit resume, logic [63:0] data,
+                             output logic [63:0] captured);
+    int last;
+    captured = 0;
+    step(1, 0);
+    if (instruction)
+      step(1, 0);
+    step(0, 0);
+    step(0, 0);
+    last = resume ? length : pause_at;
+    for (int i = 0; i < last; i++) begin
+      @(negedge tck);
+      tms = i == pause_at - 1 || i == length - 1;
+      tdi = data[i];
+      @(posedge tck);
+      captured[i] = tdo;
+      if (i == pause_at - 1) begin
+        step(0, 0);
+        step(0, 0);
+        step(0, 0);
+        step(1, 0);
+        if (resume)
+          step(0, 0);
+      end
+    end
+    step(1, 0);
+    step(0, 0);
+  endtask
+
+  // Capture goes straight to Exit1 and Update, with nothing shifted
+  task automatic capture_only(bit instruction);
+    step(1, 0);
+    if (instruction)
+      step(1, 0);
+    step(0, 0);
+    step(1, 0);
+    step(1, 0);
+    step(0, 0);
+  endtask
+
   task automatic shift_ir(logic [3:0] code, output logic [3:0] captured);
     logic [63:0] bits;
     scan(1, 4, 64'(code), bits);
