@@ -12,6 +12,7 @@ r01   synthesis                 e90a115        +0.11   0        n/a     n/a     
 r02   synthesis                 320a679        +0.11   0        n/a     n/a              n/a       1,187,124
 r03   global route              787af59        0.00    0.00     -0.39   270 derated      n/a       1,475,630
 r04   routed GDS and sign-off   e744df3        +0.056  0        +0.072  0                0         1,589,785
+r05   routed GDS and sign-off   0919a28        -0.047  -0.079   +0.068  0                0         1,602,444
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 Synthesis slack is the synthesis tool's own estimate of the layout. The
@@ -28,3 +29,4 @@ Records
    r01_first_synthesis
    r03_floorplan_congestion
    r04_first_signoff
+   r05_closure_signoff
