@@ -403,8 +403,10 @@ Metal2 to Metal5             2 mA/um          1 mA/um
 TopMetal1                    15 mA/um         7.5 mA/um
 ============================ ================ =================
 
-Vias are held to half of their LEF values in the same way. The current
-density map is not measured yet.
+Vias are held to half of their LEF values in the same way. In run r05 the
+worst segment reached 73% of that half limit (a Via1 cut on VSS), and the
+drop at 1.25 times the sustained power was 7.5 mV, both by the project's own
+supply check on sign-off's drop analysis.
 
 Design for test
 ---------------
@@ -417,8 +419,8 @@ clock domains, so the ring domain has a chain of its own, and no chain ends
 on the first stage of a synchronizer. The TAP's falling-edge output register
 stands at the head of the ring chain. Flops are swapped for scan flops after
 the floorplan and stitched by location after a first global placement, and
-``scan_en`` gets a buffer tree. The flop count and so the chain length are
-not measured yet.
+``scan_en`` gets a buffer tree. In run r05 the 13,850 flops form seven
+core chains of 1,900 or 1,901 flops and one ring chain of 547.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -15,7 +15,50 @@ in `signoff/pending`; see the table below and `runs/`.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures are from the second whole sign-off, run r05 (RTL of commit 0919a28,
+layout from the committed flow), unless a row names another run. The
+project's own checks ran on the same layout. `runs/runs.rst` has every run.
+
+| Target (requirements) | Limit | Measured | Run | Met |
+|---|---|---|---|---|
+| Sustained four-stream B-frame run, cycles per block | at most 128 | 122 | bench `+test=workload` | yes |
+| Request to first response beat, no contention | at most 5 edges | 5 | bench `+test=latency` | yes |
+| Setup, slow corner (1.08 V, 125 C), func and mbist, 5% OCV | 0 ns | -0.047 ns on 2 endpoints | r05 | no |
+| Setup, fast and typical corners, shift mode | 0 ns | +0.525 ns worst | r05 | yes |
+| Hold, every mode and corner | 0 ns | +0.068 ns | r05 | yes |
+| Static IR drop per rail at 1.25 times peak power | 21.6 mV | VSS 7.53 mV, VDD 7.21 mV | r05, own supply check | yes |
+| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | 73% of that half limit (VSS, Via1) | r05, own supply check | yes |
+| Clock trunks at double width and spacing | every trunk level | 228 trunk nets | r05, own clock check | yes |
+| Clock insertion delay, slow corner | at most 3.0 ns | 2.88 ns | r05, own clock check | yes |
+| Hold buffers | under 8% of cell area | 3.14% | r05, own clock check | yes |
+| Clock-pin slew at the typical corner | 150 ps | 152.3 ps on 3 of 13,850 pins | r05 | no |
+| Slew and capacitance limits | Liberty and SDC | 1 pin over by 15 ps at the slow corner | r05 | no |
+| A buffer at each switching port | every port | 150 ports without one | r05 | no |
+| DRC (kit deck, with the extra rules) and LVS | no marker | clean | r05 | yes |
+| Memory BIST on all 12 macros, final netlist | pass | pass | r05, own BIST simulation | yes |
+| Scan shift through every chain, final netlist | 8 chains at most | 8 chains, 13,850 flops | r05, own scan simulation | yes |
+| Coverage of lines and branches | 90% | 99.6% and 99.5% | coverage build of commit 9aef754 | yes |
+| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30; control passes | mutant run of commit 9aef754 | no |
+| Cells | about 32,000 | 69,446 synthesized, 93,681 placed | r05 | no |
+
+The misses stand in `signoff/pending` with their figures and causes. The
+block is larger than planned because of registers the specification asks
+for (three response ports with five 257-bit stages, the list buffer, four
+streams' configuration banks); `runs/r01_first_synthesis.rst` has the
+breakdown and the lane choice (`LANES` = 2).
+
+The outline is 2280 x 1520 um (3.47 mm2), a 1.5:1 rectangle at 52.8%
+starting utilization with the macros, sized from the 69,458-cell synthesis.
+The RTL was frozen at commit 9aef754, and the outline is fixed in
+`flow/settings.tcl`. Later RTL changes need a reason from a report, a review
+or a failing test. The routed layout of r05 predates the last freeze commit,
+which only rewrites the collocated write of the builder so that every
+simulator reads it the same way. Equivalence of that change was not proved
+on the layout, and the layout will be rebuilt from the frozen RTL.
+
+Supply maps of r05 at 1.25 times the sustained power:
+`runs/r05_VDD_drop.png`, `runs/r05_VSS_drop.png`,
+`runs/r05_VDD_current.png`, `runs/r05_VSS_current.png`.
 
 ## Documents
 
