@@ -53,8 +53,10 @@ The RTL was frozen at commit 9aef754, and the outline is fixed in
 `flow/settings.tcl`. Later RTL changes need a reason from a report, a review
 or a failing test. The routed layout of r05 predates the last freeze commit,
 which only rewrites the collocated write of the builder so that every
-simulator reads it the same way. Equivalence of that change was not proved
-on the layout, and the layout will be rebuilt from the frozen RTL.
+simulator reads it the same way. Sign-off's rtl and equiv checks, run again
+on the r05 layout against the frozen RTL, passed, with 134 of 45,455 compare
+points resting on 20,000 random cycles rather than a proof. The layout is
+still to be rebuilt from the frozen RTL.
 
 Supply maps of r05 at 1.25 times the sustained power:
 `runs/r05_VDD_drop.png`, `runs/r05_VSS_drop.png`,
