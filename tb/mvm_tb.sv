@@ -435,8 +435,8 @@ module mvm_tb;
   // picture, so that one candidate's L0 often equals another's L1 and the
   // combined merge candidate of the two must be skipped.
   int same_picture_percent = 0;
-  int shared_x [3] = '{5, -9, 1400};
-  int shared_y [3] = '{5, 3, -20};
+  int pool_x [3] = '{5, -9, 1400};
+  int pool_y [3] = '{5, 3, -20};
 
   function automatic logic [63:0] same_picture_motion(bank_t bank);
     for (int r0 = 0; r0 < bank_count(bank, 0); r0++)
@@ -444,7 +444,7 @@ module mvm_tb;
         if (bank_dist(bank, 0, r0) == bank_dist(bank, 1, r1)) begin
           int a = random_range(0, 2);
           int b = random_range(0, 2);
-          return make_entry(shared_x[a], shared_y[a], shared_x[b], shared_y[b], r0, r1, 0);
+          return make_entry(pool_x[a], pool_y[a], pool_x[b], pool_y[b], r0, r1, 0);
         end
     return NO_ENTRY;
   endfunction
