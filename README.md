@@ -38,7 +38,7 @@ project's own checks ran on the same layout. `runs/runs.rst` has every run.
 | Memory BIST on all 12 macros, final netlist | pass | pass | r05, own BIST simulation | yes |
 | Scan shift through every chain, final netlist | 8 chains at most | 8 chains, 13,850 flops | r05, own scan simulation | yes |
 | Coverage of lines and branches | 90% | 99.6% and 99.5% | coverage build of commit 9aef754 | yes |
-| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30; control passes | mutant run of commit 9aef754 | no |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | mutant run of the frozen RTL with the final testbench | yes |
 | Cells | about 32,000 | 69,446 synthesized, 93,681 placed | r05 | no |
 
 The misses stand in `signoff/pending` with their figures and causes. The
@@ -57,6 +57,16 @@ simulator reads it the same way. Sign-off's rtl and equiv checks, run again
 on the r05 layout against the frozen RTL, passed, with 134 of 45,455 compare
 points resting on 20,000 random cycles rather than a proof. The layout is
 still to be rebuilt from the frozen RTL.
+
+A weakness found in the last freeze commit: the builder's two collocated
+halves are written under separate conditions into one register, which the
+mutation reader folds back into a single variable-offset write. That flow
+now simulates correctly, but a plain read of the builder alone, simulated
+the same way, disagreed with the RTL in 7,591 of 200,000 random cycles.
+Keeping the halves as two registers gave no mismatch. The change waits for
+the layout rebuild. What the testbench leaves unchecked is listed in
+`tb/README.rst`, and the six mutant survivors there have no check that the
+specification supports.
 
 Supply maps of r05 at 1.25 times the sustained power:
 `runs/r05_VDD_drop.png`, `runs/r05_VSS_drop.png`,
