@@ -99,3 +99,10 @@ max = 128
 [[goal]]
 figure = "bench_max_response_latency"
 max = 5
+
+# outline fixed at RTL freeze: 2280 x 1520 um, a 1.5:1 rectangle at 53%
+# starting utilization of the frozen synthesis, macros included
+[[goal]]
+figure = "die_area_um2"
+min = 3465000
+max = 3466200
