@@ -13,6 +13,11 @@ PNR = laypnr -no_splash -exit
 SIM = poppy
 NETLIST_SIM = $(SIM) sim -f {files} --top {top} -nospecify
 
+# Verilator's options. With --poppy-as-verilator it reads code such as a select
+# past the end of its vector as Verilator does, because sign-off simulates in
+# Verilator.
+SIM_VERILATE = $(SIM) verilate --poppy-as-verilator
+
 # equivalence
 EQUIV = eqcheck
 EQUIV_JOB = tools/equiv_job.sh
