@@ -14,7 +14,7 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place grt timing pictures early check-floorplan check-floorplan-bad \
-	equiv ci-flow ci ci-signoff signoff signoff-early clean
+	reader-check reader-check-bad equiv ci-flow ci ci-signoff signoff signoff-early clean
 
 all: grt timing pictures
 
@@ -75,6 +75,40 @@ check-floorplan-bad: scripts/check_floorplan.tcl tests/cases/bad_floorplan.def
 		echo "check-floorplan passed a bad floorplan"; exit 1; \
 	else \
 		grep FAIL $(BUILD)/check_floorplan_bad.log; echo "check-floorplan failed the bad floorplan, as it must"; \
+	fi
+
+# Builder RTL against the builder as read for mutation, in the simulator
+YOSYS ?= yosys
+READER_DIR ?= $(BUILD)/reader
+READER_BUILDER ?= rtl/mvm_builder.sv
+READER_SOURCES := $(filter rtl/mvm_scale%.sv rtl/mvm_builder_%.sv,$(RTL))
+READER_SEED ?= 1
+reader-check: tests/reader/read_builder.tcl tests/reader/reader_tb.sv $(READER_SOURCES) $(READER_BUILDER)
+	mkdir -p $(READER_DIR)
+	READER_RTL="$(READER_SOURCES) $(READER_BUILDER)" READER_NETLIST=$(READER_DIR)/builder_read.v \
+		$(YOSYS) -q -l $(READER_DIR)/read.log -c tests/reader/read_builder.tcl > /dev/null \
+		|| { tail -20 $(READER_DIR)/read.log; exit 1; }
+	$(SIM_VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
+		-j 4 --Mdir $(READER_DIR)/sim --top-module reader_tb tests/reader/reader_tb.sv \
+		$(READER_DIR)/builder_read.v $(READER_SOURCES) $(READER_BUILDER) > $(READER_DIR)/build.log 2>&1 \
+		|| { tail -20 $(READER_DIR)/build.log; exit 1; }
+	$(READER_DIR)/sim/Vreader_tb +verilator+rand+reset+2 +verilator+seed+$(READER_SEED) > $(READER_DIR)/sim.log 2>&1; \
+		status=$$?; grep -v '^- ' $(READER_DIR)/sim.log; \
+		test $$status -eq 0 && grep -q '^reader check passed' $(READER_DIR)/sim.log
+
+# The same check must fail on the builder that wrote the collocated halves at a variable offset
+READER_BAD_COMMIT ?= 0919a28
+reader-check-bad:
+	@mkdir -p $(READER_DIR)/bad
+	@git show $(READER_BAD_COMMIT):rtl/mvm_builder.sv > $(READER_DIR)/bad/mvm_builder.sv
+	@if $(MAKE) --no-print-directory reader-check READER_DIR=$(READER_DIR)/bad \
+		READER_BUILDER=$(READER_DIR)/bad/mvm_builder.sv > $(READER_DIR)/bad/check.log 2>&1; then \
+		echo "reader-check passed the builder of $(READER_BAD_COMMIT)"; exit 1; \
+	elif grep -q '^reader check failed' $(READER_DIR)/bad/sim.log; then \
+		grep -v -e '^- ' -e '^  list_data' $(READER_DIR)/bad/sim.log; \
+		echo "reader-check failed the builder of $(READER_BAD_COMMIT), as it must"; \
+	else \
+		tail -20 $(READER_DIR)/bad/check.log; echo "reader-check did not run on the builder of $(READER_BAD_COMMIT)"; exit 1; \
 	fi
 
 # Equivalence of the placed netlist with the RTL
