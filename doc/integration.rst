@@ -1,11 +1,27 @@
 Sinter-MVM integration notes
 ============================
 
-``mvm`` goes into the chip as one flat hard block with its own power grid up
-to TopMetal1. The outline is a 1.5:1 rectangle of about 1950 x 1300 um,
-provisional until RTL freeze. Its pins and their behaviour are specified in
-the interface specification (Sinter-MVM interface), and the reasons behind
-the figures below are in the plan (Sinter-MVM plan).
+``mvm`` goes into the chip as one flat hard block of 2280 x 1520 um
+(3,465,600 um2), a 1.5:1 rectangle whose outline was fixed at RTL freeze. It
+draws its own signals and power grid on Metal1 to TopMetal1 and leaves
+TopMetal2 to the chip. Its pins and their behaviour are specified in the
+interface specification (Sinter-MVM interface), and the reasons behind the
+figures below are in the plan (Sinter-MVM plan).
+
+Outline and layers
+------------------
+
+=================== ===========================================================
+Item                Value
+=================== ===========================================================
+die                 2280 x 1520 um, origin at the south-west corner
+core                10 um inside the die on every side
+layers used         Metal1 to TopMetal1, signals and supplies
+obstructions        Metal1 to TopMetal1 over the whole outline
+free to the chip    TopMetal2, under the rule in Supplies
+=================== ===========================================================
+
+The chip may route over the block on TopMetal2 only.
 
 Clocks
 ------
@@ -19,22 +35,61 @@ Clock          func       shift        Relation
                                        access port
 ============== ========== ============ =====================================
 
-Both clocks enter at the middle of the north edge. The block's insertion
-delay is at most 3.0 ns at the slow corner, and the timing model gives the
-figure for each corner, so the chip's tree can balance the block against its
-neighbours. Every crossing between the two clocks is synchronized or
-handshaken inside the block, so the chip may take the clocks from unrelated
-sources.
+``core_clk`` enters within 15 um of the middle of the north edge, and
+``ring_clk`` elsewhere on that edge. Every crossing between the two clocks
+is synchronized or handshaken inside the block, so the chip may take the
+clocks from unrelated sources.
+
+The insertion delay from each clock pin to the block's registers is given
+below, so the chip's clock tree can balance the block against its
+neighbours. The port registers are listed apart, because the port budgets
+count from their mean arrival (see Port budgets). The macro
+clock pins hang about 1.1 ns earlier than the registers at the slow corner
+and are not counted here. The limit is 3.0 ns at the slow corner.
+
+.. list-table:: Clock insertion delay, run r05 (own clock check on the final layout)
+   :header-rows: 1
+   :widths: 14 16 26 26 18
+
+   * - Clock
+     - Corner
+     - All registers
+     - Port registers
+     - Port mean
+   * - ``core_clk``
+     - slow_1p08V_125C
+     - 2.240 to 2.880 ns (13,303)
+     - 2.542 to 2.803 ns (1,583)
+     - 2.621 ns
+   * - ``ring_clk``
+     - slow_1p08V_125C
+     - 1.164 to 1.591 ns (547)
+     - 1.322 to 1.478 ns (43)
+     - 1.363 ns
+   * - ``core_clk``
+     - fast_1p32V_m40C
+     - 0.953 to 1.257 ns (13,303)
+     - 1.085 to 1.215 ns (1,583)
+     - 1.128 ns
+   * - ``ring_clk``
+     - fast_1p32V_m40C
+     - 0.491 to 0.689 ns (547)
+     - 0.560 to 0.617 ns (43)
+     - 0.578 ns
+
+The clock check does not measure the typical corner, whose figures are only
+in ``mvm_typ.lib``. The counts in parentheses are the registers measured.
 
 Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously.
 The block releases each of them through its own synchronizer, so the chip
-needs no synchronizer of its own for them. Each must be held low for at least
-the length given in the interface specification, section Minimum reset
-length, and at power-up both must be asserted. Each can also be asserted
-alone, and the other domain keeps running.
+needs no synchronizer of its own for them. Each must be held low for at
+least 3 ``ring_clk`` periods and 20 ``core_clk`` cycles, which is 150.4 ns
+at the functional clocks (Sinter-MVM interface, section Minimum reset
+length). At power-up both must be asserted. Each can also be asserted alone,
+and the other domain keeps running.
 
 ``core_rst_n`` is also the reset of both AXI ports. The AXI interconnect
 must be reset with it, that is whenever it is asserted and for as long.
@@ -50,28 +105,80 @@ ended.
 Supplies
 --------
 
-TopMetal2 is the chip's. The block draws its grid on Metal1 to TopMetal1 and
-has five VDD and five VSS TopMetal1 pins on each of the north and south
-edges. The chip connects VDD and VSS at those twenty pins and nowhere else.
-Chip straps that pass over the block on TopMetal2 must keep the kit's rule
-TM2.bR, 5 um between lines wider than 5 um that run side by side for over
-50 um.
+VDD and VSS each have five TopMetal1 pins on the north edge and five on the
+south edge, 20 pins in all. The chip connects VDD and VSS at those pins and
+nowhere else. Each pin is the end of one of the block's TopMetal1 straps,
+6 um wide and 10 um deep from the die edge, so a north pin spans
+y = 1510 to 1520 um and a south pin y = 0 to 10 um. The positions below are
+the centres of the pins, read from the final DEF of run r05, and the same
+on both edges.
 
-The block's static drop is held to 2% of the 1.08 V supply at 1.25 times its
-peak power, measured from its own pins. The chip's drop up to those pins
-comes on top and must be budgeted by the chip.
+====== ===========================================================
+Net    x of the pin centres (um)
+====== ===========================================================
+VDD    230.08, 710.08, 1190.08, 1590.08, 2070.08
+VSS    190.08, 670.08, 1150.08, 1550.08, 2030.08
+====== ===========================================================
 
-Pins and port budgets
----------------------
+The block's own static drop is limited to 2% of the 1.08 V supply per rail,
+21.6 mV, at 1.25 times its peak power, measured from these pins with ideal
+supplies there. Run r05 measured 7.21 mV on VDD and 7.53 mV on VSS. The
+drop of the chip's grid up to the pins adds to the block's, so the chip gets
+what its own limit leaves after the block's 2%, and must budget with the
+block's limit rather than the measured figure. At 1.25 times the sustained
+power of r05 (57.8 mW at the typical corner) the block draws about 60 mA per
+rail, about 6 mA a pin when the ten pins of a net share it evenly.
 
-Each interface has one edge. The pin order file, written by the floorplan
-stage into the build folder with the other hand-off views, gives the exact
-position and layer of every pin.
+The chip's straps that pass over the block on TopMetal2 must keep the kit's
+rule TM2.bR: 5 um between TopMetal2 lines where one is wider than 5 um and
+they run side by side for over 50 um. This holds for power straps and rings
+too. The block draws no TopMetal2 of its own.
 
-Budgets are the time left outside the block, counted from the mean clock
-arrival at the block's port registers. Every input is timed as driven by an
-``sg13g2_buf_4`` and every output into 20 fF, so the chip's first and last
-gates must stand close to the pins.
+Pins
+----
+
+Each interface has one edge. Signal pins are 0.2 x 0.72 um rectangles at
+the die edge, on Metal3 on the west and east edges and on Metal4 on the
+north and south edges.
+
+================================================ ======= ======= ==========================================
+Ports                                            Edge    Pins    Span
+================================================ ======= ======= ==========================================
+``cs_*`` (281), ``fs_*`` (281)                   west    562     y = 597.2 to 1130.2 um
+``md_*``                                         east    689     y = 597.2 to 1130.2 um
+``axr_*`` (180), ``axw_*`` (198)                 south   378     ``axr_`` x = 10 to 1140 um, ``axw_`` 1140
+                                                                 to 2270 um
+clocks, resets, ring, TAP, scan, ``test_mode``   north   59      ``core_clk`` x = 1125 to 1155 um, the rest
+                                                                 anywhere along the edge
+================================================ ======= ======= ==========================================
+
+The 59 north pins are ``core_clk``, ``core_rst_n``, ``ring_clk``,
+``ring_rst_n``, ``ring_in_data[15:0]``, ``ring_in_frame``,
+``ring_out_data[15:0]``, ``ring_out_frame``, ``tap_tms``, ``tap_tdi``,
+``tap_tdo``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and
+``test_mode``. The block has 1,688 signal pins and the 20 supply pins.
+
+The spans are those that the pin placement is held to. Within a span the
+order and the exact positions are chosen by the pin placer and can change
+from one build to the next, so the chip's floorplan must take them from the
+pin order file of the delivered layout (``mvm_pins.txt``).
+
+Port budgets
+------------
+
+A budget is the time left outside the block, counted from the mean clock
+arrival at the block's port registers at the corner being timed. For an
+input the chip's launch, wire and pin arrival must fit in the budget after
+that mean arrival. For an output the chip has the budget from the pin to its
+capturing register, against the same reference. Take a ``cs_`` input at the
+slow corner in run r05: the core port registers are clocked on average
+2.621 ns after the edge at ``core_clk``, so the input must reach its pin
+3.4 ns later, 6.021 ns after the edge at the block's clock pin. A chip
+register whose own clock arrives with the block's port registers has
+3.4 ns for its clock-to-output and the wire.
+
+Every input is timed as driven by an ``sg13g2_buf_4`` and every output into
+20 fF, so the chip's first and last gates must stand close to the pins.
 
 ========================================== ======= ============== ==============
 Ports                                      Edge    Input          Output
@@ -87,9 +194,11 @@ Ports                                      Edge    Input          Output
 
 ``test_mode`` and ``scan_en`` are constant within each mode.
 
-The ring and TAP figures are half and a quarter of the 50 ns ring period.
-In shift mode every port has half the 40 ns period, and ``tap_tdo`` a
-quarter.
+The ring and TAP figures are half and a quarter of the 50 ns ring period,
+because ``tap_tdo`` changes on the falling edge. Scan chains 0 to 6 run on
+``core_clk`` and chain 7 on ``ring_clk``, and each scan pin has half of its
+own clock's period. In shift mode every port has half the 40 ns period, and
+``tap_tdo`` a quarter.
 
 The mode decision budgets are the wide ones, because the mode decision unit
 sits across the encoder and its final cost compare uses most of its cycle.
@@ -126,12 +235,13 @@ port. There is no boundary scan register.
 Scan and memory BIST
 --------------------
 
-The block has up to eight scan chains on ``scan_in[7:0]`` and
-``scan_out[7:0]``, each within one clock domain. During scan ``test_mode``
-and ``scan_en`` are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses
-the reset synchronizers, so the reset pins control the block's resets
-directly. The chain lengths and order are written by the scan stage into the
-build folder.
+The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
+each within one clock domain. During scan ``test_mode`` and ``scan_en`` are
+1 and both clocks run at 25 MHz. ``test_mode`` bypasses the reset
+synchronizers, so the reset pins control the block's resets directly. The
+chain lengths and order are written by the scan stage into the build folder.
+In run r05 chains 0 to 6 hold 1,900 or 1,901 flops each and chain 7, the
+ring chain, 547.
 
 Memory BIST of all 12 macros is started from the ring or from the TAP, and
 needs ``test_mode`` at 0 and no functional traffic. After BIST the block
@@ -140,25 +250,31 @@ needs a frame start before it serves lists again.
 Hand-off views
 --------------
 
-``make`` builds these views from a clean checkout into ``build/handoff/``.
+``make handoff`` writes these files into ``build/handoff/``. The corners are
+slow_1p08V_125C (slow), typ_1p20V_25C (typ) and fast_1p32V_m40C (fast).
 
-===================== ===================================== ============================
-View                  File                                  Contents
-===================== ===================================== ============================
-layout                ``mvm.gds``                           merged GDS of the block
-abstract              ``mvm.lef``                           outline, pins, obstructions
-timing model          ``mvm_slow.lib``, ``mvm_typ.lib``,    one Liberty per corner, each
-                      ``mvm_fast.lib``                      written on its own
-final netlist         ``mvm.v``                             routed netlist with scan
-parasitics            ``mvm.spef``                          extracted from the final
-                                                            layout
-constraints           ``mvm_func.sdc``, ``mvm_mbist.sdc``,  one per mode
-                      ``mvm_shift.sdc``
-pin order             ``mvm_pins.txt``                      side, order, layer and
-                                                            position of every pin
-===================== ===================================== ============================
+========================= ============================================================
+File                      Contents
+========================= ============================================================
+``mvm.gds``               layout, merged with the kit's SRAM layouts
+``mvm.lef``               abstract: outline, signal pins, the 20 TopMetal1 supply
+                          pins, obstructions on Metal1 to TopMetal1
+``mvm_slow.lib``          timing model of the slow corner
+``mvm_typ.lib``           timing model of the typical corner
+``mvm_fast.lib``          timing model of the fast corner
+``mvm.v``                 final netlist, with scan
+``mvm_slow.spef``         parasitics of the final layout, slow corner
+``mvm_typ.spef``          parasitics of the final layout, typical corner
+``mvm_fast.spef``         parasitics of the final layout, fast corner
+``mvm_func.sdc``          constraints of the functional mode
+``mvm_mbist.sdc``         constraints of the memory BIST mode
+``mvm_shift.sdc``         constraints of the scan shift mode
+``mvm_pins.txt``          name, edge, layer, position and order of every pin
+========================= ============================================================
 
-None of these files is committed. Each timing model is written with only its
-own corner loaded, because a model written with several corners loaded can
-carry the slow corner's clock-to-output in the fast view and hide hold
-misses at the chip level.
+Each timing model is written with only its own corner loaded, because a
+model written with several corners loaded can carry the slow corner's
+clock-to-output in the fast view and hide hold misses at the chip level.
+Each SDC stands alone: it gives the clocks, the budgets, the drivers and the
+loads as numbers and sources nothing from a tool installation. None of these
+files is committed.

@@ -6,8 +6,8 @@ encoder. It keeps the motion of the block row above the current 16x16 block,
 builds the candidate lists that coarse search, fine search and mode decision
 ask for, fetches the collocated motion of the reference frame and writes the
 compressed motion of the current frame back to memory. It is one flat hard
-block in IHP SG13G2, timed at 133 MHz at the slow corner, with about 32,000
-cells and 12 SRAM macros.
+block in IHP SG13G2, timed at 133 MHz at the slow corner, with 12 SRAM
+macros and about 69,000 synthesized cells.
 
 What the block shows at its pins and registers is fixed in the interface
 specification (Sinter-MVM interface), and the RTL's split into units in the
@@ -84,11 +84,38 @@ LANES  Lists per lane   Build        Loop (4 + build + 6 + 40)
 4      4                33 cycles    83 cycles
 ====== ================ ============ =============================
 
-One lane misses the budget by far, so ``LANES`` is 2 to 4. It is 2 until
-trial synthesis gives the area of a lane, and the cheapest count that keeps
-the sustained run at or under 128 cycles is kept. With two lanes the loop
-leaves 21 cycles of the budget, which mode decision can use for a longer
-decision or for the completion requests of PUs 2 and 4.
+One lane misses the budget by far, so ``LANES`` is 2 to 4 (Sinter-MVM design
+review, R2). The builder synthesized alone after its area rework (run r02)
+gives the cost of each count.
+
+====== ======= ========== ============ ==========================
+LANES  Cells   Registers  Area         Cycles to all 15 lists
+====== ======= ========== ============ ==========================
+2      29,301  3,533      416,159 um2  56
+3      35,474  3,938      491,986 um2  44
+4      35,798  3,981      501,155 um2  38
+====== ======= ========== ============ ==========================
+
+Two lanes are the cheapest and keep the sustained run at 122 cycles per
+block (bench run ``workload``), so ``LANES`` is 2. The planned loop of 107
+cycles leaves 21 cycles of the budget, which mode decision can use for a
+longer decision or for the completion requests of PUs 2 and 4.
+
+Size of the block
+~~~~~~~~~~~~~~~~~
+
+The requirements estimated about 32,000 cells. At ``LANES`` = 2 the block
+synthesizes to about 69,000 (run r02: 69,458 cells, 13,850 of them
+registers, 1,187,124 um2 of cells). The first synthesis (r01) gave
+87,562 cells, and the builder was then reworked for area without changing
+what it returns. Most of the remaining excess is registers that the
+interface specification asks for: three response ports with five 257-bit
+stages each (3,855 flops), the configuration banks of four streams with
+their pending and active copies (about 2,400 flops), the list buffer and the
+request queues.
+
+We neither pad nor cut the design to reach the estimate. The floorplan is
+sized from the measured area below.
 
 Throughput
 ~~~~~~~~~~
@@ -315,13 +342,30 @@ memory layout of a collocated row, so a drain reads the words in order.
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle sized for 53% utilization, counting the
-macros, from the area of the first full synthesis. It is provisional until
-RTL freeze. The macros cover 0.60 mm2 (eight strips of 784.48 x 64.36 um and
-four blocks of 416.64 x 118.78 um). With about 0.7 mm2 of cells the core is
-(0.7 + 0.6) / 0.53 = 2.46 mm2, about 1920 x 1280 um, and we start from
-1950 x 1300 um. The cell area of the first full synthesis is not measured
-yet.
+The outline is a 1.5:1 rectangle of 2280 x 1520 um (3,465,600 um2), fixed
+at RTL freeze. It is sized from the synthesis of the frozen RTL (run r02)
+for 53% starting utilization, with the macros counted as cell area.
+
+================================== ==============
+Item                               Area
+================================== ==============
+8 strips of 784.48 x 64.36 um      403,913 um2
+4 blocks of 416.64 x 118.78 um     197,954 um2
+standard cells (r02)               1,187,124 um2
+total                              1,788,991 um2
+================================== ==============
+
+At 53% the core must hold 1,788,991 / 0.53 = 3,375,455 um2, which as a
+1.5:1 rectangle is 2250 x 1500 um. With a core margin of 10 um on every side
+we round up to a die of 2280 x 1520 um, exactly 1.5:1. Its rows cover
+2259.84 x 1496.88 = 3,382,709 um2, so the block starts at 52.9%.
+
+The same area can also be checked with the cells alone. The macros and
+their 5 um halos take 692,391 um2 and leave 2,690,318 um2 of rows, of which
+the synthesized cells fill 44%. Scan flops, buffers, the clock tree and hold
+repair then grew the cells to 1,602,444 um2 in run r05. That is 60% of the
+free rows and 65.2% of the core with the macros, inside the 68% that the
+layout settings allow.
 
 =================== ===========================================================
 Region              Contents
@@ -343,17 +387,63 @@ South               the four 256x32 macros in one row with their pins facing
                     the east half near ``axw_``
 =================== ===========================================================
 
+The layout settings give the bands and margins, and the macro script snaps
+each macro to the rows. In the r05 layout the bands lie as follows, with y
+measured from the south edge.
+
+=============================================== ==================== ==========
+Band                                            y                    Height
+=============================================== ==================== ==========
+south band, collocated row at y = 98.3 um       0 to 298.6 um        298.6 um
+lower bank group (banks 4, 5 below, 6, 7 above) 298.6 to 548.2 um    249.6 um
+middle band                                     548.2 to 1183.1 um   634.9 um
+upper bank group (banks 2, 3 below, 0, 1 above) 1183.1 to 1428.9 um  245.8 um
+north band and core margin                      1428.9 to 1520 um    91.1 um
+=============================================== ==================== ==========
+
+Across the die every bank row is the same: a side margin of 120 um inside
+the core margin, a west strip from x = 130.1 to 914.6 um, the central gap
+and an east strip from x = 1365.6 to 2150.1 um.
+
 The strips have all their pins on one long edge and block Metal1 to Metal4.
-Every bank's read data, the write bus, addresses, enables and BIST nets must
-leave its group through the central gap. Per group that is 4 x 64 read bits,
-256 write bits, 24 address bits, the enables and the BIST pattern nets, about
-550 signals. At 1950 um the gap is 1950 - 2 x 784.48 = 381 um wide, or about
-351 um once the strips keep clear of the edges, which is 1,461 to 1,588
-vertical tracks on Metal2 and Metal4 at 0.48 um pitch, so the gap is 35 to
-38% full. With all eight banks in one group the same gap would carry about
-1,616 signals, more than its tracks. Channel heights, gap widths and exact
-macro positions are set from the congestion map of the first global route,
-and all scripts find macros and pins by query.
+Every bank's read data, the write bus, addresses, enables and BIST nets
+leave the channel of their group through the central gap or round the outer
+ends of the strips. The first global route of run r03 overflowed by about
+6,250 tracks, mostly at the mouths of the channels. From its congestion map
+the bank channels and side margins were widened to 120 um and the north band
+thinned to 80 um, among other changes, which took the excess to 270 tracks
+on 253 edges with no edge short of real tracks. The sizes below follow from the nets that r03
+counts and the track pitches of the layers. The vertical layers Metal2 and
+Metal4 have a pitch of 0.48 um, the horizontal layers Metal3 and Metal5
+0.42 um, and the global route after placement derates Metal2 to Metal5 to
+70% of their tracks.
+
+Central gap
+  The gap takes what the die leaves:
+  2280 - 2 x 10 - 2 x 120 - 2 x 784.48 = 451.04 um. That is
+  2 x 451.04 / 0.48 = 1,879 vertical tracks, or 1,315 after the derate. In
+  r03 about 430 nets pass beside the lower row of the upper group and about
+  320 beside the upper row of the lower group, against the 550 estimated in
+  the review (Sinter-MVM design review, R9). The gaps are therefore 33% and 24% full. The 430
+  nets alone would need 430 / (2 x 0.7 / 0.48) = 147 um, and the rest of the
+  gap holds cells.
+
+Bank channel
+  The channel holds the capture registers of both rows and the wires from
+  the pins to the gap. Each capture strip is three rows (11.34 um) behind a
+  5 um halo in the current placement, so the two take 32.7 um. The 430 nets that leave the upper
+  channel come about half from each side of the gap, so some 215 run along
+  each half of the channel on Metal3 and Metal5. At 2 x 0.7 / 0.42 = 3.33
+  tracks per um that is 65 um. The 120 um channel leaves the remaining 22 um
+  for the mouth, where the nets turn into the gap. Snapped to the rows the
+  channels are 117.1 um (upper group) and 120.9 um (lower group).
+
+Side margins
+  The 120 um margins carry the nets that go round the outer ends of the
+  strips, 2 x 120 / 0.48 x 0.7 = 350 vertical tracks each.
+
+The macro and pin scripts find macros and pins by query, by master and
+instance name.
 
 Signals and the power grid use Metal1 to TopMetal1. TopMetal2 is left to the
 chip.
@@ -361,36 +451,56 @@ chip.
 Pins
 ~~~~
 
-================================ ======= =====
-Interface                        Edge    Pins
-================================ ======= =====
-``cs_``, ``fs_``                 west    562
-``md_``                          east    689
-``axr_``, ``axw_``               south   378
-clocks, resets, scan, ring, TAP  north   59
-================================ ======= =====
+================================ ======= ===== =======
+Interface                        Edge    Pins  Layer
+================================ ======= ===== =======
+``cs_``, ``fs_``                 west    562   Metal3
+``md_``                          east    689   Metal3
+``axr_``, ``axw_``               south   378   Metal4
+clocks, resets, scan, ring, TAP  north   59    Metal4
+================================ ======= ===== =======
 
-The west and east pins stand along the middle band, next to the port
-registers. On the densest edge, the east, 689 pins at 0.42 um pitch take
-289 um of one horizontal layer, or half that on two, so they fit beside the
-middle band.
+The counts are those of the pin placement, the same in the r05 layout, with
+1,688 signal pins in all. The west and east pins stand along the
+middle band, from y = 597.2 to 1130.2 um, 50 um clear of the strips and next
+to the port registers. The east edge is the densest, and its 689 pins at
+0.42 um pitch take 289 um of those 533 um. On the south edge ``axr_`` keeps
+to the west half and ``axw_`` to the east half. ``core_clk`` enters within
+15 um of the middle of the north edge, and the other north pins may stand
+anywhere along it.
 
 Power grid
 ----------
 
-The grid has Metal1 rails along the rows, Metal5 straps across the rows and
+The grid has Metal1 rails along the rows, Metal5 straps along the rows and
 over the macros, where they also cross the macros' Metal4 supply pins, and
-TopMetal1 straps from the north edge to the south edge. VDD and VSS each
-enter at five TopMetal1 taps on the north edge and five on the south edge.
-The worst drop is expected in the middle band, farthest from both edges and
-where the crossbar switches most.
+TopMetal1 straps from the north edge to the south edge.
+
+=========== ===================== ==================================================
+Layer       Shapes                Width and pitch
+=========== ===================== ==================================================
+Metal1      rails                 0.44 um, every row
+Metal5      straps along the rows 2 um, a VDD and a VSS strap every 120.96 um
+                                  (32 rows), each over a rail of its own net
+Metal5      straps over macros    3 um, one of each net every 38 um, the first VDD
+                                  strap 12 um from the macro's lower edge
+TopMetal1   straps                6 um, one of each net every 80 um
+=========== ===================== ==================================================
+
+VDD and VSS each enter at five TopMetal1 taps on the north edge and five on
+the south edge. A tap is the end of one of the top straps, chosen evenly
+across the width (the integration notes give their positions). At
+1.25 times the sustained power of run r05 (57.8 mW at the typical corner,
+from the sign-off's power check) each rail carries about 60 mA, or 6 mA a tap
+if the ten taps share it evenly. A 6 um TopMetal1 strap may carry 45 mA at
+half its LEF limit, so the taps and top straps are far from their limit, and
+the drop and the small vias near the taps size the grid.
 
 The requirement is 2% of the 1.08 V slow-corner supply, 21.6 mV per rail, at
 1.25 times peak power. Static drop scales with current, so at peak power it
 is 21.6 / 1.25 = 17.28 mV, which is 1.44% of the typical corner's 1.2 V.
 That is the limit the sign-off's drop check gets, on the power of the
-sustained run, which is the peak workload. Peak power and the drop map are not
-measured yet.
+sustained run, which is the peak workload.
 
 Supply current density at 1.25 times peak must stay within half the DC
 limits of the technology LEF, for the 15-year life at 125 C.
@@ -403,10 +513,27 @@ Metal2 to Metal5             2 mA/um          1 mA/um
 TopMetal1                    15 mA/um         7.5 mA/um
 ============================ ================ =================
 
-Vias are held to half of their LEF values in the same way. In run r05 the
-worst segment reached 73% of that half limit (a Via1 cut on VSS), and the
-drop at 1.25 times the sustained power was 7.5 mV, both by the project's own
-supply check on sign-off's drop analysis.
+Vias are held to half of their LEF values in the same way. The measured
+figures of run r05 are these.
+
+=================================== ============== ============================ =============================
+Figure                              Limit          r05                          Measured by
+=================================== ============== ============================ =============================
+static drop at peak power           17.28 mV       6.0 mV                       sign-off's drop analysis
+drop at 1.25 times peak, VDD        21.6 mV        7.21 mV at (2246.9, 181.0)   own supply check
+drop at 1.25 times peak, VSS        21.6 mV        7.53 mV at (2245.9, 185.2)   own supply check
+current density, VDD                half the LEF   68% of the limit, on a Via1  own supply check
+                                                   cut at (1189.2, 1504.4)
+current density, VSS                half the LEF   73% of the limit, on a Via1  own supply check
+                                                   cut at (1551.9, 1500.7)
+=================================== ============== ============================ =============================
+
+The own supply check scales sign-off's drop analysis to 1.25 times the
+power and measures current density segment by segment. Positions are in um.
+The worst drop is at the south-east corner, and not in the middle band as
+we first expected. The worst current density is on single Via1 cuts just
+inside the north taps. The drop and current maps of r05 are kept with the
+run records.
 
 Design for test
 ---------------
@@ -500,5 +627,5 @@ stands in ``signoff/pending`` with its figure.
 
 CI runs the lock, design and bench checks, the flow through global placement
 with an equivalence proof of its netlist, the early sign-off on the placed
-design and the floorplan and scan target check. No figure of the layout is
-measured yet.
+design and the floorplan and scan target check. The layout figures of each
+run are in the run records (Runs).
