@@ -64,15 +64,43 @@ eco: $(BACKEND_DIR)/eco.done
 views: $(BACKEND_DIR)/views.done
 picture: $(BACKEND_DIR)/layout.png
 
-# Hand-off: GDS, abstract, timing models, final netlist, parasitics, SDC and pin order
-handoff: $(BACKEND_DIR)/views.done $(BACKEND_DIR)/layout.png
-	mkdir -p $(BACKEND_DIR)/handoff
-	cp $(BACKEND_DIR)/mvm.gds $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.sdc \
-		$(BACKEND_DIR)/views/mvm.lef $(BACKEND_DIR)/layout.png $(BACKEND_DIR)/handoff/
-	for corner in $(VIEW_CORNERS); do \
-		cp $(BACKEND_DIR)/views/mvm_$$corner.lib $(BACKEND_DIR)/views/mvm_$$corner.spef $(BACKEND_DIR)/handoff/; \
-	done
-	cp $(FLOW_DIR)/mvm.pins $(BACKEND_DIR)/handoff/
+# Hand-off views for the chip, each built on its own from the final layout or the constraints
+HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES = func mbist shift
+HANDOFF_FILES = mvm.gds mvm.lef $(VIEW_CORNERS:%=mvm_%.lib) mvm.v $(VIEW_CORNERS:%=mvm_%.spef) \
+	$(HANDOFF_MODES:%=mvm_%.sdc) mvm_pins.txt
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/mvm.gds: $(BACKEND_DIR)/eco.done
+	mkdir -p $(@D)
+	cp $(BACKEND_DIR)/mvm.gds $@
+
+$(HANDOFF_DIR)/mvm.v: $(BACKEND_DIR)/eco.done
+	mkdir -p $(@D)
+	cp $(BACKEND_DIR)/final.v $@
+
+$(HANDOFF_DIR)/mvm.lef: $(BACKEND_DIR)/views.done
+	mkdir -p $(@D)
+	cp $(BACKEND_DIR)/views/mvm.lef $@
+
+$(HANDOFF_DIR)/mvm_%.lib: $(BACKEND_DIR)/views.done
+	mkdir -p $(@D)
+	cp $(BACKEND_DIR)/views/mvm_$*.lib $@
+
+$(HANDOFF_DIR)/mvm_%.spef: $(BACKEND_DIR)/views.done
+	mkdir -p $(@D)
+	cp $(BACKEND_DIR)/views/mvm_$*.spef $@
+
+$(HANDOFF_DIR)/mvm_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/handoff_sdc.tcl
+	mkdir -p $(@D) $(BACKEND_DIR)
+	SDC_IN=$< SDC_OUT=$@ $(OPENROAD) scripts/handoff_sdc.tcl > $(BACKEND_DIR)/handoff_sdc_$*.log 2>&1 \
+		|| { cat $(BACKEND_DIR)/handoff_sdc_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/mvm_pins.txt: $(BACKEND_DIR)/eco.done scripts/pin_order.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py $(BACKEND_DIR)/final.def $@
 
 # Own checks on the final layout and netlist. They run after the sign-off, whose
 # drop analysis check-supply reads.

@@ -24,7 +24,7 @@ set views $out/views
 file mkdir $views
 read_db $out/final.odb
 
-# The model is written from the hand-off SDC less its set_driving_cell lines,
+# The model is written from the layout's own SDC less its set_driving_cell lines,
 # because a driving cell on the clock port would be counted into every arc.
 set sdc_in [open $out/final.sdc]
 set sdc_out [open $views/mvm_model.sdc w]
@@ -38,8 +38,24 @@ close $sdc_out
 read_sdc $views/mvm_model.sdc
 set_propagated_clock [all_clocks]
 
+# The kit's extraction is nominal. Sign-off times the slow corner with 12% more
+# capacitance and the fast one with 12% less, so each corner's parasitics carry
+# that scale in their capacitance unit, and its model is written from them.
+set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $views/mvm_$corner.spef
+write_spef $views/nominal_$corner.spef
+set spef_in [open $views/nominal_$corner.spef]
+set parasitics [read $spef_in]
+close $spef_in
+set unit [string first "*C_UNIT 1 PF" $parasitics]
+if {$unit < 0} {
+    error "views: no capacitance unit of 1 PF in nominal_$corner.spef"
+}
+set spef_out [open $views/mvm_$corner.spef w]
+puts -nonewline $spef_out [string replace $parasitics $unit [expr {$unit + 11}] "*C_UNIT $capacitance_scale PF"]
+close $spef_out
+unset parasitics
+file delete $views/nominal_$corner.spef
 read_spef $views/mvm_$corner.spef
 
 write_timing_model -library_name mvm_$corner $views/mvm_$corner.lib
