@@ -102,6 +102,50 @@ $(HANDOFF_DIR)/mvm_pins.txt: $(BACKEND_DIR)/eco.done scripts/pin_order.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py $(BACKEND_DIR)/final.def $@
 
+# Read-back of the views as the chip reads them, a session for each corner and
+# mode. Each session first compares the pins of abstract, model, netlist and pin
+# order, and fails on a disagreement.
+READBACK_DIR ?= build/readback
+CELL_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+READBACK_ENV = HANDOFF=$(HANDOFF_DIR) READBACK_OUT=$(READBACK_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF)
+
+.PHONY: readback readback-bad
+
+readback: $(HANDOFF_VIEWS) scripts/readback.tcl scripts/compare_pins.tcl
+	@mkdir -p $(READBACK_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+		for mode in $(HANDOFF_MODES); do \
+			log=$(READBACK_DIR)/readback_$${corner}_$$mode.log; \
+			$(READBACK_ENV) READBACK_CORNER=$$corner READBACK_MODE=$$mode $(OPENROAD) scripts/readback.tcl > $$log 2>&1 \
+				|| { grep -e FAIL -e ': ' $$log | grep -v -e '^\[INFO' -e '^Features'; exit 1; }; \
+			if grep -e WARNING -e ERROR $$log; then echo "readback: warnings in $$log"; exit 1; fi; \
+			tail -1 $$log; \
+		done; \
+	done
+	@{ echo "# Read-back of $(HANDOFF_DIR), views of $(BACKEND_DIR)/final.odb"; \
+		for corner in $(VIEW_CORNERS); do \
+			echo; awk 'BEGIN { RS = "" } NR <= 2' $(READBACK_DIR)/readback_$${corner}_func.txt; \
+			sed 1,7d $(READBACK_DIR)/readback_$${corner}_func.txt > $(READBACK_DIR)/func.table; \
+			if sed 1,7d $(READBACK_DIR)/readback_$${corner}_mbist.txt | cmp -s $(READBACK_DIR)/func.table -; \
+			then echo "  mbist mode: the same figures"; else echo "  mbist mode: figures differ, see readback_$${corner}_mbist.txt"; fi; \
+			echo "  shift mode: read, not timed"; \
+		done; } > $(READBACK_DIR)/readback.txt
+	@cat $(READBACK_DIR)/readback.txt
+
+# The comparison must fail on a pin whose direction the abstract flips, and the
+# constraint writer on a budget at an inner pin
+readback-bad: scripts/compare_pins.tcl scripts/handoff_sdc.tcl
+	@mkdir -p $(READBACK_DIR); passed=""; \
+	case=tests/cases/pin_direction_flipped; \
+	TECH_LEF=$(TECH_LEF) PIN_LEF=$$case/mvm.lef PIN_LIB=$$case/mvm.lib PIN_NETLIST=$$case/mvm.v PIN_LIST=$$case/mvm_pins.txt \
+		$(OPENROAD) scripts/compare_pins.tcl > $(READBACK_DIR)/bad_pins.log 2>&1 && passed="$$passed pin-comparison"; \
+	grep "pin comparison" $(READBACK_DIR)/bad_pins.log; \
+	SDC_IN=tests/cases/sdc_inner_pin.sdc SDC_OUT=$(READBACK_DIR)/bad_inner_pin.sdc \
+		$(OPENROAD) scripts/handoff_sdc.tcl > $(READBACK_DIR)/bad_sdc.log 2>&1 && passed="$$passed handoff-sdc"; \
+	grep "handoff sdc" $(READBACK_DIR)/bad_sdc.log; \
+	if [ -n "$$passed" ]; then echo "passed a bad case:$$passed"; exit 1; fi; \
+	echo "pin comparison and constraint writer failed their bad cases, as they must"
+
 # Own checks on the final layout and netlist. They run after the sign-off, whose
 # drop analysis check-supply reads.
 
