@@ -8,11 +8,11 @@ import argparse
 import csv
 import math
 import re
-import struct
 import sys
-import zlib
 from collections import defaultdict
 from pathlib import Path
+
+from supply_map import draw_map, macro_outlines
 
 NAME = "supply"
 
@@ -24,8 +24,6 @@ NAME = "supply"
 SCALE = 1.25
 DROP_LIMIT_MV = 21.6
 DERATE = 0.5
-MAP_CELLS = 120
-MAP_ZOOM = 5
 
 
 class CheckError(Exception):
@@ -229,43 +227,6 @@ def read_def_supply(path, nets, tech_cuts, macros):
     return wires, vias, die
 
 
-def png(path, grid, low, high):
-    """A grey-to-red map of a 2-D list; None is drawn white."""
-    height = len(grid) * MAP_ZOOM
-    width = len(grid[0]) * MAP_ZOOM
-    rows = []
-    for row in reversed(grid):
-        line = bytearray([0])
-        for value in row:
-            if value is None:
-                pixel = bytes((255, 255, 255))
-            else:
-                share = 0.0 if high <= low else max(0.0, min(1.0, (value - low) / (high - low)))
-                pixel = bytes((int(60 + 195 * share), int(60 + 120 * (1 - share)), int(160 * (1 - share))))
-            line += pixel * MAP_ZOOM
-        rows.extend([bytes(line)] * MAP_ZOOM)
-    raw = zlib.compress(b"".join(rows), 9)
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
-                           + chunk(b"IDAT", raw) + chunk(b"IEND", b""))
-
-
-def binned(points, extent):
-    x_low, y_low, x_high, y_high = extent
-    columns = MAP_CELLS
-    rows = max(1, int(MAP_CELLS * (y_high - y_low) / max(1e-9, x_high - x_low)))
-    grid = [[None] * columns for _ in range(rows)]
-    for x, y, value in points:
-        column = min(columns - 1, max(0, int((x - x_low) / (x_high - x_low) * columns)))
-        row = min(rows - 1, max(0, int((y - y_low) / (y_high - y_low) * rows)))
-        if grid[row][column] is None or value > grid[row][column]:
-            grid[row][column] = value
-    return grid
-
-
 def find_width(index, x1, y1, x2, y2):
     """Width across the current of the widest shape that holds the segment."""
     best = None
@@ -300,6 +261,8 @@ def main():
         wires, vias, die = read_def_supply(arguments.def_file, nets, tech_cuts, macros)
         out = Path(arguments.out_dir)
         out.mkdir(parents=True, exist_ok=True)
+        outlines = macro_outlines(arguments.def_file, {name: macro["size"] for name, macro in macros.items()
+                                                       if macro["size"]})
 
         problems = []
         summary = []
@@ -404,12 +367,19 @@ def main():
                 summary.append(f"{net}: segments that match no DEF shape, such as macro pins, judged at the "
                                f"narrowest wire of their layer or at one cut: {layers}")
 
-            png(out / f"{net}_drop.png", binned(drops, die), 0.0, DROP_LIMIT_MV)
-            png(out / f"{net}_current.png", binned(density_points, die), 0.0, 1.0)
+            try:
+                draw_map(out / f"{net}_drop.png", drops, die,
+                         f"{net} static drop at {SCALE} times the sustained run's power", "mV", DROP_LIMIT_MV,
+                         "supply pin", 2, outlines)
+                draw_map(out / f"{net}_current.png", [(x, y, 100 * ratio) for x, y, ratio in density_points], die,
+                         f"{net} current density at {SCALE} times the power, in % of half the LEF DC limit", "%",
+                         100.0, "segment centre", 1, outlines)
+            except (OSError, RuntimeError) as error:
+                raise CheckError(f"the {net} maps were not drawn: {error}")
 
         for line in summary:
             print(line)
-        print(f"maps: {out}/<net>_drop.png (0 to {DROP_LIMIT_MV} mV) and <net>_current.png (0 to 100% of half the limit)")
+        print(f"maps: {out}/<net>_drop.png and <net>_current.png")
         if problems:
             for problem in problems:
                 print(problem)
