@@ -28,19 +28,19 @@ require-tools:
 
 # Stages
 
-$(BACKEND_DIR)/cts.odb: $(PLACED_DB) flow/cts.tcl flow/settings.tcl | require-tools
+$(BACKEND_DIR)/cts.odb: $(PLACED_DB) flow/cts.tcl flow/settings.tcl flow/corners.tcl flow/pin_side.tcl | require-tools
 	mkdir -p $(BACKEND_DIR)
 	$(BACKEND_ENV) $(PNR) flow/cts.tcl > $(BACKEND_DIR)/cts.log 2>&1 || { tail -20 $(BACKEND_DIR)/cts.log; exit 1; }
 
-$(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/cts.odb flow/route.tcl
+$(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/cts.odb flow/route.tcl flow/corners.tcl flow/pin_side.tcl
 	$(BACKEND_ENV) $(PNR) flow/route.tcl > $(BACKEND_DIR)/route.log 2>&1 || { tail -20 $(BACKEND_DIR)/route.log; exit 1; }
 
-$(BACKEND_DIR)/routed.done: $(BACKEND_DIR)/route.odb flow/finish.tcl
+$(BACKEND_DIR)/routed.done: $(BACKEND_DIR)/route.odb flow/finish.tcl flow/corners.tcl
 	$(BACKEND_ENV) $(PNR) flow/finish.tcl > $(BACKEND_DIR)/finish.log 2>&1 || { tail -20 $(BACKEND_DIR)/finish.log; exit 1; }
 	touch $@
 
 # The ECO round starts from the finished database and finishes again from its own
-$(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/routed.done flow/eco.tcl
+$(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/routed.done flow/eco.tcl flow/corners.tcl flow/pin_side.tcl
 	$(BACKEND_ENV) $(PNR) flow/eco.tcl > $(BACKEND_DIR)/eco.log 2>&1 || { tail -20 $(BACKEND_DIR)/eco.log; exit 1; }
 	$(BACKEND_ENV) FINISH_FROM=$(BACKEND_DIR)/eco.odb $(PNR) flow/finish.tcl > $(BACKEND_DIR)/finish_eco.log 2>&1 \
 		|| { tail -20 $(BACKEND_DIR)/finish_eco.log; exit 1; }

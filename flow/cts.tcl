@@ -5,15 +5,7 @@ if {[info exists ::env(BACKEND_THREADS)]} {
 }
 set_thread_count $thread_count
 
-# Both corners
-define_corners slow fast
-set cell_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-read_liberty -corner slow $cell_views/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $cell_views/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro [list $line_macro $col_macro] {
-    read_liberty -corner slow $sram_views/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram_views/lib/${macro}_fast_1p32V_m55C.lib
-}
+source flow/corners.tcl
 
 set sdc_file $::env(SDC)
 read_db $::env(PLACED_DB)
@@ -185,11 +177,8 @@ foreach inst [$block getInsts] {
 }
 proc across_strip {x1 y1 x2 y2 strips} {
     foreach box $strips {
-        set inside_x [expr {$x1 > [$box xMin] && $x1 < [$box xMax] && $x2 > [$box xMin] && $x2 < [$box xMax]}]
-        set inside_y [expr {$y1 > [$box yMin] && $y1 < [$box yMax] && $y2 > [$box yMin] && $y2 < [$box yMax]}]
-        set apart_y [expr {min($y1, $y2) < [$box yMin] && max($y1, $y2) > [$box yMax]}]
-        set apart_x [expr {min($x1, $x2) < [$box xMin] && max($x1, $x2) > [$box xMax]}]
-        if {($inside_x && $apart_y) || ($inside_y && $apart_x)} {
+        if {max($x1, $x2) > [$box xMin] && min($x1, $x2) < [$box xMax]
+                && max($y1, $y2) > [$box yMin] && min($y1, $y2) < [$box yMax]} {
             return 1
         }
     }
@@ -197,9 +186,20 @@ proc across_strip {x1 y1 x2 y2 strips} {
 }
 # Leaves are the tree's buffers that drive no other buffer, grouped by the net at
 # the top of their branch (the clock port or a clock gate's output)
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc is_tree_cell {inst} {
+    string match {sg13g2_[bi][un][fv]*} [[$inst getMaster] getName]
+}
 proc drives_tree {inst} {
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {![$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [is_tree_cell [$iterm getInst]]} {
             return 1
         }
     }
@@ -214,7 +214,7 @@ proc branch_top {inst} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL" || ![is_tree_cell $driver]} {
             return [$net getName]
         }
         set net [[$driver findITerm A] getNet]
@@ -222,18 +222,18 @@ proc branch_top {inst} {
 }
 set branches [dict create]
 foreach leaf [$block getInsts] {
-    if {[string match clkbuf_* [$leaf getName]] && ![drives_tree $leaf]} {
+    if {[string match clkbuf_* [$leaf getName]] && [is_tree_cell $leaf] && ![drives_tree $leaf]} {
         dict lappend branches [branch_top $leaf] $leaf
     }
 }
 # A register moves at most 100 um, so that its new leaf stays as early as the old
 set leaf_reach [expr {round(100.0 * [$block getDbUnitsPerMicron])}]
 set moved 0
-set stuck {}
+set stuck [dict create]
 dict for {branch leaves} $branches {
     foreach leaf $leaves {
-        set leaf_net [[$leaf findITerm X] getNet]
-        lassign [[$leaf findITerm X] getAvgXY] found leaf_x leaf_y
+        set leaf_net [[output_iterm $leaf] getNet]
+        lassign [[output_iterm $leaf] getAvgXY] found leaf_x leaf_y
         foreach iterm [$leaf_net getITerms] {
             if {[$iterm isOutputSignal]} {
                 continue
@@ -245,8 +245,8 @@ dict for {branch leaves} $branches {
             set best_net NULL
             set best_distance 1e12
             foreach other $leaves {
-                set other_net [[$other findITerm X] getNet]
-                lassign [[$other findITerm X] getAvgXY] found other_x other_y
+                set other_net [[output_iterm $other] getNet]
+                lassign [[output_iterm $other] getAvgXY] found other_x other_y
                 if {$other eq $leaf || [llength [$other_net getITerms]] > $leaf_fanout
                         || [across_strip $other_x $other_y $sink_x $sink_y $strips]} {
                     continue
@@ -258,7 +258,7 @@ dict for {branch leaves} $branches {
                 }
             }
             if {$best_net eq "NULL"} {
-                lappend stuck $leaf
+                dict lappend stuck $leaf $iterm
                 continue
             }
             $iterm disconnect
@@ -267,13 +267,39 @@ dict for {branch leaves} $branches {
         }
     }
 }
-# A leaf with no such neighbour keeps its registers and gets the strongest
-# buffer for the longer wire
-set strong_leaf [[ord::get_db] findMaster $clock_root_cell]
-foreach leaf [lsort -unique $stuck] {
-    $leaf swapMaster $strong_leaf
+# Registers with no such neighbour get a leaf of their own on their side, driven
+# from the same net as the leaf that they leave, so that they stay at its level
+set split 0
+dict for {leaf sinks} $stuck {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        set sum_x [expr {$sum_x + $sink_x}]
+        set sum_y [expr {$sum_y + $sink_y}]
+    }
+    incr split
+    set side_leaf [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_side]
+    set side_net [odb::dbNet_create $block [[[output_iterm $leaf] getNet] getName]_side]
+    $side_net setSigType CLOCK
+    # The leaf's own input net takes it while the kit's fanout limit allows,
+    # else the leaf drives it
+    set parent [[$leaf findITerm A] getNet]
+    if {[llength [$parent getITerms]] > $leaf_fanout} {
+        set parent [[output_iterm $leaf] getNet]
+    }
+    [$side_leaf findITerm A] connect $parent
+    [output_iterm $side_leaf] connect $side_net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $side_net
+    }
+    $side_leaf setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    $side_leaf setPlacementStatus PLACED
 }
-puts "cts: $moved registers moved to a leaf on their side of a strip, [llength [lsort -unique $stuck]] leaves made stronger"
+global_connect
+detailed_placement
+puts "cts: $moved registers moved to a leaf on their side of a strip, $split leaves added for the rest"
 
 # Trunk rule: double width and spacing on every clock net above the leaves
 create_ndr -name clock_trunk -width *2 -spacing *2
@@ -321,9 +347,12 @@ estimate_parasitics -placement
 # Timing, slew and load, and hold repair at both corners
 # Setup repair sizes cells down where paths have slack, and it left some of them
 # over the libraries' load limits, so the limits are repaired before hold.
+source flow/pin_side.tcl
+hold_pin_side
 repair_timing -setup
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -hold -hold_margin $hold_margin
+hold_pin_side
 detailed_placement
 check_placement
 estimate_parasitics -placement

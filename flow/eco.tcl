@@ -5,15 +5,7 @@ if {[info exists ::env(BACKEND_THREADS)]} {
 }
 set_thread_count $thread_count
 
-# Both corners
-define_corners slow fast
-set cell_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-read_liberty -corner slow $cell_views/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $cell_views/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro [list $line_macro $col_macro] {
-    read_liberty -corner slow $sram_views/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram_views/lib/${macro}_fast_1p32V_m55C.lib
-}
+source flow/corners.tcl
 
 set out $::env(BACKEND_OUT)
 read_db $out/routed.odb
@@ -24,17 +16,13 @@ unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-# The slow corner's extraction counts 12% more capacitance than these rules
-set limit_margin 20
+set limit_margin 10
+source flow/pin_side.tcl
 
-# Parasitics of the routed wires, from the sign-off's extraction where given
-if {[info exists ::env(ECO_SPEF_DIR)]} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
-    }
-} else {
-    extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
-}
+# Parasitics of the routed wires
+set parasitics $out/parasitics
+file mkdir $parasitics
+extract_corners $parasitics
 report_worst_slack -max > $out/eco_timing.rpt
 report_worst_slack -min >> $out/eco_timing.rpt
 report_check_types -max_slew -max_capacitance -violators >> $out/eco_timing.rpt
@@ -87,37 +75,36 @@ proc limit_violations {} {
     expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 
-# Round 1: slew and load, setup, hold, then slew and load again, because setup
-# repair sizes cells down and hold repair adds load
+# Rounds on the extracted routes: slew and load, setup, hold, then slew and load
+# again, because setup repair sizes cells down and hold repair adds load. Nets that
+# a round repairs on estimates can be routed round a strip or a congested channel,
+# so each round is judged on its own extracted wires.
 remove_fillers
-set before [cell_places]
-global_route -start_incremental
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-detailed_placement
-check_placement
-global_connect
-reroute_changed $before $out/eco_drc.rpt
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
-puts "eco: round 1 leaves [limit_violations] slew and load violations"
-
-# Further rounds on the new routes
-# Nets of the first round are repaired on estimates, and some of them are then
-# routed around a bank strip or a congested channel, so they are checked again on
-# their extracted wires.
-for {set round 2} {$round <= 3 && [limit_violations] > 0} {incr round} {
+set setup_margin 0.15
+for {set round 1} {$round <= 3} {incr round} {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set limits [limit_violations]
+    puts [format "eco: round %d starts at setup %.3f ns, hold %.3f ns, %d slew and load violations" \
+        $round $setup $hold $limits]
+    if {$setup >= $setup_margin && $hold >= 0.05 && $limits == 0} {
+        break
+    }
     set before [cell_places]
     global_route -start_incremental
     repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin 0.1
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+    hold_pin_side
     detailed_placement
     check_placement
     global_connect
     reroute_changed $before $out/eco_drc.rpt
-    extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
-    puts "eco: round $round leaves [limit_violations] slew and load violations"
+    extract_corners $parasitics
 }
+puts [format "eco: ends at setup %.3f ns, hold %.3f ns, %d slew and load violations" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [limit_violations]]
 
 report_worst_slack -max >> $out/eco_timing.rpt
 report_worst_slack -min >> $out/eco_timing.rpt

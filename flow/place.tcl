@@ -19,6 +19,9 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 global_placement -timing_driven -density $place_density -incremental
 
+# A buffer at every port that switches, strong enough for the wire to its logic
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+source flow/reset_tree.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -5,15 +5,7 @@ if {[info exists ::env(BACKEND_THREADS)]} {
 }
 set_thread_count $thread_count
 
-# Both corners
-define_corners slow fast
-set cell_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-read_liberty -corner slow $cell_views/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $cell_views/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro [list $line_macro $col_macro] {
-    read_liberty -corner slow $sram_views/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram_views/lib/${macro}_fast_1p32V_m55C.lib
-}
+source flow/corners.tcl
 
 set out $::env(BACKEND_OUT)
 read_db $out/cts.odb
@@ -44,6 +36,8 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.1
+source flow/pin_side.tcl
+hold_pin_side
 detailed_placement
 check_placement
 global_route -end_incremental
