@@ -139,15 +139,17 @@ ci-signoff:
 	$(SIGNOFF) run signoff/mvm.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 # The sign-off command and the project's own checks both run, and the target
-# fails if either failed.
-signoff: handoff
+# fails if either failed. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+signoff: handoff layout-pictures
 	@status=""; \
-	$(SIGNOFF) run signoff/mvm.toml || status="$$status sign-off"; \
+	$(SIGNOFF) run signoff/mvm.toml $(SIGNOFF_FLAGS) || status="$$status sign-off"; \
 	$(MAKE) --no-print-directory own-checks || status="$$status own-checks"; \
 	if [ -n "$$status" ]; then echo "failed:$$status"; exit 1; fi; \
 	echo "sign-off and own checks passed"
 
 include flow/backend.mk
+include flow/pictures.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv

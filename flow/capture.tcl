@@ -1,10 +1,46 @@
-# Capture registers beside their macros. The SRAM's clock-to-output leaves about
-# 1.5 ns of the core period, so every register that a macro output reaches through
-# at most a few cells is held to a strip along the macro's pin edge, in the channel.
+# Capture and launch registers beside their macros. The SRAM's clock-to-output
+# leaves about 1.5 ns of the core period, so every register that a macro output
+# reaches through at most a few cells is held to a strip along the macro's pin edge,
+# in the channel. The registers that drive its inputs go there too, because one left
+# across the strip drives its pin through a wire round the strip's end.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fenced 0
+
+# Macros that a register's output reaches through at most a few cells
+proc launch_macros {register} {
+    set macros {}
+    set front {}
+    foreach iterm [$register getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend front [$iterm getNet]
+        }
+    }
+    for {set depth 0} {$depth < $::capture_depth && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} {
+                    lappend macros [$inst getName]
+                } elseif {![$master isSequential]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set front [lsort -unique $next]
+    }
+    llength [lsort -unique $macros]
+}
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
@@ -45,6 +81,52 @@ foreach macro [$block getInsts] {
         }
         set front [lsort -unique $next]
     }
+
+    # Registers that launch into the macro's inputs through at most a few cells.
+    # One that also reaches another macro stays free, since its pins get a buffer
+    # of their own on each side.
+    set front {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
+                && ![string match *CLK [[$iterm getMTerm] getName]]} {
+            lappend front $net
+        }
+    }
+    for {set depth 0} {$depth < $capture_depth && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} {
+                    continue
+                }
+                if {[$master isSequential]} {
+                    if {[launch_macros $inst] == 1} {
+                        dict set captures [$inst getName] $inst
+                    }
+                    continue
+                }
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set front [lsort -unique $next]
+    }
+    foreach name [dict keys $captures] {
+        if {[info exists held($name)]} {
+            dict unset captures $name
+        } else {
+            set held($name) 1
+        }
+    }
     if {![dict size $captures]} {
         continue
     }
@@ -74,4 +156,4 @@ foreach macro [$block getInsts] {
     }
     incr fenced [dict size $captures]
 }
-puts "capture: $fenced registers held beside their macros"
+puts "capture: $fenced capture and launch registers held beside their macros"

@@ -21,8 +21,6 @@ set leaf_fanout 8
 set clock_max_skew 0.25
 set macro_max_skew 0.5
 set clock_root_cell sg13g2_buf_16
-set clock_gate_cell sg13g2_slgcp_1
-set lead_cell sg13g2_dlygate4sd3_1
 
 # The macros need a lead of 1.1 ns at the slow corner for the hold of their data
 # pins, and 0.1 ns is kept for routing
@@ -72,6 +70,8 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 puts "cts: [llength $macro_gates] macro clock gates held out of the tree"
+
+source flow/gate_split.tcl
 
 # Register tree, leaves of at most eight sinks (the kit's fanout limit)
 clock_tree_synthesis -sink_clustering_size $leaf_fanout -apply_ndr none -max_skew $clock_max_skew
@@ -289,6 +289,18 @@ dict for {leaf sinks} $stuck {
         set parent [[output_iterm $leaf] getNet]
     }
     [$side_leaf findITerm A] connect $parent
+
+    # That net now reaches across the strip, so its driver gets the strongest cell
+    foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[string match sg13g2_inv* [[$driver getMaster] getName]]} {
+                $driver swapMaster [[ord::get_db] findMaster sg13g2_inv_16]
+            } elseif {[string match sg13g2_buf* [[$driver getMaster] getName]]} {
+                $driver swapMaster [[ord::get_db] findMaster $clock_root_cell]
+            }
+        }
+    }
     [output_iterm $side_leaf] connect $side_net
     foreach iterm $sinks {
         $iterm disconnect
@@ -301,39 +313,8 @@ global_connect
 detailed_placement
 puts "cts: $moved registers moved to a leaf on their side of a strip, $split leaves added for the rest"
 
-# Trunk rule: double width and spacing on every clock net above the leaves
-create_ndr -name clock_trunk -width *2 -spacing *2
-set trunk_nets 0
-set frontier [list $port_net [[$block findBTerm ring_clk] getNet]]
-while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-        set feeds_only_tree 1
-        set drivers {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set master [[$iterm getInst] getMaster]
-            if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_inv* [$master getName]] \
-                    || [$master getName] eq $lead_cell} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
-            } else {
-                set feeds_only_tree 0
-            }
-        }
-        if {$feeds_only_tree && [$net getSigType] ne "POWER"} {
-            assign_ndr -ndr clock_trunk -net [$net getName]
-            incr trunk_nets
-        }
-    }
-    set frontier $next
-}
-puts "cts: $trunk_nets trunk nets at double width and spacing"
+source flow/trunk_rule.tcl
+puts "cts: [llength [rule_trunks $lead_cell]] trunk nets at double width and spacing"
 
 report_cts -out_file $out/cts.rpt
 report_clock_latency > $out/cts_latency.rpt

@@ -27,6 +27,30 @@ report_worst_slack -max > $out/eco_timing.rpt
 report_worst_slack -min >> $out/eco_timing.rpt
 report_check_types -max_slew -max_capacitance -violators >> $out/eco_timing.rpt
 
+# Clock tree tuning on the routed wires
+# Branches of the tree drift apart once the wires are routed (1 ns between the
+# launch and capture of the arbiter's paths in r12, against 0.25 ns planned), so
+# where the place-and-route tool has a command for it (named in tools/), the tree
+# is evened out against the routed timing. Trunk nets that it adds get the trunk
+# rule and are routed again.
+source flow/trunk_rule.tcl
+if {[info exists ::env(ECO_CLOCK_HOOK)] && $::env(ECO_CLOCK_HOOK) ne ""} {
+    remove_fillers
+    source $::env(ECO_CLOCK_HOOK)
+    global_route -start_incremental
+    set ruled [rule_trunks $lead_cell]
+    foreach net $ruled {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+    puts "eco: clock tree evened out, [llength $ruled] new trunk nets ruled"
+    extract_corners $parasitics
+    report_worst_slack -max >> $out/eco_timing.rpt
+}
+
 # Cells as they stand, to find what a repair touched
 proc cell_places {} {
     set places [dict create]

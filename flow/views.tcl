@@ -14,7 +14,7 @@ set corner_files [dict create \
     typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
 lassign [dict get $corner_files $corner] cell_library macro_corner
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$cell_library.lib
+read_liberty $platform/lib/$cell_library.lib
 foreach macro [list $line_macro $col_macro] {
     read_liberty $sram_views/lib/${macro}_$macro_corner.lib
 }
