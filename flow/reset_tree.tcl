@@ -66,10 +66,10 @@ proc build_reset_tree {root} {
         set next {}
         set index 0
         foreach group [reset_groups $points] {
-            set name [$root getName]_tree_${level}_$index
+            set name ${level}_$index
             incr index
-            set buffer [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set buffer [odb::dbInst_create $block $master reset_buffer_[$root getName]_$name]
+            set net [odb::dbNet_create $block reset_net_[$root getName]_$name]
             [$buffer findITerm X] connect $net
             set sum_x 0
             set sum_y 0
