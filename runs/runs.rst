@@ -13,13 +13,28 @@ r02   synthesis                 320a679        +0.11   0        n/a     n/a     
 r03   global route              787af59        0.00    0.00     -0.39   270 derated      n/a       1,475,630
 r04   routed GDS and sign-off   e744df3        +0.056  0        +0.072  0                0         1,589,785
 r05   routed GDS and sign-off   0919a28        -0.047  -0.079   +0.068  0                0         1,602,444
+r06   routed, timing groups     f6ed473 [1]_   -0.028  -0.046   +0.064  n/a              n/a       n/a
+r07   routed, timing groups     f6ed473 [1]_   -0.028  -0.028   +0.011  n/a              n/a       n/a
+r09   routed, timing groups     f6ed473 [1]_   +0.016  0        +0.043  n/a              n/a       n/a
+r11   routed, timing groups     f6ed473 [2]_   -0.025  -0.030   +0.064  n/a              n/a       n/a
+r13   routed, timing groups     6d5c1ed        +0.088  0        +0.082  n/a              n/a       n/a
+r14   routed, logic groups      5330d63        +0.088  0        +0.082  n/a              n/a       n/a
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
+
+.. [1] Flow of that commit or its working tree before it, with the builder's
+   collocated halves as two registers, a change later taken back.
+.. [2] The frozen RTL of 9aef754 with the flow of f6ed473 and the launch
+   strips of 6d5c1ed.
 
 Synthesis slack is the synthesis tool's own estimate of the layout. The
 hold figure of r03 is with ideal clocks, before the clock tree. The overflow
 of r03 counts tracks over the 30% derated capacity with no edge short of real
 tracks. r04 figures are sign-off's (extracted parasitics, 5% OCV, propagated
-clocks, worst over the func, mbist and shift modes).
+clocks, worst over the func, mbist and shift modes), and so are those of
+r05 onwards. Runs r06 to r14 ran only the sign-off groups that decide a
+layout change (slack, electrical and clocks, or equiv, structure and
+crossings), so DRC and area were not measured; r08, r10 and r12 were judged
+on the flow's own timing and have no row.
 
 Records
 -------
@@ -30,3 +45,5 @@ Records
    r03_floorplan_congestion
    r04_first_signoff
    r05_closure_signoff
+   r06_r14_closure
+   readback
