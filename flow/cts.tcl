@@ -94,6 +94,8 @@ foreach clock_port {core_clk ring_clk} {
     }
 }
 
+retap_split_gates $leaf_fanout
+
 # Macro branch from the clock port
 set port_net [[$block findBTerm core_clk] getNet]
 set branch_net [odb::dbNet_create $block macro_clk]
@@ -152,12 +154,27 @@ while {$lead < $lead_target && $lead_cells < $lead_cells_most} {
         }
     }
     incr lead_cells
-    insert_buffer -buffer_cell $lead_cell -load_pins [get_pins $loads] -load_pins_on_diff_nets \
-        -buffer_name clock_lead_$lead_cells -net_name clock_lead_$lead_cells
+    set delay_cell [insert_buffer -buffer_cell [lindex $lead_sizes 0] -load_pins [get_pins $loads] \
+        -load_pins_on_diff_nets -buffer_name clock_lead_$lead_cells -net_name clock_lead_$lead_cells]
+    if {[catch {$delay_cell getName}]} {
+        set delay_cell [sta::sta_to_db_inst $delay_cell]
+    }
     detailed_placement
     estimate_parasitics -placement
     set lead [worst_lead $macro_pins]
-    puts [format "cts: %d delay cells ahead of the register tree, worst macro lead %.3f ns" $lead_cells $lead]
+
+    # The shortest delay cell that reaches the lead, since every picosecond of it
+    # adds to the insertion delay
+    foreach size [lrange $lead_sizes 1 end] {
+        if {$lead >= $lead_target} {
+            break
+        }
+        $delay_cell swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set lead [worst_lead $macro_pins]
+    }
+    puts [format "cts: %d delay cells ahead of the register tree, the last a %s, worst macro lead %.3f ns" \
+        $lead_cells [[$delay_cell getMaster] getName] $lead]
 }
 if {$lead < $lead_target} {
     puts [format "cts: worst macro lead %.3f ns stays under %.2f ns" $lead $lead_target]
@@ -314,7 +331,8 @@ detailed_placement
 puts "cts: $moved registers moved to a leaf on their side of a strip, $split leaves added for the rest"
 
 source flow/trunk_rule.tcl
-puts "cts: [llength [rule_trunks $lead_cell]] trunk nets at double width and spacing"
+remove_idle_tree_cells
+puts "cts: [llength [rule_trunks $lead_pattern]] trunk nets at double width and spacing"
 
 report_cts -out_file $out/cts.rpt
 report_clock_latency > $out/cts_latency.rpt

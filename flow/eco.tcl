@@ -34,22 +34,24 @@ report_check_types -max_slew -max_capacitance -violators >> $out/eco_timing.rpt
 # is evened out against the routed timing. Trunk nets that it adds get the trunk
 # rule and are routed again.
 source flow/trunk_rule.tcl
+remove_fillers
 if {[info exists ::env(ECO_CLOCK_HOOK)] && $::env(ECO_CLOCK_HOOK) ne ""} {
-    remove_fillers
     source $::env(ECO_CLOCK_HOOK)
-    global_route -start_incremental
-    set ruled [rule_trunks $lead_cell]
-    foreach net $ruled {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $out/eco_drc.rpt -verbose 1
-    puts "eco: clock tree evened out, [llength $ruled] new trunk nets ruled"
-    extract_corners $parasitics
-    report_worst_slack -max >> $out/eco_timing.rpt
 }
+global_route -start_incremental
+set ruled [concat [remove_idle_tree_cells] [rule_trunks $lead_pattern]]
+foreach net $ruled {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+if {[llength $ruled]} {
+    detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+    extract_corners $parasitics
+}
+puts "eco: [llength $ruled] clock nets routed again for the trunk rule or a removed cell"
+report_worst_slack -max >> $out/eco_timing.rpt
 
 # Cells as they stand, to find what a repair touched
 proc cell_places {} {

@@ -58,6 +58,7 @@ proc gate_clusters {points size} {
 set block [ord::get_db_block]
 set copies 0
 set split_gates 0
+set ::split_gate_names {}
 foreach gate [$block getInsts] {
     if {[[$gate getMaster] getName] ne $clock_gate_cell || [[$gate findITerm CLK] getNet] eq "NULL"} {
         continue
@@ -78,10 +79,12 @@ foreach gate [$block getInsts] {
         continue
     }
     incr split_gates
+    lappend ::split_gate_names [$gate getName]
     set clusters [gate_clusters $points $gate_cluster]
     foreach cluster [lrange $clusters 1 end] {
         incr copies
         set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$copies]
+        lappend ::split_gate_names [$copy getName]
         foreach iterm [$gate getITerms] {
             set net [$iterm getNet]
             if {[$iterm isInputSignal] && $net ne "NULL"} {
@@ -117,3 +120,101 @@ foreach gate [$block getInsts] {
 global_connect
 detailed_placement
 puts "cts: $split_gates port clock gates split into $copies more copies at their registers"
+
+# Taps of the split gates
+# The tree builder takes a small gated branch for a plain sink and clocks the
+# gate at leaf level, so that its registers come 0.6 ns after the others (3.7 ns
+# of insertion in r13). Each split gate is moved to the net of the register
+# tree, outside any gated branch and with room under the fanout limit, whose
+# arrival lets its registers meet the mean arrival of all registers, the
+# nearest such net first.
+proc gate_registers {gate} {
+    set pins {}
+    set front [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential]} {
+                    lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+                } else {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / max(1, [llength $pins])}
+}
+
+proc retap_split_gates {fanout_limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    estimate_parasitics -placement
+    set target_mean [mean_arrival [all_registers -clock core_clk -clock_pins]]
+
+    # Nets of the register tree with room for one more load
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_*_core_clk [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > $fanout_limit} {
+            continue
+        }
+        lassign [[$inst findITerm X] getAvgXY] found x y
+        lappend taps [list $net [get_property [get_pins "[$inst getName]/X"] arrival_max_rise] $x $y]
+    }
+
+    set moved 0
+    foreach name $::split_gate_names {
+        set gate [$block findInst $name]
+        set clock_pin [get_pins "$name/CLK"]
+        set branch [expr {[mean_arrival [gate_registers $gate]] - [get_property $clock_pin arrival_max_rise]}]
+        set wanted [expr {$target_mean - $branch}]
+        lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+        set best {}
+        set best_cost 1e9
+        foreach tap $taps {
+            lassign $tap net arrival x y
+            if {[llength [$net getITerms]] > $fanout_limit} {
+                continue
+            }
+            set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+            set cost [expr {abs($arrival - $wanted) + 0.0002 * $distance}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $net
+            }
+        }
+        if {$best ne "" && $best ne [[$gate findITerm CLK] getNet]} {
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $best
+            incr moved
+        }
+    }
+    estimate_parasitics -placement
+    set late 0.0
+    foreach name $::split_gate_names {
+        set late [expr {max($late, [mean_arrival [gate_registers [$block findInst $name]]] - $target_mean)}]
+    }
+    puts [format "cts: %d split gates moved to new taps, registers mean %.3f ns, split gates' registers at most %.3f ns after it" \
+        $moved $target_mean $late]
+}

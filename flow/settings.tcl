@@ -53,10 +53,11 @@ set tap_length 10.0
 # Scan
 set scan_band_height 35.0
 
-# Clock tree: the kit's clock gate with test enable, and the delay cell that gives
-# the macros their lead
+# Clock tree: the kit's clock gate with test enable, and the delay cells, shortest
+# first, that give the macros their lead
 set clock_gate_cell sg13g2_slgcp_1
-set lead_cell sg13g2_dlygate4sd3_1
+set lead_sizes {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set lead_pattern sg13g2_dlygate4sd*
 
 # Routing
 set min_routing_layer Metal2
