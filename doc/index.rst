@@ -12,3 +12,4 @@ Documents of ``mvm``, the motion vector line manager of a four-stream
    units
    integration
    design_review
+   release_notes
