@@ -44,10 +44,11 @@ The insertion delay from each clock pin to the block's registers is given
 below, so the chip's clock tree can balance the block against its
 neighbours. The port registers are listed apart, because the port budgets
 count from their mean arrival (see Port budgets). The macro
-clock pins hang about 1.1 ns earlier than the registers at the slow corner
-and are not counted here. The limit is 3.0 ns at the slow corner.
+clock pins are clocked at least 1.2 ns ahead of the registers that launch
+into them at the slow corner, and are not counted here. The limit is 3.0 ns
+at the slow corner.
 
-.. list-table:: Clock insertion delay, run r05 (own clock check on the final layout)
+.. list-table:: Clock insertion delay, run r18 (own clock check on the final layout)
    :header-rows: 1
    :widths: 14 16 26 26 18
 
@@ -58,24 +59,24 @@ and are not counted here. The limit is 3.0 ns at the slow corner.
      - Port mean
    * - ``core_clk``
      - slow_1p08V_125C
-     - 2.240 to 2.880 ns (13,303)
-     - 2.542 to 2.803 ns (1,583)
-     - 2.621 ns
+     - 1.923 to 2.773 ns (13,303)
+     - 2.288 to 2.559 ns (1,583)
+     - 2.428 ns
    * - ``ring_clk``
      - slow_1p08V_125C
-     - 1.164 to 1.591 ns (547)
-     - 1.322 to 1.478 ns (43)
-     - 1.363 ns
+     - 1.214 to 1.563 ns (547)
+     - 1.377 to 1.456 ns (43)
+     - 1.410 ns
    * - ``core_clk``
      - fast_1p32V_m40C
-     - 0.953 to 1.257 ns (13,303)
-     - 1.085 to 1.215 ns (1,583)
-     - 1.128 ns
+     - 0.744 to 1.089 ns (13,303)
+     - 0.914 to 1.013 ns (1,583)
+     - 0.964 ns
    * - ``ring_clk``
      - fast_1p32V_m40C
-     - 0.491 to 0.689 ns (547)
-     - 0.560 to 0.617 ns (43)
-     - 0.578 ns
+     - 0.467 to 0.620 ns (547)
+     - 0.537 to 0.556 ns (43)
+     - 0.542 ns
 
 The clock check does not measure the typical corner, whose figures are only
 in ``mvm_typ.lib``. The counts in parentheses are the registers measured.
@@ -110,7 +111,7 @@ south edge, 20 pins in all. The chip connects VDD and VSS at those pins and
 nowhere else. Each pin is the end of one of the block's TopMetal1 straps,
 6 um wide and 10 um deep from the die edge, so a north pin spans
 y = 1510 to 1520 um and a south pin y = 0 to 10 um. The positions below are
-the centres of the pins, read from the final DEF of run r05, and the same
+the centres of the pins, read from the final DEF of run r18, and the same
 on both edges.
 
 ====== ===========================================================
@@ -122,11 +123,11 @@ VSS    190.08, 670.08, 1150.08, 1550.08, 2030.08
 
 The block's own static drop is limited to 2% of the 1.08 V supply per rail,
 21.6 mV, at 1.25 times its peak power, measured from these pins with ideal
-supplies there. Run r05 measured 7.21 mV on VDD and 7.53 mV on VSS. The
+supplies there. Run r18 measured 8.05 mV on VDD and 7.62 mV on VSS. The
 drop of the chip's grid up to the pins adds to the block's, so the chip gets
 what its own limit leaves after the block's 2%, and must budget with the
 block's limit rather than the measured figure. At 1.25 times the sustained
-power of r05 (57.8 mW at the typical corner) the block draws about 60 mA per
+power of r18 (59.5 mW at the typical corner) the block draws about 62 mA per
 rail, about 6 mA a pin when the ten pins of a net share it evenly.
 
 The chip's straps that pass over the block on TopMetal2 must keep the kit's
@@ -171,9 +172,9 @@ arrival at the block's port registers at the corner being timed. For an
 input the chip's launch, wire and pin arrival must fit in the budget after
 that mean arrival. For an output the chip has the budget from the pin to its
 capturing register, against the same reference. Take a ``cs_`` input at the
-slow corner in run r05: the core port registers are clocked on average
-2.621 ns after the edge at ``core_clk``, so the input must reach its pin
-3.4 ns later, 6.021 ns after the edge at the block's clock pin. A chip
+slow corner in run r18: the core port registers are clocked on average
+2.428 ns after the edge at ``core_clk``, so the input must reach its pin
+3.4 ns later, 5.828 ns after the edge at the block's clock pin. A chip
 register whose own clock arrives with the block's port registers has
 3.4 ns for its clock-to-output and the wire.
 
@@ -240,7 +241,7 @@ each within one clock domain. During scan ``test_mode`` and ``scan_en`` are
 1 and both clocks run at 25 MHz. ``test_mode`` bypasses the reset
 synchronizers, so the reset pins control the block's resets directly. The
 chain lengths and order are written by the scan stage into the build folder.
-In run r05 chains 0 to 6 hold 1,900 or 1,901 flops each and chain 7, the
+In run r18 chains 0 to 6 hold 1,900 or 1,901 flops each and chain 7, the
 ring chain, 547.
 
 Memory BIST of all 12 macros is started from the ring or from the TAP, and

@@ -363,8 +363,8 @@ we round up to a die of 2280 x 1520 um, exactly 1.5:1. Its rows cover
 The same area can also be checked with the cells alone. The macros and
 their 5 um halos take 692,391 um2 and leave 2,690,318 um2 of rows, of which
 the synthesized cells fill 44%. Scan flops, buffers, the clock tree and hold
-repair then grew the cells to 1,602,444 um2 in run r05. That is 60% of the
-free rows and 65.2% of the core with the macros, inside the 68% that the
+repair then grew the cells to 1,600,744 um2 in run r18. That is 60% of the
+free rows and 65.1% of the core with the macros, inside the 68% that the
 layout settings allow.
 
 =================== ===========================================================
@@ -388,7 +388,7 @@ South               the four 256x32 macros in one row with their pins facing
 =================== ===========================================================
 
 The layout settings give the bands and margins, and the macro script snaps
-each macro to the rows. In the r05 layout the bands lie as follows, with y
+each macro to the rows. In the r18 layout the bands lie as follows, with y
 measured from the south edge.
 
 =============================================== ==================== ==========
@@ -460,7 +460,7 @@ Interface                        Edge    Pins  Layer
 clocks, resets, scan, ring, TAP  north   59    Metal4
 ================================ ======= ===== =======
 
-The counts are those of the pin placement, the same in the r05 layout, with
+The counts are those of the pin placement, the same in the r18 layout, with
 1,688 signal pins in all. The west and east pins stand along the
 middle band, from y = 597.2 to 1130.2 um, 50 um clear of the strips and next
 to the port registers. The east edge is the densest, and its 689 pins at
@@ -490,8 +490,8 @@ TopMetal1   straps                6 um, one of each net every 80 um
 VDD and VSS each enter at five TopMetal1 taps on the north edge and five on
 the south edge. A tap is the end of one of the top straps, chosen evenly
 across the width (the integration notes give their positions). At
-1.25 times the sustained power of run r05 (57.8 mW at the typical corner,
-from the sign-off's power check) each rail carries about 60 mA, or 6 mA a tap
+1.25 times the sustained power of run r18 (59.5 mW at the typical corner,
+from the sign-off's power check) each rail carries about 62 mA, or 6 mA a tap
 if the ten taps share it evenly. A 6 um TopMetal1 strap may carry 45 mA at
 half its LEF limit, so the taps and top straps are far from their limit, and
 the drop and the small vias near the taps size the grid.
@@ -514,25 +514,26 @@ TopMetal1                    15 mA/um         7.5 mA/um
 ============================ ================ =================
 
 Vias are held to half of their LEF values in the same way. The measured
-figures of run r05 are these.
+figures of run r18 are these.
 
 =================================== ============== ============================ =============================
-Figure                              Limit          r05                          Measured by
+Figure                              Limit          r18                          Measured by
 =================================== ============== ============================ =============================
-static drop at peak power           17.28 mV       6.0 mV                       sign-off's drop analysis
-drop at 1.25 times peak, VDD        21.6 mV        7.21 mV at (2246.9, 181.0)   own supply check
-drop at 1.25 times peak, VSS        21.6 mV        7.53 mV at (2245.9, 185.2)   own supply check
-current density, VDD                half the LEF   68% of the limit, on a Via1  own supply check
-                                                   cut at (1189.2, 1504.4)
-current density, VSS                half the LEF   73% of the limit, on a Via1  own supply check
-                                                   cut at (1551.9, 1500.7)
+static drop at peak power           17.28 mV       6.44 mV                      sign-off's drop analysis
+drop at 1.25 times peak, VDD        21.6 mV        8.05 mV at (2156.2, 1391.0)  own supply check
+drop at 1.25 times peak, VSS        21.6 mV        7.62 mV at (2269.4, 1387.3)  own supply check
+current density, VDD                half the LEF   78% of the limit, on a Via1  own supply check
+                                                   cut at (2069.0, 1489.3)
+current density, VSS                half the LEF   84% of the limit, on a Via1  own supply check
+                                                   cut at (1548.6, 1500.7)
 =================================== ============== ============================ =============================
 
 The own supply check scales sign-off's drop analysis to 1.25 times the
 power and measures current density segment by segment. Positions are in um.
-The worst drop is at the south-east corner, and not in the middle band as
-we first expected. The worst current density is on single Via1 cuts just
-inside the north taps. The drop and current maps of r05 are kept with the
+The worst drop is at the east end of the upper bank group, beside bank 1
+(in r05 it was at the south-east corner), and not in the middle band as we
+first expected. The worst current density is on single Via1 cuts just
+inside the north taps. The drop and current maps of r18 are kept with the
 run records.
 
 Design for test
@@ -546,7 +547,7 @@ clock domains, so the ring domain has a chain of its own, and no chain ends
 on the first stage of a synchronizer. The TAP's falling-edge output register
 stands at the head of the ring chain. Flops are swapped for scan flops after
 the floorplan and stitched by location after a first global placement, and
-``scan_en`` gets a buffer tree. In run r05 the 13,850 flops form seven
+``scan_en`` gets a buffer tree. In run r18 the 13,850 flops form seven
 core chains of 1,900 or 1,901 flops and one ring chain of 547.
 
 Memory BIST

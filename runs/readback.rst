@@ -13,11 +13,11 @@ with propagated clocks. Each session writes a full table of its ports, and
 ``build/readback/readback.txt`` collects the clock and summary lines quoted
 below.
 
-These figures come from a development database, a copy of the last routed
-layout (``final.odb`` of the ECO stage with its DEF, netlist and GDS), whose
-views were written by ``make handoff`` at commit ff3f206. They are not the
-final layout's. Once that is built, ``make readback`` writes a new
-``readback.txt``, and its blocks replace the three below.
+These figures come from run r18, the whole sign-off of commit eedde0d from
+a clean checkout: ``make readback`` ran on its ``build/handoff`` after
+``make signoff``, and the blocks below are its ``readback.txt``. The table
+that compares the read-back with the block's own timing was made once, on a
+development database before r18 (commit ff3f206), and was not repeated.
 
 What was read
 -------------
@@ -41,8 +41,8 @@ Pins
 
 Before timing, each session compares the pins of the abstract, the model,
 the netlist's header and the pin order (``scripts/compare_pins.tcl``), and
-ends with an error on any pin that they do not give alike. On the
-development database all three corners agree:
+ends with an error on any pin that they do not give alike. In r18 all
+three corners agree:
 
 =================== ==========================================================
 Item                Result at every corner
@@ -85,25 +85,25 @@ come from the stand-alone SDC. The slow corner::
    # Read-back of mvm_func.sdc with mvm_slow.lib, mvm.lef and mvm.v
    # Times in ns. Budget slack counts from the chip's registers at the clock pin plus the chip reference.
    # clock    port       min rise  min fall  max rise  max fall  chip reference
-     core_clk core_clk      1.126     1.054     2.725     2.607     2.666
-     ring_clk ring_clk      1.102     1.117     1.124     1.141     1.133
+     core_clk core_clk      0.767     0.749     2.473     2.350     2.411
+     ring_clk ring_clk      1.187     1.219     1.187     1.219     1.203
    # slow corner, func mode
    # interface           dir      bits  budget ns        worst setup slack           worst hold slack
-     AXI read            input     133  3.000           2.561 axr_rdata[73]         0.876 axr_rdata[18]
-     AXI read            output     34  3.000           3.263 axr_rready            0.217 axr_araddr[2]
-     AXI write           input       5  3.000           2.800 axw_wready            0.933 axw_awready
-     AXI write           output    164  3.000           3.187 axw_wdata[5]          0.308 axw_wdata[53]
-     mode decision       input     419  4.900          -0.054 md_resp_ready         0.684 md_wb_data[192]
-     mode decision       output    260  4.900           0.423 md_wb_ready           0.368 md_resp_data[225]
-     ring                input      17  25.000         23.713 ring_in_data[15]      0.453 ring_in_frame
-     ring                output     17  25.000         22.281 ring_out_data[4]      1.139 ring_out_data[9]
-     scan                input       8  3.759-25.000    1.514 scan_in[6]            0.327 scan_in[7]
-     scan                output      8  3.759-25.000    2.055 scan_out[5]           0.417 scan_out[2]
-     search clients      input      44  3.400          -0.135 cs_resp_ready         0.811 fs_resp_ready
-     search clients      output    518  3.400           0.892 fs_resp_data[255]     0.191 fs_resp_data[97]
-     test access port    input       2  25.000         21.629 tap_tms               1.517 tap_tdi
-     test access port    output      1  12.500          9.570 tap_tdo              26.987 tap_tdo
-     slack against set_max_delay, no clock: core_rst_n 9.025, ring_rst_n 8.307
+     AXI read            input     133  3.000           2.617 axr_rdata[67]         0.822 axr_rdata[119]
+     AXI read            output     34  3.000           3.452 axr_rready            0.275 axr_araddr[11]
+     AXI write           input       5  3.000           2.897 axw_awready           0.787 axw_bvalid
+     AXI write           output    164  3.000           3.435 axw_wdata[59]         0.305 axw_wdata[2]
+     mode decision       input     419  4.900           0.025 md_resp_ready         0.819 md_wb_data[246]
+     mode decision       output    260  4.900           0.428 md_wb_ready           0.643 md_resp_data[102]
+     ring                input      17  25.000         23.121 ring_in_data[4]       0.839 ring_in_data[8]
+     ring                output     17  25.000         22.303 ring_out_data[9]      1.355 ring_out_frame
+     scan                input       8  3.759-25.000    1.682 scan_in[5]            0.897 scan_in[7]
+     scan                output      8  3.759-25.000    1.792 scan_out[6]           0.375 scan_out[2]
+     search clients      input      44  3.400           0.241 fs_resp_ready         0.796 cs_resp_ready
+     search clients      output    518  3.400           2.306 cs_resp_valid         0.319 fs_resp_data[233]
+     test access port    input       2  25.000         21.003 tap_tms               0.914 tap_tdi
+     test access port    output      1  12.500         10.109 tap_tdo              26.635 tap_tdo
+     slack against set_max_delay, no clock: core_rst_n 8.881, ring_rst_n 8.244
      not timed: axr_arburst[1:0], axr_arlen[7:0], axr_arsize[2:0], axw_awburst[1:0], axw_awlen[7:0], axw_awsize[2:0], axw_wstrb[15:0], md_req_motion[63:54], scan_en, test_mode
      mbist mode: the same figures
      shift mode: read, not timed
@@ -113,25 +113,25 @@ The typical corner::
    # Read-back of mvm_func.sdc with mvm_typ.lib, mvm.lef and mvm.v
    # Times in ns. Budget slack counts from the chip's registers at the clock pin plus the chip reference.
    # clock    port       min rise  min fall  max rise  max fall  chip reference
-     core_clk core_clk      0.690     0.654     1.680     1.614     1.647
-     ring_clk ring_clk      0.680     0.686     0.695     0.704     0.699
+     core_clk core_clk      0.476     0.466     1.510     1.443     1.476
+     ring_clk ring_clk      0.721     0.740     0.721     0.740     0.730
    # typ corner, func mode
    # interface           dir      bits  budget ns        worst setup slack           worst hold slack
-     AXI read            input     133  3.000           3.216 axr_rdata[73]         0.522 axr_rdata[18]
-     AXI read            output     34  3.000           3.663 axr_rready            0.120 axr_araddr[2]
-     AXI write           input       5  3.000           3.373 axw_wready            0.547 axw_bvalid
-     AXI write           output    164  3.000           3.590 axw_wdata[5]          0.181 axw_wdata[53]
-     mode decision       input     419  4.900           0.871 md_resp_ready         0.389 md_wb_data[192]
-     mode decision       output    260  4.900           1.230 md_wb_ready           0.188 md_req_ready
-     ring                input      17  25.000         24.111 ring_in_data[15]      0.254 ring_in_frame
-     ring                output     17  25.000         23.327 ring_out_data[4]      0.631 ring_out_frame
-     scan                input       8  3.759-25.000    2.332 scan_in[6]            0.193 scan_in[7]
-     scan                output      8  3.759-25.000    2.663 scan_out[5]           0.233 scan_out[2]
-     search clients      input      44  3.400           1.493 cs_resp_ready         0.482 fs_resp_ready
-     search clients      output    518  3.400           2.137 fs_resp_data[255]     0.087 fs_resp_data[97]
-     test access port    input       2  25.000         22.879 tap_tms               0.865 tap_tdi
-     test access port    output      1  12.500         10.683 tap_tdo              26.117 tap_tdo
-     slack against set_max_delay, no clock: core_rst_n 8.462, ring_rst_n 7.998
+     AXI read            input     133  3.000           3.293 axr_rdata[67]         0.485 axr_rdata[119]
+     AXI read            output     34  3.000           3.781 axr_rready            0.159 axr_araddr[11]
+     AXI write           input       5  3.000           3.431 axw_awready           0.473 axw_bvalid
+     AXI write           output    164  3.000           3.766 axw_wdata[59]         0.168 axw_wdata[76]
+     mode decision       input     419  4.900           0.921 md_resp_ready         0.468 md_wb_data[246]
+     mode decision       output    260  4.900           1.235 md_wb_ready           0.379 md_resp_data[102]
+     ring                input      17  25.000         23.808 ring_in_data[4]       0.467 ring_in_data[8]
+     ring                output     17  25.000         23.329 ring_out_data[9]      0.749 ring_out_frame
+     scan                input       8  3.759-25.000    2.442 scan_in[5]            0.488 scan_in[7]
+     scan                output      8  3.759-25.000    2.500 scan_out[6]           0.215 scan_out[2]
+     search clients      input      44  3.400           1.736 fs_resp_ready         0.457 cs_resp_ready
+     search clients      output    518  3.400           2.945 cs_resp_valid         0.188 cs_resp_data[93]
+     test access port    input       2  25.000         22.543 tap_tms               0.544 tap_tdi
+     test access port    output      1  12.500         10.989 tap_tdo              25.938 tap_tdo
+     slack against set_max_delay, no clock: core_rst_n 8.359, ring_rst_n 7.949
      not timed: axr_arburst[1:0], axr_arlen[7:0], axr_arsize[2:0], axw_awburst[1:0], axw_awlen[7:0], axw_awsize[2:0], axw_wstrb[15:0], md_req_motion[63:54], scan_en, test_mode
      mbist mode: the same figures
      shift mode: read, not timed
@@ -141,25 +141,25 @@ The fast corner::
    # Read-back of mvm_func.sdc with mvm_fast.lib, mvm.lef and mvm.v
    # Times in ns. Budget slack counts from the chip's registers at the clock pin plus the chip reference.
    # clock    port       min rise  min fall  max rise  max fall  chip reference
-     core_clk core_clk      0.434     0.418     1.100     1.060     1.080
-     ring_clk ring_clk      0.442     0.442     0.455     0.455     0.455
+     core_clk core_clk      0.315     0.308     0.970     0.948     0.959
+     ring_clk ring_clk      0.460     0.466     0.460     0.466     0.463
    # fast corner, func mode
    # interface           dir      bits  budget ns        worst setup slack           worst hold slack
-     AXI read            input     133  3.000           3.571 axr_rdata[73]         0.346 axr_rdata[18]
-     AXI read            output     34  3.000           3.914 axr_rready            0.044 axr_araddr[2]
-     AXI write           input       5  3.000           3.673 axw_wready            0.349 axw_awready
-     AXI write           output    164  3.000           3.828 axw_wdata[5]          0.095 axw_wdata[72]
-     mode decision       input     419  4.900           1.381 md_resp_ready         0.235 md_wb_data[192]
-     mode decision       output    260  4.900           1.693 md_resp_data[14]      0.084 md_req_ready
-     ring                input      17  25.000         24.337 ring_in_data[15]      0.150 ring_in_frame
-     ring                output     17  25.000         23.925 ring_out_data[4]      0.361 ring_out_frame
-     scan                input       8  3.759-25.000    2.787 scan_in[6]            0.114 scan_in[7]
-     scan                output      8  3.759-25.000    3.018 scan_out[5]           0.108 scan_out[2]
-     search clients      input      44  3.400           2.399 cs_resp_ready         0.307 fs_resp_ready
-     search clients      output    518  3.400           2.865 fs_resp_data[255]     0.017 fs_resp_data[222]
-     test access port    input       2  25.000         23.591 tap_tms               0.541 tap_tdi
-     test access port    output      1  12.500         11.305 tap_tdo              25.673 tap_tdo
-     slack against set_max_delay, no clock: core_rst_n 8.134, ring_rst_n 7.810
+     AXI read            input     133  3.000           3.642 axr_rdata[67]         0.311 axr_rresp[0]
+     AXI read            output     34  3.000           3.985 axr_rready            0.069 axr_araddr[11]
+     AXI write           input       5  3.000           3.697 axw_awready           0.325 axw_bvalid
+     AXI write           output    164  3.000           3.975 axw_wdata[59]         0.068 axw_wdata[76]
+     mode decision       input     419  4.900           1.400 md_resp_ready         0.306 md_wb_data[246]
+     mode decision       output    260  4.900           1.705 md_resp_data[212]     0.213 md_resp_data[102]
+     ring                input      17  25.000         24.190 ring_in_data[4]       0.268 ring_in_data[6]
+     ring                output     17  25.000         23.912 ring_out_data[9]      0.431 ring_out_frame
+     scan                input       8  3.759-25.000    2.851 scan_in[5]            0.275 scan_in[7]
+     scan                output      8  3.759-25.000    2.925 scan_out[6]           0.110 scan_out[2]
+     search clients      input      44  3.400           2.564 fs_resp_ready         0.297 cs_resp_ready
+     search clients      output    518  3.400           3.328 cs_resp_valid         0.092 fs_resp_data[166]
+     test access port    input       2  25.000         23.419 tap_tms               0.348 tap_tdi
+     test access port    output      1  12.500         11.470 tap_tdo              25.578 tap_tdo
+     slack against set_max_delay, no clock: core_rst_n 8.050, ring_rst_n 7.773
      not timed: axr_arburst[1:0], axr_arlen[7:0], axr_arsize[2:0], axw_awburst[1:0], axw_awlen[7:0], axw_awsize[2:0], axw_wstrb[15:0], md_req_motion[63:54], scan_en, test_mode
      mbist mode: the same figures
      shift mode: read, not timed
@@ -203,20 +203,25 @@ cannot carry.
 What the read-back found
 ------------------------
 
-* ``md_resp_ready`` and ``cs_resp_ready`` miss their budgets at the slow
-  corner, by 0.054 ns and 0.135 ns. The block's own timing on the same
-  database misses them too, by 0.060 ns and 0.042 ns, so the misses belong
-  to the layout and not to the views. Both arrive through their clock gates.
+* Every port meets its budget at every corner in r18. The closest are
+  ``md_resp_ready`` (+0.025 ns) and ``fs_resp_ready`` (+0.241 ns) at the
+  slow corner, both through their clock gates. On the development database
+  before r18 these two missed by 0.054 ns and 0.135 ns, and the block's own
+  timing missed them too, so the misses had been the layout's and not the
+  views'.
 * With ideal clocks the timer takes each model's clock tree back out, the
-  earliest sink's (an SRAM clock pin, 1.13 ns) for setup and the latest
-  sink's (2.73 ns) for hold. At the slow corner ``axr_arready`` then shows
-  4.104 ns of setup slack, where the budget leaves 2.680 ns, and
-  ``axr_arvalid`` 1.860 ns of hold slack where it leaves 0.426 ns. The chip
-  must time the block with propagated clocks, as the read-back does.
-* The model's latest clock tree path is 0.15 to 0.2 ns later than the mean
-  clock arrival at the block's registers at the slow corner. A chip tree
-  balanced to it makes input hold and output setup look better than the
-  block's own figures, and the other two worse (table above).
+  earliest sink's (an SRAM clock pin, 0.77 ns at the slow corner in r18)
+  for setup and the latest sink's (2.47 ns) for hold. On the development
+  database ``axr_arready`` then showed 4.104 ns of setup slack where the
+  budget leaves 2.680 ns, and ``axr_arvalid`` 1.860 ns of hold slack where
+  it leaves 0.426 ns. The chip must time the block with propagated clocks,
+  as the read-back does.
+* The chip reference of the slow model in r18 is 2.411 ns, the mean of its
+  latest rising and falling clock paths, against a mean arrival of 2.428 ns
+  at the block's core port registers (own clock check). On the development
+  database the reference sat 0.15 to 0.2 ns after that mean. A chip tree
+  balanced to the reference makes input hold and output setup look better
+  than the block's own figures when it is late, and the other two worse.
 * The model writer leaves out exceptions with ``-through`` or ``-to``, here
   the bounds and hold exceptions between the two clocks, and warns that the
   model may be too tight. Every port's worst path in the read-back is on its

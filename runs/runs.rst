@@ -19,6 +19,9 @@ r09   routed, timing groups     f6ed473 [1]_   +0.016  0        +0.043  n/a     
 r11   routed, timing groups     f6ed473 [2]_   -0.025  -0.030   +0.064  n/a              n/a       n/a
 r13   routed, timing groups     6d5c1ed        +0.088  0        +0.082  n/a              n/a       n/a
 r14   routed, logic groups      5330d63        +0.088  0        +0.082  n/a              n/a       n/a
+r15   whole sign-off, stopped   eb21900        +0.088  0        +0.082  n/a              n/a       n/a
+r17   routed, timing groups     4622149        +0.038  0        +0.082  n/a              n/a       n/a
+r18   routed GDS and sign-off   eedde0d        +0.038  0        +0.082  4,694 global     0         1,600,744
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -34,7 +37,14 @@ clocks, worst over the func, mbist and shift modes), and so are those of
 r05 onwards. Runs r06 to r14 ran only the sign-off groups that decide a
 layout change (slack, electrical and clocks, or equiv, structure and
 crossings), so DRC and area were not measured; r08, r10 and r12 were judged
-on the flow's own timing and have no row.
+on the flow's own timing and have no row. r15 was stopped while its DRC
+ran, once the own clock check had failed on the same layout, and r16 was
+stopped before its figures were written. r18, the whole sign-off of a clean
+checkout, passed and wrote ``signoff.csv``. Its overflow is that of the
+global route (4,694 tracks over the derated capacity, 61 edges short),
+which the detailed router cleared with no violation. ``signoff.csv`` is
+the record that later runs are compared with. Sign-off generates it, and it
+is committed as written.
 
 Records
 -------
@@ -46,4 +56,5 @@ Records
    r04_first_signoff
    r05_closure_signoff
    r06_r14_closure
+   r18_signoff
    readback

@@ -8,69 +8,85 @@ of the reference frame over AXI4 and writes the compressed motion of the
 current frame back. It is one flat hard block in IHP SG13G2, timed at
 133 MHz (7.518 ns) at the slow corner, with 12 SRAM macros.
 
-![layout](runs/layout.png)
+![layout](runs/layout_small.png)
 
-**Status: not signed off.** The last whole sign-off run is open on the items
-in `signoff/pending`; see the table below and `runs/`.
+The picture shows the final layout of run r18: the eight line store banks
+in four strips, the collocated and compressor macros along the south edge,
+the Metal5 and TopMetal1 straps and the supply taps. `runs/` also keeps it
+at full size and with its routing (`r18_layout_grid.png`,
+`r18_layout_routed.png`).
+
+**Status: signed off.** Run r18, `make signoff` from a clean checkout of
+commit eedde0d, gave `SIGNOFF PASS` for `mvm` and every one of the
+project's own checks passed (`runs/r18_signoff.rst`). `signoff/pending` is
+empty.
 
 ## Targets and results
 
-Figures are from the second whole sign-off, run r05 (RTL of commit 0919a28,
-layout from the committed flow), unless a row names another run. The
-project's own checks ran on the same layout. `runs/runs.rst` has every run.
+Figures are from run r18, `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit eedde0d (the RTL frozen at 9aef754, the layout
+rebuilt by the committed flow), and from the project's own checks on the
+same layout. `runs/runs.rst` has every run.
 
-| Target (requirements) | Limit | Measured | Run | Met |
+| Target (requirements) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Sustained four-stream B-frame run, cycles per block | at most 128 | 122 | bench `+test=workload` | yes |
-| Request to first response beat, no contention | at most 5 edges | 5 | bench `+test=latency` | yes |
-| Setup, slow corner (1.08 V, 125 C), func and mbist, 5% OCV | 0 ns | -0.047 ns on 2 endpoints | r05 | no |
-| Setup, fast and typical corners, shift mode | 0 ns | +0.525 ns worst | r05 | yes |
-| Hold, every mode and corner | 0 ns | +0.068 ns | r05 | yes |
-| Static IR drop per rail at 1.25 times peak power | 21.6 mV | VSS 7.53 mV, VDD 7.21 mV | r05, own supply check | yes |
-| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | 73% of that half limit (VSS, Via1) | r05, own supply check | yes |
-| Clock trunks at double width and spacing | every trunk level | 228 trunk nets | r05, own clock check | yes |
-| Clock insertion delay, slow corner | at most 3.0 ns | 2.88 ns | r05, own clock check | yes |
-| Hold buffers | under 8% of cell area | 3.14% | r05, own clock check | yes |
-| Clock-pin slew at the typical corner | 150 ps | 152.3 ps on 3 of 13,850 pins | r05 | no |
-| Slew and capacitance limits | Liberty and SDC | 1 pin over by 15 ps at the slow corner | r05 | no |
-| A buffer at each switching port | every port | 150 ports without one | r05 | no |
-| DRC (kit deck, with the extra rules) and LVS | no marker | clean | r05 | yes |
-| Memory BIST on all 12 macros, final netlist | pass | pass | r05, own BIST simulation | yes |
-| Scan shift through every chain, final netlist | 8 chains at most | 8 chains, 13,850 flops | r05, own scan simulation | yes |
-| Coverage of lines and branches | 90% | 99.6% and 99.5% | coverage build of commit 9aef754 | yes |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | mutant run of the frozen RTL with the final testbench | yes |
-| Cells | about 32,000 | 69,446 synthesized, 93,681 placed | r05 | no |
+| Sustained four-stream B-frame run, cycles per block | at most 128 | 122 | sign-off bench, `+test=workload` | yes |
+| Request to first response beat, no contention | at most 5 edges | 5 | sign-off bench, `+test=latency` | yes |
+| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | +0.038 ns in func and mbist, +0.240 ns in shift | sign-off slack | yes |
+| Setup, typical and fast corners | 0 ns | +0.880 ns typical, +1.361 ns fast | sign-off slack | yes |
+| Hold, every mode and corner | 0 ns | +0.082 ns (fast corner) | sign-off slack | yes |
+| Static IR drop per rail at 1.25 times peak power | 21.6 mV | VDD 8.05 mV, VSS 7.62 mV | own supply check | yes |
+| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | 84% of that half limit (VSS, one Via1 cut) | own supply check | yes |
+| Clock trunks at double width and spacing | every trunk level | 259 trunk nets ruled | own clock check | yes |
+| Clock insertion delay, slow corner | at most 3.0 ns | 2.77 ns (registers from 1.92 ns) | own clock check | yes |
+| Hold buffers | under 8% of cell area | 2.17% | own clock check | yes |
+| Clock-pin slew at the typical corner | 150 ps | 90.2 ps worst | sign-off clocks | yes |
+| Slew, capacitance and fanout limits | Liberty and SDC | none over | sign-off electrical | yes |
+| A buffer at each switching port | every port | every port | sign-off electrical | yes |
+| DRC (kit deck, with the extra rules) and LVS | no marker | clean, 0 markers | sign-off drc, lvs | yes |
+| Memory BIST on all 12 macros, final netlist | pass | pass, March C-, no fail bit | own BIST simulation | yes |
+| Scan shift through every chain, final netlist | 8 chains at most | 8 chains, 13,850 flops | own scan simulation | yes |
+| Coverage of lines and branches | 90% | 99.6% and 99.5% | sign-off coverage | yes |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 in control | sign-off mutants | yes |
+| Cells | about 32,000 | 69,477 synthesized, 92,626 placed | synthesis, sign-off placement | no |
 
-The misses stand in `signoff/pending` with their figures and causes. The
-block is larger than planned because of registers the specification asks
-for (three response ports with five 257-bit stages, the list buffer, four
-streams' configuration banks); `runs/r01_first_synthesis.rst` has the
-breakdown and the lane choice (`LANES` = 2).
+The cells row is the one target not met. The requirements estimated about
+32,000 cells. At `LANES` = 2, the smallest lane count that the block loop
+allows (design review R2), the block synthesizes to 69,477 cells, because
+of registers that the specification asks for: three response ports with
+five 257-bit stages, the list buffer and four streams' configuration banks.
+The design is neither padded nor cut to meet the estimate. Sign-off's size
+check, which holds the synthesized logic (65,059 cells without buffers and
+ties in r18) to 1.5 times the locked count of 64,000, passes. `runs/r01_first_synthesis.rst` and the plan give the breakdown.
 
-The outline is 2280 x 1520 um (3.47 mm2), a 1.5:1 rectangle at 52.8%
-starting utilization with the macros, sized from the 69,458-cell synthesis.
-The RTL was frozen at commit 9aef754, and the outline is fixed in
-`flow/settings.tcl`. Later RTL changes need a reason from a report, a review
-or a failing test. The routed layout of r05 predates the last freeze commit,
-which only rewrites the collocated write of the builder so that every
-simulator reads it the same way. Sign-off's rtl and equiv checks, run again
-on the r05 layout against the frozen RTL, passed, with 134 of 45,455 compare
-points resting on 20,000 random cycles rather than a proof. The layout is
-still to be rebuilt from the frozen RTL.
+The outline is 2280 x 1520 um (3.47 mm2), a 1.5:1 rectangle at 53%
+starting utilization with the macros, fixed at RTL freeze in
+`flow/settings.tcl` and held by the locked goal `die_area_um2`.
 
-A weakness found in the last freeze commit: the builder's two collocated
-halves are written under separate conditions into one register, which the
-mutation reader folds back into a single variable-offset write. That flow
-now simulates correctly, but a plain read of the builder alone, simulated
-the same way, disagreed with the RTL in 7,591 of 200,000 random cycles.
-Keeping the halves as two registers gave no mismatch. The change waits for
-the layout rebuild. What the testbench leaves unchecked is listed in
-`tb/README.rst`, and the six mutant survivors there have no check that the
-specification supports.
+The RTL is frozen at commit 9aef754. The first pass suspected its
+collocated write in the builder of simulating wrongly when read for
+mutation. The reader check (`make reader-check`) now runs the builder as
+the mutant check reads it beside its RTL for 200,000 random cycles. It
+passes on the frozen builder and fails on that of commit 0919a28, where the
+fault really was, so the RTL was not changed again (`runs/r06_r14_closure.rst`).
 
-Supply maps of r05 at 1.25 times the sustained power:
-`runs/r05_VDD_drop.png`, `runs/r05_VSS_drop.png`,
-`runs/r05_VDD_current.png`, `runs/r05_VSS_current.png`.
+Supply maps of r18 at 1.25 times the sustained power, with their scales:
+`runs/r18_VDD_drop.png`, `runs/r18_VSS_drop.png`,
+`runs/r18_VDD_current.png`, `runs/r18_VSS_current.png`.
+
+## Weaknesses
+
+- Six mutant survivors have no check that the specification supports
+  (`tb/README.rst`, which also lists what the testbench leaves unchecked).
+- The rtl check proves all but 132 of 45,455 compare points, and those
+  rest on 20,000 random cycles.
+- The layout flow reads routed timing about 0.04 to 0.08 ns better than
+  sign-off on the port paths, and the last setup margin is small
+  (+0.038 ns at the slow corner), so a change in the flow should be
+  judged with sign-off's slack group before it lands.
+- The hand-off timing models must be read with propagated clocks, and their
+  insertion delay sits after the mean arrival at the port registers from
+  which the budgets count (`runs/readback.rst`).
 
 ## Documents
 
@@ -81,6 +97,7 @@ Supply maps of r05 at 1.25 times the sustained power:
 | `doc/units.rst` | the RTL's units and their boundaries |
 | `doc/integration.rst` | what the chip must provide, pin sides, hand-off views |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
+| `doc/release_notes.rst` | what release 1.0 contains and its known limits |
 | `runs/runs.rst` | the run table and a record of each run that decided something |
 | `tools/README.rst` | the team tools, their versions and which step each runs |
 
@@ -95,7 +112,10 @@ a link to a cache folder.
 |---|---|
 | `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design and bench groups, the flow through global placement with the floorplan and scan target check, equivalence of the placed netlist with the RTL, and the early sign-off on the placed layout |
 | `make grt` | synthesis, floorplan, placement and global route |
-| `make handoff` | clock tree, routing, finishing, the ECO round and the hand-off views under `build/backend/handoff` |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off and the project's own checks |
+| `make handoff` | clock tree, routing, finishing, the ECO round and the hand-off views under `build/handoff` |
+| `make readback` | reads the hand-off views back as the chip would, one corner and mode a session |
+| `make reader-check` | the builder RTL against its netlist as the mutant check reads it |
+| `make layout-pictures` | the routed picture and the macro and grid pictures of the final layout |
+| `make signoff` | everything above from a clean checkout, then the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 The test command is `make ci`.
