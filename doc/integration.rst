@@ -78,8 +78,13 @@ at the slow corner.
      - 0.537 to 0.556 ns (43)
      - 0.542 ns
 
-The clock check does not measure the typical corner, whose figures are only
-in ``mvm_typ.lib``. The counts in parentheses are the registers measured.
+The clock check does not measure the typical corner. There, sign-off's
+mean clock arrival at the port registers in r18 is 1.490 ns for
+``core_clk`` and 0.949 ns for ``ring_clk``, and ``mvm_typ.lib`` carries
+``core_clk`` paths from 0.476 ns (an SRAM clock pin) to 1.510 ns. Sign-off
+counts its mean with the clock pin's driving cell, so it reads a little
+differently from the own check (2.332 ns against 2.428 ns at the slow
+corner). The counts in parentheses are the registers measured.
 
 Resets
 ------
@@ -276,6 +281,9 @@ File                      Contents
 Each timing model is written with only its own corner loaded, because a
 model written with several corners loaded can carry the slow corner's
 clock-to-output in the fast view and hide hold misses at the chip level.
-Each SDC stands alone: it gives the clocks, the budgets, the drivers and the
-loads as numbers and sources nothing from a tool installation. None of these
+The three SPEF files hold one extraction at nominal RC, and the slow and
+fast files carry 12% more and 12% less capacitance in their capacitance
+unit, as sign-off reads the corners. Each SDC stands alone: it gives the
+clocks, the budgets, the drivers and the loads as numbers and sources
+nothing from a tool installation. None of these
 files is committed.
