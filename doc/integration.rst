@@ -81,10 +81,9 @@ at the slow corner.
 The clock check does not measure the typical corner. There, sign-off's
 mean clock arrival at the port registers in r18 is 1.490 ns for
 ``core_clk`` and 0.949 ns for ``ring_clk``, and ``mvm_typ.lib`` carries
-``core_clk`` paths from 0.476 ns (an SRAM clock pin) to 1.510 ns. Sign-off
-counts its mean with the clock pin's driving cell, so it reads a little
-differently from the own check (2.332 ns against 2.428 ns at the slow
-corner). The counts in parentheses are the registers measured.
+``core_clk`` paths from 0.476 ns (an SRAM clock pin) to 1.510 ns. Sign-off's
+mean and the own check's differ at the slow corner (2.332 ns against
+2.428 ns), and we have not traced why. The budgets follow sign-off's. The counts in parentheses are the registers measured.
 
 Resets
 ------
