@@ -176,9 +176,9 @@ arrival at the block's port registers at the corner being timed. For an
 input the chip's launch, wire and pin arrival must fit in the budget after
 that mean arrival. For an output the chip has the budget from the pin to its
 capturing register, against the same reference. Take a ``cs_`` input at the
-slow corner in run r18: the core port registers are clocked on average
-2.428 ns after the edge at ``core_clk``, so the input must reach its pin
-3.4 ns later, 5.828 ns after the edge at the block's clock pin. A chip
+slow corner in run r18: sign-off finds the core port registers clocked on
+average 2.332 ns after the edge at ``core_clk``, so the input must reach its
+pin 3.4 ns later, 5.732 ns after the edge at the block's clock pin. A chip
 register whose own clock arrives with the block's port registers has
 3.4 ns for its clock-to-output and the wire.
 
