@@ -6,8 +6,9 @@ Release 1.0
 
 Release 1.0 of ``mvm`` is the block as it is handed to the chip: the RTL
 frozen at commit 9aef754 and the layout that the committed flow builds from
-it. The release commit and the sign-off run that released it are named in
-the README and in the release record in ``runs/``.
+it. The release commit is 1083227, whose whole sign-off (run r18, from a
+clean checkout) and release run (r19) both gave ``SIGNOFF PASS``, with the
+project's own checks passing on the same layout.
 
 It contains the following.
 

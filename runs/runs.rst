@@ -22,6 +22,7 @@ r14   routed, logic groups      5330d63        +0.088  0        +0.082  n/a     
 r15   whole sign-off, stopped   eb21900        +0.088  0        +0.082  n/a              n/a       n/a
 r17   routed, timing groups     4622149        +0.038  0        +0.082  n/a              n/a       n/a
 r18   routed GDS and sign-off   eedde0d        +0.038  0        +0.082  4,694 global     0         1,600,744
+r19   release sign-off          1083227        +0.038  0        +0.082  4,694 global     0         1,600,744
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -44,7 +45,8 @@ checkout, passed and wrote ``signoff.csv``. Its overflow is that of the
 global route (4,694 tracks over the derated capacity, 61 edges short),
 which the detailed router cleared with no violation. ``signoff.csv`` is
 the record that later runs are compared with. Sign-off generates it, and it
-is committed as written.
+is committed as written. r19 is the release run on r18's build
+(``signoff run --release``), which passed.
 
 Records
 -------
@@ -57,4 +59,5 @@ Records
    r05_closure_signoff
    r06_r14_closure
    r18_signoff
+   release_1_0
    readback

@@ -21,6 +21,10 @@ commit eedde0d, gave `SIGNOFF PASS` for `mvm` and every one of the
 project's own checks passed (`runs/r18_signoff.rst`). `signoff/pending` is
 empty.
 
+**Release 1.0 is commit 1083227.** `signoff run signoff/mvm.toml --release`
+passed on its build (run r19, `runs/release_1_0.rst`), and
+`doc/release_notes.rst` says what it contains and its known limits.
+
 ## Targets and results
 
 Figures are from run r18, `make signoff SIGNOFF_FLAGS=--record` from a
