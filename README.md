@@ -114,7 +114,7 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design and bench groups, the flow through global placement with the floorplan and scan target check, equivalence of the placed netlist with the RTL, and the early sign-off on the placed layout |
+| `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design, bench, coverage and mutants groups, the flow through global placement with the floorplan and scan target check, equivalence of the placed netlist with the RTL, and the early sign-off on the placed layout |
 | `make grt` | synthesis, floorplan, placement and global route |
 | `make handoff` | clock tree, routing, finishing, the ECO round and the hand-off views under `build/handoff` |
 | `make readback` | reads the hand-off views back as the chip would, one corner and mode a session |
