@@ -9,14 +9,41 @@ foreach macro [list $line_macro $col_macro] {
 }
 
 # Routed parasitics at both corners
-# The kit's extraction is nominal. Sign-off reads it with 12% more capacitance at
-# the slow corner and 12% less at the fast one, and the repairs must see the same
-# wires, so the nominal SPEF is read back under both scales.
+# The routed layout is extracted in OpenROAD with OpenRCX, the kit's rules and the
+# via resistances of the technology LEF, as sign-off extracts it. The place-and-route
+# tool's own extraction gave 3% more capacitance and half again as much coupling on
+# r18's layout, and the database carries via resistances a tenth of the LEF's, left
+# there by the estimate settings (setRC.tcl), so the layout goes over as DEF and the
+# extraction runs in its own session.
+# Sign-off reads the nominal SPEF with 12% more capacitance at the slow corner and
+# 12% less at the fast one, and the repairs must see the same wires, so the nominal
+# SPEF is read back under both scales.
 proc extract_corners {folder} {
-    global platform
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    write_spef $folder/nominal.spef
+    global platform sram_views line_macro col_macro thread_count
+    write_def $folder/routed.def
+    set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+    foreach macro [list $line_macro $col_macro] {
+        if {[file exists $platform/lef/$macro.lef]} {
+            lappend lef_files $platform/lef/$macro.lef
+        } else {
+            lappend lef_files $sram_views/lef/$macro.lef
+        }
+    }
+    set script [open $folder/extract.tcl w]
+    foreach lef $lef_files {
+        puts $script [list read_lef $lef]
+    }
+    puts $script [list read_def $folder/routed.def]
+    puts $script "define_process_corner -ext_model_index 0 nominal"
+    puts $script [list extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules]
+    puts $script [list write_spef $folder/nominal.spef]
+    close $script
+    file delete $folder/nominal.spef
+    exec openroad -no_splash -no_init -threads $thread_count -exit $folder/extract.tcl > $folder/extract.log 2>@1
+    if {![file exists $folder/nominal.spef]} {
+        error "extract_corners: no SPEF from the extraction, see $folder/extract.log"
+    }
+
     set file [open $folder/nominal.spef]
     set text [read $file]
     close $file
