@@ -202,3 +202,28 @@ own-checks-bad: $(BACKEND_DIR)/eco.done | require-tools
 	$(PYTHON) scripts/check_topmetal2.py tests/cases/topmetal2_close/lines.txt && passed="$$passed topmetal2"; \
 	if [ -n "$$passed" ]; then echo "checks passed on a bad case:$$passed"; exit 1; fi; \
 	echo "every own check failed on its bad case"
+
+# Routed timing of the flow against sign-off's, endpoint by endpoint, on the 20
+# worst port and internal paths for setup at the slow corner and hold at the fast
+# one. The bad case is the corner setup before the extraction moved to OpenRCX,
+# from commit ab15270, and it must fail.
+COMPARE_DIR ?= $(BACKEND_DIR)/compare
+COMPARE_DB ?= $(BACKEND_DIR)/final.odb
+COMPARE_ENV = BACKEND_THREADS=3 ROUTED_DB=$(COMPARE_DB) SDC=$(BACKEND_SDC) SIGNOFF_DIR=$(SIGNOFF_DIR)
+
+.PHONY: timing-compare timing-compare-bad
+
+timing-compare: scripts/compare_timing.tcl flow/corners.tcl | require-tools
+	mkdir -p $(COMPARE_DIR)
+	$(COMPARE_ENV) COMPARE_OUT=$(COMPARE_DIR) $(PNR) scripts/compare_timing.tcl > $(COMPARE_DIR)/compare.log 2>&1; \
+		status=$$?; grep -e "^timing comparison" -e "worst difference" -e "only in" $(COMPARE_DIR)/compare.log \
+		|| tail -20 $(COMPARE_DIR)/compare.log; exit $$status
+
+timing-compare-bad: scripts/compare_timing.tcl | require-tools
+	mkdir -p $(COMPARE_DIR)/bad
+	git show ab15270:flow/corners.tcl > $(COMPARE_DIR)/bad/corners_unfixed.tcl
+	@if $(COMPARE_ENV) COMPARE_OUT=$(COMPARE_DIR)/bad CORNERS_SCRIPT=$(COMPARE_DIR)/bad/corners_unfixed.tcl \
+		$(PNR) scripts/compare_timing.tcl > $(COMPARE_DIR)/bad/compare.log 2>&1; \
+	then echo "timing comparison passed the unfixed corner setup"; exit 1; fi
+	@grep -e "^timing comparison" -e "worst difference" $(COMPARE_DIR)/bad/compare.log
+	@echo "timing comparison failed the unfixed corner setup, as it must"
