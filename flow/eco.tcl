@@ -106,8 +106,8 @@ proc limit_violations {} {
 # a round repairs on estimates can be routed round a strip or a congested channel,
 # so each round is judged on its own extracted wires.
 remove_fillers
-# The routed timing agrees with sign-off's to 10 ps at the compared ends, so the
-# setup target keeps three times that above zero.
+# Routed setup agrees with sign-off's within 10 ps on the worst paths, and output
+# ports read worse than in sign-off, so the target keeps three times that above zero.
 set setup_margin 0.03
 for {set round 1} {$round <= 3} {incr round} {
     set setup [sta::worst_slack -max]
