@@ -41,14 +41,14 @@ $(BACKEND_DIR)/routed.done: $(BACKEND_DIR)/route.odb flow/finish.tcl flow/corner
 	touch $@
 
 # The ECO round starts from the finished database and finishes again from its own
-$(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/routed.done flow/eco.tcl flow/corners.tcl flow/pin_side.tcl \
+$(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/routed.done flow/eco.tcl flow/corners.tcl flow/extract.tcl flow/pin_side.tcl \
 		flow/trunk_rule.tcl $(PNR_ECO_CLOCK_HOOK)
 	$(BACKEND_ENV) $(PNR) flow/eco.tcl > $(BACKEND_DIR)/eco.log 2>&1 || { tail -20 $(BACKEND_DIR)/eco.log; exit 1; }
 	$(BACKEND_ENV) FINISH_FROM=$(BACKEND_DIR)/eco.odb $(PNR) flow/finish.tcl > $(BACKEND_DIR)/finish_eco.log 2>&1 \
 		|| { tail -20 $(BACKEND_DIR)/finish_eco.log; exit 1; }
 	touch $@
 
-$(BACKEND_DIR)/views.done: $(BACKEND_DIR)/eco.done flow/views.tcl
+$(BACKEND_DIR)/views.done: $(BACKEND_DIR)/eco.done flow/views.tcl flow/extract.tcl
 	for corner in $(VIEW_CORNERS); do \
 		$(BACKEND_ENV) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(BACKEND_DIR)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(BACKEND_DIR)/views_$$corner.log; exit 1; }; \
@@ -213,7 +213,7 @@ COMPARE_ENV = BACKEND_THREADS=3 ROUTED_DB=$(COMPARE_DB) SDC=$(BACKEND_SDC) SIGNO
 
 .PHONY: timing-compare timing-compare-bad
 
-timing-compare: scripts/compare_timing.tcl flow/corners.tcl | require-tools
+timing-compare: scripts/compare_timing.tcl flow/corners.tcl flow/extract.tcl | require-tools
 	mkdir -p $(COMPARE_DIR)
 	$(COMPARE_ENV) COMPARE_OUT=$(COMPARE_DIR) $(PNR) scripts/compare_timing.tcl > $(COMPARE_DIR)/compare.log 2>&1; \
 		status=$$?; grep -e "^timing comparison" -e "worst difference" -e "only in" $(COMPARE_DIR)/compare.log \

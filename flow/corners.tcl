@@ -9,52 +9,72 @@ foreach macro [list $line_macro $col_macro] {
 }
 
 # Routed parasitics at both corners
-# The routed layout is extracted in OpenROAD with OpenRCX, the kit's rules and the
-# via resistances of the technology LEF, as sign-off extracts it. The place-and-route
-# tool's own extraction gave 3% more capacitance and half again as much coupling on
-# r18's layout, and the database carries via resistances a tenth of the LEF's, left
-# there by the estimate settings (setRC.tcl), so the layout goes over as DEF and the
-# extraction runs in its own session.
 # Sign-off reads the nominal SPEF with 12% more capacitance at the slow corner and
 # 12% less at the fast one, and the repairs must see the same wires, so the nominal
 # SPEF is read back under both scales.
+source flow/extract.tcl
 proc extract_corners {folder} {
-    global platform sram_views line_macro col_macro thread_count
-    write_def $folder/routed.def
-    set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
-    foreach macro [list $line_macro $col_macro] {
-        if {[file exists $platform/lef/$macro.lef]} {
-            lappend lef_files $platform/lef/$macro.lef
-        } else {
-            lappend lef_files $sram_views/lef/$macro.lef
-        }
-    }
-    set script [open $folder/extract.tcl w]
-    foreach lef $lef_files {
-        puts $script [list read_lef $lef]
-    }
-    puts $script [list read_def $folder/routed.def]
-    puts $script "define_process_corner -ext_model_index 0 nominal"
-    puts $script [list extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules]
-    puts $script [list write_spef $folder/nominal.spef]
-    close $script
-    file delete $folder/nominal.spef
-    exec openroad -no_splash -no_init -threads $thread_count -exit $folder/extract.tcl > $folder/extract.log 2>@1
-    if {![file exists $folder/nominal.spef]} {
-        error "extract_corners: no SPEF from the extraction, see $folder/extract.log"
-    }
-
-    set file [open $folder/nominal.spef]
-    set text [read $file]
-    close $file
+    set text [extract_nominal $folder]
     set unit [string first "*C_UNIT 1 PF" $text]
-    if {$unit < 0} {
-        error "extract_corners: no capacitance unit of 1 PF in $folder/nominal.spef"
-    }
     foreach {corner scale} {slow 1.12 fast 0.88} {
         set file [open $folder/$corner.spef w]
         puts -nonewline $file [string replace $text $unit [expr {$unit + 11}] "*C_UNIT $scale PF"]
         close $file
         read_spef -corner $corner $folder/$corner.spef
     }
+    output_budgets_against_clock
+}
+
+# Output budgets from the reference pin
+# The SDC counts port budgets from a register's clock pin (-reference_pin). On an
+# output, the place-and-route tool's timer takes that pin's early arrival for setup
+# and its late one for hold, with a reconvergence credit, where sign-off takes the
+# late arrival for setup and the early one for hold. Outputs then read 0.13 to
+# 0.15 ns worse for setup and up to 0.065 ns worse for hold than in sign-off. So the
+# output delays are recorded as the SDC sets them, and once the parasitics are
+# read each is set again against its clock, less the pin's late arrival at the slow
+# corner for -max and its early arrival at the fast corner for -min.
+set ::output_budgets {}
+if {[info commands ::sdc_set_output_delay] eq ""} {
+    rename ::set_output_delay ::sdc_set_output_delay
+    proc ::set_output_delay {args} {
+        lappend ::output_budgets $args
+        ::sdc_set_output_delay {*}$args
+    }
+}
+
+proc output_budgets_against_clock {} {
+    set count 0
+    foreach call $::output_budgets {
+        set reference [lsearch -exact $call -reference_pin]
+        if {$reference < 0} {
+            continue
+        }
+        set pin [lindex $call $reference+1]
+        set words [lreplace $call $reference $reference+1]
+        set positional {}
+        for {set index 0} {$index < [llength $words]} {incr index} {
+            set word [lindex $words $index]
+            if {$word eq "-clock"} {
+                incr index
+            } elseif {![string match -* $word]} {
+                lappend positional $index
+            }
+        }
+        if {[llength $positional] != 2} {
+            error "output budgets: cannot read set_output_delay $call"
+        }
+        if {"-max" in $words && "-min" ni $words} {
+            set arrival [get_property $pin arrival_max_rise]
+        } elseif {"-min" in $words && "-max" ni $words} {
+            set arrival [get_property $pin arrival_min_rise]
+        } else {
+            error "output budgets: set_output_delay without one of -max and -min: $call"
+        }
+        set delay [lindex $words [lindex $positional 0]]
+        ::sdc_set_output_delay {*}[lreplace $words [lindex $positional 0] [lindex $positional 0] \
+            [expr {$delay - $arrival}]]
+        incr count
+    }
+    puts "output budgets: $count output delays set again against their clock"
 }

@@ -38,24 +38,17 @@ close $sdc_out
 read_sdc $views/mvm_model.sdc
 set_propagated_clock [all_clocks]
 
-# The kit's extraction is nominal. Sign-off times the slow corner with 12% more
-# capacitance and the fast one with 12% less, so each corner's parasitics carry
-# that scale in their capacitance unit, and its model is written from them.
+# The nominal extraction is scaled as sign-off scales it, 12% more capacitance at
+# the slow corner and 12% less at the fast one, in the capacitance unit
+source flow/extract.tcl
 set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $views/nominal_$corner.spef
-set spef_in [open $views/nominal_$corner.spef]
-set parasitics [read $spef_in]
-close $spef_in
+file mkdir $views/extract_$corner
+set parasitics [extract_nominal $views/extract_$corner]
 set unit [string first "*C_UNIT 1 PF" $parasitics]
-if {$unit < 0} {
-    error "views: no capacitance unit of 1 PF in nominal_$corner.spef"
-}
 set spef_out [open $views/mvm_$corner.spef w]
 puts -nonewline $spef_out [string replace $parasitics $unit [expr {$unit + 11}] "*C_UNIT $capacitance_scale PF"]
 close $spef_out
 unset parasitics
-file delete $views/nominal_$corner.spef
 read_spef $views/mvm_$corner.spef
 
 write_timing_model -library_name mvm_$corner $views/mvm_$corner.lib
