@@ -16,6 +16,7 @@ unset_case_analysis [get_ports scan_en]
 
 source flow/capture.tcl
 global_placement -timing_driven -density $place_density
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 global_placement -timing_driven -density $place_density -incremental
 

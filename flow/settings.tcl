@@ -71,3 +71,18 @@ set capture_depth 5
 set capture_density 0.5
 set layout_dont_use {sg13g2_dfrbp* sg13g2_sdfbbp* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
     sg13g2_sighold sg13g2_lgcp_1 sg13g2_antennanp sg13g2_dlygate*}
+
+# Spare cells, placed after global placement. A cluster follows the netlist's cell
+# mix (AND-OR logic, NAND, NOR, inverters, XOR) with a mux, a strong buffer, two
+# scan flops with reset and a clock gate; 80 clusters are about 1.5% of the cell area.
+set spare_cluster {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_slgcp_1 sg13g2_buf_8 sg13g2_mux2_1
+    sg13g2_xor2_1 sg13g2_a22oi_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_nand2_1 sg13g2_nand2_1
+    sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1}
+set spare_clusters 80
+set spare_row_width 40.0
+set spare_units {u_builder u_xbar.g_response u_xbar.u_cs_request u_xbar.u_fs_request u_xbar.u_md_request
+    u_xbar.u_writeback u_compressor u_control}
+set spare_macro_clearance 25.0
+set spare_mouth 60.0
+set spare_grid 20.0
+set spare_reach 120.0
