@@ -11,6 +11,7 @@ import klayout.lay as lay
 
 MACRO_MASTER = "RM_IHPSG13_1P_"
 FILL_MASTER = "sg13g2_fill_"
+SPARE_PREFIX = "spare_"
 SCALE_BAR = 200.0
 MARGIN = 40.0
 
@@ -20,6 +21,7 @@ MARGIN = 40.0
 # Texts get no frame, since the viewer marks each text's origin with a dot of it.
 LAYERS = [
     ("cells", 0x474747, 0x474747, 0, 0),
+    ("spares", 0xff3ed0, 0xff3ed0, 2, 0),
     ("capture", 0x6a8f4e, 0x8fc06a, 1, 5),
     ("macros", 0x1f3a66, 0xc8d4ec, 2, 0),
     ("metal5", 0xff8c1a, 0xff8c1a, 1, 0),
@@ -35,6 +37,7 @@ LEGEND = [
     ("topmetal1", "TopMetal1 supply strap"),
     ("macros", "SRAM macro"),
     ("cells", "standard cells"),
+    ("spares", "spare cell cluster"),
     ("capture", "capture register region"),
     ("taps", "supply tap, VDD and VSS"),
 ]
@@ -177,10 +180,14 @@ def draw(arguments):
     # Macros by master, and the cells other than fill
     macros = []
     cells = db.Region()
+    spares = db.Region()
     for instance in source_top.each_inst():
         master = source.cell(instance.cell_index).name
+        name = instance.property("name") or ""
         if master.startswith(MACRO_MASTER):
-            macros.append((macro_label(instance.property("name") or master), instance.dbbox()))
+            macros.append((macro_label(name or master), instance.dbbox()))
+        elif name.startswith(SPARE_PREFIX):
+            spares.insert(instance.bbox())
         elif not master.startswith(FILL_MASTER):
             cells.insert(instance.bbox())
     if not macros:
@@ -193,6 +200,9 @@ def draw(arguments):
     top = layout.create_cell(source_top.name)
     layers = {name: layout.layer(db.LayerInfo(name)) for name, *_ in LAYERS}
     top.shapes(layers["cells"]).insert(cells.merged())
+    # A cluster is about 40 x 8 um, a few pixels at README size, so it is drawn
+    # grown by 6 um to stay visible
+    top.shapes(layers["spares"]).insert(spares.merged().sized(round(6.0 / source.dbu)))
     for _, box in macros:
         top.shapes(layers["macros"]).insert(box.to_itype(layout.dbu))
     top.shapes(layers["die"]).insert(die_outline)
