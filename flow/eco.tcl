@@ -27,17 +27,12 @@ report_worst_slack -max > $out/eco_timing.rpt
 report_worst_slack -min >> $out/eco_timing.rpt
 report_check_types -max_slew -max_capacitance -violators >> $out/eco_timing.rpt
 
-# Clock tree tuning on the routed wires
-# Branches of the tree drift apart once the wires are routed (1 ns between the
-# launch and capture of the arbiter's paths in r12, against 0.25 ns planned), so
-# where the place-and-route tool has a command for it (named in tools/), the tree
-# is evened out against the routed timing. Trunk nets that it adds get the trunk
-# rule and are routed again.
+# Clock cells left idle and trunk rules
+# The tree is not tuned again on the routed wires. The router's own tuning judged
+# the tree on its own extraction, and in run r22 it cost 0.05 ns of setup at the end
+# of the rounds against run r23 without it.
 source flow/trunk_rule.tcl
 remove_fillers
-if {[info exists ::env(ECO_CLOCK_HOOK)] && $::env(ECO_CLOCK_HOOK) ne ""} {
-    source $::env(ECO_CLOCK_HOOK)
-}
 global_route -start_incremental
 set ruled [concat [remove_idle_tree_cells] [rule_trunks $lead_pattern]]
 foreach net $ruled {
@@ -106,10 +101,10 @@ proc limit_violations {} {
 # a round repairs on estimates can be routed round a strip or a congested channel,
 # so each round is judged on its own extracted wires.
 remove_fillers
-# Routed setup agrees with sign-off's within 10 ps on the worst paths, and output
-# ports read worse than in sign-off, so the target keeps three times that above zero.
-set setup_margin 0.03
-for {set round 1} {$round <= 3} {incr round} {
+# Routed setup agrees with sign-off's within 6.5 ps on the worst paths (run r20),
+# so the target is release 1.0's last margin of 0.038 ns with 10 ps above it.
+set setup_margin 0.05
+for {set round 1} {$round <= 4} {incr round} {
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     set limits [limit_violations]
