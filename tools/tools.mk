@@ -8,8 +8,6 @@ SYNTH_REFERENCE = $(SYNTH) ref
 
 # place and route
 PNR = laypnr -no_splash -exit
-# routed clock tree tuning, a command of laypnr's own, sourced by the ECO stage
-PNR_ECO_CLOCK_HOOK = tools/eco_clock_tree.tcl
 
 # simulation; a netlist runs with the cell models and no timing checks
 SIM = poppy
