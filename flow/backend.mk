@@ -19,7 +19,7 @@ VIEW_CORNERS = slow typ fast
 CHECKS_DIR = $(BACKEND_DIR)/checks
 BAD_DIR = $(BACKEND_DIR)/bad
 
-.PHONY: cts route finish eco views handoff picture own-checks own-checks-bad \
+.PHONY: cts route finish eco views handoff picture own-checks own-checks-bad clock-spread \
 	check-scan-shift check-mbist check-four-state check-supply check-clock check-topmetal2 require-tools
 
 require-tools:
@@ -28,7 +28,7 @@ require-tools:
 
 # Stages
 
-$(BACKEND_DIR)/cts.odb: $(PLACED_DB) flow/cts.tcl flow/settings.tcl flow/corners.tcl flow/pin_side.tcl flow/gate_split.tcl \
+$(BACKEND_DIR)/cts.odb: $(PLACED_DB) flow/cts.tcl flow/settings.tcl flow/corners.tcl flow/pin_side.tcl flow/gate_split.tcl flow/gate_retap.tcl \
 		flow/trunk_rule.tcl | require-tools
 	mkdir -p $(BACKEND_DIR)
 	$(BACKEND_ENV) $(PNR) flow/cts.tcl > $(BACKEND_DIR)/cts.log 2>&1 || { tail -20 $(BACKEND_DIR)/cts.log; exit 1; }
@@ -227,3 +227,11 @@ timing-compare-bad: scripts/compare_timing.tcl | require-tools
 	then echo "timing comparison passed the unfixed corner setup"; exit 1; fi
 	@grep -e "^timing comparison" -e "worst difference" $(COMPARE_DIR)/bad/compare.log
 	@echo "timing comparison failed the unfixed corner setup, as it must"
+
+# Clock arrivals at the registers by branch of the tree, slow corner
+clock-spread: $(BACKEND_DIR)/views.done scripts/clock_spread.tcl
+	@mkdir -p $(CHECKS_DIR)
+	SPREAD_DEF=$(BACKEND_DIR)/final.def SPREAD_SDC=$(BACKEND_DIR)/final.sdc SPREAD_SPEF=$(BACKEND_DIR)/views/mvm_slow.spef \
+		SPREAD_OUT=$(CHECKS_DIR)/clock_spread.rpt $(OPENROAD) scripts/clock_spread.tcl > $(CHECKS_DIR)/clock_spread.log 2>&1 \
+		|| { tail -20 $(CHECKS_DIR)/clock_spread.log; exit 1; }
+	cat $(CHECKS_DIR)/clock_spread.rpt

@@ -94,7 +94,7 @@ foreach clock_port {core_clk ring_clk} {
     }
 }
 
-retap_split_gates $leaf_fanout
+retap_gates $::split_gate_names $leaf_fanout 0.1 1
 
 # Macro branch from the clock port
 set port_net [[$block findBTerm core_clk] getNet]
@@ -237,10 +237,32 @@ proc branch_top {inst} {
         set net [[$driver findITerm A] getNet]
     }
 }
+proc tree_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm A] getNet]
+    while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![is_tree_cell $driver]} {
+            return $depth
+        }
+        incr depth
+        set net [[$driver findITerm A] getNet]
+    }
+}
+# A leaf that also clocks gates sits higher in the tree than the register leaves
+# beside it (a register moved to one in run r23 came 0.8 ns early), so a register
+# moves only to a leaf of the same depth.
 set branches [dict create]
+set depths [dict create]
 foreach leaf [$block getInsts] {
     if {[string match clkbuf_* [$leaf getName]] && [is_tree_cell $leaf] && ![drives_tree $leaf]} {
         dict lappend branches [branch_top $leaf] $leaf
+        dict set depths $leaf [tree_depth $leaf]
     }
 }
 # A register moves at most 100 um, so that its new leaf stays as early as the old
@@ -265,6 +287,7 @@ dict for {branch leaves} $branches {
                 set other_net [[output_iterm $other] getNet]
                 lassign [[output_iterm $other] getAvgXY] found other_x other_y
                 if {$other eq $leaf || [llength [$other_net getITerms]] > $leaf_fanout
+                        || [dict get $depths $other] != [dict get $depths $leaf]
                         || [across_strip $other_x $other_y $sink_x $sink_y $strips]} {
                     continue
                 }

@@ -27,14 +27,33 @@ report_worst_slack -max > $out/eco_timing.rpt
 report_worst_slack -min >> $out/eco_timing.rpt
 report_check_types -max_slew -max_capacitance -violators >> $out/eco_timing.rpt
 
-# Clock cells left idle and trunk rules
+# Idle clock cells and trunk rules
 # The tree is not tuned again on the routed wires. The router's own tuning judged
-# the tree on its own extraction, and in run r22 it cost 0.05 ns of setup at the end
-# of the rounds against run r23 without it.
+# the tree on its own extraction, and in run r22 it cost 0.05 ns of setup at the
+# end of the rounds against run r23 without it. Moving the gates whose registers
+# were off the mean, as the clock tree stage does, took the second round to -2.4 ns
+# in run r24, so that is not done here either.
 source flow/trunk_rule.tcl
 remove_fillers
 global_route -start_incremental
-set ruled [concat [remove_idle_tree_cells] [rule_trunks $lead_pattern]]
+# Removing idle cells can take out a net that an earlier removal listed, so the
+# nets are found again by name
+set names {}
+foreach net [remove_idle_tree_cells] {
+    if {![catch {$net getName} name]} {
+        lappend names $name
+    }
+}
+foreach net [rule_trunks $lead_pattern] {
+    lappend names [$net getName]
+}
+set ruled {}
+foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend ruled $net
+    }
+}
 foreach net $ruled {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

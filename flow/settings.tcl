@@ -53,10 +53,12 @@ set tap_length 10.0
 # Scan
 set scan_band_height 35.0
 
-# Clock tree: the kit's clock gate with test enable, and the delay cells, shortest
-# first, that give the macros their lead
+# Clock tree: the kit's clock gate with test enable, and the cells, shortest delay
+# first, that give the macros their lead. A plain buffer comes first, because a
+# lead short by 0.15 ns took the smallest delay cell's 0.32 ns in run r23, and all
+# of it went into the insertion delay.
 set clock_gate_cell sg13g2_slgcp_1
-set lead_sizes {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set lead_sizes {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set lead_pattern sg13g2_dlygate4sd*
 
 # Routing
