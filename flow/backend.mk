@@ -235,3 +235,11 @@ clock-spread: $(BACKEND_DIR)/views.done scripts/clock_spread.tcl
 		SPREAD_OUT=$(CHECKS_DIR)/clock_spread.rpt $(OPENROAD) scripts/clock_spread.tcl > $(CHECKS_DIR)/clock_spread.log 2>&1 \
 		|| { tail -20 $(CHECKS_DIR)/clock_spread.log; exit 1; }
 	cat $(CHECKS_DIR)/clock_spread.rpt
+
+# Density of each layer that the kit's density rules govern, over the block's
+# outline, for the integration notes. TopMetal2 is the chip's and may be empty.
+.PHONY: layer-density
+
+layer-density: $(BACKEND_DIR)/eco.done scripts/layer_density.py
+	@mkdir -p $(CHECKS_DIR)
+	$(KLAYOUT_PYTHON) scripts/layer_density.py $(BACKEND_DIR)/mvm.gds mvm $(CHECKS_DIR)/layer_density.rpt --undrawn TopMetal2
