@@ -139,6 +139,131 @@ rule TM2.bR: 5 um between TopMetal2 lines where one is wider than 5 um and
 they run side by side for over 50 um. This holds for power straps and rings
 too. The block draws no TopMetal2 of its own.
 
+Fill and density
+----------------
+
+The block contains no metal or active fill. The finishing stage closes the
+gaps in the cell rows with the kit's plain filler cells and places no decap
+cells. The final DEF and the GDS of run r18 (release 1.0) hold these:
+
+=================== ==========
+Cell                Instances
+=================== ==========
+``sg13g2_fill_8``   54,413
+``sg13g2_fill_4``   19,417
+``sg13g2_fill_2``   21,671
+``sg13g2_fill_1``   23,002
+total               118,503
+=================== ==========
+
+The filler cells carry Activ and GatPoly strips of their own, so they count
+towards the front-end density and must stay in place. With them left out of
+r18's GDS, a count made once by hand gave 28.4% Activ and 10.6% GatPoly.
+No layer of the GDS has shapes on the kit's filler, no-fill or slit
+datatypes (22, 23 and 24). Besides drawn shapes it holds pin (2), text (25)
+and resistor (29) shapes, the diode recognition layer (99/31) and the die
+area (189/4).
+
+The table gives the density of every layer that the kit's density rules
+govern, counted as the kit's density deck counts it, with the standard cells
+and the SRAM macros flattened from the merged GDS. The global figure is over
+the whole 2280 x 1520 um outline. The windows are 800 x 800 um, stepped by
+400 um from the south-west corner, with a last column and row ending at the
+east and north edges, as the deck places them (15 windows). The rules apply
+to the chip, not to the block, but a chip window can lie wholly inside the
+block, and then sees the block's figures before fill.
+
+.. list-table:: Layer density over the outline, GDS of run r18 (scripts/layer_density.py)
+   :header-rows: 1
+   :widths: 12 20 10 20 16 22
+
+   * - Layer
+     - Global rule
+     - Block
+     - Window rule
+     - Windows
+     - Fill over the block
+   * - Activ
+     - 35 to 55% (AFil.g, g1)
+     - 35.11%
+     - 25 to 65% (AFil.g2, g3)
+     - 34.70 to 36.19%
+     - none
+   * - GatPoly
+     - at least 15% (GFil.g)
+     - 20.83%
+     - none
+     - 19.89 to 23.07%
+     - none
+   * - Metal1
+     - 35 to 60% (M1.j, k)
+     - 29.89%
+     - 25 to 75% (MFil.h, k)
+     - 28.30 to 30.92%
+     - 5.11 points
+   * - Metal2
+     - 35 to 60% (Mn.j, k)
+     - 15.22%
+     - 25 to 75% (MFil.h, k)
+     - 12.44 to 17.42%
+     - 19.78 points
+   * - Metal3
+     - 35 to 60% (Mn.j, k)
+     - 22.22%
+     - 25 to 75% (MFil.h, k)
+     - 19.85 to 25.48%
+     - 12.78 points
+   * - Metal4
+     - 35 to 60% (Mn.j, k)
+     - 17.42%
+     - 25 to 75% (MFil.h, k)
+     - 13.46 to 19.45%
+     - 17.58 points
+   * - Metal5
+     - 35 to 60% (Mn.j, k)
+     - 19.65%
+     - 25 to 75% (MFil.h, k)
+     - 18.20 to 25.15%
+     - 15.35 points
+   * - TopMetal1
+     - 25 to 70% (TM1.c, d)
+     - 26.16%
+     - none
+     - 23.05 to 31.40%
+     - none
+   * - TopMetal2
+     - 25 to 70% (TM2.c, d)
+     - 0%
+     - none
+     - 0%
+     - 25.00 points
+
+The last column is what the chip must add over the block's area to bring the
+block up to the global minimum. Metal2 to Metal5 also miss the 25% window
+minimum in 14 or all 15 of the windows, Metal2 by 12.56 points and Metal4
+by 11.54 at the worst, so the chip's fill is needed over the block even if
+the rest of the chip is dense. Activ is only 0.11 points over its global minimum and
+GatPoly and TopMetal1 meet their rules, so these need nothing. No layer is
+over a maximum. TopMetal2 is the chip's own layer, and its straps and fill
+over the block must keep the rule TM2.bR given in Supplies.
+
+The abstract marks Metal1 to TopMetal1 as obstructed over the whole outline,
+so a fill step that works from the abstract would leave the block unfilled.
+The chip's fill must be placed on the merged GDS, spaced to the block's own
+shapes. The hand-off
+parasitics contain no fill, so the block's timing with fill in place has not
+been checked.
+
+Sign-off did not check density. Its DRC of run r18 ran the kit's main and
+extra rule decks (862 rules) on the block's GDS without the density rules,
+which the block's sign-off configuration does not turn on, and its report
+notes that density was not checked. The SRAM macros are black boxes to that DRC,
+but their shapes are counted in the table above. The kit's density deck,
+run once by hand on r18's GDS outside sign-off, gave the same global
+figures and window minima as the table. It flagged M1.j to M5.j, TM2.c and
+MFil.h on Metal2 to Metal5 (15, 14, 15 and 14 windows), and nothing else.
+The chip's DRC must run the density rules after the chip's fill.
+
 Pins
 ----
 
