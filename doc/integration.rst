@@ -377,6 +377,24 @@ Memory BIST of all 12 macros is started from the ring or from the TAP, and
 needs ``test_mode`` at 0 and no functional traffic. After BIST the block
 needs a frame start before it serves lists again.
 
+Spare cells
+-----------
+
+The layout holds 80 clusters of spare cells for metal-only changes, 1,280
+cells in all, fixed in place. A cluster has two scan flops with reset
+(``sdfrbpq_1``), a clock gate (``slgcp_1``), a ``buf_8``, a ``mux2_1``, an
+``xor2_1``, an ``a22oi_1``, an ``a21oi_1``, an ``o21ai_1``, two ``nand2_1``,
+a ``nor2_1``, two ``inv_1`` and its own ``tielo`` and ``tiehi``. Instances
+are named ``spare_NN_CELL_K``. ``mvm_spares.txt`` lists each with its cell,
+position and band of the floorplan.
+
+Every gate input is tied to its cluster's ``tielo`` and the outputs are
+open. The spare flops are clocked from the nearest leaf of the core clock
+tree, their reset is tied inactive, and they lie on the scan chains, so a
+change that uses one needs no new clock or scan wiring. A change to the
+block goes back through the block's own flow and sign-off, and the chip
+gets new views.
+
 Hand-off views
 --------------
 
@@ -400,6 +418,7 @@ File                      Contents
 ``mvm_mbist.sdc``         constraints of the memory BIST mode
 ``mvm_shift.sdc``         constraints of the scan shift mode
 ``mvm_pins.txt``          name, edge, layer, position and order of every pin
+``mvm_spares.txt``        every spare cell, with its cell, position and band
 ========================= ============================================================
 
 Each timing model is written with only its own corner loaded, because a

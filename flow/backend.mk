@@ -70,7 +70,7 @@ picture: $(BACKEND_DIR)/layout.png
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES = func mbist shift
 HANDOFF_FILES = mvm.gds mvm.lef $(VIEW_CORNERS:%=mvm_%.lib) mvm.v $(VIEW_CORNERS:%=mvm_%.spef) \
-	$(HANDOFF_MODES:%=mvm_%.sdc) mvm_pins.txt
+	$(HANDOFF_MODES:%=mvm_%.sdc) mvm_pins.txt mvm_spares.txt
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 
 handoff: $(HANDOFF_VIEWS)
@@ -99,6 +99,10 @@ $(HANDOFF_DIR)/mvm_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) script
 	mkdir -p $(@D) $(BACKEND_DIR)
 	SDC_IN=$< SDC_OUT=$@ $(OPENROAD) scripts/handoff_sdc.tcl > $(BACKEND_DIR)/handoff_sdc_$*.log 2>&1 \
 		|| { cat $(BACKEND_DIR)/handoff_sdc_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/mvm_spares.txt: $(BACKEND_DIR)/eco.done
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/spare_cells.txt $@
 
 $(HANDOFF_DIR)/mvm_pins.txt: $(BACKEND_DIR)/eco.done scripts/pin_order.py
 	mkdir -p $(@D)
