@@ -292,6 +292,65 @@ take, before any other hold repair.
 The bit masks are tied high and the BIST data pins of a macro are driven
 from one pattern net, so their hold is fixed once per net.
 
+Spread of the register clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's own clock check gave register clock arrivals from 1.92 to
+2.77 ns at the slow corner, 0.85 ns apart. Most of that is not imbalance.
+The check takes the earliest arrival with the early derate (0.95) and the
+latest with the late one (1.05), and on a 2.4 ns tree that alone puts about
+0.25 ns between the two ends. Taken with the late derate throughout and
+sign-off's extraction, r18's registers arrived from 2.19 to 2.76 ns
+(``scripts/clock_spread.tcl``, ``make clock-spread``).
+
+=================================== ==================== ====================
+Branch (slow corner, late)          r18                  r25
+=================================== ==================== ====================
+macros, through their own gates     1.02 to 1.22 ns      1.02 to 1.23 ns
+registers with no gate              2.19 to 2.76 ns      2.32 to 2.89 ns
+registers behind one gate           2.31 to 2.72 ns      2.39 to 2.78 ns
+registers behind split port gates   2.35 to 2.69 ns      2.38 to 2.80 ns
+spare flops                         none                 2.36 to 2.74 ns
+=================================== ==================== ====================
+
+The intended part is the macros' lead of at least 1.2 ns, which keeps them
+out of the registers' figure, and the split port gates, which are tapped so
+that their registers meet the mean arrival and stay inside the registers'
+range. The rest, 0.57 ns in both runs, is imbalance that the tree builder
+leaves once the wires are extracted. In release 1.1 the clock tree stage
+takes out what it can see: a register that crosses a strip moves only to a
+leaf of its own depth, and every clock gate whose registers miss the mean
+by more than 0.1 ns moves to a tap that brings them to it. Without these,
+the spare-cell layout had the write-back gate hung from a leaf and its
+registers at 3.55 ns (run r23). The lead now takes a buffer before a delay
+cell, which took 0.11 ns off every register (run r25).
+
+What is left we keep. The latest registers of r25 are bank 3's capture
+registers, at the end of an SRAM read path, which is the block's binding
+internal path, and a later capture clock gives that path time. The earliest
+are builder registers and bank 2's address and capture registers. Moving
+either end on the routed wires would take setup from the paths that the
+ECO has just closed, and a trial that moved gates again in the ECO stage
+took its second round to -2.4 ns (run r24).
+
+Worst setup path
+~~~~~~~~~~~~~~~~
+
+In release 1.0 the worst setup path (+0.038 ns) ran from ``md_resp_ready``
+through nine cells to the enable of one of the mode-decision response port's
+split clock gates. The gate is clocked above the leaf level, about 1.1 ns
+ahead of its registers, so its enable has that much less time than a
+register's data input. The layout can still do three things for it: keep
+the split copies' taps as late as their registers allow, place the first
+stage of the ready fanout at the pin (every switching port already has a
+buffer there), and give the enable net a wider wire. None of these gains
+more than a few tens of picoseconds. To gain more, the RTL must change,
+so that the gate's enable comes from a register. A skid buffer of one
+257-bit beat per channel would let ``md_resp_ready`` be registered. The
+response could still hold a beat while ready is low and move it exactly
+once, at the cost of about 257 flops per channel and one more cycle between
+ready and the next beat.
+
 Modes
 -----
 
@@ -535,6 +594,100 @@ The worst drop is at the east end of the upper bank group, beside bank 1
 first expected. The worst current density is on single Via1 cuts just
 inside the north taps. The drop and current maps of r18 are kept with the
 run records.
+
+Spare cells
+-----------
+
+A bug found after tape-out should cost a few metal masks and not a full
+set, so the layout carries spare cells that a metal-only change can wire
+in. They are placed by ``flow/spares.tcl`` right after the first global
+placement, before scan stitching and the clock tree, and fixed there, so
+the incremental placement settles the logic round them and no later
+legalization moves them. The stage writes ``spare_cells.txt`` in the flow's
+build folder with every instance, its cell, its lower left corner and its
+band.
+
+Content
+~~~~~~~
+
+A cluster follows the mix of the synthesized netlist, which is mostly
+AND-OR-invert logic (14,891 ``a22oi`` of the 51,209 logic cells that r18's synthesis gave, besides 12,313 inverters),
+inverters, NAND, NOR and XOR, and adds what a small fix of this block would
+need beyond gates: a mux for a new select on a register's input, a strong
+buffer for a new long wire, two flops for a new state bit or a pipeline
+stage, and a clock gate for a new enable.
+
+================== ===== ===================================================
+Cell               Count Typical use
+================== ===== ===================================================
+``sdfrbpq_1``      2     a new state or pipeline bit, the block's own flop
+``slgcp_1``        1     a new enable of a register group
+``buf_8``          1     a new wire across a band, or a load split
+``mux2_1``         1     a new select on a register's input
+``xor2_1``         1     a compare or a parity, an inversion by a control bit
+``a22oi_1``        1     the netlist's commonest gate, for an AND-OR term
+``a21oi_1``        1     an extra term on a condition
+``o21ai_1``        1     the same in OR-AND form
+``nand2_1``        2     plain logic
+``nor2_1``         1     plain logic
+``inv_1``          2     polarity
+``tielo``          1     the cluster's own tie low
+``tiehi``          1     the cluster's own tie high
+================== ===== ===================================================
+
+The 80 clusters are 1,280 cells and 23,224 um2, 1.5% of the cell area of
+run r18. Each takes two rows of about 38 um.
+
+Placement
+~~~~~~~~~
+
+The clusters go densest where a change is most likely: the candidate
+builder, the response and request ports, the write-back path, the
+compressor and control. Half of a band's share follows its free area and
+half its registers of those units, with at least two clusters in every
+band. Within a band, sites on a 20 um grid are scored by the number of such
+registers within 120 um, and the best are taken first, no two closer than a
+spacing that shrinks from 0.7 times the even spacing until the band has
+its quota.
+
+=================== ======== ================================================
+Band                Clusters Where
+=================== ======== ================================================
+south               13       the central gap between the collocated macros
+                             and the AXI logic under it
+lower bank group    5        the central gap beside banks 4 and 5
+middle band         51       across the band, most at the builder and the
+                             west and east port registers
+upper bank group    5        the central gap beside banks 0 and 1
+north band          6        round the ring node, TAP and BIST controller
+=================== ======== ================================================
+
+The clusters keep 25 um from every macro, which also keeps them out of the
+40 um gaps between the collocated macros, and stay out of the bank channels
+over the whole width of the core, mouths included, because the channels
+carry the buses from the pins to the central gap.
+
+Ties, clock and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate goes to the cluster's own ``tielo``, so a
+change that uses the gate cuts a wire of a few micrometres. The outputs
+are open. The flops take the core clock and join the tree like any other
+register, so each hangs on the nearest leaf and a change can use one
+without new clock wiring. Their reset is tied to the cluster's ``tiehi``,
+their data input low, and their scan enable is ``scan_en``.
+
+The spare flops join the scan chains, stitched by location with the rest.
+A flop that a change puts to use is then already on a chain, and the test
+program only needs new patterns, not new scan wiring. The chain's own
+checks (scan shift of the final netlist, the floorplan check's chain count)
+need no exception. The spare clock gate's clock input is tied low like its
+other inputs, and a change that uses it connects it to the leaf of the spare
+flops beside it.
+
+The gates and ties are marked don't-touch so that no repair sizes, moves or
+removes them. The flops are left free, because the tree builder stops at a
+flop that it may not touch.
 
 Design for test
 ---------------
