@@ -1002,8 +1002,10 @@ module mvm_tb;
     check_status("after frame starts during commits");
   endtask
 
-  task automatic wait_bist(string how);
+  task automatic wait_bist(string how, logic [11:0] expected);
     logic [15:0] value;
+    logic [63:0] captured;
+    logic [3:0] instruction;
     int polls = 0;
     do begin
       ring_cycles(40);
@@ -1012,18 +1014,63 @@ module mvm_tb;
     end while (!value[1] && polls < 400);
     check(value[1] && !value[0], $sformatf("%s BIST not done, BIST_CTRL %04h after %0d polls", how, value, polls));
     u_ring.read(REG_BIST_FAIL, value);
-    check(value == 0, $sformatf("%s BIST_FAIL %04h", how, value));
+    check(value == 16'(expected), $sformatf("%s BIST_FAIL %04h, expected %04h", how, value, expected));
+
+    // the BIST capture is {fail any, done, busy}
+    u_tap.shift_ir(4'b0010, instruction);
+    u_tap.shift_dr(3, 64'h0, captured);
+    check(captured[2:0] == {|expected, 2'b10},
+          $sformatf("%s BIST capture %03b, expected %03b", how, captured[2:0], {|expected, 2'b10}));
   endtask
 
-  task automatic run_mbist();
+  task automatic start_bist(string how, logic [11:0] expected);
     logic [15:0] value;
-    watchdog_ns = 2_000_000;
-    startup();
     u_ring.write(REG_BIST_CTRL, 16'h0001);
     ring_cycles(10);
     u_ring.read(REG_BIST_CTRL, value);
-    check(value[0] == 1 && value[1] == 0, $sformatf("BIST_CTRL %04h just after the start", value));
-    wait_bist("ring");
+    check(value[0] == 1 && value[1] == 0, $sformatf("%s BIST_CTRL %04h just after the start", how, value));
+    wait_bist(how, expected);
+  endtask
+
+  // One stuck bit in each macro in turn, at the first word, the last or one
+  // between, with both values in every run. A core reset and a BIST with the
+  // bit released must then leave BIST_FAIL clear.
+  task automatic bist_stuck_bits();
+    logic flip = 1'(random32());
+    for (int macro = 0; macro < MACROS; macro++) begin
+      int words = macro < 8 ? 64 : 256;
+      int width = macro < 8 ? 64 : 32;
+      string how;
+      stuck_word = macro % 3 == 0 ? 0 : macro % 3 == 1 ? words - 1 : random_range(1, words - 2);
+      stuck_bit = random_range(0, width - 1);
+      stuck_value = 1'(macro) ^ flip;
+      stuck_macro = macro;
+      how = $sformatf("%s word %0d bit %0d stuck at %0d:", macro_name(macro), stuck_word, stuck_bit, stuck_value);
+      $display("cycle %0d: %s", cycle, how);
+      check(stuck_sites[macro] == 1, $sformatf("%s %0d macro models found for it", how, stuck_sites[macro]));
+      start_bist(how, 12'(1 << macro));
+
+      stuck_macro = -1;
+      ring_cycles(1);
+      pulse_reset(1, 0, minimum_reset_ns);
+      ring_cycles(4);
+      start_bist($sformatf("%s after release and core reset,", macro_name(macro)), 12'h000);
+    end
+  endtask
+
+  task automatic run_mbist_faults();
+    watchdog_ns = 2_000_000;
+    startup();
+    u_tap.reset_by_tms();
+    start_bist("ring", 12'h000);
+    bist_stuck_bits();
+  endtask
+
+  task automatic run_mbist();
+    watchdog_ns = 2_000_000;
+    startup();
+    u_tap.reset_by_tms();
+    start_bist("ring", 12'h000);
 
     // the block works again after a frame start
     banks[0] = make_bank(0, 1);
@@ -1776,6 +1823,7 @@ module mvm_tb;
       "frames": run_frames();
       "config": run_config();
       "mbist": run_mbist();
+      "mbist_faults": run_mbist_faults();
       "tap": run_tap();
       default: fail($sformatf("no run named %s", test_name));
     endcase
