@@ -14,7 +14,7 @@ Stuck bits in the testbench
 
 The run faults one macro at a time, at word 0, the last word or a word
 between, in a random bit, with stuck-at-0 and stuck-at-1 alternating (bank
-0 is stuck at 0 with seeds 1 and 2, at 1 with seed 3). Each BIST must end with
+0 is stuck at 0 with seeds 1 and 3, at 1 with seed 2). Each BIST must end with
 done, BIST_FAIL equal to that macro's bit alone, and a test access port
 capture of ``110``. After the bit is released and the core reset, a second
 BIST must give BIST_FAIL 0 and a capture of ``010``. Sign-off does not let
@@ -35,7 +35,9 @@ RTL with mutant 7, seeds 1, 2, 3          BENCH PASS                            
 RTL with mutant 99, seeds 1, 2, 3         BENCH PASS                                    none
 ========================================= ============================================= ==========================
 
-The mutants were put into copies of the RTL in the build folder by hand. We
+The failing rows ran on an earlier copy of the bench in which the same
+stuck-bit sequence was part of the ``mbist`` run (639 us simulated). The
+mutants were put into copies of the RTL in the build folder by hand. We
 changed ``!done_seen`` to ``done_seen`` in the fail load of
 ``mvm_bist_ring.sv`` (7), inverted ``bist_write`` at ``A_BIST_WEN`` of the
 stage 1 wrapper alone (22) and removed the load of ``wait_count`` in the RUN
