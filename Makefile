@@ -123,7 +123,7 @@ early: $(FLOW_DIR)/place.odb
 ci-flow: place timing check-floorplan check-floorplan-bad
 
 # Every step runs, and the last line counts them
-CI_STEPS = ci-signoff ci-flow equiv early
+CI_STEPS = ci-signoff ci-flow equiv early bench-faults
 ci:
 	@passed=0; failed=0; names=""; \
 	for step in $(CI_STEPS); do \
@@ -153,3 +153,34 @@ include flow/pictures.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv
+
+# Stuck-bit run of the memory BIST. The stuck-bit file reaches into the macro
+# models, so this bench is built here as the sign-off bench is, with the kit's
+# models. Lines starting with "- " are the simulator's own report and are
+# skipped when the last line is read.
+FAULTS_DIR := $(BUILD)/bench_faults
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+FAULT_SEEDS ?= 1 2 3
+
+.PHONY: bench-faults
+bench-faults:
+	mkdir -p $(FAULTS_DIR)
+	$(SIM_VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+		-j 4 --Mdir $(FAULTS_DIR)/obj --top-module mvm_tb -o bench $(KIT_MODELS) $(RTL) -f tb/mvm_tb_faults.f \
+		> $(FAULTS_DIR)/build.log 2>&1 || { tail -20 $(FAULTS_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for seed in $(FAULT_SEEDS); do \
+		log=$(FAULTS_DIR)/seed$$seed.log; \
+		$(FAULTS_DIR)/obj/bench +verilator+seed+$$seed +test=mbist_faults +seed=$$seed +period_ns=$(CORE_PERIOD) \
+			> $$log 2>&1; \
+		last=$$(grep -v '^- ' $$log | tail -n 1); \
+		echo "mbist_faults seed $$seed: $$last"; \
+		if [ "$$last" != "BENCH PASS" ]; then grep -m 5 -E "FAIL|error" $$log; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
