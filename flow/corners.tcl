@@ -22,36 +22,67 @@ proc extract_corners {folder} {
         close $file
         read_spef -corner $corner $folder/$corner.spef
     }
-    output_budgets_against_clock
+    port_budgets_against_clock
 }
 
-# Output budgets from the reference pin
-# The SDC counts port budgets from a register's clock pin (-reference_pin). On an
-# output, the place-and-route tool's timer takes that pin's early arrival for setup
-# and its late one for hold, with a reconvergence credit, where sign-off takes the
-# late arrival for setup and the early one for hold. Outputs then read 0.13 to
-# 0.15 ns worse for setup and up to 0.065 ns worse for hold than in sign-off. So the
-# output delays are recorded as the SDC sets them, and once the parasitics are
-# read each is set again against its clock, less the pin's late arrival at the slow
-# corner for -max and its early arrival at the fast corner for -min.
-set ::output_budgets {}
-if {[info commands ::sdc_set_output_delay] eq ""} {
-    rename ::set_output_delay ::sdc_set_output_delay
-    proc ::set_output_delay {args} {
-        lappend ::output_budgets $args
-        ::sdc_set_output_delay {*}$args
+# Port budgets from the reference register
+# The SDC counts port budgets from the clock pin of the register nearest the mean
+# arrival (-reference_pin). Sign-off picks that register in each corner's own
+# session, on the extracted wires, and takes its late arrival for setup and its
+# early one for hold. Here the SDC is read before the parasitics, so its register
+# came 15 ps off the mean once they were read (run r26), and on an output the
+# place-and-route tool's timer takes the early arrival for setup and the late one
+# for hold, with a reconvergence credit, 0.13 to 0.15 ns away from sign-off. So
+# the port delays are recorded as the SDC sets them, and once the parasitics are
+# read each is set again against its clock alone, moved by the arrival of the
+# register that sign-off would pick: the slow corner's late arrival for -max and
+# the fast corner's early arrival for -min.
+set ::port_budgets {}
+foreach command {set_input_delay set_output_delay} {
+    if {[info commands ::sdc_$command] eq ""} {
+        rename ::$command ::sdc_$command
+        proc ::$command {args} [string map [list COMMAND $command] {
+            lappend ::port_budgets [list COMMAND $args]
+            ::sdc_COMMAND {*}$args
+        }]
     }
 }
 
-proc output_budgets_against_clock {} {
+# Early and late arrival of a rising clock edge at a pin, in one corner
+proc corner_arrival {pin clock corner} {
+    set head "([get_name $clock] ^) r "
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "port budgets: no arrival of [get_name $clock] at [get_full_name $pin] in corner $corner"
+    }
+    list $early $late
+}
+
+# The register nearest the mean arrival of a clock in one corner, as sign-off
+# picks it, with its early and late arrival
+proc reference_register {clock corner} {
+    set pins [dict get [::clock_arrival::sinks $clock] $corner]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    set ranked {}
+    dict for {pin time} $pins {
+        lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+    }
+    set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    corner_arrival $pin $clock $corner
+}
+
+proc port_budgets_against_clock {} {
+    set references [dict create]
     set count 0
-    foreach call $::output_budgets {
+    foreach entry $::port_budgets {
+        lassign $entry command call
         set reference [lsearch -exact $call -reference_pin]
         if {$reference < 0} {
             continue
         }
-        set pin [lindex $call $reference+1]
         set words [lreplace $call $reference $reference+1]
+        set clock_name [lindex $words [lsearch -exact $words -clock]+1]
         set positional {}
         for {set index 0} {$index < [llength $words]} {incr index} {
             set word [lindex $words $index]
@@ -62,19 +93,34 @@ proc output_budgets_against_clock {} {
             }
         }
         if {[llength $positional] != 2} {
-            error "output budgets: cannot read set_output_delay $call"
+            error "port budgets: cannot read $command $call"
         }
         if {"-max" in $words && "-min" ni $words} {
-            set arrival [get_property $pin arrival_max_rise]
+            set corner slow
+            set side 1
         } elseif {"-min" in $words && "-max" ni $words} {
-            set arrival [get_property $pin arrival_min_rise]
+            set corner fast
+            set side 0
         } else {
-            error "output budgets: set_output_delay without one of -max and -min: $call"
+            error "port budgets: $command without one of -max and -min: $call"
         }
+        if {![dict exists $references $clock_name $corner]} {
+            dict set references $clock_name $corner [reference_register [get_clocks $clock_name] $corner]
+        }
+        set arrival [lindex [dict get $references $clock_name $corner] $side]
         set delay [lindex $words [lindex $positional 0]]
-        ::sdc_set_output_delay {*}[lreplace $words [lindex $positional 0] [lindex $positional 0] \
-            [expr {$delay - $arrival}]]
+        if {$command eq "set_output_delay"} {
+            set delay [expr {$delay - $arrival}]
+        } else {
+            set delay [expr {$delay + $arrival}]
+        }
+        ::sdc_$command {*}[lreplace $words [lindex $positional 0] [lindex $positional 0] $delay]
         incr count
     }
-    puts "output budgets: $count output delays set again against their clock"
+    dict for {clock_name corners} $references {
+        dict for {corner times} $corners {
+            puts [format "port budgets: %s at %s from %.4f ns (early) and %.4f ns (late)" $clock_name $corner {*}$times]
+        }
+    }
+    puts "port budgets: $count port delays set again against their clock"
 }
