@@ -71,8 +71,10 @@ The ECO stage calls it as before. On r18's database one call takes about
 40 seconds with three threads, and its log ends with the same line as
 sign-off's extraction::
 
-   [INFO RCX-0045] Extract 93900 nets, 682518 rsegs, 682518 caps, 1099203 ccs The ECO stage's setup
-target is now 0.03 ns instead of 0.15 ns.
+   [INFO RCX-0045] Extract 93900 nets, 682518 rsegs, 682518 caps, 1099203 ccs
+
+The extraction now lives in ``flow/extract.tcl``, which the hand-off views
+use too.
 
 Results
 -------
@@ -101,20 +103,54 @@ endpoints). The flow's worst setup at the slow corner is now +0.037 ns,
 against sign-off's +0.038 ns, and its worst hold at the fast corner
 +0.082 ns, as in sign-off. Before, the flow read +0.072 ns and +0.136 ns.
 
-The run after the fix still fails, with 19 endpoints over the limit, all of
-them output ports in the hold comparison: three ``axr_araddr`` bits 53 ps
-apart among sign-off's 20 worst, and six ``axw_awaddr`` bits (53 ps) and ten
-``cs_resp_data`` and ``fs_resp_data`` bits (65 ps) among the flow's own 20
-worst. That is the reference-pin handling above, and it stays a listed miss
-until the flow reads output delays as sign-off does.
+The run after this first fix still failed, with 19 endpoints over the limit,
+all of them output ports in the hold comparison: three ``axr_araddr`` bits
+53 ps apart among sign-off's 20 worst, and six ``axw_awaddr`` bits (53 ps)
+and ten ``cs_resp_data`` and ``fs_resp_data`` bits (65 ps) among the flow's
+own 20 worst. That is the reference-pin handling above.
+
+Port budgets
+------------
+
+Two more changes in ``flow/corners.tcl`` close the port paths. The port
+delays are recorded as the SDC sets them, and once the parasitics are read
+each delay that has a reference pin is set again against its clock alone,
+moved by that register's arrival: the late one at the slow corner for
+``-max`` and the early one at the fast corner for ``-min``. That took the
+output comparison on r18's database to within 1 ps.
+
+On the spare-cell layout of run r26 the port paths were then 15.2 ps apart
+for setup and 11.7 ps for hold, all on one side. The flow had picked its
+reference register when it read the SDC, before any parasitics, and on the
+extracted wires that register came about 15 ps before the mean. The flow
+now picks the register after the parasitics are read, in each corner, as
+sign-off picks it in each corner's own session, and takes the arrival from
+that register.
+
+================================ ============== ============== ==============
+Paths compared (worst)           r18, outputs   r26, register  r26, register
+                                 fixed          at SDC read    after SPEF
+================================ ============== ============== ==============
+Setup, slow corner, port         2.3 ps         15.2 ps        1.6 ps
+Setup, slow corner, internal     6.5 ps         1.5 ps         1.5 ps
+Hold, fast corner, port          0.9 ps         11.7 ps        0.6 ps
+Hold, fast corner, internal      0.7 ps         0.2 ps         0.2 ps
+================================ ============== ============== ==============
+
+Each column is one ``make timing-compare`` with ``COMPARE_DB`` and
+``SIGNOFF_DIR`` set to that run's final database and sign-off folder. On r26
+sign-off's reference register at the slow corner was
+``u_col_fetch.job_burst[0]`` (2.382 ns, midway between early and late), and
+the flow, picking after the parasitics, found 2.2618 ns early and 2.4999 ns
+late there, midway 2.381 ns.
+
+The ECO stage's setup target is 0.05 ns. Release 1.0 ended at +0.038 ns,
+and 0.05 ns keeps that margin above the 10 ps limit of the comparison.
 
 Not compared
 ------------
 
 The shift and memory BIST modes, the typical corner, hold at the slow corner
 and setup at the fast one were not compared, nor paths beyond the 20 worst of
-each kind. The layout was not rebuilt with the fix, so the repairs that the
-new extraction and the 0.03 ns target lead to are unseen. The clock tree
-tuning of the ECO stage still times the tree on the place-and-route tool's
-own extraction with the database's via resistances, and the estimates of the
-routing stage are unchanged.
+each kind. The estimates of the placement, clock tree and routing stages are
+unchanged and still use the database's via resistances.
