@@ -28,15 +28,18 @@ proc extract_corners {folder} {
 # Port budgets from the reference register
 # The SDC counts port budgets from the clock pin of the register nearest the mean
 # arrival (-reference_pin). Sign-off picks that register in each corner's own
-# session, on the extracted wires, and takes its late arrival for setup and its
-# early one for hold. Here the SDC is read before the parasitics, so its register
-# came 15 ps off the mean once they were read (run r26), and on an output the
-# place-and-route tool's timer takes the early arrival for setup and the late one
-# for hold, with a reconvergence credit, 0.13 to 0.15 ns away from sign-off. So
-# the port delays are recorded as the SDC sets them, and once the parasitics are
-# read each is set again against its clock alone, moved by the arrival of the
-# register that sign-off would pick: the slow corner's late arrival for -max and
-# the fast corner's early arrival for -min.
+# session, on the extracted wires. Here the SDC is read before the parasitics, so
+# its register came 15 ps off the mean once they were read (run r26). So the port
+# delays are recorded as the SDC sets them, and once the parasitics are read an
+# input delay gets the register nearest the mean at both corners as its
+# reference. On an output, the place-and-route tool's timer takes the reference's
+# early arrival for setup and its late one for hold, with a reconvergence credit,
+# where sign-off takes the late one for setup and the early one for hold, 0.13 to
+# 0.15 ns apart. An output delay is therefore set against its clock alone, less
+# the arrival that sign-off counts from: the late one of the slow corner's
+# register for -max, the early one of the fast corner's for -min. Setup at the
+# fast corner and hold at the slow one then read easier on outputs than in
+# sign-off, where both have over 0.3 ns to spare.
 set ::port_budgets {}
 foreach command {set_input_delay set_output_delay} {
     if {[info commands ::sdc_$command] eq ""} {
@@ -59,17 +62,28 @@ proc corner_arrival {pin clock corner} {
     list $early $late
 }
 
-# The register nearest the mean arrival of a clock in one corner, as sign-off
-# picks it, with its early and late arrival
-proc reference_register {clock corner} {
-    set pins [dict get [::clock_arrival::sinks $clock] $corner]
-    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
-    set ranked {}
-    dict for {pin time} $pins {
-        lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+# Registers nearest the mean arrival of a clock: {corner pin} for each corner, and
+# {both pin} for the one nearest at every corner
+proc reference_registers {clock} {
+    set found [::clock_arrival::sinks $clock]
+    set chosen [dict create]
+    set off [dict create]
+    dict for {corner pins} $found {
+        set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+        set ranked {}
+        dict for {pin time} $pins {
+            set gap [expr {abs($time - $mean)}]
+            lappend ranked [list $gap [get_full_name $pin] $pin]
+            dict lappend off $pin $gap
+        }
+        dict set chosen $corner [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
     }
-    set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
-    corner_arrival $pin $clock $corner
+    set ranked {}
+    dict for {pin gaps} $off {
+        lappend ranked [list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin]
+    }
+    dict set chosen both [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    return $chosen
 }
 
 proc port_budgets_against_clock {} {
@@ -81,8 +95,18 @@ proc port_budgets_against_clock {} {
         if {$reference < 0} {
             continue
         }
+        set clock_name [lindex $call [lsearch -exact $call -clock]+1]
+        if {![dict exists $references $clock_name]} {
+            dict set references $clock_name [reference_registers [get_clocks $clock_name]]
+        }
+        set registers [dict get $references $clock_name]
+        if {$command eq "set_input_delay"} {
+            ::sdc_set_input_delay {*}[lreplace $call $reference+1 $reference+1 [dict get $registers both]]
+            incr count
+            continue
+        }
+
         set words [lreplace $call $reference $reference+1]
-        set clock_name [lindex $words [lsearch -exact $words -clock]+1]
         set positional {}
         for {set index 0} {$index < [llength $words]} {incr index} {
             set word [lindex $words $index]
@@ -96,31 +120,21 @@ proc port_budgets_against_clock {} {
             error "port budgets: cannot read $command $call"
         }
         if {"-max" in $words && "-min" ni $words} {
-            set corner slow
-            set side 1
+            set arrival [lindex [corner_arrival [dict get $registers slow] [get_clocks $clock_name] slow] 1]
         } elseif {"-min" in $words && "-max" ni $words} {
-            set corner fast
-            set side 0
+            set arrival [lindex [corner_arrival [dict get $registers fast] [get_clocks $clock_name] fast] 0]
         } else {
             error "port budgets: $command without one of -max and -min: $call"
         }
-        if {![dict exists $references $clock_name $corner]} {
-            dict set references $clock_name $corner [reference_register [get_clocks $clock_name] $corner]
-        }
-        set arrival [lindex [dict get $references $clock_name $corner] $side]
         set delay [lindex $words [lindex $positional 0]]
-        if {$command eq "set_output_delay"} {
-            set delay [expr {$delay - $arrival}]
-        } else {
-            set delay [expr {$delay + $arrival}]
-        }
-        ::sdc_$command {*}[lreplace $words [lindex $positional 0] [lindex $positional 0] $delay]
+        ::sdc_set_output_delay {*}[lreplace $words [lindex $positional 0] [lindex $positional 0] \
+            [expr {$delay - $arrival}]]
         incr count
     }
-    dict for {clock_name corners} $references {
-        dict for {corner times} $corners {
-            puts [format "port budgets: %s at %s from %.4f ns (early) and %.4f ns (late)" $clock_name $corner {*}$times]
+    dict for {clock_name registers} $references {
+        dict for {corner pin} $registers {
+            puts "port budgets: $clock_name, $corner, from [get_full_name $pin]"
         }
     }
-    puts "port budgets: $count port delays set again against their clock"
+    puts "port budgets: $count port delays set again"
 }
