@@ -111,6 +111,66 @@ flops. By our reading of the RTL both can be seen at the ports, by a B
 response timed just after a STATUS read and by back-to-back write-back of
 two blocks. Neither case has been simulated, and neither test is written.
 
+The stuck-bit run in make and sign-off
+-------------------------------------
+
+``make bench-faults`` now builds the stuck-bit bench and runs
+``+test=mbist_faults`` for seeds 1 to 3 at the core period, and CI runs it
+as its last step. From an empty build folder it took 3.9 s in all:
+
+.. code-block:: text
+
+   $ make bench-faults BUILD=/var/cache/mvm-build/tb2
+   mbist_faults seed 1: BENCH PASS
+   mbist_faults seed 2: BENCH PASS
+   mbist_faults seed 3: BENCH PASS
+
+Sign-off sees the run fail through a fault entry, which plants mutant 22's
+change (``tests/faults/bist_write_inverted.patch``) in a copy of the project
+and runs ``make bench-faults`` there. ``signoff run signoff/mvm.toml --only
+faults -j 4`` passed in 18 s:
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 18 s
+   bist_write_inverted: the command exited with 2 and printed 'BIST_FAIL 0000, expected 0800'
+
+We also tried the stuck-bit bench as an extra sign-off bench (top
+``mvm_tb``, the bench files with ``tb/mvm_tb_stuck_bit.sv``, plusargs
+``+test=mbist_faults``). ``signoff run signoff/mvm.toml --only
+design,bench,mutants -j 4`` accepted it in the design check (14 of 14, with
+``bench/inside`` at 0 places), because that check and the bench group read
+only the bench of ``design.json``. The bench group passed its 12 runs in
+746 s beside the mutant build. The mutants group had not finished when this
+record was written, so it is not known whether mutant 22 is caught that
+way, and the extra bench is not in the configuration.
+
+Mutants 17 and 92
+-----------------
+
+Neither got a sign-off check in this round. For mutant 17 the outcome is
+defined (status bits are sticky and clear when read), but the test, a B
+error released just after a STATUS read that showed the first one, is not
+written. For mutant 92 we let the write agent change its payload in every
+cycle with valid low, which the handshake rule allows. Built with the kit's
+cell and macro models as ``make bench-faults`` builds, and run with seed 1:
+
+=========================== ================================ ===================================
+Build                       Runs failed                      Runs passed
+=========================== ================================ ===================================
+RTL                         9 (workload, lists, axi, ...)    latency, mbist, tap
+RTL with mutant 92          11                               tap
+=========================== ================================ ===================================
+
+The RTL failures were lists that took the idle payload of the write-back
+port as the left neighbour. A build of the same bench with sign-off's own
+cell models passed the workload, latency and lists runs. A latch model of
+the clock gate of our own passed them in one build and failed 7 runs in
+another, after only its comments and its timescale line had changed.
+The outcome depends on how the gated port registers are simulated, so the
+idle payload was not kept and mutant 92 stays a survivor.
+The mutants were put into copies of the RTL in the build folder by hand.
+
 What was not run
 ----------------
 
@@ -118,4 +178,6 @@ What was not run
 macro by the end of the instance path, which the flattened netlist names
 keep, but no netlist build of the bench with it was made. It is not part of
 any sign-off group, so sign-off's mutant and coverage figures do not count
-it.
+it. The sign-off groups bench, coverage and mutants were not rerun after
+this round's changes, because the bench itself did not change, and the
+mutant figures above stand.

@@ -82,3 +82,9 @@ reason = "bursts are always 15 beats of 16 bytes, INCR, with every strobe set"
 what = "unread_input"
 names = ["md_req_motion[54]", "md_req_motion[55]", "md_req_motion[56]", "md_req_motion[57]", "md_req_motion[58]", "md_req_motion[59]", "md_req_motion[60]", "md_req_motion[61]", "md_req_motion[62]", "md_req_motion[63]"]
 reason = "completion requests ignore the cost field of the motion entry"
+
+# The stuck-bit run must fail on an inverted BIST write enable
+[[fault]]
+patch = "tests/faults/bist_write_inverted.patch"
+command = "make bench-faults"
+says = "BIST_FAIL 0000, expected 0800"
