@@ -123,26 +123,29 @@ On the spare-cell layout of run r26 the port paths were then 15.2 ps apart
 for setup and 11.7 ps for hold, all on one side. The flow had picked its
 reference register when it read the SDC, before any parasitics, and on the
 extracted wires that register came about 15 ps before the mean. The flow
-now picks the register after the parasitics are read, in each corner, as
-sign-off picks it in each corner's own session, and takes the arrival from
-that register.
+now picks the registers after the parasitics are read, as sign-off picks
+them: an output counts from the slow corner's register for ``-max`` and the
+fast corner's for ``-min``, and an input keeps a ``-reference_pin``, the
+register nearest the mean at both corners. Setting the inputs as numbers too
+was tried first (run r27). One number serves both corners, so input hold at
+the slow corner counted from the fast corner's arrival, read -1.14 ns, and
+the ECO ended at -0.037 ns; that run was stopped.
 
 ================================ ============== ============== ==============
-Paths compared (worst)           r18, outputs   r26, register  r26, register
+Paths compared (worst)           r18, outputs   r26, register  r26, registers
                                  fixed          at SDC read    after SPEF
 ================================ ============== ============== ==============
-Setup, slow corner, port         2.3 ps         15.2 ps        1.6 ps
+Setup, slow corner, port         2.3 ps         15.2 ps        2.0 ps
 Setup, slow corner, internal     6.5 ps         1.5 ps         1.5 ps
-Hold, fast corner, port          0.9 ps         11.7 ps        0.6 ps
+Hold, fast corner, port          0.9 ps         11.7 ps        2.6 ps
 Hold, fast corner, internal      0.7 ps         0.2 ps         0.2 ps
 ================================ ============== ============== ==============
 
 Each column is one ``make timing-compare`` with ``COMPARE_DB`` and
-``SIGNOFF_DIR`` set to that run's final database and sign-off folder. On r26
-sign-off's reference register at the slow corner was
-``u_col_fetch.job_burst[0]`` (2.382 ns, midway between early and late), and
-the flow, picking after the parasitics, found 2.2618 ns early and 2.4999 ns
-late there, midway 2.381 ns.
+``SIGNOFF_DIR`` set to that run's final database and sign-off folder. The
+outputs still read easier than in sign-off for setup at the fast corner and
+hold at the slow one, which the comparison does not cover and where
+sign-off has over 0.3 ns to spare.
 
 The ECO stage's setup target is 0.05 ns. Release 1.0 ended at +0.038 ns,
 and 0.05 ns keeps that margin above the 10 ps limit of the comparison.
