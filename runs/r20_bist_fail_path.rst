@@ -135,15 +135,22 @@ faults -j 4`` passed in 18 s:
    PASS  faults       1 of 1 items passed, 18 s
    bist_write_inverted: the command exited with 2 and printed 'BIST_FAIL 0000, expected 0800'
 
-We also tried the stuck-bit bench as an extra sign-off bench (top
-``mvm_tb``, the bench files with ``tb/mvm_tb_stuck_bit.sv``, plusargs
-``+test=mbist_faults``). ``signoff run signoff/mvm.toml --only
-design,bench,mutants -j 4`` accepted it in the design check (14 of 14, with
-``bench/inside`` at 0 places), because that check and the bench group read
-only the bench of ``design.json``. The bench group passed its 12 runs in
-746 s beside the mutant build. The mutants group had not finished when this
-record was written, so it is not known whether mutant 22 is caught that
-way, and the extra bench is not in the configuration.
+The stuck-bit bench is also an extra sign-off bench (top ``mvm_tb``, the
+bench files with ``tb/mvm_tb_stuck_bit.sv``, plusargs
+``+test=mbist_faults``), which counts for coverage and mutants but not at a
+release. ``signoff run signoff/mvm.toml --only design,bench,mutants -j 4``
+accepted it in the design check (14 of 14, ``bench/inside`` at 0 places),
+since that check and the bench group read only the bench of
+``design.json``. The bench group passed its 12 runs (746 s, beside the
+mutant build), and the mutants group (1089 s) caught mutant 22 in
+``mvm_tb.test=mbist_faults``:
+
+=============================== ====================== ====================== ================
+Run                             Mutants, all           Mutants, control       Survivors
+=============================== ====================== ====================== ================
+r20 before, mutants group       27 of 30 caught (90%)  17 of 20 caught (85%)  7, 17, 22, 92, 98, 99
+with the extra bench            28 of 30 caught (93%)  17 of 20 caught (85%)  7, 17, 92, 98, 99
+=============================== ====================== ====================== ================
 
 Mutants 17 and 92
 -----------------
@@ -176,8 +183,6 @@ What was not run
 
 ``mbist_faults`` did not run on a netlist. The stuck-bit file finds its
 macro by the end of the instance path, which the flattened netlist names
-keep, but no netlist build of the bench with it was made. It is not part of
-any sign-off group, so sign-off's mutant and coverage figures do not count
-it. The sign-off groups bench, coverage and mutants were not rerun after
-this round's changes, because the bench itself did not change, and the
-mutant figures above stand.
+keep, but no netlist build of the bench with it was made. Coverage was not
+rerun with the extra bench, and the figures of a release still leave it
+out.

@@ -83,6 +83,13 @@ what = "unread_input"
 names = ["md_req_motion[54]", "md_req_motion[55]", "md_req_motion[56]", "md_req_motion[57]", "md_req_motion[58]", "md_req_motion[59]", "md_req_motion[60]", "md_req_motion[61]", "md_req_motion[62]", "md_req_motion[63]"]
 reason = "completion requests ignore the cost field of the motion entry"
 
+# Stuck-bit run of the memory BIST, which binds into the macro models. It
+# counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "mvm_tb"
+files = ["model/mvm_model_pkg.sv", "tb/mvm_tb_pkg.sv", "tb/mvm_tb_client.sv", "tb/mvm_tb_writeback.sv", "tb/mvm_tb_axi_read.sv", "tb/mvm_tb_axi_write.sv", "tb/mvm_tb_ring.sv", "tb/mvm_tb_tap.sv", "tb/mvm_tb_stuck_bit.sv", "tb/mvm_tb.sv"]
+plusargs = ["+test=mbist_faults"]
+
 # The stuck-bit run must fail on an inverted BIST write enable
 [[fault]]
 patch = "tests/faults/bist_write_inverted.patch"
