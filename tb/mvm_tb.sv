@@ -370,7 +370,7 @@ module mvm_tb;
   task automatic check_status(string where);
     logic [15:0] value;
     read_status(value);
-    status_read(value, 1, where);
+    status_read(value, 1, where, u_ring.last_sampled);
     check(value[3] == 0 && value[7:4] == committed_mask() && value[15:8] == 0,
           $sformatf("%s: STATUS %04h, expected committed streams %04b and no commit busy", where, value,
                     committed_mask()));
@@ -390,7 +390,7 @@ module mvm_tb;
     for (int tries = 0; tries < 20; tries++) begin
       ring_cycles(4);
       u_ring.read(REG_STATUS, value);
-      status_read(value, 0, $sformatf("commit of stream %0d", stream));
+      status_read(value, 0, $sformatf("commit of stream %0d", stream), u_ring.last_sampled);
       if (!value[3] && value[4 + stream])
         break;
     end
@@ -860,7 +860,7 @@ module mvm_tb;
               $sformatf("register %03h reads %04h, written %04h", address, value,
                         pending.regs[bank_index(address)]));
       else if (address == REG_STATUS)
-        status_read(value, 0, "register sweep");
+        status_read(value, 0, "register sweep", u_ring.last_sampled);
       else if (address != REG_ID && address != REG_BIST_CTRL)
         check(value == 0, $sformatf("unused register %03h reads %04h", address, value));
     end
@@ -1475,8 +1475,68 @@ module mvm_tb;
     check_status("after a B error");
     check_status("on the second read");
 
+    b_error_after_read();
     build_waits_for_fill();
     discarded_fill_error();
+  endtask
+
+  // A B error taken just after a STATUS read has cleared the one before must
+  // show in a later read. B responses are held, and each pair of errors is
+  // released while STATUS is read back to back, the second after a delay that
+  // steps through the time the first takes to reach the ring.
+  bit status_polling = 0;
+
+  task automatic poll_status();
+    logic [15:0] value;
+    while (status_polling) begin
+      u_ring.read(REG_STATUS, value);
+      status_read(value, 0, "B error after a STATUS read", u_ring.last_sampled);
+    end
+  endtask
+
+  task automatic release_b_error();
+    int responses = u_axw.responses;
+    u_axw.error_bursts.push_back(u_axw.b_sent);
+    u_axw.released++;
+    while (u_axw.responses == responses)
+      @(posedge core_clk);
+  endtask
+
+  task automatic b_error_after_read();
+    real delay_ns = 40.0;
+    u_axw.hold_responses = 1;
+    u_axw.wready_percent = 100;
+    for (int row = 1; row <= 3; row++) begin
+      md_fill_blocks(1, 0, (row + 1) * BLOCKS_X + 1);
+      for (int i = 0; i < 2000 && u_axw.response_due.size() < 4; i++)
+        @(posedge core_clk);
+      check(u_axw.response_due.size() == 4, $sformatf("bench: %0d B responses held after row %0d",
+                                                      u_axw.response_due.size(), row));
+
+      // three readers keep a STATUS read entering the ring every two ring cycles
+      for (int pair = 0; pair < 2; pair++) begin
+        status_polling = 1;
+        fork
+          poll_status();
+          poll_status();
+          poll_status();
+          begin
+            ring_cycles(6);
+            release_b_error();
+            #(delay_ns);
+            release_b_error();
+            #(1000.0);
+            status_polling = 0;
+          end
+        join
+        delay_ns += 40.0;
+      end
+    end
+    u_axw.hold_responses = 0;
+    check(u_axw.error_count == 13, $sformatf("%0d B errors given", u_axw.error_count));
+    core_cycles(20);
+    ring_cycles(4);
+    check_status("after B errors around STATUS reads");
   endtask
 
   // The fill of row 2 is held in R, so the lists of block (0, 2) cannot be built
@@ -1708,7 +1768,7 @@ module mvm_tb;
       pulse_reset(0, 1, minimum_reset_ns);
       ring_cycles(12);
       u_ring.read(REG_STATUS, value);
-      status_read(value, 0, "ring reset in a commit");
+      status_read(value, 0, "ring reset in a commit", u_ring.last_sampled);
       captured = value[4 + stream];
       $display("ring reset %0d ring cycles into the commit: bank %s", step, captured ? "captured" : "lost");
       check(value[3:0] == 0 && value[7:4] == (captured ? 4'b1 << stream : 4'b0),

@@ -28,6 +28,8 @@ module mvm_tb_axi_write (
   int latency = 3;
   int error_percent = 0;
   int error_bursts [$];
+  bit hold_responses = 0;
+  int released = 0;
 
   int burst_count = 0;
   int beat = 0;
@@ -62,6 +64,7 @@ module mvm_tb_axi_write (
     response_due.delete();
     held_aw = 0;
     held_w = 0;
+    released = 0;
   endfunction
 
   always @(posedge clk) begin
@@ -133,13 +136,16 @@ module mvm_tb_axi_write (
         writes_data_done--;
       end
       if (!bvalid || bready) begin
-        if (response_due.size() > 0 && response_due[0] <= cycle && b_sent < burst_count) begin
+        if (response_due.size() > 0 && response_due[0] <= cycle && b_sent < burst_count &&
+            (!hold_responses || released > 0)) begin
           automatic bit error = chance(error_percent);
           if (error_bursts.size() > 0 && error_bursts[0] == b_sent) begin
             error = 1;
             void'(error_bursts.pop_front());
           end
           void'(response_due.pop_front());
+          if (hold_responses)
+            released--;
           b_sent++;
           bvalid <= 1;
           bresp <= error ? 2'b10 : 2'b00;

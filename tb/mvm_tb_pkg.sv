@@ -288,58 +288,89 @@ package mvm_tb_pkg;
   int advance_frame [$];
   int frame_count = 0;
 
-  // Sticky STATUS bits 0 to 2. A bit is due once the bench has caused it, and
-  // optional where either value is right: its cause came just before a read
-  // that showed it, or a reset came after its cause.
-  bit status_due [3] = '{default: 0};
+  // Sticky STATUS bits 0 to 2. The bench keeps the time of every cause that no
+  // read has accounted for yet. A bit is optional where either value is right:
+  // a reset came after its cause, or a read has shown it while one of its causes
+  // was still within the margin and may yet arrive.
+  typedef struct {
+    int index;
+    realtime at;
+  } status_cause_t;
+
+  // One queue for all three bits, because the simulator loses a push_front to
+  // one queue of an array of queues.
+  status_cause_t status_causes [$];
   bit status_optional [3] = '{default: 0};
-  realtime status_time [3] = '{default: 0.0};
+  realtime status_late_until [3] = '{default: 0.0};
   realtime status_margin_ns = 600.0;
   bit status_in_reset = 0;
   realtime status_reset_time = 0.0;
 
   // a cause in a reset or just after one may be lost with it
   function automatic void note_status(int index);
+    status_cause_t cause;
     if (status_in_reset || $realtime - status_reset_time < status_margin_ns) begin
       status_optional[index] = 1;
       return;
     end
-    status_due[index] = 1;
-    status_time[index] = $realtime;
+    cause.index = index;
+    cause.at = $realtime;
+    status_causes.push_back(cause);
   endfunction
 
   function automatic void status_reset();
-    for (int b = 0; b < 3; b++) begin
-      if (status_due[b])
-        status_optional[b] = 1;
-      status_due[b] = 0;
-    end
+    foreach (status_causes[i])
+      status_optional[status_causes[i].index] = 1;
+    status_causes.delete();
   endfunction
 
-  // A read in traffic must show no bit without a cause, and every bit whose cause
-  // is older than the margin. A quiet read must show exactly the due bits.
-  function automatic void status_read(logic [15:0] value, bit quiet, string where);
-    for (int b = 0; b < 3; b++) begin
-      bit recent = status_due[b] && $realtime - status_time[b] < status_margin_ns;
-      if (quiet) begin
-        if (status_due[b] || !status_optional[b])
-          check(value[b] == status_due[b], $sformatf("%s: STATUS %04h, sticky bit %0d expected %0d", where,
-                                                     value, b, status_due[b]));
-        status_optional[b] = 0;
-        status_due[b] = 0;
-      end else if (value[b]) begin
-        check(status_due[b] || status_optional[b],
-              $sformatf("%s: STATUS %04h, sticky bit %0d set with no cause since the last read", where, value, b));
-        status_optional[b] = recent;
-        status_due[b] = 0;
+  // A read takes its value at the ring edge `sampled`. Causes after that edge
+  // are left for a later read, since the read has cleared the bit before them.
+  // A read in traffic must show no bit without a cause, and every bit whose
+  // cause is older than the margin. A quiet read must show exactly the due bits.
+  function automatic void status_read(logic [15:0] value, bit quiet, string where, realtime sampled);
+    status_cause_t kept [$];
+    bit due [3] = '{default: 0};
+    realtime last [3] = '{default: 0.0};
+    foreach (status_causes[i]) begin
+      status_cause_t cause = status_causes[i];
+      if (cause.at > sampled) begin
+        kept.push_back(cause);
       end else begin
-        check(!status_due[b] || recent,
-              $sformatf("%s: STATUS %04h, sticky bit %0d still clear %0.0f ns after its cause", where, value, b,
-                        $realtime - status_time[b]));
-        status_optional[b] = 0;
-        status_due[b] = recent;
+        due[cause.index] = 1;
+        if (cause.at > last[cause.index])
+          last[cause.index] = cause.at;
       end
     end
+
+    for (int b = 0; b < 3; b++) begin
+      bit recent = due[b] && $realtime - last[b] < status_margin_ns;
+      bit late = $realtime < status_late_until[b];
+      if (quiet) begin
+        if (due[b] || !status_optional[b] && !late)
+          check(value[b] == due[b], $sformatf("%s: STATUS %04h, sticky bit %0d expected %0d", where, value, b,
+                                              due[b]));
+        status_optional[b] = 0;
+      end else if (value[b]) begin
+        check(due[b] || status_optional[b] || late,
+              $sformatf("%s: STATUS %04h, sticky bit %0d set with no cause since the last read", where, value, b));
+        status_optional[b] = 0;
+        if (due[b])
+          status_late_until[b] = last[b] + status_margin_ns;
+      end else begin
+        check(!due[b] || recent,
+              $sformatf("%s: STATUS %04h, sticky bit %0d still clear %0.0f ns after its cause", where, value, b,
+                        $realtime - last[b]));
+        status_optional[b] = 0;
+        if (recent) begin
+          status_cause_t cause;
+          cause.index = b;
+          cause.at = last[b];
+          kept.push_back(cause);
+        end
+      end
+    end
+    status_causes = kept;
   endfunction
 
   // expected AXI traffic

@@ -22,6 +22,10 @@ module mvm_tb_ring (
   word_t waiting [$];
   word_t sent [$];
   logic [15:0] read_values [int];
+  realtime read_times [int];
+  realtime last_sampled = 0.0;
+  realtime edge_time = 0.0;
+  realtime previous_edge_time = 0.0;
   int tag_count = 0;
   int words_checked = 0;
   int packets = 0;
@@ -44,7 +48,8 @@ module mvm_tb_ring (
     waiting.push_back(word);
   endfunction
 
-  // one packet, returning the data word as it left the node
+  // one packet, returning the data word as it left the node, and in last_sampled
+  // the edge at which the node's output register took it
   task automatic packet(int operation, int node, int address, logic [15:0] data, output logic [15:0] returned);
     int tag = ++tag_count;
     push(1'b1, {2'(operation), 4'(node), 10'(address)}, 0, 0);
@@ -53,7 +58,9 @@ module mvm_tb_ring (
     while (!read_values.exists(tag))
       @(posedge clk);
     returned = read_values[tag];
+    last_sampled = read_times[tag];
     read_values.delete(tag);
+    read_times.delete(tag);
   endtask
 
   // a packet cut by a ring reset is lost, and the reset has cleared the bank
@@ -82,6 +89,8 @@ module mvm_tb_ring (
 
   // every word leaves two cycles after it entered
   always @(posedge clk) begin
+    previous_edge_time = edge_time;
+    edge_time = $realtime;
     if (!rst_n) begin
       reset_count++;
       edges_in_reset++;
@@ -90,13 +99,17 @@ module mvm_tb_ring (
       in_frame <= 0;
       in_data <= 0;
       foreach (sent[i])
-        if (sent[i].read_data)
+        if (sent[i].read_data) begin
           read_values[sent[i].tag] = 16'hDEAD;
+          read_times[sent[i].tag] = $realtime;
+        end
       sent.delete();
       reset_gap = 8;
       foreach (waiting[i])
-        if (waiting[i].read_data)
+        if (waiting[i].read_data) begin
           read_values[waiting[i].tag] = 16'hDEAD;
+          read_times[waiting[i].tag] = $realtime;
+        end
       waiting.delete();
     end else begin
       edges_in_reset = 0;
@@ -106,6 +119,7 @@ module mvm_tb_ring (
         end else if (word.read_data) begin
           check(out_frame == 0, "ring data word left with its frame bit set");
           read_values[word.tag] = out_data;
+          read_times[word.tag] = previous_edge_time;
         end else begin
           words_checked++;
           check(out_frame == word.frame && out_data == word.data,
