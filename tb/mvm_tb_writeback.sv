@@ -96,6 +96,16 @@ module mvm_tb_writeback (
         wb_data <= waiting[0].data;
       end else begin
         wb_valid <= 0;
+
+        // idle payload, which a beat without valid must not reach
+        wb_stream <= 2'($urandom);
+        wb_parity <= 1'($urandom);
+        wb_x <= 7'($urandom);
+        wb_y <= 7'($urandom);
+        wb_row <= 2'($urandom);
+        wb_refs <= 30'($urandom);
+        for (int word = 0; word < 8; word++)
+          wb_data[32 * word +: 32] <= $urandom;
       end
     end
   end
