@@ -112,7 +112,7 @@ response timed just after a STATUS read and by back-to-back write-back of
 two blocks. Neither case has been simulated, and neither test is written.
 
 The stuck-bit run in make and sign-off
--------------------------------------
+--------------------------------------
 
 ``make bench-faults`` now builds the stuck-bit bench and runs
 ``+test=mbist_faults`` for seeds 1 to 3 at the core period, and CI runs it
@@ -155,34 +155,91 @@ with the extra bench            28 of 30 caught (93%)  17 of 20 caught (85%)  7,
 Mutants 17 and 92
 -----------------
 
-Neither got a sign-off check in this round. For mutant 17 the outcome is
-defined (status bits are sticky and clear when read), but the test, a B
-error released just after a STATUS read that showed the first one, is not
-written. For mutant 92 we let the write agent change its payload in every
-cycle with valid low, which the handshake rule allows. Built with the kit's
-cell and macro models as ``make bench-faults`` builds, and run with seed 1:
+Mutant 17 now fails the axi run. The bench had let a STATUS read clear every
+cause it had noted before the read came back, so an ``axw_error`` taken
+while a read was in flight was never due. It now clears only the causes
+before the ring edge at which the node's output register took the value,
+and the axi run releases held B responses as pairs of errors while STATUS
+is read back to back. The second error of a pair follows the first by 40 to
+240 ns, in steps of 40 ns. We built the bench as sign-off does (its
+simulator command and its Liberty-written cell models) on the RTL and on a
+copy with mutant 17 put in by hand (``raise`` without ``waiting`` in a copy
+of ``mvm_control_event`` used by ``u_axw_error`` alone):
 
 =========================== ================================ ===================================
-Build                       Runs failed                      Runs passed
+Build                       axi run, seeds                   Result
 =========================== ================================ ===================================
-RTL                         9 (workload, lists, axi, ...)    latency, mbist, tap
-RTL with mutant 92          11                               tap
+RTL                         1 to 5                           BENCH PASS, 1.9 s each (1.4 s before)
+RTL with mutant 17          1 to 3                           BENCH FAIL, 2 failures each
 =========================== ================================ ===================================
 
-The RTL failures were lists that took the idle payload of the write-back
-port as the left neighbour. A build of the same bench with sign-off's own
-cell models passed the workload, latency and lists runs. A latch model of
-the clock gate of our own passed them in one build and failed 7 runs in
-another, after only its comments and its timescale line had changed.
-The outcome depends on how the gated port registers are simulated, so the
-idle payload was not kept and mutant 92 stays a survivor.
-The mutants were put into copies of the RTL in the build folder by hand.
+.. code-block:: text
+
+   BENCH FAIL cycle 137268: B error after a STATUS read: STATUS 00f0, sticky bit 2 still clear 673 ns after its cause
+   BENCH FAIL cycle 137515: B error after a STATUS read: STATUS 00f0, sticky bit 2 still clear 681 ns after its cause
+
+Only the pairs at 200 and 240 ns meet the open handshake of the first
+error, and the seeds give the same cycles, because the axi run's timing does
+not depend on them. A first build failed on the RTL as well (``sticky bit 2
+set with no cause``). A trace showed that the simulator had dropped a
+``push_front`` to one queue of an array of queues, so the bench now keeps
+all causes in one queue of records.
+
+For mutant 92 the write-back agent now changes every payload pin in every
+cycle that valid is low. The earlier trial had seen the RTL fail 9 of 12
+runs in the build of ``make bench-faults``. We built the bench with this
+idle payload and a monitor on the gated port registers of the write-back
+port, which compares each load with the pins before the clock edge, and ran
+the 12 runs with seed 1:
+
+=============================================== ============= ====================================
+Build (RTL unless named)                        Runs passed   Gated loads that took the later pins
+=============================================== ============= ====================================
+sign-off's command, sign-off's cell models      12 of 12      0 (65,942 loads in the workload run)
+sign-off's command, the kit's cell models       12 of 12      0
+``make bench-faults`` command, the kit's models 12 of 12      0
+sign-off's command, mutant 92                   1 of 12 (tap) not built with the monitor
+=============================================== ============= ====================================
+
+The RTL loads its port registers whenever ``md_wb_ready`` is high and uses
+them only in the cycle a beat is taken, so the pins have no effect while
+valid is low. The earlier failure did not come back in any build, and no
+race between the gated clock and the data was seen. We could not find its
+cause. The builds of that trial that were still in the build folder passed
+the workload and lists runs when we ran them again.
+
+Sign-off with both tests
+------------------------
+
+``signoff run signoff/mvm.toml --only design,bench,coverage,mutants -j 4``
+on this bench passed every group. The bench group took 1436 s on a loaded
+machine, and its 12 runs took 9.0 s of simulation in all.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1761 s
+   all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+   control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+=============================== ====================== ====================== ================
+Run                             Mutants, all           Mutants, control       Survivors
+=============================== ====================== ====================== ================
+with the extra bench, before    28 of 30 caught (93%)  17 of 20 caught (85%)  7, 17, 92, 98, 99
+B error pairs and idle payload  29 of 30 caught (97%)  18 of 20 caught (90%)  7, 98, 99
+=============================== ====================== ====================== ================
+
+Mutant 17 was caught by ``test=axi`` and 92 by ``test=latency``. By the
+design's own bench alone, without the stuck-bit run, the figures are 93.3%
+and 90.0%. Coverage with the extra bench was 99.801% of lines (2007 of 2011)
+and 99.679% of branches (932 of 935), and 99.6% and 99.5% by the design's
+own bench alone.
 
 What was not run
 ----------------
 
 ``mbist_faults`` did not run on a netlist. The stuck-bit file finds its
 macro by the end of the instance path, which the flattened netlist names
-keep, but no netlist build of the bench with it was made. Coverage was not
-rerun with the extra bench, and the figures of a release still leave it
-out.
+keep, but no netlist build of the bench with it was made. The figures of a
+release still leave the extra bench out. The new axi case and the idle
+payload ran on the RTL only, and only the axi run had seeds other than 1.
+``make bench-faults`` and the fault entry were not rerun on this bench.
