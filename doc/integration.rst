@@ -48,7 +48,7 @@ clock pins are clocked at least 1.2 ns ahead of the registers that launch
 into them at the slow corner, and are not counted here. The limit is 3.0 ns
 at the slow corner.
 
-.. list-table:: Clock insertion delay, run r18 (own clock check on the final layout)
+.. list-table:: Clock insertion delay, run r28 (release 1.1, own clock check on the final layout)
    :header-rows: 1
    :widths: 14 16 26 26 18
 
@@ -59,31 +59,36 @@ at the slow corner.
      - Port mean
    * - ``core_clk``
      - slow_1p08V_125C
-     - 1.923 to 2.773 ns (13,303)
-     - 2.288 to 2.559 ns (1,583)
-     - 2.428 ns
+     - 2.071 to 2.912 ns (13,463)
+     - 2.404 to 2.640 ns (1,583)
+     - 2.515 ns
    * - ``ring_clk``
      - slow_1p08V_125C
-     - 1.214 to 1.563 ns (547)
-     - 1.377 to 1.456 ns (43)
-     - 1.410 ns
+     - 1.126 to 1.806 ns (547)
+     - 1.274 to 1.552 ns (43)
+     - 1.310 ns
    * - ``core_clk``
      - fast_1p32V_m40C
-     - 0.744 to 1.089 ns (13,303)
-     - 0.914 to 1.013 ns (1,583)
-     - 0.964 ns
+     - 0.875 to 1.284 ns (13,463)
+     - 1.020 to 1.184 ns (1,583)
+     - 1.091 ns
    * - ``ring_clk``
      - fast_1p32V_m40C
-     - 0.467 to 0.620 ns (547)
-     - 0.537 to 0.556 ns (43)
-     - 0.542 ns
+     - 0.482 to 0.934 ns (547)
+     - 0.552 to 0.762 ns (43)
+     - 0.585 ns
 
 The clock check does not measure the typical corner. There, sign-off's
-mean clock arrival at the port registers in r18 is 1.490 ns for
-``core_clk`` and 0.949 ns for ``ring_clk``, and ``mvm_typ.lib`` carries
-``core_clk`` paths from 0.476 ns (an SRAM clock pin) to 1.510 ns. Sign-off's
-mean and the own check's differ at the slow corner (2.332 ns against
-2.428 ns), and we have not traced why. The budgets follow sign-off's. The counts in parentheses are the registers measured.
+mean clock arrival at the port registers in r28 is 1.526 ns for
+``core_clk`` and 0.901 ns for ``ring_clk``, and ``mvm_typ.lib`` carries
+``core_clk`` paths from 0.538 ns (an SRAM clock pin) to 1.689 ns. Sign-off's
+mean and the own check's differ for ``core_clk`` (2.382 ns against
+2.515 ns at the slow corner, 1.024 ns against 1.091 ns at the fast one), and
+we have not traced why. The budgets follow sign-off's. For ``ring_clk``
+sign-off counts them from a reference register that arrives 0.05 to 0.07 ns
+after its mean (1.434 ns slow, 0.967 ns typical, 0.687 ns fast), which is
+small against the ring's 25 ns budgets. The counts in parentheses are the
+registers measured, and the ``core_clk`` count includes the 160 spare flops.
 
 Resets
 ------
@@ -115,8 +120,8 @@ south edge, 20 pins in all. The chip connects VDD and VSS at those pins and
 nowhere else. Each pin is the end of one of the block's TopMetal1 straps,
 6 um wide and 10 um deep from the die edge, so a north pin spans
 y = 1510 to 1520 um and a south pin y = 0 to 10 um. The positions below are
-the centres of the pins, read from the final DEF of run r18, and the same
-on both edges.
+the centres of the pins, read from the final DEF of run r28 (release 1.1),
+and the same on both edges. They have not moved since run r18 (release 1.0).
 
 ====== ===========================================================
 Net    x of the pin centres (um)
@@ -127,11 +132,11 @@ VSS    190.08, 670.08, 1150.08, 1550.08, 2030.08
 
 The block's own static drop is limited to 2% of the 1.08 V supply per rail,
 21.6 mV, at 1.25 times its peak power, measured from these pins with ideal
-supplies there. Run r18 measured 8.05 mV on VDD and 7.62 mV on VSS. The
+supplies there. Run r28 measured 6.84 mV on VDD and 7.88 mV on VSS. The
 drop of the chip's grid up to the pins adds to the block's, so the chip gets
 what its own limit leaves after the block's 2%, and must budget with the
 block's limit rather than the measured figure. At 1.25 times the sustained
-power of r18 (59.5 mW at the typical corner) the block draws about 62 mA per
+power of r28 (61.3 mW at the typical corner) the block draws about 64 mA per
 rail, about 6 mA a pin when the ten pins of a net share it evenly.
 
 The chip's straps that pass over the block on TopMetal2 must keep the kit's
@@ -144,21 +149,22 @@ Fill and density
 
 The block contains no metal or active fill. The finishing stage closes the
 gaps in the cell rows with the kit's plain filler cells and places no decap
-cells. The final DEF and the GDS of run r18 (release 1.0) hold these:
+cells. The final DEF and the GDS of run r28 (release 1.1) hold these:
 
 =================== ==========
 Cell                Instances
 =================== ==========
-``sg13g2_fill_8``   54,413
-``sg13g2_fill_4``   19,417
-``sg13g2_fill_2``   21,671
-``sg13g2_fill_1``   23,002
-total               118,503
+``sg13g2_fill_8``   53,565
+``sg13g2_fill_4``   19,142
+``sg13g2_fill_2``   21,402
+``sg13g2_fill_1``   22,710
+total               116,819
 =================== ==========
 
 The filler cells carry Activ and GatPoly strips of their own, so they count
 towards the front-end density and must stay in place. With them left out of
-r18's GDS, a count made once by hand gave 28.4% Activ and 10.6% GatPoly.
+the GDS of run r18, a count made once by hand gave 28.4% Activ and 10.6%
+GatPoly. That count was not repeated on r28.
 No layer of the GDS has shapes on the kit's filler, no-fill or slit
 datatypes (22, 23 and 24). Besides drawn shapes it holds pin (2), text (25)
 and resistor (29) shapes, the diode recognition layer (99/31) and the die
@@ -173,7 +179,7 @@ east and north edges, as the deck places them (15 windows). The rules apply
 to the chip, not to the block, but a chip window can lie wholly inside the
 block, and then sees the block's figures before fill.
 
-.. list-table:: Layer density over the outline, GDS of run r18 (scripts/layer_density.py)
+.. list-table:: Layer density over the outline, GDS of run r28 (make layer-density)
    :header-rows: 1
    :widths: 12 20 10 20 16 22
 
@@ -185,51 +191,51 @@ block, and then sees the block's figures before fill.
      - Fill over the block
    * - Activ
      - 35 to 55% (AFil.g, g1)
-     - 35.11%
+     - 35.17%
      - 25 to 65% (AFil.g2, g3)
-     - 34.70 to 36.19%
+     - 34.71 to 36.21%
      - none
    * - GatPoly
      - at least 15% (GFil.g)
-     - 20.83%
+     - 20.75%
      - none
-     - 19.89 to 23.07%
+     - 19.79 to 22.98%
      - none
    * - Metal1
      - 35 to 60% (M1.j, k)
-     - 29.89%
+     - 30.03%
      - 25 to 75% (MFil.h, k)
-     - 28.30 to 30.92%
-     - 5.11 points
+     - 28.40 to 31.11%
+     - 4.97 points
    * - Metal2
      - 35 to 60% (Mn.j, k)
-     - 15.22%
+     - 15.21%
      - 25 to 75% (MFil.h, k)
-     - 12.44 to 17.42%
-     - 19.78 points
+     - 12.48 to 17.31%
+     - 19.79 points
    * - Metal3
      - 35 to 60% (Mn.j, k)
-     - 22.22%
+     - 22.38%
      - 25 to 75% (MFil.h, k)
-     - 19.85 to 25.48%
-     - 12.78 points
+     - 20.69 to 25.41%
+     - 12.62 points
    * - Metal4
      - 35 to 60% (Mn.j, k)
-     - 17.42%
+     - 17.48%
      - 25 to 75% (MFil.h, k)
-     - 13.46 to 19.45%
-     - 17.58 points
+     - 13.47 to 19.60%
+     - 17.52 points
    * - Metal5
      - 35 to 60% (Mn.j, k)
-     - 19.65%
+     - 19.49%
      - 25 to 75% (MFil.h, k)
-     - 18.20 to 25.15%
-     - 15.35 points
+     - 17.82 to 24.58%
+     - 15.51 points
    * - TopMetal1
      - 25 to 70% (TM1.c, d)
-     - 26.16%
+     - 25.68%
      - none
-     - 23.05 to 31.40%
+     - 22.90 to 28.97%
      - none
    * - TopMetal2
      - 25 to 70% (TM2.c, d)
@@ -239,10 +245,10 @@ block, and then sees the block's figures before fill.
      - 25.00 points
 
 The last column is what the chip must add over the block's area to bring the
-block up to the global minimum. Metal2 to Metal5 also miss the 25% window
-minimum in 14 or all 15 of the windows, Metal2 by 12.56 points and Metal4
-by 11.54 at the worst, so the chip's fill is needed over the block even if
-the rest of the chip is dense. Activ is only 0.11 points over its global minimum and
+block up to the global minimum. Metal2, Metal4 and Metal5 also miss the 25%
+window minimum in all 15 windows and Metal3 in 13, Metal2 by 12.52 points
+and Metal4 by 11.53 at the worst, so the chip's fill is needed over the block
+even if the rest of the chip is dense. Activ is only 0.17 points over its global minimum and
 GatPoly and TopMetal1 meet their rules, so these need nothing. No layer is
 over a maximum. TopMetal2 is the chip's own layer, and its straps and fill
 over the block must keep the rule TM2.bR given in Supplies.
@@ -254,14 +260,15 @@ shapes. The hand-off
 parasitics contain no fill, so the block's timing with fill in place has not
 been checked.
 
-Sign-off did not check density. Its DRC of run r18 ran the kit's main and
+Sign-off did not check density. Its DRC of run r28 ran the kit's main and
 extra rule decks (862 rules) on the block's GDS without the density rules,
 which the block's sign-off configuration does not turn on, and its report
 notes that density was not checked. The SRAM macros are black boxes to that DRC,
-but their shapes are counted in the table above. The kit's density deck,
-run once by hand on r18's GDS outside sign-off, gave the same global
-figures and window minima as the table. It flagged M1.j to M5.j, TM2.c and
-MFil.h on Metal2 to Metal5 (15, 14, 15 and 14 windows), and nothing else.
+but their shapes are counted in the table above. The kit's density deck
+was run once by hand, outside sign-off, on the GDS of run r18 and not on
+r28. There it gave the same global figures and window minima as our script
+gave for that GDS. It flagged M1.j to M5.j, TM2.c and MFil.h on Metal2 to
+Metal5 (15, 14, 15 and 14 windows), and nothing else.
 The chip's DRC must run the density rules after the chip's fill.
 
 Pins
@@ -301,9 +308,9 @@ arrival at the block's port registers at the corner being timed. For an
 input the chip's launch, wire and pin arrival must fit in the budget after
 that mean arrival. For an output the chip has the budget from the pin to its
 capturing register, against the same reference. Take a ``cs_`` input at the
-slow corner in run r18: sign-off finds the core port registers clocked on
-average 2.332 ns after the edge at ``core_clk``, so the input must reach its
-pin 3.4 ns later, 5.732 ns after the edge at the block's clock pin. A chip
+slow corner in run r28: sign-off finds the core port registers clocked on
+average 2.382 ns after the edge at ``core_clk``, so the input must reach its
+pin 3.4 ns later, 5.782 ns after the edge at the block's clock pin. A chip
 register whose own clock arrives with the block's port registers has
 3.4 ns for its clock-to-output and the wire.
 
@@ -370,8 +377,8 @@ each within one clock domain. During scan ``test_mode`` and ``scan_en`` are
 1 and both clocks run at 25 MHz. ``test_mode`` bypasses the reset
 synchronizers, so the reset pins control the block's resets directly. The
 chain lengths and order are written by the scan stage into the build folder.
-In run r18 chains 0 to 6 hold 1,900 or 1,901 flops each and chain 7, the
-ring chain, 547.
+In run r28 chains 0 to 6 hold 1,923 or 1,924 flops each and chain 7, the
+ring chain, 547. The 160 spare flops are spread over chains 0 to 6.
 
 Memory BIST of all 12 macros is started from the ring or from the TAP, and
 needs ``test_mode`` at 0 and no functional traffic. After BIST the block
