@@ -240,6 +240,8 @@ What was not run
 ``mbist_faults`` did not run on a netlist. The stuck-bit file finds its
 macro by the end of the instance path, which the flattened netlist names
 keep, but no netlist build of the bench with it was made. The figures of a
-release still leave the extra bench out. The new axi case and the idle
-payload ran on the RTL only, and only the axi run had seeds other than 1.
-``make bench-faults`` and the fault entry were not rerun on this bench.
+release still leave the extra bench out. On the committed bench, sign-off's
+build passed the 12 runs with seeds 1 and 2 (the axi run with seeds 1 to 5),
+``make bench-faults`` passed ``mbist_faults`` with seeds 1 to 3, and the
+same build passed the 12 runs with seed 1. The new axi case and the idle
+payload ran on the RTL only, and the fault entry was not rerun.
