@@ -233,3 +233,30 @@ What the read-back found
   capacitance and the fast corner 12% less, in the capacitance unit of each
   SPEF, and write each model from those parasitics. Resistance is nominal at
   every corner.
+
+Release 1.1 (run r28)
+---------------------
+
+``make readback`` and ``make readback-bad`` ran again on the views of run
+r28, in the same clean clone after its ``make signoff``. The pins agree at
+every corner, and the bad cases fail as they must. Three ports now miss
+their budget by the read-back's reckoning, by up to 33 ps::
+
+   # slow corner, func mode
+     mode decision       input     419  4.900          -0.033 md_resp_ready         0.783 md_req_motion[45]
+   # fast corner, func mode
+     AXI read            output     34  3.000           3.530 axr_araddr[16]       -0.013 axr_araddr[19]
+     AXI write           output    164  3.000           3.496 axw_wdata[73]        -0.017 axw_wdata[31]
+
+The chip reference, the mean of the model's latest clock paths, is
+2.526 ns at the slow corner and 1.144 ns at the fast one. Sign-off's mean
+arrival at the port registers, from which the budgets count, is 2.382 ns
+and 1.024 ns (the reference registers of its slow and fast runs), so the
+read-back clocks the chip's registers 0.14 and 0.12 ns later than the
+budgets assume, against 0.08 ns later and 0.04 ns earlier in r18 (against sign-off's mean
+arrival of that run). From r18 to r28 the latest register arrival at the slow corner grew
+by 0.14 ns (2.77 to 2.91 ns, own clock check) and the mean by 0.05 ns
+(2.332 to 2.382 ns). Sign-off's port budgets, counted from
+the mean, pass in r28 with ``md_resp_ready`` at +0.076 ns. A chip that
+balances the block's clock pin to the model's latest path instead of the
+mean arrival would see these three misses.

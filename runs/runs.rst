@@ -23,12 +23,24 @@ r15   whole sign-off, stopped   eb21900        +0.088  0        +0.082  n/a     
 r17   routed, timing groups     4622149        +0.038  0        +0.082  n/a              n/a       n/a
 r18   routed GDS and sign-off   eedde0d        +0.038  0        +0.082  4,694 global     0         1,600,744
 r19   release sign-off          1083227        +0.038  0        +0.082  4,694 global     0         1,600,744
+r20   timing comparison         5e3df76        n/a     n/a      n/a     n/a              n/a       n/a
+r21   routed, sign-off groups   6a6681d [3]_   +0.026  0        +0.103  n/a              n/a       n/a
+r22   routed, flow timing       e33a22b [3]_   -0.003  n/a      +0.126  n/a              n/a       n/a
+r23   routed, flow timing       e33a22b [3]_   +0.050  n/a      +0.125  n/a              n/a       n/a
+r24   routed, stopped in ECO    01bcc4b [3]_   n/a     n/a      n/a     n/a              n/a       n/a
+r25   routed, flow timing       01bcc4b        +0.063  n/a      +0.126  n/a              n/a       n/a
+r26   routed GDS and sign-off   01bcc4b        +0.064  0        +0.126  4,328 global     0         1,632,309
+r27   routed, stopped           9250387        -0.037  n/a      +0.058  n/a              n/a       n/a
+r28   routed GDS and sign-off   0087a20        +0.052  0        +0.118  R28OVF           0         R28AREA
+r29   release sign-off          R29COMMIT      +0.052  0        +0.118  R28OVF           0         R28AREA
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
    collocated halves as two registers, a change later taken back.
 .. [2] The frozen RTL of 9aef754 with the flow of f6ed473 and the launch
    strips of 6d5c1ed.
+.. [3] The working tree before that commit, with the flow changes that the
+   commit then took in.
 
 Synthesis slack is the synthesis tool's own estimate of the layout. The
 hold figure of r03 is with ideal clocks, before the clock tree. The overflow
@@ -48,6 +60,16 @@ the record that later runs are compared with. Sign-off generates it, and it
 is committed as written. r19 is the release run on r18's build
 (``signoff run --release``), which passed.
 
+Release 1.1 starts at r20, which compared the flow's routed timing with
+sign-off's on r18's database (its record has later comparisons on r26 and
+r28 too). r21 to r25 rebuilt the layout with spare cells from the same
+synthesis and judged it on the flow's timing, r21 also on sign-off's
+timing and logic groups. r26 is the whole sign-off of a clean checkout of
+01bcc4b, which passed, but its flow then read port paths 15 ps apart from
+sign-off, so the port budgets changed once more. r27 was stopped in its ECO
+(setup -0.037 ns). r28 is the whole sign-off of a clean checkout of 0087a20
+with ``--record``, and r29 the release run on its build.
+
 Records
 -------
 
@@ -61,3 +83,8 @@ Records
    r18_signoff
    release_1_0
    readback
+   r20_timing_agreement
+   r20_bist_fail_path
+   r21_r25_spares
+   r28_signoff
+   release_1_1

@@ -3,16 +3,16 @@ mvm,bench_block_cycles,122
 mvm,bench_response_latency,5
 mvm,bench_steady_end_ns,940340
 mvm,bench_steady_start_ns,62757
-mvm,cell_area_um2,1.60074e+06
+mvm,cell_area_um2,1.61655e+06
 mvm,core_area_um2,3.38271e+06
 mvm,die_area_um2,3.4656e+06
 mvm,excepted_endpoints,36828
 mvm,exceptions,9
-mvm,hold_slack_ns,0.081991
+mvm,hold_slack_ns,0.117641
 mvm,max_delays_ns,7.5
 mvm,period_ns,7.518
-mvm,power_mw,59.5079
-mvm,setup_slack_ns,0.037836
+mvm,power_mw,61.2767
+mvm,setup_slack_ns,0.051929
 mvm,synth_cells,69477
-mvm,timed_endpoints,131068
-mvm,wire_length_um,8.13497e+06
+mvm,timed_endpoints,131536
+mvm,wire_length_um,8.1274e+06
