@@ -304,7 +304,7 @@ sign-off's extraction, r18's registers arrived from 2.19 to 2.76 ns
 (``scripts/clock_spread.tcl``, ``make clock-spread``).
 
 =================================== ==================== ====================
-Branch (slow corner, late)          r18                  r25
+Branch (slow corner, late)          r18                  r28
 =================================== ==================== ====================
 macros, through their own gates     1.02 to 1.22 ns      1.02 to 1.23 ns
 registers with no gate              2.19 to 2.76 ns      2.32 to 2.89 ns
@@ -325,7 +325,7 @@ the spare-cell layout had the write-back gate hung from a leaf and its
 registers at 3.55 ns (run r23). The lead now takes a buffer before a delay
 cell, which took 0.11 ns off every register (run r25).
 
-What is left we keep. The latest registers of r25 are bank 3's capture
+What is left we keep. The latest registers of r28 are bank 3's capture
 registers, at the end of an SRAM read path, which is the block's binding
 internal path, and a later capture clock gives that path time. The earliest
 are builder registers and bank 2's address and capture registers. Moving
@@ -338,7 +338,9 @@ Worst setup path
 
 In release 1.0 the worst setup path (+0.038 ns) ran from ``md_resp_ready``
 through nine cells to the enable of one of the mode-decision response port's
-split clock gates. The gate is clocked above the leaf level, about 1.1 ns
+split clock gates. In release 1.1 (run r28) the same path has +0.076 ns, and
+the worst is inside the builder, from ``complete.held_product_x`` to
+``list_data`` at +0.052 ns. The gate is clocked above the leaf level, about 1.1 ns
 ahead of its registers, so its enable has that much less time than a
 register's data input. The layout can still do three things for it: keep
 the split copies' taps as late as their registers allow, place the first
@@ -422,9 +424,9 @@ we round up to a die of 2280 x 1520 um, exactly 1.5:1. Its rows cover
 The same area can also be checked with the cells alone. The macros and
 their 5 um halos take 692,391 um2 and leave 2,690,318 um2 of rows, of which
 the synthesized cells fill 44%. Scan flops, buffers, the clock tree and hold
-repair then grew the cells to 1,600,744 um2 in run r18. That is 60% of the
-free rows and 65.1% of the core with the macros, inside the 68% that the
-layout settings allow.
+repair, and in release 1.1 the spare cells, then grew the cells to
+1,616,554 um2 in run r28. That is 60% of the free rows and 65.6% of the core
+with the macros, inside the 68% that the layout settings allow.
 
 =================== ===========================================================
 Region              Contents
@@ -549,9 +551,9 @@ TopMetal1   straps                6 um, one of each net every 80 um
 VDD and VSS each enter at five TopMetal1 taps on the north edge and five on
 the south edge. A tap is the end of one of the top straps, chosen evenly
 across the width (the integration notes give their positions). At
-1.25 times the sustained power of run r18 (59.5 mW at the typical corner,
-from the sign-off's power check) each rail carries about 62 mA, or 6 mA a tap
-if the ten taps share it evenly. A 6 um TopMetal1 strap may carry 45 mA at
+1.25 times the sustained power of run r28 (61.3 mW at the typical corner,
+from the sign-off's power check) each rail carries about 64 mA, or 6.4 mA a
+tap if the ten taps share it evenly. A 6 um TopMetal1 strap may carry 45 mA at
 half its LEF limit, so the taps and top straps are far from their limit, and
 the drop and the small vias near the taps size the grid.
 
@@ -573,27 +575,27 @@ TopMetal1                    15 mA/um         7.5 mA/um
 ============================ ================ =================
 
 Vias are held to half of their LEF values in the same way. The measured
-figures of run r18 are these.
+figures of run r28 are these.
 
 =================================== ============== ============================ =============================
-Figure                              Limit          r18                          Measured by
+Figure                              Limit          r28                          Measured by
 =================================== ============== ============================ =============================
-static drop at peak power           17.28 mV       6.44 mV                      sign-off's drop analysis
-drop at 1.25 times peak, VDD        21.6 mV        8.05 mV at (2156.2, 1391.0)  own supply check
-drop at 1.25 times peak, VSS        21.6 mV        7.62 mV at (2269.4, 1387.3)  own supply check
-current density, VDD                half the LEF   78% of the limit, on a Via1  own supply check
-                                                   cut at (2069.0, 1489.3)
-current density, VSS                half the LEF   84% of the limit, on a Via1  own supply check
-                                                   cut at (1548.6, 1500.7)
+static drop at peak power           17.28 mV       6.31 mV                      sign-off's drop analysis
+drop at 1.25 times peak, VDD        21.6 mV        6.84 mV at (2157.1, 1202.0)  own supply check
+drop at 1.25 times peak, VSS        21.6 mV        7.88 mV at (2256.5, 1205.8)  own supply check
+current density, VDD                half the LEF   68% of the limit, on a Via1  own supply check
+                                                   cut at (1589.0, 1504.4)
+current density, VSS                half the LEF   87% of the limit, on a Via1  own supply check
+                                                   cut at (1549.2, 1500.7)
 =================================== ============== ============================ =============================
 
 The own supply check scales sign-off's drop analysis to 1.25 times the
 power and measures current density segment by segment. Positions are in um.
-The worst drop is at the east end of the upper bank group, beside bank 1
-(in r05 it was at the south-east corner), and not in the middle band as we
-first expected. The worst current density is on single Via1 cuts just
-inside the north taps. The drop and current maps of r18 are kept with the
-run records.
+The worst drop is at the east end of the upper bank group, beside bank 3
+(beside bank 1 in r18, at the south-east corner in r05), and not in the
+middle band as we first expected. The worst current density is on single
+Via1 cuts just inside the north taps. The drop and current maps of r28 are
+kept with the run records.
 
 Spare cells
 -----------
@@ -700,8 +702,9 @@ clock domains, so the ring domain has a chain of its own, and no chain ends
 on the first stage of a synchronizer. The TAP's falling-edge output register
 stands at the head of the ring chain. Flops are swapped for scan flops after
 the floorplan and stitched by location after a first global placement, and
-``scan_en`` gets a buffer tree. In run r18 the 13,850 flops form seven
-core chains of 1,900 or 1,901 flops and one ring chain of 547.
+``scan_en`` gets a buffer tree. In run r28 the 14,010 flops, 160 of them
+spares, form seven core chains of 1,923 or 1,924 flops and one ring chain
+of 547.
 
 Memory BIST
 ~~~~~~~~~~~

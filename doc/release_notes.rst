@@ -1,6 +1,73 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 keeps the RTL of release 1.0 (frozen at commit 9aef754) and
+changes the layout and the checks around it. The layout flow of its commit
+rebuilds the signed-off layout of run r28 from a clean checkout, and the
+release run r29 passed on that build.
+
+What is new:
+
+* Spare cells for metal-only changes: 80 clusters of 16 cells, 1,280 cells
+  and 23,224 um2 (1.4% of the cell area), placed by ``flow/spares.tcl``
+  after the first global placement in every band of the floorplan, densest
+  at the builder, the ports, the write-back path and control. Each cluster
+  has its own tie pair, its flops are on the core clock tree and the scan
+  chains, and the hand-off views list every spare cell
+  (``mvm_spares.txt``). The plan gives the content and the reasons.
+* Flow timing that agrees with sign-off. The routed layout is extracted as
+  sign-off extracts it, and the port budgets count from the register that
+  sign-off picks. On the worst 20 port and 20 internal paths the flow's
+  setup at the slow corner and hold at the fast corner are within 10 ps of
+  sign-off's (``make timing-compare``, run r20's record). The ECO stage
+  repairs setup to 0.05 ns in place of the old 0.15 ns cushion, and no
+  longer tunes the tree on the routed wires.
+* A better balanced clock tree. Registers that cross a strip move only to a
+  leaf of their own depth, clock gates whose registers are off the mean
+  arrival move to a better tap, and the macros' lead takes a buffer before
+  a delay cell. The plan accounts for what is left of the spread.
+* The memory BIST's fail path is tested. ``make bench-faults`` plants a
+  stuck bit in each of the 12 macros in turn and checks BIST_FAIL, done and
+  the TAP's capture, and CI runs it. Sign-off runs it as an extra bench and
+  as a fault entry. The netlist's own BIST check was seen failing on a
+  faulted macro (run r20's BIST record).
+* The testbench checks a B error that arrives while a STATUS read is on
+  its way, and changes the write-back payload while valid is low, so
+  mutants 17 and 92 are now caught.
+* The integration notes say what the GDS holds of fill and which layers the
+  chip's fill must bring up over the block, and give the figures of the
+  1.1 layout.
+
+How release 1.0 is rebuilt: check out commit 1083227 in a clean folder
+(``git worktree add ../mvm-1.0 1083227``) and run ``make signoff`` there.
+Its own flow, settings and checks are all in that commit.
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* The block holds about 69,500 synthesized cells against the 32,000 that
+  the requirements estimated, as in release 1.0.
+* Mutants 7, 98 and 99 survive the sign-off benches, and 22 is caught only
+  by the stuck-bit bench, which sign-off does not count at a release
+  (``tb/README.rst``).
+* The first TAP capture that shows BIST done can still read fail any 0 on a
+  failing macro, for one ring clock cycle. A tester must take one more
+  capture.
+* Sign-off's DRC does not check density, and the GDS holds no metal or
+  active fill. Metal1 to Metal5 and TopMetal2 are under the kit's density
+  minimum over the block (integration notes).
+* The flow times outputs easier than sign-off for setup at the fast corner
+  and hold at the slow corner, where sign-off has over 0.3 ns to spare.
+* The timing models are read with propagated clocks, as in release 1.0.
+  Their latest clock path lies 0.14 ns (slow corner) and 0.12 ns (fast
+  corner) after the mean arrival at the port registers. A chip that
+  balances the block to that path, and not to the mean, sees
+  ``md_resp_ready`` 33 ps short of its budget at the slow corner and two
+  outputs 13 and 17 ps short of hold at the fast corner (``runs/readback.rst``).
+
 Release 1.0
 -----------
 
@@ -46,7 +113,8 @@ Known limits
   ``md_req_motion[63:54]`` and the mode pins ``test_mode`` and ``scan_en``.
   The shift mode's SDC is read but its arcs are the functional ones.
 * The layout flow times the routed block about 0.04 to 0.08 ns better than
-  sign-off on the port paths, so its repairs keep a margin of 0.15 ns.
+  sign-off on the port paths, so its repairs keep a margin of 0.15 ns
+  (closed in release 1.1).
 * The parasitics of each corner scale the capacitance only; resistance is
   nominal at every corner, as in sign-off.
 
