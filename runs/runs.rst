@@ -31,8 +31,7 @@ r24   routed, stopped in ECO    01bcc4b [3]_   n/a     n/a      n/a     n/a     
 r25   routed, flow timing       01bcc4b        +0.063  n/a      +0.126  n/a              n/a       n/a
 r26   routed GDS and sign-off   01bcc4b        +0.064  0        +0.126  4,328 global     0         1,632,309
 r27   routed, stopped           9250387        -0.037  n/a      +0.058  n/a              n/a       n/a
-r28   routed GDS and sign-off   0087a20        +0.052  0        +0.118  R28OVF           0         R28AREA
-r29   release sign-off          R29COMMIT      +0.052  0        +0.118  R28OVF           0         R28AREA
+r28   routed GDS and sign-off   0087a20        +0.052  0        +0.118  4,328 global     0         1,616,554
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
