@@ -11,7 +11,7 @@ mvm,exceptions,9
 mvm,hold_slack_ns,0.117641
 mvm,max_delays_ns,7.5
 mvm,period_ns,7.518
-mvm,power_mw,61.2767
+mvm,power_mw,63.8466
 mvm,setup_slack_ns,0.051929
 mvm,synth_cells,69477
 mvm,timed_endpoints,131536
