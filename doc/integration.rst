@@ -84,7 +84,12 @@ mean clock arrival at the port registers in r28 is 1.526 ns for
 ``core_clk`` paths from 0.538 ns (an SRAM clock pin) to 1.689 ns. Sign-off's
 mean and the own check's differ for ``core_clk`` (2.382 ns against
 2.515 ns at the slow corner, 1.024 ns against 1.091 ns at the fast one), and
-we have not traced why. The budgets follow sign-off's. For ``ring_clk``
+we have not traced why. The budgets follow sign-off's, so the chip's tree
+should clock the registers beside the block at sign-off's mean arrival. The
+timing models' latest clock path lies 0.14 ns (slow) and 0.12 ns (fast)
+after it, and a chip balanced to that path would see ``md_resp_ready`` miss
+its budget by 33 ps and two outputs miss hold by 13 and 17 ps (the
+read-back record in ``runs/``). For ``ring_clk``
 sign-off counts them from a reference register that arrives 0.05 to 0.07 ns
 after its mean (1.434 ns slow, 0.967 ns typical, 0.687 ns fast), which is
 small against the ring's 25 ns budgets. The counts in parentheses are the
@@ -132,12 +137,13 @@ VSS    190.08, 670.08, 1150.08, 1550.08, 2030.08
 
 The block's own static drop is limited to 2% of the 1.08 V supply per rail,
 21.6 mV, at 1.25 times its peak power, measured from these pins with ideal
-supplies there. Run r28 measured 6.84 mV on VDD and 7.88 mV on VSS. The
+supplies there. On the layout of run r28 with the workload of the release
+run r29, the own supply check measured 7.28 mV on VDD and 8.35 mV on VSS. The
 drop of the chip's grid up to the pins adds to the block's, so the chip gets
 what its own limit leaves after the block's 2%, and must budget with the
 block's limit rather than the measured figure. At 1.25 times the sustained
-power of r28 (61.3 mW at the typical corner) the block draws about 64 mA per
-rail, about 6 mA a pin when the ten pins of a net share it evenly.
+power of r29 (63.8 mW at the typical corner) the block draws about 66 mA per
+rail, about 7 mA a pin when the ten pins of a net share it evenly.
 
 The chip's straps that pass over the block on TopMetal2 must keep the kit's
 rule TM2.bR: 5 um between TopMetal2 lines where one is wider than 5 um and

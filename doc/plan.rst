@@ -551,9 +551,9 @@ TopMetal1   straps                6 um, one of each net every 80 um
 VDD and VSS each enter at five TopMetal1 taps on the north edge and five on
 the south edge. A tap is the end of one of the top straps, chosen evenly
 across the width (the integration notes give their positions). At
-1.25 times the sustained power of run r28 (61.3 mW at the typical corner,
-from the sign-off's power check) each rail carries about 64 mA, or 6.4 mA a
-tap if the ten taps share it evenly. A 6 um TopMetal1 strap may carry 45 mA at
+1.25 times the sustained power of the release run r29 (63.8 mW at the
+typical corner, from the sign-off's power check) each rail carries about
+66 mA, or 6.6 mA a tap if the ten taps share it evenly. A 6 um TopMetal1 strap may carry 45 mA at
 half its LEF limit, so the taps and top straps are far from their limit, and
 the drop and the small vias near the taps size the grid.
 
@@ -575,17 +575,18 @@ TopMetal1                    15 mA/um         7.5 mA/um
 ============================ ================ =================
 
 Vias are held to half of their LEF values in the same way. The measured
-figures of run r28 are these.
+figures are those of the release run r29, on the layout of r28 with the
+release testbench's workload.
 
 =================================== ============== ============================ =============================
-Figure                              Limit          r28                          Measured by
+Figure                              Limit          r29                          Measured by
 =================================== ============== ============================ =============================
-static drop at peak power           17.28 mV       6.31 mV                      sign-off's drop analysis
-drop at 1.25 times peak, VDD        21.6 mV        6.84 mV at (2157.1, 1202.0)  own supply check
-drop at 1.25 times peak, VSS        21.6 mV        7.88 mV at (2256.5, 1205.8)  own supply check
-current density, VDD                half the LEF   68% of the limit, on a Via1  own supply check
+static drop at peak power           17.28 mV       6.68 mV                      sign-off's drop analysis
+drop at 1.25 times peak, VDD        21.6 mV        7.28 mV at (2157.1, 1202.0)  own supply check
+drop at 1.25 times peak, VSS        21.6 mV        8.35 mV at (2256.5, 1205.8)  own supply check
+current density, VDD                half the LEF   71% of the limit, on a Via1  own supply check
                                                    cut at (1589.0, 1504.4)
-current density, VSS                half the LEF   87% of the limit, on a Via1  own supply check
+current density, VSS                half the LEF   91% of the limit, on a Via1  own supply check
                                                    cut at (1549.2, 1500.7)
 =================================== ============== ============================ =============================
 
@@ -594,7 +595,7 @@ power and measures current density segment by segment. Positions are in um.
 The worst drop is at the east end of the upper bank group, beside bank 3
 (beside bank 1 in r18, at the south-east corner in r05), and not in the
 middle band as we first expected. The worst current density is on single
-Via1 cuts just inside the north taps. The drop and current maps of r28 are
+Via1 cuts just inside the north taps. The drop and current maps of r29 are
 kept with the run records.
 
 Spare cells

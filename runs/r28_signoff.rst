@@ -80,6 +80,12 @@ clock and cells          pass: insertion 2.071 to 2.912 ns slow, hold cells 1.70
 TopMetal2 spacing        pass: no TopMetal2 drawn
 ======================== ==========================================================
 
+The release runs that followed on the same build use a testbench whose
+write-back agent changes the payload while valid is low, and the workload's
+power rose to 63.8 mW (r29 to r31). On r29's drop analysis the own supply
+check gave 7.28 mV (VDD) and 8.35 mV (VSS), and 71% and 91% of half the LEF
+limit (maps ``r29_*.png``).
+
 The maps are ``r28_VDD_drop.png``, ``r28_VSS_drop.png``,
 ``r28_VDD_current.png`` and ``r28_VSS_current.png``. ``r28_layout_grid.png``
 and ``layout_small.png`` show the macros, the grid and the spare clusters,

@@ -32,6 +32,9 @@ r25   routed, flow timing       01bcc4b        +0.063  n/a      +0.126  n/a     
 r26   routed GDS and sign-off   01bcc4b        +0.064  0        +0.126  4,328 global     0         1,632,309
 r27   routed, stopped           9250387        -0.037  n/a      +0.058  n/a              n/a       n/a
 r28   routed GDS and sign-off   0087a20        +0.052  0        +0.118  4,328 global     0         1,616,554
+r29   release sign-off, failed  755dbb4        +0.052  0        +0.118  4,328 global     0         1,616,554
+r30   power group, recorded     755dbb4        n/a     n/a      n/a     n/a              n/a       n/a
+r31   release sign-off          a94c05c        +0.052  0        +0.118  4,328 global     0         1,616,554
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -67,7 +70,12 @@ timing and logic groups. r26 is the whole sign-off of a clean checkout of
 01bcc4b, which passed, but its flow then read port paths 15 ps apart from
 sign-off, so the port budgets changed once more. r27 was stopped in its ECO
 (setup -0.037 ns). r28 is the whole sign-off of a clean checkout of 0087a20
-with ``--record``, and r29 the release run on its build.
+with ``--record``. r29 was the release run on its build at 755dbb4, which
+adds tests. Its record check failed on power, 63.8 mW against r28's
+61.3 mW, because the new write-back agent of the testbench changes the
+payload while valid is low. r30 renewed that figure in ``signoff.csv`` with
+``signoff run --only power --record``, and r31 is the release run at the
+commit that holds it.
 
 Records
 -------
