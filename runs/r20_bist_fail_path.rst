@@ -67,12 +67,12 @@ Memory BIST of the final netlist on a bad macro
 -----------------------------------------------
 
 We ran the netlist BIST check with the bad case of ``make own-checks-bad``
-on the final netlist of release 1.0, with the simulator command of the
-tools include:
+on the final netlist of release 1.0, with ``NETLIST_SIM`` set to the
+simulator command of the tools include (``tools/tools.mk``):
 
 .. code-block:: text
 
-   NETLIST_SIM="poppy sim -f {files} --top {top} -nospecify" python3 scripts/sim_mbist.py \
+   NETLIST_SIM="$NETLIST_SIM" python3 scripts/sim_mbist.py \
        /var/cache/mvm-final/clone/build/backend/final.v /var/cache/mvm-build/bist/mbist_bad \
        tests/cases/mbist_stuck_bit/faults.txt
 
