@@ -109,7 +109,8 @@ before is still crossing to the ring, and 92 lets a beat that follows the
 row-3 beat within a few cycles replace the row-3 entry of the left-column
 flops. By our reading of the RTL both can be seen at the ports, by a B
 response timed just after a STATUS read and by back-to-back write-back of
-two blocks. Neither case has been simulated, and neither test is written.
+two blocks. Neither case had been simulated at that point, and both are
+tested below (Mutants 17 and 92).
 
 The stuck-bit run in make and sign-off
 --------------------------------------
