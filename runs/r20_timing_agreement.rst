@@ -147,6 +147,15 @@ outputs still read easier than in sign-off for setup at the fast corner and
 hold at the slow one, which the comparison does not cover and where
 sign-off has over 0.3 ns to spare.
 
+On the release layout, run r28's database with its own sign-off folder,
+the comparison passed with every compared endpoint within 3.1 ps (setup at
+the slow corner: port paths 3.1 ps, internal 1.8 ps; hold at the fast
+corner: port paths 2.3 ps, internal 0.2 ps), and ``make timing-compare-bad``
+failed there by up to 227 ps, as it must::
+
+   timing comparison: PASS, every compared endpoint within 10.0 ps of sign-off
+   timing comparison: FAIL, 95 endpoints missing or more than 10.0 ps apart
+
 The ECO stage's setup target is 0.05 ns. Release 1.0 ended at +0.038 ns,
 and 0.05 ns keeps that margin above the 10 ps limit of the comparison.
 
