@@ -638,8 +638,8 @@ Cell               Count Typical use
 ``tiehi``          1     the cluster's own tie high
 ================== ===== ===================================================
 
-The 80 clusters are 1,280 cells and 23,224 um2, 1.5% of the cell area of
-run r18. Each takes two rows of about 38 um.
+The 80 clusters are 1,280 cells and 23,224 um2, 1.4% of the cell area of
+run r28 (1,616,554 um2). Each takes two rows of about 38 um.
 
 Placement
 ~~~~~~~~~
