@@ -603,6 +603,104 @@ that read a wrong value. Functional traffic must be stopped during BIST, and
 the block needs a frame start afterwards. No macro is accessed in the cycle
 before or after its ``A_BIST_EN`` changes.
 
+A start is taken only while busy reads 0, and a start while busy reads 1 is
+ignored. The ring edge that takes a start clears BIST_FAIL, and from that
+edge on busy reads 1. BIST_CTRL, BIST_FAIL and the test access port's BIST
+capture ({fail any, done, busy}, where fail any is the OR of BIST_FAIL) all
+show the same ring-side status.
+
+Run time
+~~~~~~~~
+
+All 12 macros run the same sequence side by side, one access per core cycle
+over addresses 0 to 255. The 64x64 macros take part at addresses 0 to 63 and
+are idle for the rest of each element. The core's done rises 2,564 core cycles
+after the core cycle that acknowledges the start (one cycle to enter, 2,560
+accesses, three to leave), so the run takes 19.28 us at 133 MHz.
+
+=============================================== ========================================
+Step                                            Time
+=============================================== ========================================
+ring edge that takes the start to acknowledge   the third core edge after it
+acknowledge to the core's done                  2,564 core cycles
+the core's done to done read on the ring side   the third ring edge after it
+=============================================== ========================================
+
+At 7.518 ns and 50 ns this puts done at the 388th ring edge after the edge
+that took the start, whatever the phase of the two clocks. In silicon each of
+the synchronizers on the way can add one cycle of its clock, so a tester
+should poll done rather than wait a fixed time, and give up after 400 ring
+cycles.
+
+Status around done
+~~~~~~~~~~~~~~~~~~
+
+The core raises done and drops busy on the same core edge, and both reach
+the ring through synchronizers of their own. Call ``k`` the ring edge at
+which the second stage of done's synchronizer first holds 1. BIST_FAIL is
+loaded from the wrappers at edge ``k + 1``, and done reads 1 from the same
+edge, so every read of BIST_CTRL and every capture that shows done = 1 shows
+the run's final fail bits. Busy reads 1 up to edge ``k + 1``.
+
+============================ ====== ====== ====================== ========================
+After ring edge              busy   done   BIST_FAIL              capture (failing/passing)
+============================ ====== ====== ====================== ========================
+the start, up to ``k - 1``   1      0      0                      ``001`` / ``001``
+``k``                        1      0      0                      ``001`` / ``001``
+``k + 1`` and later          0      1      the run's bits         ``110`` / ``010``
+============================ ====== ====== ====================== ========================
+
+Release 1.1 showed done from edge ``k`` with BIST_FAIL still 0 and busy 0,
+so one capture or read could show ``010`` for a failing macro. Release 1.2
+corrects that.
+
+In silicon busy's synchronizer can resolve one ring cycle before done's. A
+capture taken in that cycle reads ``000``, and a tester must therefore wait
+for done = 1 and never take busy = 0 alone as the end of a run. Simulation
+does not show this case, because no synchronizer there goes metastable.
+
+Resets and BIST
+~~~~~~~~~~~~~~~
+
+The reset rules of Clocks and resets apply to the BIST as to any traffic.
+
+============================= =====================================================================================
+Reset                         Effect on the BIST
+============================= =====================================================================================
+``core_rst_n`` during a run   The controller returns to idle at once, ``A_BIST_EN`` falls and the wrappers' fail bits
+                              clear. The run is lost. On the ring side busy reads 0 from the second ring edge after
+                              the reset falls, done stays 0 and BIST_FAIL stays 0, so BIST_CTRL reads 0 and the
+                              capture ``000``.
+                              A start whose request is still up on the ring side, its acknowledge not yet seen
+                              there, runs from the beginning once the core reset ends.
+``core_rst_n`` after done     The core's done and the wrappers' fail bits clear, and done reads 0 from the third ring
+                              edge after the reset falls. BIST_FAIL keeps the finished run's bits, so the capture
+                              reads ``100`` after a failing run and ``000`` after a passing one.
+``ring_rst_n`` during a run   The start request, BIST_FAIL, done and the test access port return to reset, and the
+                              core's run goes on. Busy reads 1 again from the fourth ring edge after ``ring_rst_n``
+                              rises (two for the reset synchronizer, two for busy's), and done and BIST_FAIL then
+                              show as in a run without reset.
+``ring_rst_n`` after done     BIST_FAIL and done clear. Busy reads 1 for one cycle from the fourth ring edge after
+                              ``ring_rst_n`` rises, and from the fifth edge on done reads 1 and BIST_FAIL holds the
+                              run's bits again, both from the same edge.
+both resets                   Every BIST register clears: BIST_CTRL and BIST_FAIL read 0 and the capture ``000``.
+============================= =====================================================================================
+
+A new start needs only busy = 0. A start written while the core is in reset
+waits in its handshake and runs once the core reset ends. After a ring reset
+the test access port holds IDCODE, so a BIST capture needs the BIST
+instruction first. The earliest capture samples the status at the 15th ring
+edge after ``ring_rst_n`` rises, and the first register read that the ring
+node accepts after a ring reset already finds busy's synchronizer filled.
+Two of these effects are not what a tester would expect:
+
+- A core reset during a run ends it without done. Busy = 0 with done = 0
+  after a start means that the run was lost, and only a new start gives a
+  result.
+- BIST_FAIL outlives a core reset while done does not, so after a core reset
+  fail any can read 1 with done 0. It is the result of the last run that
+  finished.
+
 Test access port
 ----------------
 
