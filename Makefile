@@ -150,6 +150,7 @@ signoff: handoff layout-pictures
 
 include flow/backend.mk
 include flow/pictures.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv
