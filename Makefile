@@ -151,6 +151,7 @@ signoff: handoff layout-pictures
 include flow/backend.mk
 include flow/pictures.mk
 include eco/eco.mk
+include scripts/compare_layers.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv

@@ -29,3 +29,70 @@ $(ECO_STAMP): $(FROZEN_SOURCES) $(ECO_PATCHES) eco/eco.mk
 		json.dump(design, open(src + "/design.json", "w"), indent=2)' $(ECO_SRC)
 	sed -i 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/*.f
 	touch $@
+
+# Synthesis of the patched RTL, which the ECO netlist is proved equal to
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/mvm.v
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+
+.PHONY: eco-synth eco eco-views eco-handoff eco-own-checks eco-picture
+
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_STAMP) $(SDC_FILES) $(SYNTH_SCRIPT)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTHESIZE) $(ECO_SYNTH_DIR) $(LANES) constraints/func.sdc $(ECO_RTL) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+
+# The metal-only edit and routing on release 1.1's finished database, then the
+# finish of release 1.1 on the result: antenna check, fill (none is missing),
+# DEF, netlist and GDS
+ECO_BACKEND := $(ECO_DIR)/backend
+ECO_ENV = ECO_BASE=$(BACKEND_DIR) ECO_OUT=$(ECO_BACKEND) SDC=$(BACKEND_SDC)
+
+$(ECO_BACKEND)/eco_metal.odb: $(BACKEND_DIR)/eco.done flow/eco_metal.tcl flow/settings.tcl flow/corners.tcl \
+		flow/extract.tcl | require-tools
+	mkdir -p $(ECO_BACKEND)
+	$(ECO_ENV) $(PNR) flow/eco_metal.tcl > $(ECO_BACKEND)/eco_metal.log 2>&1 \
+		|| { tail -20 $(ECO_BACKEND)/eco_metal.log; exit 1; }
+	grep -e '^eco:' $(ECO_BACKEND)/eco_metal.log
+
+$(ECO_BACKEND)/eco.done: $(ECO_BACKEND)/eco_metal.odb flow/finish.tcl
+	BACKEND_OUT=$(ECO_BACKEND) SDC=$(BACKEND_SDC) FINISH_FROM=$(ECO_BACKEND)/eco_metal.odb \
+		$(PNR) flow/finish.tcl > $(ECO_BACKEND)/finish.log 2>&1 || { tail -20 $(ECO_BACKEND)/finish.log; exit 1; }
+	grep -e 'Placed [0-9]* filler' -e 'Found [0-9]* net violations' $(ECO_BACKEND)/finish.log
+	touch $@
+
+eco: $(ECO_BACKEND)/eco.done
+
+# The spare list of release 1.1 with the use of each spare
+$(ECO_DIR)/flow/spare_cells.txt: $(FLOW_DIR)/spare_cells.txt $(ECO_BACKEND)/eco.done
+	mkdir -p $(@D)
+	{ echo "# Spare cells of release 1.2: instance, cell, lower left x and y in um, band, use. Written by eco/eco.mk"; \
+	  echo "# from the list of flow/spares.tcl and the record of flow/eco_metal.tcl."; \
+	  awk 'FNR == NR { if ($$1 == "spare") used[$$2] = 1; next } /^#/ { next } \
+		{ printf "%-28s %-18s %10s %9s %-12s %s\n", $$1, $$2, $$3, $$4, $$5, ($$1 in used) ? "used" : "free" }' \
+		$(ECO_BACKEND)/eco_metal.txt $(FLOW_DIR)/spare_cells.txt; } > $@
+
+$(ECO_DIR)/flow/scan_chains.txt: $(FLOW_DIR)/scan_chains.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+# Views, hand-off and own checks of the ECO database are those of release 1.1,
+# run by a second make on the ECO's folders. Its finished database is taken as
+# it stands, and a new one clears the views built from the last.
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_BACKEND)/eco.done BACKEND_DIR=$(ECO_BACKEND) FLOW_DIR=$(ECO_DIR)/flow \
+	HANDOFF_DIR=$(ECO_DIR)/handoff READBACK_DIR=$(ECO_DIR)/readback SIGNOFF_DIR=$(BUILD)/signoff/mvm_eco1
+
+$(ECO_DIR)/handoff.done: $(ECO_BACKEND)/eco.done $(ECO_DIR)/flow/spare_cells.txt $(ECO_DIR)/flow/scan_chains.txt \
+		flow/views.tcl flow/extract.tcl scripts/handoff_sdc.tcl scripts/pin_order.py
+	rm -rf $(ECO_DIR)/handoff $(ECO_BACKEND)/views.done $(ECO_BACKEND)/views
+	$(ECO_MAKE) handoff
+	touch $@
+
+eco-views eco-handoff: $(ECO_DIR)/handoff.done
+
+eco-picture: $(ECO_BACKEND)/eco.done
+	$(ECO_MAKE) picture
+
+eco-own-checks: $(ECO_DIR)/handoff.done
+	$(ECO_MAKE) own-checks
