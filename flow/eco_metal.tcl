@@ -238,8 +238,11 @@ foreach net [dict values $changed] {
         odb::dbWire_destroy [$net getWire]
     }
 }
+# The new wires keep to Metal2 and Metal3, one layer in each direction, so
+# that only those two metal masks and the first two via masks change
+set_routing_layers -signal Metal2-Metal3
 global_route -end_incremental
-detailed_route -output_drc $out/eco_metal_drc.rpt -verbose 1
+detailed_route -output_drc $out/eco_metal_drc.rpt -verbose 1 -first_nets [lsort [dict keys $changed]]
 puts "eco: [dict size $changed] nets routed again: [lsort [dict keys $changed]]"
 
 # Record of the change
