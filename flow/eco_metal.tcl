@@ -209,8 +209,11 @@ proc reconnect {iterm net} {
         $iterm disconnect
     }
     $iterm connect $net
-    puts [format "eco: %s/%s from %s to %s" [$inst getName] [[$iterm getMTerm] getName] $old_name [$net getName]]
+    set line [format "%s/%s from %s to %s" [$inst getName] [[$iterm getMTerm] getName] $old_name [$net getName]]
+    lappend ::moved_pins $line
+    puts "eco: $line"
 }
+set ::moved_pins {}
 
 # done from done_seen
 reconnect $done_pin $done_seen
@@ -253,6 +256,9 @@ foreach inst [list $spare_inverter $spare_aoi] {
     lassign [$inst getLocation] x y
     puts $record [format "spare %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+foreach line $::moved_pins {
+    puts $record "pin $line"
 }
 foreach name [lsort [dict keys $changed]] {
     puts $record "net $name"
