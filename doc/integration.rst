@@ -40,15 +40,24 @@ Clock          func       shift        Relation
 is synchronized or handshaken inside the block, so the chip may take the
 clocks from unrelated sources.
 
-The insertion delay from each clock pin to the block's registers is given
-below, so the chip's clock tree can balance the block against its
-neighbours. The port registers are listed apart, because the port budgets
-count from their mean arrival (see Port budgets). The macro
-clock pins are clocked at least 1.2 ns ahead of the registers that launch
-into them at the slow corner, and are not counted here. The limit is 3.0 ns
-at the slow corner.
+The insertion delay of each clock to the block's registers is given below,
+so the chip's clock tree can balance the block against its neighbours. The
+range over all registers runs from the earliest early arrival to the latest
+late one, with the 5% derates, and the limit of 3.0 ns at the slow corner
+applies to it. The port budgets count from the mean arrival over all
+registers, where each register is taken midway between its early and late
+arrival. That is its arrival without the derates (see Port budgets). The
+port registers are listed apart, as midway arrivals, because they must stay
+close to that mean. The macro clock pins are clocked at least 1.2 ns ahead
+of the registers that launch into them at the slow corner, and are not
+counted here.
 
-.. list-table:: Clock insertion delay, run r28 (release 1.1, own clock check on the final layout)
+Every figure counts from the edge at the input of the ``sg13g2_buf_4`` that
+the constraints place in front of each input pin, clock pins included. That
+edge reaches the ``core_clk`` pin 0.095 ns later at the slow corner and
+0.040 ns later at the fast one, with a slew of 0.134 ns and 0.054 ns.
+
+.. list-table:: Clock insertion delay, layout of run r28 (release 1.1), own clock check of run r32
    :header-rows: 1
    :widths: 14 16 26 26 18
 
@@ -56,44 +65,52 @@ at the slow corner.
      - Corner
      - All registers
      - Port registers
-     - Port mean
+     - Mean
    * - ``core_clk``
      - slow_1p08V_125C
      - 2.071 to 2.912 ns (13,463)
-     - 2.404 to 2.640 ns (1,583)
-     - 2.515 ns
+     - 2.263 to 2.484 ns (1,583)
+     - 2.380 ns
    * - ``ring_clk``
      - slow_1p08V_125C
      - 1.126 to 1.806 ns (547)
-     - 1.274 to 1.552 ns (43)
-     - 1.310 ns
+     - 1.201 to 1.465 ns (43)
+     - 1.359 ns
    * - ``core_clk``
      - fast_1p32V_m40C
      - 0.875 to 1.284 ns (13,463)
-     - 1.020 to 1.184 ns (1,583)
-     - 1.091 ns
+     - 0.953 to 1.107 ns (1,583)
+     - 1.023 ns
    * - ``ring_clk``
      - fast_1p32V_m40C
      - 0.482 to 0.934 ns (547)
-     - 0.552 to 0.762 ns (43)
-     - 0.585 ns
+     - 0.518 to 0.715 ns (43)
+     - 0.633 ns
 
-The clock check does not measure the typical corner. There, sign-off's
-mean clock arrival at the port registers in r28 is 1.526 ns for
+The chip's tree should clock the registers beside the block at sign-off's
+mean arrival, which the budgets count from. In r28 that is 2.382 ns for
+``core_clk`` at the slow corner and 1.024 ns at the fast one, or 2.287 ns
+and 0.985 ns after the edge reaches the ``core_clk`` pin. The clock check
+reads the kit's own copy of the cell Liberty, and sign-off reads the flow
+platform's copy, so the check's mean is 1.3 ps earlier. Release 1.1 listed
+2.515 ns and 1.091 ns as the mean, which were the late arrivals averaged
+over the port registers. A tree balanced to those figures would be 0.133 ns
+late at the slow corner and 0.067 ns late at the fast one (run record r32,
+section Which figure the chip needs). The clock check does not measure the
+typical corner. There sign-off's mean arrival in r28 is 1.526 ns for
 ``core_clk`` and 0.901 ns for ``ring_clk``, and ``mvm_typ.lib`` carries
-``core_clk`` paths from 0.538 ns (an SRAM clock pin) to 1.689 ns. Sign-off's
-mean and the own check's differ for ``core_clk`` (2.382 ns against
-2.515 ns at the slow corner, 1.024 ns against 1.091 ns at the fast one), and
-we have not traced why. The budgets follow sign-off's, so the chip's tree
-should clock the registers beside the block at sign-off's mean arrival. The
-timing models' latest clock path lies 0.14 ns (slow) and 0.12 ns (fast)
-after it, and a chip balanced to that path would see ``md_resp_ready`` miss
-its budget by 33 ps and two outputs miss hold by 13 and 17 ps (the
-read-back record in ``runs/``). For ``ring_clk``
+``core_clk`` paths from 0.538 ns (an SRAM clock pin) to 1.689 ns. The timing
+models' latest clock path lies 0.14 ns (slow) and 0.12 ns (fast) after
+sign-off's mean, and a chip balanced to that path would see
+``md_resp_ready`` miss its budget by 33 ps and two outputs miss hold by 13
+and 17 ps (the read-back record in ``runs/``). For ``ring_clk``
 sign-off counts them from a reference register that arrives 0.05 to 0.07 ns
 after its mean (1.434 ns slow, 0.967 ns typical, 0.687 ns fast), which is
 small against the ring's 25 ns budgets. The counts in parentheses are the
 registers measured, and the ``core_clk`` count includes the 160 spare flops.
+Sign-off's own list of port registers holds 1,596 for ``core_clk`` and 45
+for ``ring_clk``. The 13 more for ``core_clk`` are flops at the ends of its
+scan chains.
 
 Resets
 ------
@@ -310,15 +327,17 @@ Port budgets
 ------------
 
 A budget is the time left outside the block, counted from the mean clock
-arrival at the block's port registers at the corner being timed. For an
-input the chip's launch, wire and pin arrival must fit in the budget after
-that mean arrival. For an output the chip has the budget from the pin to its
-capturing register, against the same reference. Take a ``cs_`` input at the
-slow corner in run r28: sign-off finds the core port registers clocked on
-average 2.382 ns after the edge at ``core_clk``, so the input must reach its
-pin 3.4 ns later, 5.782 ns after the edge at the block's clock pin. A chip
-register whose own clock arrives with the block's port registers has
-3.4 ns for its clock-to-output and the wire.
+arrival at the block's registers at the corner being timed (see Clocks). For
+an input the chip's launch, wire and pin arrival must fit in the budget
+after that mean arrival. For an output the chip has the budget from the pin
+to its capturing register, against the same reference. Take a ``cs_`` input
+at the slow corner in run r28. Sign-off finds the ``core_clk`` registers
+clocked on average 2.287 ns after the edge reaches the block's ``core_clk``
+pin, so the input must reach its pin 3.4 ns later, 5.687 ns after that edge.
+A chip register whose own clock arrives with that mean has 3.4 ns for its
+clock-to-output and the wire. The balance is made on arrivals without
+derates, because the block's timing and the chip's both apply the 5%
+derates to their own trees.
 
 Every input is timed as driven by an ``sg13g2_buf_4`` and every output into
 20 fF, so the chip's first and last gates must stand close to the pins.

@@ -35,6 +35,7 @@ r28   routed GDS and sign-off   0087a20        +0.052  0        +0.118  4,328 gl
 r29   release sign-off, failed  755dbb4        +0.052  0        +0.118  4,328 global     0         1,616,554
 r30   power group, recorded     755dbb4        n/a     n/a      n/a     n/a              n/a       n/a
 r31   release sign-off          a94c05c        +0.052  0        +0.118  4,328 global     0         1,616,554
+r32   clock check on r28        0087a20        n/a     n/a      n/a     n/a              n/a       n/a
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -75,7 +76,8 @@ adds tests. Its record check failed on power, 63.8 mW against r28's
 61.3 mW, because the new write-back agent of the testbench changes the
 payload while valid is low. r30 renewed that figure in ``signoff.csv`` with
 ``signoff run --only power --record``, and r31 is the release run at the
-commit that holds it.
+commit that holds it. r32 ran the own clock check, corrected to give the mean
+arrival that the budgets count from, on r28's build.
 
 Records
 -------
@@ -95,3 +97,4 @@ Records
    r21_r25_spares
    r28_signoff
    release_1_1
+   r32_mean_arrival

@@ -67,10 +67,13 @@ if {[info exists ::env(CHECK_CORNER)]} {
         return $arrival
     }
 
+    # The budgets count from the mean of every register, each midway between its
+    # early and late arrival, which is the arrival without the 5% derates
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
         set latest 0.0
         set earliest 1e9
+        set total 0.0
         set count 0
         foreach pin [get_pins -hierarchical */CLK] {
             if {![get_property $pin is_register_clock]} {
@@ -87,9 +90,13 @@ if {[info exists ::env(CHECK_CORNER)]} {
             if {$early < $earliest} {
                 set earliest $early
             }
+            set total [expr {$total + ($late + $early) / 2.0}]
             incr count
         }
         puts [format "INSERTION %s %s %d %.4f %.4f" $corner $clock_name $count $earliest $latest]
+        if {$count} {
+            puts [format "MEAN %s %s %d %.4f" $corner $clock_name $count [expr {$total / $count}]]
+        }
     }
 
     # Port registers: those that a port reaches, or that reach a port
@@ -123,11 +130,10 @@ if {[info exists ::env(CHECK_CORNER)]} {
                     || [lsearch -exact [get_name [get_property $pin clocks]] $clock_name] < 0} {
                 continue
             }
-            lappend arrivals [latency $pin $clock max]
+            lappend arrivals [expr {([latency $pin $clock max] + [latency $pin $clock min]) / 2.0}]
         }
         if {[llength $arrivals]} {
-            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-            puts [format "PORTSKEW %s %s %d %.4f %.4f %.4f" $corner $clock_name [llength $arrivals] $mean \
+            puts [format "PORTS %s %s %d %.4f %.4f" $corner $clock_name [llength $arrivals] \
                 [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
         }
     }
@@ -283,9 +289,12 @@ foreach corner {slow fast} {
                 lappend problems "$clock clocks no register at the $corner corner"
             }
         }
-        if {[regexp {^PORTSKEW (\S+) (\S+) (\d+) (\S+) (\S+) (\S+)} $line -> _ clock count mean earliest latest]} {
-            note [format "port registers %s %s: %d, latency %.3f to %.3f ns, mean %.3f ns" \
-                $corner $clock $count $earliest $latest $mean]
+        if {[regexp {^MEAN (\S+) (\S+) (\d+) (\S+)} $line -> _ clock count mean]} {
+            note [format "mean arrival %s %s: %.3f ns over %d registers, midway between early and late" \
+                $corner $clock $mean $count]
+        }
+        if {[regexp {^PORTS (\S+) (\S+) (\d+) (\S+) (\S+)} $line -> _ clock count earliest latest]} {
+            note [format "port registers %s %s: %d, midway %.3f to %.3f ns" $corner $clock $count $earliest $latest]
         }
         if {[string match "*FAIL*" $line]} {
             lappend problems "$corner corner: $line"
