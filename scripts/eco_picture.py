@@ -195,6 +195,48 @@ def vias(layout, metal, window):
     return cuts
 
 
+def outline(box, width, dbu):
+    """Frame of the box, width um wide, as a region."""
+    return db.Region(box.to_itype(dbu)) - db.Region(box.enlarged(-width, -width).to_itype(dbu))
+
+
+def place_labels(annotation, labels, frame, row_pitch, sides=("above", "below")):
+    """Instance names in rows beside the frame, each with a leader to its cell.
+
+    Returns the number of rows used above and below the frame.
+    """
+    scale = annotation.scale
+    character = annotation.glyph[0] * scale
+    rows = {side: [] for side in sides}
+    for name, box in sorted(labels, key=lambda item: item[1].center().x):
+        width = annotation.text_width(name) + 2 * character
+        left = min(max(box.center().x - width / 2, frame.left), frame.right - width)
+        placed = False
+        for depth in range(8):
+            for side in sides:
+                while len(rows[side]) <= depth:
+                    rows[side].append(frame.left)
+                if left < rows[side][depth]:
+                    continue
+                rows[side][depth] = left + width
+                if side == "above":
+                    y = frame.top + (depth + 0.8) * row_pitch
+                    target = box.top
+                else:
+                    y = frame.bottom - (depth + 0.8) * row_pitch
+                    target = box.bottom
+                annotation.swatch("leader", db.DBox(box.center().x - 0.5 * scale, min(target, y),
+                                                    box.center().x + 0.5 * scale, max(target, y)))
+                annotation.write(name, left + width / 2, y)
+                placed = True
+                break
+            if placed:
+                break
+        if not placed:
+            fail(f"no room for the label of {name}")
+    return [sum(1 for end in rows.get(side, []) if end > frame.left) for side in ("above", "below")]
+
+
 def draw(arguments):
     started = time.monotonic()
     record = read_record(arguments.record)
@@ -327,36 +369,43 @@ def draw(arguments):
     line = annotation.line_height()
     row_pitch = 1.6 * line
 
-    # Instance names in rows above and below the window, each with a leader to
-    # its cell, because the cells are a few pixels high and lie close together
-    rows = {"above": [], "below": []}
-    for name, box in sorted(labels, key=lambda item: item[1].center().x):
-        width = annotation.text_width(name) + 2 * character
-        left = min(max(box.center().x - width / 2, window.left), window.right - width)
-        placed = False
-        for depth in range(8):
-            for side in ("above", "below"):
-                while len(rows[side]) <= depth:
-                    rows[side].append(window.left)
-                if left >= rows[side][depth]:
-                    rows[side][depth] = left + width
-                    sign = 1 if side == "above" else -1
-                    edge = window.top if side == "above" else window.bottom
-                    y = edge + sign * (depth + 0.8) * row_pitch
-                    target = box.top if side == "above" else box.bottom
-                    leader = db.DBox(box.center().x - 0.5 * scale, min(target, y), box.center().x + 0.5 * scale, max(target, y))
-                    annotation.swatch("leader", leader)
-                    annotation.write(name, left + width / 2, y)
-                    placed = True
-                    break
-            if placed:
-                break
-        if not placed:
-            fail(f"no room for the label of {name}")
-    above = sum(1 for end in rows["above"] if end > window.left)
-    below = sum(1 for end in rows["below"] if end > window.left)
+    # Cluster enlarged under the window, since its cells are a few pixels wide
+    # at the scale of the whole window
+    cluster_box = db.DBox()
+    for name in cluster:
+        cluster_box += instances[name].dbbox()
+    cluster_box = cluster_box.enlarged(3.0, 3.0)
+    magnification = min(0.6 * window.width() / cluster_box.width(), 0.8 * window.height() / cluster_box.height())
+    detail = layout.create_cell("detail")
+    clip = db.Region(cluster_box.to_itype(dbu))
+    for name, *_ in LAYERS:
+        detail.shapes(layers[name]).insert((db.Region(picture.shapes(layers[name])) & clip).moved(-clip.bbox().p1.to_v()))
+    picture.shapes(layers["leader"]).insert(outline(cluster_box, scale, dbu))
+
+    # Names in the window: the reconnected gates and the cluster
+    marked = [(name, box) for name, box in labels if name not in spares]
+    marked.append((f"{record['cluster']}, enlarged below", cluster_box))
+    above, below = place_labels(annotation, marked, window, row_pitch)
     for label, box in macros:
         annotation.write(label, box.center().x, box.center().y)
+
+    # The enlarged cluster, framed, with the names of its used cells above it
+    detail_width = magnification * cluster_box.width()
+    detail_height = magnification * cluster_box.height()
+    inner = [(name, box) for name, box in labels if cluster_box.contains(box.center())]
+    label_rows = 1 + len(inner)
+    detail_top = window.bottom - (below + label_rows + 0.5) * row_pitch
+    detail_left = window.right - detail_width
+    origin = db.DVector(detail_left, detail_top - detail_height)
+    placement = db.DCplxTrans(magnification, 0, False, origin)
+    picture.insert(db.DCellInstArray(detail.cell_index(), placement))
+    detail_frame = db.DBox(detail_left, detail_top - detail_height, window.right, detail_top)
+    annotation.insert("leader", outline(detail_frame, scale, dbu))
+    enlarged = [(name, placement * box.moved(-cluster_box.p1.to_v())) for name, box in inner]
+    place_labels(annotation, enlarged, detail_frame, row_pitch, sides=("above",))
+    annotation.write(f"{record['cluster']} enlarged {magnification:.1f} times", detail_left,
+                     detail_frame.bottom - 0.8 * row_pitch, anchor="left")
+    below = (window.bottom - detail_frame.bottom) / row_pitch + 1
 
     # Legend under the labels, the scale bar at the right of the first row
     legend = [
