@@ -45,6 +45,6 @@ eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep -m1 'Verdict:' equiv.log | sed 's/.*Verdict: //'
 case $status in
   0) : > "$points" ;;
-  1) grep -o 'Found difference for PO: [^ ]*' equiv.log | sed -e 's/.*PO: //' -e 's/:data$//' | sort > "$points" ;;
+  1) grep -o 'Found difference for PO: [^ ]*' equiv.log | sed -e 's/.*PO: //' -e 's/:data$//' | LC_ALL=C sort > "$points" ;;
   *) echo "equivalence gave no verdict (exit $status), see $work/equiv.log"; exit 1 ;;
 esac
