@@ -96,3 +96,24 @@ eco-picture: $(ECO_BACKEND)/eco.done
 
 eco-own-checks: $(ECO_DIR)/handoff.done
 	$(ECO_MAKE) own-checks
+
+# Equivalence both ways. The ECO netlist must equal the patched RTL. Against
+# release 1.1's netlist, which its sign-off proved equal to the frozen RTL, it
+# must differ at exactly the registers that eco/frozen_differences.txt lists.
+# The bad case compares release 1.1's netlist with itself, which must fail that
+# list.
+.PHONY: eco-equiv eco-equiv-frozen eco-equiv-frozen-bad
+
+eco-equiv: $(ECO_BACKEND)/eco.done $(ECO_NETLIST)
+	$(EQUIV_JOB) $(ECO_DIR)/equiv $(ECO_BACKEND)/final.v $(LANES) $(ECO_RTL)
+
+eco-equiv-frozen: $(ECO_BACKEND)/eco.done eco/frozen_differences.txt
+	$(EQUIV_DIFF) $(ECO_DIR)/equiv_frozen $(BACKEND_DIR)/final.v $(ECO_BACKEND)/final.v $(ECO_DIR)/equiv_frozen/points.txt
+	grep -v '^#' eco/frozen_differences.txt | diff - $(ECO_DIR)/equiv_frozen/points.txt
+	@echo "the ECO differs from release 1.1 at exactly the $$(grep -vc '^#' eco/frozen_differences.txt) registers intended"
+
+eco-equiv-frozen-bad: $(BACKEND_DIR)/eco.done eco/frozen_differences.txt
+	$(EQUIV_DIFF) $(ECO_DIR)/equiv_frozen_bad $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.v $(ECO_DIR)/equiv_frozen_bad/points.txt
+	@if grep -v '^#' eco/frozen_differences.txt | cmp -s - $(ECO_DIR)/equiv_frozen_bad/points.txt; then \
+		echo "the difference check passed release 1.1 against itself"; exit 1; fi
+	@echo "the difference check failed release 1.1 against itself ($$(wc -l < $(ECO_DIR)/equiv_frozen_bad/points.txt) points differ), as it must"
