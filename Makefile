@@ -138,20 +138,24 @@ ci:
 ci-signoff:
 	$(SIGNOFF) run signoff/mvm.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
-# The sign-off command and the project's own checks both run, and the target
-# fails if either failed. SIGNOFF_FLAGS takes --record or --release.
+# The sign-off command and the project's own checks run on release 1.1 and on
+# the ECO of release 1.2, and the target fails if any of them failed.
+# SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
-signoff: handoff layout-pictures
+signoff: handoff layout-pictures eco-handoff eco-synth
 	@status=""; \
 	$(SIGNOFF) run signoff/mvm.toml $(SIGNOFF_FLAGS) || status="$$status sign-off"; \
 	$(MAKE) --no-print-directory own-checks || status="$$status own-checks"; \
+	$(SIGNOFF) run signoff/mvm_eco1.toml $(SIGNOFF_FLAGS) || status="$$status eco-sign-off"; \
+	$(MAKE) --no-print-directory eco-checks || status="$$status eco-checks"; \
 	if [ -n "$$status" ]; then echo "failed:$$status"; exit 1; fi; \
-	echo "sign-off and own checks passed"
+	echo "sign-off and own checks passed on release 1.1 and on the ECO"
 
 include flow/backend.mk
 include flow/pictures.mk
 include eco/eco.mk
 include scripts/compare_layers.mk
+include scripts/eco_picture.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv

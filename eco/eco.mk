@@ -65,6 +65,8 @@ $(ECO_BACKEND)/eco.done: $(ECO_BACKEND)/eco_metal.odb flow/finish.tcl
 eco: $(ECO_BACKEND)/eco.done
 
 # The spare list of release 1.1 with the use of each spare
+$(FLOW_DIR)/spare_cells.txt $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/place.odb ;
+
 $(ECO_DIR)/flow/spare_cells.txt: $(FLOW_DIR)/spare_cells.txt $(ECO_BACKEND)/eco.done
 	mkdir -p $(@D)
 	{ echo "# Spare cells of release 1.2: instance, cell, lower left x and y in um, band, use. Written by eco/eco.mk"; \
@@ -117,3 +119,24 @@ eco-equiv-frozen-bad: $(BACKEND_DIR)/eco.done eco/frozen_differences.txt
 	@if grep -v '^#' eco/frozen_differences.txt | cmp -s - $(ECO_DIR)/equiv_frozen_bad/points.txt; then \
 		echo "the difference check passed release 1.1 against itself"; exit 1; fi
 	@echo "the difference check failed release 1.1 against itself ($$(wc -l < $(ECO_DIR)/equiv_frozen_bad/points.txt) points differ), as it must"
+
+$(ECO_BACKEND)/final.v $(ECO_BACKEND)/final.def $(ECO_BACKEND)/mvm.gds $(ECO_BACKEND)/eco_metal.txt: $(ECO_BACKEND)/eco.done ;
+
+include eco/checks.mk
+include eco/bench.mk
+
+# The project's own checks of release 1.2, each run even when an earlier one
+# fails. Bad cases are among them, since each must fail for make to pass.
+ECO_CHECKS = eco-own-checks check-mbist-capture check-mbist-capture-frozen check-mbist-capture-bad \
+	layer-compare layer-compare-bad layer-compare-metal eco-equiv eco-equiv-frozen eco-equiv-frozen-bad \
+	eco-area-picture eco-area-picture-bad eco-bench-faults eco-bench-frozen
+
+.PHONY: eco-checks
+eco-checks:
+	@failed=""; \
+	for check in $(ECO_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO checks failed:$$failed"; exit 1; fi; \
+	echo "ECO checks passed"
