@@ -123,7 +123,7 @@ early: $(FLOW_DIR)/place.odb
 ci-flow: place timing check-floorplan check-floorplan-bad
 
 # Every step runs, and the last line counts them
-CI_STEPS = ci-signoff ci-flow equiv early bench-faults
+CI_STEPS = ci-signoff ci-flow equiv early bench-faults eco-bench-faults eco-bench-frozen
 ci:
 	@passed=0; failed=0; names=""; \
 	for step in $(CI_STEPS); do \
@@ -135,8 +135,17 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-signoff:
-	$(SIGNOFF) run signoff/mvm.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
+# Release 1.1 and the patched design of release 1.2 side by side, since
+# neither keeps the cores busy alone
+CI_GROUPS = lock,design,bench,coverage,mutants
+ci-signoff: eco-src
+	@mkdir -p $(BUILD)/signoff; \
+	$(SIGNOFF) run signoff/mvm_eco1.toml --only $(CI_GROUPS) -j 7 --out $(BUILD)/signoff/ci_eco \
+		> $(BUILD)/signoff/ci_eco.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run signoff/mvm.toml --only $(CI_GROUPS) -j 7 --out $(BUILD)/signoff/ci; status=$$?; \
+	wait $$eco; eco_status=$$?; \
+	cat $(BUILD)/signoff/ci_eco.log; \
+	test $$status -eq 0 && test $$eco_status -eq 0
 
 # The sign-off command and the project's own checks run on release 1.1 and on
 # the ECO of release 1.2, and the target fails if any of them failed.
