@@ -407,7 +407,12 @@ ring chain, 547. The 160 spare flops are spread over chains 0 to 6.
 
 Memory BIST of all 12 macros is started from the ring or from the TAP, and
 needs ``test_mode`` at 0 and no functional traffic. After BIST the block
-needs a frame start before it serves lists again.
+needs a frame start before it serves lists again. A run takes 2,564 core
+cycles from the start's acknowledge, and done shows at the 388th ring edge
+after the start at 133 and 20 MHz. A tester should poll done and give up
+after 400 ring cycles, and take the result from the capture or read that
+shows done = 1, never from one that shows only busy = 0 (Memory BIST in the
+interface specification).
 
 Spare cells
 -----------
@@ -421,7 +426,9 @@ are named ``spare_NN_CELL_K``. ``mvm_spares.txt`` lists each with its cell,
 position and band of the floorplan.
 
 Every gate input is tied to its cluster's ``tielo`` and the outputs are
-open. The spare flops are clocked from the nearest leaf of the core clock
+open. Release 1.2 uses two of them, ``spare_08_inv_1`` and
+``spare_08_a21oi_1``, whose inputs are cut from the tie net, and its
+``mvm_spares.txt`` marks each spare cell used or free. The spare flops are clocked from the nearest leaf of the core clock
 tree, their reset is tied inactive, and they lie on the scan chains, so a
 change that uses one needs no new clock or scan wiring. A change to the
 block goes back through the block's own flow and sign-off, and the chip
@@ -430,7 +437,9 @@ gets new views.
 Hand-off views
 --------------
 
-``make handoff`` writes these files into ``build/handoff/``. The corners are
+``make eco-handoff`` writes the views of release 1.2 into
+``build/eco/handoff/``, and ``make handoff`` those of release 1.1 into
+``build/handoff/``. The corners are
 slow_1p08V_125C (slow), typ_1p20V_25C (typ) and fast_1p32V_m40C (fast).
 
 ========================= ============================================================
@@ -450,7 +459,8 @@ File                      Contents
 ``mvm_mbist.sdc``         constraints of the memory BIST mode
 ``mvm_shift.sdc``         constraints of the scan shift mode
 ``mvm_pins.txt``          name, edge, layer, position and order of every pin
-``mvm_spares.txt``        every spare cell, with its cell, position and band
+``mvm_spares.txt``        every spare cell, with its cell, position and band, and in
+                          release 1.2 whether it is used
 ========================= ============================================================
 
 Each timing model is written with only its own corner loaded, because a
@@ -462,3 +472,26 @@ unit, as sign-off reads the corners. Each SDC stands alone: it gives the
 clocks, the budgets, the drivers and the loads as numbers and sources
 nothing from a tool installation. None of these
 files is committed.
+
+What release 1.2 changes for the chip
+-------------------------------------
+
+Release 1.2 is a metal-only change of release 1.1. It corrects the memory
+BIST status that the ring and the test access port show (Memory BIST in the
+interface specification), and the chip sees nothing else of it:
+
+- Pins, pin order, outline, abstract and the three SDC files are those of
+  1.1. The LEF and the SDC files are byte for byte the same, and the pin
+  list differs only in its header line.
+- No cell was added, removed, moved or resized, and no filler changed.
+  The GDS differs from 1.1's on Metal2, Metal3, Via1 and Via2 alone, so a
+  chip that has taped out 1.1 needs those four masks again.
+- The timing models differ from 1.1's by at most 0.17 ps on the core clock's
+  arcs and 0.01 ps on the ring data ports. The test access port's inputs
+  move most, ``tap_tdi`` by 3.4 ps (slow) and 1.5 ps (fast) and ``tap_tms``
+  by 2.7 and 0.9 ps, against their budgets of half the 50 ns ring period.
+  The figures compare the views of run r28 with those of the ECO's build.
+- The clock tree is that of 1.1, so the mean arrival to balance to is
+  unchanged.
+- A tester must wait for BIST done before it reads the result, as the
+  scan and memory BIST section above says.
