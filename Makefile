@@ -165,6 +165,7 @@ include flow/pictures.mk
 include eco/eco.mk
 include scripts/compare_layers.mk
 include scripts/eco_picture.mk
+include scripts/eco_neighbours.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv
