@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only ECO of release 1.1. Its layout is 1.1's
+finished database with two spare cells and seven nets rewired, and its RTL
+is 1.1's with the change in ``eco/rtl_bist_status.patch``. The frozen
+sources of 1.1 are unchanged, and ``make`` still rebuilds 1.1's database
+exactly (eco/README.rst says how).
+
+What is new:
+
+* The memory BIST's ring-side status shows done only together with the
+  run's final fail bits. In 1.1 a TAP capture or a BIST_CTRL read in the
+  ring cycle in which done first showed could read fail any 0 for a failing
+  macro, and a tester that took the result from that capture passed a bad
+  part. Done now comes from the register that the fail-loading edge sets,
+  and busy stays 1 until then, so no capture between the start and done
+  reads ``000`` in simulation.
+* The specification gives the BIST run time (2,564 core cycles from the
+  acknowledge; done at the 388th ring edge after the start at 133 and
+  20 MHz), the status in each ring cycle around done, and what each reset
+  does to a run (Memory BIST in the interface specification).
+* The change is made in metal on 1.1's database (``flow/eco_metal.tcl``):
+  one NAND input moves, and the inverter and AOI gate of spare cluster
+  ``spare_08`` form the new busy. Only Metal2, Metal3, Via1 and Via2
+  change, and no cell is added, removed, moved or resized.
+* Sign-off has a configuration of its own for the ECO,
+  ``signoff/mvm_eco1.toml``, with the locked limits, a frozen table from
+  1.1's database and the ECO's own goals. ``make signoff`` runs both.
+* New checks: the testbench polls the TAP capture in every ring cycle around
+  done for every macro and both stuck polarities and goes through the reset
+  cases (``eco/tests.rst``); the netlist capture check does the same on the
+  final netlist; a GDS layer comparison shows which layers changed and fails
+  on any base layer; the ECO netlist is proved equal to the patched RTL and
+  differs from 1.1's at exactly the 17 registers that read busy or done.
+  Mutants 7 and 99 are now caught.
+* The mean clock arrival that the chip balances to is traced: sign-off's
+  2.382 ns (slow) is the mean over every register midway between early and
+  late, and the own clock check now computes the same (run r32's record).
+
+How releases 1.0 and 1.1 are rebuilt: 1.1's database is rebuilt by any
+later commit, since ``make`` builds it before the ECO. Commit a94c05c is
+release 1.1 itself. Release 1.0 is commit 1083227, built in a folder of its
+own (``git worktree add ../mvm-1.0 1083227``, then ``make signoff``).
+
+Known limits of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* In silicon busy's synchronizer can resolve one ring cycle before done's,
+  and a capture in that cycle reads ``000``. A tester must wait for done,
+  not for busy to fall. Simulation does not show this case.
+* A core reset during a run ends it without done, and BIST_FAIL keeps the
+  last finished run's bits across a core reset while done falls.
+* The nearest spare cluster lay 350 um from the gates, so the new wires are
+  long. They are on the ring clock, where that costs nothing that matters.
+* The limits of 1.1 below still hold, except the BIST capture, which 1.2
+  corrects, and the surviving mutants 7 and 99.
+
 Release 1.1
 -----------
 
