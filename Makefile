@@ -136,13 +136,14 @@ ci:
 	test $$failed -eq 0
 
 # Release 1.1 and the patched design of release 1.2 side by side, since
-# neither keeps the cores busy alone
-CI_GROUPS = lock,design,bench,coverage,mutants
+# neither keeps the cores busy alone. Release 1.1's RTL and bench are frozen,
+# so its mutants, which would take CI well past 20 minutes beside 1.2's, are
+# left to make signoff.
 ci-signoff: eco-src
 	@mkdir -p $(BUILD)/signoff; \
-	$(SIGNOFF) run signoff/mvm_eco1.toml --only $(CI_GROUPS) -j 7 --out $(BUILD)/signoff/ci_eco \
+	$(SIGNOFF) run signoff/mvm_eco1.toml --only lock,design,bench,coverage,mutants -j 9 --out $(BUILD)/signoff/ci_eco \
 		> $(BUILD)/signoff/ci_eco.log 2>&1 & eco=$$!; \
-	$(SIGNOFF) run signoff/mvm.toml --only $(CI_GROUPS) -j 7 --out $(BUILD)/signoff/ci; status=$$?; \
+	$(SIGNOFF) run signoff/mvm.toml --only lock,design,bench,coverage -j 6 --out $(BUILD)/signoff/ci; status=$$?; \
 	wait $$eco; eco_status=$$?; \
 	cat $(BUILD)/signoff/ci_eco.log; \
 	test $$status -eq 0 && test $$eco_status -eq 0
