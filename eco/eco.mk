@@ -96,8 +96,16 @@ eco-views eco-handoff: $(ECO_DIR)/handoff.done
 eco-picture: $(ECO_BACKEND)/eco.done
 	$(ECO_MAKE) picture
 
+# Each check is called by the second make itself, because make does not pass
+# -o down a level: own-checks' own calls would rebuild release 1.1's flow in
+# the ECO's folders.
 eco-own-checks: $(ECO_DIR)/handoff.done
-	$(ECO_MAKE) own-checks
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(ECO_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi; \
+	echo "own checks of the ECO passed"
 
 # Equivalence both ways. The ECO netlist must equal the patched RTL. Against
 # release 1.1's netlist, which its sign-off proved equal to the frozen RTL, it
