@@ -65,7 +65,9 @@ $(ECO_BACKEND)/eco.done: $(ECO_BACKEND)/eco_metal.odb flow/finish.tcl
 eco: $(ECO_BACKEND)/eco.done
 
 # The spare list of release 1.1 with the use of each spare
+ifneq ($(FLOW_DIR),$(ECO_DIR)/flow)
 $(FLOW_DIR)/spare_cells.txt $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/place.odb ;
+endif
 
 $(ECO_DIR)/flow/spare_cells.txt: $(FLOW_DIR)/spare_cells.txt $(ECO_BACKEND)/eco.done
 	mkdir -p $(@D)
