@@ -49,6 +49,8 @@ $(ECO_NETLIST): $(ECO_STAMP) $(SDC_FILES) $(SYNTH_SCRIPT)
 ECO_BACKEND := $(ECO_DIR)/backend
 ECO_ENV = ECO_BASE=$(BACKEND_DIR) ECO_OUT=$(ECO_BACKEND) SDC=$(BACKEND_SDC)
 
+# The second make below, whose back-end folder is the ECO's, keeps these out
+ifneq ($(BACKEND_DIR),$(ECO_BACKEND))
 $(ECO_BACKEND)/eco_metal.odb: $(BACKEND_DIR)/eco.done flow/eco_metal.tcl flow/settings.tcl flow/corners.tcl \
 		flow/extract.tcl | require-tools
 	mkdir -p $(ECO_BACKEND)
@@ -61,6 +63,7 @@ $(ECO_BACKEND)/eco.done: $(ECO_BACKEND)/eco_metal.odb flow/finish.tcl
 		$(PNR) flow/finish.tcl > $(ECO_BACKEND)/finish.log 2>&1 || { tail -20 $(ECO_BACKEND)/finish.log; exit 1; }
 	grep -e 'Placed [0-9]* filler' -e 'Found [0-9]* net violations' $(ECO_BACKEND)/finish.log
 	touch $@
+endif
 
 eco: $(ECO_BACKEND)/eco.done
 
