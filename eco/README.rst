@@ -67,6 +67,6 @@ cluster, the spare cells and every pin that moved.
 
 The nearest cluster to the ring-side gates is ``spare_08``, 350 um away in
 the south band. The placer put the test access port and the ring side of the
-BIST beside the BIST controller, west of it, where 1.1's spare placement put
-no cluster. The long wires cost nothing that matters on the 50 ns ring
+BIST beside the BIST controller, in the strip between the collocated macros
+and bank 4, where 1.1's spare placement put no cluster. The long wires cost nothing that matters on the 50 ns ring
 clock (the run record of release 1.2 gives the slacks).

@@ -39,8 +39,9 @@ again: the five above whose pins changed, the two new nets ``eco_busy`` and
 ``eco_busy_n``, and the cluster's tie net ``spare_08_low``.
 
 The gates lie at about (527, 278) um, beside the test access port and the
-ring side of the BIST, which the placer put west of the BIST controller. No
-spare cluster stands there, and ``spare_08`` was the nearest at 350 um.
+ring side of the BIST, which the placer put next to the BIST controller in
+the strip between the collocated macros and bank 4. No spare cluster stands
+there, and ``spare_08`` was the nearest at 350 um.
 
 .. image:: r34_eco_area.png
    :alt: The ECO's area with the changed wires, the two spare cells used and the two gates whose pins moved
