@@ -670,6 +670,17 @@ The clusters keep 25 um from every macro, which also keeps them out of the
 over the whole width of the core, mouths included, because the channels
 carry the buses from the pins to the central gap.
 
+Release 1.2 used the inverter and the AOI gate of ``spare_08``, in the south
+band, for its change to the ring side of the BIST. The placer had put the
+test access port, the BIST controller and the ring side of the BIST in the
+south band, in the strip between the collocated macros and bank 4, and not
+in the north band, whose six clusters sit round the ring node. With about
+100 registers they scored below the AXI logic, so the south band's
+clusters went elsewhere and the nearest was 350 um from the gates. That
+costs nothing on the 50 ns ring clock, but a later spare placement should
+give every unit that a fix is likely to touch, the BIST and the test access
+port among them, a cluster of its own within reach.
+
 Ties, clock and scan
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -4,9 +4,11 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is a metal-only ECO of release 1.1. Its layout is 1.1's
-finished database with two spare cells and seven nets rewired, and its RTL
-is 1.1's with the change in ``eco/rtl_bist_status.patch``. The frozen
+Release 1.2 is commit d7e6e5a, a metal-only ECO of release 1.1. Its layout
+is 1.1's finished database with two spare cells and seven nets rewired, and
+its RTL is 1.1's with the change in ``eco/rtl_bist_status.patch``. Run r34
+signed both releases off from a clean checkout, and the release run r35
+passed on its build. The frozen
 sources of 1.1 are unchanged, and ``make`` still rebuilds 1.1's database
 exactly (eco/README.rst says how).
 
@@ -36,7 +38,8 @@ What is new:
   final netlist; a GDS layer comparison shows which layers changed and fails
   on any base layer; the ECO netlist is proved equal to the patched RTL and
   differs from 1.1's at exactly the 17 registers that read busy or done.
-  Mutants 7 and 99 are now caught.
+  Mutants 7 and 99 are now caught, by the stuck-bit bench, which sign-off
+  counts for mutants but not at a release.
 * The mean clock arrival that the chip balances to is traced: sign-off's
   2.382 ns (slow) is the mean over every register midway between early and
   late, and the own clock check now computes the same (run r32's record).
@@ -57,7 +60,8 @@ Known limits of 1.2
 * The nearest spare cluster lay 350 um from the gates, so the new wires are
   long. They are on the ring clock, where that costs nothing that matters.
 * The limits of 1.1 below still hold, except the BIST capture, which 1.2
-  corrects, and the surviving mutants 7 and 99.
+  corrects. Mutants 7, 22 and 99 now survive only at a release, where only
+  the design's own bench counts, and 98 survives.
 
 Release 1.1
 -----------

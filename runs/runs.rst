@@ -36,6 +36,9 @@ r29   release sign-off, failed  755dbb4        +0.052  0        +0.118  4,328 gl
 r30   power group, recorded     755dbb4        n/a     n/a      n/a     n/a              n/a       n/a
 r31   release sign-off          a94c05c        +0.052  0        +0.118  4,328 global     0         1,616,554
 r32   clock check on r28        0087a20        n/a     n/a      n/a     n/a              n/a       n/a
+r33   ECO, trial sign-off       3629ebe [4]_   +0.052  0        +0.118  n/a              0         1,616,554
+r34   ECO, GDS and sign-off     46d4bf0        +0.052  0        +0.118  n/a              0         1,616,554
+r35   release sign-off          d7e6e5a        +0.052  0        +0.118  n/a              0         1,616,554
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -44,6 +47,8 @@ r32   clock check on r28        0087a20        n/a     n/a      n/a     n/a     
    strips of 6d5c1ed.
 .. [3] The working tree before that commit, with the flow changes that the
    commit then took in.
+.. [4] A clean clone of that commit, brought forward to cdd6c1c, whose ECO
+   stage routes the changed nets on Metal2 and Metal3.
 
 Synthesis slack is the synthesis tool's own estimate of the layout. The
 hold figure of r03 is with ideal clocks, before the clock tree. The overflow
@@ -79,6 +84,17 @@ payload while valid is low. r30 renewed that figure in ``signoff.csv`` with
 commit that holds it. r32 ran the own clock check, corrected to give the mean
 arrival that the budgets count from, on r28's build.
 
+Release 1.2 starts at r33, the metal-only ECO on release 1.1's database and
+a trial of its sign-off, which failed only the record check, since
+``signoff.csv`` had no row for it yet. The ECO changes no cell, so the area
+is 1.1's, and its incremental route has no overflow figure of its own. r34
+is ``make signoff`` with ``--record`` from a clean checkout: it rebuilt 1.1's
+database, applied the ECO and passed sign-off on both configurations. Its
+figures are those of the ECO; 1.1's are r28's again. Its own checks of 1.2
+stopped on a Makefile fault and were run again by ``make eco-checks`` on
+the same build after the fix, and passed. r35 is the release run of 1.2 on
+that build.
+
 Records
 -------
 
@@ -98,3 +114,5 @@ Records
    r28_signoff
    release_1_1
    r32_mean_arrival
+   r33_metal_eco
+   release_1_2

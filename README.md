@@ -13,38 +13,48 @@ current frame back. It is one flat hard block in IHP SG13G2, timed at
 The picture shows the final layout of run r28: the eight line store banks
 in four strips, the collocated and compressor macros along the south edge,
 the Metal5 and TopMetal1 straps, the supply taps and the 80 spare cell
-clusters. `runs/r28_layout_grid.png` has it at full size.
+clusters. `runs/r28_layout_grid.png` has it at full size. Release 1.2
+rewires seven nets of this layout and nothing else, and
+`runs/r34_eco_area.png` shows them with the two spare cells used.
 
-**Status: signed off, release 1.1.** Run r28, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 0087a20, gave
-`SIGNOFF PASS` for `mvm`, and every one of the project's own checks passed
-(`runs/r28_signoff.rst`). **Release 1.1 is commit a94c05c**, on whose
-build `signoff run signoff/mvm.toml --release` passed (run r31,
-`runs/release_1_1.rst`). `signoff/pending` is empty.
-`doc/release_notes.rst` says what 1.1 adds and its known limits.
+**Status: signed off, release 1.2.** Release 1.2 is a metal-only ECO of
+release 1.1 that makes the memory BIST show done only with its result
+(`eco/README.rst`). Run r34, `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 46d4bf0, rebuilt release 1.1's database, applied
+the ECO and gave `SIGNOFF PASS` for both `mvm` (release 1.1, 29 passed) and
+`mvm_eco1` (release 1.2, 30 passed), and 1.1's own checks passed. Its own
+checks of 1.2 then stopped on a fault of the Makefile, which began to
+rebuild 1.1's placement in the ECO's folders; after the fix (1932de7) `make
+eco-checks` ran all of them on the same build and they passed
+(`runs/release_1_2.rst`). **Release 1.2 is commit d7e6e5a**, on whose build
+`signoff run signoff/mvm_eco1.toml --release` passed, 31 checks (run r35).
+`signoff/pending` is empty.
+`doc/release_notes.rst` says what 1.2 changes and its known limits.
 
-Release 1.0 is commit 1083227 and stays buildable from it: check it out in
-a folder of its own (`git worktree add ../mvm-1.0 1083227`) and run
-`make signoff` there.
+Release 1.1 is commit a94c05c, and every later commit rebuilds its database
+unchanged, since `make` builds it before the ECO: r34's final DEF and
+netlist are byte for byte those of r28, and its GDS differs only in the
+dates of its header. Release 1.0 is commit 1083227 and stays buildable from
+it: check it out in a folder of its own (`git worktree add ../mvm-1.0
+1083227`) and run `make signoff` there.
 
 ## Targets and results
 
-Figures are from run r28 (the RTL frozen at 9aef754, the layout rebuilt by
-the committed flow) and the project's own checks on the same layout. The
-testbench, power and supply figures are from the release runs on the same
-build (r29 and r31), whose commit adds tests: its write-back agent raised
-the workload's power from 61.3 to 63.8 mW.
+Figures are release 1.2's, from run r34 (release 1.1's database rebuilt by
+the committed flow, then the ECO) and the project's own checks on the same
+layout. The ECO leaves every figure of release 1.1's run r28 that the table
+gives unchanged, the testbench's mutant and coverage figures aside.
 `runs/runs.rst` has every run.
 
 | Target (requirements) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
 | Sustained four-stream B-frame run, cycles per block | at most 128 | 122 | sign-off bench, `+test=workload` | yes |
 | Request to first response beat, no contention | at most 5 edges | 5 | sign-off bench, `+test=latency` | yes |
-| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | +0.052 ns in func and mbist, +1.250 ns in shift | sign-off slack | yes |
+| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | +0.052 ns in func and mbist, +5.052 ns in shift (+1.250 ns recovery) | sign-off slack | yes |
 | Setup, typical and fast corners | 0 ns | +0.933 ns typical, +1.404 ns fast | sign-off slack | yes |
 | Hold, every mode and corner | 0 ns | +0.118 ns (fast corner) | sign-off slack | yes |
-| Static IR drop per rail at 1.25 times peak power | 21.6 mV | VDD 7.28 mV, VSS 8.35 mV | own supply check on r29's drop analysis | yes |
-| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | 91% of that half limit (VSS, one Via1 cut) | own supply check on r29's drop analysis | yes |
+| Static IR drop per rail at 1.25 times peak power | 21.6 mV | VDD 7.28 mV, VSS 8.35 mV | own supply check on r34's drop analysis (63.85 mW) | yes |
+| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | 91% of that half limit (VSS, one Via1 cut) | own supply check on r34's drop analysis | yes |
 | Clock trunks at double width and spacing | every trunk level | 278 trunk nets ruled | own clock check | yes |
 | Clock insertion delay, slow corner | at most 3.0 ns | 2.91 ns (registers from 2.07 ns) | own clock check | yes |
 | Hold buffers | under 8% of cell area | 1.70% | own clock check | yes |
@@ -52,13 +62,26 @@ the workload's power from 61.3 to 63.8 mW.
 | Slew, capacitance and fanout limits | Liberty and SDC | none over | sign-off electrical | yes |
 | A buffer at each switching port | every port | every port | sign-off electrical | yes |
 | DRC (kit deck, with the extra rules) and LVS | no marker | clean, 0 markers | sign-off drc, lvs | yes |
-| Memory BIST on all 12 macros, final netlist | pass | pass, March C-, no fail bit | own BIST simulation | yes |
+| Memory BIST on all 12 macros, final netlist | pass | pass, March C-, no fail bit; with bank 3 stuck, done only with its result | own BIST simulation, own capture simulation | yes |
 | Scan shift through every chain, final netlist | 8 chains at most | 8 chains, 14,010 flops | own scan simulation | yes |
-| Coverage of lines and branches | 90% | 99.6% and 99.5% | sign-off coverage (r31) | yes |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (29 of 30 with the stuck-bit bench) | sign-off mutants (r31) | yes |
-| Cells | about 32,000 | 69,477 synthesized, 93,028 placed | synthesis, sign-off placement | no |
+| Coverage of lines and branches | 90% | 99.6% and 99.5% by the design's own bench, 99.8% and 99.7% with the stuck-bit benches | sign-off coverage | yes |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control by the design's own bench; 30 of 30, 19 of 20 with the stuck-bit benches | sign-off mutants | yes |
+| Cells | about 32,000 | 69,477 synthesized (69,487 for the patched RTL), 93,028 placed | synthesis, sign-off placement | no |
 
-Release 1.1 adds these, from its own description (release notes):
+Release 1.2 adds these, from its own description (release notes):
+
+| Target (release 1.2) | Limit | Measured | Source | Met |
+|---|---|---|---|---|
+| Cells added, removed, moved, resized | none | 0, 0, 0, 0 | sign-off frozen | yes |
+| Nets routed again | at most 20 | 7 | sign-off frozen | yes |
+| Frozen ports, placement, base layers, pins, pin order, outline, clock tree | no change | no change | sign-off frozen | yes |
+| GDS layers changed | metal and via only | Metal2, Metal3, Via1, Via2 | `make layer-compare` | yes |
+| TAP capture in every ring cycle around done, 12 macros, both polarities | done only with its result | pass on 1.2's RTL and netlist; fails on 1.1's (`010`) | `make eco-bench-faults`, `make check-mbist-capture` | yes |
+| ECO netlist against the patched RTL | equal | equal | sign-off equiv and rtl, `make eco-equiv` | yes |
+| ECO netlist against release 1.1 | differs only where intended | the 17 registers that read busy or done | `make eco-equiv-frozen` | yes |
+| Slow-corner setup margin | at least release 1.1's +0.052 ns | +0.052 ns | sign-off slack | yes |
+
+Release 1.1 added these:
 
 | Target (release 1.1) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
@@ -92,33 +115,49 @@ Supply maps at 1.25 times the sustained power of the release run r29
 `runs/r29_VSS_drop.png`, `runs/r29_VDD_current.png`,
 `runs/r29_VSS_current.png`.
 
-## Closed in release 1.1
+## Closed in release 1.2
 
-- Spare cells: placed by a flow stage, tied for short metal changes, on the
-  clock tree and the scan chains, listed in the hand-off views
-  (`mvm_spares.txt`) and drawn in the layout picture.
-- The memory BIST's fail path: a stuck bit in each macro in turn is flagged
-  in BIST_FAIL and the TAP's capture (`make bench-faults`, also in CI and as
-  an extra sign-off bench and fault entry). The netlist's own BIST check was
-  seen failing on a faulted macro (`runs/r20_bist_fail_path.rst`).
-- Flow timing that agrees with sign-off: the extraction and the port
-  budgets were the causes (`runs/r20_timing_agreement.rst`), and the ECO
-  target is now 0.05 ns.
-- The clock spread is accounted for in the plan, and the tree stage takes
-  out the imbalance that it can see.
-- The integration notes say what the GDS holds of fill and what the chip's
-  fill must add.
+- The BIST status escape of release 1.1: done now shows only with the run's
+  final fail bits, and busy stays 1 until then. A testbench run that polls
+  the TAP capture in every ring cycle around done, for every macro and both
+  stuck polarities, fails on 1.1's RTL and passes on 1.2's, and the
+  netlist capture check does the same on the two final netlists.
+- The specification gives the BIST run time, the status around done and
+  what each reset does to a run, and the bench checks them. Mutants 7 and
+  99, which the specification left open before, are caught by the
+  stuck-bit bench.
+- The metal-only flow: an ECO stage on release 1.1's finished database,
+  its own sign-off configuration with a frozen table and goals, a GDS layer
+  comparison, and equivalence both ways (`runs/r33_metal_eco.rst`).
+- The mean clock arrival that the chip balances to: sign-off's 2.382 ns is
+  the mean over every register midway between its early and late arrival,
+  and the own clock check now computes the same (`runs/r32_mean_arrival.rst`).
+
+Release 1.1 closed the spare cells, the memory BIST's fail path, the flow's
+timing against sign-off, the clock spread and the fill notes
+(`doc/release_notes.rst`).
 
 ## Weaknesses and open items
 
-- Mutants 7, 98 and 99 survive the sign-off benches (`tb/README.rst`, which
-  also lists what the testbench leaves unchecked). Mutant 22 is caught only
-  by the stuck-bit bench, which sign-off does not count at a release.
-- The first TAP capture that shows BIST done can read fail any 0 on a
-  failing macro for one ring clock cycle, so a tester must take one more
-  capture (`tb/README.rst`). The RTL is frozen and keeps this.
-- The rtl check proves all but 132 of 45,449 compare points (r28), and
-  those rest on 20,000 random cycles.
+- In silicon busy's synchronizer can resolve one ring cycle before done's,
+  and a capture in that cycle reads `000`. A tester must wait for done, not
+  for busy to fall. Simulation can't show this case.
+- A core reset during a BIST ends the run without done, and BIST_FAIL keeps
+  the last finished run's bits across a core reset while done falls
+  (Memory BIST in `doc/interface.rst`).
+- The nearest spare cluster stood 350 um from the ring-side gates, because
+  1.1's spare placement put no cluster beside the test access port. The
+  long wires are on the ring clock and cost no margin that matters.
+- Mutant 98 survives, since AXI4 allows W before AW. At a release, where
+  only the design's own bench counts, mutants 7, 22 and 99 survive too,
+  because only the stuck-bit bench, which binds into the macro models,
+  catches them (`eco/tests.rst`).
+- CI runs release 1.1's lock, design, bench and coverage groups and release
+  1.2's with mutants, but not 1.1's mutants, and it builds neither routed
+  database. The layouts, both whole sign-offs and every own check on them
+  are left to `make signoff`.
+- The rtl check rests 132 of its compare points on 20,000 random cycles
+  (r28), as in release 1.1.
 - Sign-off's DRC did not check density, and the GDS holds no metal or
   active fill: Metal1 to Metal5 and TopMetal2 are under the kit's minimum
   density over the block (`doc/integration.rst`).
@@ -127,11 +166,16 @@ Supply maps at 1.25 times the sustained power of the release run r29
   and where sign-off has over 0.3 ns to spare.
 - The hand-off timing models must be read with propagated clocks, and their
   latest clock path sits 0.14 ns (slow) and 0.12 ns (fast) after the mean
-  arrival at the port registers from which the budgets count. A chip that
-  balances the block to that path sees `md_resp_ready` 33 ps short of its
-  budget and two outputs 13 and 17 ps short of hold (`runs/readback.rst`);
+  arrival from which the budgets count. A chip that balances the block to
+  that path sees `md_resp_ready` 33 ps short of its budget and two outputs
+  13 and 17 ps short of hold (`runs/readback.rst`, on release 1.1's views);
   balanced to the mean, as the integration notes ask, every port meets its
-  budget in sign-off.
+  budget in sign-off. The read-back of 1.2's views (on r33's build) gives
+  the same figures but at the test access port's inputs, which moved by
+  2 ps at most.
+- Sign-off counts the port budgets from the mean over every register, and
+  the plan from the mean at the port registers, 13 ps earlier at the slow
+  corner (`runs/r32_mean_arrival.rst`).
 
 ## Documents
 
@@ -142,7 +186,8 @@ Supply maps at 1.25 times the sustained power of the release run r29
 | `doc/units.rst` | the RTL's units and their boundaries |
 | `doc/integration.rst` | what the chip must provide, pin sides, hand-off views |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
-| `doc/release_notes.rst` | what releases 1.0 and 1.1 contain and their known limits |
+| `doc/release_notes.rst` | what releases 1.0, 1.1 and 1.2 contain and their known limits |
+| `eco/README.rst`, `eco/tests.rst` | the metal-only ECO of release 1.2 and its testbench runs |
 | `runs/runs.rst` | the run table and a record of each run that decided something |
 | `tools/README.rst` | the team tools, their versions and which step each runs |
 
@@ -155,7 +200,7 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design, bench, coverage and mutants groups, the flow through global placement with the floorplan and scan target check, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, and the stuck-bit BIST bench |
+| `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design, bench and coverage groups on release 1.1 and with mutants on release 1.2, the flow through global placement with the floorplan and scan target check, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, and the stuck-bit BIST benches of both releases, with the 1.2 bench on the frozen RTL, where it must fail |
 | `make grt` | synthesis, floorplan, placement and global route |
 | `make handoff` | clock tree, routing, finishing, the ECO round and the hand-off views under `build/handoff` |
 | `make readback` | reads the hand-off views back as the chip would, one corner and mode a session |
@@ -164,6 +209,8 @@ a link to a cache folder.
 | `make timing-compare` | the flow's routed timing beside sign-off's on the worst paths (after a sign-off run) |
 | `make clock-spread`, `make layer-density` | clock arrivals by branch of the tree, and the layer densities of the GDS |
 | `make layout-pictures` | the routed picture and the macro and grid pictures of the final layout |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make eco-handoff` | release 1.2: the patched sources, the metal-only ECO on release 1.1's database and its hand-off views under `build/eco/handoff` |
+| `make eco-checks` | the project's own checks of release 1.2: the netlist checks, the capture check, the layer comparison, equivalence both ways, the stuck-bit benches and the ECO's picture |
+| `make signoff` | everything above from a clean checkout, then the whole sign-off and the project's own checks on release 1.1 and on release 1.2 (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 The test command is `make ci`.
