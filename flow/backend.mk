@@ -95,9 +95,11 @@ $(HANDOFF_DIR)/mvm_%.spef: $(BACKEND_DIR)/views.done
 	mkdir -p $(@D)
 	cp $(BACKEND_DIR)/views/mvm_$*.spef $@
 
-$(HANDOFF_DIR)/mvm_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/handoff_sdc.tcl
+$(HANDOFF_DIR)/mvm_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/handoff_sdc.tcl $(BACKEND_DIR)/views.done
 	mkdir -p $(@D) $(BACKEND_DIR)
-	SDC_IN=$< SDC_OUT=$@ $(OPENROAD) scripts/handoff_sdc.tcl > $(BACKEND_DIR)/handoff_sdc_$*.log 2>&1 \
+	SDC_IN=$< SDC_OUT=$@ SDC_REFERENCE_SLOW=$(BACKEND_DIR)/views/reference_slow.tsv \
+		SDC_REFERENCE_TYP=$(BACKEND_DIR)/views/reference_typ.tsv SDC_REFERENCE_FAST=$(BACKEND_DIR)/views/reference_fast.tsv \
+		$(OPENROAD) scripts/handoff_sdc.tcl > $(BACKEND_DIR)/handoff_sdc_$*.log 2>&1 \
 		|| { cat $(BACKEND_DIR)/handoff_sdc_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/mvm_spares.txt: $(BACKEND_DIR)/eco.done

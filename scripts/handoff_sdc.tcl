@@ -1,5 +1,6 @@
 # Stand-alone constraints of one mode for the chip, at the block's ports
-# usage: SDC_IN=constraints/MODE.sdc SDC_OUT=FILE openroad -no_init -exit scripts/handoff_sdc.tcl
+# usage: SDC_IN=constraints/MODE.sdc SDC_OUT=FILE SDC_REFERENCE_SLOW=TSV SDC_REFERENCE_TYP=TSV SDC_REFERENCE_FAST=TSV
+#        openroad -no_init -exit scripts/handoff_sdc.tcl
 #
 # The mode's files are run in an interpreter of their own, in which the SDC
 # commands only record themselves, so that every variable, expression and helper
@@ -68,8 +69,17 @@ proc render {word} {
 }
 
 proc record {command args} {
+    set mean_clock ""
+    if {[set at [lsearch -exact $args -mean_arrival]] >= 0} {
+        if {$command ni {set_input_delay set_output_delay}} {
+            error "$command counts from the mean clock arrival, which only port delays can"
+        }
+        set mean_clock [lindex $args $at+1]
+        set args [lreplace $args $at $at+1]
+    }
     set text $command
     set previous ""
+    set delay_written 0
     foreach word $args {
         if {$word eq "-reference_pin"} {
             error "$command has -reference_pin, an inner pin"
@@ -78,7 +88,12 @@ proc record {command args} {
             && ![dict exists $::queries $word]} {
             error "$command $previous $word is no port or clock query"
         }
-        append text " " [render $word]
+        if {$mean_clock ne "" && !$delay_written && [string index $word 0] ne "-" && $previous ne "-clock"} {
+            append text " " [shifted_delay $command $word $mean_clock]
+            set delay_written 1
+        } else {
+            append text " " [render $word]
+        }
         set previous $word
     }
     foreach line $::pending_comments {
@@ -90,10 +105,22 @@ proc record {command args} {
 }
 
 # Budgets in the project's files count from the mean clock arrival at the
-# registers. At the block's boundary the chip gets them as plain delays on the
-# clock, so the helper that finds that arrival in a layout is not followed.
+# registers, which the helper finds in the layout through a reference pin. The
+# chip sees no inner pin, so the written delay counts from the clock edge at the
+# port and adds the arrival of the corner that the reader names. An output's
+# outside needs its setup time before the registers' edge, so there the arrival
+# is subtracted.
 proc at_mean_arrival {clock} {
-    return [list -clock $clock]
+    lappend ::mean_clocks $clock
+    return [list -clock $clock -mean_arrival $clock]
+}
+
+proc shifted_delay {command delay clock} {
+    if {![string is double -strict $delay]} {
+        error "$command has the delay $delay, which is no number"
+    }
+    set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
+    return "\[expr {$delay $sign \$::mvm_reference($clock)}\]"
 }
 
 proc mean_clock_arrival {args} {
@@ -152,17 +179,85 @@ foreach command {at_mean_arrival mean_clock_arrival} {
 }
 interp alias constraints source {} read_constraints
 
+set mean_clocks {}
 read_constraints $mode_file
 
-# Header: the generator and the mode's own title line
+# Mean clock arrival of each corner, from the views' reference tables
+set corners {slow typ fast}
+set references [dict create]
+foreach corner $corners {
+    set variable SDC_REFERENCE_[string toupper $corner]
+    if {![info exists ::env($variable)]} {
+        fail "$variable is not set"
+    }
+    set path $::env($variable)
+    if {![file exists $path]} {
+        fail "$path is missing"
+    }
+    set file [open $path]
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+    set number 0
+    foreach line $lines {
+        incr number
+        if {[string index $line 0] eq "#" || [string match "clock\treference_pin\t*" $line]} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 5} {
+            fail "$path:$number has [llength $fields] fields, not 5"
+        }
+        lassign $fields clock pin mean_from_edge pin_arrival mean_from_pin
+        foreach value [list $mean_from_edge $pin_arrival $mean_from_pin] {
+            if {![string is double -strict $value]} {
+                fail "$path:$number: $value is no number"
+            }
+        }
+        if {$mean_from_edge <= 0.0} {
+            fail "$path:$number: $clock has a mean arrival of $mean_from_edge ns, as if it had no tree"
+        }
+        if {[dict exists $references $corner $clock]} {
+            fail "$path:$number: $clock is given twice"
+        }
+        dict set references $corner $clock [format %.6f $mean_from_edge]
+    }
+    foreach clock [lsort -unique $mean_clocks] {
+        if {![dict exists $references $corner $clock]} {
+            fail "$path gives no mean arrival for $clock"
+        }
+    }
+}
+
+# The clock tree is built, so clocks propagate once they are defined
+set last_clock [lindex [lsearch -all -regexp $output {^create_(generated_)?clock }] end]
+if {$last_clock eq ""} {
+    fail "$mode_file defines no clock"
+}
+set output [linsert $output $last_clock+1 "set_propagated_clock \[all_clocks\]"]
+
+# Header: the generator, the mode's own title line and the corner's arrivals
 set file [open $mode_file]
 set title [string trim [gets $file]]
 close $file
 set header [list \
     "# Generated by scripts/handoff_sdc.tcl from $mode_file. Do not edit." \
     $title \
-    "# Port delays count from the mean clock arrival at the block's registers. Times in ns, loads in pF." \
-    ""]
+    "# Port delays count from the clock edge at the clock port and include the mean clock" \
+    "# arrival at the block's registers in the corner that mvm_corner names (slow, typ or fast)." \
+    "# Times in ns, loads in pF." \
+    "" \
+    "# Mean arrival at the registers after the clock edge at the port, with the driving cell below" \
+    "if {!\[info exists ::mvm_corner\]} {" \
+    "    error \"set mvm_corner to slow, typ or fast before reading this file\"" \
+    "}" \
+    "switch -- \$::mvm_corner \{"]
+foreach corner $corners {
+    lappend header "    $corner {array set ::mvm_reference {[dict get $references $corner]}}"
+}
+lappend header \
+    "    default {error \"mvm_corner is \$::mvm_corner, and must be slow, typ or fast\"}" \
+    "\}" \
+    ""
 while {[llength $output] && [lindex $output 0] eq ""} {
     set output [lrange $output 1 end]
 }
