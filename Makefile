@@ -167,6 +167,7 @@ include eco/eco.mk
 include scripts/compare_layers.mk
 include scripts/eco_picture.mk
 include scripts/eco_neighbours.mk
+include scripts/spef_checks.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv
