@@ -48,10 +48,25 @@ $(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/routed.done flow/eco.tcl flow/corners.tc
 		|| { tail -20 $(BACKEND_DIR)/finish_eco.log; exit 1; }
 	touch $@
 
-$(BACKEND_DIR)/views.done: $(BACKEND_DIR)/eco.done flow/views.tcl flow/extract.tcl
+# Each corner's views, one session for each mode's model, the scan enable tree
+# and the reference arrival. The reference runs in OpenROAD, as sign-off does,
+# because the router's timer picked another register than sign-off for core_clk
+# at the slow corner of release 1.2, with a mean 1 ps away.
+VIEW_SESSIONS = func mbist shift scan_enable
+
+$(BACKEND_DIR)/views.done: $(BACKEND_DIR)/eco.done flow/views.tcl flow/extract.tcl scripts/scale_spef.py \
+		$(wildcard constraints/*.sdc)
 	for corner in $(VIEW_CORNERS); do \
-		$(BACKEND_ENV) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(BACKEND_DIR)/views_$$corner.log 2>&1 \
-			|| { tail -20 $(BACKEND_DIR)/views_$$corner.log; exit 1; }; \
+		for session in $(VIEW_SESSIONS); do \
+			log=$(BACKEND_DIR)/views_$${corner}_$$session.log; \
+			$(BACKEND_ENV) VIEW_CORNER=$$corner VIEW_SESSION=$$session $(PNR) flow/views.tcl > $$log 2>&1 \
+				|| { tail -20 $$log; exit 1; }; \
+			grep '^views:' $$log; \
+		done; \
+		log=$(BACKEND_DIR)/views_$${corner}_reference.log; \
+		$(BACKEND_ENV) VIEW_CORNER=$$corner VIEW_SESSION=reference $(OPENROAD) flow/views.tcl > $$log 2>&1 \
+			|| { tail -20 $$log; exit 1; }; \
+		grep '^views:' $$log; \
 	done
 	touch $@
 
@@ -69,7 +84,8 @@ picture: $(BACKEND_DIR)/layout.png
 # Hand-off views for the chip, each built on its own from the final layout or the constraints
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES = func mbist shift
-HANDOFF_FILES = mvm.gds mvm.lef $(VIEW_CORNERS:%=mvm_%.lib) mvm.v $(VIEW_CORNERS:%=mvm_%.spef) \
+HANDOFF_FILES = mvm.gds mvm.lef $(VIEW_CORNERS:%=mvm_%.lib) $(VIEW_CORNERS:%=mvm_mbist_%.lib) $(VIEW_CORNERS:%=mvm_shift_%.lib) \
+	mvm.v $(VIEW_CORNERS:%=mvm_%.spef) \
 	$(HANDOFF_MODES:%=mvm_%.sdc) mvm_pins.txt mvm_spares.txt
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 

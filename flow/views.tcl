@@ -1,7 +1,9 @@
-# Hand-off views of one corner: parasitics, timing model, and the abstract
+# Hand-off views and clock figures of one corner, a session at a time
 #
 # One corner is loaded a session. With several corners loaded, the fast model
 # takes the slow corner's clock-to-output, which hides hold misses at the chip.
+# Each mode's model is written in a session of its own, so that no constraint of
+# one mode stays behind in the next.
 source flow/settings.tcl
 if {[info exists ::env(BACKEND_THREADS)]} {
     set thread_count $::env(BACKEND_THREADS)
@@ -9,6 +11,13 @@ if {[info exists ::env(BACKEND_THREADS)]} {
 set_thread_count $thread_count
 
 set corner $::env(VIEW_CORNER)
+set session func
+if {[info exists ::env(VIEW_SESSION)]} {
+    set session $::env(VIEW_SESSION)
+}
+if {$session ni {func mbist shift reference scan_enable}} {
+    error "views: no session $session"
+}
 set corner_files [dict create \
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
     typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
@@ -22,38 +31,229 @@ foreach macro [list $line_macro $col_macro] {
 set out $::env(BACKEND_OUT)
 set views $out/views
 file mkdir $views
-read_db $out/final.odb
+set spef $views/mvm_$corner.spef
 
-# The model is written from the layout's own SDC less its set_driving_cell lines,
-# because a driving cell on the clock port would be counted into every arc.
-set sdc_in [open $out/final.sdc]
-set sdc_out [open $views/mvm_model.sdc w]
-foreach line [split [read $sdc_in] \n] {
-    if {![string match set_driving_cell* [string trim $line]]} {
-        puts $sdc_out $line
+# The reference session runs in OpenROAD, which reads the layout as DEF
+if {$session eq "reference"} {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach macro [list $line_macro $col_macro] {
+        if {[file exists $platform/lef/$macro.lef]} {
+            read_lef $platform/lef/$macro.lef
+        } else {
+            read_lef $sram_views/lef/$macro.lef
+        }
+    }
+    read_def $out/final.def
+} else {
+    read_db $out/final.odb
+}
+
+# A Liberty model pin by pin: pin name to its text, and the library's own
+# groups under "header" less its name
+proc model_pins {file} {
+    set handle [open $file]
+    set pins [dict create]
+    set pin header
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind name]} {
+            set pin $name
+        }
+        if {$pin ne "header" || ![regexp {^\s*library\s*\(|generated-by} $line]} {
+            dict append pins $pin "$line\n"
+        }
+    }
+    close $handle
+    return $pins
+}
+
+proc arc_count {text} {
+    regexp -all {timing\s*\(\s*\)} $text
+}
+
+# Mode constraints without their driving cells, which would be counted into
+# every arc of the model
+proc read_mode_sdc {mode} {
+    rename set_driving_cell ::views_set_driving_cell
+    proc ::set_driving_cell {args} {}
+    source constraints/$mode.sdc
+    rename ::set_driving_cell {}
+    rename ::views_set_driving_cell set_driving_cell
+}
+
+switch $session {
+    func {
+        # The model is written from the layout's own SDC less its set_driving_cell lines
+        set sdc_in [open $out/final.sdc]
+        set sdc_out [open $views/mvm_model.sdc w]
+        foreach line [split [read $sdc_in] \n] {
+            if {![string match set_driving_cell* [string trim $line]]} {
+                puts $sdc_out $line
+            }
+        }
+        close $sdc_in
+        close $sdc_out
+        read_sdc $views/mvm_model.sdc
+        set_propagated_clock [all_clocks]
+
+        # Nominal extraction scaled as sign-off scales it, 12% more capacitance at
+        # the slow corner and 12% less at the fast one, in picofarads
+        source flow/extract.tcl
+        set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+        file mkdir $views/extract_$corner
+        extract_nominal $views/extract_$corner
+        exec python3 scripts/scale_spef.py $views/extract_$corner/nominal.spef $spef $capacitance_scale >@ stdout
+        read_spef $spef
+
+        write_timing_model -library_name mvm_$corner $views/mvm_$corner.lib
+        if {$corner eq "slow"} {
+            write_abstract_lef -bloat_occupied_layers $views/mvm.lef
+        }
+        report_worst_slack -max > $views/timing_$corner.rpt
+        report_worst_slack -min >> $views/timing_$corner.rpt
+        puts "views: func model of $corner written on capacitances scaled by $capacitance_scale"
+    }
+
+    mbist -
+    shift {
+        read_spef $spef
+        set ::clock_tree_built 1
+        read_mode_sdc $session
+        set_propagated_clock [all_clocks]
+        read_spef $spef
+        set model $views/mvm_${session}_$corner.lib
+        write_timing_model -library_name mvm_${session}_$corner $model
+        set pins [model_pins $model]
+
+        # Shift must time the chains at their ports
+        if {$session eq "shift"} {
+            set report [open $views/scan_arcs_$corner.txt w]
+            set total 0
+            dict for {pin text} $pins {
+                if {[regexp {^scan_(in|out)\[\d+\]$} $pin]} {
+                    set count [arc_count $text]
+                    incr total $count
+                    puts $report [format "%-14s %2d  %s" $pin $count [lsort -unique [regexp -all -inline {related_pin : "[^"]+"} $text]]]
+                    if {$count == 0} {
+                        puts "views: FAIL, no arc at $pin in the shift model"
+                        set missing 1
+                    }
+                }
+            }
+            puts $report "scan arcs $total"
+            close $report
+            puts "views: $total scan arcs in the shift model of $corner"
+            if {$total == 0 || [info exists missing]} {
+                error "views: the shift model lacks scan arcs"
+            }
+        }
+
+        # The mbist model beside the func one, pin by pin
+        if {$session eq "mbist"} {
+            set func_model $views/mvm_$corner.lib
+            if {![file exists $func_model]} {
+                error "views: no func model $func_model to compare with"
+            }
+            set func_pins [model_pins $func_model]
+            set differing {}
+            foreach pin [lsort -unique [concat [dict keys $pins] [dict keys $func_pins]]] {
+                if {![dict exists $pins $pin] || ![dict exists $func_pins $pin]
+                    || [dict get $pins $pin] ne [dict get $func_pins $pin]} {
+                    lappend differing $pin
+                }
+            }
+            set report [open $views/mbist_vs_func_$corner.txt w]
+            puts $report "# Timing model of mbist mode against func mode at the $corner corner, written by flow/views.tcl"
+            puts $report "func arcs [arc_count [join [dict values $func_pins]]] on [expr {[dict size $func_pins] - 1}] pins"
+            puts $report "mbist arcs [arc_count [join [dict values $pins]]] on [expr {[dict size $pins] - 1}] pins"
+            if {[llength $differing] == 0} {
+                puts $report "result: same arcs and values"
+            } else {
+                puts $report "result: [llength $differing] pins differ"
+                foreach pin $differing {
+                    set in_func [expr {[dict exists $func_pins $pin] ? [arc_count [dict get $func_pins $pin]] : "none"}]
+                    set in_mbist [expr {[dict exists $pins $pin] ? [arc_count [dict get $pins $pin]] : "none"}]
+                    puts $report "  $pin: func $in_func arcs, mbist $in_mbist arcs"
+                }
+            }
+            close $report
+            puts "views: mbist against func at $corner: [expr {[llength $differing] ? "[llength $differing] pins differ" : "same arcs and values"}]"
+        }
+    }
+
+    reference {
+        # Sign-off's order: parasitics, constraints after the tree, parasitics again,
+        # because once the SDC has asked for an arrival a later set_load is not seen
+        read_spef $spef
+        source /opt/signoff/sdc.tcl
+        set ::clock_tree_built 1
+        source $::env(SDC)
+        foreach clock [all_clocks] {
+            set_propagated_clock $clock
+        }
+        read_spef $spef
+
+        # Midway between early and late, from the rising edge, as sign-off's helper finds it
+        proc rise_arrival {pin clock} {
+            set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            if {![dict exists $found $clock]} {
+                error "views: no arrival of $clock at [get_full_name $pin]"
+            }
+            sta::time_sta_ui [lindex [dict get $found $clock] 1]
+        }
+
+        set table [open $views/reference_$corner.tsv w]
+        puts $table "# clock\treference_pin\tmean_from_edge_ns\tpin_arrival_ns\tmean_from_pin_ns"
+        foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+            set mean [mean_clock_arrival $clock]
+            set reference [lindex [at_mean_arrival $clock] 3]
+            set port_arrival [rise_arrival [lindex [[get_clocks $clock] sources] 0] $clock]
+            puts $table [format "%s\t%s\t%.6f\t%.6f\t%.6f" $clock [get_full_name $reference] $mean $port_arrival \
+                [expr {$mean - $port_arrival}]]
+            puts [format "views: %s mean %.6f ns, reference %s at %.6f ns" $clock $mean [get_full_name $reference] \
+                [rise_arrival $reference $clock]]
+        }
+        close $table
+    }
+
+    scan_enable {
+        # Shift constraints whole, with the case analysis on scan_en removed so
+        # that its transition is timed from the port through the enable tree
+        read_spef $spef
+        source constraints/shift.sdc
+        set_propagated_clock [all_clocks]
+        unset_case_analysis [get_ports scan_en]
+        set_input_delay 0.0 -clock core_clk [get_ports scan_en]
+
+        set latest -1.0
+        set reached 0
+        set unreached 0
+        foreach pin [get_pins -hierarchical */SCE] {
+            with_output_to_variable text {report_arrival -digits 6 $pin}
+            set times [regexp -all -inline {[rf] -?[0-9.]+:(-?[0-9.]+)} $text]
+            if {![llength $times]} {
+                incr unreached
+                continue
+            }
+            incr reached
+            foreach {match late} $times {
+                if {$late > $latest} {
+                    set latest $late
+                    set farthest [get_full_name $pin]
+                }
+            }
+        }
+        if {!$reached} {
+            error "views: no scan enable pin reached from scan_en"
+        }
+        set period [get_property [get_clocks core_clk] period]
+        set report [open $views/scan_enable_$corner.txt w]
+        puts $report "# Latest arrival of a scan_en transition at a scan enable pin, $corner corner, written by flow/views.tcl"
+        puts $report [format "farthest flop pin   %s" $farthest]
+        puts $report [format "latest arrival      %.3f ns" $latest]
+        puts $report [format "shift period        %.3f ns" $period]
+        puts $report [format "pins reached        %d (%d not reached)" $reached $unreached]
+        close $report
+        puts [format "views: scan_en reaches %s at %.3f ns of the %.3f ns shift period" $farthest $latest $period]
     }
 }
-close $sdc_in
-close $sdc_out
-read_sdc $views/mvm_model.sdc
-set_propagated_clock [all_clocks]
-
-# The nominal extraction is scaled as sign-off scales it, 12% more capacitance at
-# the slow corner and 12% less at the fast one, in the capacitance unit
-source flow/extract.tcl
-set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-file mkdir $views/extract_$corner
-set parasitics [extract_nominal $views/extract_$corner]
-set unit [string first "*C_UNIT 1 PF" $parasitics]
-set spef_out [open $views/mvm_$corner.spef w]
-puts -nonewline $spef_out [string replace $parasitics $unit [expr {$unit + 11}] "*C_UNIT $capacitance_scale PF"]
-close $spef_out
-unset parasitics
-read_spef $views/mvm_$corner.spef
-
-write_timing_model -library_name mvm_$corner $views/mvm_$corner.lib
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/mvm.lef
-}
-report_worst_slack -max > $views/timing_$corner.rpt
-report_worst_slack -min >> $views/timing_$corner.rpt
