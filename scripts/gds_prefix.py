@@ -34,6 +34,31 @@ def kit_cell_names(paths):
     return names
 
 
+def take_kit_macros(layout, paths):
+    """Give each macro the shapes of its top cell in the kit's own file."""
+    taken = []
+    for path in paths:
+        kit = read_layout(path)
+        tops = list(kit.top_cells())
+        if len(tops) != 1:
+            fail(f"{path} has {len(tops)} top cells")
+        kit_top = tops[0]
+        if not layout.has_cell(kit_top.name):
+            continue
+        ours = layout.cell(kit_top.name)
+        kit_children = sorted((kit.cell(inst.cell_index).name, str(inst.trans)) for inst in kit_top.each_inst())
+        our_children = sorted((layout.cell(inst.cell_index).name, str(inst.trans)) for inst in ours.each_inst())
+        if kit_children != our_children:
+            fail(f"{kit_top.name} places other cells than the kit's own {path}")
+        for layer in layout.layer_indexes():
+            ours.shapes(layer).clear()
+        for kit_layer in kit.layer_indexes():
+            info = kit.get_info(kit_layer)
+            ours.shapes(layout.layer(info)).insert(kit_top.shapes(kit_layer))
+        taken.append(kit_top.name)
+    return taken
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prefix every cell of a GDS that is neither the top nor a kit cell.")
     parser.add_argument("input_gds")
@@ -41,6 +66,8 @@ def main():
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--top", default="mvm")
     parser.add_argument("--kit", nargs="+", required=True, metavar="GDS")
+    parser.add_argument("--kit-macros", nargs="*", default=[], metavar="GDS",
+                        help="macros whose top cell takes its shapes from the kit's own file")
     args = parser.parse_args()
 
     kit = kit_cell_names(args.kit)
@@ -48,6 +75,9 @@ def main():
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [args.top]:
         fail(f"{args.input_gds} has top cells {tops}, expected only {args.top}")
+
+    # The platform's copy of a macro can differ from the kit's own layout
+    taken = take_kit_macros(layout, args.kit_macros)
 
     # Rename
     names = {cell.name for cell in layout.each_cell()}
@@ -64,7 +94,8 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(args.output_gds)), exist_ok=True)
     layout.write(args.output_gds)
     kept = len(names) - renamed - 1
-    print(f"gds prefix: {renamed} cells renamed with {args.prefix}, {kept} kit cells and the top {args.top} kept")
+    print(f"gds prefix: {renamed} cells renamed with {args.prefix}, {kept} kit cells and the top {args.top} kept; "
+          f"macro shapes from the kit's own layout: {', '.join(taken) or 'none'}")
 
 
 if __name__ == "__main__":
