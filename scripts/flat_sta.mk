@@ -1,0 +1,78 @@
+# Flat timing of the hand-off views against sign-off, and the block's own slack per port
+
+FLATSTA_DIR ?= $(BUILD)/flatsta
+FLATSTA_HANDOFF ?= $(HANDOFF_DIR)
+FLATSTA_SIGNOFF ?= $(SIGNOFF_DIR)
+FLATSTA_MODES ?= func mbist shift
+FLATSTA_CORNERS ?= slow typ fast
+FLATSTA_THREADS ?= 2
+FLATSTA_JOBS ?= 2
+FLATSTA_TOLERANCE ?= 0.005
+FLATSTA_PORT_TOLERANCE ?= 0.001
+FLATSTA_CELL_LIBRARY_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+FLATSTA_SIGNOFF_LIBRARY_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLATSTA_slow = slow_1p08V_125C
+FLATSTA_typ = typ_1p20V_25C
+FLATSTA_fast = fast_1p32V_m40C
+
+FLATSTA = $(OPENROAD) -threads $(FLATSTA_THREADS) scripts/flat_sta.tcl
+FLATSTA_PAIRS = $(foreach mode,$(FLATSTA_MODES),$(foreach corner,$(FLATSTA_CORNERS),$(mode)_$(corner)))
+FLATSTA_CASE = tests/cases/flat_sta_worst_off
+
+.PHONY: flat-sta port-timing flat-sta-bad
+
+# One session per mode and corner, on the views as the chip gets them
+define flatsta_session
+$(FLATSTA_DIR)/views_$(1)_$(2).worst.tsv: scripts/flat_sta.tcl $(FLATSTA_HANDOFF)/mvm.v $(FLATSTA_HANDOFF)/mvm_$(2).spef \
+		$(FLATSTA_HANDOFF)/mvm_$(1).sdc
+	@mkdir -p $(FLATSTA_DIR)
+	FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_NETLIST=$(FLATSTA_HANDOFF)/mvm.v FLAT_SPEF=$(FLATSTA_HANDOFF)/mvm_$(2).spef \
+	FLAT_SDC=$(FLATSTA_HANDOFF)/mvm_$(1).sdc FLAT_CELL_LIBRARY_DIR=$(FLATSTA_CELL_LIBRARY_DIR) \
+	FLAT_OUT=$(FLATSTA_DIR)/views_$(1)_$(2).tsv FLAT_WORST=$$@.part \
+		$$(FLATSTA) > $(FLATSTA_DIR)/views_$(1)_$(2).log 2>&1 || { tail -5 $(FLATSTA_DIR)/views_$(1)_$(2).log; exit 1; }
+	mv $$@.part $$@
+	@grep '^flat sta: $(1) $(2)' $(FLATSTA_DIR)/views_$(1)_$(2).log
+
+# The committed constraints with sign-off's parasitics and cell models on the same netlist
+$(FLATSTA_DIR)/block_$(1)_$(2).worst.tsv: scripts/flat_sta.tcl $(FLATSTA_HANDOFF)/mvm.v $(SDC_FILES)
+	@mkdir -p $(FLATSTA_DIR)
+	FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_NETLIST=$(FLATSTA_HANDOFF)/mvm.v \
+	FLAT_SPEF=$(FLATSTA_SIGNOFF)/parasitics/$(FLATSTA_$(2)).spef FLAT_SDC=constraints/$(1).sdc FLAT_COMMITTED=1 \
+	FLAT_CELL_LIBRARY_DIR=$(FLATSTA_SIGNOFF_LIBRARY_DIR) FLAT_OUT=$(FLATSTA_DIR)/block_$(1)_$(2).tsv FLAT_WORST=$$@.part \
+		$$(FLATSTA) > $(FLATSTA_DIR)/block_$(1)_$(2).log 2>&1 || { tail -5 $(FLATSTA_DIR)/block_$(1)_$(2).log; exit 1; }
+	mv $$@.part $$@
+	@grep '^flat sta: $(1) $(2)' $(FLATSTA_DIR)/block_$(1)_$(2).log
+endef
+$(foreach mode,$(FLATSTA_MODES),$(foreach corner,$(FLATSTA_CORNERS),$(eval $(call flatsta_session,$(mode),$(corner)))))
+
+# Sessions run FLATSTA_JOBS at a time, whatever make's own -j
+flat-sta:
+	$(MAKE) --no-print-directory -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/views_%.worst.tsv)
+	FLAT_COMPARE="$(foreach pair,$(FLATSTA_PAIRS),$(subst _, ,$(pair)) $(FLATSTA_DIR)/views_$(pair).worst.tsv \
+		$(FLATSTA_SIGNOFF)/timing/$(word 1,$(subst _, ,$(pair)))/$(FLATSTA_$(word 2,$(subst _, ,$(pair))))/sta.tsv -)" \
+	FLAT_TOLERANCE=$(FLATSTA_TOLERANCE) FLAT_COMPARE_OUT=$(FLATSTA_DIR)/flat_sta.txt tclsh scripts/flat_sta.tcl
+
+port-timing:
+	$(MAKE) --no-print-directory -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/block_%.worst.tsv)
+	FLAT_COMPARE="$(foreach pair,$(FLATSTA_PAIRS),$(subst _, ,$(pair)) $(FLATSTA_DIR)/block_$(pair).worst.tsv \
+		$(FLATSTA_SIGNOFF)/timing/$(word 1,$(subst _, ,$(pair)))/$(FLATSTA_$(word 2,$(subst _, ,$(pair))))/sta.tsv \
+		$(FLATSTA_DIR)/block_$(pair).tsv)" \
+	FLAT_TOLERANCE=$(FLATSTA_PORT_TOLERANCE) FLAT_COMPARE_OUT=$(FLATSTA_DIR)/port_timing.txt tclsh scripts/flat_sta.tcl
+
+# The comparison must fail on a sign-off worst figure 10 ps away, and the
+# constraint writer on a reference table without the ring clock
+flat-sta-bad: scripts/flat_sta.tcl scripts/handoff_sdc.tcl
+	@mkdir -p $(FLATSTA_DIR)/bad; passed=""; \
+	FLAT_COMPARE="func slow $(FLATSTA_CASE)/flat_slow.tsv $(FLATSTA_CASE)/sta_slow.tsv $(FLATSTA_CASE)/ports.tsv \
+		func fast $(FLATSTA_CASE)/flat_fast.tsv $(FLATSTA_CASE)/sta_fast.tsv $(FLATSTA_CASE)/ports.tsv" \
+		tclsh scripts/flat_sta.tcl > $(FLATSTA_DIR)/bad/compare.log 2>&1 && passed="$$passed comparison"; \
+	grep FAIL $(FLATSTA_DIR)/bad/compare.log; \
+	SDC_IN=constraints/func.sdc SDC_OUT=$(FLATSTA_DIR)/bad/mvm_func.sdc SDC_REFERENCE_SLOW=$(FLATSTA_CASE)/reference_slow.tsv \
+		SDC_REFERENCE_TYP=$(FLATSTA_CASE)/reference_slow.tsv SDC_REFERENCE_FAST=$(FLATSTA_CASE)/reference_slow.tsv \
+		$(OPENROAD) scripts/handoff_sdc.tcl > $(FLATSTA_DIR)/bad/sdc.log 2>&1 && passed="$$passed constraint-writer"; \
+	grep FAIL $(FLATSTA_DIR)/bad/sdc.log; \
+	if [ -n "$$passed" ]; then echo "passed a bad case:$$passed"; exit 1; fi; \
+	if ! grep -q 'slow max differs by -10.0 ps' $(FLATSTA_DIR)/bad/compare.log \
+		|| ! grep -q 'fast md_resp_valid max' $(FLATSTA_DIR)/bad/compare.log; then echo "comparison failed for another cause"; exit 1; fi; \
+	if ! grep -q 'no mean arrival for ring_clk' $(FLATSTA_DIR)/bad/sdc.log; then echo "constraint writer failed for another cause"; exit 1; fi; \
+	echo "comparison and constraint writer failed their bad cases, as they must"
