@@ -91,7 +91,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_BACKEND)/eco.done BACKEND_DIR=$
 	HANDOFF_DIR=$(ECO_DIR)/handoff READBACK_DIR=$(ECO_DIR)/readback SIGNOFF_DIR=$(BUILD)/signoff/mvm_eco1
 
 $(ECO_DIR)/handoff.done: $(ECO_BACKEND)/eco.done $(ECO_DIR)/flow/spare_cells.txt $(ECO_DIR)/flow/scan_chains.txt \
-		flow/views.tcl flow/extract.tcl scripts/scale_spef.py $(wildcard constraints/*.sdc) scripts/handoff_sdc.tcl \
+		flow/views.tcl flow/extract.tcl scripts/scale_spef.py scripts/scan_arcs.tcl $(wildcard constraints/*.sdc) scripts/handoff_sdc.tcl \
 		scripts/pin_order.py
 	rm -rf $(ECO_DIR)/handoff $(ECO_BACKEND)/views.done $(ECO_BACKEND)/views
 	$(ECO_MAKE) handoff

@@ -54,7 +54,7 @@ $(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/routed.done flow/eco.tcl flow/corners.tc
 # at the slow corner of release 1.2, with a mean 1 ps away.
 VIEW_SESSIONS = func mbist shift scan_enable
 
-$(BACKEND_DIR)/views.done: $(BACKEND_DIR)/eco.done flow/views.tcl flow/extract.tcl scripts/scale_spef.py \
+$(BACKEND_DIR)/views.done: $(BACKEND_DIR)/eco.done flow/views.tcl flow/extract.tcl scripts/scale_spef.py scripts/scan_arcs.tcl \
 		$(wildcard constraints/*.sdc)
 	for corner in $(VIEW_CORNERS); do \
 		for session in $(VIEW_SESSIONS); do \
@@ -73,6 +73,15 @@ $(BACKEND_DIR)/views.done: $(BACKEND_DIR)/eco.done flow/views.tcl flow/extract.t
 $(BACKEND_DIR)/layout.png: $(BACKEND_DIR)/eco.done flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BACKEND_DIR)/final.def PNG=$@ RESOLUTION=2 \
 		$(OPENROAD) flow/picture.tcl > $(BACKEND_DIR)/picture.log 2>&1
+
+# The scan arc check of the shift model must fail a model whose scan_out[0] has no arc
+.PHONY: views-bad
+views-bad: scripts/scan_arcs.tcl
+	@mkdir -p $(BAD_DIR)
+	@if tclsh scripts/scan_arcs.tcl tests/cases/shift_scan_arcs/mvm_shift.lib $(BAD_DIR)/scan_arcs.txt 'scan_in[0]' 'scan_out[0]'; \
+	then echo "the scan arc check passed a shift model without a scan_out arc"; exit 1; fi
+	@cat $(BAD_DIR)/scan_arcs.txt
+	@echo "the scan arc check failed the shift model without a scan_out arc, as it must"
 
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb

@@ -116,6 +116,8 @@ switch $session {
 
     mbist -
     shift {
+        # Parasitics before the constraints, so that at_mean_arrival picks its
+        # registers on the wires, and again after them, as sign-off reads them
         read_spef $spef
         set ::clock_tree_built 1
         read_mode_sdc $session
@@ -127,25 +129,9 @@ switch $session {
 
         # Shift must time the chains at their ports
         if {$session eq "shift"} {
-            set report [open $views/scan_arcs_$corner.txt w]
-            set total 0
-            dict for {pin text} $pins {
-                if {[regexp {^scan_(in|out)\[\d+\]$} $pin]} {
-                    set count [arc_count $text]
-                    incr total $count
-                    puts $report [format "%-14s %2d  %s" $pin $count [lsort -unique [regexp -all -inline {related_pin : "[^"]+"} $text]]]
-                    if {$count == 0} {
-                        puts "views: FAIL, no arc at $pin in the shift model"
-                        set missing 1
-                    }
-                }
-            }
-            puts $report "scan arcs $total"
-            close $report
-            puts "views: $total scan arcs in the shift model of $corner"
-            if {$total == 0 || [info exists missing]} {
-                error "views: the shift model lacks scan arcs"
-            }
+            set scan_ports [lmap port [get_ports {scan_in* scan_out*}] {get_full_name $port}]
+            set result [exec tclsh scripts/scan_arcs.tcl $model $views/scan_arcs_$corner.txt {*}$scan_ports]
+            puts "views: $corner, $result"
         }
 
         # The mbist model beside the func one, pin by pin
