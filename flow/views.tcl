@@ -215,6 +215,10 @@ switch $session {
         set reached 0
         set unreached 0
         foreach pin [get_pins -hierarchical */SCE] {
+            # Clock gates name their test enable SCE too
+            if {![string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                continue
+            }
             with_output_to_variable text {report_arrival -digits 6 $pin}
             set times [regexp -all -inline {[rf] -?[0-9.]+:(-?[0-9.]+)} $text]
             if {![llength $times]} {
@@ -230,7 +234,7 @@ switch $session {
             }
         }
         if {!$reached} {
-            error "views: no scan enable pin reached from scan_en"
+            error "views: no scan flop reached from scan_en"
         }
         set period [get_property [get_clocks core_clk] period]
         set report [open $views/scan_enable_$corner.txt w]
@@ -238,7 +242,7 @@ switch $session {
         puts $report [format "farthest flop pin   %s" $farthest]
         puts $report [format "latest arrival      %.3f ns" $latest]
         puts $report [format "shift period        %.3f ns" $period]
-        puts $report [format "pins reached        %d (%d not reached)" $reached $unreached]
+        puts $report [format "scan flops reached  %d (%d not reached)" $reached $unreached]
         close $report
         puts [format "views: scan_en reaches %s at %.3f ns of the %.3f ns shift period" $farthest $latest $period]
     }
