@@ -277,8 +277,11 @@ foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }
     }
     set setup [port_slack $object max]
     set hold [port_slack $object min]
-    set clock [port_clock $pin max]
-    if {$clock eq "-"} {
+    set clock "-"
+    if {$setup ne "-"} {
+        set clock [port_clock $pin max]
+    }
+    if {$clock eq "-" && $hold ne "-"} {
         set clock [port_clock $pin min]
     }
     lappend rows [list $port $direction $clock $setup $hold]
