@@ -348,6 +348,7 @@ if {[llength $launch_pins]} {
 # it there, as a chip sets it by set_clock_transition
 set_propagated_clock [all_clocks]
 set clock_slews [dict create]
+set clock_arrivals [dict create]
 foreach clock [all_clocks] {
     set source [lindex [get_property $clock sources] 0]
     set block_pin ""
@@ -360,6 +361,13 @@ foreach clock [all_clocks] {
         fail "clock [get_name $clock] reaches no pin of the block"
     }
     dict set clock_slews [get_name $clock] [get_property [get_pins $block_pin] slew_max]
+    sta::redirect_string_begin
+    report_arrival -digits 6 [get_pins $block_pin]
+    set arrival [sta::redirect_string_end]
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late]} {
+        fail "no rising arrival at $block_pin: $arrival"
+    }
+    dict set clock_arrivals [get_name $clock] [format %.4f [expr {($early + $late) / 2}]]
 }
 if {$clocking eq "ideal"} {
     foreach clock [all_clocks] {
@@ -378,7 +386,7 @@ proc slack {pin side} {
 }
 set file [open $out/$name.tsv w]
 puts $file "# Chip-level slack at the block's pins, $mode mode, $corner corner, $clocking clocks, [file tail $::env(CHIP_MODEL)]"
-puts $file "# clock tree paths at the block's pin: [join [lmap {clock figure} $tree_figures {list $clock $figure}] {, }]; clock slews at its pins: [join [lmap {clock slew} $clock_slews {list $clock $slew}] {, }]"
+puts $file "# clock tree paths at the block's pin: [join [lmap {clock figure} $tree_figures {list $clock $figure}] {, }]; clock slews at its pins: [join [lmap {clock slew} $clock_slews {list $clock $slew}] {, }]; propagated arrivals at its pins: [join [lmap {clock arrival} $clock_arrivals {list $clock $arrival}] {, }]"
 puts $file "# port\tdirection\tclock\tsetup_slack\thold_slack"
 foreach entry $neighbours {
     lassign $entry bit direction clock number

@@ -21,7 +21,7 @@ def read_table(path):
     rows = {}
     with open(path) as file:
         for number, line in enumerate(file, 1):
-            if line.startswith("#") or not line.strip():
+            if line.startswith("#") or line.startswith("port\t") or not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 5:
