@@ -14,7 +14,7 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place grt timing pictures early check-floorplan check-floorplan-bad \
-	reader-check reader-check-bad equiv ci-flow ci ci-signoff signoff signoff-early clean
+	reader-check reader-check-bad equiv ci-flow ci-views ci ci-signoff signoff signoff-early clean
 
 all: grt timing pictures
 
@@ -122,8 +122,12 @@ early: $(FLOW_DIR)/place.odb
 
 ci-flow: place timing check-floorplan check-floorplan-bad
 
+# Bad cases of the hand-off view checks, on small committed inputs; each target
+# passes only when its check fails as it must
+ci-views: chip-check-bad model-post-bad model-ports-bad check-gds-bad check-spef-bad flat-sta-bad views-bad readback-bad
+
 # Every step runs, and the last line counts them
-CI_STEPS = ci-signoff ci-flow equiv early bench-faults eco-bench-faults eco-bench-frozen
+CI_STEPS = ci-signoff ci-flow ci-views equiv early bench-faults eco-bench-faults eco-bench-frozen
 ci:
 	@passed=0; failed=0; names=""; \
 	for step in $(CI_STEPS); do \
@@ -152,11 +156,15 @@ ci-signoff: eco-src
 # the ECO of release 1.2, and the target fails if any of them failed.
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
+# The two sign-offs run side by side, since each spends most of its time in
+# the design rule check on a few cores.
 signoff: handoff layout-pictures eco-handoff eco-synth
-	@status=""; \
+	@status=""; mkdir -p $(BUILD)/signoff; \
+	$(SIGNOFF) run signoff/mvm_eco1.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/mvm_eco1.log 2>&1 & eco=$$!; \
 	$(SIGNOFF) run signoff/mvm.toml $(SIGNOFF_FLAGS) || status="$$status sign-off"; \
+	wait $$eco || status="$$status eco-sign-off"; \
+	cat $(BUILD)/signoff/mvm_eco1.log; \
 	$(MAKE) --no-print-directory own-checks || status="$$status own-checks"; \
-	$(SIGNOFF) run signoff/mvm_eco1.toml $(SIGNOFF_FLAGS) || status="$$status eco-sign-off"; \
 	$(MAKE) --no-print-directory eco-checks || status="$$status eco-checks"; \
 	if [ -n "$$status" ]; then echo "failed:$$status"; exit 1; fi; \
 	echo "sign-off and own checks passed on release 1.1 and on the ECO"
@@ -168,6 +176,9 @@ include scripts/compare_layers.mk
 include scripts/eco_picture.mk
 include scripts/eco_neighbours.mk
 include scripts/spef_checks.mk
+include scripts/gds_checks.mk
+include scripts/flat_sta.mk
+include scripts/chip_check.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv

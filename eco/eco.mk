@@ -35,7 +35,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/mvm.v
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 
-.PHONY: eco-synth eco eco-views eco-handoff eco-own-checks eco-picture
+.PHONY: eco-synth eco eco-views eco-handoff eco-own-checks eco-view-checks eco-picture
 
 eco-synth: $(ECO_NETLIST)
 $(ECO_NETLIST): $(ECO_STAMP) $(SDC_FILES) $(SYNTH_SCRIPT)
@@ -92,7 +92,8 @@ ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_BACKEND)/eco.done BACKEND_DIR=$
 
 $(ECO_DIR)/handoff.done: $(ECO_BACKEND)/eco.done $(ECO_DIR)/flow/spare_cells.txt $(ECO_DIR)/flow/scan_chains.txt \
 		flow/views.tcl flow/extract.tcl scripts/scale_spef.py scripts/scan_arcs.tcl $(wildcard constraints/*.sdc) scripts/handoff_sdc.tcl \
-		scripts/pin_order.py
+		scripts/pin_order.py scripts/gds_prefix.py scripts/model_post.py scripts/chip_check.tcl scripts/chip_compare.py \
+		scripts/flat_sta.tcl
 	rm -rf $(ECO_DIR)/handoff $(ECO_BACKEND)/views.done $(ECO_BACKEND)/views
 	$(ECO_MAKE) handoff
 	touch $@
@@ -139,9 +140,23 @@ $(ECO_BACKEND)/final.v $(ECO_BACKEND)/final.def $(ECO_BACKEND)/mvm.gds $(ECO_BAC
 include eco/checks.mk
 include eco/bench.mk
 
+# Checks of the hand-off views of release 1.3 on the ECO's database, run by
+# the second make as the own checks are
+VIEW_CHECKS = check-gds gds-xor check-spef check-spef-timer flat-sta port-timing chip-check chip-check-signoff \
+	chip-check-writer model-ports readback timing-compare
+
+eco-view-checks: $(ECO_DIR)/handoff.done
+	@failed=""; \
+	for check in $(VIEW_CHECKS); do \
+		echo "== $$check"; \
+		$(ECO_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "view checks of the ECO failed:$$failed"; exit 1; fi; \
+	echo "view checks of the ECO passed"
+
 # The project's own checks of release 1.2, each run even when an earlier one
 # fails. Bad cases are among them, since each must fail for make to pass.
-ECO_CHECKS = eco-own-checks check-mbist-capture check-mbist-capture-frozen check-mbist-capture-bad \
+ECO_CHECKS = eco-own-checks eco-view-checks check-mbist-capture check-mbist-capture-frozen check-mbist-capture-bad \
 	layer-compare layer-compare-bad layer-compare-metal eco-equiv eco-equiv-frozen eco-equiv-frozen-bad \
 	eco-area-picture eco-area-picture-bad eco-bench-faults eco-bench-frozen
 

@@ -92,6 +92,7 @@ picture: $(BACKEND_DIR)/layout.png
 
 # Hand-off views for the chip, each built on its own from the final layout or the constraints
 HANDOFF_DIR ?= build/handoff
+CHIP_DIR ?= $(BACKEND_DIR)/chip
 HANDOFF_MODES = func mbist shift
 HANDOFF_FILES = mvm.gds mvm.lef $(VIEW_CORNERS:%=mvm_%.lib) $(VIEW_CORNERS:%=mvm_mbist_%.lib) $(VIEW_CORNERS:%=mvm_shift_%.lib) \
 	mvm.v $(VIEW_CORNERS:%=mvm_%.spef) \
@@ -100,9 +101,11 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/mvm.gds: $(BACKEND_DIR)/eco.done
+# The block's own cells take its prefix, and each SRAM its kit's own top cell
+$(HANDOFF_DIR)/mvm.gds: $(BACKEND_DIR)/eco.done scripts/gds_prefix.py
 	mkdir -p $(@D)
-	cp $(BACKEND_DIR)/mvm.gds $@
+	$(KLAYOUT_PYTHON) scripts/gds_prefix.py $(BACKEND_DIR)/mvm.gds $@ --prefix $(GDS_PREFIX) --kit $(GDS_KIT) \
+		--kit-macros $(GDS_KIT_MACROS)
 
 $(HANDOFF_DIR)/mvm.v: $(BACKEND_DIR)/eco.done
 	mkdir -p $(@D)
@@ -112,9 +115,9 @@ $(HANDOFF_DIR)/mvm.lef: $(BACKEND_DIR)/views.done
 	mkdir -p $(@D)
 	cp $(BACKEND_DIR)/views/mvm.lef $@
 
-$(HANDOFF_DIR)/mvm_%.lib: $(BACKEND_DIR)/views.done
-	mkdir -p $(@D)
-	cp $(BACKEND_DIR)/views/mvm_$*.lib $@
+# The models are written by the model step (scripts/chip_check.mk)
+$(HANDOFF_DIR)/mvm_%.lib: $(CHIP_DIR)/models.done
+	@test -f $@ || { echo "$@ was not written by the model step"; exit 1; }
 
 $(HANDOFF_DIR)/mvm_%.spef: $(BACKEND_DIR)/views.done
 	mkdir -p $(@D)

@@ -188,16 +188,19 @@ switch $session {
             sta::time_sta_ui [lindex [dict get $found $clock] 1]
         }
 
+        # The budgets count from the register that sign-off's helper takes as the
+        # reference, the one nearest the mean; the mean itself is written beside it
         set table [open $views/reference_$corner.tsv w]
-        puts $table "# clock\treference_pin\tmean_from_edge_ns\tpin_arrival_ns\tmean_from_pin_ns"
+        puts $table "# clock\treference_pin\treference_ns\tmean_ns\tport_arrival_ns"
         foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
             set mean [mean_clock_arrival $clock]
             set reference [lindex [at_mean_arrival $clock] 3]
+            set reference_arrival [rise_arrival $reference $clock]
             set port_arrival [rise_arrival [lindex [[get_clocks $clock] sources] 0] $clock]
-            puts $table [format "%s\t%s\t%.6f\t%.6f\t%.6f" $clock [get_full_name $reference] $mean $port_arrival \
-                [expr {$mean - $port_arrival}]]
+            puts $table [format "%s\t%s\t%.6f\t%.6f\t%.6f" $clock [get_full_name $reference] $reference_arrival \
+                $mean $port_arrival]
             puts [format "views: %s mean %.6f ns, reference %s at %.6f ns" $clock $mean [get_full_name $reference] \
-                [rise_arrival $reference $clock]]
+                $reference_arrival]
         }
         close $table
     }

@@ -8,12 +8,40 @@ CHIP_MODES = func mbist shift
 CHIP_CORNERS = slow typ fast
 CHIP_CLOCKINGS = ideal propagated
 CHIP_BLOCK_DIR ?= $(BACKEND_DIR)/ports
-CHIP_SIGNOFF_BLOCK_DIR ?= $(BACKEND_DIR)/ports_signoff
+CHIP_SIGNOFF_BLOCK_DIR ?= $(FLATSTA_DIR)
+CHIP_MARGIN ?= 0.0005
 CHIP_CAUSES ?= scripts/chip_causes.tsv
 CHIP_CASES = tests/cases/chip_check
 CHIP_MODEL_FILES = $(foreach corner,$(CHIP_CORNERS),mvm_$(corner).lib mvm_mbist_$(corner).lib mvm_shift_$(corner).lib)
 
 .PHONY: models chip-check chip-check-signoff chip-check-writer chip-check-bad model-post-bad
+
+# The block's own slack at each pin, from the committed constraints on the
+# hand-off netlist and parasitics with sign-off's cell models, before sign-off
+# has run; the same tables from sign-off's own parasitics come from port-timing
+define chip_block_session
+$(CHIP_BLOCK_DIR)/block_$(1)_$(2).tsv: scripts/flat_sta.tcl $(HANDOFF_DIR)/mvm.v $(HANDOFF_DIR)/mvm_$(2).spef $(SDC_FILES)
+	@mkdir -p $(CHIP_BLOCK_DIR)
+	FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_NETLIST=$(HANDOFF_DIR)/mvm.v FLAT_SPEF=$(HANDOFF_DIR)/mvm_$(2).spef \
+	FLAT_SDC=constraints/$(1).sdc FLAT_COMMITTED=1 FLAT_CELL_LIBRARY_DIR=$(FLATSTA_SIGNOFF_LIBRARY_DIR) \
+	FLAT_OUT=$$@.part FLAT_WORST=$(CHIP_BLOCK_DIR)/block_$(1)_$(2).worst.tsv \
+		$$(FLATSTA) > $(CHIP_BLOCK_DIR)/block_$(1)_$(2).log 2>&1 || { tail -5 $(CHIP_BLOCK_DIR)/block_$(1)_$(2).log; exit 1; }
+	mv $$@.part $$@
+endef
+$(foreach mode,$(CHIP_MODES),$(foreach corner,$(CHIP_CORNERS),$(eval $(call chip_block_session,$(mode),$(corner)))))
+
+# The sessions run FLATSTA_JOBS at a time. A make called from a make gets no -o,
+# so the finished database is named old again, or the ECO's second make would
+# rebuild it with release 1.1's rules.
+CHIP_BLOCK_TABLES = $(foreach mode,$(CHIP_MODES),$(foreach corner,$(CHIP_CORNERS),$(CHIP_BLOCK_DIR)/block_$(mode)_$(corner).tsv))
+
+$(CHIP_BLOCK_DIR)/ports.done: $(BACKEND_DIR)/views.done scripts/flat_sta.tcl $(SDC_FILES)
+	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/eco.done -j $(FLATSTA_JOBS) $(CHIP_BLOCK_TABLES)
+	touch $@
+
+$(CHIP_SIGNOFF_BLOCK_DIR)/ports.done:
+	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/eco.done port-timing
+	touch $@
 
 # model_name MODE CORNER: the model's file name for a mode and corner
 chip_model = mvm_$(if $(filter func,$(1)),,$(1)_)$(2).lib
@@ -73,7 +101,9 @@ define check_set
 		done; \
 		$(PYTHON) scripts/chip_compare.py --case $${mode}_$$corner --block $(1)/block_$${mode}_$$corner.tsv \
 			--chip ideal=$(2)/$${mode}_$${corner}_ideal.tsv --chip propagated=$(2)/$${mode}_$${corner}_propagated.tsv \
-			--causes $(CHIP_CAUSES) --report $(2)/compare_$${mode}_$$corner.txt | tail -12 || status=1; \
+			--causes $(CHIP_CAUSES) --report $(2)/compare_$${mode}_$$corner.txt > $(2)/compare_$${mode}_$$corner.log \
+			|| status=1; \
+		grep -e '^chip compare' -e '^  worst' $(2)/compare_$${mode}_$$corner.log; \
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "chip check FAIL: see $(2)"; exit 1; fi; \
 	echo "chip check passed: every mode and corner, ideal and propagated clocks, against $(1)"

@@ -332,18 +332,6 @@ foreach clock $tree_clocks {
 set_timing_derate -early -cell_delay 1.0 [get_cells $exact]
 set_timing_derate -late -cell_delay 1.0 [get_cells $exact]
 
-# The neighbours launch as the SDC's driving cell does, from a step, so that
-# the block's pins see the slew that its own timing saw
-set launch_pins {}
-foreach entry $neighbours {
-    if {[lindex $entry 1] eq "input"} {
-        lappend launch_pins neighbour_[lindex $entry 3]/Q
-    }
-}
-if {[llength $launch_pins]} {
-    set_assigned_transition 0.0 [get_pins $launch_pins]
-}
-
 # An ideal clock reaches the block's pin with the slew that the driver gives
 # it there, as a chip sets it by set_clock_transition
 set_propagated_clock [all_clocks]
@@ -373,6 +361,12 @@ if {$clocking eq "ideal"} {
     foreach clock [all_clocks] {
         unset_propagated_clock $clock
         set_clock_transition [dict get $clock_slews [get_name $clock]] $clock
+    }
+} else {
+    # One buffer stands for the chip's tree, so its slew is the block pin's and
+    # not that of one cell driving every neighbour
+    foreach clock $tree_clocks {
+        set_assigned_transition [dict get $clock_slews $clock] [get_pins tree_buffer_$clock/X]
     }
 }
 

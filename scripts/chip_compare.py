@@ -54,7 +54,9 @@ def read_causes(path):
                 continue
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 4:
-                raise TableError(f"{path}:{number}: expected pattern, check, mode-corner pattern and cause")
+                raise TableError(f"{path}:{number}: expected pin pattern, check, mode-corner pattern and cause")
+            if fields[1] not in ("setup", "hold", "output_setup", "output_hold", "*"):
+                raise TableError(f"{path}:{number}: unknown check {fields[1]!r}")
             causes.append(fields)
     return causes
 
@@ -138,7 +140,8 @@ def main():
                     failures.append(f"{clocking} {port} {check}: meets its budget in the block ({own:.4f}), "
                                     f"misses at the chip ({read:.4f})")
                 if difference < -arguments.worse:
-                    cause = cause_of(causes, port, check, arguments.case)
+                    kind = check if direction == "input" else f"output_{check}"
+                    cause = cause_of(causes, port, kind, arguments.case)
                     worse.append((clocking, port, check, own, read, difference, cause))
                     if verdict == "ok":
                         verdict = "worse"

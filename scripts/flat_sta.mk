@@ -1,6 +1,6 @@
 # Flat timing of the hand-off views against sign-off, and the block's own slack per port
 
-FLATSTA_DIR ?= $(BUILD)/flatsta
+FLATSTA_DIR ?= $(BACKEND_DIR)/flatsta
 FLATSTA_HANDOFF ?= $(HANDOFF_DIR)
 FLATSTA_SIGNOFF ?= $(SIGNOFF_DIR)
 FLATSTA_MODES ?= func mbist shift
@@ -47,13 +47,13 @@ $(foreach mode,$(FLATSTA_MODES),$(foreach corner,$(FLATSTA_CORNERS),$(eval $(cal
 
 # Sessions run FLATSTA_JOBS at a time, whatever make's own -j
 flat-sta:
-	$(MAKE) --no-print-directory -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/views_%.worst.tsv)
+	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/eco.done -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/views_%.worst.tsv)
 	FLAT_COMPARE="$(foreach pair,$(FLATSTA_PAIRS),$(subst _, ,$(pair)) $(FLATSTA_DIR)/views_$(pair).worst.tsv \
 		$(FLATSTA_SIGNOFF)/timing/$(word 1,$(subst _, ,$(pair)))/$(FLATSTA_$(word 2,$(subst _, ,$(pair))))/sta.tsv -)" \
 	FLAT_TOLERANCE=$(FLATSTA_TOLERANCE) FLAT_COMPARE_OUT=$(FLATSTA_DIR)/flat_sta.txt tclsh scripts/flat_sta.tcl
 
 port-timing:
-	$(MAKE) --no-print-directory -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/block_%.worst.tsv)
+	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/eco.done -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/block_%.worst.tsv)
 	FLAT_COMPARE="$(foreach pair,$(FLATSTA_PAIRS),$(subst _, ,$(pair)) $(FLATSTA_DIR)/block_$(pair).worst.tsv \
 		$(FLATSTA_SIGNOFF)/timing/$(word 1,$(subst _, ,$(pair)))/$(FLATSTA_$(word 2,$(subst _, ,$(pair))))/sta.tsv \
 		$(FLATSTA_DIR)/block_$(pair).tsv)" \
@@ -74,5 +74,5 @@ flat-sta-bad: scripts/flat_sta.tcl scripts/handoff_sdc.tcl
 	if [ -n "$$passed" ]; then echo "passed a bad case:$$passed"; exit 1; fi; \
 	if ! grep -q 'slow max differs by -10.0 ps' $(FLATSTA_DIR)/bad/compare.log \
 		|| ! grep -q 'fast md_resp_valid max' $(FLATSTA_DIR)/bad/compare.log; then echo "comparison failed for another cause"; exit 1; fi; \
-	if ! grep -q 'no mean arrival for ring_clk' $(FLATSTA_DIR)/bad/sdc.log; then echo "constraint writer failed for another cause"; exit 1; fi; \
+	if ! grep -q 'no reference arrival for ring_clk' $(FLATSTA_DIR)/bad/sdc.log; then echo "constraint writer failed for another cause"; exit 1; fi; \
 	echo "comparison and constraint writer failed their bad cases, as they must"

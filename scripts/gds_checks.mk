@@ -10,6 +10,7 @@ GDS_KIT_CELLS ?= $(GDS_KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 GDS_KIT ?= $(GDS_KIT_CELLS) \
 	$(GDS_KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
 	$(GDS_KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+GDS_KIT_MACROS ?= $(filter %_bm_bist.gds,$(GDS_KIT))
 GDS_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 GDS_THREADS ?= 2
 

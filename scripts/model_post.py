@@ -34,13 +34,13 @@ def read_reference(path):
             fields = text.split("\t")
             if len(fields) != 5:
                 raise ModelError(f"{path}:{number}: expected 5 tab-separated fields, found {len(fields)}")
-            clock, _pin, _from_edge, _pin_arrival, from_pin = fields
+            clock, _pin, reference, _mean, port_arrival = fields
             try:
-                figures[clock] = float(from_pin)
+                figures[clock] = float(reference) - float(port_arrival)
             except ValueError:
-                raise ModelError(f"{path}:{number}: {from_pin!r} is no number")
+                raise ModelError(f"{path}:{number}: {reference!r} or {port_arrival!r} is no number")
             if not 0.0 < figures[clock] < 20.0:
-                raise ModelError(f"{path}:{number}: reference {from_pin} ns for {clock} is out of range")
+                raise ModelError(f"{path}:{number}: reference {figures[clock]} ns for {clock} is out of range")
     if not figures:
         raise ModelError(f"{path} gives no reference")
     return figures

@@ -63,6 +63,7 @@ close $file
 read_verilog $top
 link_design mvm_readback
 
+set ::mvm_corner $corner
 read_sdc $sdc
 
 # Clock insertion delay as the model gives it, at zero clock slew

@@ -10,7 +10,8 @@ eco = "build/eco"
 [files]
 synth = "$eco/synth/mvm.v"
 def = "$eco/backend/final.def"
-gds = "$eco/backend/mvm.gds"
+# The hand-off GDS: the block prefix on its own cells and the kit's own SRAM top cells
+gds = "$eco/handoff/mvm.gds"
 
 # The ECO moves no cell and changes metal and vias only
 [frozen]
