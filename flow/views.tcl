@@ -190,13 +190,35 @@ switch $session {
 
         # The budgets count from the register that sign-off's helper takes as the
         # reference, the one nearest the mean; the mean itself is written beside it
+        # The clock's arrival at the block's side of its port: the driving cell
+        # and the wire to the first cells, midway between early and late, which
+        # a chip's tree delivers in the block pin's place
+        proc port_arrival {port} {
+            set net [get_nets [get_full_name $port]]
+            set sinks [get_pins -of_objects $net -filter "direction == input"]
+            if {![llength $sinks]} {
+                error "views: the clock port [get_full_name $port] drives no pin"
+            }
+            set total 0.0
+            foreach sink $sinks {
+                sta::redirect_string_begin
+                report_arrival -digits 6 $sink
+                set text [sta::redirect_string_end]
+                if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                    error "views: no rising arrival at [get_full_name $sink]: $text"
+                }
+                set total [expr {$total + ($early + $late) / 2}]
+            }
+            expr {$total / [llength $sinks]}
+        }
+
         set table [open $views/reference_$corner.tsv w]
         puts $table "# clock\treference_pin\treference_ns\tmean_ns\tport_arrival_ns"
         foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
             set mean [mean_clock_arrival $clock]
             set reference [lindex [at_mean_arrival $clock] 3]
             set reference_arrival [rise_arrival $reference $clock]
-            set port_arrival [rise_arrival [lindex [[get_clocks $clock] sources] 0] $clock]
+            set port_arrival [port_arrival [lindex [[get_clocks $clock] sources] 0]]
             puts $table [format "%s\t%s\t%.6f\t%.6f\t%.6f" $clock [get_full_name $reference] $reference_arrival \
                 $mean $port_arrival]
             puts [format "views: %s mean %.6f ns, reference %s at %.6f ns" $clock $mean [get_full_name $reference] \
