@@ -159,7 +159,9 @@ if {![dict size $budgets]} {
 }
 
 # The chip: a neighbour register and a port buffer at each budgeted input, a
-# capturing register at each budgeted output, every other pin on a chip port
+# capturing register at each budgeted output, every other pin on a chip port.
+# The buffer is the constraints' driving cell, whose delay the block's own
+# timing adds to the budget, so it is timed and derated as a cell.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -313,8 +315,6 @@ foreach entry $neighbours {
     if {$direction eq "input"} {
         set_assigned_delay -cell -max -from neighbour_$number/CLK -to neighbour_$number/Q [dict get $sides max]
         set_assigned_delay -cell -min -from neighbour_$number/CLK -to neighbour_$number/Q [dict get $sides min]
-        set_assigned_delay -cell -from driver_$number/A -to driver_$number/X 0.0
-        lappend exact driver_$number
     } else {
         set_assigned_check -setup -clock rise -from neighbour_$number/CLK -to neighbour_$number/D [dict get $sides max]
         set_assigned_check -hold -clock rise -from neighbour_$number/CLK -to neighbour_$number/D [expr {-[dict get $sides min]}]
