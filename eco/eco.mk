@@ -142,7 +142,7 @@ include eco/bench.mk
 
 # Checks of the hand-off views of release 1.3 on the ECO's database, run by
 # the second make as the own checks are
-VIEW_CHECKS = check-gds gds-xor check-spef check-spef-timer flat-sta port-timing chip-check chip-check-signoff \
+VIEW_CHECKS = check-gds gds-xor check-spef check-spef-timer flat-sta flat-sta-platform port-timing chip-check chip-check-signoff \
 	chip-check-writer model-ports readback timing-compare
 
 eco-view-checks: $(ECO_DIR)/handoff.done

@@ -8,6 +8,7 @@ FLATSTA_CORNERS ?= slow typ fast
 FLATSTA_THREADS ?= 2
 FLATSTA_JOBS ?= 2
 FLATSTA_TOLERANCE ?= 0.005
+FLATSTA_CAUSES ?= scripts/flat_sta_causes.tsv
 FLATSTA_PORT_TOLERANCE ?= 0.001
 FLATSTA_CELL_LIBRARY_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 FLATSTA_SIGNOFF_LIBRARY_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -19,7 +20,7 @@ FLATSTA = $(OPENROAD) -threads $(FLATSTA_THREADS) scripts/flat_sta.tcl
 FLATSTA_PAIRS = $(foreach mode,$(FLATSTA_MODES),$(foreach corner,$(FLATSTA_CORNERS),$(mode)_$(corner)))
 FLATSTA_CASE = tests/cases/flat_sta_worst_off
 
-.PHONY: flat-sta port-timing flat-sta-bad
+.PHONY: flat-sta flat-sta-platform port-timing flat-sta-bad
 
 # One session per mode and corner, on the views as the chip gets them
 define flatsta_session
@@ -50,7 +51,12 @@ flat-sta:
 	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/eco.done -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/views_%.worst.tsv)
 	FLAT_COMPARE="$(foreach pair,$(FLATSTA_PAIRS),$(subst _, ,$(pair)) $(FLATSTA_DIR)/views_$(pair).worst.tsv \
 		$(FLATSTA_SIGNOFF)/timing/$(word 1,$(subst _, ,$(pair)))/$(FLATSTA_$(word 2,$(subst _, ,$(pair))))/sta.tsv -)" \
-	FLAT_TOLERANCE=$(FLATSTA_TOLERANCE) FLAT_COMPARE_OUT=$(FLATSTA_DIR)/flat_sta.txt tclsh scripts/flat_sta.tcl
+	FLAT_TOLERANCE=$(FLATSTA_TOLERANCE) FLAT_CAUSES=$(FLATSTA_CAUSES) FLAT_COMPARE_OUT=$(FLATSTA_DIR)/flat_sta.txt tclsh scripts/flat_sta.tcl
+
+# The same with the flow platform's cell Liberty, which sign-off reads
+flat-sta-platform:
+	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/eco.done flat-sta FLATSTA_DIR=$(FLATSTA_DIR)/platform \
+		FLATSTA_CELL_LIBRARY_DIR=$(FLATSTA_SIGNOFF_LIBRARY_DIR) FLATSTA_CAUSES=scripts/flat_sta_causes_platform.tsv
 
 port-timing:
 	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/eco.done -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/block_%.worst.tsv)

@@ -99,6 +99,40 @@ if {[info exists ::env(FLAT_COMPARE)]} {
     if {![llength $entries] || [llength $entries] % 5} {
         fail "FLAT_COMPARE needs groups of mode, corner, worst file, sign-off table and port table"
     }
+    # Differences with a stated cause: mode and corner patterns, max or min,
+    # the range in ps that the cause explains, and the cause
+    set causes {}
+    set stated {}
+    if {[info exists ::env(FLAT_CAUSES)]} {
+        if {![file exists $::env(FLAT_CAUSES)]} {
+            fail "$::env(FLAT_CAUSES) is missing"
+        }
+        set file [open $::env(FLAT_CAUSES)]
+        set number 0
+        while {[gets $file line] >= 0} {
+            incr number
+            if {[string index $line 0] eq "#" || [string trim $line] eq ""} {
+                continue
+            }
+            set fields [split $line \t]
+            if {[llength $fields] != 6 || [lindex $fields 2] ni {max min} \
+                || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]} {
+                fail "$::env(FLAT_CAUSES):$number: unparsed line: $line"
+            }
+            lappend causes $fields
+        }
+        close $file
+    }
+    proc stated_cause {causes mode corner side difference} {
+        foreach entry $causes {
+            lassign $entry modes corners check lower upper cause
+            if {[string match $modes $mode] && [string match $corners $corner] && $check eq $side \
+                && $difference >= $lower && $difference <= $upper} {
+                return $cause
+            }
+        }
+        return ""
+    }
     set lines [list [format "%-6s %-5s %10s %10s %8s %10s %10s %8s %8s" \
         mode corner setup signoff diff hold signoff diff seconds]]
     set failures {}
@@ -110,7 +144,12 @@ if {[info exists ::env(FLAT_COMPARE)]} {
             set difference [expr {[dict get $flat $key] - [dict get $signoff $key]}]
             append row [format " %10.6f %10.6f %8.1f" [dict get $flat $key] [dict get $signoff $key] [expr {$difference * 1000}]]
             if {abs($difference) > $tolerance} {
-                lappend failures "$mode $corner [lindex $key 1] differs by [format %.1f [expr {$difference * 1000}]] ps"
+                set cause [stated_cause $causes $mode $corner [lindex $key 1] [expr {$difference * 1000}]]
+                if {$cause eq ""} {
+                    lappend failures "$mode $corner [lindex $key 1] differs by [format %.1f [expr {$difference * 1000}]] ps"
+                } else {
+                    lappend stated "$mode $corner [lindex $key 1] differs by [format %.1f [expr {$difference * 1000}]] ps: $cause"
+                }
             }
         }
         append row [format " %8s" [expr {[dict exists $flat seconds] ? [dict get $flat seconds] : "-"}]]
@@ -128,6 +167,9 @@ if {[info exists ::env(FLAT_COMPARE)]} {
         lappend lines $row
     }
     lappend lines "" "Slack in ns, differences in ps, tolerance [expr {$tolerance * 1000}] ps"
+    foreach item $stated {
+        lappend lines "stated cause: $item"
+    }
     foreach failure $failures {
         lappend lines "flat sta FAIL: $failure"
     }
