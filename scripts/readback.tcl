@@ -222,16 +222,20 @@ foreach port [lsort -dictionary [dict keys $rows]] {
     if {![dict exists $pin_arrival $clock]} {
         fail "no input path gives the arrival of $clock at the block's pin"
     }
-    set chip_max [expr {[dict get $pin_arrival $clock max] + [dict get $reference $clock]}]
-    set chip_min [expr {[dict get $pin_arrival $clock min] + [dict get $reference $clock]}]
+    # The constraints put the chip's registers at the reference arrival, which
+    # each port delay includes, so the path's slack is the budget's slack and
+    # the budget is the delay less that arrival
+    if {![info exists ::mvm_reference($clock)]} {
+        fail "the constraints give no reference arrival for $clock"
+    }
+    set setup_budget_slack $setup_slack
+    set hold_budget_slack $hold_slack
     if {$direction eq "input"} {
-        set setup_budget_slack [expr {$setup_slack - $chip_max}]
-        set hold_budget_slack [expr {$hold_slack + $chip_min}]
+        set budget [expr {$budget - $::mvm_reference($clock)}]
     } else {
+        set budget [expr {$budget + $::mvm_reference($clock)}]
         set late [expr {$late - [dict get $pin_arrival $clock max]}]
         set early [expr {$early - [dict get $pin_arrival $clock min]}]
-        set setup_budget_slack [expr {$setup_slack + $chip_max}]
-        set hold_budget_slack [expr {$hold_slack - $chip_min}]
     }
     lappend table [format "  %-24s %-6s %-8s %7.3f %7.3f %7.3f %12.3f %11.3f" \
         $port $direction $clock $budget $late $early $setup_budget_slack $hold_budget_slack]
@@ -331,7 +335,7 @@ lappend summary_lines "  not timed: [join [ranges $untimed] {, }]"
 
 set file [open $out/readback_${corner}_$mode.txt w]
 puts $file "# Read-back of [file tail $sdc] with [file tail $model], [file tail $::env(PIN_LEF)] and [file tail $::env(PIN_NETLIST)]"
-puts $file "# Times in ns. Budget slack counts from the chip's registers at the clock pin plus the chip reference."
+puts $file "# Times in ns. Budget slack counts from the chip's registers at the reference arrival that the constraints add to each port delay."
 puts $file [join $clock_lines \n]
 puts $file ""
 puts $file [join $summary_lines \n]
