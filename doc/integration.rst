@@ -87,30 +87,54 @@ edge reaches the ``core_clk`` pin 0.095 ns later at the slow corner and
      - 0.518 to 0.715 ns (43)
      - 0.633 ns
 
-The chip's tree should clock the registers beside the block at sign-off's
-mean arrival, which the budgets count from. In r28 that is 2.382 ns for
-``core_clk`` at the slow corner and 1.024 ns at the fast one, or 2.287 ns
-and 0.985 ns after the edge reaches the ``core_clk`` pin. The clock check
-reads the kit's own copy of the cell Liberty, and sign-off reads the flow
-platform's copy, so the check's mean is 1.3 ps earlier. Release 1.1 listed
-2.515 ns and 1.091 ns as the mean, which were the late arrivals averaged
-over the port registers. A tree balanced to those figures would be 0.133 ns
-late at the slow corner and 0.067 ns late at the fast one (run record r32,
-section Which figure the chip needs). The clock check does not measure the
-typical corner. There sign-off's mean arrival in r28 is 1.526 ns for
-``core_clk`` and 0.901 ns for ``ring_clk``, and ``mvm_typ.lib`` carries
-``core_clk`` paths from 0.538 ns (an SRAM clock pin) to 1.689 ns. The timing
-models' latest clock path lies 0.14 ns (slow) and 0.12 ns (fast) after
-sign-off's mean, and a chip balanced to that path would see
-``md_resp_ready`` miss its budget by 33 ps and two outputs miss hold by 13
-and 17 ps (the read-back record in ``runs/``). For ``ring_clk``
-sign-off counts them from a reference register that arrives 0.05 to 0.07 ns
-after its mean (1.434 ns slow, 0.967 ns typical, 0.687 ns fast), which is
-small against the ring's 25 ns budgets. The counts in parentheses are the
-registers measured, and the ``core_clk`` count includes the 160 spare flops.
-Sign-off's own list of port registers holds 1,596 for ``core_clk`` and 45
-for ``ring_clk``. The 13 more for ``core_clk`` are flops at the ends of its
-scan chains.
+The chip's tree should clock the registers beside the block at the
+reference arrival that the port budgets count from (Port timing in the
+interface specification). Counted from the edge at the block's clock pin
+it is:
+
+========== ================= =========== ============ ============
+Clock      Corner            Reference   Mean         Pin arrival
+========== ================= =========== ============ ============
+core_clk   slow_1p08V_125C   2.287 ns    2.287 ns     0.094 ns
+core_clk   typ_1p20V_25C     1.466 ns    1.466 ns     0.060 ns
+core_clk   fast_1p32V_m40C   0.985 ns    0.985 ns     0.039 ns
+ring_clk   slow_1p08V_125C   1.363 ns    1.289 ns     0.071 ns
+ring_clk   typ_1p20V_25C     0.921 ns    0.855 ns     0.046 ns
+ring_clk   fast_1p32V_m40C   0.656 ns    0.603 ns     0.031 ns
+========== ================= =========== ============ ============
+
+The reference is the arrival of the register nearest the mean, the one
+that sign-off times the budgets from. The pin arrival is the delay of the
+``sg13g2_buf_4`` that the constraints put in front of the clock pin, so
+sign-off's figures, which count from that buffer's input, are the sum of
+the two (2.382 ns for ``core_clk`` at the slow corner). The figures come
+from the reference session of the views (``reference_<corner>.tsv`` in the
+views folder), and that session picks the same register as sign-off and its
+arrival within 0.002 ps.
+
+Each timing model carries the reference as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` of its clock pins, one flat value at every clock
+slew, so the chip needs no latency of its own for the block:
+
+- A clock tree builder that reads a macro's clock tree path balances to it.
+  OpenROAD's reads the rising ``max_clock_tree_path`` at zero slew, so the
+  block's registers land with the chip's.
+- With ideal clocks, the timer takes the path back out. OpenSTA subtracts
+  the ``min`` path from the required time of an input's setup and from an
+  output's early clock-to-output, and the ``max`` path for an input's hold
+  and an output's late clock-to-output. With one figure in both, ideal and
+  propagated clocks give the same slack at every pin.
+
+Setup and hold need no figures of their own, because the chip's registers
+sit at one arrival for both. Release 1.2's models gave the earliest sink (an
+SRAM clock pin, 0.81 ns at the slow corner) as the minimum and the latest
+register as the maximum, so an ideal-clock timer moved the block by up to
+1.4 ns, and a tree balanced to the maximum put the chip's registers 0.14 ns
+(slow) and 0.12 ns (fast) after the reference.
+
+The registers behind the block's clock gates and its macro clock pins are
+not in the mean (see the table above), and the clock check does not measure
+the typical corner.
 
 Resets
 ------
@@ -437,41 +461,124 @@ gets new views.
 Hand-off views
 --------------
 
-``make eco-handoff`` writes the views of release 1.2 into
-``build/eco/handoff/``, and ``make handoff`` those of release 1.1 into
-``build/handoff/``. The corners are
-slow_1p08V_125C (slow), typ_1p20V_25C (typ) and fast_1p32V_m40C (fast).
+``make eco-handoff`` writes the views of release 1.3 into
+``build/eco/handoff/``, from the layout of release 1.2, and ``make handoff``
+the same views of release 1.1's layout into ``build/handoff/``. The corners
+are slow_1p08V_125C (slow), typ_1p20V_25C (typ) and fast_1p32V_m40C (fast).
+None of these files is committed.
 
-========================= ============================================================
-File                      Contents
-========================= ============================================================
-``mvm.gds``               layout, merged with the kit's SRAM layouts
-``mvm.lef``               abstract: outline, signal pins, the 20 TopMetal1 supply
-                          pins, obstructions on Metal1 to TopMetal1
-``mvm_slow.lib``          timing model of the slow corner
-``mvm_typ.lib``           timing model of the typical corner
-``mvm_fast.lib``          timing model of the fast corner
-``mvm.v``                 final netlist, with scan
-``mvm_slow.spef``         parasitics of the final layout, slow corner
-``mvm_typ.spef``          parasitics of the final layout, typical corner
-``mvm_fast.spef``         parasitics of the final layout, fast corner
-``mvm_func.sdc``          constraints of the functional mode
-``mvm_mbist.sdc``         constraints of the memory BIST mode
-``mvm_shift.sdc``         constraints of the scan shift mode
-``mvm_pins.txt``          name, edge, layer, position and order of every pin
-``mvm_spares.txt``        every spare cell, with its cell, position and band, and in
-                          release 1.2 whether it is used
-========================= ============================================================
+=========================== ============================================================
+File                        Contents
+=========================== ============================================================
+``mvm.gds``                 layout, with the kit's cells and SRAMs
+``mvm.lef``                 abstract: outline, signal pins, the 20 TopMetal1 supply
+                            pins, obstructions on Metal1 to TopMetal1
+``mvm_<corner>.lib``        timing model of the functional mode, one for each corner
+``mvm_mbist_<corner>.lib``  timing model of the memory BIST mode
+``mvm_shift_<corner>.lib``  timing model of scan shift
+``mvm.v``                   final netlist, with scan
+``mvm_<corner>.spef``       parasitics of the final layout, one for each corner
+``mvm_func.sdc``            constraints of the functional mode
+``mvm_mbist.sdc``           constraints of the memory BIST mode
+``mvm_shift.sdc``           constraints of scan shift
+``mvm_pins.txt``            name, edge, layer, position and order of every pin
+``mvm_spares.txt``          every spare cell, with its cell, position, band and use
+=========================== ============================================================
 
-Each timing model is written with only its own corner loaded, because a
-model written with several corners loaded can carry the slow corner's
-clock-to-output in the fast view and hide hold misses at the chip level.
-The three SPEF files hold one extraction at nominal RC, and the slow and
-fast files carry 12% more and 12% less capacitance in their capacitance
-unit, as sign-off reads the corners. Each SDC stands alone: it gives the
-clocks, the budgets, the drivers and the loads as numbers and sources
-nothing from a tool installation. None of these
-files is committed.
+Timing models
+~~~~~~~~~~~~~
+
+Load the model of the mode and corner being timed, and time the block with
+the 5% derates that the block's own constraints set, as for any other cell.
+Each model was written with only its own corner loaded. Its clock pins carry
+the reference arrival (see Clocks), so a clock tree builder balances the
+block with no latency of its own, and an ideal-clock timer reads the same
+slack as a propagated one.
+
+The writer works from the block's own constraints, but it leaves out the
+exceptions with ``-through`` or ``-to``, and its arcs count from the
+clock pin where the block's own timing counts from its reference register.
+Each model was therefore timed at the chip against the block's own slack at
+every pin, and every arc that the chip would read better than the block was
+moved by that amount. The check and its results are in the run records
+(``runs/``, the chip-level check of release 1.3). After the move no pin reads
+more than 5 ps better at the chip than in the block's own timing, in any
+mode, corner or clocking. Outputs read worse at the chip, by 30 to 210 ps,
+because sign-off counts an output budget from its reference register's
+derated arrival while the chip's register sits at the reference itself.
+
+The mbist model has the same arcs and values as the functional one at every
+corner, and is handed off as a file of its own. The shift model has setup,
+hold and clock-to-output arcs for every ``scan_in`` and ``scan_out`` pin at
+the shift clocks: chains 0 to 6 at ``core_clk``, chain 7 at ``ring_clk``.
+
+``scan_en`` is held by each mode, at 0 in the functional and BIST modes and
+at 1 in shift, so no model gives it an arc. A tester switches it between
+shift and capture. Its latest arrival at a scan flop, from the pin driven by
+an ``sg13g2_buf_4``, is 16.47 ns at the slow corner, 9.73 ns typical and
+5.92 ns fast, at ``u_builder.lanes[0].unit.second_merge[1]``, against the
+40 ns shift period. ``scan_en`` therefore needs at least that long between
+its change and the next capture or shift edge.
+
+These pins have no arc in any model:
+
+====================================================== ==================================
+Pins                                                   Reason
+====================================================== ==================================
+``test_mode``                                          static for a whole test session
+``scan_en``                                            held by the mode, see above
+``axr_arburst``, ``axr_arlen``, ``axr_arsize``,        constant: every burst has the
+``axw_awburst``, ``axw_awlen``, ``axw_awsize``,        same form and every beat is whole
+``axw_wstrb``
+``md_req_motion[63:54]``                               unread: no register takes them
+====================================================== ==================================
+
+Each reset has a setup arc at the first stage of its synchronizer, which
+the constraints bound at 7.5 ns with no hold check.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC stands alone and sources nothing. Set ``mvm_corner`` to ``slow``,
+``typ`` or ``fast`` before reading it, because each port delay is written as
+its budget plus the reference arrival of that corner, counted from the edge
+at the driving buffer's input. The file stops with an error when
+``mvm_corner`` is unset. Clocks are propagated, since the block's tree is
+built. Read with the netlist and a corner's SPEF, these constraints are the
+block's own sign-off at its pins (see Netlist and parasitics).
+
+Netlist and parasitics
+~~~~~~~~~~~~~~~~~~~~~~
+
+``mvm.v`` links against the kit's cell Liberty and the SRAM Liberty. Each
+corner's SPEF is in ``*C_UNIT 1 PF``, with every capacitance scaled in its
+value: 1.12 times the nominal extraction at the slow corner, 1.0 typical and
+0.88 fast, as sign-off reads the corners. Resistances are nominal at every
+corner.
+
+Sign-off reads the flow platform's copy of the cell Liberty, revision 0.1.3.
+The kit's own copy is revision 0.1.4, with other delay tables in about
+1,800 lines. With the kit's copy the block's worst setup at the slow corner
+is -0.235 ns (``u_xbar.g_bank[3].u_bank.addr_q[2]``) where sign-off finds
++0.052 ns. A chip that times the block flat must use revision 0.1.3 until
+the block is closed against 0.1.4.
+
+GDS
+~~~
+
+Every cell of ``mvm.gds`` is either one of the kit's cells under its own
+name or carries the prefix ``mvm_`` (the via cells that the layout writer
+generates), and the top cell is ``mvm``, so the GDS merges with other blocks
+without clashing names. The standard cells are the kit's, and each SRAM's
+top cell is the kit's own, boundary included. Pin shapes and labels are on
+the pin and text datatypes of their layers (Metal3 30/2 and 30/25, Metal4
+50/2 and 50/25, TopMetal1 126/2 and 126/25) at the abstract's positions,
+and the abstract's obstructions cover all of the block's metal.
+
+The kit's two SRAM files define 66 subcells under the same names, 13 of
+them with other subcell names inside (the same shapes when flattened). The
+merge keeps the 256x32 file's version for both macros. A chip that merges
+the kit's 64x64 file itself meets those names again.
 
 What release 1.2 changes for the chip
 -------------------------------------

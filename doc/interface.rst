@@ -124,6 +124,50 @@ and for 2 cycles after its synchronized reset ends. Valid outputs stay 0
 until the first transfer. Fields that are constant by this specification
 (AXI lengths, sizes, burst types and strobes) are driven at all times.
 
+Port timing
+~~~~~~~~~~~
+
+Every synchronous port has a budget outside the block. The budget counts
+from the block's reference arrival of the port's clock, which is the mean
+clock arrival over every rising-edge register of that clock, each register
+taken midway between its early and late arrival, at the corner being timed.
+Macro clock pins, clock gates and dividers are not counted as registers. The
+chip clocks its own registers beside the block at the reference arrival
+after the edge at the block's clock pin. An input must then reach its pin
+within the budget after that edge, and an output gives the chip the budget
+from its pin to the capturing register, both against the same edge.
+
+================================================= ============== ==============
+Ports                                             Input          Output
+================================================= ============== ==============
+``cs_*``, ``fs_*``                                3.4 ns         3.4 ns
+``md_*``                                          4.9 ns         4.9 ns
+``axr_*``, ``axw_*``                              3.0 ns         3.0 ns
+``ring_in_*``, ``ring_out_*``, ``tap_tms``,       25 ns          25 ns
+``tap_tdi``
+``tap_tdo``                                                      12.5 ns
+``scan_in``, ``scan_out``                         half the period of the chain's clock
+================================================= ============== ==============
+
+The timing closes the budgets at the register nearest that mean, the
+reference register, and its arrival is the figure that the chip balances
+to. For ``core_clk`` it lies within 0.02 ps of the mean. No ``ring_clk``
+register sits near its mean, so the ring's reference register is 53 to
+75 ps later, which is small against the ring's 25 ns budgets. The figures
+below count from the clock edge at the block's pin, driven as the
+constraints drive it (an ``sg13g2_buf_4``).
+
+========== ================= ==================== =====================
+Clock      Corner            Reference arrival    Mean over registers
+========== ================= ==================== =====================
+core_clk   slow_1p08V_125C   2.287 ns             2.287 ns
+core_clk   typ_1p20V_25C     1.466 ns             1.466 ns
+core_clk   fast_1p32V_m40C   0.985 ns             0.985 ns
+ring_clk   slow_1p08V_125C   1.363 ns             1.289 ns
+ring_clk   typ_1p20V_25C     0.921 ns             0.855 ns
+ring_clk   fast_1p32V_m40C   0.656 ns             0.603 ns
+========== ================= ==================== =====================
+
 Client ports
 ------------
 
@@ -336,7 +380,7 @@ Prediction units
 === ================ ========================= ==============
 PU  Partition        Position and size          First PU
 === ================ ========================= ==============
-0   2Nx2N            (x0, y0), 16x16            
+0   2Nx2N            (x0, y0), 16x16
 1   2NxN, upper      (x0, y0), 16x8
 2   2NxN, lower      (x0, y0 + 8), 16x8         PU 1
 3   Nx2N, left       (x0, y0), 8x16

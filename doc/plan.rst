@@ -213,9 +213,12 @@ is a ready input, which may reach its own channel's valid and data register
 enables through one level of logic. Without it a valid/ready output cannot
 hold a beat while ready is low and still move it exactly once.
 
-Budgets outside the block count from the mean clock arrival at the port
-registers, so the inside share is the period less the outside budget, and
-the setup uncertainty of 0.23 ns comes out of the inside share.
+Budgets outside the block count from the block's reference arrival of the
+port's clock: the mean clock arrival over every register of that clock,
+each taken midway between its early and late arrival, at the corner being
+timed (Sinter-MVM interface, section Port timing, which gives the figure of
+each clock and corner). The inside share is the period less the outside
+budget, and the setup uncertainty of 0.23 ns comes out of the inside share.
 
 ============================= ============== ============== =====================
 Ports                         Outside        Inside         Inside less 0.23 ns
