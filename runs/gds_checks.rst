@@ -8,7 +8,8 @@ gets cells of these names, so a chip that merges two such blocks would
 silently keep one definition of each. For release 1.3 the hand-off GDS is
 written by ``scripts/gds_prefix.py``, which gives every cell that is neither
 the top nor named in the kit's own GDS files the prefix ``mvm_``. The
-back-end GDS itself is left as it is, and sign-off still reads it.
+back-end GDS itself is left as it is. Release 1.1's sign-off reads it, and
+release 1.2's sign-off reads the hand-off GDS.
 
 ``scripts/check_gds.py`` then checks the hand-off GDS against the kit and the
 abstract:
@@ -90,9 +91,16 @@ The merge in the finishing step takes the 64x64 macro's GDS from the flow
 platform, whose copy lacks the prBoundary rectangle (189/4, 784.48 by
 64.36 um) of the kit's copy. Nothing else in it differs. The platform's
 standard-cell GDS is identical to the kit's, byte for byte, and the 256x32
-macro comes from the kit. With the rectangle added to the macro in a copy
-of the hand-off GDS, all four checks passed, so the merge should read this
-macro's GDS from the kit.
+macro comes from the kit.
+
+The finishing step is release 1.1's and stays as it is. The hand-off step
+instead gives each SRAM's top cell the shapes of the kit's own top cell
+(``gds_prefix.py --kit-macros``), after checking that both place the same
+subcells at the same places. On the same inputs all four checks then passed
+(``gds checks PASS: names kit pins obstructions``), and the layer comparison
+against release 1.2's GDS still found no layer changed, because the
+macro's boundary lies inside the prBoundary that the GDS already draws
+there. Run r37 repeated both through the make rules.
 
 The two SRAM files of the kit share 66 cell names, and 13 of them
 (``RM_IHPSG13_1P_CTRL``, ``RM_IHPSG13_1P_COLDEC2`` and others) differ between
