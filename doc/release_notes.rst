@@ -1,6 +1,79 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 6acc558. Its layout is release 1.2's, unchanged: the
+DEF, netlist and placement are those of 1.2, and the GDS draws 1.2's
+geometry. What changes are the hand-off views, so that a chip can use them
+as delivered, and the checks that show it. Run r38 built and signed off both
+releases from a clean checkout, and the release run r39 passed on its build.
+
+What is new:
+
+* One reference arrival for each clock and corner. The specification
+  (Port timing in the interface specification), the plan and the
+  integration notes say that the port budgets count from the mean clock
+  arrival over every register, midway between early and late, closed at
+  the register nearest it as sign-off does, and give the figure counted
+  from the block's pin (2.287 ns for ``core_clk`` at the slow corner).
+* Timing models for a chip. Each model's clock pins carry that reference
+  as their minimum and maximum clock tree path, so a tree builder balances
+  the block with no latency of its own and an ideal-clock timer reads the
+  same slack as a propagated one. Each arc that a chip would read better
+  than the block's own timing was moved by that amount
+  (``scripts/model_post.py``).
+* Models for every mode: functional, memory BIST (the same arcs as the
+  functional one, handed off as its own file) and scan shift, with the scan
+  ports' arcs at the shift clocks. The pins with no arc are listed with their
+  reason, and ``scan_en``'s arrival at the scan flops is given against the
+  shift period.
+* A chip-level check (``make chip-check``): the model in a chip top with a
+  register at every port budget, timed with ideal and with propagated
+  clocks, against the block's own slack at every pin, in every mode and
+  corner. It fails release 1.2's models at ``md_resp_ready``,
+  ``axr_araddr[19]`` and ``axw_wdata[31]``.
+* The stand-alone SDC adds the reference of the corner named by
+  ``mvm_corner`` to every port delay, and propagates the clocks. Flat timing
+  from the views (netlist, SPEF and SDC) gives sign-off's worst slack where
+  it reads sign-off's cell Liberty, with two differences at the typical and
+  fast corners whose cause is stated.
+* Each corner's SPEF is in ``*C_UNIT 1 PF``, with the capacitances scaled
+  in their values, and a check reads them back.
+* The GDS: the generated via cells carry the prefix ``mvm_``, each SRAM's
+  top cell is the kit's own, and checks compare the cell names, the kit
+  cells, the pins and labels, and the obstructions with the kit and the
+  abstract. Release 1.2's sign-off, DRC and LVS included, reads this GDS.
+* ``make signoff`` runs the two sign-offs side by side and every view check
+  after them. CI runs the view checks' bad cases.
+
+How releases 1.0 to 1.2 are rebuilt: any later commit rebuilds 1.1's and
+1.2's databases, since ``make`` builds 1.1's and then the ECO. Commit
+d7e6e5a is release 1.2 itself and a94c05c release 1.1, with their own
+views. Release 1.0 is commit 1083227, built in a folder of its own
+(``git worktree add ../mvm-1.0 1083227``, then ``make signoff``).
+
+Known limits of 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* With the kit's own cell Liberty, revision 0.1.4, the block misses setup
+  at the slow corner by 0.235 ns (``u_xbar.g_bank[3].u_bank.addr_q[2]``).
+  Sign-off reads the flow platform's copy, revision 0.1.3, and the chip must
+  time the block with that copy until the block is closed against 0.1.4.
+* Outputs read 20 to 150 ps worse at the chip than in the block's own
+  timing, because sign-off counts an output budget from its reference
+  register's derated arrival and the chip derates the model's whole
+  clock-to-output. Inputs read within 13 ps.
+* ``scan_en`` has no buffer tree of its own. It reaches the farthest scan
+  flop 16.5 ns after its pin at the slow corner, within the 40 ns shift
+  period but not within a core clock cycle.
+* The kit's two SRAM GDS files share 13 subcell names with other subcells
+  inside (the same shapes when flattened). A chip that merges the 64x64
+  file itself meets them again.
+* The limits of 1.2 below stand, the BIST's silicon-only capture of ``000``
+  and the spare cluster's distance among them.
+
 Release 1.2
 -----------
 

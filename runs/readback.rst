@@ -260,3 +260,26 @@ by 0.14 ns (2.77 to 2.91 ns, own clock check) and the mean by 0.05 ns
 the mean, pass in r28 with ``md_resp_ready`` at +0.076 ns. A chip that
 balances the block's clock pin to the model's latest path instead of the
 mean arrival would see these three misses.
+
+Release 1.2 on its released build (run r34)
+-------------------------------------------
+
+The read-back of release 1.2 had been run on r33's views, which are byte for
+byte those of the released build. ``make readback`` ran again on r34's own
+hand-off, with commit d7e6e5a, and gave the same figures, with the same
+three misses: ``md_resp_ready`` -0.033 ns at the slow corner, and
+``axr_araddr[19]`` -0.013 ns and ``axw_wdata[31]`` -0.017 ns of hold at the
+fast one (run record r37).
+
+Release 1.3
+-----------
+
+From release 1.3 the stand-alone SDC adds the reference arrival to every port
+delay, so the read-back's slack is the budget's slack with no chip reference
+of its own, and the models carry that reference as their clock tree paths.
+On release 1.3's views of r37 every port meets its budget at every corner,
+``md_resp_ready`` with +0.151 ns at the slow corner, and the AXI ports with
+0.10 to 0.14 ns of hold at the fast one. The chip-level check (``make chip-check``, run record r37)
+supersedes the read-back's slack figures: it also times the shift mode,
+ideal clocks and every pin against the block's own timing. The pin
+comparison and the SDC bad case are unchanged.

@@ -39,6 +39,10 @@ r32   clock check on r28        0087a20        n/a     n/a      n/a     n/a     
 r33   ECO, trial sign-off       3629ebe [4]_   +0.052  0        +0.118  n/a              0         1,616,554
 r34   ECO, GDS and sign-off     46d4bf0        +0.052  0        +0.118  n/a              0         1,616,554
 r35   release sign-off          d7e6e5a        +0.052  0        +0.118  n/a              0         1,616,554
+r36   make signoff, clean       dd29fcc        +0.052  0        +0.118  n/a              0         1,616,554
+r37   views on r34's layout     214ece2        +0.052  0        +0.118  n/a              n/a       1,616,554
+r38   make signoff, release 1.3 6acc558        +0.052  0        +0.118  n/a              R38DRC    1,616,554
+r39   release sign-off          6acc558        +0.052  0        +0.118  n/a              R39DRC    1,616,554
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -95,6 +99,14 @@ stopped on a Makefile fault and were run again by ``make eco-checks`` on
 the same build after the fix, and passed. r35 is the release run of 1.2 on
 that build.
 
+r36 is release 1.2's ``make signoff`` from a clean checkout, which finished
+by itself. r37 built release 1.3's views from r34's layout and ran every
+view check against r34's sign-off; its figures are sign-off's of that
+layout. r38 is release 1.3's ``make signoff`` from a clean checkout, with
+both sign-offs side by side and the view checks among the own checks, and
+r39 the release run of 1.3 on that build. The layout of r36 to r39 is
+release 1.2's.
+
 Records
 -------
 
@@ -116,3 +128,6 @@ Records
    r32_mean_arrival
    r33_metal_eco
    release_1_2
+   r36_signoff
+   r37_views
+   r38_release_1_3

@@ -17,32 +17,34 @@ clusters. `runs/r28_layout_grid.png` has it at full size. Release 1.2
 rewires seven nets of this layout and nothing else, and
 `runs/r34_eco_area.png` shows them with the two spare cells used.
 
-**Status: signed off, release 1.2.** Release 1.2 is a metal-only ECO of
-release 1.1 that makes the memory BIST show done only with its result
-(`eco/README.rst`). Run r34, `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit 46d4bf0, rebuilt release 1.1's database, applied
-the ECO and gave `SIGNOFF PASS` for both `mvm` (release 1.1, 29 passed) and
-`mvm_eco1` (release 1.2, 30 passed), and 1.1's own checks passed. Its own
-checks of 1.2 then stopped on a fault of the Makefile, which began to
-rebuild 1.1's placement in the ECO's folders; after the fix (1932de7) `make
-eco-checks` ran all of them on the same build and they passed
-(`runs/release_1_2.rst`). **Release 1.2 is commit d7e6e5a**, on whose build
-`signoff run signoff/mvm_eco1.toml --release` passed, 31 checks (run r35).
-`signoff/pending` is empty.
-`doc/release_notes.rst` says what 1.2 changes and its known limits.
+**Status: signed off, release 1.3.** Release 1.3 keeps release 1.2's
+layout and makes its hand-off views usable by a chip as delivered: timing
+models that carry the budgets' reference arrival and were corrected against
+the block's own timing at every pin, models for every mode, a stand-alone
+SDC for each corner, SPEF in standard units and a GDS whose names merge
+(`doc/release_notes.rst`, `doc/integration.rst`, section Hand-off views).
+Run r38, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit 6acc558, rebuilt both layouts and gave `SIGNOFF PASS` for `mvm`
+(release 1.1, R38_MVM passed) and `mvm_eco1` (releases 1.2 and 1.3, R38_ECO
+passed, with the hand-off GDS), and every own check and view check passed
+(`runs/r38_release_1_3.rst`). **Release 1.3 is commit 6acc558**, on whose
+build `signoff run signoff/mvm_eco1.toml --release` passed, R39_RELEASE
+checks (run r39). `signoff/pending` is empty.
 
-Release 1.1 is commit a94c05c, and every later commit rebuilds its database
-unchanged, since `make` builds it before the ECO: r34's final DEF and
-netlist are byte for byte those of r28, and its GDS differs only in the
-dates of its header. Release 1.0 is commit 1083227 and stays buildable from
-it: check it out in a folder of its own (`git worktree add ../mvm-1.0
-1083227`) and run `make signoff` there.
+Release 1.2 is commit d7e6e5a, a metal-only ECO of release 1.1 that makes
+the memory BIST show done only with its result (`eco/README.rst`). Its
+`make signoff` ran end to end from a clean checkout in run r36. Release 1.1
+is commit a94c05c, and every later commit rebuilds its database and then
+1.2's unchanged, since `make` builds 1.1's before the ECO: r36's and r38's
+recorded figures are byte for byte r34's. Release 1.0 is commit 1083227 and
+stays buildable from it: check it out in a folder of its own (`git worktree
+add ../mvm-1.0 1083227`) and run `make signoff` there.
 
 ## Targets and results
 
 Figures are release 1.2's, from run r34 (release 1.1's database rebuilt by
 the committed flow, then the ECO) and the project's own checks on the same
-layout. The ECO leaves every figure of release 1.1's run r28 that the table
+layout, which release 1.3 keeps. The ECO leaves every figure of release 1.1's run r28 that the table
 gives unchanged, the testbench's mutant and coverage figures aside.
 `runs/runs.rst` has every run.
 
@@ -67,6 +69,25 @@ gives unchanged, the testbench's mutant and coverage figures aside.
 | Coverage of lines and branches | 90% | 99.6% and 99.5% by the design's own bench, 99.8% and 99.7% with the stuck-bit benches | sign-off coverage | yes |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control by the design's own bench; 30 of 30, 19 of 20 with the stuck-bit benches | sign-off mutants | yes |
 | Cells | about 32,000 | 69,477 synthesized (69,487 for the patched RTL), 93,028 placed | synthesis, sign-off placement | no |
+
+Release 1.3 adds these, from its own description (release notes). The
+figures are run r37's, on release 1.2's layout, and run r38 repeats them
+(`runs/r37_views.rst`, `runs/r38_release_1_3.rst`):
+
+| Target (release 1.3) | Limit | Measured | Source | Met |
+|---|---|---|---|---|
+| `make signoff` of 1.2 from a clean checkout, by itself | both configurations pass, own checks pass | SIGNOFF PASS 29 and 30, all own checks passed | run r36 | yes |
+| One reference arrival in specification, plan, notes and models | the same figure | 2.287 ns `core_clk`, 1.363 ns `ring_clk` (slow) from the pin, in all four | `reference_<corner>.tsv`, `model_post.py` | yes |
+| Chip-level slack against the block's own, every pin, mode, corner and clocking | at most 5 ps better | never better; inputs 0.4 to 13 ps worse | `make chip-check`, `make chip-check-signoff` | yes |
+| Ports that meet their budget in sign-off | meet it at the chip | all | `make chip-check-signoff` | yes |
+| Ports more than 30 ps worse at the chip | listed with their cause | about 4,000 output checks a case, 20 to 150 ps, one cause | `scripts/chip_causes.tsv` | yes |
+| The same check on release 1.2's models | fails at the three ports | fails there (and at 5,500 other pin checks) | `make chip-check-writer` | yes |
+| Models for shift and BIST, pins with no arc named | every mode | shift: 32 scan arcs a corner; BIST equals func; 54 pins listed | views, `make model-ports` | yes |
+| Flat timing from the views against sign-off | within 5 ps or cause stated | within 0.1 ps with sign-off's cell Liberty but two stated (76 and 51 ps); with the kit's, stated (up to 287 ps) | `make flat-sta-platform`, `make flat-sta` | yes |
+| SPEF in `*C_UNIT 1 PF`, scaled values | nominal times 1.12, 1.0, 0.88 | 0 error on 2,977,435 capacitances a corner | `make check-spef` | yes |
+| GDS names, kit cells, pins, obstructions | every check | pass | `make check-gds` | yes |
+| GDS against release 1.2's | zero XOR on every layer | no layer changed | `make gds-xor` | yes |
+| Flow against sign-off on the ECO database | within 10 ps | within 3.1 ps | `make timing-compare` (r34 build) | yes |
 
 Release 1.2 adds these, from its own description (release notes):
 
@@ -114,6 +135,25 @@ Supply maps at 1.25 times the sustained power of the release run r29
 (63.8 mW), with their scales: `runs/r29_VDD_drop.png`,
 `runs/r29_VSS_drop.png`, `runs/r29_VDD_current.png`,
 `runs/r29_VSS_current.png`.
+
+## Closed in release 1.3
+
+- `make signoff` of release 1.2 ran end to end from a clean checkout and
+  finished by itself (run r36).
+- The reference that the budgets count from is stated once, in sign-off's
+  terms, and the plan, the integration notes and the models give the same
+  figure for each clock and corner.
+- The timing models carry the reference as their clock tree paths, so a
+  chip needs no balancing note, and ideal and propagated clocks agree. The
+  arcs that a chip would have read better than the block's own timing were
+  corrected, and the chip-level check shows it in every mode, corner and
+  clocking; on release 1.2's models it fails at `md_resp_ready`,
+  `axr_araddr[19]` and `axw_wdata[31]`.
+- Shift and BIST models, the pins with no arc, and `scan_en`'s delay.
+- The netlist linked and timed flat with each corner's SPEF and each mode's
+  SDC; the SPEF in standard units; the GDS checked against the kit and the
+  abstract, with merge-safe names; the flow against sign-off on the ECO
+  database and the read-back of 1.2's released views (run r37).
 
 ## Closed in release 1.2
 
@@ -164,18 +204,25 @@ timing against sign-off, the clock spread and the fill notes
 - The flow reads output ports easier than sign-off for setup at the fast
   corner and hold at the slow corner, which its comparison does not cover
   and where sign-off has over 0.3 ns to spare.
-- The hand-off timing models must be read with propagated clocks, and their
-  latest clock path sits 0.14 ns (slow) and 0.12 ns (fast) after the mean
-  arrival from which the budgets count. A chip that balances the block to
-  that path sees `md_resp_ready` 33 ps short of its budget and two outputs
-  13 and 17 ps short of hold (`runs/readback.rst`, on release 1.1's views);
-  balanced to the mean, as the integration notes ask, every port meets its
-  budget in sign-off. The read-back of 1.2's views (on r33's build) gives
-  the same figures but at the test access port's inputs, which moved by
-  2 ps at most.
-- Sign-off counts the port budgets from the mean over every register, and
-  the plan from the mean at the port registers, 13 ps earlier at the slow
-  corner (`runs/r32_mean_arrival.rst`).
+- With the kit's own cell Liberty, revision 0.1.4, the block misses setup
+  at the slow corner by 0.235 ns (`u_xbar.g_bank[3].u_bank.addr_q[2]`) and
+  reads 17 to 43 ps less hold slack. Sign-off, the layout flow and the
+  models use the flow platform's copy, revision 0.1.3, and a chip must time
+  the block with that copy until the block is closed against 0.1.4
+  (`runs/r37_views.rst`).
+- Sign-off counts an output's budget from its reference register's late
+  arrival for setup and early arrival for hold, 5% of the reference away
+  from the arrival itself, which reads outputs that much easier than a chip
+  register at the reference. The models keep the chip's side, so outputs
+  read 20 to 150 ps worse at the chip than in sign-off.
+- `scan_en` is a chain of about 30 small buffers, 16.5 ns from the pin to
+  the farthest scan flop at the slow corner: within the 40 ns shift period,
+  but a tester must allow that long after each change.
+- The kit's two SRAM GDS files share 13 subcell names with other contents
+  (the same shapes when flattened), so a chip that merges the 64x64 file
+  itself meets the names twice.
+- The read-back (`make readback`) still times only the functional and BIST
+  modes; the chip-level check times all three.
 
 ## Documents
 
@@ -186,7 +233,7 @@ timing against sign-off, the clock spread and the fill notes
 | `doc/units.rst` | the RTL's units and their boundaries |
 | `doc/integration.rst` | what the chip must provide, pin sides, hand-off views |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
-| `doc/release_notes.rst` | what releases 1.0, 1.1 and 1.2 contain and their known limits |
+| `doc/release_notes.rst` | what releases 1.0 to 1.3 contain and their known limits |
 | `eco/README.rst`, `eco/tests.rst` | the metal-only ECO of release 1.2 and its testbench runs |
 | `runs/runs.rst` | the run table and a record of each run that decided something |
 | `tools/README.rst` | the team tools, their versions and which step each runs |
@@ -200,7 +247,7 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design, bench and coverage groups on release 1.1 and with mutants on release 1.2, the flow through global placement with the floorplan and scan target check, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, and the stuck-bit BIST benches of both releases, with the 1.2 bench on the frozen RTL, where it must fail |
+| `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design, bench and coverage groups on release 1.1 and with mutants on release 1.2, the flow through global placement with the floorplan and scan target check, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the stuck-bit BIST benches of both releases, with the 1.2 bench on the frozen RTL, where it must fail, and the bad cases of the view checks |
 | `make grt` | synthesis, floorplan, placement and global route |
 | `make handoff` | clock tree, routing, finishing, the ECO round and the hand-off views under `build/handoff` |
 | `make readback` | reads the hand-off views back as the chip would, one corner and mode a session |
@@ -210,7 +257,10 @@ a link to a cache folder.
 | `make clock-spread`, `make layer-density` | clock arrivals by branch of the tree, and the layer densities of the GDS |
 | `make layout-pictures` | the routed picture and the macro and grid pictures of the final layout |
 | `make eco-handoff` | release 1.2: the patched sources, the metal-only ECO on release 1.1's database and its hand-off views under `build/eco/handoff` |
-| `make eco-checks` | the project's own checks of release 1.2: the netlist checks, the capture check, the layer comparison, equivalence both ways, the stuck-bit benches and the ECO's picture |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off and the project's own checks on release 1.1 and on release 1.2 (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make eco-checks` | the project's own checks of release 1.2: the netlist checks, the capture check, the layer comparison, equivalence both ways, the stuck-bit benches and the ECO's picture, and the view checks of release 1.3 (`eco-view-checks`) |
+| `make chip-check`, `make chip-check-signoff` | the hand-off models in a chip top with a register at every port budget, ideal and propagated clocks, against the block's own slack at every pin (after a sign-off run for the second) |
+| `make flat-sta`, `make flat-sta-platform`, `make port-timing` | flat timing of the views against sign-off, with the kit's and with sign-off's cell Liberty, and the block's own slack at every port |
+| `make check-gds`, `make gds-xor`, `make check-spef` | the hand-off GDS against the kit and the abstract, its layers against the back-end GDS, and the SPEF's units and scaling |
+| `make signoff` | everything above from a clean checkout, then both sign-offs side by side and the project's own checks on release 1.1 and on release 1.2 with 1.3's views (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 The test command is `make ci`.
