@@ -156,15 +156,13 @@ ci-signoff: eco-src
 # the ECO of release 1.2, and the target fails if any of them failed.
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
-# The two sign-offs run side by side, since each spends most of its time in
-# the design rule check on a few cores.
+# The two sign-offs run one after the other: side by side they need more than
+# the machine's 48 GB, and the second was stopped for memory.
 signoff: handoff layout-pictures eco-handoff eco-synth
-	@status=""; mkdir -p $(BUILD)/signoff; \
-	$(SIGNOFF) run signoff/mvm_eco1.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/mvm_eco1.log 2>&1 & eco=$$!; \
+	@status=""; \
 	$(SIGNOFF) run signoff/mvm.toml $(SIGNOFF_FLAGS) || status="$$status sign-off"; \
-	wait $$eco || status="$$status eco-sign-off"; \
-	cat $(BUILD)/signoff/mvm_eco1.log; \
 	$(MAKE) --no-print-directory own-checks || status="$$status own-checks"; \
+	$(SIGNOFF) run signoff/mvm_eco1.toml $(SIGNOFF_FLAGS) || status="$$status eco-sign-off"; \
 	$(MAKE) --no-print-directory eco-checks || status="$$status eco-checks"; \
 	if [ -n "$$status" ]; then echo "failed:$$status"; exit 1; fi; \
 	echo "sign-off and own checks passed on release 1.1 and on the ECO"
