@@ -503,7 +503,7 @@ every pin, and every arc that the chip would read better than the block was
 moved by that amount. The check and its results are in the run records
 (``runs/``, the chip-level check of release 1.3). After the move no pin reads
 more than 5 ps better at the chip than in the block's own timing, in any
-mode, corner or clocking. Outputs read worse at the chip, by 30 to 210 ps,
+mode, corner or clocking. Outputs read worse at the chip, by 20 to 150 ps,
 because sign-off counts an output budget from its reference register's
 derated arrival while the chip's register sits at the reference itself.
 

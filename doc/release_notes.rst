@@ -4,11 +4,14 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 is commit 6acc558. Its layout is release 1.2's, unchanged: the
+Release 1.3 is commit fd839a3. Its layout is release 1.2's, unchanged: the
 DEF, netlist and placement are those of 1.2, and the GDS draws 1.2's
 geometry. What changes are the hand-off views, so that a chip can use them
-as delivered, and the checks that show it. Run r38 built and signed off both
-releases from a clean checkout, and the release run r39 passed on its build.
+as delivered, and the checks that show it. Run r38 built both releases from
+a clean checkout of 6acc558 and signed off release 1.1, but its sign-off of
+release 1.2's layout was stopped for memory, because that commit ran the two
+sign-offs side by side; fd839a3 runs them in turn again. The release run
+r39 passed on r38's build, and every own check and view check passed there.
 
 What is new:
 
@@ -45,8 +48,8 @@ What is new:
   top cell is the kit's own, and checks compare the cell names, the kit
   cells, the pins and labels, and the obstructions with the kit and the
   abstract. Release 1.2's sign-off, DRC and LVS included, reads this GDS.
-* ``make signoff`` runs the two sign-offs side by side and every view check
-  after them. CI runs the view checks' bad cases.
+* ``make signoff`` runs every view check after release 1.2's sign-off. CI
+  runs the view checks' bad cases.
 
 How releases 1.0 to 1.2 are rebuilt: any later commit rebuilds 1.1's and
 1.2's databases, since ``make`` builds 1.1's and then the ECO. Commit
@@ -57,6 +60,7 @@ views. Release 1.0 is commit 1083227, built in a folder of its own
 Known limits of 1.3
 ~~~~~~~~~~~~~~~~~~~
 
+* No ``make signoff`` of fd839a3 has run end to end (see above).
 * With the kit's own cell Liberty, revision 0.1.4, the block misses setup
   at the slow corner by 0.235 ns (``u_xbar.g_bank[3].u_bank.addr_q[2]``).
   Sign-off reads the flow platform's copy, revision 0.1.3, and the chip must

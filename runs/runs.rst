@@ -41,8 +41,8 @@ r34   ECO, GDS and sign-off     46d4bf0        +0.052  0        +0.118  n/a     
 r35   release sign-off          d7e6e5a        +0.052  0        +0.118  n/a              0         1,616,554
 r36   make signoff, clean       dd29fcc        +0.052  0        +0.118  n/a              0         1,616,554
 r37   views on r34's layout     214ece2        +0.052  0        +0.118  n/a              n/a       1,616,554
-r38   make signoff, release 1.3 6acc558        +0.052  0        +0.118  n/a              R38DRC    1,616,554
-r39   release sign-off          6acc558        +0.052  0        +0.118  n/a              R39DRC    1,616,554
+r38   make signoff, 1.3 (stop) 6acc558        +0.052  0        +0.118  n/a              0         1,616,554
+r39   release sign-off          fd839a3        +0.052  0        +0.118  n/a              0         1,616,554
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -103,8 +103,9 @@ r36 is release 1.2's ``make signoff`` from a clean checkout, which finished
 by itself. r37 built release 1.3's views from r34's layout and ran every
 view check against r34's sign-off; its figures are sign-off's of that
 layout. r38 is release 1.3's ``make signoff`` from a clean checkout, with
-both sign-offs side by side and the view checks among the own checks, and
-r39 the release run of 1.3 on that build. The layout of r36 to r39 is
+both sign-offs side by side and the view checks among the own checks; its
+second sign-off was stopped for memory, so its row gives release 1.1's
+figures, and r39, the release run of 1.3 on that build, gives 1.2's layout's. The layout of r36 to r39 is
 release 1.2's.
 
 Records

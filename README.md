@@ -23,17 +23,22 @@ models that carry the budgets' reference arrival and were corrected against
 the block's own timing at every pin, models for every mode, a stand-alone
 SDC for each corner, SPEF in standard units and a GDS whose names merge
 (`doc/release_notes.rst`, `doc/integration.rst`, section Hand-off views).
-Run r38, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-commit 6acc558, rebuilt both layouts and gave `SIGNOFF PASS` for `mvm`
-(release 1.1, R38_MVM passed) and `mvm_eco1` (releases 1.2 and 1.3, R38_ECO
-passed, with the hand-off GDS), and every own check and view check passed
-(`runs/r38_release_1_3.rst`). **Release 1.3 is commit 6acc558**, on whose
-build `signoff run signoff/mvm_eco1.toml --release` passed, R39_RELEASE
-checks (run r39). `signoff/pending` is empty.
+**Release 1.3 is commit fd839a3**, and
+`signoff run signoff/mvm_eco1.toml --release` passed on its build, 31
+checks, with the hand-off GDS (run r39). That build is run r38's, `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of 6acc558, which
+rebuilt both layouts, gave `SIGNOFF PASS` for `mvm` (release 1.1, 29
+passed) and passed 1.1's own checks, but **did not finish by itself**: with
+the two sign-offs side by side, the out-of-memory killer stopped
+`mvm_eco1`'s. Commit fd839a3 runs them one after the other again, as run
+r36 did end to end; a clean `make signoff` of fd839a3 has not been run. Every
+own check and view check of 1.3 passed on r38's build
+(`runs/r38_release_1_3.rst`). `signoff/pending` is empty.
 
 Release 1.2 is commit d7e6e5a, a metal-only ECO of release 1.1 that makes
 the memory BIST show done only with its result (`eco/README.rst`). Its
-`make signoff` ran end to end from a clean checkout in run r36. Release 1.1
+`make signoff` ran end to end from a clean checkout and finished by itself
+in run r36. Release 1.1
 is commit a94c05c, and every later commit rebuilds its database and then
 1.2's unchanged, since `make` builds 1.1's before the ECO: r36's and r38's
 recorded figures are byte for byte r34's. Release 1.0 is commit 1083227 and
@@ -71,7 +76,7 @@ gives unchanged, the testbench's mutant and coverage figures aside.
 | Cells | about 32,000 | 69,477 synthesized (69,487 for the patched RTL), 93,028 placed | synthesis, sign-off placement | no |
 
 Release 1.3 adds these, from its own description (release notes). The
-figures are run r37's, on release 1.2's layout, and run r38 repeats them
+figures are run r37's, on release 1.2's layout, and r38's build repeats them
 (`runs/r37_views.rst`, `runs/r38_release_1_3.rst`):
 
 | Target (release 1.3) | Limit | Measured | Source | Met |
@@ -204,6 +209,10 @@ timing against sign-off, the clock spread and the fill notes
 - The flow reads output ports easier than sign-off for setup at the fast
   corner and hold at the slow corner, which its comparison does not cover
   and where sign-off has over 0.3 ns to spare.
+- Release 1.3's `make signoff` has not finished by itself: in r38 the two
+  sign-offs ran side by side and the second was stopped for memory. The
+  fix (fd839a3) restores the order of r36, which finished in 2 h 4 min, but
+  was not run end to end; r39 signed off `mvm_eco1` on r38's build.
 - With the kit's own cell Liberty, revision 0.1.4, the block misses setup
   at the slow corner by 0.235 ns (`u_xbar.g_bank[3].u_bank.addr_q[2]`) and
   reads 17 to 43 ps less hold slack. Sign-off, the layout flow and the
@@ -261,6 +270,6 @@ a link to a cache folder.
 | `make chip-check`, `make chip-check-signoff` | the hand-off models in a chip top with a register at every port budget, ideal and propagated clocks, against the block's own slack at every pin (after a sign-off run for the second) |
 | `make flat-sta`, `make flat-sta-platform`, `make port-timing` | flat timing of the views against sign-off, with the kit's and with sign-off's cell Liberty, and the block's own slack at every port |
 | `make check-gds`, `make gds-xor`, `make check-spef` | the hand-off GDS against the kit and the abstract, its layers against the back-end GDS, and the SPEF's units and scaling |
-| `make signoff` | everything above from a clean checkout, then both sign-offs side by side and the project's own checks on release 1.1 and on release 1.2 with 1.3's views (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | everything above from a clean checkout, then the sign-off and the project's own checks of release 1.1, and those of release 1.2 with 1.3's views (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 The test command is `make ci`.
