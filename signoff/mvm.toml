@@ -119,3 +119,9 @@ fails = "bench:run/test=axi"
 [[fault]]
 patch = "tests/faults/status_clear_wins.patch"
 fails = "bench:run/test=config"
+
+# The memory BIST run must fail when the controller drops A_BIST_EN right
+# after its last access, which the macros' models count against the BIST access rule
+[[fault]]
+patch = "tests/faults/bist_wait_cut.patch"
+fails = "bench:run/test=mbist"

@@ -276,7 +276,14 @@ module mvm_tb;
 
   longint watchdog_ns = 2_000_000;
 
+  // the macro models exempt a run that a core reset ends from their BIST access rule
+  always @(core_rst_n)
+    mvm_tb_sram_pkg::core_reset_low = core_rst_n === 1'b0;
+
   task automatic finish_run();
+    if (mvm_tb_sram_pkg::bist_rule_misses > 0)
+      fail($sformatf("BIST access rule: %0d macro accesses in the cycle before or after A_BIST_EN changed",
+                     mvm_tb_sram_pkg::bist_rule_misses));
     $display("checks %0d, responses %0d, lists unchecked %0d, failures %0d",
              checks, responses_checked, lists_unchecked, failures);
     if (failures == 0 && checks > 0)

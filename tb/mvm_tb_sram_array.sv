@@ -81,4 +81,31 @@ module mvm_tb_sram_array #(
 
   assign A_DOUT = read_data;
 
+  // The specification's rule for the BIST port: no access in the macro cycle
+  // before or after A_BIST_EN changes, except when a core reset ends a run.
+  // The first macro edge with A_BIST_EN high and the last one before it falls
+  // take no BIST access.
+  logic bist_en_at_edge = 1'b0;
+  logic bist_access_at_edge = 1'b0;
+
+  always @(posedge clock) begin
+    if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && bist_en_at_edge !== 1'b1) begin
+      bist_rule_misses++;
+      if (bist_rule_misses <= 10)
+        $display("BIST access rule: %s accessed at the first edge after A_BIST_EN rose, at %0t", scope, $time);
+    end
+    bist_access_at_edge = A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1;
+    bist_en_at_edge = A_BIST_EN === 1'b1;
+  end
+
+  always @(negedge A_BIST_EN) begin
+    if (bist_access_at_edge && !core_reset_low) begin
+      bist_rule_misses++;
+      if (bist_rule_misses <= 10)
+        $display("BIST access rule: %s accessed at the last edge before A_BIST_EN fell, at %0t", scope, $time);
+    end
+    bist_access_at_edge = 1'b0;
+    bist_en_at_edge = 1'b0;
+  end
+
 endmodule

@@ -20,6 +20,12 @@ package mvm_tb_sram_pkg;
   logic stuck_value = 0;
   int stuck_sites [MACROS] = '{default: 0};
 
+  // Accesses of the BIST port in the macro cycle before or after A_BIST_EN
+  // changes, which the specification rules out except when a core reset ends
+  // a run. The testbench keeps core_reset_low and fails a run with a miss.
+  logic core_reset_low = 0;
+  int bist_rule_misses = 0;
+
   // A netlist flattens the path into one escaped name, which may have a prefix
   // and ends in a space.
   function automatic int macro_of_scope(string scope);
