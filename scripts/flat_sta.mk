@@ -9,6 +9,7 @@ FLATSTA_THREADS ?= 2
 FLATSTA_JOBS ?= 2
 FLATSTA_TOLERANCE ?= 0.005
 FLATSTA_CAUSES ?= scripts/flat_sta_causes.tsv
+FLATSTA_SPREAD ?= $(BACKEND_DIR)/views
 FLATSTA_PORT_TOLERANCE ?= 0.001
 FLATSTA_slow = slow_1p08V_125C
 FLATSTA_typ = typ_1p20V_25C
@@ -49,6 +50,7 @@ flat-sta:
 	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/eco.done -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/views_%.worst.tsv)
 	FLAT_COMPARE="$(foreach pair,$(FLATSTA_PAIRS),$(subst _, ,$(pair)) $(FLATSTA_DIR)/views_$(pair).worst.tsv \
 		$(FLATSTA_SIGNOFF)/timing/$(word 1,$(subst _, ,$(pair)))/$(FLATSTA_$(word 2,$(subst _, ,$(pair))))/sta.tsv -)" \
+	FLAT_SPREAD="$(foreach corner,$(FLATSTA_CORNERS),$(corner) $(FLATSTA_SPREAD)/reference_spread_$(corner).tsv)" \
 	FLAT_TOLERANCE=$(FLATSTA_TOLERANCE) FLAT_CAUSES=$(FLATSTA_CAUSES) FLAT_COMPARE_OUT=$(FLATSTA_DIR)/flat_sta.txt tclsh scripts/flat_sta.tcl
 
 port-timing:
@@ -58,14 +60,19 @@ port-timing:
 		$(FLATSTA_DIR)/block_$(pair).tsv)" \
 	FLAT_TOLERANCE=$(FLATSTA_PORT_TOLERANCE) FLAT_COMPARE_OUT=$(FLATSTA_DIR)/port_timing.txt tclsh scripts/flat_sta.tcl
 
-# The comparison must fail on a sign-off worst figure 10 ps away, and the
-# constraint writer on a reference table without the ring clock
+# The comparison must fail on a sign-off worst figure 10 ps away, a stated
+# cause on a difference 1.2 ps past the run's half spread, and the constraint
+# writer on a reference table without the ring clock
 flat-sta-bad: scripts/flat_sta.tcl scripts/handoff_sdc.tcl
 	@mkdir -p $(FLATSTA_DIR)/bad; passed=""; \
 	FLAT_COMPARE="func slow $(FLATSTA_CASE)/flat_slow.tsv $(FLATSTA_CASE)/sta_slow.tsv $(FLATSTA_CASE)/ports.tsv \
 		func fast $(FLATSTA_CASE)/flat_fast.tsv $(FLATSTA_CASE)/sta_fast.tsv $(FLATSTA_CASE)/ports.tsv" \
 		tclsh scripts/flat_sta.tcl > $(FLATSTA_DIR)/bad/compare.log 2>&1 && passed="$$passed comparison"; \
 	grep FAIL $(FLATSTA_DIR)/bad/compare.log; \
+	FLAT_COMPARE="func typ $(FLATSTA_CASE)/flat_typ.tsv $(FLATSTA_CASE)/sta_typ.tsv -" \
+		FLAT_SPREAD="typ $(FLATSTA_CASE)/spread_typ.tsv" FLAT_CAUSES=$(FLATSTA_CAUSES) \
+		tclsh scripts/flat_sta.tcl > $(FLATSTA_DIR)/bad/cause.log 2>&1 && passed="$$passed cause-range"; \
+	grep FAIL $(FLATSTA_DIR)/bad/cause.log; \
 	SDC_IN=constraints/func.sdc SDC_OUT=$(FLATSTA_DIR)/bad/mvm_func.sdc SDC_REFERENCE_SLOW=$(FLATSTA_CASE)/reference_slow.tsv \
 		SDC_REFERENCE_TYP=$(FLATSTA_CASE)/reference_slow.tsv SDC_REFERENCE_FAST=$(FLATSTA_CASE)/reference_slow.tsv \
 		$(OPENROAD) scripts/handoff_sdc.tcl > $(FLATSTA_DIR)/bad/sdc.log 2>&1 && passed="$$passed constraint-writer"; \
@@ -73,5 +80,6 @@ flat-sta-bad: scripts/flat_sta.tcl scripts/handoff_sdc.tcl
 	if [ -n "$$passed" ]; then echo "passed a bad case:$$passed"; exit 1; fi; \
 	if ! grep -q 'slow max differs by -10.0 ps' $(FLATSTA_DIR)/bad/compare.log \
 		|| ! grep -q 'fast md_resp_valid max' $(FLATSTA_DIR)/bad/compare.log; then echo "comparison failed for another cause"; exit 1; fi; \
+	if ! grep -q 'typ max differs by 101.0 ps' $(FLATSTA_DIR)/bad/cause.log; then echo "cause range failed for another cause"; exit 1; fi; \
 	if ! grep -q 'no reference arrival for ring_clk' $(FLATSTA_DIR)/bad/sdc.log; then echo "constraint writer failed for another cause"; exit 1; fi; \
-	echo "comparison and constraint writer failed their bad cases, as they must"
+	echo "comparison, cause range and constraint writer failed their bad cases, as they must"

@@ -99,6 +99,34 @@ if {[info exists ::env(FLAT_COMPARE)]} {
     if {![llength $entries] || [llength $entries] % 5} {
         fail "FLAT_COMPARE needs groups of mode, corner, worst file, sign-off table and port table"
     }
+    # Half the spread of early and late clock arrival at core_clk's reference
+    # register, in ps, for each corner: FLAT_SPREAD="CORNER TSV ..."
+    set spreads [dict create]
+    if {[info exists ::env(FLAT_SPREAD)]} {
+        foreach {spread_corner path} $::env(FLAT_SPREAD) {
+            foreach line [signoff_lines $path {^core_clk\t}] {
+                set value [lindex [split $line \t] 4]
+                if {![string is double -strict $value]} {
+                    fail "$path: no half spread in '$line'"
+                }
+                dict set spreads $spread_corner $value
+            }
+        }
+    }
+
+    # A range bound is a number of ps, or spread or -spread: the corner's half
+    # spread and 0.5 ps for the rounding of sign-off's figures
+    proc range_bound {bound spreads corner} {
+        if {[string is double -strict $bound]} {
+            return $bound
+        }
+        if {![dict exists $spreads $corner]} {
+            fail "a stated cause's range needs the $corner corner's reference spread, and FLAT_SPREAD gives none"
+        }
+        set value [expr {[dict get $spreads $corner] + 0.5}]
+        return [expr {$bound eq "-spread" ? -$value : $value}]
+    }
+
     # Differences with a stated cause: mode and corner patterns, max or min,
     # the range in ps that the cause explains, and the cause
     set causes {}
@@ -115,20 +143,29 @@ if {[info exists ::env(FLAT_COMPARE)]} {
                 continue
             }
             set fields [split $line \t]
-            if {[llength $fields] != 6 || [lindex $fields 2] ni {max min} \
-                || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]} {
+            set bounds_parsed 1
+            foreach bound [lrange $fields 3 4] {
+                if {![string is double -strict $bound] && $bound ni {spread -spread}} {
+                    set bounds_parsed 0
+                }
+            }
+            if {[llength $fields] != 6 || [lindex $fields 2] ni {max min} || !$bounds_parsed} {
                 fail "$::env(FLAT_CAUSES):$number: unparsed line: $line"
             }
             lappend causes $fields
         }
         close $file
     }
-    proc stated_cause {causes mode corner side difference} {
+    proc stated_cause {causes spreads mode corner side difference} {
         foreach entry $causes {
             lassign $entry modes corners check lower upper cause
-            if {[string match $modes $mode] && [string match $corners $corner] && $check eq $side \
-                && $difference >= $lower && $difference <= $upper} {
-                return $cause
+            if {![string match $modes $mode] || ![string match $corners $corner] || $check ne $side} {
+                continue
+            }
+            set lower [range_bound $lower $spreads $corner]
+            set upper [range_bound $upper $spreads $corner]
+            if {$difference >= $lower && $difference <= $upper} {
+                return [format "%s (range %.1f to %.1f ps)" $cause $lower $upper]
             }
         }
         return ""
@@ -144,7 +181,7 @@ if {[info exists ::env(FLAT_COMPARE)]} {
             set difference [expr {[dict get $flat $key] - [dict get $signoff $key]}]
             append row [format " %10.6f %10.6f %8.1f" [dict get $flat $key] [dict get $signoff $key] [expr {$difference * 1000}]]
             if {abs($difference) > $tolerance} {
-                set cause [stated_cause $causes $mode $corner [lindex $key 1] [expr {$difference * 1000}]]
+                set cause [stated_cause $causes $spreads $mode $corner [lindex $key 1] [expr {$difference * 1000}]]
                 if {$cause eq ""} {
                     lappend failures "$mode $corner [lindex $key 1] differs by [format %.1f [expr {$difference * 1000}]] ps"
                 } else {
