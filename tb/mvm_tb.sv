@@ -1019,15 +1019,27 @@ module mvm_tb;
   // a set on the edge that takes its data word in and on the edge of the read
   // before, where the set meets that read's clear, so the changes lie exactly
   // two ring periods apart.
+  //
+  // With jitter the set can come one ring edge after the nominal one, so a
+  // beat shown by read m + 1 may precede one shown by read m by less than a
+  // ring period, and each threshold lies up to a ring period above the first
+  // beat shown after it. The edge is then counted only where the order leaves
+  // no doubt. A beat shown by read m at or after the first beat shown by a
+  // later read was set on its nominal edge, the one that read m's data word
+  // takes. A beat shown by read m + 1 at or before the last beat shown by
+  // read m was set one edge late, on read m's clear.
   task automatic status_event_at_read();
     localparam int SERIES = 4;
     realtime offsets [$];
     int shown_by [$];
     realtime lower [SERIES - 1];
     realtime upper [SERIES - 1];
+    realtime shown_later [SERIES];
     int before_edge = 0;
     int on_edge = 0;
     int after_edge = 0;
+    bit jitter = sync_jitter();
+    realtime late_ns = jitter ? ring_period_ns : 0.0;
     check_status("before dropped beats around STATUS reads");
 
     for (int trial = 0; trial < 100; trial++) begin
@@ -1075,7 +1087,8 @@ module mvm_tb;
     // the showing read only moves later, and changes at thresholds two ring periods apart
     for (int i = 0; i < offsets.size(); i++)
       for (int j = 0; j < offsets.size(); j++)
-        check(!(offsets[i] < offsets[j] && shown_by[i] > shown_by[j] && shown_by[j] >= 0),
+        check(!(offsets[i] < offsets[j] && shown_by[i] > shown_by[j] && shown_by[j] >= 0) ||
+              jitter && shown_by[i] == shown_by[j] + 1 && offsets[j] - offsets[i] < ring_period_ns,
               $sformatf("dropped beat at %0.1f ns shown by read %0d, one at %0.1f ns by read %0d",
                         offsets[i], shown_by[i], offsets[j], shown_by[j]));
     for (int m = 0; m < SERIES - 1; m++) begin
@@ -1091,19 +1104,37 @@ module mvm_tb;
                m, m + 1, lower[m], upper[m]);
     end
     for (int m = 0; m + 1 < SERIES - 1; m++)
-      check(lower[m] + 2 * ring_period_ns < upper[m + 1] && lower[m + 1] < upper[m] + 2 * ring_period_ns,
+      check(lower[m] + 2 * ring_period_ns - late_ns < upper[m + 1] &&
+            lower[m + 1] < upper[m] + 2 * ring_period_ns + late_ns,
             $sformatf("showing read changes at %0.1f to %0.1f and %0.1f to %0.1f ns, not two ring periods apart",
                       lower[m], upper[m], lower[m + 1], upper[m + 1]));
+
+    // earliest beat shown after read k, the late read included
+    for (int k = 0; k < SERIES; k++) begin
+      shown_later[k] = 1.0e9;
+      foreach (offsets[i])
+        if (shown_by[i] > k && offsets[i] < shown_later[k])
+          shown_later[k] = offsets[i];
+    end
 
     // which edge set the bit, counted only where the threshold leaves no doubt
     for (int m = 0; m < SERIES - 1; m++)
       foreach (offsets[i]) begin
-        if (shown_by[i] == m && offsets[i] >= upper[m] - ring_period_ns)
-          before_edge++;
-        if (shown_by[i] == m + 1 && offsets[i] >= upper[m] && offsets[i] < lower[m] + ring_period_ns)
-          on_edge++;
-        if (shown_by[i] == m + 1 && offsets[i] >= upper[m] + ring_period_ns && offsets[i] < lower[m] + 2 * ring_period_ns)
-          after_edge++;
+        if (jitter) begin
+          if (shown_by[i] == m && offsets[i] >= shown_later[m])
+            before_edge++;
+          if (shown_by[i] == m + 1 && offsets[i] <= lower[m])
+            on_edge++;
+          if (shown_by[i] == m + 1 && offsets[i] >= shown_later[m + 1])
+            after_edge++;
+        end else begin
+          if (shown_by[i] == m && offsets[i] >= upper[m] - ring_period_ns)
+            before_edge++;
+          if (shown_by[i] == m + 1 && offsets[i] >= upper[m] && offsets[i] < lower[m] + ring_period_ns)
+            on_edge++;
+          if (shown_by[i] == m + 1 && offsets[i] >= upper[m] + ring_period_ns && offsets[i] < lower[m] + 2 * ring_period_ns)
+            after_edge++;
+        end
       end
     $display("dropped beats around STATUS reads: set on the edge before a read's clear %0d, on it %0d, after it %0d",
              before_edge, on_edge, after_edge);
@@ -1591,6 +1622,16 @@ module mvm_tb;
   // steps through the time the first takes to reach the ring.
   bit status_polling = 0;
 
+  // With jitter every ring-side synchronizer of an event handshake can take a
+  // ring cycle more. An event that waits behind the handshake of the one before
+  // passes three of them (that request's rise and fall, then its own rise), so
+  // the margin grows by three ring periods. The core answers each ring edge
+  // within four core cycles even when its own synchronizer is late, which is
+  // before the next ring edge, so the core side adds nothing.
+  initial
+    if (sync_jitter())
+      status_margin_ns += 3 * ring_period_ns;
+
   task automatic poll_status();
     logic [15:0] value;
     while (status_polling) begin
@@ -1967,8 +2008,15 @@ module mvm_tb;
   // After that edge the commit is lost. The reset falls at every core cycle from
   // just before the ring's request to past the end of the handshake, so the
   // outcome may change once, from captured to lost, and only across a ring edge.
-  function automatic int ring_edges_before(realtime at);
-    return int'($floor((at - ring_phase_ns) / ring_period_ns));
+  // Each step is a commit of its own, so the resets are compared by their ring
+  // period counted from their own request, which rises on a ring edge.
+  //
+  // With jitter the edge that should take the acknowledge can resolve it to 0,
+  // and the next one takes it, so resets in the ring period after that edge
+  // may go either way. Every captured reset must then lie in the ring period
+  // of the first lost one or before it.
+  function automatic int ring_edges_after_request(realtime offset);
+    return int'($floor(offset / ring_period_ns));
   endfunction
 
   task automatic send_commit(int stream, output realtime request_time);
@@ -1985,11 +2033,11 @@ module mvm_tb;
     logic [15:0] value;
     realtime request_time;
     realtime busy_end;
-    realtime reset_times [$];
     realtime reset_offsets [$];
     bit captured_list [$];
     int last_step;
     int first_lost = -1;
+    int last_captured = -1;
 
     // length of an undisturbed handshake
     u_ring.write(REG_RBASE, 16'h5700);
@@ -2030,12 +2078,15 @@ module mvm_tb;
       captured = value[4 + stream];
       check(!value[3] && value[7:4] == (captured ? 4'b1 << stream : 4'b0),
             $sformatf("core reset at step %0d of a commit of stream %0d: STATUS %04h", step, stream, value));
-      reset_times.push_back(reset_at);
       reset_offsets.push_back(reset_at - request_time);
       captured_list.push_back(captured);
       if (!captured && first_lost < 0)
         first_lost = captured_list.size() - 1;
-      check(!captured || first_lost < 0,
+      if (captured)
+        last_captured = captured_list.size() - 1;
+      check(!captured || first_lost < 0 ||
+            sync_jitter() && ring_edges_after_request(reset_at - request_time) ==
+            ring_edges_after_request(reset_offsets[first_lost]),
             $sformatf("core reset at step %0d of a commit captured the bank after a reset at an earlier step lost it",
                       step));
 
@@ -2060,13 +2111,13 @@ module mvm_tb;
     check(captured_list[0] && first_lost > 0,
           $sformatf("bench: core resets in a commit did not give both outcomes (first lost at %0d)", first_lost));
     if (first_lost > 0) begin
-      realtime last_captured = reset_times[first_lost - 1];
-      realtime lost = reset_times[first_lost];
+      int captured_edges = ring_edges_after_request(reset_offsets[last_captured]);
+      int lost_edges = ring_edges_after_request(reset_offsets[first_lost]);
       $display("core reset in a commit: captured again up to step %0d (%0.2f ns after the request), lost from step %0d (%0.2f ns)",
-               first_lost - 3, reset_offsets[first_lost - 1], first_lost - 2, reset_offsets[first_lost]);
-      check(ring_edges_before(lost) > ring_edges_before(last_captured),
-            $sformatf("core resets at %0.2f and %0.2f ns, with no ring edge between them, gave different outcomes",
-                      last_captured, lost));
+               last_captured - 2, reset_offsets[last_captured], first_lost - 2, reset_offsets[first_lost]);
+      check(lost_edges > captured_edges || sync_jitter() && lost_edges == captured_edges,
+            $sformatf("core resets captured the bank up to %0.2f ns and lost it from %0.2f ns after their requests, not across one ring edge",
+                      reset_offsets[last_captured], reset_offsets[first_lost]));
     end
     check_status("after core resets in a commit");
   endtask
