@@ -92,3 +92,36 @@ check-mbist-capture-status-bad: $(STATUS_BAD_NETLIST)
 	done; \
 	if [ -n "$$passed" ]; then echo "the capture check missed a bad case:$$passed"; exit 1; fi; \
 	echo "the capture check failed on both bad cases, as it must"
+
+# Every run of the design's bench with the synchronizer model, once without
+# jitter at seed 1 and with it at each seed of CAPTURE_SEEDS
+JITTER_DIR := $(BUILD)/bench_jitter
+JITTER_TESTS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
+
+.PHONY: bench-jitter bench-jitter-bad
+bench-jitter:
+	$(call capture_build,$(JITTER_DIR),$(RTL))
+	@failed=0; \
+	$(foreach test,$(JITTER_TESTS),$(call capture_runs,$(JITTER_DIR),$(test),$(CAPTURE_RUNS));) \
+	test $$failed -eq 0
+
+# A synchronizer that takes more than one extra edge breaks the specification,
+# and the checks that accept one extra edge must fail on it: two edges for the
+# order of STATUS sets and the outcome of a commit, three for the margin of a
+# STATUS event waiting behind the one before.
+# Runs TEST of the bench in DIR at seed 1 with changes held EDGES edges, and
+# adds TEST to missed unless it fails on REASON.
+define jitter_bad_run
+	$(1)/obj/bench +verilator+seed+1 +test=$(2) +seed=1 +sync_jitter +sync_late_edges=$(3) \
+		+period_ns=$(CORE_PERIOD) > $(1)/$(2).late$(3).log 2>&1; \
+	grep -m 1 "BENCH FAIL.*$(4)" $(1)/$(2).late$(3).log || missed="$$missed $(2)";
+endef
+
+bench-jitter-bad:
+	$(call capture_build,$(JITTER_DIR),$(RTL))
+	@missed=""; \
+	$(call jitter_bad_run,$(JITTER_DIR),config,2,not two ring periods apart) \
+	$(call jitter_bad_run,$(JITTER_DIR),resets,2,at an earlier step lost it) \
+	$(call jitter_bad_run,$(JITTER_DIR),axi,3,set with no cause since the last read) \
+	if [ -n "$$missed" ]; then echo "synchronizers late by more than one edge passed:$$missed"; exit 1; fi; \
+	echo "config, resets and axi failed on synchronizers late by more than one edge, as they must"

@@ -2,7 +2,8 @@
 `timescale 1ns / 1ps
 
 // The reset still asserts at once. With +sync_jitter its release reaches the
-// first stage one edge late with the chance that mvm_sync uses.
+// first stage one edge late with the chance that mvm_sync uses, or
+// +sync_late_edges edges late.
 module mvm_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -13,7 +14,8 @@ module mvm_reset_sync (
 
   logic meta;
   logic synced;
-  logic held;
+  int held;
+  int late_edges = 1;
   int unsigned percent = 0;
   int unsigned state = 1;
 
@@ -23,6 +25,7 @@ module mvm_reset_sync (
     if (!$value$plusargs("sync_jitter=%d", percent) && $test$plusargs("sync_jitter"))
       percent = 50;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("sync_late_edges=%d", late_edges));
     state = (seed + 32'h7F4A_7C15) * 32'h0100_0193;
     foreach (path[i])
       state = (state ^ 32'(path[i])) * 32'h0100_0193;
@@ -41,13 +44,15 @@ module mvm_reset_sync (
     if (!rst_in_n) begin
       meta <= 1'b0;
       synced <= 1'b0;
-      held <= 1'b0;
+      held <= 0;
     end else begin
-      if (!meta && !held) begin
+      if (held > 1) begin
+        held <= held - 1;
+      end else if (!meta && held == 0) begin
         sync_events++;
         if (percent > 0 && late()) begin
           sync_late++;
-          held <= 1'b1;
+          held <= late_edges;
         end else begin
           meta <= 1'b1;
         end

@@ -5,6 +5,8 @@
 // reaches the first stage one clock edge late with that chance, drawn per
 // instance and per change, as when the first flop resolves to the old value.
 // The draw is seeded from +seed and the instance path, so a run repeats.
+// +sync_late_edges=N holds a late change for N edges instead, which no
+// synchronizer of the specification does, and the benches must fail on it.
 module mvm_sync (
   input  logic clk,
   input  logic rst_n,
@@ -14,7 +16,8 @@ module mvm_sync (
   import mvm_tb_pkg::*;
 
   logic meta;
-  logic held;
+  int held;
+  int late_edges = 1;
   int unsigned percent = 0;
   int unsigned state = 1;
 
@@ -24,6 +27,7 @@ module mvm_sync (
     if (!$value$plusargs("sync_jitter=%d", percent) && $test$plusargs("sync_jitter"))
       percent = 50;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("sync_late_edges=%d", late_edges));
     state = (seed + 32'h9E37_79B9) * 32'h0100_0193;
     foreach (path[i])
       state = (state ^ 32'(path[i])) * 32'h0100_0193;
@@ -41,20 +45,22 @@ module mvm_sync (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meta <= 1'b0;
-      held <= 1'b0;
+      held <= 0;
       q <= 1'b0;
     end else begin
-      if (d !== meta && !held) begin
+      if (held > 1) begin
+        held <= held - 1;
+      end else if (d !== meta && held == 0) begin
         sync_events++;
         if (percent > 0 && late()) begin
           sync_late++;
-          held <= 1'b1;
+          held <= late_edges;
         end else begin
           meta <= d;
         end
       end else begin
         meta <= d;
-        held <= 1'b0;
+        held <= 0;
       end
       q <= meta;
     end
