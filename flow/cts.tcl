@@ -24,11 +24,14 @@ set clock_root_cell sg13g2_buf_16
 set side_buffer_cell sg13g2_buf_8
 set clock_buffer_cells {sg13g2_buf_8 sg13g2_buf_16}
 
-# The macros need a lead of 1.1 ns at the slow corner for the hold of their data
-# pins, and 0.05 ns is kept for routing. With 0.1 ns the next delay cell up
-# overshot by 0.25 ns, all of it insertion delay.
-set lead_target 1.15
-set lead_overshoot 0.15
+# Every picosecond of lead is insertion delay. In r51 one delay cell overshot
+# a target of 1.15 ns by 113 ps and took the latest register to 3.086 ns. The
+# macros' data pins kept +0.60 ns of hold there at the slow corner, and the
+# read path from A_DOUT +0.17 ns of setup, so the target is 1.10 ns, and a
+# size that overshoots by more than 0.05 ns is taken back for a smaller cell
+# and another after it (1.140 ns on r51's placement, run r52).
+set lead_target 1.10
+set lead_overshoot 0.05
 set lead_cells_most 8
 set hold_margin 0.1
 set limit_margin 10

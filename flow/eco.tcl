@@ -13,6 +13,18 @@ set ::clock_tree_built 1
 # Scan enable stays free so that hold repair also sees the shift paths
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
+
+# Outputs are repaired as the chip times them. The constraints count an
+# output's budget from the reference register's late arrival, and the chip's
+# registers stand at its mean, up to half the spread earlier (155 ps at the
+# slow corner in r51, where two mode-decision outputs met sign-off by 106 and
+# 128 ps and missed at the chip). This session only, since the finish reads
+# the constraints again.
+set output_margin 0.17
+foreach {outputs budget} [list $search_outputs $search_budget $decision_outputs $decision_budget \
+        $axi_outputs $axi_budget] {
+    set_output_delay {*}$core_outside -max [expr {$budget + $output_margin}] $outputs
+}
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
