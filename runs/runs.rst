@@ -54,6 +54,7 @@ r47   routed, timing groups     cf3f134 [5]_   +0.049  0        +0.089  n/a     
 r48   make signoff, clean       6e12628        -0.088  -0.923   +0.109  n/a              0         1,735,630
 r49   routed, flow timing       8244e4c [6]_   +0.086  n/a      +0.122  n/a              n/a       n/a
 r50   routed, timing groups     2d7c6ad        +0.056  0        +0.132  n/a              n/a       n/a
+r51   make signoff, clean       f4dee3c        +0.056  0        +0.132  n/a              0         1,718,736
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -134,6 +135,9 @@ slack and hold are the flow's ECO figures, except r43's and r47's, which are
 sign-off's. r48 is release 2.0's ``make signoff`` from a clean checkout
 (``r48_signoff``); r49 and r50 are trial layouts of the response ports' change
 that followed it, r50 at the committed flow with sign-off's timing groups.
+r51 is the ``make signoff`` of that RTL from a clean checkout
+(``r51_signoff``): sign-off passed, and the clock check and two view checks
+failed.
 
 Records
 -------
@@ -163,3 +167,4 @@ Records
    r41_equiv_release
    r42_r47_closure
    r48_signoff
+   r51_signoff
