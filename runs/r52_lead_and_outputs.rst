@@ -53,5 +53,4 @@ out 115 ps later, under other tree buffers of a different ECO, so the lead
 is not the only term: the latest leaves move from one ECO to the next by
 about 0.1 ns. The committed flow takes the 1.10 ns target (commit 66927c0).
 
-The clocks group of sign-off on the first layout was still running when run
-r53 started and is not counted here.
+Sign-off's clocks group also passed on the first layout (24 of 24 items).
