@@ -56,7 +56,7 @@ Every figure counts from the edge at the input of the ``sg13g2_buf_4`` that
 the constraints place in front of each input pin, clock pins included. The
 delay of that buffer is the pin arrival in the second table below.
 
-.. list-table:: Clock insertion delay, layout of run r48, own clock check
+.. list-table:: Clock insertion delay, layout of run r53, own clock check
    :header-rows: 1
    :widths: 14 16 26 26 18
 
@@ -67,27 +67,27 @@ delay of that buffer is the pin arrival in the second table below.
      - Mean
    * - ``core_clk``
      - slow_1p08V_125C
-     - 2.043 to 2.948 ns (13,615)
-     - 2.280 to 2.778 ns (1,574)
-     - 2.404 ns
+     - 2.052 to 2.910 ns (13,637)
+     - 2.188 to 2.594 ns (2,369)
+     - 2.352 ns
    * - ``ring_clk``
      - slow_1p08V_125C
-     - 1.076 to 1.522 ns (551)
-     - 1.152 to 1.196 ns (43)
-     - 1.206 ns
+     - 0.983 to 1.276 ns (551)
+     - 1.051 to 1.146 ns (43)
+     - 1.078 ns
    * - ``core_clk``
      - fast_1p32V_m40C
-     - 0.901 to 1.362 ns
-     - 0.968 to 1.275 ns
-     - 1.055 ns
+     - 0.873 to 1.397 ns
+     - 0.938 to 1.240 ns
+     - 1.021 ns
    * - ``ring_clk``
      - fast_1p32V_m40C
-     - 0.435 to 0.712 ns
-     - 0.469 to 0.506 ns
-     - 0.500 ns
+     - 0.409 to 0.577 ns
+     - 0.442 to 0.504 ns
+     - 0.461 ns
 
-Run r48 meets the limit. Its latest late arrival of ``core_clk`` at the
-slow corner is 2.948 ns, 52 ps under it.
+Run r53 meets the limit. Its latest late arrival of ``core_clk`` at the
+slow corner is 2.910 ns, 90 ps under it.
 
 The chip's tree should clock the registers beside the block at the reference
 arrival that the port budgets count from (Port timing in the interface
@@ -96,19 +96,19 @@ specification). Counted from the edge at the block's clock pin it is:
 ========== ================= =========== ============ ============
 Clock      Corner            Reference   Mean         Pin arrival
 ========== ================= =========== ============ ============
-core_clk   slow_1p08V_125C   2.352 ns    2.352 ns     0.052 ns
-core_clk   typ_1p20V_25C     1.511 ns    1.511 ns     0.035 ns
-core_clk   fast_1p32V_m40C   1.031 ns    1.031 ns     0.024 ns
-ring_clk   slow_1p08V_125C   1.072 ns    1.072 ns     0.135 ns
-ring_clk   typ_1p20V_25C     0.677 ns    0.677 ns     0.083 ns
-ring_clk   fast_1p32V_m40C   0.447 ns    0.447 ns     0.053 ns
+core_clk   slow_1p08V_125C   2.294 ns    2.294 ns     0.058 ns
+core_clk   typ_1p20V_25C     1.468 ns    1.468 ns     0.038 ns
+core_clk   fast_1p32V_m40C   0.995 ns    0.995 ns     0.026 ns
+ring_clk   slow_1p08V_125C   0.930 ns    0.930 ns     0.148 ns
+ring_clk   typ_1p20V_25C     0.592 ns    0.592 ns     0.093 ns
+ring_clk   fast_1p32V_m40C   0.400 ns    0.400 ns     0.061 ns
 ========== ================= =========== ============ ============
 
 The reference is the arrival of the register nearest the mean, the one that
 sign-off times the budgets from. The pin arrival is the delay of the
 ``sg13g2_buf_4`` that the constraints put in front of the clock pin, so
 sign-off's figures, which count from that buffer's input, are the sum of the
-two (2.404 ns for ``core_clk`` at the slow corner). The figures come from
+two (2.352 ns for ``core_clk`` at the slow corner). The figures come from
 the reference session of the views (``reference_<corner>.tsv`` in the views
 folder), which reads the kit's cell Liberty 0.1.4 as sign-off does and picks
 the register by sign-off's rule. Release 2.0 has a new clock tree, so these
@@ -169,7 +169,7 @@ south edge, 20 pins in all. The chip connects VDD and VSS at those pins and
 nowhere else. Each pin is the end of one of the block's TopMetal1 straps,
 6 um wide and 10 um deep from the die edge, so a north pin spans
 y = 1510 to 1520 um and a south pin y = 0 to 10 um. The positions below are
-the centres of the pins, read from the final DEF of run r48, and the same on
+the centres of the pins, read from the final DEF of run r53, and the same on
 both edges. They have not moved since run r18 (release 1.0).
 
 ====== ===========================================================
@@ -202,16 +202,16 @@ Fill and density
 
 The block contains no metal or active fill. The finishing stage closes the
 gaps in the cell rows with the kit's plain filler cells and places no decap
-cells. The final DEF and the GDS of run r48 hold these:
+cells. The final DEF and the GDS of run r53 hold these:
 
 =================== ====================
 Cell                Instances
 =================== ====================
-``sg13g2_fill_8``   45,650
-``sg13g2_fill_4``   18,655
-``sg13g2_fill_2``   21,136
-``sg13g2_fill_1``   22,882
-total               108,323
+``sg13g2_fill_8``   48,448
+``sg13g2_fill_4``   18,529
+``sg13g2_fill_2``   21,115
+``sg13g2_fill_1``   22,733
+total               110,825
 =================== ====================
 
 The filler cells carry Activ and GatPoly strips of their own, so they count
@@ -361,9 +361,9 @@ arrival at the block's registers at the corner being timed (see Clocks). For
 an input the chip's launch, wire and pin arrival must fit in the budget
 after that mean arrival. For an output the chip has the budget from the pin
 to its capturing register, against the same reference. Take a ``cs_`` input
-at the slow corner in run r48. Sign-off finds the ``core_clk`` registers
-clocked on average 2.352 ns after the edge reaches the block's ``core_clk``
-pin, so the input must reach its pin 3.4 ns later, 5.752 ns after that edge.
+at the slow corner in run r53. Sign-off finds the ``core_clk`` registers
+clocked on average 2.294 ns after the edge reaches the block's ``core_clk``
+pin, so the input must reach its pin 3.4 ns later, 5.694 ns after that edge.
 A chip register whose own clock arrives with that mean has 3.4 ns for its
 clock-to-output and the wire. The balance is made on arrivals without
 derates, because the block's timing and the chip's both apply the 5% derates
@@ -437,12 +437,13 @@ each within one clock domain. During scan ``test_mode`` and ``scan_en`` are
 1 and both clocks run at 25 MHz. ``test_mode`` bypasses the reset
 synchronizers, so the reset pins control the block's resets directly. The
 chain lengths and order are written by the scan stage into the build folder
-(``scan_chains.txt``). In run r48 chains 0 to 6 hold 1,945 flops each and
-chain 7, the ring chain, holds 551, for 14,166 in all. The 160 flops of the
-core clock spare clusters are spread over chains 0 to 6, and the six of the
-ring clock clusters are in chain 7. The ring chain begins with a rising-edge
-flop, and the TAP's falling-edge ``tap_tdo`` register comes second, so the
-chain shifts one cycle fewer than it has flops.
+(``scan_chains.txt``). In run r53 chains 0 to 5 hold 1,948 flops each,
+chain 6 holds 1,949 and chain 7, the ring chain, holds 551, for 14,188 in
+all. The 160 flops of the core clock spare clusters are spread over chains
+0 to 6, and the six of the ring clock clusters are in chain 7. The ring
+chain begins with a rising-edge flop, and the TAP's falling-edge
+``tap_tdo`` register comes second, so the chain shifts one cycle fewer than
+it has flops.
 
 ``scan_en`` is distributed by a buffer tree of its own, about 2,000
 buffers in four levels below a trunk of ``sg13g2_buf_16`` from the pin. Its
@@ -479,7 +480,7 @@ cells in all, fixed in place. Clusters ``spare_00`` to ``spare_79`` are on
 ``core_clk`` and spread over every band of the floorplan. Clusters
 ``spare_80`` to ``spare_82`` are on ``ring_clk``, one beside each of the
 TAP, the ring node and the ring side of the BIST, whose nearest ring
-cluster is 17.0, 32.2 and 5.2 um away in run r48. Every cluster has
+cluster is 3.6, 80.4 and 13.6 um away in run r53. Every cluster has
 the same cells: two scan flops with reset (``sdfrbpq_1``), a clock gate
 (``slgcp_1``), a ``buf_8``, a ``mux2_1``, an ``xor2_1``, an ``a22oi_1``, an
 ``a21oi_1``, an ``o21ai_1``, two ``nand2_1``, a ``nor2_1``, two ``inv_1``
@@ -545,8 +546,8 @@ Each model was therefore timed at the chip against the block's own slack at
 every pin, and every arc that the chip would read better than the block was
 moved by that amount (``make chip-check``). After the move a pin may read
 at most 5 ps better at the chip than in the block's own timing, in any
-mode, corner or clocking. In run r48 no pin read better, and the closest
-read 0.4 ps worse. Outputs read worse at the chip, by 5.8 to 167.6 ps,
+mode, corner or clocking. In run r53 no pin read better, and the closest
+read 0.3 ps worse. Outputs read worse at the chip, by 0.3 to 187.6 ps,
 because sign-off counts an output budget from its reference register's
 derated arrival while the chip's register sits at the reference itself.
 
@@ -558,9 +559,9 @@ the shift clocks: chains 0 to 6 at ``core_clk``, chain 7 at ``ring_clk``.
 ``scan_en`` is held by each mode, at 0 in the functional and BIST modes and
 at 1 in shift, so no model gives it an arc. A tester switches it between
 shift and capture. Its latest arrival at a scan enable pin, from the pin
-driven by an ``sg13g2_buf_4``, is 3.559 ns at the slow corner, 2.420 ns
-typical and 1.749 ns fast, at
-``u_xbar.g_bank[7].u_bank.access_q$_DFF_PP0_/SCE``, against the 40 ns
+driven by an ``sg13g2_buf_4``, is 3.634 ns at the slow corner, 2.482 ns
+typical and 1.801 ns fast, at
+``u_xbar.g_bank[2].u_bank.capture[36]$_DFFE_PP0P_/SCE``, against the 40 ns
 shift period (``scan_enable_<corner>.txt`` in the views folder). The block
 holds it to 5 ns at the slow corner. ``scan_en`` needs at least that long
 between its change and the next capture or shift edge.
@@ -650,9 +651,9 @@ every mask of the block again, and every view must be replaced.
   along each edge: the floorplan places each at 1.3's position
   (``flow/pins_release_1_3.tcl``) and fails if one is left out. The chip's
   routes to the block's pins need not change.
-- The antenna figures of the abstract differ from release 1.3's at 1,677
-  pins, because most port buffers are now ``sg13g2_buf_4``. In run r48 the
-  gate area is 0.3146 um2 at 620 of the 634 inputs that reach a gate,
+- The antenna figures of the abstract differ from release 1.3's at 1,657
+  pins, because most port buffers are now ``sg13g2_buf_4``. In run r53 the
+  gate area is 0.3146 um2 at 590 of the 634 inputs that reach a gate,
   and the diffusion area 1.4136 um2 at 1,002 of the 1,044
   outputs. The chip's antenna check must read release 2.0's abstract.
 - A BIST capture never reads ``000`` between a start and its result, done
@@ -660,7 +661,7 @@ every mask of the block again, and every view must be replaced.
   marks a run lost to a core reset, never a pass (see Scan and memory
   BIST). Release 1.2's rule to take the result only from a capture that
   shows done = 1 still applies.
-- ``scan_en`` reaches every scan enable pin within 3.559 ns at the
+- ``scan_en`` reaches every scan enable pin within 3.634 ns at the
   slow corner, against 16.47 ns in release 1.3, through a buffer tree of
   its own.
 - There are 83 spare clusters instead of 80, three of them on ``ring_clk``

@@ -167,21 +167,21 @@ A scan pin's half period is that of its own chain's clock.
 
 The timing closes the budgets at the register nearest that mean, the
 reference register, and its arrival is the figure that the chip balances
-to. For ``core_clk`` it lies within 0.01 ps of the mean, and for
-``ring_clk`` within 0.3 ps, which is small against the ring's 25 ns
-budgets. The figures below are those of the layout of run r48. They count
+to. For ``core_clk`` it lies within 0.02 ps of the mean, and for
+``ring_clk`` within 0.2 ps, which is small against the ring's 25 ns
+budgets. The figures below are those of the layout of run r53. They count
 from the clock edge at the block's pin, driven as the constraints drive it
 (an ``sg13g2_buf_4``).
 
 ========== ================= ==================== =====================
 Clock      Corner            Reference arrival    Mean over registers
 ========== ================= ==================== =====================
-core_clk   slow_1p08V_125C   2.352 ns             2.352 ns
-core_clk   typ_1p20V_25C     1.511 ns             1.511 ns
-core_clk   fast_1p32V_m40C   1.031 ns             1.031 ns
-ring_clk   slow_1p08V_125C   1.072 ns             1.072 ns
-ring_clk   typ_1p20V_25C     0.677 ns             0.677 ns
-ring_clk   fast_1p32V_m40C   0.447 ns             0.447 ns
+core_clk   slow_1p08V_125C   2.294 ns             2.294 ns
+core_clk   typ_1p20V_25C     1.468 ns             1.468 ns
+core_clk   fast_1p32V_m40C   0.995 ns             0.995 ns
+ring_clk   slow_1p08V_125C   0.930 ns             0.930 ns
+ring_clk   typ_1p20V_25C     0.592 ns             0.592 ns
+ring_clk   fast_1p32V_m40C   0.400 ns             0.400 ns
 ========== ================= ==================== =====================
 
 Client ports

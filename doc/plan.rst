@@ -605,17 +605,17 @@ the cells of the final layouts by the part of the flow that made them, as
 their instance names tell.
 
 =============================== ========================== ==============================
-Cells                           r28 (release 1.1)          r48 (release 2.0)
+Cells                           r28 (release 1.1)          r53 (release 2.0)
 =============================== ========================== ==============================
-synthesized logic, clock gates  49,000, 453,910 um2        49,363, 458,796 um2
+synthesized logic, clock gates  49,000, 453,910 um2        50,000, 465,849 um2
 and ties
-registers                       13,850, 880,055 um2        14,000, 890,090 um2
-``scan_en`` tree                none                       2,043, 32,240 um2
-clock tree                      2,624, 49,326 um2          2,441, 62,170 um2
-hold cells                      3,067, 27,521 um2          4,495, 48,272 um2
-port, reset and repair buffers  23,207, 182,518 um2        25,057, 219,965 um2
+registers                       13,850, 880,055 um2        14,022, 891,202 um2
+``scan_en`` tree                none                       2,045, 32,269 um2
+clock tree                      2,624, 49,326 um2          2,478, 63,413 um2
+hold cells                      3,067, 27,521 um2          3,074, 30,816 um2
+port, reset and repair buffers  23,207, 182,518 um2        21,676, 188,632 um2
 spare clusters                  1,280, 23,224 um2          1,328, 24,095 um2
-total                           93,028, 1,616,554 um2      98,727, 1,735,630 um2
+total                           93,028, 1,616,554 um2      94,623, 1,696,277 um2
 =============================== ========================== ==============================
 
 The registers and the synthesized logic grow with the RTL, as above. The
@@ -623,14 +623,14 @@ The registers and the synthesized logic grow with the RTL, as above. The
 release 1.1 had a chain of about 30 repair buffers. The clock tree is now
 built of ``buf_8`` and ``buf_16`` alone, so it has fewer buffers but more
 area. The port buffers are sized for their loads and are mostly ``buf_4``.
-Hold repair adds more delay cells than in release 1.1, 2.78% of the cell
-area against the 8% limit. The three ring clock spare clusters add 48 cells
-and 871 um2.
+Hold repair adds about as many delay cells as in release 1.1, 1.82% of the
+cell area against the 8% limit. The three ring clock spare clusters add 48
+cells and 871 um2.
 
-Run r48 places 2,173,170 um2 of cells and macros, 64% of the core, which the
+Run r53 places 2,162,413 um2 of cells and macros, 64% of the core, which the
 floorplan check holds to the 68% of the layout settings. The clock tree,
-hold repair and the ECO then bring the final layout to 69.1% of the core
-with the macros and 64.5% of the free rows. The check does not apply after
+hold repair and the ECO then bring the final layout to 67.9% of the core
+with the macros and 63.1% of the free rows. The check does not apply after
 placement.
 
 =================== ===========================================================
@@ -954,9 +954,9 @@ falling-edge flop at the head. The falling-edge register shifts the same bit
 as the flop ahead of it, so the ring chain shifts one cycle fewer than it
 has flops. Flops are swapped for scan flops after
 the floorplan and stitched by location after a first global placement, and
-``scan_en`` gets a buffer tree (below). In run r48 the 14,166
-flops, 166 of them spares, form seven core chains of 1,945
-flops and one ring chain of 551, which holds the six flops
+``scan_en`` gets a buffer tree (below). In run r53 the 14,188
+flops, 166 of them spares, form six core chains of 1,948 flops, one of
+1,949 and one ring chain of 551, which holds the six flops
 of the ring clock spare clusters. Release 1.1 had 14,010 flops in chains of
 1,923 or 1,924 and a ring chain of 547 (run r28).
 
@@ -1008,11 +1008,11 @@ detours and extraction. The placement stage writes its own estimate to
 ``scan_enable_place.txt``, and the views' scan enable session measures the
 routed figure at every corner (``scan_enable_<corner>.txt``).
 
-In run r48 the stage built 2,043 buffers for 14,249 loads: 1,782 ``buf_4``
+In run r53 the stage built 2,045 buffers for 14,271 loads: 1,784 ``buf_4``
 leaves, 223 and 28 ``buf_8``, four ``buf_16``, a ``buf_16`` root and a trunk
-of five ``buf_16`` over 1,728 um. The routed tree reaches the farthest scan
-enable pin (``u_xbar.g_bank[7].u_bank.access_q$_DFF_PP0_/SCE``) 3.559 ns
-after the pin at the slow corner, against 2.878 ns estimated at placement
+of five ``buf_16`` over 1,734 um. The routed tree reaches the farthest scan
+enable pin (``u_xbar.g_bank[2].u_bank.capture[36]$_DFFE_PP0P_/SCE``) 3.634 ns
+after the pin at the slow corner, against 2.891 ns estimated at placement
 and the 5 ns limit.
 
 Memory BIST
