@@ -213,7 +213,7 @@ way, hunting faults that they cause between the parts (R12 to R15). The
 revised specification (the interface specification's Memory BIST, Run time,
 Status around the end of a run and Resets and BIST, and the plan's BIST
 status crossing, Crossing audit, Spare cells, Scan and Scan enable tree) was
-then read against the requirements on its own (R16 to R24). Run r48's
+then read against the requirements on its own (R16 to R24). Run r53's
 sign-off covers R15, and ``make check-spare-clocks`` covers R24.
 
 .. list-table::
@@ -267,8 +267,9 @@ sign-off covers R15, and ``make check-spare-clocks`` covers R24.
        select, so the ports got two output registers behind a select
        register, and ready reaches no data select either.
      - placed slow-corner timing of the trial (run r40), sign-off slack of
-       run r48 (missed), the trial layout r49 (+0.108 ns on that path); the
-       sign-off of the changed RTL is open
+       run r48 (missed), the trial layout r49 (+0.108 ns on that path),
+       sign-off slack of run r53 on the changed RTL (+0.080 ns from
+       ``md_resp_ready``)
    * - R15
      - In shift both clocks run at 40 ns with half-period port budgets. If
        the TAP's falling-edge register heads the ring chain, it captures
@@ -277,9 +278,9 @@ sign-off covers R15, and ``make check-spare-clocks`` covers R24.
      - None until a run shows it, and a rising-edge flop heads the chain in
        the current layout (R18). If a path falls short, the chain order
        changes, not the budget.
-     - sign-off's shift paths in run r48: ``scan_in[7]`` +18.715 ns setup
-       and +0.553 ns hold, ``scan_out[7]`` +16.723 ns, the falling-edge
-       register +17.694 ns, at the slow corner
+     - sign-off's shift paths in run r53: ``scan_in[7]`` +18.334 ns setup
+       and +0.885 ns hold, ``scan_out[7]`` +16.470 ns, the falling-edge
+       register +17.779 ns, at the slow corner
 
 .. list-table::
    :header-rows: 1

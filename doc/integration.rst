@@ -188,8 +188,8 @@ LEF limit. The
 drop of the chip's grid up to the pins adds to the block's, so the chip gets
 what its own limit leaves after the block's 2%, and must budget with the
 block's limit rather than the measured figure. At 1.25 times the sustained
-power of r48 (73.4 mW at the typical corner) the block draws about
-76 mA per rail, about 7.6 mA a pin when the ten pins of a
+power of r53 (73.5 mW at the typical corner) the block draws about
+77 mA per rail, about 7.7 mA a pin when the ten pins of a
 net share it evenly.
 
 The chip's straps that pass over the block on TopMetal2 must keep the kit's
@@ -313,7 +313,7 @@ shapes. The hand-off
 parasitics contain no fill, so the block's timing with fill in place has not
 been checked.
 
-Sign-off did not check density. Its DRC of run r48 ran the kit's main and
+Sign-off did not check density. Its DRC of run r53 ran the kit's main and
 extra rule decks (862 rules) on the block's GDS without the density rules,
 which the block's sign-off configuration does not turn on, and its report
 notes that density was not checked. The SRAM macros are black boxes to that DRC,

@@ -498,7 +498,8 @@ within the output budget. In a trial layout of this RTL (run r49, the flow's
 own extracted timing), the worst ``md_resp_ready`` path has +0.108 ns at the
 slow corner, and the block's worst setup path runs from a select copy to
 ``md_resp_data[99]`` at +0.086 ns, against the releases' margin of
-+0.050 ns. No sign-off of this RTL has run yet.
++0.050 ns. Run r53's sign-off reads +0.080 ns on the ``md_resp_ready``
+path and +0.059 ns on the block's worst, between the request queues.
 
 Bank address path
 ~~~~~~~~~~~~~~~~~
