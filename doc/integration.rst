@@ -181,16 +181,15 @@ VSS    190.08, 670.08, 1150.08, 1550.08, 2030.08
 
 The block's own static drop is limited to 2% of the 1.08 V supply per rail,
 21.6 mV, at 1.25 times its peak power, measured from these pins with ideal
-supplies there. On the layout of run r48 with the sustained workload, the
-own supply check measured 9.00 mV on VDD and 9.47 mV on VSS, and its worst
-current density, on VSS in Metal1 beside a north pin, was 89% of half the
-LEF limit. The
-drop of the chip's grid up to the pins adds to the block's, so the chip gets
-what its own limit leaves after the block's 2%, and must budget with the
-block's limit rather than the measured figure. At 1.25 times the sustained
-power of r53 (73.5 mW at the typical corner) the block draws about
-77 mA per rail, about 7.7 mA a pin when the ten pins of a
-net share it evenly.
+supplies there. On the layout of run r53 with the sustained workload, the
+own supply check measured 9.00 mV on VDD and 8.98 mV on VSS, and its worst
+current density, on VSS at a TopVia1 cut under the strap of a north pin, was
+80% of half the LEF limit. The drop of the chip's grid up to the pins adds
+to the block's, so the chip gets what its own limit leaves after the
+block's 2%, and must budget with the block's limit rather than the measured
+figure. At 1.25 times the sustained power of r53 (73.5 mW at the typical
+corner) the block draws about 77 mA per rail, about 7.7 mA a pin when the
+ten pins of a net share it evenly.
 
 The chip's straps that pass over the block on TopMetal2 must keep the kit's
 rule TM2.bR: 5 um between TopMetal2 lines where one is wider than 5 um and
