@@ -57,6 +57,7 @@ r50   routed, timing groups     2d7c6ad        +0.056  0        +0.132  n/a     
 r51   make signoff, clean       f4dee3c        +0.056  0        +0.132  n/a              0         1,718,736
 r52   routed, timing groups     bbf557a [5]_   +0.059  0        +0.125  n/a              n/a       1,696,277
 r53   make signoff, clean       c6fcfef        +0.059  0        +0.125  n/a              0         1,696,277
+r54   release sign-off          c6fcfef        +0.059  0        +0.125  n/a              0         1,696,277
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -141,7 +142,8 @@ r51 is the ``make signoff`` of that RTL from a clean checkout
 (``r51_signoff``): sign-off passed, and the clock check and two view checks
 failed. r52 tried two lead targets and the output repair on r51's placement
 (``r52_lead_and_outputs``). r53 is the ``make signoff`` of the committed
-flow from a clean checkout (``r53_signoff``), with every check passed.
+flow from a clean checkout (``r53_signoff``), with every check passed, and
+r54 the release run of 2.0 on its build (``r54_release``).
 
 Records
 -------
@@ -174,3 +176,4 @@ Records
    r51_signoff
    r52_lead_and_outputs
    r53_signoff
+   r54_release
