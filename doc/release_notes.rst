@@ -7,16 +7,12 @@ Release 2.0
 Release 2.0 is a new database of ``mvm`` built from changed RTL, on the
 kit's current cell library. It keeps release 1.3's outline (2280 x 1520 um),
 pins and pin order, port budgets, macros, clocks and modes. Its RTL was
-frozen at commit e319aa8. Run r48 built it from a clean checkout of commit
-6e12628 with ``make signoff SIGNOFF_FLAGS=--record`` and finished by itself.
-Its sign-off failed one group of 30, setup at the slow corner (-0.0884 ns
-from ``md_resp_ready`` into the mode-decision port's output registers),
-every own check passed, and of the view checks only the flat timing failed,
-at the typical corner, by a stated cause just past its range
-(``runs/r48_signoff.rst``). The response ports were
-changed after it (commit b192364), and sign-off's timing groups on a layout
-of that RTL read +0.0562 ns (run r50). Release 2.0 is therefore not signed
-off yet: its whole sign-off and release run are open.
+frozen at commit e319aa8 and changed once after, with the reason from run
+r48's sign-off (commit b192364). Run r53 built it from a clean checkout of
+commit c6fcfef with ``make signoff SIGNOFF_FLAGS=--record``, finished by
+itself with ``SIGNOFF PASS``, and every own check and view check passed
+(``runs/r53_signoff.rst``). The release run on that build (run r54) gave
+``SIGNOFF PASS`` with the release bars.
 
 What is new:
 
@@ -43,22 +39,25 @@ What is new:
 * Spare cells include three ring-clock clusters beside the TAP, the ring
   node and the ring side of the BIST, with their flops in the ring chain.
 * ``scan_en`` has a buffer tree of its own, built in a flow stage from the
-  pin, and reaches every scan enable pin within 3.56 ns at the slow corner
+  pin, and reaches every scan enable pin within 3.634 ns at the slow corner
   (16.5 ns in 1.3).
 * The testbench models each synchronizer with a random extra cycle
   (``make bench-capture``), and the capture run fails release 1.2's RTL on
   a capture of ``000`` (``make bench-capture-1.2``). The stuck-bit runs of
   the memory BIST are part of the design's own bench, on the testbench's own
-  SRAM models, and the bench checks the order of AW and W.
+  SRAM models, and the bench checks the order of AW and W and that no macro
+  is accessed in the cycle before or after its ``A_BIST_EN`` changes. Every
+  run of the bench passes with late synchronizers (``make bench-jitter``).
 * 2.0's RTL is compared with 1.2's register by register (``make
   equiv-1.2``), and differs at exactly the listed registers of the BIST
   crossing, the fail bits and the port timing fix (run r41).
 * The layout flow was closed again on the new cells (``runs/r42_r47_closure.rst``):
   clock polarity behind inverting tree leaves, reset trees and port buffers
   kept once repaired, every large clock gate split at its registers, clock
-  trees of strong buffers only, a macro clock lead of 1.15 ns, wider Via1
-  arrays under the tapped straps near the edges, and an ECO that repairs hold
-  only where it is short.
+  trees of strong buffers only, a macro clock lead of 1.10 ns that overshoots
+  by 0.05 ns at most, wider Via1 arrays under the tapped straps near the
+  edges, and an ECO that repairs hold only where it is short and outputs as
+  the chip times them (``runs/r51_signoff.rst``, ``runs/r52_lead_and_outputs.rst``).
 * ``make signoff`` builds and checks release 2.0 only: sign-off, the
   equivalence of the placed netlist, the own checks, the view checks and the
   Liberty check. The memory BIST capture check of the final netlist, the
@@ -72,21 +71,15 @@ of its own (README, Earlier releases).
 Known limits of 2.0
 ~~~~~~~~~~~~~~~~~~~
 
-* No whole sign-off of the RTL at HEAD has run. Run r48 missed setup by
-  0.0884 ns at the slow corner, and the response ports' change that followed
-  was checked by sign-off's timing, structure and equivalence groups on one
-  layout (run r50, +0.0562 ns), not by ``make signoff``.
-* The insertion delay reached 2.95 ns at the slow corner in r48, about 50 ps
-  under the limit, and 3.15 ns in one layout of the same flow before the
-  pins were kept.
-* The macro clocks lead their launching registers by about 0.4 ns at the
+* The insertion delay is 2.910 ns at the slow corner in run r53, 90 ps under
+  the limit, and its latest leaves moved by about 0.1 ns between ECOs of the
+  same placement (run r52).
+* Slow-corner setup is +0.0590 ns, 9 ps over the releases' margin.
+* The macro clocks lead their launching registers by about 0.38 ns at the
   fast corner, under the plan's 0.48 ns, and hold cells make up the rest.
-* Flat timing from the views differs from sign-off's by the reference's
-  derating at every port, a cause stated in ``scripts/flat_sta_causes.tsv``.
-* In run r48, mutants 13 (a skid register bit stuck at 1) and 29 (a clock
-  gate's test enable inverted) of sign-off's draw over all modules, and 99
-  (a BIST wait cut short) of its control draw, survive in the design's own
-  bench.
+* Flat timing from the views differs from sign-off's by up to half the spread
+  of the reference register's early and late arrival at every port, a cause
+  stated in ``scripts/flat_sta_causes.tsv`` with the run's own spread.
 * The supply check judges a Via1 at one cut where the drop analysis puts the
   array's end outside its pad, about a third of the Via1 segments, so it
   reads those pessimistically.

@@ -10,93 +10,84 @@ current frame back. It is one flat hard block in IHP SG13G2, timed at
 
 ![layout](runs/layout_small.png)
 
-The picture shows release 2.0's final layout from run r48: the eight line
+The picture shows release 2.0's final layout from run r53: the eight line
 store banks in four strips, the collocated and compressor macros along the
 south edge, the Metal5 and TopMetal1 straps, the supply taps and the 83
-spare cell clusters. `runs/r48_layout_grid.png` has it at full size.
+spare cell clusters. `runs/r53_layout_grid.png` has it at full size.
 
-**Status: release 2.0, not signed off.** Release 2.0 is a new database built
+**Status: release 2.0, signed off and released.** Release 2.0 is a new database built
 from changed RTL on the kit's current cell library, revision 0.1.4, which
 every stage now reads. It keeps release 1.3's outline, pins and pin order,
 port budgets, macros, clocks and modes (`doc/release_notes.rst`). The RTL
-was frozen at commit e319aa8. Run r48, `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit 6e12628, finished by itself in 1 h 52 min.
-Its sign-off gave `SIGNOFF FAIL` on one group of 30: setup at the slow
-corner missed by 0.0884 ns, on 36 endpoints from `md_resp_ready` into the
-mode-decision port's output registers, in func and mbist. Every other group
-passed, DRC and LVS included, and every own check passed. Of the view
-checks, the flat timing from the views failed at the typical corner, where
-its difference from sign-off (101.0 ps, the reference's derating) lay just
-past the range that its stated cause allows. The Liberty check failed
-because `make signoff` ran no global route, which it now does; on r48's
-build the check then passes over all 19 stages. The response ports were
-changed after r48 (commit b192364) so that ready reaches no data select, and
-sign-off's slack group on a layout of that RTL built by the committed flow
-reads +0.0562 ns at the slow corner (run r50). No whole sign-off of HEAD's
-RTL has run, so no release run was taken, and the misses stand in
-`signoff/pending`. What is closed and what is open is listed below. Releases
+was frozen at commit e319aa8, and changed once after, with a stated reason
+(commit b192364). Run r53, `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit c6fcfef, finished by itself in 1 h 52 min with
+`SIGNOFF PASS` (30 groups), and every own check and view check passed.
+The release run on that build, `signoff run signoff/mvm.toml --release`
+(run r54), gave `SIGNOFF PASS` with the release bars and an empty pending
+list. What is closed and what is open is listed below. Releases
 1.0 to 1.3 are rebuilt from their own commits (Earlier releases, below).
 
 ## Targets and results
 
-Figures are run r48's unless the row says otherwise. `runs/runs.rst` has
+Figures are run r53's unless the row says otherwise. `runs/runs.rst` has
 every run.
 
 | Target (requirements) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
 | Sustained four-stream B-frame run, cycles per block | at most 128 | 122 | sign-off bench, `+test=workload` | yes |
 | Request to first response beat, no contention | at most 5 edges | 5 | sign-off bench, `+test=latency` | yes |
-| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | -0.0884 ns in func and mbist (+0.0562 ns in r50's timing groups on HEAD's RTL), +1.164 ns in shift | sign-off slack | no |
-| Setup, typical and fast corners | 0 ns | +0.758 ns typical, +1.239 ns fast | sign-off slack | yes |
-| Hold, every mode and corner | 0 ns | +0.109 ns (fast corner) | sign-off slack | yes |
-| Static IR drop per rail at 1.25 times peak power | 21.6 mV | VDD 9.00 mV, VSS 9.47 mV | own supply check on r48's drop analysis (73.4 mW) | yes |
-| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | 89% of that half limit (VSS, Metal1 beside a tapped strap) | own supply check on r48's drop analysis | yes |
-| Clock trunks at double width and spacing | every trunk level | 210 trunk nets ruled | own clock check | yes |
-| Clock insertion delay, slow corner | at most 3.0 ns | 2.95 ns (registers from 2.04 ns) | own clock check | yes |
-| Hold buffers | under 8% of cell area | 2.78% | own clock check | yes |
-| Clock-pin slew, every corner | the SDC's limits | 65.6 ps worst | sign-off clocks | yes |
+| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | +0.0590 ns in func and mbist, +1.267 ns in shift | sign-off slack | yes |
+| Setup, typical and fast corners | 0 ns | +0.932 ns typical, +1.401 ns fast | sign-off slack | yes |
+| Hold, every mode and corner | 0 ns | +0.125 ns (fast corner) | sign-off slack | yes |
+| Static IR drop per rail at 1.25 times peak power | 21.6 mV | VDD 9.00 mV, VSS 8.98 mV | own supply check on r53's drop analysis (73.5 mW) | yes |
+| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | 80% of that half limit (VSS, a TopVia1 cut) | own supply check on r53's drop analysis | yes |
+| Clock trunks at double width and spacing | every trunk level | 245 trunk nets ruled | own clock check | yes |
+| Clock insertion delay, slow corner | at most 3.0 ns | 2.910 ns (registers from 2.052 ns); 3.086 ns in r51 | own clock check | yes |
+| Hold buffers | under 8% of cell area | 1.82% | own clock check | yes |
+| Clock-pin slew, every corner | the SDC's limits | 55.3 ps worst | sign-off clocks | yes |
 | Slew, capacitance and fanout limits, a buffer at each switching port | Liberty and SDC, every port | none over, every port buffered | sign-off electrical | yes |
 | DRC (kit deck, with the extra rules) and LVS | no marker | clean, 0 markers | sign-off drc, lvs | yes |
 | Memory BIST on all 12 macros, final netlist | pass | pass, March C-, no fail bit; with bank 3 stuck, done only with its result, 413 captures | own BIST and capture simulations | yes |
-| Scan shift through every chain, final netlist | 8 chains at most | 8 chains, 14,166 flops | own scan simulation | yes |
+| Scan shift through every chain, final netlist | 8 chains at most | 8 chains, 14,188 flops | own scan simulation | yes |
 | Coverage of lines and branches | 90% | 99.7% and 99.6%, by the design's own bench | sign-off coverage | yes |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control, by the design's own bench | sign-off mutants | yes |
-| Cells | about 32,000 | 71,147 synthesized, 98,727 placed | synthesis, sign-off placement | no |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (one by a hang), 20 of 20 in control (3 more equivalent), by the design's own bench | sign-off mutants | yes |
+| Cells | about 32,000 | 69,757 synthesized, 94,623 placed | synthesis, sign-off placement | no |
 
 Release 2.0's own targets, from its description (release notes):
 
 | Target (release 2.0) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| The kit's cell Liberty 0.1.4 at every stage and corner | every stage | every stage, slow, typical and fast | `make check-liberty` (fails on the platform's copy, `check-liberty-bad`) | yes, after the fix of commit 13c0545; in r48 two stages had not run |
-| Slow-corner setup margin | at least +0.050 ns | -0.0884 ns in r48; +0.0562 ns in r50's timing groups on HEAD's RTL | sign-off slack | no |
+| The kit's cell Liberty 0.1.4 at every stage and corner | every stage | every stage, slow, typical and fast | `make check-liberty` (fails on the platform's copy, `check-liberty-bad`) | yes, 19 stages |
+| Slow-corner setup margin | at least +0.050 ns | +0.0590 ns (-0.0884 ns in r48, before the response ports' change) | sign-off slack | yes |
 | BIST capture with a random extra cycle in each synchronizer | pass on 2.0, fail on 1.2 with `000` | passes on 2.0 at three seeds; fails 1.2's RTL with `000` at every seed | `make bench-capture`, `make bench-capture-1.2` | yes |
 | A core reset in mid-run and before the ring's load | a run ended without done, then a new start | both read `000` and never a pass, and the new start completes | `make bench-capture`, sign-off bench `+test=mbist` | yes |
 | BIST run time | done at ring edge 388 to 390 | 388 (389 to 390 with late synchronizers) | sign-off bench, `make bench-capture` | yes |
 | Stuck-bit runs in the design's own bench | at a release | part of `+test=mbist`, on the testbench's SRAM models | sign-off bench, `make sram-model` | yes |
 | Equivalence with release 1.2's RTL | only the intended registers differ | the listed 9,256 points of the BIST crossing, the fail bits and the port timing fix | `make equiv-1.2` (run r41) | yes |
-| Ring-clock spares beside the TAP, the ring node and the ring side of the BIST | within 100 um, 1 to 2% of cell area in every band | three ring-clock clusters, 17.0, 32.2 and 5.2 um from the TAP, the ring node and the ring side of the BIST; every band 1 to 2% | `make check-spares`, `check-spare-clocks` | yes |
-| `scan_en` at every scan enable pin, slow corner | at most 5 ns | 3.56 ns at the slow corner (2.42 typical, 1.75 fast) | views' scan-enable session, `make check-scan-enable` | yes |
-| Shift paths at `scan_in[7]`, `scan_out[7]` and the TAP's falling-edge register | met | setup +18.715 ns at `scan_in[7]` (hold +0.553 ns), +16.723 ns at `scan_out[7]`, +17.694 ns into the TAP's falling-edge register, at the slow corner | sign-off shift slack | yes |
-| Flat timing from the views against sign-off | within 5 ps or cause stated | within 0.1 ps at the slow and fast corners after the stated cause; typical 101.0 ps, just past its cause's range | `make flat-sta` | no |
-| Chip-level slack against the block's own, every pin | at most 5 ps better; more than 30 ps worse with a cause | no pin better than the block (the closest 0.4 ps worse); outputs 5.8 to 167.6 ps worse, cause listed; every port that meets its budget meets it at the chip | `make chip-check`, `chip-check-signoff` | yes |
+| Ring-clock spares beside the TAP, the ring node and the ring side of the BIST | within 100 um, 1 to 2% of cell area in every band | three ring-clock clusters, 3.6, 80.4 and 13.6 um from the TAP, the ring node and the ring side of the BIST; every band 1.56 to 1.76% | `make check-spares`, `check-spare-clocks` | yes |
+| `scan_en` at every scan enable pin, slow corner | at most 5 ns | 3.634 ns at the slow corner (2.482 typical, 1.801 fast) | views' scan-enable session, `make check-scan-enable` | yes |
+| Shift paths at `scan_in[7]`, `scan_out[7]` and the TAP's falling-edge register | met | setup +18.334 ns at `scan_in[7]` (hold +0.885 ns), +16.470 ns at `scan_out[7]`, +17.779 ns into the TAP's falling-edge register, at the slow corner | sign-off shift slack | yes |
+| Flat timing from the views against sign-off | within 5 ps or cause stated | within 0.1 ps at the slow corner and in shift setup; elsewhere up to 71.0 ps, inside the run's own half spread of the reference (stated cause) | `make flat-sta` | yes |
+| Chip-level slack against the block's own, every pin | at most 5 ps better; more than 30 ps worse with a cause | no pin better than the block (the closest 0.3 ps worse); outputs 0.3 to 187.6 ps worse, cause listed; every port that meets its budget meets it at the chip | `make chip-check`, `chip-check-signoff` | yes |
 | Read-back of the views in func, mbist and shift | every port timed | 1,632 ports timed and 54 listed in each of 9 sessions | `make readback` | yes |
-| SPEF and GDS checks | every check | SPEF exact on 3,159,496 capacitances a corner; GDS names, kit cells, pins, obstructions and XOR pass | `make check-spef`, `check-gds`, `gds-xor` | yes |
+| SPEF and GDS checks | every check | SPEF exact on 3,141,803 capacitances a corner; GDS names, kit cells, pins, obstructions and XOR pass | `make check-spef`, `check-gds`, `gds-xor` | yes |
 | Outline | the locked `die_area_um2` goal | 2280 x 1520 um, unchanged | sign-off goals | yes |
-| CI | near 20 minutes | 14 min 44 s for commit 13c0545, the last that changes what CI runs; 15 to 18 min for earlier commits beside other runs | `.ci/run` rehearsal | yes |
+| CI | near 20 minutes | 17 min 0 s for commit 08dd1dc, beside the release run r54 | `.ci/run` rehearsal | yes |
 
 The cells row is the one requirements target not met by design. The
 requirements estimated about 32,000 cells. At `LANES` = 2, the smallest lane
 count that the block loop allows (design review R2), the block synthesizes
-to 71,147 cells, because of registers that the specification asks for:
+to 69,757 cells, because of registers that the specification asks for:
 three response ports with five 257-bit stages, the list buffer and four
 streams' configuration banks. The design is neither padded nor cut to meet
 the estimate. `runs/r01_first_synthesis.rst` and the plan give the
 breakdown, and the plan says where release 2.0's extra cells went in the
 unchanged outline (2280 x 1520 um, the locked goal `die_area_um2`).
 
-Supply maps at 1.25 times run r48's power, with their scales:
-`runs/r48_VDD_drop.png`, `runs/r48_VSS_drop.png`, `runs/r48_VDD_current.png`,
-`runs/r48_VSS_current.png`.
+Supply maps at 1.25 times run r53's power, with their scales:
+`runs/r53_VDD_drop.png`, `runs/r53_VSS_drop.png`, `runs/r53_VDD_current.png`,
+`runs/r53_VSS_current.png`.
 
 ## Closed in release 2.0
 
@@ -111,15 +102,25 @@ Supply maps at 1.25 times run r48's power, with their scales:
 - The stuck-bit runs are part of the design's own bench, on the testbench's
   SRAM models (`make sram-model` holds them to the kit's), and the bench
   checks that AW leads W. Release 1.3's mutants 22 (an inverted BIST write
-  enable) and 98 (W before AW) are now caught at a release; 7 went with the
-  RTL it was drawn in, and 99 (the BIST's wait before `A_BIST_EN` falls, cut
-  short) still survives.
-- `md_resp_ready` and the other ready inputs reach no clock gate enable, and
-  the bank address path works out its grants side by side (R14).
+  enable) and 98 (W before AW) are now caught at a release, and 7 went with
+  the RTL it was drawn in. The macro models count BIST accesses in the cycle
+  before or after `A_BIST_EN` changes, which the specification rules out, so
+  run r48's mutant 99 (the BIST's wait before `A_BIST_EN` falls, cut short)
+  is caught too (run r53), and a fault entry keeps that change failing.
+- `md_resp_ready` and the other ready inputs reach no clock gate enable and
+  no data select, and the bank address path works out its grants side by
+  side (R14). Slow-corner setup is +0.0590 ns, `md_resp_ready` +0.080 ns.
+- The ECO repairs outputs as the chip times them, from the reference's mean,
+  so every output that meets its budget in sign-off meets it at the chip; and
+  the macro lead ahead of the register tree overshoots its target by 0.05 ns
+  at most, which brought the insertion delay from 3.086 ns (run r51) to
+  2.910 ns (runs r52, r53).
+- Every run of the design's bench passes with a random extra cycle in each
+  synchronizer (`make bench-jitter`), and fails with two or three.
 - Ring-clock spare clusters stand within 100 um of the TAP, the ring node and
   the ring side of the BIST, with their flops in the ring chain (R13).
 - `scan_en` has a buffer tree of its own and reaches every scan enable pin
-  within 3.56 ns at the slow corner.
+  within 3.634 ns at the slow corner.
 - The specification review of release 2.0 and its findings R16 to R24, the
   crossing audit, and two bench cases for R17 and R22
   (`doc/design_review.rst`).
@@ -128,36 +129,24 @@ Supply maps at 1.25 times run r48's power, with their scales:
 - The pins keep release 1.3's positions and order, and the hand-off views
   and their checks carry over, with the read-back in all three modes.
 - HEAD builds and signs off 2.0 only, and CI runs 2.0's groups
-  (14 min 44 s for commit 13c0545, the last that changes what CI runs; 15 to 18 min for earlier commits beside other runs).
+  (17 min 0 s for commit 08dd1dc, beside the release run r54).
 
 ## Weaknesses and open items
 
-- Release 2.0 is not signed off. Run r48's sign-off missed setup at the slow
-  corner by 0.0884 ns, and the RTL change that followed has had sign-off's
-  timing, structure and equivalence groups on one layout (run r50, +0.0562
-  ns), not a whole `make signoff`. That run and the release run are next.
-- In r48 the flat timing check failed at the typical corner: the views and
-  sign-off differ by the reference register's derating at every port, a
-  stated cause whose range (taken from a candidate layout) ends just under
-  r48's 101.0 ps. The range should follow each run's reference arrivals.
-- Sign-off's worst setup path runs from `md_resp_ready` to the
-  mode-decision port's output registers: ready still selects the data of all
-  257 output register bits, within the 2.6 ns that the 4.9 ns input budget
-  leaves, and the path moved between +0.05 and -0.09 ns from one layout to
-  the next (`runs/r42_r47_closure.rst`, `runs/r48_signoff.rst`).
-- The insertion delay reached 3.15 ns at the slow corner in one layout of the
-  same flow (the first start of r48), and 2.95 ns in r48, so it has about
-  50 ps of margin.
-- The macro clock lead at the fast corner is about 0.4 ns, under the plan's
+- The insertion delay has 90 ps of margin at the slow corner, and its latest
+  leaves moved by about 0.1 ns from one ECO to the next in run r52 (3.025 ns
+  with a smaller lead).
+- Slow-corner setup has 9 ps over the releases' +0.050 ns margin, on paths
+  between the request queues, and `md_resp_ready` has 80 ps.
+- The macro clock lead at the fast corner is about 0.38 ns, under the plan's
   0.48 ns; hold into the macros is met by hold cells instead.
 - The supply check judges a Via1 at one cut where the drop analysis puts the
   array's Metal1 end outside its pad, about a third of the Via1 segments, so
   it reads those vias pessimistically.
-- In run r48, mutants 13 (a skid register bit stuck at 1) and 29 (a clock
-  gate's test enable inverted) of sign-off's draw over all modules, and 99 (a
-  BIST wait cut short) of its control draw, survive in the design's own bench
-  (`tb/README.rst`). The response ports changed after r48, so the draw will
-  move.
+- The design's bench with late synchronizers accepts exactly one extra ring
+  edge for STATUS events and commits. The specification gives no latency for
+  a STATUS event, so the axi run's 750 ns margin is the bench's own choice
+  (`tb/README.rst`).
 - CI builds no routed database. The layout, the whole sign-off and every
   own check and view check on it are left to `make signoff`.
 - Sign-off's DRC did not check density, and the GDS holds no metal or
@@ -216,12 +205,13 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design, bench, coverage and mutants groups, the flow through global placement with the floorplan, scan and Liberty checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the register comparison with release 1.2, the testbench's SRAM models against the kit's, the BIST capture benches with late synchronizers on 2.0's RTL and on 1.2's, where it must fail, and the bad cases of the own and view checks |
+| `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design, bench, coverage and mutants groups, the flow through global placement with the floorplan, scan and Liberty checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the register comparison with release 1.2, the testbench's SRAM models against the kit's, the BIST capture benches with late synchronizers on 2.0's RTL and on 1.2's, where it must fail, every run of the bench with late synchronizers, and the bad cases of the own and view checks |
 | `make grt` | synthesis, floorplan, placement and global route |
 | `make handoff` | clock tree, routing, finishing, the ECO round and the hand-off views under `build/handoff` |
 | `make readback` | reads the hand-off views back as the chip would, one corner and mode a session |
 | `make reader-check` | the builder RTL against its netlist as the mutant check reads it |
 | `make bench-capture`, `make bench-capture-1.2` | the BIST capture and reset runs with a random extra cycle in each synchronizer, on 2.0's RTL and on release 1.2's (which must fail with `000`) |
+| `make bench-jitter` | every run of the design's bench once without and at three seeds with a random extra cycle in each synchronizer (`bench-jitter-bad` must see the config, resets and axi runs fail with two or three) |
 | `make equiv-1.2` | 2.0's RTL against release 1.2's, register by register, against the committed list of differing points |
 | `make check-liberty` | every stage's log names the kit's cell Liberty 0.1.4 (`check-liberty-bad` must see it fail) |
 | `make check-scan-enable`, `make check-spares`, `make check-spare-clocks` | `scan_en` within 5 ns, ring-clock spares beside the ring units, spare clocks on ungated leaves |
