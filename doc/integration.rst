@@ -231,7 +231,7 @@ east and north edges, as the deck places them (15 windows). The rules apply
 to the chip, not to the block, but a chip window can lie wholly inside the
 block, and then sees the block's figures before fill.
 
-.. list-table:: Layer density over the outline, GDS of run r48 (make layer-density)
+.. list-table:: Layer density over the outline, GDS of run r53 (make layer-density)
    :header-rows: 1
    :widths: 12 20 10 20 16 22
 
@@ -243,51 +243,51 @@ block, and then sees the block's figures before fill.
      - Fill over the block
    * - Activ
      - 35 to 55% (AFil.g, g1)
-     - 35.96%
+     - 35.81%
      - 25 to 65% (AFil.g2, g3)
-     - 35.35 to 37.22%
+     - 35.21 to 36.96%
      - none
    * - GatPoly
      - at least 15% (GFil.g)
-     - 20.24%
+     - 20.47%
      - none
-     - 19.61 to 22.14%
+     - 19.73 to 22.31%
      - none
    * - Metal1
      - 35 to 60% (M1.j, k)
-     - 31.17%
+     - 30.85%
      - 25 to 75% (MFil.h, k)
-     - 29.91 to 32.02%
-     - 3.83 points
+     - 29.70 to 31.61%
+     - 4.15 points
    * - Metal2
      - 35 to 60% (Mn.j, k)
-     - 15.54%
+     - 15.58%
      - 25 to 75% (MFil.h, k)
-     - 12.66 to 17.47%
-     - 19.46 points
+     - 12.88 to 17.14%
+     - 19.42 points
    * - Metal3
      - 35 to 60% (Mn.j, k)
-     - 22.79%
+     - 22.97%
      - 25 to 75% (MFil.h, k)
-     - 20.50 to 26.63%
-     - 12.21 points
+     - 21.39 to 26.93%
+     - 12.03 points
    * - Metal4
      - 35 to 60% (Mn.j, k)
-     - 17.88%
+     - 18.04%
      - 25 to 75% (MFil.h, k)
-     - 13.58 to 20.80%
-     - 17.12 points
+     - 14.39 to 20.89%
+     - 16.96 points
    * - Metal5
      - 35 to 60% (Mn.j, k)
-     - 19.45%
+     - 19.95%
      - 25 to 75% (MFil.h, k)
-     - 18.00 to 26.29%
-     - 15.55 points
+     - 18.11 to 26.24%
+     - 15.05 points
    * - TopMetal1
      - 25 to 70% (TM1.c, d)
-     - 25.87%
+     - 26.76%
      - none
-     - 23.20 to 28.88%
+     - 24.11 to 30.11%
      - none
    * - TopMetal2
      - 25 to 70% (TM2.c, d)
@@ -298,12 +298,14 @@ block, and then sees the block's figures before fill.
 
 The last column is what the chip must add over the block's area to bring the
 block up to the global minimum. Metal2 to Metal5 also miss the 25% window
-minimum in most windows (Metal2 and Metal4 in all 15, Metal3 and Metal5 in
-13), Metal2 by 12.34 points and Metal4 by 11.42 at the worst, so
-the chip's fill is needed over the block even if the rest of the chip is
-dense. Activ, GatPoly and TopMetal1 meet their rules, so these need nothing.
-No layer is over a maximum. TopMetal2 is the chip's own layer, and its
-straps and fill over the block must keep the rule TM2.bR given in Supplies.
+minimum. Metal2 and Metal4 miss it in all 15 windows, by 12.12 and 10.61
+points at the worst. Metal3 and Metal5 miss it in their sparsest windows
+(21.39% and 18.11%) and meet it in their densest (26.93% and 26.24%); the
+report gives only those two windows of each layer. So the chip's fill is needed
+over the block even if the rest of the chip is dense. Activ, GatPoly and
+TopMetal1 meet their rules, so these need nothing. No layer is over a
+maximum. TopMetal2 is the chip's own layer, and its straps and fill over the
+block must keep the rule TM2.bR given in Supplies.
 
 The abstract marks Metal1 to TopMetal1 as obstructed over the whole outline,
 so a fill step that works from the abstract would leave the block unfilled.
