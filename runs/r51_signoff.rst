@@ -1,5 +1,5 @@
 r51: make signoff of release 2.0's changed response ports
-========================================================
+=========================================================
 
 Run r51 ran ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
 commit f4dee3c, beside the shared lock, with ``build/`` empty, from 10:40 to
