@@ -448,7 +448,13 @@ leaf of its own depth, and every clock gate whose registers miss the mean
 by more than 0.1 ns moves to a tap that brings them to it. Without these,
 the spare-cell layout had the write-back gate hung from a leaf and its
 registers at 3.55 ns (run r23). The lead now takes a buffer before a delay
-cell, which took 0.11 ns off every register (run r25).
+cell, which took 0.11 ns off every register (run r25). In release 2.0 the
+delay cells aim at a lead of 1.10 ns and overshoot it by 0.05 ns at most, a
+size that overshoots by more being taken back for a smaller cell and another
+after it. In run r51 one delay cell had overshot the lead by 113 ps (1.263
+ns), and the latest register reached 3.086 ns. Run r53 has a lead of 1.140
+ns at the slow corner and 0.375 ns at the fast one, and its registers arrive
+from 2.052 to 2.910 ns.
 
 What is left we keep. The latest registers of r28 are bank 3's capture
 registers, at the end of an SRAM read path, which is the block's binding
