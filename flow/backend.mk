@@ -19,7 +19,7 @@ VIEW_CORNERS = slow typ fast
 CHECKS_DIR = $(BACKEND_DIR)/checks
 BAD_DIR = $(BACKEND_DIR)/bad
 
-.PHONY: cts route finish eco views handoff picture own-checks own-checks-bad clock-spread \
+.PHONY: cts route finish eco fill views handoff picture own-checks own-checks-bad clock-spread \
 	check-scan-shift check-mbist check-mbist-capture check-mbist-capture-bad check-four-state check-supply check-clock \
 	check-topmetal2 require-tools
 
@@ -49,7 +49,14 @@ $(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/routed.done flow/eco.tcl flow/corners.tc
 		|| { tail -20 $(BACKEND_DIR)/finish_eco.log; exit 1; }
 	touch $@
 
-$(BACKEND_DIR)/mvm.gds: $(BACKEND_DIR)/eco.done ;
+# Metal fill of the ECO's finished database, which writes the final database,
+# DEF, netlists and GDS
+$(BACKEND_DIR)/fill.done: $(BACKEND_DIR)/eco.done flow/fill.tcl flow/fill_rules.tcl flow/gds.tcl flow/corners.tcl
+	$(BACKEND_ENV) $(PNR) flow/fill.tcl > $(BACKEND_DIR)/fill.log 2>&1 || { tail -20 $(BACKEND_DIR)/fill.log; exit 1; }
+	grep '^fill:' $(BACKEND_DIR)/fill.log
+	touch $@
+
+$(BACKEND_DIR)/mvm.gds: $(BACKEND_DIR)/fill.done ;
 
 # Each corner's views, one session for each mode's model, the scan enable tree
 # and the reference arrival. The reference runs in OpenROAD, as sign-off does,
@@ -57,7 +64,7 @@ $(BACKEND_DIR)/mvm.gds: $(BACKEND_DIR)/eco.done ;
 # at the slow corner of release 1.2, with a mean 1 ps away.
 VIEW_SESSIONS = func mbist shift scan_enable
 
-$(BACKEND_DIR)/views.done: $(BACKEND_DIR)/eco.done flow/views.tcl flow/extract.tcl scripts/scale_spef.py scripts/scan_arcs.tcl \
+$(BACKEND_DIR)/views.done: $(BACKEND_DIR)/fill.done flow/views.tcl flow/extract.tcl scripts/scale_spef.py scripts/scan_arcs.tcl \
 		$(wildcard constraints/*.sdc)
 	for corner in $(VIEW_CORNERS); do \
 		for session in $(VIEW_SESSIONS); do \
@@ -73,7 +80,7 @@ $(BACKEND_DIR)/views.done: $(BACKEND_DIR)/eco.done flow/views.tcl flow/extract.t
 	done
 	touch $@
 
-$(BACKEND_DIR)/layout.png: $(BACKEND_DIR)/eco.done flow/picture.tcl
+$(BACKEND_DIR)/layout.png: $(BACKEND_DIR)/fill.done flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BACKEND_DIR)/final.def PNG=$@ RESOLUTION=2 \
 		$(OPENROAD) flow/picture.tcl > $(BACKEND_DIR)/picture.log 2>&1
 
@@ -89,7 +96,7 @@ views-bad: scripts/scan_arcs.tcl
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
 finish: $(BACKEND_DIR)/routed.done
-eco: $(BACKEND_DIR)/eco.done
+eco: $(BACKEND_DIR)/fill.done
 views: $(BACKEND_DIR)/views.done
 picture: $(BACKEND_DIR)/layout.png
 
@@ -105,12 +112,12 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 handoff: $(HANDOFF_VIEWS)
 
 # The block's own cells take its prefix, and each SRAM its kit's own top cell
-$(HANDOFF_DIR)/mvm.gds: $(BACKEND_DIR)/eco.done scripts/gds_prefix.py
+$(HANDOFF_DIR)/mvm.gds: $(BACKEND_DIR)/fill.done scripts/gds_prefix.py
 	mkdir -p $(@D)
 	$(KLAYOUT_PYTHON) scripts/gds_prefix.py $(BACKEND_DIR)/mvm.gds $@ --prefix $(GDS_PREFIX) --kit $(GDS_KIT) \
 		--kit-macros $(GDS_KIT_MACROS)
 
-$(HANDOFF_DIR)/mvm.v: $(BACKEND_DIR)/eco.done
+$(HANDOFF_DIR)/mvm.v: $(BACKEND_DIR)/fill.done
 	mkdir -p $(@D)
 	cp $(BACKEND_DIR)/final.v $@
 
@@ -133,11 +140,11 @@ $(HANDOFF_DIR)/mvm_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) script
 		$(OPENROAD) scripts/handoff_sdc.tcl > $(BACKEND_DIR)/handoff_sdc_$*.log 2>&1 \
 		|| { cat $(BACKEND_DIR)/handoff_sdc_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/mvm_spares.txt: $(BACKEND_DIR)/eco.done
+$(HANDOFF_DIR)/mvm_spares.txt: $(BACKEND_DIR)/fill.done
 	mkdir -p $(@D)
 	cp $(FLOW_DIR)/spare_cells.txt $@
 
-$(HANDOFF_DIR)/mvm_pins.txt: $(BACKEND_DIR)/eco.done scripts/pin_order.py
+$(HANDOFF_DIR)/mvm_pins.txt: $(BACKEND_DIR)/fill.done scripts/pin_order.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py $(BACKEND_DIR)/final.def $@
 
@@ -201,10 +208,10 @@ readback-bad: scripts/readback.tcl scripts/compare_pins.tcl scripts/handoff_sdc.
 # Own checks on the final layout and netlist. They run after the sign-off, whose
 # drop analysis check-supply reads.
 
-check-scan-shift: $(BACKEND_DIR)/eco.done | require-tools
+check-scan-shift: $(BACKEND_DIR)/fill.done | require-tools
 	NETLIST_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/sim_scan_shift.py $(BACKEND_DIR)/final.v $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift
 
-check-mbist: $(BACKEND_DIR)/eco.done | require-tools
+check-mbist: $(BACKEND_DIR)/fill.done | require-tools
 	NETLIST_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/sim_mbist.py $(BACKEND_DIR)/final.v $(CHECKS_DIR)/mbist
 
 # Memory BIST status captured through the test access port in every ring cycle
@@ -212,13 +219,13 @@ check-mbist: $(BACKEND_DIR)/eco.done | require-tools
 CAPTURE_CHECK = NETLIST_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/sim_mbist_capture.py
 CAPTURE_FAULTS = tests/cases/mbist_stuck_bit/faults.txt
 
-check-mbist-capture: $(BACKEND_DIR)/eco.done | require-tools
+check-mbist-capture: $(BACKEND_DIR)/fill.done | require-tools
 	$(CAPTURE_CHECK) $(BACKEND_DIR)/final.v $(CHECKS_DIR)/mbist_capture $(CAPTURE_FAULTS)
 
 # Each bad case must fail for its own reason: one run fewer than a scan's seven
 # cycles leaves a cycle around done without a capture, and the status cases of
 # the bench's make include force the ring side's busy low or done high.
-check-mbist-capture-bad: $(BACKEND_DIR)/eco.done | require-tools
+check-mbist-capture-bad: $(BACKEND_DIR)/fill.done | require-tools
 	@mkdir -p $(BAD_DIR)/mbist_capture; passed=""; \
 	$(CAPTURE_CHECK) $(BACKEND_DIR)/final.v $(BAD_DIR)/mbist_capture/six_runs $(CAPTURE_FAULTS) --runs 6 \
 		> $(BAD_DIR)/mbist_capture/six_runs.log 2>&1 && passed="$$passed six_runs"; \
@@ -227,10 +234,10 @@ check-mbist-capture-bad: $(BACKEND_DIR)/eco.done | require-tools
 	$(MAKE) --no-print-directory check-mbist-capture-status-bad STATUS_BAD_NETLIST=$(BACKEND_DIR)/final.v \
 		STATUS_BAD_DIR=$(BAD_DIR)/mbist_capture_status
 
-check-four-state: $(BACKEND_DIR)/eco.done | require-tools
+check-four-state: $(BACKEND_DIR)/fill.done | require-tools
 	NETLIST_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/sim_four_state.py $(BACKEND_DIR)/final.v $(CHECKS_DIR)/four_state
 
-check-supply: $(BACKEND_DIR)/eco.done
+check-supply: $(BACKEND_DIR)/fill.done
 	$(PYTHON) scripts/check_supply.py $(BACKEND_DIR)/final.def $(TECH_LEF) $(SIGNOFF_DIR)/ir $(CHECKS_DIR)/supply \
 		$(addprefix --macro-lef ,$(MACRO_LEFS))
 
@@ -240,7 +247,7 @@ check-clock: $(BACKEND_DIR)/views.done
 		CHECK_OUT=$(CHECKS_DIR)/clock $(OPENROAD) scripts/check_clock.tcl > $(CHECKS_DIR)/clock.log 2>&1; \
 	status=$$?; grep -v -e '^\[INFO' -e '^OpenROAD' -e '^Features' -e 'license' $(CHECKS_DIR)/clock.log; exit $$status
 
-check-topmetal2: $(BACKEND_DIR)/eco.done
+check-topmetal2: $(BACKEND_DIR)/fill.done
 	$(PYTHON) scripts/check_topmetal2.py $(BACKEND_DIR)/mvm.gds mvm
 
 OWN_CHECKS = check-scan-shift check-mbist check-mbist-capture check-mbist-capture-bad check-four-state check-supply \
@@ -256,7 +263,7 @@ own-checks:
 	echo "own checks passed"
 
 # Each check on its bad case from tests/cases must fail
-own-checks-bad: $(BACKEND_DIR)/eco.done | require-tools
+own-checks-bad: $(BACKEND_DIR)/fill.done | require-tools
 	@mkdir -p $(BAD_DIR); passed=""; \
 	NETLIST_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/sim_scan_shift.py tests/cases/scan_stuck/netlist.v \
 		tests/cases/scan_stuck/chains.txt $(BAD_DIR)/scan_stuck && passed="$$passed scan-shift"; \
@@ -311,6 +318,6 @@ clock-spread: $(BACKEND_DIR)/views.done scripts/clock_spread.tcl
 # outline, for the integration notes. TopMetal2 is the chip's and may be empty.
 .PHONY: layer-density
 
-layer-density: $(BACKEND_DIR)/eco.done scripts/layer_density.py
+layer-density: $(BACKEND_DIR)/fill.done scripts/layer_density.py
 	@mkdir -p $(CHECKS_DIR)
 	$(KLAYOUT_PYTHON) scripts/layer_density.py $(BACKEND_DIR)/mvm.gds mvm $(CHECKS_DIR)/layer_density.rpt --undrawn TopMetal2

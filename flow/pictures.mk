@@ -13,7 +13,7 @@ GRID_PICTURE_SMALL_WIDTH ?= 900
 
 .PHONY: picture-grid layout-pictures
 
-$(BACKEND_DIR)/layout_grid.png $(BACKEND_DIR)/layout_grid_small.png &: $(BACKEND_DIR)/eco.done scripts/layout_picture.py
+$(BACKEND_DIR)/layout_grid.png $(BACKEND_DIR)/layout_grid_small.png &: $(BACKEND_DIR)/fill.done scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BACKEND_DIR)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
 		--out $(BACKEND_DIR)/layout_grid.png $(GRID_PICTURE_WIDTH) \
 		--out $(BACKEND_DIR)/layout_grid_small.png $(GRID_PICTURE_SMALL_WIDTH) \

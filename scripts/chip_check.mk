@@ -36,11 +36,11 @@ $(foreach mode,$(CHIP_MODES),$(foreach corner,$(CHIP_CORNERS),$(eval $(call chip
 CHIP_BLOCK_TABLES = $(foreach mode,$(CHIP_MODES),$(foreach corner,$(CHIP_CORNERS),$(CHIP_BLOCK_DIR)/block_$(mode)_$(corner).tsv))
 
 $(CHIP_BLOCK_DIR)/ports.done: $(BACKEND_DIR)/views.done scripts/flat_sta.tcl $(SDC_FILES)
-	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/eco.done -j $(FLATSTA_JOBS) $(CHIP_BLOCK_TABLES)
+	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/fill.done -j $(FLATSTA_JOBS) $(CHIP_BLOCK_TABLES)
 	touch $@
 
 $(CHIP_SIGNOFF_BLOCK_DIR)/ports.done:
-	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/eco.done port-timing
+	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/fill.done port-timing
 	touch $@
 
 # model_name MODE CORNER: the model's file name for a mode and corner

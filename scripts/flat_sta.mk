@@ -47,14 +47,14 @@ $(foreach mode,$(FLATSTA_MODES),$(foreach corner,$(FLATSTA_CORNERS),$(eval $(cal
 
 # Sessions run FLATSTA_JOBS at a time, whatever make's own -j
 flat-sta:
-	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/eco.done -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/views_%.worst.tsv)
+	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/fill.done -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/views_%.worst.tsv)
 	FLAT_COMPARE="$(foreach pair,$(FLATSTA_PAIRS),$(subst _, ,$(pair)) $(FLATSTA_DIR)/views_$(pair).worst.tsv \
 		$(FLATSTA_SIGNOFF)/timing/$(word 1,$(subst _, ,$(pair)))/$(FLATSTA_$(word 2,$(subst _, ,$(pair))))/sta.tsv -)" \
 	FLAT_SPREAD="$(foreach corner,$(FLATSTA_CORNERS),$(corner) $(FLATSTA_SPREAD)/reference_spread_$(corner).tsv)" \
 	FLAT_TOLERANCE=$(FLATSTA_TOLERANCE) FLAT_CAUSES=$(FLATSTA_CAUSES) FLAT_COMPARE_OUT=$(FLATSTA_DIR)/flat_sta.txt tclsh scripts/flat_sta.tcl
 
 port-timing:
-	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/eco.done -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/block_%.worst.tsv)
+	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/fill.done -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/block_%.worst.tsv)
 	FLAT_COMPARE="$(foreach pair,$(FLATSTA_PAIRS),$(subst _, ,$(pair)) $(FLATSTA_DIR)/block_$(pair).worst.tsv \
 		$(FLATSTA_SIGNOFF)/timing/$(word 1,$(subst _, ,$(pair)))/$(FLATSTA_$(word 2,$(subst _, ,$(pair))))/sta.tsv \
 		$(FLATSTA_DIR)/block_$(pair).tsv)" \

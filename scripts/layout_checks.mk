@@ -27,7 +27,7 @@ check-spares-bad: scripts/check_spares.py
 		|| { cat $(BAD_DIR)/spares.log; echo "the spare check failed for another reason"; exit 1; }
 	@echo "the spare check failed the ring unit 130 um from its cluster, as it must"
 
-check-spare-clocks: $(BACKEND_DIR)/eco.done scripts/check_spare_clocks.tcl
+check-spare-clocks: $(BACKEND_DIR)/fill.done scripts/check_spare_clocks.tcl
 	@mkdir -p $(CHECKS_DIR)
 	@CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_SPARES=$(SPARE_LIST) \
 		$(OPENROAD) scripts/check_spare_clocks.tcl > $(CHECKS_DIR)/spare_clocks.log 2>&1; \
