@@ -383,4 +383,4 @@ sign-off covers R15, and ``make check-spare-clocks`` covers R24.
        tree is built, so they sit on ungated leaves. The plan says so and
        tells a change that needs a gated register to use the cluster's own
        clock gate.
-     - no check in the flow yet (open)
+     - ``make check-spare-clocks`` (own checks, passed in run r53)
