@@ -58,6 +58,28 @@ $(BACKEND_DIR)/fill.done: $(BACKEND_DIR)/eco.done flow/fill.tcl flow/fill_rules.
 
 $(BACKEND_DIR)/mvm.gds: $(BACKEND_DIR)/fill.done ;
 
+# The fill stage must refuse the filled database. A metal-only change that
+# clears Metal2 and Metal3 and fills them again must leave the other layers'
+# fill as it was.
+.PHONY: fill-refusal
+FILL_CASE_DIR = $(BAD_DIR)/fill
+fill-refusal: $(BACKEND_DIR)/fill.done flow/fill_clear.tcl | require-tools
+	@rm -rf $(FILL_CASE_DIR); mkdir -p $(FILL_CASE_DIR)/refill
+	@if $(BACKEND_ENV) BACKEND_OUT=$(FILL_CASE_DIR) FILL_FROM=$(BACKEND_DIR)/final.odb $(PNR) flow/fill.tcl \
+		> $(FILL_CASE_DIR)/refused.log 2>&1; then echo "the fill stage filled a database that holds fill"; exit 1; fi
+	@grep '^fill: REFUSED' $(FILL_CASE_DIR)/refused.log || { echo "the fill stage failed for another reason"; exit 1; }
+	$(BACKEND_ENV) FILL_FROM=$(BACKEND_DIR)/final.odb FILL_OUT=$(FILL_CASE_DIR)/cleared.odb FILL_LAYERS="Metal2 Metal3" \
+		$(PNR) flow/fill_clear.tcl > $(FILL_CASE_DIR)/clear.log 2>&1 || { tail -5 $(FILL_CASE_DIR)/clear.log; exit 1; }
+	@grep '^fill clear:' $(FILL_CASE_DIR)/clear.log
+	$(BACKEND_ENV) BACKEND_OUT=$(FILL_CASE_DIR)/refill FILL_FROM=$(FILL_CASE_DIR)/cleared.odb FILL_LAYERS="Metal2 Metal3" \
+		$(PNR) flow/fill.tcl > $(FILL_CASE_DIR)/refill.log 2>&1 || { tail -5 $(FILL_CASE_DIR)/refill.log; exit 1; }
+	@grep '^fill:' $(FILL_CASE_DIR)/refill.log
+	$(PYTHON) scripts/compare_fill.py $(BACKEND_DIR)/final.def $(FILL_CASE_DIR)/refill/final.def Metal1 Metal4 Metal5 TopMetal1
+	@if $(PYTHON) scripts/compare_fill.py $(BACKEND_DIR)/final.def $(BACKEND_DIR)/unfilled.def Metal1 \
+		> $(FILL_CASE_DIR)/compare_bad.log 2>&1; then echo "the fill comparison passed a DEF without fill"; exit 1; fi
+	@tail -1 $(FILL_CASE_DIR)/compare_bad.log
+	@echo "the fill stage refused the filled database, and refilled Metal2 and Metal3 alone"
+
 # Each corner's views, one session for each mode's model, the scan enable tree
 # and the reference arrival. The reference runs in OpenROAD, as sign-off does,
 # because the router's timer picked another register than sign-off for core_clk
@@ -278,6 +300,7 @@ own-checks-bad: $(BACKEND_DIR)/fill.done | require-tools
 		$(OPENROAD) scripts/check_clock.tcl > $(BAD_DIR)/clock.log 2>&1 && passed="$$passed clock"; \
 	grep -e PASS -e FAIL -e '^hold cells' -e '^trunk' $(BAD_DIR)/clock.log; \
 	$(PYTHON) scripts/check_topmetal2.py tests/cases/topmetal2_close/lines.txt && passed="$$passed topmetal2"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fill-refusal || passed="$$passed fill-refusal"; \
 	if [ -n "$$passed" ]; then echo "checks passed on a bad case:$$passed"; exit 1; fi; \
 	echo "every own check failed on its bad case"
 

@@ -54,25 +54,30 @@ foreach layer $fill_layers {
     lassign [dict get $fill_rules $layer] gds_layer shapes fill_space metal_space
     set widths [join [lmap shape $shapes {lindex $shape 0}] ", "]
     set heights [join [lmap shape $shapes {lindex $shape 1}] ", "]
-    lappend entries [format {    "%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": %s,
+    lappend entries [format {    "%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0,
       "non-opc": {"datatype": %d, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}} \
-        $layer $gds_layer $layer $fill_outline_space $fill_datatype $widths $heights $fill_space $metal_space]
+        $layer $gds_layer $layer $fill_datatype $widths $heights $fill_space $metal_space]
 }
 set rules_file $out/fill_rules.json
 set handle [open $rules_file w]
 puts $handle "{\n  \"layers\": {\n[join $entries ",\n"]\n  }\n}"
 close $handle
 
-density_fill -rules $rules_file -area [list 0 0 $die_width $die_height]
+# The whole outline, core margin too, less the outline space
+set edge $fill_outline_space
+density_fill -rules $rules_file -area [list $edge $edge [expr {$die_width - $edge}] [expr {$die_height - $edge}]]
 
-# Fill shapes by layer, in bins of 20 um, for the keep-away searches below
+# New fill shapes by layer, in bins of 20 um, for the keep-away searches below
 set bin [expr {round(20.0 * $dbu)}]
 proc bin_fills {} {
-    global block bin fill_bins
+    global block bin fill_bins fill_layers
     set fill_bins [dict create]
     foreach fill [$block getFills] {
         set rect [$fill getRect]
         set layer [[$fill getTechLayer] getName]
+        if {$layer ni $fill_layers} {
+            continue
+        }
         for {set x [expr {[$rect xMin] / $bin}]} {$x <= [$rect xMax] / $bin} {incr x} {
             for {set y [expr {[$rect yMin] / $bin}]} {$y <= [$rect yMax] / $bin} {incr y} {
                 dict lappend fill_bins "$layer $x $y" $fill
