@@ -675,6 +675,71 @@ commit is busy are ignored. A frame start of stream ``s`` waits until stream
 ``s`` has a captured bank. A bank committed later is used from the next
 frame start of that stream on.
 
+STATUS latency
+~~~~~~~~~~~~~~
+
+Every STATUS bit but the rise of bit 3 is set in the core and crosses to the
+ring through a two-stage synchronizer, which can take one ring cycle more
+than its two stages. The bounds below allow that extra cycle in every
+crossing. They count ring edges after the event's edge, the first ring edge
+after it being edge 1, and place a read by its read's edge (Register ring).
+The core side of each handshake answers a ring edge within four core cycles
+(30.1 ns), its own late synchronizer included, so it is done before the next
+ring edge and adds none.
+
+The event of a sticky bit is the core edge that takes the transfer at the
+port, with valid and ready both high:
+
+=== ===============================================================
+Bit Event
+=== ===============================================================
+0   a write-back beat that is dropped
+1   an R beat whose ``axr_rresp`` is not OKAY
+2   a B response whose ``axw_bresp`` is not OKAY
+=== ===============================================================
+
+The bit is set at one ring edge from the 3rd to the 13th after the event,
+and the first read whose data word is taken in at or after that edge shows
+it. Each event is therefore shown by exactly one read, and one read can show
+several events. An event waits while the handshake of an earlier event of
+the same bit is in progress, which can cost eight ring edges. An event that
+comes 18 or more ring edges after the previous event of its bit never waits,
+and its bit is set by the 5th edge. We call such an event alone. The bounds
+hold when neither reset asserts between the event and the read.
+
+=================== =================== ==================================================
+Read's edge, alone  Read's edge, any    What the read shows
+=================== =================== ==================================================
+1 to 3              1 to 3              not the event, and its clear leaves the event for a
+                                        later read
+4 and 5             4 to 13             the event or not
+6 and later         14 and later        the event, unless an earlier read has shown it
+=================== =================== ==================================================
+
+Without late synchronizers, as in an RTL simulation, the bit is set by the
+4th edge for an event alone and by the 10th for any event.
+
+A commit crosses twice. Call ``W`` the ring edge that takes the COMMIT data
+word in, so the write takes effect and the request rises at ``W + 1``. The
+core takes the bank and sets the stream's committed flag at the third core
+edge after ``W + 1``, or the fourth when its synchronizer is late, which is
+always before ``W + 2``. Bit 3 then falls once the acknowledge has risen and
+fallen on the ring side. After a COMMIT of stream ``s`` a read shows:
+
+============================ ================== ==================
+Read's edge                  Bit 3              Bit ``4 + s``
+============================ ================== ==================
+``W + 1`` and earlier        as before          as before
+``W + 2`` and ``W + 3``      1                  as before
+``W + 4``                    1                  either
+``W + 5`` and ``W + 6``      1                  1
+``W + 7`` and ``W + 8``      either             1
+``W + 9`` and later          0                  1
+============================ ================== ==================
+
+Without late synchronizers bit ``4 + s`` reads 1 from ``W + 4`` and bit 3
+reads 0 from ``W + 7``. Bit ``4 + s`` stays 1 until a core reset.
+
 Memory BIST
 -----------
 
