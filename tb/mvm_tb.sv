@@ -19,6 +19,8 @@ module mvm_tb;
 
   initial begin
     #(ring_phase_ns);
+    ring_first_edge = $realtime + ring_period_ns / 2.0;
+    ring_period = ring_period_ns;
     forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
   end
 
@@ -378,14 +380,36 @@ module mvm_tb;
   task automatic check_status(string where);
     logic [15:0] value;
     read_status(value);
-    status_read(value, 1, where, u_ring.last_sampled);
+    status_read(value, where, u_ring.last_sampled);
     check(value[3] == 0 && value[7:4] == committed_mask() && value[15:8] == 0,
           $sformatf("%s: STATUS %04h, expected committed streams %04b and no commit busy", where, value,
                     committed_mask()));
   endtask
 
+  // STATUS after a COMMIT against the specification's table, counted from W,
+  // the ring edge that takes the COMMIT data word in. Six reads follow the
+  // packet back to back, the first at W + 3 or W + 4 by turns, so that every
+  // edge of the table is read.
+  int commits_made = 0;
+
+  function automatic void check_commit_status(int stream, bit was_committed, int after, logic [15:0] value);
+    string where = $sformatf("STATUS %04h at W + %0d of a commit of stream %0d", value, after, stream);
+    if (after >= 2 && after <= 6)
+      check(value[3], $sformatf("%s: commit busy 0 before W + 7", where));
+    if (after >= 9 - status_bound_cut)
+      check(!value[3], $sformatf("%s: commit busy still 1", where));
+    if (after <= 3)
+      check(value[4 + stream] == was_committed, $sformatf("%s: committed bit changed before W + 4", where));
+    if (after >= 5 - status_bound_cut)
+      check(value[4 + stream], $sformatf("%s: committed bit still 0", where));
+  endfunction
+
   task automatic commit(int stream);
+    logic [15:0] values [$];
+    realtime times [$];
     logic [15:0] value;
+    realtime data_edge;
+    bit was_committed = commit_valid[stream];
     previous_bank[stream] = committed[stream];
     recommit_busy[stream] = commit_valid[stream];
     commit_entered[stream] = 0;
@@ -394,13 +418,21 @@ module mvm_tb;
     committed[stream] = pending;
     commit_valid[stream] = 1;
     bank_committed(stream);
-    u_ring.write(REG_COMMIT, 16'(stream));
-    for (int tries = 0; tries < 20; tries++) begin
+    u_ring.push(1'b1, {2'd1, 4'(RING_NODE), 10'(REG_COMMIT)}, 0, 0);
+    u_ring.push(1'b0, 16'(stream), 0, 0);
+    u_ring.read_series(REG_STATUS, 6, commits_made % 2, values, times);
+    commits_made++;
+    data_edge = u_ring.commit_header_time + 2 * ring_period_ns;
+    foreach (values[i]) begin
+      status_read(values[i], $sformatf("commit of stream %0d", stream), times[i]);
+      check_commit_status(stream, was_committed, ring_edges(data_edge, times[i]), values[i]);
+      value = values[i];
+    end
+
+    for (int tries = 0; tries < 20 && !(!value[3] && value[4 + stream]); tries++) begin
       ring_cycles(4);
       u_ring.read(REG_STATUS, value);
-      status_read(value, 0, $sformatf("commit of stream %0d", stream), u_ring.last_sampled);
-      if (!value[3] && value[4 + stream])
-        break;
+      status_read(value, $sformatf("commit of stream %0d", stream), u_ring.last_sampled);
     end
     recommit_busy[stream] = 0;
     check(!value[3] && value[4 + stream], $sformatf("commit of stream %0d not done, STATUS %04h", stream, value));
@@ -868,7 +900,7 @@ module mvm_tb;
               $sformatf("register %03h reads %04h, written %04h", address, value,
                         pending.regs[bank_index(address)]));
       else if (address == REG_STATUS)
-        status_read(value, 0, "register sweep", u_ring.last_sampled);
+        status_read(value, "register sweep", u_ring.last_sampled);
       else if (address != REG_ID && address != REG_BIST_CTRL)
         check(value == 0, $sformatf("unused register %03h reads %04h", address, value));
     end
@@ -1062,9 +1094,8 @@ module mvm_tb;
       values.push_back(late_value);
       times.push_back(u_ring.last_sampled);
 
-      // every read of the trial is judged here, so its cause leaves the mirror
-      status_causes.delete();
       for (int i = 0; i < values.size(); i++) begin
+        status_read(values[i], "dropped beat around STATUS reads", times[i]);
         check(values[i][15:1] == {8'd0, committed_mask(), 3'd0},
               $sformatf("STATUS %04h with a dropped beat as the only event", values[i]));
         if (values[i][0]) begin
@@ -1618,41 +1649,38 @@ module mvm_tb;
 
   // A B error taken just after a STATUS read has cleared the one before must
   // show in a later read. B responses are held, and each pair of errors is
-  // released while STATUS is read back to back, the second after a delay that
-  // steps through the time the first takes to reach the ring.
+  // released while STATUS is read back to back. In rows 1 to 3 the second
+  // error follows after a delay that steps through the time the first takes
+  // to reach the ring. In rows 4 to 10 the two are taken in back-to-back core
+  // cycles, so the second waits for the whole handshake of the first, which is
+  // the longest wait the specification bounds. Those pairs are released a
+  // seventh of a ring period later each time, so the 14 of them meet every
+  // phase of the ring clock and both ring edges of a read's period.
   bit status_polling = 0;
-
-  // With jitter every ring-side synchronizer of an event handshake can take a
-  // ring cycle more. An event that waits behind the handshake of the one before
-  // passes three of them (that request's rise and fall, then its own rise), so
-  // the margin grows by three ring periods. The core answers each ring edge
-  // within four core cycles even when its own synchronizer is late, which is
-  // before the next ring edge, so the core side adds nothing.
-  initial
-    if (sync_jitter())
-      status_margin_ns += 3 * ring_period_ns;
 
   task automatic poll_status();
     logic [15:0] value;
     while (status_polling) begin
       u_ring.read(REG_STATUS, value);
-      status_read(value, 0, "B error after a STATUS read", u_ring.last_sampled);
+      status_read(value, "B error after a STATUS read", u_ring.last_sampled);
     end
   endtask
 
-  task automatic release_b_error();
+  task automatic release_b_errors(int count);
     int responses = u_axw.responses;
-    u_axw.error_bursts.push_back(u_axw.b_sent);
-    u_axw.released++;
-    while (u_axw.responses == responses)
+    for (int i = 0; i < count; i++)
+      u_axw.error_bursts.push_back(u_axw.b_sent + i);
+    u_axw.released += count;
+    while (u_axw.responses < responses + count)
       @(posedge core_clk);
   endtask
 
   task automatic b_error_after_read();
     real delay_ns = 40.0;
+    int step = 0;
     u_axw.hold_responses = 1;
     u_axw.wready_percent = 100;
-    for (int row = 1; row <= 3; row++) begin
+    for (int row = 1; row <= 10; row++) begin
       md_fill_blocks(1, 0, (row + 1) * BLOCKS_X + 1);
       for (int i = 0; i < 2000 && u_axw.response_due.size() < 4; i++)
         @(posedge core_clk);
@@ -1666,20 +1694,33 @@ module mvm_tb;
           poll_status();
           poll_status();
           poll_status();
-          begin
+          if (row <= 3) begin
             ring_cycles(6);
-            release_b_error();
+            release_b_errors(1);
             #(delay_ns);
-            release_b_error();
+            release_b_errors(1);
+            #(1000.0);
+            status_polling = 0;
+          end else begin
+            realtime release_at;
+            ring_cycles(6);
+            release_at = $realtime + step * ring_period_ns / 7.0;
+            while ($realtime < release_at)
+              @(posedge core_clk);
+            #1;
+            release_b_errors(2);
             #(1000.0);
             status_polling = 0;
           end
         join
-        delay_ns += 40.0;
+        if (row <= 3)
+          delay_ns += 40.0;
+        else
+          step++;
       end
     end
     u_axw.hold_responses = 0;
-    check(u_axw.error_count == 13, $sformatf("%0d B errors given", u_axw.error_count));
+    check(u_axw.error_count == 41, $sformatf("%0d B errors given", u_axw.error_count));
     core_cycles(20);
     ring_cycles(4);
     check_status("after B errors around STATUS reads");
@@ -1927,7 +1968,7 @@ module mvm_tb;
       pulse_reset(0, 1, minimum_reset_ns);
       ring_cycles(12);
       u_ring.read(REG_STATUS, value);
-      status_read(value, 0, "ring reset in a commit", u_ring.last_sampled);
+      status_read(value, "ring reset in a commit", u_ring.last_sampled);
       captured = value[4 + stream];
       $display("ring reset %0d ring cycles into the commit: bank %s", step, captured ? "captured" : "lost");
       check(value[3:0] == 0 && value[7:4] == (captured ? 4'b1 << stream : 4'b0),
@@ -2047,7 +2088,7 @@ module mvm_tb;
     value = 16'h0008;
     for (int tries = 0; tries < 40 && value[3]; tries++) begin
       u_ring.read(REG_STATUS, value);
-      status_read(value, 0, "commit handshake length", u_ring.last_sampled);
+      status_read(value, "commit handshake length", u_ring.last_sampled);
     end
     check(!value[3] && value[4], $sformatf("commit of stream 0 not done, STATUS %04h", value));
     busy_end = u_ring.last_sampled - ring_period_ns;
@@ -2073,7 +2114,7 @@ module mvm_tb;
       for (int tries = 0; tries < 20 && value[3]; tries++) begin
         ring_cycles(2);
         u_ring.read(REG_STATUS, value);
-        status_read(value, 0, "core reset in a commit", u_ring.last_sampled);
+        status_read(value, "core reset in a commit", u_ring.last_sampled);
       end
       captured = value[4 + stream];
       check(!value[3] && value[7:4] == (captured ? 4'b1 << stream : 4'b0),
@@ -2583,6 +2624,8 @@ module mvm_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
+    if ($test$plusargs("status_bound_cut"))
+      status_bound_cut = 1;
     seed_random(seed + 7919 * test_name.len() + int'(test_name[0]));
     clear_motion();
     $display("run %s, core clock %.3f ns", test_name, period_ns);

@@ -292,90 +292,122 @@ package mvm_tb_pkg;
   int advance_frame [$];
   int frame_count = 0;
 
-  // Sticky STATUS bits 0 to 2. The bench keeps the time of every cause that no
-  // read has accounted for yet. A bit is optional where either value is right:
-  // a reset came after its cause, or a read has shown it while one of its causes
-  // was still within the margin and may yet arrive.
+  // Sticky STATUS bits 0 to 2, held to the latency bounds of the interface
+  // specification (STATUS latency). A cause sets its bit at one ring edge from
+  // its first to its last, and the first read whose data word is taken in at or
+  // after that edge shows it. The bench keeps the causes of each bit in order,
+  // numbered, and the range of how many of them the reads so far can have
+  // shown, which every read narrows. A cause that a reset meets is optional: it
+  // may never show, because the specification leaves open whether a reset
+  // clears the sticky bits.
+  localparam int STATUS_FIRST_EDGE = 3;
+  localparam int STATUS_LAST_EDGE = 13;
+  localparam int STATUS_LAST_EDGE_ALONE = 5;
+  localparam int STATUS_ALONE_EDGES = 18;
+
   typedef struct {
     int index;
+    int number;
     realtime at;
+    longint first;
+    longint last;
+    bit optional;
   } status_cause_t;
 
   // One queue for all three bits, because the simulator loses a push_front to
   // one queue of an array of queues.
   status_cause_t status_causes [$];
-  bit status_optional [3] = '{default: 0};
-  realtime status_late_until [3] = '{default: 0.0};
-  realtime status_margin_ns = 600.0;
+  int status_count [3] = '{default: 0};
+  int status_shown_least [3] = '{default: 0};
+  int status_shown_most [3] = '{default: 0};
   bit status_in_reset = 0;
   realtime status_reset_time = 0.0;
   realtime status_last_cause [3] = '{default: 0.0};
 
-  // a cause in a reset or just after one may be lost with it
+  // +status_bound_cut lowers every bound by one ring edge, for the bad case
+  int status_bound_cut = 0;
+
+  // ring clock of the bench, set at its start
+  realtime ring_first_edge = 0.0;
+  realtime ring_period = 50.0;
+
+  // number of the last ring edge at or before a time
+  function automatic longint ring_edge_at(realtime at);
+    return longint'($floor((at - ring_first_edge) / ring_period + 1.0e-6));
+  endfunction
+
   function automatic void note_status(int index);
     status_cause_t cause;
+    longint taken = ring_edge_at($realtime);
+    bit alone = taken - ring_edge_at(status_last_cause[index]) >= STATUS_ALONE_EDGES;
     status_last_cause[index] = $realtime;
-    if (status_in_reset || $realtime - status_reset_time < status_margin_ns) begin
-      status_optional[index] = 1;
-      return;
-    end
     cause.index = index;
+    cause.number = status_count[index]++;
     cause.at = $realtime;
+    cause.first = taken + STATUS_FIRST_EDGE;
+    cause.last = taken + (alone ? STATUS_LAST_EDGE_ALONE : STATUS_LAST_EDGE) - status_bound_cut;
+    cause.optional = status_in_reset || taken - ring_edge_at(status_reset_time) <= STATUS_LAST_EDGE;
     status_causes.push_back(cause);
+  endfunction
+
+  // an optional cause next in line may count as shown without a read
+  function automatic void status_skip_optional(int index);
+    foreach (status_causes[i])
+      if (status_causes[i].index == index && status_causes[i].number == status_shown_most[index] &&
+          status_causes[i].optional)
+        status_shown_most[index]++;
   endfunction
 
   function automatic void status_reset();
     foreach (status_causes[i])
-      status_optional[status_causes[i].index] = 1;
-    status_causes.delete();
+      status_causes[i].optional = 1;
+    for (int b = 0; b < 3; b++)
+      status_skip_optional(b);
   endfunction
 
-  // A read takes its value at the ring edge `sampled`. Causes after that edge
-  // are left for a later read, since the read has cleared the bit before them.
-  // A read in traffic must show no bit without a cause, and every bit whose
-  // cause is older than the margin. A quiet read must show exactly the due bits.
-  function automatic void status_read(logic [15:0] value, bit quiet, string where, realtime sampled);
+  // A read takes its value at the ring edge before `sampled`, its read's edge.
+  // A read that shows 1 has shown at least one more cause, and all whose last
+  // edge has passed. A read that shows 0 has shown none, so every cause whose
+  // last edge has passed must already be counted.
+  function automatic void status_read(logic [15:0] value, string where, realtime sampled);
+    longint data_edge = ring_edge_at(sampled) - 1;
     status_cause_t kept [$];
-    bit due [3] = '{default: 0};
-    realtime last [3] = '{default: 0.0};
-    foreach (status_causes[i]) begin
-      status_cause_t cause = status_causes[i];
-      if (cause.at > sampled) begin
-        kept.push_back(cause);
-      end else begin
-        due[cause.index] = 1;
-        if (cause.at > last[cause.index])
-          last[cause.index] = cause.at;
+    for (int b = 0; b < 3; b++) begin
+      int due = status_shown_most[b];
+      int overdue = status_shown_least[b];
+      realtime oldest = 0.0;
+      foreach (status_causes[i]) begin
+        status_cause_t cause = status_causes[i];
+        if (cause.index == b && cause.first <= data_edge && cause.number >= due)
+          due = cause.number + 1;
+        if (cause.index == b && !cause.optional && cause.last <= data_edge && cause.number >= overdue)
+          overdue = cause.number + 1;
+        if (cause.index == b && cause.number == status_shown_most[b])
+          oldest = cause.at;
       end
+      if (value[b]) begin
+        check(due > status_shown_least[b],
+              $sformatf("%s: STATUS %04h, sticky bit %0d set with no cause since the last read", where, value, b));
+        if (due > status_shown_least[b]) begin
+          status_shown_least[b] = overdue > status_shown_least[b] + 1 ? overdue : status_shown_least[b] + 1;
+          status_shown_most[b] = due;
+        end
+      end else begin
+        check(overdue <= status_shown_most[b],
+              $sformatf("%s: STATUS %04h, sticky bit %0d still clear at read's edge %0d after its cause", where,
+                        value, b, ring_edge_at(sampled) - ring_edge_at(oldest)));
+        if (overdue > status_shown_least[b])
+          status_shown_least[b] = overdue;
+        if (status_shown_most[b] < status_shown_least[b])
+          status_shown_most[b] = status_shown_least[b];
+      end
+      status_skip_optional(b);
     end
 
-    for (int b = 0; b < 3; b++) begin
-      bit recent = due[b] && $realtime - last[b] < status_margin_ns;
-      bit late = $realtime < status_late_until[b];
-      if (quiet) begin
-        if (due[b] || !status_optional[b] && !late)
-          check(value[b] == due[b], $sformatf("%s: STATUS %04h, sticky bit %0d expected %0d", where, value, b,
-                                              due[b]));
-        status_optional[b] = 0;
-      end else if (value[b]) begin
-        check(due[b] || status_optional[b] || late,
-              $sformatf("%s: STATUS %04h, sticky bit %0d set with no cause since the last read", where, value, b));
-        status_optional[b] = 0;
-        if (due[b])
-          status_late_until[b] = last[b] + status_margin_ns;
-      end else begin
-        check(!due[b] || recent,
-              $sformatf("%s: STATUS %04h, sticky bit %0d still clear %0.0f ns after its cause", where, value, b,
-                        $realtime - last[b]));
-        status_optional[b] = 0;
-        if (recent) begin
-          status_cause_t cause;
-          cause.index = b;
-          cause.at = last[b];
-          kept.push_back(cause);
-        end
-      end
-    end
+    // causes that every reading has shown leave
+    foreach (status_causes[i])
+      if (status_causes[i].number >= status_shown_least[status_causes[i].index])
+        kept.push_back(status_causes[i]);
     status_causes = kept;
   endfunction
 
