@@ -98,7 +98,7 @@ check-mbist-capture-status-bad: $(STATUS_BAD_NETLIST)
 JITTER_DIR := $(BUILD)/bench_jitter
 JITTER_TESTS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
 
-.PHONY: bench-jitter bench-jitter-bad
+.PHONY: bench-jitter bench-jitter-bad bench-status-bad
 bench-jitter:
 	$(call capture_build,$(JITTER_DIR),$(RTL))
 	@failed=0; \
@@ -107,8 +107,8 @@ bench-jitter:
 
 # A synchronizer that takes more than one extra edge breaks the specification,
 # and the checks that accept one extra edge must fail on it: two edges for the
-# order of STATUS sets and the outcome of a commit, three for the margin of a
-# STATUS event waiting behind the one before.
+# order of STATUS sets and the outcome of a commit, three for a STATUS event
+# waiting behind the one before.
 # Runs TEST of the bench in DIR at seed 1 with changes held EDGES edges, and
 # adds TEST to missed unless it fails on REASON.
 define jitter_bad_run
@@ -125,3 +125,25 @@ bench-jitter-bad:
 	$(call jitter_bad_run,$(JITTER_DIR),axi,3,set with no cause since the last read) \
 	if [ -n "$$missed" ]; then echo "synchronizers late by more than one edge passed:$$missed"; exit 1; fi; \
 	echo "config, resets and axi failed on synchronizers late by more than one edge, as they must"
+
+# The STATUS bounds of the specification, each one ring edge short
+# (+status_bound_cut), must fail with late synchronizers: the config run on a
+# lone dropped beat and on a commit's busy bit, the axi run on a B error and on
+# a commit's stream bit.
+# Runs TEST of the bench in DIR at seed 1 with the short bounds, and adds TEST
+# to missed for each of REASONS that it does not fail on.
+define status_bad_run
+	$(1)/obj/bench +verilator+seed+1 +test=$(2) +seed=1 +sync_jitter +status_bound_cut \
+		+period_ns=$(CORE_PERIOD) > $(1)/$(2).bound_cut.log 2>&1; \
+	for reason in $(3); do \
+		grep -m 1 "BENCH FAIL.*$$reason" $(1)/$(2).bound_cut.log || missed="$$missed $(2)"; \
+	done;
+endef
+
+bench-status-bad:
+	$(call capture_build,$(JITTER_DIR),$(RTL))
+	@missed=""; \
+	$(call status_bad_run,$(JITTER_DIR),config,"sticky bit 0 still clear" "commit busy still 1") \
+	$(call status_bad_run,$(JITTER_DIR),axi,"sticky bit 2" "committed bit still 0") \
+	if [ -n "$$missed" ]; then echo "STATUS bounds one ring edge short passed:$$missed"; exit 1; fi; \
+	echo "config and axi failed on STATUS bounds one ring edge short, as they must"
