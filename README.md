@@ -143,10 +143,11 @@ Supply maps at 1.25 times run r53's power, with their scales:
 - The supply check judges a Via1 at one cut where the drop analysis puts the
   array's Metal1 end outside its pad, about a third of the Via1 segments, so
   it reads those vias pessimistically.
-- The design's bench with late synchronizers accepts exactly one extra ring
-  edge for STATUS events and commits. The specification gives no latency for
-  a STATUS event, so the axi run's 750 ns margin is the bench's own choice
-  (`tb/README.rst`).
+- The specification bounds the STATUS latency in ring edges, with one extra
+  edge in every synchronizer, and the bench holds every run to those bounds
+  with and without late synchronizers. The bounds assume that four core
+  cycles fit in a ring period, and the R error event is still never timed
+  against STATUS reads (`tb/README.rst`).
 - CI builds no routed database. The layout, the whole sign-off and every
   own check and view check on it are left to `make signoff`.
 - Sign-off's DRC did not check density, and the GDS holds no metal or
@@ -205,13 +206,13 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design, bench, coverage and mutants groups, the flow through global placement with the floorplan, scan and Liberty checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the register comparison with release 1.2, the testbench's SRAM models against the kit's, the BIST capture benches with late synchronizers on 2.0's RTL and on 1.2's, where it must fail, every run of the bench with late synchronizers, and the bad cases of the own and view checks |
+| `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design, bench, coverage and mutants groups, the flow through global placement with the floorplan, scan and Liberty checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the register comparison with release 1.2, the testbench's SRAM models against the kit's, the BIST capture benches with late synchronizers on 2.0's RTL and on 1.2's, where it must fail, every run of the bench with late synchronizers, the STATUS latency bounds one edge short, where it must fail, and the bad cases of the own and view checks |
 | `make grt` | synthesis, floorplan, placement and global route |
 | `make handoff` | clock tree, routing, finishing, the ECO round and the hand-off views under `build/handoff` |
 | `make readback` | reads the hand-off views back as the chip would, one corner and mode a session |
 | `make reader-check` | the builder RTL against its netlist as the mutant check reads it |
 | `make bench-capture`, `make bench-capture-1.2` | the BIST capture and reset runs with a random extra cycle in each synchronizer, on 2.0's RTL and on release 1.2's (which must fail with `000`) |
-| `make bench-jitter` | every run of the design's bench once without and at three seeds with a random extra cycle in each synchronizer (`bench-jitter-bad` must see the config, resets and axi runs fail with two or three) |
+| `make bench-jitter` | every run of the design's bench once without and at three seeds with a random extra cycle in each synchronizer (`bench-jitter-bad` must see the config, resets and axi runs fail with two or three, and `bench-status-bad` must see config and axi fail when every STATUS latency bound is one ring edge short) |
 | `make equiv-1.2` | 2.0's RTL against release 1.2's, register by register, against the committed list of differing points |
 | `make check-liberty` | every stage's log names the kit's cell Liberty 0.1.4 (`check-liberty-bad` must see it fail) |
 | `make check-scan-enable`, `make check-spares`, `make check-spare-clocks` | `scan_en` within 5 ns, ring-clock spares beside the ring units, spare clocks on ungated leaves |
