@@ -678,9 +678,9 @@ frame start of that stream on.
 STATUS latency
 ~~~~~~~~~~~~~~
 
-Every STATUS bit but the rise of bit 3 is set in the core and crosses to the
-ring through a two-stage synchronizer, which can take one ring cycle more
-than its two stages. The bounds below allow that extra cycle in every
+Every change of STATUS but the rise of bit 3 starts in the core and crosses
+to the ring through a two-stage synchronizer, which can take one ring cycle
+more than its two stages. The bounds below allow that extra cycle in every
 crossing. They count ring edges after the event's edge, the first ring edge
 after it being edge 1, and place a read by its read's edge (Register ring).
 The core side of each handshake answers a ring edge within four core cycles
