@@ -1707,6 +1707,8 @@ module mvm_tb;
             release_at = $realtime + step * ring_period_ns / 7.0;
             while ($realtime < release_at)
               @(posedge core_clk);
+
+            // after the agent's own edge, so that it takes the release at the next one
             #1;
             release_b_errors(2);
             #(1000.0);
