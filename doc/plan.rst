@@ -763,9 +763,9 @@ TopMetal1   straps                6 um, one of each net every 80 um
 VDD and VSS each enter at five TopMetal1 taps on the north edge and five on
 the south edge. A tap is the end of one of the top straps, chosen evenly
 across the width (the integration notes give their positions). At
-1.25 times the sustained power of the release run r29 (63.8 mW at the
-typical corner, from the sign-off's power check) each rail carries about
-66 mA, or 6.6 mA a tap if the ten taps share it evenly. A 6 um TopMetal1 strap may carry 45 mA at
+1.25 times the sustained power of run r53 (73.5 mW at the typical corner,
+from the sign-off's power check) each rail carries about 77 mA, or 7.7 mA
+a tap if the ten taps share it evenly. A 6 um TopMetal1 strap may carry 45 mA at
 half its LEF limit, so the taps and top straps are far from their limit, and
 the drop and the small vias near the taps size the grid.
 
@@ -796,28 +796,30 @@ TopMetal1                    15 mA/um         7.5 mA/um
 ============================ ================ =================
 
 Vias are held to half of their LEF values in the same way. The measured
-figures are those of the release run r29, on the layout of r28 with the
-release testbench's workload.
+figures are those of run r53, on its own layout with the release
+testbench's workload.
 
-=================================== ============== ============================ =============================
-Figure                              Limit          r29                          Measured by
-=================================== ============== ============================ =============================
-static drop at peak power           17.28 mV       6.68 mV                      sign-off's drop analysis
-drop at 1.25 times peak, VDD        21.6 mV        7.28 mV at (2157.1, 1202.0)  own supply check
-drop at 1.25 times peak, VSS        21.6 mV        8.35 mV at (2256.5, 1205.8)  own supply check
-current density, VDD                half the LEF   71% of the limit, on a Via1  own supply check
-                                                   cut at (1589.0, 1504.4)
-current density, VSS                half the LEF   91% of the limit, on a Via1  own supply check
-                                                   cut at (1549.2, 1500.7)
-=================================== ============== ============================ =============================
+=================================== ============== ============================= =============================
+Figure                              Limit          r53                           Measured by
+=================================== ============== ============================= =============================
+static drop at peak power           17.28 mV       7.20 mV                       sign-off's drop analysis
+drop at 1.25 times peak, VDD        21.6 mV        9.00 mV at (2267.5, 158.8)    own supply check
+drop at 1.25 times peak, VSS        21.6 mV        8.98 mV at (2245.7, 155.0)    own supply check
+current density, VDD                half the LEF   69% of the limit, on Metal1   own supply check
+                                                   at (2072.6, 1489.3)
+current density, VSS                half the LEF   80% of the limit, on a        own supply check
+                                                   TopVia1 cut at
+                                                   (2026.4, 1395.6)
+=================================== ============== ============================= =============================
 
 The own supply check scales sign-off's drop analysis to 1.25 times the
 power and measures current density segment by segment. Positions are in um.
-The worst drop is at the east end of the upper bank group, beside bank 3
-(beside bank 1 in r18, at the south-east corner in r05), and not in the
-middle band as we first expected. The worst current density is on single
-Via1 cuts just inside the north taps. The drop and current maps of r29 are
-kept with the run records.
+In r53 the worst drop of both nets is at the south-east corner of the core,
+as in r05 (beside bank 3 in r29, beside bank 1 in r18), and not in the
+middle band as we first expected. The worst current density is on VSS at a
+single TopVia1 cut under the strap of a north tap, and on VDD in a Metal1
+rail near the north edge. The drop and current maps of r53 are kept with
+the run records.
 
 Spare cells
 -----------
