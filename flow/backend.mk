@@ -51,8 +51,9 @@ $(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/routed.done flow/eco.tcl flow/corners.tc
 
 # Metal fill of the ECO's finished database, which writes the final database,
 # DEF, netlists and GDS
-$(BACKEND_DIR)/fill.done: $(BACKEND_DIR)/eco.done flow/fill.tcl flow/fill_rules.tcl flow/gds.tcl flow/corners.tcl
-	$(BACKEND_ENV) $(PNR) flow/fill.tcl > $(BACKEND_DIR)/fill.log 2>&1 || { tail -20 $(BACKEND_DIR)/fill.log; exit 1; }
+$(BACKEND_DIR)/fill.done: $(BACKEND_DIR)/eco.done flow/fill.tcl flow/fill_rules.tcl flow/gds.tcl flow/corners.tcl \
+		flow/extract.tcl scripts/fill_pack.py
+	$(BACKEND_ENV) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(PNR) flow/fill.tcl > $(BACKEND_DIR)/fill.log 2>&1 || { tail -20 $(BACKEND_DIR)/fill.log; exit 1; }
 	grep '^fill:' $(BACKEND_DIR)/fill.log
 	touch $@
 
@@ -344,3 +345,10 @@ clock-spread: $(BACKEND_DIR)/views.done scripts/clock_spread.tcl
 layer-density: $(BACKEND_DIR)/fill.done scripts/layer_density.py
 	@mkdir -p $(CHECKS_DIR)
 	$(KLAYOUT_PYTHON) scripts/layer_density.py $(BACKEND_DIR)/mvm.gds mvm $(CHECKS_DIR)/layer_density.rpt --undrawn TopMetal2
+
+# Area that fill can reach on each layer, counted on the final GDS with its fill
+# left out, for the plan's density budget
+.PHONY: fill-reach
+fill-reach: $(BACKEND_DIR)/fill.done scripts/fill_reach.py
+	@mkdir -p $(CHECKS_DIR)
+	$(KLAYOUT_PYTHON) scripts/fill_reach.py $(BACKEND_DIR)/mvm.gds mvm $(CHECKS_DIR)/fill_reach.rpt

@@ -4,20 +4,33 @@
 # 0.42 um apart and 0.42 um from metal (3 um on TopMetal1). Metal1 shapes are
 # 2.5 um tall at most, so that they fit between the rails of a 3.78 um row.
 # TopMetal2 is the chip's and gets no fill.
+#
+# Metal2 to Metal5 are packed in bands along their routing channels by
+# scripts/fill_pack.py, to the same rules. On release 2.0's routing the fill
+# command reached only 34.84% on Metal2 and 32.73% on Metal3, under the kit's
+# 35%, whatever its shape list, and its grid left 5 points of Metal4 and 4 of
+# Metal5 empty that the bands fill. The keep-away corridors below cost that much.
+set fill_packed_layers {Metal2 Metal3 Metal4 Metal5}
 set fill_datatype 22
 set fill_outline_space 0.5
 set fill_rules {
     Metal1    {8   {{5.0 2.5} {3.0 2.5} {2.0 2.5} {1.0 2.5} {2.0 2.0} {1.0 1.0}} 0.42 0.42}
-    Metal2    {10  {{4.72 5.0} {3.76 5.0} {2.80 5.0} {1.84 5.0} {1.36 5.0} {1.0 5.0} {4.72 2.0} {1.84 2.0}
-                    {1.36 2.0} {1.0 2.0} {1.36 1.0} {1.0 1.0}} 0.42 0.42}
-    Metal3    {30  {{5.0 4.84} {5.0 4.0} {5.0 3.16} {5.0 2.32} {5.0 1.90} {5.0 1.48} {5.0 1.06} {2.0 1.48}
-                    {2.0 1.06} {1.0 1.48} {1.0 1.06} {1.0 1.0}} 0.42 0.42}
-    Metal4    {50  {{4.72 5.0} {3.76 5.0} {2.80 5.0} {1.84 5.0} {1.36 5.0} {1.0 5.0} {4.72 2.0} {1.84 2.0}
-                    {1.36 2.0} {1.0 2.0} {1.36 1.0} {1.0 1.0}} 0.42 0.42}
-    Metal5    {67  {{5.0 4.84} {5.0 4.0} {5.0 3.16} {5.0 2.32} {5.0 1.90} {5.0 1.48} {5.0 1.06} {2.0 1.48}
-                    {2.0 1.06} {1.0 1.48} {1.0 1.06} {1.0 1.0}} 0.42 0.42}
+    Metal2    {10  {} 0.42 0.42}
+    Metal3    {30  {} 0.42 0.42}
+    Metal4    {50  {} 0.42 0.42}
+    Metal5    {67  {} 0.42 0.42}
     TopMetal1 {126 {{10.0 10.0} {5.0 10.0} {10.0 5.0} {5.0 5.0}} 3.0 3.0}
 }
 # Fill is taken out again within this distance of a clock trunk's wires on the
-# same layer, because the trunks' double spacing equals the kit's fill space
-set fill_trunk_space 2.0
+# same layer and the layers next to it, because the trunks' double spacing
+# equals the kit's fill space
+set fill_trunk_space 3.0
+set fill_trunk_reach 1
+
+# Nets of the slow setup paths with less than fill_path_slack under fill-aware
+# timing keep fill this far away on their own and the adjacent layers, found
+# again in each of fill_path_rounds rounds
+set fill_path_slack 0.15
+set fill_path_space 3.0
+set fill_path_reach 5
+set fill_path_rounds 3
