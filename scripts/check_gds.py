@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks of the hand-off GDS against the kit and the block's abstract: cell names, kit cells, pins and obstructions."""
+"""Checks of the hand-off GDS against the kit and the block's abstract: cell names, kit cells, pins, obstructions, fill and TopMetal2."""
 
 import argparse
 import os
@@ -9,8 +9,14 @@ from collections import Counter
 
 import klayout.db as db
 
-CHECKS = ("names", "kit", "pins", "obstructions")
+CHECKS = ("names", "kit", "pins", "obstructions", "fill", "topmetal2")
 LISTED = 40
+
+# Fill goes on these layers alone, and never on the lower four inside a macro.
+# TopMetal2 belongs to the chip's straps, so the block draws nothing on it.
+FILL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
+MACRO_FILL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
+CHIP_LAYER = "TopMetal2"
 
 
 class Unreadable(Exception):
@@ -54,6 +60,8 @@ def read_layer_map(path):
                 continue
             entry = layers.setdefault(name, {})
             entry.setdefault("metal", set())
+            if "FILL" in purposes:
+                entry["fill"] = (layer, datatype)
             if "LEFOBS" in purposes:
                 entry["obstruction"] = (layer, datatype)
             else:
@@ -414,6 +422,118 @@ def check_obstructions(layout, top_cell, layer_map, pins, obstructions, threads)
     return lines, f"{len(reports) + len(lines)} metal layers", reports
 
 
+def counted(count, noun):
+    return f"{count} {noun}" + ("" if count == 1 else "s")
+
+
+def shape_count(cell, index):
+    count = 0
+    iterator = cell.begin_shapes_rec(index)
+    while not iterator.at_end():
+        if not iterator.shape().is_text():
+            count += 1
+        iterator.next()
+    return count
+
+
+def fill_counts(layout, top_cell, layer_map):
+    """Fill shapes of each layer, through the whole hierarchy, keyed by (layer, datatype)."""
+    datatypes = {entry["fill"][1] for entry in layer_map.values() if "fill" in entry}
+    if not datatypes:
+        raise Unreadable("the layer map gives no FILL datatype")
+    counts = {}
+    for key, index in layer_indexes(layout).items():
+        if key[1] in datatypes:
+            count = shape_count(top_cell, index)
+            if count:
+                counts[key] = count
+    return counts
+
+
+def check_fill(layout, top_cell, layer_map, macros, reference, top):
+    dbu = layout.dbu
+    indexes = layer_indexes(layout)
+    names = {}
+    for name, entry in layer_map.items():
+        for key in entry.get("metal", set()):
+            names.setdefault(key[0], name)
+    lines = []
+    notes = []
+
+    # Fill datatype, and only on the fill layers
+    wanted = {}
+    for name in FILL_LAYERS:
+        if name not in layer_map or "fill" not in layer_map[name]:
+            raise Unreadable(f"the layer map gives no FILL datatype for {name}")
+        wanted[layer_map[name]["fill"]] = name
+    counts = fill_counts(layout, top_cell, layer_map)
+    for key, count in sorted(counts.items()):
+        if key not in wanted:
+            name = names.get(key[0], f"layer {key[0]}")
+            lines.append(f"{counted(count, 'fill shape')} on {name} ({key[0]}/{key[1]}), which takes no fill")
+    for key, name in wanted.items():
+        if key not in counts:
+            lines.append(f"no fill on {name} ({key[0]}/{key[1]})")
+
+    # None inside a macro's outline on the lower metals
+    outlines = db.Region()
+    placed = 0
+    for instance in top_cell.each_inst():
+        name = layout.cell(instance.cell_index).name
+        if name in macros:
+            outlines.insert(instance.bbox())
+            placed += instance.size()
+    if macros and not placed:
+        lines.append(f"no instance of {', '.join(sorted(macros))} in {top}")
+    for name in MACRO_FILL_LAYERS:
+        key = layer_map[name]["fill"]
+        if key not in indexes or outlines.is_empty():
+            continue
+        inside = db.Region(top_cell.begin_shapes_rec(indexes[key])) & outlines
+        if not inside.is_empty():
+            lines.append(f"{name}: {counted(inside.count(), 'piece')} of fill, {inside.area() * dbu ** 2:.4f} um2, inside macro "
+                         f"outlines, within {inside.bbox().to_dtype(dbu)}")
+
+    # The same fill as the other GDS of the block, layer by layer
+    other = read_layout(reference)
+    other_top = other.cell(top)
+    if other_top is None:
+        raise Unreadable(f"{reference} has no cell {top}")
+    other_counts = fill_counts(other, other_top, layer_map)
+    for key in sorted(set(counts) | set(other_counts)):
+        name = names.get(key[0], f"{key[0]}")
+        if counts.get(key, 0) != other_counts.get(key, 0):
+            lines.append(f"{name} ({key[0]}/{key[1]}): {counted(counts.get(key, 0), 'fill shape')} here, "
+                         f"{other_counts.get(key, 0)} in {reference}")
+        else:
+            notes.append(f"{name} ({key[0]}/{key[1]}): {counts[key]} fill shapes in both")
+
+    total = sum(counts.values())
+    summary = f"{counted(total, 'fill shape')} on {len(counts)} layers, {counted(placed, 'macro')}, compared with {os.path.basename(reference)}"
+    return lines, summary, notes
+
+
+def check_chip_layer(layout, top_cell, layer_map):
+    if CHIP_LAYER not in layer_map:
+        raise Unreadable(f"the layer map has no {CHIP_LAYER}")
+    number = min(layer_map[CHIP_LAYER]["metal"])[0]
+    dbu = layout.dbu
+    lines = []
+    for key, index in sorted(layer_indexes(layout).items()):
+        if key[0] != number:
+            continue
+        count = 0
+        extent = db.Box()
+        iterator = top_cell.begin_shapes_rec(index)
+        while not iterator.at_end():
+            count += 1
+            extent += iterator.shape().bbox().transformed(iterator.trans())
+            iterator.next()
+        if count:
+            lines.append(f"{counted(count, 'shape')} on {CHIP_LAYER} ({key[0]}/{key[1]}), within {extent.to_dtype(dbu)}")
+    return lines, f"{CHIP_LAYER} ({number}/*) is the chip's and must be empty", []
+
+
 def report(check, lines, summary, notes, seconds):
     if lines:
         problems = f"{len(lines)} problem" + ("s" if len(lines) > 1 else "")
@@ -437,6 +557,9 @@ def main():
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--kit", nargs="+", required=True, metavar="GDS")
     parser.add_argument("--map", required=True, help="layer map of the DEF to GDS translation")
+    parser.add_argument("--macros", nargs="+", default=[], metavar="CELL",
+                        help="cells whose instances take no fill on the lower metals")
+    parser.add_argument("--fill-reference", metavar="GDS", help="the other GDS of the block, which must hold the same fill")
     parser.add_argument("--checks", default=",".join(CHECKS))
     parser.add_argument("--threads", type=int, default=1)
     args = parser.parse_args()
@@ -474,6 +597,13 @@ def main():
                 lines, summary, notes = check_kit(layout, kit)
             elif check == "pins":
                 lines, summary, notes = check_pins(layout, top_cell, layer_map, pins, set(kit), args.top)
+            elif check == "fill":
+                if not args.fill_reference:
+                    raise Unreadable("no --fill-reference GDS to compare the fill with")
+                lines, summary, notes = check_fill(layout, top_cell, layer_map, set(args.macros), args.fill_reference,
+                                                   args.top)
+            elif check == "topmetal2":
+                lines, summary, notes = check_chip_layer(layout, top_cell, layer_map)
             else:
                 lines, summary, notes = check_obstructions(layout, top_cell, layer_map, pins, obstructions, args.threads)
         except Exception as error:

@@ -1,4 +1,5 @@
-# Hand-off GDS: cell names, kit cells, pins, obstructions and the layer comparison
+# Hand-off GDS: cell names, kit cells, pins, obstructions, fill, TopMetal2 and
+# the layer comparison
 
 BACKEND_DIR ?= build/backend
 HANDOFF_DIR ?= build/handoff
@@ -11,6 +12,7 @@ GDS_KIT ?= $(GDS_KIT_CELLS) \
 	$(GDS_KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
 	$(GDS_KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 GDS_KIT_MACROS ?= $(filter %_bm_bist.gds,$(GDS_KIT))
+GDS_MACRO_CELLS ?= $(basename $(notdir $(GDS_KIT_MACROS)))
 GDS_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 GDS_THREADS ?= 2
 
@@ -24,9 +26,11 @@ GDS_CHECK = $(KLAYOUT_PYTHON) scripts/check_gds.py --top mvm --prefix $(GDS_PREF
 
 .PHONY: check-gds check-gds-bad gds-xor
 
-check-gds: $(GDS_HANDOFF) $(GDS_LEF) scripts/check_gds.py
+# The fill of the hand-off GDS must equal the final GDS's, which the prefix leaves alone
+check-gds: $(GDS_HANDOFF) $(GDS_LEF) $(GDS_UNPREFIXED) scripts/check_gds.py
 	@mkdir -p $(GDS_CHECK_DIR)
-	$(GDS_CHECK) --kit $(GDS_KIT) --threads $(GDS_THREADS) $(GDS_HANDOFF) $(GDS_LEF) \
+	$(GDS_CHECK) --kit $(GDS_KIT) --threads $(GDS_THREADS) --macros $(GDS_MACRO_CELLS) \
+		--fill-reference $(GDS_UNPREFIXED) $(GDS_HANDOFF) $(GDS_LEF) \
 		> $(GDS_CHECK_DIR)/check_gds.log 2>&1; status=$$?; cat $(GDS_CHECK_DIR)/check_gds.log; exit $$status
 
 # The prefixed GDS must draw exactly what the unprefixed one does, on every layer
@@ -41,9 +45,12 @@ gds-xor: $(GDS_UNPREFIXED) $(GDS_HANDOFF) scripts/compare_layers.py
 
 # Bad cases: a small block built from two kit cells, prefixed as the hand-off
 # is, must pass. Each copy with one fault must fail its own check, name the
-# fault and pass the other three.
+# fault and pass the others. The case's buffer stands in for a macro.
 GDS_CASES = $(GDS_CASE_DIR)/plain.gds $(GDS_CASE_DIR)/mvm.lef
-GDS_CASE_CHECK = $(GDS_CHECK) --kit $(GDS_KIT_CELLS) --threads 1
+GDS_CASE_CHECK = $(GDS_CHECK) --kit $(GDS_KIT_CELLS) --threads 1 --macros sg13g2_buf_1 \
+	--fill-reference $(GDS_CASE_DIR)/plain.gds
+
+comma := ,
 
 define gds_bad_case
 	@if $(GDS_CASE_CHECK) $(GDS_CASE_DIR)/$(or $(6),$(1)).gds $(GDS_CASE_DIR)/$(4)mvm.lef > $(GDS_CASE_DIR)/$(1).log 2>&1; then \
@@ -52,7 +59,7 @@ define gds_bad_case
 		$(GDS_CASE_DIR)/$(1).log > $(GDS_CASE_DIR)/$(1).fail
 	@grep -qF -- '$(3)' $(GDS_CASE_DIR)/$(1).fail \
 		|| { cat $(GDS_CASE_DIR)/$(1).log; echo "gds $(2) did not name $(3) in the bad case $(1)"; exit 1; }
-	@test "$$(grep -c '^gds [a-z]* PASS' $(GDS_CASE_DIR)/$(1).log)" = "$(5)" \
+	@test "$$(grep -c '^gds [a-z0-9]* PASS' $(GDS_CASE_DIR)/$(1).log)" = "$(5)" \
 		|| { cat $(GDS_CASE_DIR)/$(1).log; echo "checks other than gds $(2) failed the bad case $(1)"; exit 1; }
 	@head -2 $(GDS_CASE_DIR)/$(1).fail
 	@echo "bad case $(1): gds $(2) failed on $(3), as it must"
@@ -71,11 +78,16 @@ check-gds-bad: $(GDS_CASES) scripts/check_gds.py scripts/gds_prefix.py
 		|| { cat $(GDS_CASE_DIR)/good.log; echo "gds checks failed the good case"; exit 1; }
 	@echo "good case: $$(tail -1 $(GDS_CASE_DIR)/good.log)"
 	@$(KLAYOUT_PYTHON) tests/cases/gds_bad/write_cases.py bad $(GDS_CASE_DIR)/good.gds $(GDS_CASE_DIR)
-	$(call gds_bad_case,plain,names,cell VIA_Via1_XY is neither a kit cell nor prefixed,,3)
-	$(call gds_bad_case,kit_shape_moved,kit,cell sg13g2_inv_1 differs from the kit,,3)
-	$(call gds_bad_case,label_moved,pins,label din[0] on Metal3 at 2.25,,3)
-	$(call gds_bad_case,label_renamed,pins,label dout_n on Metal4,,3)
-	$(call gds_bad_case,metal_outside,obstructions,Metal5: 2.0000 um2 of metal outside,,3)
+	$(call gds_bad_case,plain,names,cell VIA_Via1_XY is neither a kit cell nor prefixed,,5)
+	$(call gds_bad_case,kit_shape_moved,kit,cell sg13g2_inv_1 differs from the kit,,5)
+	$(call gds_bad_case,label_moved,pins,label din[0] on Metal3 at 2.25,,5)
+	$(call gds_bad_case,label_renamed,pins,label dout_n on Metal4,,5)
+	$(call gds_bad_case,metal_outside,obstructions,Metal5: 2.0000 um2 of metal outside,,5)
+	$(call gds_bad_case,fill_on_drawing,fill,no fill on Metal3 (30/22),,5)
+	$(call gds_bad_case,fill_on_gatpoly,fill,1 fill shape on layer 5 (5/22)$(comma) which takes no fill,,5)
+	$(call gds_bad_case,fill_in_macro,fill,Metal2: 1 piece of fill,,5)
+	$(call gds_bad_case,fill_dropped,fill,Metal4 (50/22): 1 fill shape here$(comma) 2 in,,5)
+	$(call gds_bad_case,topmetal2_blockage,topmetal2,1 shape on TopMetal2 (134/4),,5)
 	$(call gds_bad_case,no_lef,checks,LEF $(GDS_CASE_DIR)/missing/mvm.lef does not exist,missing/,0,good)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-xor GDS_UNPREFIXED=$(GDS_CASE_DIR)/plain.gds \
 		GDS_HANDOFF=$(GDS_CASE_DIR)/good.gds GDS_CHECK_DIR=$(GDS_CASE_DIR)/xor_good > $(GDS_CASE_DIR)/xor_good.log 2>&1 \

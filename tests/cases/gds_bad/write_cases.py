@@ -26,6 +26,13 @@ OBSTRUCTED = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 PIN_DATATYPE = 2
 LABEL_DATATYPE = 25
 
+# Fill on the kit's fill datatype, two squares on each filled layer. The
+# checks take the buffer as a macro, whose outline must stay free of fill.
+FILL_LAYERS = (8, 10, 30, 50, 67, 126)
+FILL_DATATYPE = 22
+FILL_SQUARES = ((2.0, 20.0, 4.0, 22.0), (26.0, 24.0, 28.0, 26.0))
+MACRO = "sg13g2_buf_1"
+
 
 def box(layout, rect):
     return db.DBox(*rect).to_itype(layout.dbu)
@@ -64,6 +71,11 @@ def write_base(kit_gds, out_dir):
         top.shapes(layer(number, PIN_DATATYPE)).insert(shape)
         top.shapes(layer(number, LABEL_DATATYPE)).insert(db.Text(name, db.Trans(shape.center() - db.Point())))
     top.shapes(layer(189, 4)).insert(box(layout, (0.0, 0.0, WIDTH, HEIGHT)))
+
+    # Fill
+    for number in FILL_LAYERS:
+        for square in FILL_SQUARES:
+            top.shapes(layer(number, FILL_DATATYPE)).insert(box(layout, square))
 
     for cell in list(layout.top_cells()):
         if cell.name != TOP:
@@ -126,11 +138,45 @@ def metal_outside(layout, top):
     top.shapes(layout.layer(67, 0)).insert(box(layout, (30.0, 20.0, WIDTH + 5.0, 20.4)))
 
 
+def fill_on_drawing(layout, top):
+    # Metal3's fill streamed to the drawing datatype
+    fill = layout.layer(30, FILL_DATATYPE)
+    top.shapes(layout.layer(30, 0)).insert(top.shapes(fill))
+    top.shapes(fill).clear()
+
+
+def fill_on_gatpoly(layout, top):
+    top.shapes(layout.layer(5, FILL_DATATYPE)).insert(box(layout, FILL_SQUARES[0]))
+
+
+def fill_in_macro(layout, top):
+    # A Metal2 square inside the buffer that stands in for a macro
+    macro = next(instance for instance in top.each_inst() if layout.cell(instance.cell_index).name == MACRO)
+    centre = macro.bbox().center()
+    top.shapes(layout.layer(10, FILL_DATATYPE)).insert(db.Box(centre, centre).enlarged(200, 200))
+
+
+def fill_dropped(layout, top):
+    # One Metal4 square fewer than the unprefixed GDS
+    shapes = top.shapes(layout.layer(50, FILL_DATATYPE))
+    shapes.erase(first_shape(top, layout.layer(50, FILL_DATATYPE)))
+
+
+def topmetal2_blockage(layout, top):
+    # A TopMetal2 shape on the abstract's obstruction datatype, which no other check reads
+    top.shapes(layout.layer(134, 4)).insert(box(layout, (0.0, 0.0, WIDTH, HEIGHT)))
+
+
 def write_bad(good_gds, out_dir):
     edited(good_gds, out_dir, "kit_shape_moved", move_kit_shape)
     edited(good_gds, out_dir, "label_moved", move_label)
     edited(good_gds, out_dir, "label_renamed", rename_label)
     edited(good_gds, out_dir, "metal_outside", metal_outside)
+    edited(good_gds, out_dir, "fill_on_drawing", fill_on_drawing)
+    edited(good_gds, out_dir, "fill_on_gatpoly", fill_on_gatpoly)
+    edited(good_gds, out_dir, "fill_in_macro", fill_in_macro)
+    edited(good_gds, out_dir, "fill_dropped", fill_dropped)
+    edited(good_gds, out_dir, "topmetal2_blockage", topmetal2_blockage)
 
 
 if __name__ == "__main__":
