@@ -170,6 +170,7 @@ include flow/backend.mk
 include flow/pictures.mk
 include scripts/spef_checks.mk
 include scripts/gds_checks.mk
+include scripts/density_checks.mk
 include scripts/flat_sta.mk
 include scripts/chip_check.mk
 include scripts/view_checks.mk

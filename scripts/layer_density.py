@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Layer densities of a block's GDS against the SG13G2 density rules.
 
-usage: layer_density.py GDS TOP_CELL REPORT [--undrawn LAYER]...
+usage: layer_density.py GDS TOP_CELL REPORT [--undrawn LAYER]... [--check]
 
 Each layer that the rules govern must hold shapes, unless it is named with
---undrawn. The figures are for integration and check nothing.
+--undrawn. Without --check the figures are for integration and check nothing.
+With --check the block fails on any kit minimum that it misses, on any
+figure within 1 point of its maximum, and on any TopMetal2 shape.
 """
 
 import sys
@@ -50,6 +52,11 @@ WINDOW_RULES = {
 WINDOW_UM = 800.0
 STEP_UM = 400.0
 
+# The check keeps every figure this many points under its maximum
+MAX_MARGIN = 1.0
+# TopMetal2 belongs to the chip's straps, so the block draws nothing on it
+CHIP_LAYER = "TopMetal2"
+
 
 def fail(message):
     print(f"layer density FAIL: {message}", file=sys.stderr)
@@ -88,7 +95,30 @@ def fill_verdict(global_density, window_low, window_high, layer):
     return "none"
 
 
+def rule_names(rule):
+    # "Mn.j/k" names the minimum Mn.j and the maximum Mn.k
+    low_name, _, high_suffix = rule.partition("/")
+    return low_name, low_name.rsplit(".", 1)[0] + "." + high_suffix
+
+
+def problems(name, global_density, window_low, window_high):
+    found = []
+    for kind, rules, low_figure, high_figure in (("global", GLOBAL_RULES, global_density, global_density),
+                                                 ("window", WINDOW_RULES, window_low, window_high)):
+        if name not in rules:
+            continue
+        rule, low, high = rules[name]
+        low_name, high_name = rule_names(rule)
+        if low_figure < low:
+            found.append(f"{name} {kind} {low_figure:.2f}% is under the {low}% minimum ({low_name})")
+        if high is not None and high_figure > high - MAX_MARGIN:
+            found.append(f"{name} {kind} {high_figure:.2f}% is within {MAX_MARGIN:g} point of the {high}% maximum ({high_name})")
+    return found
+
+
 arguments = sys.argv[1:]
+check = "--check" in arguments
+arguments = [argument for argument in arguments if argument != "--check"]
 undrawn = set()
 while "--undrawn" in arguments:
     index = arguments.index("--undrawn")
@@ -145,18 +175,24 @@ for x in window_starts(box.left, box.right, size, step):
 rows = []
 for name, (layer, datatypes, slit) in LAYERS.items():
     shapes = db.Region()
+    fill = db.Region()
     for datatype in datatypes:
         index = layout.find_layer(layer, datatype)
         if index is not None:
             shapes.insert(top.begin_shapes_rec(index))
+            if datatype == FILLER:
+                fill.insert(top.begin_shapes_rec(index))
     if slit is not None and layout.find_layer(layer, slit) is not None:
-        shapes -= db.Region(top.begin_shapes_rec(layout.find_layer(layer, slit)))
+        slits = db.Region(top.begin_shapes_rec(layout.find_layer(layer, slit)))
+        shapes -= slits
+        fill -= slits
     shapes = (shapes & outline).merged()
     if shapes.is_empty() and name not in undrawn:
         fail(f"no shapes on {name} ({layer}/{datatypes[0]})")
     global_density = 100.0 * shapes.area() / outline_area
+    fill_density = 100.0 * (fill & outline).merged().area() / outline_area
     window_densities = [100.0 * shapes.area(window) / area for window, area in windows]
-    rows.append((name, global_density, min(window_densities), max(window_densities)))
+    rows.append((name, global_density, fill_density, min(window_densities), max(window_densities)))
 
 # Report
 lines = [
@@ -166,15 +202,46 @@ lines = [
     "fill datatypes present: " + (", ".join(f"{layer}/{datatype} ({FILL_DATATYPES[datatype]})"
                                             for layer, datatype in fill_pairs) or "none"),
     "",
-    f"{'layer':<10} {'global rule %':<20} {'global %':>8}  {'window rule %':<20} {'window min %':>12} "
+    f"{'layer':<10} {'global rule %':<20} {'global %':>8} {'fill %':>7}  {'window rule %':<20} {'window min %':>12} "
     f"{'window max %':>12}  fill over block",
 ]
-for name, global_density, window_low, window_high in rows:
+for name, global_density, fill_density, window_low, window_high in rows:
     window_rule = limit_text(WINDOW_RULES[name]) if name in WINDOW_RULES else "-"
     verdict = fill_verdict(global_density, window_low, window_high, name)
-    lines.append(f"{name:<10} {limit_text(GLOBAL_RULES[name]):<20} {global_density:8.2f}  {window_rule:<20} "
-                 f"{window_low:12.2f} {window_high:12.2f}  {verdict}")
+    lines.append(f"{name:<10} {limit_text(GLOBAL_RULES[name]):<20} {global_density:8.2f} {fill_density:7.2f}  "
+                 f"{window_rule:<20} {window_low:12.2f} {window_high:12.2f}  {verdict}")
+lines.append("")
+lines.append(f"The fill column is the share of the outline drawn on the filler datatype ({FILLER}).")
+
+# Check: every rule but TopMetal2's minimum, which the chip's straps meet
+status = 0
+if check:
+    found = []
+    for name, global_density, _, window_low, window_high in rows:
+        if name != CHIP_LAYER:
+            found += problems(name, global_density, window_low, window_high)
+    chip_layer = LAYERS[CHIP_LAYER][0]
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer != chip_layer:
+            continue
+        count = 0
+        iterator = top.begin_shapes_rec(index)
+        while not iterator.at_end():
+            count += 1
+            iterator.next()
+        if count:
+            found.append(f"{CHIP_LAYER} holds {count} shape{'s' if count > 1 else ''} on {info.layer}/{info.datatype}, and the block must leave it empty")
+    lines.append("")
+    lines += [f"  {line}" for line in found]
+    if found:
+        lines.append(f"layer density check FAIL: {len(found)} problem{'s' if len(found) > 1 else ''}")
+        status = 1
+    else:
+        lines.append(f"layer density check PASS: every minimum met but {CHIP_LAYER}'s, every figure at least "
+                     f"{MAX_MARGIN:g} point under its maximum, no {CHIP_LAYER} shape")
 text = "\n".join(lines) + "\n"
 with open(report, "w") as stream:
     stream.write(text)
 print(text, end="")
+sys.exit(status)

@@ -1,0 +1,34 @@
+# Layer density of the final GDS against the kit's rules, and its bad cases
+
+DENSITY_GDS ?= $(BACKEND_DIR)/mvm.gds
+DENSITY_CASE_DIR ?= $(BAD_DIR)/density
+LAYER_DENSITY = $(KLAYOUT_PYTHON) scripts/layer_density.py
+
+.PHONY: check-density check-density-bad
+
+check-density: $(DENSITY_GDS) scripts/layer_density.py
+	@mkdir -p $(CHECKS_DIR)
+	$(LAYER_DENSITY) $(DENSITY_GDS) mvm $(CHECKS_DIR)/density_check.rpt --undrawn TopMetal2 --check
+
+# A small block that meets every rule must pass, and each copy with one fault
+# must fail on that fault alone
+define density_bad_case
+	@if $(LAYER_DENSITY) $(DENSITY_CASE_DIR)/$(1).gds mvm $(DENSITY_CASE_DIR)/$(1).rpt --undrawn TopMetal2 --check \
+		> $(DENSITY_CASE_DIR)/$(1).log 2>&1; then \
+		cat $(DENSITY_CASE_DIR)/$(1).log; echo "the density check passed the bad case $(1)"; exit 1; fi
+	@grep -qF -- '$(2)' $(DENSITY_CASE_DIR)/$(1).log && grep -qx 'layer density check FAIL: 1 problem' $(DENSITY_CASE_DIR)/$(1).log \
+		|| { cat $(DENSITY_CASE_DIR)/$(1).log; echo "the density check did not fail the bad case $(1) on its fault alone"; exit 1; }
+	@echo "bad case $(1): the density check failed on $(2), as it must"
+endef
+
+check-density-bad: tests/cases/density/write_cases.py scripts/layer_density.py
+	@mkdir -p $(DENSITY_CASE_DIR)
+	@$(KLAYOUT_PYTHON) tests/cases/density/write_cases.py $(DENSITY_CASE_DIR)
+	@$(LAYER_DENSITY) $(DENSITY_CASE_DIR)/good.gds mvm $(DENSITY_CASE_DIR)/good.rpt --undrawn TopMetal2 --check \
+		> $(DENSITY_CASE_DIR)/good.log 2>&1 || { cat $(DENSITY_CASE_DIR)/good.log; echo "the density check failed the good case"; exit 1; }
+	@echo "good case: $$(tail -1 $(DENSITY_CASE_DIR)/good.log)"
+	$(call density_bad_case,global_low,Metal3 global 33.00% is under the 35% minimum (Mn.j))
+	$(call density_bad_case,window_low,Metal2 window 20.62% is under the 25% minimum (MFil.h))
+	$(call density_bad_case,near_max,Metal4 global 59.50% is within 1 point of the 60% maximum (Mn.k))
+	$(call density_bad_case,topmetal2,TopMetal2 holds 1 shape on 134/2)
+
