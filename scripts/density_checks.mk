@@ -1,10 +1,14 @@
-# Layer density of the final GDS against the kit's rules, and its bad cases
+# Layer density of the final GDS against the kit's rules, its bad cases and
+# the Metal2 density map
 
 DENSITY_GDS ?= $(BACKEND_DIR)/mvm.gds
 DENSITY_CASE_DIR ?= $(BAD_DIR)/density
+DENSITY_MAP ?= $(BACKEND_DIR)/metal2_density.png
+DENSITY_MAP_WINDOW ?= 20
+DENSITY_MACROS ?= RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 LAYER_DENSITY = $(KLAYOUT_PYTHON) scripts/layer_density.py
 
-.PHONY: check-density check-density-bad
+.PHONY: check-density check-density-bad density-map
 
 check-density: $(DENSITY_GDS) scripts/layer_density.py
 	@mkdir -p $(CHECKS_DIR)
@@ -32,3 +36,7 @@ check-density-bad: tests/cases/density/write_cases.py scripts/layer_density.py
 	$(call density_bad_case,near_max,Metal4 global 59.50% is within 1 point of the 60% maximum (Mn.k))
 	$(call density_bad_case,topmetal2,TopMetal2 holds 1 shape on 134/2)
 
+# Metal2, drawn and fill, in small windows over the block, for the run records
+density-map: $(DENSITY_GDS) scripts/density_map.py
+	$(KLAYOUT_PYTHON) scripts/density_map.py $(DENSITY_GDS) mvm $(DENSITY_MAP) --layer Metal2 \
+		--window $(DENSITY_MAP_WINDOW) --macros $(DENSITY_MACROS)
