@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Layer by layer comparison of two GDS files of the block for a metal-only ECO.
 
-usage: compare_layers.py BASE_GDS ECO_GDS REPORT [--top CELL] [--kit-layers LYP]
+usage: compare_layers.py BASE_GDS ECO_GDS REPORT [--top CELL] [--kit-layers LYP] [--masks NAME,...]
 """
 
 import argparse
@@ -17,6 +17,9 @@ import klayout.db as db
 # Only the kit's metal stack may change, every datatype of it. Every other
 # layer, front end or marker (MIM, Passiv, prBoundary), is a base layer.
 METAL_STACK = re.compile(r"(Top)?(Metal|Via)\d")
+# A metal's mask is its drawn and its fill shapes together, so fill on Metal2's
+# filler datatype is Metal2's mask
+MASK_PURPOSES = ("drawing", "filler")
 
 
 def fail(message):
@@ -203,14 +206,28 @@ def compare_layer(layer, base, eco, base_instances, eco_instances):
     # Both files in full, but only around what differs
     difference = regions[base] ^ regions[eco]
     area = 0.0
+    window = db.Region()
     if not difference.is_empty():
-        window = db.Region()
         for polygon in difference.merged().each():
             window.insert(polygon.bbox().enlarged(1, 1))
         window.merge()
         xor = base.window(layer, window) ^ eco.window(layer, window)
         area = xor.area() * base.layout.dbu ** 2
-    return count, area, text_changes
+    return count, area, text_changes, window
+
+
+def compare_mask(layers, base, eco, window):
+    """XOR area in um2 of the union of a mask's layers, around what differs on any of them."""
+    if window.is_empty():
+        return 0.0
+    window = window.merged()
+    sides = []
+    for side in (base, eco):
+        region = db.Region()
+        for layer in layers:
+            region += side.window(layer, window)
+        sides.append(region.merged())
+    return (sides[0] ^ sides[1]).area() * base.layout.dbu ** 2
 
 
 def main():
@@ -220,6 +237,8 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--top", default="mvm")
     parser.add_argument("--kit-layers")
+    parser.add_argument("--masks", help="metal and via masks that the change may touch, such as Metal2,Via1; "
+                                        "any other mask that changes fails")
     args = parser.parse_args()
 
     started = time.time()
@@ -261,6 +280,7 @@ def main():
 
     layers = sorted(base.covers[args.top] | eco.covers[args.top])
     rows = []
+    windows = {}
     for layer in layers:
         base_extra = Counter(base_moved)
         eco_extra = Counter(eco_moved)
@@ -269,7 +289,7 @@ def main():
                 if layer in changed_cells[name]:
                     for key, number in keys.items():
                         extra[key] = number
-        count, area, texts = compare_layer(layer, base, eco, base_extra, eco_extra)
+        count, area, texts, windows[layer] = compare_layer(layer, base, eco, base_extra, eco_extra)
         kit_name = names.get(layer)
         label = kit_name.replace(".", " ") if kit_name else "not in the kit"
         in_both = layer in base.covers[args.top] and layer in eco.covers[args.top]
@@ -287,14 +307,49 @@ def main():
     changed_rows = [row for row in rows if row[3]]
     listed = ", ".join(f"{row[0]} ({row[1][0]}/{row[1][1]})" for row in changed_rows) or "none"
     lines.append(f"changed layers: {listed}")
+
+    # Masks of the metal stack
+    masks = {}
+    for label, layer, kind, changed, _, _ in rows:
+        mask, _, purpose = names.get(layer, "").partition(".")
+        if kind == "metal/via" and purpose in MASK_PURPOSES:
+            masks.setdefault(mask, []).append((layer, purpose, changed))
+    lines.append("")
+    lines.append(f"{'mask':<10} {'datatypes':<26} {'status':<9}  {'XOR um2':>12}")
+    changed_masks = {}
+    for mask, members in sorted(masks.items(), key=lambda item: min(layer for layer, _, _ in item[1])):
+        window = db.Region()
+        for layer, _, _ in members:
+            window += windows[layer]
+        area = compare_mask([layer for layer, _, _ in members], base, eco, window)
+        moved = [f"{purpose} {layer[0]}/{layer[1]}" for layer, purpose, changed in members if changed]
+        if area > 0 or moved:
+            changed_masks[mask] = moved
+        datatypes = ", ".join(f"{layer[0]}/{layer[1]}" for layer, _, _ in members)
+        status = "changed" if mask in changed_masks else "unchanged"
+        lines.append(f"{mask:<10} {datatypes:<26} {status:<9}  {area:>12.4f}")
+    lines.append("")
+    lines.append("A mask counts its drawing and filler datatypes together, and changes where either does.")
+    listed = ", ".join(f"{mask} ({', '.join(moved)})" for mask, moved in changed_masks.items()) or "none"
+    lines.append(f"changed masks: {listed}")
     lines.append(f"run time: {read_seconds:.1f} s to read, {time.time() - started:.1f} s in all")
 
+    allowed = set(args.masks.split(",")) if args.masks else None
     base_changed = [row for row in changed_rows if row[2] == "base"]
+    beyond = [mask for mask in changed_masks if allowed is not None and mask not in allowed]
+    failures = []
     if base_changed:
         listed = ", ".join(f"{row[0]} ({row[1][0]}/{row[1][1]})" for row in base_changed)
-        verdict = f"layer comparison FAIL: base layers changed: {listed}"
+        failures.append(f"base layers changed: {listed}")
+    if beyond:
+        listed = ", ".join(f"{mask} ({', '.join(changed_masks[mask])})" for mask in beyond)
+        failures.append(f"masks changed beyond {', '.join(sorted(allowed))}: {listed}")
+    if failures:
+        verdict = f"layer comparison FAIL: {'; '.join(failures)}"
     else:
         verdict = f"layer comparison: {len(changed_rows)} layers changed, metal and via only"
+        if allowed is not None:
+            verdict += f", masks within {', '.join(sorted(allowed))}"
     lines.append(verdict)
 
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
@@ -302,7 +357,7 @@ def main():
         report.write(f"base {args.base_gds}\neco {args.eco_gds}\n\n")
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    sys.exit(1 if base_changed else 0)
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":

@@ -99,3 +99,25 @@ check-gds-bad: $(GDS_CASES) scripts/check_gds.py scripts/gds_prefix.py
 	@grep -qx 'changed layers: Metal5 drawing (67/0)' $(GDS_CASE_DIR)/xor_bad/xor.log \
 		|| { cat $(GDS_CASE_DIR)/xor_bad.log; echo "gds-xor did not name Metal5 alone"; exit 1; }
 	@echo "bad case metal_outside: gds-xor failed on Metal5 drawing (67/0), as it must"
+
+# A metal-only change routed on Metal3 may change the Metal3 and Via2 masks
+# alone, fill included. The same change with one Metal2 fill square moved must
+# fail on Metal2's mask, although no Metal2 wire moved.
+LAYER_COMPARE_DIR ?= $(GDS_CASE_DIR)/layer_compare
+LAYER_COMPARE_CASE = $(KLAYOUT_PYTHON) scripts/compare_layers.py $(LAYER_COMPARE_DIR)/base.gds --masks Metal3,Via2
+
+.PHONY: layer-compare-bad
+layer-compare-bad: tests/cases/layer_compare/write_cases.py scripts/compare_layers.py
+	@mkdir -p $(LAYER_COMPARE_DIR)
+	@$(KLAYOUT_PYTHON) tests/cases/layer_compare/write_cases.py $(LAYER_COMPARE_DIR)
+	@$(LAYER_COMPARE_CASE) $(LAYER_COMPARE_DIR)/metal3.gds $(LAYER_COMPARE_DIR)/metal3.rpt > $(LAYER_COMPARE_DIR)/metal3.log 2>&1 \
+		|| { cat $(LAYER_COMPARE_DIR)/metal3.log; echo "the layer comparison failed the change routed on Metal3"; exit 1; }
+	@grep -qx 'changed masks: Via2 (drawing 29/0), Metal3 (drawing 30/0, filler 30/22)' $(LAYER_COMPARE_DIR)/metal3.log \
+		|| { cat $(LAYER_COMPARE_DIR)/metal3.log; echo "the layer comparison did not name the Via2 and Metal3 masks"; exit 1; }
+	@echo "good case: $$(tail -1 $(LAYER_COMPARE_DIR)/metal3.log)"
+	@if $(LAYER_COMPARE_CASE) $(LAYER_COMPARE_DIR)/metal3_metal2_fill.gds $(LAYER_COMPARE_DIR)/metal3_metal2_fill.rpt \
+		> $(LAYER_COMPARE_DIR)/metal3_metal2_fill.log 2>&1; then \
+		cat $(LAYER_COMPARE_DIR)/metal3_metal2_fill.log; echo "the layer comparison passed a moved Metal2 fill square"; exit 1; fi
+	@grep -qx 'layer comparison FAIL: masks changed beyond Metal3, Via2: Metal2 (filler 10/22)' $(LAYER_COMPARE_DIR)/metal3_metal2_fill.log \
+		|| { cat $(LAYER_COMPARE_DIR)/metal3_metal2_fill.log; echo "the layer comparison did not fail on Metal2's mask alone"; exit 1; }
+	@echo "bad case metal3_metal2_fill: $$(tail -1 $(LAYER_COMPARE_DIR)/metal3_metal2_fill.log), as it must"
