@@ -152,8 +152,9 @@ ci-signoff:
 # --release. Each step is a make of its own, so that make -n prints the sign-off
 # command instead of running it.
 SIGNOFF_FLAGS ?=
-# The Liberty check reads every stage's log, so it comes last
-SIGNOFF_STEPS = signoff-run equiv own-checks view-checks check-liberty
+# The density run follows the main one on the same build. The Liberty check
+# reads every stage's log, so it comes last.
+SIGNOFF_STEPS = signoff-run signoff-density equiv own-checks view-checks check-liberty
 .PHONY: signoff-run
 signoff: grt timing handoff layout-pictures
 	@failed=""; \

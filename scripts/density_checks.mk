@@ -1,5 +1,5 @@
-# Layer density of the final GDS against the kit's rules, its bad cases and
-# the Metal2 density map
+# Layer density of the final GDS against the kit's rules, its bad cases, the
+# Metal2 density map and the sign-off run with the kit's density rules
 
 DENSITY_GDS ?= $(BACKEND_DIR)/mvm.gds
 DENSITY_CASE_DIR ?= $(BAD_DIR)/density
@@ -8,7 +8,7 @@ DENSITY_MAP_WINDOW ?= 20
 DENSITY_MACROS ?= RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 LAYER_DENSITY = $(KLAYOUT_PYTHON) scripts/layer_density.py
 
-.PHONY: check-density check-density-bad density-map
+.PHONY: check-density check-density-bad density-map signoff-density density-signoff-bad
 
 check-density: $(DENSITY_GDS) scripts/layer_density.py
 	@mkdir -p $(CHECKS_DIR)
@@ -40,3 +40,27 @@ check-density-bad: tests/cases/density/write_cases.py scripts/layer_density.py
 density-map: $(DENSITY_GDS) scripts/density_map.py
 	$(KLAYOUT_PYTHON) scripts/density_map.py $(DENSITY_GDS) mvm $(DENSITY_MAP) --layer Metal2 \
 		--window $(DENSITY_MAP_WINDOW) --macros $(DENSITY_MACROS)
+
+# Sign-off with the kit's density rules. Only the DRC check reads the density
+# setting, and every other check would repeat the main run on the same files,
+# so this runs the lock and DRC groups alone. The run must leave TM2.c, and
+# nothing else, open. It takes no SIGNOFF_FLAGS, because a release run would
+# allow no open item.
+DENSITY_SIGNOFF_DIR ?= build/signoff/mvm_density
+DENSITY_SIGNOFF_CORES ?= 4
+DENSITY_VERDICT = $(PYTHON) scripts/density_signoff.py
+
+signoff-density:
+	@mkdir -p $(DENSITY_SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/mvm_density.toml --only lock,drc -j $(DENSITY_SIGNOFF_CORES) --out $(DENSITY_SIGNOFF_DIR); \
+		$(DENSITY_VERDICT) $(DENSITY_SIGNOFF_DIR)/report.json
+
+# The verdict must pass a report with TM2.c alone open, and fail one with a
+# Metal2 minimum missed besides and one whose DRC ran without the density rules
+density-signoff-bad: scripts/density_signoff.py
+	@$(DENSITY_VERDICT) tests/cases/density_signoff/tm2c_open.json
+	@for case in metal2_short no_density; do \
+		if $(DENSITY_VERDICT) tests/cases/density_signoff/$$case.json; then \
+			echo "the density sign-off verdict passed the bad case $$case"; exit 1; fi; \
+	done
+	@echo "the density sign-off verdict failed both bad cases, as it must"
