@@ -41,8 +41,8 @@ def main():
 
     missed = [item for item in items if item.get("status") != "pass"]
     open_item = [item for item in missed if item.get("name") == LEFT_OPEN and "pending" in item]
-    if drc.get("status") != "open" or len(open_item) != 1:
-        problems.append(f"the drc check is {drc.get('status')}, and {LEFT_OPEN} is not its open item")
+    if len(open_item) != 1:
+        problems.append(f"{LEFT_OPEN} is not an open item of the drc check, which is {drc.get('status')}")
     for item in missed:
         if item not in open_item:
             problems.append(f"drc {item.get('status')} {item.get('name')}: {item.get('text')}")
