@@ -152,17 +152,25 @@ ci-signoff:
 # --release. Each step is a make of its own, so that make -n prints the sign-off
 # command instead of running it.
 SIGNOFF_FLAGS ?=
-# The density run follows the main one on the same build. The Liberty check
-# reads every stage's log, so it comes last.
-SIGNOFF_STEPS = signoff-run signoff-density equiv own-checks view-checks check-liberty
+# The density run reads the same build as the main one and runs beside the
+# steps after it, on four cores of its own. The Liberty check reads every
+# stage's log, so it comes last.
+SIGNOFF_STEPS = equiv own-checks view-checks
+DENSITY_LOG = build/signoff/density.log
 .PHONY: signoff-run
 signoff: grt timing handoff layout-pictures
 	@failed=""; \
+	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
+	mkdir -p $(dir $(DENSITY_LOG)); \
+	$(MAKE) --no-print-directory signoff-density > $(DENSITY_LOG) 2>&1 & density=$$!; \
 	for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	wait $$density || failed="$$failed signoff-density"; \
+	tail -5 $(DENSITY_LOG); \
+	$(MAKE) --no-print-directory check-liberty || failed="$$failed check-liberty"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "sign-off, own checks and view checks passed"
+	echo "sign-off, density sign-off, own checks and view checks passed"
 
 signoff-run:
 	$(SIGNOFF) run signoff/mvm.toml $(SIGNOFF_FLAGS)

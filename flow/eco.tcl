@@ -1,4 +1,10 @@
 # Timing and limit ECO on the routed database: repair, then reroute only what changed
+#
+# This round runs before the fill stage, on a database without fill. A later
+# metal-only change on the filled database deletes all fill on the layers that
+# it routes first (flow/fill_clear.tcl), because the router does not avoid
+# fill, routes, and then runs the fill stage with FILL_LAYERS set to those
+# layers, so that every other layer keeps its fill.
 source flow/settings.tcl
 if {[info exists ::env(BACKEND_THREADS)]} {
     set thread_count $::env(BACKEND_THREADS)

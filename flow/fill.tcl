@@ -290,8 +290,8 @@ puts "fill: [llength $trunks] clock trunk nets kept $fill_trunk_space um from fi
 # The extractor takes no notice of the DEF's fill, so the fill is extracted as
 # VSS wires in a copy and read for late analysis, with the plain extraction for
 # early analysis. Data and launch clocks then see the fill for setup while the
-# capture clock does not. The nets of every slow setup path under
-# fill_path_slack join the keep-away corridors, on the wire's layer and on the
+# capture clock does not. The nets of every slow setup path under a tier's
+# slack join that tier's keep-away corridors, on the wire's layer and on the
 # layers below and above it, since fill over and under a wire adds more to its
 # capacitance than fill beside it. The layers are filled again and timed again.
 proc fill_aware_timing {folder plain_folder} {
@@ -329,43 +329,66 @@ proc fill_aware_timing {folder plain_folder} {
     port_budgets_against_clock
 }
 
-if {$fill_path_rounds > 0 && $fill_path_space > 0} {
+if {$fill_path_rounds > 0 && [llength $fill_path_tiers]} {
     set folder $out/fill_timing
     file delete -force $folder
-    set path_nets {}
+    set tier_nets [lrepeat [llength $fill_path_tiers] {}]
+    set loosest [tcl::mathfunc::max {*}[lmap tier $fill_path_tiers {lindex $tier 0}]]
     for {set round 1} {1} {incr round} {
         fill_aware_timing $folder/round_$round $folder/plain
-        set ends [find_timing_paths -path_delay max -slack_max $fill_path_slack -group_path_count 100000 -endpoint_path_count 1]
         set worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+        set ends [find_timing_paths -path_delay max -slack_max $loosest -group_path_count 100000 -endpoint_path_count 1]
         puts [format "fill: round %d, fill-aware slow setup %.4f ns, %d endpoints under %.2f ns" \
-            $round $worst [llength $ends] $fill_path_slack]
+            $round $worst [llength $ends] $loosest]
         if {$round > $fill_path_rounds} {
             break
         }
+
+        # Each tier takes the nets of the paths under its slack, the second one
+        # from the second round on, once the first tier's corridors are in place
         set added 0
         foreach end $ends {
+            set slack [get_property $end slack]
+            set nets {}
             foreach point [get_property $end points] {
                 set net [get_nets -quiet -of_objects [get_property $point pin]]
-                if {$net eq ""} {
+                if {$net ne ""} {
+                    set db_net [$block findNet [get_full_name $net]]
+                    if {$db_net ne "NULL"} {
+                        lappend nets $db_net
+                    }
+                }
+            }
+            for {set index 0} {$index < [llength $fill_path_tiers] && $index < $round} {incr index} {
+                if {$slack >= [lindex $fill_path_tiers $index 0]} {
                     continue
                 }
-                set db_net [$block findNet [get_full_name $net]]
-                if {$db_net ne "NULL" && $db_net ni $path_nets} {
-                    lappend path_nets $db_net
-                    incr added
+                set chosen [lindex $tier_nets $index]
+                foreach db_net $nets {
+                    if {$db_net ni $chosen} {
+                        lappend chosen $db_net
+                        incr added
+                    }
                 }
+                lset tier_nets $index $chosen
             }
         }
         if {$added == 0} {
             break
         }
-        fill_layout [concat $keepaways [list [list $path_nets $fill_path_space $fill_path_reach]]]
-        bin_fills
-        set cleared [clear_fill_near $trunks $fill_trunk_space $fill_trunk_reach]
-        bin_fills
-        incr cleared [clear_fill_near $path_nets $fill_path_space $fill_path_reach]
-        puts "fill: round $round, [llength $path_nets] nets on those paths so far kept $fill_path_space um from fill on their layers and $fill_path_reach on each side,\
-            $cleared shapes deleted after insertion"
+        set corridors $keepaways
+        foreach tier $fill_path_tiers chosen $tier_nets {
+            lassign $tier slack space reach
+            lappend corridors [list $chosen $space $reach]
+        }
+        fill_layout $corridors
+        set cleared 0
+        foreach corridor $corridors {
+            bin_fills
+            incr cleared [clear_fill_near {*}$corridor]
+        }
+        set counts [lmap chosen $tier_nets {llength $chosen}]
+        puts "fill: round $round, nets of the paths in each tier so far: [join $counts {, }], $cleared shapes deleted after insertion"
     }
 }
 

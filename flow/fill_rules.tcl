@@ -27,10 +27,15 @@ set fill_rules {
 set fill_trunk_space 3.0
 set fill_trunk_reach 1
 
-# Nets of the slow setup paths with less than fill_path_slack under fill-aware
-# timing keep fill this far away on their own and the adjacent layers, found
-# again in each of fill_path_rounds rounds
-set fill_path_slack 0.15
-set fill_path_space 3.0
-set fill_path_reach 5
+# Nets of the slow setup paths under fill-aware timing keep fill away by tier:
+# under each slack, at this distance, on their own layers and this many layers
+# below and above. The tiers are found again in each of fill_path_rounds rounds,
+# the second one from the second round on.
+# The worst paths need a wide column, because fill several um away still slows
+# their long, weakly driven nets and the launch clock, and Metal3 cannot give
+# such a column to every path under 0.15 ns.
+set fill_path_tiers {
+    {0.15 3.0 1}
+    {0.08 6.0 5}
+}
 set fill_path_rounds 3
