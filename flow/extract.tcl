@@ -5,9 +5,9 @@
 # r18's layout, and the database carries via resistances a tenth of the LEF's, left
 # there by the estimate settings (setRC.tcl), so the layout goes over as DEF and the
 # extraction runs in its own session.
-proc extract_nominal {folder} {
+proc extract_nominal {folder {def_name routed.def}} {
     global platform cell_views sram_views line_macro col_macro thread_count
-    write_def $folder/routed.def
+    write_def $folder/$def_name
     set lef_files [list $platform/lef/sg13g2_tech.lef $cell_views/lef/sg13g2_stdcell.lef]
     foreach macro [list $line_macro $col_macro] {
         if {[file exists $platform/lef/$macro.lef]} {
@@ -20,7 +20,7 @@ proc extract_nominal {folder} {
     foreach lef $lef_files {
         puts $script [list read_lef $lef]
     }
-    puts $script [list read_def $folder/routed.def]
+    puts $script [list read_def $folder/$def_name]
     puts $script "define_process_corner -ext_model_index 0 nominal"
     puts $script [list extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules]
     puts $script [list write_spef $folder/nominal.spef]
