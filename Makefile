@@ -171,6 +171,7 @@ include flow/pictures.mk
 include scripts/spef_checks.mk
 include scripts/gds_checks.mk
 include scripts/flat_sta.mk
+include scripts/fill_timing.mk
 include scripts/chip_check.mk
 include scripts/view_checks.mk
 include scripts/liberty_checks.mk
