@@ -241,9 +241,13 @@ check-supply: $(BACKEND_DIR)/fill.done
 	$(PYTHON) scripts/check_supply.py $(BACKEND_DIR)/final.def $(TECH_LEF) $(SIGNOFF_DIR)/ir $(CHECKS_DIR)/supply \
 		$(addprefix --macro-lef ,$(MACRO_LEFS))
 
-check-clock: $(BACKEND_DIR)/views.done
+# Insertion delay and clock pin slews at every corner and in every mode, on the
+# fill-aware and fill-blind parasitics
+CLOCK_CHECK_SDC ?= constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc
+
+check-clock: $(BACKEND_DIR)/views/parasitics.done
 	@mkdir -p $(CHECKS_DIR); \
-	CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_SDC=$(BACKEND_SDC) CHECK_SPEF_DIR=$(BACKEND_DIR)/views \
+	CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_SDC="$(CLOCK_CHECK_SDC)" CHECK_SPEF_DIR=$(BACKEND_DIR)/views \
 		CHECK_OUT=$(CHECKS_DIR)/clock $(OPENROAD) scripts/check_clock.tcl > $(CHECKS_DIR)/clock.log 2>&1; \
 	status=$$?; grep -v -e '^\[INFO' -e '^OpenROAD' -e '^Features' -e 'license' $(CHECKS_DIR)/clock.log; exit $$status
 
@@ -277,6 +281,11 @@ own-checks-bad: $(BACKEND_DIR)/fill.done | require-tools
 		CHECK_SPEF_DIR=tests/cases/clock_no_rule CHECK_OUT=$(BAD_DIR)/clock \
 		$(OPENROAD) scripts/check_clock.tcl > $(BAD_DIR)/clock.log 2>&1 && passed="$$passed clock"; \
 	grep -e PASS -e FAIL -e '^hold cells' -e '^trunk' $(BAD_DIR)/clock.log; \
+	CHECK_DEF=tests/cases/clock_no_rule/layout.def CHECK_SDC=tests/cases/clock_slew_tight.sdc \
+		CHECK_SPEF_DIR=tests/cases/clock_no_rule CHECK_OUT=$(BAD_DIR)/clock_slew \
+		$(OPENROAD) scripts/check_clock.tcl > $(BAD_DIR)/clock_slew.log 2>&1 && passed="$$passed clock-slew"; \
+	grep -q 'clock nets over their slew limit at the slow corner' $(BAD_DIR)/clock_slew.log || passed="$$passed clock-slew-cause"; \
+	grep -e 'over their slew limit' $(BAD_DIR)/clock_slew.log; \
 	$(PYTHON) scripts/check_topmetal2.py tests/cases/topmetal2_close/lines.txt && passed="$$passed topmetal2"; \
 	if [ -n "$$passed" ]; then echo "checks passed on a bad case:$$passed"; exit 1; fi; \
 	echo "every own check failed on its bad case"

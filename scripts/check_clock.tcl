@@ -1,5 +1,5 @@
 # Clock and cell targets of the final layout
-# usage: CHECK_DEF=.. CHECK_SDC=.. CHECK_SPEF_DIR=.. CHECK_OUT=.. openroad -no_init -exit scripts/check_clock.tcl
+# usage: CHECK_DEF=.. CHECK_SDC="MODE_SDC ..." CHECK_SPEF_DIR=.. CHECK_OUT=.. openroad -no_init -exit scripts/check_clock.tcl
 
 set name "clock and cells"
 proc fail {message} {
@@ -12,7 +12,7 @@ foreach variable {CHECK_DEF CHECK_SDC CHECK_SPEF_DIR CHECK_OUT} {
         fail "$variable is not set"
     }
 }
-foreach path [list $::env(CHECK_DEF) $::env(CHECK_SDC)] {
+foreach path [list $::env(CHECK_DEF) {*}$::env(CHECK_SDC)] {
     if {![file exists $path]} {
         fail "$path is missing"
     }
@@ -23,9 +23,12 @@ source flow/settings.tcl
 set insertion_limit 3.0
 set hold_share_limit 0.08
 set trunk_factor 2.0
+set register_slew_limit 0.150
 set libraries [dict create \
     slow [list $cell_liberty_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
         $sram_views/lib/${line_macro}_slow_1p08V_125C.lib $sram_views/lib/${col_macro}_slow_1p08V_125C.lib] \
+    typ [list $cell_liberty_dir/sg13g2_stdcell_typ_1p20V_25C.lib \
+        $sram_views/lib/${line_macro}_typ_1p20V_25C.lib $sram_views/lib/${col_macro}_typ_1p20V_25C.lib] \
     fast [list $cell_liberty_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
         $sram_views/lib/${line_macro}_fast_1p32V_m55C.lib $sram_views/lib/${col_macro}_fast_1p32V_m55C.lib]]
 
@@ -40,7 +43,8 @@ foreach macro [list $line_macro $col_macro] {
     }
 }
 
-# One corner: latencies at every register clock pin and at the port registers
+# One corner and mode: latencies at every register clock pin and at the port
+# registers, and the slew at every pin of the clock network
 if {[info exists ::env(CHECK_CORNER)]} {
     set corner $::env(CHECK_CORNER)
     foreach library [dict get $libraries $corner] {
@@ -49,12 +53,18 @@ if {[info exists ::env(CHECK_CORNER)]} {
     puts "liberty: [lindex [dict get $libraries $corner] 0]"
     read_def $::env(CHECK_DEF)
     set ::clock_tree_built 1
-    read_sdc $::env(CHECK_SDC)
+    read_sdc $::env(CHECK_MODE_SDC)
+
+    # Late arrivals and slews read the fill-aware parasitics, early ones the fill-blind
     set spef $::env(CHECK_SPEF_DIR)/mvm_$corner.spef
-    if {![file exists $spef]} {
-        fail "$spef is missing"
+    set spef_unfilled $::env(CHECK_SPEF_DIR)/mvm_${corner}_unfilled.spef
+    foreach path [list $spef $spef_unfilled] {
+        if {![file exists $path]} {
+            fail "$path is missing"
+        }
     }
-    read_spef $spef
+    read_spef -max $spef
+    read_spef -min $spef_unfilled
     set_propagated_clock [all_clocks]
 
     # A register on the falling edge sees the clock half a period late, which is
@@ -138,6 +148,57 @@ if {[info exists ::env(CHECK_CORNER)]} {
                 [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
         }
     }
+
+    # Clock pin slews: the worst pin of each clock net against its limit, the
+    # library's unless the constraints set a tighter one
+    set nets [lmap net [sta::find_all_clk_nets] {$net getName}]
+    set worst_slack 1e9
+    set worst_line ""
+    set violations 0
+    foreach net $nets {
+        sta::redirect_string_begin
+        report_check_types -max_slew -net [get_nets $net] -no_line_splits -digits 4
+        set text [sta::redirect_string_end]
+        set rows [regexp -all -inline -line {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $text]
+        if {[llength $rows] != 6} {
+            puts "FAIL: no slew check read on clock net $net: [string trim $text]"
+            continue
+        }
+        lassign $rows - pin limit slew slack state
+        if {$state eq "VIOLATED"} {
+            incr violations
+            puts [format "SLEW_OVER %s %s %.4f %.4f" $corner $pin $slew $limit]
+        }
+        if {$slack < $worst_slack} {
+            set worst_slack $slack
+            set worst_line [format "%s %.4f %.4f %.4f" $pin $slew $limit $slack]
+        }
+    }
+    if {![llength $nets]} {
+        puts "FAIL: no clock net found"
+    }
+    puts [format "SLEW %s %d %d %s" $corner [llength $nets] $violations $worst_line]
+
+    # Register clock pin slews, which sign-off's clock check holds to 150 ps at
+    # the typical corner
+    set worst_register_slew 0.0
+    set worst_register ""
+    set registers 0
+    foreach pin [all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        foreach edge {rise fall} {
+            set slew [sta::time_sta_ui [$vertex slew $edge max]]
+            if {$slew > $worst_register_slew} {
+                set worst_register_slew $slew
+                set worst_register [get_full_name $pin]
+            }
+        }
+        incr registers
+    }
+    if {!$registers} {
+        puts "FAIL: no register clock pin"
+    }
+    puts [format "REGISTER_SLEW %s %d %.4f %s" $corner $registers $worst_register_slew $worst_register]
     exit 0
 }
 
@@ -268,44 +329,74 @@ if {$trunks == 0} {
     lappend problems "no clock trunk found"
 }
 
-# Latencies, one corner a session, which this script starts itself so that no
-# corner's library leaks into another's figures
-foreach corner {slow fast} {
-    set ::env(CHECK_CORNER) $corner
-    if {[catch {exec [info nameofexecutable] -no_init -exit [info script] 2>@1} output]} {
-        set errors [lsearch -all -inline -regexp [split $output \n] {ERROR|Error}]
-        lappend problems "the $corner corner could not be timed: [join [lrange $errors 0 1] {; }]"
-        continue
-    }
-    unset ::env(CHECK_CORNER)
-    set seen 0
-    foreach line [split $output \n] {
-        if {[string match "liberty: *" $line]} {
-            puts $line
+# Latencies and clock pin slews, one corner and mode a session, which this
+# script starts itself so that no corner's library or mode's constraints leak
+# into another's figures
+foreach corner {slow typ fast} {
+    foreach sdc $::env(CHECK_SDC) {
+        set mode [file rootname [file tail $sdc]]
+        set ::env(CHECK_CORNER) $corner
+        set ::env(CHECK_MODE_SDC) $sdc
+        if {[catch {exec [info nameofexecutable] -no_init -exit [info script] 2>@1} output]} {
+            set errors [lsearch -all -inline -regexp [split $output \n] {ERROR|Error|FAIL}]
+            lappend problems "$mode at the $corner corner could not be timed: [join [lrange $errors 0 1] {; }]"
+            continue
         }
-        if {[regexp {^INSERTION (\S+) (\S+) (\d+) (\S+) (\S+)} $line -> _ clock count earliest latest]} {
-            incr seen
-            note [format "insertion delay %s %s: %.3f to %.3f ns over %d registers" $corner $clock $earliest $latest $count]
-            if {$corner eq "slow" && $latest > $insertion_limit} {
-                lappend problems [format "%s reaches %.3f ns at the slow corner" $clock $latest]
+        unset ::env(CHECK_CORNER) ::env(CHECK_MODE_SDC)
+        set seen 0
+        set slews 0
+        foreach line [split $output \n] {
+            if {[string match "liberty: *" $line]} {
+                puts $line
             }
-            if {$count == 0} {
-                lappend problems "$clock clocks no register at the $corner corner"
+            if {[regexp {^INSERTION (\S+) (\S+) (\d+) (\S+) (\S+)} $line -> _ clock count earliest latest]} {
+                incr seen
+                note [format "insertion delay %s %s %s: %.3f to %.3f ns over %d registers" $mode $corner $clock \
+                    $earliest $latest $count]
+                if {$corner eq "slow" && $latest > $insertion_limit} {
+                    lappend problems [format "%s reaches %.3f ns at the slow corner in %s" $clock $latest $mode]
+                }
+                if {$count == 0} {
+                    lappend problems "$clock clocks no register at the $corner corner in $mode"
+                }
+            }
+            if {[regexp {^MEAN (\S+) (\S+) (\d+) (\S+)} $line -> _ clock count mean]} {
+                note [format "mean arrival %s %s %s: %.3f ns over %d registers, midway between early and late" \
+                    $mode $corner $clock $mean $count]
+            }
+            if {[regexp {^PORTS (\S+) (\S+) (\d+) (\S+) (\S+)} $line -> _ clock count earliest latest]} {
+                note [format "port registers %s %s %s: %d, midway %.3f to %.3f ns" $mode $corner $clock $count \
+                    $earliest $latest]
+            }
+            if {[regexp {^SLEW (\S+) (\d+) (\d+) (\S+) (\S+) (\S+) (\S+)} $line -> _ nets over pin slew limit slack]} {
+                incr slews
+                note [format "clock pin slew %s %s: worst %s at %.3f ns against %.3f ns, %d of %d clock nets over" \
+                    $mode $corner $pin $slew $limit $over $nets]
+                if {$over > 0} {
+                    lappend problems "$over clock nets over their slew limit at the $corner corner in $mode"
+                }
+            }
+            if {[regexp {^REGISTER_SLEW (\S+) (\d+) (\S+) (\S+)} $line -> _ count slew pin]} {
+                note [format "register clock pin slew %s %s: worst %.3f ns at %s over %d pins" $mode $corner $slew \
+                    $pin $count]
+                if {$corner eq "typ" && $slew > $register_slew_limit} {
+                    lappend problems [format "register clock pin slew %.3f ns at %s in %s, over %.3f ns at the typical corner" \
+                        $slew $pin $mode $register_slew_limit]
+                }
+            }
+            if {[regexp {^SLEW_OVER (\S+) (\S+) (\S+) (\S+)} $line -> _ pin slew limit]} {
+                puts [format "  %s %s: %s slew %.3f ns, limit %.3f ns" $mode $corner $pin $slew $limit]
+            }
+            if {[string match "*FAIL*" $line]} {
+                lappend problems "$mode at the $corner corner: $line"
             }
         }
-        if {[regexp {^MEAN (\S+) (\S+) (\d+) (\S+)} $line -> _ clock count mean]} {
-            note [format "mean arrival %s %s: %.3f ns over %d registers, midway between early and late" \
-                $corner $clock $mean $count]
+        if {$seen == 0} {
+            lappend problems "$mode at the $corner corner gave no clock latency"
         }
-        if {[regexp {^PORTS (\S+) (\S+) (\d+) (\S+) (\S+)} $line -> _ clock count earliest latest]} {
-            note [format "port registers %s %s: %d, midway %.3f to %.3f ns" $corner $clock $count $earliest $latest]
+        if {$slews == 0} {
+            lappend problems "$mode at the $corner corner gave no clock pin slew"
         }
-        if {[string match "*FAIL*" $line]} {
-            lappend problems "$corner corner: $line"
-        }
-    }
-    if {$seen == 0} {
-        lappend problems "the $corner corner gave no clock latency"
     }
 }
 close $report
@@ -316,4 +407,4 @@ if {[llength $problems]} {
     }
     fail "[llength $problems] clock or cell targets missed"
 }
-puts "$name PASS: hold cells, insertion delay and trunk rules within their targets"
+puts "$name PASS: hold cells, insertion delay, clock pin slews and trunk rules within their targets"
