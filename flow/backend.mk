@@ -58,13 +58,23 @@ $(BACKEND_DIR)/fill.done: $(BACKEND_DIR)/eco.done flow/fill.tcl flow/fill_rules.
 
 $(BACKEND_DIR)/mvm.gds: $(BACKEND_DIR)/fill.done ;
 
+# Fill-blind and fill-aware parasitics of the final layout at each corner. The
+# extractor skips the DEF's fill, so the fill-aware SPEF comes from a copy with
+# the fill as VSS supply wires. It is the hand-off SPEF.
+$(BACKEND_DIR)/views/parasitics.done: $(BACKEND_DIR)/fill.done flow/fill_ground.tcl flow/extract.tcl scripts/scale_spef.py
+	mkdir -p $(BACKEND_DIR)/views
+	$(BACKEND_ENV) $(PNR) flow/fill_ground.tcl > $(BACKEND_DIR)/fill_ground.log 2>&1 \
+		|| { tail -20 $(BACKEND_DIR)/fill_ground.log; exit 1; }
+	grep '^fill ground:' $(BACKEND_DIR)/fill_ground.log
+	touch $@
+
 # Each corner's views, one session for each mode's model, the scan enable tree
 # and the reference arrival. The reference runs in OpenROAD, as sign-off does,
 # because the router's timer picked another register than sign-off for core_clk
 # at the slow corner of release 1.2, with a mean 1 ps away.
 VIEW_SESSIONS = func mbist shift scan_enable
 
-$(BACKEND_DIR)/views.done: $(BACKEND_DIR)/fill.done flow/views.tcl flow/extract.tcl scripts/scale_spef.py scripts/scan_arcs.tcl \
+$(BACKEND_DIR)/views.done: $(BACKEND_DIR)/views/parasitics.done flow/views.tcl scripts/scan_arcs.tcl \
 		$(wildcard constraints/*.sdc)
 	for corner in $(VIEW_CORNERS); do \
 		for session in $(VIEW_SESSIONS); do \

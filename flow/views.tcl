@@ -32,7 +32,21 @@ foreach macro [list $line_macro $col_macro] {
 set out $::env(BACKEND_OUT)
 set views $out/views
 file mkdir $views
+
+# Late analysis reads the fill-aware parasitics and early analysis the fill-blind
+# ones, so data and launch clock see the fill in setup and the capture clock
+# does not, and the reverse in hold (flow/fill_ground.tcl writes both)
 set spef $views/mvm_$corner.spef
+set spef_unfilled $views/mvm_${corner}_unfilled.spef
+foreach path [list $spef $spef_unfilled] {
+    if {![file exists $path]} {
+        error "views: no parasitics $path"
+    }
+}
+proc read_pair {} {
+    read_spef -max $::spef
+    read_spef -min $::spef_unfilled
+}
 
 # The reference session runs in OpenROAD, which reads the layout as DEF
 if {$session eq "reference"} {
@@ -97,14 +111,7 @@ switch $session {
         read_sdc $views/mvm_model.sdc
         set_propagated_clock [all_clocks]
 
-        # Nominal extraction scaled as sign-off scales it, 12% more capacitance at
-        # the slow corner and 12% less at the fast one, in picofarads
-        source flow/extract.tcl
-        set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-        file mkdir $views/extract_$corner
-        extract_nominal $views/extract_$corner
-        exec python3 scripts/scale_spef.py $views/extract_$corner/nominal.spef $spef $capacitance_scale >@ stdout
-        read_spef $spef
+        read_pair
 
         write_timing_model -library_name mvm_$corner $views/mvm_$corner.lib
         if {$corner eq "slow"} {
@@ -112,18 +119,18 @@ switch $session {
         }
         report_worst_slack -max > $views/timing_$corner.rpt
         report_worst_slack -min >> $views/timing_$corner.rpt
-        puts "views: func model of $corner written on capacitances scaled by $capacitance_scale"
+        puts "views: func model of $corner written on the fill-aware and fill-blind parasitics"
     }
 
     mbist -
     shift {
         # Parasitics before the constraints, so that at_mean_arrival picks its
         # registers on the wires, and again after them, as sign-off reads them
-        read_spef $spef
+        read_pair
         set ::clock_tree_built 1
         read_mode_sdc $session
         set_propagated_clock [all_clocks]
-        read_spef $spef
+        read_pair
         set model $views/mvm_${session}_$corner.lib
         write_timing_model -library_name mvm_${session}_$corner $model
         set pins [model_pins $model]
@@ -171,14 +178,14 @@ switch $session {
     reference {
         # Sign-off's order: parasitics, constraints after the tree, parasitics again,
         # because once the SDC has asked for an arrival a later set_load is not seen
-        read_spef $spef
+        read_pair
         source /opt/signoff/sdc.tcl
         set ::clock_tree_built 1
         source $::env(SDC)
         foreach clock [all_clocks] {
             set_propagated_clock $clock
         }
-        read_spef $spef
+        read_pair
 
         # Midway between early and late, from the rising edge, as sign-off's helper finds it
         proc rise_arrival {pin clock} {
@@ -254,7 +261,7 @@ switch $session {
     scan_enable {
         # Shift constraints whole, with the case analysis on scan_en removed so
         # that its transition is timed from the port through the enable tree
-        read_spef $spef
+        read_pair
         source constraints/shift.sdc
         set_propagated_clock [all_clocks]
         unset_case_analysis [get_ports scan_en]

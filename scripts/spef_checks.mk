@@ -1,6 +1,6 @@
-# Read-back of each corner's hand-off SPEF against the nominal extraction it was
-# scaled from: unit of 1 PF, every capacitance times the corner's factor within
-# the printed digits, resistances as extracted.
+# Read-back of each corner's hand-off (fill-aware) and fill-blind SPEF against
+# the nominal extraction it was scaled from: unit of 1 PF, every capacitance
+# times the corner's factor within the printed digits, resistances as extracted.
 
 SPEF_DIR ?= $(BACKEND_DIR)/views
 SPEF_SCALES ?= slow:1.12 typ:1.0 fast:0.88
@@ -12,8 +12,10 @@ check-spef: scripts/check_spef.py
 	@failed=""; \
 	for pair in $(SPEF_SCALES); do \
 		corner=$${pair%%:*}; factor=$${pair#*:}; \
-		$(PYTHON) scripts/check_spef.py $(SPEF_DIR)/extract_$$corner/nominal.spef $(SPEF_DIR)/mvm_$$corner.spef $$factor \
+		$(PYTHON) scripts/check_spef.py $(SPEF_DIR)/ground/nominal.spef $(SPEF_DIR)/mvm_$$corner.spef $$factor \
 			|| failed="$$failed $$corner"; \
+		$(PYTHON) scripts/check_spef.py $(SPEF_DIR)/unfilled/nominal.spef $(SPEF_DIR)/mvm_$${corner}_unfilled.spef $$factor \
+			|| failed="$$failed $${corner}_unfilled"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-spef failed:$$failed"; exit 1; fi
 
@@ -42,7 +44,7 @@ check-spef-timer: scripts/spef_timer.tcl
 		/^\*D_NET/ { nets[++total] = $$2 " " $$3 } \
 		END { for (n = 1; n <= count; n++) { split(nets[int(n * total / (count + 1))], part, " "); \
 			print (part[1] in name ? name[part[1]] : part[1]), part[2] } }' \
-		$(SPEF_DIR)/extract_$(SPEF_TIMER_CORNER)/nominal.spef > $(SPEF_DIR)/timer/nets.txt
+		$(SPEF_DIR)/ground/nominal.spef > $(SPEF_DIR)/timer/nets.txt
 	SPEF_CORNER=$(SPEF_TIMER_CORNER) SPEF_FILE=$(SPEF_DIR)/mvm_$(SPEF_TIMER_CORNER).spef SPEF_FACTOR=$(SPEF_TIMER_FACTOR) \
 		SPEF_NETS=$(SPEF_DIR)/timer/nets.txt SPEF_NETLIST=$(BACKEND_DIR)/final.v \
 		$(OPENROAD) scripts/spef_timer.tcl > $(SPEF_DIR)/timer/timer_$(SPEF_TIMER_CORNER).log 2>&1; \
