@@ -71,3 +71,25 @@ check-fill-timing-bad: scripts/fill_timing.tcl
 		echo "the missing section failed for another cause"; exit 1; fi; \
 	echo "fill timing failed the short setup, the negative hold and the missing hold line, as it must"
 
+# Sign-off's parasitics and slack on the filled and on the unfilled database of
+# the same routing, one run at a time, and the fill-aware extraction beside them.
+# A run whose slack fails still writes its tables, which the table reads.
+FILL_COMPARE_DIR ?= $(BACKEND_DIR)/fillcompare
+FILL_UNFILLED_DEF ?= $(BACKEND_DIR)/unfilled.def
+FILL_SIGNOFF_CORES ?= 4
+FILL_SIGNOFF = $(SIGNOFF) run signoff/mvm.toml --only parasitics,slack -j $(FILL_SIGNOFF_CORES)
+
+.PHONY: fill-parasitics
+
+fill-parasitics: scripts/fill_parasitics.py
+	mkdir -p $(FILL_COMPARE_DIR)
+	-$(FILL_SIGNOFF) -D final_def=$(FILL_UNFILLED_DEF) --out $(FILL_COMPARE_DIR)/unfilled > $(FILL_COMPARE_DIR)/unfilled.log 2>&1
+	tail -1 $(FILL_COMPARE_DIR)/unfilled.log
+	-$(FILL_SIGNOFF) -D final_def=$(BACKEND_DIR)/final.def --out $(FILL_COMPARE_DIR)/filled > $(FILL_COMPARE_DIR)/filled.log 2>&1
+	tail -1 $(FILL_COMPARE_DIR)/filled.log
+	$(PYTHON) scripts/fill_parasitics.py $(BACKEND_DIR)/final.def $(FILL_COMPARE_DIR)/fill_parasitics.txt \
+		--case unfilled '$(FILL_COMPARE_DIR)/unfilled/parasitics/{signoff_corner}.spef' \
+			'$(FILL_COMPARE_DIR)/unfilled/timing/{mode}/{signoff_corner}/sta.tsv' \
+		--case filled '$(FILL_COMPARE_DIR)/filled/parasitics/{signoff_corner}.spef' \
+			'$(FILL_COMPARE_DIR)/filled/timing/{mode}/{signoff_corner}/sta.tsv' \
+		--case fill-aware '$(BACKEND_DIR)/views/mvm_{corner}.spef' '$(FILL_TIMING_DIR)/{mode}/{corner}/sta.tsv'

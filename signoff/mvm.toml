@@ -2,9 +2,14 @@
 include = "signoff/mvm.limits.toml"
 design = "design.json"
 
+# The layout that sign-off reads. The fill-parasitics comparison names the
+# unfilled routing with -D final_def=...
+[vars]
+final_def = "build/backend/final.def"
+
 [files]
 synth = "build/synth/mvm.v"
-def = "build/backend/final.def"
+def = "$final_def"
 # The hand-off GDS: the block prefix on its own cells and the kit's own SRAM top cells
 gds = "build/handoff/mvm.gds"
 
