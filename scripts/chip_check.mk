@@ -17,13 +17,14 @@ CHIP_MODEL_FILES = $(foreach corner,$(CHIP_CORNERS),mvm_$(corner).lib mvm_mbist_
 .PHONY: models chip-check chip-check-signoff chip-check-bad model-post-bad
 
 # The block's own slack at each pin, from the committed constraints on the
-# hand-off netlist and parasitics with sign-off's cell models, before sign-off
-# has run; the same tables from sign-off's own parasitics come from port-timing
+# hand-off netlist and parasitics (fill-aware, with the fill-blind ones for early
+# analysis) with sign-off's cell models, before sign-off has run; port-timing
+# gives the same tables checked against the fill-aware timing
 define chip_block_session
 $(CHIP_BLOCK_DIR)/block_$(1)_$(2).tsv: scripts/flat_sta.tcl $(HANDOFF_DIR)/mvm.v $(HANDOFF_DIR)/mvm_$(2).spef $(SDC_FILES)
 	@mkdir -p $(CHIP_BLOCK_DIR)
 	FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_NETLIST=$(HANDOFF_DIR)/mvm.v FLAT_SPEF=$(HANDOFF_DIR)/mvm_$(2).spef \
-	FLAT_SDC=constraints/$(1).sdc FLAT_COMMITTED=1 \
+	FLAT_SPEF_MIN=$(BACKEND_DIR)/views/mvm_$(2)_unfilled.spef FLAT_SDC=constraints/$(1).sdc FLAT_COMMITTED=1 \
 	FLAT_OUT=$$@.part FLAT_WORST=$(CHIP_BLOCK_DIR)/block_$(1)_$(2).worst.tsv \
 		$$(FLATSTA) > $(CHIP_BLOCK_DIR)/block_$(1)_$(2).log 2>&1 || { tail -5 $(CHIP_BLOCK_DIR)/block_$(1)_$(2).log; exit 1; }
 	mv $$@.part $$@

@@ -1,8 +1,11 @@
-# Flat timing of the hand-off views against sign-off, and the block's own slack per port
+# Flat timing of the hand-off views against the fill-aware timing of the block,
+# and the block's own slack per port. Both read the fill-aware parasitics for
+# late analysis and the fill-blind ones for early analysis.
 
 FLATSTA_DIR ?= $(BACKEND_DIR)/flatsta
 FLATSTA_HANDOFF ?= $(HANDOFF_DIR)
-FLATSTA_SIGNOFF ?= $(SIGNOFF_DIR)
+FLATSTA_UNFILLED ?= $(BACKEND_DIR)/views
+FLATSTA_TIMING ?= $(FILL_TIMING_DIR)
 FLATSTA_MODES ?= func mbist shift
 FLATSTA_CORNERS ?= slow typ fast
 FLATSTA_THREADS ?= 2
@@ -11,9 +14,6 @@ FLATSTA_TOLERANCE ?= 0.005
 FLATSTA_CAUSES ?= scripts/flat_sta_causes.tsv
 FLATSTA_SPREAD ?= $(BACKEND_DIR)/views
 FLATSTA_PORT_TOLERANCE ?= 0.001
-FLATSTA_slow = slow_1p08V_125C
-FLATSTA_typ = typ_1p20V_25C
-FLATSTA_fast = fast_1p32V_m40C
 
 FLATSTA = $(OPENROAD) -threads $(FLATSTA_THREADS) scripts/flat_sta.tcl
 FLATSTA_PAIRS = $(foreach mode,$(FLATSTA_MODES),$(foreach corner,$(FLATSTA_CORNERS),$(mode)_$(corner)))
@@ -27,17 +27,19 @@ $(FLATSTA_DIR)/views_$(1)_$(2).worst.tsv: scripts/flat_sta.tcl $(FLATSTA_HANDOFF
 		$(FLATSTA_HANDOFF)/mvm_$(1).sdc
 	@mkdir -p $(FLATSTA_DIR)
 	FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_NETLIST=$(FLATSTA_HANDOFF)/mvm.v FLAT_SPEF=$(FLATSTA_HANDOFF)/mvm_$(2).spef \
-	FLAT_SDC=$(FLATSTA_HANDOFF)/mvm_$(1).sdc \
+	FLAT_SPEF_MIN=$(FLATSTA_UNFILLED)/mvm_$(2)_unfilled.spef FLAT_SDC=$(FLATSTA_HANDOFF)/mvm_$(1).sdc \
 	FLAT_OUT=$(FLATSTA_DIR)/views_$(1)_$(2).tsv FLAT_WORST=$$@.part \
 		$$(FLATSTA) > $(FLATSTA_DIR)/views_$(1)_$(2).log 2>&1 || { tail -5 $(FLATSTA_DIR)/views_$(1)_$(2).log; exit 1; }
 	mv $$@.part $$@
 	@grep '^flat sta: $(1) $(2)' $(FLATSTA_DIR)/views_$(1)_$(2).log
 
-# The committed constraints with sign-off's parasitics and cell models on the same netlist
+# The committed constraints with the fill-aware and fill-blind parasitics and
+# sign-off's cell models on the same netlist
 $(FLATSTA_DIR)/block_$(1)_$(2).worst.tsv: scripts/flat_sta.tcl $(FLATSTA_HANDOFF)/mvm.v $(SDC_FILES)
 	@mkdir -p $(FLATSTA_DIR)
 	FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_NETLIST=$(FLATSTA_HANDOFF)/mvm.v \
-	FLAT_SPEF=$(FLATSTA_SIGNOFF)/parasitics/$(FLATSTA_$(2)).spef FLAT_SDC=constraints/$(1).sdc FLAT_COMMITTED=1 \
+	FLAT_SPEF=$(FLATSTA_UNFILLED)/mvm_$(2).spef FLAT_SPEF_MIN=$(FLATSTA_UNFILLED)/mvm_$(2)_unfilled.spef \
+	FLAT_SDC=constraints/$(1).sdc FLAT_COMMITTED=1 \
 	FLAT_OUT=$(FLATSTA_DIR)/block_$(1)_$(2).tsv FLAT_WORST=$$@.part \
 		$$(FLATSTA) > $(FLATSTA_DIR)/block_$(1)_$(2).log 2>&1 || { tail -5 $(FLATSTA_DIR)/block_$(1)_$(2).log; exit 1; }
 	mv $$@.part $$@
@@ -49,16 +51,17 @@ $(foreach mode,$(FLATSTA_MODES),$(foreach corner,$(FLATSTA_CORNERS),$(eval $(cal
 flat-sta:
 	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/fill.done -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/views_%.worst.tsv)
 	FLAT_COMPARE="$(foreach pair,$(FLATSTA_PAIRS),$(subst _, ,$(pair)) $(FLATSTA_DIR)/views_$(pair).worst.tsv \
-		$(FLATSTA_SIGNOFF)/timing/$(word 1,$(subst _, ,$(pair)))/$(FLATSTA_$(word 2,$(subst _, ,$(pair))))/sta.tsv -)" \
+		$(FLATSTA_TIMING)/$(subst _,/,$(pair))/sta.tsv -)" \
 	FLAT_SPREAD="$(foreach corner,$(FLATSTA_CORNERS),$(corner) $(FLATSTA_SPREAD)/reference_spread_$(corner).tsv)" \
-	FLAT_TOLERANCE=$(FLATSTA_TOLERANCE) FLAT_CAUSES=$(FLATSTA_CAUSES) FLAT_COMPARE_OUT=$(FLATSTA_DIR)/flat_sta.txt tclsh scripts/flat_sta.tcl
+	FLAT_TOLERANCE=$(FLATSTA_TOLERANCE) FLAT_CAUSES=$(FLATSTA_CAUSES) FLAT_AGAINST=block \
+	FLAT_COMPARE_OUT=$(FLATSTA_DIR)/flat_sta.txt tclsh scripts/flat_sta.tcl
 
 port-timing:
 	$(MAKE) --no-print-directory -o $(BACKEND_DIR)/fill.done -j $(FLATSTA_JOBS) $(FLATSTA_PAIRS:%=$(FLATSTA_DIR)/block_%.worst.tsv)
 	FLAT_COMPARE="$(foreach pair,$(FLATSTA_PAIRS),$(subst _, ,$(pair)) $(FLATSTA_DIR)/block_$(pair).worst.tsv \
-		$(FLATSTA_SIGNOFF)/timing/$(word 1,$(subst _, ,$(pair)))/$(FLATSTA_$(word 2,$(subst _, ,$(pair))))/sta.tsv \
-		$(FLATSTA_DIR)/block_$(pair).tsv)" \
-	FLAT_TOLERANCE=$(FLATSTA_PORT_TOLERANCE) FLAT_COMPARE_OUT=$(FLATSTA_DIR)/port_timing.txt tclsh scripts/flat_sta.tcl
+		$(FLATSTA_TIMING)/$(subst _,/,$(pair))/sta.tsv $(FLATSTA_DIR)/block_$(pair).tsv)" \
+	FLAT_TOLERANCE=$(FLATSTA_PORT_TOLERANCE) FLAT_AGAINST=block FLAT_COMPARE_OUT=$(FLATSTA_DIR)/port_timing.txt \
+	tclsh scripts/flat_sta.tcl
 
 # The comparison must fail on a sign-off worst figure 10 ps away, a stated
 # cause on a difference 1.2 ps past the run's half spread, and the constraint

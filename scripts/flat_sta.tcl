@@ -1,6 +1,6 @@
 # Flat timing of the routed netlist at one corner and in one mode, with a slack table per port
 # usage: FLAT_CORNER=slow FLAT_MODE=func FLAT_NETLIST=V FLAT_SPEF=SPEF FLAT_SDC=SDC FLAT_OUT=TSV FLAT_WORST=TSV
-#        [FLAT_COMMITTED=1] openroad -threads N -exit scripts/flat_sta.tcl
+#        [FLAT_SPEF_MIN=SPEF] [FLAT_COMMITTED=1] openroad -threads N -exit scripts/flat_sta.tcl
 # comparison with sign-off: FLAT_COMPARE="MODE CORNER WORST STA_TSV PORTS ..." FLAT_COMPARE_OUT=TXT
 #        [FLAT_TOLERANCE=0.005] tclsh scripts/flat_sta.tcl
 
@@ -170,8 +170,13 @@ if {[info exists ::env(FLAT_COMPARE)]} {
         }
         return ""
     }
+    # The name of the tables compared with, for the header
+    set against signoff
+    if {[info exists ::env(FLAT_AGAINST)]} {
+        set against $::env(FLAT_AGAINST)
+    }
     set lines [list [format "%-6s %-5s %10s %10s %8s %10s %10s %8s %8s" \
-        mode corner setup signoff diff hold signoff diff seconds]]
+        mode corner setup $against diff hold $against diff seconds]]
     set failures {}
     foreach {mode corner ours theirs ports} $entries {
         set flat [worst_figures $ours]
@@ -246,7 +251,11 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set libraries [list $cell_liberty_dir/sg13g2_stdcell_$cell_corner.lib \
     $sram_dir/RM_IHPSG13_1P_64x64_c2_bm_bist_$sram_corner.lib \
     $sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner.lib]
-foreach path [concat $libraries [list $::env(FLAT_NETLIST) $::env(FLAT_SPEF)] $::env(FLAT_SDC)] {
+set spef_files [list $::env(FLAT_SPEF)]
+if {[info exists ::env(FLAT_SPEF_MIN)]} {
+    lappend spef_files $::env(FLAT_SPEF_MIN)
+}
+foreach path [concat $libraries [list $::env(FLAT_NETLIST)] $spef_files $::env(FLAT_SDC)] {
     if {![file exists $path]} {
         fail "$path is missing"
     }
@@ -266,7 +275,18 @@ foreach library $libraries {
 puts "liberty: [lindex $libraries 0]"
 read_verilog $::env(FLAT_NETLIST)
 link_design mvm
-read_spef $::env(FLAT_SPEF)
+
+# With FLAT_SPEF_MIN, late analysis reads the fill-aware FLAT_SPEF and early
+# analysis the fill-blind FLAT_SPEF_MIN
+proc read_parasitics {} {
+    if {[info exists ::env(FLAT_SPEF_MIN)]} {
+        read_spef -max $::env(FLAT_SPEF)
+        read_spef -min $::env(FLAT_SPEF_MIN)
+    } else {
+        read_spef $::env(FLAT_SPEF)
+    }
+}
+read_parasitics
 
 # Timer settings of sign-off
 set_operating_conditions -analysis_type on_chip_variation
@@ -289,7 +309,7 @@ if {$committed} {
 
     # The timer keeps the reduced nets of the first arrival query, which a later
     # load does not reach. Sign-off reads the parasitics again here, and so do we.
-    read_spef $::env(FLAT_SPEF)
+    read_parasitics
 } else {
     set ::mvm_corner $corner
     foreach file $::env(FLAT_SDC) {
