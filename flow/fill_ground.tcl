@@ -30,12 +30,21 @@ set fills [$block getFills]
 if {![llength $fills]} {
     error "fill ground: $out/final.odb holds no fill"
 }
+# The DEF writer draws a supply wire as a path on its centre line, which needs
+# one side of even length in database units, so a shape odd in both loses one
+# unit (1 nm) at its right edge
 set swire [odb::dbSWire_create $vss ROUTED]
 set counts [dict create]
+set trimmed 0
 foreach fill $fills {
     set layer [$fill getTechLayer]
     set box [$fill getRect]
-    odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+    set x_max [$box xMax]
+    if {([$box dx] % 2) && ([$box dy] % 2)} {
+        incr x_max -1
+        incr trimmed
+    }
+    odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] $x_max [$box yMax] STRIPE
     dict incr counts [$layer getName]
     odb::dbFill_destroy $fill
 }
@@ -45,6 +54,7 @@ if {[llength [$block getFills]]} {
 dict for {layer count} $counts {
     puts [format "fill ground: %-10s %7d fill shapes as VSS supply wires" $layer $count]
 }
+puts "fill ground: $trimmed shapes odd in both sides trimmed by one database unit"
 
 # Fill-aware extraction of the copy
 file mkdir $views/ground
