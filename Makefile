@@ -181,6 +181,7 @@ include scripts/spef_checks.mk
 include scripts/gds_checks.mk
 include scripts/density_checks.mk
 include scripts/flat_sta.mk
+include scripts/fill_timing.mk
 include scripts/chip_check.mk
 include scripts/view_checks.mk
 include scripts/liberty_checks.mk

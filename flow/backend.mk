@@ -81,13 +81,23 @@ fill-refusal: $(BACKEND_DIR)/fill.done flow/fill_clear.tcl | require-tools
 	@tail -1 $(FILL_CASE_DIR)/compare_bad.log
 	@echo "the fill stage refused the filled database, and refilled Metal2 and Metal3 alone"
 
+# Fill-blind and fill-aware parasitics of the final layout at each corner. The
+# extractor skips the DEF's fill, so the fill-aware SPEF comes from a copy with
+# the fill as VSS supply wires. It is the hand-off SPEF.
+$(BACKEND_DIR)/views/parasitics.done: $(BACKEND_DIR)/fill.done flow/fill_ground.tcl flow/extract.tcl scripts/scale_spef.py
+	mkdir -p $(BACKEND_DIR)/views
+	$(BACKEND_ENV) $(PNR) flow/fill_ground.tcl > $(BACKEND_DIR)/fill_ground.log 2>&1 \
+		|| { tail -20 $(BACKEND_DIR)/fill_ground.log; exit 1; }
+	grep '^fill ground:' $(BACKEND_DIR)/fill_ground.log
+	touch $@
+
 # Each corner's views, one session for each mode's model, the scan enable tree
 # and the reference arrival. The reference runs in OpenROAD, as sign-off does,
 # because the router's timer picked another register than sign-off for core_clk
 # at the slow corner of release 1.2, with a mean 1 ps away.
 VIEW_SESSIONS = func mbist shift scan_enable
 
-$(BACKEND_DIR)/views.done: $(BACKEND_DIR)/fill.done flow/views.tcl flow/extract.tcl scripts/scale_spef.py scripts/scan_arcs.tcl \
+$(BACKEND_DIR)/views.done: $(BACKEND_DIR)/views/parasitics.done flow/views.tcl scripts/scan_arcs.tcl \
 		$(wildcard constraints/*.sdc)
 	for corner in $(VIEW_CORNERS); do \
 		for session in $(VIEW_SESSIONS); do \
@@ -264,9 +274,13 @@ check-supply: $(BACKEND_DIR)/fill.done
 	$(PYTHON) scripts/check_supply.py $(BACKEND_DIR)/final.def $(TECH_LEF) $(SIGNOFF_DIR)/ir $(CHECKS_DIR)/supply \
 		$(addprefix --macro-lef ,$(MACRO_LEFS))
 
-check-clock: $(BACKEND_DIR)/views.done
+# Insertion delay and clock pin slews at every corner and in every mode, on the
+# fill-aware and fill-blind parasitics
+CLOCK_CHECK_SDC ?= constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc
+
+check-clock: $(BACKEND_DIR)/views/parasitics.done
 	@mkdir -p $(CHECKS_DIR); \
-	CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_SDC=$(BACKEND_SDC) CHECK_SPEF_DIR=$(BACKEND_DIR)/views \
+	CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_SDC="$(CLOCK_CHECK_SDC)" CHECK_SPEF_DIR=$(BACKEND_DIR)/views \
 		CHECK_OUT=$(CHECKS_DIR)/clock $(OPENROAD) scripts/check_clock.tcl > $(CHECKS_DIR)/clock.log 2>&1; \
 	status=$$?; grep -v -e '^\[INFO' -e '^OpenROAD' -e '^Features' -e 'license' $(CHECKS_DIR)/clock.log; exit $$status
 
@@ -274,7 +288,7 @@ check-topmetal2: $(BACKEND_DIR)/fill.done
 	$(PYTHON) scripts/check_topmetal2.py $(BACKEND_DIR)/mvm.gds mvm
 
 OWN_CHECKS = check-scan-shift check-mbist check-mbist-capture check-mbist-capture-bad check-four-state check-supply \
-	check-clock check-topmetal2 check-scan-enable check-spares check-spare-clocks check-density
+	check-clock check-topmetal2 check-scan-enable check-spares check-spare-clocks check-density check-fill-timing
 
 # Every check runs even when an earlier one fails, and make fails if any did
 own-checks:
@@ -300,6 +314,11 @@ own-checks-bad: $(BACKEND_DIR)/fill.done | require-tools
 		CHECK_SPEF_DIR=tests/cases/clock_no_rule CHECK_OUT=$(BAD_DIR)/clock \
 		$(OPENROAD) scripts/check_clock.tcl > $(BAD_DIR)/clock.log 2>&1 && passed="$$passed clock"; \
 	grep -e PASS -e FAIL -e '^hold cells' -e '^trunk' $(BAD_DIR)/clock.log; \
+	CHECK_DEF=tests/cases/clock_no_rule/layout.def CHECK_SDC=tests/cases/clock_slew_tight.sdc \
+		CHECK_SPEF_DIR=tests/cases/clock_no_rule CHECK_OUT=$(BAD_DIR)/clock_slew \
+		$(OPENROAD) scripts/check_clock.tcl > $(BAD_DIR)/clock_slew.log 2>&1 && passed="$$passed clock-slew"; \
+	grep -q 'clock nets over their slew limit at the slow corner' $(BAD_DIR)/clock_slew.log || passed="$$passed clock-slew-cause"; \
+	grep -e 'over their slew limit' $(BAD_DIR)/clock_slew.log; \
 	$(PYTHON) scripts/check_topmetal2.py tests/cases/topmetal2_close/lines.txt && passed="$$passed topmetal2"; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fill-refusal || passed="$$passed fill-refusal"; \
 	if [ -n "$$passed" ]; then echo "checks passed on a bad case:$$passed"; exit 1; fi; \
