@@ -138,7 +138,7 @@ HANDOFF_DIR ?= build/handoff
 CHIP_DIR ?= $(BACKEND_DIR)/chip
 HANDOFF_MODES = func mbist shift
 HANDOFF_FILES = mvm.gds mvm.lef $(VIEW_CORNERS:%=mvm_%.lib) $(VIEW_CORNERS:%=mvm_mbist_%.lib) $(VIEW_CORNERS:%=mvm_shift_%.lib) \
-	mvm.v $(VIEW_CORNERS:%=mvm_%.spef) \
+	mvm.v $(VIEW_CORNERS:%=mvm_%.spef) $(VIEW_CORNERS:%=mvm_%_unfilled.spef) \
 	$(HANDOFF_MODES:%=mvm_%.sdc) mvm_pins.txt mvm_spares.txt
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 
