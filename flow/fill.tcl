@@ -92,17 +92,17 @@ proc bin_fills {} {
     }
 }
 
-# Deletes the fill within space um of the nets' wires and vias, on each wire's
-# own layer and on reach layers below and above it, and returns the number of
-# shapes deleted
-proc clear_fill_near {nets space reach} {
+# Deletes the fill within space um of the nets' wires and vias on each wire's
+# own layer, and within side_space um on reach layers below and above it, and
+# returns the number of shapes deleted
+proc clear_fill_near {nets space reach side_space} {
     global bin dbu fill_bins
-    set margin [expr {round($space * $dbu)}]
     set doomed [dict create]
     foreach net $nets {
         foreach box [wire_boxes $net $reach] {
-            lassign $box layer x1 y1 x2 y2
+            lassign $box layer x1 y1 x2 y2 own
             set layer [$layer getName]
+            set margin [expr {round(($own ? $space : $side_space) * $dbu)}]
             set x1 [expr {$x1 - $margin}]
             set y1 [expr {$y1 - $margin}]
             set x2 [expr {$x2 + $margin}]
@@ -128,8 +128,8 @@ proc clear_fill_near {nets space reach} {
     return [dict size $doomed]
 }
 
-# Wire and via rectangles of a net as {layer x1 y1 x2 y2}, with each wire's
-# rectangle repeated on reach routing layers below and above its own
+# Wire and via rectangles of a net as {layer x1 y1 x2 y2 own}, with each wire's
+# rectangle repeated on reach routing layers below and above its own (own 0)
 proc wire_boxes {net reach} {
     global tech
     set boxes {}
@@ -159,8 +159,12 @@ proc wire_boxes {net reach} {
                 }
             }
         }
+        set own 1
         foreach layer $layers {
-            lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $own]
+            if {![$shape isVia]} {
+                set own 0
+            }
         }
     }
     return $boxes
@@ -170,7 +174,8 @@ proc wire_boxes {net reach} {
 # obstacles from wires, supply wires and cell shapes, not from blockages, so each
 # corridor stands as a temporary VSS wire for the fill command, grown so that the
 # command's own space to metal makes up its distance. Each entry of keepaways is
-# {nets distance reach}: reach counts the layers below and above each wire's own.
+# {nets distance reach side_distance}: reach counts the layers below and above
+# each wire's own, where the corridor is side_distance wide.
 proc fill_layout {keepaways} {
     global block tech dbu fill_layers fill_rules fill_outline_space rules_file die_width die_height \
         packed_layers command_layers out lef_files
@@ -187,11 +192,11 @@ proc fill_layout {keepaways} {
         write_def $folder/layout.def
         set handle [open $folder/keepout.txt w]
         foreach keepaway $keepaways {
-            lassign $keepaway nets distance reach
-            set grow [expr {round($distance * $dbu)}]
+            lassign $keepaway nets distance reach side_distance
             foreach net $nets {
                 foreach box [wire_boxes $net $reach] {
-                    lassign $box layer x1 y1 x2 y2
+                    lassign $box layer x1 y1 x2 y2 own
+                    set grow [expr {round(($own ? $distance : $side_distance) * $dbu)}]
                     if {[$layer getName] in $packed_layers} {
                         puts $handle [format "%s %.3f %.3f %.3f %.3f" [$layer getName] \
                             [expr {double($x1 - $grow) / $dbu}] [expr {double($y1 - $grow) / $dbu}] \
@@ -251,15 +256,15 @@ proc fill_layout {keepaways} {
     set die_x [expr {round($die_width * $dbu)}]
     set die_y [expr {round($die_height * $dbu)}]
     foreach keepaway $keepaways {
-        lassign $keepaway nets distance reach
+        lassign $keepaway nets distance reach side_distance
         foreach net $nets {
             foreach box [wire_boxes $net $reach] {
-                lassign $box layer x1 y1 x2 y2
+                lassign $box layer x1 y1 x2 y2 own
                 set name [$layer getName]
                 if {$name ni $command_layers} {
                     continue
                 }
-                set grow [expr {round(($distance - [lindex [dict get $fill_rules $name] 3]) * $dbu)}]
+                set grow [expr {round((($own ? $distance : $side_distance) - [lindex [dict get $fill_rules $name] 3]) * $dbu)}]
                 if {$grow <= 0} {
                     continue
                 }
@@ -279,11 +284,11 @@ proc fill_layout {keepaways} {
 # cleared too.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunks [lmap net [$block getNets] {expr {[$net getNonDefaultRule] eq $trunk_rule ? $net : [continue]}}]
-set keepaways [list [list $trunks $fill_trunk_space $fill_trunk_reach]]
+set keepaways [list [list $trunks $fill_trunk_space $fill_trunk_reach $fill_trunk_side_space]]
 fill_layout $keepaways
 bin_fills
-set cleared [clear_fill_near $trunks $fill_trunk_space $fill_trunk_reach]
-puts "fill: [llength $trunks] clock trunk nets kept $fill_trunk_space um from fill on their layers and $fill_trunk_reach on each side,\
+set cleared [clear_fill_near $trunks $fill_trunk_space $fill_trunk_reach $fill_trunk_side_space]
+puts "fill: [llength $trunks] clock trunk nets kept $fill_trunk_space um from fill on their layers and $fill_trunk_side_space um on $fill_trunk_reach each side,\
     $cleared shapes deleted after insertion"
 
 # Worst paths under fill-aware timing
@@ -378,8 +383,8 @@ if {$fill_path_rounds > 0 && [llength $fill_path_tiers]} {
         }
         set corridors $keepaways
         foreach tier $fill_path_tiers chosen $tier_nets {
-            lassign $tier slack space reach
-            lappend corridors [list $chosen $space $reach]
+            lassign $tier slack space reach side_space
+            lappend corridors [list $chosen $space $reach $side_space]
         }
         fill_layout $corridors
         set cleared 0

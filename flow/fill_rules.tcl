@@ -21,21 +21,22 @@ set fill_rules {
     Metal5    {67  {} 0.42 0.42}
     TopMetal1 {126 {{10.0 10.0} {5.0 10.0} {10.0 5.0} {5.0 5.0}} 3.0 3.0}
 }
-# Fill is taken out again within this distance of a clock trunk's wires on the
-# same layer and the layers next to it, because the trunks' double spacing
-# equals the kit's fill space
-set fill_trunk_space 3.0
+# Fill keeps this distance from a clock trunk's wires on their own layer, and
+# the side distance on the layers next to it, because the trunks' double
+# spacing equals the kit's fill space
+set fill_trunk_space 4.0
 set fill_trunk_reach 1
+set fill_trunk_side_space 2.0
 
 # Nets of the slow setup paths under fill-aware timing keep fill away by tier:
-# under each slack, at this distance, on their own layers and this many layers
-# below and above. The tiers are found again in each of fill_path_rounds rounds,
+# under each slack, at this distance on their own layers, and on this many
+# layers below and above at the last distance. The tiers are found again in each of fill_path_rounds rounds,
 # the second one from the second round on.
 # The worst paths need a wide column, because fill several um away still slows
 # their long, weakly driven nets and the launch clock, and Metal3 cannot give
 # such a column to every path under 0.15 ns.
 set fill_path_tiers {
-    {0.15 3.0 1}
-    {0.08 6.0 5}
+    {0.15 3.0 1 1.5}
+    {0.08 6.0 5 6.0}
 }
 set fill_path_rounds 3
