@@ -821,6 +821,163 @@ single TopVia1 cut under the strap of a north tap, and on VDD in a Metal1
 rail near the north edge. The drop and current maps of r53 are kept with
 the run records.
 
+Metal fill
+----------
+
+The kit's density rules are chip rules, but an 800 um window of the chip can
+lie wholly inside the block, and the abstract obstructs Metal1 to TopMetal1
+over the whole outline, so a chip fill that works from the abstract leaves
+the block empty. Release 2.0's GDS held no fill. Metal1 to Metal5 missed the
+kit's 35% global minimum (Metal2 15.58%, Metal4 18.04%), and Metal2 and
+Metal4 missed the 25% window minimum in all 15 windows (integration notes,
+run r53). From release 2.1 the block therefore fills itself, in a flow stage
+of its own after the ECO round (``flow/fill.tcl``), before the extraction,
+the views and the GDS. The stage writes the final database, and the DEF and
+the GDS carry the same shapes. The fill is floating, stands on the kit's
+fill datatype (22) in the GDS, and leaves TopMetal2, the chip's layer,
+empty.
+
+Shapes
+~~~~~~
+
+The kit's fill rules (its Magic deck, MFil.a1 to MFil.c, and the KLayout
+deck's MFil.a2 and MFil.c) ask for shapes 1 to 5 um wide in both directions,
+0.42 um apart and 0.42 um from other metal. On TopMetal1 they ask for 5 to
+10 um at 3 um. The flow platform's rules do not fit this block. Their 5 x 2
+um Metal1 shapes kept 1.0 um from other metal need 4.0 um of a 3.78 um row,
+which has 3.34 um between its rails, and they fill TopMetal2. We write our
+own (``flow/fill_rules.tcl``).
+
+=========== ========================================= ============ ============ =====================
+Layer       Shapes                                    Between      To metal     Placed by
+=========== ========================================= ============ ============ =====================
+Metal1      up to 5 x 2.5 um, at least 1 x 1 um       0.42 um      0.42 um      the fill command
+Metal2      bands 1 to 5 um wide, at most 5 um long   0.42 um      0.42 um      ``scripts/fill_pack.py``
+Metal3      bands 1 to 5 um tall, at most 5 um long   0.42 um      0.42 um      ``scripts/fill_pack.py``
+Metal4      as Metal2                                 0.42 um      0.42 um      ``scripts/fill_pack.py``
+Metal5      as Metal3                                 0.42 um      0.42 um      ``scripts/fill_pack.py``
+TopMetal1   10 x 10 um down to 5 x 5 um               3 um         3 um         the fill command
+TopMetal2   none, the chip's layer
+=========== ========================================= ============ ============ =====================
+
+A Metal1 shape is at most 2.5 um tall, so that it fits between the rails of
+a row at 0.42 um from each (3.34 - 2 x 0.42 = 2.50 um). It goes over the
+filler cells and the gaps between cells, and never into a cell.
+
+The router's fill command places its shapes on a grid of its own in each
+free area. On release 2.0's routing it reached only 34.84% on Metal2 and
+32.73% on Metal3 with the best shape lists we tried, under the kit's 35%.
+Metal2 to Metal5 are therefore packed by ``scripts/fill_pack.py`` (KLayout).
+It takes the free area 0.42 um from all metal, keeps what a 1 um square
+covers, and lays bands along the layer's routing direction, anchored on each
+channel's own edges, largest heights first. Each band is cut into pieces at
+most 5 um long, 0.42 um apart, on the 5 nm grid. It fills 5 points more
+Metal2 and 4.8 points more Metal3 than the fill command, which places the
+Metal1 and TopMetal1 shapes.
+
+Where fill does not go
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Inside the SRAMs' obstructions, which cover Metal1 to Metal4 over each
+  macro's outline. Their own layouts hold their metal there, and draw no
+  Metal5 or TopMetal1, so Metal5 and TopMetal1 fill passes over them
+  between the straps.
+* Within 0.5 um of the outline, so that the chip's metal up to the outline
+  keeps the kit's 0.42 um from it. The margin between core and outline is
+  filled.
+* Within 0.42 um of any wire, pin, supply strap or rail (3 um on
+  TopMetal1).
+* In the clock trunk corridors. The trunks' double spacing (0.42 um on
+  Metal2 to Metal5) equals the kit's fill space, so it keeps nothing away,
+  and a routing blockage does not stop the fill command. Each trunk net
+  keeps fill 4 um away on its own layer and 2 um away on the layers just
+  below and above, because fill over and under a wire adds to its
+  capacitance as much as fill beside it. The corridors stand as temporary
+  supply wires while the fill command runs and as a keep-out file for the
+  packer, and the stage then deletes any shape left inside them.
+* In the corridors of the worst paths, chosen by slack under the fill-aware
+  timing below. The nets of every slow setup path under 0.15 ns keep fill
+  3 um away on their own layer and 1.5 um away one layer each side. After
+  the first round, the nets of the paths still under 0.08 ns keep it 6 um
+  away on every layer, since fill several um away still slows their long,
+  weakly driven nets. The stage times the filled layout, widens the
+  corridors and fills again, for up to three rounds.
+
+Density budget
+~~~~~~~~~~~~~~
+
+The targets are 36% over the block and 26% in every window on Metal1 to
+Metal5, and at least 1 point under the maxima (60% and 75%). We first
+counted the area that fill can reach, where a 1 um square fits 0.42 um from
+all metal and outside the SRAMs (``make fill-reach``, on run r53's layout).
+It is an upper bound, since it takes no space between fill shapes.
+
+=========== ========== ============ ====================
+Layer       Drawn      Reachable    Drawn + reachable
+=========== ========== ============ ====================
+Metal1      30.85%     22.42%       53.28%
+Metal2      15.58%     30.91%       46.50%
+Metal3      22.97%     16.82%       39.79%
+Metal4      18.04%     37.16%       55.19%
+Metal5      19.95%     27.99%       47.94%
+TopMetal1   26.76%     27.22%       53.98%
+=========== ========== ============ ====================
+
+Metal1 reaches 16.98% of the outline over the filler cells alone, so 36%
+is in reach there. Metal3 is the tight layer. Its free area lies in the
+channels between horizontal wires on a 0.42 um track pitch, and a channel
+takes a 1 um band only where four tracks next to each other are empty.
+With the packer's spacing and only the trunks kept out, Metal3 reached
+37.1%, and every corridor comes off that. This is why the distance to
+signal wires stays at the kit's 0.42 um: at 0.6 um Metal3 fell to 33.3%
+and Metal2 to 34.2%. The corridors that the timing needs take Metal3 to
+about 35.6%, so its 36% target is not reached, and wider corridors took it
+under the kit's 35% (run r58). The other layers reach their targets. The
+final figures are in the density table of the integration notes (run
+r59).
+
+Activ, GatPoly and TopMetal1 keep their rules without fill of their own.
+The filler cells carry Activ and GatPoly, which reach 35.81% (35 to 55%)
+and 20.47% (at least 15%) in run r53. Activ is only 0.81 points over its
+minimum, and nothing fills it. TopMetal1 met its 25% minimum with its
+straps (26.76%), and is filled as well to keep it clear of that minimum.
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+The installed extractor, which sign-off, the flow and the hand-off SPEF
+use, takes its surroundings from signal wires, supply wires and cell
+shapes and does not read the DEF's fill (design review, R25). So sign-off's
+timing of the filled layout is fill-blind. The project's own check
+(``make check-fill-timing``) times a copy of the final layout in which
+every fill shape is a VSS supply wire. It reads that extraction for late
+analysis and the plain one for early analysis, at every corner and mode,
+so data and launch clocks see the fill for setup and capture clocks do
+not, and the reverse for hold. Counting fill as ground everywhere would not
+be a bound, because it also delays the capture clocks. The clock check,
+the flat timing of the views and the chip-level check read the same pair,
+and the hand-off SPEF is the fill-aware one. The margins of the releases
+hold there: slow-corner setup at least +0.050 ns, hold at least 0,
+insertion delay at most 3.0 ns and clock pin slews within the SDC's
+limits. In run r58, corridors wide enough to keep +0.050 ns took Metal3
+under 35%, and the committed ones leave setup 2 ps short of the margin
+(+0.048 ns), which stays open.
+
+A later metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill command neither deletes nor avoids fill that is already there, and
+new shapes beside kept ones can merge past the kit's 5 um. A metal-only
+change like release 1.2's also routes nets that had no wires before. Such
+a change therefore deletes all fill on the layers that it routes
+(``flow/fill_clear.tcl`` with ``FILL_LAYERS``), routes, and runs the fill
+stage again with ``FILL_LAYERS`` set to those layers, so every other layer
+keeps its fill exactly. The fill stage refuses a database that already
+holds fill on a layer it fills (``make fill-refusal`` shows it, and shows a
+refill of Metal2 and Metal3 that leaves the other layers' fill unchanged).
+The layer comparison of such a change counts the fill datatype on its
+metal's mask.
+
 Spare cells
 -----------
 
