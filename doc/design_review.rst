@@ -384,3 +384,75 @@ sign-off covers R15, and ``make check-spare-clocks`` covers R24.
        tells a change that needs a gated register to use the cluster's own
        clock gate.
      - ``make check-spare-clocks`` (own checks, passed in run r53)
+
+Release 2.1
+-----------
+
+Release 2.1 adds metal fill to release 2.0's routed layout. The fill plan
+was read against the requirements on its own, hunting faults that fill
+causes between the parts, with small tests of the installed extractor and
+fill command outside the project. No fault was found at the macros, whose
+obstructions and pins close Metal1 to Metal4 and whose layouts draw no
+Metal5 or TopMetal1, or in the hand-off GDS's handling of fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - The extractor that sign-off, the flow and the hand-off SPEF use does
+       not read the DEF's fill. A 200 um Metal3 wire read 15.61 fF alone
+       and with fill 0.42 um away on both sides, and 29.26 fF with the same
+       shapes as VSS supply wires. A sign-off of the filled database would
+       repeat 2.0's timing whatever the fill. Fill counted as ground on
+       every net is no bound either, because it also delays capture clocks.
+     - high
+     - The project's own fill-aware timing: a copy of the final layout with
+       every fill shape as a VSS supply wire is extracted and read for late
+       analysis, the plain extraction for early analysis. The margins are
+       held there, the hand-off SPEF is the fill-aware one, and sign-off's
+       fill-blind timing stands in ``signoff/pending`` as a 'tool:' row.
+     - ``make fill-parasitics``, ``make check-fill-timing`` and the clock
+       check on the pair (run r59)
+   * - R26
+     - The trunks' double spacing (0.42 um on Metal2 to Metal5) equals the
+       kit's least fill-to-metal space, so it keeps no fill away. On a
+       double-width Metal3 trunk, fill as ground at 0.42 um adds 114% to
+       its capacitance, at 1.0 um 33% and at 2.0 um 7%, against 90 ps of
+       insertion delay margin.
+     - high
+     - Fill keeps 4 um from the trunk nets on their own layers and 2 um
+       on the layers below and above, and the fill stage deletes any shape
+       left in those corridors after insertion. The corridors are counted
+       in the density budget.
+     - insertion delay and clock slew under the fill-aware timing
+       (run r59)
+   * - R27
+     - The flow platform's fill rules want 5 x 2 um Metal1 shapes 1.0 um
+       from other metal, which need 4.0 um in a 3.78 um row, so Metal1
+       stays near 31%. The same rules fill TopMetal2, the chip's layer.
+     - medium
+     - The project's own rules: Metal1 shapes at most 2.5 um tall at
+       0.42 um, no TopMetal2 entry, the core margin filled too. The plan
+       counts the reachable fill before fixing the targets.
+     - ``make signoff-density`` (only TM2.c open) and the GDS checks (no
+       TopMetal2 shape), run r59
+   * - R28
+     - The fill command neither deletes nor avoids existing fill (a second
+       run doubled 2,046 shapes to 4,092). A metal-only change like 1.2's
+       routes new nets, so deleting fill near the changed nets clears
+       nothing on their new paths, and new shapes beside kept fill merge
+       past MFil.a2's 5 um.
+     - high
+     - A metal-only change deletes all fill on the layers that it routes
+       (``flow/fill_clear.tcl``), routes, and fills those layers again. The
+       fill stage refuses a database that holds fill on a layer it fills,
+       and the layer comparison counts the fill datatype on its metal's
+       mask.
+     - ``make fill-refusal`` (own checks' bad cases) and
+       ``layer-compare-bad``
