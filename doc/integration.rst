@@ -519,7 +519,10 @@ File                        Contents
 ``mvm_mbist_<corner>.lib``  timing model of the memory BIST mode
 ``mvm_shift_<corner>.lib``  timing model of scan shift
 ``mvm.v``                   final netlist, with scan
-``mvm_<corner>.spef``       parasitics of the final layout, one for each corner
+``mvm_<corner>.spef``       parasitics of the final layout with its fill as ground,
+                            one for each corner, for late (setup) analysis
+``mvm_*_unfilled.spef``     parasitics of the same layout without its fill, one for
+                            each corner, for early (hold) analysis
 ``mvm_func.sdc``            constraints of the functional mode
 ``mvm_mbist.sdc``           constraints of the memory BIST mode
 ``mvm_shift.sdc``           constraints of scan shift
@@ -602,6 +605,18 @@ corner's SPEF is in ``*C_UNIT 1 PF``, with every capacitance scaled in its
 value: 1.12 times the nominal extraction at the slow corner, 1.0 typical and
 0.88 fast, as sign-off reads the corners. Resistances are nominal at every
 corner.
+
+The block holds metal fill, and the extractor reads no fill from a DEF, so
+the parasitics come in two sets. ``mvm_<corner>.spef`` is extracted from a
+copy of the final layout in which every fill shape is a VSS wire, and
+``mvm_<corner>_unfilled.spef`` from the layout as it stands, where the fill
+is left out. Read the first for late and the second for early analysis
+(``read_spef -max`` and ``read_spef -min``), so that data and launch clocks
+see the fill in setup and capture clocks do not, and the reverse in hold.
+This is how the block's own fill-aware timing reads them, and the models
+were written from the same pair. A chip that reads the fill-aware set
+alone for both sides gets optimistic setup and hold, since the capture
+clocks then see the fill too.
 
 Synthesis, every layout stage, sign-off and the views read the kit's own
 cell Liberty, revision 0.1.4 (``sg13g2_stdcell_<corner>.lib`` in the PDK's

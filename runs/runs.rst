@@ -58,6 +58,10 @@ r51   make signoff, clean       f4dee3c        +0.056  0        +0.132  n/a     
 r52   routed, timing groups     bbf557a [5]_   +0.059  0        +0.125  n/a              n/a       1,696,277
 r53   make signoff, clean       c6fcfef        +0.059  0        +0.125  n/a              0         1,696,277
 r54   release sign-off          c6fcfef        +0.059  0        +0.125  n/a              0         1,696,277
+r55   power group, 1.1 rebuilt  a94c05c        n/a     n/a      n/a     n/a              n/a       1,616,554
+r56   power group, 1.1, 0.1.4   a94c05c [7]_   n/a     n/a      n/a     n/a              n/a       1,616,554
+r57   power group, r53, 0.1.3   c6fcfef [7]_   n/a     n/a      n/a     n/a              n/a       1,696,277
+r58   fill trials on r53        c67e4b1 [8]_   +0.048  n/a      n/a     n/a              n/a       1,696,277
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -71,6 +75,10 @@ r54   release sign-off          c6fcfef        +0.059  0        +0.125  n/a     
 .. [5] That commit with the flow changes that the next commits took in, as the
    run record says.
 .. [6] The response ports' change on its own branch, before it was merged.
+.. [7] A copy of that commit's configuration with the other cell Liberty
+   revision at every corner.
+.. [8] Fill stage trials on r53's finished database, the last at the
+   committed setting; the slack is the stage's fill-aware setup.
 
 
 
@@ -145,6 +153,11 @@ failed. r52 tried two lead targets and the output repair on r51's placement
 flow from a clean checkout (``r53_signoff``), with every check passed, and
 r54 the release run of 2.0 on its build (``r54_release``).
 
+Release 2.1 starts at r55 to r57, sign-off's power group on release 1.1's
+database rebuilt from a94c05c and on r53's, each with both cell Liberty
+revisions (release notes, Power of 2.0 against 1.1). r58 tried the fill
+stage on r53's finished database (``r58_fill_trials``).
+
 Records
 -------
 
@@ -177,3 +190,4 @@ Records
    r52_lead_and_outputs
    r53_signoff
    r54_release
+   r58_fill_trials
