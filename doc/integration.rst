@@ -199,131 +199,55 @@ too. The block draws no TopMetal2 of its own.
 Fill and density
 ----------------
 
-The block contains no metal or active fill. The finishing stage closes the
-gaps in the cell rows with the kit's plain filler cells and places no decap
-cells. The final DEF and the GDS of run r53 hold these:
-
-=================== ====================
-Cell                Instances
-=================== ====================
-``sg13g2_fill_8``   48,448
-``sg13g2_fill_4``   18,529
-``sg13g2_fill_2``   21,115
-``sg13g2_fill_1``   22,733
-total               110,825
-=================== ====================
-
-The filler cells carry Activ and GatPoly strips of their own, so they count
-towards the front-end density and must stay in place. With them left out of
-the GDS of run r18 (release 1.0), a count made once by hand gave 28.4%
-Activ and 10.6% GatPoly. That count has not been repeated since.
-No layer of the GDS has shapes on the kit's filler, no-fill or slit
-datatypes (22, 23 and 24). Besides drawn shapes it holds pin (2), text (25)
-and resistor (29) shapes, the diode recognition layer (99/31) and the die
-area (189/4).
+The block is filled inside its outline on Metal1 to Metal5 and TopMetal1,
+with floating shapes on the kit's fill datatype (22), and holds nothing on
+TopMetal2. Fill keeps 0.5 um inside the outline, 0.42 um from every wire,
+pin and strap (3 um on TopMetal1), out of the SRAMs' obstructions on
+Metal1 to Metal4, and out of keep-away corridors around the clock trunks
+and the worst paths (Metal fill in the plan). The finishing stage also
+closes the gaps in the rows with the kit's plain filler cells, which carry
+Activ and GatPoly strips of their own and must stay in place.
 
 The table gives the density of every layer that the kit's density rules
 govern, counted as the kit's density deck counts it, with the standard cells
-and the SRAM macros flattened from the merged GDS. The global figure is over
-the whole 2280 x 1520 um outline. The windows are 800 x 800 um, stepped by
-400 um from the south-west corner, with a last column and row ending at the
-east and north edges, as the deck places them (15 windows). The rules apply
-to the chip, not to the block, but a chip window can lie wholly inside the
-block, and then sees the block's figures before fill.
+and SRAM macros flattened from the final GDS of run r59 (``make
+check-density``). The global figure is over the whole 2280 x 1520 um
+outline. The windows are 800 x 800 um, stepped by 400 um from the
+south-west corner, with a last column and row ending at the east and north
+edges, as the deck places them (15 windows).
 
-.. list-table:: Layer density over the outline, GDS of run r53 (make layer-density)
-   :header-rows: 1
-   :widths: 12 20 10 20 16 22
+=========== ===================== ======== ======= ===================== ===============
+Layer       Global rule           Block    Fill    Window rule           Windows
+=========== ===================== ======== ======= ===================== ===============
+Activ       35 to 55% (AFil.g)    35.81%   none    25 to 65% (AFil.g2)   35.21 to 36.96%
+GatPoly     at least 15% (GFil.g) 20.47%   none    none                  19.73 to 22.31%
+Metal1      35 to 60% (M1.j, k)   44.20%   13.35   25 to 75% (MFil.h, k) 42.90 to 45.11%
+Metal2      35 to 60% (Mn.j, k)   38.11%   22.53   25 to 75% (MFil.h, k) 31.70 to 39.88%
+Metal3      35 to 60% (Mn.j, k)   35.62%   12.65   25 to 75% (MFil.h, k) 30.40 to 37.80%
+Metal4      35 to 60% (Mn.j, k)   41.86%   23.82   25 to 75% (MFil.h, k) 32.13 to 44.88%
+Metal5      35 to 60% (Mn.j, k)   40.77%   20.82   25 to 75% (MFil.h, k) 29.94 to 45.40%
+TopMetal1   25 to 70% (TM1.c, d)  35.56%   8.80    none                  34.17 to 38.30%
+TopMetal2   25 to 70% (TM2.c, d)  0%       none    none                  0%
+=========== ===================== ======== ======= ===================== ===============
 
-   * - Layer
-     - Global rule
-     - Block
-     - Window rule
-     - Windows
-     - Fill over the block
-   * - Activ
-     - 35 to 55% (AFil.g, g1)
-     - 35.81%
-     - 25 to 65% (AFil.g2, g3)
-     - 35.21 to 36.96%
-     - none
-   * - GatPoly
-     - at least 15% (GFil.g)
-     - 20.47%
-     - none
-     - 19.73 to 22.31%
-     - none
-   * - Metal1
-     - 35 to 60% (M1.j, k)
-     - 30.85%
-     - 25 to 75% (MFil.h, k)
-     - 29.70 to 31.61%
-     - 4.15 points
-   * - Metal2
-     - 35 to 60% (Mn.j, k)
-     - 15.58%
-     - 25 to 75% (MFil.h, k)
-     - 12.88 to 17.14%
-     - 19.42 points
-   * - Metal3
-     - 35 to 60% (Mn.j, k)
-     - 22.97%
-     - 25 to 75% (MFil.h, k)
-     - 21.39 to 26.93%
-     - 12.03 points
-   * - Metal4
-     - 35 to 60% (Mn.j, k)
-     - 18.04%
-     - 25 to 75% (MFil.h, k)
-     - 14.39 to 20.89%
-     - 16.96 points
-   * - Metal5
-     - 35 to 60% (Mn.j, k)
-     - 19.95%
-     - 25 to 75% (MFil.h, k)
-     - 18.11 to 26.24%
-     - 15.05 points
-   * - TopMetal1
-     - 25 to 70% (TM1.c, d)
-     - 26.76%
-     - none
-     - 24.11 to 30.11%
-     - none
-   * - TopMetal2
-     - 25 to 70% (TM2.c, d)
-     - 0%
-     - none
-     - 0%
-     - 25.00 points
+The fill column is in points of the outline. Every layer but TopMetal2 meets
+the kit's minima over the block and in every window and is at least 1 point
+under its maxima, so a chip window that lies over the block needs no fill
+from the chip on those layers. Metal3 stays under the block's own target of
+36% (Metal fill in the plan gives the reason). Activ is 0.81 points over its
+minimum with no fill of its own. Sign-off's density configuration runs the
+kit's density deck on this GDS, and leaves only TM2.c open.
 
-The last column is what the chip must add over the block's area to bring the
-block up to the global minimum. Metal2 to Metal5 also miss the 25% window
-minimum. Metal2 and Metal4 miss it in all 15 windows, by 12.12 and 10.61
-points at the worst. Metal3 and Metal5 miss it in their sparsest windows
-(21.39% and 18.11%) and meet it in their densest (26.93% and 26.24%); the
-report gives only those two windows of each layer. So the chip's fill is needed
-over the block even if the rest of the chip is dense. Activ, GatPoly and
-TopMetal1 meet their rules, so these need nothing. No layer is over a
-maximum. TopMetal2 is the chip's own layer, and its straps and fill over the
-block must keep the rule TM2.bR given in Supplies.
+The abstract still marks Metal1 to TopMetal1 as obstructed over the whole
+outline, so a chip fill that works from the abstract adds nothing inside the
+block, as it must. The chip's own fill must stay outside the outline.
+TopMetal2 over the block is the chip's: its straps and fill there must meet
+TM2.c (at least 25% over the chip) and the rule TM2.bR given in Supplies,
+since the block draws none of it.
 
-The abstract marks Metal1 to TopMetal1 as obstructed over the whole outline,
-so a fill step that works from the abstract would leave the block unfilled.
-The chip's fill must be placed on the merged GDS, spaced to the block's own
-shapes. The hand-off
-parasitics contain no fill, so the block's timing with fill in place has not
-been checked.
-
-Sign-off did not check density. Its DRC of run r53 ran the kit's main and
-extra rule decks (862 rules) on the block's GDS without the density rules,
-which the block's sign-off configuration does not turn on, and its report
-notes that density was not checked. The SRAM macros are black boxes to that DRC,
-but their shapes are counted in the table above. The kit's density deck
-was run once by hand, outside sign-off, on the GDS of run r18 (release
-1.0) and not since. There it gave the same global figures and window minima as our script
-gave for that GDS. It flagged M1.j to M5.j, TM2.c and MFil.h on Metal2 to
-Metal5 (15, 14, 15 and 14 windows), and nothing else.
-The chip's DRC must run the density rules after the chip's fill.
+The parasitics and models of the block include its fill, as Netlist and
+parasitics says. A chip that times the block flat from the netlist must
+read the hand-off SPEF pair in the same way.
 
 Pins
 ----
