@@ -56,7 +56,7 @@ Every figure counts from the edge at the input of the ``sg13g2_buf_4`` that
 the constraints place in front of each input pin, clock pins included. The
 delay of that buffer is the pin arrival in the second table below.
 
-.. list-table:: Clock insertion delay, layout of run r53, own clock check
+.. list-table:: Clock insertion delay, layout of run r59, own clock check, fill-aware
    :header-rows: 1
    :widths: 14 16 26 26 18
 
@@ -67,27 +67,28 @@ delay of that buffer is the pin arrival in the second table below.
      - Mean
    * - ``core_clk``
      - slow_1p08V_125C
-     - 2.052 to 2.910 ns (13,637)
-     - 2.188 to 2.594 ns (2,369)
-     - 2.352 ns
+     - 2.052 to 2.927 ns (13,637)
+     - 2.197 to 2.605 ns (2,369)
+     - 2.361 ns
    * - ``ring_clk``
      - slow_1p08V_125C
-     - 0.983 to 1.276 ns (551)
-     - 1.051 to 1.146 ns (43)
-     - 1.078 ns
+     - 0.983 to 1.282 ns (551)
+     - 1.055 to 1.151 ns (43)
+     - 1.082 ns
    * - ``core_clk``
      - fast_1p32V_m40C
-     - 0.873 to 1.397 ns
-     - 0.938 to 1.240 ns
-     - 1.021 ns
+     - 0.873 to 1.405 ns
+     - 0.941 to 1.245 ns
+     - 1.024 ns
    * - ``ring_clk``
      - fast_1p32V_m40C
-     - 0.409 to 0.577 ns
-     - 0.442 to 0.504 ns
-     - 0.461 ns
+     - 0.409 to 0.580 ns
+     - 0.443 to 0.505 ns
+     - 0.462 ns
 
-Run r53 meets the limit. Its latest late arrival of ``core_clk`` at the
-slow corner is 2.910 ns, 90 ps under it.
+Run r59 meets the limit. Its latest late arrival of ``core_clk`` at the
+slow corner is 2.927 ns with the fill, 73 ps under it (2.910 ns without
+the fill in run r53).
 
 The chip's tree should clock the registers beside the block at the reference
 arrival that the port budgets count from (Port timing in the interface
@@ -181,13 +182,13 @@ VSS    190.08, 670.08, 1150.08, 1550.08, 2030.08
 
 The block's own static drop is limited to 2% of the 1.08 V supply per rail,
 21.6 mV, at 1.25 times its peak power, measured from these pins with ideal
-supplies there. On the layout of run r53 with the sustained workload, the
-own supply check measured 9.00 mV on VDD and 8.98 mV on VSS, and its worst
+supplies there. On the layout of run r59 with the sustained workload, the
+own supply check measured 8.98 mV on VDD and 8.96 mV on VSS, and its worst
 current density, on VSS at a TopVia1 cut under the strap of a north pin, was
 80% of half the LEF limit. The drop of the chip's grid up to the pins adds
 to the block's, so the chip gets what its own limit leaves after the
 block's 2%, and must budget with the block's limit rather than the measured
-figure. At 1.25 times the sustained power of r53 (73.5 mW at the typical
+figure. At 1.25 times the sustained power of r59 (73.5 mW at the typical
 corner) the block draws about 77 mA per rail, about 7.7 mA a pin when the
 ten pins of a net share it evenly.
 

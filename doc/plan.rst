@@ -763,7 +763,7 @@ TopMetal1   straps                6 um, one of each net every 80 um
 VDD and VSS each enter at five TopMetal1 taps on the north edge and five on
 the south edge. A tap is the end of one of the top straps, chosen evenly
 across the width (the integration notes give their positions). At
-1.25 times the sustained power of run r53 (73.5 mW at the typical corner,
+1.25 times the sustained power of run r59 (73.5 mW at the typical corner,
 from the sign-off's power check) each rail carries about 77 mA, or 7.7 mA
 a tap if the ten taps share it evenly. A 6 um TopMetal1 strap may carry 45 mA at
 half its LEF limit, so the taps and top straps are far from their limit, and
@@ -796,15 +796,15 @@ TopMetal1                    15 mA/um         7.5 mA/um
 ============================ ================ =================
 
 Vias are held to half of their LEF values in the same way. The measured
-figures are those of run r53, on its own layout with the release
-testbench's workload.
+figures are those of run r59, release 2.1's layout with its fill, on the
+release testbench's workload.
 
 =================================== ============== ============================= =============================
-Figure                              Limit          r53                           Measured by
+Figure                              Limit          r59                           Measured by
 =================================== ============== ============================= =============================
-static drop at peak power           17.28 mV       7.20 mV                       sign-off's drop analysis
-drop at 1.25 times peak, VDD        21.6 mV        9.00 mV at (2267.5, 158.8)    own supply check
-drop at 1.25 times peak, VSS        21.6 mV        8.98 mV at (2245.7, 155.0)    own supply check
+static drop at peak power           17.28 mV       7.18 mV                       sign-off's drop analysis
+drop at 1.25 times peak, VDD        21.6 mV        8.98 mV at (2258.2, 158.8)    own supply check
+drop at 1.25 times peak, VSS        21.6 mV        8.96 mV at (2256.5, 1387.3)   own supply check
 current density, VDD                half the LEF   69% of the limit, on Metal1   own supply check
                                                    at (2072.6, 1489.3)
 current density, VSS                half the LEF   80% of the limit, on a        own supply check
@@ -814,11 +814,12 @@ current density, VSS                half the LEF   80% of the limit, on a       
 
 The own supply check scales sign-off's drop analysis to 1.25 times the
 power and measures current density segment by segment. Positions are in um.
-In r53 the worst drop of both nets is at the south-east corner of the core,
-as in r05 (beside bank 3 in r29, beside bank 1 in r18), and not in the
-middle band as we first expected. The worst current density is on VSS at a
+In r59 the worst drop of VDD is at the south-east corner of the core, as in
+r05 and r53, and that of VSS at the east end of the upper bank group, as in
+r29 (beside bank 1 in r18), and not in the middle band as we first
+expected. The worst current density is on VSS at a
 single TopVia1 cut under the strap of a north tap, and on VDD in a Metal1
-rail near the north edge. The drop and current maps of r53 are kept with
+rail near the north edge. The drop and current maps of r59 are kept with
 the run records.
 
 Metal fill
