@@ -10,70 +10,85 @@ current frame back. It is one flat hard block in IHP SG13G2, timed at
 
 ![layout](runs/layout_small.png)
 
-The picture shows release 2.0's final layout from run r53: the eight line
+The picture shows release 2.1's final layout from run r59: the eight line
 store banks in four strips, the collocated and compressor macros along the
 south edge, the Metal5 and TopMetal1 straps, the supply taps and the 83
-spare cell clusters. `runs/r53_layout_grid.png` has it at full size.
+spare cell clusters. `runs/r59_layout_grid.png` has it at full size, and
+`runs/r59_metal2_density.png` shows Metal2's density with its fill.
 
-**Status: release 2.0, signed off and released.** Release 2.0 is a new database built
-from changed RTL on the kit's current cell library, revision 0.1.4, which
-every stage now reads. It keeps release 1.3's outline, pins and pin order,
-port budgets, macros, clocks and modes (`doc/release_notes.rst`). The RTL
-was frozen at commit e319aa8, and changed once after, with a stated reason
-(commit b192364). Run r53, `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit c6fcfef, finished by itself in 1 h 52 min with
-`SIGNOFF PASS` (30 groups), and every own check and view check passed.
-The release run on that build, `signoff run signoff/mvm.toml --release`
-(run r54), gave `SIGNOFF PASS` with the release bars and an empty pending
-list. What is closed and what is open is listed below. Releases
-1.0 to 1.3 are rebuilt from their own commits (Earlier releases, below).
+**Status: release 2.1, not signed off; one margin is 1.3 ps short.**
+Release 2.1 is release 2.0's RTL, netlist, floorplan, placement and routing
+with metal fill inside the outline (`doc/release_notes.rst`, Metal fill in
+the plan). Outline, pins and pin order, abstract, port budgets, clocks and
+modes are 2.0's. Run r59, `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit c67e4b1, finished by itself: sign-off gave `SIGNOFF PASS` (30 groups),
+the density configuration left only TopMetal2's minimum (TM2.c) open, and
+every own check and view check passed but one. The project's fill-aware
+timing reads slow-corner setup at +0.0487 ns on one path, against the
+releases' +0.050 ns margin (`make check-fill-timing`), so that check fails
+and the item stands in `signoff/pending` (`fill_aware_setup`). Wider
+keep-away corridors met the margin but took Metal3 under the kit's 35%
+(run r58). R60SENTENCE What is closed and what is open is listed below.
+Releases 1.0 to 2.0 are rebuilt from their own commits (Earlier releases,
+below).
+
+Sign-off's extractor does not read the fill in the DEF, so sign-off's own
+timing figures are fill-blind: on one routing, the filled and the unfilled
+database gave the same parasitics line for line and the same slack at every
+endpoint (`make fill-parasitics`, on the layout of r58's trial F). The
+timing targets below are therefore given twice, as sign-off reads them and
+as the project's fill-aware timing reads them, with the fill as VSS wires
+for late and the plain extraction for early analysis. The row
+`fill_blind_timing` in `signoff/pending` says so.
 
 ## Targets and results
 
-Figures are run r53's unless the row says otherwise. `runs/runs.rst` has
-every run.
+Figures are run r59's unless the row says otherwise. `runs/runs.rst` has
+every run. Where a row gives two timing figures, the first is sign-off's
+(fill-blind) and the second the project's fill-aware timing (`make
+check-fill-timing`, `make check-clock`).
 
 | Target (requirements) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
 | Sustained four-stream B-frame run, cycles per block | at most 128 | 122 | sign-off bench, `+test=workload` | yes |
 | Request to first response beat, no contention | at most 5 edges | 5 | sign-off bench, `+test=latency` | yes |
-| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | +0.0590 ns in func and mbist, +1.267 ns in shift | sign-off slack | yes |
-| Setup, typical and fast corners | 0 ns | +0.932 ns typical, +1.401 ns fast | sign-off slack | yes |
-| Hold, every mode and corner | 0 ns | +0.125 ns (fast corner) | sign-off slack | yes |
-| Static IR drop per rail at 1.25 times peak power | 21.6 mV | VDD 9.00 mV, VSS 8.98 mV | own supply check on r53's drop analysis (73.5 mW) | yes |
-| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | 80% of that half limit (VSS, a TopVia1 cut) | own supply check on r53's drop analysis | yes |
+| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | +0.0590 ns sign-off, +0.0487 ns fill-aware in func and mbist; +1.267 and +0.992 ns in shift | sign-off slack, own fill-aware timing | yes |
+| Setup, typical and fast corners | 0 ns | +0.932 and +1.401 ns sign-off; +0.919 and +1.379 ns fill-aware | sign-off slack, own fill-aware timing | yes |
+| Hold, every mode and corner | 0 ns | +0.125 ns sign-off, +0.119 ns fill-aware (fast corner) | sign-off slack, own fill-aware timing | yes |
+| Static IR drop per rail at 1.25 times peak power | 21.6 mV | VDD 8.98 mV, VSS 8.96 mV | own supply check on r59's drop analysis (73.5 mW) | yes |
+| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | 80% of that half limit (VSS, a TopVia1 cut) | own supply check on r59's drop analysis | yes |
 | Clock trunks at double width and spacing | every trunk level | 245 trunk nets ruled | own clock check | yes |
-| Clock insertion delay, slow corner | at most 3.0 ns | 2.910 ns (registers from 2.052 ns); 3.086 ns in r51 | own clock check | yes |
+| Clock insertion delay, slow corner | at most 3.0 ns | 2.927 ns fill-aware (registers from 2.052 ns); 2.910 ns fill-blind in r53 | own clock check, fill-aware | yes |
 | Hold buffers | under 8% of cell area | 1.82% | own clock check | yes |
-| Clock-pin slew, every corner | the SDC's limits | 55.3 ps worst | sign-off clocks | yes |
+| Clock-pin slew, every corner | the SDC's limits | 55.3 ps worst in sign-off; fill-aware, no clock net over its limit, worst 0.167 ns at an SRAM clock pin (slow) against 0.595 ns | sign-off clocks, own clock check | yes |
 | Slew, capacitance and fanout limits, a buffer at each switching port | Liberty and SDC, every port | none over, every port buffered | sign-off electrical | yes |
-| DRC (kit deck, with the extra rules) and LVS | no marker | clean, 0 markers | sign-off drc, lvs | yes |
+| DRC (kit deck) and LVS, with the fill | no marker | clean, 0 markers | sign-off drc, lvs | yes |
 | Memory BIST on all 12 macros, final netlist | pass | pass, March C-, no fail bit; with bank 3 stuck, done only with its result, 413 captures | own BIST and capture simulations | yes |
 | Scan shift through every chain, final netlist | 8 chains at most | 8 chains, 14,188 flops | own scan simulation | yes |
 | Coverage of lines and branches | 90% | 99.7% and 99.6%, by the design's own bench | sign-off coverage | yes |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (one by a hang), 20 of 20 in control (3 more equivalent), by the design's own bench | sign-off mutants | yes |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control, by the design's own bench | sign-off mutants | yes |
 | Cells | about 32,000 | 69,757 synthesized, 94,623 placed | synthesis, sign-off placement | no |
 
-Release 2.0's own targets, from its description (release notes):
+Release 2.1's own targets, from its description (release notes):
 
-| Target (release 2.0) | Limit | Measured | Source | Met |
+| Target (release 2.1) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| The kit's cell Liberty 0.1.4 at every stage and corner | every stage | every stage, slow, typical and fast | `make check-liberty` (fails on the platform's copy, `check-liberty-bad`) | yes, 19 stages |
-| Slow-corner setup margin | at least +0.050 ns | +0.0590 ns (-0.0884 ns in r48, before the response ports' change) | sign-off slack | yes |
-| BIST capture with a random extra cycle in each synchronizer | pass on 2.0, fail on 1.2 with `000` | passes on 2.0 at three seeds; fails 1.2's RTL with `000` at every seed | `make bench-capture`, `make bench-capture-1.2` | yes |
-| A core reset in mid-run and before the ring's load | a run ended without done, then a new start | both read `000` and never a pass, and the new start completes | `make bench-capture`, sign-off bench `+test=mbist` | yes |
-| BIST run time | done at ring edge 388 to 390 | 388 (389 to 390 with late synchronizers) | sign-off bench, `make bench-capture` | yes |
-| Stuck-bit runs in the design's own bench | at a release | part of `+test=mbist`, on the testbench's SRAM models | sign-off bench, `make sram-model` | yes |
-| Equivalence with release 1.2's RTL | only the intended registers differ | the listed 9,256 points of the BIST crossing, the fail bits and the port timing fix | `make equiv-1.2` (run r41) | yes |
-| Ring-clock spares beside the TAP, the ring node and the ring side of the BIST | within 100 um, 1 to 2% of cell area in every band | three ring-clock clusters, 3.6, 80.4 and 13.6 um from the TAP, the ring node and the ring side of the BIST; every band 1.56 to 1.76% | `make check-spares`, `check-spare-clocks` | yes |
-| `scan_en` at every scan enable pin, slow corner | at most 5 ns | 3.634 ns at the slow corner (2.482 typical, 1.801 fast) | views' scan-enable session, `make check-scan-enable` | yes |
-| Shift paths at `scan_in[7]`, `scan_out[7]` and the TAP's falling-edge register | met | setup +18.334 ns at `scan_in[7]` (hold +0.885 ns), +16.470 ns at `scan_out[7]`, +17.779 ns into the TAP's falling-edge register, at the slow corner | sign-off shift slack | yes |
-| Flat timing from the views against sign-off | within 5 ps or cause stated | within 0.1 ps at the slow corner and in shift setup; elsewhere up to 71.0 ps, inside the run's own half spread of the reference (stated cause) | `make flat-sta` | yes |
-| Chip-level slack against the block's own, every pin | at most 5 ps better; more than 30 ps worse with a cause | no pin better than the block (the closest 0.3 ps worse); outputs 0.3 to 187.6 ps worse, cause listed; every port that meets its budget meets it at the chip | `make chip-check`, `chip-check-signoff` | yes |
+| Kit density deck on the block's GDS | only TM2.c open | TM2.c alone open (862 rules and density, main and extra decks) | `make signoff-density` (`signoff/mvm_density.toml`) | yes |
+| Metal1 to Metal5 over the block | at least 36% | 44.20, 38.11, 35.62, 41.86, 40.77% | `make check-density` | no, Metal3 |
+| Metal1 to Metal5 in every 800 um window | at least 26% | 29.94% at the sparsest (Metal5) | `make check-density` | yes |
+| Every layer under its maxima | by 1 point | 45.40% at the densest window (Metal5, 75% limit), 44.20% global (Metal1, 60%) | `make check-density` | yes |
+| No TopMetal2 shape, fill on the fill datatype, none in a macro | none | none; fill only on datatype 22 of Metal1 to TopMetal1 | `make check-gds`, `check-density` | yes |
+| Slow-corner setup under fill-aware timing | at least +0.050 ns | +0.0487 ns on one path (next +0.0571 ns) | `make check-fill-timing` | no, 1.3 ps short |
+| Hold under fill-aware timing, every mode and corner | at least 0 | +0.119 ns | `make check-fill-timing` | yes |
+| Insertion delay and clock slew under fill-aware timing | 3.0 ns, the SDC's limits | 2.927 ns; no clock net over its slew limit at any corner or mode | `make check-clock` | yes |
+| Sign-off's extraction against the fill | shown | filled and unfilled give the same SPEF and slacks; the fill as ground adds 7.06% to signal and 10.75% to clock net capacitance at the slow corner | `make fill-parasitics` (r58's trial F layout) | yes |
+| The fill stage refuses a filled database; a metal-only change refills its layers alone | shown once | refused; Metal2 and Metal3 refilled, the other layers' fill unchanged | `make fill-refusal` (in `own-checks-bad`, on r59's build) | yes |
+| STATUS latency in ring edges | stated and checked exactly | 3 to 13 ring edges after the event (by the 5th alone); the bench fails one edge short | interface specification, `make bench-status-bad` | yes |
+| Power of 2.0 against 1.1 explained | by sign-off's figures | clock tree of `buf_8` and `buf_16` adds 6.92 of the 9.14 mW that the layout adds; the Liberty revision about 0.5 mW (runs r55 to r57) | release notes | yes |
+| Flat timing from the views against the fill-aware timing | within 5 ps or cause stated | within 5 ps or the stated cause in every mode and corner; the views read outputs from the reference's mean, up to 71.5 ps under the block at typ and fast | `make flat-sta` | yes |
+| Chip-level slack against the block's own, every pin | as release 2.0 | passed in every mode and corner, ideal and propagated clocks, against the block's fill-aware slack | `make chip-check`, `chip-check-signoff` | yes |
 | Read-back of the views in func, mbist and shift | every port timed | 1,632 ports timed and 54 listed in each of 9 sessions | `make readback` | yes |
-| SPEF and GDS checks | every check | SPEF exact on 3,141,803 capacitances a corner; GDS names, kit cells, pins, obstructions and XOR pass | `make check-spef`, `check-gds`, `gds-xor` | yes |
-| Outline | the locked `die_area_um2` goal | 2280 x 1520 um, unchanged | sign-off goals | yes |
-| CI | near 20 minutes | 17 min 0 s for commit 08dd1dc, beside the release run r54 | `.ci/run` rehearsal | yes |
+| CI | near 20 minutes | 17 min 34 s for commit c67e4b1, beside run r59 | `.ci/run` rehearsal | yes |
 
 The cells row is the one requirements target not met by design. The
 requirements estimated about 32,000 cells. At `LANES` = 2, the smallest lane
@@ -85,81 +100,71 @@ the estimate. `runs/r01_first_synthesis.rst` and the plan give the
 breakdown, and the plan says where release 2.0's extra cells went in the
 unchanged outline (2280 x 1520 um, the locked goal `die_area_um2`).
 
-Supply maps at 1.25 times run r53's power, with their scales:
-`runs/r53_VDD_drop.png`, `runs/r53_VSS_drop.png`, `runs/r53_VDD_current.png`,
-`runs/r53_VSS_current.png`.
+Supply maps at 1.25 times run r59's power, with their scales:
+`runs/r59_VDD_drop.png`, `runs/r59_VSS_drop.png`, `runs/r59_VDD_current.png`,
+`runs/r59_VSS_current.png`.
 
-## Closed in release 2.0
+## Closed in release 2.1
 
-- Every stage reads the kit's cell Liberty 0.1.4 at every corner, the tools
-  notes list the file each stage reads, and `make check-liberty` fails on the
-  platform's copy (`check-liberty-bad`).
-- The BIST status crosses as one synchronized level a run, and busy, done
-  and BIST_FAIL change on one ring edge. With a random extra cycle in every
-  synchronizer the capture run passes on 2.0's RTL and fails release 1.2's on
-  `000`. A core reset in mid-run or before the ring's load reads as a run
-  ended without done, and a new start completes (design review R12).
-- The stuck-bit runs are part of the design's own bench, on the testbench's
-  SRAM models (`make sram-model` holds them to the kit's), and the bench
-  checks that AW leads W. Release 1.3's mutants 22 (an inverted BIST write
-  enable) and 98 (W before AW) are now caught at a release, and 7 went with
-  the RTL it was drawn in. The macro models count BIST accesses in the cycle
-  before or after `A_BIST_EN` changes, which the specification rules out, so
-  run r48's mutant 99 (the BIST's wait before `A_BIST_EN` falls, cut short)
-  is caught too (run r53), and a fault entry keeps that change failing.
-- `md_resp_ready` and the other ready inputs reach no clock gate enable and
-  no data select, and the bank address path works out its grants side by
-  side (R14). Slow-corner setup is +0.0590 ns, `md_resp_ready` +0.080 ns.
-- The ECO repairs outputs as the chip times them, from the reference's mean,
-  so every output that meets its budget in sign-off meets it at the chip; and
-  the macro lead ahead of the register tree overshoots its target by 0.05 ns
-  at most, which brought the insertion delay from 3.086 ns (run r51) to
-  2.910 ns (runs r52, r53).
-- Every run of the design's bench passes with a random extra cycle in each
-  synchronizer (`make bench-jitter`), and fails with two or three.
-- Ring-clock spare clusters stand within 100 um of the TAP, the ring node and
-  the ring side of the BIST, with their flops in the ring chain (R13).
-- `scan_en` has a buffer tree of its own and reaches every scan enable pin
-  within 3.634 ns at the slow corner.
-- The specification review of release 2.0 and its findings R16 to R24, the
-  crossing audit, and two bench cases for R17 and R22
-  (`doc/design_review.rst`).
-- 2.0's RTL differs from 1.2's at exactly the listed registers (`make
-  equiv-1.2`, run r41).
-- The pins keep release 1.3's positions and order, and the hand-off views
-  and their checks carry over, with the read-back in all three modes.
-- HEAD builds and signs off 2.0 only, and CI runs 2.0's groups
-  (17 min 0 s for commit 08dd1dc, beside the release run r54).
+- The block is filled on Metal1 to Metal5 and TopMetal1 by a flow stage of
+  its own after the ECO round, with the project's own rules, and every layer
+  but TopMetal2 meets the kit's density minima over the block and in every
+  window (`make check-density`, run r59). The fill command places Metal1 and
+  TopMetal1; Metal2 to Metal5 are packed in bands, since the fill command
+  reached only 34.84% on Metal2 and 32.73% on Metal3.
+- Fill keeps away from the clock trunks and from the worst paths' nets,
+  which the stage chooses by slack under fill-aware timing (design review
+  R25, R26; `runs/r58_fill_trials.rst`).
+- Fill-aware timing, clock check, flat timing and the chip-level check read
+  the fill-aware SPEF for late and the fill-blind one for early analysis,
+  and the chip gets both SPEF sets. Sign-off's extraction was shown not to
+  read the fill (`make fill-parasitics`).
+- The density configuration of sign-off leaves only TM2.c open, and the GDS
+  holds no TopMetal2 shape.
+- The fill stage refuses a filled database, and a metal-only change clears
+  and refills only the layers that it routes (R28, `make fill-refusal`).
+- 2.0's power against 1.1's is explained by sign-off's figures (release
+  notes), and the plan's power grid section reads the current run.
+- The interface specification bounds the STATUS latency in ring edges, and
+  the bench checks that bound exactly, with and without late
+  synchronizers.
+- The review table's R24 row and the tools notes' Liberty row are current.
 
 ## Weaknesses and open items
 
-- The insertion delay has 90 ps of margin at the slow corner, and its latest
-  leaves moved by about 0.1 ns from one ECO to the next in run r52 (3.025 ns
-  with a smaller lead).
-- Slow-corner setup has 9 ps over the releases' +0.050 ns margin, on paths
-  between the request queues, and `md_resp_ready` has 80 ps.
+- Slow-corner setup under fill-aware timing is +0.0487 ns on one path, 1.3
+  ps under the releases' +0.050 ns margin (`fill_aware_setup` in
+  `signoff/pending`). Wider corridors met it only by taking Metal3 under
+  the kit's 35% (run r58).
+- Metal3 reaches 35.62% over the block, under the 36% target though over
+  the kit's 35%: its free channels are narrow, and the corridors that the
+  timing needs come off them (Metal fill in the plan).
+- Sign-off's own timing is fill-blind (`fill_blind_timing` in
+  `signoff/pending`); the fill-aware figures rest on the project's check,
+  which counts the fill as ground, a bound above floating fill.
+- The kit's two rule decks disagree on the fill's least width and spacing
+  (the KLayout deck's values 2.0 and 0.6 um, the Magic deck's 1.0 and
+  0.42 um, which the fill follows). The KLayout deck checks neither rule.
+- Activ is 0.81 points over its 35% minimum, with no fill of its own.
+- The insertion delay keeps 73 ps of margin under fill-aware timing (2.927 ns),
+  and its latest leaves moved by about 0.1 ns from one ECO to the next in
+  run r52.
 - The macro clock lead at the fast corner is about 0.38 ns, under the plan's
   0.48 ns; hold into the macros is met by hold cells instead.
 - The supply check judges a Via1 at one cut where the drop analysis puts the
-  array's Metal1 end outside its pad, about a third of the Via1 segments, so
-  it reads those vias pessimistically.
-- The specification bounds the STATUS latency in ring edges, with one extra
-  edge in every synchronizer, and the bench holds every run to those bounds
-  with and without late synchronizers. The bounds assume that four core
-  cycles fit in a ring period, and the R error event is still never timed
-  against STATUS reads (`tb/README.rst`).
+  array's Metal1 end outside its pad, so it reads those vias
+  pessimistically.
+- The STATUS bounds assume that four core cycles fit in a ring period, and
+  the R error event is still never timed against STATUS reads
+  (`tb/README.rst`).
 - CI builds no routed database. The layout, the whole sign-off and every
   own check and view check on it are left to `make signoff`.
-- Sign-off's DRC did not check density, and the GDS holds no metal or
-  active fill (`doc/integration.rst`).
 - Sign-off counts an output's budget from its reference register's late
   arrival for setup and early arrival for hold, which reads outputs easier
-  than a chip register at the reference; the models keep the chip's side,
-  and the flat timing of the views differs from sign-off by that amount at
-  every port (`scripts/flat_sta_causes.tsv`).
-- The kit's two SRAM GDS files share 13 subcell names with other contents
-  (the same shapes when flattened), so a chip that merges the 64x64 file
-  itself meets the names twice.
+  than a chip register at the reference; the models keep the chip's side
+  (`scripts/flat_sta_causes.tsv`).
+- The kit's two SRAM GDS files share 13 subcell names with other contents,
+  so a chip that merges the 64x64 file itself meets the names twice.
 
 ## Documents
 
@@ -170,7 +175,7 @@ Supply maps at 1.25 times run r53's power, with their scales:
 | `doc/units.rst` | the RTL's units and their boundaries |
 | `doc/integration.rst` | what the chip must provide, pin sides, hand-off views |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
-| `doc/release_notes.rst` | what releases 1.0 to 2.0 contain and their known limits |
+| `doc/release_notes.rst` | what releases 1.0 to 2.1 contain and their known limits |
 | `runs/runs.rst` | the run table and a record of each run that decided something |
 | `tools/README.rst` | the team tools, their versions and which step each runs |
 
@@ -185,6 +190,7 @@ Each release is rebuilt from its own commit in a worktree of its own, where
 | 1.1 | a94c05c | the layout of 1.1, its sign-off and own checks |
 | 1.2 | d7e6e5a | the layout of 1.1, then the metal-only ECO of 1.2 on it, and both sign-offs with their own checks |
 | 1.3 | fd839a3 | as 1.2, with the hand-off views of 1.3 and their checks on the ECO's database |
+| 2.0 | c6fcfef | the layout of 2.0 on the kit's cell Liberty 0.1.4, its sign-off, own checks and view checks |
 
 For example, release 1.3 is rebuilt with
 
@@ -208,7 +214,7 @@ a link to a cache folder.
 |---|---|
 | `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design, bench, coverage and mutants groups, the flow through global placement with the floorplan, scan and Liberty checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the register comparison with release 1.2, the testbench's SRAM models against the kit's, the BIST capture benches with late synchronizers on 2.0's RTL and on 1.2's, where it must fail, every run of the bench with late synchronizers, the STATUS latency bounds one edge short, where it must fail, and the bad cases of the own and view checks |
 | `make grt` | synthesis, floorplan, placement and global route |
-| `make handoff` | clock tree, routing, finishing, the ECO round and the hand-off views under `build/handoff` |
+| `make handoff` | clock tree, routing, finishing, the ECO round, the fill stage and the hand-off views under `build/handoff` |
 | `make readback` | reads the hand-off views back as the chip would, one corner and mode a session |
 | `make reader-check` | the builder RTL against its netlist as the mutant check reads it |
 | `make bench-capture`, `make bench-capture-1.2` | the BIST capture and reset runs with a random extra cycle in each synchronizer, on 2.0's RTL and on release 1.2's (which must fail with `000`) |
@@ -224,6 +230,8 @@ a link to a cache folder.
 | `make flat-sta`, `make port-timing` | flat timing of the views against sign-off, and the block's own slack at every port |
 | `make check-gds`, `make gds-xor`, `make check-spef` | the hand-off GDS against the kit and the abstract, its layers against the back-end GDS, and the SPEF's units and scaling |
 | `make view-checks` | the checks of the hand-off views in `build/handoff` against the final layout and sign-off's reports (after a sign-off run) |
-| `make signoff` | everything above from a clean checkout, then the sign-off, the project's own checks and the view checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make check-fill-timing`, `make fill-parasitics`, `make fill-refusal`, `make fill-reach` | fill-aware timing in every mode and corner, sign-off on the filled and unfilled layout, the fill stage's refusal and a refill of two layers, the area that fill can reach |
+| `make check-density`, `make density-map`, `make signoff-density` | the layer densities against the kit's minima and maxima, a Metal2 density map, and sign-off's density configuration |
+| `make signoff` | everything above from a clean checkout, then the sign-off, the density sign-off, the project's own checks and the view checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 The test command is `make ci`.
