@@ -8,7 +8,8 @@ Release 2.1 is release 2.0's RTL, netlist, floorplan, placement and routing
 with metal fill inside the outline. Nothing at the pins changes: outline,
 pins and pin order, abstract, port budgets, clocks and modes are 2.0's.
 Run r59 built it from a clean checkout of commit c67e4b1 with ``make signoff
-SIGNOFF_FLAGS=--record`` (``runs/r59_signoff.rst``).
+SIGNOFF_FLAGS=--record`` (``runs/r59_signoff.rst``). The release run on
+that build (run r60) gave ``SIGNOFF PASS`` with the release bars.
 
 What is new:
 

@@ -100,7 +100,15 @@ TopMetal1 unchanged, shape for shape:
     fill clear: 197369 shapes deleted on Metal2, Metal3
     fill comparison PASS: Metal1, Metal4, Metal5, TopMetal1 hold the same fill
 
+Run r60 is the release run on r59's build, ``signoff run
+signoff/mvm.toml --release --out`` a folder of its own, from 20:33 to 21:33,
+beside the density sign-off and the own checks:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvm: 31 passed; not applicable: frozen, rebuilt, levels
+
 Not run in r59: ``make fill-parasitics``, whose comparison of sign-off on
 the filled and the unfilled layout was made on the layout of run r58's
-trial F (the same routing, other fill), and the release run, which is run
-r60.
+trial F (the same routing, other fill).

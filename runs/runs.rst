@@ -63,6 +63,7 @@ r56   power group, 1.1, 0.1.4   a94c05c [7]_   n/a     n/a      n/a     n/a     
 r57   power group, r53, 0.1.3   c6fcfef [7]_   n/a     n/a      n/a     n/a              n/a       1,696,277
 r58   fill trials on r53        c67e4b1 [8]_   +0.048  n/a      n/a     n/a              n/a       1,696,277
 r59   make signoff, clean       c67e4b1        +0.059  0        +0.125  n/a              0         1,696,277
+r60   release sign-off          c67e4b1        +0.059  0        +0.125  n/a              0         1,696,277
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -160,7 +161,8 @@ revisions (release notes, Power of 2.0 against 1.1). r58 tried the fill
 stage on r53's finished database (``r58_fill_trials``). r59 is release
 2.1's ``make signoff`` from a clean checkout (``r59_signoff``); its row gives
 sign-off's fill-blind figures, and its fill-aware slow-corner setup is
-+0.0487 ns and hold +0.1188 ns.
++0.0487 ns and hold +0.1188 ns. r60 is the release run on r59's build,
+which passed (31 groups).
 
 Records
 -------

@@ -28,7 +28,9 @@ timing reads slow-corner setup at +0.0487 ns on one path, against the
 releases' +0.050 ns margin (`make check-fill-timing`), so that check fails
 and the item stands in `signoff/pending` (`fill_aware_setup`). Wider
 keep-away corridors met the margin but took Metal3 under the kit's 35%
-(run r58). R60SENTENCE What is closed and what is open is listed below.
+(run r58). The release run on r59's build, `signoff run signoff/mvm.toml
+--release` (run r60), gave `SIGNOFF PASS` with the release bars (31
+groups, the record within 2% of r59's). What is closed and what is open is listed below.
 Releases 1.0 to 2.0 are rebuilt from their own commits (Earlier releases,
 below).
 
