@@ -314,6 +314,7 @@ module mvm #(
   mvm_builder #(.LANES(LANES)) u_builder (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
+    .test_mode   (test_mode),
     .build_start (build_start),
     .build_x     (build_x),
     .build_y     (build_y),

@@ -9,6 +9,7 @@ module mvm_builder #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // build
   input  logic         build_start,
