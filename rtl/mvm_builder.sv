@@ -609,6 +609,7 @@ module mvm_builder #(
   mvm_builder_complete complete (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .start          (build_start),
     .refs           (refs),
     .nref0          (act_nref0),

@@ -8,6 +8,7 @@
 module mvm_builder_complete (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_mode,
   input  logic           start,
 
   // configuration and neighbours
