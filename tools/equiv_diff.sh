@@ -1,12 +1,18 @@
 #!/usr/bin/env bash
 # Register-by-register comparison of two netlists of mvm, and the points that
-# differ: tools/equiv_diff.sh WORK GOLDEN CANDIDATE POINTS
+# differ: tools/equiv_diff.sh [--gates-as-enables] WORK GOLDEN CANDIDATE POINTS
 # POINTS gets one line a point: "differs NAME" for a register (its next-state
 # input) or an output that differs, "removed NAME" and "added NAME" for a
 # register or clock gate of one netlist alone. The script fails when eqcheck
 # gives no verdict or leaves a point undecided; a difference alone is no
-# failure, since the caller judges the list.
+# failure, since the caller judges the list. With --gates-as-enables, every
+# kit clock gate counts as the load enable of the registers behind it.
 set -euo pipefail
+gates_as_enables=false
+if [ "$1" = --gates-as-enables ]; then
+  gates_as_enables=true
+  shift
+fi
 work=$(realpath -m "$1")
 golden=$2
 candidate=$3
@@ -54,6 +60,7 @@ with open(one_sided, "w") as out:
         for name in sorted(registers | clock_gates):
             out.write(f"{word} {name}\n")
 print(f"registers: {len(paired)} paired, {len(only[0])} removed, {len(only[1])} added")
+print(f"clock gates: {len(gates[0] - gates[1])} removed, {len(gates[1] - gates[0])} added")
 
 for text, path in zip(texts, targets):
     def replace(match):
@@ -78,8 +85,6 @@ liberty_files: [${lib_list%, }]
 registers: paired
 clock: ['core_clk', 'ring_clk']
 control_rule: off
-constants: {scan_en: 0}
-search: points
 report_json: 'report.json'
 log_file: 'equiv.log'
 budget_wall_s: 1800
@@ -88,15 +93,33 @@ JOB
 
 # With search: points, eqcheck decides every compare point under the name pairs
 # and ends with exit 2 and reason points-left when some differ. That list counts
-# only when no point is left undecided.
+# only when no point is left undecided. A register behind a clock gate pairs
+# with one that loads on an enable only when eqcheck reads every kit gate as
+# its registers' enable, which does not go with search: points, so there a
+# difference ends the run with exit 1 and the points found so far. test_mode
+# is held at 0 there because an open test enable clocks the gated registers
+# on every cycle, as scan capture needs.
+if $gates_as_enables; then
+  cat >> "$work/job.yaml" <<JOB
+constants: {scan_en: 0, test_mode: 0}
+clock_gates: as_enables
+max_reported_differences: 100000
+JOB
+else
+  cat >> "$work/job.yaml" <<JOB
+constants: {scan_en: 0}
+search: points
+JOB
+fi
+
 cd "$work"
 printf 'liberty: %s\n' "${libs[0]}" > run.log
 status=0
 eqcheck --config job.yaml >> run.log 2>&1 || status=$?
 grep -m1 'Verdict:' equiv.log | sed 's/.*Verdict: //'
-case $status in
-  0) : > differs.txt ;;
-  2) python3 - report.json differs.txt <<'PYTHON' || { echo "equivalence left points undecided, see $work/equiv.log"; exit 1; }
+case $gates_as_enables:$status in
+  *:0) : > differs.txt ;;
+  false:2) python3 - report.json differs.txt <<'PYTHON' || { echo "equivalence left points undecided, see $work/equiv.log"; exit 1; }
 import json, re, sys
 report = json.load(open(sys.argv[1]))
 reasons = [reason for reason in report["reasons"] if reason["code"] == "points-left"]
@@ -106,6 +129,18 @@ if len(reasons) != 1 or not re.search(r"\b0 are not decided", reasons[0]["detail
 with open(sys.argv[2], "w") as out:
     for point in reasons[0]["objects"]:
         out.write(re.sub(r":data$", "", point) + "\n")
+PYTHON
+  ;;
+  true:1) python3 - report.json differs.txt <<'PYTHON' || { echo "equivalence found no differing point to name, see $work/equiv.log"; exit 1; }
+import json, re, sys
+comparison = json.load(open(sys.argv[1]))["comparison"]
+if not comparison["differences"]:
+    sys.exit(1)
+if comparison["differences_truncated"]:
+    print(f"only the first {len(comparison['differences'])} of the differing points are listed")
+with open(sys.argv[2], "w") as out:
+    for point in comparison["differences"]:
+        out.write("differs " + re.sub(r":data$", "", point["golden"]) + "\n")
 PYTHON
   ;;
   *) echo "equivalence gave no verdict (exit $status), see $work/equiv.log"; exit 1 ;;

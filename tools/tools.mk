@@ -26,6 +26,8 @@ SIM_VERILATE = $(SIM) verilate --poppy-as-verilator
 EQUIV = eqcheck
 EQUIV_JOB = tools/equiv_job.sh
 EQUIV_DIFF = tools/equiv_diff.sh
+# the same, with each clock gate read as the load enable of its registers
+EQUIV_GATED_DIFF = $(EQUIV_DIFF) --gates-as-enables
 
 # open tools
 OPENROAD = openroad -no_splash -exit
