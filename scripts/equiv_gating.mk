@@ -1,8 +1,8 @@
 # Release 2.2 against release 2.1, register by register, with clock gates as load enables
 
 # Both releases are synthesized alike, so a register group that moved behind a
-# clock gate keeps its names and pairs with its 2.1 self. The trial case is
-# release 2.1's RTL with a patch.
+# clock gate keeps its names and pairs with its 2.1 self. The trial and faulty
+# cases are release 2.1's RTL with a patch.
 GATING_OLD_COMMIT := cc586bc
 GATING_OLD_DIR := $(BUILD)/equiv_2.1
 GATING_OLD_NETLIST := $(GATING_OLD_DIR)/synth/mvm.v
@@ -13,7 +13,7 @@ GATING_CANDIDATE ?= $(NETLIST)
 GATING_WORK ?= $(BUILD)/equiv_2.1_current
 GATING_LIST ?= tests/cases/equiv_release/one_sided_2.2.txt
 
-.PHONY: equiv-2.1 equiv-2.1-list equiv-2.1-trial
+.PHONY: equiv-2.1 equiv-2.1-list equiv-2.1-trial equiv-2.1-bad
 
 # Release 2.1's RTL in folder $(1), with patch $(2) if given, synthesized there
 define synthesize-2.1
@@ -66,3 +66,18 @@ equiv-2.1-list: $(GATING_WORK)/points.txt
 equiv-2.1-trial: $(BUILD)/equiv_2.1_col_fetch_gated/synth/mvm.v
 	$(MAKE) --no-print-directory equiv-2.1 GATING_CANDIDATE=$< \
 		GATING_WORK=$(BUILD)/equiv_2.1_col_fetch_gated GATING_LIST=$(GATING_CASES)/col_fetch_gated.txt
+
+# The comparison must fail on a gate that lost its clear term, at exactly the
+# registers behind that gate
+GATING_BAD_WORK := $(BUILD)/equiv_2.1_col_fetch_no_clear
+equiv-2.1-bad: $(GATING_BAD_WORK)/synth/mvm.v
+	@if $(MAKE) --no-print-directory equiv-2.1 GATING_CANDIDATE=$< GATING_WORK=$(GATING_BAD_WORK) \
+			GATING_LIST=$(GATING_CASES)/col_fetch_gated.txt > $(GATING_BAD_WORK)/check.log 2>&1; then \
+		echo "equiv-2.1 passed a gate without its clear term"; exit 1; \
+	fi
+	@grep '^differs ' $(GATING_BAD_WORK)/points.txt | diff $(GATING_CASES)/col_fetch_no_clear.txt - \
+		> $(GATING_BAD_WORK)/differs.diff || { \
+		tail -20 $(GATING_BAD_WORK)/check.log; cat $(GATING_BAD_WORK)/differs.diff; \
+		echo "equiv-2.1 did not fail at the registers of the gate without its clear term"; exit 1; }
+	@grep '^differs from release 2.1: ' $(GATING_BAD_WORK)/check.log
+	@echo "equiv-2.1 failed the gate without its clear term at its $$(wc -l < $(GATING_CASES)/col_fetch_no_clear.txt) registers, as it must"
