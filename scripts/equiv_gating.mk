@@ -67,17 +67,20 @@ equiv-2.1-trial: $(BUILD)/equiv_2.1_col_fetch_gated/synth/mvm.v
 	$(MAKE) --no-print-directory equiv-2.1 GATING_CANDIDATE=$< \
 		GATING_WORK=$(BUILD)/equiv_2.1_col_fetch_gated GATING_LIST=$(GATING_CASES)/col_fetch_gated.txt
 
-# The comparison must fail on a gate that lost its clear term, at exactly the
-# registers behind that gate
-GATING_BAD_WORK := $(BUILD)/equiv_2.1_col_fetch_no_clear
-equiv-2.1-bad: $(GATING_BAD_WORK)/synth/mvm.v
-	@if $(MAKE) --no-print-directory equiv-2.1 GATING_CANDIDATE=$< GATING_WORK=$(GATING_BAD_WORK) \
-			GATING_LIST=$(GATING_CASES)/col_fetch_gated.txt > $(GATING_BAD_WORK)/check.log 2>&1; then \
-		echo "equiv-2.1 passed a gate without its clear term"; exit 1; \
+# The comparison must fail on a faulty gate at exactly the registers behind it:
+# the row gate without its frame-start clear, and the address gate shut on the
+# fourth burst of a row
+GATING_BAD_CASES := col_fetch_no_clear col_fetch_short_load
+equiv-2.1-bad: $(addprefix equiv-2.1-bad-,$(GATING_BAD_CASES))
+
+equiv-2.1-bad-%: $(BUILD)/equiv_2.1_%/synth/mvm.v $(GATING_CASES)/%.txt
+	@if $(MAKE) --no-print-directory equiv-2.1 GATING_CANDIDATE=$< GATING_WORK=$(BUILD)/equiv_2.1_$* \
+			GATING_LIST=$(GATING_CASES)/col_fetch_gated.txt > $(BUILD)/equiv_2.1_$*/check.log 2>&1; then \
+		echo "equiv-2.1 passed $*"; exit 1; \
 	fi
-	@grep '^differs ' $(GATING_BAD_WORK)/points.txt | diff $(GATING_CASES)/col_fetch_no_clear.txt - \
-		> $(GATING_BAD_WORK)/differs.diff || { \
-		tail -20 $(GATING_BAD_WORK)/check.log; cat $(GATING_BAD_WORK)/differs.diff; \
-		echo "equiv-2.1 did not fail at the registers of the gate without its clear term"; exit 1; }
-	@grep '^differs from release 2.1: ' $(GATING_BAD_WORK)/check.log
-	@echo "equiv-2.1 failed the gate without its clear term at its $$(wc -l < $(GATING_CASES)/col_fetch_no_clear.txt) registers, as it must"
+	@grep '^differs ' $(BUILD)/equiv_2.1_$*/points.txt | diff $(GATING_CASES)/$*.txt - \
+		> $(BUILD)/equiv_2.1_$*/differs.diff || { \
+		tail -20 $(BUILD)/equiv_2.1_$*/check.log; cat $(BUILD)/equiv_2.1_$*/differs.diff; \
+		echo "equiv-2.1 did not fail $* at the registers listed in $(GATING_CASES)/$*.txt"; exit 1; }
+	@grep -m3 '^differs from release 2.1: ' $(BUILD)/equiv_2.1_$*/check.log
+	@echo "equiv-2.1 failed $* at its $$(wc -l < $(GATING_CASES)/$*.txt) registers, as it must"
