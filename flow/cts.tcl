@@ -107,6 +107,55 @@ foreach clock_port {core_clk ring_clk} {
 
 retap_gates $::split_gate_names $leaf_fanout 0.1 1
 
+# Leaf buffers
+# A leaf drives at most eight clock pins, and a buf_4 drives them with about
+# 0.19 ns of slew at the slow corner where a buf_8 gave 0.16 ns, for half the
+# energy an edge. The register tree arrives about 0.09 ns later for it, which the
+# lead cells below take back. A leaf whose pins would see more slew than the
+# bound keeps its strong cell.
+set leaf_cell sg13g2_buf_4
+set leaf_slew_most 0.20
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    set sinks_only 1
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {![$master isSequential] && [$master getName] ne $clock_gate_cell} {
+            set sinks_only 0
+        }
+    }
+    if {$driver ne "NULL" && $sinks_only && [[$driver getMaster] getName] in $clock_buffer_cells} {
+        lappend leaves [list $driver [[$driver getMaster] getName] $net]
+    }
+}
+foreach leaf $leaves {
+    [lindex $leaf 0] swapMaster [[ord::get_db] findMaster $leaf_cell]
+}
+estimate_parasitics -placement
+set kept 0
+foreach leaf $leaves {
+    lassign $leaf driver master net
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$worst > $leaf_slew_most} {
+        $driver swapMaster [[ord::get_db] findMaster $master]
+        incr kept
+    }
+}
+estimate_parasitics -placement
+puts "cts: [expr {[llength $leaves] - $kept}] of [llength $leaves] leaves take $leaf_cell, $kept keep their cell for slew"
+
 # Macro branch from the clock port
 set port_net [[$block findBTerm core_clk] getNet]
 set branch_net [odb::dbNet_create $block macro_clk]
