@@ -188,6 +188,7 @@ include scripts/liberty_checks.mk
 include scripts/layout_checks.mk
 include tb/bench.mk
 include scripts/equiv_release.mk
+include scripts/power_budget.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv
