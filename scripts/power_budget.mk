@@ -8,7 +8,7 @@ ACCESS_WINDOW ?=
 SRAM_TYP_LIBS = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
 	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 
-.PHONY: macro-access macro-access-bad power-budget power-budget-bad
+.PHONY: macro-access macro-access-bad power-trace power-budget power-budget-bad
 
 $(ACCESS_DIR)/obj/bench: $(RTL) $(BENCH_FILES) $(SRAM_MODELS) tests/macro_access/mvm_macro_access.sv
 	mkdir -p $(ACCESS_DIR)
@@ -35,3 +35,11 @@ macro-access-bad:
 	done; \
 	if [ -n "$$missed" ]; then echo "macro-access took a bad count:$$missed"; exit 1; fi; \
 	echo "macro-access refused every bad count, as it must"
+
+# One scan flop and one line store macro in the timer, with the activity that
+# sign-off's power check sets
+power-trace:
+	mkdir -p $(BUILD)
+	sta -no_splash -exit scripts/power_trace.tcl > $(BUILD)/power_trace.log 2>&1 || { tail -5 $(BUILD)/power_trace.log; exit 1; }
+	@grep -q "480 write edges" $(BUILD)/power_trace.log || { tail -5 $(BUILD)/power_trace.log; exit 1; }
+	@grep -E "^(flop|macro|  )" $(BUILD)/power_trace.log
