@@ -54,6 +54,16 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x6
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/mvm_tb_sram_array.sv", "tb/mvm_tb_sram_256x32.sv"]
 
+# Power of each macro's enabled clock edges, averaged over the masters'
+# instances (make macro-access on the workload, over the power check's whole
+# run), added to the check's own figure for their other pins. The check gives
+# an edge only the clock's toggle rate times the probability of its enables.
+# The 256x32 figure is shared by the collocated macros (0.187 mW each) and the
+# staging macros (0.060 mW each).
+[power]
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.0901
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.1238
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
