@@ -43,3 +43,27 @@ power-trace:
 	sta -no_splash -exit scripts/power_trace.tcl > $(BUILD)/power_trace.log 2>&1 || { tail -5 $(BUILD)/power_trace.log; exit 1; }
 	@grep -q "480 write edges" $(BUILD)/power_trace.log || { tail -5 $(BUILD)/power_trace.log; exit 1; }
 	@grep -E "^(flop|macro|  )" $(BUILD)/power_trace.log
+
+# The budget tables of one sign-off folder, and a before-and-after table when
+# POWER_BEFORE names the earlier one
+POWER_FOLDER ?= $(BUILD)/signoff/mvm
+POWER_RUN ?= $(POWER_FOLDER)
+POWER_BEFORE ?=
+
+power-budget: $(ACCESS_LOG)
+	$(PYTHON) scripts/power_budget.py --run $(POWER_RUN) $(POWER_FOLDER) $(ACCESS_LOG)
+	$(if $(POWER_BEFORE),$(PYTHON) scripts/power_budget.py --before $(POWER_BEFORE) $(POWER_FOLDER))
+
+# A folder whose power check left no activity, and one whose table has no
+# total column, must both be refused
+power-budget-bad:
+	@missed=""; \
+	for case in tests/cases/power_budget/*/; do \
+		if $(PYTHON) scripts/power_budget.py $$case > $(BUILD)/power_budget_bad.log 2>&1; then \
+			missed="$$missed $$case"; \
+		else \
+			tail -1 $(BUILD)/power_budget_bad.log; \
+		fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "power-budget took a bad folder:$$missed"; exit 1; fi; \
+	echo "power-budget refused every bad folder, as it must"
