@@ -159,6 +159,8 @@ def gate_group(name):
 def register_group(name):
     if name.startswith("spare_"):
         return "spare flops"
+    if name.startswith(("u_core_reset.", "u_ring_reset.")):
+        return "reset synchronizers"
     path = name.split(".")[:-1]
     return INDEX.sub("[*]", ".".join(path[:3])) if path else "(top)"
 
@@ -293,7 +295,7 @@ def main():
         shared += own + leaves + macros
         rows.append([unit, count, milliwatts(own), milliwatts(leaves), milliwatts(macros), milliwatts(own + leaves + macros)])
     rows.append(["upper clock tree, logic and buffers", "", "", "", "", milliwatts(total - shared)])
-    rows.append(["total", sum(row[1] for row in rows[:-1]), "", "", "", milliwatts(total)])
+    rows.append(["total", "", "", "", "", milliwatts(total)])
     print("Power by unit\n")
     print(table(["Unit", "Flops", "Flops and gates mW", "Leaf buffers mW", "Macros mW", "Total mW"], rows,
                 f"(sign-off's power check, {run}; a leaf buffer is shared out over the units of the sinks it drives)"))
@@ -307,7 +309,7 @@ def main():
         entry[1] += activity[f"{name}.CLK"][0] / full_rate
         entry[2] += min(1.0, activity.get(f"{name}.Q", (0.0, 0.0))[0] / (full_rate / 2))
         entry[3] += power[name][1]
-    small = [key for key, entry in groups.items() if sum(entry[0].values()) < 20]
+    small = [key for key, entry in groups.items() if sum(entry[0].values()) < 20 and key.startswith("u_")]
     for key in small:
         unit = key.split(".")[0]
         merged = groups[f"other groups of {unit}"]
