@@ -153,7 +153,7 @@ def clock_tree(instances, outputs):
 
 
 def gate_group(name):
-    return INDEX.sub("[*]", re.sub(r"\.u_cell(_copy\d+)?$", "", name))
+    return INDEX.sub("[n]", re.sub(r"\.u_cell(_copy\d+)?$", "", name))
 
 
 def register_group(name):
@@ -162,7 +162,7 @@ def register_group(name):
     if name.startswith(("u_core_reset.", "u_ring_reset.")):
         return "reset synchronizers"
     path = name.split(".")[:-1]
-    return INDEX.sub("[*]", ".".join(path[:3])) if path else "(top)"
+    return INDEX.sub("[n]", ".".join(path[:3])) if path else "(top)"
 
 
 def unit_of(name):
