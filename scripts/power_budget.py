@@ -346,6 +346,18 @@ def main():
     print(table(["Level", "Cells", "Cell types", "Internal mW", "Switching mW", "Power mW"], rows,
                 f"(sign-off's power check, {run}; level 1 is driven by the {CLOCK_PORT} port, clock gates are counted at their level)"))
 
+    leaf_cells = set()
+    for name in level:
+        cell, pins = instances[name]
+        if not cell.startswith(GATE) and any(pins[out] in sink_net for out in outputs.get(cell, ()) if out in pins):
+            leaf_cells.add(name)
+    upper = [name for name in level if name not in leaf_cells and not instances[name][0].startswith(GATE)]
+    gates = [name for name in level if instances[name][0].startswith(GATE)]
+    print(f"Leaf buffers, which drive flops or macros: {len(leaf_cells)} cells, "
+          f"{sum(power.get(name, ('', 0.0))[1] for name in leaf_cells):.3f} mW. Buffers above them: {len(upper)} cells, "
+          f"{sum(power.get(name, ('', 0.0))[1] for name in upper):.3f} mW. Clock gates: {len(gates)} cells, "
+          f"{sum(power.get(name, ('', 0.0))[1] for name in gates):.3f} mW.\n")
+
     # Clock tree by gate branch
     branches = defaultdict(lambda: [set(), 0, 0.0, 0, 0.0, 0.0])
     for name in level:
