@@ -822,6 +822,297 @@ single TopVia1 cut under the strap of a north tap, and on VDD in a Metal1
 rail near the north edge. The drop and current maps of r59 are kept with
 the run records.
 
+Power budget
+------------
+
+Release 2.1 draws 73.51 mW on the sustained workload in sign-off's power
+check (run r59). The check runs the testbench's ``workload`` run on the
+final netlist and annotates every pin with the toggle rate and static
+probability that the run gave it, over the whole run (944.588 us, 125,643
+core cycles, as the sign-off configuration sets no window). It reads the
+typical corner with extracted parasitics and defines no clock, so a clock
+pin takes its own annotated activity like any other pin. A free-running
+core clock pin reads 2.66028e8 toggles a second. The tables of this section
+are printed by ``make power-budget`` (``scripts/power_budget.py``) from a
+sign-off folder, here r59's, and the same command with ``POWER_BEFORE``
+prints the before-and-after table of a later release.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+We share each leaf buffer out over the units of the flops and macros that
+it drives. The rest of the tree, the logic, the repair, hold and port
+buffers and the spare cells are not split by unit.
+
+=================================== ===== ================== =============== ========= ========
+Unit                                Flops Flops and gates mW Leaf buffers mW Macros mW Total mW
+=================================== ===== ================== =============== ========= ========
+crossbar and line store             6901  16.584             6.959           0.043     23.586
+candidate builder                   3582  18.256             7.888           0.000     26.145
+collocated fetch                    458   2.248              0.987           0.012     3.247
+collocated compressor               450   2.230              0.972           0.008     3.210
+control, ring and BIST              2627  0.882              0.125           0.000     1.007
+upper clock tree, logic and buffers                                                    16.315
+total                                                                                  73.510
+=================================== ===== ================== =============== ========= ========
+
+Flops and their clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The check counts a stopped clock pin as stopped. The 2,030 configuration
+capture flops (``u_control.u_capture``) have their clock pins annotated at
+2117 or 8469 toggles a second and draw 3.8 nW each, most of it leakage, and
+the 2,313 response queue flops whose gates never open on the workload draw
+0.09 uW each. Only the flops on the free-running core clock draw full clock
+power.
+
+=================================== ====== ========= =========
+Clock pin (r59)                     Flops  Power mW  Each uW
+=================================== ====== ========= =========
+core clock, free-running            7,447  37.74     5.07
+core clock, gated, capture flops    2,030  0.008     0.004
+core clock, gated, other            1,847  2.41      1.31
+core clock, gated, never opened     2,313  0.20      0.087
+ring clock, 20 MHz                  551    0.50      0.91
+=================================== ====== ========= =========
+
+The free-running group holds 160 spare flops, which draw 0.93 mW. Across
+all 13,637 core flops the 40.78 mW of flops averages 22.3 fJ a flop and
+cycle, which only looks like the clock-pin energy of a flop clocked on every
+cycle.
+
+A free-running ``sg13g2_sdfrbpq_1`` takes 5.07 uW on average, 37.7 fJ of
+internal energy per cycle. ``make power-trace`` (``scripts/power_trace.tcl``)
+puts one flop in the timer with the kit's typical Liberty and no clock, as
+the check does, and sets the activity of its pins.
+
+=============================================== ===================
+Case (``make power-trace``, CLK slew 0.1 ns)    Internal energy per
+                                                core cycle
+=============================================== ===================
+free-running, D and Q held at 1                 42.58 fJ
+free-running, D at 1 and Q at 0                 21.18 fJ
+free-running, D and Q at 0.5                    31.73 fJ
+free-running, Q changing on 1 in 10 cycles      38.24 fJ
+capture flop, CLK at 8469 toggles a second      0.0002 uW in all
+stopped clock                                   0
+=============================================== ===================
+
+The CLK pin of the scan flop has seven internal power groups with a
+``when`` condition and one without. With ``SCE`` low, the conditions that
+can hold are ``D & RESET_B & !SCE & Q`` and ``!D & RESET_B & !SCE & !Q``,
+and each gives about 10.8 fJ a rising and 11.0 fJ a falling edge at small
+slew. The check weights each group by the probability of its condition,
+taken from the static probabilities of its pins as if they were
+independent, and adds the group without a condition at full weight. So a
+quiet flop whose D and Q agree pays both groups, 43 fJ a cycle, a flop
+whose D and Q sit at 0.5 pays one and a half, 32 fJ, and the state that no
+condition covers pays the default group alone, 21 fJ. The Q pin's arcs
+related to CLK (one with ``SCE``, one with ``!SCE`` and one without a
+condition) add energy only when Q changes, about 65 fJ for each change of
+Q together with D and the scan data pin. The energy barely depends on the
+clock slew: a held flop takes 43.4, 42.6, 43.0 and 44.7 fJ at 0.05, 0.1,
+0.2 and 0.4 ns. The mean of 37.7 fJ over the free-running flops is that of
+flops whose D and Q mostly agree and seldom change.
+
+Note that Liberty's group without a condition can also be read as the
+default for the states that no condition covers. Read that way, a quiet
+free-running flop would take about 21.6 fJ a cycle in place of 43. We keep
+the check's counting for this budget and for every later figure, so that
+releases are compared on the same terms.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+A register group is the flops of one module instance, down to the third
+level of the hierarchy. The clock runs for the mean CLK toggle rate over the
+free-running one. A flop's output changes on a far smaller fraction of
+cycles, which is a lower bound for the fraction of cycles on which a gate
+in front of it would have to open.
+
+=============================== ===== ================================================ ============ =========== ========
+Register group                  Flops Clock                                            Clock runs % Q changes % Power mW
+=============================== ===== ================================================ ============ =========== ========
+u_builder                       1800  1800 free-running                                100.0        0.8         8.874
+u_builder.complete              1285  1285 free-running                                100.0        0.6         6.507
+u_xbar.u_writeback              1093  788 free-running, 305 gated                      86.8         7.3         5.710
+u_xbar.u_md_request             676   676 free-running                                 100.0        0.5         3.586
+u_xbar.g_bank[n].u_bank         600   600 free-running                                 100.0        0.5         2.914
+u_col_fetch                     454   454 free-running                                 100.0        0.8         2.220
+u_compressor                    446   446 free-running                                 100.0        0.2         2.203
+u_xbar                          378   378 free-running                                 100.0        1.0         1.998
+u_builder.scalers[n].scale      230   230 free-running                                 100.0        17.4        1.491
+u_builder.lanes[n].unit         232   232 free-running                                 100.0        3.9         1.204
+spare flops                     166   160 free-running, 6 ring clock                   96.9         0.0         0.926
+u_xbar.g_response[n].u_response 3894  2313 gated, stopped, 1542 gated, 39 free-running 2.3          0.2         0.858
+u_xbar.u_cs_request             130   130 free-running                                 100.0        0.2         0.664
+u_xbar.u_fs_request             130   130 free-running                                 100.0        0.1         0.652
+u_control.u_pending             410   410 ring clock                                   15.0         0.0         0.351
+u_control.u_bist                33    33 free-running                                  100.0        0.0         0.189
+u_builder.merge                 35    35 free-running                                  100.0        0.8         0.181
+other groups of u_control       58    42 ring clock, 16 free-running                   38.5         0.0         0.129
+u_control.u_node                46    46 ring clock                                    15.0         5.2         0.067
+u_control.u_tap                 45    45 ring clock                                    15.0         0.0         0.039
+u_control.u_capture             411   406 gated, 5 free-running                        1.2          0.0         0.031
+other groups of u_col_fetch     4     4 free-running                                   100.0        0.0         0.023
+other groups of u_compressor    4     4 free-running                                   100.0        0.0         0.023
+reset synchronizers             4     2 free-running, 2 ring clock                     57.5         0.0         0.013
+u_control.u_capture.g_stream[n] 1624  1624 gated                                       0.0          0.0         0.005
+=============================== ===== ================================================ ============ =========== ========
+
+The groups of the builder, the completion stage, the crossbar, the
+collocated fetch and compressor and the BIST controller are free-running
+and change on under 3% of cycles (the scalers' pipeline on 17%). The 305
+gated write-back flops run on 52.6% of cycles and the response output
+stages on 3.3%. The response queues never open and the capture banks open
+only on a commit or a frame start.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock tree of r59 has 2,591 cells from the ``core_clk`` port down,
+clock gates included, and takes 27.09 mW. Level 1 is driven by the port,
+and the first levels carry the macro lead (two delay cells) and the trunks.
+Three quarters of the tree's power is in levels 10 and 11, the last buffers
+above the flops, nearly all ``buf_8``.
+
+===== ===== ================================== =========== ============ ========
+Level Cells Cell types                         Internal mW Switching mW Power mW
+===== ===== ================================== =========== ============ ========
+1     2     1 dlygate4sd1_1, 1 buf_16          0.023       0.032        0.055
+2     2     1 buf_16, 1 dlygate4sd2_1          0.024       0.044        0.068
+3     3     3 buf_16                           0.061       0.179        0.239
+4     13    12 slgcp_1, 1 buf_16               0.046       0.035        0.080
+5     2     2 buf_16                           0.039       0.064        0.103
+6     5     4 buf_16, 1 buf_8                  0.092       0.238        0.329
+7     19    10 buf_16, 9 buf_8                 0.281       0.269        0.550
+8     40    23 buf_16, 9 buf_8, 8 slgcp_1      0.557       0.548        1.104
+9     145   107 slgcp_1, 19 buf_8, 19 buf_16   0.728       0.933        1.662
+10    293   233 buf_8, 60 buf_16               2.039       3.190        5.229
+11    1651  1596 buf_8, 54 buf_16, 1 antennanp 9.954       7.384        17.340
+12    416   326 buf_8, 80 slgcp_1, 10 buf_16   0.266       0.067        0.333
+all   2591                                     14.109      12.983       27.093
+===== ===== ================================== =========== ============ ========
+
+By gate branch, almost the whole tree is free-running. A branch holds the
+gates of one wrapper, which the tree builder may split into copies, the
+buffers below them and their flops and macros. The 80 spare gates drive
+nothing and draw only their clock pins.
+
+================================================= ===== ======= ======= ===== ============ ========
+Branch                                            Gates Buffers Tree mW Sinks Clock runs % Sinks mW
+================================================= ===== ======= ======= ===== ============ ========
+free-running part                                 0     1242    25.780  7447  100.0        37.735
+u_xbar.u_writeback.u_gate                         5     64      0.704   305   52.6         1.957
+u_xbar.g_response[n].u_response.g_out[n].u_gate   30    253     0.263   1542  3.3          0.455
+spare gates                                       80    0       0.160   0                  0.000
+u_xbar.g_response[n].u_response.g_queue[n].u_gate 45    393     0.090   2313  0.0          0.201
+u_control.u_capture.g_stream[n].u_bank_gate       28    342     0.056   1624  0.0          0.005
+u_xbar.g_bank[n].u_bank.u_sram.u_gate             8     0       0.017   8     1.6          0.043
+u_control.u_capture.u_active_gate                 7     90      0.014   406   0.0          0.002
+u_col_fetch.u_l1.u_gate                           1     0       0.003   1     5.1          0.006
+u_col_fetch.u_l0.u_gate                           1     0       0.003   1     5.1          0.006
+u_compressor.u_stage0.u_gate                      1     0       0.002   1     1.5          0.004
+u_compressor.u_stage1.u_gate                      1     0       0.002   1     1.5          0.004
+================================================= ===== ======= ======= ===== ============ ========
+
+Macros
+~~~~~~
+
+Each macro's clock passes through its own gate, enabled by its access, so
+the macro sees a clock edge only when it is read or written.
+``make macro-access`` counts those edges on the workload with a module
+bound into the testbench's SRAM models, over the same window as the power
+check, and multiplies them by the master's own ``A_CLK`` energies at the
+typical corner (``A_MEN & !A_WEN & A_REN`` for a read, ``A_MEN & A_WEN &
+!A_REN`` for a write).
+
+=============================== ===== ============== ======== ==============
+Macros (``make macro-access``)  Count Reads each     Writes   Power each
+                                                     each
+=============================== ===== ============== ======== ==============
+line store banks 0 and 4        2     1,917, 1,921   480      0.105 mW
+line store banks 1, 2, 5 and 6  4     720 or 721     480      0.055 mW
+line store banks 3 and 7        2     2,881, 2,876   480      0.145 mW
+collocated                      2     4,794          1,560    0.187 mW
+staging                         2     960            960      0.060 mW
+=============================== ===== ============== ======== ==============
+
+Over the run's 960 blocks the eight banks take 13.0 reads and 4.0 writes a
+block in all, a collocated macro 5.0 reads and 1.6 writes, close to the six
+accesses of Collocated and staging accesses, and a staging macro one of
+each.
+
+================= ===== ======= ======== ========== ===========
+Macro             Count Read pJ Write pJ Counted mW Sign-off mW
+================= ===== ======= ======== ========== ===========
+256x32_c2_bm_bist 4     26.006  33.4496  0.4953     0.0199
+64x64_c2_bm_bist  8     39.0507 50.4983  0.7211     0.0432
+================= ===== ======= ======== ========== ===========
+
+Sign-off's check gives the 12 macros 0.063 mW. It takes an enabled edge's
+energy as the clock pin's toggle rate times the probability of the
+``when`` condition, which it forms from the static probabilities of
+``A_MEN``, ``A_WEN`` and ``A_REN``. Because the clock toggles only on access
+cycles, the access fraction is counted twice. Bank 0 of r59 has ``A_CLK``
+at 5.075e6 toggles a second and ``A_MEN`` and ``A_REN`` high 1.91% and 1.53%
+of the time, so its clock pin is given 0.07 uW where its 1,917 reads and 480
+writes take 104.9 uW (``make power-trace``). The rest of the check's figure
+is the address and data pins.
+
+Sign-off's ``[power] macro_mw`` adds a fixed power to every instance of a
+master, so we set one averaged figure per master from the count: 0.0901 mW
+for ``RM_IHPSG13_1P_64x64_c2_bm_bist`` and 0.1238 mW for
+``RM_IHPSG13_1P_256x32_c2_bm_bist``. The collocated and staging macros share
+the 256x32 figure, although a collocated macro takes three times the power
+of a staging macro. The check still adds its own figure for the other pins.
+The pending list keeps the check's macro analysis as a fault of the
+command, with both figures. The energies come from the macros' typical
+Liberty alone, so the macro figures are estimates.
+
+Release 2.1 counted the same way
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RUN21_TEXT
+
+Expected savings
+~~~~~~~~~~~~~~~~
+
+A gated group's flops and the leaf buffers that drive them draw clock
+power only on the cycles on which the gate opens, when the gate sits above
+the leaves. A gate at a leaf saves the flops alone. The enable fractions
+will come from the gated RTL on the workload, so the table gives the
+saving with each gate open on a quarter and on a half of the cycles.
+Resizing takes half of the internal power of the free-running leaves,
+since ``buf_4`` has half the internal energy of ``buf_8`` per transition in
+the kit's Liberty, and overlaps the gating rows, because a gated leaf
+switches less anyway. Release 1.1's tree of mostly ``buf_4`` leaves took
+6.92 mW less than 2.0's (runs r56 and r53).
+
+==================================== ===== ======== =============== =========== =================== ===================
+Change                               Flops Flops mW Leaf buffers mW Q changes % Saving, open 25% mW Saving, open 50% mW
+==================================== ===== ======== =============== =========== =================== ===================
+candidate builder                    2297  11.750   5.088           2.74        12.628              8.419
+completion stage                     1285  6.507    2.801           0.60        6.980               4.654
+crossbar                             2741  13.769   6.374           0.57        15.107              10.071
+collocated fetch                     458   2.243    0.987           0.82        2.423               1.615
+collocated compressor                450   2.225    0.972           0.17        2.398               1.599
+BIST                                 35    0.201    0.081           0.00        0.212               0.141
+all planned groups                   7266  36.694   16.303                      39.748              26.499
+leaf buf_8 and buf_16 halved in size                16.874                      4.839               4.839
+==================================== ===== ======== =============== =========== =================== ===================
+
+Gating the planned groups alone brings 2.1's figure to 70% if their gates
+open on at most 58% of cycles (for the 73.51 mW of r59). Outside the
+planned groups there remain the 160 spare flops on free-running leaves
+(0.93 mW) and the 472 buffers above the leaves (9.19 mW), which gates placed
+toward the root would also reduce.
+
+Not run: the budget rests on the typical corner and on activity without
+glitches, as sign-off's check does. The macro count ran on the RTL of this
+branch, whose only change from 2.1's RTL is the ``test_mode`` connection of
+the builder and completion stage, which is held low in the workload.
+
 Metal fill
 ----------
 

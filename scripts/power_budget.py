@@ -10,6 +10,7 @@ log of make macro-access, whose counted macro power goes beside sign-off's.
 """
 
 import csv
+import json
 import re
 import subprocess
 import sys
@@ -200,10 +201,23 @@ def summary(folder):
         else:
             classes["other cells"] += value
         unit = unit_of(name)
-        if unit and (FLOP.match(cell) or cell.startswith(MACRO)):
-            classes[f"flops and macros of the {unit}"] += value
+        if unit and FLOP.match(cell):
+            classes[f"flops of the {unit}"] += value
     classes["total"] = sum(value for _, value in power.values())
+
+    # A [power] macro_mw setting reaches the report's figures but not the instance table
+    figures = report_figures(folder)
+    if figures:
+        classes["macros"] = figures["macro_power_mw"]
+        classes["total"] = figures["power_mw"]
     return classes
+
+
+def report_figures(folder):
+    report = Path(folder) / "report.json"
+    if not report.is_file():
+        return {}
+    return json.loads(report.read_text()).get("figures", {})
 
 
 def compare(before, after):
@@ -211,7 +225,7 @@ def compare(before, after):
     new = summary(Path(after))
     rows = []
     for key in ["total", "flops", "clock tree buffers", "clock gates", "macros", "other cells"] + sorted(
-            key for key in new if key.startswith("flops and macros")):
+            key for key in new if key.startswith("flops of the")):
         change = f"{100 * (new[key] / old[key] - 1):+.1f}" if old[key] else ""
         rows.append([key, milliwatts(old[key]), milliwatts(new[key]), change])
     print(table(["Figure", "Before mW", "After mW", "Change %"], rows, f"(before: {before}, after: {after})"))
@@ -407,11 +421,15 @@ def main():
     for cell, (count, value) in sorted(macros.items()):
         read, write, figure = counted.get(cell, ("", "", ""))
         rows.append([cell.removeprefix("RM_IHPSG13_1P_"), count, read, write, figure, f"{value:.4f}"])
-    savings(flops, sinks, power, leaf_share, leaf_internal, activity, full_rate, run)
+    savings(folder, flops, sinks, power, leaf_share, leaf_internal, activity, full_rate, run)
 
     print("Macros\n")
     print(table(["Macro", "Count", "Read pJ", "Write pJ", "Counted mW", "Sign-off mW"], rows,
-                f"(sign-off's figure from its power check, {run}; the counted figure from make macro-access)"))
+                f"(sign-off's figure from its power check, {run}, per instance; the counted figure from make macro-access)"))
+    figures = report_figures(folder)
+    if figures:
+        print(f"Sign-off's report gives {figures['power_mw']:.3f} mW in all and {figures['macro_power_mw']:.4f} mW for the macros, "
+              "with any [power] macro_mw setting.\n")
 
 
 PLANNED = [
@@ -425,7 +443,7 @@ PLANNED = [
 FRACTIONS = (0.25, 0.5)
 
 
-def savings(flops, sinks, power, leaf_share, leaf_internal, activity, full_rate, run):
+def savings(folder, flops, sinks, power, leaf_share, leaf_internal, activity, full_rate, run):
     rows = []
     totals = [0, 0.0, 0.0]
     for label, member in PLANNED:
@@ -452,7 +470,7 @@ def savings(flops, sinks, power, leaf_share, leaf_internal, activity, full_rate,
                 "above the leaves; Q changes is the lower bound of that fraction. Resizing takes half the internal "
                 "power of the free-running leaves, as buf_4 has half the internal energy of buf_8 in the kit's Liberty, "
                 "and overlaps the gating rows)"))
-    total = sum(value for _, value in power.values())
+    total = report_figures(folder).get("power_mw", sum(value for _, value in power.values()))
     gated = totals[1] + totals[2]
     print(f"Gating the planned groups alone brings {total:.2f} mW to 70% when their gates open on at most "
           f"{100 * (1 - 0.3 * total / gated):.0f}% of cycles.\n")
