@@ -424,7 +424,7 @@ def main():
     savings(folder, flops, sinks, power, leaf_share, leaf_internal, activity, full_rate, run)
 
     print("Macros\n")
-    print(table(["Macro", "Count", "Read pJ", "Write pJ", "Counted mW", "Sign-off mW"], rows,
+    print(table(["Macro", "Count", "Read pJ", "Write pJ", "Counted mW, all", "Sign-off mW, all"], rows,
                 f"(sign-off's figure from its power check, {run}, per instance; the counted figure from make macro-access)"))
     figures = report_figures(folder)
     if figures:
