@@ -861,7 +861,8 @@ Flops and their clocks
 
 The check counts a stopped clock pin as stopped. The 2,030 configuration
 capture flops (``u_control.u_capture``) have their clock pins annotated at
-2117 or 8469 toggles a second and draw 3.8 nW each, most of it leakage, and
+2117 or 8469 toggles a second and draw 3.8 nW each on average, of which
+about 0.7 nW is leakage, and
 the 2,313 response queue flops whose gates never open on the workload draw
 0.09 uW each. Only the flops on the free-running core clock draw full clock
 power.
@@ -876,10 +877,10 @@ core clock, gated, never opened     2,313  0.20      0.087
 ring clock, 20 MHz                  551    0.50      0.91
 =================================== ====== ========= =========
 
-The free-running group holds 160 spare flops, which draw 0.93 mW. Across
-all 13,637 core flops the 40.78 mW of flops averages 22.3 fJ a flop and
-cycle, which only looks like the clock-pin energy of a flop clocked on every
-cycle.
+The free-running group holds 160 spare flops, which draw 0.93 mW. Spread
+over all 13,637 core flops, the flops' 40.78 mW comes to about 22 fJ a flop
+and cycle. That average only looks like the clock-pin energy of a flop
+clocked on every cycle.
 
 A free-running ``sg13g2_sdfrbpq_1`` takes 5.07 uW on average, 37.7 fJ of
 internal energy per cycle. ``make power-trace`` (``scripts/power_trace.tcl``)
@@ -971,10 +972,12 @@ Clock tree
 ~~~~~~~~~~
 
 The core clock tree of r59 has 2,591 cells from the ``core_clk`` port down,
-clock gates included, and takes 27.09 mW. Level 1 is driven by the port,
-and the first levels carry the macro lead (two delay cells) and the trunks.
-Three quarters of the tree's power is in levels 10 and 11, the last buffers
-above the flops, nearly all ``buf_8``.
+clock gates included, and takes 27.09 mW. Level 1 is driven by the port.
+The first three levels carry the macro lead (two delay cells) and the
+trunks, and the 12 macro gates hang at level 4. Over four fifths of the
+tree's power is in levels 10 and 11, the last buffers above the flops,
+nearly all ``buf_8``. The 1,912 leaf buffers, which drive flops or macros,
+take 17.46 mW, and the 472 buffers above them 9.19 mW.
 
 ===== ===== ================================== =========== ============ ========
 Level Cells Cell types                         Internal mW Switching mW Power mW
@@ -1043,12 +1046,12 @@ block in all, a collocated macro 5.0 reads and 1.6 writes, close to the six
 accesses of Collocated and staging accesses, and a staging macro one of
 each.
 
-================= ===== ======= ======== ========== ===========
-Macro             Count Read pJ Write pJ Counted mW Sign-off mW
-================= ===== ======= ======== ========== ===========
-256x32_c2_bm_bist 4     26.006  33.4496  0.4953     0.0199
-64x64_c2_bm_bist  8     39.0507 50.4983  0.7211     0.0432
-================= ===== ======= ======== ========== ===========
+================= ===== ======= ======== =============== ================
+Macro             Count Read pJ Write pJ Counted mW, all Sign-off mW, all
+================= ===== ======= ======== =============== ================
+256x32_c2_bm_bist 4     26.006  33.4496  0.4953          0.0199
+64x64_c2_bm_bist  8     39.0507 50.4983  0.7211          0.0432
+================= ===== ======= ======== =============== ================
 
 Sign-off's check gives the 12 macros 0.063 mW. It takes an enabled edge's
 energy as the clock pin's toggle rate times the probability of the
@@ -1073,7 +1076,26 @@ Liberty alone, so the macro figures are estimates.
 Release 2.1 counted the same way
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-RUN21_TEXT
+With the counted macro figures in the configuration, we ran the power and
+drop checks again on r59's database, from a build folder whose backend,
+synthesis, hand-off and flow folders link into r59's build
+(``signoff run signoff/mvm.toml --only power,ir -j 4 --out
+build/so_power21``). Both checks passed. The instance table is r59's line
+for line, and only the macro figure moves.
+
+=============================== ========== ============
+Figure                          r59        so_power21
+=============================== ========== ============
+power                           73.51 mW   74.73 mW
+macros                          0.063 mW   1.279 mW
+flops                           40.86 mW   40.86 mW
+clock tree and gates            27.30 mW   27.30 mW
+static drop, VDD                7.18 mV    7.24 mV
+static drop, VSS                7.17 mV    7.22 mV
+=============================== ========== ============
+
+The 74.73 mW of so_power21 is release 2.1's power as a later release will be
+counted, so 70% of it is 52.31 mW on the same workload.
 
 Expected savings
 ~~~~~~~~~~~~~~~~
@@ -1102,16 +1124,18 @@ all planned groups                   7266  36.694   16.303                      
 leaf buf_8 and buf_16 halved in size                16.874                      4.839               4.839
 ==================================== ===== ======== =============== =========== =================== ===================
 
-Gating the planned groups alone brings 2.1's figure to 70% if their gates
-open on at most 58% of cycles (for the 73.51 mW of r59). Outside the
+Gating the planned groups alone brings 2.1's 74.73 mW (so_power21) to 70%
+if their gates open on at most 58% of cycles. Outside the
 planned groups there remain the 160 spare flops on free-running leaves
-(0.93 mW) and the 472 buffers above the leaves (9.19 mW), which gates placed
-toward the root would also reduce.
+(0.93 mW) and the buffers above the leaves, which gates placed toward the
+root would also reduce.
 
-Not run: the budget rests on the typical corner and on activity without
-glitches, as sign-off's check does. The macro count ran on the RTL of this
-branch, whose only change from 2.1's RTL is the ``test_mode`` connection of
-the builder and completion stage, which is held low in the workload.
+The budget rests on the typical corner and on activity without glitches, as
+sign-off's check does. The macro count ran on the RTL of this branch, whose
+only change from 2.1's RTL is the ``test_mode`` connection of the builder and
+completion stage, held low in the workload, and its bank 0 count equals the
+rising edges that the check annotated on the netlist (2,397). The own
+supply check was not run again at 1.25 times 74.73 mW.
 
 Metal fill
 ----------
