@@ -901,9 +901,9 @@ stopped clock                                   0
 
 The CLK pin of the scan flop has seven internal power groups with a
 ``when`` condition and one without. With ``SCE`` low, the conditions that
-can hold are ``D & RESET_B & !SCE & Q`` and ``!D & RESET_B & !SCE & !Q``,
-and each gives about 10.8 fJ a rising and 11.0 fJ a falling edge at small
-slew. The check weights each group by the probability of its condition,
+can hold are ``D & RESET_B & !SCE & Q`` and ``!D & RESET_B & !SCE & !Q``.
+Each of them, and the group without a condition, gives 10.7 to 11.1 fJ an
+edge at small slew. The check weights each group by the probability of its condition,
 taken from the static probabilities of its pins as if they were
 independent, and adds the group without a condition at full weight. So a
 quiet flop whose D and Q agree pays both groups, 43 fJ a cycle, a flop
