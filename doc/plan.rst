@@ -530,6 +530,61 @@ none of which adds a register to the read path:
   address register loads at every edge. The macro reads it only with its
   access bit set.
 
+Data slew limit
+~~~~~~~~~~~~~~~
+
+Every mode limits the slew on data paths to 0.6 ns. The limit is set once in
+the clock constraints, as ``set_max_transition -data_path`` on ``core_clk``
+and ``ring_clk``, so it holds at every pin on a path of either clock, and the
+hand-off SDC carries it in that form. Clock pins keep the Liberty's limit and
+the 150 ps at the typical corner that sign-off's clock check sets. In release
+2.1 the only data limit was the cell Liberty's, at the last point of its
+tables.
+
+Fill costs a long net time in proportion to its slew. Most of such a net's
+load is wire, and fill at the kit's spacing adds up to about 7% to it. The
+driver's delay and its output slew both grow with the load, the delay about
+three quarters as fast (``sg13g2_a22oi_1`` at 65 to 108 fF), so the driver
+loses about 5% of the net's slew. The slower edge then costs each cell that
+the net drives about 0.3 ns per ns of extra input slew, another 2%. A net at
+slew S therefore loses about 0.07 S to fill. Release 2.1's worst fill-aware
+path fits this. Its 81 fF net from an ``sg13g2_a22oi_1`` at 1.07 ns lost 8 to
+10 ps to the 1 fF that fill 3 to 6 um away still added (run r58), so the fill
+corridors had to trade that path's margin against Metal3. We want no single
+net to be able to use up the releases' setup margin of 0.050 ns on its own.
+
+The tables set a second bound. The cell tables run to 2.5 ns, but their last
+steps are wide, and above 0.64 ns a delay is interpolated over 0.6 ns or more
+of slew. The macros' input tables end sooner, although most of their pins
+default to a 1.0 ns limit. The repairs after the clock tree aim 10% under the
+limit, which also covers the fill's 7%, so a repaired macro input stays
+inside its tables on the filled layout as well.
+
+The period allows more than either bound. The ring and shift clocks have over
+five times the core period, and neither the fill nor the tables depend on it,
+so the three modes share one limit, and the flow, which repairs in the
+functional mode, meets it for all of them.
+
+======================================== ==================
+Bound                                    Slew it allows
+======================================== ==================
+a tenth of the core period               0.75 ns
+fill's cost (0.07 S) within the margin   about 0.7 ns
+dense part of the cell tables            0.6408 ns
+macro input tables (both macros)         0.5952 ns
+======================================== ==================
+
+The flow's repair keeps 10% under the limit after the clock tree and in the
+ECO, and 20% on the global routes. OpenROAD's ``repair_design`` checks slew
+without a clock's limits, so the flow also sets the value on the design in
+its own sessions. Reset, test-mode and scan enable nets belong to no clock,
+so the SDC's form does not reach them and sign-off holds them only to the
+Liberty. The flow's repair reaches them too, except the nets that it keeps
+untouched. On release 2.1's layout, 3,900 data nets are over the limit at
+the slow corner in the functional mode (sign-off's electrical check on run
+r59's database), and the worst reaches 2.14 ns. The 2.2 layout is repaired
+to the limit from placement on.
+
 Modes
 -----
 
