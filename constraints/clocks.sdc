@@ -3,6 +3,11 @@
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
+# Data slew, from the fill's effect on long nets and the macros' input tables.
+# It is given on the clocks' data paths, the form that the hand-off SDC carries.
+set data_slew_limit 0.6
+set_max_transition -data_path $data_slew_limit [get_clocks {core_clk ring_clk}]
+
 set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
