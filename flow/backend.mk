@@ -212,9 +212,9 @@ readback: $(HANDOFF_VIEWS) scripts/readback.tcl scripts/compare_pins.tcl
 	@cat $(READBACK_DIR)/readback.txt
 
 # The comparison must fail on a pin whose direction the abstract flips, the
-# constraint writer on a budget at an inner pin, and the shift read-back on a
-# small shift model whose scan_out[0] has lost its arc. The same small views with
-# the arc must pass.
+# constraint writer on a budget at an inner pin and on a slew limit on the
+# design, a net or ports, and the shift read-back on a small shift model whose
+# scan_out[0] has lost its arc. The same small views with the arc must pass.
 READBACK_SHIFT_CASE = tests/cases/readback_shift
 readback-bad: scripts/readback.tcl scripts/compare_pins.tcl scripts/handoff_sdc.tcl
 	@rm -rf $(READBACK_DIR)/bad_shift; mkdir -p $(READBACK_DIR)/bad_shift/views; \
@@ -231,6 +231,15 @@ readback-bad: scripts/readback.tcl scripts/compare_pins.tcl scripts/handoff_sdc.
 	SDC_IN=tests/cases/sdc_inner_pin.sdc SDC_OUT=$(READBACK_DIR)/bad_inner_pin.sdc \
 		$(OPENROAD) scripts/handoff_sdc.tcl > $(READBACK_DIR)/bad_sdc.log 2>&1 && passed="$$passed handoff-sdc"; \
 	grep "handoff sdc" $(READBACK_DIR)/bad_sdc.log; \
+	for target in design net port; do \
+		log=$(READBACK_DIR)/bad_slew_$$target.log; \
+		SDC_IN=tests/cases/sdc_slew_on_$$target.sdc SDC_OUT=$(READBACK_DIR)/bad_slew_$$target.sdc \
+			$(OPENROAD) scripts/handoff_sdc.tcl > $$log 2>&1 && passed="$$passed slew-on-$$target"; \
+		grep "handoff sdc FAIL" $$log || passed="$$passed slew-on-$$target"; \
+	done; \
+	grep -q "current_design names the whole block" $(READBACK_DIR)/bad_slew_design.log || passed="$$passed slew-design-cause"; \
+	grep -q "get_nets u_xbar.grant_md names objects inside the block" $(READBACK_DIR)/bad_slew_net.log || passed="$$passed slew-net-cause"; \
+	grep -q "slew limit only on clocks" $(READBACK_DIR)/bad_slew_port.log || passed="$$passed slew-port-cause"; \
 	$(READBACK_ENV) HANDOFF=$(READBACK_DIR)/bad_shift/views READBACK_OUT=$(READBACK_DIR)/bad_shift/out READBACK_CORNER=slow \
 		READBACK_MODE=shift $(OPENROAD) scripts/readback.tcl > $(READBACK_DIR)/bad_shift/bad.log 2>&1 && passed="$$passed shift"; \
 	grep "readback FAIL" $(READBACK_DIR)/bad_shift/bad.log || passed="$$passed shift"; \

@@ -56,6 +56,42 @@ proc inner_query {command args} {
     error "$command $args names objects inside the block, and the chip sees only its ports"
 }
 
+proc design_query {args} {
+    error "current_design names the whole block, and a limit in the hand-off goes on the mode's clocks"
+}
+
+# Only a slew limit on the mode's clocks, with -data_path or -clock_path, is
+# recorded. On the design it would bind the whole chip, and on ports it would
+# miss every net inside the block.
+proc check_slew_limit {words} {
+    set path ""
+    set values {}
+    set clocks {}
+    foreach word $words {
+        if {$word in {-data_path -clock_path}} {
+            set path $word
+        } elseif {$word in {-rise -fall}} {
+            continue
+        } elseif {[dict exists $::queries $word]} {
+            set query [lindex [dict get $::queries $word] 0]
+            if {$query ni {get_clocks all_clocks}} {
+                error "set_max_transition on \[$query\], where the hand-off takes a slew limit only on clocks"
+            }
+            lappend clocks $word
+        } elseif {[string is double -strict $word]} {
+            lappend values $word
+        } else {
+            error "set_max_transition has $word, which is no limit or clock query"
+        }
+    }
+    if {$path eq ""} {
+        error "set_max_transition without -data_path or -clock_path"
+    }
+    if {[llength $values] != 1 || ![llength $clocks]} {
+        error "set_max_transition needs one limit and the mode's clocks"
+    }
+}
+
 proc render {word} {
     if {[dict exists $::queries $word]} {
         set query [dict get $::queries $word]
@@ -69,6 +105,9 @@ proc render {word} {
 }
 
 proc record {command args} {
+    if {$command eq "set_max_transition"} {
+        check_slew_limit $args
+    }
     set mean_clock ""
     if {[set at [lsearch -exact $args -mean_arrival]] >= 0} {
         if {$command ni {set_input_delay set_output_delay}} {
@@ -174,6 +213,7 @@ foreach command $port_queries {
 foreach command $inner_queries {
     interp alias constraints $command {} inner_query $command
 }
+interp alias constraints current_design {} design_query
 foreach command {at_mean_arrival mean_clock_arrival} {
     interp alias constraints $command {} $command
 }
