@@ -391,6 +391,7 @@ report_clock_latency > $out/cts_latency.rpt
 set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
+set_max_transition $data_slew_limit [current_design]
 estimate_parasitics -placement
 
 # Timing, slew and load, and hold repair at both corners

@@ -6,6 +6,12 @@ set out $::env(FLOW_OUT)
 
 read_db $out/floorplan.odb
 read_sdc $::env(SDC)
+
+# The constraints give the data slew limit on the clocks, which OpenROAD's
+# repair_design does not read (it checks slew without clock limits), so the
+# repair sessions also set it on the design. The clock nets are left to the tree.
+set_max_transition $data_slew_limit [current_design]
+
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $layout_dont_use

@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 # Scan enable stays free so that hold repair also sees the shift paths
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
+set_max_transition $data_slew_limit [current_design]
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
