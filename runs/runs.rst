@@ -198,3 +198,4 @@ Records
    r54_release
    r58_fill_trials
    r59_signoff
+   r59_data_slew
