@@ -53,6 +53,23 @@ pin is in the reports, but the clock gates' enable inputs are data pins, and
 100 of them are over at the slow corner, up to 1.514 ns at
 ``u_xbar.g_response[2].u_response.g_queue[1].u_gate.u_cell_copy85/GATE``.
 
+Sign-off's own slew bar, ``max_slew_ns`` under ``[timing]``, was tried at
+0.6 in a copy of the configuration with ``--only electrical,sdc``.
+``signoff validate`` accepts the key, but the sdc check then asks for the
+limit on the design, which the hand-off SDC refuses, so the key stays out of
+the configuration and the electrical check holds the clocks' limit as above.
+The other 30 items of the sdc check passed with the limit in place.
+
+::
+
+    FAIL  sdc          30 of 33 items passed, 1331 s
+            fail limits/func: set_max_transition: not set on the design (at most 0.6)
+
+Each mode's hand-off SDC, written with the limit from r59's reference
+tables, was read back on r59's views at the three corners
+(``scripts/readback.tcl``) without a warning and gave the same figures as
+r59's own read-back (1,632 ports timed, 54 not timed).
+
 Not checked here: the fill-aware slews, which sign-off's extraction cannot
 give, and the nets of no clock (the reset trees, ``test_mode`` to the clock
 gates and the scan enable tree), which the clock's limit does not reach.
