@@ -522,6 +522,11 @@ at the driving buffer's input. The file stops with an error when
 built. Read with the netlist and a corner's SPEF, these constraints are the
 block's own sign-off at its pins (see Netlist and parasitics).
 
+Every mode limits the slew on data paths to 0.6 ns, written as
+``set_max_transition -data_path`` on ``core_clk`` and ``ring_clk`` (plan,
+Data slew limit). In a chip session that reads the file, the limit applies
+to every data path of those clocks, the chip's own included.
+
 Netlist and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~
 
