@@ -36,24 +36,45 @@ module mvm_builder_complete (
   logic [63:0] distances0;
   logic [63:0] distances1;
   logic [7:0]  target [4];
+  logic [7:0]  target_next [4];
+  logic        target_enable;
+  logic        target_clock;
 
   assign distances0 = {8'd0, dist0};
   assign distances1 = {8'd0, dist1};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    for (int list = 0; list < 4; list++) begin
+      logic [2:0] index;
+      logic [2:0] count;
+      logic [2:0] use_index;
+      index = refs[3*(4 + (list / 2) * 4 + (list % 2)) +: 3];
+      count = (list % 2 == 1) ? nref1 : nref0;
+      use_index = (index < count) ? index : 3'd0;
+      target_next[list] = (list % 2 == 1) ? distances1[8*use_index +: 8] : distances0[8*use_index +: 8];
+    end
+  end
+
+  // The targets follow the active configuration, which changes on a frame
+  // start that this stage does not see. Their gate opens on any difference.
+  assign target_enable = (target_next[0] != target[0]) || (target_next[1] != target[1])
+                      || (target_next[2] != target[2]) || (target_next[3] != target[3]);
+
+  mvm_clock_gate target_gate (
+    .clk        (clk),
+    .enable     (target_enable),
+    .test_enable(test_mode),
+    .gclk       (target_clock)
+  );
+
+  always_ff @(posedge target_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int list = 0; list < 4; list++) begin
         target[list] <= '0;
       end
     end else begin
       for (int list = 0; list < 4; list++) begin
-        logic [2:0] index;
-        logic [2:0] count;
-        logic [2:0] use_index;
-        index = refs[3*(4 + (list / 2) * 4 + (list % 2)) +: 3];
-        count = (list % 2 == 1) ? nref1 : nref0;
-        use_index = (index < count) ? index : 3'd0;
-        target[list] <= (list % 2 == 1) ? distances1[8*use_index +: 8] : distances0[8*use_index +: 8];
+        target[list] <= target_next[list];
       end
     end
   end
@@ -64,8 +85,23 @@ module mvm_builder_complete (
   logic       filling;
   logic [3:0] fill_index;
   logic       fill_pass;
+  logic       product_valid;
+  logic       write_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // fill sequence clock
+  logic sequence_enable;
+  logic sequence_clock;
+
+  assign sequence_enable = start || waiting || filling || product_valid || write_valid;
+
+  mvm_clock_gate sequence_gate (
+    .clk        (clk),
+    .enable     (sequence_enable),
+    .test_enable(test_mode),
+    .gclk       (sequence_clock)
+  );
+
+  always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       filling <= 1'b0;
@@ -105,26 +141,33 @@ module mvm_builder_complete (
   );
 
   // reciprocal and signed targets
-  logic              product_valid;
   logic [3:0]        product_index;
   logic              product_pass;
   logic [14:0]       product_reciprocal;
   logic [8:0]        product_multiplier [2];
   logic [1:0]        product_equal;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_index <= '0;
       product_pass <= 1'b0;
+    end else begin
+      product_valid <= filling && !start;
+      product_index <= fill_index;
+      product_pass <= fill_pass;
+    end
+  end
+
+  // Reciprocals and products stay on the free clock, because in idle they
+  // follow the configuration through distance 0 and the targets.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       product_reciprocal <= '0;
       product_multiplier[0] <= '0;
       product_multiplier[1] <= '0;
       product_equal <= '0;
     end else begin
-      product_valid <= filling && !start;
-      product_index <= fill_index;
-      product_pass <= fill_pass;
       product_reciprocal <= reciprocal;
       for (int half = 0; half < 2; half++) begin
         logic signed [8:0] target_signed;
@@ -136,24 +179,29 @@ module mvm_builder_complete (
   end
 
   // products
-  logic        write_valid;
   logic [3:0]  write_index;
   logic        write_pass;
   logic [23:0] write_product [2];
   logic [1:0]  write_equal;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_index <= '0;
       write_pass <= 1'b0;
-      write_product[0] <= '0;
-      write_product[1] <= '0;
-      write_equal <= '0;
     end else begin
       write_valid <= product_valid && !start;
       write_index <= product_index;
       write_pass <= product_pass;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_product[0] <= '0;
+      write_product[1] <= '0;
+      write_equal <= '0;
+    end else begin
       write_equal <= product_equal;
       for (int half = 0; half < 2; half++) begin
         write_product[half] <= 24'(signed'(product_multiplier[half]) * signed'({9'd0, product_reciprocal}));
@@ -171,27 +219,40 @@ module mvm_builder_complete (
     );
   end
 
+  // Each list's rows are written on their own clock, so the table and the
+  // records have four driving blocks, one for each list.
+  /* verilator lint_off MULTIDRIVEN */
   logic [12:0] factor_table [4][14];
+  logic [103:0] record [4];
+  /* verilator lint_on MULTIDRIVEN */
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int list = 0; list < 4; list++) begin
+  // one table clock per list
+  for (genvar list = 0; list < 4; list++) begin : table_lists
+    logic table_clock;
+
+    mvm_clock_gate table_gate (
+      .clk        (clk),
+      .enable     (write_valid && write_pass == 1'(list / 2)),
+      .test_enable(test_mode),
+      .gclk       (table_clock)
+    );
+
+    always_ff @(posedge table_clock or negedge rst_n) begin
+      if (!rst_n) begin
         for (int index = 0; index < 14; index++) begin
           factor_table[list][index] <= '0;
         end
-      end
-    end else if (write_valid) begin
-      for (int half = 0; half < 2; half++) begin
+      end else begin
         for (int index = 0; index < 14; index++) begin
           if (write_index == 4'(index)) begin
-            factor_table[2*int'(write_pass) + half][index] <= write_equal[half] ? 13'd256 : write_factor[half];
+            factor_table[list][index] <= write_equal[list % 2] ? 13'd256 : write_factor[list % 2];
           end
         end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       table_done <= 1'b0;
     end else if (start) begin
@@ -203,18 +264,21 @@ module mvm_builder_complete (
 
   // Records {A available, A, B match, B match code, B any, B scaled, temporal
   // available, temporal}. PU 4 keeps no A, as its only A neighbour is Q.
-  logic [103:0] record [4];
+  for (genvar list = 0; list < 4; list++) begin : record_lists
+    logic record_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int list = 0; list < 4; list++) begin
+    mvm_clock_gate record_gate (
+      .clk        (clk),
+      .enable     (record_write[list]),
+      .test_enable(test_mode),
+      .gclk       (record_clock)
+    );
+
+    always_ff @(posedge record_clock or negedge rst_n) begin
+      if (!rst_n) begin
         record[list] <= '0;
-      end
-    end else begin
-      for (int list = 0; list < 4; list++) begin
-        if (record_write[list]) begin
-          record[list] <= (list < 2) ? record_data[104*list +: 104] : {33'd0, record_data[104*list +: 71]};
-        end
+      end else begin
+        record[list] <= (list < 2) ? record_data[104*list +: 104] : {33'd0, record_data[104*list +: 71]};
       end
     end
   end
@@ -275,7 +339,22 @@ module mvm_builder_complete (
   logic        held_negative_x;
   logic        held_negative_y;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Request is one gate level too deep for a clock gate, so the held values
+  // are clocked while the list registers name PU 2 or PU 4 and keep their
+  // hold arm on request.
+  logic held_enable;
+  logic held_clock;
+
+  assign held_enable = (request_pu == 3'd2) || (request_pu == 3'd4);
+
+  mvm_clock_gate held_gate (
+    .clk        (clk),
+    .enable     (held_enable),
+    .test_enable(test_mode),
+    .gclk       (held_clock)
+  );
+
+  always_ff @(posedge held_clock or negedge rst_n) begin
     if (!rst_n) begin
       held_list <= '0;
       held_match <= 1'b0;
