@@ -88,7 +88,9 @@ module mvm_builder_complete (
   logic       product_valid;
   logic       write_valid;
 
-  // fill sequence clock
+  // The fill control, the index, pass and valid of both pipeline stages and
+  // table_done change only from start to the last table write, so they share
+  // one clock that runs over that window.
   logic sequence_enable;
   logic sequence_clock;
 
@@ -339,17 +341,12 @@ module mvm_builder_complete (
   logic        held_negative_x;
   logic        held_negative_y;
 
-  // Request is one gate level too deep for a clock gate, so the held values
-  // are clocked while the list registers name PU 2 or PU 4 and keep their
-  // hold arm on request.
-  logic held_enable;
+  // held request values
   logic held_clock;
-
-  assign held_enable = (request_pu == 3'd2) || (request_pu == 3'd4);
 
   mvm_clock_gate held_gate (
     .clk        (clk),
-    .enable     (held_enable),
+    .enable     (request),
     .test_enable(test_mode),
     .gclk       (held_clock)
   );
@@ -364,7 +361,7 @@ module mvm_builder_complete (
       held_product_y <= '0;
       held_negative_x <= 1'b0;
       held_negative_y <= 1'b0;
-    end else if (request) begin
+    end else begin
       held_list <= list;
       held_match <= match_x || match_y;
       held_match_vector <= match_x ? vector_x : vector_y;
