@@ -116,39 +116,35 @@ module mvm_builder #(
   endfunction
 
   // block and targets
+  logic        start_clock;
   logic [6:0]  block_x;
   logic [29:0] refs;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvm_clock_gate start_gate (
+    .clk        (clk),
+    .enable     (build_start),
+    .test_enable(test_mode),
+    .gclk       (start_clock)
+  );
+
+  always_ff @(posedge start_clock or negedge rst_n) begin
     if (!rst_n) begin
       block_x <= '0;
       refs <= '0;
-    end else if (build_start) begin
+    end else begin
       block_x <= build_x;
       refs <= build_refs;
-    end
-  end
-
-  // Left column and corner are taken at build_start, because write-back overwrites them.
-  logic [559:0] neighbours;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      neighbours[279:0] <= '0;
-    end else if (build_start) begin
-      for (int row = 1; row < 4; row++) begin
-        neighbours[70*(row - 1) +: 70] <= annotate(build_left[64*row +: 64], distances0, distances1);
-      end
-      neighbours[210 +: 70] <= annotate(build_corner, distances0, distances1);
     end
   end
 
   // Above entries. A read granted before a new build_start is dropped when its
   // data arrives. nb_above comes straight from the bank select, so the entries
   // get their distances a cycle after they are taken.
-  logic       above_taken;
-  logic       above_raw;
-  logic [1:0] above_pending;
+  logic         above_taken;
+  logic         above_raw;
+  logic [1:0]   above_pending;
+  logic [559:0] neighbours;
+  logic         neighbours_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,7 +152,6 @@ module mvm_builder #(
       above_pending <= '0;
       above_raw <= 1'b0;
       above_taken <= 1'b0;
-      neighbours[559:280] <= '0;
     end else begin
       above_pending <= {above_pending[0] && !build_start, nb_req && nb_grant && !build_start};
       above_raw <= nb_valid && above_pending[1] && !build_start;
@@ -167,16 +162,39 @@ module mvm_builder #(
         if (nb_grant) begin
           nb_req <= 1'b0;
         end
-        if (nb_valid && above_pending[1]) begin
-          for (int column = 1; column < 5; column++) begin
-            neighbours[70*(column + 3) +: 54] <= nb_above[64*column +: 54];
-          end
-        end
         if (above_raw) begin
           above_taken <= 1'b1;
-          for (int column = 4; column < 8; column++) begin
-            neighbours[70*column +: 70] <= annotate({10'd0, neighbours[70*column +: 54]}, distances0, distances1);
-          end
+        end
+      end
+    end
+  end
+
+  // Left column and corner are taken at build_start, because write-back
+  // overwrites them. Above entries arrive later.
+  mvm_clock_gate neighbours_gate (
+    .clk        (clk),
+    .enable     (build_start || (nb_valid && above_pending[1]) || above_raw),
+    .test_enable(test_mode),
+    .gclk       (neighbours_clock)
+  );
+
+  always_ff @(posedge neighbours_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      neighbours <= '0;
+    end else if (build_start) begin
+      for (int row = 1; row < 4; row++) begin
+        neighbours[70*(row - 1) +: 70] <= annotate(build_left[64*row +: 64], distances0, distances1);
+      end
+      neighbours[210 +: 70] <= annotate(build_corner, distances0, distances1);
+    end else begin
+      if (nb_valid && above_pending[1]) begin
+        for (int column = 1; column < 5; column++) begin
+          neighbours[70*(column + 3) +: 54] <= nb_above[64*column +: 54];
+        end
+      end
+      if (above_raw) begin
+        for (int column = 4; column < 8; column++) begin
+          neighbours[70*column +: 70] <= annotate({10'd0, neighbours[70*column +: 54]}, distances0, distances1);
         end
       end
     end
@@ -188,47 +206,89 @@ module mvm_builder #(
   logic [1:0]   col_pending_second;
   logic [1:0]   col_taken;
   logic [159:0] col;
+  logic         fetch_clock;
+  logic         col_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bcol_req <= 1'b0;
-      bcol_x <= '0;
-      bcol_y <= '0;
       col_second <= 1'b0;
       col_pending <= '0;
       col_pending_second <= '0;
       col_taken <= '0;
-      col <= '0;
     end else begin
       col_pending <= {col_pending[0] && !build_start, bcol_req && bcol_grant && !build_start};
       col_pending_second <= {col_pending_second[0], col_second};
       if (build_start) begin
         bcol_req <= 1'b1;
-        bcol_x <= build_x;
-        bcol_y <= build_y;
         col_second <= 1'b0;
         col_taken <= {build_x == 7'd119, 1'b0};
-        col[159:80] <= UNAVAILABLE_COL;
       end else begin
         if (bcol_req && bcol_grant) begin
           if (!col_second && block_x != 7'd119) begin
             col_second <= 1'b1;
-            bcol_x <= block_x + 7'd1;
           end else begin
             bcol_req <= 1'b0;
           end
         end
-        // Write each half under its own condition. A netlist of this write at
-        // a variable offset selects past the end of its source, and the
-        // simulator reads that select wrongly.
         if (col_pending[1] && !col_pending_second[1]) begin
           col_taken[0] <= 1'b1;
-          col[79:0] <= annotate_col(bcol_data, col_distances0, col_distances1);
         end
         if (col_pending[1] && col_pending_second[1]) begin
           col_taken[1] <= 1'b1;
-          col[159:80] <= annotate_col(bcol_data, col_distances0, col_distances1);
         end
+      end
+    end
+  end
+
+  always_ff @(posedge start_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bcol_y <= '0;
+    end else begin
+      bcol_y <= build_y;
+    end
+  end
+
+  // fetch address
+  mvm_clock_gate fetch_gate (
+    .clk        (clk),
+    .enable     (build_start || (bcol_req && bcol_grant)),
+    .test_enable(test_mode),
+    .gclk       (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bcol_x <= '0;
+    end else if (build_start) begin
+      bcol_x <= build_x;
+    end else if (!col_second && block_x != 7'd119) begin
+      bcol_x <= block_x + 7'd1;
+    end
+  end
+
+  // collocated entries
+  mvm_clock_gate col_gate (
+    .clk        (clk),
+    .enable     (build_start || col_pending[1]),
+    .test_enable(test_mode),
+    .gclk       (col_clock)
+  );
+
+  always_ff @(posedge col_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      col <= '0;
+    end else if (build_start) begin
+      col[159:80] <= UNAVAILABLE_COL;
+    end else begin
+      // Write each half under its own condition. A netlist of this write at
+      // a variable offset selects past the end of its source, and the
+      // simulator reads that select wrongly.
+      if (!col_pending_second[1]) begin
+        col[79:0] <= annotate_col(bcol_data, col_distances0, col_distances1);
+      end
+      if (col_pending_second[1]) begin
+        col[159:80] <= annotate_col(bcol_data, col_distances0, col_distances1);
       end
     end
   end
@@ -293,6 +353,7 @@ module mvm_builder #(
 
   logic [24:0] pruned;
   logic [24:0] merge_flags;
+  logic        flags_clock;
 
   always_comb begin
     logic [69:0] a0;
@@ -314,10 +375,17 @@ module mvm_builder #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvm_clock_gate flags_gate (
+    .clk        (clk),
+    .enable     (go),
+    .test_enable(test_mode),
+    .gclk       (flags_clock)
+  );
+
+  always_ff @(posedge flags_clock or negedge rst_n) begin
     if (!rst_n) begin
       merge_flags <= '0;
-    end else if (go) begin
+    end else begin
       merge_flags <= pruned;
     end
   end
@@ -331,20 +399,45 @@ module mvm_builder #(
   // merge temporal jobs in flight as {valid, job}, back after five cycles
   logic       go_delayed;
   logic [2:0] prologue_back [5];
+  logic       prologue_moving;
+  logic       prologue_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       go_delayed <= 1'b0;
+    end else if (build_start) begin
+      go_delayed <= 1'b0;
+    end else begin
+      go_delayed <= go;
+    end
+  end
+
+  // The stages shift zeros while no job waits, so the gate opens only while a
+  // job waits or a stage holds anything.
+  always_comb begin
+    prologue_moving = build_start || (|prologue_waiting);
+    for (int stage = 0; stage < 5; stage++) begin
+      prologue_moving = prologue_moving || (|prologue_back[stage]);
+    end
+  end
+
+  mvm_clock_gate prologue_gate (
+    .clk        (clk),
+    .enable     (prologue_moving),
+    .test_enable(test_mode),
+    .gclk       (prologue_clock)
+  );
+
+  always_ff @(posedge prologue_clock or negedge rst_n) begin
+    if (!rst_n) begin
       for (int stage = 0; stage < 5; stage++) begin
         prologue_back[stage] <= '0;
       end
     end else if (build_start) begin
-      go_delayed <= 1'b0;
       for (int stage = 0; stage < 5; stage++) begin
         prologue_back[stage] <= '0;
       end
     end else begin
-      go_delayed <= go;
       prologue_back[0] <= {|prologue_issue, prologue_job};
       for (int stage = 1; stage < 5; stage++) begin
         prologue_back[stage] <= prologue_back[stage - 1];
@@ -403,11 +496,19 @@ module mvm_builder #(
 
   logic [99:0] temporal;
   logic [1:0]  temporal_found;
+  logic        temporal_clock;
 
   assign temporal_found[0] = (col[31:28] != 4'hF) || (col[63:60] != 4'hF);
   assign temporal_found[1] = (col[111:108] != 4'hF) || (col[143:140] != 4'hF);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvm_clock_gate temporal_gate (
+    .clk        (clk),
+    .enable     (prologue_back[4][2]),
+    .test_enable(test_mode),
+    .gclk       (temporal_clock)
+  );
+
+  always_ff @(posedge temporal_clock or negedge rst_n) begin
     if (!rst_n) begin
       temporal <= '0;
     end else begin
@@ -441,6 +542,7 @@ module mvm_builder #(
     ) unit (
       .clk            (clk),
       .rst_n          (rst_n),
+      .test_mode      (test_mode),
       .start          (build_start),
       .go             ((pair == 0) ? go : go_delayed),
       .refs           (refs),
@@ -521,6 +623,7 @@ module mvm_builder #(
   mvm_builder_merge merge (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .capture         (|merge_request),
     .present         ({temporal_present, placing_flags}),
     .codes           ({temporal_bottom_right ? 4'd9 : 4'd8,
@@ -568,13 +671,20 @@ module mvm_builder #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        merge_buffer_clock;
+  logic        amvp_buffer_clock;
+
+  mvm_clock_gate merge_buffer_gate (
+    .clk        (clk),
+    .enable     (|merge_written),
+    .test_enable(test_mode),
+    .gclk       (merge_buffer_clock)
+  );
+
+  always_ff @(posedge merge_buffer_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int pu = 0; pu < 5; pu++) begin
         merge_buffer[pu] <= '0;
-      end
-      for (int index = 0; index < 6; index++) begin
-        amvp_buffer[index] <= '0;
       end
     end else begin
       for (int pu = 0; pu < 5; pu++) begin
@@ -582,6 +692,22 @@ module mvm_builder #(
           merge_buffer[pu] <= placed_codes;
         end
       end
+    end
+  end
+
+  mvm_clock_gate amvp_buffer_gate (
+    .clk        (clk),
+    .enable     (|amvp_written),
+    .test_enable(test_mode),
+    .gclk       (amvp_buffer_clock)
+  );
+
+  always_ff @(posedge amvp_buffer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 6; index++) begin
+        amvp_buffer[index] <= '0;
+      end
+    end else begin
       for (int index = 0; index < 6; index++) begin
         if (amvp_written[index]) begin
           amvp_buffer[index] <= amvp_data[lane_of(AMVP_BUFFERED[index]) / 2];
@@ -666,8 +792,16 @@ module mvm_builder #(
   logic [2:0] read_pu;
   logic       read_list;
   logic       read_beat;
+  logic       read_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvm_clock_gate read_gate (
+    .clk        (clk),
+    .enable     (list_issue),
+    .test_enable(test_mode),
+    .gclk       (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_amvp <= 1'b0;
       read_complete <= 1'b0;
@@ -675,13 +809,11 @@ module mvm_builder #(
       read_list <= 1'b0;
       read_beat <= 1'b0;
     end else begin
-      if (list_issue) begin
-        read_amvp <= list_kind == 3'd4;
-        read_complete <= complete_request;
-        read_pu <= list_pu;
-        read_list <= list_list;
-        read_beat <= list_beat;
-      end
+      read_amvp <= list_kind == 3'd4;
+      read_complete <= complete_request;
+      read_pu <= list_pu;
+      read_list <= list_list;
+      read_beat <= list_beat;
     end
   end
 

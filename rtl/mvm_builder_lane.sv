@@ -16,6 +16,7 @@ module mvm_builder_lane #(
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_mode,
   input  logic           start,
   input  logic           go,
 
@@ -112,6 +113,7 @@ module mvm_builder_lane #(
       ) sequencer (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_mode      (test_mode),
         .start          (start),
         .go             ((lane == 0) ? go : go_delayed[2]),
         .refs           (refs),
@@ -278,8 +280,16 @@ module mvm_builder_lane #(
   logic        first_col_available;
   logic [27:0] first_col_vector;
   logic [7:0]  first_col_distance;
+  logic        first_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvm_clock_gate first_gate (
+    .clk        (clk),
+    .enable     (start || deciding),
+    .test_enable(test_mode),
+    .gclk       (first_clock)
+  );
+
+  always_ff @(posedge first_clock or negedge rst_n) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
       first_list <= '0;
@@ -340,18 +350,36 @@ module mvm_builder_lane #(
   // job results
   logic [31:0] result_a;
   logic [31:0] result_b;
+  logic        result_a_clock;
+  logic        result_b_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvm_clock_gate result_a_gate (
+    .clk        (clk),
+    .enable     (in_phase(running[0], phase[0], 0, 0) || in_phase(running[1], phase[1], 0, 0)),
+    .test_enable(test_mode),
+    .gclk       (result_a_clock)
+  );
+
+  always_ff @(posedge result_a_clock or negedge rst_n) begin
     if (!rst_n) begin
       result_a <= '0;
+    end else begin
+      result_a <= scaled;
+    end
+  end
+
+  mvm_clock_gate result_b_gate (
+    .clk        (clk),
+    .enable     (in_phase(running[0], phase[0], 1, 1) || in_phase(running[1], phase[1], 1, 1)),
+    .test_enable(test_mode),
+    .gclk       (result_b_clock)
+  );
+
+  always_ff @(posedge result_b_clock or negedge rst_n) begin
+    if (!rst_n) begin
       result_b <= '0;
     end else begin
-      if (in_phase(running[0], phase[0], 0, 0) || in_phase(running[1], phase[1], 0, 0)) begin
-        result_a <= scaled;
-      end
-      if (in_phase(running[0], phase[0], 1, 1) || in_phase(running[1], phase[1], 1, 1)) begin
-        result_b <= scaled;
-      end
+      result_b <= scaled;
     end
   end
 
@@ -366,8 +394,16 @@ module mvm_builder_lane #(
   logic [3:0]  second_b_source [2];
   logic        second_b_any [2];
   logic        second_col_available [2];
+  logic        second_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvm_clock_gate second_gate (
+    .clk        (clk),
+    .enable     (start || in_phase(running[0], phase[0], 3, 3) || in_phase(running[1], phase[1], 3, 3)),
+    .test_enable(test_mode),
+    .gclk       (second_clock)
+  );
+
+  always_ff @(posedge second_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 2; lane++) begin
         second_valid[lane] <= 1'b0;

@@ -8,6 +8,7 @@
 module mvm_builder_merge (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_mode,
   input  logic           capture,
   input  logic [5:0]     present,
   input  logic [23:0]    codes,
@@ -96,15 +97,23 @@ module mvm_builder_merge (
   logic [3:0]  code_q [5];
   logic [2:0]  count_q;
   logic [11:0] pair_allowed;
+  logic        capture_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvm_clock_gate capture_gate (
+    .clk        (clk),
+    .enable     (capture),
+    .test_enable(test_mode),
+    .gclk       (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int position = 0; position < 5; position++) begin
         code_q[position] <= '0;
       end
       count_q <= '0;
       pair_allowed <= '0;
-    end else if (capture) begin
+    end else begin
       code_q <= placed_code;
       count_q <= count;
       pair_allowed <= bslice ? (pair_valid & pair_limit) : 12'h000;

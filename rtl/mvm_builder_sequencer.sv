@@ -5,6 +5,7 @@ module mvm_builder_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        start,
   input  logic        go,
 
@@ -26,8 +27,16 @@ module mvm_builder_sequencer #(
 
   // Slots of six cycles. The last slot only finishes the previous list.
   logic [3:0] slot;
+  logic       slot_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvm_clock_gate slot_gate (
+    .clk        (clk),
+    .enable     (start || go || running),
+    .test_enable(test_mode),
+    .gclk       (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       phase <= '0;
@@ -63,6 +72,7 @@ module mvm_builder_sequencer #(
   logic [2:0]  decode_ref;
   logic [2:0]  decode_count;
   logic [2:0]  decode_use;
+  logic        decode_clock;
 
   assign refs_padded = {18'd0, refs};
   assign distances0 = {8'd0, dist0};
@@ -76,7 +86,14 @@ module mvm_builder_sequencer #(
   assign decode_count = decode_x ? nref1 : nref0;
   assign decode_use = (decode_ref < decode_count) ? decode_ref : 3'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvm_clock_gate decode_gate (
+    .clk        (clk),
+    .enable     (start || go || (running && phase == 3'd5)),
+    .test_enable(test_mode),
+    .gclk       (decode_clock)
+  );
+
+  always_ff @(posedge decode_clock or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
       current_list <= '0;
