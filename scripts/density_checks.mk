@@ -1,5 +1,6 @@
-# Layer density of the final GDS against the kit's rules, its bad cases, the
-# Metal2 density map and the sign-off run with the kit's density rules
+# Layer density and fill shapes of the final GDS against the kit's rules, their
+# bad cases, the Metal2 density map and the sign-off run with the kit's density
+# rules
 
 DENSITY_GDS ?= $(BACKEND_DIR)/mvm.gds
 DENSITY_CASE_DIR ?= $(BAD_DIR)/density
@@ -8,7 +9,8 @@ DENSITY_MAP_WINDOW ?= 20
 DENSITY_MACROS ?= RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 LAYER_DENSITY = $(KLAYOUT_PYTHON) scripts/layer_density.py
 
-.PHONY: check-density check-density-bad density-map signoff-density density-signoff-bad
+.PHONY: check-density check-density-bad check-fill-rules check-fill-rules-bad density-map signoff-density \
+	density-signoff-bad
 
 check-density: $(DENSITY_GDS) scripts/layer_density.py
 	@mkdir -p $(CHECKS_DIR)
@@ -35,6 +37,30 @@ check-density-bad: tests/cases/density/write_cases.py scripts/layer_density.py
 	$(call density_bad_case,window_low,Metal2 window 20.62% is under the 25% minimum (MFil.h))
 	$(call density_bad_case,near_max,Metal4 global 59.50% is within 1 point of the 60% maximum (Mn.k))
 	$(call density_bad_case,topmetal2,TopMetal2 holds 1 shape on 134/2)
+
+# Least width and space of the fill shapes, which the kit's deck leaves out
+FILL_RULES_CASE_DIR ?= $(BAD_DIR)/fill_rules
+FILL_RULES = $(KLAYOUT_PYTHON) scripts/check_fill_rules.py
+
+check-fill-rules: $(DENSITY_GDS) scripts/check_fill_rules.py
+	@mkdir -p $(CHECKS_DIR)
+	$(FILL_RULES) $(DENSITY_GDS) mvm $(CHECKS_DIR)/fill_rules.rpt
+
+# The small block within the rules must pass, and its copy with a Metal2 shape
+# 0.80 um wide and a Metal3 pair 0.30 um apart must fail on those two alone
+check-fill-rules-bad: tests/cases/fill_rules/write_cases.py scripts/check_fill_rules.py
+	@mkdir -p $(FILL_RULES_CASE_DIR)
+	@$(KLAYOUT_PYTHON) tests/cases/fill_rules/write_cases.py $(FILL_RULES_CASE_DIR)
+	@$(FILL_RULES) $(FILL_RULES_CASE_DIR)/good.gds mvm $(FILL_RULES_CASE_DIR)/good.rpt > $(FILL_RULES_CASE_DIR)/good.log 2>&1 \
+		|| { cat $(FILL_RULES_CASE_DIR)/good.log; echo "the fill rule check failed the good case"; exit 1; }
+	@if $(FILL_RULES) $(FILL_RULES_CASE_DIR)/bad.gds mvm $(FILL_RULES_CASE_DIR)/bad.rpt > $(FILL_RULES_CASE_DIR)/bad.log 2>&1; then \
+		cat $(FILL_RULES_CASE_DIR)/bad.log; echo "the fill rule check passed the bad case"; exit 1; fi
+	@grep '^fill rules FAIL' $(FILL_RULES_CASE_DIR)/bad.log
+	@test "$$(grep -c '^fill rules FAIL' $(FILL_RULES_CASE_DIR)/bad.log)" = 2 \
+		&& grep -q '^fill rules FAIL: Metal2 MFil.a1: 1 markers' $(FILL_RULES_CASE_DIR)/bad.log \
+		&& grep -q '^fill rules FAIL: Metal3 MFil.b: 1 markers' $(FILL_RULES_CASE_DIR)/bad.log \
+		|| { cat $(FILL_RULES_CASE_DIR)/bad.log; echo "the fill rule check did not fail the bad case on its two faults alone"; exit 1; }
+	@echo "the fill rule check failed the narrow shape and the close pair, as it must"
 
 # Metal2, drawn and fill, in small windows over the block, for the run records
 density-map: $(DENSITY_GDS) scripts/density_map.py
