@@ -841,13 +841,30 @@ empty.
 Shapes
 ~~~~~~
 
-The kit's fill rules (its Magic deck, MFil.a1 to MFil.c, and the KLayout
-deck's MFil.a2 and MFil.c) ask for shapes 1 to 5 um wide in both directions,
-0.42 um apart and 0.42 um from other metal. On TopMetal1 they ask for 5 to
-10 um at 3 um. The flow platform's rules do not fit this block. Their 5 x 2
-um Metal1 shapes kept 1.0 um from other metal need 4.0 um of a 3.78 um row,
-which has 3.34 um between its rails, and they fill TopMetal2. We write our
-own (``flow/fill_rules.tcl``).
+The fill follows the kit's layout rules document (SG13G2 Layout Rules,
+sections 5.18 Metal(n=1-5):filler and 5.23 TopMetal1:filler). On Metal1 to
+Metal5 a fill shape is 1.00 to 5.00 um wide (MFil.a1, MFil.a2), 0.42 um from
+other fill (MFil.b) and at least 0.42 um from the layer's metal (MFil.c). On
+TopMetal1 it is 5.00 to 10.00 um wide and 3.00 um from other fill and from
+TopMetal1 (TM1Fil.a to TM1Fil.c). Fill also keeps 1.00 um (4.90 um on
+TopMetal1) from the bipolar marker TRANS, which the block does not draw.
+
+The kit's two decks disagree on the least width and space. Its Magic deck
+checks 1.0 and 0.42 um, as the document gives them. The rule values of its
+KLayout deck say 2.0 and 0.6 um, but the main deck reads neither value (it
+checks MFil.a2, MFil.c and TM1Fil.a1, TM1Fil.c), and its extra rules, which
+check 1.0 and 0.42 um, are left out of sign-off for a block of over 10,000
+cells. The fill of release 2.1 already follows the document, so its shapes
+stand. Because no deck that sign-off runs measures the least width and
+space, our own check (``make check-fill-rules``) measures MFil.a1 and MFil.b
+on Metal1 to Metal5 and TM1Fil.a and TM1Fil.b on TopMetal1, on the fill
+datatype of the final GDS, and fails on any marker. Run r59's GDS gives
+none, on 451,775 shapes.
+
+The flow platform's rules do not fit this block. Their 5 x 2 um Metal1
+shapes kept 1.0 um from other metal need 4.0 um of a 3.78 um row, which has
+3.34 um between its rails, and they fill TopMetal2. We write our own
+(``flow/fill_rules.tcl``).
 
 =========== ========================================= ============ ============ =====================
 Layer       Shapes                                    Between      To metal     Placed by

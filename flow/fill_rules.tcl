@@ -1,7 +1,9 @@
 # Metal fill, by layer: GDS layer, shapes as width and height in um (tried in
 # this order), space between fill shapes and space to other metal. The kit's
-# fill rules ask for shapes 1 to 5 um wide (10 um on TopMetal1, at least 5),
-# 0.42 um apart and 0.42 um from metal (3 um on TopMetal1). Metal1 shapes are
+# layout rules (MFil.a1 to MFil.c, TM1Fil.a to TM1Fil.c) ask for shapes 1 to
+# 5 um wide (5 to 10 um on TopMetal1), 0.42 um apart and at least 0.42 um from
+# metal (3 um on TopMetal1). Its KLayout deck's 2.0 and 0.6 um are not the
+# document's. Metal1 shapes are
 # 2.5 um tall at most, so that they fit between the rails of a 3.78 um row.
 # TopMetal2 is the chip's and gets no fill.
 #
