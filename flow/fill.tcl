@@ -220,8 +220,9 @@ proc fill_layout {keepaways} {
         # One packer a layer, side by side
         set commands {}
         foreach layer $packed_layers {
+            set metal_space [lindex [dict get $fill_rules $layer] 3]
             lappend commands [join [list $python scripts/fill_pack.py $folder/layout.def mvm $folder/fill_$layer.txt \
-                --layers $layer --keepout $folder/keepout.txt {*}$lefs --map $::platform/sg13g2.map \
+                --layers $layer --keepout $folder/keepout.txt --metal-space $metal_space {*}$lefs --map $::platform/sg13g2.map \
                 > $folder/pack_$layer.log 2>&1 || echo $layer > $folder/failed_$layer] " "]
         }
         file delete {*}[glob -nocomplain $folder/failed_*]

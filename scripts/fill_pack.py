@@ -2,12 +2,14 @@
 """Metal fill packed in bands along the routing channels of a finished layout.
 
 usage: fill_pack.py LAYOUT TOP_CELL OUT [--layers Metal2,Metal3] [--keepout FILE]
-                    [--lef FILE]... [--map FILE] [--macro PREFIX]
+                    [--metal-space UM] [--lef FILE]... [--map FILE] [--macro PREFIX]
 
 LAYOUT is the unfilled GDS, or a DEF read with the given LEF files and layer map.
 OUT gets one fill rectangle a line, "LAYER x1 y1 x2 y2" in um. A keep-out file
 holds rectangles in the same form that fill must not overlap. Fill that is
-already in the layout counts as metal.
+already in the layout counts as metal. Fill keeps --metal-space from the
+layer's metal (0.42 um, the kit's least, by default) and the kit's least space
+from the macros.
 """
 
 import argparse
@@ -284,12 +286,15 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--layers", default="Metal2,Metal3")
     parser.add_argument("--keepout")
+    parser.add_argument("--metal-space", type=float, default=METAL_SPACE)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--map")
     parser.add_argument("--macro", default="RM_IHPSG13_")
     arguments = parser.parse_args()
 
     names = arguments.layers.split(",")
+    if arguments.metal_space < METAL_SPACE:
+        fail(f"--metal-space {arguments.metal_space} is under the kit's {METAL_SPACE} um (MFil.c)")
     for name in names:
         if name not in LAYERS:
             fail(f"unknown layer {name}")
@@ -334,7 +339,7 @@ def main():
                 fail(f"no shapes on {name} ({layer}/0)")
 
             # Free region: inside the outline margin, apart from metal and macros
-            free = outline.sized(-um(OUTLINE_SPACE)) - metal.sized(um(METAL_SPACE))
+            free = outline.sized(-um(OUTLINE_SPACE)) - metal.sized(um(arguments.metal_space))
             if name in MACRO_LAYERS:
                 free -= macros.sized(um(METAL_SPACE))
             if name in keepouts:

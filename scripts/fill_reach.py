@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
 """Area that metal fill can reach in an unfilled block, by layer.
 
-usage: fill_reach.py GDS TOP_CELL REPORT
+usage: fill_reach.py GDS TOP_CELL REPORT [--space LAYER=UM]...
 
 Fill can go where a square of the kit's least fill width (1 um) fits at the
 fill-to-metal space from every drawn shape and pin, outside the SRAM outlines
 on the layers that their obstructions close, and inside the outline less its
 margin. Metal1 is also counted over the filler cells alone, where its fill
 stands between the rails. The spacing between fill shapes is not taken off, so
-the figures are upper bounds.
+the figures are upper bounds. --space counts a layer at another space to metal,
+as a wider distance to signal wires would leave it.
 """
 
+import argparse
 import sys
 
 import klayout.db as db
@@ -37,9 +39,19 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: fill_reach.py GDS TOP_CELL REPORT")
-    gds, top_name, report = sys.argv[1:]
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("gds")
+    parser.add_argument("top")
+    parser.add_argument("report")
+    parser.add_argument("--space", action="append", default=[])
+    arguments = parser.parse_args()
+    gds, top_name, report = arguments.gds, arguments.top, arguments.report
+    spaces = {}
+    for setting in arguments.space:
+        name, _, value = setting.partition("=")
+        if name not in LAYERS or not value:
+            fail(f"--space {setting}: expected LAYER=UM with a layer of {', '.join(LAYERS)}")
+        spaces[name] = float(value)
     layout = db.Layout()
     layout.read(gds)
     top = layout.cell(top_name)
@@ -71,8 +83,9 @@ def main():
              f"outline {outline.bbox().width() * dbu:.2f} x {outline.bbox().height() * dbu:.2f} um, "
              f"upper bounds in percent of the outline",
              "",
-             f"{'layer':10s} {'drawn %':>8s} {'reachable %':>12s} {'drawn + reachable %':>20s}"]
+             f"{'layer':10s} {'space um':>8s} {'drawn %':>8s} {'reachable %':>12s} {'drawn + reachable %':>20s}"]
     for name, (number, space, closed) in LAYERS.items():
+        space = spaces.get(name, space)
         metal = db.Region()
         for datatype in (DRAWN, PIN):
             index = layout.find_layer(number, datatype)
@@ -86,11 +99,11 @@ def main():
             free -= srams
         half = um(LEAST_WIDTH.get(name, 1.0) / 2)
         reach = free.sized(-half).sized(half) & free
-        lines.append(f"{name:10s} {100 * metal.area() / area:8.2f} {100 * reach.area() / area:12.2f} "
+        lines.append(f"{name:10s} {space:8.2f} {100 * metal.area() / area:8.2f} {100 * reach.area() / area:12.2f} "
                      f"{100 * (metal.area() + reach.area()) / area:20.2f}")
         if name == "Metal1":
             over_fillers = reach & fillers
-            lines.append(f"{'  over filler cells':30s} {100 * over_fillers.area() / area:12.2f}")
+            lines.append(f"{'  over filler cells':39s} {100 * over_fillers.area() / area:12.2f}")
     text = "\n".join(lines) + "\n"
     with open(report, "w") as handle:
         handle.write(text)
