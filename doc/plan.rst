@@ -872,8 +872,8 @@ Layer       Shapes                                    Between      To metal     
 Metal1      up to 5 x 2.5 um, at least 1 x 1 um       0.42 um      0.42 um      the fill command
 Metal2      bands 1 to 5 um wide, at most 5 um long   0.42 um      0.42 um      ``scripts/fill_pack.py``
 Metal3      bands 1 to 5 um tall, at most 5 um long   0.42 um      0.42 um      ``scripts/fill_pack.py``
-Metal4      as Metal2                                 0.42 um      0.42 um      ``scripts/fill_pack.py``
-Metal5      as Metal3                                 0.42 um      0.42 um      ``scripts/fill_pack.py``
+Metal4      as Metal2                                 0.42 um      0.63 um      ``scripts/fill_pack.py``
+Metal5      as Metal3                                 0.42 um      0.63 um      ``scripts/fill_pack.py``
 TopMetal1   10 x 10 um down to 5 x 5 um               3 um         3 um         the fill command
 TopMetal2   none, the chip's layer
 =========== ========================================= ============ ============ =====================
@@ -886,9 +886,9 @@ The router's fill command places its shapes on a grid of its own in each
 free area. On release 2.0's routing it reached only 34.84% on Metal2 and
 32.73% on Metal3 with the best shape lists we tried, under the kit's 35%.
 Metal2 to Metal5 are therefore packed by ``scripts/fill_pack.py`` (KLayout).
-It takes the free area 0.42 um from all metal, keeps what a 1 um square
-covers, and lays bands along the layer's routing direction, anchored on each
-channel's own edges, largest heights first. Each band is cut into pieces at
+It takes the free area at the layer's distance from all metal, keeps what
+a 1 um square covers, and lays bands along the layer's routing direction,
+anchored on each channel's own edges, largest heights first. Each band is cut into pieces at
 most 5 um long, 0.42 um apart, on the 5 nm grid. It fills 5 points more
 Metal2 and 4.8 points more Metal3 than the fill command, which places the
 Metal1 and TopMetal1 shapes.
@@ -903,8 +903,9 @@ Where fill does not go
 * Within 0.5 um of the outline, so that the chip's metal up to the outline
   keeps the kit's 0.42 um from it. The margin between core and outline is
   filled.
-* Within 0.42 um of any wire, pin, supply strap or rail (3 um on
-  TopMetal1).
+* Within 0.42 um of any wire, pin, supply strap or rail on Metal1 to
+  Metal3, 0.63 um on Metal4 and Metal5 and 3 um on TopMetal1 (Distance to
+  signal wires, below).
 * In the clock trunk corridors. The trunks' double spacing (0.42 um on
   Metal2 to Metal5) equals the kit's fill space, so it keeps nothing away,
   and a routing blockage does not stop the fill command. Each trunk net
@@ -946,19 +947,103 @@ is in reach there. Metal3 is the tight layer. Its free area lies in the
 channels between horizontal wires on a 0.42 um track pitch, and a channel
 takes a 1 um band only where four tracks next to each other are empty.
 With the packer's spacing and only the trunks kept out, Metal3 reached
-37.1%, and every corridor comes off that. This is why the distance to
-signal wires stays at the kit's 0.42 um: at 0.6 um Metal3 fell to 33.3%
-and Metal2 to 34.2%. The corridors that the timing needs take Metal3 to
-about 35.6%, so its 36% target is not reached, and wider corridors took it
-under the kit's 35% (run r58). The other layers reach their targets. The
-final figures are in the density table of the integration notes (run
-r59).
+37.1%, and every corridor comes off that. This is why Metal2 and Metal3
+keep fill at the kit's 0.42 um from signal wires (Distance to signal
+wires, below). The corridors that the timing needs take Metal3 to about
+35.6%, so its 36% target is not reached, and wider corridors took it under
+the kit's 35% (run r58). The other layers reach their targets. The figures
+of release 2.1, with fill 0.42 um from the wires on every layer, are in the
+density table of the integration notes (run r59).
 
 Activ, GatPoly and TopMetal1 keep their rules without fill of their own.
 The filler cells carry Activ and GatPoly, which reach 35.81% (35 to 55%)
 and 20.47% (at least 15%) in run r53. Activ is only 0.81 points over its
 minimum, and nothing fills it. TopMetal1 met its 25% minimum with its
 straps (26.76%), and is filled as well to keep it clear of that minimum.
+
+Distance to signal wires
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fill counted as ground adds capacitance to a wire beside it, and the added
+part falls off quickly with the distance. The extraction rules give a
+minimum-width Metal3 wire between Metal2 and Metal4 0.0946 fF/um with
+neighbours 0.42 um away on both sides, and 0.0735 fF/um with them 1.68 um
+away, where the table levels off. Of the 0.021 fF/um that neighbours at
+0.42 um add, 59% is left at 0.63 um, 41% at 0.735 um, 30% at 0.84 um and
+under a fifth at 1.05 um. Metal2 and Metal4 between their neighbouring
+layers keep about half of it at 0.63 um, and Metal5, with no layer close
+above it, about 60%. A wider distance costs density, though, since a
+channel then needs room for a 1 um shape and twice the distance.
+``make fill-reach``, given ``--space`` in ``FILL_REACH_FLAGS``, counts what
+each distance leaves on release 2.1's routing (upper bounds, drawn plus
+reachable, in percent of the outline):
+
+=========== ========== ========== ==========
+Layer       0.42 um    0.63 um    0.84 um
+=========== ========== ========== ==========
+Metal1      53.28      49.18      45.56
+Metal2      46.50      38.21      32.27
+Metal3      39.79      34.98      31.87
+Metal4      55.19      49.11      44.17
+Metal5      47.94      43.12      39.70
+=========== ========== ========== ==========
+
+The packer fills about three quarters of the reachable area on Metal2,
+Metal3 and Metal5 and two thirds on Metal4. So at 0.63 um Metal3 cannot
+reach the kit's 35% even in the bound, and Metal2 would end near 32%. Both
+keep 0.42 um. Metal4 and Metal5 can give up some of their fill, and at
+0.84 um both would fall to about the kit's 35%. We ran the fill stage on
+release 2.1's routed database (run r59's ``unfilled.odb``) with Metal4 and
+Metal5 at 0.42, 0.63 and 0.735 um, the last being the widest at which the
+count above keeps both near 36%, and every other layer as before. The
+stage's own fill-aware timing picks the path corridors in each run, and the
+capacitance is that of its final extraction, with fill as VSS wires against
+without.
+
+================================ ============== ============== ==============
+Metal4 and Metal5 distance       0.42 um (2.1)  0.63 um        0.735 um
+================================ ============== ============== ==============
+Metal1 block / sparsest window   44.20 / 42.90  44.23 / 42.91  44.24 / 42.91
+Metal2 block / sparsest window   38.11 / 31.70  38.16 / 31.70  38.19 / 31.74
+Metal3 block / sparsest window   35.62 / 30.40  35.63 / 30.40  35.65 / 30.41
+Metal4 block / sparsest window   41.86 / 32.13  38.20 / 28.84  36.43 / 27.36
+Metal5 block / sparsest window   40.77 / 29.94  37.54 / 28.11  35.99 / 27.49
+Slow setup, trunk corridors only -0.2242 ns     -0.0915 ns     -0.0470 ns
+Slow setup, stage's last round   +0.0479 ns     +0.0491 ns     +0.0500 ns
+Slow setup, fill timing check    +0.0487 ns     +0.0500 ns     +0.0509 ns
+Endpoints under 0.15 ns          32             30             29
+Signal net capacitance added     7.30%          6.19%          5.77%
+Clock net capacitance added      11.01%         9.35%          8.70%
+================================ ============== ============== ==============
+
+The run at 0.42 um gave run r59's fill shape for shape. The check's figure
+at 0.42 um is r59's own, and the others come from ``make check-fill-timing``
+in the functional mode at the slow and fast corners. At 0.63 um hold is
++0.347 ns at the slow and +0.120 ns at the fast corner (r59: +0.346 and
++0.119 ns). The stage's own timing runs about 1 ps under the check's. The
+capacitance figures come from the stage's nominal extraction. Sign-off's
+parasitics comparison gave 7.06% on r59, so only the differences between
+the columns count.
+
+We keep Metal4 and Metal5 fill 0.63 um from their metal. Much of what fill
+costs the worst paths is on these two layers. With only the trunks kept
+clear, the worst path loses 283 ps to fill at 0.42 um and about 150 ps at
+0.63 um, and the path corridors then take fewer nets (716 and 163 in the
+two tiers, against 738 and 174). Slow-corner setup reaches the +0.050 ns
+margin on 2.1's routing (+0.050006 ns), and the fill adds 6.19% to the
+signal nets instead of 7.30%. Both layers keep more than 37.5% over the
+block and 28% in every window. At 0.735 um Metal5 drops under its 36%
+target for less than 1 ps more. Metal1 was tried at no other
+distance, because its shapes are sized to fit between the rails at
+0.42 um, and TopMetal1 keeps the kit's 3 um. Note that the sparsest windows
+of Metal4 and Metal5 now lie under 30%, below which the layout rules
+(Metal(n=1-5):filler, note 1) expect the sheet resistance of minimum-width
+lines to rise by 10%. Metal5 was at 29.94% already in release 2.1, and the
+extraction models the effect in neither case.
+
+These are release 2.1's figures. Release 2.2 regates the clocks and routes
+again, so its layout is new, and its fill stage, density and fill-aware
+timing are run and recorded again on it with these distances.
 
 Timing with fill
 ~~~~~~~~~~~~~~~~
@@ -978,8 +1063,9 @@ and the hand-off SPEF is the fill-aware one. The margins of the releases
 hold there: slow-corner setup at least +0.050 ns, hold at least 0,
 insertion delay at most 3.0 ns and clock pin slews within the SDC's
 limits. In run r58, corridors wide enough to keep +0.050 ns took Metal3
-under 35%, and the committed ones leave setup 2 ps short of the margin
-(+0.048 ns), which stays open.
+under 35%, and release 2.1's corridors leave setup 1.3 ps short of the
+margin (+0.0487 ns). With Metal4 and Metal5 fill 0.63 um from their metal
+the same routing meets it (Distance to signal wires, above).
 
 A later metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~

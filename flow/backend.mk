@@ -366,8 +366,10 @@ layer-density: $(BACKEND_DIR)/fill.done scripts/layer_density.py
 	$(KLAYOUT_PYTHON) scripts/layer_density.py $(BACKEND_DIR)/mvm.gds mvm $(CHECKS_DIR)/layer_density.rpt --undrawn TopMetal2
 
 # Area that fill can reach on each layer, counted on the final GDS with its fill
-# left out, for the plan's density budget
+# left out, for the plan's density budget. FILL_REACH_FLAGS takes --space
+# LAYER=UM for another distance to metal.
 .PHONY: fill-reach
+FILL_REACH_FLAGS ?=
 fill-reach: $(BACKEND_DIR)/fill.done scripts/fill_reach.py
 	@mkdir -p $(CHECKS_DIR)
-	$(KLAYOUT_PYTHON) scripts/fill_reach.py $(BACKEND_DIR)/mvm.gds mvm $(CHECKS_DIR)/fill_reach.rpt
+	$(KLAYOUT_PYTHON) scripts/fill_reach.py $(BACKEND_DIR)/mvm.gds mvm $(CHECKS_DIR)/fill_reach.rpt $(FILL_REACH_FLAGS)

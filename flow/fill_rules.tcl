@@ -3,15 +3,18 @@
 # layout rules (MFil.a1 to MFil.c, TM1Fil.a to TM1Fil.c) ask for shapes 1 to
 # 5 um wide (5 to 10 um on TopMetal1), 0.42 um apart and at least 0.42 um from
 # metal (3 um on TopMetal1). Its KLayout deck's 2.0 and 0.6 um are not the
-# document's. Metal1 shapes are
-# 2.5 um tall at most, so that they fit between the rails of a 3.78 um row.
-# TopMetal2 is the chip's and gets no fill.
+# document's. Metal1 shapes are 2.5 um tall at most, so that they fit between
+# the rails of a 3.78 um row. TopMetal2 is the chip's and gets no fill.
 #
 # Metal2 to Metal5 are packed in bands along their routing channels by
 # scripts/fill_pack.py, to the same rules. On release 2.0's routing the fill
 # command reached only 34.84% on Metal2 and 32.73% on Metal3, under the kit's
 # 35%, whatever its shape list, and its grid left 5 points of Metal4 and 4 of
 # Metal5 empty that the bands fill. The keep-away corridors below cost that much.
+#
+# Metal4 and Metal5 keep fill 0.63 um from their metal, where fill as ground adds
+# about half of what it adds at 0.42 um to a wire beside it. Metal2 and Metal3
+# stay at 0.42 um, because a wider space takes both under the kit's 35%.
 set fill_packed_layers {Metal2 Metal3 Metal4 Metal5}
 set fill_datatype 22
 set fill_outline_space 0.5
@@ -19,8 +22,8 @@ set fill_rules {
     Metal1    {8   {{5.0 2.5} {3.0 2.5} {2.0 2.5} {1.0 2.5} {2.0 2.0} {1.0 1.0}} 0.42 0.42}
     Metal2    {10  {} 0.42 0.42}
     Metal3    {30  {} 0.42 0.42}
-    Metal4    {50  {} 0.42 0.42}
-    Metal5    {67  {} 0.42 0.42}
+    Metal4    {50  {} 0.42 0.63}
+    Metal5    {67  {} 0.42 0.63}
     TopMetal1 {126 {{10.0 10.0} {5.0 10.0} {10.0 5.0} {5.0 5.0}} 3.0 3.0}
 }
 # Fill keeps this distance from a clock trunk's wires on their own layer, and
