@@ -297,7 +297,7 @@ check-topmetal2: $(BACKEND_DIR)/fill.done
 	$(PYTHON) scripts/check_topmetal2.py $(BACKEND_DIR)/mvm.gds mvm
 
 OWN_CHECKS = check-scan-shift check-mbist check-mbist-capture check-mbist-capture-bad check-four-state check-supply \
-	check-clock check-topmetal2 check-scan-enable check-spares check-spare-clocks check-density check-fill-timing
+	check-clock check-topmetal2 check-scan-enable check-spares check-spare-clocks check-density check-fill-rules check-fill-timing
 
 # Every check runs even when an earlier one fails, and make fails if any did
 own-checks:
@@ -375,8 +375,10 @@ layer-density: $(BACKEND_DIR)/fill.done scripts/layer_density.py
 	$(KLAYOUT_PYTHON) scripts/layer_density.py $(BACKEND_DIR)/mvm.gds mvm $(CHECKS_DIR)/layer_density.rpt --undrawn TopMetal2
 
 # Area that fill can reach on each layer, counted on the final GDS with its fill
-# left out, for the plan's density budget
+# left out, for the plan's density budget. FILL_REACH_FLAGS takes --space
+# LAYER=UM for another distance to metal.
 .PHONY: fill-reach
+FILL_REACH_FLAGS ?=
 fill-reach: $(BACKEND_DIR)/fill.done scripts/fill_reach.py
 	@mkdir -p $(CHECKS_DIR)
-	$(KLAYOUT_PYTHON) scripts/fill_reach.py $(BACKEND_DIR)/mvm.gds mvm $(CHECKS_DIR)/fill_reach.rpt
+	$(KLAYOUT_PYTHON) scripts/fill_reach.py $(BACKEND_DIR)/mvm.gds mvm $(CHECKS_DIR)/fill_reach.rpt $(FILL_REACH_FLAGS)
