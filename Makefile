@@ -83,7 +83,8 @@ check-floorplan-bad: scripts/check_floorplan.tcl tests/cases/bad_floorplan.def
 YOSYS ?= yosys
 READER_DIR ?= $(BUILD)/reader
 READER_BUILDER ?= rtl/mvm_builder.sv
-READER_SOURCES := $(filter rtl/mvm_scale%.sv rtl/mvm_builder_%.sv,$(RTL))
+# The builder's clock gates need the wrapper and a model of the kit's cell
+READER_SOURCES := tests/reader/clock_gate_cell.sv rtl/mvm_clock_gate.sv $(filter rtl/mvm_scale%.sv rtl/mvm_builder_%.sv,$(RTL))
 READER_SEED ?= 1
 reader-check: tests/reader/read_builder.tcl tests/reader/reader_tb.sv $(READER_SOURCES) $(READER_BUILDER)
 	mkdir -p $(READER_DIR)
@@ -102,7 +103,8 @@ reader-check: tests/reader/read_builder.tcl tests/reader/reader_tb.sv $(READER_S
 READER_BAD_COMMIT ?= 0919a28
 reader-check-bad:
 	@mkdir -p $(READER_DIR)/bad
-	@git show $(READER_BAD_COMMIT):rtl/mvm_builder.sv > $(READER_DIR)/bad/mvm_builder.sv
+	@git show $(READER_BAD_COMMIT):rtl/mvm_builder.sv | sed 's/^  input  logic         rst_n,$$/&\n  input  logic         test_mode,/' \
+		> $(READER_DIR)/bad/mvm_builder.sv
 	@if $(MAKE) --no-print-directory reader-check READER_DIR=$(READER_DIR)/bad \
 		READER_BUILDER=$(READER_DIR)/bad/mvm_builder.sv > $(READER_DIR)/bad/check.log 2>&1; then \
 		echo "reader-check passed the builder of $(READER_BAD_COMMIT)"; exit 1; \

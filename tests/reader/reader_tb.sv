@@ -59,6 +59,7 @@ module reader_tb;
   mvm_builder rtl (
     .clk,
     .rst_n,
+    .test_mode  (1'b0),
     .build_start,
     .build_x,
     .build_y,
@@ -99,6 +100,7 @@ module reader_tb;
   mvm_builder_read netlist (
     .clk,
     .rst_n,
+    .test_mode  (1'b0),
     .build_start,
     .build_x,
     .build_y,
