@@ -99,7 +99,20 @@ module mvm_col_fetch (
   assign pick_half = (queued0 & queued1) ? (half_row[1] < half_row[0]) : queued1;
   assign open_job = ~job_active & (queued0 | queued1) & ~frame_start & ~row_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // half tracking clock
+  logic half_enable;
+  logic half_clk;
+
+  assign half_enable = frame_start | row_done | finish_half[0] | finish_half[1] | open_job;
+
+  mvm_clock_gate u_half_gate (
+    .clk        (clk),
+    .enable     (half_enable),
+    .test_enable(test_mode),
+    .gclk       (half_clk)
+  );
+
+  always_ff @(posedge half_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int h = 0; h < 2; h++) begin
         half_state[h] <= HALF_EMPTY;
@@ -126,7 +139,7 @@ module mvm_col_fetch (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge half_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_row <= 7'd0;
     end else if (frame_start) begin
@@ -176,7 +189,6 @@ module mvm_col_fetch (
       job_active <= 1'b0;
       job_ready <= 1'b0;
       job_half <= 1'b0;
-      job_base <= 22'd0;
       job_burst <= 2'd0;
     end else if (job_active && kill_half[job_half]) begin
       job_active <= 1'b0;
@@ -188,7 +200,6 @@ module mvm_col_fetch (
       job_burst <= 2'd0;
     end else if (job_active && !job_ready) begin
       job_ready <= 1'b1;
-      job_base <= act_rbase + 22'(half_row[job_half]);
     end else if (ar_offer) begin
       job_burst <= job_burst + 2'd1;
       if (job_burst == 2'd3) begin
@@ -197,6 +208,37 @@ module mvm_col_fetch (
       end
     end
   end
+
+  // row base, once a job
+  logic base_load;
+  logic base_clk;
+
+  assign base_load = job_active & ~job_ready & ~kill_half[job_half];
+
+  mvm_clock_gate u_base_gate (
+    .clk        (clk),
+    .enable     (base_load),
+    .test_enable(test_mode),
+    .gclk       (base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_base <= 22'd0;
+    end else begin
+      job_base <= act_rbase + 22'(half_row[job_half]);
+    end
+  end
+
+  // burst issue clock
+  logic ar_clk;
+
+  mvm_clock_gate u_ar_gate (
+    .clk        (clk),
+    .enable     (ar_offer),
+    .test_enable(test_mode),
+    .gclk       (ar_clk)
+  );
 
   // AR port registers; arready reaches only their enables
   always_ff @(posedge clk or negedge rst_n) begin
@@ -207,10 +249,10 @@ module mvm_col_fetch (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ar_clk or negedge rst_n) begin
     if (!rst_n) begin
       axr_araddr <= 32'd0;
-    end else if (ar_offer) begin
+    end else begin
       axr_araddr <= {job_base, burst_offset};
     end
   end
@@ -260,19 +302,33 @@ module mvm_col_fetch (
 
   assign desc_pop = beat_in & r_last;
 
+  always_ff @(posedge ar_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 0; d < 4; d++) begin
+        desc_half[d] <= 1'b0;
+        desc_burst[d] <= 2'd0;
+      end
+      desc_write <= 2'd0;
+    end else begin
+      for (int d = 0; d < 4; d++) begin
+        if (desc_write == 2'(d)) begin
+          desc_half[d] <= job_half;
+          desc_burst[d] <= job_burst;
+        end
+      end
+      desc_write <= desc_write + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int d = 0; d < 4; d++) begin
         desc_discard[d] <= 1'b0;
-        desc_half[d] <= 1'b0;
-        desc_burst[d] <= 2'd0;
       end
     end else begin
       for (int d = 0; d < 4; d++) begin
         if (ar_offer && desc_write == 2'(d)) begin
           desc_discard[d] <= 1'b0;
-          desc_half[d] <= job_half;
-          desc_burst[d] <= job_burst;
         end else if (kill_half[desc_half[d]]) begin
           desc_discard[d] <= 1'b1;
         end
@@ -282,13 +338,9 @@ module mvm_col_fetch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      desc_write <= 2'd0;
       desc_read <= 2'd0;
       desc_count <= 3'd0;
     end else begin
-      if (ar_offer) begin
-        desc_write <= desc_write + 2'd1;
-      end
       if (desc_pop) begin
         desc_read <= desc_read + 2'd1;
       end
@@ -344,22 +396,36 @@ module mvm_col_fetch (
   logic         drain_skip;
   logic         drain_write;
   logic         pop;
+  logic         held_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvm_clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (push),
+    .test_enable(test_mode),
+    .gclk       (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_data <= 128'd0;
       held_error <= 1'b0;
-      held_discard <= 1'b0;
       held_half <= 1'b0;
       held_pair <= 6'd0;
       held_last <= 1'b0;
-    end else if (push) begin
+    end else begin
       held_data <= r_data;
       held_error <= r_resp != 2'b00;
-      held_discard <= kill_half[head_half];
       held_half <= head_half;
       held_pair <= beat_pair;
       held_last <= head_burst == 2'd3 && r_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_discard <= 1'b0;
+    end else if (push) begin
+      held_discard <= kill_half[head_half];
     end else if (kill_half[held_half]) begin
       held_discard <= 1'b1;
     end
