@@ -126,17 +126,40 @@ module mvm_compressor (
     if (!rst_n) begin
       for (int m = 0; m < 2; m++) begin
         stage_state[m] <= STAGE_FREE;
-        row_base[m] <= 22'd0;
       end
       stage_sel <= 1'b0;
     end else begin
       for (int m = 0; m < 2; m++) begin
         stage_state[m] <= state_next[m];
-        if (staged && starting && stage_sel == 1'(m)) begin
+      end
+      stage_sel <= stage_sel_next;
+    end
+  end
+
+  // row base, at block 0
+  logic row_open;
+  logic row_clk;
+
+  assign row_open = staged & starting;
+
+  mvm_clock_gate u_row_gate (
+    .clk        (clk),
+    .enable     (row_open),
+    .test_enable(test_mode),
+    .gclk       (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 2; m++) begin
+        row_base[m] <= 22'd0;
+      end
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        if (stage_sel == 1'(m)) begin
           row_base[m] <= act_wbase + 22'(comp_y);
         end
       end
-      stage_sel <= stage_sel_next;
     end
   end
 
@@ -151,11 +174,19 @@ module mvm_compressor (
   logic [1:0]   queue_next;
   logic         phase;
   logic         queue_pop;
+  logic         queue_clk;
 
   assign queue_pop = queue_count != 2'd0 && phase;
   assign queue_next = queue_count + 2'(staged) - 2'(queue_pop);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvm_clock_gate u_queue_gate (
+    .clk        (clk),
+    .enable     (staged),
+    .test_enable(test_mode),
+    .gclk       (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < 2; q++) begin
         queue_macro[q] <= 1'b0;
@@ -165,7 +196,7 @@ module mvm_compressor (
       end
     end else begin
       for (int q = 0; q < 2; q++) begin
-        if (staged && queue_write == 1'(q)) begin
+        if (queue_write == 1'(q)) begin
           queue_macro[q] <= stage_sel;
           queue_x[q] <= comp_x;
           queue_motion[q] <= comp_entry[53:0];
@@ -278,6 +309,8 @@ module mvm_compressor (
   end
 
   // AW port registers; awready reaches only their enables
+  logic aw_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axw_awvalid <= 1'b0;
@@ -286,10 +319,17 @@ module mvm_compressor (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvm_clock_gate u_aw_gate (
+    .clk        (clk),
+    .enable     (aw_offer),
+    .test_enable(test_mode),
+    .gclk       (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk or negedge rst_n) begin
     if (!rst_n) begin
       axw_awaddr <= 32'd0;
-    end else if (aw_offer) begin
+    end else begin
       axw_awaddr <= {row_base[drain_sel], burst_offset};
     end
   end
@@ -365,8 +405,12 @@ module mvm_compressor (
   logic [1:0] read_p1_slot;
   logic       read_p2;
   logic [1:0] read_p2_slot;
+  logic       beat_enable;
+  logic       beat_clk;
+  logic       wdata_clk;
 
   assign w_offer = read_p2 && read_p2_slot == 2'd3;
+  assign beat_enable = w_offer | read_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -382,7 +426,15 @@ module mvm_compressor (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // beat counters
+  mvm_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (beat_enable),
+    .test_enable(test_mode),
+    .gclk       (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_slot <= 3'd0;
       w_beat <= 6'd0;
@@ -415,13 +467,20 @@ module mvm_compressor (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvm_clock_gate u_wdata_gate (
+    .clk        (clk),
+    .enable     (read_p2),
+    .test_enable(test_mode),
+    .gclk       (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       axw_wdata <= 128'd0;
       axw_wlast <= 1'b0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (read_p2 && read_p2_slot == 2'(s)) begin
+        if (read_p2_slot == 2'(s)) begin
           axw_wdata[32 * s +: 32] <= capture[drain_sel];
         end
       end
