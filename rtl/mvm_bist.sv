@@ -8,6 +8,7 @@
 module mvm_bist (
   input  logic       core_clk,
   input  logic       core_rst_n,
+  input  logic       test_mode,
   input  logic       start_request,
   output logic       running,
   output logic       completed,
@@ -42,6 +43,8 @@ module mvm_bist (
   logic       op_value;
   logic       last_op;
   logic       last_address;
+  logic       sequencer_enable;
+  logic       sequencer_clk;
 
   // start request
   // The ring side drops its request once it has seen running rise, long
@@ -65,10 +68,22 @@ module mvm_bist (
   assign last_op = ~two_ops | second;
   assign last_address = down ? (address == 8'd0) : (address == 8'd255);
 
+  // sequencer clock
+  // The strobes open the gate as well as the phase, so that a shut gate
+  // leaves every state as the free clock would, reachable or not.
+  assign sequencer_enable = request_core | (phase != IDLE) | bist_clear | bist_access;
+
+  mvm_clock_gate u_sequencer_gate (
+    .clk        (core_clk),
+    .enable     (sequencer_enable),
+    .test_enable(test_mode),
+    .gclk       (sequencer_clk)
+  );
+
   // sequencer
   // Every phase change keeps two edges without an access on each side of a
   // bist_en edge, as the macros require.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       phase <= IDLE;
       running <= 1'b0;

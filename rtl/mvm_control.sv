@@ -220,6 +220,7 @@ module mvm_control (
   mvm_bist u_bist (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
+    .test_mode        (test_mode),
     .start_request    (bist_request),
     .running          (bist_running),
     .completed        (bist_completed),
