@@ -338,22 +338,36 @@ module mvm_col_fetch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      desc_read <= 2'd0;
       desc_count <= 3'd0;
     end else begin
-      if (desc_pop) begin
-        desc_read <= desc_read + 2'd1;
-      end
       desc_count <= desc_count + 3'(ar_offer) - 3'(desc_pop);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // beat count clock
+  logic beat_clk;
+
+  mvm_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (beat_in),
+    .test_enable(test_mode),
+    .gclk       (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_read <= 2'd0;
+    end else if (r_last) begin
+      desc_read <= desc_read + 2'd1;
+    end
+  end
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_index <= 4'd0;
-    end else if (desc_pop) begin
+    end else if (r_last) begin
       beat_index <= 4'd0;
-    end else if (beat_in) begin
+    end else begin
       beat_index <= beat_index + 4'd1;
     end
   end
