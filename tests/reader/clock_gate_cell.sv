@@ -1,7 +1,4 @@
-// Behaviour of the kit's clock gate cell for the reader check
-// The enable is taken at the falling edge, which equals the cell's latch in a
-// simulation without delays, where every enable settles right after the rising
-// edge. A latch model made the netlist as read and the RTL race in the simulator.
+// Behaviour of the kit's latch-based clock gate, read by both sides of the reader check
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,
@@ -9,12 +6,14 @@ module sg13g2_slgcp_1 (
   output logic GCLK
 );
 
-  logic open_sampled;
+  logic open;
 
-  always_ff @(negedge CLK) begin
-    open_sampled <= GATE | SCE;
+  always_latch begin
+    if (!CLK) begin
+      open <= GATE | SCE;
+    end
   end
 
-  assign GCLK = CLK & open_sampled;
+  assign GCLK = CLK & open;
 
 endmodule

@@ -4,7 +4,7 @@ module reader_tb;
   localparam int SHOWN = 5;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #5 clk = ~clk;
 
@@ -200,7 +200,10 @@ module reader_tb;
     drive();
     build_start = 1'b0;
 
-    // reset from a random start state
+    // Reset from a random start state. The reset must fall after time zero,
+    // because a register behind a closed clock gate only resets on that edge
+    // and would otherwise keep a different random value in each copy.
+    #1 rst_n = 1'b0;
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
