@@ -183,6 +183,52 @@ for {set round 1} {$round <= 6} {incr round} {
     reroute_changed $before $out/eco_drc.rpt
     extract_corners $parasitics
 }
+
+# Drivers of kept nets
+# The reset and scan enable trees are kept from placement on, so no repair
+# touches them. A tree buffer whose net is over the data slew limit on the
+# routed wires takes the next stronger cell, which keeps the tree's shape and
+# only speeds the recovery paths (26 pins up to 0.89 ns on the first gated 2.2
+# layout).
+set stronger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 \
+    sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set drivers {}
+    foreach net [$block getNets] {
+        if {![$net isDoNotTouch] || [$net getSigType] ni {SIGNAL RESET SCAN}} {
+            continue
+        }
+        set driver NULL
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+            if {$pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$driver ne "NULL" && $worst > $data_slew_limit && [dict exists $stronger [[$driver getMaster] getName]]} {
+            lappend drivers $driver
+        }
+    }
+    puts "eco: kept nets, pass $pass, [llength $drivers] drivers over $data_slew_limit ns take a stronger cell"
+    if {[llength $drivers] == 0} {
+        break
+    }
+    set before [cell_places]
+    global_route -start_incremental
+    foreach driver $drivers {
+        $driver swapMaster [[ord::get_db] findMaster [dict get $stronger [[$driver getMaster] getName]]]
+    }
+    detailed_placement
+    check_placement
+    global_connect
+    reroute_changed $before $out/eco_drc.rpt
+    extract_corners $parasitics
+}
+
 puts [format "eco: ends at setup %.3f ns, hold %.3f ns, %d slew and load violations" \
     [sta::worst_slack -max] [sta::worst_slack -min] [limit_violations]]
 

@@ -28,8 +28,8 @@ proc reset_loads {net loads_name buffers_name} {
 }
 
 # Groups of at most eight, split along the longer side of their box
-proc reset_groups {points} {
-    if {[llength $points] <= 8} {
+proc reset_groups {points {size 8}} {
+    if {[llength $points] <= $size} {
         return [list $points]
     }
     set xs [lmap point $points {lindex $point 1}]
@@ -37,8 +37,8 @@ proc reset_groups {points} {
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set sorted [lsort -real -index $axis $points]
-    set half [expr {8 * int(ceil([llength $points] / 16.0))}]
-    concat [reset_groups [lrange $sorted 0 $half-1]] [reset_groups [lrange $sorted $half end]]
+    set half [expr {$size * int(ceil([llength $points] / (2.0 * $size)))}]
+    concat [reset_groups [lrange $sorted 0 $half-1] $size] [reset_groups [lrange $sorted $half end] $size]
 }
 
 proc build_reset_tree {root} {
@@ -60,14 +60,20 @@ proc build_reset_tree {root} {
         lassign [$iterm getAvgXY] found x y
         lappend points [list $iterm $x $y]
     }
-    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    # Leaves of eight loads, and above them groups of four buffers on strong cells:
+    # these nets are kept from placement on, and with eight buf_8 loads a net
+    # between leaf buffers reached 0.75 ns of slew on the routed 2.2 layout,
+    # over the 0.6 ns data limit
+    set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+    set upper_master [[ord::get_db] findMaster sg13g2_buf_16]
     set level 0
     set cells 0
-    while {[llength $points] > 8} {
+    while {[llength $points] > ($level == 0 ? 8 : 4)} {
         incr level
         set next {}
         set index 0
-        foreach group [reset_groups $points] {
+        set master [expr {$level == 1 ? $leaf_master : $upper_master}]
+        foreach group [reset_groups $points [expr {$level == 1 ? 8 : 4}]] {
             set name ${level}_$index
             incr index
             set buffer [odb::dbInst_create $block $master reset_buffer_[$root getName]_$name]

@@ -86,12 +86,13 @@ set load_count [llength $points]
 set tree_buffers {}
 set level 0
 set radius 0.0
-while {[llength $points] > $scan_enable_fanout} {
+while {[llength $points] > ($level < 2 ? $scan_enable_fanout : $scan_enable_upper_fanout)} {
     set cell [lindex $scan_enable_cells [expr {min($level, [llength $scan_enable_cells] - 1)}]]
     incr level
     set next {}
     set index 0
-    foreach group [scan_enable_groups $points $scan_enable_fanout] {
+    set fanout [expr {$level <= 2 ? $scan_enable_fanout : $scan_enable_upper_fanout}]
+    foreach group [scan_enable_groups $points $fanout] {
         set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]
         set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group])}]
         set buffer [scan_enable_buffer scan_enable_${level}_$index $cell $x $y]
