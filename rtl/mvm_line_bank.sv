@@ -68,10 +68,19 @@ module mvm_line_bank (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic capture_clk;
+
+  mvm_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (read_q),
+    .test_enable(test_mode),
+    .gclk       (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= '0;
-    end else if (read_q) begin
+    end else begin
       capture <= rdata;
     end
   end
