@@ -5,6 +5,7 @@ module mvm_port_request #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             awake,
   input  logic             pin_valid,
   input  logic [WIDTH-1:0] pin_payload,
@@ -74,13 +75,24 @@ module mvm_port_request #(
   assign push = accepted & (queued | ~pop);
   assign dequeue = pop & queued;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  // Each entry has its own gate, opened only by a request accepted into it.
+  // The enable comes from the port registers and the write pointer alone.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    mvm_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (accepted & (write_ptr == PW'(i))),
+      .test_enable(test_mode),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
         entry[i] <= '0;
+      end else begin
+        entry[i] <= payload_q;
       end
-    end else if (accepted) begin
-      entry[write_ptr] <= payload_q;
     end
   end
 

@@ -163,6 +163,7 @@ module mvm_xbar (
   mvm_port_request #(.WIDTH(20)) u_cs_request (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .awake       (awake),
     .pin_valid   (cs_req_valid),
     .pin_payload ({cs_req_y, cs_req_x, cs_req_parity, cs_req_stream, cs_req_kind}),
@@ -175,6 +176,7 @@ module mvm_xbar (
   mvm_port_request #(.WIDTH(20)) u_fs_request (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .awake       (awake),
     .pin_valid   (fs_req_valid),
     .pin_payload ({fs_req_y, fs_req_x, fs_req_parity, fs_req_stream, fs_req_kind}),
@@ -187,6 +189,7 @@ module mvm_xbar (
   mvm_port_request #(.WIDTH(121)) u_md_request (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .awake       (awake),
     .pin_valid   (md_req_valid),
     .pin_payload ({md_req_refs, md_req_motion, md_req_ref, md_req_list, md_req_pu,
