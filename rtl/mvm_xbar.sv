@@ -522,34 +522,52 @@ module mvm_xbar (
   assign bcol_data = col_data;
 
   // port pipelines
+  logic [PORTS-1:0] issue_clk;
+
   for (genvar p = 0; p < PORTS; p++) begin : g_pipe
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The grant is the latest signal of the block, so the issue records are
+    // gated on a head request or a second beat instead. Both come from
+    // registers, and the grant still picks the next value inside.
+    mvm_clock_gate u_issue_gate (
+      .clk        (clk),
+      .enable     (head_valid[p] | second_pending[p]),
+      .test_enable(test_mode),
+      .gclk       (issue_clk[p])
+    );
+
+    always_ff @(posedge issue_clk[p] or negedge rst_n) begin
       if (!rst_n) begin
-        s1_valid[p] <= 1'b0;
-        s2_valid[p] <= 1'b0;
-        s3_valid[p] <= 1'b0;
         s1_record[p] <= '0;
-        s2_record[p] <= '0;
-        s3_record[p] <= '0;
-        second_pending[p] <= 1'b0;
         second_record[p] <= '0;
-        confirming[p] <= 1'b0;
-        backoff[p] <= '0;
       end else begin
-        s1_valid[p] <= grant[p] | (second_pending[p] & ~miss[p]);
         if (grant[p]) begin
           s1_record[p] <= record_first[p];
         end else if (second_pending[p]) begin
           s1_record[p] <= second_record[p] | {5'd0, late_gone[p], 10'd0};
         end
+        if (grant[p]) begin
+          second_record[p] <= record_second[p];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        s1_valid[p] <= 1'b0;
+        s2_valid[p] <= 1'b0;
+        s3_valid[p] <= 1'b0;
+        s2_record[p] <= '0;
+        s3_record[p] <= '0;
+        second_pending[p] <= 1'b0;
+        confirming[p] <= 1'b0;
+        backoff[p] <= '0;
+      end else begin
+        s1_valid[p] <= grant[p] | (second_pending[p] & ~miss[p]);
         s2_valid[p] <= s1_valid[p] & ~miss[p];
         s2_record[p] <= s1_record[p] | {5'd0, late_gone[p], 10'd0};
         s3_valid[p] <= s2_valid[p];
         s3_record[p] <= s2_record[p];
         second_pending[p] <= grant[p] & two_beats[p];
-        if (grant[p]) begin
-          second_record[p] <= record_second[p];
-        end
         confirming[p] <= grant[p] & need_col[p];
         if (miss[p]) begin
           backoff[p] <= 3'd7;
@@ -560,7 +578,9 @@ module mvm_xbar (
     end
   end
 
-  // list reads go out with the first pipeline stage of mode decision
+  // List reads go out with the first pipeline stage of mode decision. These
+  // registers stay on the free-running clock because they launch the
+  // builder's tightest paths, and a gated launch would come later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_kind <= '0;
