@@ -154,7 +154,20 @@ module mvm_xbar_writeback (
   assign bank_mask = bank_write ? (x_q[0] ? 8'hF0 : 8'h0F) : (prefetch ? (x_q[0] ? 8'h80 : 8'h08) : 8'h00);
   assign bank_addr = x_q[6:1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The beat gates open on any beat taken, by its row, ahead of the frame
+  // match, which stays in each register's load condition.
+  logic [3:0] row_clk;
+
+  for (genvar r = 0; r < 4; r++) begin : g_row_gate
+    mvm_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (take & (row_q == 2'(r))),
+      .test_enable(test_mode),
+      .gclk       (row_clk[r])
+    );
+  end
+
+  always_ff @(posedge row_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
       write_data <= '0;
     end else if (bank_write) begin
@@ -171,13 +184,26 @@ module mvm_xbar_writeback (
     if (!rst_n) begin
       prefetch_pipe <= '0;
       prefetch_half <= '0;
-      corner_next <= '0;
     end else begin
       prefetch_pipe <= {prefetch_pipe[1:0], prefetch};
       prefetch_half <= {prefetch_half[1:0], x_q[0]};
-      if (prefetch_pipe[2]) begin
-        corner_next <= prefetch_half[2] ? capture_high : capture_low;
-      end
+    end
+  end
+
+  logic prefetch_clk;
+
+  mvm_clock_gate u_prefetch_gate (
+    .clk        (clk),
+    .enable     (prefetch_pipe[2]),
+    .test_enable(test_mode),
+    .gclk       (prefetch_clk)
+  );
+
+  always_ff @(posedge prefetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corner_next <= '0;
+    end else begin
+      corner_next <= prefetch_half[2] ? capture_high : capture_low;
     end
   end
 
@@ -197,41 +223,22 @@ module mvm_xbar_writeback (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_valid <= 1'b0;
-      frame_stream <= '0;
-      frame_parity <= 1'b0;
-      next_index <= '0;
-      next_x <= '0;
-      next_y <= '0;
       left_valid <= '0;
       rows_seen <= '0;
       corner_valid <= 1'b0;
       prefetch_done <= 1'b0;
       apply_count <= '0;
-      bottom_pending <= '0;
-      left[0] <= '0;
-      left[1] <= '0;
-      left[2] <= '0;
-      left[3] <= '0;
-      corner <= '0;
-      build_refs <= '0;
       build_pending <= 1'b0;
     end else if (frame_grant) begin
       frame_valid <= 1'b1;
-      frame_stream <= frame_request_stream;
-      frame_parity <= frame_request_parity;
-      next_index <= '0;
-      next_x <= '0;
-      next_y <= '0;
       left_valid <= '0;
       rows_seen <= '0;
       corner_valid <= 1'b0;
       prefetch_done <= 1'b0;
       apply_count <= '0;
-      build_refs <= frame_request_refs;
       build_pending <= 1'b1;
     end else begin
       if (accept & ~bottom) begin
-        left[row_q] <= data_q[255:192];
         left_valid[row_q] <= 1'b0;
         rows_seen[row_q] <= 1'b1;
       end
@@ -239,27 +246,91 @@ module mvm_xbar_writeback (
         prefetch_done <= 1'b1;
       end
       if (bank_write) begin
-        next_index <= next_index + 13'd1;
-        next_x <= last_column ? 7'd0 : x_q + 7'd1;
-        next_y <= last_column ? y_q + 7'd1 : y_q;
         left_valid <= last_column ? 4'b0000 : {1'b1, rows_seen};
         rows_seen <= '0;
         corner_valid <= prefetch_done;
         prefetch_done <= 1'b0;
-        bottom_pending <= data_q[255:192];
         apply_count <= 2'd3;
-        build_refs <= refs_q;
         build_pending <= next_index + 13'd1 != FRAME_BLOCKS;
       end else if (apply_count != 2'd0) begin
         apply_count <= apply_count - 2'd1;
-        if (apply_count == 2'd1) begin
-          left[3] <= bottom_pending;
-          corner <= corner_next;
-        end
       end
       if (start_build) begin
         build_pending <= 1'b0;
       end
+    end
+  end
+
+  // The pointer gate opens on a frame request or a bottom beat, because the
+  // frame grant comes too late for a gate enable.
+  logic pointer_clk;
+
+  mvm_clock_gate u_pointer_gate (
+    .clk        (clk),
+    .enable     (frame_request | (take & bottom)),
+    .test_enable(test_mode),
+    .gclk       (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_stream <= '0;
+      frame_parity <= 1'b0;
+      next_index <= '0;
+      next_x <= '0;
+      next_y <= '0;
+      build_refs <= '0;
+    end else if (frame_grant) begin
+      frame_stream <= frame_request_stream;
+      frame_parity <= frame_request_parity;
+      next_index <= '0;
+      next_x <= '0;
+      next_y <= '0;
+      build_refs <= frame_request_refs;
+    end else if (bank_write) begin
+      next_index <= next_index + 13'd1;
+      next_x <= last_column ? 7'd0 : x_q + 7'd1;
+      next_y <= last_column ? y_q + 7'd1 : y_q;
+      build_refs <= refs_q;
+    end
+  end
+
+  // left column rows 0 to 2
+  for (genvar r = 0; r < 3; r++) begin : g_left_row
+    always_ff @(posedge row_clk[r] or negedge rst_n) begin
+      if (!rst_n) begin
+        left[r] <= '0;
+      end else if (accept) begin
+        left[r] <= data_q[255:192];
+      end
+    end
+  end
+
+  always_ff @(posedge row_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      bottom_pending <= '0;
+    end else if (bank_write) begin
+      bottom_pending <= data_q[255:192];
+    end
+  end
+
+  // left row 3 and corner
+  logic apply_clk;
+
+  mvm_clock_gate u_apply_gate (
+    .clk        (clk),
+    .enable     (apply_count == 2'd1),
+    .test_enable(test_mode),
+    .gclk       (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left[3] <= '0;
+      corner <= '0;
+    end else if (~frame_grant & ~bank_write) begin
+      left[3] <= bottom_pending;
+      corner <= corner_next;
     end
   end
 
@@ -320,16 +391,22 @@ module mvm_xbar_writeback (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       comp_valid <= 1'b0;
+    end else if (accept & (row_q == 2'd0)) begin
+      comp_valid <= 1'b1;
+    end else if (comp_ready) begin
+      comp_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge row_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
       comp_x <= '0;
       comp_y <= '0;
       comp_entry <= '0;
-    end else if (accept & (row_q == 2'd0)) begin
-      comp_valid <= 1'b1;
+    end else if (accept) begin
       comp_x <= x_q;
       comp_y <= y_q;
       comp_entry <= data_q[63:0];
-    end else if (comp_ready) begin
-      comp_valid <= 1'b0;
     end
   end
 
@@ -339,7 +416,6 @@ module mvm_xbar_writeback (
       frame_start <= 1'b0;
       frame_start_stream <= '0;
       row_done <= 1'b0;
-      row_done_y <= '0;
       wb_dropped <= 1'b0;
     end else begin
       frame_start <= frame_grant;
@@ -347,10 +423,15 @@ module mvm_xbar_writeback (
         frame_start_stream <= frame_request_stream;
       end
       row_done <= bank_write & last_column;
-      if (bank_write & last_column) begin
-        row_done_y <= y_q;
-      end
       wb_dropped <= take & ~match;
+    end
+  end
+
+  always_ff @(posedge row_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      row_done_y <= '0;
+    end else if (bank_write & last_column) begin
+      row_done_y <= y_q;
     end
   end
 
