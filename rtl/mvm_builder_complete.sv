@@ -88,9 +88,9 @@ module mvm_builder_complete (
   logic       product_valid;
   logic       write_valid;
 
-  // The fill control, the index, pass and valid of both pipeline stages and
-  // table_done change only from start to the last table write, so they share
-  // one clock that runs over that window.
+  // The fill control, the valid of both pipeline stages and table_done change
+  // only from start to the last table write, so they share one clock that runs
+  // over that window.
   logic sequence_enable;
   logic sequence_clock;
 
@@ -152,10 +152,18 @@ module mvm_builder_complete (
   always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
+    end else begin
+      product_valid <= filling && !start;
+    end
+  end
+
+  // The stage indices follow the fill index on every edge, idle or not, so they
+  // stay on the free clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       product_index <= '0;
       product_pass <= 1'b0;
     end else begin
-      product_valid <= filling && !start;
       product_index <= fill_index;
       product_pass <= fill_pass;
     end
@@ -189,10 +197,16 @@ module mvm_builder_complete (
   always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+    end else begin
+      write_valid <= product_valid && !start;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_index <= '0;
       write_pass <= 1'b0;
     end else begin
-      write_valid <= product_valid && !start;
       write_index <= product_index;
       write_pass <= product_pass;
     end
