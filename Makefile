@@ -189,8 +189,8 @@ include scripts/view_checks.mk
 include scripts/liberty_checks.mk
 include scripts/layout_checks.mk
 include tb/bench.mk
-include scripts/equiv_release.mk
 include scripts/equiv_gating.mk
+include scripts/equiv_release.mk
 include scripts/power_budget.mk
 
 clean:

@@ -1,4 +1,8 @@
-# Release 2.0 against release 1.2, register by register
+# Release 2.1 against release 1.2, register by register
+#
+# Release 2.1's RTL is release 2.0's, and release 2.2 is proved equal to it with
+# its clock gates read as load enables (make equiv-2.1), so this comparison takes
+# release 2.1's netlist and keeps its list of differing points from release 2.0.
 
 # Release 1.2's RTL is release 1.1's with the BIST status patch, as the capture
 # bench of 1.2 builds it. Both sides are synthesized alike, so registers that
@@ -25,19 +29,19 @@ $(RELEASE_OLD_NETLIST): $(RELEASE_OLD_PATCH) $(SDC_FILES) $(SYNTH_SCRIPT)
 	cat $(RELEASE_OLD_DIR)/synth/summary.txt
 
 # Points where the two netlists differ, and registers of one alone, one a line
-$(RELEASE_OLD_DIR)/points.txt: $(RELEASE_OLD_NETLIST) $(NETLIST) $(EQUIV_DIFF)
-	$(EQUIV_DIFF) $(RELEASE_OLD_DIR)/compare $(RELEASE_OLD_NETLIST) $(NETLIST) $@
+$(RELEASE_OLD_DIR)/points.txt: $(RELEASE_OLD_NETLIST) $(GATING_OLD_NETLIST) $(EQUIV_DIFF)
+	$(EQUIV_DIFF) $(RELEASE_OLD_DIR)/compare $(RELEASE_OLD_NETLIST) $(GATING_OLD_NETLIST) $@
 
 # The differing points must match the committed list exactly, in both directions
 equiv-1.2: $(RELEASE_OLD_DIR)/points.txt $(RELEASE_DIFFERING)
 	@grep -v '^#' $(RELEASE_DIFFERING) | diff - $< > $(RELEASE_OLD_DIR)/list.diff; status=$$?; \
 	if [ $$status -ne 0 ]; then \
 		sed -n 's/^> /not on the list: /p; s/^< /listed but equal: /p' $(RELEASE_OLD_DIR)/list.diff; \
-		echo "release 2.0 differs from release 1.2 elsewhere than the list says"; exit 1; \
+		echo "release 2.1 differs from release 1.2 elsewhere than the list says"; exit 1; \
 	fi
 	@awk '{unit = $$2 ~ /^u_/ ? substr($$2, 1, index($$2, ".") - 1) : "ports"; count[unit " " $$1]++} \
 		END {for (key in count) print key, count[key]}' $< | sort
-	@echo "release 2.0 differs from release 1.2 at exactly the $$(wc -l < $<) points listed"
+	@echo "release 2.1 differs from release 1.2 at exactly the $$(wc -l < $<) points listed"
 
 # Writes the list from the last comparison, for review before it is committed
 equiv-1.2-list: $(RELEASE_OLD_DIR)/points.txt
