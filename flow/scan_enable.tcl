@@ -86,13 +86,20 @@ set load_count [llength $points]
 set tree_buffers {}
 set level 0
 set radius 0.0
-while {[llength $points] > ($level < 2 ? $scan_enable_fanout : $scan_enable_upper_fanout)} {
+proc scan_enable_level_fanout {level} {
+    if {$level <= 2} {
+        return $::scan_enable_fanout
+    } elseif {$level <= 4} {
+        return $::scan_enable_upper_fanout
+    }
+    return $::scan_enable_top_fanout
+}
+while {[llength $points] > [scan_enable_level_fanout [expr {$level + 1}]]} {
     set cell [lindex $scan_enable_cells [expr {min($level, [llength $scan_enable_cells] - 1)}]]
     incr level
     set next {}
     set index 0
-    set fanout [expr {$level <= 2 ? $scan_enable_fanout : $scan_enable_upper_fanout}]
-    foreach group [scan_enable_groups $points $fanout] {
+    foreach group [scan_enable_groups $points [scan_enable_level_fanout $level]] {
         set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]
         set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group])}]
         set buffer [scan_enable_buffer scan_enable_${level}_$index $cell $x $y]

@@ -69,9 +69,12 @@ set scan_band_height 35.0
 # cluster size.
 set scan_enable_fanout 8
 # Above the second level a net joins buffers hundreds of microns apart, so it
-# takes at most four: with eight, the level-four nets of a gated 2.2 layout
-# reached 0.89 ns of slew, over the 0.6 ns data limit, on nets no repair touches
+# takes at most four, and above the fourth, where they stand a quarter of the
+# block apart, two: with eight, the level-four nets of a gated 2.2 layout
+# reached 0.89 ns of slew, and with four the root's net 0.78 ns, over the 0.6 ns
+# data limit, on nets that no repair touches
 set scan_enable_upper_fanout 4
+set scan_enable_top_fanout 2
 set scan_enable_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set scan_enable_trunk_cell sg13g2_buf_16
 set scan_enable_trunk_step 400.0
