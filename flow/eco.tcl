@@ -184,6 +184,24 @@ for {set round 1} {$round <= 6} {incr round} {
     extract_corners $parasitics
 }
 
+# Reserve for the fill
+# The fill stage after this round slows the worst paths by up to about 20 ps
+# under fill-aware timing, which this extraction cannot see, and left three
+# paths 4 ps short of the margin once filled (run r66, +0.068 ns here). One
+# pass of sizing, without new buffers or moved cells, takes the paths under
+# twice the margin as far as sizes alone allow. A full round aimed at twice the
+# margin added buffers and ended at +0.028 ns after six rounds (run r67).
+set before [cell_places]
+global_route -start_incremental
+repair_timing -setup -setup_margin [expr {2 * $setup_margin}] -skip_buffering -skip_cell_moves
+detailed_placement
+check_placement
+global_connect
+reroute_changed $before $out/eco_drc.rpt
+extract_corners $parasitics
+puts [format "eco: after the fill reserve, setup %.3f ns, hold %.3f ns, %d slew and load violations" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [limit_violations]]
+
 # Drivers of kept nets
 # The reset and scan enable trees are kept from placement on, so no repair
 # touches them. A tree buffer whose net is over the data slew limit on the
