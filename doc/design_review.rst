@@ -456,3 +456,91 @@ Metal5 or TopMetal1, or in the hand-off GDS's handling of fill.
        mask.
      - ``make fill-refusal`` (own checks' bad cases) and
        ``layer-compare-bad``
+
+Release 2.2
+-----------
+
+Release 2.2 gates the core clock's register groups to cut power on the same
+workload. Its plan was read against the requirements and release 2.1's RTL,
+constraints and power tables, hunting faults that the gating and the power
+target cause between the parts. The reading worked from the kit's Liberty and
+ran no flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - Sign-off's power check gives the 13,637 core flops 40.78 mW, 22.3 fJ
+       a flop and cycle, at the scan flop's full-rate clock-pin energy,
+       although thousands of them sit behind gates that open on pulses.
+       If the check counts a stopped clock pin as running, new gates can
+       lower only the tree's figure, and the 70% target is out of reach.
+     - high
+     - Trace the flop figure before any RTL change. If the check counts a
+       stopped clock pin as running, list it as a 'tool:' row and measure
+       the target on a figure of our own. The trace showed that it does
+       not: a gated flop whose clock never opens draws 0.09 uW, a
+       configuration capture flop 0.004 uW, and the 7,447 free-running
+       flops 37.74 mW. The 22.3 fJ is an average over both. So sign-off's
+       figure, with the macros counted as in R32, is the one the target is
+       measured on, for 2.1 and 2.2 alike.
+     - The power budget (``make power-budget`` on run r59, ``make
+       power-trace``), and 2.2 against 2.1 counted the same way
+   * - R30
+     - The list registers of ``u_xbar`` load on ``grant[MD] &
+       need_list[MD]``, one gate from 2.1's worst fill-aware path. A gate's
+       clock leads its registers by about 0.48 ns at a leaf and 1.0 to
+       1.5 ns toward the root, so a gate there misses by 0.15 ns. The
+       write-back data flops' true enable is ``md_wb_valid``, a
+       mode-decision input.
+     - medium
+     - A group is gated only where its enable slack covers the gate's clock
+       lead plus 0.050 ns. No enable comes from an input pin of the
+       mode-decision port or from a response ready in the same cycle. The
+       groups left ungated are listed with their reason.
+     - Sign-off's gating and setup slack at the slow corner, the gates'
+       enable slack table of the clock tree stage, and the ungated groups in
+       the plan
+   * - R31
+     - A gate on a ring-side handshake register, enabled only by its load
+       term, stays shut through a ring reset in mid-commit, so the request
+       stays up and the core captures a bank that the reset should have
+       dropped.
+     - low
+     - Only ``core_clk`` groups are gated. Every synchronous clear, reset or
+       priority term of a group is part of its enable, and the next value
+       equals the old next-state function whenever the gate is open.
+     - The bench's reset runs on the RTL and the final netlist (sign-off's
+       bench and gatesim), ``make equiv-2.1`` (every register of 2.1
+       equal, the gates read as load enables) and ``make equiv-2.1-bad``
+   * - R32
+     - The macro estimate applied the 64x64 macro's energies to every
+       access. The 256x32 macro takes 26.0 pJ a read and 33.4 pJ a write,
+       against 39.05 and 50.50 pJ, and sign-off's power setting gives one
+       figure to every instance of a master, so the collocated and staging
+       roles of the 256x32 macro share it.
+     - low
+     - Each master's own energies times the accesses counted on the
+       workload, one averaged figure per master in sign-off's power setting,
+       the same in 2.1's and 2.2's figures, and the shared figure stated.
+       Sign-off's own macro analysis stands in the pending list as a 'tool:'
+       row.
+     - ``make macro-access``, the ``macro_power`` row, and the power and
+       drop checks of 2.1 and 2.2 with the setting in place
+   * - R33
+     - The hand-off SDC is written by an interpreter that knows only the
+       commands it records, so ``set_max_transition 0.6 [current_design]``
+       stops it, a limit on pins or nets is refused, and every mode's
+       hand-off SDC would fail.
+     - low
+     - The data slew limit is written as ``set_max_transition -data_path``
+       on each mode's clocks. The hand-off SDC records that form and stops
+       with its cause on a limit on the design, nets, pins or ports.
+     - The hand-off SDC of every mode and its read-back (``make readback``)
+       with the limit in place, and the three cases of ``make readback-bad``

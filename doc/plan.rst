@@ -1192,6 +1192,158 @@ completion stage, held low in the workload, and its bank 0 count equals the
 rising edges that the check annotated on the netlist (2,397). The own
 supply check was not run again at 1.25 times 74.73 mW.
 
+Register clock gating
+---------------------
+
+Release 2.2 puts the core clock's register groups whose load enable is low
+on most cycles behind clock gates, written in the RTL. Each group gets one
+``mvm_clock_gate`` with ``test_mode`` on its test enable, and its registers
+load their next value on every edge of the gated clock. We chose the RTL
+over the synthesis tool's own gating for three reasons. The tool leaves a
+register that the flow keeps by name with its load multiplexer, and every
+register here is kept for sign-off and equivalence. Its gates would not
+pass through the wrapper, whose test enable opens them for scan. And the
+rules below choose enables by source and timing, group by group, which the
+tool does not do.
+
+A group is gated under these rules:
+
+- Its enable covers every cycle in which a register of the group may
+  change. A synchronous clear or priority term belongs to the enable, and
+  where the enable is wider than the load term the old hold arm stays in
+  the code, so the next value equals 2.1's next-state function whenever the
+  gate is open.
+- No enable comes in the same cycle from an input pin of the mode-decision
+  port or from a response ready. Port registers that sample their pins every
+  cycle stay free-running.
+- The enable's slack at the slow corner covers the gate's clock lead over
+  its registers plus 0.050 ns (Enable timing, below).
+- Only ``core_clk`` groups are gated. The 551 ring flops take 0.50 mW and
+  stay on ``ring_clk``.
+- A group has at least about six flops, because a gate costs about 2 uW of
+  its own at full rate.
+
+Gates by unit
+~~~~~~~~~~~~~
+
+The 71 new gates hold 5,556 flops, so 104 of the block's gates clock
+registers or macros (33 in 2.1, 83 spare gates aside). The open fraction is
+the share of the workload's cycles on which the enable is high, estimated
+from 2.1's activity (run r59) and for the crossbar from a count on the
+workload. The saving is 2.1's power of the group times the closed fraction,
+less 2 uW a gate.
+
+===================== ===== ===== =========================================== ========== ==========
+Unit                  Gates Flops Main groups (enable)                        Open       Saving mW
+===================== ===== ===== =========================================== ========== ==========
+candidate builder     19    1,766 neighbours (start or an above or            1 to 40%   8.05
+                                  collocated beat), list buffers (a lane's
+                                  write), temporal candidates, lanes and
+                                  sequencers (running and phase)
+completion stage      11    1,210 factor table by list (a table write),       0.2 to 26% 5.57
+                                  records by list (a record write), held
+                                  request values (a completion request),
+                                  targets (a change), fill sequence
+crossbar              30    1,967 bank capture (``read_q``), request queue    0.4 to 56% 9.34
+                                  entries (an accepted request at their
+                                  write pointer), issue records, write-back
+                                  rows by ``row_q``, left column and corner,
+                                  block pointer
+collocated fetch      5     236   held beat (a pushed R beat), burst issue    0.01 to 1% 1.16
+                                  (an AR offer), job base, half tracking,
+                                  beat count
+collocated compressor 5     346   W data (``read_p2``), entry queue (a staged 0.01 to 2% 1.68
+                                  entry), row base, AW address, beat counts
+BIST controller       1     31    sequencer (a request, a run, a clear or an  0 in func  0.18
+                                  access strobe)
+all                   71    5,556                                                        26.0
+===================== ===== ===== =========================================== ========== ==========
+
+The saving counts the flops alone. The buffers below a gate stop with it,
+which the tree's figures show (Power of release 2.2, below).
+
+Groups left ungated
+~~~~~~~~~~~~~~~~~~~
+
+=================================================== ===== ======== ===============================================
+Registers                                           Flops 2.1 mW   Reason
+=================================================== ===== ======== ===============================================
+``u_builder.list_data``                             256   1.53     loads every cycle; an enable would change its
+                                                                   value in cycles where nothing reads it
+``u_builder.scalers[n].scale``                      230   1.49     a pipeline with no load term; an exact enable
+                                                                   would compare each stage behind the ROM and the
+                                                                   multiplier (+0.18 ns in 2.1)
+request ``payload_q`` and ``front``, three ports    302   1.60     ``payload_q`` samples the pins; ``front`` loads
+                                                                   on the grant, which ends on 2.1's worst path
+``s2_record``, ``s3_record``, ``col_hold``, bank    220   1.2      copies that load every cycle with no hold arm,
+``addr_q``, list registers of ``u_xbar``                           or an enable on the grant itself (R30)
+completion products (``product_*``, ``write_*``)    75    0.42     follow the configuration, which changes on a
+                                                                   frame start that the stage cannot see
+fetch ``r_data`` and the R and B port registers     137   0.66     port registers, free-running by rule
+fetch ``col_data``, compressor ``capture``          128   0.60     load the macro output every cycle
+spare flops                                         160   0.93     kept on free-running leaves for metal-only
+                                                                   changes
+groups under six flops                              about 0.5
+                                                    100
+=================================================== ===== ======== ===============================================
+
+Place in the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate of more than 96 registers is copied at its registers, and every copy
+clocks at most 64 of them (Clock tree). Each copy therefore stands at the top
+of a branch of about eight leaves, two levels above them, and the whole
+branch stops when it closes. The clock tree stage then moves every split
+gate, and every gate whose registers miss the mean arrival of all registers
+by more than 0.1 ns, to the tree net whose arrival brings its registers to
+that mean. So a gate's depth follows from the depth of the branch below it,
+and its clock leads its registers by 0.4 to 0.9 ns. No gate was held nearer
+the leaves for its enable, since every enable has over 2 ns of slack there.
+
+The leaves are ``buf_4`` where their clock pins stay under 0.20 ns of slew
+at the slow corner, and ``buf_8`` elsewhere (14 of 1,955 leaves on run r65's
+tree). A ``buf_4`` has half the internal energy of a ``buf_8`` per edge. The
+register tree arrives about 0.09 ns later for it, which the lead cells ahead
+of it take back, so the insertion delay does not grow by that amount.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The clock tree stage of run r65 times every gate's enable at the slow
+corner against its own clock, with the tree built and the lead included.
+The worst enable of each unit:
+
+===================== ===== ==================================== ==========
+Unit                  Gates Worst enable                         Slack ns
+===================== ===== ==================================== ==========
+completion stage      21    ``target_gate``                      +2.085
+candidate builder     38    ``amvp_buffer_gate``                 +2.779
+collocated compressor 8     ``u_queue_gate``                     +3.104
+crossbar              32    ``u_writeback.u_pointer_gate``       +3.243
+collocated fetch      7     ``u_ar_gate``                        +3.293
+BIST controller       1     ``u_sequencer_gate``                 +5.430
+===================== ===== ==================================== ==========
+
+The counts include the copies. The figures are placement estimates, and
+sign-off's gating check at every corner holds the routed ones.
+
+Equivalence with release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make equiv-2.1`` synthesizes release 2.1's RTL beside the current one and
+compares the two netlists register by register, with every clock gate read
+as the load enable of its registers and ``scan_en`` and ``test_mode`` held
+at 0. It passes only when every paired register and every output is equal
+and the objects of one release alone are exactly the committed list, which
+holds the new gates. ``make equiv-2.1-bad`` must see two faulty gates fail at
+exactly their registers (a gate without its clear term, and one shut on a
+burst too early).
+
+The proof covers the functional and BIST modes. It does not cover the
+enable's timing or glitches on a gated clock, which the layout's timing
+holds, nor scan capture or the test enable, which the scan shift
+simulation of the final netlist covers.
+
 Metal fill
 ----------
 
