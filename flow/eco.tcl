@@ -269,6 +269,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             continue
         }
         incr splits
+        # The database refuses a new connection to a kept net, so the net is
+        # opened for the split and kept again after it
+        $net setDoNotTouch 0
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $strongest] kept_split_$splits]
         set far_net [odb::dbNet_create $block kept_split_net_$splits]
         $far_net setSigType [$net getSigType]
@@ -285,6 +288,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         }
         $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
         $buffer setPlacementStatus PLACED
+        $net setDoNotTouch 1
         $far_net setDoNotTouch 1
     }
     detailed_placement
