@@ -43,7 +43,7 @@ $(BACKEND_DIR)/routed.done: $(BACKEND_DIR)/route.odb flow/finish.tcl flow/corner
 
 # The ECO round starts from the finished database and finishes again from its own
 $(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/routed.done flow/eco.tcl flow/corners.tcl flow/extract.tcl flow/pin_side.tcl \
-		flow/trunk_rule.tcl flow/reset_nets.tcl $(PNR_SETTINGS)
+		flow/trunk_rule.tcl flow/reset_nets.tcl flow/kept_nets.tcl $(PNR_SETTINGS)
 	$(BACKEND_ENV) $(PNR) flow/eco.tcl > $(BACKEND_DIR)/eco.log 2>&1 || { tail -20 $(BACKEND_DIR)/eco.log; exit 1; }
 	$(BACKEND_ENV) FINISH_FROM=$(BACKEND_DIR)/eco.odb $(PNR) flow/finish.tcl > $(BACKEND_DIR)/finish_eco.log 2>&1 \
 		|| { tail -20 $(BACKEND_DIR)/finish_eco.log; exit 1; }

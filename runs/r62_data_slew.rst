@@ -1,5 +1,5 @@
-Data slew limit on run r59's layout
-===================================
+Run r62: data slew limit on release 2.1's layout
+================================================
 
 This run measures what the data slew limit of 0.6 ns (plan, Data slew
 limit) asks of release 2.1's routed database. It is ``signoff run

@@ -198,4 +198,5 @@ Records
    r54_release
    r58_fill_trials
    r59_signoff
-   r59_data_slew
+   r62_data_slew
+   r61_r68_power_recovery

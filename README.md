@@ -193,6 +193,7 @@ Each release is rebuilt from its own commit in a worktree of its own, where
 | 1.2 | d7e6e5a | the layout of 1.1, then the metal-only ECO of 1.2 on it, and both sign-offs with their own checks |
 | 1.3 | fd839a3 | as 1.2, with the hand-off views of 1.3 and their checks on the ECO's database |
 | 2.0 | c6fcfef | the layout of 2.0 on the kit's cell Liberty 0.1.4, its sign-off, own checks and view checks |
+| 2.1 | cc586bc | the layout of 2.0 with metal fill, its sign-off, the density sign-off, own checks and view checks |
 
 For example, release 1.3 is rebuilt with
 
@@ -221,7 +222,7 @@ a link to a cache folder.
 | `make reader-check` | the builder RTL against its netlist as the mutant check reads it |
 | `make bench-capture`, `make bench-capture-1.2` | the BIST capture and reset runs with a random extra cycle in each synchronizer, on 2.0's RTL and on release 1.2's (which must fail with `000`) |
 | `make bench-jitter` | every run of the design's bench once without and at three seeds with a random extra cycle in each synchronizer (`bench-jitter-bad` must see the config, resets and axi runs fail with two or three, and `bench-status-bad` must see config and axi fail when every STATUS latency bound is one ring edge short) |
-| `make equiv-1.2` | 2.0's RTL against release 1.2's, register by register, against the committed list of differing points |
+| `make equiv-1.2` | release 2.1's RTL against release 1.2's, register by register, against the committed list of differing points |
 | `make equiv-2.1`, `make equiv-2.1-trial` | the RTL against release 2.1's, register by register with each clock gate read as the load enable of its registers: every paired register and output equal, and the objects of one release alone as the committed list says (`equiv-2.1-list` writes it); the trial runs it on 2.1's RTL with two collocated fetch groups gated (`equiv-2.1-bad` must see it fail at exactly the gated registers when the row gate lacks its frame-start clear, and when the address gate stays shut on the fourth burst of a row) |
 | `make check-liberty` | every stage's log names the kit's cell Liberty 0.1.4 (`check-liberty-bad` must see it fail) |
 | `make check-scan-enable`, `make check-spares`, `make check-spare-clocks` | `scan_en` within 5 ns, ring-clock spares beside the ring units, spare clocks on ungated leaves |
@@ -234,6 +235,8 @@ a link to a cache folder.
 | `make check-gds`, `make gds-xor`, `make check-spef` | the hand-off GDS against the kit and the abstract, its layers against the back-end GDS, and the SPEF's units and scaling |
 | `make view-checks` | the checks of the hand-off views in `build/handoff` against the final layout and sign-off's reports (after a sign-off run) |
 | `make check-fill-timing`, `make fill-parasitics`, `make fill-refusal`, `make fill-reach` | fill-aware timing in every mode and corner, sign-off on the filled and unfilled layout, the fill stage's refusal and a refill of two layers, the area that fill can reach |
+| `make macro-access`, `make power-trace`, `make power-budget` | each macro's read and write edges on the workload with its Liberty energy, one flop and one macro in the timer as sign-off's power check counts them, and the power budget tables of a sign-off power folder (with `POWER_BEFORE`, a before-and-after table) |
+| `make check-fill-rules` | the fill's least width and space on the final GDS, by the kit's layout rules document (`check-fill-rules-bad` must see it fail) |
 | `make check-density`, `make density-map`, `make signoff-density` | the layer densities against the kit's minima and maxima, a Metal2 density map, and sign-off's density configuration |
 | `make signoff` | everything above from a clean checkout, then the sign-off, the density sign-off, the project's own checks and the view checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
