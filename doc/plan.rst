@@ -1344,6 +1344,52 @@ enable's timing or glitches on a gated clock, which the layout's timing
 holds, nor scan capture or the test enable, which the scan shift
 simulation of the final netlist covers.
 
+Power of release 2.2
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check of run r69, on the same workload and with the same
+per-master macro figures as release 2.1's recount (so_power21, run r61),
+gives 32.37 mW: 31.15 mW in the cells' own table and 1.216 mW of counted
+macro power. That is 43.3% of 2.1's 74.73 mW, so the target of 70% is met
+with 20 mW to spare. ``make power-budget`` with ``POWER_BEFORE`` gives the
+table by class of cell (the macro rows are the check's own figure for the
+other macro pins; the counted 1.216 mW comes on top in both releases).
+
+==================================== ========= ======== ========
+Figure                               2.1 (r61) 2.2 (r69) Change
+==================================== ========= ======== ========
+flops                                40.86 mW  15.01 mW -63%
+clock tree buffers                   27.02 mW  9.84 mW  -64%
+clock gates                          0.28 mW   0.54 mW  +94%
+other cells                          5.29 mW   5.70 mW  +8%
+flops of the candidate builder       18.26 mW  4.89 mW  -73%
+flops of the crossbar and line store 16.38 mW  6.97 mW  -57%
+flops of the collocated fetch        2.24 mW   1.06 mW  -53%
+flops of the collocated compressor   2.23 mW   0.54 mW  -76%
+flops of the control, ring and BIST  0.81 mW   0.62 mW  -24%
+==================================== ========= ======== ========
+
+The flops saved most, through the gates. The tree saved through two causes:
+the gated branches stop with their gates (the free-running part of the tree
+fell from 1,242 buffers and 25.78 mW to 408 buffers and 8.37 mW), and the
+leaves are ``buf_4``. The other cells grew by 0.4 mW, mostly the buffers of
+the data slew limit. By level of the core clock tree:
+
+===== ================ ================ =================================
+Level 2.1 (r59) mW     2.2 (r69) mW     2.2 cells
+===== ================ ================ =================================
+1-5   0.545            0.619            23, the lead cells and the root
+6-8   1.983            2.892            201, 114 of them gates
+9     1.662            1.236            259, 108 of them gates
+10    5.229            2.760            675, 355 ``buf_4``
+11    17.340           2.534            1,569, 1,503 ``buf_4``
+12    0.333            0.229            160
+all   27.093           10.270           2,887
+===== ================ ================ =================================
+
+The ungated flops now take 10.29 mW of the 15.01 mW, the response and
+write-back ports' gates and the configuration banks most of the rest.
+
 Metal fill
 ----------
 

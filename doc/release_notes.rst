@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 draws less power on the same workload, with the same function,
+pins and pin order, outline, macros, clocks, modes and port budgets as
+release 2.1. It is an all-layer revision: clock gating in the RTL, then
+synthesis, placement, clock tree, routing, ECO and fill again. The
+testbench and the reference model are release 2.1's, unchanged.
+Run r69 built it from a clean checkout of commit 298b151 with ``make signoff
+SIGNOFF_FLAGS=--record`` (``runs/r69_signoff.rst``). Its layout has router
+shorts, so release 2.2 is not signed off and has had no release run.
+
+What is new:
+
+* 71 clock gates in the RTL put 5,556 core flops of the builder, the
+  completion stage, the crossbar, the collocated fetch and compressor and
+  the BIST controller behind their load enables (plan, Register clock
+  gating). Every gate opens in ``test_mode``. ``make equiv-2.1`` proves the
+  RTL equal to release 2.1's, register by register, with each gate read as
+  the load enable of its registers.
+* The clock tree's leaves are ``buf_4`` where their clock pins stay under
+  0.20 ns of slew at the slow corner, in place of ``buf_8``.
+* A data slew limit of 0.6 ns on the clocks of every mode
+  (``set_max_transition -data_path``), which the hand-off SDC records and
+  the layout's repair meets. The reset and scan enable trees keep short
+  upper nets, and the ECO strengthens or splits a kept tree net that the
+  routed wires take over the limit.
+* The macros' power is counted on the workload (``make macro-access``) and
+  set in sign-off's power check per master, because the check squares each
+  macro's access fraction (``macro_power`` in the pending list). Release
+  2.1 counted the same way draws 74.73 mW (run r61).
+* The fill follows the kit's layout rules document, which agrees with the
+  Magic deck, and ``make check-fill-rules`` measures its least width and
+  space on the final GDS. Fill keeps 0.63 um from Metal4 and Metal5 metal.
+* The ECO ends with a pass of sizing aimed at twice the setup margin, as a
+  reserve for the fill stage's cost under fill-aware timing.
+
+Results of run r69:
+
+* Power on the workload is 32.37 mW (31.15 mW of cells in sign-off's table
+  and 1.216 mW of counted macro power), 43.3% of release 2.1's 74.73 mW
+  counted the same way. The flops fell from 40.86 to 15.01 mW and the clock
+  tree from 27.02 to 9.84 mW (plan, Power of release 2.2).
+* Timing meets every margin. Sign-off reads slow-corner setup +0.1065 ns
+  and hold +0.0957 ns; the fill-aware timing +0.0897 ns and +0.0882 ns.
+  Insertion delay is 2.989 ns under fill-aware timing, hold cells 2.94% of
+  cell area, and no pin is over the 0.6 ns data slew limit.
+* Metal1 to Metal5 reach 44.41, 39.84, 36.54, 40.22 and 39.23% over the
+  block and 28.20% in the sparsest window, so Metal3 now meets the 36%
+  target.
+* Scan shifts through all 8 chains and the memory BIST passes on all 12
+  macros on the final netlist. The locked bench, its coverage and mutants
+  pass on the gated RTL.
+* The detailed router leaves 309 faults after the ECO round, and sign-off's
+  LVS reads 43 shorts (``route_shorts`` and ``mvm:lvs`` in the pending
+  list).
+
+Known limits of 2.2:
+
+* The router shorts above, over the upper west bank strip, from the ECO's
+  incremental routes.
+* The insertion delay keeps 11 ps of margin under fill-aware timing.
+* Sign-off's timing is fill-blind, and its power check squares the macros'
+  access fraction, so their power is set per master from a count.
+
 Release 2.1
 -----------
 

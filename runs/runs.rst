@@ -64,6 +64,14 @@ r57   power group, r53, 0.1.3   c6fcfef [7]_   n/a     n/a      n/a     n/a     
 r58   fill trials on r53        c67e4b1 [8]_   +0.048  n/a      n/a     n/a              n/a       1,696,277
 r59   make signoff, clean       c67e4b1        +0.059  0        +0.125  n/a              0         1,696,277
 r60   release sign-off          c67e4b1        +0.059  0        +0.125  n/a              0         1,696,277
+r61   power and ir on r59       a9cb685 [9]_   n/a     n/a      n/a     n/a              n/a       1,696,277
+r62   electrical on r59         1cbf108 [9]_   n/a     n/a      n/a     n/a              n/a       1,696,277
+r63   fill trials on r59        9972e46 [8]_   +0.050  n/a      n/a     n/a              n/a       1,696,277
+r64   ECO, 30 gates             3fda8a3 [10]_  +0.055  n/a      +0.058  n/a              n/a       n/a
+r65   fill, 71 gates            b70ef99 [10]_  +0.005  n/a      +0.105  n/a              321 [11]_ n/a
+r66   fill, 71 gates            46b7946 [10]_  +0.045  n/a      +0.093  n/a              136 [11]_ n/a
+r67   ECO, stopped              46b7946 [10]_  +0.028  n/a      n/a     n/a              n/a       n/a
+r68   ECO and fill              298b151 [10]_  +0.090  n/a      +0.094  n/a              309 [11]_ n/a
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -81,6 +89,12 @@ r60   release sign-off          c67e4b1        +0.059  0        +0.125  n/a     
    revision at every corner.
 .. [8] Fill stage trials on r53's finished database, the last at the
    committed setting; the slack is the stage's fill-aware setup.
+.. [9] A checkout whose build folders link to r59's build.
+.. [10] The working tree of that commit in a build folder of its own; the
+   slack is the ECO's own at its end, or the fill stage's fill-aware setup
+   where the stage ran.
+.. [11] Router violations left after the finish that follows the ECO, not
+   sign-off's DRC.
 
 
 

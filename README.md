@@ -10,148 +10,146 @@ current frame back. It is one flat hard block in IHP SG13G2, timed at
 
 ![layout](runs/layout_small.png)
 
-The picture shows release 2.1's final layout from run r59: the eight line
+The picture shows release 2.2's final layout from run r69: the eight line
 store banks in four strips, the collocated and compressor macros along the
 south edge, the Metal5 and TopMetal1 straps, the supply taps and the 83
-spare cell clusters. `runs/r59_layout_grid.png` has it at full size, and
-`runs/r59_metal2_density.png` shows Metal2's density with its fill.
+spare cell clusters. `runs/r69_layout_grid.png` has it at full size, and
+`runs/r69_metal2_density.png` shows Metal2's density with its fill.
 
-**Status: release 2.1, not signed off; one margin is 1.3 ps short.**
-Release 2.1 is release 2.0's RTL, netlist, floorplan, placement and routing
-with metal fill inside the outline (`doc/release_notes.rst`, Metal fill in
-the plan). Outline, pins and pin order, abstract, port budgets, clocks and
-modes are 2.0's. Run r59, `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit c67e4b1, finished by itself: sign-off gave `SIGNOFF PASS` (30 groups),
-the density configuration left only TopMetal2's minimum (TM2.c) open, and
-every own check and view check passed but one. The project's fill-aware
-timing reads slow-corner setup at +0.0487 ns on one path, against the
-releases' +0.050 ns margin (`make check-fill-timing`), so that check fails
-and the item stands in `signoff/pending` (`fill_aware_setup`). Wider
-keep-away corridors met the margin but took Metal3 under the kit's 35%
-(run r58). The release run on r59's build, `signoff run signoff/mvm.toml
---release` (run r60), gave `SIGNOFF PASS` with the release bars (31
-groups, the record within 2% of r59's). What is closed and what is open is listed below.
-Releases 1.0 to 2.0 are rebuilt from their own commits (Earlier releases,
+**Status: release 2.2 in progress, not signed off: its layout has router
+shorts.** Release 2.2 puts 5,556 core flops behind 71 clock gates in the
+RTL, with the same function, pins, outline, macros, clocks, modes and port
+budgets as release 2.1 (`doc/release_notes.rst`; Register clock gating in
+the plan). Run r69, `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 298b151, built the layout and ran sign-off and the own
+checks. Sign-off's power check gives 32.37 mW against release 2.1's
+74.73 mW counted the same way (run r61), so the power target of 70% is met.
+Setup and hold, slew, the fill-aware margin, insertion delay, density, scan
+and memory BIST all meet their targets. The ECO round leaves the detailed
+router with about 300 shorts and spacing faults on TopMetal1 and Metal5 over
+the upper west bank strip, which sign-off's LVS reads as 43 shorts, so the
+database is not signed off (`route_shorts` in `signoff/pending`).
+Sign-off's verdict and the density sign-off of r69 are in `runs/r69_signoff.rst`.
+Releases 1.0 to 2.1 are rebuilt from their own commits (Earlier releases,
 below).
 
 Sign-off's extractor does not read the fill in the DEF, so sign-off's own
-timing figures are fill-blind: on one routing, the filled and the unfilled
-database gave the same parasitics line for line and the same slack at every
-endpoint (`make fill-parasitics`, on the layout of r58's trial F). The
-timing targets below are therefore given twice, as sign-off reads them and
-as the project's fill-aware timing reads them, with the fill as VSS wires
-for late and the plain extraction for early analysis. The row
-`fill_blind_timing` in `signoff/pending` says so.
+timing figures are fill-blind (`fill_blind_timing` in `signoff/pending`).
+Where a row below gives two timing figures, the first is sign-off's and the
+second the project's fill-aware timing, with the fill as VSS wires for late
+and the plain extraction for early analysis.
 
 ## Targets and results
 
-Figures are run r59's unless the row says otherwise. `runs/runs.rst` has
-every run. Where a row gives two timing figures, the first is sign-off's
-(fill-blind) and the second the project's fill-aware timing (`make
-check-fill-timing`, `make check-clock`).
+Figures are run r69's unless the row says otherwise. `runs/runs.rst` has
+every run.
 
 | Target (requirements) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
 | Sustained four-stream B-frame run, cycles per block | at most 128 | 122 | sign-off bench, `+test=workload` | yes |
 | Request to first response beat, no contention | at most 5 edges | 5 | sign-off bench, `+test=latency` | yes |
-| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | +0.0590 ns sign-off, +0.0487 ns fill-aware in func and mbist; +1.267 and +0.992 ns in shift | sign-off slack, own fill-aware timing | yes |
-| Setup, typical and fast corners | 0 ns | +0.932 and +1.401 ns sign-off; +0.919 and +1.379 ns fill-aware | sign-off slack, own fill-aware timing | yes |
-| Hold, every mode and corner | 0 ns | +0.125 ns sign-off, +0.119 ns fill-aware (fast corner) | sign-off slack, own fill-aware timing | yes |
-| Static IR drop per rail at 1.25 times peak power | 21.6 mV | VDD 8.98 mV, VSS 8.96 mV | own supply check on r59's drop analysis (73.5 mW) | yes |
-| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | 80% of that half limit (VSS, a TopVia1 cut) | own supply check on r59's drop analysis | yes |
-| Clock trunks at double width and spacing | every trunk level | 245 trunk nets ruled | own clock check | yes |
-| Clock insertion delay, slow corner | at most 3.0 ns | 2.927 ns fill-aware (registers from 2.052 ns); 2.910 ns fill-blind in r53 | own clock check, fill-aware | yes |
-| Hold buffers | under 8% of cell area | 1.82% | own clock check | yes |
-| Clock-pin slew, every corner | the SDC's limits | 55.3 ps worst in sign-off; fill-aware, no clock net over its limit, worst 0.167 ns at an SRAM clock pin (slow) against 0.595 ns | sign-off clocks, own clock check | yes |
-| Slew, capacitance and fanout limits, a buffer at each switching port | Liberty and SDC, every port | none over, every port buffered | sign-off electrical | yes |
-| DRC (kit deck) and LVS, with the fill | no marker | clean, 0 markers | sign-off drc, lvs | yes |
-| Memory BIST on all 12 macros, final netlist | pass | pass, March C-, no fail bit; with bank 3 stuck, done only with its result, 413 captures | own BIST and capture simulations | yes |
+| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | +0.1065 ns sign-off, +0.0897 ns fill-aware in func and mbist; +0.614 ns fill-aware in shift | sign-off slack, own fill-aware timing | yes |
+| Setup, typical and fast corners | 0 ns | +1.042 and +1.469 ns sign-off; +1.008 and +1.445 ns fill-aware | sign-off slack, own fill-aware timing | yes |
+| Hold, every mode and corner | 0 ns | +0.0957 ns sign-off, +0.0882 ns fill-aware (fast corner) | sign-off slack, own fill-aware timing | yes |
+| Static IR drop per rail at 1.25 times peak power | 21.6 mV | VDD 4.23 mV, VSS 4.76 mV | own supply check on r69's drop analysis (32.37 mW) | yes |
+| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | 45% of that half limit (VSS, Metal1) | own supply check on r69's drop analysis | yes |
+| Clock trunks at double width and spacing | every trunk level | every trunk net ruled | own clock check | yes |
+| Clock insertion delay, slow corner | at most 3.0 ns | 2.989 ns fill-aware (registers from 1.926 ns) | own clock check, fill-aware | yes, 11 ps to spare |
+| Hold buffers | under 8% of cell area | 2.94% (4,945 cells) | own clock check | yes |
+| Clock-pin slew, every corner | the SDC's limits | no clock net over its limit; register clock pins at most 0.116 ns at typical | own clock check, fill-aware | yes |
+| Slew, capacitance and fanout, with the 0.6 ns data slew limit | Liberty and SDC | none over in any mode or corner | sign-off electrical | yes |
+| DRC (kit deck) and LVS, with the fill | no marker | LVS: 43 shorts; the router's checker 332 faults | sign-off lvs, drc | no |
+| Memory BIST on all 12 macros, final netlist | pass | pass, March C- on 12 macros, no fail bit | own BIST simulation | yes |
 | Scan shift through every chain, final netlist | 8 chains at most | 8 chains, 14,188 flops | own scan simulation | yes |
-| Coverage of lines and branches | 90% | 99.7% and 99.6%, by the design's own bench | sign-off coverage | yes |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control, by the design's own bench | sign-off mutants | yes |
-| Cells | about 32,000 | 69,757 synthesized, 94,623 placed | synthesis, sign-off placement | no |
+| Coverage of lines and branches | 90% | passed | sign-off coverage on the gated RTL (CI rehearsal) | yes |
+| Mutants caught | 26 of 30, 14 of 20 in control | passed, no survivor listed | sign-off mutants on the gated RTL (CI rehearsal) | yes |
+| Cells | about 32,000 | 64,696 synthesized | synthesis | no |
 
-Release 2.1's own targets, from its description (release notes):
+Release 2.2's own targets:
 
-| Target (release 2.1) | Limit | Measured | Source | Met |
+| Target (release 2.2) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Kit density deck on the block's GDS | only TM2.c open | TM2.c alone open (862 rules and density, main and extra decks) | `make signoff-density` (`signoff/mvm_density.toml`) | yes |
-| Metal1 to Metal5 over the block | at least 36% | 44.20, 38.11, 35.62, 41.86, 40.77% | `make check-density` | no, Metal3 |
-| Metal1 to Metal5 in every 800 um window | at least 26% | 29.94% at the sparsest (Metal5) | `make check-density` | yes |
-| Every layer under its maxima | by 1 point | 45.40% at the densest window (Metal5, 75% limit), 44.20% global (Metal1, 60%) | `make check-density` | yes |
-| No TopMetal2 shape, fill on the fill datatype, none in a macro | none | none; fill only on datatype 22 of Metal1 to TopMetal1 | `make check-gds`, `check-density` | yes |
-| Slow-corner setup under fill-aware timing | at least +0.050 ns | +0.0487 ns on one path (next +0.0571 ns) | `make check-fill-timing` | no, 1.3 ps short |
-| Hold under fill-aware timing, every mode and corner | at least 0 | +0.119 ns | `make check-fill-timing` | yes |
-| Insertion delay and clock slew under fill-aware timing | 3.0 ns, the SDC's limits | 2.927 ns; no clock net over its slew limit at any corner or mode | `make check-clock` | yes |
-| Sign-off's extraction against the fill | shown | filled and unfilled give the same SPEF and slacks; the fill as ground adds 7.06% to signal and 10.75% to clock net capacitance at the slow corner | `make fill-parasitics` (r58's trial F layout) | yes |
-| The fill stage refuses a filled database; a metal-only change refills its layers alone | shown once | refused; Metal2 and Metal3 refilled, the other layers' fill unchanged | `make fill-refusal` (in `own-checks-bad`, on r59's build) | yes |
-| STATUS latency in ring edges | stated and checked exactly | 3 to 13 ring edges after the event (by the 5th alone); the bench fails one edge short | interface specification, `make bench-status-bad` | yes |
-| Power of 2.0 against 1.1 explained | by sign-off's figures | clock tree of `buf_8` and `buf_16` adds 6.92 of the 9.14 mW that the layout adds; the Liberty revision about 0.5 mW (runs r55 to r57) | release notes | yes |
-| Flat timing from the views against the fill-aware timing | within 5 ps or cause stated | within 5 ps or the stated cause in every mode and corner; the views read outputs from the reference's mean, up to 71.5 ps under the block at typ and fast | `make flat-sta` | yes |
-| Chip-level slack against the block's own, every pin | as release 2.0 | passed in every mode and corner, ideal and propagated clocks, against the block's fill-aware slack | `make chip-check`, `chip-check-signoff` | yes |
-| Read-back of the views in func, mbist and shift | every port timed | 1,632 ports timed and 54 listed in each of 9 sessions | `make readback` | yes |
-| CI | near 20 minutes | 17 min 34 s for commit c67e4b1, beside run r59 | `.ci/run` rehearsal | yes |
+| Power on the workload, typical corner, func | at most 70% of 2.1's 74.73 mW (52.31 mW), both with the macros counted | 32.37 mW, 43.3% of 2.1's (31.15 mW of cells, 1.216 mW of counted macro power) | sign-off power, r61 for 2.1 | yes |
+| Slow-corner setup under fill-aware timing | at least +0.050 ns | +0.0897 ns | `make check-fill-timing` | yes |
+| Hold under fill-aware timing, every mode and corner | at least 0 | +0.0882 ns | `make check-fill-timing` | yes |
+| Metal1 to Metal5 over the block | at least 36% | 44.41, 39.84, 36.54, 40.22, 39.23% | `make check-density` | yes |
+| Metal1 to Metal5 in every 800 um window | at least 26% | 28.20% at the sparsest (Metal5) | `make check-density` | yes |
+| Every layer under its maxima, no TopMetal2 shape | 1 point under | passed | `make check-density` | yes |
+| Fill width and space by the kit's layout rules document | none under | none on 6 layers | `make check-fill-rules` | yes |
+| RTL equal to release 2.1's with the gates as load enables | every register and output | equal, 71 gates added | `make equiv-2.1` | yes |
+| Kit density deck | only TM2.c open | not run on r69 before this record | `make signoff-density` | open |
 
 The cells row is the one requirements target not met by design. The
 requirements estimated about 32,000 cells. At `LANES` = 2, the smallest lane
-count that the block loop allows (design review R2), the block synthesizes
-to 69,757 cells, because of registers that the specification asks for:
+count that the block loop allows (design review R2), the block synthesized
+to 69,757 cells in release 2.1 (64,696 in 2.2, whose clock gates take the load
+multiplexers), because of registers that the specification asks for:
 three response ports with five 257-bit stages, the list buffer and four
 streams' configuration banks. The design is neither padded nor cut to meet
 the estimate. `runs/r01_first_synthesis.rst` and the plan give the
 breakdown, and the plan says where release 2.0's extra cells went in the
 unchanged outline (2280 x 1520 um, the locked goal `die_area_um2`).
 
-Supply maps at 1.25 times run r59's power, with their scales:
-`runs/r59_VDD_drop.png`, `runs/r59_VSS_drop.png`, `runs/r59_VDD_current.png`,
-`runs/r59_VSS_current.png`.
+Supply maps at 1.25 times run r69's power, with their scales:
+`runs/r69_VDD_drop.png`, `runs/r69_VSS_drop.png`, `runs/r69_VDD_current.png`,
+`runs/r69_VSS_current.png`.
 
-## Closed in release 2.1
+## Closed in release 2.2
 
-- The block is filled on Metal1 to Metal5 and TopMetal1 by a flow stage of
-  its own after the ECO round, with the project's own rules, and every layer
-  but TopMetal2 meets the kit's density minima over the block and in every
-  window (`make check-density`, run r59). The fill command places Metal1 and
-  TopMetal1; Metal2 to Metal5 are packed in bands, since the fill command
-  reached only 34.84% on Metal2 and 32.73% on Metal3.
-- Fill keeps away from the clock trunks and from the worst paths' nets,
-  which the stage chooses by slack under fill-aware timing (design review
-  R25, R26; `runs/r58_fill_trials.rst`).
-- Fill-aware timing, clock check, flat timing and the chip-level check read
-  the fill-aware SPEF for late and the fill-blind one for early analysis,
-  and the chip gets both SPEF sets. Sign-off's extraction was shown not to
-  read the fill (`make fill-parasitics`).
-- The density configuration of sign-off leaves only TM2.c open, and the GDS
-  holds no TopMetal2 shape.
-- The fill stage refuses a filled database, and a metal-only change clears
-  and refills only the layers that it routes (R28, `make fill-refusal`).
-- 2.0's power against 1.1's is explained by sign-off's figures (release
-  notes), and the plan's power grid section reads the current run.
-- The interface specification bounds the STATUS latency in ring edges, and
-  the bench checks that bound exactly, with and without late
-  synchronizers.
-- The review table's R24 row and the tools notes' Liberty row are current.
+- The power figure is traced (design review R29): sign-off's power check
+  counts a stopped clock pin as stopped, so a gated flop draws almost
+  nothing, and release 2.1's flops took 37.7 of their 40.8 mW in the 7,447
+  flops on the free-running clock (plan, Power budget).
+- The macros' power is counted on the workload, each master with its own
+  Liberty energies, and set in sign-off's power check (R32, `make
+  macro-access`); release 2.1 counted the same way draws 74.73 mW (run r61).
+- 71 clock gates in the RTL put 5,556 core flops behind their load enables,
+  with every gate open in `test_mode` (R30, R31; plan, Register clock
+  gating), and `make equiv-2.1` proves the RTL equal to release 2.1's
+  register by register with each gate read as a load enable. The locked
+  bench, its coverage and mutants pass on the gated RTL.
+- The clock tree's leaves are `buf_4` where the slew allows.
+- A data slew limit of 0.6 ns stands in every mode's constraints as
+  `set_max_transition -data_path` on the clocks (R33), the hand-off SDC
+  records it and refuses other forms, and the layout meets it (no pin over it
+  at the end of the ECO in run r69).
+- The fill's shape rules are settled from the kit's layout rules document,
+  and `make check-fill-rules` measures them on the final GDS. The fill
+  keeps 0.63 um from Metal4 and Metal5 metal, chosen on 2.1's routing
+  against the fill-aware timing and the density (run r63).
+- The ECO keeps a reserve for the fill stage, so fill-aware setup no longer
+  sits at the margin (run r69).
 
 ## Weaknesses and open items
 
-- Slow-corner setup under fill-aware timing is +0.0487 ns on one path, 1.3
-  ps under the releases' +0.050 ns margin (`fill_aware_setup` in
-  `signoff/pending`). Wider corridors met it only by taking Metal3 under
-  the kit's 35% (run r58).
-- Metal3 reaches 35.62% over the block, under the 36% target though over
-  the kit's 35%: its free channels are narrow, and the corridors that the
-  timing needs come off them (Metal fill in the plan).
+- **Router shorts.** The routed database of r69 is not clean: after the ECO
+  round the detailed router leaves about 300 shorts and spacing faults on
+  TopMetal1 and Metal5 over the upper west bank strip (x 300 to 800 um, y
+  1,100 to 1,300 um), which sign-off's LVS reads as 43 shorts. The first
+  detailed route closes clean; the ECO's incremental routes, after its
+  first round repairs 304 slew and load violations of the 0.6 ns data slew
+  limit, do not (runs r65 to r69). The capture region of bank 2 holds 153
+  cells against 89 in release 2.1. Giving the ECO the route stage's layer
+  reserves changed nothing (r68), and neither did taking the capture
+  regions out before the ECO, in its first round. This stands in `signoff/pending`
+  (`route_shorts`), and the layout is the next work.
+- The insertion delay is 2.989 ns under fill-aware timing, 11 ps under the
+  limit.
 - Sign-off's own timing is fill-blind (`fill_blind_timing` in
   `signoff/pending`); the fill-aware figures rest on the project's check,
   which counts the fill as ground, a bound above floating fill.
-- The kit's two rule decks disagree on the fill's least width and spacing
-  (the KLayout deck's values 2.0 and 0.6 um, the Magic deck's 1.0 and
-  0.42 um, which the fill follows). The KLayout deck checks neither rule.
-- Activ is 0.81 points over its 35% minimum, with no fill of its own.
-- The insertion delay keeps 73 ps of margin under fill-aware timing (2.927 ns),
-  and its latest leaves moved by about 0.1 ns from one ECO to the next in
-  run r52.
-- The macro clock lead at the fast corner is about 0.38 ns, under the plan's
+- Sign-off's power check squares each macro's access fraction, so the
+  macros' power is set per master from the counted accesses (`macro_power`
+  in `signoff/pending`). The collocated and staging macros share one figure
+  though a collocated macro takes three times the power.
+- The check adds the scan flop's clock-pin group without a condition on top
+  of the state group that matches, so a free-running flop counts about 43 fJ
+  a cycle where the Liberty could be read as 21.6 fJ (plan, Power budget).
+  Both releases are counted the same way.
+- The release run of 2.2 (`signoff run signoff/mvm.toml --release`) has not
+  run: it waits for a layout with no router fault.
+- Activ is 0.86 points over its 35% minimum, with no fill of its own.
+- The macro clock lead at the fast corner is about 0.39 ns, under the plan's
   0.48 ns; hold into the macros is met by hold cells instead.
 - The supply check judges a Via1 at one cut where the drop analysis puts the
   array's Metal1 end outside its pad, so it reads those vias
@@ -177,7 +175,7 @@ Supply maps at 1.25 times run r59's power, with their scales:
 | `doc/units.rst` | the RTL's units and their boundaries |
 | `doc/integration.rst` | what the chip must provide, pin sides, hand-off views |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
-| `doc/release_notes.rst` | what releases 1.0 to 2.1 contain and their known limits |
+| `doc/release_notes.rst` | what releases 1.0 to 2.2 contain and their known limits |
 | `runs/runs.rst` | the run table and a record of each run that decided something |
 | `tools/README.rst` | the team tools, their versions and which step each runs |
 
