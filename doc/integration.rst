@@ -56,7 +56,7 @@ Every figure counts from the edge at the input of the ``sg13g2_buf_4`` that
 the constraints place in front of each input pin, clock pins included. The
 delay of that buffer is the pin arrival in the second table below.
 
-.. list-table:: Clock insertion delay, layout of run r59, own clock check, fill-aware
+.. list-table:: Clock insertion delay, layout of run r69, own clock check, fill-aware
    :header-rows: 1
    :widths: 14 16 26 26 18
 
@@ -67,24 +67,24 @@ delay of that buffer is the pin arrival in the second table below.
      - Mean
    * - ``core_clk``
      - slow_1p08V_125C
-     - 2.052 to 2.927 ns (13,637)
-     - 2.197 to 2.605 ns (2,369)
-     - 2.361 ns
+     - 1.926 to 2.989 ns (13,637)
+     - 2.187 to 2.637 ns (2,369)
+     - 2.341 ns
    * - ``ring_clk``
      - slow_1p08V_125C
-     - 0.983 to 1.282 ns (551)
-     - 1.055 to 1.151 ns (43)
-     - 1.082 ns
+     - 1.060 to 1.438 ns (551)
+     - 1.149 to 1.199 ns (43)
+     - 1.197 ns
    * - ``core_clk``
      - fast_1p32V_m40C
-     - 0.873 to 1.405 ns
-     - 0.941 to 1.245 ns
-     - 1.024 ns
+     - 0.812 to 1.358 ns
+     - 0.915 to 1.204 ns
+     - 1.007 ns
    * - ``ring_clk``
      - fast_1p32V_m40C
-     - 0.409 to 0.580 ns
-     - 0.443 to 0.505 ns
-     - 0.462 ns
+     - 0.452 to 0.679 ns
+     - 0.494 to 0.538 ns
+     - 0.519 ns
 
 Run r59 meets the limit. Its latest late arrival of ``core_clk`` at the
 slow corner is 2.927 ns with the fill, 73 ps under it (2.910 ns without
