@@ -72,6 +72,7 @@ r65   fill, 71 gates            b70ef99 [10]_  +0.005  n/a      +0.105  n/a     
 r66   fill, 71 gates            46b7946 [10]_  +0.045  n/a      +0.093  n/a              136 [11]_ n/a
 r67   ECO, stopped              46b7946 [10]_  +0.028  n/a      n/a     n/a              n/a       n/a
 r68   ECO and fill              298b151 [10]_  +0.090  n/a      +0.094  n/a              309 [11]_ n/a
+r69   make signoff, clean       298b151        +0.107  0        +0.096  n/a              332 [11]_ 1,722,138
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -214,3 +215,4 @@ Records
    r59_signoff
    r62_data_slew
    r61_r68_power_recovery
+   r69_signoff
