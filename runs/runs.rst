@@ -179,6 +179,16 @@ sign-off's fill-blind figures, and its fill-aware slow-corner setup is
 +0.0487 ns and hold +0.1188 ns. r60 is the release run on r59's build,
 which passed (31 groups).
 
+Release 2.2 starts at r61 to r63 on r59's database: the power and drop
+checks with the macros' counted power, the electrical group with the data
+slew limit, and fill trials at three distances to Metal4 and Metal5 metal.
+r64 to r68 built the gated RTL in build folders of their own and judged the
+ECO and the fill stage (``r61_r68_power_recovery``). r69 is release 2.2's
+``make signoff`` from a clean checkout (``r69_signoff``). Its DRC column
+counts the router's faults as sign-off's routing check reads them, which LVS
+reads as 43 shorts; its slack is sign-off's, and the fill-aware slow-corner
+setup is +0.0897 ns.
+
 Records
 -------
 
