@@ -583,7 +583,20 @@ Liberty. The flow's repair reaches them too, except the nets that it keeps
 untouched. On release 2.1's layout, 3,900 data nets are over the limit at
 the slow corner in the functional mode (sign-off's electrical check on run
 r59's database), and the worst reaches 2.14 ns. The 2.2 layout is repaired
-to the limit from placement on.
+to the limit from placement on. The reset and scan enable trees, which no
+repair touches after placement, take groups of four above their leaves (two
+above the scan tree's fourth level) and strong cells on the reset tree's
+upper levels, and the ECO gives a kept tree net that is still over the limit
+a stronger driver or a second one. In run r69 no pin is over the limit in
+any mode or corner.
+
+What the limit costs was read on 2.2's own placement, since 2.1's layout was
+never repaired to it: the placed cell area is 2,204,381 um2 with the limit
+and gates against 2,162,413 um2 for 2.1's RTL placed by the same flow
+without them, and the cells other than flops, the tree and the gates draw
+5.70 mW in run r69 against 5.29 mW in 2.1 (r61). The limit's buffers are
+most of both. They also crowd the repairs of the ECO's first round, which
+left the router faults of run r69.
 
 Modes
 -----
