@@ -590,10 +590,10 @@ upper levels, and the ECO gives a kept tree net that is still over the limit
 a stronger driver or a second one. In run r69 no pin is over the limit in
 any mode or corner.
 
-What the limit costs was read on 2.2's own placement, since 2.1's layout was
-never repaired to it: the placed cell area is 2,204,381 um2 with the limit
-and gates against 2,162,413 um2 for 2.1's RTL placed by the same flow
-without them, and the cells other than flops, the tree and the gates draw
+What the limit costs: release 2.1's RTL placed by the 2.2 flow takes
+2,243,181 um2 of placed area with the limit against 2,162,413 um2 without it
+(3.7% more, trial placements of 2.1's RTL), and 2.2's gated RTL, whose gates
+take the load multiplexers, 2,204,381 um2 with it. The cells other than flops, the tree and the gates draw
 5.70 mW in run r69 against 5.29 mW in 2.1 (r61). The limit's buffers are
 most of both. They also crowd the repairs of the ECO's first round, which
 left the router faults of run r69.
