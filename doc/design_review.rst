@@ -491,7 +491,8 @@ ran no flow.
        figure, with the macros counted as in R32, is the one the target is
        measured on, for 2.1 and 2.2 alike.
      - The power budget (``make power-budget`` on run r59, ``make
-       power-trace``), and 2.2 against 2.1 counted the same way
+       power-trace``), and 2.2 against 2.1 counted the same way (runs r61
+       and r69)
    * - R30
      - The list registers of ``u_xbar`` load on ``grant[MD] &
        need_list[MD]``, one gate from 2.1's worst fill-aware path. A gate's
@@ -504,9 +505,9 @@ ran no flow.
        lead plus 0.050 ns. No enable comes from an input pin of the
        mode-decision port or from a response ready in the same cycle. The
        groups left ungated are listed with their reason.
-     - Sign-off's gating and setup slack at the slow corner, the gates'
-       enable slack table of the clock tree stage, and the ungated groups in
-       the plan
+     - Sign-off's gating and setup slack at the slow corner (run r69), the
+       gates' enable slack table of the clock tree stage (run r65), and the
+       ungated groups in the plan
    * - R31
      - A gate on a ring-side handshake register, enabled only by its load
        term, stays shut through a ring reset in mid-commit, so the request
@@ -517,8 +518,8 @@ ran no flow.
        priority term of a group is part of its enable, and the next value
        equals the old next-state function whenever the gate is open.
      - The bench's reset runs on the RTL and the final netlist (sign-off's
-       bench and gatesim), ``make equiv-2.1`` (every register of 2.1
-       equal, the gates read as load enables) and ``make equiv-2.1-bad``
+       bench and gatesim, run r69), ``make equiv-2.1`` (every register of
+       2.1 equal, the gates read as load enables) and ``make equiv-2.1-bad``
    * - R32
      - The macro estimate applied the 64x64 macro's energies to every
        access. The 256x32 macro takes 26.0 pJ a read and 33.4 pJ a write,
@@ -532,7 +533,8 @@ ran no flow.
        Sign-off's own macro analysis stands in the pending list as a 'tool:'
        row.
      - ``make macro-access``, the ``macro_power`` row, and the power and
-       drop checks of 2.1 and 2.2 with the setting in place
+       drop checks of 2.1 and 2.2 with the setting in place (runs r61 and
+       r69)
    * - R33
      - The hand-off SDC is written by an interpreter that knows only the
        commands it records, so ``set_max_transition 0.6 [current_design]``
