@@ -54,9 +54,10 @@ Results of run r69:
 * Scan shifts through all 8 chains and the memory BIST passes on all 12
   macros on the final netlist. The locked bench, its coverage and mutants
   pass on the gated RTL.
-* The detailed router leaves 309 faults after the ECO round, and sign-off's
-  LVS reads 43 shorts (``route_shorts`` and ``mvm:lvs`` in the pending
-  list).
+* The detailed router leaves 309 faults after the ECO round. Sign-off's
+  LVS reads 43 shorts and its DRC 18 markers (M5.b, TM1.b, TV1.a), all over
+  the upper west bank strip (``route_shorts``, ``mvm:lvs``, ``mvm:routing``
+  and ``mvm:drc`` in the pending list).
 
 Known limits of 2.2:
 

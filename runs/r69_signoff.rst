@@ -31,8 +31,8 @@ Router faults after the ECO            0               309 (332 in
 Sign-off groups that passed: design, size, placement, structure, grid,
 antenna, crossings, bench, equiv, parasitics, electrical (no pin over the
 0.6 ns data slew limit), corners, slack, macros, coverage, rtl, exceptions,
-constrained, clocks, sdc, power, ir, gatesim and mutants. Two failed, both on
-the router's faults:
+constrained, clocks, sdc, power, ir, gatesim, mutants and goals. Three
+failed, all on the router's faults:
 
 ::
 
@@ -41,6 +41,10 @@ the router's faults:
     FAIL  routing      4 of 10 items passed, 1655 s
             fail rules/Short/TopMetal1: 208 ...
             fail rules/Short/Metal5: 98 ...
+    FAIL  drc          3 of 6 items passed, 3356 s
+            fail rule/M5.b: 11 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 um.' at (444.49, 1191.01) ...
+            fail rule/TM1.b: 4 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 um.' ...
+            fail rule/TV1.a: 3 of '5.21. TV1.a : Min. and max. TopVia1 width: 0.42 um' ...
 
 The own checks run on r69's build beside the sign-off (the same make
 targets that ``make signoff`` runs after it) passed: the clock check
@@ -65,5 +69,5 @@ still left faults. The next step is to find which ECO change crowds the
 strip, for example with the repair kept off the nets over the strips or
 their buffers held out of the capture channel.
 
-Not covered by this record: DRC, the density sign-off, the view checks and
+Not covered by this record: the density sign-off, the view checks and
 the Liberty check, which ran after it was written.

@@ -72,7 +72,7 @@ r65   fill, 71 gates            b70ef99 [10]_  +0.005  n/a      +0.105  n/a     
 r66   fill, 71 gates            46b7946 [10]_  +0.045  n/a      +0.093  n/a              136 [11]_ n/a
 r67   ECO, stopped              46b7946 [10]_  +0.028  n/a      n/a     n/a              n/a       n/a
 r68   ECO and fill              298b151 [10]_  +0.090  n/a      +0.094  n/a              309 [11]_ n/a
-r69   make signoff, clean       298b151        +0.107  0        +0.096  n/a              332 [11]_ 1,722,138
+r69   make signoff, clean       298b151        +0.107  0        +0.096  n/a              18        1,722,138
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -185,8 +185,8 @@ slew limit, and fill trials at three distances to Metal4 and Metal5 metal.
 r64 to r68 built the gated RTL in build folders of their own and judged the
 ECO and the fill stage (``r61_r68_power_recovery``). r69 is release 2.2's
 ``make signoff`` from a clean checkout (``r69_signoff``). Its DRC column
-counts the router's faults as sign-off's routing check reads them, which LVS
-reads as 43 shorts; its slack is sign-off's, and the fill-aware slow-corner
+gives the kit deck's markers; the router's checker reads 332 faults there
+and LVS 43 shorts. Its slack is sign-off's, and the fill-aware slow-corner
 setup is +0.0897 ns.
 
 Records

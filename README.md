@@ -27,7 +27,7 @@ checks. Sign-off's power check gives 32.37 mW against release 2.1's
 Setup and hold, slew, the fill-aware margin, insertion delay, density, scan
 and memory BIST all meet their targets. The ECO round leaves the detailed
 router with about 300 shorts and spacing faults on TopMetal1 and Metal5 over
-the upper west bank strip, which sign-off's LVS reads as 43 shorts, so the
+the upper west bank strip, which sign-off's LVS reads as 43 shorts and its DRC as 18 markers, so the
 database is not signed off (`route_shorts` in `signoff/pending`).
 Sign-off's verdict and the density sign-off of r69 are in `runs/r69_signoff.rst`.
 Releases 1.0 to 2.1 are rebuilt from their own commits (Earlier releases,
@@ -58,7 +58,7 @@ every run.
 | Hold buffers | under 8% of cell area | 2.94% (4,945 cells) | own clock check | yes |
 | Clock-pin slew, every corner | the SDC's limits | no clock net over its limit; register clock pins at most 0.116 ns at typical | own clock check, fill-aware | yes |
 | Slew, capacitance and fanout, with the 0.6 ns data slew limit | Liberty and SDC | none over in any mode or corner | sign-off electrical | yes |
-| DRC (kit deck) and LVS, with the fill | no marker | LVS: 43 shorts; the router's checker 332 faults | sign-off lvs, drc | no |
+| DRC (kit deck) and LVS, with the fill | no marker | DRC: 11 M5.b, 4 TM1.b, 3 TV1.a; LVS: 43 shorts; the router's checker 332 faults, all over the upper west bank strip | sign-off drc, lvs, routing | no |
 | Memory BIST on all 12 macros, final netlist | pass | pass, March C- on 12 macros, no fail bit | own BIST simulation | yes |
 | Scan shift through every chain, final netlist | 8 chains at most | 8 chains, 14,188 flops | own scan simulation | yes |
 | Coverage of lines and branches | 90% | passed | sign-off coverage on the gated RTL (CI rehearsal) | yes |
