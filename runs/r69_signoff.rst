@@ -65,7 +65,10 @@ Release 2.1's ECO started with 2 such violations and closed clean. Three
 trials changed nothing: the route stage's layer reserves in the ECO (r68),
 taking the capture regions out before the ECO, and a 40% slew margin in the
 route stage's repair, which halved the ECO's first violations to 160 but
-still left faults. The next step is to find which ECO change crowds the
+still left faults. In the box of the faults (x 400 to 720 um, y 1,150 to
+1,260 um) r69's unfilled database holds 351 cells against 279 in r59, of
+them 108 setup repair buffers (``rebuffer``) against 31 and 20 slew repair
+buffers against 8. The next step is to find which ECO change crowds the
 strip, for example with the repair kept off the nets over the strips or
 their buffers held out of the capture channel.
 
