@@ -69,9 +69,8 @@ still left faults. In the box of the faults (x 400 to 720 um, y 1,150 to
 1,260 um) r69's unfilled database holds 351 cells against 279 in r59, of
 them 108 setup repair buffers (``rebuffer``) against 31 and 20 slew repair
 buffers against 8. A trial with the rounds' setup repair barred from
-adding buffers gave the same first round to the last fault, so these
-buffers come from another step of the round (the slew repair or the hold
-repair, which add the same kind of cell). The next step is to find which ECO
+adding buffers gave the same first round, with the same count of
+faults, so the crowding does not come from the setup repair's buffering. The next step is to find which ECO
 change crowds the strip, for example with the repair kept off the nets over the strips or
 their buffers held out of the capture channel.
 
