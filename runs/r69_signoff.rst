@@ -28,10 +28,13 @@ Router faults after the ECO            0               309 (332 in
                                                        sign-off's check)
 ====================================== =============== ===============
 
-Sign-off groups that passed: design, size, placement, structure, grid,
+Sign-off ended with ``SIGNOFF FAIL mvm (not signed off): 26 passed;
+failed: routing, drc, lvs; not applicable: lock, frozen, rebuilt, levels,
+record``. The three failures now stand in the pending list, which the run
+did not have yet. Sign-off groups that passed: design, size, placement, structure, grid,
 antenna, crossings, bench, equiv, parasitics, electrical (no pin over the
 0.6 ns data slew limit), corners, slack, macros, coverage, rtl, exceptions,
-constrained, clocks, sdc, power, ir, gatesim, mutants and goals. Three
+constrained, clocks, sdc, power, ir, gatesim, mutants, goals and faults. Three
 failed, all on the router's faults:
 
 ::

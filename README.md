@@ -29,7 +29,8 @@ and memory BIST all meet their targets. The ECO round leaves the detailed
 router with about 300 shorts and spacing faults on TopMetal1 and Metal5 over
 the upper west bank strip, which sign-off's LVS reads as 43 shorts and its DRC as 18 markers, so the
 database is not signed off (`route_shorts` in `signoff/pending`).
-Sign-off's verdict and the density sign-off of r69 are in `runs/r69_signoff.rst`.
+Sign-off's verdict on r69 was `SIGNOFF FAIL` with 26 groups passed and
+routing, DRC and LVS failed, all three on those faults (`runs/r69_signoff.rst`).
 Releases 1.0 to 2.1 are rebuilt from their own commits (Earlier releases,
 below).
 
