@@ -80,5 +80,7 @@ faults, so the crowding does not come from the setup repair's buffering. The nex
 change crowds the strip, for example with the repair kept off the nets over the strips or
 their buffers held out of the capture channel.
 
-Not covered by this record: the density sign-off, the view checks and
-the Liberty check, which ran after it was written.
+The view checks had passed the GDS checks, the layer comparison of the two
+GDS files and the SPEF checks when this record was written. The rest of the
+view checks, the density sign-off and the Liberty check were still running,
+and their results are not recorded here.
