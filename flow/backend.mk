@@ -323,6 +323,11 @@ own-checks-bad: $(BACKEND_DIR)/fill.done | require-tools
 		CHECK_SPEF_DIR=tests/cases/clock_no_rule CHECK_OUT=$(BAD_DIR)/clock \
 		$(OPENROAD) scripts/check_clock.tcl > $(BAD_DIR)/clock.log 2>&1 && passed="$$passed clock"; \
 	grep -e PASS -e FAIL -e '^hold cells' -e '^trunk' $(BAD_DIR)/clock.log; \
+	CHECK_DEF=tests/cases/clock_gate_no_rule/layout.def CHECK_SDC=tests/cases/clock_no_rule/mvm.sdc \
+		CHECK_SPEF_DIR=tests/cases/clock_no_rule CHECK_OUT=$(BAD_DIR)/clock_gate \
+		$(OPENROAD) scripts/check_clock.tcl > $(BAD_DIR)/clock_gate.log 2>&1 && passed="$$passed clock-gate"; \
+	grep -q '^trunk net gated_clk has no non-default rule' $(BAD_DIR)/clock_gate.log || passed="$$passed clock-gate-cause"; \
+	grep -e FAIL -e '^trunk' $(BAD_DIR)/clock_gate.log; \
 	CHECK_DEF=tests/cases/clock_no_rule/layout.def CHECK_SDC=tests/cases/clock_slew_tight.sdc \
 		CHECK_SPEF_DIR=tests/cases/clock_no_rule CHECK_OUT=$(BAD_DIR)/clock_slew \
 		$(OPENROAD) scripts/check_clock.tcl > $(BAD_DIR)/clock_slew.log 2>&1 && passed="$$passed clock-slew"; \

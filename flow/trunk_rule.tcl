@@ -1,36 +1,50 @@
 # Trunk rule: double width and spacing on every clock net above the leaves.
 # Returns the nets that had no such rule before.
 
+# Buffers, inverters, the lead delay cells and clock gates carry the clock on,
+# so a net that feeds one of them lies above a leaf. The walk follows a gate's
+# GCLK like a buffer's output.
+proc clock_tree_cell {master lead_pattern} {
+    foreach pattern [list sg13g2_buf* sg13g2_inv* sg13g2_slgcp* sg13g2_lgcp* $lead_pattern] {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc rule_trunks {lead_pattern} {
     set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
     if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
         create_ndr -name clock_trunk -width *2 -spacing *2
     }
     set rule [$block findNonDefaultRule clock_trunk]
     set ruled {}
+    set seen [dict create]
     set frontier [list [[$block findBTerm core_clk] getNet] [[$block findBTerm ring_clk] getNet]]
     while {[llength $frontier]} {
         set next {}
         foreach net $frontier {
-            set feeds_only_tree 1
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            set feeds_tree 0
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
                     continue
                 }
-                set master [[$iterm getInst] getMaster]
-                if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_inv* [$master getName]] \
-                        || [string match $lead_pattern [$master getName]]} {
-                    foreach output [[$iterm getInst] getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
+                if {![clock_tree_cell [[[$iterm getInst] getMaster] getName] $lead_pattern]} {
+                    continue
+                }
+                set feeds_tree 1
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
                     }
-                } else {
-                    set feeds_only_tree 0
                 }
             }
-            if {$feeds_only_tree && [$net getSigType] ne "POWER"} {
+            if {$feeds_tree && [$net getSigType] ne "POWER"} {
                 if {[$net getNonDefaultRule] ne $rule} {
                     lappend ruled $net
                 }

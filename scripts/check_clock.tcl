@@ -251,9 +251,10 @@ foreach inst [$block getInsts] {
 note [format "core utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
     [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 
-# Trunks: every clock net that feeds only tree cells carries a rule of at least
-# double the width and spacing of each layer
-set tree_cells {sg13g2_buf* sg13g2_inv* sg13g2_dlygate*}
+# Trunks: every clock net that feeds a tree cell carries a rule of at least
+# double the width and spacing of each layer. Clock gates are tree cells, and
+# the walk goes on from their GCLK, so gated branches are checked too.
+set tree_cells {sg13g2_buf* sg13g2_inv* sg13g2_dlygate* sg13g2_slgcp* sg13g2_lgcp*}
 proc tree_cell {master} {
     foreach pattern $::tree_cells {
         if {[string match $pattern $master]} {
@@ -262,36 +263,53 @@ proc tree_cell {master} {
     }
     return 0
 }
+proc gate_cell {master} {
+    return [expr {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]}]
+}
 set frontier {}
 foreach port {core_clk ring_clk} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         fail "no clock port $port"
     }
-    lappend frontier [$bterm getNet]
+    lappend frontier [list [$bterm getNet] 0]
 }
 set trunks 0
+set gate_trunks 0
+set gated_trunks 0
 set leaves 0
+set seen [dict create]
 while {[llength $frontier]} {
     set next {}
-    foreach net $frontier {
-        set only_tree 1
+    foreach entry $frontier {
+        lassign $entry net below_gate
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set feeds_tree 0
+        set feeds_gate 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[tree_cell [[$inst getMaster] getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
+            set master [[$inst getMaster] getName]
+            if {![tree_cell $master]} {
+                continue
+            }
+            set feeds_tree 1
+            set gate [gate_cell $master]
+            if {$gate} {
+                set feeds_gate 1
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [list [$output getNet] [expr {$below_gate || $gate}]]
                 }
-            } else {
-                set only_tree 0
             }
         }
-        if {!$only_tree} {
+        if {!$feeds_tree} {
             incr leaves
             continue
         }
@@ -299,6 +317,12 @@ while {[llength $frontier]} {
             continue
         }
         incr trunks
+        if {$feeds_gate} {
+            incr gate_trunks
+        }
+        if {$below_gate} {
+            incr gated_trunks
+        }
         set rule [$net getNonDefaultRule]
         if {$rule eq "NULL"} {
             lappend problems "trunk net [$net getName] has no non-default rule"
@@ -324,7 +348,8 @@ while {[llength $frontier]} {
     }
     set frontier $next
 }
-note "clock trunks: $trunks nets checked for double width and spacing, $leaves leaf nets"
+note "clock trunks: $trunks nets checked for double width and spacing ($gate_trunks carry a clock gate,\
+    $gated_trunks lie below one), $leaves leaf nets"
 if {$trunks == 0} {
     lappend problems "no clock trunk found"
 }
