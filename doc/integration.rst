@@ -159,8 +159,10 @@ every later burst is shifted by the same count. On the read side a stale R
 beat would be taken as row-0 data.
 
 While ``ring_rst_n`` is low the block passes nothing round the ring and
-holds ``ring_out_frame`` at 0, so ring traffic must wait until the reset has
-ended.
+holds ``ring_out_frame`` at 0. Ring traffic starts at the 5th ring edge
+after ``ring_rst_n`` rises, because the block can drop a word that comes
+earlier, or pass it on without effect (Sinter-MVM interface, section What a
+reset does).
 
 Supplies
 --------

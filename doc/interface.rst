@@ -122,8 +122,10 @@ What a reset does
 
 ``ring_rst_n`` alone
   The ring node, the pending bank, the commit, the BIST request and status
-  and the test access port return to reset. A commit not yet captured by the core
-  is lost. The core keeps running with the banks it has already captured.
+  and the test access port return to reset. A commit whose request has risen
+  (edge ``W + 1``, STATUS latency) before ``ring_rst_n`` falls is captured
+  whole, and one whose COMMIT write had not yet taken effect is lost. The
+  core keeps running with the banks it has already captured.
   The core takes a bank only in the first core cycle in which its
   synchronized commit request reads 1, and the ring reset clears the pending
   bank and stream one ring edge after it drops the request. A commit that a
@@ -132,8 +134,11 @@ What a reset does
 
 During either reset every ready and valid output of that domain is 0, and
 ``ring_out_frame`` is 0. A port accepts nothing while its logic is in reset,
-and for 2 cycles after its synchronized reset ends. The test access port is
-the exception. It follows ``tap_tms`` from the first ring edge after the
+and for 2 cycles after its synchronized reset ends. Ring words taken in at
+the 1st and 2nd ring edge after ``ring_rst_n`` rises are dropped. At the 3rd
+and 4th a word may be dropped, passed on unchanged without effect, or
+handled, so the ring master sends its first word at the 5th. The test access
+port does not wait. It follows ``tap_tms`` from the first ring edge after the
 synchronized ring reset ends, as IEEE 1149.1 expects after TRST. Valid outputs stay 0
 until the first transfer. Fields that are constant by this specification
 (AXI lengths, sizes, burst types and strobes) are driven at all times.
