@@ -280,21 +280,25 @@ macro (edge 3), port output register (edge 4), client sample (edge 5).
 Frame rule
 ~~~~~~~~~~
 
-A request of kinds 0 to 4 names a frame. Let ``F`` be the frame of the last
-accepted frame start.
+A request of kinds 0 to 2, and on the mode-decision port of kinds 3 and 4,
+names a frame. Let ``F`` be the frame of the last frame start that has taken
+effect.
 
 * Frame equal to ``F``: served as described below.
 * Frame not yet started (any other stream, or ``F``'s stream with the other
-  parity, while no frame start for it has been accepted since ``F``): the
-  request waits in its port's queue until a frame start for it is accepted
-  and its row-0 collocated fill has completed. Later requests of that port
-  wait behind it.
+  parity): the request waits in its port's queue until a frame start for it
+  has taken effect and its row-0 collocated fill has completed. Later
+  requests of that port wait behind it.
 * A request cannot name an older frame in a way the block can tell apart
   from a future one. Clients must not send requests for a frame that has
   ended.
 
-Before the first frame start after reset every request of kinds 0 to 4
-waits.
+A request is judged by this rule when it reaches the head of its port's
+queue, so a client must not send a request for the current frame behind one
+for a frame not yet started. A frame start queued behind requests that name
+its frame takes effect while they wait, and is acknowledged after them.
+
+Before the first frame start after reset every such request waits.
 
 READ_ABOVE
 ~~~~~~~~~~
@@ -375,7 +379,8 @@ MERGE and AMVP (mode decision only)
 These name block ``P + 1`` of the current frame and are answered from the
 list buffer.
 
-A PU of 5 to 7 gets the mismatch beat described below.
+A PU of 5 to 7 gets the mismatch beat described below, whatever block it
+names.
 
 * Block ``(x, y)`` is ``P + 1``: the response returns once that list has
   been built. The latency bound applies from the cycle the list is built.
@@ -454,9 +459,10 @@ built. What each beat updates:
 * Before row 3 is written, line entry ``4x + 3`` of row ``y - 1`` is copied
   into the corner flops, for block ``(x + 1, y)`` only.
 
-``md_wb_ready`` falls only while the compressor has no free staging half
-(both rows still draining), while the list build of the next block cannot
-start, or during reset.
+``md_wb_ready`` is low only while the compressor has no free staging half
+(both rows still draining), from a frame start or an accepted row-3 beat
+until the lists of the new block ``P + 1`` are built (for 4 cycles after the
+frame's last block), and during reset and while the port leaves it.
 
 Candidate lists
 ---------------
@@ -591,7 +597,8 @@ The two collocated macros hold L0 and L1 entries respectively, and each is
 split in two halves of 128 words that alternate between rows (row ``y`` in
 half ``y mod 2``). A half is filled after frame start (rows 0 and 1). When
 the write-back of block (119, ``y``) completes, ``P + 1`` moves to row
-``y + 1``, row ``y`` is released, and row ``y + 2`` is filled into its half.
+``y + 1``, row ``y`` is released, and row ``y + 2``, if ``y + 2`` is at most
+67, is filled into its half.
 A fill burst still in flight at a frame start completes and is discarded.
 Client reads have priority over fills. An R beat with a non-OKAY response
 stores its four entries as unavailable collocated entries. Every R beat with
@@ -669,16 +676,18 @@ Address       Name      Access Contents
 0x042, 0x043  WBASE     R/W    write base address, as RBASE
 ============= ========= ====== ============================================================
 
-Addresses 0x010 to 0x043 are the pending bank. STATUS bits 2:0 are sticky.
-Each is set by its event and cleared at the edge of a read of STATUS. A set
-on the same ring edge as that clear wins, so the read shows the bit as it was
-before the set, and the next read shows 1. STATUS bits 3 and 7:4 show the
-current state, and a read does not clear them. Other addresses read 0. A COMMIT is handed to the core by
-a request and acknowledge handshake; while it is busy another COMMIT write
-is ignored and STATUS bit 3 is 1. Writes to the pending registers while a
-commit is busy are ignored. A frame start of stream ``s`` waits until stream
-``s`` has a captured bank. A bank committed later is used from the next
-frame start of that stream on.
+Addresses 0x010 to 0x043 are the pending bank, which reads 0 after a ring
+reset. STATUS bits 2:0 are sticky. Each is set by its event and cleared at the
+edge of a read of STATUS. A set on the same ring edge as that clear wins, so
+the read shows the bit as it was before the set, and the next read shows 1.
+STATUS bits 3 and 7:4 show the current state, and a read does not clear them.
+Other addresses, COMMIT, and every bit that no field names read 0. Writes to
+read-only registers and bits are ignored. A COMMIT is handed to the core by a
+request and acknowledge handshake; while it is busy another COMMIT write is
+ignored and STATUS bit 3 is 1. Writes to the pending registers while a commit
+is busy are ignored. A frame start of stream ``s`` waits until stream ``s``
+has a captured bank, and Order of meeting requests gives which bank it takes
+when a commit of the stream is captured around it.
 
 STATUS latency
 ~~~~~~~~~~~~~~
@@ -909,7 +918,12 @@ above-left overwrite                            the corner flops are written fir
 fill of a collocated half and a read of it      the read waits for the fill of its row
 drain of a staged row and staging of the next   staging waits for a free half (``md_wb_ready`` low)
 ring write and frame start                      only a committed bank is used; an earlier commit applies
-commit and frame start in the same cycle        a first commit of the stream: the frame start waits for it and takes it; a later one: either bank
+commit and frame start of one stream            a first commit of the stream: the frame start waits for it and takes it. A later commit
+                                                captured from the frame start's acceptance until the edge at which the frame start takes
+                                                effect (the next edge, later while a write-back beat is taken or requests for other frames
+                                                are ahead of it) may or may not be used by it. One captured after that is used from the
+                                                stream's next frame start
+frame start and write-back beat on one edge     the beat is applied to the frame that was current, and the frame start takes effect after it
 core reset during traffic                       all queues and bursts are dropped; see Clocks and resets
 ring reset during a commit                      the core captures the whole held bank, or the commit is lost
 core reset during a commit                      captured again if the reset asserts before a ring edge samples the acknowledge, otherwise lost
