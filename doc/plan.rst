@@ -71,9 +71,14 @@ The builder first reads the five above entries and the two collocated blocks
 it needs and scales the temporal vectors, which we allow nine cycles. Each
 lane then turns out one list every six cycles, and the 15 lists of a block
 are divided among the lanes. After the last list, the last response leaves
-within the five-edge bound, one more cycle for a two-beat merge list. The
-testbench's mode-decision model then spends 40 cycles before it sends the
-first write-back beat, which is the decision time we plan with.
+within the five-edge bound, one more cycle for a two-beat merge list. We
+plan with a mode decision that asks for the lists of PUs 1 and 3 first, asks
+for the completion lists of PUs 2 and 4 as soon as those are answered, and
+spends 40 cycles after the last response before it sends the first
+write-back beat. With ``LANES`` = 2 that order takes about 117 cycles a block
+on the sustained run. Asking for the five merge lists first and for the
+completion lists only after every other list is answered takes about 128.3,
+over the budget of 128 (Throughput, below).
 
 ====== ================ ============ =============================
 LANES  Lists per lane   Build        Loop (4 + build + 6 + 40)
@@ -97,7 +102,9 @@ LANES  Cells   Registers  Area         Cycles to all 15 lists
 ====== ======= ========== ============ ==========================
 
 Two lanes are the cheapest and keep the sustained run at 122 cycles per
-block (bench run ``workload``), so ``LANES`` is 2. The planned loop of 107
+block (bench run ``workload``, whose mode-decision model sends the 15
+requests of a block back to back, merge lists first, with the first PUs'
+motion chosen beforehand), so ``LANES`` is 2. The planned loop of 107
 cycles leaves 21 cycles of the budget, which mode decision can use for a
 longer decision or for the completion requests of PUs 2 and 4.
 
