@@ -1375,19 +1375,19 @@ with 20 mW to spare. ``make power-budget`` with ``POWER_BEFORE`` gives the
 table by class of cell (the macro rows are the check's own figure for the
 other macro pins; the counted 1.216 mW comes on top in both releases).
 
-==================================== ========= ======== ========
+==================================== ========= ========= ========
 Figure                               2.1 (r61) 2.2 (r69) Change
-==================================== ========= ======== ========
-flops                                40.86 mW  15.01 mW -63%
-clock tree buffers                   27.02 mW  9.84 mW  -64%
-clock gates                          0.28 mW   0.54 mW  +94%
-other cells                          5.29 mW   5.70 mW  +8%
-flops of the candidate builder       18.26 mW  4.89 mW  -73%
-flops of the crossbar and line store 16.38 mW  6.97 mW  -57%
-flops of the collocated fetch        2.24 mW   1.06 mW  -53%
-flops of the collocated compressor   2.23 mW   0.54 mW  -76%
-flops of the control, ring and BIST  0.81 mW   0.62 mW  -24%
-==================================== ========= ======== ========
+==================================== ========= ========= ========
+flops                                40.86 mW  15.01 mW  -63%
+clock tree buffers                   27.02 mW  9.84 mW   -64%
+clock gates                          0.28 mW   0.54 mW   +94%
+other cells                          5.29 mW   5.70 mW   +8%
+flops of the candidate builder       18.26 mW  4.89 mW   -73%
+flops of the crossbar and line store 16.38 mW  6.97 mW   -57%
+flops of the collocated fetch        2.24 mW   1.06 mW   -53%
+flops of the collocated compressor   2.23 mW   0.54 mW   -76%
+flops of the control, ring and BIST  0.81 mW   0.62 mW   -24%
+==================================== ========= ========= ========
 
 The flops saved most, through the gates. The tree saved through two causes:
 the gated branches stop with their gates (the free-running part of the tree
