@@ -19,7 +19,7 @@ VIEW_CORNERS = slow typ fast
 CHECKS_DIR = $(BACKEND_DIR)/checks
 BAD_DIR = $(BACKEND_DIR)/bad
 
-.PHONY: cts route finish eco fill views handoff picture own-checks own-checks-bad clock-spread \
+.PHONY: cts route finish eco fill views handoff picture own-checks own-checks-bad check-clock-bad clock-spread \
 	check-scan-shift check-mbist check-mbist-capture check-mbist-capture-bad check-four-state check-supply check-clock \
 	check-topmetal2 require-tools
 
@@ -37,12 +37,12 @@ $(BACKEND_DIR)/cts.odb: $(PLACED_DB) flow/cts.tcl flow/settings.tcl flow/corners
 $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/cts.odb flow/route.tcl flow/corners.tcl flow/pin_side.tcl
 	$(BACKEND_ENV) $(PNR) flow/route.tcl > $(BACKEND_DIR)/route.log 2>&1 || { tail -20 $(BACKEND_DIR)/route.log; exit 1; }
 
-$(BACKEND_DIR)/routed.done: $(BACKEND_DIR)/route.odb flow/finish.tcl flow/corners.tcl
+$(BACKEND_DIR)/routed.done: $(BACKEND_DIR)/route.odb flow/finish.tcl flow/corners.tcl flow/route_clean.tcl
 	$(BACKEND_ENV) $(PNR) flow/finish.tcl > $(BACKEND_DIR)/finish.log 2>&1 || { tail -20 $(BACKEND_DIR)/finish.log; exit 1; }
 	touch $@
 
 # The ECO round starts from the finished database and finishes again from its own
-$(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/routed.done flow/eco.tcl flow/corners.tcl flow/extract.tcl flow/pin_side.tcl \
+$(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/routed.done flow/eco.tcl flow/route_clean.tcl flow/corners.tcl flow/extract.tcl flow/pin_side.tcl \
 		flow/trunk_rule.tcl flow/reset_nets.tcl flow/kept_nets.tcl $(PNR_SETTINGS)
 	$(BACKEND_ENV) $(PNR) flow/eco.tcl > $(BACKEND_DIR)/eco.log 2>&1 || { tail -20 $(BACKEND_DIR)/eco.log; exit 1; }
 	$(BACKEND_ENV) FINISH_FROM=$(BACKEND_DIR)/eco.odb $(PNR) flow/finish.tcl > $(BACKEND_DIR)/finish_eco.log 2>&1 \
@@ -319,6 +319,16 @@ own-checks-bad: $(BACKEND_DIR)/fill.done | require-tools
 		$(BAD_DIR)/unknown_valid && passed="$$passed four-state"; \
 	$(PYTHON) scripts/check_supply.py tests/cases/supply_overload/layout.def $(TECH_LEF) \
 		tests/cases/supply_overload $(BAD_DIR)/supply && passed="$$passed supply"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-bad || passed="$$passed clock"; \
+	$(PYTHON) scripts/check_topmetal2.py tests/cases/topmetal2_close/lines.txt && passed="$$passed topmetal2"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fill-refusal || passed="$$passed fill-refusal"; \
+	if [ -n "$$passed" ]; then echo "checks passed on a bad case:$$passed"; exit 1; fi; \
+	echo "every own check failed on its bad case"
+
+# The clock check on its bad cases: a trunk without its rule, the same below a
+# clock gate, and clock nets over a 10 ps slew limit
+check-clock-bad: scripts/check_clock.tcl
+	@mkdir -p $(BAD_DIR); passed=""; \
 	CHECK_DEF=tests/cases/clock_no_rule/layout.def CHECK_SDC=tests/cases/clock_no_rule/mvm.sdc \
 		CHECK_SPEF_DIR=tests/cases/clock_no_rule CHECK_OUT=$(BAD_DIR)/clock \
 		$(OPENROAD) scripts/check_clock.tcl > $(BAD_DIR)/clock.log 2>&1 && passed="$$passed clock"; \
@@ -333,10 +343,8 @@ own-checks-bad: $(BACKEND_DIR)/fill.done | require-tools
 		$(OPENROAD) scripts/check_clock.tcl > $(BAD_DIR)/clock_slew.log 2>&1 && passed="$$passed clock-slew"; \
 	grep -q 'clock nets over their slew limit at the slow corner' $(BAD_DIR)/clock_slew.log || passed="$$passed clock-slew-cause"; \
 	grep -e 'over their slew limit' $(BAD_DIR)/clock_slew.log; \
-	$(PYTHON) scripts/check_topmetal2.py tests/cases/topmetal2_close/lines.txt && passed="$$passed topmetal2"; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fill-refusal || passed="$$passed fill-refusal"; \
-	if [ -n "$$passed" ]; then echo "checks passed on a bad case:$$passed"; exit 1; fi; \
-	echo "every own check failed on its bad case"
+	if [ -n "$$passed" ]; then echo "the clock check passed on a bad case:$$passed"; exit 1; fi; \
+	echo "the clock check failed on each bad case"
 
 # Routed timing of the flow against sign-off's, endpoint by endpoint, on the 20
 # worst port and internal paths for setup at the slow corner and hold at the fast

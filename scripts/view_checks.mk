@@ -19,4 +19,4 @@ view-checks: handoff
 # Bad cases of the view checks, on small committed inputs; each target passes
 # only when its check fails as it must
 ci-views: chip-check-bad model-post-bad model-ports-bad check-gds-bad check-spef-bad flat-sta-bad views-bad readback-bad check-liberty-bad check-scan-enable-bad check-spares-bad check-spare-clocks-bad check-density-bad check-fill-rules-bad layer-compare-bad density-signoff-bad \
-	check-fill-timing-bad
+	check-fill-timing-bad check-clock-bad
