@@ -1,4 +1,4 @@
-# Timing and limit ECO on the routed database: repair, then reroute only what changed
+# Timing and limit ECO on the routed database: repair, then route again
 #
 # This round runs before the fill stage, on a database without fill. A later
 # metal-only change on the filled database deletes all fill on the layers that
@@ -53,6 +53,7 @@ report_check_types -max_slew -max_capacitance -violators >> $out/eco_timing.rpt
 # were off the mean, as the clock tree stage does, took the second round to -2.4 ns
 # in run r24, so that is not done here either.
 source flow/trunk_rule.tcl
+source flow/route_clean.tcl
 remove_fillers
 global_route -start_incremental
 # Removing idle cells can take out a net that an earlier removal listed, so the
@@ -80,7 +81,7 @@ foreach net $ruled {
 }
 global_route -end_incremental
 if {[llength $ruled]} {
-    detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+    route_clean $out/eco_drc.rpt eco
     extract_corners $parasitics
 }
 puts "eco: [llength $ruled] clock nets routed again for the trunk rule or a removed cell"
@@ -97,7 +98,10 @@ proc cell_places {} {
     return $places
 }
 
-# Wires go on every net of a new, resized or moved cell
+# Global routes are renewed on every net of a new, resized or moved cell, and
+# then every net is routed again in detail. Incremental detailed routes of the
+# gated layout left faults over the upper west bank strip that no later round
+# cleared, and a full route of the same guides closes.
 proc reroute_changed {before drc_report} {
     set block [ord::get_db_block]
     set touched [dict create]
@@ -127,7 +131,7 @@ proc reroute_changed {before drc_report} {
     puts "eco: [dict size $touched] nets rerouted, $removed cells removed"
 
     global_route -end_incremental
-    detailed_route -output_drc $drc_report -verbose 1
+    route_full $drc_report eco
 }
 
 proc limit_violations {} {

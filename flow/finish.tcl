@@ -6,6 +6,7 @@ if {[info exists ::env(BACKEND_THREADS)]} {
 set_thread_count $thread_count
 
 source flow/corners.tcl
+source flow/route_clean.tcl
 
 set out $::env(BACKEND_OUT)
 set in_db $out/route.odb
@@ -28,7 +29,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 30
     detailed_placement
     global_connect
-    detailed_route -output_drc $out/finish_drc_$round.rpt -verbose 1
+    route_clean $out/finish_drc_$round.rpt finish
 }
 if {[check_antennas -report_file $out/antenna.rpt] != 0} {
     puts "finish: antenna violations remain, see antenna.rpt"

@@ -1,0 +1,38 @@
+# Detailed routes that must close clean
+
+# Faults in a report of detailed_route -output_drc, which is empty when none
+# are left
+proc route_faults {report} {
+    if {![file exists $report]} {
+        error "no route report $report"
+    }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# Every signal net routed again on the guides that global routing left
+proc route_full {report stage} {
+    set nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr nets
+    }
+    detailed_route -output_drc $report -verbose 1
+    puts "$stage: $nets nets routed in full, [route_faults $report] router faults left"
+}
+
+# A small change is routed around the wires in place. Where that leaves
+# faults, the wires it keeps fence them in, so every net is routed again.
+proc route_clean {report stage} {
+    detailed_route -output_drc $report -verbose 1
+    set faults [route_faults $report]
+    if {$faults > 0} {
+        puts "$stage: $faults router faults left around the kept wires"
+        route_full $report $stage
+    }
+}
