@@ -98,10 +98,9 @@ proc cell_places {} {
     return $places
 }
 
-# Global routes are renewed on every net of a new, resized or moved cell, and
-# then every net is routed again in detail. Incremental detailed routes of the
-# gated layout left faults over the upper west bank strip that no later round
-# cleared, and a full route of the same guides closes.
+# Every net is routed again, globally and in detail. Incremental detailed
+# routes of the gated layout left faults over the upper west bank strip that no
+# later round cleared, and the wires of untouched nets keep their guides.
 proc reroute_changed {before drc_report} {
     set block [ord::get_db_block]
     set touched [dict create]
@@ -131,7 +130,7 @@ proc reroute_changed {before drc_report} {
     puts "eco: [dict size $touched] nets rerouted, $removed cells removed"
 
     global_route -end_incremental
-    route_full $drc_report eco
+    route_fresh $drc_report eco
 }
 
 proc limit_violations {} {

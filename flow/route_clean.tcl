@@ -12,8 +12,10 @@ proc route_faults {report} {
     return $count
 }
 
-# Every signal net routed again on the guides that global routing left
-proc route_full {report stage} {
+# Every signal net routed again from a new global route, with the route
+# stage's layers and reserves. Guides renewed around the old wires send the
+# detailed router off with ten times the faults of a first route.
+proc route_fresh {report stage} {
     set nets 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
@@ -22,8 +24,13 @@ proc route_full {report stage} {
         odb::dbWire_destroy [$net getWire]
         incr nets
     }
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_routing_layer-$::max_routing_layer
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-$::max_routing_layer 0.15
+    global_route
     detailed_route -output_drc $report -verbose 1
-    puts "$stage: $nets nets routed in full, [route_faults $report] router faults left"
+    puts "$stage: $nets nets routed again from a new global route, [route_faults $report] router faults left"
 }
 
 # A small change is routed around the wires in place. Where that leaves
@@ -33,6 +40,6 @@ proc route_clean {report stage} {
     set faults [route_faults $report]
     if {$faults > 0} {
         puts "$stage: $faults router faults left around the kept wires"
-        route_full $report $stage
+        route_fresh $report $stage
     }
 }
