@@ -5,7 +5,8 @@
 // pipeline records of its one or two beats. Availability is judged from the
 // write-back pointer in this cycle, the cycle before the bank read. The banks
 // of a read are claimed whether or not its entries turn out available, so
-// that the pointer compare stays off the grant path.
+// that the pointer compare stays off the grant path. A frame start may take
+// effect from the head, or from behind a head request that names its frame.
 module mvm_port_issue #(
   parameter bit MODE_DECISION = 1'b0
 ) (
@@ -34,6 +35,9 @@ module mvm_port_issue #(
   input  logic [2:0]     nref0,
   input  logic [2:0]     nref1,
   input  logic           frame_taken,
+  input  logic           start_behind,
+  input  logic [1:0]     start_stream,
+  input  logic           start_parity,
 
   output logic           want,
   output logic           want_frame,
@@ -67,6 +71,8 @@ module mvm_port_issue #(
   logic [13:0] index;
   logic [13:0] next;
   logic        frame_ok;
+  logic        started;
+  logic        start_early;
   logic        above_ok;
   logic        a1_ok;
   logic        b0_ok;
@@ -88,7 +94,13 @@ module mvm_port_issue #(
   assign index = {y, 7'd0} - {4'd0, y, 3'd0} + {7'd0, x};
   assign next = {1'b0, next_index};
 
-  assign frame_ok = frame_valid & fill_ready & (stream == frame_stream) & (parity == frame_parity);
+  assign started = frame_valid & (stream == frame_stream) & (parity == frame_parity);
+  assign frame_ok = started & fill_ready;
+
+  // A head request for a frame not yet started can only be served once the
+  // frame start queued behind it takes effect, so that start goes ahead of
+  // it. Its acknowledge still leaves in request order.
+  assign start_early = MODE_DECISION & start_behind & ~frame_taken & ~started & (stream == start_stream) & (parity == start_parity);
 
   // availability of the above row and the seed neighbours
   assign above_ok = (y != 7'd0) & (index - 14'd120 < next) & (index >= next);
@@ -214,6 +226,10 @@ module mvm_port_issue #(
         want = 1'b1;
       end
     endcase
+
+    if (kind <= KIND_AMVP) begin
+      want_frame = start_early;
+    end
 
     want = want & head_valid;
     want_frame = want_frame & head_valid;

@@ -1,7 +1,8 @@
 // Client request port: pin registers and an in-order queue
 module mvm_port_request #(
   parameter int WIDTH = 20,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter logic [2:0] BEHIND_KIND = 3'd5
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,6 +13,8 @@ module mvm_port_request #(
   output logic             pin_ready,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_payload,
+  output logic             behind_valid,
+  output logic [WIDTH-1:0] behind_payload,
   input  logic             pop
 );
 
@@ -71,6 +74,38 @@ module mvm_port_request #(
       front <= more_than_one ? entry[second_ptr] : payload_q;
     end
   end
+
+  // The first request of kind BEHIND_KIND queued behind the head is picked
+  // by entry, so that only one select of the entries is built. The kind is
+  // in the low three bits of every payload.
+  logic [DEPTH-1:0]          kind_match;
+  logic [DEPTH-2:0][PW-1:0]  behind_slot;
+  logic [DEPTH-1:0]          behind_pick;
+
+  for (genvar k = 1; k < DEPTH; k++) begin : g_behind_slot
+    assign behind_slot[k-1] = read_ptr + PW'(k);
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      kind_match[i] = entry[i][2:0] == BEHIND_KIND;
+    end
+
+    behind_pick = '0;
+    for (int k = DEPTH - 1; k >= 1; k--) begin
+      if (kind_match[behind_slot[k-1]] & (count > (PW+1)'(k))) begin
+        behind_pick = '0;
+        behind_pick[behind_slot[k-1]] = 1'b1;
+      end
+    end
+
+    behind_payload = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      behind_payload = behind_payload | ({WIDTH{behind_pick[i]}} & entry[i]);
+    end
+  end
+
+  assign behind_valid = behind_pick != '0;
 
   assign push = accepted & (queued | ~pop);
   assign dequeue = pop & queued;

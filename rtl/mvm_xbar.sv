@@ -138,6 +138,7 @@ module mvm_xbar (
   localparam int CREDITS = 5;
   localparam logic [2:0] SRC_LIST = 3'd4;
   localparam logic [2:0] KIND_MERGE = 3'd3;
+  localparam logic [2:0] KIND_FRAME = 3'd5;
   localparam logic [63:0] UNAVAILABLE = 64'h003F_0000_0000_0000;
 
   // ports accept nothing for two cycles after reset
@@ -159,6 +160,8 @@ module mvm_xbar (
   logic [PORTS-1:0]  pop;
   logic [19:0]       search_head [2];
   logic [120:0]      md_head;
+  logic              start_behind;
+  logic [120:0]      start_request;
 
   mvm_port_request #(.WIDTH(20)) u_cs_request (
     .clk         (clk),
@@ -170,6 +173,8 @@ module mvm_xbar (
     .pin_ready   (cs_req_ready),
     .head_valid  (head_valid[0]),
     .head_payload(search_head[0]),
+    .behind_valid(),
+    .behind_payload(),
     .pop         (pop[0])
   );
 
@@ -183,10 +188,12 @@ module mvm_xbar (
     .pin_ready   (fs_req_ready),
     .head_valid  (head_valid[1]),
     .head_payload(search_head[1]),
+    .behind_valid(),
+    .behind_payload(),
     .pop         (pop[1])
   );
 
-  mvm_port_request #(.WIDTH(121)) u_md_request (
+  mvm_port_request #(.WIDTH(121), .BEHIND_KIND(KIND_FRAME)) u_md_request (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
@@ -197,6 +204,8 @@ module mvm_xbar (
     .pin_ready   (md_req_ready),
     .head_valid  (head_valid[MD]),
     .head_payload(md_head),
+    .behind_valid(start_behind),
+    .behind_payload(start_request),
     .pop         (pop[MD])
   );
 
@@ -205,6 +214,11 @@ module mvm_xbar (
   assign head[0] = search_head[0];
   assign head[1] = search_head[1];
   assign head[MD] = md_head[19:0];
+
+  // a frame start at the head, or else the first one behind it
+  logic [120:0] frame_source;
+
+  assign frame_source = (md_head[2:0] == KIND_FRAME) ? md_head : start_request;
 
   // frame state and write-back
   logic           frame_valid;
@@ -242,9 +256,9 @@ module mvm_xbar (
     .md_wb_refs          (md_wb_refs),
     .md_wb_data          (md_wb_data),
     .frame_request       (frame_request),
-    .frame_request_stream(md_head[4:3]),
-    .frame_request_parity(md_head[5]),
-    .frame_request_refs  (md_head[120:91]),
+    .frame_request_stream(frame_source[4:3]),
+    .frame_request_parity(frame_source[5]),
+    .frame_request_refs  (frame_source[120:91]),
     .frame_grant         (frame_grant),
     .cfg_committed       (cfg_committed),
     .fill0_done          (fill0_done),
@@ -321,6 +335,9 @@ module mvm_xbar (
       .nref0        (act_nref0),
       .nref1        (act_nref1),
       .frame_taken  ((p == MD) ? frame_taken : 1'b0),
+      .start_behind ((p == MD) ? start_behind : 1'b0),
+      .start_stream ((p == MD) ? start_request[4:3] : 2'd0),
+      .start_parity ((p == MD) ? start_request[5] : 1'b0),
       .want         (want[p]),
       .want_frame   (want_frame[p]),
       .two_beats    (two_beats[p]),
@@ -335,12 +352,14 @@ module mvm_xbar (
 
   assign frame_request = want_frame[MD];
 
+  // A frame start taken from behind the head stays marked until it leaves
+  // the queue itself, so that it does not take effect again at the head.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_taken <= 1'b0;
     end else if (frame_grant) begin
       frame_taken <= 1'b1;
-    end else if (pop[MD] & frame_taken) begin
+    end else if (pop[MD] & frame_taken & (md_head[2:0] == KIND_FRAME)) begin
       frame_taken <= 1'b0;
     end
   end
