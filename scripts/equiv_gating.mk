@@ -1,14 +1,17 @@
 # Release 2.2 against release 2.1, register by register, with clock gates as load enables
 
 # Both releases are synthesized alike, so a register group that moved behind a
-# clock gate keeps its names and pairs with its 2.1 self. The trial and faulty
-# cases are release 2.1's RTL with a patch.
+# clock gate keeps its names and pairs with its 2.1 self. The design is compared
+# with release 2.1's RTL plus the frame start change of 2.2, which keeps every
+# register paired. The trial and faulty cases are release 2.1's RTL with a
+# patch, compared with release 2.1 itself.
 GATING_OLD_COMMIT := cc586bc
 GATING_OLD_DIR := $(BUILD)/equiv_2.1
 GATING_OLD_NETLIST := $(GATING_OLD_DIR)/synth/mvm.v
 GATING_OLD_FILES = $(shell git show $(GATING_OLD_COMMIT):design.json \
 	| python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
 GATING_CASES := tests/cases/equiv_gating
+GATING_REFERENCE ?= $(BUILD)/equiv_2.1_frame_start/synth/mvm.v
 GATING_CANDIDATE ?= $(NETLIST)
 GATING_WORK ?= $(BUILD)/equiv_2.1_current
 GATING_LIST ?= tests/cases/equiv_release/one_sided_2.2.txt
@@ -33,8 +36,8 @@ $(BUILD)/equiv_2.1_%/synth/mvm.v: $(GATING_CASES)/%.patch $(SDC_FILES) $(SYNTH_S
 	$(call synthesize-2.1,$(BUILD)/equiv_2.1_$*,$<)
 
 # Points that differ, and registers and clock gates of one release alone
-$(GATING_WORK)/points.txt: $(GATING_OLD_NETLIST) $(GATING_CANDIDATE) $(EQUIV_DIFF)
-	$(EQUIV_GATED_DIFF) $(GATING_WORK)/compare $(GATING_OLD_NETLIST) $(GATING_CANDIDATE) $@
+$(GATING_WORK)/points.txt: $(GATING_REFERENCE) $(GATING_CANDIDATE) $(EQUIV_DIFF)
+	$(EQUIV_GATED_DIFF) $(GATING_WORK)/compare $(GATING_REFERENCE) $(GATING_CANDIDATE) $@
 
 $(GATING_LIST):
 	@echo "$@ is missing: write it with make equiv-2.1-list and review it"; exit 1
@@ -63,8 +66,8 @@ equiv-2.1-list: $(GATING_WORK)/points.txt
 	{ echo "# Objects of release 2.2 or 2.1 alone, written by make equiv-2.1-list"; cat $<; } > $(GATING_LIST)
 
 # Release 2.1 with two register groups of the collocated fetch gated
-equiv-2.1-trial: $(BUILD)/equiv_2.1_col_fetch_gated/synth/mvm.v
-	$(MAKE) --no-print-directory equiv-2.1 GATING_CANDIDATE=$< \
+equiv-2.1-trial: $(BUILD)/equiv_2.1_col_fetch_gated/synth/mvm.v $(GATING_OLD_NETLIST)
+	$(MAKE) --no-print-directory equiv-2.1 GATING_REFERENCE=$(GATING_OLD_NETLIST) GATING_CANDIDATE=$< \
 		GATING_WORK=$(BUILD)/equiv_2.1_col_fetch_gated GATING_LIST=$(GATING_CASES)/col_fetch_gated.txt
 
 # The comparison must fail on a faulty gate at exactly the registers behind it:
@@ -73,8 +76,9 @@ equiv-2.1-trial: $(BUILD)/equiv_2.1_col_fetch_gated/synth/mvm.v
 GATING_BAD_CASES := col_fetch_no_clear col_fetch_short_load
 equiv-2.1-bad: $(addprefix equiv-2.1-bad-,$(GATING_BAD_CASES))
 
-equiv-2.1-bad-%: $(BUILD)/equiv_2.1_%/synth/mvm.v $(GATING_CASES)/%.txt
-	@if $(MAKE) --no-print-directory equiv-2.1 GATING_CANDIDATE=$< GATING_WORK=$(BUILD)/equiv_2.1_$* \
+equiv-2.1-bad-%: $(BUILD)/equiv_2.1_%/synth/mvm.v $(GATING_OLD_NETLIST) $(GATING_CASES)/%.txt
+	@if $(MAKE) --no-print-directory equiv-2.1 GATING_REFERENCE=$(GATING_OLD_NETLIST) GATING_CANDIDATE=$< \
+			GATING_WORK=$(BUILD)/equiv_2.1_$* \
 			GATING_LIST=$(GATING_CASES)/col_fetch_gated.txt > $(BUILD)/equiv_2.1_$*/check.log 2>&1; then \
 		echo "equiv-2.1 passed $*"; exit 1; \
 	fi
