@@ -359,6 +359,15 @@ starts the collocated fill of rows 0 and 1. Its response is one beat with
 the stream in bits 1:0 of slot 0 and the parity in bit 2, all else zero,
 returned once the row-0 fill has completed.
 
+Mode decision may send requests for a frame before that frame's start, for
+example the reads of block 0 while the last block of the previous frame is
+still being decided. While such a request waits at the head of the queue,
+the first frame start queued behind it takes effect if it names the
+request's frame. The requests ahead of it are then answered from the new
+frame, and its acknowledge follows their responses in request order. The
+queue holds four requests, so at most three may wait ahead of the frame
+start. With four, the frame start is never accepted and the port stalls.
+
 A frame start is expected after the last write-back of the previous frame.
 If it comes earlier, the previous frame ends there: a compressor row that
 was not complete is discarded, and complete rows still drain. Collocated
@@ -904,6 +913,7 @@ above-left overwrite                            the corner flops are written fir
 fill of a collocated half and a read of it      the read waits for the fill of its row
 drain of a staged row and staging of the next   staging waits for a free half (``md_wb_ready`` low)
 ring write and frame start                      only a committed bank is used; an earlier commit applies
+frame start behind a request for its frame      the frame start takes effect first, responses in request order
 commit and frame start in the same cycle        a first commit of the stream: the frame start waits for it and takes it; a later one: either bank
 core reset during traffic                       all queues and bursts are dropped; see Clocks and resets
 ring reset during a commit                      the core captures the whole held bank, or the commit is lost

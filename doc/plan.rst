@@ -1352,6 +1352,14 @@ holds the new gates. ``make equiv-2.1-bad`` must see two faulty gates fail at
 exactly their registers (a gate without its clear term, and one shut on a
 burst too early).
 
+Release 2.2 also changes one function. A frame start of mode decision takes
+effect from behind a request for its frame that waits at the head of the
+queue (Sinter-MVM interface, FRAME_START), where release 2.1 stalled the
+port. That change adds no register, and the 2.1 side of the comparison
+carries it as a patch (``tests/cases/equiv_gating/frame_start.patch``), so
+that every register is still compared. The faulty gates are compared with
+release 2.1 itself.
+
 The proof covers the functional and BIST modes. It does not cover the
 enable's timing or glitches on a gated clock, which the layout's timing
 holds, nor scan capture or the test enable, which the scan shift

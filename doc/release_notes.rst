@@ -4,14 +4,15 @@ Release notes
 Release 2.2
 -----------
 
-Release 2.2 draws less power on the same workload, with the same function,
-pins and pin order, outline, macros, clocks, modes and port budgets as
-release 2.1. It is an all-layer revision: clock gating in the RTL, then
-synthesis, placement, clock tree, routing, ECO and fill again. The
-testbench and the reference model are release 2.1's, unchanged.
-Run r69 built it from a clean checkout of commit 298b151 with ``make signoff
-SIGNOFF_FLAGS=--record`` (``runs/r69_signoff.rst``). Its layout has router
-shorts, so release 2.2 is not signed off and has had no release run.
+Release 2.2 draws less power on the same workload, with the same pins and
+pin order, outline, macros, clocks, modes and port budgets as release 2.1.
+Its function is 2.1's but for the frame start below. It is an all-layer
+revision: clock gating in the RTL, then synthesis, placement, clock tree,
+routing, ECO and fill again. The testbench and the reference model are
+release 2.1's, unchanged. Run r69 built it from a clean checkout of commit
+298b151 with ``make signoff SIGNOFF_FLAGS=--record``
+(``runs/r69_signoff.rst``). Its layout has router shorts, so release 2.2 is
+not signed off and has had no release run.
 
 What is new:
 
@@ -21,6 +22,12 @@ What is new:
   gating). Every gate opens in ``test_mode``. ``make equiv-2.1`` proves the
   RTL equal to release 2.1's, register by register, with each gate read as
   the load enable of its registers.
+* A frame start of mode decision takes effect from behind a request for
+  its frame that waits at the head of the queue, and its acknowledge
+  follows that request's response (interface specification, FRAME_START).
+  Release 2.1, and 2.2 as run r69 built it, left the port stalled there
+  until a core reset. ``make equiv-2.1`` compares the RTL with release
+  2.1's carrying the same change.
 * The clock tree's leaves are ``buf_4`` where their clock pins stay under
   0.20 ns of slew at the slow corner, in place of ``buf_8``.
 * A data slew limit of 0.6 ns on the clocks of every mode
