@@ -296,7 +296,7 @@ effect.
 A request is judged by this rule when it reaches the head of its port's
 queue, so a client must not send a request for the current frame behind one
 for a frame not yet started. A frame start queued behind requests that name
-its frame takes effect while they wait, and is acknowledged after them.
+its frame takes effect while they wait (FRAME_START, below).
 
 Before the first frame start after reset every such request waits.
 
@@ -367,6 +367,15 @@ empties the left-column and corner flops, releases both collocated halves and
 starts the collocated fill of rows 0 and 1. Its response is one beat with
 the stream in bits 1:0 of slot 0 and the parity in bit 2, all else zero,
 returned once the row-0 fill has completed.
+
+Mode decision may send requests for a frame before that frame's start, for
+example the reads of block 0 while the last block of the previous frame is
+still being decided. While such a request waits at the head of the queue,
+the first frame start queued behind it takes effect if it names the
+request's frame. The requests ahead of it are then answered from the new
+frame, and its acknowledge follows their responses in request order. The
+queue holds four requests, so at most three may wait ahead of the frame
+start. With four, the frame start is never accepted and the port stalls.
 
 A frame start is expected after the last write-back of the previous frame.
 If it comes earlier, the previous frame ends there: a compressor row that
@@ -918,6 +927,7 @@ above-left overwrite                            the corner flops are written fir
 fill of a collocated half and a read of it      the read waits for the fill of its row
 drain of a staged row and staging of the next   staging waits for a free half (``md_wb_ready`` low)
 ring write and frame start                      only a committed bank is used; an earlier commit applies
+frame start behind a request for its frame      the frame start takes effect first, responses in request order
 commit and frame start of one stream            a first commit of the stream: the frame start waits for it and takes it. A later commit
                                                 captured from the frame start's acceptance until the edge at which the frame start takes
                                                 effect (the next edge, later while a write-back beat is taken or requests for other frames
