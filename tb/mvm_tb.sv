@@ -2186,6 +2186,161 @@ module mvm_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // requests for a frame queued ahead of its frame start
+
+  // Mode decision may name the next frame before it sends that frame's start.
+  // The frame start behind those requests takes effect at once, since its bank
+  // is captured, and every request is then answered in order once row 0 of the
+  // new frame is filled, the acknowledge last.
+  localparam int QUEUE_LIMIT_CYCLES = 20_000;
+
+  int queue_cases_passed = 0;
+  int queue_cases_failed = 0;
+
+  function automatic request_t list_request(int kind, int stream, int parity, int pu, int list, logic [29:0] refs);
+    request_t request = make_request(kind, stream, parity, 0, 0);
+    request.pu = pu;
+    request.list = list;
+    request.target = int'(refs[3 * (2 * pu + list) +: 3]);
+    return request;
+  endfunction
+
+  // A core reset and the commits again, so that the next case starts from a
+  // free md port after a case that hung
+  task automatic queue_recover(int stream, int parity);
+    pulse_reset(1, 0, minimum_reset_ns);
+    core_cycles(10);
+    recommit(0);
+    recommit(1);
+    md_frame_start(stream, parity, random_refs(banks[stream]), 1);
+    md_fill_blocks(stream, parity, 3);
+  endtask
+
+  // Sends the requests ahead and then the frame start, `gap` core cycles after
+  // the last of them is accepted, and waits for every answer.
+  task automatic queue_case(string name, int stream, int parity, logic [29:0] refs, request_t ahead [$], int gap);
+    request_t start = make_request(FRAME_START, stream, parity, 0, 0);
+    logic [31:0] base = bank_rbase(banks[stream]);
+    longint sent = cycle;
+    int first = u_md.done.size();
+    int total = ahead.size() + 1;
+    int target = u_md.completed_count + client_load(PORT_MD) + total;
+    int failures_before = failures;
+    int waited = 0;
+    int issued = 0;
+    int ended = 0;
+    int row0_ended = 0;
+    longint filled = 0;
+    string start_state;
+    string label = $sformatf("frame queue, %s, frame %0d/%0d", name, stream, parity);
+
+    start.refs = refs;
+    foreach (ahead[i])
+      u_md.send(ahead[i]);
+    if (gap > 0) begin
+      while (u_md.waiting.size() > 0 && waited < QUEUE_LIMIT_CYCLES) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      core_cycles(gap);
+    end
+    u_md.send(start);
+    while (u_md.completed_count < target && waited < QUEUE_LIMIT_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    // fill bursts of rows 0 and 1 since the requests were sent
+    for (int y = 0; y < 2; y++)
+      for (int k = 0; k < 4; k++) begin
+        logic [31:0] address = base + 1024 * y + 240 * k;
+        if (u_axr.burst_start_cycle.exists(address) && u_axr.burst_start_cycle[address] >= sent) begin
+          issued++;
+          if (u_axr.burst_end_cycle.exists(address) && u_axr.burst_end_cycle[address] >= sent) begin
+            ended++;
+            if (y == 0) begin
+              row0_ended++;
+              if (u_axr.burst_end_cycle[address] > filled)
+                filled = u_axr.burst_end_cycle[address];
+            end
+          end
+        end
+      end
+
+    if (u_md.completed_count < target) begin
+      start_state = u_md.waiting.size() > 0 ? "not accepted" : "accepted";
+      fail($sformatf("%s: %0d of %0d md requests unanswered after %0d core cycles, frame start %s, %0d of 8 fill bursts of rows 0 and 1 issued and %0d ended",
+                     label, target - u_md.completed_count, total, QUEUE_LIMIT_CYCLES, start_state, issued, ended));
+      show_waiting("md", u_md.outstanding, u_md.waiting, u_md.req_valid);
+      queue_cases_failed++;
+      queue_recover(stream, parity);
+      return;
+    end
+
+    // the answers come in request order, so each is checked against its own request
+    check(row0_ended == 4, $sformatf("%s: answered with %0d of 4 row-0 fill bursts ended", label, row0_ended));
+    for (int i = first; i < u_md.done.size(); i++) begin
+      response_t response = u_md.done[i];
+      check(response.first_cycle > filled,
+            $sformatf("%s: kind %0d block (%0d,%0d) answered at cycle %0d, row 0 filled at cycle %0d", label,
+                      response.request.kind, response.request.x, response.request.y, response.first_cycle, filled));
+    end
+    $display("%s: frame start accepted %0d cycles after the first request, row 0 filled %0d cycles after that, last answer %0d cycles later",
+             label, u_md.done[first + total - 1].accept_cycle - u_md.done[first].accept_cycle,
+             filled - u_md.done[first + total - 1].accept_cycle, u_md.done[first + total - 1].first_cycle - filled);
+    if (failures == failures_before)
+      queue_cases_passed++;
+    else
+      queue_cases_failed++;
+    md_fill_blocks(stream, parity, 3);
+  endtask
+
+  // Stream 0's frame with parity 1 runs, blocks 0 to 2 written back, when the
+  // first case names block (85, 0) of stream 1's next frame. Each case ends
+  // with blocks 0 to 2 of its frame written back, the start of the next.
+  task automatic run_frame_queue();
+    logic [29:0] refs;
+    request_t ahead [$];
+    watchdog_ns = 4_000_000;
+    startup();
+    for (int s = 0; s < 2; s++) begin
+      banks[s] = make_bank(s, 1);
+      load_bank(banks[s]);
+      commit(s);
+    end
+    u_md.keep_done = 1;
+    md_frame_start(0, 1, random_refs(banks[0]), 1);
+    md_fill_blocks(0, 1, 3);
+
+    // one read ahead, the frame start at the next edge
+    ahead = '{make_request(READ_COL, 1, 1, 85, 0)};
+    queue_case("READ_COL ahead", 1, 1, random_refs(banks[1]), ahead, 0);
+    ahead = '{make_request(READ_ABOVE, 0, 0, 85, 0)};
+    queue_case("READ_ABOVE ahead", 0, 0, random_refs(banks[0]), ahead, 0);
+
+    // three ahead, a read of row 1 among them
+    ahead = '{make_request(READ_COL, 1, 0, 85, 0), make_request(SEED, 1, 0, 40, 0),
+              make_request(READ_COL, 1, 0, 30, 1)};
+    queue_case("three reads ahead", 1, 0, random_refs(banks[1]), ahead, 0);
+
+    // the running frame's stream with the other parity, lists of block 0 too
+    refs = random_refs(banks[1]);
+    ahead = '{make_request(READ_ABOVE, 1, 1, 17, 0), list_request(MERGE, 1, 1, 3, 0, refs),
+              list_request(AMVP, 1, 1, 0, 1, refs)};
+    queue_case("three ahead, same stream", 1, 1, refs, ahead, 0);
+
+    // the frame start long after the requests ahead
+    refs = random_refs(banks[0]);
+    ahead = '{list_request(AMVP, 0, 1, 1, 0, refs), make_request(SEED, 0, 1, 0, 0)};
+    queue_case("two ahead, frame start 300 cycles later", 0, 1, refs, ahead, 300);
+
+    wait_clients_idle(500);
+    $display("frame queue: %0d cases answered in order, %0d failed", queue_cases_passed, queue_cases_failed);
+    check(queue_cases_passed + queue_cases_failed == 5, "bench: not every frame queue case ran");
+    check_status("after the frame queue cases");
+  endtask
+
+  // ------------------------------------------------------------------
   // BIST status in every ring cycle around done
 
   // A capture or register read taken at ring edge E shows the status after
@@ -2641,6 +2796,7 @@ module mvm_tb;
       "ring_reset": run_ring_reset();
       "resets": run_resets();
       "frames": run_frames();
+      "frame_queue": run_frame_queue();
       "config": run_config();
       "mbist": begin
         run_mbist();

@@ -38,6 +38,8 @@ module mvm_tb_axi_read (
   int error_count = 0;
   logic [31:0] last_address = 0;
   longint last_beat_cycle = 0;
+  longint burst_start_cycle [logic [31:0]];
+  longint burst_end_cycle [logic [31:0]];
 
   logic held_valid = 0;
   logic [31:0] held_address = 0;
@@ -92,6 +94,7 @@ module mvm_tb_axi_read (
           check_fetch(araddr);
         burst.address = araddr;
         burst.start_cycle = cycle + latency;
+        burst_start_cycle[araddr] = cycle;
         bursts.push_back(burst);
         burst_count++;
       end
@@ -106,6 +109,7 @@ module mvm_tb_axi_read (
         beat++;
         if (beat == 15) begin
           beat = 0;
+          burst_end_cycle[bursts[0].address] = cycle;
           void'(bursts.pop_front());
         end
       end
