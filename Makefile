@@ -127,7 +127,7 @@ ci-flow: place timing check-floorplan check-floorplan-bad
 	$(MAKE) --no-print-directory check-liberty LIBERTY_STAGES="$(LIBERTY_PLACED)"
 
 # Benches beyond sign-off's own runs; the capture benches of the memory BIST join this list
-CI_BENCHES = bench-capture bench-capture-1.2 bench-jitter bench-jitter-bad bench-status-bad
+CI_BENCHES = bench-capture bench-capture-1.2 bench-jitter bench-jitter-bad bench-status-bad bench-frame-queue
 
 # Every step runs, and the last line counts them
 CI_STEPS = ci-signoff ci-flow ci-views equiv early equiv-1.2 sram-model sram-model-bad $(CI_BENCHES)

@@ -147,3 +147,33 @@ bench-status-bad:
 	$(call status_bad_run,$(JITTER_DIR),axi,"sticky bit 2" "committed bit still 0") \
 	if [ -n "$$missed" ]; then echo "STATUS bounds one ring edge short passed:$$missed"; exit 1; fi; \
 	echo "config and axi failed on STATUS bounds one ring edge short, as they must"
+
+# Requests for a frame queued ahead of its frame start, on the design's bench
+# at two and four lanes. QUEUE_SOURCE names a checkout whose design.json and
+# RTL are built instead of these. The bench instantiates mvm without
+# parameters, so each build takes a copy of the top whose LANES default is
+# changed.
+QUEUE_DIR ?= $(BUILD)/bench_frame_queue
+QUEUE_LANES := 2 4
+QUEUE_SOURCE ?= $(CURDIR)
+QUEUE_RTL = $(addprefix $(QUEUE_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(QUEUE_SOURCE)/design.json"))["files"]))'))
+
+.PHONY: bench-frame-queue
+bench-frame-queue:
+	@failed=0; \
+	for lanes in $(QUEUE_LANES); do \
+		dir=$(QUEUE_DIR)/lanes$$lanes; \
+		mkdir -p $$dir; \
+		sed "s/^\(  parameter int LANES = \)[0-9]*$$/\1$$lanes/" $(QUEUE_SOURCE)/rtl/mvm.sv > $$dir/mvm.sv; \
+		grep -q "^  parameter int LANES = $$lanes$$" $$dir/mvm.sv || { echo "no LANES parameter in $(QUEUE_SOURCE)/rtl/mvm.sv"; exit 1; }; \
+		$(SIM_VERILATE) $(CAPTURE_OPTIONS) --Mdir $$dir/obj $(CELL_MODELS) $(SRAM_MODELS) \
+			$(filter-out %/rtl/mvm.sv,$(QUEUE_RTL)) $$dir/mvm.sv $(BENCH_FILES) > $$dir/build.log 2>&1 \
+			|| { tail -20 $$dir/build.log; exit 1; }; \
+		start=$$(date +%s%N); \
+		$$dir/obj/bench +verilator+seed+1 +test=frame_queue +seed=1 +period_ns=$(CORE_PERIOD) > $$dir/run.log 2>&1; \
+		end=$$(date +%s%N); \
+		last=$$(grep -v '^- ' $$dir/run.log | tail -n 1); \
+		echo "frame_queue lanes $$lanes: $$last ($$(( (end - start) / 1000000 )) ms)"; \
+		if [ "$$last" != "BENCH PASS" ]; then grep -m 8 "BENCH FAIL" $$dir/run.log; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
