@@ -2205,20 +2205,10 @@ module mvm_tb;
     return request;
   endfunction
 
-  // A core reset and the commits again, so that the next case starts from a
-  // free md port after a case that hung
-  task automatic queue_recover(int stream, int parity);
-    pulse_reset(1, 0, minimum_reset_ns);
-    core_cycles(10);
-    recommit(0);
-    recommit(1);
-    md_frame_start(stream, parity, random_refs(banks[stream]), 1);
-    md_fill_blocks(stream, parity, 3);
-  endtask
-
   // Sends the requests ahead and then the frame start, `gap` core cycles after
   // the last of them is accepted, and waits for every answer.
-  task automatic queue_case(string name, int stream, int parity, logic [29:0] refs, request_t ahead [$], int gap);
+  task automatic queue_case(string name, int stream, int parity, logic [29:0] refs, request_t ahead [$], int gap,
+                            output bit hung);
     request_t start = make_request(FRAME_START, stream, parity, 0, 0);
     logic [31:0] base = bank_rbase(banks[stream]);
     longint sent = cycle;
@@ -2234,6 +2224,7 @@ module mvm_tb;
     string start_state;
     string label = $sformatf("frame queue, %s, frame %0d/%0d", name, stream, parity);
 
+    hung = 0;
     start.refs = refs;
     foreach (ahead[i])
       u_md.send(ahead[i]);
@@ -2273,7 +2264,7 @@ module mvm_tb;
                      label, target - u_md.completed_count, total, QUEUE_LIMIT_CYCLES, start_state, issued, ended));
       show_waiting("md", u_md.outstanding, u_md.waiting, u_md.req_valid);
       queue_cases_failed++;
-      queue_recover(stream, parity);
+      hung = 1;
       return;
     end
 
@@ -2292,51 +2283,92 @@ module mvm_tb;
       queue_cases_passed++;
     else
       queue_cases_failed++;
-    md_fill_blocks(stream, parity, 3);
   endtask
 
   // Stream 0's frame with parity 1 runs, blocks 0 to 2 written back, when the
-  // first case names block (85, 0) of stream 1's next frame. Each case ends
-  // with blocks 0 to 2 of its frame written back, the start of the next.
+  // first case names block (85, 0) of stream 1's next frame. Each case begins
+  // with blocks 0 to 2 of the frame before written back. After a case that
+  // hung, a core reset frees the md port, and the banks and that frame are
+  // started again. The steps share one call of each task, because the
+  // simulator inlines every call of a task with delays into the run.
+  localparam int QUEUE_CASES = 5;
+
   task automatic run_frame_queue();
-    logic [29:0] refs;
-    request_t ahead [$];
+    int previous_stream = 0;
+    int previous_parity = 1;
+    bit hung = 1;
     watchdog_ns = 4_000_000;
     startup();
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 2; s++)
       banks[s] = make_bank(s, 1);
-      load_bank(banks[s]);
-      commit(s);
-    end
     u_md.keep_done = 1;
-    md_frame_start(0, 1, random_refs(banks[0]), 1);
-    md_fill_blocks(0, 1, 3);
 
-    // one read ahead, the frame start at the next edge
-    ahead = '{make_request(READ_COL, 1, 1, 85, 0)};
-    queue_case("READ_COL ahead", 1, 1, random_refs(banks[1]), ahead, 0);
-    ahead = '{make_request(READ_ABOVE, 0, 0, 85, 0)};
-    queue_case("READ_ABOVE ahead", 0, 0, random_refs(banks[0]), ahead, 0);
+    for (int c = 0; c < QUEUE_CASES; c++) begin
+      string name;
+      int stream;
+      int parity;
+      int gap = 0;
+      logic [29:0] refs;
+      request_t ahead [$];
+      if (hung) begin
+        if (c > 0)
+          pulse_reset(1, 0, minimum_reset_ns);
+        core_cycles(10);
+        for (int s = 0; s < 2; s++)
+          recommit(s);
+        md_frame_start(previous_stream, previous_parity, random_refs(banks[previous_stream]), 1);
+      end
+      md_fill_blocks(previous_stream, previous_parity, 3);
 
-    // three ahead, a read of row 1 among them
-    ahead = '{make_request(READ_COL, 1, 0, 85, 0), make_request(SEED, 1, 0, 40, 0),
-              make_request(READ_COL, 1, 0, 30, 1)};
-    queue_case("three reads ahead", 1, 0, random_refs(banks[1]), ahead, 0);
+      case (c)
+        0: begin
+          name = "READ_COL ahead";
+          stream = 1;
+          parity = 1;
+        end
+        1: begin
+          name = "READ_ABOVE ahead";
+          stream = 0;
+          parity = 0;
+        end
+        2: begin
+          name = "three reads ahead";
+          stream = 1;
+          parity = 0;
+        end
+        3: begin
+          name = "three ahead, same stream";
+          stream = 1;
+          parity = 1;
+        end
+        default: begin
+          name = "two ahead, frame start 300 cycles later";
+          stream = 0;
+          parity = 1;
+          gap = 300;
+        end
+      endcase
+      refs = random_refs(banks[stream]);
 
-    // the running frame's stream with the other parity, lists of block 0 too
-    refs = random_refs(banks[1]);
-    ahead = '{make_request(READ_ABOVE, 1, 1, 17, 0), list_request(MERGE, 1, 1, 3, 0, refs),
-              list_request(AMVP, 1, 1, 0, 1, refs)};
-    queue_case("three ahead, same stream", 1, 1, refs, ahead, 0);
+      // one read ahead, then three with a read of row 1, then lists of block 0 too
+      case (c)
+        0: ahead = '{make_request(READ_COL, stream, parity, 85, 0)};
+        1: ahead = '{make_request(READ_ABOVE, stream, parity, 85, 0)};
+        2: ahead = '{make_request(READ_COL, stream, parity, 85, 0), make_request(SEED, stream, parity, 40, 0),
+                     make_request(READ_COL, stream, parity, 30, 1)};
+        3: ahead = '{make_request(READ_ABOVE, stream, parity, 17, 0), list_request(MERGE, stream, parity, 3, 0, refs),
+                     list_request(AMVP, stream, parity, 0, 1, refs)};
+        default: ahead = '{list_request(AMVP, stream, parity, 1, 0, refs), make_request(SEED, stream, parity, 0, 0)};
+      endcase
+      queue_case(name, stream, parity, refs, ahead, gap, hung);
+      previous_stream = stream;
+      previous_parity = parity;
+    end
 
-    // the frame start long after the requests ahead
-    refs = random_refs(banks[0]);
-    ahead = '{list_request(AMVP, 0, 1, 1, 0, refs), make_request(SEED, 0, 1, 0, 0)};
-    queue_case("two ahead, frame start 300 cycles later", 0, 1, refs, ahead, 300);
-
-    wait_clients_idle(500);
+    if (!hung)
+      wait_clients_idle(500);
     $display("frame queue: %0d cases answered in order, %0d failed", queue_cases_passed, queue_cases_failed);
-    check(queue_cases_passed + queue_cases_failed == 5, "bench: not every frame queue case ran");
+    check(queue_cases_passed + queue_cases_failed == QUEUE_CASES, "bench: not every frame queue case ran");
     check_status("after the frame queue cases");
   endtask
 
