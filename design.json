@@ -88,7 +88,8 @@
       "+test=config",
       "+test=frames",
       "+test=mbist",
-      "+test=tap"
+      "+test=tap",
+      "+test=frame_queue"
     ],
     "timescale": "1ns/1ps"
   },
