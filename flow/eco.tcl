@@ -98,9 +98,13 @@ proc cell_places {} {
     return $places
 }
 
-# Every net is routed again, globally and in detail. Incremental detailed
-# routes of the gated layout left faults over the upper west bank strip that no
-# later round cleared, and the wires of untouched nets keep their guides.
+# A round that touches many nets routes every net again, globally and in
+# detail. After the first round of the gated layout, which touches about 6,700
+# nets, the incremental detailed route left faults over the upper west bank
+# strip that no later round cleared. A fresh route of every round costs up to
+# 0.8 ns of setup that the next round must win back, so later rounds, of a few
+# hundred nets, are routed around the wires in place.
+set fresh_route_nets 2000
 proc reroute_changed {before drc_report} {
     set block [ord::get_db_block]
     set touched [dict create]
@@ -130,7 +134,11 @@ proc reroute_changed {before drc_report} {
     puts "eco: [dict size $touched] nets rerouted, $removed cells removed"
 
     global_route -end_incremental
-    route_fresh $drc_report eco
+    if {[dict size $touched] > $::fresh_route_nets} {
+        route_fresh $drc_report eco
+    } else {
+        route_clean $drc_report eco
+    }
 }
 
 proc limit_violations {} {

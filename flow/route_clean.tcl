@@ -29,12 +29,26 @@ proc route_fresh {report stage} {
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4-$::max_routing_layer 0.15
     global_route
+
+    # Slew, load and setup on the new global routes, as in the route stage,
+    # because a new route takes other detours than the old one
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup
+    detailed_placement
+    check_placement
+    global_connect
+    global_route -end_incremental
+
     detailed_route -output_drc $report -verbose 1
     puts "$stage: $nets nets routed again from a new global route, [route_faults $report] router faults left"
 }
 
 # A small change is routed around the wires in place. Where that leaves
 # faults, the wires it keeps fence them in, so every net is routed again.
+# Only the first ECO round of the gated layout needed that (and its own
+# repairs of what the new routes changed).
 proc route_clean {report stage} {
     detailed_route -output_drc $report -verbose 1
     set faults [route_faults $report]
