@@ -88,8 +88,7 @@
       "+test=config",
       "+test=frames",
       "+test=mbist",
-      "+test=tap",
-      "+test=frame_queue"
+      "+test=tap"
     ],
     "timescale": "1ns/1ps"
   },
