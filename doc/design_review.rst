@@ -546,3 +546,34 @@ ran no flow.
        with its cause on a limit on the design, nets, pins or ports.
      - The hand-off SDC of every mode and its read-back (``make readback``)
        with the limit in place, and the three cases of ``make readback-bad``
+   * - R34
+     - The mode-decision queue is in order and a frame start took effect
+       only from its head, so a request for a frame not yet started that
+       waited ahead of that frame's start stalled the port until a core
+       reset. A pipelined mode decision sends such requests.
+     - high
+     - A frame start queued behind requests that name its frame takes effect
+       while they wait, and its acknowledge follows their responses. The
+       queue holds four requests, so at most three wait ahead of it.
+     - The bench's ``frame_queue`` run at ``LANES`` 2 and 4 (``make
+       bench-frame-queue``), which hangs on the RTL of run r69, and ``make
+       equiv-2.1`` against release 2.1 with the same change
+   * - R35
+     - The trunk rule and the own clock check stopped at clock gates, so the
+       nets of gated branches above their leaf buffers were drawn at default
+       width and never measured, and the fill kept no trunk distance from
+       them.
+     - medium
+     - Clock gates are tree cells in both walks, and every net that feeds a
+       tree cell carries the rule.
+     - The clock check on run r73 (915 trunk nets, 659 below a gate) and its
+       bad case ``clock_gate_no_rule`` in ``make check-clock-bad``
+   * - R36
+     - The ECO's incremental detailed routes of the gated layout left faults
+       on TopMetal1 and Metal5 over the upper west bank strip, which no later
+       round cleared.
+     - high
+     - A round that touches many nets routes every net again from a new
+       global route, with slew, load and setup repaired on it. The setup
+       swing of those routes still keeps the ECO from closing.
+     - Runs r70 to r76; sign-off's routing and LVS on run r73 pass

@@ -406,6 +406,9 @@ Clock tree
 The core clock enters at the middle of the north edge. Trunk levels down to
 the last level above the leaf buffers are routed at double width and double
 spacing, and insertion delay must stay at or under 3.0 ns at the slow corner.
+A trunk net is any clock net that feeds a buffer, an inverter, a lead delay
+cell or a clock gate, so the nets of gated branches above their leaves are
+trunks too (Place in the clock tree).
 
 The SRAM data inputs need about 1.06 ns of hold at the slow corner (the
 macros' Liberty tables) and about 0.41 ns at the fast corner. We meet this
@@ -1319,6 +1322,15 @@ by more than 0.1 ns, to the tree net whose arrival brings its registers to
 that mean. So a gate's depth follows from the depth of the branch below it,
 and its clock leads its registers by 0.4 to 0.9 ns. No gate was held nearer
 the leaves for its enable, since every enable has over 2 ns of slack there.
+
+The trunk rule follows the tree through each gate. The net that carries a
+gate, its ``GCLK`` net and the buffer nets between it and the leaf buffers
+are drawn at double width and spacing, and the fill keeps its trunk distance
+from them. The own clock check walks the tree the same way and measures each
+of these nets, and its bad case ``clock_gate_no_rule`` (a gated branch whose
+``GCLK`` net lacks the rule) must fail. On the clock tree stage of run r72
+this rules 915 nets with 218 mm of half-perimeter. When the walk stopped at
+the gates, the tree of run r70 had 89 ruled nets with 43 mm.
 
 The leaves are ``buf_4`` where their clock pins stay under 0.20 ns of slew
 at the slow corner, and ``buf_8`` elsewhere (14 of 1,955 leaves on run r65's

@@ -8,11 +8,12 @@ Release 2.2 draws less power on the same workload, with the same pins and
 pin order, outline, macros, clocks, modes and port budgets as release 2.1.
 Its function is 2.1's but for the frame start below. It is an all-layer
 revision: clock gating in the RTL, then synthesis, placement, clock tree,
-routing, ECO and fill again. The testbench and the reference model are
-release 2.1's, unchanged. Run r69 built it from a clean checkout of commit
-298b151 with ``make signoff SIGNOFF_FLAGS=--record``
-(``runs/r69_signoff.rst``). Its layout has router shorts, so release 2.2 is
-not signed off and has had no release run.
+routing, ECO and fill again. The reference model is release 2.1's, and the
+testbench adds the ``frame_queue`` run (``make bench-frame-queue``). Run
+r73 built the layout of commit 767bfc8 and ran sign-off's layout groups on
+it (``runs/r70_r76_eco_routing.rst``). Its routes are clean, but hold, the
+data slew limit and the insertion delay are missed, so release 2.2 is not
+signed off and has had no release run.
 
 What is new:
 
@@ -28,6 +29,19 @@ What is new:
   Release 2.1, and 2.2 as run r69 built it, left the port stalled there
   until a core reset. ``make equiv-2.1`` compares the RTL with release
   2.1's carrying the same change.
+* Clock gates are tree cells for the trunk rule, so the net that carries a
+  gate, its ``GCLK`` net and the nets below it down to the leaf buffers are
+  drawn at double width and spacing and kept clear of fill. The own clock
+  check walks through the gates and measures those nets too, and its new bad
+  case ``clock_gate_no_rule`` must fail (``make check-clock-bad``, in CI).
+  Release 2.1's walk, and 2.2's in run r69, stopped at the gates.
+* Each ECO round that touches many nets routes every net again from a new
+  global route, with slew, load and setup repaired on it as in the route
+  stage. Incremental routes of the gated layout left faults on TopMetal1 and
+  Metal5 over the upper west bank strip (runs r65 to r70).
+* The interface specification states the ring's first five edges after a
+  ring reset, which commit a ring reset keeps, when a request is judged by
+  the frame rule, and several other points that it left open.
 * The clock tree's leaves are ``buf_4`` where their clock pins stay under
   0.20 ns of slew at the slow corner, in place of ``buf_8``.
 * A data slew limit of 0.6 ns on the clocks of every mode
@@ -45,7 +59,20 @@ What is new:
 * The ECO ends with a pass of sizing aimed at twice the setup margin, as a
   reserve for the fill stage's cost under fill-aware timing.
 
-Results of run r69:
+Results of run r73, from sign-off's layout groups and the own clock check:
+
+* The router's checker finds no fault and LVS passes.
+* Slow-corner setup is +0.0468 ns in func and mbist. Hold misses by
+  0.0119 ns at the fast corner on two BIST address pins of the collocated
+  fetch's L1 macro.
+* 34 pins are over the 0.6 ns data slew limit at the slow corner, the worst
+  the clock pin of bank 2's macro gate (0.958 ns), whose side leaf net
+  crosses a bank strip.
+* All 915 trunk nets carry the double-width rule, 659 of them below a clock
+  gate. Insertion delay is 3.341 ns under fill-aware timing, over the 3.0 ns
+  limit, and hold cells take 5.18% of cell area.
+
+Results of run r69, whose layout had the router faults:
 
 * Power on the workload is 32.37 mW (31.15 mW of cells in sign-off's table
   and 1.216 mW of counted macro power), 43.3% of release 2.1's 74.73 mW

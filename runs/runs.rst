@@ -73,6 +73,13 @@ r66   fill, 71 gates            46b7946 [10]_  +0.045  n/a      +0.093  n/a     
 r67   ECO, stopped              46b7946 [10]_  +0.028  n/a      n/a     n/a              n/a       n/a
 r68   ECO and fill              298b151 [10]_  +0.090  n/a      +0.094  n/a              309 [11]_ n/a
 r69   make signoff, clean       298b151        +0.107  0        +0.096  n/a              18        1,722,138
+r70   ECO round 1, stopped      160b96a [10]_  n/a     n/a      n/a     4,457 tracks     183 [11]_ n/a
+r71   ECO route trials          1b28d57 [12]_  n/a     n/a      n/a     12,970 tracks    n/a       n/a
+r72   ECO, fresh routes         b9a317e [10]_  -0.241  n/a      +0.078  22,236 tracks    0 [11]_   n/a
+r73   ECO, fill, layout groups  767bfc8        +0.047  n/a      -0.012  22,236 tracks    0 [11]_   n/a
+r74   second ECO, stopped       767bfc8 [12]_  -0.141  n/a      +0.077  n/a              0 [11]_   n/a
+r75   closing ECO, stopped      767bfc8 [12]_  -0.125  n/a      +0.085  n/a              0 [11]_   n/a
+r76   last ECO pass trials      767bfc8 [12]_  -0.390  n/a      +0.025  n/a              0 [11]_   n/a
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -96,6 +103,8 @@ r69   make signoff, clean       298b151        +0.107  0        +0.096  n/a     
    where the stage ran.
 .. [11] Router violations left after the finish that follows the ECO, not
    sign-off's DRC.
+.. [12] That commit's flow with a trial change to the ECO that no commit took
+   in, on the database that the record names.
 
 
 
@@ -189,6 +198,14 @@ gives the kit deck's markers; the router's checker reads 332 faults there
 and LVS 43 shorts. Its slack is sign-off's, and the fill-aware slow-corner
 setup is +0.0897 ns.
 
+r70 to r76 rebuilt release 2.2 with the frame start look-ahead, the trunk
+rule through the clock gates and the ECO's fresh routes
+(``r70_r76_eco_routing``). Their overflow column is the route stage's global
+route, over the derated capacity. r72, r74 and r75 give the ECO's own setup
+and hold at the start of their last round, which counts 0.17 ns more on the
+outputs than sign-off does. r73's slack is sign-off's, from its layout groups
+without the bench, coverage and mutants.
+
 Records
 -------
 
@@ -226,3 +243,4 @@ Records
    r62_data_slew
    r61_r68_power_recovery
    r69_signoff
+   r70_r76_eco_routing

@@ -10,29 +10,32 @@ current frame back. It is one flat hard block in IHP SG13G2, timed at
 
 ![layout](runs/layout_small.png)
 
-The picture shows release 2.2's final layout from run r69: the eight line
-store banks in four strips, the collocated and compressor macros along the
-south edge, the Metal5 and TopMetal1 straps, the supply taps and the 83
-spare cell clusters. `runs/r69_layout_grid.png` has it at full size, and
-`runs/r69_metal2_density.png` shows Metal2's density with its fill.
+The picture shows release 2.2's layout from run r73: the eight line store
+banks in four strips, the collocated and compressor macros along the south
+edge, the Metal5 and TopMetal1 straps, the supply taps and the spare cell
+clusters. `runs/r73_layout_grid.png` has it at full size.
 
-**Status: release 2.2 in progress, not signed off: its layout has router
-shorts.** Release 2.2 puts 5,556 core flops behind 71 clock gates in the
-RTL, with the same function, pins, outline, macros, clocks, modes and port
-budgets as release 2.1 (`doc/release_notes.rst`; Register clock gating in
-the plan). Run r69, `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit 298b151, built the layout and ran sign-off and the own
-checks. Sign-off's power check gives 32.37 mW against release 2.1's
-74.73 mW counted the same way (run r61), so the power target of 70% is met.
-Setup and hold, slew, the fill-aware margin, insertion delay, density, scan
-and memory BIST all meet their targets. The ECO round leaves the detailed
-router with about 300 shorts and spacing faults on TopMetal1 and Metal5 over
-the upper west bank strip, which sign-off's LVS reads as 43 shorts and its DRC as 18 markers, so the
-database is not signed off (`route_shorts` in `signoff/pending`).
-Sign-off's verdict on r69 was `SIGNOFF FAIL` with 26 groups passed and
-routing, DRC and LVS failed, all three on those faults (`runs/r69_signoff.rst`).
-Releases 1.0 to 2.1 are rebuilt from their own commits (Earlier releases,
-below).
+**Status: release 2.2 in progress, not signed off: its layout misses hold
+by 12 ps, the data slew limit at 34 pins and the insertion delay by
+0.34 ns.** Release 2.2 puts 5,556 core
+flops behind 71 clock gates in the RTL, with the same pins, outline, macros,
+clocks, modes and port budgets as release 2.1 (`doc/release_notes.rst`;
+Register clock gating in the plan). Its function is 2.1's except that a
+frame start of mode decision takes effect from behind requests for its frame
+(interface specification, FRAME_START). The clock trunk rule now follows the
+tree through the clock gates. Each ECO round that touches many nets routes
+every net again from a new global route, which removed the router faults of
+run r69. Run r73 built the layout of commit 767bfc8 and ran sign-off's
+layout groups on it without the bench, coverage and mutants groups, which CI
+runs. Routing and LVS pass with no router fault and setup passes at
++0.0468 ns. Hold misses by 0.0119 ns at two BIST address pins of a macro at
+the fast corner, and 34 pins are over the 0.6 ns data slew limit at the slow
+corner, the worst the clock pin of a macro gate on a net that crosses a bank
+strip. The own clock check finds every trunk net ruled, gated branches
+included, but the insertion delay at 3.341 ns. These misses stand in
+`signoff/pending`, and the ECO that closes them is the next work
+(`runs/r70_r76_eco_routing.rst`). Releases 1.0 to 2.1 are rebuilt from
+their own commits (Earlier releases, below).
 
 Sign-off's extractor does not read the fill in the DEF, so sign-off's own
 timing figures are fill-blind (`fill_blind_timing` in `signoff/pending`).
@@ -42,24 +45,25 @@ and the plain extraction for early analysis.
 
 ## Targets and results
 
-Figures are run r69's unless the row says otherwise. `runs/runs.rst` has
-every run.
+Figures are run r73's where the row names it, else run r69's, whose layout
+had the router faults and whose checks were not repeated on r73.
+`runs/runs.rst` has every run.
 
 | Target (requirements) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
 | Sustained four-stream B-frame run, cycles per block | at most 128 | 122 | sign-off bench, `+test=workload` | yes |
 | Request to first response beat, no contention | at most 5 edges | 5 | sign-off bench, `+test=latency` | yes |
-| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | +0.1065 ns sign-off, +0.0897 ns fill-aware in func and mbist; +0.614 ns fill-aware in shift | sign-off slack, own fill-aware timing | yes |
-| Setup, typical and fast corners | 0 ns | +1.042 and +1.469 ns sign-off; +1.008 and +1.445 ns fill-aware | sign-off slack, own fill-aware timing | yes |
-| Hold, every mode and corner | 0 ns | +0.0957 ns sign-off, +0.0882 ns fill-aware (fast corner) | sign-off slack, own fill-aware timing | yes |
+| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | r73: +0.0468 ns sign-off in func and mbist, +1.206 ns in shift; fill-aware not run on r73 | sign-off slack | yes |
+| Setup, typical and fast corners | 0 ns | r73: +0.936 and +1.333 ns sign-off | sign-off slack | yes |
+| Hold, every mode and corner | 0 ns | r73: -0.0119 ns at the fast corner in every mode, 2 endpoints (BIST address into a macro); +0.141 ns typical, +0.258 ns slow | sign-off slack | no |
 | Static IR drop per rail at 1.25 times peak power | 21.6 mV | VDD 4.23 mV, VSS 4.76 mV | own supply check on r69's drop analysis (32.37 mW) | yes |
 | Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | 45% of that half limit (VSS, Metal1) | own supply check on r69's drop analysis | yes |
-| Clock trunks at double width and spacing | every trunk level | every trunk net ruled | own clock check | yes |
-| Clock insertion delay, slow corner | at most 3.0 ns | 2.989 ns fill-aware (registers from 1.926 ns) | own clock check, fill-aware | yes, 11 ps to spare |
-| Hold buffers | under 8% of cell area | 2.94% (4,945 cells) | own clock check | yes |
-| Clock-pin slew, every corner | the SDC's limits | no clock net over its limit; register clock pins at most 0.116 ns at typical | own clock check, fill-aware | yes |
-| Slew, capacitance and fanout, with the 0.6 ns data slew limit | Liberty and SDC | none over in any mode or corner | sign-off electrical | yes |
-| DRC (kit deck) and LVS, with the fill | no marker | DRC: 11 M5.b, 4 TM1.b, 3 TV1.a; LVS: 43 shorts; the router's checker 332 faults, all over the upper west bank strip | sign-off drc, lvs, routing | no |
+| Clock trunks at double width and spacing | every trunk level | r73: all 915 trunk nets ruled, 133 of them carrying a clock gate and 659 below one | own clock check, walking through the gates | yes |
+| Clock insertion delay, slow corner | at most 3.0 ns | r73: 3.341 ns fill-aware (registers from 2.168 ns) | own clock check, fill-aware | no |
+| Hold buffers | under 8% of cell area | r73: 5.18% (9,791 cells) | own clock check | yes |
+| Clock-pin slew, every corner | the SDC's limits | r73: one clock net over, at bank 2's macro gate (0.988 ns at the slow corner); register clock pins at most 0.120 ns at typical | own clock check, fill-aware | no |
+| Slew, capacitance and fanout, with the 0.6 ns data slew limit | Liberty and SDC | r73: slew over at 34 pins at the slow corner (worst 0.958 ns at a macro gate's clock pin), 2 at typical, 1 at fast; capacitance and fanout within | sign-off electrical | no |
+| DRC (kit deck) and LVS, with the fill | no marker | r73: LVS passes and the router's checker finds no fault; the kit deck's DRC had not finished at this record | sign-off drc, lvs, routing | open |
 | Memory BIST on all 12 macros, final netlist | pass | pass, March C- on 12 macros, no fail bit | own BIST simulation | yes |
 | Scan shift through every chain, final netlist | 8 chains at most | 8 chains, 14,188 flops | own scan simulation | yes |
 | Coverage of lines and branches | 90% | passed | sign-off coverage on the gated RTL (CI rehearsal) | yes |
@@ -71,14 +75,14 @@ Release 2.2's own targets:
 | Target (release 2.2) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
 | Power on the workload, typical corner, func | at most 70% of 2.1's 74.73 mW (52.31 mW), both with the macros counted | 32.37 mW, 43.3% of 2.1's (31.15 mW of cells, 1.216 mW of counted macro power) | sign-off power, r61 for 2.1 | yes |
-| Slow-corner setup under fill-aware timing | at least +0.050 ns | +0.0897 ns | `make check-fill-timing` | yes |
-| Hold under fill-aware timing, every mode and corner | at least 0 | +0.0882 ns | `make check-fill-timing` | yes |
-| Metal1 to Metal5 over the block | at least 36% | 44.41, 39.84, 36.54, 40.22, 39.23% | `make check-density` | yes |
-| Metal1 to Metal5 in every 800 um window | at least 26% | 28.20% at the sparsest (Metal5) | `make check-density` | yes |
-| Every layer under its maxima, no TopMetal2 shape | 1 point under | passed | `make check-density` | yes |
-| Fill width and space by the kit's layout rules document | none under | none on 6 layers | `make check-fill-rules` | yes |
-| RTL equal to release 2.1's with the gates as load enables | every register and output | equal, 71 gates added | `make equiv-2.1` | yes |
-| Kit density deck | only TM2.c open | not run on r69 before this record | `make signoff-density` | open |
+| Slow-corner setup under fill-aware timing | at least +0.050 ns | r69: +0.0897 ns; not run on r73, whose fill stage read +0.0309 ns | `make check-fill-timing` | open |
+| Hold under fill-aware timing, every mode and corner | at least 0 | r69: +0.0882 ns; not run on r73 | `make check-fill-timing` | open |
+| Metal1 to Metal5 over the block | at least 36% | r69: 44.41, 39.84, 36.54, 40.22, 39.23%; not run on r73 | `make check-density` | open |
+| Metal1 to Metal5 in every 800 um window | at least 26% | r69: 28.20% at the sparsest (Metal5); not run on r73 | `make check-density` | open |
+| Every layer under its maxima, no TopMetal2 shape | 1 point under | r69: passed; not run on r73 | `make check-density` | open |
+| Fill width and space by the kit's layout rules document | none under | r69: none on 6 layers; not run on r73 | `make check-fill-rules` | open |
+| RTL equal to release 2.1's with the gates as load enables | every register and output | equal to 2.1 with the frame start change, 14,022 registers paired, 71 gates added | `make equiv-2.1` | yes |
+| Kit density deck | only TM2.c open | not run on r69 or r73 | `make signoff-density` | open |
 
 The cells row is the one requirements target not met by design. The
 requirements estimated about 32,000 cells. At `LANES` = 2, the smallest lane
@@ -120,22 +124,37 @@ Supply maps at 1.25 times run r69's power, with their scales:
   against the fill-aware timing and the density (run r63).
 - The ECO keeps a reserve for the fill stage, so fill-aware setup no longer
   sits at the margin (run r69).
+- A frame start of mode decision queued behind requests for its frame takes
+  effect while they wait, and is acknowledged after them (interface
+  specification, FRAME_START). Before, the port stalled until a core reset.
+  `make bench-frame-queue` runs the case at `LANES` 2 and 4, and
+  `make equiv-2.1` compares the RTL with release 2.1 carrying the same
+  change.
+- The trunk rule and the own clock check take clock gates as tree cells, so
+  every net of a gated branch above its leaf buffers is ruled and measured
+  (plan, Place in the clock tree). `make check-clock-bad` must see the check
+  fail on a gated branch without the rule.
+- The ECO's router faults over the upper west bank strip are gone: a round
+  that touches many nets routes every net again from a new global route
+  (run r73, no router fault, LVS passes).
+- The interface specification and integration notes state the ring's first
+  edges after a ring reset and a ring reset during a commit as the design
+  behaves, and close the gaps of the frame rule, write-back ready, registers
+  and the order of meeting requests.
 
 ## Weaknesses and open items
 
-- **Router shorts.** The routed database of r69 is not clean: after the ECO
-  round the detailed router leaves about 300 shorts and spacing faults on
-  TopMetal1 and Metal5 over the upper west bank strip (x 300 to 800 um, y
-  1,100 to 1,300 um), which sign-off's LVS reads as 43 shorts. The first
-  detailed route closes clean; the ECO's incremental routes, after its
-  first round repairs 304 slew and load violations of the 0.6 ns data slew
-  limit, do not (runs r65 to r69). The capture region of bank 2 holds 153
-  cells against 89 in release 2.1. Giving the ECO the route stage's layer
-  reserves changed nothing (r68), and neither did taking the capture
-  regions out before the ECO, in its first round. This stands in `signoff/pending`
-  (`route_shorts`), and the layout is the next work.
-- The insertion delay is 2.989 ns under fill-aware timing, 11 ps under the
-  limit.
+- **ECO closure.** The ECO's fresh routes close without a router fault,
+  but each takes other detours than the round before repaired, so setup
+  swings by about 0.1 ns from round to round and slew repairs on estimates
+  come out over the limit on the routed wires. Run r73 ends with hold
+  0.0119 ns short at two BIST address pins of a macro, 34 pins over the
+  data slew limit, and the macro clock's side leaf over it at bank 2's gate.
+  Trials of a second ECO, a closing stage and a last pass did not converge
+  (runs r74 to r76). This stands in `signoff/pending`.
+- The insertion delay is 3.341 ns under fill-aware timing on run r73, over
+  its 3.0 ns limit (`insertion_delay` in `signoff/pending`); r69's tree,
+  with the gated branches unruled, reached 2.989 ns.
 - Sign-off's own timing is fill-blind (`fill_blind_timing` in
   `signoff/pending`); the fill-aware figures rest on the project's check,
   which counts the fill as ground, a bound above floating fill.
@@ -214,15 +233,17 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design, bench, coverage and mutants groups, the flow through global placement with the floorplan, scan and Liberty checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the register comparison with release 1.2, the testbench's SRAM models against the kit's, the BIST capture benches with late synchronizers on 2.0's RTL and on 1.2's, where it must fail, every run of the bench with late synchronizers, the STATUS latency bounds one edge short, where it must fail, and the bad cases of the own and view checks |
+| `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design, bench, coverage and mutants groups, the flow through global placement with the floorplan, scan and Liberty checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the register comparison with release 1.2, the testbench's SRAM models against the kit's, the BIST capture benches with late synchronizers on 2.0's RTL and on 1.2's, where it must fail, every run of the bench with late synchronizers, the STATUS latency bounds one edge short, where it must fail, the frame_queue run at `LANES` 2 and 4, and the bad cases of the own and view checks, the clock check's among them |
 | `make grt` | synthesis, floorplan, placement and global route |
 | `make handoff` | clock tree, routing, finishing, the ECO round, the fill stage and the hand-off views under `build/handoff` |
 | `make readback` | reads the hand-off views back as the chip would, one corner and mode a session |
 | `make reader-check` | the builder RTL against its netlist as the mutant check reads it |
 | `make bench-capture`, `make bench-capture-1.2` | the BIST capture and reset runs with a random extra cycle in each synchronizer, on 2.0's RTL and on release 1.2's (which must fail with `000`) |
 | `make bench-jitter` | every run of the design's bench once without and at three seeds with a random extra cycle in each synchronizer (`bench-jitter-bad` must see the config, resets and axi runs fail with two or three, and `bench-status-bad` must see config and axi fail when every STATUS latency bound is one ring edge short) |
+| `make bench-frame-queue` | the bench's `frame_queue` run at `LANES` 2 and 4: mode-decision requests for a frame queued ahead of its frame start must be answered, in order, before its acknowledge |
 | `make equiv-1.2` | release 2.1's RTL against release 1.2's, register by register, against the committed list of differing points |
 | `make equiv-2.1`, `make equiv-2.1-trial` | the RTL against release 2.1's with the frame start change of 2.2 as a patch, register by register with each clock gate read as the load enable of its registers: every paired register and output equal, and the objects of one release alone as the committed list says (`equiv-2.1-list` writes it); the trial runs it on 2.1's RTL with two collocated fetch groups gated (`equiv-2.1-bad` must see it fail at exactly the gated registers when the row gate lacks its frame-start clear, and when the address gate stays shut on the fourth burst of a row) |
+| `make check-clock-bad` | the own clock check on a trunk without its rule, a gated branch without it and a 10 ps clock slew limit, where each must fail |
 | `make check-liberty` | every stage's log names the kit's cell Liberty 0.1.4 (`check-liberty-bad` must see it fail) |
 | `make check-scan-enable`, `make check-spares`, `make check-spare-clocks` | `scan_en` within 5 ns, ring-clock spares beside the ring units, spare clocks on ungated leaves |
 | `make sram-model` | the testbench's SRAM macro models, which carry the memory BIST's stuck bits, against the kit's models on random traffic (`sram-model-bad` must see it fail) |
