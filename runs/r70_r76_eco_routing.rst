@@ -105,8 +105,10 @@ clock gate, 659 lie below one) and 5.18% of cell area in hold cells, but
 the core clock's latest register at 3.341 ns at the slow corner, over the
 3.0 ns limit, and one clock net over its slew limit, the macro clock's side
 leaf that drives the gates of bank 2 and both collocated macros across a
-bank strip. The other own checks, the view checks, the fill-aware timing and
-the density checks did not run on r73.
+bank strip. The density check found Metal3 at 34.21% and Metal4 at 33.38%
+over the block, under the kit's 35% minimum, where r69 had 36.54% and
+40.22%, and the fill rules check passed on six layers. The other own checks
+and the view checks did not run on r73.
 
 Last passes
 -----------

@@ -77,10 +77,10 @@ Release 2.2's own targets:
 | Power on the workload, typical corner, func | at most 70% of 2.1's 74.73 mW (52.31 mW), both with the macros counted | 32.37 mW, 43.3% of 2.1's (31.15 mW of cells, 1.216 mW of counted macro power) | sign-off power, r61 for 2.1 | yes |
 | Slow-corner setup under fill-aware timing | at least +0.050 ns | r69: +0.0897 ns; not run on r73, whose fill stage read +0.0309 ns | `make check-fill-timing` | open |
 | Hold under fill-aware timing, every mode and corner | at least 0 | r69: +0.0882 ns; not run on r73 | `make check-fill-timing` | open |
-| Metal1 to Metal5 over the block | at least 36% | r69: 44.41, 39.84, 36.54, 40.22, 39.23%; not run on r73 | `make check-density` | open |
-| Metal1 to Metal5 in every 800 um window | at least 26% | r69: 28.20% at the sparsest (Metal5); not run on r73 | `make check-density` | open |
-| Every layer under its maxima, no TopMetal2 shape | 1 point under | r69: passed; not run on r73 | `make check-density` | open |
-| Fill width and space by the kit's layout rules document | none under | r69: none on 6 layers; not run on r73 | `make check-fill-rules` | open |
+| Metal1 to Metal5 over the block | at least 36% | r73: 43.65, 37.71, 34.21, 33.38, 36.39% (r69: 44.41, 39.84, 36.54, 40.22, 39.23%) | `make check-density` | no |
+| Metal1 to Metal5 in every 800 um window | at least 26% | r73: 28.63% at the sparsest (Metal4) | `make check-density` | yes |
+| Every layer under its maxima, no TopMetal2 shape | 1 point under | r73: passed (Metal3 and Metal4 fail the minimum, row above) | `make check-density` | yes |
+| Fill width and space by the kit's layout rules document | none under | r73: none on 6 layers | `make check-fill-rules` | yes |
 | RTL equal to release 2.1's with the gates as load enables | every register and output | equal to 2.1 with the frame start change, 14,022 registers paired, 71 gates added | `make equiv-2.1` | yes |
 | Kit density deck | only TM2.c open | not run on r69 or r73 | `make signoff-density` | open |
 
@@ -152,6 +152,10 @@ Supply maps at 1.25 times run r69's power, with their scales:
   data slew limit, and the macro clock's side leaf over it at bank 2's gate.
   Trials of a second ECO, a closing stage and a last pass did not converge
   (runs r74 to r76). This stands in `signoff/pending`.
+- Metal3 and Metal4 reach 34.21% and 33.38% over the block on run r73, under
+  the kit's 35% minimum (`metal_density` in `signoff/pending`). The fill
+  keeps its trunk distance from 915 ruled clock nets there, against 89 on
+  r69.
 - The insertion delay is 3.341 ns under fill-aware timing on run r73, over
   its 3.0 ns limit (`insertion_delay` in `signoff/pending`); r69's tree,
   with the gated branches unruled, reached 2.989 ns.
