@@ -107,8 +107,10 @@ the core clock's latest register at 3.341 ns at the slow corner, over the
 leaf that drives the gates of bank 2 and both collocated macros across a
 bank strip. The density check found Metal3 at 34.21% and Metal4 at 33.38%
 over the block, under the kit's 35% minimum, where r69 had 36.54% and
-40.22%, and the fill rules check passed on six layers. The other own checks
-and the view checks did not run on r73.
+40.22%, and the fill rules check passed on six layers. The fill-aware
+timing read slow-corner setup +0.0555 ns and hold -0.0300 ns at the fast
+corner, at the same two BIST address pins. The other own checks and the
+view checks did not run on r73.
 
 Last passes
 -----------

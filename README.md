@@ -53,7 +53,7 @@ had the router faults and whose checks were not repeated on r73.
 |---|---|---|---|---|
 | Sustained four-stream B-frame run, cycles per block | at most 128 | 122 | sign-off bench, `+test=workload` | yes |
 | Request to first response beat, no contention | at most 5 edges | 5 | sign-off bench, `+test=latency` | yes |
-| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | r73: +0.0468 ns sign-off in func and mbist, +1.206 ns in shift; fill-aware not run on r73 | sign-off slack | yes |
+| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | r73: +0.0468 ns sign-off, +0.0555 ns fill-aware in func and mbist; +1.206 and +1.088 ns in shift | sign-off slack, own fill-aware timing | yes |
 | Setup, typical and fast corners | 0 ns | r73: +0.936 and +1.333 ns sign-off | sign-off slack | yes |
 | Hold, every mode and corner | 0 ns | r73: -0.0119 ns at the fast corner in every mode, 2 endpoints (BIST address into a macro); +0.141 ns typical, +0.258 ns slow | sign-off slack | no |
 | Static IR drop per rail at 1.25 times peak power | 21.6 mV | VDD 4.23 mV, VSS 4.76 mV | own supply check on r69's drop analysis (32.37 mW) | yes |
@@ -75,8 +75,8 @@ Release 2.2's own targets:
 | Target (release 2.2) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
 | Power on the workload, typical corner, func | at most 70% of 2.1's 74.73 mW (52.31 mW), both with the macros counted | 32.37 mW, 43.3% of 2.1's (31.15 mW of cells, 1.216 mW of counted macro power) | sign-off power, r61 for 2.1 | yes |
-| Slow-corner setup under fill-aware timing | at least +0.050 ns | r69: +0.0897 ns; not run on r73, whose fill stage read +0.0309 ns | `make check-fill-timing` | open |
-| Hold under fill-aware timing, every mode and corner | at least 0 | r69: +0.0882 ns; not run on r73 | `make check-fill-timing` | open |
+| Slow-corner setup under fill-aware timing | at least +0.050 ns | r73: +0.0555 ns in func and mbist, +1.088 ns in shift | `make check-fill-timing` | yes |
+| Hold under fill-aware timing, every mode and corner | at least 0 | r73: -0.0300 ns at the fast corner in func and mbist, two BIST address pins of a macro | `make check-fill-timing` | no |
 | Metal1 to Metal5 over the block | at least 36% | r73: 43.65, 37.71, 34.21, 33.38, 36.39% (r69: 44.41, 39.84, 36.54, 40.22, 39.23%) | `make check-density` | no |
 | Metal1 to Metal5 in every 800 um window | at least 26% | r73: 28.63% at the sparsest (Metal4) | `make check-density` | yes |
 | Every layer under its maxima, no TopMetal2 shape | 1 point under | r73: passed (Metal3 and Metal4 fail the minimum, row above) | `make check-density` | yes |
