@@ -96,9 +96,10 @@ the bench, coverage and mutants, which the CI rehearsal ran on the same RTL.
 
 Routing and LVS failed only on the pending rows of r69's faults, which are
 now removed. The second run had passed design, size, structure, placement,
-grid, antenna, crossings and the equivalence of the final netlist when this
-record was written. Its DRC, power, drop, clocks, gate-level simulation and
-the other groups had not finished, and their results are not recorded here.
+grid, antenna, crossings, the equivalence of the final netlist, parasitics,
+corners, power (4 of 4 items) and macros when this record was written. Its
+DRC, drop, clocks, gate-level simulation and the other groups had not
+finished, and their results are not recorded here.
 
 The own clock check on r73 found all 915 trunk nets ruled (133 carry a
 clock gate, 659 lie below one) and 5.18% of cell area in hold cells, but
