@@ -45,13 +45,20 @@ $(BACKEND_DIR)/routed.done: $(BACKEND_DIR)/route.odb flow/finish.tcl flow/corner
 $(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/routed.done flow/eco.tcl flow/route_clean.tcl flow/corners.tcl flow/extract.tcl flow/pin_side.tcl \
 		flow/trunk_rule.tcl flow/reset_nets.tcl flow/kept_nets.tcl $(PNR_SETTINGS)
 	$(BACKEND_ENV) $(PNR) flow/eco.tcl > $(BACKEND_DIR)/eco.log 2>&1 || { tail -20 $(BACKEND_DIR)/eco.log; exit 1; }
-	$(BACKEND_ENV) FINISH_FROM=$(BACKEND_DIR)/eco.odb $(PNR) flow/finish.tcl > $(BACKEND_DIR)/finish_eco.log 2>&1 \
+	touch $@
+
+# The last violations are mended in place, then the database is finished again
+$(BACKEND_DIR)/eco_last.done: $(BACKEND_DIR)/eco.done flow/eco_last.tcl flow/route_clean.tcl flow/corners.tcl flow/extract.tcl \
+		flow/finish.tcl
+	$(BACKEND_ENV) $(PNR) flow/eco_last.tcl > $(BACKEND_DIR)/eco_last.log 2>&1 || { tail -20 $(BACKEND_DIR)/eco_last.log; exit 1; }
+	grep '^eco last:' $(BACKEND_DIR)/eco_last.log
+	$(BACKEND_ENV) FINISH_FROM=$(BACKEND_DIR)/eco_last.odb $(PNR) flow/finish.tcl > $(BACKEND_DIR)/finish_eco.log 2>&1 \
 		|| { tail -20 $(BACKEND_DIR)/finish_eco.log; exit 1; }
 	touch $@
 
 # Metal fill of the ECO's finished database, which writes the final database,
 # DEF, netlists and GDS
-$(BACKEND_DIR)/fill.done: $(BACKEND_DIR)/eco.done flow/fill.tcl flow/fill_rules.tcl flow/gds.tcl flow/corners.tcl \
+$(BACKEND_DIR)/fill.done: $(BACKEND_DIR)/eco_last.done flow/fill.tcl flow/fill_rules.tcl flow/gds.tcl flow/corners.tcl \
 		flow/extract.tcl scripts/fill_pack.py
 	$(BACKEND_ENV) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(PNR) flow/fill.tcl > $(BACKEND_DIR)/fill.log 2>&1 || { tail -20 $(BACKEND_DIR)/fill.log; exit 1; }
 	grep '^fill:' $(BACKEND_DIR)/fill.log
