@@ -28,10 +28,14 @@ set fill_rules {
 }
 # Fill keeps this distance from a clock trunk's wires on their own layer, and
 # the side distance on the layers next to it, because the trunks' double
-# spacing equals the kit's fill space
-set fill_trunk_space 4.0
+# spacing equals the kit's fill space. With the gated branches ruled (915
+# trunk nets), 4 and 2 um left Metal3 and Metal4 under the kit's 35% minimum
+# (34.21 and 33.38%, run r73). At 1 and 0.5 um the same layout filled to
+# 36.34 and 39.83%, and fill-aware slow setup went from +0.0555 to +0.0446 ns
+# (run r78).
+set fill_trunk_space 1.0
 set fill_trunk_reach 1
-set fill_trunk_side_space 2.0
+set fill_trunk_side_space 0.5
 
 # Nets of the slow setup paths under fill-aware timing keep fill away by tier:
 # under each slack, at this distance on their own layers, and on this many
