@@ -25,6 +25,7 @@ SIM_VERILATE = $(SIM) verilate --poppy-as-verilator
 # equivalence
 EQUIV = eqcheck
 EQUIV_JOB = tools/equiv_job.sh
+EQUIV_VERDICT = tools/equiv_verdict.sh
 EQUIV_DIFF = tools/equiv_diff.sh
 # the same, with each clock gate read as the load enable of its registers
 EQUIV_GATED_DIFF = $(EQUIV_DIFF) --gates-as-enables
