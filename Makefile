@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place grt timing pictures early check-floorplan check-floorplan-bad \
-	reader-check reader-check-bad equiv ci-flow ci ci-signoff signoff clean
+	reader-check reader-check-bad equiv equiv-final equiv-final-bad ci-flow ci ci-signoff signoff clean
 
 all: grt timing pictures
 
@@ -157,7 +157,7 @@ SIGNOFF_FLAGS ?=
 # The density run reads the same build as the main one and runs beside the
 # steps after it, on four cores of its own. The Liberty check reads every
 # stage's log, so it comes last.
-SIGNOFF_STEPS = equiv own-checks view-checks
+SIGNOFF_STEPS = equiv equiv-final equiv-final-bad own-checks view-checks
 DENSITY_LOG = build/signoff/density.log
 .PHONY: signoff-run
 signoff: grt timing handoff layout-pictures
@@ -248,3 +248,21 @@ sram-model-bad:
 	else \
 		tail -5 $(SRAM_MODEL_DIR)/bad/check.log; echo "sram-model did not run on the bad model"; exit 1; \
 	fi
+
+# Equivalence of the final netlist with the RTL, from reset. Sign-off's rtl
+# check reads a difference at the collocated fetch's held beat that this
+# proof does not find (signoff/pending), and the bad case, whose held beat
+# loads the wrong bit, must fail.
+EQUIV_FINAL_BAD = tests/cases/equiv_final/held_data.sed
+equiv-final: $(BACKEND_DIR)/fill.done
+	$(EQUIV_JOB) $(BUILD)/equiv_final $(BACKEND_DIR)/final.v $(LANES) $(RTL)
+
+equiv-final-bad: $(BACKEND_DIR)/fill.done $(EQUIV_FINAL_BAD)
+	@mkdir -p $(BUILD)/equiv_final_bad
+	sed -f $(EQUIV_FINAL_BAD) $(BACKEND_DIR)/final.v > $(BUILD)/equiv_final_bad/final.v
+	@if cmp -s $(BACKEND_DIR)/final.v $(BUILD)/equiv_final_bad/final.v; then echo "the bad case changed nothing"; exit 1; fi
+	@if $(EQUIV_JOB) $(BUILD)/equiv_final_bad/work $(BUILD)/equiv_final_bad/final.v $(LANES) $(RTL) \
+		> $(BUILD)/equiv_final_bad/equiv.log 2>&1; then echo "equivalence passed the bad netlist"; exit 1; fi
+	@test "$$($(EQUIV_VERDICT) $(BUILD)/equiv_final_bad/equiv.log)" = different \
+		|| { tail -5 $(BUILD)/equiv_final_bad/equiv.log; echo "equivalence failed on the bad netlist for another reason"; exit 1; }
+	@echo "equivalence failed on the bad netlist, as it must"
