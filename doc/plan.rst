@@ -608,6 +608,41 @@ take the load multiplexers, 2,204,381 um2 with it. The cells other than flops, t
 most of both. They also crowd the repairs of the ECO's first round, which
 left the router faults of run r69.
 
+Last ECO stage
+~~~~~~~~~~~~~~
+
+A net that crosses a bank strip is routed round the strip's end, because
+the strips block Metal1 to Metal4 and the widened straps take most of the
+Metal5 and TopMetal1 tracks over them. Such a net is two to five times as
+long as its span (one net of run r73 spans 711 um and is routed in
+1,879 um), and the repairs estimate it as a straight tree, so a net that
+they leave under the limit can come out over it once routed. After the
+ECO's last fresh route of run r73, 34 pins of 16 such nets were over the
+limit, the worst of them the clock pin of bank 2's macro gate at 0.958 ns.
+
+The ECO therefore ends with a stage that mends what is left on the routed
+database and routes only the nets that it changes, around the wires in
+place (``flow/eco_last.tcl``). Each step is extracted again before the
+next.
+
+#. A clock gate whose latest register arrives after 2.9 ns at the slow
+   corner moves to the tree net that brings its registers to the mean
+   arrival, as the clock tree stage does on its estimates (Place in the
+   clock tree).
+#. A data net with a load over 0.54 ns (the limit less the repairs' 10%)
+   and a routed path of at least 300 um gets a ``buf_8`` halfway along its
+   routed path to its slowest load, away from the macros, and the buffer
+   drives the loads that are over. A clock net over the limit gives its
+   slowest load a buffer of the driver's cell, with the trunk rule.
+#. A hold endpoint under 0.05 ns at the fast corner gets a
+   ``dlygate4sd1_1`` if its setup has 0.5 ns to spare. The fill takes
+   about 20 ps more off hold than this extraction shows.
+
+On run r82 the stage moved 24 gates, added 40 buffers and 60 delay cells
+and routed 223 nets again without a router fault. Its own timing went from
+setup +0.03 ns and hold -0.01 ns with 34 pins over the limit to setup
++0.066 ns and hold +0.050 ns with none.
+
 Modes
 -----
 
@@ -1332,6 +1367,18 @@ of these nets, and its bad case ``clock_gate_no_rule`` (a gated branch whose
 this rules 915 nets with 218 mm of half-perimeter. When the walk stopped at
 the gates, the tree of run r70 had 89 ruled nets with 43 mm.
 
+On the routed wires the gated branches arrive later than the clock tree
+stage estimates. On run r73 the builder's branches reached their latest
+registers at 3.341 ns under fill-aware timing, 0.4 ns after the latest
+ungated register. Their gates hang from leaf buffers and three buffer levels
+follow each gate, for 60 to 64 registers. The ECO's last stage moves every
+gate whose latest register is over 2.9 ns to the tree net that brings its
+registers to the mean arrival again (Last ECO stage). On run r82 it moved
+24 gates, and the latest register arrives at 3.232 ns, still over the
+3.0 ns limit, since no tree net with room under the fanout limit lies early
+enough near those gates. A gated branch one level shallower needs the clock
+tree stage again.
+
 The leaves are ``buf_4`` where their clock pins stay under 0.20 ns of slew
 at the slow corner, and ``buf_8`` elsewhere (14 of 1,955 leaves on run r65's
 tree). A ``buf_4`` has half the internal energy of a ``buf_8`` per edge. The
@@ -1517,11 +1564,14 @@ Where fill does not go
 * In the clock trunk corridors. The trunks' double spacing (0.42 um on
   Metal2 to Metal5) equals the kit's fill space, so it keeps nothing away,
   and a routing blockage does not stop the fill command. Each trunk net
-  keeps fill 4 um away on its own layer and 2 um away on the layers just
+  keeps fill 1 um away on its own layer and 0.5 um away on the layers just
   below and above, because fill over and under a wire adds to its
-  capacitance as much as fill beside it. The corridors stand as temporary
-  supply wires while the fill command runs and as a keep-out file for the
-  packer, and the stage then deletes any shape left inside them.
+  capacitance as much as fill beside it. Release 2.1 kept 4 and 2 um from
+  its 89 trunk nets. With the gated branches ruled there are 915, and those
+  distances left Metal3 and Metal4 at 34.21% and 33.38% (run r73). The
+  corridors stand as temporary supply wires while the fill command runs and
+  as a keep-out file for the packer, and the stage then deletes any shape
+  left inside them.
 * In the corridors of the worst paths, chosen by slack under the fill-aware
   timing below. The nets of every slow setup path under 0.15 ns keep fill
   3 um away on their own layer and 1.5 um away one layer each side. After

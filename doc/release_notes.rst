@@ -10,10 +10,10 @@ Its function is 2.1's but for the frame start below. It is an all-layer
 revision: clock gating in the RTL, then synthesis, placement, clock tree,
 routing, ECO and fill again. The reference model is release 2.1's, and the
 testbench adds the ``frame_queue`` run (``make bench-frame-queue``). Run
-r73 built the layout of commit 767bfc8 and ran sign-off's layout groups on
-it (``runs/r70_r76_eco_routing.rst``). Its routes are clean, but hold, the
-data slew limit and the insertion delay are missed, so release 2.2 is not
-signed off and has had no release run.
+r82 is ``make signoff`` at commit e3a388f (``runs/r77_r83_last_eco.rst``).
+Timing, slew, routing and LVS pass, but the insertion delay is missed and
+sign-off's rtl check reads a difference that an equivalence proof refutes,
+so release 2.2 is not signed off and has had no release run.
 
 What is new:
 
@@ -58,19 +58,41 @@ What is new:
   space on the final GDS. Fill keeps 0.63 um from Metal4 and Metal5 metal.
 * The ECO ends with a pass of sizing aimed at twice the setup margin, as a
   reserve for the fill stage's cost under fill-aware timing.
+* A last ECO stage mends what the rounds leave, in place: late clock gates
+  move to the tree's taps at the mean arrival, a net over the slew limit
+  gets a buffer halfway along its routed path, and a short hold endpoint a
+  delay cell (plan, Last ECO stage).
+* The fill keeps 1 um from clock trunks on their own layer and 0.5 um on
+  the layers beside them, so that Metal3 and Metal4 stay over 36% with the
+  gated branches ruled.
+* ``make equiv-final`` proves the final netlist equal to the RTL from
+  reset, and its bad case must fail (``make equiv-final-bad``).
 
-Results of run r73, from sign-off's layout groups and the own clock check:
+Results of run r82, from sign-off and the own checks:
 
-* The router's checker finds no fault and LVS passes.
-* Slow-corner setup is +0.0468 ns in func and mbist. Hold misses by
-  0.0119 ns at the fast corner on two BIST address pins of the collocated
-  fetch's L1 macro.
-* 34 pins are over the 0.6 ns data slew limit at the slow corner, the worst
-  the clock pin of bank 2's macro gate (0.958 ns), whose side leaf net
-  crosses a bank strip.
-* All 915 trunk nets carry the double-width rule, 659 of them below a clock
-  gate. Insertion delay is 3.341 ns under fill-aware timing, over the 3.0 ns
-  limit, and hold cells take 5.18% of cell area.
+* Setup is +0.0780 ns at the slow corner in func and mbist, and hold
+  +0.0496 ns at the fast corner in every mode. No pin is over the 0.6 ns
+  data slew limit in any mode or corner.
+* The router's checker finds no fault, and the kit deck's DRC and LVS
+  pass.
+* Sign-off's rtl check reads 144 registers of the collocated fetch as
+  differing from the RTL. ``make equiv-final`` proves the same netlist
+  equal to the RTL from reset, and the load enable that those registers
+  share, traced cell by cell, gives the RTL's expression
+  (``mvm:rtl:registers`` in the pending list, a tool row).
+* All 911 trunk nets carry the double-width rule, 659 of them below a clock
+  gate, and no clock pin is over its slew limit. Insertion delay is
+  3.232 ns under fill-aware timing, over the 3.0 ns limit, and hold cells
+  take 5.22% of cell area.
+* Under fill-aware timing, slow-corner setup is +0.0767 ns in func and
+  mbist and hold +0.0346 ns at the fast corner. Metal1 to Metal5 fill to
+  44.39, 39.96, 36.45, 40.13 and 40.36% over the block, and the fill rules
+  check passes.
+* Power on the workload is 33.99 mW (32.71 mW of cells and 1.279 mW of
+  counted macro power), 45.5% of release 2.1's 74.73 mW counted the same
+  way.
+* Scan shift, memory BIST, the four-state check and the supply check pass
+  on the final netlist and layout (VDD 4.35 mV, VSS 4.99 mV of drop).
 
 Results of run r69, whose layout had the router faults:
 

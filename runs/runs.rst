@@ -80,6 +80,13 @@ r73   ECO, fill, layout groups  767bfc8        +0.047  n/a      -0.012  22,236 t
 r74   second ECO, stopped       767bfc8 [12]_  -0.141  n/a      +0.077  n/a              0 [11]_   n/a
 r75   closing ECO, stopped      767bfc8 [12]_  -0.125  n/a      +0.085  n/a              0 [11]_   n/a
 r76   last ECO pass trials      767bfc8 [12]_  -0.390  n/a      +0.025  n/a              0 [11]_   n/a
+r77   fill trial on r73         767bfc8 [12]_  +0.048  n/a      n/a     n/a              n/a       n/a
+r78   fill trial on r73         767bfc8 [12]_  +0.045  n/a      n/a     n/a              n/a       n/a
+r79   last ECO stage trial      767bfc8 [12]_  +0.044  n/a      +0.070  n/a              0 [11]_   n/a
+r80   last ECO stage trial      eebecce [10]_  +0.066  n/a      +0.050  n/a              0 [11]_   n/a
+r81   last ECO stage trial      767bfc8 [12]_  +0.022  n/a      -0.138  n/a              0 [11]_   n/a
+r82   make signoff, full        e3a388f        +0.078  n/a      +0.050  22,236 tracks    0         1,787,153
+r83   last ECO stage trial      e3a388f [12]_  +0.055  n/a      +0.038  n/a              0 [11]_   n/a
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -206,6 +213,14 @@ and hold at the start of their last round, which counts 0.17 ns more on the
 outputs than sign-off does. r73's slack is sign-off's, from its layout groups
 without the bench, coverage and mutants.
 
+r77 to r83 closed the slew and hold misses of r73 with a last ECO stage and
+narrowed the fill's trunk corridors (``r77_r83_last_eco``). r77 and r78
+filled r73's unfilled database again and give the fill-aware slow setup. r79
+to r81 and r83 give the last stage's own timing at its end, without the
+ECO's output margin. r82 is ``make signoff`` with ``--record`` on the build
+folder of r73, so its overflow is r73's route stage's, and its slack is
+sign-off's.
+
 Records
 -------
 
@@ -244,3 +259,4 @@ Records
    r61_r68_power_recovery
    r69_signoff
    r70_r76_eco_routing
+   r77_r83_last_eco
