@@ -930,9 +930,9 @@ ring write and frame start                      only a committed bank is used; a
 frame start behind a request for its frame      the frame start takes effect first, responses in request order
 commit and frame start of one stream            a first commit of the stream: the frame start waits for it and takes it. A later commit
                                                 captured from the frame start's acceptance until the edge at which the frame start takes
-                                                effect (the next edge, later while a write-back beat is taken or requests for other frames
-                                                are ahead of it) may or may not be used by it. One captured after that is used from the
-                                                stream's next frame start
+                                                effect (the next edge, or the one after it while requests for its frame wait ahead of it,
+                                                later while a write-back beat is taken or requests for other frames are ahead of it) may or
+                                                may not be used by it. One captured after that is used from the stream's next frame start
 frame start and write-back beat on one edge     the beat is applied to the frame that was current, and the frame start takes effect after it
 core reset during traffic                       all queues and bursts are dropped; see Clocks and resets
 ring reset during a commit                      the core captures the whole held bank, or the commit is lost
