@@ -26,6 +26,7 @@ report_worst_slack -min >> $timing_report
 report_check_types -max_slew -max_capacitance -violators >> $timing_report
 
 source flow/route_clean.tcl
+source flow/trunk_rule.tcl
 
 # Routed path of a net
 # The wire's segments make a graph of points, split where another segment
@@ -268,7 +269,10 @@ proc place_and_route {new_names report {nets {}}} {
 
     set touched [dict create]
     foreach name $nets {
-        dict set touched $name [$block findNet $name]
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set touched $name $net
+        }
     }
     foreach name [dict keys $new_names] {
         foreach iterm [[$block findInst $name] getITerms] {
@@ -290,15 +294,15 @@ proc place_and_route {new_names report {nets {}}} {
 }
 
 # Late gated branches
-# On the routed wires the builder's gated branches reach their registers up to
-# 0.45 ns after the ungated ones, since their gates hang from leaf buffers and
-# three buffer levels follow each gate (3.33 ns at the slow corner on run r73's
-# extraction, over the 3.0 ns limit). A gate whose latest register is over the
-# target moves to the register tree's net whose arrival brings its registers to
-# the mean, as the clock tree stage places the gates on its estimates. Hold of
-# the paths that this moves is mended below. Aiming each gate's latest
-# register at the target instead took gates to far taps, whose new wires made
-# the latest register later (3.356 ns, run r81).
+# The builder's gated branches reach their registers up to 0.45 ns after the
+# ungated ones on the routed wires, since their gates hang from leaf buffers
+# and three buffer levels follow each gate. A gate whose latest register is
+# over the target moves to the register tree's net whose arrival brings its
+# registers to the mean, as the clock tree stage places the gates on its
+# estimates; a tap aimed at the target itself lies far off, and its new wire
+# makes the registers later. Hold of the paths that this moves is mended
+# below. A leaf buffer left with no load by the moves is taken out, so that
+# it neither toggles nor loads the tree.
 source flow/gate_retap.tcl
 set insertion_target 2.9
 set late_gates {}
@@ -318,7 +322,12 @@ foreach inst [$block getInsts] {
 if {[llength $late_gates]} {
     global_route -start_incremental
     set clock_nets [retap_gates $late_gates 8 1e9 0]
-    place_and_route [dict create] $out/eco_last_drc.rpt $clock_nets
+    foreach net [remove_idle_tree_cells] {
+        if {![catch {$net getName} name]} {
+            lappend clock_nets $name
+        }
+    }
+    place_and_route [dict create] $out/eco_last_drc.rpt [lsort -unique $clock_nets]
 }
 # A register on the falling edge is counted without the half period
 set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
@@ -428,8 +437,8 @@ puts [format "eco last: after the repeaters, setup %.3f ns, hold %.3f ns, %d sle
     [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
 
 # Hold endpoints short of the margin at the fast corner
-# The fill takes about 20 ps more off hold than this extraction shows (run r73,
-# 12 ps short before the fill and 30 ps after it), so the margin covers it.
+# The fill takes about 20 ps more off hold than this extraction shows, so the
+# margin covers it.
 # An endpoint takes a delay cell only where setup has room for it.
 set hold_margin 0.05
 set hold_cell sg13g2_dlygate4sd1_1

@@ -7,10 +7,10 @@
 # the rails of a 3.78 um row. TopMetal2 is the chip's and gets no fill.
 #
 # Metal2 to Metal5 are packed in bands along their routing channels by
-# scripts/fill_pack.py, to the same rules. On release 2.0's routing the fill
-# command reached only 34.84% on Metal2 and 32.73% on Metal3, under the kit's
-# 35%, whatever its shape list, and its grid left 5 points of Metal4 and 4 of
-# Metal5 empty that the bands fill. The keep-away corridors below cost that much.
+# scripts/fill_pack.py, to the same rules. The fill command's own grid leaves
+# Metal2 and Metal3 under the kit's 35% whatever its shape list, and 4 to 5
+# points of Metal4 and Metal5 empty, which the bands fill; the keep-away
+# corridors below cost about that much.
 #
 # Metal4 and Metal5 keep fill 0.63 um from their metal, where fill as ground adds
 # about half of what it adds at 0.42 um to a wire beside it. Metal2 and Metal3
@@ -28,11 +28,10 @@ set fill_rules {
 }
 # Fill keeps this distance from a clock trunk's wires on their own layer, and
 # the side distance on the layers next to it, because the trunks' double
-# spacing equals the kit's fill space. With the gated branches ruled (915
-# trunk nets), 4 and 2 um left Metal3 and Metal4 under the kit's 35% minimum
-# (34.21 and 33.38%, run r73). At 1 and 0.5 um the same layout filled to
-# 36.34 and 39.83%, and fill-aware slow setup went from +0.0555 to +0.0446 ns
-# (run r78).
+# spacing equals the kit's fill space. The trunk nets run down through the
+# clock gates to the leaf buffers, so they cover much of Metal3 and Metal4:
+# 1 and 0.5 um keep those layers over the 36% target, where a few um of
+# corridor takes them under the kit's 35% minimum.
 set fill_trunk_space 1.0
 set fill_trunk_reach 1
 set fill_trunk_side_space 0.5
