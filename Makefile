@@ -130,7 +130,8 @@ ci-flow: place timing check-floorplan check-floorplan-bad
 CI_BENCHES = bench-capture bench-capture-1.2 bench-jitter bench-jitter-bad bench-status-bad bench-frame-queue
 
 # Every step runs, and the last line counts them
-CI_STEPS = ci-signoff ci-flow ci-views equiv early equiv-1.2 sram-model sram-model-bad $(CI_BENCHES)
+CI_STEPS = ci-signoff ci-flow ci-views equiv check-next-state-placed check-next-state-bad early equiv-1.2 \
+	sram-model sram-model-bad $(CI_BENCHES)
 ci:
 	@passed=0; failed=0; names=""; \
 	for step in $(CI_STEPS); do \
@@ -249,10 +250,8 @@ sram-model-bad:
 		tail -5 $(SRAM_MODEL_DIR)/bad/check.log; echo "sram-model did not run on the bad model"; exit 1; \
 	fi
 
-# Equivalence of the final netlist with the RTL, from reset. Sign-off's rtl
-# check reads a difference at the collocated fetch's held beat that this
-# proof does not find (signoff/pending), and the bad case, whose held beat
-# loads the wrong bit, must fail.
+# Equivalence of the final netlist with the RTL, from reset. The bad case,
+# whose held beat loads the wrong bit, must fail.
 EQUIV_FINAL_BAD = tests/cases/equiv_final/held_data.sed
 equiv-final: $(BACKEND_DIR)/fill.done
 	$(EQUIV_JOB) $(BUILD)/equiv_final $(BACKEND_DIR)/final.v $(LANES) $(RTL)
@@ -266,3 +265,5 @@ equiv-final-bad: $(BACKEND_DIR)/fill.done $(EQUIV_FINAL_BAD)
 	@test "$$($(EQUIV_VERDICT) $(BUILD)/equiv_final_bad/equiv.log)" = different \
 		|| { tail -5 $(BUILD)/equiv_final_bad/equiv.log; echo "equivalence failed on the bad netlist for another reason"; exit 1; }
 	@echo "equivalence failed on the bad netlist, as it must"
+
+include scripts/next_state.mk

@@ -304,7 +304,8 @@ check-topmetal2: $(BACKEND_DIR)/fill.done
 	$(PYTHON) scripts/check_topmetal2.py $(BACKEND_DIR)/mvm.gds mvm
 
 OWN_CHECKS = check-scan-shift check-mbist check-mbist-capture check-mbist-capture-bad check-four-state check-supply \
-	check-clock check-topmetal2 check-scan-enable check-spares check-spare-clocks check-density check-fill-rules check-fill-timing
+	check-clock check-topmetal2 check-scan-enable check-spares check-spare-clocks check-density check-fill-rules check-fill-timing \
+	check-next-state
 
 # Every check runs even when an earlier one fails, and make fails if any did
 own-checks:
