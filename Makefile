@@ -150,23 +150,33 @@ ci-signoff:
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/mvm.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/ci
 
-# Sign-off, then the project's own checks and the checks of the hand-off views,
+# Sign-off, the project's own checks and the checks of the hand-off views,
 # each run even when an earlier one failed. SIGNOFF_FLAGS takes --record or
 # --release. Each step is a make of its own, so that make -n prints the sign-off
-# command instead of running it.
+# command instead of running it. The equivalence proofs and the own checks that
+# read no sign-off report run beside the sign-off, whose output goes to
+# SIGNOFF_LOG; the fill-aware timing (which compares with sign-off's timing), the
+# view checks and the density run follow it. The density run reads the same
+# build as the main one, on four cores of its own. The Liberty check reads
+# every stage's log, so it comes last.
 SIGNOFF_FLAGS ?=
-# The density run reads the same build as the main one and runs beside the
-# steps after it, on four cores of its own. The Liberty check reads every
-# stage's log, so it comes last.
-SIGNOFF_STEPS = equiv equiv-final equiv-final-bad own-checks view-checks
+SIGNOFF_LOG = build/signoff/signoff.log
+SIGNOFF_BESIDE = equiv equiv-final equiv-final-bad own-checks-beside
+SIGNOFF_AFTER = check-fill-timing view-checks
+SIGNOFF_STEPS = $(SIGNOFF_BESIDE) $(SIGNOFF_AFTER)
 DENSITY_LOG = build/signoff/density.log
 .PHONY: signoff-run
 signoff: grt timing handoff layout-pictures
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
-	mkdir -p $(dir $(DENSITY_LOG)); \
+	mkdir -p $(dir $(SIGNOFF_LOG)); \
+	$(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	for step in $(SIGNOFF_BESIDE); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	wait $$run || failed="$$failed signoff-run"; \
+	grep -v '^PASS ' $(SIGNOFF_LOG); \
 	$(MAKE) --no-print-directory signoff-density > $(DENSITY_LOG) 2>&1 & density=$$!; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_AFTER); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	wait $$density || failed="$$failed signoff-density"; \

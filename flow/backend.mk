@@ -19,7 +19,7 @@ VIEW_CORNERS = slow typ fast
 CHECKS_DIR = $(BACKEND_DIR)/checks
 BAD_DIR = $(BACKEND_DIR)/bad
 
-.PHONY: cts route finish eco fill views handoff picture own-checks own-checks-bad check-clock-bad clock-spread \
+.PHONY: cts route finish eco fill views handoff picture own-checks own-checks-beside run-own-checks own-checks-bad check-clock-bad clock-spread \
 	check-scan-shift check-mbist check-mbist-capture check-mbist-capture-bad check-four-state check-supply check-clock \
 	check-topmetal2 require-tools
 
@@ -307,14 +307,23 @@ OWN_CHECKS = check-scan-shift check-mbist check-mbist-capture check-mbist-captur
 	check-clock check-topmetal2 check-scan-enable check-spares check-spare-clocks check-density check-fill-rules check-fill-timing \
 	check-next-state
 
-# Every check runs even when an earlier one fails, and make fails if any did
+# Every check runs even when an earlier one fails, and make fails if any did.
+# own-checks-beside leaves out the fill-aware timing, which compares with
+# sign-off's timing, so that it can run beside the sign-off.
 own-checks:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) run-own-checks CHECKS_RUN="$(OWN_CHECKS)"
+
+own-checks-beside:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) run-own-checks \
+		CHECKS_RUN="$(filter-out check-fill-timing,$(OWN_CHECKS))"
+
+run-own-checks:
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(CHECKS_RUN); do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed"
+	echo "own checks passed: $(CHECKS_RUN)"
 
 # Each check on its bad case from tests/cases must fail
 own-checks-bad: $(BACKEND_DIR)/fill.done | require-tools
