@@ -614,11 +614,8 @@ Last ECO stage
 A net that crosses a bank strip is routed round the strip's end, because
 the strips block Metal1 to Metal4 and the widened straps take most of the
 Metal5 and TopMetal1 tracks over them. Such a net is two to five times as
-long as its span (one net of run r73 spans 711 um and is routed in
-1,879 um), and the repairs estimate it as a straight tree, so a net that
-they leave under the limit can come out over it once routed. After the
-ECO's last fresh route of run r73, 34 pins of 16 such nets were over the
-limit, the worst of them the clock pin of bank 2's macro gate at 0.958 ns.
+long as its span, and the repairs estimate it as a straight tree, so a net
+that they leave under the limit can come out over it once routed.
 
 The ECO therefore ends with a stage that mends what is left on the routed
 database and routes only the nets that it changes, around the wires in
@@ -628,7 +625,8 @@ next.
 #. A clock gate whose latest register arrives after 2.9 ns at the slow
    corner moves to the tree net that brings its registers to the mean
    arrival, as the clock tree stage does on its estimates (Place in the
-   clock tree).
+   clock tree). A leaf buffer that the moves leave with no load is taken
+   out, as in the ECO rounds.
 #. A data net with a load over 0.54 ns (the limit less the repairs' 10%)
    and a routed path of at least 300 um gets a ``buf_8`` halfway along its
    routed path to its slowest load, away from the macros, and the buffer
@@ -638,10 +636,10 @@ next.
    ``dlygate4sd1_1`` if its setup has 0.5 ns to spare. The fill takes
    about 20 ps more off hold than this extraction shows.
 
-On run r82 the stage moved 24 gates, added 40 buffers and 60 delay cells
-and routed 223 nets again without a router fault. Its own timing went from
-setup +0.03 ns and hold -0.01 ns with 34 pins over the limit to setup
-+0.066 ns and hold +0.050 ns with none.
+On run r84 the stage moved 24 gates, took out 5 leaf buffers, added 38
+buffers and 37 delay cells and routed 168 nets again without a router
+fault. Its own timing went from setup +0.03 ns and hold -0.01 ns with 34
+pins over the limit to setup +0.055 ns and hold +0.038 ns with none.
 
 Modes
 -----
@@ -1363,18 +1361,16 @@ gate, its ``GCLK`` net and the buffer nets between it and the leaf buffers
 are drawn at double width and spacing, and the fill keeps its trunk distance
 from them. The own clock check walks the tree the same way and measures each
 of these nets, and its bad case ``clock_gate_no_rule`` (a gated branch whose
-``GCLK`` net lacks the rule) must fail. On the clock tree stage of run r72
-this rules 915 nets with 218 mm of half-perimeter. When the walk stopped at
-the gates, the tree of run r70 had 89 ruled nets with 43 mm.
+``GCLK`` net lacks the rule) must fail. On release 2.2's clock tree this
+rules 911 nets: 133 carry a gate and 659 lie below one.
 
 On the routed wires the gated branches arrive later than the clock tree
-stage estimates. On run r73 the builder's branches reached their latest
-registers at 3.341 ns under fill-aware timing, 0.4 ns after the latest
-ungated register. Their gates hang from leaf buffers and three buffer levels
-follow each gate, for 60 to 64 registers. The ECO's last stage moves every
-gate whose latest register is over 2.9 ns to the tree net that brings its
-registers to the mean arrival again (Last ECO stage). On run r82 it moved
-24 gates, and the latest register arrives at 3.232 ns, still over the
+stage estimates. The builder's gates hang from leaf buffers and three buffer
+levels follow each gate, for 60 to 64 registers, so their registers arrive
+up to 0.4 ns after the latest ungated register. The ECO's last stage moves
+every gate whose latest register is over 2.9 ns to the tree net that brings
+its registers to the mean arrival again (Last ECO stage). On run r84 the
+latest register arrives at 3.198 ns under fill-aware timing, over the
 3.0 ns limit, since no tree net with room under the fanout limit lies early
 enough near those gates. A gated branch one level shallower needs the clock
 tree stage again.
@@ -1566,10 +1562,9 @@ Where fill does not go
   and a routing blockage does not stop the fill command. Each trunk net
   keeps fill 1 um away on its own layer and 0.5 um away on the layers just
   below and above, because fill over and under a wire adds to its
-  capacitance as much as fill beside it. Release 2.1 kept 4 and 2 um from
-  its 89 trunk nets. With the gated branches ruled there are 915, and those
-  distances left Metal3 and Metal4 at 34.21% and 33.38% (run r73). The
-  corridors stand as temporary supply wires while the fill command runs and
+  capacitance as much as fill beside it. With the gated branches ruled
+  the trunk nets cover much of Metal3 and Metal4, and corridors a few um
+  wide take those layers under the kit's 35%. The corridors stand as temporary supply wires while the fill command runs and
   as a keep-out file for the packer, and the stage then deletes any shape
   left inside them.
 * In the corridors of the worst paths, chosen by slack under the fill-aware
@@ -2006,7 +2001,14 @@ LVS. The project's own short scripts cover the rest:
   keep-outs, pin sides, macro orientation, chains, routing layers),
 * the targets that the sign-off does not measure: current density at 1.25
   times peak, double-width clock trunks, insertion delay, the hold-cell
-  share of cell area, and a check that the layout draws no TopMetal2.
+  share of cell area, and a check that the layout draws no TopMetal2,
+* the next state of every register of the collocated fetch in the final
+  netlist against the RTL, from matching states, with the RTL's arrays named
+  by element (``make check-next-state``). It stands in for sign-off's rtl
+  check at that unit, which reads the array ``desc_discard`` with element 0
+  as bit 3 of a vector and pairs its registers by the vector's bit numbers.
+  With ``desc_discard`` paired that way, the own check fails at exactly the
+  144 registers that sign-off's check lists (``make check-next-state-bad``).
 
 Sign-off
 --------
