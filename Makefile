@@ -155,14 +155,14 @@ ci-signoff:
 # --release. Each step is a make of its own, so that make -n prints the sign-off
 # command instead of running it. The equivalence proofs and the own checks that
 # read no sign-off report run beside the sign-off, whose output goes to
-# SIGNOFF_LOG; the fill-aware timing (which compares with sign-off's timing), the
-# view checks and the density run follow it. The density run reads the same
+# SIGNOFF_LOG; the supply check and the fill-aware timing (which read sign-off's
+# drop analysis and timing), the view checks and the density run follow it. The density run reads the same
 # build as the main one, on four cores of its own. The Liberty check reads
 # every stage's log, so it comes last.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG = build/signoff/signoff.log
 SIGNOFF_BESIDE = equiv equiv-final equiv-final-bad own-checks-beside
-SIGNOFF_AFTER = check-fill-timing view-checks
+SIGNOFF_AFTER = own-checks-after view-checks
 SIGNOFF_STEPS = $(SIGNOFF_BESIDE) $(SIGNOFF_AFTER)
 DENSITY_LOG = build/signoff/density.log
 .PHONY: signoff-run

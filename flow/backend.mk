@@ -19,7 +19,7 @@ VIEW_CORNERS = slow typ fast
 CHECKS_DIR = $(BACKEND_DIR)/checks
 BAD_DIR = $(BACKEND_DIR)/bad
 
-.PHONY: cts route finish eco fill views handoff picture own-checks own-checks-beside run-own-checks own-checks-bad check-clock-bad clock-spread \
+.PHONY: cts route finish eco fill views handoff picture own-checks own-checks-beside own-checks-after run-own-checks own-checks-bad check-clock-bad clock-spread \
 	check-scan-shift check-mbist check-mbist-capture check-mbist-capture-bad check-four-state check-supply check-clock \
 	check-topmetal2 require-tools
 
@@ -308,14 +308,19 @@ OWN_CHECKS = check-scan-shift check-mbist check-mbist-capture check-mbist-captur
 	check-next-state
 
 # Every check runs even when an earlier one fails, and make fails if any did.
-# own-checks-beside leaves out the fill-aware timing, which compares with
-# sign-off's timing, so that it can run beside the sign-off.
+# own-checks-beside leaves out the checks that read sign-off's reports, the
+# supply check (its drop analysis) and the fill-aware timing (its timing), so
+# that it can run beside the sign-off; own-checks-after runs those two.
+OWN_CHECKS_AFTER = check-supply check-fill-timing
 own-checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) run-own-checks CHECKS_RUN="$(OWN_CHECKS)"
 
 own-checks-beside:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) run-own-checks \
-		CHECKS_RUN="$(filter-out check-fill-timing,$(OWN_CHECKS))"
+		CHECKS_RUN="$(filter-out $(OWN_CHECKS_AFTER),$(OWN_CHECKS))"
+
+own-checks-after:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) run-own-checks CHECKS_RUN="$(OWN_CHECKS_AFTER)"
 
 run-own-checks:
 	@failed=""; \
