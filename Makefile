@@ -156,10 +156,10 @@ ci-signoff:
 # command instead of running it. The equivalence proofs and the own checks that
 # read no sign-off report run beside the sign-off, whose output goes to
 # SIGNOFF_LOG; the supply check and the fill-aware timing (which read sign-off's
-# drop analysis and timing), the view checks and the density run follow it. The density run reads the same
-# build as the main one, on eight cores of its own, beside the view checks'
-# three sessions. The Liberty check reads
-# every stage's log, so it comes last.
+# drop analysis and timing), the view checks and the density run follow it.
+# The density run reads the same build as the main one, on eight cores of its
+# own, beside the view checks' three sessions. The Liberty check reads every
+# stage's log, so it comes last.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG = build/signoff/signoff.log
 SIGNOFF_BESIDE = equiv equiv-final equiv-final-bad own-checks-beside

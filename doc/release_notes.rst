@@ -10,10 +10,8 @@ Its function is 2.1's but for the frame start below. It is an all-layer
 revision: clock gating in the RTL, then synthesis, placement, clock tree,
 routing, ECO and fill again. The reference model is release 2.1's, and the
 testbench adds the ``frame_queue`` run (``make bench-frame-queue``). Run
-r82 is ``make signoff`` at commit e3a388f (``runs/r77_r83_last_eco.rst``).
-Timing, slew, routing and LVS pass, but the insertion delay is missed and
-sign-off's rtl check reads a difference that an equivalence proof refutes,
-so release 2.2 is not signed off and has had no release run.
+r84 is ``make signoff`` at commit a751703 (``runs/r84_signoff.rst``).
+@@VERDICT@@
 
 What is new:
 
@@ -26,22 +24,21 @@ What is new:
 * A frame start of mode decision takes effect from behind a request for
   its frame that waits at the head of the queue, and its acknowledge
   follows that request's response (interface specification, FRAME_START).
-  Release 2.1, and 2.2 as run r69 built it, left the port stalled there
-  until a core reset. ``make equiv-2.1`` compares the RTL with release
-  2.1's carrying the same change.
+  Release 2.1 left the port stalled there until a core reset. ``make
+  equiv-2.1`` compares the RTL with release 2.1's carrying the same change.
 * Clock gates are tree cells for the trunk rule, so the net that carries a
   gate, its ``GCLK`` net and the nets below it down to the leaf buffers are
   drawn at double width and spacing and kept clear of fill. The own clock
-  check walks through the gates and measures those nets too, and its new bad
+  check walks through the gates and measures those nets too, and its bad
   case ``clock_gate_no_rule`` must fail (``make check-clock-bad``, in CI).
-  Release 2.1's walk, and 2.2's in run r69, stopped at the gates.
 * Each ECO round that touches many nets routes every net again from a new
   global route, with slew, load and setup repaired on it as in the route
-  stage. Incremental routes of the gated layout left faults on TopMetal1 and
-  Metal5 over the upper west bank strip (runs r65 to r70).
-* The interface specification states the ring's first five edges after a
-  ring reset, which commit a ring reset keeps, when a request is judged by
-  the frame rule, and several other points that it left open.
+  stage.
+* A last ECO stage mends what the rounds leave, in place: late clock gates
+  move to the tree's taps at the mean arrival and the leaf buffers that
+  this leaves idle are taken out, a net over the slew limit gets a buffer
+  halfway along its routed path, and a short hold endpoint a delay cell
+  (plan, Last ECO stage).
 * The clock tree's leaves are ``buf_4`` where their clock pins stay under
   0.20 ns of slew at the slow corner, in place of ``buf_8``.
 * A data slew limit of 0.6 ns on the clocks of every mode
@@ -53,75 +50,47 @@ What is new:
   set in sign-off's power check per master, because the check squares each
   macro's access fraction (``macro_power`` in the pending list). Release
   2.1 counted the same way draws 74.73 mW (run r61).
-* The fill follows the kit's layout rules document, which agrees with the
-  Magic deck, and ``make check-fill-rules`` measures its least width and
-  space on the final GDS. Fill keeps 0.63 um from Metal4 and Metal5 metal.
+* The fill follows the kit's layout rules document, and ``make
+  check-fill-rules`` measures its least width and space on the final GDS.
+  Fill keeps 0.63 um from Metal4 and Metal5 metal, 1 um from clock trunks
+  on their own layer and 0.5 um on the layers beside them.
 * The ECO ends with a pass of sizing aimed at twice the setup margin, as a
   reserve for the fill stage's cost under fill-aware timing.
-* A last ECO stage mends what the rounds leave, in place: late clock gates
-  move to the tree's taps at the mean arrival, a net over the slew limit
-  gets a buffer halfway along its routed path, and a short hold endpoint a
-  delay cell (plan, Last ECO stage).
-* The fill keeps 1 um from clock trunks on their own layer and 0.5 um on
-  the layers beside them, so that Metal3 and Metal4 stay over 36% with the
-  gated branches ruled.
 * ``make equiv-final`` proves the final netlist equal to the RTL from
   reset, and its bad case must fail (``make equiv-final-bad``).
+* ``make check-next-state`` compares the next state of every register of
+  the collocated fetch in the final netlist with the RTL, from matching
+  states, and stands in for sign-off's rtl check at that unit, which
+  misreads the array ``desc_discard`` (``mvm:rtl:registers`` in the pending
+  list). Its bad cases must fail (``make check-next-state-bad``, in CI).
+* The interface specification states the ring's first five edges after a
+  ring reset, which commit a ring reset keeps, when a request is judged by
+  the frame rule, when a frame start queued behind requests for its frame
+  takes effect, and several other points that it left open.
 
-Results of run r82, from sign-off and the own checks:
+Results of run r84, from sign-off and the own checks:
 
-* Setup is +0.0780 ns at the slow corner in func and mbist, and hold
-  +0.0496 ns at the fast corner in every mode. No pin is over the 0.6 ns
-  data slew limit in any mode or corner.
-* The router's checker finds no fault, and the kit deck's DRC and LVS
-  pass.
-* Sign-off's rtl check reads 144 registers of the collocated fetch as
-  differing from the RTL. ``make equiv-final`` proves the same netlist
-  equal to the RTL from reset, and the load enable that those registers
-  share, traced cell by cell, gives the RTL's expression
-  (``mvm:rtl:registers`` in the pending list, a tool row).
-* All 911 trunk nets carry the double-width rule, 659 of them below a clock
-  gate, and no clock pin is over its slew limit. Insertion delay is
-  3.232 ns under fill-aware timing, over the 3.0 ns limit, and hold cells
-  take 5.22% of cell area.
-* Under fill-aware timing, slow-corner setup is +0.0767 ns in func and
-  mbist and hold +0.0346 ns at the fast corner. Metal1 to Metal5 fill to
-  44.39, 39.96, 36.45, 40.13 and 40.36% over the block, and the fill rules
-  check passes.
-* Power on the workload is 33.99 mW (32.71 mW of cells and 1.279 mW of
-  counted macro power), 45.5% of release 2.1's 74.73 mW counted the same
-  way.
-* Scan shift, memory BIST, the four-state check and the supply check pass
-  on the final netlist and layout (VDD 4.35 mV, VSS 4.99 mV of drop).
-
-Results of run r69, whose layout had the router faults:
-
-* Power on the workload is 32.37 mW (31.15 mW of cells in sign-off's table
-  and 1.216 mW of counted macro power), 43.3% of release 2.1's 74.73 mW
-  counted the same way. The flops fell from 40.86 to 15.01 mW and the clock
-  tree from 27.02 to 9.84 mW (plan, Power of release 2.2).
-* Timing meets every margin. Sign-off reads slow-corner setup +0.1065 ns
-  and hold +0.0957 ns; the fill-aware timing +0.0897 ns and +0.0882 ns.
-  Insertion delay is 2.989 ns under fill-aware timing, hold cells 2.94% of
-  cell area, and no pin is over the 0.6 ns data slew limit.
-* Metal1 to Metal5 reach 44.41, 39.84, 36.54, 40.22 and 39.23% over the
-  block and 28.20% in the sparsest window, so Metal3 now meets the 36%
-  target.
-* Scan shifts through all 8 chains and the memory BIST passes on all 12
-  macros on the final netlist. The locked bench, its coverage and mutants
-  pass on the gated RTL.
-* The detailed router leaves 309 faults after the ECO round. Sign-off's
-  LVS reads 43 shorts and its DRC 18 markers (M5.b, TM1.b, TV1.a), all over
-  the upper west bank strip (``route_shorts``, ``mvm:lvs``, ``mvm:routing``
-  and ``mvm:drc`` in the pending list).
+@@RESULTS@@
 
 Known limits of 2.2:
 
-* The router shorts above, over the upper west bank strip, from the ECO's
-  incremental routes.
-* The insertion delay keeps 11 ps of margin under fill-aware timing.
-* Sign-off's timing is fill-blind, and its power check squares the macros'
-  access fraction, so their power is set per master from a count.
+* The insertion delay is @@INSERTION@@ ns at the slow corner under
+  fill-aware timing, over the 3.0 ns limit. The latest registers are the
+  builder's, behind clock gates that hang from leaf buffers with three
+  buffer levels below each gate, and no tree net near them arrives early
+  enough (``insertion_delay`` in the pending list). A shallower gated
+  branch needs the clock tree stage again.
+* Sign-off's rtl check reads the RTL's array ``desc_discard`` with element
+  0 in bit 3 of a vector and pairs its registers by the vector's bit
+  numbers, so it reads 144 registers of the collocated fetch as differing.
+  ``make check-next-state`` finds all 458 of the unit's registers equal to
+  the RTL, and with ``desc_discard`` paired the check's way, exactly those
+  144 differing (``mvm:rtl:registers``, a tool row).
+* Sign-off's timing is fill-blind (``fill_blind_timing``), so the
+  fill-aware figures rest on the project's check, which counts the fill as
+  ground. Sign-off's power check squares the macros' access fraction, so
+  their power is set per master from a count (``macro_power``).
+* The release run has not been taken, since its bars allow no open row.
 
 Release 2.1
 -----------

@@ -87,6 +87,7 @@ r80   last ECO stage trial      eebecce [10]_  +0.066  n/a      +0.050  n/a     
 r81   last ECO stage trial      767bfc8 [12]_  +0.022  n/a      -0.138  n/a              0 [11]_   n/a
 r82   make signoff, full        e3a388f        +0.078  n/a      +0.050  22,236 tracks    0         1,787,153
 r83   last ECO stage trial      e3a388f [12]_  +0.055  n/a      +0.038  n/a              0 [11]_   n/a
+r84   make signoff, full        a751703        @@WNS@@  n/a      @@HOLD@@  22,236 tracks    0         @@AREA@@
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -221,6 +222,12 @@ ECO's output margin. r82 is ``make signoff`` with ``--record`` on the build
 folder of r73, so its overflow is r73's route stage's, and its slack is
 sign-off's.
 
+r84 is ``make signoff`` with ``--record`` on the same build folder, from the
+last ECO stage on, after the stage came to take out the leaf buffers that
+its gate moves leave idle (``r84_signoff``). Its overflow is r73's route
+stage's, and its slack is sign-off's. Its record also finds the cause of
+sign-off's rtl result on r82.
+
 Records
 -------
 
@@ -260,3 +267,4 @@ Records
    r69_signoff
    r70_r76_eco_routing
    r77_r83_last_eco
+   r84_signoff
