@@ -2003,12 +2003,15 @@ LVS. The project's own short scripts cover the rest:
   times peak, double-width clock trunks, insertion delay, the hold-cell
   share of cell area, and a check that the layout draws no TopMetal2,
 * the next state of every register of the collocated fetch in the final
-  netlist against the RTL, from matching states, with the RTL's arrays named
-  by element (``make check-next-state``). It stands in for sign-off's rtl
-  check at that unit, which reads the array ``desc_discard`` with element 0
-  as bit 3 of a vector and pairs its registers by the vector's bit numbers.
-  With ``desc_discard`` paired that way, the own check fails at exactly the
-  144 registers that sign-off's check lists (``make check-next-state-bad``).
+  netlist against the RTL, from matching states, with the RTL's arrays paired
+  by element (``make check-next-state``). Sign-off's rtl check reads an
+  unpacked array such as ``desc_discard [4]`` as a vector with element 0 in
+  its top bit, and pairs the array's registers with the netlist's by means of
+  its own. On run r82 it paired ``desc_discard`` by the vector's bit numbers
+  and read 144 registers of the unit as differing; on run r84 it passed.
+  With ``desc_discard`` paired that way, the own check fails at exactly
+  those 144 registers (``make check-next-state-bad``), so it guards the unit
+  whichever way sign-off pairs it.
 
 Sign-off
 --------

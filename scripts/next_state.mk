@@ -1,6 +1,7 @@
 # Next state of the collocated fetch's registers in a netlist against the RTL,
 # from matching states, with the RTL's arrays named by element (plan,
-# Verification). It stands in for sign-off's rtl check at this unit.
+# Verification). It guards the unit where sign-off's rtl check once paired an
+# array's registers by the wrong element.
 
 NEXT_STATE_DIR = $(BUILD)/next_state
 NEXT_STATE_UNIT = u_col_fetch
