@@ -11,7 +11,11 @@ revision: clock gating in the RTL, then synthesis, placement, clock tree,
 routing, ECO and fill again. The reference model is release 2.1's, and the
 testbench adds the ``frame_queue`` run (``make bench-frame-queue``). Run
 r84 is ``make signoff`` at commit a751703 (``runs/r84_signoff.rst``).
-@@VERDICT@@
+Sign-off passes (``SIGNOFF PASS``, 30 groups), and so does every own check
+and view check but three: the clock check (the insertion delay is over its
+limit), the chip checks of the hand-off models at three outputs, and the
+timing comparison at one of them. The density sign-off had not finished
+when this was written, and the release run has not been taken.
 
 What is new:
 
@@ -60,9 +64,8 @@ What is new:
   reset, and its bad case must fail (``make equiv-final-bad``).
 * ``make check-next-state`` compares the next state of every register of
   the collocated fetch in the final netlist with the RTL, from matching
-  states, and stands in for sign-off's rtl check at that unit, which
-  misreads the array ``desc_discard`` (``mvm:rtl:registers`` in the pending
-  list). Its bad cases must fail (``make check-next-state-bad``, in CI).
+  states, with the RTL's arrays paired by element. Its bad cases must fail
+  (``make check-next-state-bad``, in CI).
 * The interface specification states the ring's first five edges after a
   ring reset, which commit a ring reset keeps, when a request is judged by
   the frame rule, when a frame start queued behind requests for its frame
@@ -70,22 +73,51 @@ What is new:
 
 Results of run r84, from sign-off and the own checks:
 
-@@RESULTS@@
+* Setup is +0.0667 ns at the slow corner in func and mbist, +0.9431 ns
+  typical and +1.3315 ns fast; hold is +0.0393 ns at the slow corner,
+  +0.0718 ns typical and +0.0505 ns fast. No pin is over the 0.6 ns data
+  slew limit in any mode or corner.
+* The kit deck's DRC finds no marker, LVS passes and the router's checker
+  finds no fault.
+* Sign-off's rtl check passes register by register, ``make equiv-final``
+  proves the final netlist equal to the RTL from reset, and ``make
+  check-next-state`` finds all 458 registers of the collocated fetch equal
+  to the RTL by next state.
+* All 911 trunk nets carry the double-width rule, 659 of them below a clock
+  gate, and no clock pin is over its slew limit. The insertion delay is
+  3.198 ns under fill-aware timing, over the 3.0 ns limit, and hold cells
+  take 5.20% of cell area.
+* Under fill-aware timing, slow-corner setup is +0.0842 ns in func and
+  mbist and hold +0.0206 ns at the slow corner. Metal1 to Metal5 fill to
+  44.37, 39.90, 36.43, 40.06 and 40.28% over the block, 30.48% in the
+  sparsest window, and the fill rules check passes.
+* Power on the workload is 33.91 mW (32.63 mW of cells and 1.279 mW of
+  counted macro power), 45.4% of release 2.1's 74.73 mW counted the same
+  way.
+* Scan shift, memory BIST, the four-state check and the supply check pass
+  on the final netlist and layout (VDD 4.34 mV, VSS 4.99 mV of drop).
 
 Known limits of 2.2:
 
-* The insertion delay is @@INSERTION@@ ns at the slow corner under
+* The insertion delay is 3.198 ns at the slow corner under
   fill-aware timing, over the 3.0 ns limit. The latest registers are the
   builder's, behind clock gates that hang from leaf buffers with three
   buffer levels below each gate, and no tree net near them arrives early
   enough (``insertion_delay`` in the pending list). A shallower gated
   branch needs the clock tree stage again.
-* Sign-off's rtl check reads the RTL's array ``desc_discard`` with element
-  0 in bit 3 of a vector and pairs its registers by the vector's bit
-  numbers, so it reads 144 registers of the collocated fetch as differing.
-  ``make check-next-state`` finds all 458 of the unit's registers equal to
-  the RTL, and with ``desc_discard`` paired the check's way, exactly those
-  144 differing (``mvm:rtl:registers``, a tool row).
+* In a chip that puts a register at each port budget, the hand-off models
+  read ``md_resp_data[163]`` at -0.132 ns of setup at the slow corner, and
+  ``md_resp_data[160]`` and ``[1]`` just under 0, where the block's own
+  timing reads +0.084 ns and more (``chip_output_setup``). The chip reads
+  outputs about 0.21 ns worse than sign-off, which counts an output's
+  budget from its reference register's late arrival, and these are the
+  slowest output paths. The flow's routed timing reads the first of them
+  11.3 ps under sign-off's, over the comparison's 10 ps (``timing_compare``).
+* Sign-off's rtl check pairs the registers of an RTL array with the
+  netlist's by means of its own. It read 144 registers of the collocated
+  fetch as differing on run r82's netlist, having paired ``desc_discard``
+  by its vector's bit numbers, and passes on r84's. ``make
+  check-next-state`` guards that unit alone.
 * Sign-off's timing is fill-blind (``fill_blind_timing``), so the
   fill-aware figures rest on the project's check, which counts the fill as
   ground. Sign-off's power check squares the macros' access fraction, so

@@ -87,7 +87,7 @@ r80   last ECO stage trial      eebecce [10]_  +0.066  n/a      +0.050  n/a     
 r81   last ECO stage trial      767bfc8 [12]_  +0.022  n/a      -0.138  n/a              0 [11]_   n/a
 r82   make signoff, full        e3a388f        +0.078  n/a      +0.050  22,236 tracks    0         1,787,153
 r83   last ECO stage trial      e3a388f [12]_  +0.055  n/a      +0.038  n/a              0 [11]_   n/a
-r84   make signoff, full        a751703        @@WNS@@  n/a      @@HOLD@@  22,236 tracks    0         @@AREA@@
+r84   make signoff, full        a751703        +0.067  n/a      +0.050  22,236 tracks    0         1,786,680
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's

@@ -10,36 +10,38 @@ current frame back. It is one flat hard block in IHP SG13G2, timed at
 
 ![layout](runs/layout_small.png)
 
-The picture shows release 2.2's layout from run r82: the eight line store
+The picture shows release 2.2's layout from run r84: the eight line store
 banks in four strips, the collocated and compressor macros along the south
 edge, the Metal5 and TopMetal1 straps, the supply taps and the spare cell
-clusters. `runs/r82_layout_grid.png` has it at full size.
+clusters. `runs/r84_layout_grid.png` has it at full size.
 
-**Status: release 2.2 in progress, not signed off: the insertion delay is
-0.23 ns over its limit, and sign-off's rtl check reads 144 registers of the
-collocated fetch as differing from the RTL, where an equivalence proof of
-the same netlist finds none.** Release 2.2 puts 5,556 core flops behind 71
-clock gates in the RTL, with the same pins, outline, macros, clocks, modes
-and port budgets as release 2.1 (`doc/release_notes.rst`; Register clock
-gating in the plan). Its function is 2.1's except that a frame start of mode
-decision takes effect from behind requests for its frame (interface
-specification, FRAME_START). The clock trunk rule follows the tree through
-the clock gates. Each ECO round that touches many nets routes every net
-again from a new global route, and a last ECO stage mends the slew and hold
-violations that are left, in place (plan, Last ECO stage). Run r82 is
-`make signoff` at commit e3a388f on the build of run r73, from the ECO's
-last stage on. Sign-off passed 29 groups, DRC and LVS among them, with
-setup at +0.0780 ns and hold at +0.0496 ns, no pin over the data slew limit
-and no router fault. It failed only rtl, and read `SIGNOFF FAIL`, because
-its pending list did not yet carry the rtl row. `make equiv-final` proves
-the final netlist equal to the RTL from reset, so the rtl item stands in
-`signoff/pending` as a tool row. Every own check passes on r82's build
-but the clock check, which finds every trunk net ruled and every clock pin
-within its slew limit, but the latest register at 3.232 ns. Those own
-checks ran outside `make signoff` on the same build, because its density
-sign-off, own-check and view-check steps were still running when this
-record was written. Releases 1.0 to 2.1 are rebuilt from their own commits (Earlier releases,
-below).
+**Status: release 2.2 passes sign-off (`SIGNOFF PASS`, run r84) and misses
+two things that sign-off does not measure: the clock insertion delay is
+3.198 ns at the slow corner, 0.198 ns over its limit, and the hand-off
+models read three outputs of the mode-decision response up to 0.132 ns
+short of setup in a chip that puts a register at each port budget
+(`insertion_delay` and `chip_output_setup` in `signoff/pending`).** Release 2.2 puts 5,556
+core flops behind 71 clock gates in the RTL, with the same pins, outline,
+macros, clocks, modes and port budgets as release 2.1
+(`doc/release_notes.rst`; Register clock gating in the plan). Its function
+is 2.1's except that a frame start of mode decision takes effect from behind
+requests for its frame (interface specification, FRAME_START). The clock
+trunk rule follows the tree through the clock gates. Each ECO round that
+touches many nets routes every net again from a new global route, and a
+last ECO stage mends the slew and hold violations that are left, in place
+(plan, Last ECO stage). Run r84 is `make signoff` at commit a751703 on the
+build of run r73, from the ECO's last stage on. Sign-off passed all 30 of
+its groups, with setup at +0.0667 ns and hold at +0.0393 ns, no pin over
+the data slew limit, no DRC marker, LVS clean and no router fault. Every
+own check passes but the clock check, which finds every trunk net ruled and
+every clock pin within its slew limit, and the latest register at
+3.198 ns. Every view check passes but the chip checks, at those three
+outputs, and the timing comparison, where the flow reads the slowest of
+them 11.3 ps under sign-off against a 10 ps tolerance
+(`runs/r84_signoff.rst`). The density sign-off, the last step with the
+Liberty check after it, had not finished when this record was written. The release run has not been
+taken. Releases 1.0 to 2.1 are rebuilt from their own commits (Earlier
+releases, below).
 
 Sign-off's extractor does not read the fill in the DEF, so sign-off's own
 timing figures are fill-blind (`fill_blind_timing` in `signoff/pending`).
@@ -49,44 +51,44 @@ and the plain extraction for early analysis.
 
 ## Targets and results
 
-Figures are run r82's where the row names it. `runs/runs.rst` has every
+Figures are run r84's where the row names it. `runs/runs.rst` has every
 run.
 
 | Target (requirements) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
 | Sustained four-stream B-frame run, cycles per block | at most 128 | 122 | sign-off bench, `+test=workload` | yes |
 | Request to first response beat, no contention | at most 5 edges | 5 | sign-off bench, `+test=latency` | yes |
-| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | r82: +0.0780 ns sign-off, +0.0767 ns fill-aware in func and mbist; +1.2044 and +1.0377 ns in shift | sign-off slack, own fill-aware timing | yes |
-| Setup, typical and fast corners | 0 ns | r82: +0.9453 and +1.3366 ns sign-off | sign-off slack | yes |
-| Hold, every mode and corner | 0 ns | r82: +0.0496 ns at the fast corner, +0.0931 ns typical, +0.1029 ns slow | sign-off slack | yes |
-| Static IR drop per rail at 1.25 times peak power | 21.6 mV | r82: VDD 4.35 mV, VSS 4.99 mV | sign-off ir, own supply check | yes |
-| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | r82: 46% of that half limit (VDD, Metal1) | own supply check | yes |
-| Clock trunks at double width and spacing | every trunk level | r82: all 911 trunk nets ruled, 133 of them carrying a clock gate and 659 below one | own clock check, walking through the gates | yes |
-| Clock insertion delay, slow corner | at most 3.0 ns | r82: 3.232 ns fill-aware (registers from 2.122 ns) | own clock check, fill-aware | no |
-| Hold buffers | under 8% of cell area | r82: 5.22% (9,851 cells) | own clock check | yes |
-| Clock-pin slew, every corner | the SDC's limits | r82: no clock net over; worst clock pin 0.558 ns at the slow corner; register clock pins at most 0.120 ns at typical | own clock check, fill-aware | yes |
-| Slew, capacitance and fanout, with the 0.6 ns data slew limit | Liberty and SDC | r82: none over in any mode or corner | sign-off electrical | yes |
-| DRC (kit deck) and LVS, with the fill | no marker | r82: no DRC marker, LVS passes, no router fault | sign-off drc, lvs, routing | yes |
-| Final netlist equal to the RTL | every register and output | r82: proved from reset; sign-off's register-by-register check reads 144 collocated fetch registers as differing | `make equiv-final`, sign-off rtl | open |
-| Memory BIST on all 12 macros, final netlist | pass | r82: March C- on 12 macros, no fail bit | own BIST simulation | yes |
-| Scan shift through every chain, final netlist | 8 chains at most | r82: 8 chains, 14,188 flops | own scan simulation | yes |
-| Coverage of lines and branches | 90% | r82: passed | sign-off coverage | yes |
-| Mutants caught | 26 of 30, 14 of 20 in control | r82: passed | sign-off mutants | yes |
-| Cells | about 32,000 | r82: 64,732 synthesized | synthesis | no |
+| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | r84: +0.0667 ns sign-off, +0.0842 ns fill-aware in func and mbist; +1.1899 and +1.0234 ns in shift | sign-off slack, own fill-aware timing | yes |
+| Setup, typical and fast corners | 0 ns | r84: +0.9431 and +1.3315 ns sign-off | sign-off slack | yes |
+| Hold, every mode and corner | 0 ns | r84: +0.0393 ns at the slow corner, +0.0718 ns typical, +0.0505 ns fast | sign-off slack | yes |
+| Static IR drop per rail at 1.25 times peak power | 21.6 mV | r84: VDD 4.34 mV, VSS 4.99 mV | sign-off ir, own supply check | yes |
+| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | r84: 46% of that half limit (VDD, Metal1) | own supply check | yes |
+| Clock trunks at double width and spacing | every trunk level | r84: all 911 trunk nets ruled, 133 of them carrying a clock gate and 659 below one | own clock check, walking through the gates | yes |
+| Clock insertion delay, slow corner | at most 3.0 ns | r84: 3.198 ns fill-aware (registers from 2.122 ns) | own clock check, fill-aware | no |
+| Hold buffers | under 8% of cell area | r84: 5.20% (9,828 cells) | own clock check | yes |
+| Clock-pin slew, every corner | the SDC's limits | r84: no clock net over; worst clock pin 0.558 ns at the slow corner; register clock pins at most 0.120 ns at typical | own clock check, fill-aware | yes |
+| Slew, capacitance and fanout, with the 0.6 ns data slew limit | Liberty and SDC | r84: none over in any mode or corner | sign-off electrical | yes |
+| DRC (kit deck) and LVS, with the fill | no marker | r84: no DRC marker, LVS passes, no router fault | sign-off drc, lvs, routing | yes |
+| Final netlist equal to the RTL | every register and output | r84: sign-off's register-by-register check passes; proved from reset; the collocated fetch's 458 registers equal by next state | sign-off rtl, `make equiv-final`, `make check-next-state` | yes |
+| Memory BIST on all 12 macros, final netlist | pass | r84: March C- on 12 macros, no fail bit | own BIST simulation | yes |
+| Scan shift through every chain, final netlist | 8 chains at most | r84: 8 chains, 14,188 flops | own scan simulation | yes |
+| Coverage of lines and branches | 90% | r84: 99.6% of lines, 98.7% of branches | sign-off coverage | yes |
+| Mutants caught | 26 of 30, 14 of 20 in control | r84: 96.7% of all, 95% in control | sign-off mutants | yes |
+| Cells | about 32,000 | r84: 64,732 synthesized | synthesis | no |
 
 Release 2.2's own targets:
 
 | Target (release 2.2) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Power on the workload, typical corner, func | at most 70% of 2.1's 74.73 mW (52.31 mW), both with the macros counted | r82: 33.99 mW, 45.5% of 2.1's (32.71 mW of cells, 1.279 mW of counted macro power) | sign-off power, r61 for 2.1 | yes |
-| Slow-corner setup under fill-aware timing | at least +0.050 ns | r82: +0.0767 ns in func and mbist, +1.0377 ns in shift | `make check-fill-timing` | yes |
-| Hold under fill-aware timing, every mode and corner | at least 0 | r82: +0.0346 ns at the fast corner in every mode | `make check-fill-timing` | yes |
-| Metal1 to Metal5 over the block | at least 36% | r82: 44.39, 39.96, 36.45, 40.13, 40.36% | `make check-density` | yes |
-| Metal1 to Metal5 in every 800 um window | at least 26% | r82: 30.53% at the sparsest (Metal5) | `make check-density` | yes |
-| Every layer under its maxima, no TopMetal2 shape | 1 point under | r82: passed | `make check-density` | yes |
-| Fill width and space by the kit's layout rules document | none under | r82: none on 6 layers | `make check-fill-rules` | yes |
+| Power on the workload, typical corner, func | at most 70% of 2.1's 74.73 mW (52.31 mW), both with the macros counted | r84: 33.91 mW, 45.4% of 2.1's (32.63 mW of cells, 1.279 mW of counted macro power) | sign-off power, r61 for 2.1 | yes |
+| Slow-corner setup under fill-aware timing | at least +0.050 ns | r84: +0.0842 ns in func and mbist, +1.0234 ns in shift | `make check-fill-timing` | yes |
+| Hold under fill-aware timing, every mode and corner | at least 0 | r84: +0.0206 ns at the slow corner, +0.0331 ns at the fast corner | `make check-fill-timing` | yes |
+| Metal1 to Metal5 over the block | at least 36% | r84: 44.37, 39.90, 36.43, 40.06, 40.28% | `make check-density` | yes |
+| Metal1 to Metal5 in every 800 um window | at least 26% | r84: 30.48% at the sparsest (Metal5) | `make check-density` | yes |
+| Every layer under its maxima, no TopMetal2 shape | 1 point under | r84: passed | `make check-density` | yes |
+| Fill width and space by the kit's layout rules document | none under | r84: none on 6 layers | `make check-fill-rules` | yes |
 | RTL equal to release 2.1's with the gates as load enables | every register and output | equal to 2.1 with the frame start change, 14,022 registers paired, 71 gates added | `make equiv-2.1` | yes |
-| Kit density deck | only TM2.c open | r82: still running at this record | `make signoff-density` | open |
+| Kit density deck | only TM2.c open | r84: still running when this record was written, and stopped with the session; last finished on release 2.1's layout (run r59), with TM2.c alone open | `make signoff-density` | open |
 
 The cells row is the one requirements target not met by design. The
 requirements estimated about 32,000 cells. At `LANES` = 2, the smallest lane
@@ -99,9 +101,9 @@ the estimate. `runs/r01_first_synthesis.rst` and the plan give the
 breakdown, and the plan says where release 2.0's extra cells went in the
 unchanged outline (2280 x 1520 um, the locked goal `die_area_um2`).
 
-Supply maps at 1.25 times run r82's power, with their scales:
-`runs/r82_VDD_drop.png`, `runs/r82_VSS_drop.png`, `runs/r82_VDD_current.png`,
-`runs/r82_VSS_current.png`.
+Supply maps at 1.25 times run r84's power, with their scales:
+`runs/r84_VDD_drop.png`, `runs/r84_VSS_drop.png`, `runs/r84_VDD_current.png`,
+`runs/r84_VSS_current.png`.
 
 ## Closed in release 2.2
 
@@ -121,7 +123,7 @@ Supply maps at 1.25 times run r82's power, with their scales:
 - A data slew limit of 0.6 ns stands in every mode's constraints as
   `set_max_transition -data_path` on the clocks (R33), the hand-off SDC
   records it and refuses other forms, and the layout meets it (no pin over it
-  in any mode or corner in run r82).
+  in any mode or corner in run r84).
 - The fill's shape rules are settled from the kit's layout rules document,
   and `make check-fill-rules` measures them on the final GDS. The fill
   keeps 0.63 um from Metal4 and Metal5 metal, chosen on 2.1's routing
@@ -144,11 +146,21 @@ Supply maps at 1.25 times run r82's power, with their scales:
 - A last ECO stage mends what the rounds leave on the routed wires, in place
   (plan, Last ECO stage). Nets that detour round a bank strip get a buffer
   halfway along their routed path, short hold endpoints a delay cell, and
-  late clock gates a tap at the mean arrival. On run r82 no pin is over the
-  slew limit, hold is +0.0496 ns and the router's checker finds no fault.
-- The fill keeps 1 um from the 915 trunk nets and 0.5 um on the layers
-  beside them, which brings Metal3 and Metal4 back over their minima
-  (36.45% and 40.13% on run r82).
+  late clock gates a tap at the mean arrival; the leaf buffers that the moves
+  leave with no load are taken out. On run r84 no pin is over the slew
+  limit, hold is +0.0393 ns and the router's checker finds no fault.
+- The fill keeps 1 um from the trunk nets and 0.5 um on the layers beside
+  them, which keeps Metal3 and Metal4 over their minima (36.43% and 40.06%
+  on run r84).
+- Sign-off's rtl check read 144 registers of the collocated fetch as
+  differing from the RTL on run r82. Its reading of the RTL keeps the array
+  `desc_discard` as a vector with element 0 in its top bit, and on r82 it
+  paired the array's registers with the netlist's by the vector's bit
+  numbers (`runs/r84_signoff.rst`). On run r84 it passes. `make
+  check-next-state` compares every register of the unit with the RTL by
+  next state, with the arrays paired by element, in `make signoff` and in
+  CI, and its bad case pairs `desc_discard` the other way and must fail at
+  exactly those 144 registers.
 - The interface specification and integration notes state the ring's first
   edges after a ring reset and a ring reset during a commit as the design
   behaves, and close the gaps of the frame rule, write-back ready, registers
@@ -156,21 +168,26 @@ Supply maps at 1.25 times run r82's power, with their scales:
 
 ## Weaknesses and open items
 
-- The insertion delay is 3.232 ns under fill-aware timing on run r82, over
+- The insertion delay is 3.198 ns under fill-aware timing on run r84, over
   its 3.0 ns limit (`insertion_delay` in `signoff/pending`). The latest
   registers sit behind builder clock gates that hang from leaf buffers with
   three buffer levels below each gate. The last ECO stage moves late gates
   to the tree's taps at the mean arrival (3.341 ns before, run r73), and
   aiming each gate at the limit took it to a far tap and later (run r81).
   A shallower gated branch needs the clock tree stage again.
-- The last ECO stage's gate moves leave five leaf buffers of run r82 with no
-  load (`clkbuf_leaf_24_core_clk` and four more, `runs/r77_r83_last_eco.rst`).
-  They still toggle. Trial r83 takes them out in the same step, but no
-  commit has it and no sign-off has run on it.
-- Sign-off's rtl check reads 144 registers of the collocated fetch as
-  differing from the RTL on run r82, where `make equiv-final` proves the
-  final netlist equal to the RTL from reset and sign-off's gate-level
-  simulation passes (`mvm:rtl:registers` in `signoff/pending`, a tool row).
+- The chip checks of the hand-off models (`make chip-check`,
+  `chip-check-signoff`) read `md_resp_data[163]` at -0.132 ns of setup at
+  the slow corner, and `md_resp_data[160]` and `[1]` just under 0, where the
+  block's own timing reads +0.084, +0.195 and +0.202 ns
+  (`chip_output_setup`). The chip reads every output about 0.21 ns worse
+  than sign-off (see the budget item below), and these are the slowest
+  output paths, from the mode-decision response's output stage; they need
+  an ECO of those paths and the layout's sign-off again. The flow's routed
+  timing reads the first of them 11.3 ps under sign-off's
+  (`timing_compare`).
+- Sign-off's rtl check pairs an array's registers by means of its own,
+  which failed on run r82's netlist and passed on r84's with the same RTL
+  and synthesis; `make check-next-state` guards the collocated fetch only.
 - Sign-off's own timing is fill-blind (`fill_blind_timing` in
   `signoff/pending`); the fill-aware figures rest on the project's check,
   which counts the fill as ground, a bound above floating fill.
@@ -183,8 +200,9 @@ Supply maps at 1.25 times run r82's power, with their scales:
   a cycle where the Liberty could be read as 21.6 fJ (plan, Power budget).
   Both releases are counted the same way.
 - The release run of 2.2 (`signoff run signoff/mvm.toml --release`) has not
-  run, since its bars allow no open row.
-- Activ is 1.16 points over its 35% minimum on run r82, with no fill of its own.
+  been taken; its bars allow no open row, and the pending list keeps the
+  insertion delay and the tool rows.
+- Activ is 1.15 points over its 35% minimum on run r84, with no fill of its own.
 - The macro clock lead at the fast corner is about 0.39 ns, under the plan's
   0.48 ns; hold into the macros is met by hold cells instead.
 - The supply check judges a Via1 at one cut where the drop analysis puts the
@@ -249,7 +267,7 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design, bench, coverage and mutants groups, the flow through global placement with the floorplan, scan and Liberty checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the register comparison with release 1.2, the testbench's SRAM models against the kit's, the BIST capture benches with late synchronizers on 2.0's RTL and on 1.2's, where it must fail, every run of the bench with late synchronizers, the STATUS latency bounds one edge short, where it must fail, the frame_queue run at `LANES` 2 and 4, and the bad cases of the own and view checks, the clock check's among them |
+| `make ci` | the landing check (run by `.ci/run`): sign-off's lock, design, bench, coverage and mutants groups, the flow through global placement with the floorplan, scan and Liberty checks, equivalence of the placed netlist with the RTL, the next state check of the collocated fetch on the placed netlist and its bad cases, the early sign-off on the placed layout, the register comparison with release 1.2, the testbench's SRAM models against the kit's, the BIST capture benches with late synchronizers on 2.0's RTL and on 1.2's, where it must fail, every run of the bench with late synchronizers, the STATUS latency bounds one edge short, where it must fail, the frame_queue run at `LANES` 2 and 4, and the bad cases of the own and view checks, the clock check's among them |
 | `make grt` | synthesis, floorplan, placement and global route |
 | `make handoff` | clock tree, routing, finishing, the ECO rounds, the ECO's last stage, the fill stage and the hand-off views under `build/handoff` |
 | `make readback` | reads the hand-off views back as the chip would, one corner and mode a session |
@@ -260,6 +278,7 @@ a link to a cache folder.
 | `make equiv-1.2` | release 2.1's RTL against release 1.2's, register by register, against the committed list of differing points |
 | `make equiv-2.1`, `make equiv-2.1-trial` | the RTL against release 2.1's with the frame start change of 2.2 as a patch, register by register with each clock gate read as the load enable of its registers: every paired register and output equal, and the objects of one release alone as the committed list says (`equiv-2.1-list` writes it); the trial runs it on 2.1's RTL with two collocated fetch groups gated (`equiv-2.1-bad` must see it fail at exactly the gated registers when the row gate lacks its frame-start clear, and when the address gate stays shut on the fourth burst of a row) |
 | `make equiv-final` | the final netlist against the RTL from reset (`equiv-final-bad` must see it fail when a held beat bit loads the wrong read data bit) |
+| `make check-next-state`, `make check-next-state-placed` | the next state of every register of the collocated fetch in the final or placed netlist against the RTL, from matching states, with the RTL's arrays paired by element (`check-next-state-bad` must see it fail when `desc_discard` is paired by its vector's bit numbers, and on a held beat bit that loads the wrong read data bit) |
 | `make check-clock-bad` | the own clock check on a trunk without its rule, a gated branch without it and a 10 ps clock slew limit, where each must fail |
 | `make check-liberty` | every stage's log names the kit's cell Liberty 0.1.4 (`check-liberty-bad` must see it fail) |
 | `make check-scan-enable`, `make check-spares`, `make check-spare-clocks` | `scan_en` within 5 ns, ring-clock spares beside the ring units, spare clocks on ungated leaves |
@@ -275,6 +294,6 @@ a link to a cache folder.
 | `make macro-access`, `make power-trace`, `make power-budget` | each macro's read and write edges on the workload with its Liberty energy, one flop and one macro in the timer as sign-off's power check counts them, and the power budget tables of a sign-off power folder (with `POWER_BEFORE`, a before-and-after table) |
 | `make check-fill-rules` | the fill's least width and space on the final GDS, by the kit's layout rules document (`check-fill-rules-bad` must see it fail) |
 | `make check-density`, `make density-map`, `make signoff-density` | the layer densities against the kit's minima and maxima, a Metal2 density map, and sign-off's density configuration |
-| `make signoff` | everything above from a clean checkout, then the sign-off, the density sign-off, the final netlist's equivalence, the project's own checks and the view checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | everything above from a clean checkout, then the sign-off with the equivalence proofs and the own checks that read no sign-off report beside it (its output in `build/signoff/signoff.log`), then the supply check, the fill-aware timing, the view checks and the density sign-off (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 The test command is `make ci`.
