@@ -153,14 +153,15 @@ ci-signoff:
 # Sign-off, the project's own checks and the checks of the hand-off views,
 # each run even when an earlier one failed. SIGNOFF_FLAGS takes --record or
 # --release. Each step is a make of its own, so that make -n prints the sign-off
-# command instead of running it. The equivalence proofs and the own checks that
-# read no sign-off report run beside the sign-off, whose output goes to
-# SIGNOFF_LOG; the supply check and the fill-aware timing (which read sign-off's
-# drop analysis and timing), the view checks and the density run follow it.
-# The density run reads the same build as the main one, on eight cores of its
-# own, beside the view checks' three sessions. The Liberty check reads every
-# stage's log, so it comes last.
+# command instead of running it. The density run, the equivalence proofs and the
+# own checks that read no sign-off report run beside the sign-off, whose output
+# goes to SIGNOFF_LOG; the supply check and the fill-aware timing (which read
+# sign-off's drop analysis and timing) and the view checks follow it. Sign-off's
+# DRC ends on one single-threaded deck of about an hour and a half, so the
+# density run, on cores of its own, ends before it. The Liberty check reads
+# every stage's log, so it comes last.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 10
 SIGNOFF_LOG = build/signoff/signoff.log
 SIGNOFF_BESIDE = equiv equiv-final equiv-final-bad own-checks-beside
 SIGNOFF_AFTER = own-checks-after view-checks
@@ -171,12 +172,12 @@ signoff: grt timing handoff layout-pictures
 	@failed=""; \
 	mkdir -p $(dir $(SIGNOFF_LOG)); \
 	$(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory signoff-density > $(DENSITY_LOG) 2>&1 & density=$$!; \
 	for step in $(SIGNOFF_BESIDE); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	wait $$run || failed="$$failed signoff-run"; \
 	grep -v '^PASS ' $(SIGNOFF_LOG); \
-	$(MAKE) --no-print-directory signoff-density > $(DENSITY_LOG) 2>&1 & density=$$!; \
 	for step in $(SIGNOFF_AFTER); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -187,7 +188,7 @@ signoff: grt timing handoff layout-pictures
 	echo "sign-off, density sign-off, own checks and view checks passed"
 
 signoff-run:
-	$(SIGNOFF) run signoff/mvm.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/mvm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 include flow/backend.mk
 include flow/pictures.mk

@@ -73,7 +73,7 @@ density-map: $(DENSITY_GDS) scripts/density_map.py
 # nothing else, open. It takes no SIGNOFF_FLAGS, because a release run would
 # allow no open item.
 DENSITY_SIGNOFF_DIR ?= build/signoff/mvm_density
-DENSITY_SIGNOFF_CORES ?= 8
+DENSITY_SIGNOFF_CORES ?= 4
 DENSITY_VERDICT = $(PYTHON) scripts/density_signoff.py
 
 signoff-density:
