@@ -10,12 +10,14 @@ Its function is 2.1's but for the frame start below. It is an all-layer
 revision: clock gating in the RTL, then synthesis, placement, clock tree,
 routing, ECO and fill again. The reference model is release 2.1's, and the
 testbench adds the ``frame_queue`` run (``make bench-frame-queue``). Run
-r84 is ``make signoff`` at commit a751703 (``runs/r84_signoff.rst``).
-Sign-off passes (``SIGNOFF PASS``, 30 groups), and so does every own check
+r84 is ``make signoff`` at commit a751703 (``runs/r84_signoff.rst``), and
+run r85 is ``make signoff`` at commit 2120acc on the same layout, to its
+last step (``runs/r85_signoff.rst``); both give the figures below.
+Sign-off passes (``SIGNOFF PASS``, 30 groups), the density sign-off leaves
+TM2.c alone open, the Liberty check passes, and so does every own check
 and view check but three: the clock check (the insertion delay is over its
 limit), the chip checks of the hand-off models at three outputs, and the
-timing comparison at one of them. The density sign-off had not finished
-when this was written, and the release run has not been taken.
+timing comparison at one of them. The release run has not been taken.
 
 What is new:
 
@@ -71,7 +73,7 @@ What is new:
   the frame rule, when a frame start queued behind requests for its frame
   takes effect, and several other points that it left open.
 
-Results of run r84, from sign-off and the own checks:
+Results of runs r84 and r85, from sign-off and the own checks:
 
 * Setup is +0.0667 ns at the slow corner in func and mbist, +0.9431 ns
   typical and +1.3315 ns fast; hold is +0.0393 ns at the slow corner,
@@ -91,6 +93,8 @@ Results of run r84, from sign-off and the own checks:
   mbist and hold +0.0206 ns at the slow corner. Metal1 to Metal5 fill to
   44.37, 39.90, 36.43, 40.06 and 40.28% over the block, 30.48% in the
   sparsest window, and the fill rules check passes.
+* The density sign-off runs the kit's 862 rules and its density rules and
+  leaves only TM2.c open, since the block draws no TopMetal2 (run r85).
 * Power on the workload is 33.91 mW (32.63 mW of cells and 1.279 mW of
   counted macro power), 45.4% of release 2.1's 74.73 mW counted the same
   way.

@@ -88,6 +88,7 @@ r81   last ECO stage trial      767bfc8 [12]_  +0.022  n/a      -0.138  n/a     
 r82   make signoff, full        e3a388f        +0.078  n/a      +0.050  22,236 tracks    0         1,787,153
 r83   last ECO stage trial      e3a388f [12]_  +0.055  n/a      +0.038  n/a              0 [11]_   n/a
 r84   make signoff, full        a751703        +0.067  n/a      +0.050  22,236 tracks    0         1,786,680
+r85   make signoff, full        2120acc        +0.067  n/a      +0.050  22,236 tracks    0         1,786,680
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -228,6 +229,11 @@ its gate moves leave idle (``r84_signoff``). Its overflow is r73's route
 stage's, and its slack is sign-off's. Its record also finds the cause of
 sign-off's rtl result on r82.
 
+r85 is ``make signoff`` with ``--record`` on r84's build folder, with no
+layout stage run again, and the density sign-off beside the sign-off
+(``r85_signoff``). Its figures are r84's, and it finishes the density
+sign-off (TM2.c alone open) and the Liberty check.
+
 Records
 -------
 
@@ -268,3 +274,4 @@ Records
    r70_r76_eco_routing
    r77_r83_last_eco
    r84_signoff
+   r85_signoff

@@ -15,7 +15,7 @@ banks in four strips, the collocated and compressor macros along the south
 edge, the Metal5 and TopMetal1 straps, the supply taps and the spare cell
 clusters. `runs/r84_layout_grid.png` has it at full size.
 
-**Status: release 2.2 passes sign-off (`SIGNOFF PASS`, run r84) and misses
+**Status: release 2.2 passes sign-off (`SIGNOFF PASS`, runs r84 and r85) and misses
 two things that sign-off does not measure: the clock insertion delay is
 3.198 ns at the slow corner, 0.198 ns over its limit, and the hand-off
 models read three outputs of the mode-decision response up to 0.132 ns
@@ -30,16 +30,18 @@ trunk rule follows the tree through the clock gates. Each ECO round that
 touches many nets routes every net again from a new global route, and a
 last ECO stage mends the slew and hold violations that are left, in place
 (plan, Last ECO stage). Run r84 is `make signoff` at commit a751703 on the
-build of run r73, from the ECO's last stage on. Sign-off passed all 30 of
+build of run r73, from the ECO's last stage on, and run r85 is `make
+signoff` at commit 2120acc on r84's build, with no layout stage run again,
+to its last step. Both give the same figures. Sign-off passed all 30 of
 its groups, with setup at +0.0667 ns and hold at +0.0393 ns, no pin over
-the data slew limit, no DRC marker, LVS clean and no router fault. Every
+the data slew limit, no DRC marker, LVS clean and no router fault. The
+density sign-off leaves only TM2.c open, and the Liberty check passes. Every
 own check passes but the clock check, which finds every trunk net ruled and
 every clock pin within its slew limit, and the latest register at
 3.198 ns. Every view check passes but the chip checks, at those three
 outputs, and the timing comparison, where the flow reads the slowest of
 them 11.3 ps under sign-off against a 10 ps tolerance
-(`runs/r84_signoff.rst`). The density sign-off, the last step with the
-Liberty check after it, had not finished when this record was written. The release run has not been
+(`runs/r84_signoff.rst`, `runs/r85_signoff.rst`). The release run has not been
 taken. Releases 1.0 to 2.1 are rebuilt from their own commits (Earlier
 releases, below).
 
@@ -51,8 +53,8 @@ and the plain extraction for early analysis.
 
 ## Targets and results
 
-Figures are run r84's where the row names it. `runs/runs.rst` has every
-run.
+Figures are run r84's where the row names it; run r85 gives the same on
+the same layout. `runs/runs.rst` has every run.
 
 | Target (requirements) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
@@ -88,7 +90,7 @@ Release 2.2's own targets:
 | Every layer under its maxima, no TopMetal2 shape | 1 point under | r84: passed | `make check-density` | yes |
 | Fill width and space by the kit's layout rules document | none under | r84: none on 6 layers | `make check-fill-rules` | yes |
 | RTL equal to release 2.1's with the gates as load enables | every register and output | equal to 2.1 with the frame start change, 14,022 registers paired, 71 gates added | `make equiv-2.1` | yes |
-| Kit density deck | only TM2.c open | r84: still running when this record was written, and stopped with the session; last finished on release 2.1's layout (run r59), with TM2.c alone open | `make signoff-density` | open |
+| Kit density deck | only TM2.c open | r85: 862 rules and density, TM2.c alone open | `make signoff-density` | yes |
 
 The cells row is the one requirements target not met by design. The
 requirements estimated about 32,000 cells. At `LANES` = 2, the smallest lane
@@ -190,10 +192,13 @@ Supply maps at 1.25 times run r84's power, with their scales:
   and synthesis; `make check-next-state` guards the collocated fetch only.
 - Sign-off's own timing is fill-blind (`fill_blind_timing` in
   `signoff/pending`); the fill-aware figures rest on the project's check,
-  which counts the fill as ground, a bound above floating fill.
+  which counts the fill as ground, a bound above floating fill. Tried again
+  on r84's layout with signoff 1.6d (`make fill-parasitics`, beside run r85),
+  its extraction of the filled and the unfilled DEF was the same line for
+  line.
 - Sign-off's power check squares each macro's access fraction, so the
   macros' power is set per master from the counted accesses (`macro_power`
-  in `signoff/pending`). The collocated and staging macros share one figure
+  in `signoff/pending`; run r85 gives them 0.0632 mW again). The collocated and staging macros share one figure
   though a collocated macro takes three times the power.
 - The check adds the scan flop's clock-pin group without a condition on top
   of the state group that matches, so a free-running flop counts about 43 fJ
@@ -294,6 +299,6 @@ a link to a cache folder.
 | `make macro-access`, `make power-trace`, `make power-budget` | each macro's read and write edges on the workload with its Liberty energy, one flop and one macro in the timer as sign-off's power check counts them, and the power budget tables of a sign-off power folder (with `POWER_BEFORE`, a before-and-after table) |
 | `make check-fill-rules` | the fill's least width and space on the final GDS, by the kit's layout rules document (`check-fill-rules-bad` must see it fail) |
 | `make check-density`, `make density-map`, `make signoff-density` | the layer densities against the kit's minima and maxima, a Metal2 density map, and sign-off's density configuration |
-| `make signoff` | everything above from a clean checkout, then the sign-off with the equivalence proofs and the own checks that read no sign-off report beside it (its output in `build/signoff/signoff.log`), then the supply check, the fill-aware timing, the view checks and the density sign-off (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | everything above from a clean checkout, then the sign-off with the equivalence proofs and the own checks that read no sign-off report beside it (its output in `build/signoff/signoff.log`), and the density sign-off on cores of its own beside it, then the supply check, the fill-aware timing, the view checks and the Liberty check (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 The test command is `make ci`.
