@@ -48,7 +48,7 @@ $(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/routed.done flow/eco.tcl flow/route_clea
 	touch $@
 
 # The last violations are mended in place, then the database is finished again
-$(BACKEND_DIR)/eco_last.done: $(BACKEND_DIR)/eco.done flow/eco_last.tcl flow/route_clean.tcl flow/corners.tcl flow/extract.tcl \
+$(BACKEND_DIR)/eco_last.done: $(BACKEND_DIR)/eco.done flow/eco_last.tcl flow/output_paths.tcl flow/route_clean.tcl flow/corners.tcl flow/extract.tcl \
 		flow/finish.tcl
 	$(BACKEND_ENV) $(PNR) flow/eco_last.tcl > $(BACKEND_DIR)/eco_last.log 2>&1 || { tail -20 $(BACKEND_DIR)/eco_last.log; exit 1; }
 	grep '^eco last:' $(BACKEND_DIR)/eco_last.log

@@ -436,6 +436,16 @@ if {[dict size $new_names]} {
 puts [format "eco last: after the repeaters, setup %.3f ns, hold %.3f ns, %d slew violations" \
     [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
 
+global_route -start_incremental
+source flow/output_paths.tcl
+if {[dict size $resized]} {
+    place_and_route $resized $out/eco_last_drc.rpt
+} else {
+    global_route -end_incremental
+}
+puts [format "eco last: after the output paths, the worst of them at %.3f ns, setup %.3f ns, hold %.3f ns, %d slew violations" \
+    [worst_of $short_outputs] [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
+
 # Hold endpoints short of the margin at the fast corner
 # The fill takes about 20 ps more off hold than this extraction shows, so the
 # margin covers it.
