@@ -56,7 +56,7 @@ Every figure counts from the edge at the input of the ``sg13g2_buf_4`` that
 the constraints place in front of each input pin, clock pins included. The
 delay of that buffer is the pin arrival in the second table below.
 
-.. list-table:: Clock insertion delay, layout of run r69, own clock check, fill-aware
+.. list-table:: Clock insertion delay, layout of run r86, own clock check, fill-aware
    :header-rows: 1
    :widths: 14 16 26 26 18
 
@@ -67,28 +67,31 @@ delay of that buffer is the pin arrival in the second table below.
      - Mean
    * - ``core_clk``
      - slow_1p08V_125C
-     - 1.926 to 2.989 ns (13,637)
-     - 2.187 to 2.637 ns (2,369)
-     - 2.341 ns
+     - 2.122 to 3.196 ns (13,637)
+     - 2.276 to 2.884 ns (2,369)
+     - 2.560 ns
    * - ``ring_clk``
      - slow_1p08V_125C
-     - 1.060 to 1.438 ns (551)
-     - 1.149 to 1.199 ns (43)
-     - 1.197 ns
+     - 0.997 to 1.727 ns (551)
+     - 1.070 to 1.204 ns (43)
+     - 1.218 ns
    * - ``core_clk``
      - fast_1p32V_m40C
-     - 0.812 to 1.358 ns
-     - 0.915 to 1.204 ns
-     - 1.007 ns
+     - 0.913 to 1.465 ns
+     - 0.986 to 1.340 ns
+     - 1.143 ns
    * - ``ring_clk``
      - fast_1p32V_m40C
-     - 0.452 to 0.679 ns
-     - 0.494 to 0.538 ns
-     - 0.519 ns
+     - 0.438 to 0.895 ns
+     - 0.475 to 0.536 ns
+     - 0.554 ns
 
-Run r59 meets the limit. Its latest late arrival of ``core_clk`` at the
-slow corner is 2.927 ns with the fill, 73 ps under it (2.910 ns without
-the fill in run r53).
+Run r86 misses the limit. Its latest late arrival of ``core_clk`` at the
+slow corner is 3.196 ns with the fill, 0.196 ns over it, at registers of
+the candidate builder behind clock gates that hang from leaf buffers of the
+tree (``insertion_delay`` in the block's pending list). The chip's tree
+balances to the reference below, not to the latest register, so the miss
+does not move the port budgets.
 
 The chip's tree should clock the registers beside the block at the reference
 arrival that the port budgets count from (Port timing in the interface
@@ -97,24 +100,23 @@ specification). Counted from the edge at the block's clock pin it is:
 ========== ================= =========== ============ ============
 Clock      Corner            Reference   Mean         Pin arrival
 ========== ================= =========== ============ ============
-core_clk   slow_1p08V_125C   2.294 ns    2.294 ns     0.058 ns
-core_clk   typ_1p20V_25C     1.468 ns    1.468 ns     0.038 ns
-core_clk   fast_1p32V_m40C   0.995 ns    0.995 ns     0.026 ns
-ring_clk   slow_1p08V_125C   0.930 ns    0.930 ns     0.148 ns
-ring_clk   typ_1p20V_25C     0.592 ns    0.592 ns     0.093 ns
-ring_clk   fast_1p32V_m40C   0.400 ns    0.400 ns     0.061 ns
+core_clk   slow_1p08V_125C   2.493 ns    2.493 ns     0.067 ns
+core_clk   typ_1p20V_25C     1.620 ns    1.620 ns     0.044 ns
+core_clk   fast_1p32V_m40C   1.113 ns    1.113 ns     0.030 ns
+ring_clk   slow_1p08V_125C   1.161 ns    1.169 ns     0.049 ns
+ring_clk   typ_1p20V_25C     0.759 ns    0.765 ns     0.033 ns
+ring_clk   fast_1p32V_m40C   0.532 ns    0.532 ns     0.022 ns
 ========== ================= =========== ============ ============
 
 The reference is the arrival of the register nearest the mean, the one that
 sign-off times the budgets from. The pin arrival is the delay of the
 ``sg13g2_buf_4`` that the constraints put in front of the clock pin, so
 sign-off's figures, which count from that buffer's input, are the sum of the
-two (2.352 ns for ``core_clk`` at the slow corner). The figures come from
+two (2.560 ns for ``core_clk`` at the slow corner). The figures are those
+of the layout handed off, run r86, from
 the reference session of the views (``reference_<corner>.tsv`` in the views
 folder), which reads the kit's cell Liberty 0.1.4 as sign-off does and picks
-the register by sign-off's rule. Release 2.0 has a new clock tree, so these
-figures replace those of release 1.3, and the chip's tree must be balanced
-again.
+the register by sign-off's rule.
 
 Each timing model carries the reference as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of its clock pins, one flat value at every clock
@@ -172,7 +174,7 @@ south edge, 20 pins in all. The chip connects VDD and VSS at those pins and
 nowhere else. Each pin is the end of one of the block's TopMetal1 straps,
 6 um wide and 10 um deep from the die edge, so a north pin spans
 y = 1510 to 1520 um and a south pin y = 0 to 10 um. The positions below are
-the centres of the pins, read from the final DEF of run r53, and the same on
+the centres of the pins, read from the abstract of run r86, and the same on
 both edges. They have not moved since run r18 (release 1.0).
 
 ====== ===========================================================
@@ -184,14 +186,14 @@ VSS    190.08, 670.08, 1150.08, 1550.08, 2030.08
 
 The block's own static drop is limited to 2% of the 1.08 V supply per rail,
 21.6 mV, at 1.25 times its peak power, measured from these pins with ideal
-supplies there. On the layout of run r59 with the sustained workload, the
-own supply check measured 8.98 mV on VDD and 8.96 mV on VSS, and its worst
-current density, on VSS at a TopVia1 cut under the strap of a north pin, was
-80% of half the LEF limit. The drop of the chip's grid up to the pins adds
+supplies there. On the layout of run r86 with the sustained workload, the
+own supply check measured 4.34 mV on VDD and 4.99 mV on VSS, and its worst
+current density, on VDD in Metal1 near the south edge, was 46% of half the
+LEF limit. The drop of the chip's grid up to the pins adds
 to the block's, so the chip gets what its own limit leaves after the
 block's 2%, and must budget with the block's limit rather than the measured
-figure. At 1.25 times the sustained power of r59 (73.5 mW at the typical
-corner) the block draws about 77 mA per rail, about 7.7 mA a pin when the
+figure. At 1.25 times the sustained power of r86 (33.9 mW at the typical
+corner) the block draws about 35 mA per rail, about 3.5 mA a pin when the
 ten pins of a net share it evenly.
 
 The chip's straps that pass over the block on TopMetal2 must keep the kit's
@@ -213,7 +215,7 @@ Activ and GatPoly strips of their own and must stay in place.
 
 The table gives the density of every layer that the kit's density rules
 govern, counted as the kit's density deck counts it, with the standard cells
-and SRAM macros flattened from the final GDS of run r59 (``make
+and SRAM macros flattened from the final GDS of run r86 (``make
 check-density``). The global figure is over the whole 2280 x 1520 um
 outline. The windows are 800 x 800 um, stepped by 400 um from the
 south-west corner, with a last column and row ending at the east and north
@@ -222,23 +224,22 @@ edges, as the deck places them (15 windows).
 =========== ===================== ======== ======= ===================== ===============
 Layer       Global rule           Block    Fill    Window rule           Windows
 =========== ===================== ======== ======= ===================== ===============
-Activ       35 to 55% (AFil.g)    35.81%   none    25 to 65% (AFil.g2)   35.21 to 36.96%
-GatPoly     at least 15% (GFil.g) 20.47%   none    none                  19.73 to 22.31%
-Metal1      35 to 60% (M1.j, k)   44.20%   13.35   25 to 75% (MFil.h, k) 42.90 to 45.11%
-Metal2      35 to 60% (Mn.j, k)   38.11%   22.53   25 to 75% (MFil.h, k) 31.70 to 39.88%
-Metal3      35 to 60% (Mn.j, k)   35.62%   12.65   25 to 75% (MFil.h, k) 30.40 to 37.80%
-Metal4      35 to 60% (Mn.j, k)   41.86%   23.82   25 to 75% (MFil.h, k) 32.13 to 44.88%
-Metal5      35 to 60% (Mn.j, k)   40.77%   20.82   25 to 75% (MFil.h, k) 29.94 to 45.40%
-TopMetal1   25 to 70% (TM1.c, d)  35.56%   8.80    none                  34.17 to 38.30%
+Activ       35 to 55% (AFil.g)    36.16%   none    25 to 65% (AFil.g2)   35.56 to 37.42%
+GatPoly     at least 15% (GFil.g) 19.90%   none    none                  19.24 to 22.09%
+Metal1      35 to 60% (M1.j, k)   44.48%   12.84   25 to 75% (MFil.h, k) 43.76 to 44.57%
+Metal2      35 to 60% (Mn.j, k)   40.05%   24.97   25 to 75% (MFil.h, k) 35.37 to 41.67%
+Metal3      35 to 60% (Mn.j, k)   36.49%   12.94   25 to 75% (MFil.h, k) 32.31 to 38.30%
+Metal4      35 to 60% (Mn.j, k)   40.14%   20.72   25 to 75% (MFil.h, k) 31.95 to 43.69%
+Metal5      35 to 60% (Mn.j, k)   40.30%   19.54   25 to 75% (MFil.h, k) 30.58 to 46.52%
+TopMetal1   25 to 70% (TM1.c, d)  34.16%   7.96    none                  32.59 to 35.40%
 TopMetal2   25 to 70% (TM2.c, d)  0%       none    none                  0%
 =========== ===================== ======== ======= ===================== ===============
 
 The fill column is in points of the outline. Every layer but TopMetal2 meets
 the kit's minima over the block and in every window and is at least 1 point
 under its maxima, so a chip window that lies over the block needs no fill
-from the chip on those layers. Metal3 stays under the block's own target of
-36% (Metal fill in the plan gives the reason). Activ is 0.81 points over its
-minimum with no fill of its own. Sign-off's density configuration runs the
+from the chip on those layers. Activ is 1.16 points over its minimum with no
+fill of its own. Sign-off's density configuration runs the
 kit's density deck on this GDS, and leaves only TM2.c open.
 
 The abstract still marks Metal1 to TopMetal1 as obstructed over the whole
@@ -289,9 +290,9 @@ arrival at the block's registers at the corner being timed (see Clocks). For
 an input the chip's launch, wire and pin arrival must fit in the budget
 after that mean arrival. For an output the chip has the budget from the pin
 to its capturing register, against the same reference. Take a ``cs_`` input
-at the slow corner in run r53. Sign-off finds the ``core_clk`` registers
-clocked on average 2.294 ns after the edge reaches the block's ``core_clk``
-pin, so the input must reach its pin 3.4 ns later, 5.694 ns after that edge.
+at the slow corner in run r86. Sign-off finds the ``core_clk`` registers
+clocked on average 2.493 ns after the edge reaches the block's ``core_clk``
+pin, so the input must reach its pin 3.4 ns later, 5.893 ns after that edge.
 A chip register whose own clock arrives with that mean has 3.4 ns for its
 clock-to-output and the wire. The balance is made on arrivals without
 derates, because the block's timing and the chip's both apply the 5% derates
@@ -365,7 +366,7 @@ each within one clock domain. During scan ``test_mode`` and ``scan_en`` are
 1 and both clocks run at 25 MHz. ``test_mode`` bypasses the reset
 synchronizers, so the reset pins control the block's resets directly. The
 chain lengths and order are written by the scan stage into the build folder
-(``scan_chains.txt``). In run r53 chains 0 to 5 hold 1,948 flops each,
+(``scan_chains.txt``). In run r86 chains 0 to 5 hold 1,948 flops each,
 chain 6 holds 1,949 and chain 7, the ring chain, holds 551, for 14,188 in
 all. The 160 flops of the core clock spare clusters are spread over chains
 0 to 6, and the six of the ring clock clusters are in chain 7. The ring
@@ -408,7 +409,7 @@ cells in all, fixed in place. Clusters ``spare_00`` to ``spare_79`` are on
 ``core_clk`` and spread over every band of the floorplan. Clusters
 ``spare_80`` to ``spare_82`` are on ``ring_clk``, one beside each of the
 TAP, the ring node and the ring side of the BIST, whose nearest ring
-cluster is 3.6, 80.4 and 13.6 um away in run r53. Every cluster has
+cluster is 10.5, 14.5 and 17.4 um away in run r86. Every cluster has
 the same cells: two scan flops with reset (``sdfrbpq_1``), a clock gate
 (``slgcp_1``), a ``buf_8``, a ``mux2_1``, an ``xor2_1``, an ``a22oi_1``, an
 ``a21oi_1``, an ``o21ai_1``, two ``nand2_1``, a ``nor2_1``, two ``inv_1``
@@ -463,9 +464,9 @@ Timing models
 
 Load the model of the mode and corner being timed, and time the block with
 the 5% derates that the block's own constraints set, as for any other cell.
-Every model of release 2.0 is new, for every mode and corner, and was
-written from the final layout with the kit's cell Liberty 0.1.4 and only its
-own corner loaded. Its clock pins carry
+Every model, for every mode and corner, is written from the final layout
+of run r86 with the kit's cell Liberty 0.1.4 and only its own corner
+loaded. Its clock pins carry
 the reference arrival (see Clocks), so a clock tree builder balances the
 block with no latency of its own, and an ideal-clock timer reads the same
 slack as a propagated one.
@@ -477,10 +478,18 @@ Each model was therefore timed at the chip against the block's own slack at
 every pin, and every arc that the chip would read better than the block was
 moved by that amount (``make chip-check``). After the move a pin may read
 at most 5 ps better at the chip than in the block's own timing, in any
-mode, corner or clocking. In run r53 no pin read better, and the closest
-read 0.3 ps worse. Outputs read worse at the chip, by 0.3 to 187.6 ps,
-because sign-off counts an output budget from its reference register's
-derated arrival while the chip's register sits at the reference itself.
+mode, corner or clocking. In run r86 no pin reads better: inputs read 0.4
+to 15.2 ps worse at the chip, and outputs 27.4 to 224.8 ps worse, because
+sign-off counts an output budget from its reference register's derated
+arrival while the chip's register sits at the reference itself, and the
+chip derates the model's clock-to-output as one arc, the block's own clock
+tree included (``scripts/chip_causes.tsv``). The layout's last ECO stage
+therefore sizes up the drivers of every output with less than 0.30 ns of
+setup at the slow corner in the block's own timing (plan, Last ECO stage),
+and in run r86 every pin meets its
+budget at the chip in every mode, corner and clocking; the closest is
+``md_resp_data[225]``, at +0.072 ns of setup at the slow corner with
+propagated clocks.
 
 The mbist model has the same arcs and values as the functional one at every
 corner, and is handed off as a file of its own. The shift model has setup,

@@ -172,21 +172,21 @@ A scan pin's half period is that of its own chain's clock.
 
 The timing closes the budgets at the register nearest that mean, the
 reference register, and its arrival is the figure that the chip balances
-to. For ``core_clk`` it lies within 0.02 ps of the mean, and for
-``ring_clk`` within 0.2 ps, which is small against the ring's 25 ns
-budgets. The figures below are those of the layout of run r53. They count
-from the clock edge at the block's pin, driven as the constraints drive it
-(an ``sg13g2_buf_4``).
+to. For ``core_clk`` it lies within 0.01 ps of the mean, and for
+``ring_clk`` within 7.5 ps, which is small against the ring's 25 ns
+budgets. The figures below are those of the layout handed off, run r86.
+They count from the clock edge at the block's pin, driven as the
+constraints drive it (an ``sg13g2_buf_4``).
 
 ========== ================= ==================== =====================
 Clock      Corner            Reference arrival    Mean over registers
 ========== ================= ==================== =====================
-core_clk   slow_1p08V_125C   2.294 ns             2.294 ns
-core_clk   typ_1p20V_25C     1.468 ns             1.468 ns
-core_clk   fast_1p32V_m40C   0.995 ns             0.995 ns
-ring_clk   slow_1p08V_125C   0.930 ns             0.930 ns
-ring_clk   typ_1p20V_25C     0.592 ns             0.592 ns
-ring_clk   fast_1p32V_m40C   0.400 ns             0.400 ns
+core_clk   slow_1p08V_125C   2.493 ns             2.493 ns
+core_clk   typ_1p20V_25C     1.620 ns             1.620 ns
+core_clk   fast_1p32V_m40C   1.113 ns             1.113 ns
+ring_clk   slow_1p08V_125C   1.161 ns             1.169 ns
+ring_clk   typ_1p20V_25C     0.759 ns             0.765 ns
+ring_clk   fast_1p32V_m40C   0.532 ns             0.532 ns
 ========== ================= ==================== =====================
 
 Client ports

@@ -632,14 +632,27 @@ next.
    routed path to its slowest load, away from the macros, and the buffer
    drives the loads that are over. A clock net over the limit gives its
    slowest load a buffer of the driver's cell, with the trunk rule.
+#. An output with less than 0.30 ns of setup at the slow corner has the
+   drivers of its worst path sized up, one at a time, each to the size of
+   its own cell that gives the output the most slack, while every other
+   path keeps the setup margin and every endpoint the hold margin
+   (``flow/output_paths.tcl``). The chip reads every output about 0.21 ns
+   worse than the block's own timing (Timing models in the integration
+   notes), and the rest of the margin is room for the fill and for the
+   nets that the sizing routes again. The mode-decision response's output
+   stage stands about 1,450 um west of its pins on the east edge, and its
+   routes there were driven by ``buf_2``, ``inv_2`` and ``inv_4`` cells.
 #. A hold endpoint under 0.05 ns at the fast corner gets a
    ``dlygate4sd1_1`` if its setup has 0.5 ns to spare. The fill takes
    about 20 ps more off hold than this extraction shows.
 
-On run r84 the stage moved 24 gates, took out 5 leaf buffers, added 38
-buffers and 37 delay cells and routed 168 nets again without a router
-fault. Its own timing went from setup +0.03 ns and hold -0.01 ns with 34
-pins over the limit to setup +0.055 ns and hold +0.038 ns with none.
+On run r86 the stage moved 24 gates, took out 5 leaf buffers, added 38
+buffers, sized up 12 drivers of 11 mode-decision outputs (the worst,
+``md_resp_data[163]``, from +0.055 ns to over +0.30 ns, and the worst of
+the 11 at +0.316 ns once routed), added 37 delay cells and routed 192 nets
+again without a router fault. Its own timing went from setup +0.03 ns and
+hold -0.01 ns with 34 pins over the limit to setup +0.152 ns and hold
++0.038 ns with none.
 
 Modes
 -----
@@ -1369,8 +1382,8 @@ stage estimates. The builder's gates hang from leaf buffers and three buffer
 levels follow each gate, for 60 to 64 registers, so their registers arrive
 up to 0.4 ns after the latest ungated register. The ECO's last stage moves
 every gate whose latest register is over 2.9 ns to the tree net that brings
-its registers to the mean arrival again (Last ECO stage). On run r84 the
-latest register arrives at 3.198 ns under fill-aware timing, over the
+its registers to the mean arrival again (Last ECO stage). On run r86 the
+latest register arrives at 3.196 ns under fill-aware timing, over the
 3.0 ns limit, since no tree net with room under the fanout limit lies early
 enough near those gates. A gated branch one level shallower needs the clock
 tree stage again.
