@@ -10,14 +10,16 @@ Its function is 2.1's but for the frame start below. It is an all-layer
 revision: clock gating in the RTL, then synthesis, placement, clock tree,
 routing, ECO and fill again. The reference model is release 2.1's, and the
 testbench adds the ``frame_queue`` run (``make bench-frame-queue``). Run
-r84 is ``make signoff`` at commit a751703 (``runs/r84_signoff.rst``), and
-run r85 is ``make signoff`` at commit 2120acc on the same layout, to its
-last step (``runs/r85_signoff.rst``); both give the figures below.
-Sign-off passes (``SIGNOFF PASS``, 30 groups), the density sign-off leaves
-TM2.c alone open, the Liberty check passes, and so does every own check
-and view check but three: the clock check (the insertion delay is over its
-limit), the chip checks of the hand-off models at three outputs, and the
-timing comparison at one of them. The release run has not been taken.
+r86 is ``make signoff`` at commit 52b636d, from the ECO's last stage on, to
+its last step (``runs/r86_signoff.rst``), and gives the figures below.
+Release 2.2 is not signed off. Sign-off ends ``SIGNOFF FAIL`` on its rtl
+check alone (29 of 30 groups pass), which reads 144 registers of the
+collocated fetch as differing from the RTL by its own pairing of an RTL
+array's registers; the project's own proofs find the final netlist equal to
+the RTL. The density sign-off leaves TM2.c alone open, the Liberty check
+passes, and so does every own check and view check but the clock check,
+since the insertion delay is over its limit. The release run has not been
+taken.
 
 What is new:
 
@@ -43,8 +45,10 @@ What is new:
 * A last ECO stage mends what the rounds leave, in place: late clock gates
   move to the tree's taps at the mean arrival and the leaf buffers that
   this leaves idle are taken out, a net over the slew limit gets a buffer
-  halfway along its routed path, and a short hold endpoint a delay cell
-  (plan, Last ECO stage).
+  halfway along its routed path, an output with less than 0.30 ns of setup
+  has the drivers of its worst path sized up, so that it meets its budget
+  at the chip, and a short hold endpoint gets a delay cell (plan, Last ECO
+  stage).
 * The clock tree's leaves are ``buf_4`` where their clock pins stay under
   0.20 ns of slew at the slow corner, in place of ``buf_8``.
 * A data slew limit of 0.6 ns on the clocks of every mode
@@ -73,29 +77,32 @@ What is new:
   the frame rule, when a frame start queued behind requests for its frame
   takes effect, and several other points that it left open.
 
-Results of runs r84 and r85, from sign-off and the own checks:
+Results of run r86, from sign-off and the own checks:
 
-* Setup is +0.0667 ns at the slow corner in func and mbist, +0.9431 ns
-  typical and +1.3315 ns fast; hold is +0.0393 ns at the slow corner,
-  +0.0718 ns typical and +0.0505 ns fast. No pin is over the 0.6 ns data
+* Setup is +0.1529 ns at the slow corner in func and mbist, +0.9529 ns
+  typical and +1.3215 ns fast; hold is +0.0394 ns at the slow corner,
+  +0.0719 ns typical and +0.0508 ns fast. No pin is over the 0.6 ns data
   slew limit in any mode or corner.
 * The kit deck's DRC finds no marker, LVS passes and the router's checker
   finds no fault.
-* Sign-off's rtl check passes register by register, ``make equiv-final``
-  proves the final netlist equal to the RTL from reset, and ``make
-  check-next-state`` finds all 458 registers of the collocated fetch equal
-  to the RTL by next state.
+* ``make equiv-final`` proves the final netlist equal to the RTL from
+  reset, and ``make check-next-state`` finds all 458 registers of the
+  collocated fetch equal to the RTL by next state. Sign-off's rtl check
+  reads 144 of them as differing (``mvm:rtl:registers``).
 * All 911 trunk nets carry the double-width rule, 659 of them below a clock
   gate, and no clock pin is over its slew limit. The insertion delay is
-  3.198 ns under fill-aware timing, over the 3.0 ns limit, and hold cells
+  3.196 ns under fill-aware timing, over the 3.0 ns limit, and hold cells
   take 5.20% of cell area.
-* Under fill-aware timing, slow-corner setup is +0.0842 ns in func and
-  mbist and hold +0.0206 ns at the slow corner. Metal1 to Metal5 fill to
-  44.37, 39.90, 36.43, 40.06 and 40.28% over the block, 30.48% in the
+* Under fill-aware timing, slow-corner setup is +0.0999 ns in func and
+  mbist and hold +0.0215 ns at the slow corner. Metal1 to Metal5 fill to
+  44.48, 40.05, 36.49, 40.14 and 40.30% over the block, 30.58% in the
   sparsest window, and the fill rules check passes.
+* The hand-off models meet every port budget in a chip that puts a
+  register at each budget, in every mode, corner and clocking; the closest
+  is ``md_resp_data[225]`` at +0.072 ns of setup at the slow corner.
 * The density sign-off runs the kit's 862 rules and its density rules and
-  leaves only TM2.c open, since the block draws no TopMetal2 (run r85).
-* Power on the workload is 33.91 mW (32.63 mW of cells and 1.279 mW of
+  leaves only TM2.c open, since the block draws no TopMetal2.
+* Power on the workload is 33.92 mW (32.64 mW of cells and 1.279 mW of
   counted macro power), 45.4% of release 2.1's 74.73 mW counted the same
   way.
 * Scan shift, memory BIST, the four-state check and the supply check pass
@@ -103,25 +110,18 @@ Results of runs r84 and r85, from sign-off and the own checks:
 
 Known limits of 2.2:
 
-* The insertion delay is 3.198 ns at the slow corner under
+* The insertion delay is 3.196 ns at the slow corner under
   fill-aware timing, over the 3.0 ns limit. The latest registers are the
   builder's, behind clock gates that hang from leaf buffers with three
   buffer levels below each gate, and no tree net near them arrives early
   enough (``insertion_delay`` in the pending list). A shallower gated
   branch needs the clock tree stage again.
-* In a chip that puts a register at each port budget, the hand-off models
-  read ``md_resp_data[163]`` at -0.132 ns of setup at the slow corner, and
-  ``md_resp_data[160]`` and ``[1]`` just under 0, where the block's own
-  timing reads +0.084 ns and more (``chip_output_setup``). The chip reads
-  outputs about 0.21 ns worse than sign-off, which counts an output's
-  budget from its reference register's late arrival, and these are the
-  slowest output paths. The flow's routed timing reads the first of them
-  11.3 ps under sign-off's, over the comparison's 10 ps (``timing_compare``).
 * Sign-off's rtl check pairs the registers of an RTL array with the
-  netlist's by means of its own. It read 144 registers of the collocated
-  fetch as differing on run r82's netlist, having paired ``desc_discard``
-  by its vector's bit numbers, and passes on r84's. ``make
-  check-next-state`` guards that unit alone.
+  netlist's by means of its own. It reads 144 registers of the collocated
+  fetch as differing on run r86's final netlist, as on r82's, having paired
+  ``desc_discard`` by its vector's bit numbers, and passed on r84's
+  (``mvm:rtl:registers``). ``make check-next-state`` guards that unit
+  alone, and ``make equiv-final`` the whole netlist.
 * Sign-off's timing is fill-blind (``fill_blind_timing``), so the
   fill-aware figures rest on the project's check, which counts the fill as
   ground. Sign-off's power check squares the macros' access fraction, so

@@ -89,6 +89,7 @@ r82   make signoff, full        e3a388f        +0.078  n/a      +0.050  22,236 t
 r83   last ECO stage trial      e3a388f [12]_  +0.055  n/a      +0.038  n/a              0 [11]_   n/a
 r84   make signoff, full        a751703        +0.067  n/a      +0.050  22,236 tracks    0         1,786,680
 r85   make signoff, full        2120acc        +0.067  n/a      +0.050  22,236 tracks    0         1,786,680
+r86   make signoff, full        52b636d        +0.153  n/a      +0.051  22,236 tracks    0         1,786,960
 ===== ========================= ============== ======= ======== ======= ================ ========= ===========
 
 .. [1] Flow of that commit or its working tree before it, with the builder's
@@ -234,6 +235,13 @@ layout stage run again, and the density sign-off beside the sign-off
 (``r85_signoff``). Its figures are r84's, and it finishes the density
 sign-off (TM2.c alone open) and the Liberty check.
 
+r86 is ``make signoff`` with ``--record`` on the same build folder, from the
+last ECO stage on, after the stage came to size up the drivers of every
+output with less than 0.30 ns of setup (``r86_signoff``). Its overflow is
+r73's route stage's, and its slack is sign-off's. Sign-off fails on its rtl
+check alone, which reads 144 registers of the collocated fetch as differing
+as on r82, and every chip check passes.
+
 Records
 -------
 
@@ -275,3 +283,4 @@ Records
    r77_r83_last_eco
    r84_signoff
    r85_signoff
+   r86_signoff

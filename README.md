@@ -10,40 +10,45 @@ current frame back. It is one flat hard block in IHP SG13G2, timed at
 
 ![layout](runs/layout_small.png)
 
-The picture shows release 2.2's layout from run r84: the eight line store
+The picture shows release 2.2's layout from run r86: the eight line store
 banks in four strips, the collocated and compressor macros along the south
 edge, the Metal5 and TopMetal1 straps, the supply taps and the spare cell
-clusters. `runs/r84_layout_grid.png` has it at full size.
+clusters. `runs/r86_layout_grid.png` has it at full size.
 
-**Status: release 2.2 passes sign-off (`SIGNOFF PASS`, runs r84 and r85) and misses
-two things that sign-off does not measure: the clock insertion delay is
-3.198 ns at the slow corner, 0.198 ns over its limit, and the hand-off
-models read three outputs of the mode-decision response up to 0.132 ns
-short of setup in a chip that puts a register at each port budget
-(`insertion_delay` and `chip_output_setup` in `signoff/pending`).** Release 2.2 puts 5,556
-core flops behind 71 clock gates in the RTL, with the same pins, outline,
-macros, clocks, modes and port budgets as release 2.1
-(`doc/release_notes.rst`; Register clock gating in the plan). Its function
-is 2.1's except that a frame start of mode decision takes effect from behind
-requests for its frame (interface specification, FRAME_START). The clock
-trunk rule follows the tree through the clock gates. Each ECO round that
-touches many nets routes every net again from a new global route, and a
-last ECO stage mends the slew and hold violations that are left, in place
-(plan, Last ECO stage). Run r84 is `make signoff` at commit a751703 on the
-build of run r73, from the ECO's last stage on, and run r85 is `make
-signoff` at commit 2120acc on r84's build, with no layout stage run again,
-to its last step. Both give the same figures. Sign-off passed all 30 of
-its groups, with setup at +0.0667 ns and hold at +0.0393 ns, no pin over
-the data slew limit, no DRC marker, LVS clean and no router fault. The
-density sign-off leaves only TM2.c open, and the Liberty check passes. Every
-own check passes but the clock check, which finds every trunk net ruled and
-every clock pin within its slew limit, and the latest register at
-3.198 ns. Every view check passes but the chip checks, at those three
-outputs, and the timing comparison, where the flow reads the slowest of
-them 11.3 ps under sign-off against a 10 ps tolerance
-(`runs/r84_signoff.rst`, `runs/r85_signoff.rst`). The release run has not been
-taken. Releases 1.0 to 2.1 are rebuilt from their own commits (Earlier
-releases, below).
+**Status: release 2.2 is not signed off.** On its layout (run r86) sign-off
+ends `SIGNOFF FAIL`: 29 of its 30 groups pass, and its rtl check reads 144
+registers of the collocated fetch as differing from the RTL, by its own
+pairing of an RTL array's registers, where the project's next state check
+finds all 458 registers of that unit equal to the RTL and `make
+equiv-final` proves the final netlist equal to the RTL from reset
+(`mvm:rtl:registers` in `signoff/pending`, a tool row). One own check
+fails too: the clock insertion delay is 3.196 ns at the slow corner under
+fill-aware timing, 0.196 ns over its 3.0 ns limit (`insertion_delay`). The
+block is signed off only when one `make signoff` run gives `SIGNOFF PASS`
+and every own check passes, with no miss listed.
+
+Release 2.2 puts 5,556 core flops behind 71 clock gates in the RTL, with
+the same pins, outline, macros, clocks, modes and port budgets as release
+2.1 (`doc/release_notes.rst`; Register clock gating in the plan). Its
+function is 2.1's except that a frame start of mode decision takes effect
+from behind requests for its frame (interface specification, FRAME_START).
+The clock trunk rule follows the tree through the clock gates. Each ECO
+round that touches many nets routes every net again from a new global
+route, and a last ECO stage mends the slew and hold violations that are
+left, and sizes up the drivers of every output with less than 0.30 ns of
+setup, in place (plan, Last ECO stage). Run r86 is `make signoff` at commit
+52b636d on the build of run r73, from the ECO's last stage on, to its last
+step (`runs/r86_signoff.rst`). Sign-off passed all its groups but rtl, with
+setup at +0.1529 ns and hold at +0.0394 ns, no pin over the data slew
+limit, no DRC marker, LVS clean and no router fault. The density sign-off
+leaves only TM2.c open, and the Liberty check passes. Every own check
+passes but the clock check, which finds every trunk net ruled and every
+clock pin within its slew limit, and the latest register at 3.196 ns.
+Every view check passes: the hand-off models meet every port budget in a
+chip that puts a register at each budget, in every mode, corner and
+clocking, the closest being `md_resp_data[225]` at +0.072 ns. The release
+run has not been taken. Releases 1.0 to 2.1 are rebuilt from their own
+commits (Earlier releases, below).
 
 Sign-off's extractor does not read the fill in the DEF, so sign-off's own
 timing figures are fill-blind (`fill_blind_timing` in `signoff/pending`).
@@ -53,44 +58,44 @@ and the plain extraction for early analysis.
 
 ## Targets and results
 
-Figures are run r84's where the row names it; run r85 gives the same on
-the same layout. `runs/runs.rst` has every run.
+Each figure is that of the run that its row names: run r86 for the layout
+handed off. `runs/runs.rst` has every run.
 
 | Target (requirements) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
 | Sustained four-stream B-frame run, cycles per block | at most 128 | 122 | sign-off bench, `+test=workload` | yes |
 | Request to first response beat, no contention | at most 5 edges | 5 | sign-off bench, `+test=latency` | yes |
-| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | r84: +0.0667 ns sign-off, +0.0842 ns fill-aware in func and mbist; +1.1899 and +1.0234 ns in shift | sign-off slack, own fill-aware timing | yes |
-| Setup, typical and fast corners | 0 ns | r84: +0.9431 and +1.3315 ns sign-off | sign-off slack | yes |
-| Hold, every mode and corner | 0 ns | r84: +0.0393 ns at the slow corner, +0.0718 ns typical, +0.0505 ns fast | sign-off slack | yes |
-| Static IR drop per rail at 1.25 times peak power | 21.6 mV | r84: VDD 4.34 mV, VSS 4.99 mV | sign-off ir, own supply check | yes |
-| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | r84: 46% of that half limit (VDD, Metal1) | own supply check | yes |
-| Clock trunks at double width and spacing | every trunk level | r84: all 911 trunk nets ruled, 133 of them carrying a clock gate and 659 below one | own clock check, walking through the gates | yes |
-| Clock insertion delay, slow corner | at most 3.0 ns | r84: 3.198 ns fill-aware (registers from 2.122 ns) | own clock check, fill-aware | no |
-| Hold buffers | under 8% of cell area | r84: 5.20% (9,828 cells) | own clock check | yes |
-| Clock-pin slew, every corner | the SDC's limits | r84: no clock net over; worst clock pin 0.558 ns at the slow corner; register clock pins at most 0.120 ns at typical | own clock check, fill-aware | yes |
-| Slew, capacitance and fanout, with the 0.6 ns data slew limit | Liberty and SDC | r84: none over in any mode or corner | sign-off electrical | yes |
-| DRC (kit deck) and LVS, with the fill | no marker | r84: no DRC marker, LVS passes, no router fault | sign-off drc, lvs, routing | yes |
-| Final netlist equal to the RTL | every register and output | r84: sign-off's register-by-register check passes; proved from reset; the collocated fetch's 458 registers equal by next state | sign-off rtl, `make equiv-final`, `make check-next-state` | yes |
-| Memory BIST on all 12 macros, final netlist | pass | r84: March C- on 12 macros, no fail bit | own BIST simulation | yes |
-| Scan shift through every chain, final netlist | 8 chains at most | r84: 8 chains, 14,188 flops | own scan simulation | yes |
+| Setup, slow corner (1.08 V, 125 C), every mode, 5% OCV | 0 ns | r86: +0.1529 ns sign-off, +0.0999 ns fill-aware in func and mbist; +1.1903 and +1.0179 ns in shift | sign-off slack, own fill-aware timing | yes |
+| Setup, typical and fast corners | 0 ns | r86: +0.9529 and +1.3215 ns sign-off | sign-off slack | yes |
+| Hold, every mode and corner | 0 ns | r86: +0.0394 ns at the slow corner, +0.0719 ns typical, +0.0508 ns fast | sign-off slack | yes |
+| Static IR drop per rail at 1.25 times peak power | 21.6 mV | r86: VDD 4.34 mV, VSS 4.99 mV | sign-off ir, own supply check | yes |
+| Supply current density at 1.25 times peak power | 50% of the LEF's DC limits | r86: 46% of that half limit (VDD, Metal1) | own supply check | yes |
+| Clock trunks at double width and spacing | every trunk level | r86: all 911 trunk nets ruled, 133 of them carrying a clock gate and 659 below one | own clock check, walking through the gates | yes |
+| Clock insertion delay, slow corner | at most 3.0 ns | r86: 3.196 ns fill-aware (registers from 2.122 ns) | own clock check, fill-aware | no |
+| Hold buffers | under 8% of cell area | r86: 5.20% (9,828 cells) | own clock check | yes |
+| Clock-pin slew, every corner | the SDC's limits | r86: no clock net over; worst clock pin 0.558 ns at the slow corner; register clock pins at most 0.120 ns at typical | own clock check, fill-aware | yes |
+| Slew, capacitance and fanout, with the 0.6 ns data slew limit | Liberty and SDC | r86: none over in any mode or corner | sign-off electrical | yes |
+| DRC (kit deck) and LVS, with the fill | no marker | r86: no DRC marker, LVS passes, no router fault | sign-off drc, lvs, routing | yes |
+| Final netlist equal to the RTL | every register and output | r86: proved from reset; the collocated fetch's 458 registers equal by next state; sign-off's register-by-register check reads 144 of them as differing by its own pairing of an array (`mvm:rtl:registers`, tool) | `make equiv-final`, `make check-next-state`, sign-off rtl | yes by the own proofs; sign-off's check fails |
+| Memory BIST on all 12 macros, final netlist | pass | r86: March C- on 12 macros, no fail bit | own BIST simulation | yes |
+| Scan shift through every chain, final netlist | 8 chains at most | r86: 8 chains, 14,188 flops | own scan simulation | yes |
 | Coverage of lines and branches | 90% | r84: 99.6% of lines, 98.7% of branches | sign-off coverage | yes |
-| Mutants caught | 26 of 30, 14 of 20 in control | r84: 96.7% of all, 95% in control | sign-off mutants | yes |
-| Cells | about 32,000 | r84: 64,732 synthesized | synthesis | no |
+| Mutants caught | 26 of 30, 14 of 20 in control | r86: 96.7% of all, 95% in control | sign-off mutants | yes |
+| Cells | about 32,000 | r86: 64,732 synthesized | synthesis | no |
 
 Release 2.2's own targets:
 
 | Target (release 2.2) | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Power on the workload, typical corner, func | at most 70% of 2.1's 74.73 mW (52.31 mW), both with the macros counted | r84: 33.91 mW, 45.4% of 2.1's (32.63 mW of cells, 1.279 mW of counted macro power) | sign-off power, r61 for 2.1 | yes |
-| Slow-corner setup under fill-aware timing | at least +0.050 ns | r84: +0.0842 ns in func and mbist, +1.0234 ns in shift | `make check-fill-timing` | yes |
-| Hold under fill-aware timing, every mode and corner | at least 0 | r84: +0.0206 ns at the slow corner, +0.0331 ns at the fast corner | `make check-fill-timing` | yes |
-| Metal1 to Metal5 over the block | at least 36% | r84: 44.37, 39.90, 36.43, 40.06, 40.28% | `make check-density` | yes |
-| Metal1 to Metal5 in every 800 um window | at least 26% | r84: 30.48% at the sparsest (Metal5) | `make check-density` | yes |
-| Every layer under its maxima, no TopMetal2 shape | 1 point under | r84: passed | `make check-density` | yes |
-| Fill width and space by the kit's layout rules document | none under | r84: none on 6 layers | `make check-fill-rules` | yes |
+| Power on the workload, typical corner, func | at most 70% of 2.1's 74.73 mW (52.31 mW), both with the macros counted | r86: 33.92 mW, 45.4% of 2.1's (32.64 mW of cells, 1.279 mW of counted macro power) | sign-off power, r61 for 2.1 | yes |
+| Slow-corner setup under fill-aware timing | at least +0.050 ns | r86: +0.0999 ns in func and mbist, +1.0179 ns in shift | `make check-fill-timing` | yes |
+| Hold under fill-aware timing, every mode and corner | at least 0 | r86: +0.0215 ns at the slow corner, +0.0331 ns at the fast corner | `make check-fill-timing` | yes |
+| Metal1 to Metal5 over the block | at least 36% | r86: 44.48, 40.05, 36.49, 40.14, 40.30% | `make check-density` | yes |
+| Metal1 to Metal5 in every 800 um window | at least 26% | r86: 30.58% at the sparsest (Metal5) | `make check-density` | yes |
+| Every layer under its maxima, no TopMetal2 shape | 1 point under | r86: passed | `make check-density` | yes |
+| Fill width and space by the kit's layout rules document | none under | r86: none on 6 layers | `make check-fill-rules` | yes |
 | RTL equal to release 2.1's with the gates as load enables | every register and output | equal to 2.1 with the frame start change, 14,022 registers paired, 71 gates added | `make equiv-2.1` | yes |
-| Kit density deck | only TM2.c open | r85: 862 rules and density, TM2.c alone open | `make signoff-density` | yes |
+| Kit density deck | only TM2.c open | r86: 862 rules and density, TM2.c alone open | `make signoff-density` | yes |
 
 The cells row is the one requirements target not met by design. The
 requirements estimated about 32,000 cells. At `LANES` = 2, the smallest lane
@@ -103,9 +108,9 @@ the estimate. `runs/r01_first_synthesis.rst` and the plan give the
 breakdown, and the plan says where release 2.0's extra cells went in the
 unchanged outline (2280 x 1520 um, the locked goal `die_area_um2`).
 
-Supply maps at 1.25 times run r84's power, with their scales:
-`runs/r84_VDD_drop.png`, `runs/r84_VSS_drop.png`, `runs/r84_VDD_current.png`,
-`runs/r84_VSS_current.png`.
+Supply maps at 1.25 times run r86's power, with their scales:
+`runs/r86_VDD_drop.png`, `runs/r86_VSS_drop.png`, `runs/r86_VDD_current.png`,
+`runs/r86_VSS_current.png`.
 
 ## Closed in release 2.2
 
@@ -125,7 +130,7 @@ Supply maps at 1.25 times run r84's power, with their scales:
 - A data slew limit of 0.6 ns stands in every mode's constraints as
   `set_max_transition -data_path` on the clocks (R33), the hand-off SDC
   records it and refuses other forms, and the layout meets it (no pin over it
-  in any mode or corner in run r84).
+  in any mode or corner in run r86).
 - The fill's shape rules are settled from the kit's layout rules document,
   and `make check-fill-rules` measures them on the final GDS. The fill
   keeps 0.63 um from Metal4 and Metal5 metal, chosen on 2.1's routing
@@ -149,20 +154,25 @@ Supply maps at 1.25 times run r84's power, with their scales:
   (plan, Last ECO stage). Nets that detour round a bank strip get a buffer
   halfway along their routed path, short hold endpoints a delay cell, and
   late clock gates a tap at the mean arrival; the leaf buffers that the moves
-  leave with no load are taken out. On run r84 no pin is over the slew
-  limit, hold is +0.0393 ns and the router's checker finds no fault.
+  leave with no load are taken out. On run r86 no pin is over the slew
+  limit, hold is +0.0394 ns and the router's checker finds no fault.
+- Every output meets its budget at the chip. The chip reads each output
+  about 0.21 ns worse than the block's own timing (integration notes,
+  Timing models), and the mode-decision response's output stage stands
+  about 1,450 um west of its pins, so the last ECO stage sizes up the
+  drivers of every output with less than 0.30 ns of setup (12 drivers of 11
+  outputs on run r86). `make chip-check` and `make chip-check-signoff` pass
+  in every mode, corner and clocking; the closest pin is
+  `md_resp_data[225]` at +0.072 ns.
 - The fill keeps 1 um from the trunk nets and 0.5 um on the layers beside
-  them, which keeps Metal3 and Metal4 over their minima (36.43% and 40.06%
-  on run r84).
-- Sign-off's rtl check read 144 registers of the collocated fetch as
-  differing from the RTL on run r82. Its reading of the RTL keeps the array
-  `desc_discard` as a vector with element 0 in its top bit, and on r82 it
-  paired the array's registers with the netlist's by the vector's bit
-  numbers (`runs/r84_signoff.rst`). On run r84 it passes. `make
-  check-next-state` compares every register of the unit with the RTL by
-  next state, with the arrays paired by element, in `make signoff` and in
-  CI, and its bad case pairs `desc_discard` the other way and must fail at
-  exactly those 144 registers.
+  them, which keeps Metal3 and Metal4 over their minima (36.49% and 40.14%
+  on run r86).
+- `make check-next-state` compares every register of the collocated fetch
+  with the RTL by next state, with the arrays paired by element, in `make
+  signoff` and in CI, and its bad case pairs `desc_discard` by the vector's
+  bit numbers, as sign-off's rtl check did on runs r82 and r86, and must
+  fail at exactly the 144 registers that sign-off lists
+  (`runs/r84_signoff.rst`).
 - The interface specification and integration notes state the ring's first
   edges after a ring reset and a ring reset during a commit as the design
   behaves, and close the gaps of the frame rule, write-back ready, registers
@@ -170,26 +180,20 @@ Supply maps at 1.25 times run r84's power, with their scales:
 
 ## Weaknesses and open items
 
-- The insertion delay is 3.198 ns under fill-aware timing on run r84, over
+- The insertion delay is 3.196 ns under fill-aware timing on run r86, over
   its 3.0 ns limit (`insertion_delay` in `signoff/pending`). The latest
   registers sit behind builder clock gates that hang from leaf buffers with
   three buffer levels below each gate. The last ECO stage moves late gates
   to the tree's taps at the mean arrival (3.341 ns before, run r73), and
   aiming each gate at the limit took it to a far tap and later (run r81).
   A shallower gated branch needs the clock tree stage again.
-- The chip checks of the hand-off models (`make chip-check`,
-  `chip-check-signoff`) read `md_resp_data[163]` at -0.132 ns of setup at
-  the slow corner, and `md_resp_data[160]` and `[1]` just under 0, where the
-  block's own timing reads +0.084, +0.195 and +0.202 ns
-  (`chip_output_setup`). The chip reads every output about 0.21 ns worse
-  than sign-off (see the budget item below), and these are the slowest
-  output paths, from the mode-decision response's output stage; they need
-  an ECO of those paths and the layout's sign-off again. The flow's routed
-  timing reads the first of them 11.3 ps under sign-off's
-  (`timing_compare`).
-- Sign-off's rtl check pairs an array's registers by means of its own,
-  which failed on run r82's netlist and passed on r84's with the same RTL
-  and synthesis; `make check-next-state` guards the collocated fetch only.
+- Sign-off's rtl check pairs an array's registers by means of its own. It
+  reads 144 registers of the collocated fetch as differing on the final
+  netlists of runs r82 and r86 and passed on r84's, with the same RTL and
+  synthesis, so sign-off fails on run r86 (`mvm:rtl:registers`, a tool
+  row). `make equiv-final` proves the whole final netlist equal to the RTL
+  from reset, and `make check-next-state` guards the collocated fetch
+  register by register.
 - Sign-off's own timing is fill-blind (`fill_blind_timing` in
   `signoff/pending`); the fill-aware figures rest on the project's check,
   which counts the fill as ground, a bound above floating fill. Tried again
@@ -207,7 +211,7 @@ Supply maps at 1.25 times run r84's power, with their scales:
 - The release run of 2.2 (`signoff run signoff/mvm.toml --release`) has not
   been taken; its bars allow no open row, and the pending list keeps the
   insertion delay and the tool rows.
-- Activ is 1.15 points over its 35% minimum on run r84, with no fill of its own.
+- Activ is 1.16 points over its 35% minimum on run r86, with no fill of its own.
 - The macro clock lead at the fast corner is about 0.39 ns, under the plan's
   0.48 ns; hold into the macros is met by hold cells instead.
 - The supply check judges a Via1 at one cut where the drop analysis puts the
